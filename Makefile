@@ -8,7 +8,7 @@ PYTHON ?= python3
 BUILD  := build
 
 .PHONY: test lint model-test unit tb-ci tb-release synth pack pins xcheck faults \
-        pnr ooc model model-fullsize release clean
+        pnr ooc sizes model model-fullsize release clean
 
 # ---------------------------------------------------------------------------
 # CI
@@ -81,6 +81,10 @@ faults:
 # ---------------------------------------------------------------------------
 pnr:
 	flow/pnr.sh
+
+# Logic cells, LUT RAM and flip-flops of every unit
+sizes:
+	flow/sizes.sh $(BUILD)/sizes
 
 ooc:
 	flow/ooc_pdg.sh

@@ -20,6 +20,9 @@ if [ "${PNR_TIMING_DRIVEN:-1}" = 0 ]; then
   timing=(--no-tmdriv)
 fi
 
+# PNR_HEATMAP=1 writes router2's congestion maps of each seed.
+heatmap=${PNR_HEATMAP:-0}
+
 # flow/floorplan.py applies the parts of the floorplan that WFD_FLOORPLAN
 # lists (halves, sram, records, adc, eth, frame); none is applied when it
 # is "none", the default, because every part stops the static placer's
@@ -36,7 +39,7 @@ fi
 synth_stamp=$( (cat rtl/files.f; cat $(cat rtl/files.f); cat flow/synth.sh; yosys -V) |
                sha256sum | cut -c1-16)
 stamp=$( (echo "$synth_stamp"; cat constraints/*.lpf flow/pnr.sh flow/floorplan.py flow/dump_placement.py;
-          echo "$placer $router $WFD_FLOORPLAN ${timing[*]}"; nextpnr-ecp5 --version 2>&1) |
+          echo "$placer $router $WFD_FLOORPLAN ${timing[*]} $heatmap"; nextpnr-ecp5 --version 2>&1) |
          sha256sum | cut -c1-16)
 synth=build/synth_cache/$synth_stamp
 out=build/pnr/$stamp
@@ -56,13 +59,17 @@ for seed in $seeds; do
   dir=$out/seed$seed
   mkdir -p "$dir"
   if [ -f "$dir/done" ]; then continue; fi
+  congestion=()
+  if [ "$heatmap" = 1 ]; then
+    congestion=(--router2-heatmap "$dir/heat")
+  fi
   ( start=$(date +%s)
     set +e
     WFD_PLACEMENT_OUT=$dir/placement.json timeout "$time_limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
       --json "$out/synth/wfd_top.json" \
       --lpf constraints/wfd_pins.lpf --lpf constraints/wfd_timing.lpf \
       --placer "$placer" --router "$router" --seed "$seed" --threads "$threads" \
-      "${floorplan[@]}" "${timing[@]}" --pre-route flow/dump_placement.py \
+      "${floorplan[@]}" "${timing[@]}" "${congestion[@]}" --pre-route flow/dump_placement.py \
       --report "$dir/report.json" --detailed-timing-report --textcfg "$dir/wfd_top.config" \
       --log "$dir/nextpnr.log" > /dev/null 2>&1
     echo $? > "$dir/exit_code"

@@ -46,7 +46,8 @@ module record_adc (
   // is delayed with the words so that faults line up with the data.
   localparam int DELAY_DEPTH = 16;
 
-  logic [132:0]                      delay_storage [DELAY_DEPTH];
+  (* ram_style = "block" *) logic [132:0] delay_storage [DELAY_DEPTH];
+  logic [132:0]                      delay_read;
   logic [132:0]                      delay_output;
   logic [$clog2(DELAY_DEPTH)-1:0]    delay_pointer;
   logic [$clog2(DELAY_DEPTH):0]      delay_fill;
@@ -60,7 +61,8 @@ module record_adc (
     delay_storage[delay_pointer] <= {adc_ready, adc_lost, adc_fault, adc_reset,
                                      word_valid && adc_ready, word_index, word_samples};
     delay_pointer                <= delay_pointer + 1'b1;
-    delay_output                 <= delay_storage[delay_pointer];
+    delay_read                   <= delay_storage[delay_pointer + 1'b1];
+    delay_output                 <= delay_read;
     if (rst) begin
       delay_fill <= '0;
       filled     <= 1'b0;
@@ -70,8 +72,10 @@ module record_adc (
     end
   end
 
-  // The entry read is the one about to be overwritten, 16 cycles old. Until
-  // the storage has been filled once after reset its contents are stale.
+  // The storage is block RAM. Its read runs one entry ahead of the write,
+  // so the two ports never meet, and the entry read is the next to be
+  // overwritten, 15 cycles old. Until the storage has been filled once after
+  // reset its contents are stale.
   assign {delayed_status, delayed_valid, delayed_index, delayed_samples} = delay_output;
   assign delayed_ready = filled && delayed_status[3];
   assign delayed_lost  = filled && delayed_status[2];
