@@ -55,11 +55,12 @@ R6   SRAM data pins need capture and     medium    Every SRAM pin register runs 
      hold.                                                                             of 141 SIOLOGIC). sram reaches
                                                                                        105.1 of 160 MHz, open. SRAM
                                                                                        budget in the specification, 18.3
-R7   The snapshot copy at two words per  medium    A snapshot path of four words per   ``tests/unit/peak`` (600-sample
-     img cycle takes 163.8 µs per                  img cycle, 81.9 µs per firing.      records copied at 3.99 words per
-     firing against 156.25 µs.                                                         img cycle and read back against
-                                                                                       the records). Top-level test at
-                                                                                       full record length and the
+R7   The snapshot copy at two words per  medium    A snapshot path of three channels   ``tests/unit/peak`` (600-sample
+     img cycle takes 163.8 µs per                  per img cycle, one word per bank,   records copied at 2.90 words per
+     firing against 156.25 µs.                     11 × 1,024 cycles or 112.6 µs per   img cycle, every copy write and
+                                                   firing.                             the blocks read back against the
+                                                                                       records). Top-level test at full
+                                                                                       record length and the
                                                                                        full-length run open
 R8   The envelope reader bursts at 200   medium    The reader is paced by the          ``tests/cases/throttled_link``
      MB/s into a FIFO that the port                transmit FIFO's space, and packets  (imaging never waits, no packet

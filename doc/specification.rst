@@ -443,8 +443,9 @@ Port                 Width      Meaning
                                 31:16
 ``snap_read``        1          the snapshot copy owns the lane 0 ports
 ``snap_index``       11         sample index for every lane 0 port
-``snap_group``       3          channels 4g to 4g+3
-``snap_words``       4×32       their pairs, five cycles after the index
+``snap_group``       4          channels 3g to 3g+2, group 10 channels
+                                30 and 31
+``snap_words``       3×32       their pairs, five cycles after the index
 ``record_length``    12         ``RECORD_LEN`` of the active generation
 ===================  =========  ==========================================
 
@@ -1169,7 +1170,7 @@ fold entries       img, sram   ``sram_sum_fifo``, 256 deep                     1
 fold done          sram, img   ``sram_cdc_pulse``                              1
 readout request    img, sram   ``word_handshake``                              1
 readout words      sram, img   ``sram_sum_fifo``, 16 deep                      1
-copy entries       img, sram   ``sram_sum_fifo``, 32 deep, 147 bits            1
+copy entries       img, sram   ``sram_copy_fifo``, 512 deep, 121 bits          1
 copy drained       sram, img   ``sram_cdc_pulse``                              1
 block request      img, sram   ``word_handshake``                              1
 block words        sram, img   ``sram_sum_fifo``, 16 deep                      1
@@ -1330,28 +1331,51 @@ A ``SNAP_CONTROL`` request passes ``snapshot_request`` to the sequencer,
 which marks every firing event of the next frame. Pass control copies each
 record of that frame instead of imaging it. The copy engine takes the lane
 0 read port of every channel and reads one sample pair s of all 32 channels
-at a time, four channels per img cycle, so 2,048 samples take 8,192 cycles.
-Each cycle's four pairs go into a dual-clock FIFO with the firing, the pair
-and the channel group. The engine issues a read only while the FIFO has
-room for every read in flight, so it slows down rather than lose words, and
-it reports ``copy_done`` once its last read has left the buffer. A copy that
-the buffer's reuse overtakes is aborted and its frame flagged ``PASS_CUT``.
+at a time, three channels per img cycle. Group g holds channels 3g to 3g+2,
+and the last group, 10, holds channels 30 and 31. A record of 2,048 samples
+then takes 11 × 1,024 = 11,264 cycles, which is 112.6 µs against the firing
+period of 156.25 µs. Each cycle's pairs go into a dual-clock FIFO of 512
+entries in four block RAMs. The engine issues a read only while the FIFO
+has room for every read in flight, so it slows down rather than lose words,
+and it reports ``copy_done`` once its last read has left the buffer. A copy
+that the buffer's reuse overtakes is aborted, its reads in flight are
+dropped, and its frame is flagged ``PASS_CUT``.
 
 A record is stored as blocks of 256 pairs (512 samples). Block k of the
 record of firing i and channel j has the slot m = (i·32 + j)·4 + k, which
 holds 86 words in every bank, 352,256 words of the snapshot region in all.
 Pair q of the block lies in bank (j + q) mod 3 at word ``SRAM_SNAP_BASE`` +
 86·m + q div 3, with x(512k + 2q) in bits 15:0 and x(512k + 2q + 1) in bits
-31:16. The four channels of a FIFO entry then fall on all
-three banks, two words on one of them, channels 0 and 3. Each bank has two
-write queues of 16 words in LUT RAM, the second one for that second word,
-so an entry goes in whole in one cycle. Copy words need no order among
-themselves, and the two queues of a bank take turns. A bank writes one word
-per cycle, so the three banks take up to 480 million words/s against the 400
+31:16. The three channels of a FIFO entry then fall on the three banks, one
+word each, and channel 3g + c lies 344·c words above channel 3g. The entry
+holds its pairs turned by q mod 3, so that field b belongs to bank b, with
+q mod 3 and the word of channel 3g. Its fields are listed below.
+
+========  =====  ==========================================================
+Bits      Width  Field
+========  =====  ==========================================================
+31:0      32     pair for bank 0
+63:32     32     pair for bank 1
+95:64     32     pair for bank 2
+114:96    19     word of channel 3g above ``SRAM_SNAP_BASE``, 11,008·i +
+                 1,032·g + 86·k + q div 3
+116:115   2      q mod 3
+119:117   3      bank mask, clear for the bank of the absent third channel
+                 of group 10
+120       1      END
+========  =====  ==========================================================
+
+Each bank has a write queue of two words in registers and takes the word
+of its field unless the bank is masked. The FIFO's block RAM read stage and
+output register form a two-entry pipeline, which holds its entry while any
+write queue is full, so no word is lost and the hold comes from registers
+only. A bank that waits thus holds up the others by two entries at most.
+Copy words need no order among themselves. A bank writes one word per sram
+cycle, so the banks take up to 160 million entries/s against the 100
 million that the engine gives. After the frame's last record an END entry
-follows the copy words. Eight cycles after it has passed and every write
-queue is empty, the copy drained strobe crosses to img and the snapshot is
-held.
+follows the copy words. Eight cycles after it has left the FIFO and every
+write queue is empty, the copy drained strobe crosses to img and the
+snapshot is held.
 
 A held snapshot is read out block by block. Single block requests wait in a
 queue of 16 and go first, and a send-all request sweeps the block numbers in
@@ -1698,8 +1722,8 @@ Unit                From, to      Synchronizer             Bound     Data
 ``sram_subsystem``  sram, img     ``sram_cdc_pulse``       10        peak-hold fold done
 ``sram_subsystem``  img, sram     ``word_handshake``       6.25      peak-hold readout request
 ``sram_subsystem``  sram, img     ``sram_sum_fifo``        10, 6.25  peak-hold readout words
-``sram_subsystem``  img, sram     ``sram_sum_fifo``        6.25, 10  snapshot copy entries, four
-                                                                     sample pairs each
+``sram_subsystem``  img, sram     ``sram_copy_fifo``       6.25, 10  snapshot copy entries of
+                                                                     three sample pairs
 ``sram_subsystem``  sram, img     ``sram_cdc_pulse``       10        snapshot copy drained
 ``sram_subsystem``  img, sram     ``word_handshake``       6.25      snapshot block request
 ``sram_subsystem``  sram, img     ``sram_sum_fifo``        10, 6.25  snapshot block words
@@ -1938,9 +1962,11 @@ reused at 312.5 µs + START_DELAY. The last pass of a frame then ends at
 most 28 µs + START_DELAY into the next frame.
 
 A snapshot frame writes 32 × 32,768 = 1,048,576 words in 5 ms, 209.7
-million/s. The copy of one firing's records takes 81.9 µs at four words per
-img cycle, or 97.5 µs if the banks give only 336 million/s. Both fit in the
-261.3 µs between the record's completion and the buffer's reuse. The
+million/s. The copy of one firing's records takes 112.6 µs at three words
+per img cycle (300 million/s), a rate that the banks give even at the 70%
+figure of 336 million/s. The copy fits in the 261.3 µs between the record's
+completion and the buffer's reuse, and it ends within the firing period of
+156.25 µs, so the copies of a frame do not fall behind. The
 snapshot frame is not imaged, so only the envelope read and the peak-hold
 fold of the previous frame (12.3 million/s) share the banks with the copy.
 

@@ -1061,16 +1061,22 @@ Bench                Checks
                      (two and three blocks per record) block by block, each
                      block against the records, with the state and block
                      count of ``SNAP_CONTROL``. A stand-in for the record
-                     buffers answers the copy reads
+                     buffers answers the copy reads. Every copy write is
+                     traced from its bank and word back to a firing,
+                     channel and pair and compared with the records, and
+                     the writes of a capture are counted
 ``tb_registers``     the access rules of ``PEAK_CONTROL``, ``PEAK_COUNTS``
                      and ``SNAP_CONTROL`` in ``reg_bank``: busy, in reset and
                      read-only answers and the strobes passed on
 ===================  ==========================================================
 
 On otherwise idle banks the snapshot bench copies a 600-sample record of 32
-channels in 2,405 img cycles, 3.99 words per cycle against the four of the
-design, so a 2,048-sample record takes about 82 µs (``tests/unit/peak/run.sh``,
-seed 1, on the worktree of commit 7595930 with these units added).
+channels in 3,306 img cycles, 2.90 words per cycle against the 32 words in
+11 cycles (2.91) of the design, so a 2,048-sample record takes about 113 µs
+(``tests/unit/peak/run.sh``, seeds 1 and 2, on the worktree of commit
+5787a2a with the three-channel copy). The copy-write check was seen to fail
+on copies of the RTL with the group 10 bank mask removed and with the words
+turned the wrong way for q mod 3 = 1.
 
 The second seed runs the snapshot bench with passes of a 16 × 8 grid going
 on throughout (``+load``) and checks every pass's sums in the SRAM models
@@ -1116,7 +1122,7 @@ Planted bug                        Effect
 =================================  ================================================
 
 A full-length snapshot test is not run. At unit level it needs only
-``RECORD_LEN`` 2,048 in ``vectors_snapshot.py``: 32 copies of 8,192 img
+``RECORD_LEN`` 2,048 in ``vectors_snapshot.py``: 32 copies of 11,264 img
 cycles and 4,096 blocks of 1,024 bytes, about 40 ms of device time or about
 18 minutes at the bench's 37 µs per second. At top level it needs host
 support for ``SNAP_CONTROL`` and type 4 packets in ``tb/models/host.sv``, a

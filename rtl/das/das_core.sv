@@ -50,8 +50,8 @@ module das_core
 
   input  logic                                                   snap_read,
   input  logic [10:0]                                            snap_index,
-  input  logic [2:0]                                             snap_group,
-  output logic [3:0][31:0]                                       snap_words,
+  input  logic [3:0]                                             snap_group,
+  output logic [2:0][31:0]                                       snap_words,
   output logic [11:0]                                            record_length
 );
 

@@ -39,8 +39,8 @@ module record_buffers
   // snapshot copy through the lane 0 ports, words five cycles after the index
   input  logic                                   snap_read,
   input  logic [10:0]                            snap_index,
-  input  logic [2:0]                             snap_group,
-  output logic [3:0][31:0]                       snap_words,
+  input  logic [3:0]                             snap_group,
+  output logic [2:0][31:0]                       snap_words,
   output logic [11:0]                            record_length
 );
 
@@ -357,18 +357,32 @@ module record_buffers
 
   assign record_length = active_record_length;
 
-  // Snapshot words, channels 4g to 4g+3 of the pair read four cycles back.
+  // Snapshot words, channels 3g to 3g+2 of the pair read four cycles back.
   // The snapshot index is registered here first, because it comes from the
   // SRAM unit and fans out to every channel.
   logic            snap_read_q;
   logic [10:0]     snap_index_q;
-  logic [3:0][2:0] snap_group_delay;
+  logic [3:0][3:0] snap_group_delay;
 
   always_ff @(posedge clk_img) begin
     snap_read_q      <= snap_read;
     snap_index_q     <= snap_index;
     snap_group_delay <= {snap_group_delay[2:0], snap_group};
-    for (int c = 0; c < 4; c++) snap_words[c] <= read_pair[0][{snap_group_delay[3], 2'(c)}];
+  end
+
+  // Group 10 has no third channel, and groups 11 to 15 never come
+  for (genvar word = 0; word < 3; word++) begin : g_snap_word
+    logic [15:0][31:0] choice;
+
+    for (genvar group = 0; group < 16; group++) begin : g_group
+      if (3 * group + word < NUM_CHANNELS) begin : g_channel
+        assign choice[group] = read_pair[0][3 * group + word];
+      end else begin : g_none
+        assign choice[group] = '0;
+      end
+    end
+
+    always_ff @(posedge clk_img) snap_words[word] <= choice[snap_group_delay[3]];
   end
 
   for (genvar channel = 0; channel < NUM_CHANNELS; channel++) begin : g_channel

@@ -90,7 +90,7 @@ module sram_ooc_top
   logic                   copy_done;
   logic                   record_read;
   logic [10:0]            record_index;
-  logic [2:0]             record_group;
+  logic [3:0]             record_group;
 
   sram_subsystem u_unit (
     .clk_img            (clk_img),
@@ -153,7 +153,7 @@ module sram_ooc_top
     .record_read           (record_read),
     .record_index          (record_index),
     .record_group          (record_group),
-    .record_words          (stimulus),
+    .record_words          (stimulus[95:0]),
     .host_reset_request (stimulus[125] & stimulus[126] & stimulus[127] & stimulus[0]),
     .scan_start         (stimulus[76]),
     .sram_in_reset      (sram_in_reset),

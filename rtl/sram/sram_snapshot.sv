@@ -7,7 +7,6 @@ module sram_snapshot
   import wfd_pkg::*;
 #(
   parameter int READ_LATENCY = 5,
-  parameter int COPY_ADDR_W  = 5,
   parameter int QUEUE_DEPTH  = 16
 ) (
   // img
@@ -38,8 +37,8 @@ module sram_snapshot
   // record buffer reads, data READ_LATENCY cycles after the index
   output logic                record_read,
   output logic [10:0]         record_index,
-  output logic [2:0]          record_group,
-  input  logic [3:0][31:0]    record_words,
+  output logic [3:0]          record_group,
+  input  logic [2:0][31:0]    record_words,
 
   output logic                readout_valid,
   input  logic                readout_ready,
@@ -83,23 +82,24 @@ module sram_snapshot
   // -------------------------------------------------------------------------
   // Copy engine
   // -------------------------------------------------------------------------
-  // Every channel's lane 0 port reads the same pair, and four channels are
-  // taken per cycle, so a record of 2,048 samples takes 8,192 cycles.
+  // Every channel's lane 0 port reads the same pair, and three channels are
+  // taken per cycle, 3g to 3g+2 in group g and channels 30 and 31 in group
+  // 10, so a record of 2,048 samples takes 11,264 cycles.
+  localparam int LAST_GROUP = 10;
+
   logic                     copying;
-  logic [4:0]               copy_record;
   logic [9:0]               copy_pair;
-  logic [2:0]               copy_group;
+  logic [3:0]               copy_group;
   logic [9:0]               copy_last_pair;
   logic                     issue;
   logic [READ_LATENCY-1:0]  pipe_valid;
-  logic [READ_LATENCY-1:0][12:0] pipe_tag;
   logic [2:0]               in_flight;
   logic                     copy_pending;
 
   logic                     entry_valid;
   logic                     entry_ready;
-  logic [146:0]             entry_data;
-  logic [COPY_ADDR_W:0]     entry_free;
+  logic [120:0]             entry_data;
+  logic [9:0]               entry_free;
 
   always_comb begin
     in_flight = '0;
@@ -107,14 +107,15 @@ module sram_snapshot
   end
 
   assign issue        = copying && !copy_abort &&
-                        ((entry_free > (COPY_ADDR_W + 1)'(in_flight) + (COPY_ADDR_W + 1)'(3)) || link_rst_img);
+                        ((entry_free > 10'(in_flight) + 10'd3) || link_rst_img);
   assign record_read  = copying;
   assign record_index = {copy_pair, 1'b0};
   assign record_group = copy_group;
 
+  // The reads still in flight at an abort are dropped, so that the words of
+  // the next copy meet its own slot counters below.
   always_ff @(posedge clk_img) begin
     copy_done <= 1'b0;
-    pipe_tag  <= {pipe_tag[READ_LATENCY-2:0], {copy_pair, copy_group}};
     if (rst_img) begin
       copying    <= 1'b0;
       pipe_valid <= '0;
@@ -122,16 +123,17 @@ module sram_snapshot
       pipe_valid <= {pipe_valid[READ_LATENCY-2:0], issue};
       if (copy_start) begin
         copying        <= 1'b1;
-        copy_record    <= copy_firing;
         copy_pair      <= '0;
         copy_group     <= '0;
         copy_last_pair <= 10'(copy_length[11:1] - 1'b1);
       end else if (copy_abort) begin
-        copying <= 1'b0;
+        copying    <= 1'b0;
+        pipe_valid <= '0;
       end else if (issue) begin
         copy_group <= copy_group + 1'b1;
-        if (copy_group == 3'd7) begin
-          copy_pair <= copy_pair + 1'b1;
+        if (copy_group == 4'(LAST_GROUP)) begin
+          copy_group <= '0;
+          copy_pair  <= copy_pair + 1'b1;
           if (copy_pair == copy_last_pair) copying <= 1'b0;
         end
       end
@@ -146,12 +148,69 @@ module sram_snapshot
     else if (copy_abort || copy_done)            copy_pending <= 1'b0;
   end
 
+  // -------------------------------------------------------------------------
+  // Slot of the returning words
+  // -------------------------------------------------------------------------
+  // The slot word of channel 3g is 11,008·i + 1,032·g + 86·k + q div 3 for
+  // pair q of block k. It steps by one from each pair whose q is 2 mod 3,
+  // and from pair 255 of a block into the next block.
+  logic [3:0]  slot_group;
+  logic [7:0]  slot_pair;
+  logic [1:0]  slot_residue;
+  logic [18:0] slot_pair_word;
+  logic [18:0] slot_word;
+  logic        slot_step;
+
+  assign slot_step = (slot_residue == 2'd2) || (slot_pair == 8'd255);
+
+  always_ff @(posedge clk_img) begin
+    if (copy_start) begin
+      logic [18:0] firing;
+      firing         = 19'(copy_firing);
+      slot_group     <= '0;
+      slot_pair      <= '0;
+      slot_residue   <= '0;
+      slot_pair_word <= (firing << 13) + (firing << 11) + (firing << 9) + (firing << 8);
+      slot_word      <= (firing << 13) + (firing << 11) + (firing << 9) + (firing << 8);
+    end else if (pipe_valid[READ_LATENCY-1]) begin
+      slot_group <= slot_group + 1'b1;
+      slot_word  <= slot_word + 19'd1032;
+      if (slot_group == 4'(LAST_GROUP)) begin
+        slot_group     <= '0;
+        slot_pair      <= slot_pair + 1'b1;
+        slot_residue   <= slot_step ? 2'd0 : slot_residue + 1'b1;
+        slot_pair_word <= slot_pair_word + 19'(slot_step);
+        slot_word      <= slot_pair_word + 19'(slot_step);
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Copy entries
+  // -------------------------------------------------------------------------
+  // Channel 3g+c goes to bank (c + q) mod 3, so the words are turned by
+  // q mod 3 here and field b of the entry belongs to bank b. Group 10 has
+  // no third channel, and its bank is masked.
+  logic [2:0][31:0] turned;
+  logic [2:0]       mask;
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      case (slot_residue)
+        2'd1:    begin turned[b] = record_words[(b + 2) % 3]; mask[b] = ((b + 2) % 3 != 2); end
+        2'd2:    begin turned[b] = record_words[(b + 1) % 3]; mask[b] = ((b + 1) % 3 != 2); end
+        default: begin turned[b] = record_words[b];           mask[b] = (b != 2);           end
+      endcase
+      if (slot_group != 4'(LAST_GROUP)) mask[b] = 1'b1;
+    end
+  end
+
   always_comb begin
     entry_valid = pipe_valid[READ_LATENCY-1] && !link_rst_img;
-    entry_data  = {1'b0, copy_record, pipe_tag[READ_LATENCY-1], record_words};
+    entry_data  = {1'b0, mask, slot_residue, slot_word, turned};
     if (end_pending && !end_sent && pipe_valid == '0 && !copying) begin
       entry_valid = !link_rst_img;
-      entry_data  = {1'b1, 146'd0};
+      entry_data  = {1'b1, 120'd0};
     end
   end
 
@@ -192,7 +251,7 @@ module sram_snapshot
       end_pending       <= 1'b0;
       end_sent          <= 1'b0;
     end else begin
-      if (end_pending && entry_valid && entry_ready && entry_data[146]) end_sent <= 1'b1;
+      if (end_pending && entry_valid && entry_ready && entry_data[120]) end_sent <= 1'b1;
       if (link_rst_img && state == S_CAPTURING) damaged <= 1'b1;
 
       if (control_write && control_data[1] && state == S_HELD) begin
@@ -351,17 +410,16 @@ module sram_snapshot
   // Crossings
   // -------------------------------------------------------------------------
   logic         entry_at_sram_valid;
-  logic         entry_at_sram_ready;
-  logic [146:0] entry_at_sram;
+  logic         entry_at_sram_hold;
+  logic [120:0] entry_at_sram;
   logic         done_at_sram;
   logic         merged_valid;
   logic         merged_ready;
   logic [31:0]  merged_data;
   logic [4:0]   unused_words_free;
 
-  sram_sum_fifo #(
-    .WIDTH      (147),
-    .ADDR_WIDTH (COPY_ADDR_W)
+  sram_copy_fifo #(
+    .WIDTH (121)
   ) u_copy (
     .wr_clk   (clk_img),
     .wr_rst   (link_rst_img),
@@ -372,7 +430,7 @@ module sram_snapshot
     .rd_clk   (clk_sram),
     .rd_rst   (link_rst_sram),
     .rd_valid (entry_at_sram_valid),
-    .rd_ready (entry_at_sram_ready),
+    .rd_hold  (entry_at_sram_hold),
     .rd_data  (entry_at_sram)
   );
 
@@ -420,7 +478,7 @@ module sram_snapshot
     .clk             (clk_sram),
     .rst             (link_rst_sram),
     .copy_valid      (entry_at_sram_valid),
-    .copy_ready      (entry_at_sram_ready),
+    .copy_hold       (entry_at_sram_hold),
     .copy_data       (entry_at_sram),
     .copy_done       (done_at_sram),
     .read_start      (request_valid),

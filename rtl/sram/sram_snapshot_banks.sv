@@ -5,18 +5,19 @@
 
 // A record block of 256 sample pairs has a slot of 86 words in every bank.
 // Pair q of the block for channel j lies in bank (j + q) mod 3 at word
-// q div 3 of the slot, so the four channels of a copy entry spread over all
-// three banks and every block starts in a known bank.
+// q div 3 of the slot. A copy entry holds channels 3g to 3g+2 of one pair,
+// already turned so that field b is the word of bank b, with the slot word
+// of channel 3g. Channel 3g+c lies 344·c words further on.
 module sram_snapshot_banks
   import wfd_pkg::*;
 (
   input  logic                clk,
   input  logic                rst,
 
-  // copy entries: END, firing, pair, channel group, four sample pairs
+  // copy entries: END, bank mask, q mod 3, slot word, three sample pairs
   input  logic                copy_valid,
-  output logic                copy_ready,
-  input  logic [146:0]        copy_data,
+  output logic                copy_hold,
+  input  logic [120:0]        copy_data,
   output logic                copy_done,
 
   // block reads: firing, channel, block of the record, pairs
@@ -38,188 +39,130 @@ module sram_snapshot_banks
   output logic                reader_error
 );
 
-  localparam int QUEUE_DEPTH   = 16;
   localparam int READ_CREDITS  = 8;
-  localparam int SLOT_WORDS    = 86;
   localparam int SETTLE_CYCLES = 8;
 
   function automatic logic [1:0] mod3(input logic [5:0] value);
     return 2'(value % 6'd3);
   endfunction
 
-  // 86·x and q div 3 as shifts and adds, (q·171) >> 9 being exact for q < 256
+  // (a + b) mod 3 of values below 3 as a table, which keeps it out of the
+  // carry chains
+  function automatic logic [1:0] add3(input logic [1:0] a, input logic [1:0] b);
+    case ({a, b})
+      4'h1, 4'h4, 4'hA: return 2'd1;
+      4'h2, 4'h5, 4'h8: return 2'd2;
+      default:          return 2'd0;
+    endcase
+  endfunction
+
+  // 86·x as shifts and adds
   function automatic logic [20:0] times86(input logic [20:0] x);
     return (x << 6) + (x << 4) + (x << 2) + (x << 1);
   endfunction
 
-  function automatic logic [6:0] third(input logic [7:0] q);
-    return 7'(((16'(q) << 7) + (16'(q) << 5) + (16'(q) << 3) + (16'(q) << 1) + 16'(q)) >> 9);
+  // Slot word of channel 3g+c from that of channel 3g, 4·86 words a channel
+  function automatic logic [18:0] channel_offset(input logic [1:0] c);
+    case (c)
+      2'd1:    return 19'd344;
+      2'd2:    return 19'd688;
+      default: return 19'd0;
+    endcase
   endfunction
 
   // -------------------------------------------------------------------------
-  // Copy entry, split into four addressed words
+  // Copy entry, one word per bank
   // -------------------------------------------------------------------------
-  // The four channels of an entry fall on all three banks, two on one of
-  // them. The second word of a bank goes to that bank's second queue, so
-  // each queue takes at most one word a cycle. Copy words have no order
-  // among themselves.
   typedef struct packed {
-    logic [1:0]  bank;
-    logic        lane;
-    logic [20:0] address;
+    logic [18:0] offset;
     logic [31:0] data;
   } copy_word_t;
 
-  logic                   stage_valid;
-  logic                   stage_last;
-  copy_word_t [3:0]       stage_word;
-  logic [2:0][1:0]        stage_used;
-  logic [2:0][1:0][1:0]   stage_select;
-  logic                   stage_take;
-  logic                   stage_room;
-  logic [2:0][1:0][4:0]   queue_count;
+  logic             entry_take;
+  logic             entry_end;
+  logic [2:0]       entry_mask;
+  logic [1:0]       entry_residue;
+  logic [18:0]      entry_base;
+  copy_word_t [2:0] arrival;
+
+  assign entry_take    = copy_valid && !copy_hold;
+  assign entry_end     = entry_take && copy_data[120];
+  assign entry_mask    = copy_data[119:117];
+  assign entry_residue = copy_data[116:115];
+  assign entry_base    = copy_data[114:96];
 
   always_comb begin
-    stage_room = 1'b1;
     for (int b = 0; b < 3; b++) begin
-      logic [1:0]      used;
-      logic [1:0][4:0] count;
-      used  = stage_used[b];
-      count = queue_count[b];
-      for (int l = 0; l < 2; l++)
-        if (used[l] && count[l] == 5'(QUEUE_DEPTH)) stage_room = 1'b0;
-    end
-  end
-
-  assign stage_take = stage_valid && !stage_last && stage_room;
-  assign copy_ready = !stage_valid || stage_take;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= 1'b0;
-      stage_last  <= 1'b0;
-    end else if (copy_valid && copy_ready) begin
-      logic [4:0]  firing;
-      logic [9:0]  pair;
-      logic [2:0]  group;
-      logic [20:0] base;
-      logic [1:0]  pair_mod3;
-      logic [2:0]  seen;
-      logic [2:0][1:0]      used;
-      logic [2:0][1:0][1:0] select;
-      firing      = copy_data[145:141];
-      pair        = copy_data[140:131];
-      group       = copy_data[130:128];
-      base        = times86(21'({firing, group, 2'b00, pair[9:8]})) + 21'(third(pair[7:0]));
-      pair_mod3   = 2'(pair[7:0] % 8'd3);
-      seen        = '0;
-      used        = '0;
-      select      = stage_select;
-      stage_valid <= 1'b1;
-      stage_last  <= copy_data[146];
-      for (int c = 0; c < 4; c++) begin
-        logic [1:0]      bank;
-        copy_word_t      word;
-        logic [1:0]      used_row;
-        logic [1:0][1:0] select_row;
-        bank          = mod3(6'({group, 2'(c)}) + 6'(pair_mod3));
-        word.bank     = bank;
-        word.lane     = seen[bank];
-        word.address  = SRAM_SNAP_BASE | (base + 21'(c * 4 * SLOT_WORDS));
-        word.data     = copy_data[32*c +: 32];
-        stage_word[c] <= word;
-
-        // Rows are copied out and back, because Icarus cannot select
-        // within an element picked by a variable
-        used_row               = used[bank];
-        select_row             = select[bank];
-        used_row[seen[bank]]   = 1'b1;
-        select_row[seen[bank]] = 2'(c);
-        used[bank]             = used_row;
-        select[bank]           = select_row;
-        seen[bank]             = 1'b1;
-      end
-      stage_used   <= used;
-      stage_select <= select;
-    end else if (stage_take) begin
-      stage_valid <= 1'b0;
-    end else if (stage_valid && stage_last && copy_done) begin
-      stage_valid <= 1'b0;
-      stage_last  <= 1'b0;
+      logic [1:0] channel;
+      case (entry_residue)
+        2'd1:    channel = add3(2'(b), 2'd2);
+        2'd2:    channel = add3(2'(b), 2'd1);
+        default: channel = 2'(b);
+      endcase
+      arrival[b].offset = entry_base + channel_offset(channel);
+      arrival[b].data   = copy_data[32*b +: 32];
     end
   end
 
   // -------------------------------------------------------------------------
-  // Write queues, two per bank in LUT RAM
+  // Write queues, two words per bank
   // -------------------------------------------------------------------------
-  logic [2:0][1:0][3:0]   queue_write;
-  logic [2:0][1:0][3:0]   queue_read;
-  logic [2:0][1:0]        queue_push;
-  logic [2:0][1:0]        queue_pop;
-  logic [2:0]             pop_lane;
-  logic [2:0]             turn;
-  logic [2:0]             write_request;
-  logic [2:0][52:0]       write_head;
+  // The FIFO holds its entry while any queue is full, so a queue never
+  // gets a word without room for it, and the hold depends on registers
+  // only. A bank that waits holds up the others by two entries at most.
+  logic [2:0]       queue_waiting;
+  logic [2:0]       queue_full;
+  logic [2:0]       write_request;
+  copy_word_t [2:0] write_head;
 
-  logic [2:0][1:0][52:0] queue_head;
+  assign copy_hold = |queue_full;
 
-  assign queue_push = stage_take ? stage_used : '0;
+  for (genvar b = 0; b < 3; b++) begin : g_queue
+    copy_word_t head;
+    copy_word_t next;
+    logic [1:0] count;
+    logic       pop;
+    logic       push;
 
-  for (genvar b = 0; b < 3; b++) begin : g_bank
-    for (genvar l = 0; l < 2; l++) begin : g_lane
-      logic [52:0] memory [QUEUE_DEPTH];
+    assign push = entry_take && entry_mask[b];
+    assign pop  = (count != '0) && port_ready[b];
 
-      always_ff @(posedge clk) begin
-        if (queue_push[b][l])
-          memory[queue_write[b][l]] <= {stage_word[stage_select[b][l]].address,
-                                        stage_word[stage_select[b][l]].data};
-      end
-
-      assign queue_head[b][l] = memory[queue_read[b][l]];
-    end
-  end
-
-  for (genvar b = 0; b < 3; b++) begin : g_count
     always_ff @(posedge clk) begin
-      if (rst) begin
-        queue_write[b] <= '0;
-        queue_read[b]  <= '0;
-        queue_count[b] <= '0;
-        turn[b]        <= '0;
-      end else begin
-        for (int l = 0; l < 2; l++) begin
-          if (queue_push[b][l]) queue_write[b][l] <= queue_write[b][l] + 1'b1;
-          if (queue_pop[b][l])  queue_read[b][l]  <= queue_read[b][l] + 1'b1;
-          queue_count[b][l] <= queue_count[b][l] + 5'(queue_push[b][l]) - 5'(queue_pop[b][l]);
-        end
-        if (queue_pop[b] != '0) turn[b] <= !pop_lane[b];
-      end
+      if (count == 2'd0 || (count == 2'd1 && pop)) head <= arrival[b];
+      else if (pop)                                head <= next;
+      if (push) next <= arrival[b];
+      if (rst) count <= '0;
+      else     count <= count + 2'(push) - 2'(pop);
     end
 
-    // The two queues of a bank take turns
-    always_comb begin
-      logic [1:0] waiting;
-      waiting          = {queue_count[b][1] != '0, queue_count[b][0] != '0};
-      pop_lane[b]      = waiting[turn[b]] ? turn[b] : !turn[b];
-      write_request[b] = waiting != '0;
-      write_head[b]    = queue_head[b][pop_lane[b]];
-    end
+    assign write_head[b]    = head;
+    assign queue_waiting[b] = (count != '0);
+    assign queue_full[b]    = (count == 2'd2);
+    assign write_request[b] = queue_waiting[b];
   end
 
   // -------------------------------------------------------------------------
   // Copy done
   // -------------------------------------------------------------------------
+  logic       end_seen;
   logic [3:0] settle;
 
   always_ff @(posedge clk) begin
     copy_done <= 1'b0;
     if (rst) begin
-      settle <= '0;
-    end else if (stage_valid && stage_last && queue_count == '0 && settle == '0 && !copy_done) begin
-      settle <= 4'(SETTLE_CYCLES);
-    end else if (settle != '0) begin
-      settle <= settle - 1'b1;
-      if (settle == 4'd1) copy_done <= 1'b1;
+      end_seen <= 1'b0;
+      settle   <= '0;
+    end else begin
+      if (entry_end) end_seen <= 1'b1;
+      if (end_seen && queue_waiting == '0 && settle == '0 && !copy_done) begin
+        settle <= 4'(SETTLE_CYCLES);
+      end else if (settle != '0) begin
+        settle <= settle - 1'b1;
+        if (settle == 4'd1) begin
+          copy_done <= 1'b1;
+          end_seen  <= 1'b0;
+        end
+      end
     end
   end
 
@@ -243,7 +186,7 @@ module sram_snapshot_banks
   logic [2:0][31:0]  merge_data;
 
   function automatic logic [1:0] physical(input logic [1:0] virtual_bank, input logic [1:0] by);
-    return mod3(6'(virtual_bank) + 6'(by));
+    return add3(virtual_bank, by);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -258,8 +201,8 @@ module sram_snapshot_banks
     for (int b = 0; b < 3; b++) begin
       port_valid[b]      = write_request[b];
       port_write[b]      = write_request[b];
-      port_address[b]    = 21'(write_head[b] >> 32);
-      port_write_data[b] = 36'(32'(write_head[b]));
+      port_address[b]    = SRAM_SNAP_BASE | 21'(write_head[b].offset);
+      port_write_data[b] = 36'(write_head[b].data);
     end
     for (int v = 0; v < 3; v++) begin
       logic [1:0] b;
@@ -274,8 +217,6 @@ module sram_snapshot_banks
   end
 
   always_comb begin
-    queue_pop = '0;
-    for (int b = 0; b < 3; b++) queue_pop[b] = 2'(write_request[b] && port_ready[b]) << pop_lane[b];
     for (int v = 0; v < 3; v++) begin
       logic [1:0] b;
       b = physical(2'(v), rotate);

@@ -77,8 +77,8 @@ module sram_subsystem
   input  frame_flags_t                snap_frame_flags,
   output logic                        record_read,
   output logic [10:0]                 record_index,
-  output logic [2:0]                  record_group,
-  input  logic [3:0][31:0]            record_words,
+  output logic [3:0]                  record_group,
+  input  logic [2:0][31:0]            record_words,
 
   input  logic                        host_reset_request,
   input  logic                        scan_start,

@@ -162,8 +162,8 @@ module wfd_top
   logic                         snapshot_request;
   logic                         record_read, copy_start, copy_abort, copy_done;
   logic [10:0]                  record_index;
-  logic [2:0]                   record_group;
-  logic [3:0][31:0]             record_words;
+  logic [3:0]                   record_group;
+  logic [2:0][31:0]             record_words;
   logic [11:0]                  record_length;
   logic [4:0]                   copy_firing;
   logic [FRAME_W-1:0]           frame_closed_number;

@@ -40,8 +40,8 @@ module tb_record_buffers;
 
   logic                                 snap_read      = 1'b0;
   logic [10:0]                          snap_index     = '0;
-  logic [2:0]                           snap_group     = '0;
-  logic [3:0][31:0]                     snap_words;
+  logic [3:0]                           snap_group     = '0;
+  logic [2:0][31:0]                     snap_words;
 
   record_buffers dut (
     .clk_img            (clk),
@@ -332,16 +332,16 @@ module tb_record_buffers;
       end
 
       // The snapshot path reads the first pairs through the lane 0 ports,
-      // four channels a cycle
+      // three channels a cycle
       snap_read <= 1'b1;
       for (int s = 0; s <= length - 2 && s < 32; s += 2) begin
-        for (int g = 0; g < 8; g++) begin
+        for (int g = 0; g < 11; g++) begin
           snap_index      <= 11'(s);
-          snap_group      <= 3'(g);
+          snap_group      <= 4'(g);
           snap_valid[0]   <= 1'b1;
           snap_record[0]  <= k;
           snap_sample[0]  <= s;
-          snap_channel[0] <= 4 * g;
+          snap_channel[0] <= 3 * g;
           @(posedge clk);
         end
       end
@@ -372,7 +372,7 @@ module tb_record_buffers;
     if (snap_valid[5]) begin
       int length;
       length = int'(tag_field(snap_record[5], 8));
-      for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < 3 && snap_channel[5] + c < NUM_CHANNELS; c++) begin
         int at;
         at = record_base[snap_record[5]] + (snap_channel[5] + c) * length + snap_sample[5];
         if (snap_words[c] !== {data[at + 1], data[at]}) begin

@@ -75,8 +75,8 @@ module tb_snapshot;
   logic [15:0]                 snap_frame_flags = '0;
   logic                        record_read;
   logic [10:0]                 record_index;
-  logic [2:0]                  record_group;
-  logic [3:0][31:0]            record_words;
+  logic [3:0]                  record_group;
+  logic [2:0][31:0]            record_words;
   logic                        frame_read_start = 1'b0;
   logic [1:0]                  das_valid;
   logic [1:0][COL_W-1:0]       das_column;
@@ -332,22 +332,58 @@ module tb_snapshot;
   logic [15:0]      records [$];
   int               record_base = 0;
   int               record_length = 16;
-  logic [3:0][13:0] read_delay;
+  logic [3:0][14:0] read_delay;
   int               copy_record = 0;
 
   function automatic logic [15:0] sample(input int firing, input int channel, input int index);
-    if (index >= record_length) return '0;
+    if (index >= record_length || channel >= 32) return '0;
     return records[record_base + (firing * 32 + channel) * record_length + index];
   endfunction
 
   always @(posedge clk_img) begin
     read_delay <= {read_delay[2:0], {record_index, record_group}};
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < 3; c++) begin
       int channel;
       int index;
-      channel = 4 * int'(read_delay[3][2:0]) + c;
-      index   = int'(read_delay[3][13:3]);
+      channel = 3 * int'(read_delay[3][3:0]) + c;
+      index   = int'(read_delay[3][14:4]);
       record_words[c] <= {sample(copy_record, channel, index + 1), sample(copy_record, channel, index)};
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Copy writes against the records
+  // -------------------------------------------------------------------------
+  // Every copy write is traced back from its bank and word to the firing,
+  // channel and pair that the snapshot layout places there.
+  int copy_writes       = 0;
+  int copy_write_errors = 0;
+
+  always @(posedge clk_sram) begin
+    for (int b = 0; b < 3; b++) begin
+      if (dut.copy_port_valid[b] && dut.copy_port_ready[b] && dut.copy_port_write[b]) begin
+        int          offset;
+        int          slot;
+        int          channel;
+        int          pair;
+        int          index;
+        logic [31:0] want;
+        offset  = int'(dut.copy_port_address[b]) - int'(SRAM_SNAP_BASE);
+        slot    = offset / 86;
+        channel = (slot / 4) % 32;
+        pair    = 3 * (offset % 86) + (b + 3 - channel % 3) % 3;
+        index   = 512 * (slot % 4) + 2 * pair;
+        want    = {sample(slot / 128, channel, index + 1), sample(slot / 128, channel, index)};
+        copy_writes++;
+        if (offset < 0 || slot >= 4096 || pair >= 256 || index >= record_length ||
+            dut.copy_port_data[b][31:0] !== want) begin
+          copy_write_errors++;
+          if (copy_write_errors <= 5)
+            $display("copy write bank %0d word %06h: %08h, want firing %0d channel %0d sample %0d %08h",
+                     b, dut.copy_port_address[b], dut.copy_port_data[b][31:0], slot / 128, channel,
+                     index, want);
+        end
+      end
     end
   end
 
@@ -515,8 +551,10 @@ module tb_snapshot;
 
   task automatic capture(input int length, input int frame, input int generation, input int flags);
     bit seen_request;
-    record_length = length;
-    seen_request  = 1'b0;
+    record_length     = length;
+    seen_request      = 1'b0;
+    copy_writes       = 0;
+    copy_write_errors = 0;
     fork
       begin
         control(32'h1);
@@ -562,6 +600,10 @@ module tb_snapshot;
     wait_until(0, 3, "state held");
     check(int'(snap_status[31:16]) == 1024 * ((length + 511) / 512),
           $sformatf("%0d blocks held", snap_status[31:16]));
+    check(copy_write_errors == 0, $sformatf("copy writes against the records, %0d wrong",
+                                            copy_write_errors));
+    check(copy_writes == 512 * length, $sformatf("%0d copy writes for %0d pairs", copy_writes,
+                                                 512 * length));
   endtask
 
   // -------------------------------------------------------------------------

@@ -81,7 +81,7 @@ Targets are the specification's and have not been eased.
 | Slips and retrains (R2, R16) | a dropped DCO word and a lost ECLK edge flag their frame and retrain that ADC through its own reset with `ADC_RESET`; a slip after a frame's last word flags that frame | `make tb-ci`, cases `adc_slip` and `slip_last_firing` |
 | Retry after an eth reset (R10) | the retry is answered from the stored response and eth is reset once | `make tb-ci`, case `eth_retry` |
 | Peak hold against the model (R11, R14) | type 3 packets equal the model's after several frames, flagged-frame rule and fold counts, fold abandoned at a host sram reset | `tests/unit/peak` |
-| Snapshot copy and readout (R4, R7) | 600-sample records copied at 3.99 words per img cycle and read back as type 4 blocks, also with passes running | `tests/unit/peak` |
+| Snapshot copy and readout (R4, R7) | 600-sample records copied at 2.90 words per img cycle, every copy write and the type 4 blocks read back against the records, also with passes running | `tests/unit/peak` |
 | Configuration flash port (R3, R17, R18) | golden image and jump page refused with nothing sent, a partly written or corrupt address record gives the defaults, the reload pulse follows its response; 16 planted bugs caught | `tests/unit/flash` |
 | MDIO and UDP checksums | clause-22 read and write; valid transmit checksums, bad received checksums dropped and counted | `tests/unit/eth` |
 | Model and sign-off tests | 92 model tests and 29 sign-off tests passed, the hold and endpoint-group report among them | `make model-test` |
