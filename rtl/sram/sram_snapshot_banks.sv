@@ -94,13 +94,18 @@ module sram_snapshot_banks
   always_comb begin
     for (int b = 0; b < 3; b++) begin
       logic [1:0] channel;
+      copy_word_t word;
       case (entry_residue)
         2'd1:    channel = add3(2'(b), 2'd2);
         2'd2:    channel = add3(2'(b), 2'd1);
         default: channel = 2'(b);
       endcase
-      arrival[b].offset = entry_base + channel_offset(channel);
-      arrival[b].data   = copy_data[32*b +: 32];
+
+      // Whole elements only, because Icarus cannot assign a field of one
+      // picked by a variable
+      word.offset = entry_base + channel_offset(channel);
+      word.data   = copy_data[32*b +: 32];
+      arrival[b]  = word;
     end
   end
 
