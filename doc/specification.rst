@@ -1716,6 +1716,9 @@ Unit                From, to      Synchronizer             Bound     Data
                     eth                                              control and error
 ``eth_port``        rgmii_rx,     ``sync_bit``             8         receive clock toggle for
                     eth                                              the clock monitor
+``eth_port``        rgmii_rx,     ``sync_bit``             8         frame being received, so
+                    eth                                              that a frame cut by a
+                                                                     receive reset is counted
 ``eth_port``        pin, eth      ``sync_bit``             8         ``eth_intn``
 ``eth_port``        pin, eth      ``sync_bit``             8         ``eth_mdio`` read data
 ``clock_reset``     eth, ref      ``sync_bit``             25        host img reset level
@@ -1890,7 +1893,11 @@ power-up. The other ADCs keep imaging, and SYNC restarts only the test ramp.
 After any reset of img the clock is treated as absent in the same way, so
 training waits until the strobe has been present for 1 ms. ``adc_lost`` is
 not set in that time unless the strobe is missing for 90 cycles, because
-only a real loss of the clock is reported as one. A record of an ADC that is
+only a real loss of the clock is reported as one. A reset of img by a loss
+of lock of PLL A after its first lock is such a loss, because only a stopped
+reference unlocks it and the ADCs sample on that reference. Every ADC is then
+reported lost, and counted in ``ADC_LOSSES``, from the end of the reset
+until its strobe has been present for 1 ms. A record of an ADC that is
 not ready has ``ADC_LOST`` while the ADC's ``adc_lost`` is set and
 ``ADC_RESET`` otherwise, with bit 8+n in both cases.
 

@@ -274,9 +274,10 @@ Case                        Frames  Record  Content
                                             40 µs in firing 6 of frame 1
 ``eth_retry``               4       112     the response to an eth reset lost
                                             and the request retried
-``throttled_link``          8       112     a 64-word register read repeated
-                                            at line rate for 600 µs from frame
-                                            1
+``throttled_link``          8       112     a 64-word register read and an ARP
+                                            request, each sent so that its
+                                            answer is ready as the frame ahead
+                                            of it ends, for 600 µs from frame 1
 ``ref_stop``                12      112     ``ref_clk`` stopped for 3 µs in
                                             firing 10 of frame 1
 ``domain_resets``           18      112     host resets of adc2, sram, eth and
@@ -677,11 +678,15 @@ Command                         Action
                                 count when n is ``*``
 ``TRIGGER_PERIOD n``            from now on, expect every trigger n ref cycles
                                 after the one before, checked at ``END``
-``FLOOD n [mixed]``             read 64 registers, then for n µs send that
+``FLOOD n [mixed|paced]``       read 64 registers, then for n µs send that
                                 request again as soon as the line is free, or
                                 with ``mixed`` that request, an echo request of
                                 1,400 data bytes and an ARP request in turn.
-                                Every answer goes out ahead of image packets
+                                With ``paced``, send that request and an ARP
+                                request at set times after the end of each
+                                register response (section 6.7), and then
+                                expect ``TX_DROPPED`` not to be zero. Every
+                                answer goes out ahead of image packets
 ``CUT_RX n``                    hold ``eth_rxc`` low for n µs from 300 ns
                                 after the start of the next frame to the device
 ``LOSS_WITHIN adc n``           expect the device's loss report of the ADC
@@ -804,24 +809,25 @@ Retry of an eth reset (R10)  ``eth_retry``           response dropped, the retry
                                                      answered from the stored
                                                      response, eth reset exactly
                                                      once, addresses kept
-Throttled host link (R8)     ``throttled_link``      600 µs of repeated requests       passes, CI, but no packet is
-                                                     ahead of image packets, every     dropped because the link
-                                                     trigger on its period, lost       never congests, so the drop
-                                                     packets equal ``TX_DROPPED``      and count are not exercised
-Reset of each domain alone   ``domain_resets``       adc2, sram, eth, rgmii_rx and     fails, release (10 minutes):
-in mid-traffic                                       img in turn, with the results of  the adc2 and rgmii_rx resets
-                                                     specification section 16, and     fail, and after the img reset
-                                                     the reset counts of every domain  the ADCs are flagged
-                                                                                       ``ADC_LOST``. The commit and
-                                                                                       images after it pass, as do
-                                                                                       the sram and eth resets
+Throttled host link (R8)     ``throttled_link``      600 µs of answers that leave the  passes, CI
+                                                     link no gap (section 6.7), image
+                                                     packets dropped, lost packets
+                                                     equal ``TX_DROPPED``, every
+                                                     trigger on its period
+Reset of each domain alone   ``domain_resets``       adc2, sram, eth, rgmii_rx and     passes, release (9 minutes)
+in mid-traffic                                       img in turn, with the results of
+                                                     specification section 16, the
+                                                     frame cut by the rgmii_rx reset
+                                                     in ``RX_ERRORS``, and the reset
+                                                     counts of every domain
 Access in the first cycle    ``domain_resets``       every FIFO write side and         passes, release: 75 of 75
 after each reset                                     handshake source ready in the     releases ready (section 6.8)
                                                      first cycle after its reset
 Reference stopped            ``ref_stop``            every other domain reset, the     passes, release
-                                                     ref domain not, stored response
-                                                     and addresses kept, recovery
-                                                     without a host reset
+                                                     ref domain not, every ADC lost,
+                                                     stored response and addresses
+                                                     kept, recovery without a host
+                                                     reset
 Peak-hold write in flight    ``tests/unit/peak``     fold abandoned and counted,       unit level (6.9), top level
 at a sram reset                                      contents kept                     not built
 Peak hold over a clock loss  ``tests/unit/peak``     held image and ``PEAK_COUNTS``    unit level (6.9), top level
@@ -908,12 +914,19 @@ per second with the models alone and at about 4.5 µs per second with
 time, about 3.5 minutes, on ADC training (0.64 ms) and on writing the
 settings.
 
-The device cannot be made to drop image packets from the pins. It answers
-at most one request of each kind at a time and drops the others, so a
-flood of requests leaves gaps in which the image packets of the small CI
-grid are sent. ``throttled_link`` therefore checks only that no packet is
-dropped while the link has room and that imaging keeps its period, and the
-drop and its count in ``TX_DROPPED`` are not exercised at top level.
+The device answers one request of each kind at a time and drops the
+others, so a flood of requests sent as fast as the line allows leaves gaps
+in which the image packets are sent. A host that times its requests closes
+the gaps. At the end of each register response the ``paced`` flood asks for
+the next ARP reply 100 byte times later and for the register response after
+next 395 byte times later, so that one of the two is ready whenever the
+frame ahead of it ends and the link carries 338 and 84 byte times in turn.
+With ``starve_images`` of ``tests/unit/eth``, run alone with each offset,
+the link stayed full with the request sent 370, 380, 389 or 420 byte times
+after the end of a response and not with 360 or 430. The image packets then
+wait past
+the drop time of 100 µs and are dropped and counted, except the two that
+the packet buffer already holds.
 
 6.8 Runs
 --------
@@ -1035,6 +1048,31 @@ specification section 16. ``ref_stop`` on commit bae624d passes 43 of its
 lost when the reference stops. Since the retrain fix the ADC monitor,
 held in reset with img, reports the ADCs as reset, not lost. The case
 passed all 44 checks before that fix.
+
+Three changes then closed the remaining misses. A frame that a receive
+reset cuts is counted in ``RX_ERRORS`` in eth, where ``mac_rx``'s frame
+level is synchronized and sampled as the receive reset begins, since the
+receive domain itself is reset. A loss of lock of PLL A after its first lock
+marks every ADC lost once img leaves reset (specification section 16.2). A
+write of the device addresses applies once its response has left. The
+cases below were run one at a time with ``tb/run_case.sh`` on the testbench
+built by ``TB_THREADS=2 tb/build.sh`` from the worktree of these changes on
+top of commit 5787a2a, on a machine with a load average of about 8.
+
+========================  =======  =======  ==========================================
+Case                      Passed   Failed   Wall
+========================  =======  =======  ==========================================
+``domain_resets``         68       0        530 s, ``RX_ERRORS`` 1 after the cut
+``ref_stop``              44       0        394 s, frame 1 flagged 0x0F31
+``throttled_link``        32       0        276 s, 4 packets dropped, ``TX_DROPPED`` 4
+``adc_clock_loss``        32       0        235 s
+``adc_slip``              31       0        203 s
+``slip_last_firing``      25       0        180 s
+``eth_retry``             24       0        166 s
+========================  =======  =======  ==========================================
+
+The other CI cases (``ci_points``, ``ci_commit``, ``latency_t0``) were not
+run on these changes.
 
 6.9 Peak-Hold and Snapshot Unit Tests
 -------------------------------------

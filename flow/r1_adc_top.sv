@@ -74,6 +74,7 @@ module r1_adc_top
   adc_capture u_capture (
     .clk_img           (clk_img),
     .rst_img           (rst_img),
+    .reference_lost    (1'b0),
     .adc_dco           (adc_dco),
     .adc_fco           (adc_fco),
     .adc_data          (adc_data),

@@ -15,6 +15,7 @@ module adc_capture
 ) (
   input  logic                     clk_img,
   input  logic                     rst_img,
+  input  logic                     reference_lost,
 
   // ADC pins
   input  logic [3:0]               adc_dco,
@@ -89,6 +90,7 @@ module adc_capture
   // back to it leaves from a register, so no path crosses the die twice.
   for (genvar n = 0; n < 4; n++) begin : g_adc
     logic                    rst_local;
+    logic                    reference_lost_local;
     logic                    checks_local, arm_local, disarm_local;
     logic [2:0]              arm_phase_local;
     logic                    adjust_local;
@@ -120,19 +122,20 @@ module adc_capture
     (* keep *) always_ff @(posedge clk_img) rst_local <= rst_img;
 
     (* keep *) always_ff @(posedge clk_img) begin
-      edge_stop_local     <= edge_stop[n];
-      divider_reset_local <= divider_reset[n];
-      command_send_local  <= command_send[n];
-      command_local       <= command;
-      checks_local        <= checks_active[n];
-      arm_local           <= arm[n];
-      disarm_local        <= disarm[n];
-      arm_phase_local     <= arm_phase;
-      adjust_local        <= label_adjust[n];
-      delta_local         <= label_delta;
-      delta_plus_one      <= delta_local + 1'b1;
-      reset_request_local <= adc_reset_request[n];
-      restart_local       <= restart[n];
+      edge_stop_local      <= edge_stop[n];
+      divider_reset_local  <= divider_reset[n];
+      command_send_local   <= command_send[n];
+      command_local        <= command;
+      checks_local         <= checks_active[n];
+      arm_local            <= arm[n];
+      disarm_local         <= disarm[n];
+      arm_phase_local      <= arm_phase;
+      adjust_local         <= label_adjust[n];
+      delta_local          <= label_delta;
+      delta_plus_one       <= delta_local + 1'b1;
+      reset_request_local  <= adc_reset_request[n];
+      restart_local        <= restart[n];
+      reference_lost_local <= reference_lost;
     end
 
     // img phase, one of five
@@ -177,18 +180,19 @@ module adc_capture
       .LOSS_CYCLES    (LOSS_CYCLES),
       .PRESENT_CYCLES (PRESENT_CYCLES)
     ) u_monitor (
-      .clk         (clk_img),
-      .rst         (rst_local),
-      .strobe_seen (strobe_seen[n]),
-      .absent      (absent[n]),
-      .lost        (adc_lost[n]),
-      .loss_event  (loss_event[n]),
-      .phase_now   (phase_count),
-      .arm         (arm_local),
-      .arm_phase   (arm_phase_local),
-      .disarm      (disarm_local),
-      .word_count  (word_count[n]),
-      .count_fault (count_fault[n])
+      .clk            (clk_img),
+      .rst            (rst_local),
+      .reference_lost (reference_lost_local),
+      .strobe_seen    (strobe_seen[n]),
+      .absent         (absent[n]),
+      .lost           (adc_lost[n]),
+      .loss_event     (loss_event[n]),
+      .phase_now      (phase_count),
+      .arm            (arm_local),
+      .arm_phase      (arm_phase_local),
+      .disarm         (disarm_local),
+      .word_count     (word_count[n]),
+      .count_fault    (count_fault[n])
     );
 
     // One strobe per upset. The trainer takes a few cycles to withdraw

@@ -11,6 +11,7 @@ module adc_monitor
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               reference_lost,
 
   input  logic               strobe_seen,
   output logic               absent,
@@ -58,7 +59,15 @@ module adc_monitor
         loss_event <= !absent;
       end
 
-      if (!absent) begin
+      // The reference, and with it the ADC clock, stopped while img was in
+      // reset
+      if (reference_lost) begin
+        absent     <= 1'b1;
+        lost       <= 1'b1;
+        loss_event <= !lost;
+      end
+
+      if (!absent || reference_lost) begin
         present <= '0;
       end else if (silence > SILENCE_W'(GAP_LIMIT)) begin
         present <= '0;

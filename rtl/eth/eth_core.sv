@@ -77,6 +77,7 @@ module eth_core
   logic        mac_valid;
   logic [10:0] mac_word;
   logic        mac_ready;
+  logic        rx_receiving;
 
   mac_rx u_mac_rx (
     .clk       (clk_rx),
@@ -86,7 +87,8 @@ module eth_core
     .rx_data   (rx_data),
     .out_valid (mac_valid),
     .out_word  (mac_word),
-    .out_ready (mac_ready)
+    .out_ready (mac_ready),
+    .receiving (rx_receiving)
   );
 
   logic        rx_reset_at_eth;
@@ -98,6 +100,27 @@ module eth_core
     .clk (clk_eth), .rst (rst_eth), .d (rst_rx), .q (rx_reset_at_eth));
 
   assign rx_fifo_rd_rst = rst_eth || rx_reset_at_eth;
+
+  // Frame cut by a receive reset
+  // Outside an eth reset the receive domain is reset only while eth_rxc is
+  // absent. mac_rx then holds its last state, so the frame it was receiving
+  // is counted as an error here, where no receive reset clears the count.
+  logic rx_receiving_at_eth;
+  logic rx_reset_seen;
+  logic rx_cut;
+
+  sync_bit u_rx_receiving_sync (
+    .clk (clk_eth), .rst (rst_eth), .d (rx_receiving), .q (rx_receiving_at_eth));
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      rx_reset_seen <= 1'b1;
+      rx_cut        <= 1'b0;
+    end else begin
+      rx_reset_seen <= rx_reset_at_eth;
+      rx_cut        <= rx_reset_at_eth && !rx_reset_seen && rx_receiving_at_eth;
+    end
+  end
 
   ram_fifo #(
     .WIDTH      (11),
@@ -255,8 +278,9 @@ module eth_core
     .source_mac         (source_mac),
     .source_ip          (source_ip),
     .source_port        (source_port),
-    .rx_good           (rx_good),
-    .rx_bad            (rx_bad),
+    .rx_good            (rx_good),
+    .rx_bad             (rx_bad),
+    .rx_cut             (rx_cut),
     .image_sent         (image_sent),
     .image_dropped      (image_dropped),
     .startup_valid      (startup_valid),

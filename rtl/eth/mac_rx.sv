@@ -19,7 +19,9 @@ module mac_rx
 
   output logic        out_valid,
   output logic [10:0] out_word,
-  input  logic        out_ready
+  input  logic        out_ready,
+
+  output logic        receiving
 );
 
   typedef enum logic [2:0] {
@@ -54,6 +56,7 @@ module mac_rx
       out_word  <= '0;
       ready_q   <= 1'b0;
       written_q <= 1'b0;
+      receiving <= 1'b0;
       for (int i = 0; i < 4; i++) delay[i] <= '0;
     end else begin
       out_valid <= 1'b0;
@@ -63,8 +66,13 @@ module mac_rx
       written_q <= out_valid;
       if (written_q && !ready_q) lost <= 1'b1;
 
+      // A frame counts as received from its SFD until its end word is
+      // written, so eth can count one that a lost clock cuts short
+      if (out_valid && out_word[9]) receiving <= 1'b0;
+
       case (state)
         IDLE, PREAMBLE: begin
+          if (rx_dv && rx_data == SFD_BYTE) receiving <= 1'b1;
           crc   <= '1;
           count <= '0;
           bad   <= 1'b0;

@@ -30,6 +30,7 @@ module reg_protocol
   // counter events
   input  logic         rx_good,
   input  logic         rx_bad,
+  input  logic         rx_cut,
   input  logic         image_sent,
   input  logic         image_dropped,
 
@@ -112,6 +113,9 @@ module reg_protocol
   logic [15:0]          stored_sum;
   logic [HOLDOFF_W-1:0] holdoff;
   logic                 awake;
+  logic [47:0]          next_mac;
+  logic [31:0]          next_ip;
+  logic                 addresses_apply;
 
   // Local registers
   typedef enum logic [3:0] {
@@ -159,6 +163,8 @@ module reg_protocol
       awake          <= 1'b0;
       device_mac     <= DEFAULT_MAC;
       device_ip      <= DEFAULT_IP;
+      next_mac       <= DEFAULT_MAC;
+      next_ip        <= DEFAULT_IP;
       dest_mac       <= '0;
       dest_ip        <= '0;
       dest_port      <= 16'h5748;
@@ -175,16 +181,25 @@ module reg_protocol
         stored_sum     <= response_sum;
       end
 
+      // A write of the device addresses applies once its response has left,
+      // so the response still comes from the address the request was sent to
+      if (addresses_apply) begin
+        device_mac <= next_mac;
+        device_ip  <= next_ip;
+      end
+
       if (startup_valid) begin
         device_mac <= startup_mac;
         device_ip  <= startup_ip;
+        next_mac   <= startup_mac;
+        next_ip    <= startup_ip;
       end
 
       if (local_write) begin
         case (local_select)
-          L_MAC_HI:      device_mac[47:32] <= local_data[15:0];
-          L_MAC_LO:      device_mac[31:0]  <= local_data;
-          L_IP:          device_ip         <= local_data;
+          L_MAC_HI:      next_mac[47:32]   <= local_data[15:0];
+          L_MAC_LO:      next_mac[31:0]    <= local_data;
+          L_IP:          next_ip           <= local_data;
           L_DEST_MAC_HI: dest_mac[47:32]   <= local_data[15:0];
           L_DEST_MAC_LO: dest_mac[31:0]    <= local_data;
           L_DEST_IP:     dest_ip           <= local_data;
@@ -213,7 +228,7 @@ module reg_protocol
       if (image_sent)    tx_packets <= tx_packets + 1'b1;
       if (image_dropped) tx_dropped <= tx_dropped + 1'b1;
       if (rx_good)       rx_packets <= rx_packets + 1'b1;
-      if (rx_bad)        rx_errors  <= rx_errors + 1'b1;
+      rx_errors <= rx_errors + 32'(rx_bad) + 32'(rx_cut);
     end
   end
 
@@ -525,6 +540,9 @@ module reg_protocol
   assign local_data     = write_word;
   assign mdio_command   = mdio_last;
   assign local_write    = (state == S_ACCESS) && !failed && write_allowed;
+
+  // An eth reset that cuts a request keeps the addresses it had written
+  assign addresses_apply = rst || (state == S_ACT);
 
   // One word result per cycle from the local registers, or on access_done
   always_comb begin

@@ -22,6 +22,7 @@ module clock_reset (
   output logic rst_eth,
   output logic rst_power_up_eth,
   output logic rst_power_up_img,
+  output logic reference_lost,
   output logic pll_locked
 );
 
@@ -172,5 +173,33 @@ module clock_reset (
   reset_sync u_rst_powimg (.clk(clk_img), .arst(power_on_reset),                     .rst(rst_power_up_img));
 
   assign host_reset_eth_at_eth = host_reset_eth;
+
+  // ---------------------------------------------------------------------
+  // Reference loss seen from img
+  // ---------------------------------------------------------------------
+  // Once locked, PLL A loses lock only when the reference stops, and with it
+  // every ADC clock, which img cannot watch while it is held in reset. The
+  // level lasts 15 img cycles past the img reset, so that every ADC monitor
+  // sees it once its own copy of the reset has been released.
+  logic       unlocked_img;
+  logic       locked_once;
+  logic [3:0] lost_hold;
+
+  reset_sync u_lock_view (.clk(clk_img), .arst(!lock_a), .rst(unlocked_img));
+
+  always_ff @(posedge clk_img) begin
+    if (rst_power_up_img) begin
+      locked_once    <= 1'b0;
+      lost_hold      <= '0;
+      reference_lost <= 1'b0;
+    end else begin
+      if (!unlocked_img) locked_once <= 1'b1;
+
+      if (unlocked_img && locked_once) lost_hold <= '1;
+      else if (!rst_img && lost_hold != '0) lost_hold <= lost_hold - 1'b1;
+
+      reference_lost <= lost_hold != '0;
+    end
+  end
 
 endmodule

@@ -79,7 +79,7 @@ module wfd_top
   // =========================================================================
   logic clk_ref, rst_ref, clk_img, rst_img, clk_sram, rst_sram_pll;
   logic clk_eth, clk_eth_90, rst_eth, rst_power_up_eth, rst_power_up_img;
-  logic pll_locked;
+  logic pll_locked, reference_lost;
 
   // Power-on reset from flop initial values, held for 256 ref cycles
   /* verilator lint_off PROCASSINIT */
@@ -131,6 +131,7 @@ module wfd_top
     .rst_eth          (rst_eth),
     .rst_power_up_eth (rst_power_up_eth),
     .rst_power_up_img (rst_power_up_img),
+    .reference_lost   (reference_lost),
     .pll_locked       (pll_locked)
   );
 
@@ -304,6 +305,7 @@ module wfd_top
   ) u_adc_capture (
     .clk_img           (clk_img),
     .rst_img           (rst_img),
+    .reference_lost    (reference_lost),
     .adc_dco           (adc_dco),
     .adc_fco           (adc_fco),
     .adc_data          (adc_data),

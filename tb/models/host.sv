@@ -885,6 +885,60 @@ module host #(
     $display("[%0t] host: flood of %0d requests ended", $time, sent);
   endtask
 
+  // The register response after next and the next ARP reply are asked for
+  // at the end of each register response, so that one of them is ready
+  // whenever the frame ahead of it ends. The link then has no slot for image
+  // packets, which the device must drop and count. The request offset lies
+  // in the middle of the window in which it is taken (370 to 420 byte times
+  // in tests/unit/eth), and without a request in flight one is sent at once.
+  localparam longint PACED_ARP_PS     = 100 * 8_000;
+  localparam longint PACED_REQUEST_PS = 395 * 8_000;
+  localparam longint PACED_FLIGHT_PS  = 400 * 8_000;
+
+  task automatic paced_flood(longint duration_ps);
+    byte unsigned request[$]  = last_request;
+    longint       stop        = $time + duration_ps;
+    longint       arp_due     = $time;
+    longint       request_due = $time;
+    longint       request_at  = -1;
+    int           seen        = flood_responses;
+    int           sent        = 0;
+    logic [31:0]  dropped;
+    logic [15:0]  status;
+
+    flooding = 1'b1;
+    while ($time < stop) begin
+      if (arp_due >= 0 && $time >= arp_due) begin
+        send_arp_request();
+        arp_due = -1;
+      end
+      if (request_due >= 0 && $time >= request_due) begin
+        send_udp(HOST_PORT, REGISTER_PORT, request);
+        request_due = -1;
+        request_at  = $time;
+        sent++;
+      end
+      if (flood_responses != seen) begin
+        seen    = flood_responses;
+        arp_due = $time + PACED_ARP_PS;
+        if (request_at < 0 || $time - request_at >= PACED_FLIGHT_PS) begin
+          send_udp(HOST_PORT, REGISTER_PORT, request);
+          request_at = $time;
+          sent++;
+        end
+        request_due = $time + PACED_REQUEST_PS;
+      end
+      #(8_000);
+    end
+    wait (to_device.size() == 0);
+    #(50_000_000);
+    flooding = 1'b0;
+    $display("[%0t] host: paced flood of %0d requests ended", $time, sent);
+    read_register(REG_TX_DROPPED, dropped, status);
+    check(status == STATUS_OK && dropped != 0,
+          $sformatf("paced flood made the device drop %0d image packets", dropped));
+  endtask
+
   // Reads 64 words, so that the stored response is a long one
   task automatic long_read(input logic [15:0] address);
     logic [31:0] words[$];
@@ -1036,7 +1090,8 @@ module host #(
           if (!numbers(words, 1, argument)) fail({where, ": bad arguments"});
           else begin
             long_read(REG_OFFSET);
-            flood(argument[0] * 1_000_000, words.size() > 2 && words[2] == "mixed");
+            if (words.size() > 2 && words[2] == "paced") paced_flood(argument[0] * 1_000_000);
+            else flood(argument[0] * 1_000_000, words.size() > 2 && words[2] == "mixed");
           end
         end
 

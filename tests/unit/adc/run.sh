@@ -78,6 +78,7 @@ faults=(
   "request_gate|tb_adc_capture|adc/adc_trainer.sv|if (fault_q[n] \|\| (retrain_q[n] && !need[n])) begin|if (fault_q[n] \|\| retrain_q[n]) begin"
   "loss_shown|tb_adc_capture|adc/adc_monitor.sv|      lost    <= 1'b0;|      lost    <= 1'b1;"
   "rejoin|tb_adc_capture|adc/adc_trainer.sv|if (joining[n] && (!running_q \|\| boundary)) begin|if (joining[n]) begin"
+  "reference_loss|tb_adc_capture|adc/adc_monitor.sv|      if (reference_lost) begin|      if (1'b0) begin"
   "late|tb_fire_sequencer|seq/fire_sequencer.sv|assign started = active_run &&|assign started = 1'b0 &&"
   "width|tb_fire_sequencer|seq/fire_sequencer.sv|trigger_left <= next_settings.trigger_width - 1'b1;|trigger_left <= next_settings.trigger_width;"
   "sync_edge|tb_fire_sequencer|seq/fire_sequencer.sv|sample_index + INDEX_W'(2) == sync_target|sample_index + INDEX_W'(1) == sync_target"

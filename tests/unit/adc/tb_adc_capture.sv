@@ -23,6 +23,7 @@ module tb_adc_capture;
   logic        rst_ref = 1'b1;
   logic        rst_img = 1'b1;
   logic        capture_reset = 1'b0;
+  logic        reference_lost = 1'b0;
   logic [31:0] ref_index = '0;
 
   always #12500 ref_clk = ~ref_clk;
@@ -69,6 +70,7 @@ module tb_adc_capture;
   ) dut (
     .clk_img           (clk_img),
     .rst_img           (rst_img || capture_reset),
+    .reference_lost    (reference_lost),
     .adc_dco           (adc_dco),
     .adc_fco           (adc_fco),
     .adc_data          (adc_data),
@@ -675,6 +677,46 @@ module tb_adc_capture;
             frame_seen[rejoin_frame + 1] && frame_flagged[rejoin_frame + 1] == '0,
             $sformatf("%0d rejoins after the img reset, %0d away from a boundary, frame %0d flags %b",
                       rejoins - rejoins_before, rejoin_errors, rejoin_frame + 1,
+                      frame_flagged[rejoin_frame + 1]));
+    end
+
+    // img reset by a stopped reference
+    // The reference stops every ADC clock, so each ADC is shown lost from the
+    // reset until it has been trained again, even though its clock is back
+    // before img leaves reset
+    begin
+      tally_t start_all [4];
+      int     reset_frame, rejoin_frame;
+      bit     lost_all;
+
+      wait_firing(20);
+      upset_expected = '1;
+      reset_frame    = frame_now;
+      for (int n = 0; n < 4; n++) start_all[n] = tally(n);
+      @(posedge clk_img) begin
+        capture_reset  <= 1'b1;
+        reference_lost <= 1'b1;
+      end
+      repeat (20) @(posedge clk_img);
+      capture_reset <= 1'b0;
+      repeat (15) @(posedge clk_img);
+      reference_lost <= 1'b0;
+      repeat (4) @(posedge clk_img);
+      check(adc_lost == 4'hF && adc_ready == 4'h0 && loss_count == 32'd4,
+            $sformatf("after a reference stop every ADC lost (%b) and counted (%0d)", adc_lost,
+                      loss_count));
+      for (int n = 0; n < 4; n++) wait_ready(n, 2000 * US, "retrain after a reference stop");
+      rejoin_frame = frame_now;
+      for (int n = 0; n < 4; n++) check_retrain(n, start_all[n], 1'b1, "retrain after a reference stop");
+      upset_expected = '0;
+      wait_firing(0);
+      wait_firing(0);
+      wait_firing(0);
+
+      lost_all = frame_seen[reset_frame] && frame_lost_flag[reset_frame] == 4'hF;
+      check(lost_all && frame_seen[rejoin_frame + 1] && frame_flagged[rejoin_frame + 1] == '0,
+            $sformatf("frame %0d flagged lost for %b, frame %0d after the rejoin flags %b",
+                      reset_frame, frame_lost_flag[reset_frame], rejoin_frame + 1,
                       frame_flagged[rejoin_frame + 1]));
     end
 

@@ -47,6 +47,9 @@ faults=(
   "udp_length_counted_once@eth/udp_rx.sv@udp_addend <= {7'd0, data, 1'b0};@udp_addend <= {8'd0, data};"
   "packet_sum_bytes_swapped@eth/packet_buffer.sv@addend        <= taken_address[0] ? {8'h00, taken_byte} : {taken_byte, 8'h00};@addend        <= taken_address[0] ? {taken_byte, 8'h00} : {8'h00, taken_byte};"
   "response_sum_not_stored@eth/reg_protocol.sv@        stored_sum     <= response_sum;\n@"
+  "receive_cut_not_counted@eth/eth_core.sv@rx_cut        <= rx_reset_at_eth && !rx_reset_seen && rx_receiving_at_eth;@rx_cut        <= 1'b0;"
+  "addresses_at_once@eth/reg_protocol.sv@assign addresses_apply = rst || (state == S_ACT);@assign addresses_apply = 1'b1;"
+  "image_never_expires@eth/image_tx.sv@if (!dest_set || (expired && raw_type == '0)) begin@if (!dest_set) begin"
 )
 
 plant() {

@@ -24,7 +24,7 @@ verilator --lint-only -Wall -Wno-UNUSEDPARAM --quiet \
   "$rtl/common/wfd_pkg.sv" "$rtl/regs/reg_bank.sv" --top-module reg_bank
 
 # Build and run
-verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1fs \
+verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1fs --output-split-cfuncs 0 \
   --Mdir "$out/obj" -o sim $rtl_files $models \
   "$root/tb/models/tb_pkg.sv" "$root/tb/models/rgmii_phy.sv" \
   "$root/tests/unit/eth/bus_crossing_check.sv" "$root/tests/unit/eth/tb_eth.sv" \

@@ -17,7 +17,9 @@ module tb_eth;
   localparam logic [47:0] VIEW_MAC   = 48'h02_00_00_00_00_20;
   localparam logic [31:0] VIEW_IP    = 32'hC0_A8_0A_05;
   localparam logic [15:0] VIEW_PORT  = 16'h5748;
+  localparam logic [31:0] MOVED_IP   = 32'hC0_A8_0A_63;
   localparam int          HOLDOFF    = 2000;
+  localparam longint      US         = 1_000_000;
 
   // -------------------------------------------------------------------------
   // Scoreboard
@@ -448,13 +450,31 @@ module tb_eth;
   bytes_t to_device[$];
   bit     corrupt_next = 1'b0;
 
+  // eth_rxc is held low for cut_ps once cut_after bytes of the next frame
+  // have been sent, or at once while the line is idle, and the bytes the PHY
+  // sends meanwhile are lost
+  longint cut_ps    = 0;
+  int     cut_after = -1;
+  bit     cut_idle  = 1'b0;
+
   initial begin
     bytes_t line;
     int     gap = 12;
+    int     sent = 0;
     forever begin
+      if (cut_idle && line.size() == 0) begin
+        #(cut_ps);
+        cut_idle = 1'b0;
+      end
+      if (cut_after >= 0 && sent == cut_after && line.size() > 0) begin
+        #(cut_ps);
+        cut_after = -1;
+        line.delete();
+      end
       if (line.size() == 0 && gap >= 12 && to_device.size() > 0) begin
         bytes_t body;
         logic [31:0] fcs;
+        sent = 0;
         body = to_device.pop_front();
         while (body.size() < 60) body.push_back(8'h00);
         fcs = crc32(body);
@@ -484,6 +504,7 @@ module tb_eth;
       if (line.size() > 0) begin
         eth_rxd = line[0][7:4];
         void'(line.pop_front());
+        sent++;
         gap = 0;
       end else begin
         gap++;
@@ -566,6 +587,8 @@ module tb_eth;
   logic [15:0] resp_op, resp_session, resp_seq, resp_address, resp_count, resp_status;
   logic [31:0] resp_words[$];
   bytes_t      resp_payload;
+  logic [31:0] device_ip_now = DEVICE_IP;
+  logic [31:0] resp_source_ip;
 
   // Waits for one UDP frame from the device and checks its headers
   task automatic receive(input logic [47:0] dst_mac, input logic [31:0] dst_ip,
@@ -586,7 +609,8 @@ module tb_eth;
           && get16(f, 12) == 16'h0800, "Ethernet addresses and type");
     check(f[14] == 8'h45 && f[23] == 8'd17 && ip_checksum(f, 14, 20) == 16'h0000,
           "IPv4 header and checksum");
-    check(get32(f, 26) == DEVICE_IP && get32(f, 30) == dst_ip, "IPv4 addresses");
+    resp_source_ip = get32(f, 26);
+    check(get32(f, 26) == device_ip_now && get32(f, 30) == dst_ip, "IPv4 addresses");
     check(get16(f, 34) == src_port && get16(f, 36) == dst_port, "UDP ports");
     check(get16(f, 16) == get16(f, 38) + 16'd20 && int'(get16(f, 16)) + 14 <= f.size(),
           "IPv4 and UDP lengths");
@@ -597,7 +621,7 @@ module tb_eth;
 
   task automatic transact(input bytes_t req, output bit got, input int timeout_us = 40);
     bytes_t p;
-    to_device.push_back(udp_frame(DEVICE_MAC, DEVICE_IP, 16'h5746, req, udp_sum_next));
+    to_device.push_back(udp_frame(DEVICE_MAC, device_ip_now, 16'h5746, req, udp_sum_next));
     udp_sum_next = UDP_SUM_GOOD;
     receive(HOST_MAC, HOST_IP, 16'h5746, HOST_PORT, timeout_us, got, p);
     resp_payload = p;
@@ -1035,6 +1059,141 @@ module tb_eth;
     cut_frames     = 0;
   endtask
 
+  // eth_rxc cuts. A cut longer than 2 us resets the receive domain, and the
+  // frame it cuts is counted in RX_ERRORS once, as is one cut by a shorter
+  // stop, which ends with a bad FCS. A cut between frames counts nothing.
+  task automatic rx_clock_cuts(input logic [15:0] seq);
+    logic [31:0] none[$];
+    logic [31:0] errors;
+    read_words(seq, REG_RX_ERRORS, 1, "read RX_ERRORS before the cuts");
+    errors = resp_words[0];
+
+    cut_ps   = 3_000_000;
+    cut_idle = 1'b1;
+    wait (!cut_idle);
+    repeat (100) @(posedge clk_eth);
+    read_words(seq + 16'd1, REG_RX_ERRORS, 1, "read after a 3 us cut between frames");
+    check(resp_words[0] == errors, $sformatf("cut between frames not counted (%0d)", resp_words[0] - errors));
+
+    cut_after = 30;
+    expect_silence(request(8'd1, 16'h0051, seq + 16'd2, REG_RX_ERRORS, 16'd1, none),
+                   "request cut by a 3 us eth_rxc stop");
+    read_words(seq + 16'd2, REG_RX_ERRORS, 1, "retry after the 3 us cut");
+    check(resp_words[0] == errors + 32'd1,
+          $sformatf("frame cut by a receive reset counted once in RX_ERRORS (%0d)", resp_words[0] - errors));
+
+    cut_ps    = 1_000_000;
+    cut_after = 30;
+    expect_silence(request(8'd1, 16'h0051, seq + 16'd3, REG_RX_ERRORS, 16'd1, none),
+                   "request cut by a 1 us eth_rxc stop");
+    read_words(seq + 16'd3, REG_RX_ERRORS, 1, "retry after the 1 us cut");
+    check(resp_words[0] == errors + 32'd2,
+          $sformatf("frame cut without a receive reset counted once in RX_ERRORS (%0d)",
+                    resp_words[0] - errors - 32'd1));
+  endtask
+
+  // A write of IP is answered from the address it was sent to, and the new
+  // address applies from the next frame
+  task automatic ip_write(input logic [15:0] seq);
+    logic [31:0] none[$];
+    write1(seq, REG_IP, MOVED_IP, 16'd0, "write IP");
+    check(resp_source_ip == DEVICE_IP,
+          $sformatf("IP write answered from 0x%08h, the address it was sent to", resp_source_ip));
+    expect_silence(request(8'd1, 16'h0051, seq + 16'd1, REG_IP, 16'd1, none),
+                   "request to the old IP after the write");
+    device_ip_now = MOVED_IP;
+    read_words(seq + 16'd1, REG_IP, 1, "read IP at the new address");
+    check(resp_words[0] == MOVED_IP && resp_source_ip == MOVED_IP,
+          $sformatf("IP reads 0x%08h from 0x%08h", resp_words[0], resp_source_ip));
+    write1(seq + 16'd2, REG_IP, DEVICE_IP, 16'd0, "write IP back");
+    check(resp_source_ip == MOVED_IP,
+          $sformatf("IP write back answered from 0x%08h", resp_source_ip));
+    device_ip_now = DEVICE_IP;
+    read_words(seq + 16'd3, REG_IP, 1, "read IP at the build default");
+    check(resp_words[0] == DEVICE_IP, "IP back at the build default");
+  endtask
+
+  // A register response and an ARP reply, each asked for so that it is ready
+  // as the frame ahead of it ends, keep the link busy. The image packets then
+  // wait past the drop time and are dropped and counted, all but the two
+  // that the packet buffer holds. Both requests are timed from the end of
+  // each register response. The next response is due after the ARP reply,
+  // so the request after it must reach the device just as that response
+  // ends. Without a request in flight one is sent at once.
+  localparam int STARVE_ARP_BYTES     = 100;
+  localparam int STARVE_REQUEST_BYTES = 395;
+  localparam int STARVE_FLIGHT_BYTES  = 400;
+
+  task automatic starve_images(input logic [15:0] seq, input longint duration_ps);
+    logic [31:0] none[$];
+    bytes_t      long_read;
+    bytes_t      f;
+    logic [31:0] sent_before;
+    logic [31:0] dropped_before;
+    int          requests  = 0;
+    int          responses = 0;
+    int          packets   = 0;
+    int          early     = 0;
+    longint      stop;
+    longint      arp_due     = -1;
+    longint      request_due = -1;
+    longint      request_at  = -1;
+
+    read_words(seq, REG_TX_PACKETS, 2, "counters before the starved frame");
+    sent_before    = resp_words[0];
+    dropped_before = resp_words[1];
+    long_read = request(8'd1, 16'h0051, seq + 16'd1, REG_CURVE, 16'd64, none);
+    read_words(seq + 16'd1, REG_CURVE, 64, "read of 64 words to repeat");
+
+    frame_columns = 8'd16;
+    frame_rows    = 8'd160;
+    stop = $time + duration_ps;
+    arp_due     = $time;
+    request_due = $time;
+    queue_image(32'd95, 16, 160, 1'b1);
+    while ($time < stop + 400 * US || image_jobs.size() > 0) begin
+      @(posedge clk_eth);
+      if (arp_due >= 0 && $time >= arp_due) begin
+        to_device.push_back(arp_frame(48'hFFFF_FFFF_FFFF, 16'd1, DEVICE_IP));
+        arp_due = -1;
+      end
+      if (request_due >= 0 && $time >= request_due) begin
+        to_device.push_back(udp_frame(DEVICE_MAC, DEVICE_IP, 16'h5746, long_read));
+        request_due = -1;
+        request_at  = $time;
+        requests++;
+      end
+      while (from_device.size() > 0) begin
+        f = from_device.pop_front();
+        if (get16(f, 12) == 16'h0800 && get16(f, 34) == 16'h5746) begin
+          responses++;
+          if ($time < stop) begin
+            arp_due = $time + STARVE_ARP_BYTES * 8000;
+            if (request_at < 0 || $time - request_at >= STARVE_FLIGHT_BYTES * 8000) begin
+              to_device.push_back(udp_frame(DEVICE_MAC, DEVICE_IP, 16'h5746, long_read));
+              requests++;
+            end
+            request_due = $time + STARVE_REQUEST_BYTES * 8000;
+          end
+        end else if (get16(f, 12) == 16'h0800 && get16(f, 34) == 16'h5747
+                     && get32(f, 46) == 32'd95) begin
+          packets++;
+          if ($time < stop) early++;
+          $display("[%0t] starved frame packet %0d", $time, get16(f, 60));
+        end
+      end
+    end
+
+    read_words(seq + 16'd2, REG_TX_PACKETS, 2, "counters after the starved frame");
+    check(responses >= requests - 2 && responses > 20,
+          $sformatf("%0d register responses to %0d requests kept the link busy", responses, requests));
+    check(resp_words[1] - dropped_before >= 32'd2 &&
+          32'(packets) + resp_words[1] - dropped_before == 32'd5 &&
+          resp_words[0] - sent_before == 32'(packets),
+          $sformatf("%0d packets of the starved frame sent (%0d while starved), %0d dropped and counted",
+                    packets, early, resp_words[1] - dropped_before));
+  endtask
+
   // -------------------------------------------------------------------------
   // Sequence
   // -------------------------------------------------------------------------
@@ -1314,10 +1473,17 @@ module tb_eth;
           $sformatf("MDIO frames and timing, %0d violations, %0d cycles driven by both ends",
                     u_mdio_phy.violations, mdio_conflicts));
 
+    // Receive clock cuts and a move of the device IP
+    rx_clock_cuts(16'd41);
+    ip_write(16'd45);
+
+    // Image packets dropped while replies keep the link busy
+    starve_images(16'd49, 120 * US);
+
     // Reboot
     words.delete();
     words.push_back(32'h5245_424F);
-    expect_answer(request(8'd2, 16'h0051, 16'd41, REG_REBOOT, 16'd1, words), 16'd0, "reboot request");
+    expect_answer(request(8'd2, 16'h0051, 16'd52, REG_REBOOT, 16'd1, words), 16'd0, "reboot request");
     repeat (100) @(posedge clk_eth);
     check(reboot_requests == 1 && frames_at_reboot == tx_frames, "reboot after its response left");
 
@@ -1326,7 +1492,7 @@ module tb_eth;
     repeat (20) @(posedge clk_eth);
     rst_power_up = 1'b0;
     repeat (HOLDOFF + 100) @(posedge clk_eth);
-    expect_answer(request(8'd2, 16'h0051, 16'd41, REG_REBOOT, 16'd1, words), 16'd5,
+    expect_answer(request(8'd2, 16'h0051, 16'd52, REG_REBOOT, 16'd1, words), 16'd5,
                   "retry of reboot after power-up");
     check(reboot_requests == 1, "retry did not reboot again");
 

@@ -79,16 +79,19 @@ Targets are the specification's and have not been eased.
 | Time zero with a 23-sample ADC latency (R13) | image and gates exact with T0 = 368 | `make tb-ci`, case `latency_t0` |
 | Lost ADC clock and recovery (R2) | loss seen 0.9 µs after the clock stops, that ADC alone retrained without a host reset, frames after its rejoin exact | `make tb-ci`, case `adc_clock_loss`; `tests/unit/adc` |
 | Slips and retrains (R2, R16) | a dropped DCO word and a lost ECLK edge flag their frame and retrain that ADC through its own reset with `ADC_RESET`; a slip after a frame's last word flags that frame | `make tb-ci`, cases `adc_slip` and `slip_last_firing` |
+| Reset of each domain alone | `domain_resets` 68 of 68 checks, the frame cut by a 3 µs `eth_rxc` stop counted in `RX_ERRORS`; `ref_stop` 44 of 44, the first frame after the stop flagged `ADC_LOST` for every ADC | the two `make tb-release` cases run one at a time with `tb/run_case.sh` on the worktree of this change on top of commit 5787a2a |
+| Image packets dropped on a busy link (R8) | 600 µs of register responses and ARP replies timed to leave no gap: 4 image and gate packets dropped, `TX_DROPPED` 4, every trigger on its period, the other packets exact | `throttled_link` with `tb/run_case.sh` on the worktree of this change |
 | Retry after an eth reset (R10) | the retry is answered from the stored response and eth is reset once | `make tb-ci`, case `eth_retry` |
 | Peak hold against the model (R11, R14) | type 3 packets equal the model's after several frames, flagged-frame rule and fold counts, fold abandoned at a host sram reset | `tests/unit/peak` |
 | Snapshot copy and readout (R4, R7) | 600-sample records copied at 3.99 words per img cycle and read back as type 4 blocks, also with passes running | `tests/unit/peak` |
 | Configuration flash port (R3, R17, R18) | golden image and jump page refused with nothing sent, a partly written or corrupt address record gives the defaults, the reload pulse follows its response; 16 planted bugs caught | `tests/unit/flash` |
 | MDIO and UDP checksums | clause-22 read and write; valid transmit checksums, bad received checksums dropped and counted | `tests/unit/eth` |
+| Receive cut and address write | a frame cut by a 3 µs `eth_rxc` stop counted once in `RX_ERRORS`, none for a stop between frames; a write of `IP` answered from the address it was sent to | `tests/unit/eth` |
 | Model and sign-off tests | 92 model tests and 29 sign-off tests passed, the hold and endpoint-group report among them | `make model-test` |
 | Register protocol model | 1,600,596 states, pass; three broken variants fail | `runs/murphi-reg.md` |
 | SRAM bank pipeline model with the select stage | all ten runs give their expected result, the two new bypass faults fail | `runs/murphi-sram.md` |
 | Four-state run after reset | no X or Z on 31 outputs, 111 pad drivers and `reconfig_n` from 9 to 39 µs in Icarus 13; six planted faults caught | `make xcheck`, `tests/unit/xcheck`, commit 9a5c430 |
-| Crossing check on the RTL | 307 crossing groups, no finding and no waiver; the register bus is a listed handshake whose held words a testbench assertion checks | `scripts/cdc_report.py` on commit bae624d |
+| Crossing check on the RTL | 309 crossing groups, no finding and no waiver; the register bus is a listed handshake whose held words a testbench assertion checks | `scripts/cdc_report.py` on the worktree of this change on top of commit 5787a2a |
 | Edge clocks of both ADCs of a side in one bank (R1) | four CLKDIVF legal on four seeds | `runs/r1-adc-capture.md` |
 | ADC capture, out of context, 160 MHz | every ADC clock 202.6 MHz or more and img 157.1 or more on four seeds; 150.3 MHz img with ADC and trainer regions (133) | `runs/ooc-adc.md` |
 | Ethernet port, out of context, 166 MHz | clk_eth 168.4 and 172.4 MHz on two seeds, its img side 161.3 MHz or more (133) | `runs/ooc-eth.md` |
@@ -108,7 +111,6 @@ Targets are the specification's and have not been eased.
 | Routing on more than one seed | 0 of 4 seeds in both runs (run A at 73% without regions: 7,960 overused wires at best before router2 diverged; run B at 85%: 52,298) | as above; the path-delay generator is to be made smaller next |
 | Crossing delays and hold on the routed design | not produced by the last runs; seed 4 of the first routed run met hold and every crossing bound | no seed routed |
 | SRAM controllers, out of context, 213 MHz | 183.1 and 182.3 MHz (meets 160 MHz) | synthesis maps every cone as deep as the design's deepest path, `runs/ooc-sram.md` |
-| Reset of each domain alone | `domain_resets` 67 of 68 checks pass on commit 5ec88d9, `ref_stop` 43 of 44 on commit bae624d | a frame cut by a receive-clock loss is not counted in `RX_ERRORS`; after a reference stop the ADCs are flagged reset, not lost; see known issues |
 | Peak hold, snapshot, flash and reload at top level | unit level only | the host model does not request readouts or take type 3 and 4 packets |
 | Release sign-off on the full design | not run: 90% line coverage, netlist smoke test, full-length Verilator runs | |
 
@@ -128,18 +130,6 @@ Targets are the specification's and have not been eased.
   region rules (`runs/pnr-third-floorplan.md`). With the latest netlist the
   SRAM regions stalled the static placer's legalisation too, so the last
   runs used no floorplan (`WFD_FLOORPLAN=none`).
-* `tests/cases/domain_resets` (release target) fails one check: after a
-  3 µs cut of `eth_rxc` the receive domain is now reset while the clock is
-  absent, as the specification requires, but the frame cut by it is no
-  longer counted in `RX_ERRORS`, which the specification also requires.
-  Every other reset result of the case passes, the settings are kept
-  through an img reset and the commit after it is accepted.
-  `tests/cases/ref_stop` fails one check: the first frame after a stopped
-  reference is flagged `ADC_RESET` where the specification's ref row has
-  every ADC lost, because the ADC monitor is held in reset with img.
-* The throttled-link case never makes the device drop an image packet,
-  because the device answers one request of each kind at a time, so the
-  drop path and `TX_DROPPED` are not exercised at top level (R8).
 * The four-state run drives clocks and quiet pins only and checks 30 µs
   after the last reset release, so an unknown that arises only with host
   traffic, imaging or a later reset is not seen.
@@ -155,8 +145,7 @@ Targets are the specification's and have not been eased.
   help while that path is longer than the target.
 * The flash file that holds the golden image beside the update is not
   assembled: the installed `ecpmulti` aborts with `std::out_of_range` when
-  given one image with `--golden`. The response to a write of `IP` leaves
-  with the new address.
+  given one image with `--golden`.
 * Peak hold, snapshot, reload and flash have unit tests only; the full-length
   snapshot run (about 18 minutes at unit level) and a readout during
   imaging at top level (R4) are not run.
