@@ -7,7 +7,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 BUILD  := build
 
-.PHONY: test lint model-test unit tb-ci tb-release synth pack pins xcheck faults \
+.PHONY: test lint model-test unit tb-ci tb-release synth pack pins cdc xcheck faults \
         pnr ooc sizes model model-fullsize release clean
 
 # ---------------------------------------------------------------------------
@@ -16,7 +16,7 @@ BUILD  := build
 # The checks run side by side, then the planted faults, which reuse none of
 # their results
 test:
-	$(MAKE) -j7 --no-print-directory lint model-test unit pins xcheck tb-ci pack
+	$(MAKE) -j7 --no-print-directory lint model-test unit pins cdc xcheck tb-ci pack
 	$(MAKE) --no-print-directory faults
 	@echo "test: every CI stage passed"
 
@@ -37,6 +37,11 @@ xcheck:
 
 pins:
 	$(PYTHON) scripts/pinplan.py --check
+
+# Every clock crossing of the RTL recognized as a listed synchronizer
+cdc:
+	mkdir -p $(BUILD)/cdc
+	$(PYTHON) scripts/cdc_report.py --out $(BUILD)/cdc/report.md --crossings $(BUILD)/cdc/crossings.json
 
 # Top-level cases, one build and every case side by side with its own log.
 # Cases too long for CI run in tb-release.

@@ -916,12 +916,26 @@ def within(name, prefix):
     return prefix == "" or name.startswith(prefix + ".")
 
 
+GENERATE_BLOCK = re.compile(r"^g_\w*(\[\d+\])?$")
+
+
+def owning_instance(prefix):
+    """The module instance around a name, past any generate blocks."""
+    while prefix:
+        parent, last = split_name(prefix)
+        if not GENERATE_BLOCK.match(last):
+            return prefix
+        prefix = parent
+    return prefix
+
+
 def find_fifos(netlist, raw):
     """Instances that hold a dual-clock FIFO, with their write and read domains.
 
     An async_fifo qualifies by its module. Another module qualifies when it
     holds a memory written in one domain and a multi-bit sync_bit that
     carries a pointer from that domain to the domain that reads the memory.
+    A block RAM in a generate block belongs to the module around the block.
     """
     fifos = {}
     pointer_buses = defaultdict(set)
@@ -939,7 +953,8 @@ def find_fifos(netlist, raw):
         if source.kind != "storage" or source.prefix in fifos:
             continue
         for (sync, launch_domain, capture_domain), bits in pointer_buses.items():
-            if launch_domain == source.domain and len(bits) > 1 and within(sync, source.prefix):
+            if (launch_domain == source.domain and len(bits) > 1
+                    and within(sync, owning_instance(source.prefix))):
                 entry = fifos.setdefault(source.prefix, dict(module=source.module, read=set(), write=set()))
                 entry["write"].add(source.domain)
                 entry["read"].add(capture_domain)

@@ -27,6 +27,19 @@ def test_fifo_passes(cdc_report):
     assert report.kinds("u_fifo.storage", "b_data") == {"fifo_storage"}
 
 
+def test_block_ram_fifo_passes(cdc_report):
+    report = cdc_report("block_fifo", sources=["block_fifo.sv"])
+    assert report.returncode == 0, report.output
+    assert report.kinds("g_ram[0].u_ram", "g_ram[0].u_ram.DO") == {"fifo_storage"}
+    assert report.kinds("write_gray", "g_sync.u_write_sync.meta") == {"sync_bit"}
+
+
+def test_block_ram_without_pointer_synchronizer_is_reported(cdc_report):
+    report = cdc_report("block_fifo_unsynchronized", sources=["block_fifo.sv"])
+    assert report.returncode == 1
+    assert "unsynchronized" in report.kinds("u_fifo.g_ram[0].u_ram", "u_fifo.g_ram[0].u_ram.DO")
+
+
 def test_handshake_passes(cdc_report):
     report = cdc_report("handshake", sources=["handshake.sv"])
     assert report.returncode == 0, report.output
@@ -136,5 +149,5 @@ def test_synthesized_unsynchronized_is_reported(cdc_report, tmp_path):
 
 
 def test_cases_folder_holds_every_case():
-    for name in ("two_flop", "fifo", "handshake", "held_bus", "unsynchronized", "comb_before_sync", "routed"):
+    for name in ("two_flop", "fifo", "block_fifo", "handshake", "held_bus", "unsynchronized", "comb_before_sync", "routed"):
         assert (CASES / f"{name}.sv").exists()

@@ -44,7 +44,8 @@ make test
 ```
 
 It lints the RTL with Verilator, runs the model and sign-off tests, the unit
-testbenches, the pin check and the four-state run after reset in Icarus,
+testbenches, the pin check, the crossing check of the RTL and the
+four-state run after reset in Icarus,
 runs the top-level testbench on the CI cases against the model,
 synthesizes the whole design with `synth_ecp5`, packs it with
 `nextpnr-ecp5 --pack-only` and checks that every planted fault is caught.
