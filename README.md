@@ -56,7 +56,8 @@ These run outside CI. Every result is rebuilt from committed files.
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | synthesis and nextpnr on seeds 1 to 4 side by side, crossing delays of every routed seed, placement picture and bitstream of the committed seed, summary with hold and the worst endpoint groups; `WFD_FLOORPLAN` names the floorplan parts to apply (none by default) |
+| `make pnr` | synthesis and nextpnr on seeds 1 to 4 side by side, crossing delays of every routed seed, placement picture and bitstream of the committed seed, summary with hold and the worst endpoint groups; `WFD_FLOORPLAN` names the floorplan parts to apply (none by default) and `PNR_HEATMAP=1` writes router2's congestion maps, which `scripts/congestion_summary.py` sums by unit |
+| `make sizes` | hierarchical synthesis and a table of logic cells, LUT RAM, flip-flops and blocks per unit |
 | `make model` | both Murphi models and their planted faults (needs the `rumur` package) |
 | `make model-fullsize` | the full-size model run, sensitivity and resolution |
 | `make ooc` | out-of-context timing of the delay generator, delay-and-sum, SRAM, Ethernet and ADC capture units |
@@ -80,8 +81,8 @@ Targets are the specification's and have not been eased.
 | Time zero with a 23-sample ADC latency (R13) | image and gates exact with T0 = 368 | `make tb-ci`, case `latency_t0` |
 | Lost ADC clock and recovery (R2) | loss seen 0.9 µs after the clock stops, that ADC alone retrained without a host reset, frames after its rejoin exact | `make tb-ci`, case `adc_clock_loss`; `tests/unit/adc` |
 | Slips and retrains (R2, R16) | a dropped DCO word and a lost ECLK edge flag their frame and retrain that ADC through its own reset with `ADC_RESET`; a slip after a frame's last word flags that frame | `make tb-ci`, cases `adc_slip` and `slip_last_firing` |
-| Reset of each domain alone | `domain_resets` 68 of 68 checks, the frame cut by a 3 µs `eth_rxc` stop counted in `RX_ERRORS`; `ref_stop` 44 of 44, the first frame after the stop flagged `ADC_LOST` for every ADC | the two `make tb-release` cases run one at a time with `tb/run_case.sh` on the worktree of this change on top of commit 5787a2a |
-| Image packets dropped on a busy link (R8) | 600 µs of register responses and ARP replies timed to leave no gap: 4 image and gate packets dropped, `TX_DROPPED` 4, every trigger on its period, the other packets exact | `throttled_link` with `tb/run_case.sh` on the worktree of this change |
+| Reset of each domain alone | `domain_resets` 68 of 68 checks, the frame cut by a 3 µs `eth_rxc` stop counted in `RX_ERRORS`; `ref_stop` 44 of 44, the first frame after the stop flagged `ADC_LOST` for every ADC | the two `make tb-release` cases run one at a time with `tb/run_case.sh` on commit 9c629fd |
+| Image packets dropped on a busy link (R8) | 600 µs of register responses and ARP replies timed to leave no gap: 4 image and gate packets dropped, `TX_DROPPED` 4, every trigger on its period, the other packets exact | `throttled_link` with `tb/run_case.sh` on commit 9c629fd |
 | Retry after an eth reset (R10) | the retry is answered from the stored response and eth is reset once | `make tb-ci`, case `eth_retry` |
 | Peak hold against the model (R11, R14) | type 3 packets equal the model's after several frames, flagged-frame rule and fold counts, fold abandoned at a host sram reset | `tests/unit/peak` |
 | Snapshot copy and readout (R4, R7) | 600-sample records copied at 2.90 words per img cycle, every copy write and the type 4 blocks read back against the records, also with passes running | `tests/unit/peak` |
@@ -92,7 +93,7 @@ Targets are the specification's and have not been eased.
 | Register protocol model | 1,600,596 states, pass; three broken variants fail | `runs/murphi-reg.md` |
 | SRAM bank pipeline model with the select stage | all ten runs give their expected result, the two new bypass faults fail | `runs/murphi-sram.md` |
 | Four-state run after reset | no X or Z on 31 outputs, 111 pad drivers and `reconfig_n` from 9 to 39 µs in Icarus 13; six planted faults caught | `make xcheck`, `tests/unit/xcheck`, commit 9a5c430 |
-| Crossing check on the RTL | 309 crossing groups, no finding and no waiver; the register bus is a listed handshake whose held words a testbench assertion checks | `scripts/cdc_report.py` on the worktree of this change on top of commit 5787a2a |
+| Crossing check on the RTL | 312 crossing groups, no finding and no waiver; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
 | Edge clocks of both ADCs of a side in one bank (R1) | four CLKDIVF legal on four seeds | `runs/r1-adc-capture.md` |
 | ADC capture, out of context, 160 MHz | every ADC clock 202.6 MHz or more and img 157.1 or more on four seeds; 150.3 MHz img with ADC and trainer regions (133) | `runs/ooc-adc.md` |
 | Ethernet port, out of context, 166 MHz | clk_eth 168.4 and 172.4 MHz on two seeds, its img side 161.3 MHz or more (133) | `runs/ooc-eth.md` |
@@ -108,8 +109,8 @@ Targets are the specification's and have not been eased.
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Every clock met on the committed seed and one other | no seed of the last two runs routed; best routed figures remain those of the first routed run (img 70.4 MHz against 100, sram 105.1 against 160, eth 95.5 against 125) | the design packs to 85% of the logic cells with every unit built, router2 does not converge above 70% without regions, and the ADC regions stop legalisation; `runs/pnr-third-four-seeds.md`, commit aebf4eb |
-| Routing on more than one seed | 0 of 4 seeds in both runs (run A at 73% without regions: 7,960 overused wires at best before router2 diverged; run B at 85%: 52,298) | as above; the path-delay generator is to be made smaller next |
+| Every clock met on the committed seed and one other | no seed of the last three runs routed; best routed figures remain those of the first routed run (img 70.4 MHz against 100, sram 105.1 against 160, eth 95.5 against 125) | the design packs to 81% of the logic cells with every unit built and about 70% of router2's congestion lies in the imaging core; regions stop legalisation; `runs/pnr-fourth-four-seeds.md`, commit 99ffbaf |
+| Routing on more than one seed | 0 of 4 seeds (run E at 81%: 62,970 overused wires at best before router2 diverged; run B at 85%: 52,298; run A at 73%: 7,960); with timing off in placer and router, 59,908 | as above; the imaging core's local wiring (trackers, record channels) must shrink, which the 1/8-sample quantum (about 1,900 cells) does not do alone; `runs/pnr-fourth-four-seeds.md` |
 | Crossing delays and hold on the routed design | not produced by the last runs; seed 4 of the first routed run met hold and every crossing bound | no seed routed |
 | SRAM controllers, out of context, 213 MHz | 183.1 and 182.3 MHz (meets 160 MHz) | synthesis maps every cone as deep as the design's deepest path, `runs/ooc-sram.md` |
 | Peak hold, snapshot, flash and reload at top level | unit level only | the host model does not request readouts or take type 3 and 4 packets |
@@ -117,15 +118,20 @@ Targets are the specification's and have not been eased.
 
 ## Known Issues
 
-* Timing is not met on the full design and no seed of the last two runs
-  routed (see Open and `runs/pnr-third-four-seeds.md`). With the peak hold
-  and snapshot built the design packs to 85% of the logic cells, far above
-  what the placers and router2 handle on this device. The path-delay
-  generator, at about 22,000 logic cells against the 8,000 LUTs of its
-  estimate, is the unit to make smaller next (the 1/8-sample quantum of the
-  specification), which needs its own specification change, design review,
-  model run and sensitivity figures. One tracker per lane had already gone:
-  the transmit delay is taken from the receive trackers.
+* Timing is not met on the full design and no seed of the last three runs
+  routed (see Open and `runs/pnr-fourth-four-seeds.md`). The snapshot copy
+  and the record word delay were made smaller, and the design now packs to
+  81% of the logic cells, but router2 diverged at a higher count than at
+  85%. Its heat maps put about 70% of the congestion in the imaging core:
+  the nets inside the 64 delay trackers and the outputs, write data and
+  address selects of the 32 record channels. The path-delay generator
+  (18,671 logic cells in `make sizes` against the 8,000 LUTs of its
+  estimate) was not made smaller: the 1/8-sample quantum would save about
+  1,900 logic cells and no LUT RAM, and one tracker ring serving both
+  lanes on adjacent rows about 2,300 at the price of a new pixel order,
+  both far from the 10,000 that would bring the design to 70%. One tracker
+  per lane had already gone: the transmit delay is taken from the receive
+  trackers.
 * Placement regions for the ADCs, the Ethernet port and the frame path stop
   legalisation with both placers of nextpnr 0.11.1, in twelve runs with four
   region rules (`runs/pnr-third-floorplan.md`). With the latest netlist the
