@@ -1288,10 +1288,12 @@ cycles later, as a read-modify-write of section 12.3. A pixel of a scan's
 first fold is written as a plain word through the bank's snapshot port
 instead. An END waits at the head of its bank's queue, so behind every plain
 write of that bank, and the bank takes it only when no peak-hold write is
-reserved or younger than six cycles (section 12.5). Eight cycles after the
-last of the three END entries has been taken, every write of the fold is in
-the SRAM, and the fold done strobe crosses to img. ``peak_start_hold``
-keeps the next frame from starting until then, so two folds never overlap.
+reserved or younger than six cycles (section 12.5). A plain write may still
+wait in the snapshot port's queue when its END is taken. Once all three END
+entries have been taken and no plain write waits in a port queue, eight
+cycles later every write of the fold is in the SRAM, and the fold done
+strobe crosses to img. ``peak_start_hold`` keeps the next frame from
+starting until then, so two folds never overlap.
 
 ``amp_room`` falls when the entry FIFO has fewer than 96 free places. The
 envelope takes no frame word while it is low, and the 96 places cover every
@@ -1312,9 +1314,15 @@ flags are taken when the readout starts. The flags are ``SRAM_RESET`` while
 data words are zero.
 
 The peak-hold unit and the snapshot share each bank's snapshot port, the
-peak-hold unit first. Reads return in order, so a queue of owners routes each
-returning word. Readout packets of both reach the image stream one whole
-packet at a time, a peak-hold packet first when both wait.
+peak-hold unit first. An access waits in a queue of two registers in front
+of the bank, so the bank's grant never reaches either unit in the same
+cycle. The units set their read requests a cycle ahead, and the readout
+enable is registered and stays set while a readout read waits in the queue.
+Reads return in order, so a queue of owners routes each returning word,
+which reaches its unit one cycle after the bank gives it. Each unit's
+packets leave through an output register and a spare register. Readout
+packets of both reach the image stream one whole packet at a time, a
+peak-hold packet first when both wait.
 
 A link reset during a fold abandons it. The img side skips the rest of the
 frame and counts the fold, and a fold cut by a reset of img is counted in
@@ -1335,11 +1343,13 @@ at a time, three channels per img cycle. Group g holds channels 3g to 3g+2,
 and the last group, 10, holds channels 30 and 31. A record of 2,048 samples
 then takes 11 × 1,024 = 11,264 cycles, which is 112.6 µs against the firing
 period of 156.25 µs. Each cycle's pairs go into a dual-clock FIFO of 512
-entries in four block RAMs. The engine issues a read only while the FIFO
-has room for every read in flight, so it slows down rather than lose words,
-and it reports ``copy_done`` once its last read has left the buffer. A copy
-that the buffer's reuse overtakes is aborted, its reads in flight are
-dropped, and its frame is flagged ``PASS_CUT``.
+entries in four block RAMs. The engine issues a read only while the FIFO's
+free count exceeds the reads in flight by more than five, so it slows down
+rather than lose words. The test is registered, and two of the five places
+cover a read issued in the cycle of the test and a write that the free
+count has not yet seen. The engine reports ``copy_done`` once its last read
+has left the buffer. A copy that the buffer's reuse overtakes is aborted,
+its reads in flight are dropped, and its frame is flagged ``PASS_CUT``.
 
 A record is stored as blocks of 256 pairs (512 samples). Block k of the
 record of firing i and channel j has the slot m = (i·32 + j)·4 + k, which
@@ -1373,19 +1383,23 @@ only. A bank that waits thus holds up the others by two entries at most.
 Copy words need no order among themselves. A bank writes one word per sram
 cycle, so the banks take up to 160 million entries/s against the 100
 million that the engine gives. After the frame's last record an END entry
-follows the copy words. Eight cycles after it has left the FIFO and every
-write queue is empty, the copy drained strobe crosses to img and the
-snapshot is held.
+follows the copy words. Once it has left the FIFO, every write queue is
+empty and no copy word waits in a snapshot port's queue, the copy drained
+strobe crosses to img eight cycles later and the snapshot is held.
 
 A held snapshot is read out block by block. Single block requests wait in a
 queue of 16 and go first, and a send-all request sweeps the block numbers in
-order. For each block the img side sends the slot and the pair count to
-sram, which reads the block's pairs through the snapshot ports in the
-readout slot of section 12.4 and merges them in pair order. The merge
-counts virtual banks v = (b − j) mod 3, so that pair q always comes from
-virtual bank q mod 3. The img side gathers the block's samples in a buffer
-of 256 pairs before the packet header goes out, and a link reset while a
-block is gathered drops it and ends the readout.
+order. The block number at the head of the queue is divided by the blocks
+per record one bit a cycle, so a requested block is launched 13 img cycles
+after it reaches the head at the earliest, and no sweep block goes ahead of
+it meanwhile. For each block the img side sends the slot and the pair count
+to sram, which reads the block's pairs through the snapshot ports in the
+readout slot of section 12.4 and merges them in pair order. The reads start
+a cycle after the merge, once the slot's base address 86·m has been formed
+in two register steps. The merge counts virtual banks v = (b − j) mod 3, so
+that pair q always comes from virtual bank q mod 3. The img side gathers the
+block's samples in a buffer of 256 pairs before the packet header goes out,
+and a link reset while a block is gathered drops it and ends the readout.
 
 13 Register Protocol Rules
 ==========================

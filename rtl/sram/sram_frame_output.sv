@@ -42,6 +42,8 @@ module sram_frame_output
   logic        region;
   logic [7:0]  columns;
   logic [7:0]  rows;
+  logic [COL_W-1:0] last_column;
+  logic [ROW_W-1:0] last_row;
   logic [14:0] pixels;
   logic        product_ready;
   logic        transfer;
@@ -79,8 +81,7 @@ module sram_frame_output
   assign frame_valid   = active && !link_rst && !send_pending && (damaged || sum_valid);
   assign frame_sum     = damaged ? '0 : sum_data;
   assign frame_damaged = damaged;
-  assign frame_last    = (frame_column == COL_W'(columns - 1'b1)) &&
-                         (frame_row == ROW_W'(rows - 1'b1));
+  assign frame_last    = (frame_column == last_column) && (frame_row == last_row);
   assign sum_ready     = active && !damaged && !send_pending && frame_ready && !link_rst;
   assign transfer      = frame_valid && frame_ready;
 
@@ -99,6 +100,8 @@ module sram_frame_output
         region        <= frame_read_region;
         columns       <= frame_read_columns;
         rows          <= frame_read_rows;
+        last_column   <= COL_W'(frame_read_columns - 1'b1);
+        last_row      <= ROW_W'(frame_read_rows - 1'b1);
         frame_column  <= '0;
         frame_row     <= '0;
       end else begin
@@ -114,7 +117,7 @@ module sram_frame_output
             active  <= 1'b0;
             damaged <= 1'b0;
           end
-          if (frame_row == ROW_W'(rows - 1'b1)) begin
+          if (frame_row == last_row) begin
             frame_row    <= '0;
             frame_column <= frame_column + 1'b1;
           end else begin

@@ -58,6 +58,7 @@ module sram_peak
   output logic [2:0][35:0]    port_write_data,
   input  logic [2:0]          port_data_valid,
   input  logic [2:0][35:0]    port_data,
+  input  logic [2:0]          port_idle,
   output logic [2:0]          readout_enable,
   output logic                reader_error
 );
@@ -356,6 +357,7 @@ module sram_peak
     .port_write_data     (port_write_data),
     .port_data_valid     (port_data_valid),
     .port_data           (port_data),
+    .port_idle           (port_idle),
     .readout_enable      (readout_enable),
     .reader_error        (reader_error)
   );

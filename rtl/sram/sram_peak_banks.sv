@@ -36,6 +36,7 @@ module sram_peak_banks
   output logic [2:0][35:0]    port_write_data,
   input  logic [2:0]          port_data_valid,
   input  logic [2:0][35:0]    port_data,
+  input  logic [2:0]          port_idle,
   output logic [2:0]          readout_enable,
   output logic                reader_error
 );
@@ -58,7 +59,8 @@ module sram_peak_banks
   // Entries into per-bank queues
   // -------------------------------------------------------------------------
   // An END goes to all three queues at once, every other entry to its own
-  // bank's queue.
+  // bank's queue. The head of each queue is copied into a register, so that
+  // the bank's peak-hold port and snapshot port see flops.
   update_t [2:0][QUEUE_DEPTH-1:0] queue;
   logic    [2:0][1:0]             queue_write;
   logic    [2:0][1:0]             queue_read;
@@ -71,19 +73,42 @@ module sram_peak_banks
   logic                           entry_last;
   logic    [1:0]                  entry_bank;
   update_t                        entry_update;
+  logic                           stage_valid;
+  logic    [32:0]                 stage_data;
+  logic                           stage_take;
+  logic                           spare_valid;
+  logic    [32:0]                 spare_data;
 
-  assign entry_last   = entry_data[32];
-  assign entry_bank   = entry_data[30:29];
-  assign entry_update.last      = entry_data[32];
-  assign entry_update.first     = entry_data[31];
-  assign entry_update.word      = entry_data[28:16];
-  assign entry_update.amplitude = entry_data[15:0];
+  // Entry register and its spare, so that the FIFO's read handshake sees
+  // flops only
+  assign entry_ready = !spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!stage_valid || stage_take) begin
+      stage_valid <= spare_valid || entry_valid;
+      spare_valid <= 1'b0;
+    end else if (entry_valid && !spare_valid) begin
+      spare_valid <= 1'b1;
+    end
+
+    if (!stage_valid || stage_take) stage_data <= spare_valid ? spare_data : entry_data;
+    else if (!spare_valid)          spare_data <= entry_data;
+  end
+
+  assign entry_last   = stage_data[32];
+  assign entry_bank   = stage_data[30:29];
+  assign entry_update.last      = stage_data[32];
+  assign entry_update.first     = stage_data[31];
+  assign entry_update.word      = stage_data[28:16];
+  assign entry_update.amplitude = stage_data[15:0];
 
   always_comb begin
-    for (int b = 0; b < 3; b++) queue_room[b] = (queue_count[b] != 3'(QUEUE_DEPTH));
-    entry_ready = entry_last ? &queue_room : queue_room[entry_bank];
+    stage_take = stage_valid && (entry_last ? &queue_room : queue_room[entry_bank]);
     for (int b = 0; b < 3; b++)
-      queue_push[b] = entry_valid && entry_ready && (entry_last || entry_bank == 2'(b));
+      queue_push[b] = stage_take && (entry_last || entry_bank == 2'(b));
   end
 
   for (genvar b = 0; b < 3; b++) begin : g_queue
@@ -97,12 +122,64 @@ module sram_peak_banks
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
+      queue_room  <= '1;
+      head_valid  <= '0;
     end else begin
       for (int b = 0; b < 3; b++) begin
-        if (queue_push[b]) queue_write[b] <= queue_write[b] + 1'b1;
-        if (queue_pop[b])  queue_read[b]  <= queue_read[b] + 1'b1;
-        queue_count[b] <= queue_count[b] + 3'(queue_push[b]) - 3'(queue_pop[b]);
+        logic push;
+        logic pop;
+        push = queue_push[b];
+        pop  = queue_pop[b];
+        if (push) queue_write[b] <= queue_write[b] + 1'b1;
+        if (pop)  queue_read[b]  <= queue_read[b] + 1'b1;
+        queue_count[b] <= queue_count[b] + 3'(push) - 3'(pop);
+        queue_room[b]  <= pop || (queue_count[b] < 3'(QUEUE_DEPTH - 1)) ||
+                          (queue_count[b] == 3'(QUEUE_DEPTH - 1) && !push);
+        head_valid[b]  <= push || (queue_count[b] > 3'd1) || (queue_count[b] == 3'd1 && !pop);
       end
+    end
+  end
+
+  // Head after the pop, from the entry behind it or from the entry that is
+  // pushed into an empty queue. Its kind is registered too, picked last by
+  // the pop, which comes from the bank's grant.
+  logic [2:0] head_compare;
+  logic [2:0] head_plain;
+
+  function automatic logic compare_kind(input logic last, input logic first);
+    return last || !first;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 3; b++) begin
+      update_t [QUEUE_DEPTH-1:0] entries;
+      update_t                   behind;
+      logic                      after_pop;
+      logic                      plain_after_pop;
+      logic                      kept;
+      logic                      plain_kept;
+      entries = queue[b];
+      behind  = entries[2'(queue_read[b] + 1'b1)];
+
+      if (queue_count[b] != 3'd1) begin
+        after_pop       = compare_kind(behind.last, behind.first);
+        plain_after_pop = !compare_kind(behind.last, behind.first);
+      end else begin
+        after_pop       = queue_push[b] && compare_kind(entry_update.last, entry_update.first);
+        plain_after_pop = queue_push[b] && !compare_kind(entry_update.last, entry_update.first);
+      end
+      if (head_valid[b]) begin
+        kept       = head_compare[b];
+        plain_kept = head_plain[b];
+      end else begin
+        kept       = queue_push[b] && compare_kind(entry_update.last, entry_update.first);
+        plain_kept = queue_push[b] && !compare_kind(entry_update.last, entry_update.first);
+      end
+
+      if (queue_pop[b] && queue_count[b] != 3'd1) head[b] <= behind;
+      else if (queue_pop[b] || !head_valid[b])    head[b] <= entry_update;
+      head_compare[b] <= !rst && (queue_pop[b] ? after_pop : kept);
+      head_plain[b]   <= !rst && (queue_pop[b] ? plain_after_pop : plain_kept);
     end
   end
 
@@ -116,15 +193,11 @@ module sram_peak_banks
 
   always_comb begin
     for (int b = 0; b < 3; b++) begin
-      update_t [QUEUE_DEPTH-1:0] entries;
-      entries                = queue[b];
-      head[b]                = entries[queue_read[b]];
-      head_valid[b]          = (queue_count[b] != '0);
-      bank_peak_valid[b]     = head_valid[b] && (head[b].last || !head[b].first);
+      bank_peak_valid[b]     = head_compare[b];
       bank_peak_last[b]      = head[b].last;
       bank_peak_word[b]      = head[b].word;
       bank_peak_amplitude[b] = head[b].amplitude;
-      fold_write[b]          = head_valid[b] && !head[b].last && head[b].first;
+      fold_write[b]          = head_plain[b];
     end
   end
 
@@ -136,24 +209,33 @@ module sram_peak_banks
   // -------------------------------------------------------------------------
   // Fold done
   // -------------------------------------------------------------------------
+  // The plain writes of a first fold may still wait in the snapshot port
+  // queues when the ENDs are taken, so the settle time starts only once
+  // none of them is left there.
   logic [2:0] end_seen;
+  logic       ends_taken;
   logic [3:0] settle;
 
   always_ff @(posedge clk) begin
     fold_done <= 1'b0;
     if (rst) begin
-      end_seen <= '0;
-      settle   <= '0;
+      end_seen   <= '0;
+      ends_taken <= 1'b0;
+      settle     <= '0;
     end else begin
       if (&(end_seen | (bank_peak_valid & bank_peak_last & bank_peak_ready))) begin
-        end_seen <= '0;
-        settle   <= 4'(SETTLE_CYCLES);
+        end_seen   <= '0;
+        ends_taken <= 1'b1;
       end else begin
         end_seen <= end_seen | (bank_peak_valid & bank_peak_last & bank_peak_ready);
-        if (settle != '0) begin
-          settle <= settle - 1'b1;
-          if (settle == 4'd1) fold_done <= 1'b1;
-        end
+      end
+
+      if (ends_taken && &port_idle) begin
+        ends_taken <= 1'b0;
+        settle     <= 4'(SETTLE_CYCLES);
+      end else if (settle != '0) begin
+        settle <= settle - 1'b1;
+        if (settle == 4'd1) fold_done <= 1'b1;
       end
     end
   end
@@ -173,9 +255,9 @@ module sram_peak_banks
   logic [2:0]        read_request;
   logic [2:0]        read_grant;
 
+  // Each bank's read request is a register that is set for the next cycle
   always_comb begin
     for (int b = 0; b < 3; b++) begin
-      read_request[b]    = read_busy[b] && (read_credits[b] != '0);
       port_valid[b]      = fold_write[b] || read_request[b];
       port_write[b]      = fold_write[b];
       port_address[b]    = SRAM_PEAK_BASE | 21'(fold_write[b] ? head[b].word : read_word[b]);
@@ -186,19 +268,27 @@ module sram_peak_banks
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 3; b++) begin
+      logic last;
+      last = (read_next_pixel[b] + 15'd3 >= merge_pixels);
       if (rst) begin
         read_busy[b]    <= 1'b0;
+        read_request[b] <= 1'b0;
         read_credits[b] <= 4'(READ_CREDITS);
       end else begin
         read_credits[b] <= read_credits[b] - 4'(read_grant[b]) + 4'(merge_credit[b]);
         if (merge_start) begin
           read_busy[b]       <= 15'(b) < merge_pixels;
+          read_request[b]    <= (15'(b) < merge_pixels) &&
+                                (read_credits[b] != '0 || merge_credit[b]);
           read_next_pixel[b] <= 15'(b);
           read_word[b]       <= '0;
         end else if (read_grant[b]) begin
           read_next_pixel[b] <= read_next_pixel[b] + 15'd3;
           read_word[b]       <= read_word[b] + 1'b1;
-          if (read_next_pixel[b] + 15'd3 >= merge_pixels) read_busy[b] <= 1'b0;
+          read_busy[b]       <= !last;
+          read_request[b]    <= !last && (read_credits[b] > 4'd1 || merge_credit[b]);
+        end else begin
+          read_request[b]    <= read_busy[b] && (read_credits[b] != '0 || merge_credit[b]);
         end
       end
     end

@@ -56,21 +56,26 @@ module sram_peak_packets
   frame_flags_t      packet_flags;
   logic              packet_zero;
   logic [9:0]        packet_words;
+  logic [9:0]        last_word;
   logic [9:0]        fill_index;
   logic [9:0]        data_index;
   logic [3:0]        header_index;
   logic              cut;
   logic              take;
+  logic              send_valid;
+  logic              send_ready;
+  logic [17:0]       send_data;
+  logic              send_last;
 
-  assign busy = (state != P_IDLE);
-  assign take = out_valid && out_ready;
+  assign busy = (state != P_IDLE) || out_valid;
+  assign take = send_valid && send_ready;
 
   // -------------------------------------------------------------------------
   // Packet buffer
   // -------------------------------------------------------------------------
   // One packet is gathered whole before its header goes out, so a reset of
   // sram never leaves a packet half sent.
-  logic [15:0] buffer [1024];
+  (* no_rw_check *) logic [15:0] buffer [1024];
   logic [9:0]  read_address;
   logic [9:0]  read_next;
   logic [15:0] buffer_q;
@@ -103,10 +108,42 @@ module sram_peak_packets
     endcase
   end
 
-  assign out_valid = (state == P_HEADER) || (state == P_DATA);
-  assign out_data  = (state == P_HEADER) ? {2'b10, header_value}
-                                         : {2'b00, packet_zero ? 16'd0 : buffer_q};
-  assign out_last  = (state == P_DATA) && (data_index == packet_words - 1'b1);
+  // The block RAM output passes one multiplexer level only, against a word
+  // picked from registers.
+  logic [18:0] held_word;
+  logic        use_held;
+  logic        spare_valid;
+  logic [18:0] spare_word;
+
+  assign send_valid = (state == P_HEADER) || (state == P_DATA);
+  assign send_data  = (state == P_HEADER) ? {2'b10, header_value}
+                                          : {2'b00, packet_zero ? 16'd0 : buffer_q};
+  assign send_last  = (state == P_DATA) && (data_index == last_word);
+  assign held_word  = spare_valid ? spare_word :
+                      {send_last, (state == P_HEADER) ? {2'b10, header_value} : 18'd0};
+  assign use_held   = spare_valid || (state == P_HEADER) || packet_zero;
+
+  // Output register and its spare, so that the buffer's block RAM output
+  // ends in a flop
+  assign send_ready = !spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!out_valid || out_ready) begin
+      out_valid   <= spare_valid || send_valid;
+      spare_valid <= 1'b0;
+    end else if (send_valid && !spare_valid) begin
+      spare_valid <= 1'b1;
+    end
+
+    if (!out_valid || out_ready) begin
+      {out_last, out_data} <= use_held ? held_word : {send_last, 2'b00, buffer_q};
+    end else if (!spare_valid) begin
+      spare_word <= {send_last, send_data};
+    end
+  end
 
   // -------------------------------------------------------------------------
   // Sequence
@@ -133,6 +170,7 @@ module sram_peak_packets
             packet_flags      <= peak_valid ? '0 : frame_flags_t'(1 << FLAG_SRAM_RESET);
             packet_zero       <= zero_fill;
             packet_words      <= {rows, 2'b00};
+            last_word         <= {rows, 2'b00} - 1'b1;
             request_pixels    <= 15'(columns * rows);
             state             <= state_t'((columns[7:2] == '0) ? P_IDLE : P_REQUEST);
           end
@@ -153,7 +191,7 @@ module sram_peak_packets
             state <= P_IDLE;
           end else if (word_valid) begin
             fill_index <= fill_index + 1'b1;
-            if (fill_index == packet_words - 1'b1) begin
+            if (fill_index == last_word) begin
               header_index <= '0;
               read_address <= '0;
               state        <= P_HEADER;
@@ -175,7 +213,7 @@ module sram_peak_packets
           read_address <= read_next;
           if (take) begin
             data_index <= data_index + 1'b1;
-            if (out_last) begin
+            if (send_last) begin
               packet_index <= packet_index + 1'b1;
               fill_index   <= '0;
               if (packet_index + 1'b1 == packet_count || cut) state <= P_IDLE;

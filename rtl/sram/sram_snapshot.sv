@@ -56,6 +56,7 @@ module sram_snapshot
   output logic [2:0][35:0]    port_write_data,
   input  logic [2:0]          port_data_valid,
   input  logic [2:0][35:0]    port_data,
+  input  logic [2:0]          port_idle,
   output logic [2:0]          readout_enable,
   output logic                reader_error
 );
@@ -71,6 +72,8 @@ module sram_snapshot
   logic [11:0]        held_length;
   logic [2:0]         blocks_per_record;
   logic [15:0]        blocks_total;
+  logic [15:0]        last_number;
+  logic [2:0]         last_part;
   logic [FRAME_W-1:0] held_frame;
   logic [GEN_W-1:0]   held_generation;
   frame_flags_t       held_flags;
@@ -106,8 +109,14 @@ module sram_snapshot
     for (int k = 0; k < READ_LATENCY; k++) in_flight = in_flight + 3'(pipe_valid[k]);
   end
 
-  assign issue        = copying && !copy_abort &&
-                        ((entry_free > 10'(in_flight) + 10'd3) || link_rst_img);
+  // The room for the next cycle's read is registered. A read issued in this
+  // cycle and a write that the free count has not yet seen can each take a
+  // place meanwhile, so two places more are asked for than in flight.
+  logic copy_room;
+
+  always_ff @(posedge clk_img) copy_room <= (entry_free > 10'(in_flight) + 10'd5);
+
+  assign issue        = copying && !copy_abort && (copy_room || link_rst_img);
   assign record_read  = copying;
   assign record_index = {copy_pair, 1'b0};
   assign record_group = copy_group;
@@ -244,6 +253,8 @@ module sram_snapshot
       held_length       <= '0;
       blocks_per_record <= '0;
       blocks_total      <= '0;
+      last_number       <= '1;
+      last_part         <= '1;
       held_frame        <= '0;
       held_generation   <= '0;
       held_flags        <= '0;
@@ -270,6 +281,8 @@ module sram_snapshot
               held_length       <= copy_length;
               blocks_per_record <= 3'((13'(copy_length) + 13'd511) >> 9);
               blocks_total      <= {3'd0, 3'((13'(copy_length) + 13'd511) >> 9), 10'd0};
+              last_number       <= {3'd0, 3'((13'(copy_length) + 13'd511) >> 9), 10'd0} - 1'b1;
+              last_part         <= 3'((13'(copy_length) + 13'd511) >> 9) - 1'b1;
               damaged           <= 1'b0;
               state             <= S_CAPTURING;
             end
@@ -302,34 +315,55 @@ module sram_snapshot
   // Block requests
   // -------------------------------------------------------------------------
   // Requested blocks go first, then the send-all sweep. Block number
-  // b = (i·32 + j)·B + k, so the record is b div B, with b div 3 taken as
-  // (b·0x5556) >> 16, exact for b < 4,096.
+  // b = (i·32 + j)·B + k, so the record is b div B and the block b mod B.
+  // The head of the queue is divided by B one bit a cycle, which takes 13
+  // cycles, and no sweep block overtakes it meanwhile.
   logic [15:0] head_number;
   logic [9:0]  head_record;
   logic [1:0]  head_part;
+  logic        head_ready;
+  logic [3:0]  divide_step;
+  logic [11:0] divide_bits;
+  logic [2:0]  divisor;
   logic        from_queue;
   logic        stop;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [27:0] third;
-  /* verilator lint_on UNUSEDSIGNAL */
+  assign head_number = queue[queue_read];
 
   always_comb begin
-    head_number = queue[queue_read];
-    third       = (28'(head_number[11:0]) * 28'h5556) >> 16;
     case (blocks_per_record)
-      3'd1:    begin head_record = head_number[9:0];       head_part = 2'd0;               end
-      3'd2:    begin head_record = head_number[10:1];      head_part = {1'b0, head_number[0]}; end
-      3'd3:    begin head_record = third[9:0];
-                     head_part   = 2'(head_number[11:0] - 12'(third[9:0]) * 12'd3);        end
-      default: begin head_record = head_number[11:2];      head_part = head_number[1:0];   end
+      3'd1:    divisor = 3'd1;
+      3'd2:    divisor = 3'd2;
+      3'd3:    divisor = 3'd3;
+      default: divisor = 3'd4;
     endcase
+  end
+
+  always_ff @(posedge clk_img) begin
+    if (rst_img || stop || !from_queue || block_launch) begin
+      divide_step <= '0;
+      head_ready  <= 1'b0;
+    end else if (divide_step == '0) begin
+      divide_bits <= head_number[11:0];
+      head_part   <= '0;
+      divide_step <= 4'd1;
+    end else if (!head_ready) begin
+      logic [2:0] trial;
+      logic       quotient_bit;
+      trial        = {head_part, divide_bits[11]};
+      quotient_bit = (trial >= divisor);
+      divide_bits  <= divide_bits << 1;
+      head_part    <= 2'(quotient_bit ? trial - divisor : trial);
+      head_record  <= {head_record[8:0], quotient_bit};
+      divide_step  <= divide_step + 1'b1;
+      if (divide_step == 4'd12) head_ready <= 1'b1;
+    end
   end
 
   assign stop         = (control_write && control_data[1] && state == S_HELD) || link_rst_img ||
                         packets_dropped;
-  assign from_queue   = (queue_count != '0);
-  assign block_launch = (state == S_HELD) && !packets_busy && !stop && (from_queue || send_all);
+  assign block_launch = (state == S_HELD) && !packets_busy && !stop &&
+                        (from_queue ? head_ready : send_all);
 
   always_ff @(posedge clk_img) begin
     if (rst_img || stop) begin
@@ -337,6 +371,7 @@ module sram_snapshot
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
+      from_queue  <= 1'b0;
     end else begin
       if (control_write && control_data[2] && state == S_HELD) begin
         send_all    <= 1'b1;
@@ -350,15 +385,22 @@ module sram_snapshot
         queue[queue_write] <= control_data[31:16];
         queue_write        <= queue_write + 1'b1;
       end
-      queue_count <= queue_count
-                     + ($clog2(QUEUE_DEPTH) + 1)'(control_write && control_data[3] && state == S_HELD && !queue_full)
-                     - ($clog2(QUEUE_DEPTH) + 1)'(block_launch && from_queue);
+      begin
+        logic push;
+        logic pop;
+        push = control_write && control_data[3] && state == S_HELD && !queue_full;
+        pop  = block_launch && from_queue;
+        queue_count <= queue_count + ($clog2(QUEUE_DEPTH) + 1)'(push)
+                                   - ($clog2(QUEUE_DEPTH) + 1)'(pop);
+        if (push && !pop)      from_queue <= 1'b1;
+        else if (pop && !push) from_queue <= (queue_count != ($clog2(QUEUE_DEPTH) + 1)'(1));
+      end
       if (block_launch && from_queue) queue_read <= queue_read + 1'b1;
 
       if (block_launch && !from_queue) begin
         all_number <= all_number + 1'b1;
-        if (all_number == blocks_total - 1'b1) send_all <= 1'b0;
-        if (3'(all_part) + 3'd1 == blocks_per_record) begin
+        if (all_number == last_number) send_all <= 1'b0;
+        if ({1'b0, all_part} == last_part) begin
           all_part    <= '0;
           all_channel <= all_channel + 1'b1;
           if (all_channel == 5'd31) all_firing <= all_firing + 1'b1;
@@ -493,6 +535,7 @@ module sram_snapshot
     .port_write_data (port_write_data),
     .port_data_valid (port_data_valid),
     .port_data       (port_data),
+    .port_idle       (port_idle),
     .readout_enable  (readout_enable),
     .reader_error    (reader_error)
   );

@@ -35,16 +35,13 @@ module sram_snapshot_banks
   output logic [2:0][35:0]    port_write_data,
   input  logic [2:0]          port_data_valid,
   input  logic [2:0][35:0]    port_data,
+  input  logic [2:0]          port_idle,
   output logic [2:0]          readout_enable,
   output logic                reader_error
 );
 
   localparam int READ_CREDITS  = 8;
   localparam int SETTLE_CYCLES = 8;
-
-  function automatic logic [1:0] mod3(input logic [5:0] value);
-    return 2'(value % 6'd3);
-  endfunction
 
   // (a + b) mod 3 of values below 3 as a table, which keeps it out of the
   // carry chains
@@ -56,9 +53,12 @@ module sram_snapshot_banks
     endcase
   endfunction
 
-  // 86·x as shifts and adds
-  function automatic logic [20:0] times86(input logic [20:0] x);
-    return (x << 6) + (x << 4) + (x << 2) + (x << 1);
+  // Channel number mod 3, bit by bit through the same table
+  function automatic logic [1:0] mod3(input logic [4:0] value);
+    logic [1:0] rest;
+    rest = '0;
+    for (int k = 4; k >= 0; k--) rest = add3(add3(rest, rest), {1'b0, value[k]});
+    return rest;
   endfunction
 
   // Slot word of channel 3g+c from that of channel 3g, 4·86 words a channel
@@ -154,7 +154,7 @@ module sram_snapshot_banks
       settle   <= '0;
     end else begin
       if (entry_end) end_seen <= 1'b1;
-      if (end_seen && queue_waiting == '0 && settle == '0 && !copy_done) begin
+      if (end_seen && queue_waiting == '0 && &port_idle && settle == '0 && !copy_done) begin
         settle <= 4'(SETTLE_CYCLES);
       end else if (settle != '0) begin
         settle <= settle - 1'b1;
@@ -170,18 +170,22 @@ module sram_snapshot_banks
   // Block reads
   // -------------------------------------------------------------------------
   // The merge works on virtual banks, v = (b - j) mod 3, so that pair q of
-  // the block always comes from virtual bank q mod 3.
+  // the block always comes from virtual bank q mod 3. The reads are counted
+  // per physical bank, and each bank's read request is a register that is
+  // set for the next cycle.
   logic [20:0]       read_base;
   logic [1:0]        rotate;
   logic              merge_start;
+  logic              issue_start;
   logic [14:0]       merge_pixels;
   logic [2:0]        merge_credit;
   logic [2:0]        issue_busy;
   logic [2:0][8:0]   issue_next;
-  logic [2:0][6:0]   issue_word;
+  logic [2:0][20:0]  issue_address;
   logic [2:0][3:0]   issue_credits;
   logic [2:0]        issue_request;
   logic [2:0]        issue_grant;
+  logic [2:0]        bank_credit;
   logic [2:0]        merge_valid;
   logic [2:0][31:0]  merge_data;
 
@@ -189,67 +193,71 @@ module sram_snapshot_banks
     return add3(virtual_bank, by);
   endfunction
 
+  function automatic logic [1:0] virtual_of(input logic [1:0] bank, input logic [1:0] by);
+    return add3(bank, (by == 2'd0) ? 2'd0 : 2'd3 - by);
+  endfunction
+
+  // The request word holds until the next request, so the slot base of
+  // 86·m words is formed from it in two register steps. The reads start a
+  // cycle after the merge, when the base is ready.
+  logic [20:0] slot_high;
+  logic [20:0] slot_low;
+
   always_ff @(posedge clk) begin
-    if (read_start) begin
-      read_base <= SRAM_SNAP_BASE | times86(21'(read_block[20:9]));
-      rotate    <= mod3(6'(read_block[15:11]));
-    end
+    slot_high <= (21'(read_block[20:9]) << 6) + (21'(read_block[20:9]) << 4);
+    slot_low  <= (21'(read_block[20:9]) << 2) + (21'(read_block[20:9]) << 1);
+    read_base <= SRAM_SNAP_BASE | (slot_high + slot_low);
+    if (read_start) rotate <= mod3(read_block[15:11]);
+    issue_start <= !rst && merge_start;
   end
 
   // Copy writes go ahead of block reads
   always_comb begin
     for (int b = 0; b < 3; b++) begin
-      port_valid[b]      = write_request[b];
+      port_valid[b]      = write_request[b] || issue_request[b];
       port_write[b]      = write_request[b];
-      port_address[b]    = SRAM_SNAP_BASE | 21'(write_head[b].offset);
+      port_address[b]    = write_request[b] ? (SRAM_SNAP_BASE | 21'(write_head[b].offset))
+                                            : issue_address[b];
       port_write_data[b] = 36'(write_head[b].data);
+      issue_grant[b]     = issue_request[b] && !write_request[b] && port_ready[b];
+      bank_credit[b]     = merge_credit[virtual_of(2'(b), rotate)];
     end
     for (int v = 0; v < 3; v++) begin
-      logic [1:0] b;
-      b = physical(2'(v), rotate);
-      issue_request[v] = issue_busy[v] && (issue_credits[v] != '0);
-      if (issue_request[v] && !write_request[b]) begin
-        port_valid[b]   = 1'b1;
-        port_write[b]   = 1'b0;
-        port_address[b] = read_base + 21'(issue_word[v]);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int v = 0; v < 3; v++) begin
-      logic [1:0] b;
-      b = physical(2'(v), rotate);
-      issue_grant[v] = issue_request[v] && !write_request[b] && port_ready[b];
-      merge_valid[v] = port_data_valid[b];
-      merge_data[v]  = 32'(port_data[b]);
+      merge_valid[v] = port_data_valid[physical(2'(v), rotate)];
+      merge_data[v]  = 32'(port_data[physical(2'(v), rotate)]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int v = 0; v < 3; v++) begin
+    for (int b = 0; b < 3; b++) begin
+      logic [1:0] v;
+      logic       last;
+      v    = virtual_of(2'(b), rotate);
+      last = (15'(issue_next[b]) + 15'd3 >= merge_pixels);
       if (rst) begin
-        issue_busy[v]    <= 1'b0;
-        issue_credits[v] <= 4'(READ_CREDITS);
+        issue_busy[b]    <= 1'b0;
+        issue_request[b] <= 1'b0;
+        issue_credits[b] <= 4'(READ_CREDITS);
       end else begin
-        issue_credits[v] <= issue_credits[v] - 4'(issue_grant[v]) + 4'(merge_credit[v]);
-        if (merge_start) begin
-          issue_busy[v] <= 15'(v) < merge_pixels;
-          issue_next[v] <= 9'(v);
-          issue_word[v] <= '0;
-        end else if (issue_grant[v]) begin
-          issue_next[v] <= issue_next[v] + 9'd3;
-          issue_word[v] <= issue_word[v] + 1'b1;
-          if (15'(issue_next[v]) + 15'd3 >= merge_pixels) issue_busy[v] <= 1'b0;
+        issue_credits[b] <= issue_credits[b] - 4'(issue_grant[b]) + 4'(bank_credit[b]);
+        if (issue_start) begin
+          issue_busy[b]    <= 15'(v) < merge_pixels;
+          issue_request[b] <= (15'(v) < merge_pixels) && (issue_credits[b] != '0 || bank_credit[b]);
+          issue_next[b]    <= 9'(v);
+          issue_address[b] <= read_base;
+        end else if (issue_grant[b]) begin
+          issue_next[b]    <= issue_next[b] + 9'd3;
+          issue_address[b] <= issue_address[b] + 1'b1;
+          issue_busy[b]    <= !last;
+          issue_request[b] <= !last && (issue_credits[b] > 4'd1 || bank_credit[b]);
+        end else begin
+          issue_request[b] <= issue_busy[b] && (issue_credits[b] != '0 || bank_credit[b]);
         end
       end
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < 3; b++) readout_enable[b] = 1'b0;
-    for (int v = 0; v < 3; v++) if (issue_busy[v]) readout_enable[physical(2'(v), rotate)] = 1'b1;
-  end
+  assign readout_enable = issue_busy;
 
   sram_peak_merge #(
     .WIDTH   (32),

@@ -54,22 +54,26 @@ module sram_snapshot_packets
 
   state_t       state;
   logic [15:0]  header_field [HEADER_WORDS];
-  logic [9:0]   samples;
-  logic [8:0]   pairs;
+  logic [9:0]   last_sample;
+  logic [8:0]   last_pair;
   logic [8:0]   fill_index;
   logic [9:0]   data_index;
   logic [3:0]   header_index;
   logic         take;
   logic [11:0]  remaining;
+  logic         send_valid;
+  logic         send_ready;
+  logic [17:0]  send_data;
+  logic         send_last;
 
-  assign busy      = (state != P_IDLE);
-  assign take      = out_valid && out_ready;
+  assign busy      = (state != P_IDLE) || out_valid;
+  assign take      = send_valid && send_ready;
   assign remaining = record_length - {part, 9'd0};
 
   // -------------------------------------------------------------------------
   // Block buffer, one sample pair per word
   // -------------------------------------------------------------------------
-  logic [31:0] buffer [256];
+  (* no_rw_check *) logic [31:0] buffer [256];
   logic [7:0]  read_pair;
   logic [7:0]  read_next;
   logic [31:0] buffer_q;
@@ -85,10 +89,50 @@ module sram_snapshot_packets
   // -------------------------------------------------------------------------
   // Output words
   // -------------------------------------------------------------------------
-  assign out_valid = (state == P_HEADER) || (state == P_DATA);
-  assign out_data  = (state == P_HEADER) ? {2'b10, header_field[header_index]}
-                                         : {2'b00, data_index[0] ? buffer_q[31:16] : buffer_q[15:0]};
-  assign out_last  = (state == P_DATA) && (data_index == samples - 1'b1);
+  // The header shifts out of field 0. The upper half of a pair is kept in a
+  // register for its turn, so the block RAM output passes one multiplexer
+  // level only, against a word picked from registers.
+  logic [15:0] high_half;
+  logic [15:0] buffer_half;
+  logic [18:0] held_word;
+  logic        use_held;
+  logic        spare_valid;
+  logic [18:0] spare_word;
+
+  assign send_valid  = (state == P_HEADER) || (state == P_DATA);
+  assign send_last   = (state == P_DATA) && (data_index == last_sample);
+  assign buffer_half = data_index[0] ? high_half : buffer_q[15:0];
+  assign send_data   = (state == P_HEADER) ? {2'b10, header_field[0]} : {2'b00, buffer_half};
+  assign held_word   = spare_valid        ? spare_word :
+                       (state == P_HEADER) ? {send_last, 2'b10, header_field[0]} :
+                                             {send_last, 2'b00, high_half};
+  assign use_held    = spare_valid || (state == P_HEADER) || data_index[0];
+
+  always_ff @(posedge clk) begin
+    if (!data_index[0]) high_half <= buffer_q[31:16];
+  end
+
+  // Output register and its spare, so that the buffer's block RAM output
+  // ends in a flop
+  assign send_ready = !spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!out_valid || out_ready) begin
+      out_valid   <= spare_valid || send_valid;
+      spare_valid <= 1'b0;
+    end else if (send_valid && !spare_valid) begin
+      spare_valid <= 1'b1;
+    end
+
+    if (!out_valid || out_ready) begin
+      {out_last, out_data} <= use_held ? held_word : {send_last, 2'b00, buffer_q[15:0]};
+    end else if (!spare_valid) begin
+      spare_word <= {send_last, send_data};
+    end
+  end
 
   // -------------------------------------------------------------------------
   // Sequence
@@ -106,8 +150,8 @@ module sram_snapshot_packets
           if (launch) begin
             logic [9:0] count;
             count = (remaining > 12'(BLOCK_SAMPLES)) ? 10'(BLOCK_SAMPLES) : remaining[9:0];
-            samples          <= count;
-            pairs            <= count[9:1];
+            last_sample      <= count - 1'b1;
+            last_pair        <= count[9:1] - 1'b1;
             header_field[0]  <= frame[31:16];
             header_field[1]  <= frame[15:0];
             header_field[2]  <= {SNAPSHOT_TYPE, generation};
@@ -140,7 +184,7 @@ module sram_snapshot_packets
             state   <= P_IDLE;
           end else if (word_valid) begin
             fill_index <= fill_index + 1'b1;
-            if (fill_index == pairs - 1'b1) begin
+            if (fill_index == last_pair) begin
               header_index <= '0;
               read_pair    <= '0;
               state        <= P_HEADER;
@@ -150,6 +194,7 @@ module sram_snapshot_packets
 
         P_HEADER: begin
           if (take) begin
+            for (int k = 0; k < HEADER_WORDS - 1; k++) header_field[k] <= header_field[k + 1];
             header_index <= header_index + 1'b1;
             if (header_index == 4'(HEADER_WORDS - 1)) begin
               data_index <= '0;
@@ -162,7 +207,7 @@ module sram_snapshot_packets
           read_pair <= read_next;
           if (take) begin
             data_index <= data_index + 1'b1;
-            if (out_last) state <= P_IDLE;
+            if (send_last) state <= P_IDLE;
           end
         end
       endcase

@@ -303,6 +303,9 @@ module sram_subsystem
   logic [2:0][35:0] snap_data;
   logic [2:0]       readout_enable;
   logic [2:0]       owner_error;
+  logic [2:0][35:0] port_read_data;
+  logic [2:0]       peak_port_idle;
+  logic [2:0]       copy_port_idle;
   logic [2:0]       peak_port_valid;
   logic [2:0]       peak_port_ready;
   logic [2:0]       peak_port_write;
@@ -355,7 +358,8 @@ module sram_subsystem
     .port_address        (peak_port_address),
     .port_write_data     (peak_port_data),
     .port_data_valid     (peak_port_returns),
-    .port_data           (snap_data),
+    .port_data           (port_read_data),
+    .port_idle           (peak_port_idle),
     .readout_enable      (peak_readout_enable),
     .reader_error        (peak_reader_error)
   );
@@ -409,7 +413,8 @@ module sram_subsystem
     .port_address     (copy_port_address),
     .port_write_data  (copy_port_data),
     .port_data_valid  (copy_port_returns),
-    .port_data        (snap_data),
+    .port_data        (port_read_data),
+    .port_idle        (copy_port_idle),
     .readout_enable   (snap_readout_enable),
     .reader_error     (snap_reader_error)
   );
@@ -460,12 +465,16 @@ module sram_subsystem
       .snap_write_data (copy_port_data[b]),
       .snap_data_valid (copy_port_returns[b]),
       .snap_readout    (snap_readout_enable[b]),
+      .read_data       (port_read_data[b]),
+      .peak_idle       (peak_port_idle[b]),
+      .snap_idle       (copy_port_idle[b]),
       .bank_valid      (snap_valid[b]),
       .bank_ready      (snap_ready[b]),
       .bank_write      (snap_write[b]),
       .bank_address    (snap_address[b]),
       .bank_write_data (snap_write_data[b]),
       .bank_data_valid (snap_data_valid[b]),
+      .bank_data       (snap_data[b]),
       .bank_readout    (readout_enable[b]),
       .owner_error     (owner_error[b])
     );

@@ -13,7 +13,7 @@ mkdir -p "$out"
 
 # name @ file under rtl @ text to find @ replacement
 faults=(
-  "first_fold_compares@sram/sram_peak_banks.sv@fold_write[b]          = head_valid[b] && !head[b].last && head[b].first;@fold_write[b]          = 1'b0; bank_peak_valid[b] = head_valid[b];"
+  "first_fold_compares@sram/sram_peak_banks.sv@return last || !first;@return last || !first || 1'b1;"
   "flagged_not_counted@sram/sram_peak.sv@if (fold_counted && flagged_count != '1) flagged_count <= flagged_count + 1'b1;@;"
   "scan_start_mid_fold_ignored@sram/sram_peak.sv@if (scan_start && fold_busy) scan_since_start <= 1'b1;@;"
   "readout_ignores_fold@sram/sram_peak.sv@(fold_state == F_IDLE || fold_state == F_SKIP) && !fold_start;@1'b1;"

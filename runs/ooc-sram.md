@@ -159,3 +159,157 @@ the committed code gives too: the harness's clock ports `clk_img` and
 `clk_sram` are not in `constraints/cdc_domains.txt`. The depth figures for
 the bank on its own come from a synthesis of the bank with the subsystem's
 ties and were not placed.
+
+# Peak-hold and snapshot readout
+
+```
+flow/ooc_sram.sh
+```
+
+The run is the same script on seeds 1 and 2, with the clocks at 213.3 MHz
+(sram) and 133.3 MHz (img). The before figures are a run of commit d9263e4
+as committed, the after figures a run of the uncommitted worktree of
+branch wt-sramt on top of it.
+
+## Result
+
+img nearly doubles and meets its out-of-context target on seed 2, and on
+seed 1 it misses by 1%. It met on both seeds in step 12 below, before a
+change of line breaks only. sram gains 36 to 40% but misses both its target
+and the design's 160 MHz.
+
+| Seed | Clock | Before (MHz) | After (MHz) | Target (MHz) | Result |
+|---|---|---|---|---|---|
+| 1 | clk_sram | 89.8 | 122.5 | 213.3 | missed |
+| 1 | clk_img | 74.3 | 131.9 | 133.3 | missed |
+| 2 | clk_sram | 90.7 | 127.2 | 213.3 | missed |
+| 2 | clk_img | 68.8 | 139.7 | 133.3 | met |
+
+Utilization of the harness from the seed 1 report (nextpnr) and the
+synthesis statistics (yosys) is given below. The registers of the port
+queues, the returned words, the output stages and the per-bank read
+addresses add about 730 flip-flops. Two multipliers are gone.
+
+| Resource | Before | After | Of |
+|---|---|---|---|
+| LUT4 (yosys) | 7,503 | 7,703 | |
+| TRELLIS_COMB (nextpnr) | 10,307 | 10,447 | 83,640 |
+| TRELLIS_FF | 9,819 | 10,548 | 83,640 |
+| MULT18X18D | 3 | 1 | 156 |
+| DP16KD and PDPW16KD | 13 | 13 | 208 |
+
+## Cause and fix
+
+Before the change the snapshot port was a single combinational path. A
+user's request (credits, busy flag, the virtual-to-physical bank turn)
+went through the port's multiplexer into the bank's select stage, and the
+bank's grant came back the same way into the users' counters, 11.1 ns on
+seed 1. The readout enable into the bank was combinational too. Each port
+now holds its accesses in a queue of two registers, so the bank sees flops
+and its grant only moves the read slot and clears a valid flag. The users
+set their read requests a cycle ahead from their credits and counts, the
+snapshot counts its reads per physical bank with a running address, the
+readout enable is a register that stays set while a readout read waits,
+and returning words are registered with their owner. The peak-hold queues
+present their heads and the head's kind in registers, behind an entry
+stage that takes the FIFO's handshake. Because a plain write of a first
+fold or a copy word may now wait in a port queue, the fold done and copy
+done settle times start only when no such write is left there.
+
+On img the block request split b into record and block with two
+multipliers (b·0x5556 and the remainder), 13.5 ns. The head of the
+request queue is now divided one bit a cycle by the blocks per record, in
+13 cycles per requested block. Behind it came the
+slot base (86·m, three adders after a block-RAM read), the channel mod 3
+that synthesis built as a divider, the packet buffers' block RAM output
+(4.26 ns without output register) through two to five LUTs into the image
+stream, the read-old emulation logic on those buffers, the copy engine's
+room compare, and the subtractions of the last-index compares. The fixes,
+in order, are listed below. Each step is one run of `flow/ooc_sram.sh`.
+
+| Step | Fix | Seed 1 sram / img (MHz) | Seed 2 sram / img (MHz) |
+|---|---|---|---|
+| 1 | committed state, d9263e4 | 89.8 / 74.3 | 90.7 / 68.8 |
+| 2 | port queue, registered readout enable, peak heads in registers, serial divide | 104.1 / 99.8 | 109.8 / 100.5 |
+| 3 | slot base in two register steps, mod 3 by table, output register in the subsystem | not kept / 112.6 | 103.8 / 110.1 |
+| 4 | output register and spare in each packet unit instead | 112.6 / 121.6 | 112.1 / 129.3 |
+| 5 | read requests registered, snapshot reads per physical bank, copy room registered | 118.9 / 125.5 | 115.1 / 124.6 |
+| 6 | `no_rw_check` on the packet buffers, header shift register, last indices and queue flags registered, returns registered, peak entry stage | 131.5 / 138.2 | 115.0 / 133.9 |
+| 7 | port queue as front and spare registers | 105.3 / 134.8 | 112.9 / 132.0 |
+| 8 | back to the two-slot queue, next state written as one LUT after the grant | 123.9 / 131.3 | 124.4 / 129.7 |
+| 9 | owner entered a cycle after the access, upper half of a pair held in a register | 122.1 / 134.2 | 126.0 / 136.8 |
+| 10 | port write flag and peak head kind as registers | 122.7 / 142.0 | 119.1 / 143.2 |
+| 11 | head kind picked last by the pop | 128.4 / 119.4 | 124.6 / 113.8 |
+| 12 | frame output's last column and row registered, peak queue flags without the count adder | 121.4 / 135.0 | 126.6 / 135.9 |
+| 13 | long lines wrapped, no change of logic | 122.5 / 131.9 | 127.2 / 139.7 |
+
+Step 7 loaded the front register on every grant, which fanned the grant out
+to about 120 flops and added 3 ns of routing, so it was undone in step 8.
+Step 11 gave img away on a path that no change had touched, the frame
+output's last-pixel compare (`columns - 1`, `rows - 1`), which synthesis
+mapped into carry chains this time. Step 12 registers those values. The
+figures of steps 9 to 13 move by 5 to 7 MHz from one netlist to the next,
+as step 13 shows, which changed nothing but line breaks.
+
+## Worst paths
+
+Both sram paths are the same, through bank 0's select stage into its
+decision register. Seed 1, 8.16 ns (seed 2 7.86 ns):
+
+```
+clk-to-q  0.40  0.40  g_bank[0].u_bank.armed_count
+logic     0.18  1.50  g_port[0].u_port.bank_write_LUT4_D_Z_LUT4_Z
+logic ... 5 LUTs of the bank's select stage
+logic     0.18  6.05  g_port[0].u_port.bank_valid_LUT4_A
+logic     0.18  7.31  g_bank[0].u_bank.frame_read_region_LUT4_B_Z_LUT4_D_Z_LUT4_Z_8_D_LUT4_Z_2
+logic     0.18  8.04  g_bank[0].u_bank.frame_read_region_LUT4_B_Z_LUT4_D_Z_LUT4_Z_8
+setup     0.00  8.16  g_bank[0].u_bank.decide_address
+2.02 ns logic, 6.14 ns routing
+```
+
+The port's LUTs on it were merged into the bank's cone by synthesis. Both
+port signals are flops at the port's outputs.
+
+img on seed 1, 7.58 ns, runs from the peak-hold fold state through the
+readout launch and `amp_room` into the harness's signature, whose 300-input
+XOR adds three of the eight LUTs. On seed 2, 7.16 ns, it runs from the
+peak-hold packet buffer (4.26 ns block RAM clock to output) through three
+LUTs into the output register, where the source asks for one:
+
+```
+clk-to-q  4.26  4.26  u_peak.u_packets.buffer.0.0.DOB4
+logic     0.18  5.74  u_peak.u_packets.send_data_LUT4_Z_6_D_LUT4_Z_2
+logic     0.18  6.24  u_peak.u_packets.send_data_LUT4_Z_6
+logic     0.18  7.04  u_peak.u_packets.send_last_LUT4_D_Z_LUT4_Z_7
+setup     0.00  7.16  u_peak.u_packets.out_data
+4.80 ns logic, 2.36 ns routing
+```
+
+## Limit
+
+What is left on sram is the bank's select stage. With its peak-hold and
+snapshot ports live it maps to about seven LUT levels up to its grants and
+nine up to the decision register, against four to seven with those ports
+tied, which is how it met 183 MHz before. Every user of the grants now
+takes them through one LUT, and three quarters of each path's delay is
+routing between the banks at the top and bottom edges and the shared logic
+between them. Getting further needs a registered grant of the snapshot and
+peak-hold ports in `sram_bank.sv`, which is a new stall in the bank's
+pipeline and its Murphi model, or the floorplan of the banks beside their
+pins. Neither was tried here.
+
+## Checks and what was not run
+
+`scripts/lint.sh` is clean, and `tests/unit/sram/run.sh` (bank collisions
+and seeds 1 to 3) and `tests/unit/peak/run.sh` (both benches, seeds 1 and
+2) pass on the final state. The planted fault `first_fold_compares` of
+`tests/unit/peak/planted.sh` now sits in the head kind of the peak-hold
+queues and was run alone. The other planted faults were not run again.
+The logs of both seeds hold no hold violation.
+
+The bank and its model are unchanged, so the Murphi runs were not repeated.
+The full design was not placed, and the crossing check
+(`scripts/cdc_report.py`) was not run again. No testbench measures the
+added cycles of latency (port queue, returned words, packet output
+registers, serial divide), and none checks that a fold or copy done waits
+for a write held in a port queue.
