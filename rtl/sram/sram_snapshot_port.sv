@@ -71,8 +71,8 @@ module sram_snapshot_port (
   assign push       = (peak_valid || snap_valid) && !full;
   assign peak_ready = peak_valid && !full;
   assign snap_ready = !peak_valid && snap_valid && !full;
-  assign incoming   = peak_valid ? '{1'b0, peak_write, peak_address, peak_write_data}
-                                 : '{1'b1, snap_write, snap_address, snap_write_data};
+  assign incoming   = peak_valid ? {1'b0, peak_write, peak_address, peak_write_data}
+                                 : {1'b1, snap_write, snap_address, snap_write_data};
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
