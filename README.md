@@ -112,7 +112,7 @@ Targets are the specification's and have not been eased.
 | Every clock met on the committed seed and one other | no seed of the last three runs routed; best routed figures remain those of the first routed run (img 70.4 MHz against 100, sram 105.1 against 160, eth 95.5 against 125) | the design packs to 81% of the logic cells with every unit built and about 70% of router2's congestion lies in the imaging core; regions stop legalisation; `runs/pnr-fourth-four-seeds.md`, commit 99ffbaf |
 | Routing on more than one seed | 0 of 4 seeds (run E at 81%: 62,970 overused wires at best before router2 diverged; run B at 85%: 52,298; run A at 73%: 7,960); with timing off in placer and router, 59,908 | as above; the imaging core's local wiring (trackers, record channels) must shrink, which the 1/8-sample quantum (about 1,900 cells) does not do alone; `runs/pnr-fourth-four-seeds.md` |
 | Crossing delays and hold on the routed design | not produced by the last runs; seed 4 of the first routed run met hold and every crossing bound | no seed routed |
-| SRAM controllers, out of context, 213 MHz | 183.1 and 182.3 MHz (meets 160 MHz) | synthesis maps every cone as deep as the design's deepest path, `runs/ooc-sram.md` |
+| SRAM controllers, out of context, 213 MHz | 122.5 and 127.2 MHz on two seeds, under the design's 160 MHz too; img side 131.9 and 139.7 against 133.3 | the bank's own select logic, about nine levels into its decision register, now that the peak-hold and snapshot ports are live; `runs/ooc-sram.md`, commit c99bbfc |
 | Peak hold, snapshot, flash and reload at top level | unit level only | the host model does not request readouts or take type 3 and 4 packets |
 | Release sign-off on the full design | not run: 90% line coverage, netlist smoke test, full-length Verilator runs | |
 
@@ -146,10 +146,15 @@ Targets are the specification's and have not been eased.
   vendor documentation and is not checked on hardware. The IDDRX2F reset
   now releases three adcN cycles after the edge clock restarts, which the
   frame search absorbs; no vendor rule for this order was found either.
-* SRAM out of context misses its 213 MHz aim (183.1 MHz): ABC9 maps every
-  cone of the flattened design as deep as its deepest path, so the bank's
-  select stage reaches seven LUT levels. A delay target (`abc9.D`) does not
-  help while that path is longer than the target.
+* SRAM out of context misses its 213 MHz aim and the design's 160 MHz
+  (best 127.2 MHz, `runs/ooc-sram.md`). The peak-hold and snapshot ports
+  now reach each bank through registered queues, and the worst path runs
+  through the bank's own select logic into its decision register. A
+  registered grant on those ports would be a new stall, which the bank's
+  Murphi model would need too; it was not tried. The 183 MHz of the earlier
+  record was measured with those ports tied off. Nothing checks the added
+  readout latency cycles, or that fold done and copy done wait for a write
+  still held in a port queue.
 * The flash file that holds the golden image beside the update is not
   assembled: the installed `ecpmulti` aborts with `std::out_of_range` when
   given one image with `--golden`.
