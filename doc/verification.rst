@@ -289,7 +289,7 @@ Case                        Frames  Record  Content
 =================
 
 A release runs the checks below on the whole design (``wfd_top``) from a
-clean checkout. Each check writes its report under ``build/signoff`` and
+clean checkout, and CI runs the crossing check (``make cdc``) as well. Each check writes its report under ``build/signoff`` and
 exits with a non-zero status when it fails. A check that cannot run because
 a tool, a file or a report section is missing, or because a line of its
 input cannot be parsed, fails in the same way.
@@ -349,7 +349,8 @@ Kind                Crossing
 ``sync_bit``        captured by the first flop of a ``sync_bit``
 ``fifo_pointer``    captured by the first flop of a ``sync_bit`` inside a
                     dual-clock FIFO
-``fifo_storage``    FIFO storage read in the read domain of its FIFO
+``fifo_storage``    FIFO storage read in the read domain of its FIFO; a block
+                    RAM in a generate block belongs to the module around it
 ``handshake_data``  ``held_word`` of a ``word_handshake`` captured by its own
                     ``dst_word``, or a register of a listed handshake read in
                     the domain of its listed request synchronizer
@@ -553,7 +554,9 @@ with ``python3 -m pytest tests/signoff`` in about a minute.
 Test                        Content
 ==========================  ===================================================
 ``test_cdc_report.py``      a two-flop level and strobe crossing, a FIFO, a
-                            handshake and a listed handshake pass, the same
+                            block-RAM FIFO, a handshake and a listed
+                            handshake pass, the block-RAM FIFO without its
+                            pointer synchronizer fails, the same
                             held registers unlisted or listed with a missing
                             synchronizer fail, a raw crossing and a gate ahead of
                             a synchronizer are reported, waivers are applied
@@ -571,6 +574,11 @@ Test                        Content
                             delayed through four LUTs fails on hold, and a
                             log without the post-route analysis or a run
                             without its timing report fails
+``test_unit_sizes.py``      per-unit totals follow the hierarchy, and a
+                            report without statistics or with a missing
+                            submodule fails
+``test_congestion_``        router2 heat-map nets fold into units, and an
+``summary.py``              unparsed line or a folder without maps fails
 ==========================  ===================================================
 
 6 Top-Level Tests
