@@ -550,36 +550,36 @@ The tests in ``tests/signoff`` run the checks on the small designs in
 ``tests/cases/cdc`` and ``tests/cases/netlist``, as listed below. They run
 with ``python3 -m pytest tests/signoff`` in about a minute.
 
-==========================  ===================================================
-Test                        Content
-==========================  ===================================================
-``test_cdc_report.py``      a two-flop level and strobe crossing, a FIFO, a
-                            block-RAM FIFO, a handshake and a listed
-                            handshake pass, the block-RAM FIFO without its
-                            pointer synchronizer fails, the same
-                            held registers unlisted or listed with a missing
-                            synchronizer fail, a raw crossing and a gate ahead of
-                            a synchronizer are reported, waivers are applied
-                            and a stale or bare waiver fails, a clock without
-                            a domain and an unmodelled cell fail, and the
-                            synthesized netlists give the same kinds
-``test_cdc_delays.py``      the routed case meets its bounds, and tight
-                            periods, a missing path, a report without net
-                            timings and a truncated report fail
-``test_netlist_models.py``  every cell model matches the RTL it was
-                            synthesized from, and a model with an inverted
-                            multiplexer select is caught
-``test_pnr_report.py``      the routed case of ``tests/cases/hold`` meets
-                            setup and hold, its variant with the launch clock
-                            delayed through four LUTs fails on hold, and a
-                            log without the post-route analysis or a run
-                            without its timing report fails
-``test_unit_sizes.py``      per-unit totals follow the hierarchy, and a
-                            report without statistics or with a missing
-                            submodule fails
-``test_congestion_``        router2 heat-map nets fold into units, and an
-``summary.py``              unparsed line or a folder without maps fails
-==========================  ===================================================
+==============================  ===================================================
+Test                            Content
+==============================  ===================================================
+``test_cdc_report.py``          a two-flop level and strobe crossing, a FIFO, a
+                                block-RAM FIFO, a handshake and a listed
+                                handshake pass, the block-RAM FIFO without its
+                                pointer synchronizer fails, the same
+                                held registers unlisted or listed with a missing
+                                synchronizer fail, a raw crossing and a gate ahead of
+                                a synchronizer are reported, waivers are applied
+                                and a stale or bare waiver fails, a clock without
+                                a domain and an unmodelled cell fail, and the
+                                synthesized netlists give the same kinds
+``test_cdc_delays.py``          the routed case meets its bounds, and tight
+                                periods, a missing path, a report without net
+                                timings and a truncated report fail
+``test_netlist_models.py``      every cell model matches the RTL it was
+                                synthesized from, and a model with an inverted
+                                multiplexer select is caught
+``test_pnr_report.py``          the routed case of ``tests/cases/hold`` meets
+                                setup and hold, its variant with the launch clock
+                                delayed through four LUTs fails on hold, and a
+                                log without the post-route analysis or a run
+                                without its timing report fails
+``test_unit_sizes.py``          per-unit totals follow the hierarchy, and a
+                                report without statistics or with a missing
+                                submodule fails
+``test_congestion_summary.py``  router2 heat-map nets fold into units, and an
+                                unparsed line or a folder without maps fails
+==============================  ===================================================
 
 6 Top-Level Tests
 =================
