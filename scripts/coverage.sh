@@ -28,39 +28,34 @@ done
 [ -f "$rtl_list" ] || { echo "coverage: FAIL: device file list $rtl_list not found"; exit 1; }
 
 # ---------------------------------------------------------------------------
-# Build, as tb/build.sh with line coverage
+# Build and runs
 # ---------------------------------------------------------------------------
-first=$(grep -v -E '^\s*(//|#|$|[-+])' "$rtl_list" | head -n 1 || true)
-if [ -n "$first" ] && [ -e "$root/$first" ]; then
-  list_option=(-f "$rtl_list")
-else
-  list_option=(-F "$rtl_list")
-fi
+# tb/build.sh with line coverage, so that the build matches that of the
+# cases, one thread each, and every case side by side
+TB_THREADS=1 TB_VERILATOR_FLAGS=--coverage-line tb/build.sh "$name" > "$out/build.log" 2>&1 \
+  || { tail -40 "$out/build.log"; echo "coverage: FAIL: build, see $out/build.log"; exit 1; }
 
-verilator --binary --timing --no-sched-zero-delay --coverage-line \
-  --top-module tb_top --timescale 1ps/1ps \
-  --build-jobs "$(nproc)" -O3 \
-  --Mdir "build/tb/$name/obj_dir" -o ../Vtb_top \
-  tb/waivers.vlt tb/models/tb_pkg.sv \
-  tb/ecp5/*.sv tb/ecp5_netlist/CCU2C.sv tb/ecp5_netlist/DP16KD.sv tb/ecp5_netlist/MULT18X18D.sv \
-  "${list_option[@]}" \
-  tb/models/adc_model.sv tb/models/zbt_sram.sv tb/models/rgmii_phy.sv tb/models/host.sv \
-  tb/tb_top.sv \
-  > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; echo "coverage: FAIL: build, see $out/build.log"; exit 1; }
-
-# ---------------------------------------------------------------------------
-# Runs
-# ---------------------------------------------------------------------------
 rm -f "$out"/*.dat
+pids=()
 for case_dir in "${cases[@]}"; do
   case_name=$(basename "$case_dir")
-  if ! TB_NAME=$name TB_NOBUILD=1 tb/run_case.sh "$case_dir" \
-         "+verilator+coverage+file+$root/$out/$case_name.dat" > "$out/$case_name.log" 2>&1; then
-    echo "coverage: FAIL: case $case_name does not pass, see $out/$case_name.log"
-    exit 1
-  fi
-  [ -s "$out/$case_name.dat" ] || { echo "coverage: FAIL: case $case_name wrote no coverage data"; exit 1; }
+  TB_NAME=$name TB_NOBUILD=1 tb/run_case.sh "$case_dir" \
+    "+verilator+coverage+file+$root/$out/$case_name.dat" > "$out/$case_name.log" 2>&1 &
+  pids+=($!)
 done
+
+status=0
+for index in "${!cases[@]}"; do
+  case_name=$(basename "${cases[$index]}")
+  if ! wait "${pids[$index]}"; then
+    echo "coverage: FAIL: case $case_name does not pass, see $out/$case_name.log"
+    status=1
+  elif [ ! -s "$out/$case_name.dat" ]; then
+    echo "coverage: FAIL: case $case_name wrote no coverage data"
+    status=1
+  fi
+done
+[ "$status" -eq 0 ] || exit 1
 
 # ---------------------------------------------------------------------------
 # Merge and report

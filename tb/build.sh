@@ -49,7 +49,11 @@ fi
 # models is checked to be non-zero before it is waited on. The carry cells,
 # record block RAMs and interpolation multipliers that the RTL instantiates
 # share the netlist models of CCU2C, DP16KD and MULT18X18D.
-verilator --binary --timing --no-sched-zero-delay \
+# TB_VERILATOR_FLAGS adds options, such as --coverage-line for the coverage
+# build.
+extra_flags=(${TB_VERILATOR_FLAGS:-})
+
+verilator --binary --timing --no-sched-zero-delay "${extra_flags[@]}" \
     --top-module tb_top --timescale 1ps/1ps \
     --threads "$threads" --build-jobs "$jobs" -O3 "${defines[@]}" \
     --Mdir "$out/obj_dir" -o ../Vtb_top \

@@ -21,6 +21,7 @@ module PDPW16KD #(
   parameter         CLKWMUX      = "CLKW",
   parameter         CLKRMUX      = "CLKR",
   parameter         INITVAL_FORMAT = "HEX",
+  parameter         INIT_DATA    = "STATIC",
   parameter logic [319:0] INITVAL_00 = 320'h0,
   parameter logic [319:0] INITVAL_01 = 320'h0,
   parameter logic [319:0] INITVAL_02 = 320'h0,
