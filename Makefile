@@ -41,8 +41,10 @@ pins:
 # Top-level cases, one build and every case side by side with its own log.
 # Cases too long for CI run in tb-release.
 TB_CI_CASES      := ci_points ci_commit latency_t0 adc_slip slip_last_firing \
-                    adc_clock_loss eth_retry throttled_link
-TB_RELEASE_CASES := domain_resets ref_stop
+                    adc_clock_loss eth_retry throttled_link peak_clock_loss \
+                    snap_imaging snap_start_delay flash_reload flash_golden \
+                    flash_record flash_partial flash_crc
+TB_RELEASE_CASES := domain_resets ref_stop snap_full
 
 define run_tb_cases
 	status=0; pids=(); \
@@ -99,7 +101,7 @@ model-fullsize:
 
 tb-release:
 	TB_THREADS=2 tb/build.sh
-	@$(call run_tb_cases,$(TB_RELEASE_CASES),20000)
+	@$(call run_tb_cases,$(TB_RELEASE_CASES),80000)
 
 release: test model model-fullsize tb-release pnr
 	$(PYTHON) scripts/pnr_report.py $(BUILD)/pnr/latest 1 2 3 4 --require-met

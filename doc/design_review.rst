@@ -32,17 +32,20 @@ R2   A DCO dropout of 25 to 50 ns loses  high      The FCO bits of every word ar
                                                                                        verification plan
 R3   With the golden image at address    high      The updatable image sits at         ``tests/unit/flash`` (golden and
      0, release 1.0 boots after every              address 0, the golden copy higher   jump erase and program refused,
-     power cycle.                                  with the jump in the last page.     nothing sent, flash unchanged).
-                                                   Those sectors are write-protected,  Flash file with the golden image
-                                                   and the SPI master refuses writes   open
-                                                   outside the primary region and the
-                                                   user sector.
+     power cycle.                                  with the jump in the last page.     nothing sent, flash unchanged),
+                                                   Those sectors are write-protected,  ``tests/cases/flash_golden`` at
+                                                   and the SPI master refuses writes   top level (code 2, no flash
+                                                   outside the primary region and the  frame). Flash file with the
+                                                   user sector.                        golden image open
 R4   A 4 MiB snapshot readout during     high      One cycle in twelve of each bank    ``tests/unit/peak`` (blocks read
      imaging gets no SRAM slots, and at            is kept for readout during a pass,  through the readout slot and
      line rate it crowds out image                 and readout is paced to the link    paced by the link, also with
-     packets.                                      payload left after images.          passes going on). Full-length
-                                                                                       run with a readout during
-                                                                                       imaging open
+     packets.                                      payload left after images.          passes going on),
+                                                                                       ``tests/cases/snap_imaging`` (128
+                                                                                       blocks during imaging, no frame
+                                                                                       lost or flagged), ``snap_full``
+                                                                                       in tb-release (4,096 blocks during
+                                                                                       imaging, 48.9 ms)
 
 R5   A commit mid-frame changes z0,      medium    Each commit carries a generation    ``tests/cases/ci_commit``
      gains and gates while the last                and first frame, and each stage
@@ -58,9 +61,13 @@ R6   SRAM data pins need capture and     medium    Every SRAM pin register runs 
 R7   The snapshot copy at two words per  medium    A snapshot path of four words per   ``tests/unit/peak`` (600-sample
      img cycle takes 163.8 µs per                  img cycle, 81.9 µs per firing.      records copied at 3.99 words per
      firing against 156.25 µs.                                                         img cycle and read back against
-                                                                                       the records). Top-level test at
-                                                                                       full record length and the
-                                                                                       full-length run open
+                                                                                       the records),
+                                                                                       ``tests/cases/snap_imaging`` with
+                                                                                       112-sample records at top level,
+                                                                                       ``snap_full`` at full length in
+                                                                                       tb-release (81.99 µs per firing).
+                                                                                       ``snap_start_delay`` fails:
+                                                                                       copies are cut START_DELAY early
 R8   The envelope reader bursts at 200   medium    The reader is paced by the          ``tests/cases/throttled_link``
      MB/s into a FIFO that the port                transmit FIFO's space, and packets  (imaging never waits, no packet
      drains at 119.6 MB/s, and a packet            are dropped only when the link is   lost; the drop path is not
@@ -76,9 +83,10 @@ R10  A host eth reset clears the stored  medium    eth reset and reload act afte
 R11  Frames flagged during an ADC loss   medium    A register chooses whether flagged  ``tests/unit/peak`` (flagged
      are folded into the peak hold                 frames are folded, and every        frames skipped, then folded and
      without a mark.                               readout carries the fold counts.    counted with the bit set, counts
-                                                                                       in every type 3 packet). Top-level
-                                                                                       test with a clock loss mid-scan
-                                                                                       open
+                                                                                       in every type 3 packet),
+                                                                                       ``tests/cases/peak_clock_loss``
+                                                                                       at top level (flagged frame
+                                                                                       skipped, then folded and counted)
 R12  Exact trackers bring the LUT total  medium    The bottom-up figure is carried,    ``runs/ooc-pdg.md``,
      to 74 to 79%.                                 and past 66,912 LUTs the quantum    ``runs/pnr-second-full.md``: 57,397
                                                    becomes 1/8 sample.                 LUT4 (69%), under 66,912. Routing
@@ -106,12 +114,15 @@ R16  A word slip in a frame's last       medium    A record's flags collect faul
                                                                                        its retrain flag kind fails)
 R17  The reload register has no pin      medium    ``reconfig_n`` drives ``PROGRAMN``  ``scripts/pinplan.py`` (pin and
      that restarts the device.                     as an open-drain output.            standard), testbench check that
-                                                                                       ``reconfig_n`` stays released,
-                                                                                       ``tests/unit/flash`` (pulse after
-                                                                                       the response and after a running
-                                                                                       erase)
+                                                                                       ``reconfig_n`` falls only on
+                                                                                       request, ``tests/unit/flash`` and
+                                                                                       ``tests/cases/flash_reload``
+                                                                                       (pulse after the response and
+                                                                                       after a running erase)
 R18  A power cut while the network       medium    The addresses are stored with a     ``tests/unit/flash`` (a partly
      addresses are saved leaves a                  CRC, and the build defaults apply   written record and one wrong CRC
-     partly written user sector that is            when it fails.                      bit give the defaults)
-     taken as valid.
+     partly written user sector that is            when it fails.                      bit give the defaults),
+     taken as valid.                                                                   ``tests/cases/flash_record``,
+                                                                                       ``flash_partial`` and ``flash_crc``
+                                                                                       at top level
 ===  ==================================  ========  ==================================  ==================================

@@ -47,7 +47,8 @@ until that fold has completed, a fold cut by a reset is counted and leaves the
 first-fold state unchanged, and the counts saturate. ``model/wfd_model/
 packets.py`` gives the UDP payload of every peak-hold packet (type 3) and
 every snapshot block (type 4) from the held image or the conditioned
-records.
+records, and ``model/wfd_model/flash.py`` the address record of the user
+sector with its CRC and the addresses that the device takes from it.
 
 The model tests run with ``python3 -m pytest tests/model`` in a few
 seconds.
@@ -91,7 +92,15 @@ Field              Meaning
 ``registers``      settings written before the first commit, by register name
 ``script``         host steps, described below
 ``rules``          frame checks other than exact, described below
+``flash_user``     an address record written to the user sector, as ``mac``,
+                   ``ip``, the bytes programmed (``programmed_bytes``, 20 when
+                   absent) and a bit of the record to invert (``flip_bit``)
+``timeout_us``     simulated time limit in µs, copied to ``meta.txt``
+``wall_s``         wall-clock limit in seconds, copied to ``meta.txt``
 =================  ===========================================================
+
+A case of zero frames fires nothing and needs none of the fields on the
+data, which suits the tests of the flash port.
 
 Unlisted settings keep their reset values, except that T0 defaults to 16·L,
 and every setting is still written explicitly. The script steps are
@@ -99,8 +108,41 @@ and every setting is still written explicitly. The script steps are
 ``WRITE`` with a set of named settings, ``COMMIT`` with a target frame and
 the expected code name, ``RUN``, ``WAIT_FIRING``, ``WAIT_FRAME`` and
 ``END``. The generator stops when the commit model disagrees with an
-expected code. The host commands ``W``, ``R``, ``FAULT``, ``DROP_RESPONSE``
-and those that section 6.2 adds are passed to ``host.txt`` unchanged, and
+expected code. The steps below drive the peak hold, the snapshot and the
+flash record, and the generator works out their expected outputs.
+
+====================  =======================================================
+Step                  Host action and model
+====================  =======================================================
+``PEAK_SCAN``         write ``PEAK_CONTROL`` bit 0, a scan start
+``FOLD_FLAGGED v``    write ``CONTROL`` with ``PEAK_FOLD_FLAGGED`` = v, and
+                      RUN as the script left it
+``PEAK_READ``         request a readout and compare its type 3 packets with
+                      the next readout of ``expected_peak.hex``
+``SNAP_REQUEST``      write ``SNAP_CONTROL`` bit 0. The snapshot frame is
+                      the next one to fire
+``SNAP_HELD``         read ``SNAP_CONTROL`` until the snapshot is held, and
+                      expect its block count
+``SNAP_SEND_ALL``     write ``SNAP_CONTROL`` bit 2
+``CHECK_ADDRESSES``   read ``FLASH_STATUS`` bit 8, ``MAC_HI``, ``MAC_LO``,
+                      ``IP`` and ``FLASH_DATA`` words 0 to 4, and expect the
+                      values that the record of ``flash_user`` gives
+====================  =======================================================
+
+The peak-hold model folds frame F once the host has waited for firing 2 of
+frame F + 1 (the rule of the commit model), and a peak-hold step in firings
+0 or 1 of that frame is refused as a race. A frame whose rule leaves its
+flags open is followed along every outcome that its rule allows: clean with
+the expected image, or flagged with the image of each allowed set of silent
+ADCs, or with an undefined image when the rule allows ``ADC_SLIP``,
+``PASS_CUT``, ``SRAM_RESET`` or ``IMG_RESET``. A readout must come out the
+same along every outcome, and one that holds an undefined image is refused,
+so every expected readout is exact. A snapshot request in one of the last
+two firings of a frame is refused too, because the frame it takes would
+depend on the host's timing.
+
+The host commands ``W``, ``R``, ``FAULT``, ``DROP_RESPONSE`` and those that
+section 6.2 adds are passed to ``host.txt`` unchanged, and
 none of them moves the commit model in time, so a ``W`` names only a D
 register.
 
@@ -121,6 +163,8 @@ Kind           Frame passes when
                ``IMG_RESET`` is set, which leave the amplitudes undefined
 ``recover``    as ``silent``, or exact with no flag set, and once a frame of
                the run of ``recover`` frames is clean, every later one is
+``snapshot``   no image or gate packet arrives. The generator gives this
+               rule, with the flag ``SNAPSHOT``, to the snapshot frame
 =============  ==============================================================
 
 A frame that arrives with no flag set must always match the expected image.
@@ -163,6 +207,13 @@ Key               Value
 ``seed``          noise seed
 ``data_frames``   frames of data in ``adc.hex`` when fewer than ``frames``,
                   frame f using data frame f mod ``data_frames``
+``timeout_us``    simulated time limit in µs, unless ``TIMEOUT_US`` is set
+``wall_s``        wall-clock limit in seconds, unless ``TB_WALL_S`` is set
+``device_mac``    device MAC address after start-up, for a case with a
+                  user sector record
+``device_ip``     device IPv4 address after start-up, likewise
+``snapshot_*``    for a case with a snapshot, its ``frame``, ``generation``,
+                  ``flags``, ``record_len`` and number of ``blocks``
 ================  ============================================================
 
 3.2 adc.hex
@@ -216,21 +267,31 @@ The destination registers address the testbench host as MAC
 The expected outputs are listed below. Each holds one value per line, frame
 by frame, in hexadecimal.
 
-========================  ====================================================
-File                      Content
-========================  ====================================================
-``expected_image.hex``    corrected amplitude A, 4 digits, per pixel in the
-                          order n = c·ROWS + r
-``expected_flags.txt``    frame flags, 4 digits
-``expected_gates.hex``    per column and gate 0 to 3, the peak amplitude in
-                          the upper 4 digits and its row in the lower 4
-``frame_rules.txt``       for a case with rules, per frame the kind, the
-                          required and allowed flags in 4 digits each and 1
-                          for a lossy frame, else 0
-``expected_silent.hex``   for every ``silent`` or ``recover`` frame and every
-                          set of silent ADCs its allowed flags name, the
-                          frame, the ADC mask, the amplitudes and the gates
-========================  ====================================================
+==========================  ====================================================
+File                        Content
+==========================  ====================================================
+``expected_image.hex``      corrected amplitude A, 4 digits, per pixel in the
+                            order n = c·ROWS + r
+``expected_flags.txt``      frame flags, 4 digits
+``expected_gates.hex``      per column and gate 0 to 3, the peak amplitude in
+                            the upper 4 digits and its row in the lower 4
+``frame_rules.txt``         for a case with rules, per frame the kind, the
+                            required and allowed flags in 4 digits each and 1
+                            for a lossy frame, else 0
+``expected_silent.hex``     for every ``silent`` or ``recover`` frame and every
+                            set of silent ADCs its allowed flags name, the
+                            frame, the ADC mask, the amplitudes and the gates
+``expected_peak.hex``       per peak-hold readout of the script, the number of
+                            packets, the 16-bit words per packet and then every
+                            UDP payload word of every packet, 4 digits
+``expected_snapshot.hex``   the conditioned samples of the snapshot, 4 digits of
+                            two's complement, by firing, channel and sample, so
+                            that block b starts at record b div B, sample
+                            512·(b mod B)
+``flash_user.hex``          input, not output: the first page of the user
+                            sector, one byte per line, written into the flash
+                            model before the device reads it
+==========================  ====================================================
 
 4 Cases
 =======
@@ -282,7 +343,39 @@ Case                        Frames  Record  Content
 ``domain_resets``           18      112     host resets of adc2, sram, eth and
                                             img and a cut of ``eth_rxc`` in
                                             turn, two frames or more apart
+``peak_clock_loss``         5       112     a peak-hold readout at power-up,
+                                            the clock of ADC 0 stopped for
+                                            120 µs from firing 6 of frame 1, a
+                                            scan over frames 0 and 1 read out,
+                                            then a scan of frame 2 alone with
+                                            ``PEAK_FOLD_FLAGGED`` set
+``snap_imaging``            5       112     a snapshot of frame 1 with three
+                                            channels at other GAIN and OFFSET,
+                                            three single blocks and the first
+                                            125 of the send-all sweep read
+                                            during frames 2 to 4, then a
+                                            release
+``snap_full``               11      2,048   the snapshot of frame 1 at the
+                                            default firing period, all 4,096
+                                            blocks read during frames 2 to 10
+``flash_reload``            0       none    ``REBOOT`` with the port idle, then
+                                            during a user sector erase, with
+                                            flash requests refused meanwhile
+``flash_golden``            0       none    erase, program and read outside
+                                            the primary image and the user
+                                            sector, and an unknown command,
+                                            then a user sector read
+``flash_record``            0       none    a valid address record of
+                                            02:57:46:44:12:34 and 10.0.5.23
+``flash_partial``           0       none    the same record with its last two
+                                            CRC bytes not programmed
+``flash_crc``               0       none    the same record with one IP bit
+                                            inverted
 ==========================  ======  ======  ====================================
+
+The snapshot and peak-hold cases use the settings of ``adc_clock_loss``, and
+``snap_full`` changes only the firing period (6,250), ``RECORD_LEN`` (2,048)
+and ``ENV_SHIFT`` (5, so that the longer records do not saturate the image).
 
 5 Sign-off Checks
 =================
@@ -579,9 +672,11 @@ The top-level testbench (``tb/tb_top.sv``) drives the pins of ``wfd_top``
 in Verilator and checks every image and gate value that leaves the
 Ethernet port against the expected files of a case. It holds a 40 MHz
 ``ref_clk``, four ADC models, three SRAM models with the board delays of
-the SRAM budget, an RGMII PHY and a host. The configuration flash reads
-blank, ``interlock_n`` and ``eth_intn`` are held high, and a low pulse on
-``reconfig_n`` fails the run.
+the SRAM budget, an RGMII PHY, a configuration flash and a host. The flash
+is blank unless the case writes an address record into its user sector.
+``interlock_n`` and ``eth_intn`` are held high, and ``reconfig_n`` has a
+pull-up, so a low pulse that no ``REBOOT`` of the script asked for fails the
+run.
 
 6.1 Models
 ----------
@@ -618,6 +713,14 @@ Model                 Behaviour
                       0x5748, to the device at 02:57:46:44:00:01 and
                       192.168.10.2 without ARP. One request outstanding, five
                       retries of the same datagram after 100 µs each
+``spi_flash``         128 Mbit SPI NOR flash with 256-byte pages and 64 KiB
+                      sectors, upper half protected by its block-protect bits.
+                      Read, write enable, sector erase, page program and read
+                      status. Chip select high for at least 50 ns, first
+                      clock 5 ns after it falls, clock period at least 20 ns.
+                      Program 20 µs and erase 100 µs, shortened. It takes
+                      the clock from ``USRMCLK`` by path, so a build on
+                      another device list sees a blank flash
 SRAM board            Output cell 3.0 ns on clock, address and control, trace
                       1.0 ns each way, and the ``BB`` model with 3.0 ns out and
                       1.25 ns in on the data pins
@@ -642,7 +745,8 @@ time t − L of the latest trigger, and zero outside its window.
 6.2 Host Script
 ---------------
 
-The host reads the ID register first, at sequence 0 of a new session, and
+The host reads the ID register first, at sequence 0 of a new session,
+at the device addresses of ``meta.txt`` or else the build defaults, and
 repeats the read for up to 12 ms until the device answers. It then points
 the data stream at itself and runs ``host.txt`` in the format of section
 3.3. A write
@@ -688,6 +792,33 @@ Command                         Action
                                 (``adc_lost``) within n µs of its clock stop
 ``RELEASES``                    expect every port probe to have been ready in
                                 the first cycle after each of its resets
+``PEAK_READ``                   write ``PEAK_CONTROL`` bit 1 and compare every
+                                type 3 packet with the next readout of
+                                ``expected_peak.hex``, word for word
+``SNAP_HELD``                   read ``SNAP_CONTROL`` until the state is held
+                                (within 40 ms), and expect the block count of
+                                ``meta.txt`` in bits 31:16
+``SNAP_BLOCK b``                request block b (``SNAP_CONTROL`` bit 3)
+``SNAP_COLLECT n``              wait until n different blocks, or ``all``,
+                                have arrived, each within 2 ms of the one
+                                before
+``SNAP_RELEASE``                release the snapshot, then expect at most two
+                                more blocks in 100 µs, none in the 200 µs after,
+                                and the state idle
+``WX addr data status``         write once, without a repeat on busy, and
+                                expect the status
+``FLASH_WAIT``                  read ``FLASH_STATUS`` until bit 0 clears
+``FLASH_FRAMES n``              expect n flash command frames (falls of
+                                ``flash_csn``) since the last ``FLASH_FRAMES``,
+                                or only mark the count when n is ``*``
+``REBOOT``                      write the reload value to ``REBOOT`` and expect
+                                status 0
+``RELOAD_WITHIN n``             expect one ``reconfig_n`` pulse since the last
+                                ``REBOOT``, falling after the last byte of its
+                                response has reached the PHY and within n µs
+                                of it, with the flash idle (chip select high,
+                                no write in progress), for 1 µs ± one eth
+                                cycle
 ``END frames after_eth_reset``  as ``END``, but ``TX_DROPPED``, which an eth
                                 reset clears, need not exceed the lost packets
 ==============================  ===============================================
@@ -729,11 +860,25 @@ Each ADC                       no SPI, SYNC or fault error
 Each SRAM bank                 no setup, hold, undriven or unknown input
 RGMII                          no framing, FCS, gap or timing error, except one
                                cut frame per eth reset
-Reload                         ``reconfig_n`` never went low
+Reload                         ``reconfig_n`` fell once per ``REBOOT`` of the
+                               script and at no other time
+Flash                          no chip select, clock or command fault, and no
+                               command while a write is in progress
 Each ``RESETS``, ``RELEASES``  the reset count or the port probes are as
 and ``LOSS_WITHIN``            expected, and the loss was reported in time
 ``TRIGGER_PERIOD``             every trigger interval since the command was the
                                one given
+Each ``PEAK_READ``             every packet of the readout arrived, equal to
+                               the model's, and no type 3 packet arrived
+                               without a readout
+Each ``SNAP_HELD``,            the state and count, every block against the
+``SNAP_COLLECT`` and           model's records and header fields, no block more
+``SNAP_RELEASE``               often than requested, the sweep in block order,
+                               and the release as given in section 6.2
+Each ``WX``, ``FLASH_WAIT``,   the status, the port idle, the frame count or
+``FLASH_FRAMES``,              the pulse as given in section 6.2
+``REBOOT`` and
+``RELOAD_WITHIN``
 =============================  ==================================================
 
 A missing case file, an unknown script command, a missing packet and the
@@ -750,7 +895,10 @@ cycles per tap and the ADC clock presence wait to 20 µs, because 1 s, 10 ms
 and 1 ms of device time cannot be simulated in CI. ``TB_DUT_PARAMS``
 replaces those parameter overrides. ``TB_THREADS`` sets the simulation
 threads (4 by default, 2 in ``make tb-ci`` and ``make tb-release``) and
-``TB_BUILD_JOBS`` the compile jobs. ``+adc_latency=N`` overrides the
+``TB_BUILD_JOBS`` the compile jobs. The simulated time limit is
+``TIMEOUT_US``, else the case's ``timeout_us``, else 20 ms, and the
+wall-clock limit is ``TB_WALL_S``, else the case's ``wall_s``, else
+5,400 s. ``make tb-ci`` sets 8 ms and ``make tb-release`` 80 ms. ``+adc_latency=N`` overrides the
 converter latency of a case and ``+dump=PREFIX`` writes every received
 image to ``PREFIX_frameN.hex``. ``tests/unit/tb/run.sh`` builds the model tests
 and the testbench on a behavioural stand-in for ``wfd_top``, and runs the
@@ -824,22 +972,43 @@ Reference stopped            ``ref_stop``            every other domain reset, t
                                                      without a host reset
 Peak-hold write in flight    ``tests/unit/peak``     fold abandoned and counted,       unit level (6.9), top level
 at a sram reset                                      contents kept                     not built
-Peak hold over a clock loss  ``tests/unit/peak``     held image and ``PEAK_COUNTS``    unit level (6.9), top level
-(R11)                                                                                  not built
-Peak-hold readout            ``tests/unit/peak``     type 3 packets equal the          unit level (6.9), top level
-                                                     model's after several frames      not built
-Snapshot at full record      ``tests/unit/peak``     all 4 MiB against the records,    short records at unit level
-length (R7)                                          copy time per firing              (6.9), full length not run
-Snapshot readout during      none                    blocks against the records while  not built
-imaging (R4)                                         passes run
-Reload pulse (R17)           ``tests/unit/flash``    a ``REBOOT`` write pulses         unit level, top level not
-                                                     ``reconfig_n`` low after its      built
-                                                     response has left
-Partly programmed user       ``tests/unit/flash``    addresses whose CRC fails are     unit level, top level not
-sector (R18)                                         ignored and the build defaults    built
-                                                     used
-Golden region refused (R3)   ``tests/unit/flash``    erase and program of the golden   unit level, top level not
-                                                     image refused, flash unchanged    built
+Peak hold over a clock loss  ``peak_clock_loss``     a readout at power-up (128 × 160  passes, CI
+(R11)                                                zeros, ``SRAM_RESET``), a scan
+                                                     whose flagged frame is not
+                                                     folded, then a flagged frame
+                                                     folded and counted with
+                                                     ``PEAK_FOLD_FLAGGED``, type 3
+                                                     packets and ``PEAK_COUNTS``
+                                                     equal to the model's
+Peak-hold readout            ``peak_clock_loss``     type 3 packets equal the          passes, CI
+                                                     model's, word for word
+Snapshot at full record      ``snap_full``           all 4 MiB against the records     passes, release (97 minutes)
+length (R7)                                          while imaging continues, copy
+                                                     time per firing
+Snapshot readout during      ``snap_imaging``        blocks against the records, no    passes, CI
+imaging (R4, R7)                                     image frame lost or flagged,
+                                                     every trigger on its period,
+                                                     release
+Snapshot copy up to the      ``snap_start_delay``    no copy cut that ends before the  fails, CI: every copy is cut
+next record's first word                             first word of the record two      at the trigger, START_DELAY
+                                                     firings later                     early (section 6.8)
+Reload pulse (R17)           ``flash_reload``        a ``REBOOT`` write answered and   passes, CI
+                                                     ``reconfig_n`` low for 1 µs
+                                                     after its response has left,
+                                                     and after a running erase, with
+                                                     flash requests refused meanwhile
+Partly programmed user       ``flash_record``,       a valid record sets the device    passes, CI
+sector (R18)                 ``flash_partial``,      addresses, a record cut before
+                             ``flash_crc``           its CRC or with one bit inverted
+                                                     gives the build defaults, and
+                                                     ``FLASH_DATA`` holds the record
+                                                     as read
+Golden region refused (R3)   ``flash_golden``        erase, program and read above     passes, CI
+                                                     the user sector and in the
+                                                     unused region refused with code
+                                                     2, an unknown command with code
+                                                     3, and no frame sent to the
+                                                     flash
 ===========================  ======================  ================================  ==============================
 
 The ADC unit testbench (``tests/unit/adc``) also covers R2 at unit level. It
@@ -1036,6 +1205,90 @@ lost when the reference stops. Since the retrain fix the ADC monitor,
 held in reset with img, reports the ADCs as reset, not lost. The case
 passed all 44 checks before that fix.
 
+The peak-hold, snapshot and flash cases were run with ``tb/run_case.sh``, one
+at a time, on the testbench built by ``TB_THREADS=2 tb/build.sh`` from the
+worktree on top of commit 5787a2a with these cases and their testbench
+changes not yet committed. The results are listed below.
+
+========================  =======  =======  ============  ========
+Case                      Passed   Failed   Device time   Wall
+========================  =======  =======  ============  ========
+``peak_clock_loss``       31       0        1.85 ms       238 s
+``snap_imaging``          28       0        2.07 ms       283 s
+``snap_start_delay``      22       1        1.58 ms       178 s
+``flash_reload``          24       0        0.25 ms       24 s
+``flash_golden``          32       0        0.22 ms       27 s
+``flash_record``          23       0        0.05 ms       5 s
+``flash_partial``         23       0        0.05 ms       5 s
+``flash_crc``             23       0        0.05 ms       7 s
+``snap_full``             40       0        60.4 ms       5,818 s
+========================  =======  =======  ============  ========
+
+In ``peak_clock_loss`` the power-up readout sends 32 packets of zeros
+flagged ``SRAM_RESET``, the first scan holds frame 0 alone although frame 1
+(flags 0x0113) and frame 2 (0x0111) are flagged, and the second scan, with
+``PEAK_FOLD_FLAGGED`` set, holds frame 2 with ADC 0 silent and counts it in
+``PEAK_COUNTS`` (0x00010000). In ``snap_imaging`` each record of 112 samples
+is copied in 4.55 µs, and the 128 blocks are read in 366 µs while frames 2
+and 3 are imaged exactly, with every trigger on its period and no packet
+dropped. After the release two blocks that were already queued arrive and
+then none. In ``flash_reload`` ``reconfig_n`` falls 42 ns after the last byte
+of the response reaches the PHY, and 101 µs after it when an erase of 100 µs
+is running, for 1.000 µs each time. ``FLASH_ADDRESS`` and
+``FLASH_COMMAND`` writes in between are refused with status 2. Requests that
+arrive in the 8.2 µs for which the register protocol halts after a
+``REBOOT`` (``HALT_CYCLES``) are dropped and retried, so the case waits
+20 µs before its next request.
+
+The eight cases added to ``make tb-ci`` take about 780 s of simulation at
+two threads, with no case over five minutes, so they lengthen the stage by
+about as much as one of the longer cases when they run side by side. The
+stage has not been timed with them.
+
+``snap_start_delay`` fails on the RTL, and the miss is listed below. It
+stays in CI until the RTL is fixed.
+
+===============================  ==================================  ==========================================
+Miss                             Rule                                Seen
+===============================  ==================================  ==========================================
+A pass or copy is cut at the     specification section 3.3, buffer   ``snap_start_delay``: every copy of 112
+trigger of the record two        reused by the firing after next at  samples is cut 4.02 µs after it began, at
+firings later, START_DELAY       312.5 µs + START_DELAY              the trigger of firing i + 2 and 2 µs before
+samples before that record's                                         its first word. The copy needs 4.55 µs.
+first word is written                                                The blocks are flagged 0x0044 and their
+                                                                     samples from 100 on are wrong
+===============================  ==================================  ==========================================
+
+``record_buffers`` raises ``record_open`` when it takes the firing event,
+and ``pass_control`` cuts the running pass or copy on it, although the new
+record writes nothing before sample index S + START_DELAY. At the default
+START_DELAY of 0 the two coincide. ``snap_imaging`` fires every 280 ref
+cycles instead of 200 so that its copies finish before the early cut too.
+
+Each new check was seen to fail on a bad copy of its case (in
+``build/bad``). A user sector whose CRC byte was changed, and a
+``flash_partial`` sector holding a valid record, both leave the host unable
+to reach the device at the addresses it expects, and the run times out. In
+``flash_golden`` with one erase aimed at the user sector, the status check
+and ``FLASH_FRAMES 0`` fail (90 frames). In ``flash_reload`` with a 50 µs
+limit and an extra plain ``REBOOT`` write, ``RELOAD_WITHIN`` and the pulse
+count fail. A ``peak_clock_loss`` copy cut to its power-up readout, with one
+expected word changed, fails that readout with one mismatch, and a
+``snap_imaging`` copy with one expected sample of block 1023 changed fails
+``SNAP_COLLECT`` with one mismatch. The pulse checks for a busy flash and
+for a pulse ahead of the response were not seen to fail at top level, and
+the flash unit test covers them.
+
+In ``snap_full`` every record of 2,048 samples is copied in 81.99 µs, none
+is cut, and the snapshot is held with 4,096 blocks at 11.24 ms. All 4,096
+blocks equal the model's records, and frames 2 to 10 are imaged exactly
+while they are read, with every trigger on its period and no packet dropped.
+The readout takes 48.9 ms, 11.9 µs per block, against the 39 ms that
+specification section 17 derives from the link's payload rate. The run
+took 97 minutes on two threads, at about 10 µs of device time per second,
+and it was paused for six minutes in the middle while the testbench was
+rebuilt.
+
 6.9 Peak-Hold and Snapshot Unit Tests
 -------------------------------------
 
@@ -1115,11 +1368,8 @@ Planted bug                        Effect
 ``img_reset_not_counted``          a fold cut by an img reset is not counted
 =================================  ================================================
 
-A full-length snapshot test is not run. At unit level it needs only
+A full-length snapshot test is not run at unit level. It needs only
 ``RECORD_LEN`` 2,048 in ``vectors_snapshot.py``: 32 copies of 8,192 img
 cycles and 4,096 blocks of 1,024 bytes, about 40 ms of device time or about
-18 minutes at the bench's 37 µs per second. At top level it needs host
-support for ``SNAP_CONTROL`` and type 4 packets in ``tb/models/host.sv``, a
-case with full records, and the expected blocks from the model's conditioned
-records, and it is the only place where R4 can be shown, because the copy
-and the readout slot then meet real passes.
+18 minutes at the bench's 37 µs per second. At top level ``snap_full`` is that
+test, with imaging going on (section 6.8).

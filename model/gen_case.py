@@ -4,15 +4,20 @@
 # Synthetic test case and expected model outputs
 # ===========================================================================
 
+import copy
 import json
 import sys
 from pathlib import Path
 
 import numpy as np
 
-from wfd_model import CommitModel, COMMIT_CODE, RESET_VALUE, image_frame, named_words
-from wfd_model.chain import extract_records
-from wfd_model.registers import CHANNELS, FIRINGS, FLAG_BIT
+from wfd_model import (CommitModel, COMMIT_CODE, RESET_VALUE, PeakHold, image_frame, named_words,
+                       peak_packets, snapshot_blocks)
+from wfd_model.chain import condition, extract_records
+from wfd_model.flash import PAGE_BYTES, address_record, record_addresses, record_words
+from wfd_model.packets import BLOCK_SAMPLES
+from wfd_model.registers import ADDRESS, CHANNELS, FIRINGS, FLAG_BIT
+from wfd_model.session import ENVELOPE_SETTLED_FIRING
 from wfd_model.synthetic import digitize, echoes
 
 REPOSITORY = Path(__file__).resolve().parents[1]
@@ -38,11 +43,22 @@ CODE_NAME = {code: name for name, code in COMMIT_CODE.items()}
 # Host commands passed through to host.txt unchanged; none of them moves the
 # commit model in time
 HOST_STEPS = {"W", "R", "FAULT", "DROP_RESPONSE", "RESETS", "WAIT_US", "FLOOD", "CUT_RX",
-              "STOP_REF", "TRIGGER_PERIOD", "LOSS_WITHIN", "RELEASES"}
+              "STOP_REF", "TRIGGER_PERIOD", "LOSS_WITHIN", "RELEASES", "WX", "FLASH_FRAMES",
+              "FLASH_WAIT", "REBOOT", "RELOAD_WITHIN", "SNAP_BLOCK", "SNAP_COLLECT",
+              "SNAP_RELEASE"}
 
 # Frame checks of frame_rules.txt
 RULE_KINDS = {"exact", "image", "flags", "silent", "recover"}
 ADC_BITS = 0xF << FLAG_BIT["ADC0"]
+SNAPSHOT = 1 << FLAG_BIT["SNAPSHOT"]
+UNDEFINED_FLAGS = sum(1 << FLAG_BIT[name]
+                      for name in ("ADC_SLIP", "PASS_CUT", "SRAM_RESET", "IMG_RESET"))
+
+# SNAP_CONTROL and PEAK_CONTROL bits
+SNAP_REQUEST   = 0x1
+SNAP_SEND_ALL  = 0x4
+PEAK_SCAN      = 0x1
+FOLD_FLAGGED   = 0x2
 
 
 def full_settings(case):
@@ -62,13 +78,54 @@ def write_lines(model, values):
     return lines
 
 
+def word_line(name, value):
+    return f"W {ADDRESS[name]:04X} {value & 0xFFFFFFFF:08X}"
+
+
 def run_script(case):
     """Play the host script on the commit model and return the host lines."""
+    model, lines, _ = play_script(case)
+    return model, lines
+
+
+def play_script(case, sector=None):
+    """As run_script, adding the peak-hold and snapshot steps, each with the
+    latest trigger that the host has waited for."""
     model = CommitModel()
     lines = []
+    events = []
+    running = False
     for step in case["script"]:
         op, args = step[0], step[1:]
-        if op == "WAIT_ADC_READY":
+        if op == "PEAK_SCAN":
+            events.append((op, model.now))
+            lines.append(word_line("PEAK_CONTROL", PEAK_SCAN))
+        elif op == "PEAK_READ":
+            events.append((op, model.now))
+            lines.append(op)
+        elif op == "SNAP_REQUEST":
+            events.append((op, model.now))
+            lines.append(word_line("SNAP_CONTROL", SNAP_REQUEST))
+        elif op == "FOLD_FLAGGED":
+            events.append((op, model.now, bool(args[0])))
+            lines.append(word_line("CONTROL", int(running) | FOLD_FLAGGED * bool(args[0])))
+        elif op == "SNAP_SEND_ALL":
+            lines.append(word_line("SNAP_CONTROL", SNAP_SEND_ALL))
+        elif op == "SNAP_HELD":
+            lines.append(op)
+        elif op == "CHECK_ADDRESSES":
+            if sector is None:
+                raise SystemExit("CHECK_ADDRESSES needs a flash_user record")
+            valid, mac, ip = record_addresses(sector)
+            record_valid = 1 << 8
+            lines.append(f"R {ADDRESS['FLASH_STATUS']:04X} {record_valid * valid:08X} "
+                         f"{record_valid | 1:08X}")
+            lines += [f"R {ADDRESS['MAC_HI']:04X} {mac >> 32:08X}",
+                      f"R {ADDRESS['MAC_LO']:04X} {mac & 0xFFFFFFFF:08X}",
+                      f"R {ADDRESS['IP']:04X} {ip:08X}"]
+            lines += [f"R {ADDRESS['FLASH_DATA'] + k:04X} {word:08X}"
+                      for k, word in enumerate(record_words(sector))]
+        elif op == "WAIT_ADC_READY":
             lines.append(op)
         elif op == "WRITE_ALL":
             lines += write_lines(model, full_settings(case))
@@ -83,6 +140,7 @@ def run_script(case):
             lines.append(f"C {target}" if code == COMMIT_CODE["OK"] else f"CX {target} {code}")
         elif op == "RUN":
             model.advance(0, 0)
+            running = True
             lines.append(op)
         elif op == "WAIT_FIRING":
             model.advance(*args)
@@ -98,7 +156,7 @@ def run_script(case):
             lines.append(" ".join(["END"] + [str(a) for a in args]))
         else:
             raise SystemExit(f"unknown script step {op}")
-    return model, lines
+    return model, lines, events
 
 
 def flag_mask(names):
@@ -138,10 +196,167 @@ def adc_window(generations, latency):
     return first, stop - first
 
 
+def user_sector(spec):
+    """First page of the user sector: a record, cut or with a bit flipped."""
+    mac = int(spec["mac"].replace(":", ""), 16)
+    ip = int.from_bytes(bytes(int(octet) for octet in spec["ip"].split(".")), "big")
+    record = bytearray(address_record(mac, ip))
+    if "flip_bit" in spec:
+        record[spec["flip_bit"] // 8] ^= 0x80 >> (spec["flip_bit"] % 8)
+    programmed = spec.get("programmed_bytes", len(record))
+    page = bytearray(b"\xff" * PAGE_BYTES)
+    page[:programmed] = record[:programmed]
+    return bytes(page)
+
+
+def fold_deadline(now, frame):
+    """Whether the fold of frame is surely over at the trigger now."""
+    if now is None or now[0] <= frame:
+        return False
+    if now[0] == frame + 1 and now[1] < ENVELOPE_SETTLED_FIRING:
+        raise SystemExit(f"a peak-hold step at frame {now[0]} firing {now[1]} races the fold "
+                         f"of frame {frame}")
+    return True
+
+
+def frame_outcomes(frame, rule, result, silent_image):
+    """Flags and image with which a frame can reach the peak hold.
+
+    An image of None is one that the model cannot give.
+    """
+    kind, required, allowed, _ = rule
+    if kind == "exact":
+        return [(result.flags, result.amplitude)]
+    if kind == "snapshot":
+        return [(SNAPSHOT, None)]
+    flagged = required or (allowed & ~SNAPSHOT) or 1
+    outcomes = []
+    if required == 0 and kind != "silent":
+        outcomes.append((0, result.amplitude))
+    if kind == "image":
+        outcomes.append((flagged, result.amplitude))
+    elif kind == "flags":
+        outcomes.append((flagged, None))
+    else:
+        adcs = (allowed & ADC_BITS) >> FLAG_BIT["ADC0"]
+        needed = (required & ADC_BITS) >> FLAG_BIT["ADC0"]
+        for mask in range(1, 16):
+            if mask & ~adcs or needed & ~mask:
+                continue
+            outcomes.append((flagged, silent_image(frame, mask)))
+        if allowed & UNDEFINED_FLAGS:
+            outcomes.append((flagged, None))
+    return outcomes
+
+
+def play_peak_hold(events, rules, results, silent_image, frames):
+    """Peak-hold readouts of the script, as lists of UDP payloads.
+
+    Every outcome that a frame's rule allows is followed, and a readout
+    must be the same whichever of them the device took.
+    """
+    branches = [(PeakHold(), False, False)]   # hold, fold flagged, undefined
+    folded = 0
+    readouts = []
+
+    def state(branch):
+        hold, fold_flagged, undefined = branch
+        return (hold.values.tobytes(), hold.first_pending, hold.counts(), hold.valid,
+                hold.generation, hold.columns, hold.rows, fold_flagged, undefined)
+
+    for event in events:
+        op, now = event[0], event[1]
+        while folded < frames and fold_deadline(now, folded):
+            grown = {}
+            for hold, fold_flagged, undefined in branches:
+                for flags, image in frame_outcomes(folded, rules[folded], results[folded],
+                                                   silent_image):
+                    after = copy.deepcopy(hold)
+                    if PeakHold.folded(flags, fold_flagged):
+                        if image is None:
+                            undefined = True
+                        else:
+                            after.fold(image, flags, fold_flagged, results[folded].generation)
+                    branch = (after, fold_flagged, undefined)
+                    grown[state(branch)] = branch
+            branches = list(grown.values())
+            folded += 1
+
+        if op == "PEAK_SCAN":
+            for hold, _, _ in branches:
+                hold.scan_start()
+            branches = [(hold, fold_flagged, False) for hold, fold_flagged, _ in branches]
+        elif op == "FOLD_FLAGGED":
+            branches = [(hold, event[2], undefined) for hold, _, undefined in branches]
+        elif op == "PEAK_READ":
+            if any(undefined for _, _, undefined in branches):
+                raise SystemExit("a peak-hold readout holds a frame image the model cannot give")
+            payloads = {tuple(peak_packets(hold)) for hold, _, _ in branches}
+            if len(payloads) != 1:
+                raise SystemExit("a peak-hold readout depends on frame outcomes the rules leave open")
+            readouts.append(list(payloads.pop()))
+    return readouts
+
+
+def snapshot_frame(events, frames):
+    """Frame taken by the single snapshot request of the script, or None."""
+    requests = [now for op, now, *_ in events if op == "SNAP_REQUEST"]
+    if not requests:
+        return None
+    if len(requests) > 1:
+        raise SystemExit("a case takes at most one snapshot")
+    now = requests[0]
+    if now is not None and now[1] >= FIRINGS - 2:
+        raise SystemExit(f"a snapshot request in firing {now[1]} races the frame boundary")
+    frame = 0 if now is None else now[0] + 1
+    if frame >= frames:
+        raise SystemExit("the snapshot frame lies beyond the frames of the case")
+    return frame
+
+
+def generate_flash_only(case, out, source, sector):
+    """A case that fires nothing: start-up, flash port and reload."""
+    model, host_lines, events = play_script(case, sector)
+    if events:
+        raise SystemExit("a case without frames takes no peak-hold or snapshot step")
+    settings = model.generations[0].settings
+    meta = {"frames": 0, "firings": FIRINGS, "channels": CHANNELS, "columns": settings.columns,
+            "rows": settings.rows, "record_len": settings.record_len,
+            "start_delay": settings.start_delay, "window_start": 0, "window_len": 0,
+            "adc_latency": case.get("adc_latency", 16), "seed": case["seed"]}
+    write_flash(out, meta, sector)
+    (out / "meta.txt").write_text("".join(f"{key} {value}\n" for key, value in meta.items()))
+    (out / "adc.hex").write_text(f"// generated by model/gen_case.py from {source}\n")
+    (out / "host.txt").write_text("\n".join(host_lines) + "\n")
+    for name in ("expected_image.hex", "expected_flags.txt", "expected_gates.hex"):
+        (out / name).write_text("")
+    print(f"{out}: no frames, device addresses {meta.get('device_mac', 'default')}")
+    return []
+
+
+def write_flash(out, meta, sector):
+    if sector is None:
+        return
+    valid, mac, ip = record_addresses(sector)
+    meta["device_mac"] = mac
+    meta["device_ip"] = ip
+    (out / "flash_user.hex").write_text("".join(f"{byte:02X}\n" for byte in sector))
+
+
 def generate(case_path, out_dir):
     case = json.loads(Path(case_path).read_text())
     frames, latency, seed = case["frames"], case.get("adc_latency", 16), case["seed"]
-    model, host_lines = run_script(case)
+    sector = user_sector(case["flash_user"]) if "flash_user" in case else None
+    out = Path(out_dir)
+    out.mkdir(parents=True, exist_ok=True)
+    try:
+        source = Path(case_path).resolve().relative_to(REPOSITORY)
+    except ValueError:
+        source = Path(case_path).name
+    if frames == 0:
+        return generate_flash_only(case, out, source, sector)
+
+    model, host_lines, events = play_script(case, sector)
     generations = [model.generation_for(frame) for frame in range(frames)]
     if len({(g.settings.columns, g.settings.rows) for g in generations}) != 1:
         raise SystemExit("COLUMNS and ROWS must not change within a case")
@@ -159,14 +374,37 @@ def generate(case_path, out_dir):
     data_frames = case.get("data_frames", frames)
     adc = np.stack([digitize(signal, case["noise_rms_lsb"], rng) for _ in range(data_frames)])
 
+    # The snapshot frame is copied, not imaged
+    rules = frame_rules(case)
+    snap = snapshot_frame(events, frames)
+    if snap is not None:
+        if rules[snap][0] != "exact":
+            raise SystemExit("a frame rule covers the snapshot frame")
+        rules[snap] = ("snapshot", SNAPSHOT, SNAPSHOT, 0)
+
+    def raw_records(frame):
+        return extract_records(adc[frame % data_frames], window_start, generations[frame].settings,
+                               latency)
+
     # Expected outputs, and for frames whose ADCs may be silent the image of
     # every set of silent ADCs that the frame's rule allows
-    rules = frame_rules(case)
+    silent_cache = {}
+
+    def silent_result(frame, mask):
+        if (frame, mask) not in silent_cache:
+            silent = np.zeros((FIRINGS, CHANNELS), dtype=bool)
+            for n in range(4):
+                if mask >> n & 1:
+                    silent[:, 8 * n:8 * n + 8] = True
+            silent_cache[frame, mask] = image_frame(generations[frame], raw_records(frame), frame,
+                                                    silent=silent)
+        return silent_cache[frame, mask]
+
     results = []
     silent_results = []
     for frame, generation in enumerate(generations):
-        raw = extract_records(adc[frame % data_frames], window_start, generation.settings, latency)
-        results.append(image_frame(generation, raw, frame))
+        results.append(image_frame(generation, raw_records(frame), frame,
+                                   flags=SNAPSHOT if frame == snap else 0))
         kind, _, allowed, _ = rules[frame]
         if kind not in ("silent", "recover"):
             continue
@@ -174,20 +412,12 @@ def generate(case_path, out_dir):
         for mask in range(1, 16):
             if mask & ~adcs:
                 continue
-            silent = np.zeros((FIRINGS, CHANNELS), dtype=bool)
-            for n in range(4):
-                if mask >> n & 1:
-                    silent[:, 8 * n:8 * n + 8] = True
-            silent_results.append((frame, mask, image_frame(generation, raw, frame, silent=silent)))
+            silent_results.append((frame, mask, silent_result(frame, mask)))
+
+    readouts = play_peak_hold(events, rules, results,
+                              lambda frame, mask: silent_result(frame, mask).amplitude, frames)
 
     # Case files
-    out = Path(out_dir)
-    out.mkdir(parents=True, exist_ok=True)
-    try:
-        source = Path(case_path).resolve().relative_to(REPOSITORY)
-    except ValueError:
-        source = Path(case_path).name
-
     meta = {
         "frames": frames, "firings": FIRINGS, "channels": CHANNELS,
         "columns": first.columns, "rows": first.rows, "record_len": first.record_len,
@@ -196,6 +426,28 @@ def generate(case_path, out_dir):
     }
     if data_frames != frames:
         meta["data_frames"] = data_frames
+    for key in ("timeout_us", "wall_s"):
+        if key in case:
+            meta[key] = case[key]
+    write_flash(out, meta, sector)
+
+    if snap is not None:
+        settings = generations[snap].settings
+        records = condition(raw_records(snap), settings.offset, settings.gain)
+        blocks = snapshot_blocks(records, snap, generations[snap].number, SNAPSHOT)
+        meta.update(snapshot_frame=snap, snapshot_generation=generations[snap].number,
+                    snapshot_flags=SNAPSHOT, snapshot_record_len=settings.record_len,
+                    snapshot_blocks=len(blocks))
+        (out / "expected_snapshot.hex").write_text(
+            "".join(f"{sample & 0xFFFF:04X}\n" for sample in records.ravel()))
+        print(f"snapshot of frame {snap}: {len(blocks)} blocks of up to {BLOCK_SAMPLES} samples")
+    if readouts:
+        (out / "expected_peak.hex").write_text("".join(
+            f"{len(packets):04X}\n{len(packets[0]) // 2:04X}\n"
+            + "".join(f"{word:04X}\n" for packet in packets
+                      for word in np.frombuffer(packet, dtype=">u2"))
+            for packets in readouts))
+
     (out / "meta.txt").write_text("".join(f"{key} {value}\n" for key, value in meta.items()))
 
     digits = np.array([f"{code:03X}\n" for code in range(4096)])
@@ -209,7 +461,7 @@ def generate(case_path, out_dir):
         f"{peak:04X}{row:04X}\n" for r in results
         for peak, row in zip(r.gate_peak.ravel(), r.gate_row.ravel())))
 
-    if "rules" in case:
+    if "rules" in case or snap is not None:
         (out / "frame_rules.txt").write_text("".join(
             f"{kind} {required:04X} {allowed:04X} {lossy}\n"
             for kind, required, allowed, lossy in rules))
@@ -226,6 +478,8 @@ def generate(case_path, out_dir):
         print(f"frame {r.frame}: generation {r.generation}, flags {r.flags:04X}, "
               f"peak sum {np.abs(r.frame_sum).max()}, peak I {np.abs(r.in_phase).max()}, "
               f"peak A {r.amplitude.max()}, gates {r.gate_peak.max(axis=0).tolist()}")
+    for index, packets in enumerate(readouts):
+        print(f"peak-hold readout {index}: {len(packets)} packets")
     print(f"{out}: {adc.size} ADC samples, {clipped} at full scale, window {window_start} + {window_len}")
     return results
 

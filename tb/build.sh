@@ -57,7 +57,7 @@ verilator --binary --timing --no-sched-zero-delay \
     tb/ecp5/*.sv tb/ecp5_netlist/CCU2C.sv tb/ecp5_netlist/DP16KD.sv tb/ecp5_netlist/MULT18X18D.sv \
     "${list_option[@]}" \
     tb/models/adc_model.sv tb/models/zbt_sram.sv tb/models/board_delay.sv \
-    tb/models/rgmii_phy.sv tb/models/host.sv \
+    tb/models/rgmii_phy.sv tb/models/spi_flash.sv tb/models/host.sv \
     tb/tb_top.sv \
     > "$out/build.log" 2>&1 || { cat "$out/build.log" >&2; exit 1; }
 

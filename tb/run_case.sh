@@ -20,15 +20,27 @@ if [ -z "${TB_NOBUILD:-}" ]; then
     "$root/tb/build.sh" "$name"
 fi
 
-# Simulated time limit, from TIMEOUT_US or a timeout_us line of meta.txt
-timeout_us=${TIMEOUT_US:-$(awk '$1 == "timeout_us" { print $2 }' "$case_dir/meta.txt" 2>/dev/null)}
+# Simulated and wall-clock limits, from TIMEOUT_US and TB_WALL_S, else from
+# the timeout_us and wall_s lines of meta.txt, else 20 ms and 90 minutes
+meta_value() {
+    awk -v key="$1" '$1 == key { print $2 }' "$case_dir/meta.txt" 2>/dev/null
+}
+timeout_us=${TIMEOUT_US:-$(meta_value timeout_us)}
 timeout_us=${timeout_us:-20000}
+wall_s=${TB_WALL_S:-$(meta_value wall_s)}
+wall_s=${wall_s:-5400}
 
 log=$root/build/tb/$name/$(basename "$case_dir").log
+
+# Line buffering keeps the log whole when the wall-clock limit stops a run
+line_buffer=
+if command -v stdbuf > /dev/null; then
+    line_buffer="stdbuf -oL"
+fi
 set +e
 # A wall-clock limit as well, since a device that stops its clocks stalls
 # simulated time
-timeout "${TB_WALL_S:-5400}" "$sim" +case="$case_dir" +timeout_us="$timeout_us" "$@" 2>&1 | tee "$log"
+timeout "$wall_s" $line_buffer "$sim" +case="$case_dir" +timeout_us="$timeout_us" "$@" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 set -e
 

@@ -39,11 +39,12 @@ module tb_top;
   wire  [3:0]  eth_rxd;
   wire         eth_mdc, eth_mdio, eth_rstn;
 
-  wire         flash_csn, flash_mosi;
+  wire         flash_csn, flash_mosi, flash_miso;
   wire         reconfig_n;
 
   pullup (adc_sdio);
   pullup (eth_mdio);
+  pullup (reconfig_n);
 
   // A stop requested by the host holds the reference low
   initial forever begin
@@ -58,9 +59,9 @@ module tb_top;
   // -------------------------------------------------------------------------
   // Device
   // -------------------------------------------------------------------------
-  // Blank configuration flash (MISO high), firing allowed, no PHY interrupt.
-  // WFD_TOP_PARAMS shortens the device's power-up waits, which last 1 s for
-  // the register protocol and 10 ms for the PHY reset.
+  // Firing allowed, no PHY interrupt. WFD_TOP_PARAMS shortens the device's
+  // power-up waits, which last 1 s for the register protocol and 10 ms for
+  // the PHY reset.
 `ifdef WFD_TOP_PARAMS
   wfd_top #(`WFD_TOP_PARAMS) dut (
 `else
@@ -111,7 +112,7 @@ module tb_top;
     .eth_intn    (1'b1),
     .flash_csn   (flash_csn),
     .flash_mosi  (flash_mosi),
-    .flash_miso  (1'b1),
+    .flash_miso  (flash_miso),
     .reconfig_n  (reconfig_n)
   );
 
@@ -263,17 +264,65 @@ module tb_top;
         $display("[%0t] tb: adc%0d loss reported", $time, n);
       end
   end
+
+  // Snapshot copies, one per record of the snapshot frame
+  longint copy_began = 0;
+
+  always @(posedge dut.copy_start) copy_began = $time;
+  always @(posedge dut.copy_done)
+    $display("[%0t] tb: copy of firing %0d done in %0d ns", $time,
+             dut.u_pass_control.copy_firing, ($time - copy_began) / 1000);
+  always @(posedge dut.copy_abort)
+    $display("[%0t] tb: copy of firing %0d cut after %0d ns", $time,
+             dut.u_pass_control.copy_firing, ($time - copy_began) / 1000);
 `endif
 
   // -------------------------------------------------------------------------
-  // Unexpected reload
+  // Configuration flash and reload
   // -------------------------------------------------------------------------
-  int reloads = 0;
+  // The flash clock leaves through USRMCLK, which has no port, so the model
+  // takes it by path. A build on another device list sees a blank flash.
+  localparam int USER_SECTOR = 32'h7F_0000;
+
+`ifdef WFD_PROBES
+  spi_flash #(
+    .ERASE_TIME (100_000_000)
+  ) u_flash (
+    .sck  (dut.u_flash.u_spi.u_usrmclk.mclk),
+    .csn  (flash_csn),
+    .mosi (flash_mosi),
+    .miso (flash_miso)
+  );
+
+  wire flash_busy = u_flash.wip;
+
+  // The user sector is written after the model has erased itself at time 0
+  // and long before the device's start-up read
+  initial begin
+    #(1_000);
+    if (test_case != null && test_case.flash_user.size() > 0) begin
+      u_flash.load(USER_SECTOR, test_case.flash_user);
+      $display("tb: user sector loaded with %0d bytes", test_case.flash_user.size());
+    end
+  end
+`else
+  assign flash_miso = 1'b1;
+  wire flash_busy = 1'b0;
+`endif
+
+  always @(negedge flash_csn) flash_frames++;
+
+  longint reload_start = 0;
 
   always @(negedge reconfig_n) begin
-    reloads++;
-    $display("[%0t] ERROR reconfig_n pulsed low", $time);
+    reload_start = $time;
+    reload_fall.push_back($time);
+    reload_flash_busy.push_back(flash_busy || !flash_csn);
+    $display("[%0t] tb: reconfig_n low", $time);
   end
+
+  always @(posedge reconfig_n)
+    if (reload_fall.size() > reload_width.size()) reload_width.push_back($time - reload_start);
 
   // -------------------------------------------------------------------------
   // Run
@@ -298,8 +347,15 @@ module tb_top;
                     u_phy.frames_in, u_phy.frames_out, u_phy.violations, reset_count["eth"]));
     $display("tb: %0d reset releases of FIFO and handshake ports seen, %0d not ready",
              release_checks, release_failures);
-    check(reloads == 0 || $test$plusargs("allow_reload"),
-          $sformatf("no device reload, %0d seen", reloads));
+    check(reload_fall.size() == reloads_expected,
+          $sformatf("reconfig_n pulses, %0d seen, %0d expected", reload_fall.size(),
+                    reloads_expected));
+`ifdef WFD_PROBES
+    check(u_flash.violations == 0,
+          $sformatf("flash protocol, %0d frames, %0d reads, %0d erases, %0d programs, %0d violations",
+                    u_flash.frames, u_flash.reads, u_flash.erases, u_flash.programs,
+                    u_flash.violations));
+`endif
     summary();
     if (failed > 0 || passed == 0) $fatal(1, "tb_top: test failed");
     $finish;

@@ -50,9 +50,20 @@ module host #(
   localparam logic [15:0] REG_DEST_PORT     = 16'h0606;
   localparam logic [15:0] REG_TX_DROPPED    = 16'h0608;
   localparam logic [15:0] REG_OFFSET        = 16'h0300;
+  localparam logic [15:0] REG_REBOOT        = 16'h000F;
+  localparam logic [15:0] REG_PEAK_CONTROL  = 16'h0520;
+  localparam logic [15:0] REG_SNAP_CONTROL  = 16'h0800;
+  localparam logic [15:0] REG_FLASH_STATUS  = 16'h0902;
+
+  localparam logic [31:0] REBOOT_KEY        = 32'h5245_424F;
+  localparam int          BLOCK_SAMPLES     = 512;
 
   localparam logic [3:0]  COMMIT_OK         = 4'd0;
   localparam logic [3:0]  COMMIT_PENDING    = 4'd1;
+
+  // Device addresses, replaced by those of the case's user sector record
+  logic [47:0] device_mac = DEVICE_MAC;
+  logic [31:0] device_ip  = DEVICE_IP;
 
   // -------------------------------------------------------------------------
   // Counts
@@ -116,7 +127,7 @@ module host #(
     int           ip_length = 20 + 8 + data_length;
     logic [15:0]  checksum;
 
-    for (int i = 5; i >= 0; i--) octets.push_back(DEVICE_MAC[8*i +: 8]);
+    for (int i = 5; i >= 0; i--) octets.push_back(device_mac[8*i +: 8]);
     for (int i = 5; i >= 0; i--) octets.push_back(HOST_MAC[8*i +: 8]);
     octets.push_back(8'h08); octets.push_back(8'h00);
     octets.push_back(8'h45); octets.push_back(8'h00);
@@ -126,7 +137,7 @@ module host #(
     octets.push_back(8'd64); octets.push_back(8'd1);
     octets.push_back(8'h00); octets.push_back(8'h00);
     for (int i = 3; i >= 0; i--) octets.push_back(HOST_IP[8*i +: 8]);
-    for (int i = 3; i >= 0; i--) octets.push_back(DEVICE_IP[8*i +: 8]);
+    for (int i = 3; i >= 0; i--) octets.push_back(device_ip[8*i +: 8]);
     checksum = fold16(add16(0, octets, 14, 20));
     octets[24] = checksum[15:8];
     octets[25] = checksum[7:0];
@@ -159,7 +170,7 @@ module host #(
     for (int i = 5; i >= 0; i--) octets.push_back(HOST_MAC[8*i +: 8]);
     for (int i = 3; i >= 0; i--) octets.push_back(HOST_IP[8*i +: 8]);
     repeat (6) octets.push_back(8'h00);
-    for (int i = 3; i >= 0; i--) octets.push_back(DEVICE_IP[8*i +: 8]);
+    for (int i = 3; i >= 0; i--) octets.push_back(device_ip[8*i +: 8]);
 
     frame.data = octets;
     to_device.push_back(frame);
@@ -174,7 +185,7 @@ module host #(
     logic [31:0]  sum;
     logic [15:0]  checksum;
 
-    for (int i = 5; i >= 0; i--) octets.push_back(DEVICE_MAC[8*i +: 8]);
+    for (int i = 5; i >= 0; i--) octets.push_back(device_mac[8*i +: 8]);
     for (int i = 5; i >= 0; i--) octets.push_back(HOST_MAC[8*i +: 8]);
     octets.push_back(8'h08); octets.push_back(8'h00);
 
@@ -187,7 +198,7 @@ module host #(
     octets.push_back(8'd64); octets.push_back(8'd17);
     octets.push_back(8'h00); octets.push_back(8'h00);
     for (int i = 3; i >= 0; i--) octets.push_back(HOST_IP[8*i +: 8]);
-    for (int i = 3; i >= 0; i--) octets.push_back(DEVICE_IP[8*i +: 8]);
+    for (int i = 3; i >= 0; i--) octets.push_back(device_ip[8*i +: 8]);
     checksum = fold16(add16(0, octets, 14, 20));
     octets[24] = checksum[15:8];
     octets[25] = checksum[7:0];
@@ -247,12 +258,12 @@ module host #(
     end
     if (octets.size() < 42)                          why = "short IPv4 frame";
     else if (get48(octets, 0) != HOST_MAC)           why = "destination MAC";
-    else if (get48(octets, 6) != DEVICE_MAC)         why = "source MAC";
+    else if (get48(octets, 6) != device_mac)         why = "source MAC";
     else if (octets[14] != 8'h45)                    why = "IPv4 version or header length";
     else if (fold16(add16(0, octets, 14, 20)) != 0)  why = "IPv4 header checksum";
     else if (octets[23] != 8'd17)                    why = "IP protocol";
     else if ((get16(octets, 20) & 16'h3FFF) != 0)    why = "IP fragment";
-    else if (get32(octets, 26) != DEVICE_IP)         why = "source IP";
+    else if (get32(octets, 26) != device_ip)         why = "source IP";
     else if (get32(octets, 30) != HOST_IP)           why = "destination IP";
 
     if (why == "") begin
@@ -299,6 +310,7 @@ module host #(
         else if (source_port == REGISTER_PORT) begin
           automatic eth_frame payload = new;
           for (int i = 0; i < length; i++) payload.data.push_back(frame.data[at + i]);
+          payload.time_ps = $time;
           if (flooding)
             flood_responses++;
           else if (drop_responses > 0) begin
@@ -326,6 +338,8 @@ module host #(
 
   // One request with retries. The same sequence number is sent again on a
   // time-out, so the device must answer with its stored response.
+  longint answer_time = 0;     // arrival of the last answered response
+
   task automatic transact(input bit write, input logic [15:0] address,
                           ref logic [31:0] words[$], input int count,
                           output logic [15:0] status, output logic [15:0] reached,
@@ -372,7 +386,8 @@ module host #(
             $display("[%0t] host: stale response to sequence %0d dropped", $time, get16(reply, 6));
             continue;
           end
-          answered = 1'b1;
+          answered    = 1'b1;
+          answer_time = response.time_ps;
           if (reply[3] != (op | 8'h80))
             fail($sformatf("host: response op 0x%02h to op 0x%02h", reply[3], op));
           if (get16(reply, 14) != 0)
@@ -567,7 +582,9 @@ module host #(
   // Frames that sent no image packet at all
   function automatic void skip_frames(int upto);
     for (int missing = next_frame; missing < upto && missing < test_case.frames; missing++) begin
-      if (test_case.rule_lossy[missing]) begin
+      if (rule_of(missing) == "snapshot")
+        pass($sformatf("frame %0d: snapshot frame, no image packets", missing));
+      else if (test_case.rule_lossy[missing]) begin
         lost_packets += test_case.columns / 4;
         $display("[%0t] host: frame %0d lost all %0d image packets", $time, missing,
                  test_case.columns / 4);
@@ -607,6 +624,14 @@ module host #(
                   packets);
       return;
     end
+    if (kind == 8'd3) begin
+      peak_packet(octets, at, length);
+      return;
+    end
+    if (kind == 8'd4) begin
+      snapshot_block(octets, at, length);
+      return;
+    end
     if (kind != 8'd1) begin
       unknown_packets++;
       return;
@@ -628,6 +653,10 @@ module host #(
         fail($sformatf("host: frame %0d received, %0d expected next", frame, next_frame));
       else
         skip_frames(int'(frame));
+      if (rule_of(frame) == "snapshot") begin
+        fail($sformatf("host: image packet of the snapshot frame %0d", frame));
+        return;
+      end
       current_frame    = frame;
       next_frame       = frame + 1;
       next_packet      = 0;
@@ -709,7 +738,9 @@ module host #(
   function automatic void skip_gate_frames(int upto);
     for (int missing = next_gate_frame; missing < upto && missing < test_case.frames;
          missing++) begin
-      if (test_case.rule_lossy[missing]) begin
+      if (rule_of(missing) == "snapshot")
+        ;
+      else if (test_case.rule_lossy[missing]) begin
         lost_packets += gate_packets_per_frame();
         $display("[%0t] host: frame %0d lost all gate packets", $time, missing);
       end else
@@ -743,6 +774,10 @@ module host #(
                        next_gate_frame));
       else
         skip_gate_frames(int'(frame));
+      if (rule_of(frame) == "snapshot") begin
+        fail($sformatf("host: gate packet of the snapshot frame %0d", frame));
+        return;
+      end
       gate_frame      = frame;
       next_gate_frame = frame + 1;
       next_gate       = 0;
@@ -785,6 +820,227 @@ module host #(
     next_gate = index + 1;
     if (next_gate >= expected_packets) finish_gates(1'b1);
   endfunction
+  // -------------------------------------------------------------------------
+  // Peak-hold readouts
+  // -------------------------------------------------------------------------
+  // Each readout of the script is held to the next one of expected_peak.hex,
+  // payload word for word
+  int peak_readout  = -1;        // readout being collected
+  int peak_next     = 0;         // next readout of the file
+  int peak_received = 0;
+  int peak_errors   = 0;
+  int peak_strays   = 0;
+
+  function automatic void peak_packet(input byte unsigned octets[$], input int at,
+                                      input int length);
+    int words, first;
+    if (peak_readout < 0 || peak_received >= test_case.peak_packets[peak_readout]) begin
+      peak_strays++;
+      fail($sformatf("host: peak-hold packet %0d with no readout requested",
+                     get16(octets, at + 18)));
+      return;
+    end
+    words = test_case.peak_words[peak_readout];
+    first = test_case.peak_first[peak_readout] + peak_received * words;
+    if (length != 2 * words) begin
+      if (peak_errors < 8)
+        $display("  peak-hold packet %0d: %0d bytes, %0d expected", peak_received, length,
+                 2 * words);
+      peak_errors++;
+    end else
+      for (int n = 0; n < words; n++)
+        if (get16(octets, at + 2 * n) != test_case.peak_payload[first + n]) begin
+          if (peak_errors < 8)
+            $display("  peak-hold packet %0d word %0d: 0x%04h, 0x%04h expected", peak_received,
+                     n, get16(octets, at + 2 * n), test_case.peak_payload[first + n]);
+          peak_errors++;
+        end
+    peak_received++;
+  endfunction
+
+  // Requests the readout and waits for its packets, at most 2 ms apart
+  task automatic peak_read(input string where);
+    longint last = $time;
+    int     seen = 0;
+
+    if (peak_next >= test_case.peak_packets.size()) begin
+      fail({where, ": no expected readout left in expected_peak.hex"});
+      return;
+    end
+    peak_readout  = peak_next++;
+    peak_received = 0;
+    peak_errors   = 0;
+    write_checked(REG_PEAK_CONTROL, 32'h2);
+    while (peak_received < test_case.peak_packets[peak_readout] && $time - last < QUIET_PS) begin
+      #(1_000_000);
+      if (peak_received != seen) begin
+        seen = peak_received;
+        last = $time;
+      end
+    end
+    check(peak_received == test_case.peak_packets[peak_readout] && peak_errors == 0,
+          $sformatf("%s: readout %0d, %0d of %0d packets, %0d word mismatches", where,
+                    peak_readout, peak_received, test_case.peak_packets[peak_readout],
+                    peak_errors));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Snapshot blocks
+  // -------------------------------------------------------------------------
+  // Every block is checked on arrival against the conditioned records of
+  // expected_snapshot.hex and the header fields that follow from its number
+  int  snap_received[int];       // arrivals per block
+  int  snap_requested[int];      // single requests per block
+  int  snap_arrivals     = 0;
+  int  snap_errors       = 0;
+  int  snap_repeats      = 0;
+  int  snap_out_of_order = 0;
+  int  snap_sweep_last   = -1;
+  bit  snap_released     = 1'b0;
+  int  snap_after_release = 0;
+  longint snap_last_time = 0;
+
+  function automatic void snapshot_block(input byte unsigned octets[$], input int at,
+                                         input int length);
+    int          per_record, number, record, part, samples, first;
+    logic [31:0] frame;
+    string       why = "";
+
+    snap_arrivals++;
+    snap_last_time = $time;
+    if (snap_released) snap_after_release++;
+    if (test_case.snapshot_frame < 0) begin
+      fail("host: snapshot block in a case without a snapshot");
+      return;
+    end
+    per_record = (test_case.snapshot_record_len + BLOCK_SAMPLES - 1) / BLOCK_SAMPLES;
+    number     = get16(octets, at + 18);
+    record     = number / per_record;
+    part       = number % per_record;
+    samples    = test_case.snapshot_record_len - BLOCK_SAMPLES * part;
+    if (samples > BLOCK_SAMPLES) samples = BLOCK_SAMPLES;
+    frame      = get32(octets, at + 4);
+
+    // A block whose number or length is wrong is not compared further
+    if (number >= test_case.snapshot_blocks || length != 24 + 2 * samples) begin
+      if (snap_errors < 8) $display("  snapshot block %0d of %0d bytes", number, length);
+      snap_errors++;
+      return;
+    end
+    if (frame != test_case.snapshot_frame)                     why = $sformatf("frame %0d", frame);
+    else if (get16(octets, at + 8) != test_case.snapshot_generation) why = "generation";
+    else if (get16(octets, at + 10) != test_case.snapshot_flags)
+      why = $sformatf("flags 0x%04h", get16(octets, at + 10));
+    else if (get16(octets, at + 12) != record / 32)            why = "firing";
+    else if (get16(octets, at + 14) != record % 32)            why = "channel";
+    else if (get16(octets, at + 16) != BLOCK_SAMPLES * part)   why = "first sample";
+    else if (get16(octets, at + 20) != test_case.snapshot_blocks) why = "block count";
+    else if (get16(octets, at + 22) != 0)                      why = "reserved field";
+    if (why != "") begin
+      if (snap_errors < 8) $display("  snapshot block %0d: wrong %s", number, why);
+      snap_errors++;
+    end
+
+    first = record * test_case.snapshot_record_len + BLOCK_SAMPLES * part;
+    for (int n = 0; n < samples; n++)
+      if (get16(octets, at + 24 + 2 * n) != test_case.snapshot[first + n]) begin
+        if (snap_errors < 8)
+          $display("  snapshot block %0d firing %0d channel %0d sample %0d: 0x%04h, 0x%04h expected",
+                   number, record / 32, record % 32, BLOCK_SAMPLES * part + n,
+                   get16(octets, at + 24 + 2 * n), test_case.snapshot[first + n]);
+        snap_errors++;
+      end
+
+    // A block sent more often than requested, beyond its one send-all
+    // sweep, is a repeat. The sweep itself runs in block order.
+    if (!snap_received.exists(number)) snap_received[number] = 0;
+    snap_received[number]++;
+    if (snap_received[number] > 1 + (snap_requested.exists(number) ? snap_requested[number] : 0))
+      snap_repeats++;
+    if (!snap_requested.exists(number) || snap_received[number] > snap_requested[number]) begin
+      if (number < snap_sweep_last) snap_out_of_order++;
+      snap_sweep_last = number;
+    end
+  endfunction
+
+  // Waits until count distinct blocks have arrived, each block at most 2 ms
+  // after the one before
+  task automatic snapshot_collect(input int count, input string where);
+    while (snap_received.num() < count &&
+           $time - (snap_last_time > 0 ? snap_last_time : answer_time) < QUIET_PS)
+      #(1_000_000);
+    check(snap_received.num() >= count && snap_errors == 0 && snap_repeats == 0 &&
+          snap_out_of_order == 0,
+          $sformatf("%s: %0d of %0d blocks, %0d arrivals, %0d mismatches, %0d repeats, %0d out of order",
+                    where, snap_received.num(), count, snap_arrivals, snap_errors, snap_repeats,
+                    snap_out_of_order));
+  endtask
+
+  // A block being sent when the release is taken is completed, and at most
+  // the one that already waits in the transmit queue follows it
+  task automatic snapshot_release(input string where);
+    logic [31:0] value;
+    logic [15:0] status;
+    int          settled;
+
+    write_checked(REG_SNAP_CONTROL, 32'h2);
+    snap_released      = 1'b1;
+    snap_after_release = 0;
+    #(100_000_000);
+    settled = snap_arrivals;
+    #(200_000_000);
+    read_register(REG_SNAP_CONTROL, value, status);
+    check(status == STATUS_OK && value[1:0] == 2'd0 && !value[4] && snap_arrivals == settled &&
+          snap_after_release <= 2,
+          $sformatf("%s: SNAP_CONTROL 0x%08h, %0d blocks after the release, %0d in the last 200 us",
+                    where, value, snap_after_release, snap_arrivals - settled));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Reload
+  // -------------------------------------------------------------------------
+  // PROGRAMN must fall once per REBOOT write, after the last byte of its
+  // response has reached the PHY and with the flash idle, for 1 us
+  localparam longint RELOAD_WIDTH_PS = 1_000_000;
+  localparam longint ETH_PERIOD_PS   = 8_000;
+
+  int     reboot_mark     = 0;
+  longint reboot_answered = 0;
+
+  task automatic reboot(input string where);
+    logic [31:0] words[$];
+    logic [15:0] status, reached;
+    words.push_back(REBOOT_KEY);
+    reboot_mark = reload_fall.size();
+    transact(1'b1, REG_REBOOT, words, 1, status, reached);
+    reboot_answered = answer_time;
+    reloads_expected++;
+    check(status == STATUS_OK, $sformatf("%s: REBOOT answered with status %0d", where, status));
+  endtask
+
+  task automatic reload_within(input longint limit_us, input string where);
+    longint deadline = reboot_answered + limit_us * 1_000_000;
+    longint fall, width;
+    bit     busy;
+
+    while ((reload_fall.size() <= reboot_mark || reload_width.size() <= reboot_mark) &&
+           $time < deadline + RELOAD_WIDTH_PS)
+      #(100_000);
+    if (reload_fall.size() <= reboot_mark) begin
+      fail($sformatf("%s: no reconfig_n pulse within %0d us of the response", where, limit_us));
+      return;
+    end
+    fall  = reload_fall[reboot_mark];
+    width = (reload_width.size() > reboot_mark) ? reload_width[reboot_mark] : -1;
+    busy  = reload_flash_busy[reboot_mark];
+    check(reload_fall.size() == reboot_mark + 1 && fall > reboot_answered &&
+          fall <= deadline && !busy && width >= RELOAD_WIDTH_PS - ETH_PERIOD_PS &&
+          width <= RELOAD_WIDTH_PS + ETH_PERIOD_PS,
+          $sformatf("%s: reconfig_n low %0d ps after the response for %0d ps, flash %s, %0d pulses",
+                    where, fall - reboot_answered, width, busy ? "busy" : "idle",
+                    reload_fall.size() - reboot_mark));
+  endtask
+
   // -------------------------------------------------------------------------
   // Script
   // -------------------------------------------------------------------------
@@ -895,6 +1151,7 @@ module host #(
   endtask
 
   int reset_mark[string];
+  int flash_mark = 0;
 
   task automatic run_script(input string path, output bit ended);
     int    fd;
@@ -1069,6 +1326,83 @@ module host #(
           end
         end
 
+        "PEAK_READ": peak_read(where);
+
+        "SNAP_HELD": begin
+          automatic longint deadline = $time + 40_000_000_000;
+          do begin
+            read_register(REG_SNAP_CONTROL, value, status);
+            if (status == STATUS_OK && value[1:0] == 2'd3) break;
+            #(POLL_PS);
+          end while ($time < deadline);
+          check(status == STATUS_OK && value[1:0] == 2'd3 &&
+                value[31:16] == test_case.snapshot_blocks,
+                $sformatf("%s: SNAP_CONTROL 0x%08h, held with %0d blocks expected", where, value,
+                          test_case.snapshot_blocks));
+        end
+
+        "SNAP_BLOCK": begin
+          if (!numbers(words, 1, argument)) fail({where, ": bad arguments"});
+          else begin
+            automatic int number = int'(argument[0]);
+            if (!snap_requested.exists(number)) snap_requested[number] = 0;
+            snap_requested[number]++;
+            write_checked(REG_SNAP_CONTROL, {16'(number), 16'h0008});
+          end
+        end
+
+        "SNAP_COLLECT": begin
+          if (words.size() == 2 && words[1] == "all")
+            snapshot_collect(test_case.snapshot_blocks, where);
+          else if (!numbers(words, 1, argument)) fail({where, ": bad arguments"});
+          else snapshot_collect(int'(argument[0]), where);
+        end
+
+        "SNAP_RELEASE": snapshot_release(where);
+
+        "WX": begin
+          if (!numbers(words, 3, argument, 1'b1)) fail({where, ": bad arguments"});
+          else begin
+            automatic logic [31:0] data[$];
+            automatic logic [15:0] reached;
+            data.push_back(32'(argument[1]));
+            transact(1'b1, 16'(argument[0]), data, 1, status, reached);
+            check(status == 16'(argument[2]),
+                  $sformatf("%s 0x%04h: status %0d, %0d expected", where, argument[0], status,
+                            argument[2]));
+          end
+        end
+
+        "FLASH_WAIT": begin
+          automatic longint deadline = $time + 20_000_000_000;
+          do begin
+            read_register(REG_FLASH_STATUS, value, status);
+            if (status == STATUS_OK && !value[0]) break;
+            #(POLL_PS);
+          end while ($time < deadline);
+          check(status == STATUS_OK && !value[0],
+                $sformatf("%s: FLASH_STATUS 0x%08h", where, value));
+        end
+
+        "FLASH_FRAMES": begin
+          if (words.size() != 2 || (words[1] != "*" && !parse_number(words[1], argument[0])))
+            fail({where, ": bad arguments"});
+          else begin
+            if (words[1] != "*")
+              check(flash_frames - flash_mark == argument[0],
+                    $sformatf("%s: %0d flash frames, %0d expected", where,
+                              flash_frames - flash_mark, argument[0]));
+            flash_mark = flash_frames;
+          end
+        end
+
+        "REBOOT": reboot(where);
+
+        "RELOAD_WITHIN": begin
+          if (!numbers(words, 1, argument)) fail({where, ": bad arguments"});
+          else reload_within(argument[0], where);
+        end
+
         "RELEASES": begin
           check(release_checks > 0 && release_failures == 0,
                 $sformatf("%s: %0d reset releases of FIFO and handshake ports, %0d not ready",
@@ -1088,6 +1422,11 @@ module host #(
   task automatic run(input string case_dir, output bit ended);
     logic [31:0] value;
     logic [15:0] status;
+
+    device_mac = test_case.device_mac[47:0];
+    device_ip  = test_case.device_ip[31:0];
+    if (device_mac != DEVICE_MAC || device_ip != DEVICE_IP)
+      $display("host: device at %012h, IP %08h, from the user sector record", device_mac, device_ip);
 
     // The device may still be starting, so silence counts as a miss here
     ended = 1'b0;

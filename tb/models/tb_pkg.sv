@@ -109,6 +109,26 @@ package tb_pkg;
     logic [15:0] silent_image[int][];
     logic [31:0] silent_gates[int][];
 
+    // Peak-hold readouts in script order, each as its packets' payload words
+    int          peak_packets[$];
+    int          peak_words[$];
+    int          peak_first[$];
+    logic [15:0] peak_payload[$];
+
+    // Snapshot, when the case takes one
+    int          snapshot_frame = -1;
+    int          snapshot_generation;
+    int          snapshot_flags;
+    int          snapshot_record_len;
+    int          snapshot_blocks;
+    logic [15:0] snapshot[];
+
+    // Device addresses the host talks to, the build defaults unless the
+    // case's user sector holds a valid record
+    longint      device_mac = 48'h02_57_46_44_00_01;
+    longint      device_ip  = 32'hC0_A8_0A_02;
+    logic [7:0]  flash_user[$];
+
     function automatic bit meta_int(string key, output int value, input int fallback = -1);
       longint parsed;
       if (!meta.exists(key)) begin
@@ -168,7 +188,7 @@ package tb_pkg;
       if (!meta_int("frames", frames) || !meta_int("columns", columns) ||
           !meta_int("rows", rows) || !meta_int("window_start", window_start) ||
           !meta_int("window_len", window_len, 0) || !meta_int("adc_latency", adc_latency, 16) ||
-          !meta_int("data_frames", data_frames, frames) || data_frames < 1) begin
+          !meta_int("data_frames", data_frames, frames) || (data_frames < 1 && frames > 0)) begin
         fail("case: meta.txt lacks frames, columns, rows or window_start");
         return 1'b0;
       end
@@ -217,7 +237,7 @@ package tb_pkg;
         end
       endcase
 
-      if (!load_rules()) return 1'b0;
+      if (!load_rules() || !load_readouts()) return 1'b0;
 
       $display("tb_pkg: case %s, %0d frames of %0d x %0d, window %0d+%0d, ADC latency %0d",
                dir, frames, columns, rows, window_start, window_len, adc_latency);
@@ -248,7 +268,7 @@ package tb_pkg;
           split_words(line, words);
           if (words.size() == 0) continue;
           if (count >= frames || words.size() != 4 || !(words[0] inside
-              {"exact", "image", "flags", "silent", "recover"}) ||
+              {"exact", "image", "flags", "silent", "recover", "snapshot"}) ||
               $sscanf(words[1], "%h", required) != 1 || $sscanf(words[2], "%h", allowed) != 1 ||
               $sscanf(words[3], "%d", lossy) != 1) begin
             fail({"case: bad line in frame_rules.txt: ", line});
@@ -286,6 +306,61 @@ package tb_pkg;
       return 1'b1;
     endfunction
 
+    // Peak-hold readouts, snapshot samples and the user sector, each optional
+    function automatic bit load_readouts();
+      logic [31:0] values[$];
+      int          count;
+      longint      parsed;
+
+      count = read_hex({dir, "/expected_peak.hex"}, values);
+      for (int at = 0; at < count; ) begin
+        int packets, words;
+        if (at + 2 > count) break;
+        packets = int'(values[at]);
+        words   = int'(values[at + 1]);
+        at += 2;
+        if (packets < 1 || words < 12 || at + packets * words > count) begin
+          fail("case: expected_peak.hex is cut short");
+          return 1'b0;
+        end
+        peak_packets.push_back(packets);
+        peak_words.push_back(words);
+        peak_first.push_back(peak_payload.size());
+        for (int n = 0; n < packets * words; n++) peak_payload.push_back(values[at + n][15:0]);
+        at += packets * words;
+      end
+
+      if (meta.exists("snapshot_frame")) begin
+        if (!meta_int("snapshot_frame", snapshot_frame) ||
+            !meta_int("snapshot_generation", snapshot_generation) ||
+            !meta_int("snapshot_flags", snapshot_flags) ||
+            !meta_int("snapshot_record_len", snapshot_record_len) ||
+            !meta_int("snapshot_blocks", snapshot_blocks)) begin
+          fail("case: meta.txt has a snapshot frame without its fields");
+          return 1'b0;
+        end
+        count = read_hex({dir, "/expected_snapshot.hex"}, values);
+        if (count != 32 * 32 * snapshot_record_len) begin
+          fail($sformatf("case: expected_snapshot.hex has %0d samples, %0d expected", count,
+                         32 * 32 * snapshot_record_len));
+          return 1'b0;
+        end
+        snapshot = new[count];
+        foreach (values[i]) snapshot[i] = values[i][15:0];
+      end
+
+      if (meta.exists("device_mac")) begin
+        if (!parse_number(meta["device_mac"], parsed)) return 1'b0;
+        device_mac = parsed;
+        if (!meta.exists("device_ip") || !parse_number(meta["device_ip"], parsed)) return 1'b0;
+        device_ip = parsed;
+      end
+
+      count = read_hex({dir, "/flash_user.hex"}, values);
+      foreach (values[i]) flash_user.push_back(values[i][7:0]);
+      return 1'b1;
+    endfunction
+
     // Converter input at analog time t samples after the trigger edge
     function automatic logic [11:0] sample(int frame, int firing, int channel, longint t);
       int index;
@@ -309,6 +384,7 @@ package tb_pkg;
   // -------------------------------------------------------------------------
   class eth_frame;
     byte unsigned data[$];
+    longint       time_ps;      // when the host took it from the PHY
   endclass
 
   eth_frame to_device[$];
@@ -346,6 +422,13 @@ package tb_pkg;
   // Ports seen in the first cycle after their reset ends
   int release_checks   = 0;
   int release_failures = 0;
+
+  // Configuration flash frames and reconfig_n pulses seen by the testbench
+  int     flash_frames      = 0;
+  longint reload_fall[$];
+  longint reload_width[$];
+  bit     reload_flash_busy[$];
+  int     reloads_expected  = 0;
 
   function automatic bit add_adc_fault(int adc, string kind, int frame, int firing,
                                        longint offset, longint length);
