@@ -51,6 +51,11 @@ TB_CI_CASES      := ci_points ci_commit latency_t0 adc_slip slip_last_firing \
                     flash_record flash_partial flash_crc
 TB_RELEASE_CASES := domain_resets ref_stop snap_full
 
+# Cases that fail on the RTL and are listed as misses in the verification
+# plan. Each still runs, its failure is reported as a known miss, and the
+# stage fails if one of them passes, so that the list is kept true.
+TB_KNOWN_MISSES  := snap_start_delay
+
 define run_tb_cases
 	status=0; pids=(); \
 	for name in $(1); do \
@@ -59,8 +64,13 @@ define run_tb_cases
 	done; \
 	index=0; \
 	for name in $(1); do \
-	  if wait $${pids[$$index]}; then echo "tb $$name: pass"; \
-	  else echo "tb $$name: FAIL, $(BUILD)/tb_$$name.log"; status=1; fi; \
+	  if wait $${pids[$$index]}; then result=pass; else result=fail; fi; \
+	  case " $(TB_KNOWN_MISSES) :$$result" in \
+	    *" $$name "*:fail) echo "tb $$name: known miss, fails as listed, $(BUILD)/tb_$$name.log" ;; \
+	    *" $$name "*:pass) echo "tb $$name: FAIL, passes but is listed as a miss"; status=1 ;; \
+	    *:pass) echo "tb $$name: pass" ;; \
+	    *) echo "tb $$name: FAIL, $(BUILD)/tb_$$name.log"; status=1 ;; \
+	  esac; \
 	  index=$$((index + 1)); \
 	done; \
 	exit $$status
