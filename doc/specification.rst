@@ -1467,7 +1467,10 @@ execution.
 
 A write of ``RESET`` bit 2 or of the reload value to ``REBOOT`` acts only
 after the last byte of its response frame has left the MAC. The device takes
-no other request in between. The other bits of ``RESET`` act at once. A
+no other request in between, nor for the 1,024 eth cycles (8.2 µs) after the
+response has left, in which the reset or reload is expected to begin.
+Requests that arrive then are dropped, and the host retries them. The other
+bits of ``RESET`` act at once. A
 retry of an eth reset request is answered from the stored response and does
 not reset eth again.
 
