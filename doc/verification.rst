@@ -1251,10 +1251,12 @@ Case                      Passed   Failed   Wall
 The other CI cases (``ci_points``, ``ci_commit``, ``latency_t0``) were not
 run on these changes.
 =======
-The peak-hold, snapshot and flash cases were run with ``tb/run_case.sh``, one
-at a time, on the testbench built by ``TB_THREADS=2 tb/build.sh`` from the
-worktree on top of commit 5787a2a with these cases and their testbench
-changes not yet committed. The results are listed below.
+The peak-hold, snapshot and flash cases were first run with
+``tb/run_case.sh``, one at a time, on the testbench built by
+``TB_THREADS=2 tb/build.sh`` from the worktree on top of commit 5787a2a,
+before the three-channel snapshot copy and the SRAM port queues were merged.
+The results are listed below, and the copy times in this section are those
+of the four-channel copy.
 
 ========================  =======  =======  ============  ========
 Case                      Passed   Failed   Device time   Wall
@@ -1291,8 +1293,14 @@ two threads, with no case over five minutes, so they lengthen the stage by
 about as much as one of the longer cases when they run side by side. The
 stage has not been timed with them.
 
+On commit 22ab6a3, with both merged, ``make tb-ci`` ran all sixteen CI cases
+side by side in 9 minutes including the build: fifteen passed, and
+``snap_start_delay`` failed its one ``SNAP_COLLECT`` check as listed. In
+``snap_imaging`` each copy of a 112-sample record now takes 6.23 µs.
+
 ``snap_start_delay`` fails on the RTL, and the miss is listed below. It
-stays in CI until the RTL is fixed.
+stays in CI as a known miss (``TB_KNOWN_MISSES`` in the Makefile): its
+failure is reported, and the stage fails if it passes.
 
 ===============================  ==================================  ==========================================
 Miss                             Rule                                Seen
