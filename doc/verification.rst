@@ -1293,7 +1293,7 @@ two threads, with no case over five minutes, so they lengthen the stage by
 about as much as one of the longer cases when they run side by side. The
 stage has not been timed with them.
 
-On commit 22ab6a3, with both merged, ``make tb-ci`` ran all sixteen CI cases
+On commit bccef29, with both merged, ``make tb-ci`` ran all sixteen CI cases
 side by side in 9 minutes including the build: fifteen passed, and
 ``snap_start_delay`` failed its one ``SNAP_COLLECT`` check as listed. In
 ``snap_imaging`` each copy of a 112-sample record now takes 6.23 µs.
