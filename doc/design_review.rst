@@ -27,9 +27,9 @@ R2   A DCO dropout of 25 to 50 ns loses  high      The FCO bits of every word ar
      one word, or a lost ECLK edge                 checked, and the word count         and edge dropped, 30 µs loss and
      flips the CLKDIVF phase. No check             sampled at the trained img phase    rejoin), ``tests/cases/adc_slip``
      fires, and channels 16 to 23 stay             must grow by two every five img     and ``adc_clock_loss`` at top
-     one sample late.                              cycles. A mismatch flags the frame  level; ``adc_slip`` fails on the
-                                                   and retrains.                       retrain's flag kind, see the
-                                                                                       verification plan
+     one sample late.                              cycles. A mismatch flags the frame  level (slip and lost edge flag
+                                                   and retrains.                       their frame, the ADC retrains
+                                                                                       alone with ``ADC_RESET``)
 R3   With the golden image at address    high      The updatable image sits at         ``tests/unit/flash`` (golden and
      0, release 1.0 boots after every              address 0, the golden copy higher   jump erase and program refused,
      power cycle.                                  with the jump in the last page.     nothing sent, flash unchanged),
@@ -70,9 +70,11 @@ R7   The snapshot copy at two words per  medium    A snapshot path of three chan
                                                                                        fails: copies are cut
                                                                                        START_DELAY early
 R8   The envelope reader bursts at 200   medium    The reader is paced by the          ``tests/cases/throttled_link``
-     MB/s into a FIFO that the port                transmit FIFO's space, and packets  (imaging never waits, no packet
-     drains at 119.6 MB/s, and a packet            are dropped only when the link is   lost; the drop path is not
-     drops every frame.                            congested.                          reached). Full-length run open
+     MB/s into a FIFO that the port                transmit FIFO's space, and packets  (imaging never waits; with the
+     drains at 119.6 MB/s, and a packet            are dropped only when the link is   link kept full, 4 packets are
+     drops every frame.                            congested.                          dropped and counted in
+                                                                                       ``TX_DROPPED``), ``tests/unit/eth``.
+                                                                                       Full-length run open
 R9   Rounding the grid spacing to whole  medium    Spacings keep 8 fraction bits and   ``tests/model/test_geometry.py``
      quanta puts column 127 0.36 mm                each position is rounded on its     (every position within half a
      off.                                          own.                                quantum),
@@ -90,8 +92,13 @@ R11  Frames flagged during an ADC loss   medium    A register chooses whether fl
                                                                                        skipped, then folded and counted)
 R12  Exact trackers bring the LUT total  medium    The bottom-up figure is carried,    ``runs/ooc-pdg.md``,
      to 74 to 79%.                                 and past 66,912 LUTs the quantum    ``runs/pnr-second-full.md``: 57,397
-                                                   becomes 1/8 sample.                 LUT4 (69%), under 66,912. Routing
-                                                                                       at 74% of the logic cells binds
+                                                   becomes 1/8 sample.                 LUT4 (69%), under 66,912.
+                                                                                       ``runs/pnr-fourth-four-seeds.md``:
+                                                                                       63,402 LUT4 (75%) with every unit,
+                                                                                       81% of the logic cells, no seed
+                                                                                       routes; the 1/8 quantum is costed
+                                                                                       at 1,900 logic cells, not built.
+                                                                                       Routing binds, open
 R13  Nothing offsets time zero, so the   high      The T0 offset in the record         ``tests/cases/ci_points`` (ADC
      fixed ADC pipeline and pulser                 position (specification section     latency 16 samples, T0 = 256),
      latency move every reflector                  2.4), and an ADC model with         ``tests/cases/latency_t0`` (23
@@ -111,8 +118,7 @@ R16  A word slip in a frame's last       medium    A record's flags collect faul
      firing is seen after the frame has            until 1 µs after its last word      testbench (fault in the 1 µs
      closed and flags the next frame.              (specification section 3.2).        tail),
                                                                                        ``tests/cases/slip_last_firing``
-                                                                                       (the slip flags its own frame,
-                                                                                       its retrain flag kind fails)
+                                                                                       (the slip flags its own frame)
 R17  The reload register has no pin      medium    ``reconfig_n`` drives ``PROGRAMN``  ``scripts/pinplan.py`` (pin and
      that restarts the device.                     as an open-drain output.            standard), testbench check that
                                                                                        ``reconfig_n`` falls only on
