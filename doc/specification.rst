@@ -2251,6 +2251,13 @@ DP16KD and PDPW16KD    6           9
 MULT18X18D             0           3
 =====================  ==========  ==========
 
+With every unit built, the snapshot copy in block RAM and the record word
+delay in block RAM, the whole design takes 63,402 LUT4 before packing
+(75%), under the 66,912 of the 1/8-sample rule, so the quantum stays at 1/16
+sample. After packing it occupies 68,425 logic cells (81%), 60,867
+flip-flops (72%), 174 DP16KD (83%) and 101 MULT18X18D (65%), from the
+nextpnr log of commit 99ffbaf. ``make sizes`` lists every unit.
+
 20 Reference Model
 ==================
 
