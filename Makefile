@@ -54,7 +54,7 @@ TB_RELEASE_CASES := domain_resets ref_stop snap_full
 # Cases that fail on the RTL and are listed as misses in the verification
 # plan. Each still runs, its failure is reported as a known miss, and the
 # stage fails if one of them passes, so that the list is kept true.
-TB_KNOWN_MISSES  := snap_start_delay
+TB_KNOWN_MISSES  :=
 
 define run_tb_cases
 	status=0; pids=(); \

@@ -66,9 +66,9 @@ R7   The snapshot copy at two words per  medium    A snapshot path of three chan
                                                                                        ``tests/cases/snap_imaging`` with
                                                                                        112-sample records at top level,
                                                                                        ``snap_full`` at full length in
-                                                                                       tb-release. ``snap_start_delay``
-                                                                                       fails: copies are cut
-                                                                                       START_DELAY early
+                                                                                       tb-release, ``snap_start_delay``
+                                                                                       (copies end after the trigger of
+                                                                                       the firing after next, none cut)
 R8   The envelope reader bursts at 200   medium    The reader is paced by the          ``tests/cases/throttled_link``
      MB/s into a FIFO that the port                transmit FIFO's space, and packets  (imaging never waits; with the
      drains at 119.6 MB/s, and a packet            are dropped only when the link is   link kept full, 4 packets are

@@ -1003,9 +1003,9 @@ Snapshot readout during      ``snap_imaging``        blocks against the records,
 imaging (R4, R7)                                     image frame lost or flagged,
                                                      every trigger on its period,
                                                      release
-Snapshot copy up to the      ``snap_start_delay``    no copy cut that ends before the  fails, CI: every copy is cut
-next record's first word                             first word of the record two      at the trigger, START_DELAY
-                                                     firings later                     early (section 6.8)
+Snapshot copy up to the      ``snap_start_delay``    no copy cut that ends before the  passes, CI (failed before the
+next record's first word                             first word of the record two      buffer select moved to the
+                                                     firings later                     first word, section 6.8)
 Reload pulse (R17)           ``flash_reload``        a ``REBOOT`` write answered and   passes, CI
                                                      ``reconfig_n`` low for 1 µs
                                                      after its response has left,
@@ -1298,26 +1298,23 @@ side by side in 9 minutes including the build: fifteen passed, and
 ``snap_start_delay`` failed its one ``SNAP_COLLECT`` check as listed. In
 ``snap_imaging`` each copy of a 112-sample record now takes 6.23 µs.
 
-``snap_start_delay`` fails on the RTL, and the miss is listed below. It
-stays in CI as a known miss (``TB_KNOWN_MISSES`` in the Makefile): its
-failure is reported, and the stage fails if it passes.
-
-===============================  ==================================  ==========================================
-Miss                             Rule                                Seen
-===============================  ==================================  ==========================================
-A pass or copy is cut at the     specification section 3.3, buffer   ``snap_start_delay``: every copy of 112
-trigger of the record two        reused by the firing after next at  samples is cut 4.02 µs after it began, at
-firings later, START_DELAY       312.5 µs + START_DELAY              the trigger of firing i + 2 and 2 µs before
-samples before that record's                                         its first word. The copy needs 4.55 µs.
-first word is written                                                The blocks are flagged 0x0044 and their
-                                                                     samples from 100 on are wrong
-===============================  ==================================  ==========================================
-
-``record_buffers`` raises ``record_open`` when it takes the firing event,
-and ``pass_control`` cuts the running pass or copy on it, although the new
-record writes nothing before sample index S + START_DELAY. At the default
-START_DELAY of 0 the two coincide. ``snap_imaging`` fires every 280 ref
-cycles instead of 200 so that its copies finish before the early cut too.
+``snap_start_delay`` failed on the RTL then, and the cause was fixed.
+``record_buffers`` selected the new record's buffer for writing, and raised
+``record_open``, on which ``pass_control`` cuts the pass or copy that reads
+that buffer, when it took the firing event, although the record writes
+nothing before sample S + START_DELAY (specification section 3.3 places the
+reuse at 312.5 µs + START_DELAY). The buffer select and ``record_open`` now
+follow the record's first written word, and the select reaches the channels
+in the same cycle as that word. A record that writes no word keeps the old
+buffer readable. With the three-channel copy the case's first settings
+(112-sample records every 200 ref cycles) no longer let the copies keep up
+with the firings, so it now copies 64-sample records from START_DELAY 80
+every 156 ref cycles. Run with ``tb/run_case.sh`` on commit 22ab6a3's RTL,
+every copy is cut 2.97 µs after it began and the case fails one check; with
+the fix every copy completes in 3.59 µs and all 23 checks pass.
+``TB_KNOWN_MISSES`` in the Makefile is empty again and stays for the next
+listed miss: a listed case still runs, its failure is reported, and the stage
+fails if it passes.
 
 Each new check was seen to fail on a bad copy of its case (in
 ``build/bad``). A user sector whose CRC byte was changed, and a

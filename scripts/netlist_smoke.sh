@@ -25,9 +25,15 @@ done
 # ---------------------------------------------------------------------------
 # Netlist
 # ---------------------------------------------------------------------------
+# The netlist is synthesized with the shortened start-up waits that
+# tb/build.sh gives the RTL, because a netlist has no parameters left to set.
 json=${NETLIST_JSON:-$out/synth/wfd_top.json}
 if [ -z "${NETLIST_JSON:-}" ]; then
-  flow/synth.sh "$out/synth" > "$out/synth.log" 2>&1 \
+  mkdir -p "$out/synth"
+  yosys -q -l "$out/synth.log" -p "
+    read_slang --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v -f rtl/files.f --top wfd_top
+      -G ETH_HOLDOFF_CYCLES=1000 -G PHY_RESET_CYCLES=1000 -G ADC_SCAN_CYCLES=64 -G ADC_PRESENT_CYCLES=2000;
+    synth_ecp5 -top wfd_top -nowidelut -json $json" > /dev/null 2>&1 \
     || { tail -20 "$out/synth.log"; echo "netlist_smoke: FAIL: synthesis"; exit 1; }
 fi
 [ -f "$json" ] || { echo "netlist_smoke: FAIL: netlist $json not found"; exit 1; }
@@ -103,7 +109,7 @@ EOF
   ls tb/ecp5_netlist/*.sv
 } > "$out/netlist_files.f"
 
-RTL_FILES=$root/$out/netlist_files.f tb/build.sh "$name" > "$out/build.log" 2>&1 \
+TB_DUT_PARAMS= RTL_FILES=$root/$out/netlist_files.f tb/build.sh "$name" > "$out/build.log" 2>&1 \
   || { tail -40 "$out/build.log"; echo "netlist_smoke: FAIL: build, see $out/build.log"; exit 1; }
 
 start=$(date +%s)

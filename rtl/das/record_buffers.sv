@@ -141,6 +141,10 @@ module record_buffers
   logic                             opened;
   logic                             record_buffer;
   logic [1:0]                       record_select;
+  logic [1:0]                       select_pending;
+  logic [1:0]                       write_select;
+  logic                             open_pending;
+  logic                             first_write;
   logic [NUM_ADCS-1:0]              adc_done;
   logic [NUM_ADCS-1:0]              adc_good;
   logic [NUM_ADCS-1:0][11:0]        word_count;
@@ -255,6 +259,13 @@ module record_buffers
     complete = armed && (&done_next) && !tail_valid;
   end
 
+  // The buffer is taken for writing, and the pass or copy that reads it is
+  // cut, only with the record's first written word, START_DELAY samples
+  // after the trigger. The select reaches the channels in the same cycle as
+  // that word, so it bypasses its register once.
+  assign first_write  = open_pending && (|write_valid);
+  assign write_select = first_write ? select_pending : record_select;
+
   always_ff @(posedge clk_img) begin
     record_open <= 1'b0;
     record_done <= 1'b0;
@@ -267,6 +278,7 @@ module record_buffers
       opened        <= 1'b0;
       record_buffer <= 1'b1;
       record_select <= '0;
+      open_pending  <= 1'b0;
       adc_done      <= '0;
       adc_good      <= '0;
       record_flags  <= '0;
@@ -298,8 +310,8 @@ module record_buffers
         settle             <= 2'd2;
         opened             <= 1'b0;
         record_buffer      <= !record_buffer;
-        record_select      <= record_buffer ? 2'b01 : 2'b10;
-        record_open        <= 1'b1;
+        select_pending     <= record_buffer ? 2'b01 : 2'b10;
+        open_pending       <= 1'b1;
         record_open_buffer <= !record_buffer;
         window_start       <= current_event.sample_index + INDEX_W'(active_start_delay);
         window_length      <= active_record_length;
@@ -307,6 +319,12 @@ module record_buffers
         adc_good           <= '1;
         word_count         <= '0;
         record_flags       <= '0;
+      end
+
+      if (first_write) begin
+        record_select <= select_pending;
+        record_open   <= 1'b1;
+        open_pending  <= 1'b0;
       end
 
       // Recording
@@ -322,6 +340,7 @@ module record_buffers
       if (complete) begin
         armed                      <= 1'b0;
         record_select              <= '0;
+        open_pending               <= 1'b0;
         buffer_good[record_buffer] <= good_next;
         tail_valid                 <= 1'b1;
         tail_count                 <= '0;
@@ -399,7 +418,7 @@ module record_buffers
 
     record_channel u_channel (
       .clk           (clk_img),
-      .write_select  (record_select),
+      .write_select  (write_select),
       .write_enable  (write_valid[ADC] && (write_phase[ADC] == 1'(LANE / 4))),
       .write_odd     (write_odd[ADC]),
       .write_address (write_address[ADC]),

@@ -89,6 +89,7 @@ Targets are the specification's and have not been eased.
 | Configuration flash port (R3, R17, R18) | golden image and jump page refused with nothing sent, a partly written or corrupt address record gives the defaults, the reload pulse follows its response; 16 planted bugs caught | `tests/unit/flash` |
 | Peak hold over a lost ADC clock at top level (R11) | power-up readout of zeros flagged `SRAM_RESET`; a scan skips frames flagged by the loss, and with `PEAK_FOLD_FLAGGED` holds the flagged frame and counts it; every type 3 word equals the model's | `make tb-ci`, case `peak_clock_loss` |
 | Snapshot read out during imaging at top level (R4, R7) | 112-sample records copied in 6.23 µs each, 128 type 4 blocks equal the records while frames 2 and 3 are imaged exactly, no packet dropped | `make tb-ci`, case `snap_imaging` |
+| Buffer reuse after START_DELAY (R7) | 64-sample copies from START_DELAY 80 every 156 ref cycles end after the trigger of the firing after next and are not cut (3.59 µs each); before the fix every copy was cut after 2.97 µs | `make tb-ci`, case `snap_start_delay` |
 | Reload, golden region and user sector at top level (R3, R17, R18) | `reconfig_n` falls 42 ns after the last byte of the `REBOOT` response; every golden-region, jump-page and unused-region command refused with no flash frame; a valid record sets MAC and IP, a cut or corrupt one gives the defaults | `make tb-ci`, cases `flash_reload`, `flash_golden`, `flash_record`, `flash_partial`, `flash_crc` |
 | MDIO and UDP checksums | clause-22 read and write; valid transmit checksums, bad received checksums dropped and counted | `tests/unit/eth` |
 | Receive cut and address write | a frame cut by a 3 µs `eth_rxc` stop counted once in `RX_ERRORS`, none for a stop between frames; a write of `IP` answered from the address it was sent to | `tests/unit/eth` |
@@ -116,7 +117,6 @@ Targets are the specification's and have not been eased.
 | Routing on more than one seed | 0 of 4 seeds (run E at 81%: 62,970 overused wires at best before router2 diverged; run B at 85%: 52,298; run A at 73%: 7,960); with timing off in placer and router, 59,908 | as above; the imaging core's local wiring (trackers, record channels) must shrink, which the 1/8-sample quantum (about 1,900 cells) does not do alone; `runs/pnr-fourth-four-seeds.md` |
 | Crossing delays and hold on the routed design | not produced by the last runs; seed 4 of the first routed run met hold and every crossing bound | no seed routed |
 | SRAM controllers, out of context, 213 MHz | 122.5 and 127.2 MHz on two seeds, under the design's 160 MHz too; img side 131.9 and 139.7 against 133.3 | the bank's own select logic, about nine levels into its decision register, now that the peak-hold and snapshot ports are live; `runs/ooc-sram.md`, commit c99bbfc |
-| Snapshot copy cut early with a start delay | `snap_start_delay` fails 1 of 23 checks (a known miss in `make tb-ci`) | passes and copies are cut at the trigger of the firing after next, START_DELAY samples before that record's first word, against specification section 3.3; see known issues |
 | Release sign-off on the full design | not run: 90% line coverage, netlist smoke test, full-length Verilator runs | |
 
 ## Known Issues
@@ -161,15 +161,6 @@ Targets are the specification's and have not been eased.
 * The flash file that holds the golden image beside the update is not
   assembled: the installed `ecpmulti` aborts with `std::out_of_range` when
   given one image with `--golden`.
-* `record_buffers` raises `record_open`, and with it selects the buffer for
-  writing and makes `pass_control` cut the pass or copy that reads it, when
-  it takes the firing event, although the new record writes nothing before
-  sample S + START_DELAY. Specification section 3.3 places the reuse at
-  312.5 µs + START_DELAY. At the instrument's 6.4 kHz a copy of 112.6 µs
-  ends well before either, but `snap_start_delay`, with firings every 5 µs,
-  shows every copy cut (a known miss that `make tb-ci` runs and reports).
-  The fix needs the buffer select, the write path and the cut moved to the
-  first written word together.
 * `snap_full` adds 19 MB of generated files to `tests/cases`. Its run takes
   about 100 minutes, and the readout of 4,096 blocks took 48.9 ms against
   the 39 ms that specification section 17 derives from the link rate.
