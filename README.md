@@ -93,6 +93,7 @@ Targets are the specification's and have not been eased.
 | Reload, golden region and user sector at top level (R3, R17, R18) | `reconfig_n` falls 42 ns after the last byte of the `REBOOT` response; every golden-region, jump-page and unused-region command refused with no flash frame; a valid record sets MAC and IP, a cut or corrupt one gives the defaults | `make tb-ci`, cases `flash_reload`, `flash_golden`, `flash_record`, `flash_partial`, `flash_crc` |
 | MDIO and UDP checksums | clause-22 read and write; valid transmit checksums, bad received checksums dropped and counted | `tests/unit/eth` |
 | Receive cut and address write | a frame cut by a 3 µs `eth_rxc` stop counted once in `RX_ERRORS`, none for a stop between frames; a write of `IP` answered from the address it was sent to | `tests/unit/eth` |
+| Line coverage of the top-level testbench | 95.1% of 5,392 RTL lines over the 15 passing CI cases and the two reset cases of `make tb-release` (bar 90%); lowest `mdio_master.sv` 48.7%, the fine-root steps 59 to 62% | `scripts/coverage.sh 90` with those cases on the RTL of commit 22ab6a3 |
 | Model and sign-off tests | 92 model tests and 29 sign-off tests passed, the hold and endpoint-group report among them | `make model-test` |
 | Register protocol model | 1,600,596 states, pass; three broken variants fail | `runs/murphi-reg.md` |
 | SRAM bank pipeline model with the select stage | all ten runs give their expected result, the two new bypass faults fail | `runs/murphi-sram.md` |
@@ -117,7 +118,7 @@ Targets are the specification's and have not been eased.
 | Routing on more than one seed | 0 of 4 seeds (run E at 81%: 62,970 overused wires at best before router2 diverged; run B at 85%: 52,298; run A at 73%: 7,960); with timing off in placer and router, 59,908 | as above; the imaging core's local wiring (trackers, record channels) must shrink, which the 1/8-sample quantum (about 1,900 cells) does not do alone; `runs/pnr-fourth-four-seeds.md` |
 | Crossing delays and hold on the routed design | not produced by the last runs; seed 4 of the first routed run met hold and every crossing bound | no seed routed |
 | SRAM controllers, out of context, 213 MHz | 122.5 and 127.2 MHz on two seeds, under the design's 160 MHz too; img side 131.9 and 139.7 against 133.3 | the bank's own select logic, about nine levels into its decision register, now that the peak-hold and snapshot ports are live; `runs/ooc-sram.md`, commit c99bbfc |
-| Release sign-off on the full design | not run: 90% line coverage, netlist smoke test, full-length Verilator runs | |
+| Release sign-off on the full design | not run: netlist smoke test on the current netlist, full-length Verilator runs at the stated rates | see known issues |
 
 ## Known Issues
 
