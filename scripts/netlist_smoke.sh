@@ -28,11 +28,11 @@ done
 # The netlist is synthesized with the shortened start-up waits that
 # tb/build.sh gives the RTL, because a netlist has no parameters left to set.
 json=${NETLIST_JSON:-$out/synth/wfd_top.json}
+params="-G ETH_HOLDOFF_CYCLES=1000 -G PHY_RESET_CYCLES=1000 -G ADC_SCAN_CYCLES=64 -G ADC_PRESENT_CYCLES=2000"
 if [ -z "${NETLIST_JSON:-}" ]; then
   mkdir -p "$out/synth"
   yosys -q -l "$out/synth.log" -p "
-    read_slang --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v -f rtl/files.f --top wfd_top
-      -G ETH_HOLDOFF_CYCLES=1000 -G PHY_RESET_CYCLES=1000 -G ADC_SCAN_CYCLES=64 -G ADC_PRESENT_CYCLES=2000;
+    read_slang --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v -f rtl/files.f --top wfd_top $params;
     synth_ecp5 -top wfd_top -nowidelut -json $json" > /dev/null 2>&1 \
     || { tail -20 "$out/synth.log"; echo "netlist_smoke: FAIL: synthesis"; exit 1; }
 fi
@@ -106,7 +106,8 @@ EOF
 {
   echo "tb/ecp5_netlist/netlist.vlt"
   echo "$out/wfd_top_netlist.v"
-  ls tb/ecp5_netlist/*.sv
+  # tb/build.sh already names the models that the RTL shares
+  ls tb/ecp5_netlist/*.sv | grep -v -E '/(CCU2C|DP16KD|MULT18X18D)\.sv$'
 } > "$out/netlist_files.f"
 
 TB_DUT_PARAMS= RTL_FILES=$root/$out/netlist_files.f tb/build.sh "$name" > "$out/build.log" 2>&1 \
