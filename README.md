@@ -68,8 +68,10 @@ These run outside CI. Every result is rebuilt from committed files.
 
 The figures below come from the runs named in each row, and each run
 record names the commit it ran on. The rows that name a `make` target of
-CI come from `.ci/run` on a clean clone of commit 5aca43e, which passed
-every stage in 21 minutes on this machine, against the 20 minutes aimed at.
+CI come from `.ci/run` on a clean clone of commit 3908444, which passed
+every stage in 24 minutes on this machine while a full-length testbench run
+and the netlist smoke test shared it, against the 20 minutes aimed at. The
+commits after it change only documents and the netlist smoke script.
 Targets are the specification's and have not been eased.
 
 ### Met
