@@ -183,6 +183,12 @@ Targets are the specification's and have not been eased.
   ENV_SHIFT.
 * Regenerating the test cases byte for byte depends on NumPy's random
   stream, so a NumPy upgrade may need the cases regenerated.
+* After a write of `IP` the response leaves from the old address and the
+  new one applies; if that response is lost, the host's retry goes to the
+  old address, which the device no longer answers. The specification does
+  not cover this. Image packets discarded while `DEST_IP` is zero are not
+  counted in `TX_DROPPED`, which one reading of the interface document's
+  section 6 asks for.
 * Ethernet: one ARP and one echo reply are held at a time, and an eth reset
   cuts a frame on the wire. The gap check of the RGMII transmit path has
   never been seen to fail, because the arbiter's own turnaround always
