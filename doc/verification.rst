@@ -425,6 +425,13 @@ endpoint groups with the least setup slack, where a group is one register
 or memory across every instance of a generate loop, so that a structure
 copied for 32 channels is seen once.
 
+``scripts/coverage.sh 90`` over the fifteen CI cases that passed on commit
+22ab6a3 and the two reset cases of ``make tb-release`` gave 95.1% of 5,392
+lines (``mdio_master.sv`` lowest at 48.7%). ``scripts/netlist_smoke.sh`` on
+commit 94381d7 builds and runs, and fails: every UDP frame of the netlist
+carries a bad UDP checksum, so the host never reaches the first frame. The
+cause was not found.
+
 5.1 Clock Crossings
 -------------------
 
