@@ -250,13 +250,36 @@ module DP16KD #(
   logic [17:0] latch_b  = '0;
   logic [17:0] output_b = '0;
 
+  // In the x36 mode that synthesis uses for a 36-bit simple dual-port
+  // memory, port A writes DIA and DIB into the two rows of a word, with
+  // byte enables on ADA3 to ADA0, and port B reads the word onto DOA and DOB.
+  logic [17:0] latch_b_high  = '0;
+  logic [17:0] output_b_high = '0;
+
+  task automatic wide_write();
+    logic [8:0]  word;
+    logic [17:0] low;
+    logic [17:0] high;
+    word = address_a[13:5];
+    low  = rows[{word, 1'b0}];
+    high = rows[{word, 1'b1}];
+    if (address_a[0]) low[8:0]   = data_in_a[8:0];
+    if (address_a[1]) low[17:9]  = data_in_a[17:9];
+    if (address_a[2]) high[8:0]  = data_in_b[8:0];
+    if (address_a[3]) high[17:9] = data_in_b[17:9];
+    rows[{word, 1'b0}] <= low;
+    rows[{word, 1'b1}] <= high;
+  endtask
+
   // One task per port holds the clock-edge behaviour, and generate picks
   // the edge and the reset sensitivity, so no clock passes through an
   // expression that would delay it by a delta cycle.
   task automatic port_a_edge();
     if (REGMODE_A == "OUTREG" && OCEA) output_a <= RSTA ? '0 : latch_a;
     if (RSTA) latch_a <= '0;
-    else if (CEA && select_a) begin
+    else if (DATA_WIDTH_A == 36) begin
+      if (CEA && select_a && WEA) wide_write();
+    end else if (CEA && select_a) begin
       if (WEA) begin
         rows[address_a[13:4]] <= write_word(rows[address_a[13:4]], address_a, DATA_WIDTH_A, data_in_a);
         if (WRITEMODE_A == "WRITETHROUGH")
@@ -289,12 +312,24 @@ module DP16KD #(
     always @(posedge CLKA) port_a_edge();
   end
 
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = (REGMODE_A == "OUTREG") ? output_a : latch_a;
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} =
+    (DATA_WIDTH_B == 36) ? ((REGMODE_B == "OUTREG") ? output_b : latch_b)
+                         : ((REGMODE_A == "OUTREG") ? output_a : latch_a);
 
   task automatic port_b_edge();
-    if (REGMODE_B == "OUTREG" && OCEB) output_b <= RSTB ? '0 : latch_b;
-    if (RSTB) latch_b <= '0;
-    else if (CEB && select_b) begin
+    if (REGMODE_B == "OUTREG" && OCEB) begin
+      output_b      <= RSTB ? '0 : latch_b;
+      output_b_high <= RSTB ? '0 : latch_b_high;
+    end
+    if (RSTB) begin
+      latch_b      <= '0;
+      latch_b_high <= '0;
+    end else if (DATA_WIDTH_B == 36) begin
+      if (CEB && select_b) begin
+        latch_b      <= rows[{address_b[13:5], 1'b0}];
+        latch_b_high <= rows[{address_b[13:5], 1'b1}];
+      end
+    end else if (CEB && select_b) begin
       if (WEB) begin
         rows[address_b[13:4]] <= write_word(rows[address_b[13:4]], address_b, DATA_WIDTH_B, data_in_b);
         if (WRITEMODE_B == "WRITETHROUGH")
@@ -309,8 +344,10 @@ module DP16KD #(
   endtask
 
   task automatic port_b_reset();
-    latch_b  <= '0;
-    output_b <= '0;
+    latch_b       <= '0;
+    output_b      <= '0;
+    latch_b_high  <= '0;
+    output_b_high <= '0;
   endtask
 
   if (RESETMODE == "ASYNC" && CLKBMUX == "INV") begin : g_port_b_async_fall
@@ -327,6 +364,8 @@ module DP16KD #(
     always @(posedge CLKB) port_b_edge();
   end
 
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = (REGMODE_B == "OUTREG") ? output_b : latch_b;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
+    (DATA_WIDTH_B == 36) ? ((REGMODE_B == "OUTREG") ? output_b_high : latch_b_high)
+                         : ((REGMODE_B == "OUTREG") ? output_b : latch_b);
 
 endmodule

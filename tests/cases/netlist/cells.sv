@@ -31,6 +31,12 @@ module cells (
   input  logic [9:0]  wide_read_address,
   output logic [17:0] wide_q,
 
+  input  logic [3:0]  word_enable,
+  input  logic [8:0]  word_address,
+  input  logic [35:0] word_data,
+  input  logic [8:0]  word_read_address,
+  output logic [35:0] word_q,
+
   input  logic signed [17:0] factor_a,
   input  logic signed [17:0] factor_b,
   input  logic [15:0]        factor_c,
@@ -47,6 +53,7 @@ module cells (
   logic [3:0]  narrow_memory [4096];
   logic [8:0]  byte_memory [2048];
   logic [17:0] wide_memory [1024];
+  logic [35:0] word_memory [512];
 
   // Dual-clock FIFO on distributed RAM
   async_fifo #(.WIDTH(36), .ADDR_WIDTH(4)) u_fifo (
@@ -81,6 +88,14 @@ module cells (
   end
 
   always_ff @(posedge clk_b) wide_q <= wide_memory[wide_read_address];
+
+  // 36-bit words, which synthesis maps to the x36 mode of DP16KD
+  always_ff @(posedge clk_a) begin
+    for (int lane = 0; lane < 4; lane++)
+      if (word_enable[lane]) word_memory[word_address][9*lane +: 9] <= word_data[9*lane +: 9];
+  end
+
+  always_ff @(posedge clk_b) word_q <= word_memory[word_read_address];
 
   // Multipliers
   always_ff @(posedge clk_a) begin
