@@ -428,9 +428,11 @@ copied for 32 channels is seen once.
 ``scripts/coverage.sh 90`` over the fifteen CI cases that passed on commit
 22ab6a3 and the two reset cases of ``make tb-release`` gave 95.1% of 5,392
 lines (``mdio_master.sv`` lowest at 48.7%). ``scripts/netlist_smoke.sh`` on
-commit 94381d7 builds and runs, and fails: every UDP frame of the netlist
-carries a bad UDP checksum, so the host never reaches the first frame. The
-cause was not found.
+the netlist of commit 94381d7, with the x36 mode added to the DP16KD model,
+runs one frame of ``ci_points`` in 119 s. The register protocol, ADC
+training, SRAM bus protocol and RGMII framing pass, and the image (309 of
+320 values) and gate results (46 of 64) differ from the model. The cause was
+not found.
 
 5.1 Clock Crossings
 -------------------

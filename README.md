@@ -120,7 +120,7 @@ Targets are the specification's and have not been eased.
 | Routing on more than one seed | 0 of 4 seeds (run E at 81%: 62,970 overused wires at best before router2 diverged; run B at 85%: 52,298; run A at 73%: 7,960); with timing off in placer and router, 59,908 | as above; the imaging core's local wiring (trackers, record channels) must shrink, which the 1/8-sample quantum (about 1,900 cells) does not do alone; `runs/pnr-fourth-four-seeds.md` |
 | Crossing delays and hold on the routed design | not produced by the last runs; seed 4 of the first routed run met hold and every crossing bound | no seed routed |
 | SRAM controllers, out of context, 213 MHz | 122.5 and 127.2 MHz on two seeds, under the design's 160 MHz too; img side 131.9 and 139.7 against 133.3 | the bank's own select logic, about nine levels into its decision register, now that the peak-hold and snapshot ports are live; `runs/ooc-sram.md`, commit c99bbfc |
-| Netlist smoke test | builds the synthesized netlist of commit 94381d7 with the cell models and runs, but fails: every UDP frame from the netlist has a bad UDP checksum, from the first at 21 µs, so the host never reaches frame 0 of `ci_points` | cause not found; the RTL passes the same case; `scripts/netlist_smoke.sh` |
+| Netlist smoke test | the synthesized netlist of commit 94381d7 runs one frame of `ci_points` in 119 s: register protocol (208 requests), ADC SPI and training, SRAM bus protocol and RGMII framing pass, but the image has 309 of 320 values wrong and the gates 46 of 64 | cause not found, a cell model or a synthesis difference in the imaging path; `scripts/netlist_smoke.sh` with the x36 DP16KD model of commit faec71c |
 | Full-length runs at the stated rates | not run | |
 
 ## Known Issues
@@ -144,13 +144,14 @@ Targets are the specification's and have not been eased.
   region rules (`runs/pnr-third-floorplan.md`). With the latest netlist the
   SRAM regions stalled the static placer's legalisation too, so the last
   runs used no floorplan (`WFD_FLOORPLAN=none`).
-* The netlist smoke test had not built since the first release checks were
+* The netlist smoke test had not built since the release checks were
   written (shared cell models named twice, start-up parameters that a
-  netlist no longer has, a PDPW16KD model without the netlist's parameters).
-  It builds and runs now, and fails: the synthesized netlist sends every
-  UDP frame with a bad UDP checksum while the IP header checksum and the
-  ADC training are right. Whether synthesis, a cell model or an RTL
-  construct that simulates differently is at fault was not found.
+  netlist no longer has, a PDPW16KD model without the netlist's
+  parameters), and the DP16KD model lacked the x36 mode that synthesis uses
+  for 36-bit memories, which corrupted every register response. With those
+  fixed the netlist runs a frame, and the imaging path still differs from
+  the RTL: 309 of 320 image values and 46 of 64 gate results are wrong.
+  Whether a cell model or synthesis is at fault was not found.
 * The four-state run drives clocks and quiet pins only and checks 30 µs
   after the last reset release, so an unknown that arises only with host
   traffic, imaging or a later reset is not seen.
