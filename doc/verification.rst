@@ -1344,7 +1344,10 @@ is cut, and the snapshot is held with 4,096 blocks at 11.24 ms. All 4,096
 blocks equal the model's records, and frames 2 to 10 are imaged exactly
 while they are read, with every trigger on its period and no packet dropped.
 The readout takes 48.9 ms, 11.9 µs per block, against the 39 ms that
-specification section 17 derives from the link's payload rate. The run
+specification section 17 derives from the link's payload rate. Rerun on the
+RTL of commit bccef29, with the three-channel copy and the SRAM port
+queues, every record is copied in 112.71 µs, none is cut, all 40 checks
+pass and the readout again takes 48.9 ms (101 minutes of wall time). The run
 took 97 minutes on two threads, at about 10 µs of device time per second,
 and it was paused for six minutes in the middle while the testbench was
 rebuilt.

@@ -68,11 +68,10 @@ These run outside CI. Every result is rebuilt from committed files.
 
 The figures below come from the runs named in each row, and each run
 record names the commit it ran on. The rows that name a `make` target of
-CI come from `.ci/run` on a clean clone of commit 3908444, which passed
+CI come from `.ci/run` on a clean clone of commit 3b70c3b, which passed
 every stage in 24 minutes on this machine while a full-length testbench run
-and the netlist smoke test shared it, against the 20 minutes aimed at. The
-commits after it change only documents and the netlist smoke script.
-Targets are the specification's and have not been eased.
+shared it, against the 20 minutes aimed at. The commits after it change
+only documents. Targets are the specification's and have not been eased.
 
 ### Met
 
@@ -92,6 +91,7 @@ Targets are the specification's and have not been eased.
 | Peak hold over a lost ADC clock at top level (R11) | power-up readout of zeros flagged `SRAM_RESET`; a scan skips frames flagged by the loss, and with `PEAK_FOLD_FLAGGED` holds the flagged frame and counts it; every type 3 word equals the model's | `make tb-ci`, case `peak_clock_loss` |
 | Snapshot read out during imaging at top level (R4, R7) | 112-sample records copied in 6.23 µs each, 128 type 4 blocks equal the records while frames 2 and 3 are imaged exactly, no packet dropped | `make tb-ci`, case `snap_imaging` |
 | Buffer reuse after START_DELAY (R7) | 64-sample copies from START_DELAY 80 every 156 ref cycles end after the trigger of the firing after next and are not cut (3.59 µs each); before the fix every copy was cut after 2.97 µs | `make tb-ci`, case `snap_start_delay` |
+| Full-length snapshot during imaging (R4, R7) | 32 × 32 records of 2,048 samples copied in 112.71 µs per firing, none cut; all 4,096 blocks equal the records while frames 2 to 10 are imaged exactly, no packet dropped; readout 48.9 ms | `make tb-release` case `snap_full`, run alone with `tb/run_case.sh` on the RTL of commit bccef29 (101 minutes) |
 | Reload, golden region and user sector at top level (R3, R17, R18) | `reconfig_n` falls 42 ns after the last byte of the `REBOOT` response; every golden-region, jump-page and unused-region command refused with no flash frame; a valid record sets MAC and IP, a cut or corrupt one gives the defaults | `make tb-ci`, cases `flash_reload`, `flash_golden`, `flash_record`, `flash_partial`, `flash_crc` |
 | MDIO and UDP checksums | clause-22 read and write; valid transmit checksums, bad received checksums dropped and counted | `tests/unit/eth` |
 | Receive cut and address write | a frame cut by a 3 µs `eth_rxc` stop counted once in `RX_ERRORS`, none for a stop between frames; a write of `IP` answered from the address it was sent to | `tests/unit/eth` |
