@@ -230,12 +230,12 @@ comparing.
 -----------------------------------
 
 Each lane of ``path_delay_gen`` contains 32 receive trackers, a setup engine
-with four ways and a table of row increments. A tracker is a ring of eight
+with four ways and a table of row increments. A tracker is a ring of two
 states, one per column slot of the lane, and the slot at the issue point
-advances its column by one row per visit. Only the issue point and the slot
-before it are registers. The other six positions are a pure delay and are
-held in a 16-entry LUT RAM per tracker, written every cycle and read six
-entries behind. The transmit delay d(i, c, r) is the receive delay of
+advances its column by one row per visit. Both positions of the ring are
+registers. The row sum of one slot is formed in the first and the coarse
+carry of the same slot in the second, so each slot is visited every other
+cycle and the ring holds no state in LUT RAM. The transmit delay d(i, c, r) is the receive delay of
 element ``pass_element``, selected by a registered OR of the masked tracker
 outputs, so ``pd_tx_delay`` follows the pixel's receive delays by one
 cycle.
@@ -252,13 +252,13 @@ by the setup engine from R² of the column's first row, with
 a = isqrt(⌊R²/4,096⌋) and X taken from the remainder of that root.
 
 The first visit of a pass waits until the start states of two column groups
-are stored, or of the only group when COLUMNS is 16, and falls on slot 0. A
+are stored and falls on slot 0. A
 pass without holds then emits its pixels in the order of section 4.3, one
 per cycle on each lane from the first pixel to ``pd_last``. A slot moves on
 to its column in the next group in the visit that follows its last row, and
 that visit loads the start state and emits row 0. Each way of the
-setup engine stores one start state per cycle, so the 256 start states of a
-group take 64 cycles, the length of a group at ROWS = 8. Start states are
+setup engine stores one start state per cycle, so the 64 start states of a
+group take 16 cycles, the length of a group at ROWS = 8. Start states are
 stored for two groups ahead, and groups therefore follow each other without
 a gap for every ROWS from 8 to 160.
 
@@ -277,8 +277,7 @@ pixel times hold when ``issue_enable`` stays high.
 ================================================  ============================
 Interval                                          Cycles
 ================================================  ============================
-``pass_start`` to first pixel, COLUMNS ≥ 32       153
-``pass_start`` to first pixel, COLUMNS = 16       89
+``pass_start`` to first pixel                     57
 ``issue_enable`` of a visit to its pixel          7
 later ``pd_last`` to ``pass_busy`` low            2
 ``pass_start`` to ``pass_busy`` low, no geometry  3, with no pixel
@@ -453,8 +452,8 @@ Port                 Width      Meaning
 -----------------------------------------
 
 ``path_delay_gen`` emits, per lane, one pixel per cycle while it may issue.
-A lane covers columns in groups of eight interleaved columns, so pixels
-leave in the order (c0, r), (c1, r) ... (c7, r), (c0, r+1), except that a
+A lane covers columns in groups of two interleaved columns, so pixels
+leave in the order (c0, r), (c1, r), (c0, r+1), (c1, r+1), except that a
 slot in which issue is held produces no pixel and the order within a group
 is then free. Lane 0 takes the first half of the columns and lane 1 the
 second half.
