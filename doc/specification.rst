@@ -235,7 +235,9 @@ states, one per column slot of the lane, and the slot at the issue point
 advances its column by one row per visit. Both positions of the ring are
 registers. The row sum of one slot is formed in the first and the coarse
 carry of the same slot in the second, so each slot is visited every other
-cycle and the ring holds no state in LUT RAM. The transmit delay d(i, c, r) is the receive delay of
+cycle and the ring holds no state in LUT RAM. The start states of each
+tracker stay in a 16-entry LUT RAM, of which four entries are used. The
+transmit delay d(i, c, r) is the receive delay of
 element ``pass_element``, selected by a registered OR of the masked tracker
 outputs, so ``pd_tx_delay`` follows the pixel's receive delays by one
 cycle.
@@ -260,7 +262,10 @@ that visit loads the start state and emits row 0. Each way of the
 setup engine stores one start state per cycle, so the 64 start states of a
 group take 16 cycles, the length of a group at ROWS = 8. Start states are
 stored for two groups ahead, and groups therefore follow each other without
-a gap for every ROWS from 8 to 160.
+a gap for every ROWS from 8 to 160. At ROWS = 8 this holds only while the
+setup engine takes at most 15 cycles from issuing an element to storing its
+start state (9 in the RTL), because the last start state of a group is
+needed 4·ROWS cycles after its slot loaded the group two before.
 
 In a cycle in which ``issue_enable`` of the lane is low, the slot at the
 issue point keeps its column and row, its state passes round the ring with
@@ -277,7 +282,7 @@ pixel times hold when ``issue_enable`` stays high.
 ================================================  ============================
 Interval                                          Cycles
 ================================================  ============================
-``pass_start`` to first pixel                     57
+``pass_start`` to first pixel                     51
 ``issue_enable`` of a visit to its pixel          7
 later ``pd_last`` to ``pass_busy`` low            2
 ``pass_start`` to ``pass_busy`` low, no geometry  3, with no pixel

@@ -16,4 +16,7 @@ yosys -q -l "$out/yosys.log" -p "
   tee -q -o $out/stat.txt stat"
 
 grep -A60 "=== design hierarchy ===" "$out/stat.txt" | tail -40 > "$out/utilization.txt" || true
+
+# Carry ends that nextpnr would otherwise feed with cells of their own
+python3 scripts/trim_carry.py "$out/wfd_top.json" | tee "$out/trim_carry.txt"
 echo "synth: $out/wfd_top.json"
