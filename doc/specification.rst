@@ -270,7 +270,7 @@ needed 4·ROWS cycles after its slot loaded the group two before.
 In a cycle in which ``issue_enable`` of the lane is low, the slot at the
 issue point keeps its column and row, its state passes round the ring with
 a zero increment and no pixel is emitted. The slots of a lane can then
-drift apart by up to two groups. A slot whose next start state is not yet
+drift apart by up to three groups. A slot whose next start state is not yet
 stored waits, because the entry of a slot is rewritten only after the slot
 has loaded the group stored there. ``pd_last`` marks the pixel that
 completes the last slot of the lane.
@@ -461,7 +461,7 @@ A lane covers columns in groups of two interleaved columns, so pixels
 leave in the order (c0, r), (c1, r), (c0, r+1), (c1, r+1), except that a
 slot in which issue is held produces no pixel and the order within a group
 is then free. Lane 0 takes the first half of the columns and lane 1 the
-second half.
+second half, and group g of a lane holds its columns 2g and 2g + 1.
 
 ===================  =========  ==========================================
 Port                 Width      Meaning
