@@ -277,7 +277,7 @@ pixel times hold when ``issue_enable`` stays high.
 ================================================  ============================
 Interval                                          Cycles
 ================================================  ============================
-``pass_start`` to first pixel                     57
+``pass_start`` to first pixel                     51
 ``issue_enable`` of a visit to its pixel          7
 later ``pd_last`` to ``pass_busy`` low            2
 ``pass_start`` to ``pass_busy`` low, no geometry  3, with no pixel

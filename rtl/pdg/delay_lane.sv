@@ -25,7 +25,7 @@ module delay_lane
   input  logic                                  start,
   input  logic [4:0]                            transmit_element,
   input  logic                                  active_bank,
-  input  logic [3:0]                            active_groups,
+  input  logic [5:0]                            active_groups,
   input  logic [7:0]                            active_rows,
   input  logic [27:0]                           active_z0_squared,
   input  logic                                  issue_enable,
@@ -53,29 +53,29 @@ module delay_lane
   // -------------------------------------------------------------------------
   // Slot state
   // -------------------------------------------------------------------------
-  // The state of the eight slots turns in a ring like the trackers, with
+  // The state of the two slots turns in a ring like the trackers, with
   // the slot at the issue point in position 0. Everything the visit needs
   // is worked out a cycle ahead from position 1, so that the issue decision
   // is one gate behind issue_enable. loaded counts the groups a slot has
   // loaded, and row is the row it emits at its next issued visit. Row 0 is
   // the visit that loads the start state of the next column.
   typedef struct packed {
-    logic [3:0] loaded;
+    logic [5:0] loaded;
     logic [7:0] row;
   } slot_t;
 
-  slot_t [7:0]     slot_ring;
-  logic [7:0][3:0] slot_loaded, slot_written;
-  logic [2:0]      slot;
-  logic [3:0]      groups;
+  slot_t [1:0]     slot_ring;
+  logic [1:0][5:0] slot_loaded, slot_written;
+  logic            slot;
+  logic [5:0]      groups;
   logic [7:0]      last_row;
   logic [6:0]      lane_base;
   logic            waiting, running;
-  logic [3:0]      slots_done;
+  logic [1:0]      slots_done;
 
   // Visit of the slot in position 0, prepared the cycle before
   logic            need_load, ready, finishing, last_slot;
-  logic [2:0]      column_group;
+  logic [4:0]      column_group;
   logic [7:0]      emit_row;
   slot_t           advanced;
 
@@ -83,7 +83,7 @@ module delay_lane
 
   assign groups    = active_groups;
   assign last_row  = active_rows - 8'd1;
-  assign lane_base = LANE == 0 ? 7'd0 : {active_groups, 3'd0};
+  assign lane_base = LANE == 0 ? 7'd0 : {active_groups, 1'b0};
 
   assign issue       = running && ready && issue_enable;
   assign final_pixel = issue && finishing && last_slot;
@@ -103,33 +103,34 @@ module delay_lane
 
     need_load    <= coming.row == '0;
     ready        <= coming.row != '0 ||
-                    (coming.loaded != groups && slot_written[slot + 3'd1] != coming.loaded);
+                    (coming.loaded != groups && slot_written[!slot] != coming.loaded);
     finishing    <= coming.row == last_row && coming.loaded == groups;
-    last_slot    <= slots_done == 4'd7;
-    column_group <= 3'(coming.row == '0 ? coming.loaded : coming.loaded - 4'd1);
+    last_slot    <= slots_done == 2'd1;
+    column_group <= 5'(coming.row == '0 ? coming.loaded : coming.loaded - 6'd1);
     emit_row     <= coming.row;
-    advanced.loaded <= coming.row == '0 ? coming.loaded + 4'd1 : coming.loaded;
+    advanced.loaded <= coming.row == '0 ? coming.loaded + 6'd1 : coming.loaded;
     advanced.row    <= coming.row == '0       ? 8'd1 :
                        coming.row == last_row ? 8'd0 : coming.row + 8'd1;
 
-    for (int position = 0; position < 7; position++) slot_ring[position] <= slot_ring[position+1];
-    slot_ring[7] <= issue ? advanced : slot_ring[0];
+    slot_ring[0] <= slot_ring[1];
+    slot_ring[1] <= issue ? advanced : slot_ring[0];
 
-    slot <= slot + 3'd1;
-    if (issue && need_load) slot_loaded[slot] <= slot_loaded[slot] + 4'd1;
-    if (issue && finishing) slots_done <= slots_done + 4'd1;
-    if (issue && finishing) last_slot <= slots_done == 4'd6;
+    slot <= !slot;
+    if (issue && need_load) slot_loaded[slot] <= slot_loaded[slot] + 6'd1;
+    if (issue && finishing) slots_done <= slots_done + 2'd1;
+    if (issue && finishing) last_slot <= slots_done == 2'd0;
 
-    // The first visit waits until two groups are stored, or the only one,
-    // and falls on slot 0 so that a pass without holds keeps the order.
-    if (waiting && slot == 3'd7 && slot_written[7] >= (groups < 4'd2 ? groups : 4'd2)) begin
+    // Every geometry has at least four groups per lane. The first visit
+    // waits until two are stored and falls on slot 0, so that a pass
+    // without holds keeps the order.
+    if (waiting && slot && slot_written[1] >= 6'd2) begin
       waiting <= 1'b0;
       running <= 1'b1;
     end
     if (final_pixel) running <= 1'b0;
 
     if (start) begin
-      for (int position = 0; position < 8; position++) slot_ring[position] <= '0;
+      slot_ring   <= '0;
       slot        <= '0;
       slot_loaded <= '0;
       slots_done  <= '0;
@@ -147,7 +148,7 @@ module delay_lane
   // Setup engine
   // -------------------------------------------------------------------------
   logic [31:0]      store_enable;
-  logic [3:0][3:0]  store_address;
+  logic [3:0][1:0]  store_address;
   logic [3:0][30:0] store_state;
 
   setup_engine #(.LANE(LANE)) setup (
@@ -166,7 +167,7 @@ module delay_lane
   // copies again.
   logic [3:0]       load;
   logic [3:0][20:0] increment;
-  logic [3:0][3:0]  fetch;
+  logic [3:0][1:0]  fetch;
 
   for (genvar group = 0; group < 4; group++) begin : g_control
     (* keep *) always_ff @(posedge clk) begin

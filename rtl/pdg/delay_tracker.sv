@@ -7,10 +7,10 @@ module delay_tracker (
   input  logic        clk,
 
   input  logic        store_enable,
-  input  logic [3:0]  store_address,
+  input  logic [1:0]  store_address,
   input  logic [30:0] store_state,
 
-  input  logic [3:0]  fetch_address,
+  input  logic [1:0]  fetch_address,
   input  logic        load,
   input  logic [20:0] increment,
 
@@ -35,7 +35,7 @@ module delay_tracker (
   // state is registered after the read for the same reason, because a
   // register on the read address would be merged into the memory and then
   // shared by every tracker.
-  (* ram_style = "distributed" *) logic [30:0] start_state [16];
+  (* ram_style = "distributed" *) logic [30:0] start_state [4];
   logic [30:0] fetched;
   logic        load_here;
   logic [20:0] increment_here;
@@ -51,35 +51,17 @@ module delay_tracker (
   end
 
   // -------------------------------------------------------------------------
-  // Column ring, eight slots
+  // Column ring, two slots
   // -------------------------------------------------------------------------
   // The ring holds the coarse root a = floor(d/64) and the excess
-  // X = R^2 - (64a)^2 of every slot, so that a row step needs one trial
+  // X = R^2 - (64a)^2 of both slots, so that a row step needs one trial
   // subtraction of (64a + 64)^2 - (64a)^2. The fine root is formed outside
-  // the loop.
-  //
-  // Only positions 0 and 6 of the ring are read, so positions 1 to 6 are a
-  // pure delay, held in LUT RAM and read without a register. The read
-  // pointer trails the write pointer by six entries, so position 6 is the
-  // word that position 0 held six cycles before, as in a shift register.
-  // Each tracker keeps its own pointers beside its RAM.
-  logic [8:0]  coarse_head, coarse_tail;     // positions 0 and 6
-  logic [21:0] excess_head, excess_tail;
+  // the loop. The row sum of one slot and the head of the other are the
+  // whole ring, so the head is also the tail.
+  logic [8:0]  coarse_head;
+  logic [21:0] excess_head;
   logic [8:0]  sum_coarse;
   logic [22:0] sum_excess;
-
-  localparam int RING_DELAY = 6;   // positions 1 to 6
-
-  (* ram_style = "distributed" *) logic [30:0] ring_delay [16];
-
-  // The tracker has no reset. The write pointer counts freely from its
-  // power-up value, and the read pointer is formed from it one cycle ahead,
-  // so the two are RING_DELAY apart from the second cycle on, whatever
-  // state they start in.
-  /* verilator lint_off PROCASSINIT */
-  logic [3:0] ring_write = '0;
-  /* verilator lint_on PROCASSINIT */
-  logic [3:0] ring_read;
 
   // Row step, with the start state selected inside the adder
   localparam logic [16*24-1:0] ADD_FUNCTIONS = {CARRY_OUT, {22{SELECT_ADD}}, CARRY_IN_ZERO};
@@ -101,7 +83,7 @@ module delay_tracker (
   // Unused inputs are tied high, which costs no routing.
   assign add_a = {2'b10, increment_here, 1'b1};
   assign add_b = {1'b1, fetched[21:0], 1'b1};
-  assign add_c = {1'b1, excess_tail, 1'b1};
+  assign add_c = {1'b1, excess_head, 1'b1};
   assign add_d = {1'b1, {22{load_here}}, 1'b1};
 
   carry_chain #(.HALVES(24), .INIT(ADD_FUNCTIONS)) row_adder (
@@ -130,21 +112,12 @@ module delay_tracker (
   assign coarse_next = carry_s[21:13];
 
   always_ff @(posedge clk) begin
-    sum_coarse <= load_here ? fetched[30:22] : coarse_tail;
+    sum_coarse <= load_here ? fetched[30:22] : coarse_head;
     sum_excess <= add_s[23:1];
 
     coarse_head <= coarse_next;
     excess_head <= carry ? {trial[9:0], sum_excess[11:0]} : sum_excess[21:0];
   end
-
-  (* keep *) always_ff @(posedge clk) begin
-    ring_write <= ring_write + 4'd1;
-    ring_read  <= ring_write + 4'(1 - RING_DELAY);
-  end
-
-  always_ff @(posedge clk) ring_delay[ring_write] <= {coarse_head, excess_head};
-
-  assign {coarse_tail, excess_tail} = ring_delay[ring_read];
 
   // -------------------------------------------------------------------------
   // Fine root, non-restoring, two steps per stage

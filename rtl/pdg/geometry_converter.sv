@@ -22,7 +22,7 @@ module geometry_converter
   input  logic [GEN_W-1:0]        pass_generation,
   output logic [GEN_W-1:0]        active_generation,
   output logic                    active_bank,
-  output logic [3:0]              active_groups,
+  output logic [5:0]              active_groups,
   output logic [7:0]              active_rows,
   output logic [27:0]             active_z0_squared,
 
@@ -100,7 +100,7 @@ module geometry_converter
   logic [20:0] product;
   logic [27:0] z0_square;
 
-  logic [3:0]  pending_groups;
+  logic [5:0]  pending_groups;
   logic [7:0]  pending_rows;
   logic [27:0] pending_z0_squared;
   logic        pending_valid, applied;
@@ -288,7 +288,7 @@ module geometry_converter
       else if (step_error)  geometry_status <= COMMIT_ROW_STEP;
       else                  geometry_status <= COMMIT_OK;
       pending_valid   <= !(grid_error || range_error || step_error);
-      pending_groups  <= columns[7:4];
+      pending_groups  <= columns[7:2];
       pending_rows    <= rows[7:0];
     end
 

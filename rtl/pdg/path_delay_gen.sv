@@ -58,7 +58,7 @@ module path_delay_gen
   // Geometry
   // -------------------------------------------------------------------------
   logic                    active_bank;
-  logic [3:0]              active_groups;
+  logic [5:0]              active_groups;
   logic [7:0]              active_rows;
   logic [27:0]             active_z0_squared;
 

@@ -21,13 +21,13 @@ module setup_engine
 
   input  logic                     start,
   input  logic                     active_bank,
-  input  logic [3:0]               groups,
+  input  logic [5:0]               groups,
   input  logic [27:0]              z0_squared,
-  input  logic [7:0][3:0]          slot_loaded,
+  input  logic [1:0][5:0]          slot_loaded,
 
-  output logic [7:0][3:0]          slot_written,
+  output logic [1:0][5:0]          slot_written,
   output logic [31:0]              store_enable,
-  output logic [3:0][3:0]          store_address,
+  output logic [3:0][1:0]          store_address,
   output logic [3:0][30:0]         store_state
 );
 
@@ -43,15 +43,16 @@ module setup_engine
   logic [QPOS_W-1:0] column_read, column_here;
 
   logic              running;
-  logic [3:0]        group;
-  logic [2:0]        slot, element;
+  logic [5:0]        group;
+  logic              slot;
+  logic [2:0]        element;
   logic              entry_free, issue;
 
   always_ff @(posedge clk) begin
     if (column_write && column_lane == 1'(LANE))
       column_table[{~active_bank, column_index}] <= column_position;
     if (issue && element == '0)
-      column_read <= column_table[{active_bank, group[2:0], slot}];
+      column_read <= column_table[{active_bank, group[4:0], slot}];
     column_here <= column_read;
   end
 
@@ -60,17 +61,17 @@ module setup_engine
   // -------------------------------------------------------------------------
   // An entry of group g shares its place with group g-2, so it is written
   // only after the slot has loaded that group.
-  assign entry_free = group < 4'd2 || slot_loaded[slot] >= group - 4'd1;
+  assign entry_free = group < 6'd2 || slot_loaded[slot] >= group - 6'd1;
   assign issue      = running && (element != '0 || entry_free);
 
   always_ff @(posedge clk) begin
     if (issue) begin
       element <= element + 3'd1;
       if (element == 3'd7) begin
-        slot <= slot + 3'd1;
-        if (slot == 3'd7) begin
-          group <= group + 4'd1;
-          if (group + 4'd1 == groups) running <= 1'b0;
+        slot <= !slot;
+        if (slot) begin
+          group <= group + 6'd1;
+          if (group + 6'd1 == groups) running <= 1'b0;
         end
       end
     end
@@ -90,8 +91,8 @@ module setup_engine
   // -------------------------------------------------------------------------
   typedef struct packed {
     logic       valid;
-    logic [3:0] group;
-    logic [2:0] slot;
+    logic [5:0] group;
+    logic       slot;
     logic [2:0] element;
   } tag_t;
 
@@ -243,7 +244,7 @@ module setup_engine
       store_enable[8 * way + int'(tag[DEPTH].element)] <= tag[DEPTH].valid;
 
     if (tag[DEPTH].valid && tag[DEPTH].element == 3'd7)
-      slot_written[tag[DEPTH].slot] <= tag[DEPTH].group + 4'd1;
+      slot_written[tag[DEPTH].slot] <= tag[DEPTH].group + 6'd1;
 
     if (rst || start) begin
       store_enable <= '0;

@@ -85,3 +85,77 @@ start states, and 261 flip-flops instead of 357. The LUT RAM costs about
 as its four RAM LUT4. Both seeds of both steps meet 133 MHz. The unit
 testbench passed after each step (44 cases), and the netlists were not
 simulated.
+
+## 6 Two Column Slots per Lane
+
+The full design packs to 81% of the logic cells and no seed routes. Each
+tracker still held its eight-slot ring in LUT RAM, eight DPR16X4 (512 in the
+unit), only because a lane had eight slots while the tracker loop has two
+register stages. A lane now covers its columns in groups of two interleaved
+columns (sections 2.10 and 4.3 of the specification). The row sum register
+and the head register are the whole ring, so the ring LUT RAM and its two
+pointers per tracker are gone. The start-state memory keeps its LUT RAM form
+with four entries, addressed by group parity and slot. The slot counters are
+one bit, and the group counters and `active_groups` (COLUMNS/4, up to 32
+groups per lane) are six bits.
+
+Both states were run with the commands below, the before state on an export
+of commit 209054e (`git archive 209054e rtl flow scripts`, with `OOC_OUT`
+pointing into it) and the after state on this change.
+
+    flow/ooc_pdg.sh
+    yosys -p "read_slang --keep-hierarchy --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v
+              rtl/common/wfd_pkg.sv rtl/pdg/*.sv --top path_delay_gen;
+              synth_ecp5 -top path_delay_gen -nowidelut -noflatten; tee -o stat.txt stat"
+    scripts/unit_sizes.py stat.txt --top path_delay_gen --depth 2
+
+The out-of-context results are listed below, with LUT4, CCU2C, DPR16X4 and FF
+from the flat yosys `stat` and the rest from nextpnr.
+
+| State | LUT4 | CCU2C | DPR16X4 | LUT4 total | TRELLIS_COMB | TRELLIS_RAMW | FF | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|---|---|---|---|---|---|
+| 209054e, eight slots | 3,730 | 5,490 | 1,068 | 21,118 | 22,424 | 1,068 | 16,849 | 151.7 | 145.8 |
+| two slots | 3,115 | 5,543 | 556 | 17,537 | 18,919 | 556 | 16,097 | 149.9 | 147.5 |
+
+The unit loses 3,505 occupied logic cells and 512 RAM write slices, 4.2% of
+the device's logic cells. The 53 extra CCU2C are the wider group counters
+and their compares. Both seeds still meet 133 MHz. The worst path of seed 1
+is now the row-increment block RAM into the gated increment copy, and that
+of seed 2 the converter's index update:
+
+    clk-to-q  4.26  4.26 Source lanes[1].lane_unit.increment_low.0.0.DOB9
+    routing   1.05  6.67 Net lanes[1].lane_unit.need_load_LUT4_C_Z[9] (103,57) -> (103,68)
+    setup     0.00  6.67 Source lanes[1].lane_unit.increment_TRELLIS_FF_Q_73.M
+
+    clk-to-q  0.40  0.40 Source converter.rows_TRELLIS_FF_Q_5.Q
+    setup     0.29  6.78 Source converter.index_TRELLIS_FF_Q_3.LSR
+
+The hierarchical synthesis of the unit alone gives the figures below for the
+unit, lane 0 with its setup engine, and one tracker.
+
+| Instance | State | LUT4 | CCU2C | DPR16X4 | FF |
+|---|---|---|---|---|---|
+| `path_delay_gen` | eight slots | 3,416 | 5,494 | 1,068 | 16,881 |
+| `path_delay_gen` | two slots | 2,733 | 5,547 | 556 | 16,129 |
+| `lanes[0].lane_unit` | eight slots | 1,461 | 2,644 | 528 | 8,089 |
+| `lanes[0].lane_unit` | two slots | 1,117 | 2,672 | 272 | 7,711 |
+| one tracker | eight slots | 26 | 74 | 16 | 203 |
+| one tracker | two slots | 19 | 74 | 8 | 195 |
+
+The first pixel now follows `pass_start` by 51 cycles for every COLUMNS. The
+setup engine issues from cycle 2, the last start state of group 1 is
+counted as stored in cycle 43, when slot 1 stands at the issue point, and
+slot 0 issues in cycle 44, seven cycles before its pixel. The eight-slot lane waited six more
+cycles there for slot 7 to come round. The specification table was changed
+from 57 to 51.
+
+The unit testbench (the commands of `tests/unit/pdg/run.sh` with `-j 2`, 44
+cases) fails with 160 errors, all of them the order and first-pixel checks
+of the 40 passes without holds, which still expect eight interleaved columns
+and 153 or 89 cycles. Every delay, transmit delay, table write, conversion
+time, `pd_last`, busy and generation check passes, and both hold hazards are
+reached (setup waits 263,321, slot waits 737). The testbench is a known miss
+until its order and first-pixel checks follow section 4.3. The netlist
+testbench (`tests/unit/pdg/netlist.sh`), the four-state run and the full
+design were not run with this change, so the 81% packing figure has not been
+remeasured.
