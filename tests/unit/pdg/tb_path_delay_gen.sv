@@ -10,11 +10,13 @@ module tb_path_delay_gen;
 
   // Port timing in cycles
   localparam int ISSUE_LATENCY       = 7;
-  localparam int FIRST_PIXEL_ONE     = 89;
-  localparam int FIRST_PIXEL_TWO     = 153;
+  localparam int FIRST_PIXEL         = 51;
 
   localparam int BUSY_AFTER_LAST     = 2;
   localparam int EMPTY_PASS          = 3;
+
+  // Columns per group, one per slot
+  localparam int SLOTS = 2;
 
   localparam int MAX_CASES = 128;
 
@@ -125,8 +127,8 @@ module tb_path_delay_gen;
   // -------------------------------------------------------------------------
   // Issue enables
   // -------------------------------------------------------------------------
-  // 0 never held, 1 held 30%, 2 runs of 1 to 40, 3 held 90%, 4 slot 3 of
-  // lane 0 held for long stretches, 5 lane 1 held while lane 0 runs,
+  // 0 never held, 1 held 30%, 2 runs of 1 to 40, 3 held 90%, 4 one slot
+  // of lane 0 held for long stretches, 5 lane 1 held while lane 0 runs,
   // 6 always held.
   int hold_mode = 0;
   int run_left [2];
@@ -147,7 +149,7 @@ module tb_path_delay_gen;
         end
         3: issue_enable[lane] <= $urandom_range(99) >= 90;
         6: issue_enable[lane] <= 1'b0;
-        4: issue_enable[lane] <= lane == 1 || (cycle % 8 != 2) || (cycle % 4096 > 3000);
+        4: issue_enable[lane] <= lane == 1 || (cycle % SLOTS != 0) || (cycle % 4096 > 3000);
         default: issue_enable[lane] <= lane == 0 || (cycle % 3000 > 2500);
       endcase
     end
@@ -164,6 +166,8 @@ module tb_path_delay_gen;
   int          gaps [2];
   int          transmit_expected [2] = '{-1, -1};
   int          order_errors [2];
+  int          slot_pixels [2][SLOTS];
+  int          slot_order_errors [2];
   int unsigned pass_start_cycle;
   logic [1:0]  valid_before;
   logic        busy_before;
@@ -173,10 +177,18 @@ module tb_path_delay_gen;
   function automatic void ordered_pixel(int lane, int n, output int c, output int r);
     int rows   = case_word[pass_case][6];
     int half   = case_word[pass_case][5] / 2;
-    int group  = n / (8 * rows);
-    int offset = n % (8 * rows);
-    r = offset / 8;
-    c = lane * half + 8 * group + offset % 8;
+    int group  = n / (SLOTS * rows);
+    int offset = n % (SLOTS * rows);
+    r = offset / SLOTS;
+    c = lane * half + SLOTS * group + offset % SLOTS;
+  endfunction
+
+  // Column and row of the n-th pixel of one slot, held or not
+  function automatic void slot_pixel(int lane, int slot, int n, output int c, output int r);
+    int rows = case_word[pass_case][6];
+    int half = case_word[pass_case][5] / 2;
+    r = n % rows;
+    c = lane * half + SLOTS * (n / rows) + slot;
   endfunction
 
   always @(negedge clk) begin
@@ -195,7 +207,7 @@ module tb_path_delay_gen;
       if (rst) continue;
 
       if (pd_valid[lane]) begin
-        int c, r, half, ordered_column, ordered_row;
+        int c, r, half, slot, ordered_column, ordered_row;
 
         c = int'(pd_column[lane]);
         r = int'(pd_row[lane]);
@@ -230,6 +242,11 @@ module tb_path_delay_gen;
         ordered_pixel(lane, lane_pixels[lane], ordered_column, ordered_row);
         if (ordered_column != c || ordered_row != r) order_errors[lane]++;
 
+        slot = (c - lane * half) % SLOTS;
+        slot_pixel(lane, slot, slot_pixels[lane][slot], ordered_column, ordered_row);
+        if (ordered_column != c || ordered_row != r) slot_order_errors[lane]++;
+        slot_pixels[lane][slot]++;
+
         lane_pixels[lane]++;
         last_pixel_cycle[lane] = int'(cycle);
       end
@@ -258,8 +275,9 @@ module tb_path_delay_gen;
   // -------------------------------------------------------------------------
   // Hazards the sequence must reach
   // -------------------------------------------------------------------------
-  // The setup engine waiting for a slot to free its entry, and a slot
-  // waiting for its start state, happen only with long holds.
+  // A slot waits for its start state only while the other slot of lane 0
+  // is held for long. The setup engine waits for a slot to free its entry
+  // in most passes, whenever it runs two groups ahead.
   int setup_waits = 0;
   int slot_waits  = 0;
 
@@ -411,11 +429,13 @@ module tb_path_delay_gen;
     pass_tx   = 5'(element);
     for (int c = 0; c < 128; c++) for (int r = 0; r < 160; r++) seen[c][r] = 1'b0;
     for (int lane = 0; lane < 2; lane++) begin
-      lane_pixels[lane]  = 0;
-      lane_lasts[lane]   = 0;
-      first_pixel[lane]  = 0;
-      gaps[lane]         = 0;
-      order_errors[lane] = 0;
+      lane_pixels[lane]       = 0;
+      lane_lasts[lane]        = 0;
+      first_pixel[lane]       = 0;
+      gaps[lane]              = 0;
+      order_errors[lane]      = 0;
+      slot_order_errors[lane] = 0;
+      for (int slot = 0; slot < SLOTS; slot++) slot_pixels[lane][slot] = 0;
     end
   endtask
 
@@ -453,15 +473,15 @@ module tb_path_delay_gen;
     for (int lane = 0; lane < 2; lane++) begin
       if (lane_lasts[lane] != (pass_case >= 0 ? 1 : 0))
         fail($sformatf("lane %0d gave %0d pd_last strobes", lane, lane_lasts[lane]));
+      if (slot_order_errors[lane] != 0)
+        fail($sformatf("lane %0d: %0d pixels out of their slot's order", lane, slot_order_errors[lane]));
       if (mode == 0 && pass_case >= 0) begin
-        int half_groups = case_word[pass_case][5] / 16;
-        int expected_first = half_groups > 1 ? FIRST_PIXEL_TWO : FIRST_PIXEL_ONE;
         if (gaps[lane] != 0) fail($sformatf("lane %0d: %0d gaps without holds", lane, gaps[lane]));
         if (order_errors[lane] != 0)
           fail($sformatf("lane %0d: %0d pixels out of order without holds", lane, order_errors[lane]));
-        if (first_pixel[lane] != expected_first)
+        if (first_pixel[lane] != FIRST_PIXEL)
           fail($sformatf("lane %0d: first pixel after %0d cycles, expected %0d",
-                         lane, first_pixel[lane], expected_first));
+                         lane, first_pixel[lane], FIRST_PIXEL));
       end
     end
     if (pass_case >= 0) begin
