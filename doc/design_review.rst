@@ -133,3 +133,41 @@ R18  A power cut while the network       medium    The addresses are stored with
                                                                                        ``flash_partial`` and ``flash_crc``
                                                                                        at top level
 ===  ==================================  ========  ==================================  ==================================
+
+2 Two-Slot Path-Delay Generator
+===============================
+
+The path-delay generator was changed from eight interleaved columns per
+lane to two (specification sections 2.10 and 4.3), so that each tracker's
+ring is its two loop registers and the 512 ring LUT RAMs go. The change was
+reviewed against the specification and the eight-slot RTL before it was
+built, with a cycle model of the lane and setup-engine control that gives
+the old first-pixel times of 153 and 89 cycles exactly. Delay values do not
+change, so the model and its sensitivity and resolution figures stand. The
+findings are listed below.
+
+===  ==================================  ========  ==================================  ==================================
+ID   Finding                             Severity  Resolution                          Covered by
+===  ==================================  ========  ==================================  ==================================
+S1   The first pixel comes 51 cycles     medium    The 6-cycle wait for slot 7 goes    ``tests/unit/pdg``
+     after ``pass_start``, not 57.                 with the eight-slot counter. The    (``FIRST_PIXEL`` 51, every
+                                                   specification gives 51.             geometry without holds)
+S2   The saving alone does not make the  high      The ring removal is one of the      ``runs/pnr-fifth-four-seeds.md``
+     design route.                                 size cuts of the complete design.
+S3   At ROWS = 8 the setup engine keeps  medium    The specification states the        ``tests/unit/pdg`` (16 × 8 and
+     up with 6 cycles to spare, so its             bound of 15 cycles from issue to    wider grids at ROWS 8 to 160,
+     depth may not grow past 15.                   store. The RTL takes 9.             no holds, order checked)
+S4   The ring must stay exactly two      low       Every tracker stays exact, a held   ``tests/unit/pdg`` (every delay
+     register stages, or slots mix.                visit neither loads nor steps, and  in every hold mode)
+                                                   an entry is rewritten at least 10
+                                                   cycles after it is read.
+S5   Nothing downstream depends on the   low       The SRAM pixel input computes each  ``make tb-ci``, every case
+     eight-column order.                           pixel's bank and word. Its bursts
+                                                   to one bank shrink from 8 to 2.
+S6   A hold pattern that repeats every   low       It costs throughput only. The       ``tests/unit/pdg`` (hold mode 4
+     eighth cycle no longer holds one              testbench holds every other cycle,  holds one slot, slot waits
+     slot, and slots drift up to three             and the specification gives three   reached)
+     groups apart.                                 groups.
+S7   Section 19 and the review table     low       Updated with the figures of the     ``doc/specification.rst``
+     describe eight columns.                       complete design.                    section 19
+===  ==================================  ========  ==================================  ==================================

@@ -164,16 +164,26 @@ module delay_lane
   // -------------------------------------------------------------------------
   // One copy of the controls for each group of eight trackers, so that no
   // control net spans the whole lane. keep stops synthesis from merging the
-  // copies again.
+  // copies again. The trackers use these registers directly, two cycles
+  // after the issue decision.
+  logic             load_next;
+  logic [20:0]      increment_next;
+  logic [1:0]       fetch_next;
   logic [3:0]       load;
   logic [3:0][20:0] increment;
   logic [3:0][1:0]  fetch;
 
+  always_ff @(posedge clk) begin
+    load_next      <= issue && need_load;
+    increment_next <= issue && !need_load ? increment_read : '0;
+    fetch_next     <= {slot_ring[0].loaded[0], slot};
+  end
+
   for (genvar group = 0; group < 4; group++) begin : g_control
     (* keep *) always_ff @(posedge clk) begin
-      load[group]      <= issue && need_load;
-      increment[group] <= issue && !need_load ? increment_read : '0;
-      fetch[group]     <= {slot_ring[0].loaded[0], slot};
+      load[group]      <= load_next;
+      increment[group] <= increment_next;
+      fetch[group]     <= fetch_next;
     end
   end
 

@@ -27,28 +27,18 @@ module delay_tracker (
   localparam logic [15:0] CARRY_OUT     = 16'h0000;   // s = carry
 
   // -------------------------------------------------------------------------
-  // Controls and the start states of the next two groups
+  // Start states of the next two groups
   // -------------------------------------------------------------------------
-  // The lane's controls are registered here, beside the tracker that uses
-  // them, since the trackers of a lane spread over much of the device. keep
-  // stops synthesis from merging these copies across trackers. The start
-  // state is registered after the read for the same reason, because a
-  // register on the read address would be merged into the memory and then
-  // shared by every tracker.
+  // The lane's controls and the read address come from a register shared by
+  // eight trackers, and the start state is read straight into the adder, so
+  // the tracker holds no copy of either.
   (* ram_style = "distributed" *) logic [30:0] start_state [4];
   logic [30:0] fetched;
-  logic        load_here;
-  logic [20:0] increment_here;
 
-  (* keep *) always_ff @(posedge clk) begin
-    load_here      <= load;
-    increment_here <= increment;
-  end
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (store_enable) start_state[store_address] <= store_state;
-    fetched <= start_state[fetch_address];
-  end
+
+  assign fetched = start_state[fetch_address];
 
   // -------------------------------------------------------------------------
   // Column ring, two slots
@@ -81,10 +71,10 @@ module delay_tracker (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Unused inputs are tied high, which costs no routing.
-  assign add_a = {2'b10, increment_here, 1'b1};
+  assign add_a = {2'b10, increment, 1'b1};
   assign add_b = {1'b1, fetched[21:0], 1'b1};
   assign add_c = {1'b1, excess_head, 1'b1};
-  assign add_d = {1'b1, {22{load_here}}, 1'b1};
+  assign add_d = {1'b1, {22{load}}, 1'b1};
 
   carry_chain #(.HALVES(24), .INIT(ADD_FUNCTIONS)) row_adder (
     .carry_in(1'b0), .a(add_a), .b(add_b), .c(add_c), .d(add_d), .s(add_s),
@@ -112,7 +102,7 @@ module delay_tracker (
   assign coarse_next = carry_s[21:13];
 
   always_ff @(posedge clk) begin
-    sum_coarse <= load_here ? fetched[30:22] : coarse_head;
+    sum_coarse <= load ? fetched[30:22] : coarse_head;
     sum_excess <= add_s[23:1];
 
     coarse_head <= coarse_next;
