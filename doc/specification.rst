@@ -1538,9 +1538,13 @@ despite the longer ``USRMCLK`` path, and then stays high for a full period.
 A read runs as one frame. An erase or program runs as a write enable, the
 erase or program frame, and status frames until the write-in-progress bit
 clears. The 3 s time-out is half as long again as the 2 s largest sector
-erase time assumed for the flash. The page buffer is a 64-word LUT RAM, which
-the host reaches only while the port is idle and the engine only while it is
-busy, so one address port serves both.
+erase time assumed for the flash. The page buffer of 64 words is one block
+RAM with its output register, which the host reaches only while the port is
+idle and the engine only while it is busy, so one write address serves both.
+A word leaves the RAM two eth cycles after its address. The engine therefore
+addresses the word of the next byte while a byte is shifted, and a read of
+``FLASH_DATA`` is answered two eth cycles later than the other flash
+registers.
 
 The device is assumed to configure from the flash in single-bit SPI mode,
 which leaves the flash in standby rather than in a continuous read mode that
@@ -1570,9 +1574,11 @@ at 0xFFFF00, as in the layout. Given one image with ``--golden`` it aborts
 with ``std::out_of_range``, so the flash file of this layout has not been
 assembled yet.
 
-The port alone synthesizes to 525 LUT4, 45 CCU2C, 32 TRELLIS_DPR16X4 and 302
+The port alone synthesizes to 432 LUT4, 49 CCU2C, one PDPW16KD and 304
 flip-flops (``read_slang`` of ``rtl/flash`` and ``synth_ecp5 -nowidelut``,
-run on the uncommitted worktree of this change).
+run on the uncommitted worktree of branch wt-lutram, based on commit
+209054e). With the page buffer in LUT RAM it took 525 LUT4, 45 CCU2C, 32
+TRELLIS_DPR16X4 and 302 flip-flops.
 
 13.8 UDP checksums
 ------------------
@@ -2256,6 +2262,48 @@ delay in block RAM, the whole design takes 63,402 LUT4 before packing
 sample. After packing it occupies 68,425 logic cells (81%), 60,867
 flip-flops (72%), 174 DP16KD (83%) and 101 MULT18X18D (65%), from the
 nextpnr log of commit 99ffbaf. ``make sizes`` lists every unit.
+
+LUT RAM is costly on this device. A TRELLIS_DPR16X4 of 16 × 4 bits takes
+two slices and a third for its write port, about six LUT positions per 64
+bits. The smaller LUT RAMs outside the path-delay generator are therefore
+kept in block RAM, which adds twelve EBR:
+
+- the flash page buffer (section 13.7), one EBR
+- the image FIFO of ``envelope``, one EBR
+- the completed-frame sums, snapshot block words and peak-hold readout
+  words in ``sram_sum_fifo``, one EBR each
+- the merge queues of the peak-hold and snapshot readouts in
+  ``sram_peak_merge``, one EBR per bank because all three banks can deliver
+  in the same cycle, six in all
+- the Ethernet receive FIFO (``ram_fifo``), one EBR
+
+Each is a PDPW16KD with its output register, except the receive FIFO, which
+synthesis infers. The image FIFO now passes a word three img cycles after its
+push instead of one, and a merge queue passes a word three sram cycles after
+it arrives instead of one. Readouts are paced by the link, so the two extra
+cycles in each bank's credit loop do not slow them. Two LUT RAMs are kept.
+The ADC word FIFOs are 96 bits wide and would take three EBR per ADC, twelve
+in all, to save 96 TRELLIS_DPR16X4. The snapshot request queue takes only
+four TRELLIS_DPR16X4 and is read combinationally at its head.
+
+``make sizes`` on commit 209054e (before) and on its uncommitted worktree
+with these changes (after) gives the figures below. Logic cells are counted
+as the packer places them: one per LUT4, two per CCU2C and four per
+TRELLIS_DPR16X4. The units left unchanged differ by up to 7 logic cells
+between the two runs.
+
+==================  ============  ===========  ==============  =============  ===========  ==========
+Unit                Logic before  Logic after  DPR16X4 before  DPR16X4 after  EBR before   EBR after
+==================  ============  ===========  ==============  =============  ===========  ==========
+``flash_port``      744           537          32              0              0            1
+``envelope``        1,943         1,805        20              0              1            2
+``sram_subsystem``  10,030        9,829        61              4              13           22
+``eth_port``        5,812         5,771        6               0              7            8
+Whole design        62,264        61,676       1,283           1,168          174          186
+==================  ============  ===========  ==============  =============  ===========  ==========
+
+The flip-flops fall from 62,772 to 62,566, because the RAM output registers
+replace slice registers.
 
 20 Reference Model
 ==================

@@ -452,9 +452,15 @@ module envelope
   // -------------------------------------------------------------------------
   // Image stream
   // -------------------------------------------------------------------------
-  logic [17:0]                      fifo_storage [FIFO_DEPTH];
-  logic [$clog2(FIFO_DEPTH)-1:0]    fifo_write;
-  logic [$clog2(FIFO_DEPTH)-1:0]    fifo_read;
+  // The FIFO sits in one block RAM. Its read latch and output register hold
+  // the next two words, so a word reaches image_data three cycles after its
+  // push and one can leave on every cycle. fifo_count includes both.
+  logic [6:0]  fifo_write;
+  logic [6:0]  fifo_fetch;
+  logic        latch_full;
+  logic        head_full;
+  logic        fetch;
+  logic        move;
 
   always_comb begin
     fifo_push      = 1'b0;
@@ -472,21 +478,87 @@ module envelope
     end
   end
 
-  assign image_valid = !rst_img && (fifo_count != '0);
-  assign image_data  = fifo_storage[fifo_read];
+  assign image_valid = !rst_img && head_full;
   assign fifo_pop    = image_valid && image_ready;
+  assign move        = latch_full && (!head_full || image_ready);
+  assign fetch       = (fifo_write != fifo_fetch) && (!latch_full || move);
 
   always_ff @(posedge clk_img) begin
-    if (fifo_push) fifo_storage[fifo_write] <= fifo_push_data;
     if (rst_img) begin
       fifo_write <= '0;
-      fifo_read  <= '0;
+      fifo_fetch <= '0;
+      latch_full <= 1'b0;
+      head_full  <= 1'b0;
       fifo_count <= '0;
     end else begin
       if (fifo_push) fifo_write <= fifo_write + 1'b1;
-      if (fifo_pop)  fifo_read  <= fifo_read + 1'b1;
+      if (fetch)     fifo_fetch <= fifo_fetch + 1'b1;
+
+      if (fetch)     latch_full <= 1'b1;
+      else if (move) latch_full <= 1'b0;
+
+      if (move)             head_full <= 1'b1;
+      else if (image_ready) head_full <= 1'b0;
+
       fifo_count <= fifo_count + 7'(fifo_push) - 7'(fifo_pop);
     end
   end
+
+  logic [35:0] fifo_write_word, fifo_read_word;
+  logic [8:0]  fifo_write_row, fifo_read_row;
+
+  assign fifo_write_word = {18'd0, fifo_push_data};
+  assign fifo_write_row  = {3'd0, fifo_write[5:0]};
+  assign fifo_read_row   = {3'd0, fifo_fetch[5:0]};
+  assign image_data      = fifo_read_word[17:0];
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] unused_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign unused_high = fifo_read_word[35:18];
+
+  PDPW16KD #(
+    .DATA_WIDTH_W (36),
+    .DATA_WIDTH_R (36),
+    .REGMODE      ("OUTREG"),
+    .RESETMODE    ("SYNC"),
+    .GSR          ("DISABLED")
+  ) u_fifo_ram (
+    .DI0  (fifo_write_word[0]),  .DI1  (fifo_write_word[1]),  .DI2  (fifo_write_word[2]),
+    .DI3  (fifo_write_word[3]),  .DI4  (fifo_write_word[4]),  .DI5  (fifo_write_word[5]),
+    .DI6  (fifo_write_word[6]),  .DI7  (fifo_write_word[7]),  .DI8  (fifo_write_word[8]),
+    .DI9  (fifo_write_word[9]),  .DI10 (fifo_write_word[10]), .DI11 (fifo_write_word[11]),
+    .DI12 (fifo_write_word[12]), .DI13 (fifo_write_word[13]), .DI14 (fifo_write_word[14]),
+    .DI15 (fifo_write_word[15]), .DI16 (fifo_write_word[16]), .DI17 (fifo_write_word[17]),
+    .DI18 (fifo_write_word[18]), .DI19 (fifo_write_word[19]), .DI20 (fifo_write_word[20]),
+    .DI21 (fifo_write_word[21]), .DI22 (fifo_write_word[22]), .DI23 (fifo_write_word[23]),
+    .DI24 (fifo_write_word[24]), .DI25 (fifo_write_word[25]), .DI26 (fifo_write_word[26]),
+    .DI27 (fifo_write_word[27]), .DI28 (fifo_write_word[28]), .DI29 (fifo_write_word[29]),
+    .DI30 (fifo_write_word[30]), .DI31 (fifo_write_word[31]), .DI32 (fifo_write_word[32]),
+    .DI33 (fifo_write_word[33]), .DI34 (fifo_write_word[34]), .DI35 (fifo_write_word[35]),
+    .ADW0 (fifo_write_row[0]), .ADW1 (fifo_write_row[1]), .ADW2 (fifo_write_row[2]),
+    .ADW3 (fifo_write_row[3]), .ADW4 (fifo_write_row[4]), .ADW5 (fifo_write_row[5]),
+    .ADW6 (fifo_write_row[6]), .ADW7 (fifo_write_row[7]), .ADW8 (fifo_write_row[8]),
+    .BE0 (1'b1), .BE1 (1'b1), .BE2 (1'b1), .BE3 (1'b1),
+    .CEW (fifo_push), .CLKW (clk_img), .CSW0 (1'b0), .CSW1 (1'b0), .CSW2 (1'b0),
+    .ADR0 (1'b0), .ADR1 (1'b0), .ADR2 (1'b0), .ADR3 (1'b0), .ADR4 (1'b0),
+    .ADR5 (fifo_read_row[0]), .ADR6 (fifo_read_row[1]), .ADR7 (fifo_read_row[2]),
+    .ADR8 (fifo_read_row[3]), .ADR9 (fifo_read_row[4]), .ADR10 (fifo_read_row[5]),
+    .ADR11 (fifo_read_row[6]), .ADR12 (fifo_read_row[7]), .ADR13 (fifo_read_row[8]),
+    .CER (fetch), .OCER (move), .CLKR (clk_img), .CSR0 (1'b0), .CSR1 (1'b0), .CSR2 (1'b0),
+    .RST (1'b0),
+    .DO0  (fifo_read_word[0]),  .DO1  (fifo_read_word[1]),  .DO2  (fifo_read_word[2]),
+    .DO3  (fifo_read_word[3]),  .DO4  (fifo_read_word[4]),  .DO5  (fifo_read_word[5]),
+    .DO6  (fifo_read_word[6]),  .DO7  (fifo_read_word[7]),  .DO8  (fifo_read_word[8]),
+    .DO9  (fifo_read_word[9]),  .DO10 (fifo_read_word[10]), .DO11 (fifo_read_word[11]),
+    .DO12 (fifo_read_word[12]), .DO13 (fifo_read_word[13]), .DO14 (fifo_read_word[14]),
+    .DO15 (fifo_read_word[15]), .DO16 (fifo_read_word[16]), .DO17 (fifo_read_word[17]),
+    .DO18 (fifo_read_word[18]), .DO19 (fifo_read_word[19]), .DO20 (fifo_read_word[20]),
+    .DO21 (fifo_read_word[21]), .DO22 (fifo_read_word[22]), .DO23 (fifo_read_word[23]),
+    .DO24 (fifo_read_word[24]), .DO25 (fifo_read_word[25]), .DO26 (fifo_read_word[26]),
+    .DO27 (fifo_read_word[27]), .DO28 (fifo_read_word[28]), .DO29 (fifo_read_word[29]),
+    .DO30 (fifo_read_word[30]), .DO31 (fifo_read_word[31]), .DO32 (fifo_read_word[32]),
+    .DO33 (fifo_read_word[33]), .DO34 (fifo_read_word[34]), .DO35 (fifo_read_word[35])
+  );
 
 endmodule

@@ -29,7 +29,9 @@ module ram_fifo #(
 
   localparam int DEPTH = 1 << ADDR_WIDTH;
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  // The storage is kept in block RAM even when shallow, because LUT RAM
+  // takes three slices per 64 bits.
+  (* ram_style = "block" *) logic [WIDTH-1:0] storage [DEPTH];
 
   logic [ADDR_WIDTH:0] wr_bin, wr_gray;
   logic [ADDR_WIDTH:0] fetch_bin, taken_bin, taken_gray;

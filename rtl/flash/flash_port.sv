@@ -135,40 +135,104 @@ module flash_port #(
   logic [5:0] data_word;
   logic [1:0] data_lane;
   logic       data_phase;
+  logic [5:0] next_word;
 
   assign data_index = byte_index - 9'd4;
   assign data_word  = data_index[7:2];
   assign data_lane  = data_index[1:0];
   assign data_phase = byte_index >= 9'd4;
+  assign next_word  = 6'((byte_index - 9'd3) >> 2);
 
   // -------------------------------------------------------------------------
   // Page buffer
   // -------------------------------------------------------------------------
   // The host owns it while the port is idle and the engine while it is busy,
-  // so one address and one write port serve both.
-  logic [31:0] buffer [64];
+  // so one write address and one read address serve both.
   logic        buffer_we;
   logic [5:0]  buffer_address;
   logic [31:0] buffer_wdata;
+  logic [5:0]  buffer_read_address;
   logic [31:0] buffer_rdata;
 
   logic is_data;
   logic host_buffer_write;
+  logic host_buffer_read;
   logic engine_buffer_write;
 
   assign is_data             = access_offset[6];
   assign host_buffer_write   = access_start && access_write && is_data && !busy;
+  assign host_buffer_read    = access_start && !access_write && is_data && !busy;
   assign engine_buffer_write = engine == E_WAIT_BYTE && spi_done && frame == FRAME_READ
                                && data_phase && data_lane == 2'd3;
 
   assign buffer_we      = host_buffer_write || engine_buffer_write;
   assign buffer_address = busy ? data_word : access_offset[5:0];
   assign buffer_wdata   = busy ? {gather, spi_in} : access_data;
-  assign buffer_rdata   = buffer[buffer_address];
 
-  always_ff @(posedge clk) begin
-    if (buffer_we) buffer[buffer_address] <= buffer_wdata;
+  // A word leaves the block RAM two cycles after its address, so the engine
+  // addresses the word of the next byte while the current one is shifted.
+  always_comb begin
+    if (!busy)                      buffer_read_address = access_offset[5:0];
+    else if (engine == E_WAIT_BYTE) buffer_read_address = next_word;
+    else                            buffer_read_address = data_word;
   end
+
+  logic [35:0] buffer_write_word, buffer_read_word;
+  logic [8:0]  buffer_write_row, buffer_read_row;
+
+  assign buffer_write_word = {4'd0, buffer_wdata};
+  assign buffer_write_row  = {3'd0, buffer_address};
+  assign buffer_read_row   = {3'd0, buffer_read_address};
+  assign buffer_rdata      = buffer_read_word[31:0];
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] unused_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign unused_high = buffer_read_word[35:32];
+
+  PDPW16KD #(
+    .DATA_WIDTH_W (36),
+    .DATA_WIDTH_R (36),
+    .REGMODE      ("OUTREG"),
+    .RESETMODE    ("SYNC"),
+    .GSR          ("DISABLED")
+  ) u_buffer (
+    .DI0  (buffer_write_word[0]),  .DI1  (buffer_write_word[1]),  .DI2  (buffer_write_word[2]),
+    .DI3  (buffer_write_word[3]),  .DI4  (buffer_write_word[4]),  .DI5  (buffer_write_word[5]),
+    .DI6  (buffer_write_word[6]),  .DI7  (buffer_write_word[7]),  .DI8  (buffer_write_word[8]),
+    .DI9  (buffer_write_word[9]),  .DI10 (buffer_write_word[10]), .DI11 (buffer_write_word[11]),
+    .DI12 (buffer_write_word[12]), .DI13 (buffer_write_word[13]), .DI14 (buffer_write_word[14]),
+    .DI15 (buffer_write_word[15]), .DI16 (buffer_write_word[16]), .DI17 (buffer_write_word[17]),
+    .DI18 (buffer_write_word[18]), .DI19 (buffer_write_word[19]), .DI20 (buffer_write_word[20]),
+    .DI21 (buffer_write_word[21]), .DI22 (buffer_write_word[22]), .DI23 (buffer_write_word[23]),
+    .DI24 (buffer_write_word[24]), .DI25 (buffer_write_word[25]), .DI26 (buffer_write_word[26]),
+    .DI27 (buffer_write_word[27]), .DI28 (buffer_write_word[28]), .DI29 (buffer_write_word[29]),
+    .DI30 (buffer_write_word[30]), .DI31 (buffer_write_word[31]), .DI32 (buffer_write_word[32]),
+    .DI33 (buffer_write_word[33]), .DI34 (buffer_write_word[34]), .DI35 (buffer_write_word[35]),
+    .ADW0 (buffer_write_row[0]), .ADW1 (buffer_write_row[1]), .ADW2 (buffer_write_row[2]),
+    .ADW3 (buffer_write_row[3]), .ADW4 (buffer_write_row[4]), .ADW5 (buffer_write_row[5]),
+    .ADW6 (buffer_write_row[6]), .ADW7 (buffer_write_row[7]), .ADW8 (buffer_write_row[8]),
+    .BE0 (1'b1), .BE1 (1'b1), .BE2 (1'b1), .BE3 (1'b1),
+    .CEW (buffer_we), .CLKW (clk), .CSW0 (1'b0), .CSW1 (1'b0), .CSW2 (1'b0),
+    .ADR0 (1'b0), .ADR1 (1'b0), .ADR2 (1'b0), .ADR3 (1'b0), .ADR4 (1'b0),
+    .ADR5 (buffer_read_row[0]), .ADR6 (buffer_read_row[1]), .ADR7 (buffer_read_row[2]),
+    .ADR8 (buffer_read_row[3]), .ADR9 (buffer_read_row[4]), .ADR10 (buffer_read_row[5]),
+    .ADR11 (buffer_read_row[6]), .ADR12 (buffer_read_row[7]), .ADR13 (buffer_read_row[8]),
+    .CER (1'b1), .OCER (1'b1), .CLKR (clk), .CSR0 (1'b0), .CSR1 (1'b0), .CSR2 (1'b0),
+    .RST (1'b0),
+    .DO0  (buffer_read_word[0]),  .DO1  (buffer_read_word[1]),  .DO2  (buffer_read_word[2]),
+    .DO3  (buffer_read_word[3]),  .DO4  (buffer_read_word[4]),  .DO5  (buffer_read_word[5]),
+    .DO6  (buffer_read_word[6]),  .DO7  (buffer_read_word[7]),  .DO8  (buffer_read_word[8]),
+    .DO9  (buffer_read_word[9]),  .DO10 (buffer_read_word[10]), .DO11 (buffer_read_word[11]),
+    .DO12 (buffer_read_word[12]), .DO13 (buffer_read_word[13]), .DO14 (buffer_read_word[14]),
+    .DO15 (buffer_read_word[15]), .DO16 (buffer_read_word[16]), .DO17 (buffer_read_word[17]),
+    .DO18 (buffer_read_word[18]), .DO19 (buffer_read_word[19]), .DO20 (buffer_read_word[20]),
+    .DO21 (buffer_read_word[21]), .DO22 (buffer_read_word[22]), .DO23 (buffer_read_word[23]),
+    .DO24 (buffer_read_word[24]), .DO25 (buffer_read_word[25]), .DO26 (buffer_read_word[26]),
+    .DO27 (buffer_read_word[27]), .DO28 (buffer_read_word[28]), .DO29 (buffer_read_word[29]),
+    .DO30 (buffer_read_word[30]), .DO31 (buffer_read_word[31]), .DO32 (buffer_read_word[32]),
+    .DO33 (buffer_read_word[33]), .DO34 (buffer_read_word[34]), .DO35 (buffer_read_word[35])
+  );
 
   // -------------------------------------------------------------------------
   // Frame bytes
@@ -234,8 +298,7 @@ module flash_port #(
     answer_data   = '0;
     answer_status = ANSWER_OK;
     if (is_data) begin
-      if (busy)               answer_status = ANSWER_BUSY;
-      else if (!access_write) answer_data   = buffer_rdata;
+      if (busy) answer_status = ANSWER_BUSY;
     end else begin
       case (access_offset)
         OFFSET_COMMAND: begin
@@ -255,17 +318,24 @@ module flash_port #(
     end
   end
 
+  // A page buffer read is answered when its word leaves the block RAM, two
+  // cycles later than the other registers.
+  logic [1:0] buffer_read_pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      access_done      <= 1'b0;
-      access_read_data <= '0;
-      access_status    <= ANSWER_OK;
+      access_done         <= 1'b0;
+      access_read_data    <= '0;
+      access_status       <= ANSWER_OK;
+      buffer_read_pending <= '0;
     end else begin
-      access_done <= access_start;
+      access_done         <= (access_start && !host_buffer_read) || buffer_read_pending[1];
+      buffer_read_pending <= {buffer_read_pending[0], host_buffer_read};
       if (access_start) begin
         access_read_data <= access_write ? '0 : answer_data;
         access_status    <= answer_status;
       end
+      if (buffer_read_pending[1]) access_read_data <= buffer_rdata;
     end
   end
 

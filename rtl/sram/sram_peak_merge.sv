@@ -4,7 +4,10 @@
 // ===========================================================================
 
 // Word n comes from bank n mod 3. Each bank holds a credit per place in its
-// queue, and the queues sit in LUT RAM, so a readout costs few flip-flops.
+// queue. The queues sit in block RAM, one per bank because all three banks
+// can deliver in the same cycle. A queue's read latch and output register
+// hold its next two words, so a word can be taken three cycles after it
+// arrives. WIDTH must be at most 36 and CREDITS at most 512.
 module sram_peak_merge #(
   parameter int WIDTH   = 16,
   parameter int CREDITS = 8
@@ -29,12 +32,18 @@ module sram_peak_merge #(
   localparam int AW = $clog2(CREDITS);
 
   logic [2:0][WIDTH-1:0] queue_head;
-  logic [2:0][AW-1:0]    queue_write;
-  logic [2:0][AW-1:0]    queue_read;
+  logic [2:0][AW:0]      queue_write;
+  logic [2:0][AW:0]      queue_fetch;
+  logic [2:0]            latch_full;
+  logic [2:0]            head_full;
   logic [2:0][AW:0]      queue_count;
+  logic [2:0]            pop;
+  logic [2:0]            move;
+  logic [2:0]            fetch;
   logic                  busy;
   logic [1:0]            bank;
   logic [14:0]           left;
+  logic                  advance;
   logic                  take;
 
   // -------------------------------------------------------------------------
@@ -48,33 +57,94 @@ module sram_peak_merge #(
   // -------------------------------------------------------------------------
   // Queues
   // -------------------------------------------------------------------------
-  assign take = busy && (queue_count[bank] != '0) && (!out_valid || out_ready);
+  // The bank terms are spelled out so that out_ready reaches the read
+  // enables through few LUTs.
+  assign advance = busy && (!out_valid || out_ready);
+  assign take    = advance && head_full[bank];
 
   for (genvar b = 0; b < 3; b++) begin : g_queue
-    logic [WIDTH-1:0] memory [CREDITS];
+    logic [35:0] write_word, read_word;
+    logic [8:0]  write_row, read_row;
 
-    always_ff @(posedge clk) begin
-      if (data_valid[b]) memory[queue_write[b]] <= data[b];
-    end
+    logic turn;
 
-    assign queue_head[b] = memory[queue_read[b]];
+    assign turn     = advance && (bank == 2'(b));
+    assign pop[b]   = turn && head_full[b];
+    assign move[b]  = latch_full[b] && (!head_full[b] || turn);
+    assign fetch[b] = (queue_write[b] != queue_fetch[b]) &&
+                      (!latch_full[b] || !head_full[b] || turn);
+
+    assign write_word    = 36'(data[b]);
+    assign write_row     = 9'(queue_write[b][AW-1:0]);
+    assign read_row      = 9'(queue_fetch[b][AW-1:0]);
+    assign queue_head[b] = read_word[WIDTH-1:0];
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_high;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign unused_high = ^(read_word >> WIDTH);
+
+    PDPW16KD #(
+      .DATA_WIDTH_W (36),
+      .DATA_WIDTH_R (36),
+      .REGMODE      ("OUTREG"),
+      .RESETMODE    ("SYNC"),
+      .GSR          ("DISABLED")
+    ) u_ram (
+      .DI0  (write_word[0]),  .DI1  (write_word[1]),  .DI2  (write_word[2]),  .DI3  (write_word[3]),
+      .DI4  (write_word[4]),  .DI5  (write_word[5]),  .DI6  (write_word[6]),  .DI7  (write_word[7]),
+      .DI8  (write_word[8]),  .DI9  (write_word[9]),  .DI10 (write_word[10]), .DI11 (write_word[11]),
+      .DI12 (write_word[12]), .DI13 (write_word[13]), .DI14 (write_word[14]), .DI15 (write_word[15]),
+      .DI16 (write_word[16]), .DI17 (write_word[17]), .DI18 (write_word[18]), .DI19 (write_word[19]),
+      .DI20 (write_word[20]), .DI21 (write_word[21]), .DI22 (write_word[22]), .DI23 (write_word[23]),
+      .DI24 (write_word[24]), .DI25 (write_word[25]), .DI26 (write_word[26]), .DI27 (write_word[27]),
+      .DI28 (write_word[28]), .DI29 (write_word[29]), .DI30 (write_word[30]), .DI31 (write_word[31]),
+      .DI32 (write_word[32]), .DI33 (write_word[33]), .DI34 (write_word[34]), .DI35 (write_word[35]),
+      .ADW0 (write_row[0]), .ADW1 (write_row[1]), .ADW2 (write_row[2]), .ADW3 (write_row[3]),
+      .ADW4 (write_row[4]), .ADW5 (write_row[5]), .ADW6 (write_row[6]), .ADW7 (write_row[7]),
+      .ADW8 (write_row[8]),
+      .BE0 (1'b1), .BE1 (1'b1), .BE2 (1'b1), .BE3 (1'b1),
+      .CEW (data_valid[b]), .CLKW (clk), .CSW0 (1'b0), .CSW1 (1'b0), .CSW2 (1'b0),
+      .ADR0 (1'b0), .ADR1 (1'b0), .ADR2 (1'b0), .ADR3 (1'b0), .ADR4 (1'b0),
+      .ADR5 (read_row[0]), .ADR6 (read_row[1]), .ADR7 (read_row[2]), .ADR8 (read_row[3]),
+      .ADR9 (read_row[4]), .ADR10 (read_row[5]), .ADR11 (read_row[6]), .ADR12 (read_row[7]),
+      .ADR13 (read_row[8]),
+      .CER (fetch[b]), .OCER (move[b]), .CLKR (clk), .CSR0 (1'b0), .CSR1 (1'b0), .CSR2 (1'b0),
+      .RST (1'b0),
+      .DO0  (read_word[0]),  .DO1  (read_word[1]),  .DO2  (read_word[2]),  .DO3  (read_word[3]),
+      .DO4  (read_word[4]),  .DO5  (read_word[5]),  .DO6  (read_word[6]),  .DO7  (read_word[7]),
+      .DO8  (read_word[8]),  .DO9  (read_word[9]),  .DO10 (read_word[10]), .DO11 (read_word[11]),
+      .DO12 (read_word[12]), .DO13 (read_word[13]), .DO14 (read_word[14]), .DO15 (read_word[15]),
+      .DO16 (read_word[16]), .DO17 (read_word[17]), .DO18 (read_word[18]), .DO19 (read_word[19]),
+      .DO20 (read_word[20]), .DO21 (read_word[21]), .DO22 (read_word[22]), .DO23 (read_word[23]),
+      .DO24 (read_word[24]), .DO25 (read_word[25]), .DO26 (read_word[26]), .DO27 (read_word[27]),
+      .DO28 (read_word[28]), .DO29 (read_word[29]), .DO30 (read_word[30]), .DO31 (read_word[31]),
+      .DO32 (read_word[32]), .DO33 (read_word[33]), .DO34 (read_word[34]), .DO35 (read_word[35])
+    );
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write <= '0;
-      queue_read  <= '0;
-      queue_count <= '0;
-      credit      <= '0;
-      merge_error <= 1'b0;
+      queue_write   <= '0;
+      queue_fetch   <= '0;
+      latch_full <= '0;
+      head_full   <= '0;
+      queue_count   <= '0;
+      credit        <= '0;
+      merge_error   <= 1'b0;
     end else begin
       for (int b = 0; b < 3; b++) begin
-        logic pop;
-        pop = take && (bank == 2'(b));
         if (data_valid[b]) queue_write[b] <= queue_write[b] + 1'b1;
-        if (pop)           queue_read[b]  <= queue_read[b] + 1'b1;
-        queue_count[b] <= queue_count[b] + (AW + 1)'(data_valid[b]) - (AW + 1)'(pop);
-        credit[b]      <= pop;
+        if (fetch[b])      queue_fetch[b] <= queue_fetch[b] + 1'b1;
+
+        if (fetch[b])     latch_full[b] <= 1'b1;
+        else if (move[b]) latch_full[b] <= 1'b0;
+
+        if (move[b])     head_full[b] <= 1'b1;
+        else if (pop[b]) head_full[b] <= 1'b0;
+
+        queue_count[b] <= queue_count[b] + (AW + 1)'(data_valid[b]) - (AW + 1)'(pop[b]);
+        credit[b]      <= pop[b];
         if (data_valid[b] && queue_count[b] == (AW + 1)'(CREDITS)) merge_error <= 1'b1;
       end
       if (start && busy) merge_error <= 1'b1;

@@ -24,7 +24,7 @@ for test in $tests; do
       sources="$root/tb/ecp5_netlist/DP16KD.sv $rtl/das/record_ram.sv $rtl/das/record_channel.sv $rtl/das/record_adc.sv $rtl/das/record_buffers.sv" ;;
     envelope)
       top=tb_envelope
-      sources="$rtl/env/envelope_root.sv $rtl/env/envelope.sv" ;;
+      sources="$root/tb/ecp5/PDPW16KD.sv $rtl/env/envelope_root.sv $rtl/env/envelope.sv" ;;
     pass)
       top=tb_pass_control
       sources="$rtl/das/pass_control.sv" ;;

@@ -14,11 +14,11 @@ rtl_files="$rtl/common/wfd_pkg.sv $rtl/eth/eth_pkg.sv
   $rtl/common/sync_bit.sv $rtl/common/reset_sync.sv $rtl/common/async_fifo.sv
   $(ls "$rtl"/eth/*.sv | grep -v eth_pkg.sv)
   $rtl/flash/flash_spi.sv $rtl/flash/flash_port.sv"
-models="$root/tb/ecp5/USRMCLK.sv $root/tb/ecp5/IDDRX1F.sv $root/tb/ecp5/ODDRX1F.sv"
+models="$root/tb/ecp5/USRMCLK.sv $root/tb/ecp5/PDPW16KD.sv $root/tb/ecp5/IDDRX1F.sv $root/tb/ecp5/ODDRX1F.sv"
 
 # Lint
 verilator --lint-only -Wall -Wno-TIMESCALEMOD --quiet "$rtl/flash/flash_spi.sv" "$rtl/flash/flash_port.sv" \
-  "$root/tb/ecp5/USRMCLK.sv" "$root/tests/unit/flash/lint.vlt" --top-module flash_port
+  "$root/tb/ecp5/USRMCLK.sv" "$root/tb/ecp5/PDPW16KD.sv" "$root/tests/unit/flash/lint.vlt" --top-module flash_port
 
 # Build and run
 verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \

@@ -28,7 +28,7 @@ status=0
 for bench in gates chain; do
   top=tb_$bench
   sources="$rtl/common/wfd_pkg.sv $rtl/env/gates.sv"
-  [ "$bench" = chain ] && sources="$sources $rtl/env/envelope_root.sv $rtl/env/envelope.sv"
+  [ "$bench" = chain ] && sources="$sources $root/tb/ecp5/PDPW16KD.sv $rtl/env/envelope_root.sv $rtl/env/envelope.sv"
 
   if ! verilator --binary --timing -O2 -j 0 -Wno-fatal -Wno-lint -Wno-style \
       --timescale 1ns/1ps --Mdir "$out/$bench" -o sim $sources "$here/$top.sv" \

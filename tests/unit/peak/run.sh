@@ -18,10 +18,10 @@ snapshot="$rtl/sram/sram_snapshot.sv $rtl/sram/sram_snapshot_banks.sv $rtl/sram/
 
 # Lint, left out by planted.sh so that the simulation must catch each bug
 if [ "${PEAK_LINT:-1}" = 1 ]; then
-  verilator --lint-only -Wall -Wno-UNUSEDPARAM --quiet "$rtl/common/wfd_pkg.sv" \
-    "$rtl/common/sync_bit.sv" "$rtl/common/word_handshake.sv" "$rtl/sram/sram_cdc_pulse.sv" \
-    "$rtl/sram/sram_fifo_control.sv" "$rtl/sram/sram_sum_fifo.sv" \
-    "$rtl/sram/sram_frame_reader.sv" $peak --top-module sram_peak
+  verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD --quiet "$here/lint.vlt" \
+    "$rtl/common/wfd_pkg.sv" "$rtl/common/sync_bit.sv" "$rtl/common/word_handshake.sv" \
+    "$rtl/sram/sram_cdc_pulse.sv" "$rtl/sram/sram_fifo_control.sv" "$rtl/sram/sram_sum_fifo.sv" \
+    "$rtl/sram/sram_frame_reader.sv" $peak "$root/tb/ecp5/PDPW16KD.sv" --top-module sram_peak
 fi
 
 for bench in peak snapshot; do
