@@ -161,3 +161,25 @@ the routed crossing delays and the pins' input timing are not checked by
 this run. The reset order of the IDDRX2F against CLKDIVF is taken from the
 primitive behaviour assumed in specification section 16.1, not from a
 hardware test.
+
+## 7 Rerun on the Current RTL
+
+The capture was run again on commit 517ab35, after the lost-clock recovery,
+the reference-loss flags, the four-state fixes and the block-RAM moves had
+changed the ADC and record paths:
+
+    SEED=1 flow/r1_adc_pack.sh
+    SEED=2 flow/r1_adc_pack.sh
+
+Both seeds ran side by side with full place-and-route runs of the complete
+design on the same machine. Every clock meets its target on both seeds.
+
+| Run | img | adc0 | adc1 | adc2 | adc3 |
+|---|---|---|---|---|---|
+| Target | 133.3 | 160 | 160 | 160 | 160 |
+| Seed 1 | 159.1 | 228.4 | 233.3 | 215.4 | 208.3 |
+| Seed 2 | 161.2 | 241.7 | 241.3 | 225.2 | 215.1 |
+
+The harness packs to 7,645 logic cells and 7,135 flip-flops on seed 1. The
+region runs, hold and the routed crossing delays of this harness were not
+repeated.
