@@ -23,6 +23,17 @@ fi
 # PNR_HEATMAP=1 writes router2's congestion maps of each seed.
 heatmap=${PNR_HEATMAP:-0}
 
+# PNR_DENSITY caps the heap placer's cell density (its beta), which
+# spreads the imaging core where router2 finds it congested. PNR_ALT_WEIGHTS=1
+# uses router2's alternate cost weights.
+tuning=()
+if [ -n "${PNR_DENSITY:-}" ]; then
+  tuning+=(--placer-heap-beta "$PNR_DENSITY")
+fi
+if [ "${PNR_ALT_WEIGHTS:-0}" = 1 ]; then
+  tuning+=(--router2-alt-weights)
+fi
+
 # flow/floorplan.py applies the parts of the floorplan that WFD_FLOORPLAN
 # lists (halves, sram, records, adc, eth, frame); none is applied when it
 # is "none", the default, because every part stops the static placer's
@@ -39,7 +50,7 @@ fi
 synth_stamp=$( (cat rtl/files.f; cat $(cat rtl/files.f); cat flow/synth.sh scripts/trim_carry.py; yosys -V) |
                sha256sum | cut -c1-16)
 stamp=$( (echo "$synth_stamp"; cat constraints/*.lpf flow/pnr.sh flow/floorplan.py flow/dump_placement.py;
-          echo "$placer $router $WFD_FLOORPLAN ${timing[*]} $heatmap"; nextpnr-ecp5 --version 2>&1) |
+          echo "$placer $router $WFD_FLOORPLAN ${timing[*]} ${tuning[*]} $heatmap"; nextpnr-ecp5 --version 2>&1) |
          sha256sum | cut -c1-16)
 synth=build/synth_cache/$synth_stamp
 out=build/pnr/$stamp
@@ -69,7 +80,7 @@ for seed in $seeds; do
       --json "$out/synth/wfd_top.json" \
       --lpf constraints/wfd_pins.lpf --lpf constraints/wfd_timing.lpf \
       --placer "$placer" --router "$router" --seed "$seed" --threads "$threads" \
-      "${floorplan[@]}" "${timing[@]}" "${congestion[@]}" --pre-route flow/dump_placement.py \
+      "${floorplan[@]}" "${timing[@]}" "${tuning[@]}" "${congestion[@]}" --pre-route flow/dump_placement.py \
       --report "$dir/report.json" --detailed-timing-report --textcfg "$dir/wfd_top.config" \
       --log "$dir/nextpnr.log" > /dev/null 2>&1
     echo $? > "$dir/exit_code"
