@@ -30,9 +30,10 @@
 # the Ethernet port by its pins on the left edge (eth), and the frame path
 # (frame reader, sum FIFOs, envelope and gates) in the top centre between
 # the banks (frame). With nextpnr 0.11.1 these parts stop legalisation
-# (runs/pnr-third-floorplan.md), as the halves and records parts did, and
-# on the netlist with every unit built the SRAM regions do too, so
-# flow/pnr.sh applies none by default.
+# (runs/pnr-third-floorplan.md), as the records part does. The halves and
+# sram parts together legalise on the two-slot netlist on every seed and
+# cut the placed wire length by about a sixth (runs/pnr-fifth-four-seeds.md),
+# so flow/pnr.sh applies those two by default.
 #
 # nextpnr runs this file with `ctx` defined. The cell names are the
 # flattened instance paths of the synthesized netlist. WFD_FLOORPLAN lists

@@ -35,11 +35,12 @@ if [ "${PNR_ALT_WEIGHTS:-0}" = 1 ]; then
 fi
 
 # flow/floorplan.py applies the parts of the floorplan that WFD_FLOORPLAN
-# lists (halves, sram, records, adc, eth, frame); none is applied when it
-# is "none", the default, because every part stops the static placer's
-# legalisation on the current netlist (runs/pnr-third-floorplan.md).
+# lists (halves, sram, records, adc, eth, frame), or none when it is
+# "none". The default holds the two halves of the imaging core and the SRAM
+# controllers, the only parts that the static placer legalises on every
+# seed (runs/pnr-fifth-four-seeds.md).
 floorplan=()
-export WFD_FLOORPLAN=${WFD_FLOORPLAN:-none}
+export WFD_FLOORPLAN=${WFD_FLOORPLAN:-sram,halves}
 if [ "$WFD_FLOORPLAN" != none ]; then
   floorplan=(--pre-place flow/floorplan.py)
 fi
