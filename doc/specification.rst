@@ -2310,6 +2310,12 @@ Whole design        62,264        61,676       1,283           1,168          17
 The flip-flops fall from 62,772 to 62,566, because the RAM output registers
 replace slice registers.
 
+With two column slots per lane (section 4.3), the carry ends trimmed after
+synthesis (``scripts/trim_carry.py``) and these block RAM moves, the whole
+design packs to 59,998 logic cells (72%), 57,353 flip-flops (69%), 186
+DP16KD (89%) and 99 MULT18X18D (63%), from the nextpnr log of commit
+517ab35. The quantum stays at 1/16 sample.
+
 20 Reference Model
 ==================
 

@@ -56,7 +56,7 @@ These run outside CI. Every result is rebuilt from committed files.
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | synthesis and nextpnr on seeds 1 to 4 side by side, crossing delays of every routed seed, placement picture and bitstream of the committed seed, summary with hold and the worst endpoint groups; `WFD_FLOORPLAN` names the floorplan parts to apply (none by default) and `PNR_HEATMAP=1` writes router2's congestion maps, which `scripts/congestion_summary.py` sums by unit |
+| `make pnr` | synthesis and nextpnr on seeds 1 to 4 side by side, crossing delays of every routed seed, placement picture and bitstream of the committed seed, summary with hold and the worst endpoint groups; `WFD_FLOORPLAN` names the floorplan parts to apply (`sram,halves` by default) and `PNR_HEATMAP=1` writes router2's congestion maps, which `scripts/congestion_summary.py` sums by unit |
 | `make sizes` | hierarchical synthesis and a table of logic cells, LUT RAM, flip-flops and blocks per unit |
 | `make model` | both Murphi models and their planted faults (needs the `rumur` package) |
 | `make model-fullsize` | the full-size model run, sensitivity and resolution |
@@ -68,10 +68,7 @@ These run outside CI. Every result is rebuilt from committed files.
 
 The figures below come from the runs named in each row, and each run
 record names the commit it ran on. The rows that name a `make` target of
-CI come from `.ci/run` on a clean clone of commit 3b70c3b, which passed
-every stage in 24 minutes on this machine while a full-length testbench run
-shared it, against the 20 minutes aimed at. The commits after it change
-only documents. Targets are the specification's and have not been eased.
+CI come from `.ci/run` on a clean clone of commit 1caae48. Targets are the specification's and have not been eased.
 
 ### Met
 
@@ -102,11 +99,11 @@ only documents. Targets are the specification's and have not been eased.
 | Four-state run after reset | no X or Z on 31 outputs, 111 pad drivers and `reconfig_n` from 9 to 39 µs in Icarus 13; six planted faults caught | `make xcheck`, `tests/unit/xcheck`, commit 9a5c430 |
 | Crossing check on the RTL | 312 crossing groups, no finding and no waiver; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
 | Edge clocks of both ADCs of a side in one bank (R1) | four CLKDIVF legal on four seeds | `runs/r1-adc-capture.md` |
-| ADC capture, out of context, 160 MHz | every ADC clock 202.6 MHz or more and img 157.1 or more on four seeds; 150.3 MHz img with ADC and trainer regions (133) | `runs/ooc-adc.md` |
+| ADC capture, out of context, 160 MHz | every ADC clock 208.3 MHz or more and img 159.1 or more on two seeds of commit 517ab35 (133) | `runs/ooc-adc.md` section 7 |
 | Ethernet port, out of context, 166 MHz | clk_eth 168.4 and 172.4 MHz on two seeds, its img side 161.3 MHz or more (133) | `runs/ooc-eth.md` |
 | Delay-and-sum with records, out of context | 137.7 and 135.5 MHz against 133 MHz, record-channel congestion halved | `runs/ooc-das.md` |
 | Envelope, out of context | 173.9 and 170.9 MHz against 133 MHz | `runs/ooc-das.md` |
-| Path-delay generator, out of context | 138.7 and 148.7 MHz against 133 MHz | `runs/ooc-pdg.md` |
+| Path-delay generator, out of context | 149.9 and 147.5 MHz against 133 MHz with two column slots per lane | `runs/ooc-pdg.md` section 6 |
 | Hold on the full design | no violation in nextpnr's post-route hold analysis on the one routed seed | `runs/pnr-first-routed.md`, commit fd8b455 |
 | Pin plan | every pin and standard checked against the device database | `make pins` |
 | Planted faults | 3 of 3 caught after an unfaulted baseline passed (fault 2 follows its line, rewritten by the bank's select stage); 1 further row listed as equivalent | `make faults` |
@@ -116,8 +113,8 @@ only documents. Targets are the specification's and have not been eased.
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Every clock met on the committed seed and one other | no seed of the last three runs routed; best routed figures remain those of the first routed run (img 70.4 MHz against 100, sram 105.1 against 160, eth 95.5 against 125) | the design packs to 81% of the logic cells with every unit built and about 70% of router2's congestion lies in the imaging core; regions stop legalisation; `runs/pnr-fourth-four-seeds.md`, commit 99ffbaf |
-| Routing on more than one seed | 0 of 4 seeds (run E at 81%: 62,970 overused wires at best before router2 diverged; run B at 85%: 52,298; run A at 73%: 7,960); with timing off in placer and router, 59,908 | as above; the imaging core's local wiring (trackers, record channels) must shrink, which the 1/8-sample quantum (about 1,900 cells) does not do alone; `runs/pnr-fourth-four-seeds.md` |
+| Every clock met on the committed seed and one other | no seed of the last eight runs routed; best routed figures remain those of the first routed run (img 70.4 MHz against 100, sram 105.1 against 160, eth 95.5 against 125) | routing congestion in the imaging core (trackers, record channels, delay-and-sum sides); `runs/pnr-fifth-four-seeds.md`, commit 517ab35 |
+| Routing on more than one seed | 0 of 4 seeds; at 71.7% of the logic cells with the halves and SRAM regions, router2 reached 6,910 overused wires before diverging (run D) and held between 6,676 and 8,600 with its alternate weights (run E2) | as above; `runs/pnr-fifth-four-seeds.md` |
 | Crossing delays and hold on the routed design | not produced by the last runs; seed 4 of the first routed run met hold and every crossing bound | no seed routed |
 | SRAM controllers, out of context, 213 MHz | 122.5 and 127.2 MHz on two seeds, under the design's 160 MHz too; img side 131.9 and 139.7 against 133.3 | the bank's own select logic, about nine levels into its decision register, now that the peak-hold and snapshot ports are live; `runs/ooc-sram.md`, commit c99bbfc |
 | Netlist smoke test | the synthesized netlist of commit 94381d7 runs one frame of `ci_points` in 119 s: register protocol (208 requests), ADC SPI and training, SRAM bus protocol and RGMII framing pass, but the image has 309 of 320 values wrong and the gates 46 of 64 | cause not found, a cell model or a synthesis difference in the imaging path; `scripts/netlist_smoke.sh` with the x36 DP16KD model of commit faec71c |
@@ -125,25 +122,21 @@ only documents. Targets are the specification's and have not been eased.
 
 ## Known Issues
 
-* Timing is not met on the full design and no seed of the last three runs
-  routed (see Open and `runs/pnr-fourth-four-seeds.md`). The snapshot copy
-  and the record word delay were made smaller, and the design now packs to
-  81% of the logic cells, but router2 diverged at a higher count than at
-  85%. Its heat maps put about 70% of the congestion in the imaging core:
-  the nets inside the 64 delay trackers and the outputs, write data and
-  address selects of the 32 record channels. The path-delay generator
-  (18,671 logic cells in `make sizes` against the 8,000 LUTs of its
-  estimate) was not made smaller: the 1/8-sample quantum would save about
-  1,900 logic cells and no LUT RAM, and one tracker ring serving both
-  lanes on adjacent rows about 2,300 at the price of a new pixel order,
-  both far from the 10,000 that would bring the design to 70%. One tracker
-  per lane had already gone: the transmit delay is taken from the receive
-  trackers.
-* Placement regions for the ADCs, the Ethernet port and the frame path stop
-  legalisation with both placers of nextpnr 0.11.1, in twelve runs with four
-  region rules (`runs/pnr-third-floorplan.md`). With the latest netlist the
-  SRAM regions stalled the static placer's legalisation too, so the last
-  runs used no floorplan (`WFD_FLOORPLAN=none`).
+* Timing is not met on the full design and no seed has routed since the
+  first routed run (`runs/pnr-fifth-four-seeds.md`). Carry trim, the
+  two-slot path-delay generator and block RAM moves brought the design to
+  71.7% of the logic cells (59,998 on commit 517ab35, from 68,425), and
+  the halves and SRAM regions cut the placed wire length by about a sixth,
+  but router2 still leaves 6,700 to 8,600 overused wires in the imaging
+  core, where the trackers, the record channels and both delay-and-sum
+  sides meet. The 1/8-sample quantum, the ADC word FIFOs in block RAM and
+  a pipelined `read_pair` are not built. No routed frequency, hold,
+  endpoint group or crossing delay of the current design exists.
+* Placement regions for the ADCs, the Ethernet port, the frame path and the
+  record groups stop legalisation with both placers of nextpnr 0.11.1
+  (`runs/pnr-third-floorplan.md`). The halves and SRAM parts legalise
+  together on every seed and are the default of `flow/pnr.sh`. A heap
+  placer capped at 65% density routed worse than the static placer.
 * The netlist smoke test had not built since the release checks were
   written (shared cell models named twice, start-up parameters that a
   netlist no longer has, a PDPW16KD model without the netlist's
