@@ -28,6 +28,7 @@ runs=(
   "reset_early 1 0 false false 1 2 fail"
   "end_bypass  0 0 false false 1 3 fail"
   "turn_bypass 0 0 false false 1 4 fail"
+  "peak_rest   0 0 false true  1 5 fail"
 )
 
 command -v rumur > /dev/null || { echo "run_sram: rumur is not installed"; exit 1; }

@@ -6,8 +6,9 @@
 const
   -- A non-zero BROKEN plants a fault: 1 takes END without waiting for the
   -- pass's writes, 2 applies a host reset without draining issued writes,
-  -- 3 lets END miss a write or reservation in the grant register, and 4
-  -- lets a read miss a write in the grant register.
+  -- 3 lets END miss a write or reservation in the grant register, 4 lets a
+  -- read miss a write in the grant register, and 5 serves the peak-hold
+  -- stream while it rests.
   BROKEN        : 0;
   HOST_RESETS   : 1;     -- host resets of sram in one run
   CLOCK_LOSSES  : 1;     -- sram clock losses in one run
@@ -21,6 +22,7 @@ const
   WRITE_OFFSET  : 3;     -- RMW write address, cycles after its read address
   SLOT_PERIOD   : 4;     -- readout slot, one cycle in SLOT_PERIOD
   QUEUE_DEPTH   : 2;     -- img to sram FIFO, entries
+  PEAK_STALL    : 3;     -- cycles the peak-hold stream rests after it is served
 
 type
   pixel_t       : 0 .. PIXELS - 1;
@@ -96,6 +98,7 @@ var
   reservations  : array [rmw_age_t] of reservation_t;
   phase         : phase_t;        -- defined while the readout is enabled
   armed         : 0 .. WRITE_OFFSET + 1;
+  peak_stall    : 0 .. PEAK_STALL;
 
   -- accumulator stream and pass
   acc_queue     : array [queue_index_t] of entry_t;
@@ -338,6 +341,7 @@ begin
   for a : rmw_age_t do clear_reservation(reservations[a]); endfor;
   if readout_enabled() then phase := 0; endif;
   armed := 0;
+  peak_stall := 0;
   undefine acc_queue;
   acc_count := 0;
   undefine peak_queue;
@@ -392,6 +396,7 @@ var
   next_reserve  : reservation_t;
   next_reserved : boolean;
   hold          : boolean;
+  peak_rests    : boolean;
   read_value    : value_t;
   head          : entry_t;
 begin
@@ -458,10 +463,17 @@ begin
   endif;
 
   -- Select: peak-hold stream, frame marker drains, pixels are
-  -- read-max-write
-  if peak_count > 0 & !hold then
+  -- read-max-write. The handshake and the new head cross the die through
+  -- registers, so a served head leaves the queue only after PEAK_STALL
+  -- cycles, and the stream rests until then.
+  peak_rests := peak_stall > 0;
+  if peak_stall > 0 then
+    peak_stall := peak_stall - 1;
+    if peak_stall = 0 then pop_peak(); endif;
+  endif;
+  if peak_count > 0 & !hold & (!peak_rests | BROKEN = 5) then
     if peak_queue[0].last then
-      if !peak_writes_pending() then pop_peak(); endif;
+      if !peak_writes_pending() then peak_stall := PEAK_STALL; endif;
     elsif !next.valid & read_slot_free() & write_slot_free(WRITE_OFFSET + 1) then
       next.valid := true;
       next.write := false;
@@ -476,7 +488,7 @@ begin
       if peak_valid & peak_queue[0].value > peak_expected[peak_queue[0].word] then
         peak_expected[peak_queue[0].word] := peak_queue[0].value;
       endif;
-      pop_peak();
+      peak_stall := PEAK_STALL;
     endif;
   endif;
 
@@ -896,6 +908,7 @@ begin
   for a : rmw_age_t do clear_reservation(reservations[a]); endfor;
   undefine phase;
   armed := 0;
+  peak_stall := 0;
   undefine acc_queue;
   acc_count := 0;
   pass_open := false;

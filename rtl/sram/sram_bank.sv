@@ -32,10 +32,11 @@ module sram_bank #(
   output logic        frame_data_valid,
   output logic [35:0] frame_data,
 
-  // snapshot copy and readout
-  input  logic        snap_valid,
+  // snapshot copy and readout, port queue head in bit 0 and the entry
+  // behind it in bit 1
+  input  logic [1:0]  snap_read,
+  input  logic [1:0]  snap_write,
   output logic        snap_ready,
-  input  logic        snap_write,
   input  logic [20:0] snap_address,
   input  logic [35:0] snap_write_data,
   output logic        snap_data_valid,
@@ -137,7 +138,8 @@ module sram_bank #(
   // from the flop popped, and in that cycle the select stage looks at entry
   // 1 instead. Neither the pop nor the refill then waits on a grant within
   // the cycle. The queue is refilled while entry 2 is free, which still
-  // lets one operation leave every cycle.
+  // lets one operation leave every cycle. Each entry's kind is also kept
+  // in flags that include its valid bit, for the select stage.
   typedef struct packed {
     logic        open;
     logic        close;
@@ -151,6 +153,12 @@ module sram_bank #(
 
   op_t [2:0]   queue;
   logic [2:0]  queue_valid;
+  op_t [2:0]   queue_next;
+  logic [2:0]  queue_valid_next;
+  logic [1:0]  kind_open;
+  logic [1:0]  kind_close;
+  logic [1:0]  kind_write;
+  logic [1:0]  kind_rmw;
   logic        popped;
   logic        stream_open;
   logic        stream_region;
@@ -160,10 +168,6 @@ module sram_bank #(
   logic        unpacked_valid;
   logic        push;
   logic        release_row;
-  logic        op_valid;
-  logic        op_write;
-  logic [20:0] op_address;
-  logic [21:0] op_sum;
   logic        op_take;
 
   assign unpack      = row_present && !queue_valid[2];
@@ -188,11 +192,6 @@ module sram_bank #(
     end
   end
 
-  assign op_valid   = popped ? queue_valid[1] : queue_valid[0];
-  assign op_write   = popped ? queue[1].write : queue[0].write;
-  assign op_address = popped ? queue[1].address : queue[0].address;
-  assign op_sum     = popped ? queue[1].sum : queue[0].sum;
-
   // Row moves
   always_ff @(posedge clk) begin
     if (!row_present || release_row) row <= spare_valid ? row_spare : row_data;
@@ -201,10 +200,25 @@ module sram_bank #(
 
   // An empty entry loads the unpacked operation whether or not it is
   // pushed, so the entry load depends on registers and the unpacker only.
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < 3; i++) begin
+      queue_next[i] = queue[i];
       if (popped || !queue_valid[i])
-        queue[i] <= (popped && i < 2 && queue_valid[(i + 1) % 3]) ? queue[(i + 1) % 3] : unpacked;
+        queue_next[i] = (popped && i < 2 && queue_valid[(i + 1) % 3]) ? queue[(i + 1) % 3] : unpacked;
+      if (popped)
+        queue_valid_next[i] = (i < 2 && queue_valid[(i + 1) % 3]) || (push && queue_valid[i]);
+      else
+        queue_valid_next[i] = queue_valid[i] || (push && (i == 0 || queue_valid[(i + 2) % 3]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue <= queue_next;
+    for (int i = 0; i < 2; i++) begin
+      kind_open[i]  <= !stream_rst_q && queue_valid_next[i] && queue_next[i].open;
+      kind_close[i] <= !stream_rst_q && queue_valid_next[i] && queue_next[i].close;
+      kind_write[i] <= !stream_rst_q && queue_valid_next[i] && queue_next[i].write;
+      kind_rmw[i]   <= !stream_rst_q && queue_valid_next[i] && queue_next[i].rmw;
     end
   end
 
@@ -240,13 +254,8 @@ module sram_bank #(
       end
       if (unpack && !unpacked_valid) stream_error <= 1'b1;
 
-      for (int i = 0; i < 3; i++) begin
-        if (popped)
-          queue_valid[i] <= (i < 2 && queue_valid[(i + 1) % 3]) || (push && queue_valid[i]);
-        else
-          queue_valid[i] <= queue_valid[i] || (push && (i == 0 || queue_valid[(i + 2) % 3]));
-      end
-      popped <= op_take;
+      queue_valid <= queue_valid_next;
+      popped      <= op_take;
     end
   end
 
@@ -256,33 +265,47 @@ module sram_bank #(
   // This bank holds pixels BANK, BANK + 3, BANK + 6 and so on, at words 0,
   // 1, 2. Each read needs a credit for a place in the merge queue, and the
   // credit comes back when the merge takes the word. The request is a flop
-  // that drops for a cycle after each grant, so the arbiter never waits on
-  // the compare below, and the compare itself may be a cycle old.
+  // that drops for a cycle after each grant, and the counters step a cycle
+  // after the grant, so the arbiter never waits on them.
   localparam int FRAME_CREDITS = 8;
 
   logic        frame_busy;
   logic        frame_valid;
-  logic        frame_ready;
+  logic        frame_request;
+  logic        frame_taken;
+  logic        frame_step;
   logic        frame_read_region;
   logic [14:0] frame_left;
   logic [12:0] frame_word;
+  logic [20:0] frame_address;
   logic [3:0]  frame_credits;
   logic        frame_last_word;
   logic        lock_valid;
   logic        lock_region;
+  logic        grant_frame;
 
   assign lock_valid  = frame_busy;
   assign lock_region = frame_read_region;
 
+  // What the request would be after this cycle's step if no read were
+  // granted now
+  assign frame_request = frame_busy && !(frame_step && frame_last_word) &&
+                         (frame_taken ? (frame_credits > 4'd1) : (frame_credits != '0));
+
   // The region is kept here and the pixels left are counted down, so no
-  // compare reaches back to the central reader.
+  // compare reaches back to the central reader. A frame start drops the
+  // step of a read granted with it, but not its credit.
   always_ff @(posedge clk) begin
     if (stream_rst_q) begin
       frame_busy    <= 1'b0;
       frame_valid   <= 1'b0;
+      frame_taken   <= 1'b0;
+      frame_step    <= 1'b0;
       frame_credits <= 4'(FRAME_CREDITS);
     end else begin
-      frame_credits <= frame_credits - 4'(frame_valid && frame_ready) + 4'(frame_credit);
+      frame_taken   <= grant_frame;
+      frame_step    <= grant_frame && !frame_start;
+      frame_credits <= frame_credits - 4'(frame_taken) + 4'(frame_credit);
       if (frame_start) begin
         frame_busy        <= 15'(BANK) < frame_pixels;
         frame_valid       <= 1'b0;
@@ -290,15 +313,16 @@ module sram_bank #(
         frame_left        <= frame_pixels - 15'(BANK);
         frame_word        <= '0;
       end else begin
-        if (frame_valid && frame_ready) begin
+        if (frame_step) begin
           frame_left <= frame_left - 15'd3;
           frame_word <= frame_word + 1'b1;
           if (frame_last_word) frame_busy <= 1'b0;
         end
-        frame_valid <= frame_busy && !(frame_valid && frame_ready) && (frame_credits != '0);
+        frame_valid <= frame_request && !grant_frame;
       end
     end
     frame_last_word <= (frame_left[14:2] == '0);
+    frame_address   <= (frame_read_region ? SRAM_ACC1_BASE : SRAM_ACC0_BASE) | 21'(frame_word);
   end
 
   // -------------------------------------------------------------------------
@@ -325,43 +349,46 @@ module sram_bank #(
   // The slot is kept at phase 0. While the readout is enabled no write lands
   // on phase 11 or 0, so the readout read never needs a turnaround. The
   // slot is used only after every write reserved before the enable has left.
-  // The flags describe the phase of the next cycle, the one that the select
-  // stage decides for.
-  logic [3:0] phase;
-  logic       phase_zero;
-  logic       write_blocked;
-  logic       reserve_blocked;
-  logic [3:0] armed_count;
-  logic       armed;
+  // The port's enable level is registered here straight into the flags,
+  // which describe the phase of the next cycle, the one that the select
+  // stage decides for. The phase is a one-hot ring, and each flag is set
+  // from the ring bit one step before the phase it stands for.
+  localparam int SLOT_NEXT    = SLOT_PERIOD - 2;
+  localparam int WRITE_NEXT   = SLOT_PERIOD - 3;
+  localparam int RESERVE_NEXT = (2 * SLOT_PERIOD - 3 - WRITE_OFFSET) % SLOT_PERIOD;
 
-  function automatic logic [3:0] phase_after(input logic [3:0] now, input int steps);
-    return 4'((int'(now) + steps) % SLOT_PERIOD);
-  endfunction
+  logic [SLOT_PERIOD-1:0] phase;
+  logic                   readout_on;
+  logic                   read_block;
+  logic                   reserve_block;
+  logic                   write_block;
+  logic                   slot_open;
+  logic [3:0]             armed_count;
+  logic                   armed_next;
 
-  function automatic logic slot_edge(input logic [3:0] at);
-    return (at == 4'd0) || (at == 4'(SLOT_PERIOD - 1));
-  endfunction
+  assign armed_next = readout_on && (armed_count >= 4'(WRITE_OFFSET));
 
   always_ff @(posedge clk) begin
-    logic [3:0] next;
     if (rst_q) begin
-      phase           <= '0;
-      phase_zero      <= 1'b0;
-      write_blocked   <= 1'b0;
-      reserve_blocked <= 1'b0;
-      armed_count     <= '0;
+      phase         <= SLOT_PERIOD'(1);
+      readout_on    <= 1'b0;
+      read_block    <= 1'b0;
+      reserve_block <= 1'b0;
+      write_block   <= 1'b0;
+      slot_open     <= 1'b0;
+      armed_count   <= '0;
     end else begin
-      next            = phase_after(phase, 1);
-      phase           <= next;
-      phase_zero      <= (phase_after(next, 1) == 4'd0);
-      write_blocked   <= slot_edge(phase_after(next, 1));
-      reserve_blocked <= slot_edge(phase_after(next, 1 + WRITE_OFFSET));
-      if (!readout_enable)                          armed_count <= '0;
+      phase         <= {phase[SLOT_PERIOD-2:0], phase[SLOT_PERIOD-1]};
+      readout_on    <= readout_enable;
+      read_block    <= readout_enable && phase[SLOT_NEXT];
+      reserve_block <= readout_enable && (phase[SLOT_NEXT] || phase[RESERVE_NEXT] ||
+                                          phase[RESERVE_NEXT + 1]);
+      write_block   <= readout_enable && (phase[WRITE_NEXT] || phase[WRITE_NEXT + 1]);
+      slot_open     <= readout_enable && phase[SLOT_NEXT] && armed_next;
+      if (!readout_on)                              armed_count <= '0;
       else if (armed_count != 4'(WRITE_OFFSET + 1)) armed_count <= armed_count + 1'b1;
     end
   end
-
-  assign armed = readout_enable && (armed_count == 4'(WRITE_OFFSET + 1));
 
   // -------------------------------------------------------------------------
   // Select stage
@@ -371,15 +398,26 @@ module sram_bank #(
   // access will change: a write there blocks a read for turnaround, and a
   // write or reservation there keeps END and the peak-hold frame marker
   // waiting. The reserved write is seen one table entry early.
+  //
+  // Every source is popped by a register a cycle after its grant. The
+  // operation queue and the snapshot port then offer the entry behind the
+  // one taken, and the peak-hold stream is not served in that cycle. The
+  // access taken therefore still stands at the head of its source in the
+  // decision cycle, where its address and data are picked.
   logic        reserved_next;
   logic        free;
   logic        read_ok;
   logic        reserve_ok;
   logic        write_ok;
+  logic        snap_taken;
+  logic        snap_reads;
+  logic        snap_writes;
+  logic        peak_taken;
+  logic        peak_update;
+  logic        peak_marker;
   logic        grant_readout;
   logic        grant_peak;
   logic        take_peak_last;
-  logic        grant_frame;
   logic        take_end;
   logic        grant_acc_write;
   logic        grant_acc_read;
@@ -396,14 +434,34 @@ module sram_bank #(
   logic        decide_acc_pending;
   logic        decide_peak_pending;
   tag_t        decide_tag;
-  logic [20:0] decide_address;
-  logic [35:0] decide_data;
-  logic [21:0] decide_operand;
+  logic        decide_reserved;
+  logic        decide_snap;
+  logic        decide_frame;
 
   assign reserved_next = reserve_valid[WRITE_OFFSET-1];
-  assign read_ok       = !decide_write && !(readout_enable && phase_zero);
-  assign reserve_ok    = read_ok && !(readout_enable && reserve_blocked);
-  assign write_ok      = !(readout_enable && write_blocked);
+  assign read_ok       = !decide_write && !read_block;
+  assign reserve_ok    = !decide_write && !reserve_block;
+  assign write_ok      = !write_block;
+  assign snap_reads    = snap_taken ? snap_read[1] : snap_read[0];
+  assign snap_writes   = snap_taken ? snap_write[1] : snap_write[0];
+
+  // The peak-hold head is registered here on its way from the shared unit,
+  // so it is a cycle old, and the shared unit registers the ready before it
+  // pops. The stream is therefore not served for three cycles after a
+  // grant, while the ready, the pop and the new head come through.
+  logic peak_taken_before;
+
+  always_ff @(posedge clk) begin
+    if (stream_rst_q) begin
+      peak_update       <= 1'b0;
+      peak_marker       <= 1'b0;
+      peak_taken_before <= 1'b0;
+    end else begin
+      peak_update       <= peak_valid && !peak_last && !peak_taken && !peak_taken_before;
+      peak_marker       <= peak_valid && peak_last && !peak_taken && !peak_taken_before;
+      peak_taken_before <= peak_taken;
+    end
+  end
 
   // free is a register holding the next cycle's value of
   // !reserve_valid[WRITE_OFFSET-1] && !hold_q.
@@ -411,69 +469,65 @@ module sram_bank #(
     free <= (rst_q || !reserve_valid[WRITE_OFFSET-2]) && !(hold_meta || (hold_q && !writes_idle));
   end
 
-  // The address, data and operand are chosen from the requests alone,
-  // without hold or the lower grants, because they are only used when the
-  // matching grant is given.
+  // The conditions are grouped so that each grant is three LUTs deep.
+  // higher stands for a readout, peak-hold or frame read that wants the
+  // cycle, acc_ready and snap_ready for the operation queue's candidate and
+  // the snapshot port's candidate being allowed in it.
   logic select_readout;
   logic select_peak;
   logic select_frame;
+  logic higher;
+  logic op_write_next;
+  logic op_rmw_next;
+  logic acc_ready;
+  logic snap_ready_now;
+  logic read_ok_idle;
+  logic end_ok;
+  logic [1:0] entry_lock;
+  logic [1:0] entry_other;
+  logic op_other;
+  logic op_acc;
+  logic op_writes;
 
-  assign select_readout = armed && phase_zero && snap_valid && !snap_write && !decide_write;
-  assign select_peak    = peak_valid && !peak_last && reserve_ok;
+  assign select_readout = slot_open && !decide_write && snap_reads;
+  assign select_peak    = peak_update && !peak_taken && reserve_ok;
   assign select_frame   = frame_valid && read_ok;
+  assign higher         = select_readout || select_peak || select_frame;
+
+  assign op_write_next  = popped ? kind_write[1] : kind_write[0];
+  assign op_rmw_next    = popped ? kind_rmw[1] : kind_rmw[0];
+  assign acc_ready      = (op_write_next && write_ok) || (op_rmw_next && reserve_ok);
+  assign read_ok_idle   = read_ok && !readout_on;
+  assign snap_ready_now = (snap_writes && write_ok) || (snap_reads && read_ok_idle);
 
   always_comb begin
     grant_readout   = free && select_readout;
     grant_peak      = free && !select_readout && select_peak;
-    take_peak_last  = !hold_q && peak_valid && peak_last && !peak_writes_pending && !decide_peak_pending;
+    take_peak_last  = !hold_q && !peak_taken && peak_marker && !peak_writes_pending &&
+                      !decide_peak_pending;
     grant_frame     = free && !select_readout && !select_peak && select_frame;
+    grant_acc_write = free && !higher && op_write_next && write_ok;
+    grant_acc_read  = free && !higher && op_rmw_next && reserve_ok;
   end
 
-  // Both candidates are classified side by side against conditions of one
-  // LUT each, and the candidate is picked last.
-  logic       acc_write_ok;
-  logic       acc_read_ok;
-  logic       end_ok;
-  logic [1:0] entry_lock;
-  logic [1:0] entry_open;
-  logic [1:0] entry_end;
-  logic [1:0] entry_write;
-  logic [1:0] entry_read;
-  logic [1:0] entry_acc;
-  logic [1:0] entry_take;
-  logic       op_acc;
-  logic       op_writes;
-
-  assign acc_write_ok = free && write_ok && !select_readout && !select_peak && !select_frame;
-  assign acc_read_ok  = free && reserve_ok && !select_readout && !select_peak && !select_frame;
-  assign end_ok       = !hold_q && !acc_writes_pending && !decide_acc_pending;
+  // OPEN and END need no cycle of the SRAM and are taken beside any access.
+  assign end_ok = !hold_q && !acc_writes_pending && !decide_acc_pending;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       entry_lock[i]  = queue[i].first && lock_valid && (lock_region == queue[i].region);
-      entry_open[i]  = queue_valid[i] && queue[i].open && !hold_q && !entry_lock[i];
-      entry_end[i]   = queue_valid[i] && queue[i].close && end_ok;
-      entry_write[i] = queue_valid[i] && queue[i].write && acc_write_ok;
-      entry_read[i]  = queue_valid[i] && queue[i].rmw && acc_read_ok;
-      entry_acc[i]   = entry_write[i] || entry_read[i];
-      entry_take[i]  = entry_open[i] || entry_end[i] || entry_acc[i];
+      entry_other[i] = (kind_open[i] && !hold_q && !entry_lock[i]) || (kind_close[i] && end_ok);
     end
   end
 
-  assign take_end        = popped ? entry_end[1]   : entry_end[0];
-  assign grant_acc_write = popped ? entry_write[1] : entry_write[0];
-  assign grant_acc_read  = popped ? entry_read[1]  : entry_read[0];
-  assign op_take         = popped ? entry_take[1]  : entry_take[0];
-  assign op_acc          = popped ? entry_acc[1]   : entry_acc[0];
-  assign op_writes       = op_valid && op_write;
+  assign op_other  = popped ? entry_other[1] : entry_other[0];
+  assign take_end  = popped ? (kind_close[1] && end_ok) : (kind_close[0] && end_ok);
+  assign op_acc    = free && !higher && acc_ready;
+  assign op_take   = op_other || op_acc;
+  assign op_writes = op_write_next;
 
-  assign any_grant  = grant_readout || grant_peak || grant_frame || grant_acc_write || grant_acc_read;
-  assign grant_snap = free && !any_grant && snap_valid && !select_readout &&
-                      (snap_write ? write_ok : (read_ok && !readout_enable));
-
-  assign peak_ready  = grant_peak || take_peak_last;
-  assign frame_ready = grant_frame;
-  assign snap_ready  = grant_readout || grant_snap;
+  assign any_grant  = grant_readout || grant_peak || grant_frame || op_acc;
+  assign grant_snap = free && !higher && !acc_ready && snap_ready_now;
 
   // -------------------------------------------------------------------------
   // Decision register
@@ -485,34 +539,47 @@ module sram_bank #(
       decide_reserve      <= 1'b0;
       decide_acc_pending  <= 1'b0;
       decide_peak_pending <= 1'b0;
+      snap_taken          <= 1'b0;
+      peak_taken          <= 1'b0;
     end else begin
       decide_valid        <= reserved_next || any_grant || grant_snap;
-      decide_write        <= reserved_next || grant_acc_write || (grant_snap && snap_write);
+      decide_write        <= reserved_next || grant_acc_write || (grant_snap && snap_writes);
       decide_reserve      <= grant_peak || grant_acc_read;
       decide_acc_pending  <= reserved_next ? !reserve_peak[WRITE_OFFSET-1] : op_acc;
       decide_peak_pending <= (reserved_next && reserve_peak[WRITE_OFFSET-1]) || grant_peak;
+      snap_taken          <= grant_readout || grant_snap;
+      peak_taken          <= grant_peak || take_peak_last;
     end
 
-    decide_peak <= reserved_next ? reserve_peak[WRITE_OFFSET-1] : grant_peak;
-    decide_acc  <= reserved_next ? !reserve_peak[WRITE_OFFSET-1] : op_writes;
-    if (grant_readout || grant_snap) decide_tag <= TAG_SNAP;
-    else if (grant_frame)            decide_tag <= TAG_FRAME;
-    else                             decide_tag <= TAG_RMW;
+    decide_peak     <= reserved_next ? reserve_peak[WRITE_OFFSET-1] : grant_peak;
+    decide_acc      <= reserved_next ? !reserve_peak[WRITE_OFFSET-1] : op_writes;
+    decide_reserved <= reserved_next;
+    decide_snap     <= grant_readout || grant_snap;
+    decide_frame    <= grant_frame;
+  end
 
-    if (reserved_next)          decide_address <= reserve_address[WRITE_OFFSET-1];
-    else if (select_readout)    decide_address <= snap_address;
-    else if (select_peak)       decide_address <= SRAM_PEAK_BASE | 21'(peak_word);
-    else if (select_frame)      decide_address <= (frame_read_region ? SRAM_ACC1_BASE : SRAM_ACC0_BASE) |
-                                                  21'(frame_word);
-    else if (op_acc || !snap_valid)
-                                decide_address <= op_address;
-    else                        decide_address <= snap_address;
+  assign peak_ready = peak_taken;
+  assign snap_ready = snap_taken;
 
-    if (snap_valid && !op_writes) decide_data <= snap_write_data;
-    else                          decide_data <= 36'(signed'(op_sum));
+  // The access is picked from the head of its source. A reserved write
+  // takes its address from the table entry that has just come of age.
+  logic [20:0] decide_address;
+  logic [35:0] decide_data;
+  logic [21:0] decide_operand;
 
-    if (select_peak)            decide_operand <= 22'(peak_amplitude);
-    else                        decide_operand <= op_sum;
+  always_comb begin
+    if (decide_snap)       decide_tag = TAG_SNAP;
+    else if (decide_frame) decide_tag = TAG_FRAME;
+    else                   decide_tag = TAG_RMW;
+
+    if (decide_reserved)  decide_address = reserve_address[WRITE_OFFSET];
+    else if (decide_snap) decide_address = snap_address;
+    else if (decide_peak) decide_address = SRAM_PEAK_BASE | 21'(peak_word);
+    else if (decide_frame) decide_address = frame_address;
+    else                  decide_address = queue[0].address;
+
+    decide_data    = decide_snap ? snap_write_data : 36'(signed'(queue[0].sum));
+    decide_operand = decide_peak ? 22'(peak_amplitude) : queue[0].sum;
   end
 
   // -------------------------------------------------------------------------

@@ -60,13 +60,20 @@ module sram_peak_banks
   // -------------------------------------------------------------------------
   // An END goes to all three queues at once, every other entry to its own
   // bank's queue. The head of each queue is copied into a register, so that
-  // the bank's peak-hold port and snapshot port see flops.
+  // the bank's peak-hold port and snapshot port see flops. The stage hands
+  // its entry to a register per bank, which pushes it in the next cycle,
+  // because the queues lie at their banks, and it reads their room flags
+  // through registers. The stage then waits two cycles, so that the room
+  // flags it reads count that push.
   update_t [2:0][QUEUE_DEPTH-1:0] queue;
   logic    [2:0][1:0]             queue_write;
   logic    [2:0][1:0]             queue_read;
   logic    [2:0][2:0]             queue_count;
   logic    [2:0]                  queue_room;
   logic    [2:0]                  queue_push;
+  update_t [2:0]                  incoming;
+  logic    [1:0]                  stage_wait;
+  logic    [2:0]                  room_seen;
   logic    [2:0]                  queue_pop;
   update_t [2:0]                  head;
   logic    [2:0]                  head_valid;
@@ -105,15 +112,22 @@ module sram_peak_banks
   assign entry_update.word      = stage_data[28:16];
   assign entry_update.amplitude = stage_data[15:0];
 
-  always_comb begin
-    stage_take = stage_valid && (entry_last ? &queue_room : queue_room[entry_bank]);
-    for (int b = 0; b < 3; b++)
-      queue_push[b] = stage_take && (entry_last || entry_bank == 2'(b));
+  assign stage_take = stage_valid && stage_wait == '0 && (entry_last ? &room_seen : room_seen[entry_bank]);
+
+  always_ff @(posedge clk) begin
+    room_seen  <= queue_room;
+    stage_wait <= rst ? '0 : {stage_wait[0], stage_take};
+    for (int b = 0; b < 3; b++) begin
+      queue_push[b] <= !rst && stage_take && (entry_last || entry_bank == 2'(b));
+      incoming[b]   <= entry_update;
+    end
   end
 
+  // The free place at the write pointer is written whenever there is one,
+  // so that only the pointer waits on the push.
   for (genvar b = 0; b < 3; b++) begin : g_queue
     always_ff @(posedge clk) begin
-      if (queue_push[b]) queue[b][queue_write[b]] <= entry_update;
+      if (queue_room[b]) queue[b][queue_write[b]] <= incoming[b];
     end
   end
 
@@ -123,7 +137,6 @@ module sram_peak_banks
       queue_read  <= '0;
       queue_count <= '0;
       queue_room  <= '1;
-      head_valid  <= '0;
     end else begin
       for (int b = 0; b < 3; b++) begin
         logic push;
@@ -135,14 +148,14 @@ module sram_peak_banks
         queue_count[b] <= queue_count[b] + 3'(push) - 3'(pop);
         queue_room[b]  <= pop || (queue_count[b] < 3'(QUEUE_DEPTH - 1)) ||
                           (queue_count[b] == 3'(QUEUE_DEPTH - 1) && !push);
-        head_valid[b]  <= push || (queue_count[b] > 3'd1) || (queue_count[b] == 3'd1 && !pop);
       end
     end
   end
 
-  // Head after the pop, from the entry behind it or from the entry that is
-  // pushed into an empty queue. Its kind is registered too, picked last by
-  // the pop, which comes from the bank's grant.
+  // The head is a copy of the entry at the read pointer. It is loaded in
+  // the cycle after a pop, or after a push into an empty queue, so nothing
+  // waits on the pop, and its kind is registered with it. Neither the bank
+  // nor the port can use the head in those cycles anyway.
   logic [2:0] head_compare;
   logic [2:0] head_plain;
 
@@ -153,33 +166,22 @@ module sram_peak_banks
   always_ff @(posedge clk) begin
     for (int b = 0; b < 3; b++) begin
       update_t [QUEUE_DEPTH-1:0] entries;
-      update_t                   behind;
-      logic                      after_pop;
-      logic                      plain_after_pop;
-      logic                      kept;
-      logic                      plain_kept;
+      update_t                   next;
+      logic                      filled;
       entries = queue[b];
-      behind  = entries[2'(queue_read[b] + 1'b1)];
+      next    = entries[queue_read[b]];
+      filled  = (queue_count[b] != '0);
 
-      if (queue_count[b] != 3'd1) begin
-        after_pop       = compare_kind(behind.last, behind.first);
-        plain_after_pop = !compare_kind(behind.last, behind.first);
-      end else begin
-        after_pop       = queue_push[b] && compare_kind(entry_update.last, entry_update.first);
-        plain_after_pop = queue_push[b] && !compare_kind(entry_update.last, entry_update.first);
+      if (!head_valid[b]) head[b] <= next;
+      if (rst || queue_pop[b]) begin
+        head_valid[b]   <= 1'b0;
+        head_compare[b] <= 1'b0;
+        head_plain[b]   <= 1'b0;
+      end else if (!head_valid[b]) begin
+        head_valid[b]   <= filled;
+        head_compare[b] <= filled && compare_kind(next.last, next.first);
+        head_plain[b]   <= filled && !compare_kind(next.last, next.first);
       end
-      if (head_valid[b]) begin
-        kept       = head_compare[b];
-        plain_kept = head_plain[b];
-      end else begin
-        kept       = queue_push[b] && compare_kind(entry_update.last, entry_update.first);
-        plain_kept = queue_push[b] && !compare_kind(entry_update.last, entry_update.first);
-      end
-
-      if (queue_pop[b] && queue_count[b] != 3'd1) head[b] <= behind;
-      else if (queue_pop[b] || !head_valid[b])    head[b] <= entry_update;
-      head_compare[b] <= !rst && (queue_pop[b] ? after_pop : kept);
-      head_plain[b]   <= !rst && (queue_pop[b] ? plain_after_pop : plain_kept);
     end
   end
 
@@ -201,9 +203,22 @@ module sram_peak_banks
     end
   end
 
+  // The handshakes with the bank and the port are registered before they
+  // pop the queue, because both come from across the die. Neither of them
+  // takes the head again in the cycle after: the bank leaves the peak-hold
+  // stream alone for three cycles, and the port offers its next place to
+  // another user.
+  logic [2:0] update_taken;
+  logic [2:0] write_taken;
+
+  always_ff @(posedge clk) begin
+    update_taken <= rst ? '0 : (bank_peak_valid & bank_peak_ready);
+    write_taken  <= rst ? '0 : (fold_write & port_ready);
+  end
+
   always_comb begin
     for (int b = 0; b < 3; b++)
-      queue_pop[b] = (bank_peak_valid[b] && bank_peak_ready[b]) || (fold_write[b] && port_ready[b]);
+      queue_pop[b] = head_valid[b] && (update_taken[b] || write_taken[b]);
   end
 
   // -------------------------------------------------------------------------
@@ -214,23 +229,28 @@ module sram_peak_banks
   // none of them is left there.
   logic [2:0] end_seen;
   logic       ends_taken;
+  logic       ports_idle;
   logic [3:0] settle;
 
+  // The idle flags are registered on their way from the banks' ports. That
+  // is safe because a bank takes its END at least three cycles after the
+  // last plain write ahead of it has entered its port.
   always_ff @(posedge clk) begin
-    fold_done <= 1'b0;
+    fold_done  <= 1'b0;
+    ports_idle <= &port_idle;
     if (rst) begin
       end_seen   <= '0;
       ends_taken <= 1'b0;
       settle     <= '0;
     end else begin
-      if (&(end_seen | (bank_peak_valid & bank_peak_last & bank_peak_ready))) begin
+      if (&(end_seen | (update_taken & bank_peak_last))) begin
         end_seen   <= '0;
         ends_taken <= 1'b1;
       end else begin
-        end_seen <= end_seen | (bank_peak_valid & bank_peak_last & bank_peak_ready);
+        end_seen <= end_seen | (update_taken & bank_peak_last);
       end
 
-      if (ends_taken && &port_idle) begin
+      if (ends_taken && ports_idle) begin
         ends_taken <= 1'b0;
         settle     <= 4'(SETTLE_CYCLES);
       end else if (settle != '0) begin
@@ -249,7 +269,8 @@ module sram_peak_banks
   logic [14:0]       merge_pixels;
   logic [2:0]        merge_credit;
   logic [2:0]        read_busy;
-  logic [2:0][14:0]  read_next_pixel;
+  logic [2:0][14:0]  read_left;
+  logic [2:0]        read_last;
   logic [2:0][12:0]  read_word;
   logic [2:0][3:0]   read_credits;
   logic [2:0]        read_request;
@@ -262,14 +283,21 @@ module sram_peak_banks
       port_write[b]      = fold_write[b];
       port_address[b]    = SRAM_PEAK_BASE | 21'(fold_write[b] ? head[b].word : read_word[b]);
       port_write_data[b] = 36'(head[b].amplitude);
-      read_grant[b]      = read_request[b] && !fold_write[b] && port_ready[b];
     end
   end
 
+  // left <= 6 as a bit test, which keeps it out of the carry chains
+  function automatic logic at_most_six(input logic [14:0] left);
+    return (left[14:3] == '0) && (left[2:0] != 3'd7);
+  endfunction
+
+  // The pixels left from the bank's next one are counted down, and whether
+  // the next read is its last is a flag set a read ahead, so a grant meets
+  // no adder or compare. The grant is registered, as the pop above, and the
+  // counters step in the cycle after it.
   always_ff @(posedge clk) begin
+    read_grant <= rst ? '0 : (read_request & ~fold_write & port_ready);
     for (int b = 0; b < 3; b++) begin
-      logic last;
-      last = (read_next_pixel[b] + 15'd3 >= merge_pixels);
       if (rst) begin
         read_busy[b]    <= 1'b0;
         read_request[b] <= 1'b0;
@@ -277,16 +305,18 @@ module sram_peak_banks
       end else begin
         read_credits[b] <= read_credits[b] - 4'(read_grant[b]) + 4'(merge_credit[b]);
         if (merge_start) begin
-          read_busy[b]       <= 15'(b) < merge_pixels;
-          read_request[b]    <= (15'(b) < merge_pixels) &&
-                                (read_credits[b] != '0 || merge_credit[b]);
-          read_next_pixel[b] <= 15'(b);
-          read_word[b]       <= '0;
+          read_busy[b]    <= 15'(b) < merge_pixels;
+          read_request[b] <= (15'(b) < merge_pixels) &&
+                             (read_credits[b] != '0 || merge_credit[b]);
+          read_left[b]    <= merge_pixels - 15'(b);
+          read_last[b]    <= merge_pixels <= 15'(b + 3);
+          read_word[b]    <= '0;
         end else if (read_grant[b]) begin
-          read_next_pixel[b] <= read_next_pixel[b] + 15'd3;
-          read_word[b]       <= read_word[b] + 1'b1;
-          read_busy[b]       <= !last;
-          read_request[b]    <= !last && (read_credits[b] > 4'd1 || merge_credit[b]);
+          read_left[b]    <= read_left[b] - 15'd3;
+          read_last[b]    <= at_most_six(read_left[b]);
+          read_word[b]    <= read_word[b] + 1'b1;
+          read_busy[b]    <= !read_last[b];
+          read_request[b] <= !read_last[b] && (|read_credits[b][3:1] || merge_credit[b]);
         end else begin
           read_request[b]    <= read_busy[b] && (read_credits[b] != '0 || merge_credit[b]);
         end

@@ -204,14 +204,15 @@ module sram_pixel_input
   logic                        write_open;
   logic                        write_end;
 
-  // Markers need room in all three FIFOs. The free counts lag by a cycle
-  // and the row register adds one, so three free words are asked for.
+  // Markers need room in all three FIFOs. The free counts lag by a cycle,
+  // the row register adds one and the room flag is registered too, so four
+  // free words are asked for.
   logic room;
 
-  always_comb begin
-    room = 1'b1;
+  always_ff @(posedge clk) begin
+    room <= 1'b1;
     for (int b = 0; b < 3; b++)
-      if (row_free[b] < (ROW_ADDR_W + 1)'(3)) room = 1'b0;
+      if (row_free[b] < (ROW_ADDR_W + 1)'(4)) room <= 1'b0;
   end
 
   assign pixel_rows = |valid_7;

@@ -61,6 +61,21 @@ module sram_snapshot
   output logic                reader_error
 );
 
+  // -------------------------------------------------------------------------
+  // SNAP_CONTROL writes
+  // -------------------------------------------------------------------------
+  // A write takes effect a cycle after it arrives. Its decode is part of
+  // the readout launch and of the queue, which are deep enough as they are.
+  logic        write_q;
+  logic [3:0]  write_bits_q;
+  logic [15:0] write_block_q;
+
+  always_ff @(posedge clk_img) begin
+    write_q       <= !rst_img && control_write;
+    write_bits_q  <= control_data[3:0];
+    write_block_q <= control_data[31:16];
+  end
+
   typedef enum logic [1:0] {
     S_IDLE,
     S_REQUESTED,
@@ -265,12 +280,12 @@ module sram_snapshot
       if (end_pending && entry_valid && entry_ready && entry_data[120]) end_sent <= 1'b1;
       if (link_rst_img && state == S_CAPTURING) damaged <= 1'b1;
 
-      if (control_write && control_data[1] && state == S_HELD) begin
+      if (write_q && write_bits_q[1] && state == S_HELD) begin
         state <= S_IDLE;
       end else begin
         case (state)
           S_IDLE: begin
-            if (control_write && control_data[0]) begin
+            if (write_q && write_bits_q[0]) begin
               snapshot_request <= 1'b1;
               state            <= S_REQUESTED;
             end
@@ -360,7 +375,7 @@ module sram_snapshot
     end
   end
 
-  assign stop         = (control_write && control_data[1] && state == S_HELD) || link_rst_img ||
+  assign stop         = (write_q && write_bits_q[1] && state == S_HELD) || link_rst_img ||
                         packets_dropped;
   assign block_launch = (state == S_HELD) && !packets_busy && !stop &&
                         (from_queue ? head_ready : send_all);
@@ -373,7 +388,7 @@ module sram_snapshot
       queue_count <= '0;
       from_queue  <= 1'b0;
     end else begin
-      if (control_write && control_data[2] && state == S_HELD) begin
+      if (write_q && write_bits_q[2] && state == S_HELD) begin
         send_all    <= 1'b1;
         all_firing  <= '0;
         all_channel <= '0;
@@ -381,14 +396,14 @@ module sram_snapshot
         all_number  <= '0;
       end
 
-      if (control_write && control_data[3] && state == S_HELD && !queue_full) begin
-        queue[queue_write] <= control_data[31:16];
+      if (write_q && write_bits_q[3] && state == S_HELD && !queue_full) begin
+        queue[queue_write] <= write_block_q;
         queue_write        <= queue_write + 1'b1;
       end
       begin
         logic push;
         logic pop;
-        push = control_write && control_data[3] && state == S_HELD && !queue_full;
+        push = write_q && write_bits_q[3] && state == S_HELD && !queue_full;
         pop  = block_launch && from_queue;
         queue_count <= queue_count + ($clog2(QUEUE_DEPTH) + 1)'(push)
                                    - ($clog2(QUEUE_DEPTH) + 1)'(pop);

@@ -78,18 +78,48 @@ module sram_snapshot_banks
     logic [31:0] data;
   } copy_word_t;
 
+  logic             entry_valid;
+  logic [120:0]     entry;
+  logic             spare_valid;
+  logic [120:0]     spare;
   logic             entry_take;
   logic             entry_end;
   logic [2:0]       entry_mask;
   logic [1:0]       entry_residue;
   logic [18:0]      entry_base;
   copy_word_t [2:0] arrival;
+  logic [2:0]       queue_full;
+  logic [2:0]       queue_push;
+  logic [2:0]       entry_taken;
 
-  assign entry_take    = copy_valid && !copy_hold;
-  assign entry_end     = entry_take && copy_data[120];
-  assign entry_mask    = copy_data[119:117];
-  assign entry_residue = copy_data[116:115];
-  assign entry_base    = copy_data[114:96];
+  // The FIFO's entry is registered first, because the block RAM's output
+  // is slow and the write queues are spread out to their banks. Each queue
+  // takes its word from the register once it has room, and the register
+  // moves on when every word is taken, so a push depends on its own queue
+  // only. A spare register behind it lets the FIFO's hold be a flop.
+  assign queue_push    = {3{entry_valid}} & entry_mask & ~entry_taken & ~queue_full;
+  assign entry_take    = entry_valid && &(~entry_mask | entry_taken | ~queue_full);
+  assign copy_hold     = spare_valid;
+  assign entry_end     = entry_take && entry[120];
+  assign entry_mask    = entry[119:117];
+  assign entry_residue = entry[116:115];
+  assign entry_base    = entry[114:96];
+
+  always_ff @(posedge clk) begin
+    if (!entry_valid || entry_take) entry <= spare_valid ? spare : copy_data;
+    else if (!spare_valid)          spare <= copy_data;
+    if (rst || entry_take) entry_taken <= '0;
+    else                   entry_taken <= entry_taken | queue_push;
+    if (rst) begin
+      entry_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!entry_valid || entry_take) begin
+      entry_valid <= spare_valid || copy_valid;
+      spare_valid <= 1'b0;
+    end else if (copy_valid && !spare_valid) begin
+      spare_valid <= 1'b1;
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 3; b++) begin
@@ -104,7 +134,7 @@ module sram_snapshot_banks
       // Whole elements only, because Icarus cannot assign a field of one
       // picked by a variable
       word.offset = entry_base + channel_offset(channel);
-      word.data   = copy_data[32*b +: 32];
+      word.data   = entry[32*b +: 32];
       arrival[b]  = word;
     end
   end
@@ -112,15 +142,11 @@ module sram_snapshot_banks
   // -------------------------------------------------------------------------
   // Write queues, two words per bank
   // -------------------------------------------------------------------------
-  // The FIFO holds its entry while any queue is full, so a queue never
-  // gets a word without room for it, and the hold depends on registers
-  // only. A bank that waits holds up the others by two entries at most.
+  // A queue never gets a word without room for it, and a bank that waits
+  // holds up the others by three entries at most.
   logic [2:0]       queue_waiting;
-  logic [2:0]       queue_full;
   logic [2:0]       write_request;
   copy_word_t [2:0] write_head;
-
-  assign copy_hold = |queue_full;
 
   for (genvar b = 0; b < 3; b++) begin : g_queue
     copy_word_t head;
@@ -129,7 +155,7 @@ module sram_snapshot_banks
     logic       pop;
     logic       push;
 
-    assign push = entry_take && entry_mask[b];
+    assign push = queue_push[b];
     assign pop  = (count != '0) && port_ready[b];
 
     always_ff @(posedge clk) begin
@@ -150,16 +176,20 @@ module sram_snapshot_banks
   // Copy done
   // -------------------------------------------------------------------------
   logic       end_seen;
+  logic       drained;
   logic [3:0] settle;
 
+  // A word leaves its queue for the port in one edge, so the two flags
+  // registered together never miss a word between them.
   always_ff @(posedge clk) begin
     copy_done <= 1'b0;
+    drained   <= (queue_waiting == '0) && &port_idle;
     if (rst) begin
       end_seen <= 1'b0;
       settle   <= '0;
     end else begin
       if (entry_end) end_seen <= 1'b1;
-      if (end_seen && queue_waiting == '0 && &port_idle && settle == '0 && !copy_done) begin
+      if (end_seen && drained && settle == '0 && !copy_done) begin
         settle <= 4'(SETTLE_CYCLES);
       end else if (settle != '0) begin
         settle <= settle - 1'b1;
@@ -185,7 +215,8 @@ module sram_snapshot_banks
   logic [14:0]       merge_pixels;
   logic [2:0]        merge_credit;
   logic [2:0]        issue_busy;
-  logic [2:0][8:0]   issue_next;
+  logic [2:0][14:0]  issue_left;
+  logic [2:0]        issue_last;
   logic [2:0][20:0]  issue_address;
   logic [2:0][3:0]   issue_credits;
   logic [2:0]        issue_request;
@@ -208,6 +239,12 @@ module sram_snapshot_banks
   logic [20:0] slot_high;
   logic [20:0] slot_low;
 
+  // The credits are turned to physical banks through a register, which
+  // only returns them a cycle later.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 3; b++) bank_credit[b] <= !rst && merge_credit[virtual_of(2'(b), rotate)];
+  end
+
   always_ff @(posedge clk) begin
     slot_high <= (21'(read_block[20:9]) << 6) + (21'(read_block[20:9]) << 4);
     slot_low  <= (21'(read_block[20:9]) << 2) + (21'(read_block[20:9]) << 1);
@@ -216,16 +253,19 @@ module sram_snapshot_banks
     issue_start <= !rst && merge_start;
   end
 
-  // Copy writes go ahead of block reads
+  // Copy writes go ahead of block reads. A read's grant is registered, as
+  // its request comes from across the die, so the read is not offered in
+  // the cycle after it, while its counters step.
+  logic [2:0] issue_offer;
+
   always_comb begin
     for (int b = 0; b < 3; b++) begin
-      port_valid[b]      = write_request[b] || issue_request[b];
+      issue_offer[b]     = issue_request[b] && !issue_grant[b];
+      port_valid[b]      = write_request[b] || issue_offer[b];
       port_write[b]      = write_request[b];
       port_address[b]    = write_request[b] ? (SRAM_SNAP_BASE | 21'(write_head[b].offset))
                                             : issue_address[b];
       port_write_data[b] = 36'(write_head[b].data);
-      issue_grant[b]     = issue_request[b] && !write_request[b] && port_ready[b];
-      bank_credit[b]     = merge_credit[virtual_of(2'(b), rotate)];
     end
     for (int v = 0; v < 3; v++) begin
       merge_valid[v] = port_data_valid[physical(2'(v), rotate)];
@@ -233,12 +273,32 @@ module sram_snapshot_banks
     end
   end
 
+  // left <= 6 as a bit test, which keeps it out of the carry chains
+  function automatic logic at_most_six(input logic [14:0] left);
+    return (left[14:3] == '0) && (left[2:0] != 3'd7);
+  endfunction
+
+  // The pairs left from the bank's next one are counted down, and whether
+  // the next read is its last is a flag set a read ahead.
+  logic [2:0]       start_busy;
+  logic [2:0]       start_last;
+  logic [2:0][14:0] start_left;
+
+  // The first values are formed in the cycle of the merge start, a cycle
+  // before the reads start, so the compares stay off the request.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 3; b++) begin
       logic [1:0] v;
-      logic       last;
-      v    = virtual_of(2'(b), rotate);
-      last = (15'(issue_next[b]) + 15'd3 >= merge_pixels);
+      v = virtual_of(2'(b), rotate);
+      start_busy[b] <= (merge_pixels[14:2] != '0) || (merge_pixels[1:0] > v);
+      start_last[b] <= (merge_pixels[14:3] == '0) && (merge_pixels[2:0] <= 3'(v) + 3'd3);
+      start_left[b] <= merge_pixels - 15'(v);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_grant <= rst ? '0 : (issue_offer & ~write_request & port_ready);
+    for (int b = 0; b < 3; b++) begin
       if (rst) begin
         issue_busy[b]    <= 1'b0;
         issue_request[b] <= 1'b0;
@@ -246,15 +306,17 @@ module sram_snapshot_banks
       end else begin
         issue_credits[b] <= issue_credits[b] - 4'(issue_grant[b]) + 4'(bank_credit[b]);
         if (issue_start) begin
-          issue_busy[b]    <= 15'(v) < merge_pixels;
-          issue_request[b] <= (15'(v) < merge_pixels) && (issue_credits[b] != '0 || bank_credit[b]);
-          issue_next[b]    <= 9'(v);
+          issue_busy[b]    <= start_busy[b];
+          issue_request[b] <= start_busy[b] && (issue_credits[b] != '0 || bank_credit[b]);
+          issue_left[b]    <= start_left[b];
+          issue_last[b]    <= start_last[b];
           issue_address[b] <= read_base;
         end else if (issue_grant[b]) begin
-          issue_next[b]    <= issue_next[b] + 9'd3;
+          issue_left[b]    <= issue_left[b] - 15'd3;
+          issue_last[b]    <= at_most_six(issue_left[b]);
           issue_address[b] <= issue_address[b] + 1'b1;
-          issue_busy[b]    <= !last;
-          issue_request[b] <= !last && (issue_credits[b] > 4'd1 || bank_credit[b]);
+          issue_busy[b]    <= !issue_last[b];
+          issue_request[b] <= !issue_last[b] && (|issue_credits[b][3:1] || bank_credit[b]);
         end else begin
           issue_request[b] <= issue_busy[b] && (issue_credits[b] != '0 || bank_credit[b]);
         end

@@ -3,9 +3,13 @@
 // Peak-hold and snapshot users of one bank's snapshot port
 // ===========================================================================
 
-// The peak-hold unit goes first. Accesses wait in a queue of two registers,
-// so the bank sees flops only and its grant reaches no user. Reads return in
-// the queue's order, and a second queue of owners routes each returning word.
+// Accesses wait in a queue of three registers. The bank sees the head and
+// the entry behind it, and its ready is a register that pops the head a
+// cycle after the bank has taken it, so the bank looks at the entry behind
+// in that cycle. The users' readies are registers too: each cycle the
+// queue offers the next cycle's place to one user, the peak-hold unit
+// first while it waits. Reads return in the queue's order, and a second
+// queue of owners routes each returning word.
 module sram_snapshot_port (
   input  logic        clk,
   input  logic        rst,
@@ -31,10 +35,10 @@ module sram_snapshot_port (
   output logic        peak_idle,
   output logic        snap_idle,
 
-  // bank controller
-  output logic        bank_valid,
+  // bank controller, head in bit 0 and the entry behind it in bit 1
+  output logic [1:0]  bank_read,
+  output logic [1:0]  bank_write,
   input  logic        bank_ready,
-  output logic        bank_write,
   output logic [20:0] bank_address,
   output logic [35:0] bank_write_data,
   input  logic        bank_data_valid,
@@ -55,120 +59,107 @@ module sram_snapshot_port (
   // -------------------------------------------------------------------------
   // Access queue
   // -------------------------------------------------------------------------
-  // The bank's grant only moves the read slot and clears a valid flag, so
-  // that it drives few flops.
-  access_t [1:0] entry;
-  logic    [1:0] entry_valid;
-  logic    [1:0] arriving;
-  logic    [1:0] leaving;
-  logic          write_slot;
-  logic          read_slot;
-  logic          full;
-  logic          push;
+  access_t [2:0] entry;
+  logic    [2:0] entry_valid;
   access_t       incoming;
+  logic          pop;
+  logic          push;
+  logic          peak_offer;
 
-  assign full       = &entry_valid;
-  assign push       = (peak_valid || snap_valid) && !full;
-  assign peak_ready = peak_valid && !full;
-  assign snap_ready = !peak_valid && snap_valid && !full;
-  assign incoming   = peak_valid ? {1'b0, peak_write, peak_address, peak_write_data}
+  assign pop        = bank_ready && entry_valid[0];
+  assign peak_offer = peak_ready && peak_valid;
+  assign push       = peak_offer || (snap_ready && snap_valid);
+  assign incoming   = peak_ready ? {1'b0, peak_write, peak_address, peak_write_data}
                                  : {1'b1, snap_write, snap_address, snap_write_data};
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      arriving[k] = push && (write_slot == 1'(k));
-      leaving[k]  = bank_valid && (read_slot == 1'(k));
-    end
-  end
-
+  // Entries move up on a pop, and the first free one loads the incoming
+  // access whether or not it is pushed.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) if (arriving[k]) entry[k] <= incoming;
+    access_t [2:0] moved;
+    logic    [2:0] moved_valid;
+    access_t [2:0] next;
+    logic    [2:0] next_valid;
+    for (int k = 0; k < 3; k++) begin
+      moved[k]       = (pop && k < 2) ? entry[(k + 1) % 3] : entry[k];
+      moved_valid[k] = pop ? (k < 2 && entry_valid[(k + 1) % 3]) : entry_valid[k];
+    end
+    for (int k = 0; k < 3; k++) begin
+      next[k]       = moved_valid[k] ? moved[k] : incoming;
+      next_valid[k] = moved_valid[k] || (push && (k == 0 || moved_valid[(k + 2) % 3]));
+    end
+
+    entry <= next;
     if (rst) begin
       entry_valid <= '0;
-      write_slot  <= 1'b0;
-      read_slot   <= 1'b0;
-      bank_valid  <= 1'b0;
+      bank_read   <= '0;
+      bank_write  <= '0;
+      peak_ready  <= 1'b0;
+      snap_ready  <= 1'b0;
     end else begin
-      for (int k = 0; k < 2; k++)
-        entry_valid[k] <= arriving[k] || (entry_valid[k] && !(leaving[k] && bank_ready));
-      bank_valid <= push || full || (bank_valid && !bank_ready);
-      write_slot <= write_slot ^ push;
-      read_slot  <= read_slot ^ (bank_valid && bank_ready);
+      entry_valid <= next_valid;
+      for (int k = 0; k < 2; k++) begin
+        bank_read[k]  <= next_valid[k] && !next[k].write;
+        bank_write[k] <= next_valid[k] && next[k].write;
+      end
+      peak_ready <= !next_valid[2] && peak_valid && !peak_offer;
+      snap_ready <= !next_valid[2] && !(peak_valid && !peak_offer);
     end
   end
-
-  // The write flag in front is a register of its own, because it takes
-  // part in the bank's grant.
-  always_ff @(posedge clk) begin
-    logic [1:0] next_write;
-    for (int k = 0; k < 2; k++) next_write[k] = arriving[k] ? incoming.write : entry[k].write;
-    bank_write <= (bank_valid && bank_ready) ? next_write[!read_slot] : next_write[read_slot];
-  end
-
-  assign bank_address    = entry[read_slot].address;
-  assign bank_write_data = entry[read_slot].data;
 
   always_comb begin
-    peak_idle = 1'b1;
-    snap_idle = 1'b1;
-    for (int k = 0; k < 2; k++) begin
+    peak_idle    = 1'b1;
+    snap_idle    = 1'b1;
+    bank_readout = peak_readout || snap_readout;
+    for (int k = 0; k < 3; k++) begin
       if (entry_valid[k] && entry[k].write && !entry[k].snap) peak_idle = 1'b0;
       if (entry_valid[k] && entry[k].write &&  entry[k].snap) snap_idle = 1'b0;
+      if (entry_valid[k] && !entry[k].write) bank_readout = 1'b1;
     end
   end
 
-  // The readout stays enabled until its last read has left the queue, so
-  // that every readout read is granted in the readout slot.
-  always_ff @(posedge clk) begin
-    if (rst) bank_readout <= 1'b0;
-    else     bank_readout <= peak_readout || snap_readout ||
-                             (entry_valid[0] && !entry[0].write) ||
-                             (entry_valid[1] && !entry[1].write);
-  end
+  assign bank_address    = entry[0].address;
+  assign bank_write_data = entry[0].data;
 
   // -------------------------------------------------------------------------
   // Owners
   // -------------------------------------------------------------------------
   // A read is entered a cycle after it joins the access queue, 1 for the
   // snapshot, and the owner of the oldest read in flight is in bit 0. No
-  // read returns that early. Returning words are registered on their way to
-  // the owner.
-  logic [OWNERS-1:0]         owner;
-  logic [$clog2(OWNERS):0]   owner_count;
-  logic                      owner_any;
-  logic                      queued_read;
-  logic                      queued_snap;
+  // read returns that early. Returning words pass two registers on their
+  // way to the owner, the first of them taken straight from the bank. The
+  // places in use are a thermometer code, so no count is added up.
+  logic [OWNERS-1:0] owner;
+  logic [OWNERS-1:0] owner_used;
+  logic              queued_read;
+  logic              queued_snap;
+  logic              returned;
+  logic [35:0]       returned_data;
 
   always_ff @(posedge clk) begin
-    queued_read <= !rst && push && !incoming.write;
-    queued_snap <= incoming.snap;
-    read_data   <= bank_data;
+    queued_read   <= !rst && push && !incoming.write;
+    queued_snap   <= incoming.snap;
+    returned      <= !rst && bank_data_valid;
+    returned_data <= bank_data;
+    read_data     <= returned_data;
     if (rst) begin
-      owner           <= '0;
-      owner_count     <= '0;
-      owner_any       <= 1'b0;
+      owner_used      <= '0;
       owner_error     <= 1'b0;
       peak_data_valid <= 1'b0;
       snap_data_valid <= 1'b0;
     end else begin
-      logic [OWNERS-1:0]       next_owner;
-      logic [$clog2(OWNERS):0] next_count;
-      next_owner = owner;
-      next_count = owner_count;
-      if (bank_data_valid && owner_any) begin
-        next_owner = next_owner >> 1;
-        next_count = next_count - 1'b1;
+      for (int i = 0; i < OWNERS; i++) begin
+        logic used_after;
+        logic below_after;
+        logic owner_after;
+        used_after  = returned ? (i < OWNERS - 1 && owner_used[(i + 1) % OWNERS]) : owner_used[i];
+        below_after = (i == 0) || (returned ? owner_used[i] : owner_used[(i + OWNERS - 1) % OWNERS]);
+        owner_after = returned ? owner[(i + 1) % OWNERS] : owner[i];
+        owner[i]      <= (queued_read && !used_after && below_after) ? queued_snap : owner_after;
+        owner_used[i] <= used_after || (queued_read && below_after);
       end
-      if (queued_read) begin
-        next_owner[next_count[$clog2(OWNERS)-1:0]] = queued_snap;
-        next_count = next_count + 1'b1;
-      end
-      if (bank_data_valid && !owner_any) owner_error <= 1'b1;
-      owner           <= next_owner;
-      owner_count     <= next_count;
-      owner_any       <= (next_count != '0);
-      peak_data_valid <= bank_data_valid && owner_any && !owner[0];
-      snap_data_valid <= bank_data_valid && owner_any && owner[0];
+      if (returned && !owner_used[0]) owner_error <= 1'b1;
+      peak_data_valid <= returned && owner_used[0] && !owner[0];
+      snap_data_valid <= returned && owner_used[0] && owner[0];
     end
   end
 

@@ -108,6 +108,7 @@ module sram_subsystem
   logic       hold;
   logic       rst_sram;
   logic       link_rst_sram;
+  logic [4:0] link_rst_copies;
   logic       link_rst_img;
   logic [2:0] writes_idle;
 
@@ -122,6 +123,7 @@ module sram_subsystem
     .hold               (hold),
     .rst_sram           (rst_sram),
     .link_rst_sram      (link_rst_sram),
+    .link_rst_copies    (link_rst_copies),
     .link_rst_img       (link_rst_img),
     .sram_in_reset      (sram_in_reset),
     .sram_reset_seen    (sram_reset_seen),
@@ -294,9 +296,9 @@ module sram_subsystem
   logic [2:0]       bank_peak_last;
   logic [2:0][12:0] bank_peak_word;
   logic [2:0][15:0] bank_peak_amplitude;
-  logic [2:0]       snap_valid;
+  logic [2:0][1:0]  snap_read;
+  logic [2:0][1:0]  snap_write;
   logic [2:0]       snap_ready;
-  logic [2:0]       snap_write;
   logic [2:0][20:0] snap_address;
   logic [2:0][35:0] snap_write_data;
   logic [2:0]       snap_data_valid;
@@ -346,7 +348,7 @@ module sram_subsystem
     .readout_last        (peak_out_last),
     .peak_error          (peak_error),
     .clk_sram            (clk_sram),
-    .link_rst_sram       (link_rst_sram),
+    .link_rst_sram       (link_rst_copies[0]),
     .bank_peak_valid     (bank_peak_valid),
     .bank_peak_ready     (bank_peak_ready),
     .bank_peak_last      (bank_peak_last),
@@ -406,7 +408,7 @@ module sram_subsystem
     .readout_data     (snap_out_data),
     .readout_last     (snap_out_last),
     .clk_sram         (clk_sram),
-    .link_rst_sram    (link_rst_sram),
+    .link_rst_sram    (link_rst_copies[1]),
     .port_valid       (copy_port_valid),
     .port_ready       (copy_port_ready),
     .port_write       (copy_port_write),
@@ -450,7 +452,7 @@ module sram_subsystem
   for (genvar b = 0; b < 3; b++) begin : g_port
     sram_snapshot_port u_port (
       .clk             (clk_sram),
-      .rst             (link_rst_sram),
+      .rst             (link_rst_copies[2 + b]),
       .peak_valid      (peak_port_valid[b]),
       .peak_ready      (peak_port_ready[b]),
       .peak_write      (peak_port_write[b]),
@@ -468,9 +470,9 @@ module sram_subsystem
       .read_data       (port_read_data[b]),
       .peak_idle       (peak_port_idle[b]),
       .snap_idle       (copy_port_idle[b]),
-      .bank_valid      (snap_valid[b]),
-      .bank_ready      (snap_ready[b]),
+      .bank_read       (snap_read[b]),
       .bank_write      (snap_write[b]),
+      .bank_ready      (snap_ready[b]),
       .bank_address    (snap_address[b]),
       .bank_write_data (snap_write_data[b]),
       .bank_data_valid (snap_data_valid[b]),
@@ -509,9 +511,9 @@ module sram_subsystem
       .frame_credit     (frame_credit[b]),
       .frame_data_valid (frame_data_valid[b]),
       .frame_data       (frame_data[b]),
-      .snap_valid       (snap_valid[b]),
-      .snap_ready       (snap_ready[b]),
+      .snap_read        (snap_read[b]),
       .snap_write       (snap_write[b]),
+      .snap_ready       (snap_ready[b]),
       .snap_address     (snap_address[b]),
       .snap_write_data  (snap_write_data[b]),
       .snap_data_valid  (snap_data_valid[b]),
