@@ -7,7 +7,8 @@
 // queue. The queues sit in block RAM, one per bank because all three banks
 // can deliver in the same cycle. A queue's read latch and output register
 // hold its next two words, so a word can be taken three cycles after it
-// arrives. WIDTH must be at most 36 and CREDITS at most 512.
+// arrives. The output has a spare register, so the merge never waits on
+// out_ready within a cycle. WIDTH must be at most 36 and CREDITS at most 512.
 module sram_peak_merge #(
   parameter int WIDTH   = 16,
   parameter int CREDITS = 8
@@ -41,10 +42,14 @@ module sram_peak_merge #(
   logic [2:0]            move;
   logic [2:0]            fetch;
   logic                  busy;
-  logic [1:0]            bank;
+  logic [2:0]            bank;
   logic [14:0]           left;
+  logic                  last;
   logic                  advance;
   logic                  take;
+  logic                  spare_valid;
+  logic [WIDTH-1:0]      spare_data;
+  logic [WIDTH-1:0]      taken_data;
 
   // -------------------------------------------------------------------------
   // Start, passed to the banks
@@ -57,10 +62,9 @@ module sram_peak_merge #(
   // -------------------------------------------------------------------------
   // Queues
   // -------------------------------------------------------------------------
-  // The bank terms are spelled out so that out_ready reaches the read
-  // enables through few LUTs.
-  assign advance = busy && (!out_valid || out_ready);
-  assign take    = advance && head_full[bank];
+  // The bank in turn is one-hot, and a take waits only on flops.
+  assign advance = busy && !spare_valid;
+  assign take    = |pop;
 
   for (genvar b = 0; b < 3; b++) begin : g_queue
     logic [35:0] write_word, read_word;
@@ -68,7 +72,7 @@ module sram_peak_merge #(
 
     logic turn;
 
-    assign turn     = advance && (bank == 2'(b));
+    assign turn     = advance && bank[b];
     assign pop[b]   = turn && head_full[b];
     assign move[b]  = latch_full[b] && (!head_full[b] || turn);
     assign fetch[b] = (queue_write[b] != queue_fetch[b]) &&
@@ -156,25 +160,37 @@ module sram_peak_merge #(
   // -------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy      <= 1'b0;
-      out_valid <= 1'b0;
-    end else begin
-      if (start) begin
-        busy <= (start_words != '0);
-        bank <= '0;
-        left <= start_words;
-      end else if (take) begin
-        bank <= (bank == 2'd2) ? 2'd0 : bank + 1'b1;
-        left <= left - 1'b1;
-        if (left == 15'd1) busy <= 1'b0;
-      end
+      busy <= 1'b0;
+    end else if (start) begin
+      busy <= (start_words != '0);
+      bank <= 3'b001;
+      left <= start_words;
+      last <= (start_words == 15'd1);
+    end else if (take) begin
+      bank <= {bank[1:0], bank[2]};
+      left <= left - 1'b1;
+      last <= (left == 15'd2);
+      if (last) busy <= 1'b0;
+    end
+  end
 
-      if (take) begin
-        out_valid <= 1'b1;
-        out_data  <= queue_head[bank];
-      end else if (out_ready) begin
-        out_valid <= 1'b0;
-      end
+  // -------------------------------------------------------------------------
+  // Output and its spare
+  // -------------------------------------------------------------------------
+  assign taken_data = (bank[0] ? queue_head[0] : '0) | (bank[1] ? queue_head[1] : '0) |
+                      (bank[2] ? queue_head[2] : '0);
+
+  always_ff @(posedge clk) begin
+    if (!out_valid || out_ready) out_data <= spare_valid ? spare_data : taken_data;
+    if (!spare_valid)            spare_data <= taken_data;
+    if (rst) begin
+      out_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!out_valid || out_ready) begin
+      out_valid   <= spare_valid || take;
+      spare_valid <= 1'b0;
+    end else if (take) begin
+      spare_valid <= 1'b1;
     end
   end
 
