@@ -1036,8 +1036,17 @@ peak-hold read or write     the peak-hold frame marker waits
 The operations of the accumulator stream wait in a three-entry queue of
 registers. An operation that is selected leaves the queue one cycle later,
 and in that cycle the select stage takes the entry behind it, so one
-operation can still be selected in every cycle. The other sources keep
-their one-cycle handshakes, now answered by the select stage.
+operation can still be selected in every cycle. The snapshot port is
+popped in the same way and shows the bank its head and the entry behind
+it. The decision register holds only the kind of the access, and its
+address, data and operand are taken in the decision cycle from the head
+of its source, which still holds it.
+
+The peak-hold handshake is registered at both ends, because the
+peak-hold queues sit far from the banks. After a peak-hold update or
+frame marker is taken, the bank does not serve the peak-hold stream for
+at least three cycles, until the pop and the new head have come through.
+A peak-hold update thus uses at most one cycle in four of a bank.
 
 12.4 Arbitration
 ----------------
@@ -1226,9 +1235,9 @@ Reset                  no write is in flight, or waiting in the grant
 Progress               from every state a pass can drain again
 =====================  ==========================================================
 
-``formal/murphi/run_sram.sh`` runs six configurations of the model and four
+``formal/murphi/run_sram.sh`` runs six configurations of the model and five
 planted faults, one after the other with two threads each, and fails unless
-the first six pass and the four faults are found. The model itself is not
+the first six pass and the five faults are found. The model itself is not
 cut down, but no single run combines every behaviour, because all of them
 together exceed 340 million states. The runs are given below, with figures
 from ``formal/murphi/run_sram.sh`` on a shared 15-core machine.
@@ -1236,19 +1245,20 @@ from ``formal/murphi/run_sram.sh`` on a shared 15-core machine.
 ===========  ==============================================  ==========  ======
 Run          Behaviour                                       States      s
 ===========  ==============================================  ==========  ======
-peak         accumulation, frame reads, peak hold with two   522,834     7
+peak         accumulation, frame reads, peak hold with two   393,686     8
              amplitudes
 snapshot     accumulation, frame reads, snapshot copy and    79,182      1
              readout
-reset        two host resets, peak hold                      3,824,443   57
-reset_snap   one host reset, snapshot                        1,708,636   25
-loss_peak    one lost clock, peak hold                       4,919,613   72
-loss_snap    one lost clock, snapshot                        5,336,006   97
+reset        two host resets, peak hold                      3,156,232   63
+reset_snap   one host reset, snapshot                        1,708,636   37
+loss_peak    one lost clock, peak hold                       3,902,300   74
+loss_snap    one lost clock, snapshot                        5,336,006   142
 no_drain     END taken without waiting for the writes        58          fails
 reset_early  host reset applied without a drain              31          fails
 end_bypass   END blind to the grant register                 62          fails
 turn_bypass  read selection blind to a write in the grant    129         fails
              register
+peak_rest    peak-hold stream served while it rests          499         fails
 ===========  ==============================================  ==========  ======
 
 The model leaves out: peak hold and snapshot together in one run, more than
@@ -1260,7 +1270,9 @@ The rules depend only on the order of these events, which the smaller
 figures keep. The model applies the host reset's hold to the select stage
 in the cycle of the request and drains at once, where the RTL takes hold
 through two registers and waits five cycles before it looks at the idle
-flags (section 12.7). The operation queue of the RTL, whose pop lags its
+flags (section 12.7). The model's peak-hold stream rests exactly three
+cycles after it is served and pops its head at the end of the rest, where
+the RTL rests three cycles or more. The operation queue of the RTL, whose pop lags its
 selection by a cycle, is a plain queue in the model, because both offer
 the same operation to the select stage in every cycle.
 

@@ -313,3 +313,99 @@ The full design was not placed, and the crossing check
 added cycles of latency (port queue, returned words, packet output
 registers, serial divide), and none checks that a fold or copy done waits
 for a write held in a port queue.
+
+# Registered peak-hold handshake and readout merge
+
+```
+flow/ooc_sram.sh
+```
+
+The run is the same script on seeds 1 and 2, with the clocks at 213.3 MHz
+(sram) and 133.3 MHz (img). The before figures are a run of commit a927c99
+as committed, the middle ones of commit efa9cb0 and the after ones of
+commit 8943a3c.
+
+## Result
+
+sram gains 31 to 40% and now clears the design's 160 MHz on both seeds,
+but still misses its out-of-context target by about a fifth. img meets its
+target on both seeds.
+
+| Seed | Clock | a927c99 (MHz) | efa9cb0 (MHz) | 8943a3c (MHz) | Target (MHz) | Result |
+|---|---|---|---|---|---|---|
+| 1 | clk_sram | 118.9 | 137.1 | 166.0 | 213.3 | missed |
+| 1 | clk_img | 135.5 | 150.6 | 147.0 | 133.3 | met |
+| 2 | clk_sram | 126.2 | 131.1 | 164.9 | 213.3 | missed |
+| 2 | clk_img | 147.7 | 140.9 | 154.1 | 133.3 | met |
+
+The harness grows from 10,130 to 10,268 TRELLIS_COMB and from 10,353 to
+11,032 TRELLIS_FF (seed 1 reports). Block RAM is unchanged at 22 DP16KD.
+
+## Cause and fix
+
+The bank's select stage took the peak-hold and snapshot port requests
+straight from units across the die and fed its grants back to them in the
+same cycle. Commit efa9cb0 registers both handshakes. The snapshot port
+shows the bank its head and the entry behind it, and is popped a cycle
+after the grant, as the operation queue is. The peak-hold queues pop on a
+registered ready, and the bank then leaves the peak-hold stream alone for
+at least three cycles, which the Murphi model now has as its
+`PEAK_STALL` (section 12.3 and 12.9 of the specification). The decision
+register keeps only the kind of the access, and the address, data and
+operand are picked in the decision cycle from the head of the source. The
+grants are written as three LUT levels over registered kind flags of the
+queue entries.
+
+After the rebase onto a927c99 the worst path on both the old and the new
+bank was the readout merge, whose block-RAM queue moved in with that
+commit. The sum FIFO's `wr_ready` (a compare of the free count and the
+link reset) ran through `advance`, `pop` and `take` into the bank turn and
+word count, 8.41 ns on a927c99 seed 1:
+
+```
+clk-to-q  0.40  0.40  u_unit.u_reset.link_rst_sram
+logic     0.18  3.90  u_unit.u_peak.u_words.wr_accept_LUT4_Z_D_LUT4_Z
+logic ... 5 LUTs of u_merge.busy, pop and take
+setup     0.00  8.41  u_unit.u_peak.u_banks.u_merge.bank.CE
+1.65 ns logic, 6.75 ns routing
+```
+
+Commit 8943a3c gives the merge a spare output register, so a take waits
+only on flops and `out_ready` loads the output registers alone. The bank
+turn is one-hot and the last word is a flag. What is left are two cones of
+seven LUTs inside one bank. Seed 1, 6.03 ns, from the snapshot pop flag
+through the readout slot, the peak-hold and frame selections and `free` to
+`decide_valid`. Seed 2, 6.07 ns, from the row buffer through the unpacker
+and the queue's next valid flags to a registered kind flag:
+
+```
+clk-to-q  0.40  0.40  g_bank[0].u_bank.snap_taken
+logic ... 6 LUTs of slot_open, peak_update, frame_valid and free
+setup     0.00  6.03  g_bank[0].u_bank.decide_valid
+1.65 ns logic, 4.37 ns routing
+
+clk-to-q  0.40  0.40  g_bank[2].u_bank.row_present
+logic ... 6 LUTs of unpack, stream_open and queue_valid_next
+setup     0.00  6.07  g_bank[2].u_bank.kind_rmw
+1.65 ns logic, 4.41 ns routing
+```
+
+The next step would be to load the kind flags from the unpacked operation
+a cycle earlier and to take `free` and the slot flags out of the
+`decide_valid` cone. Neither was tried.
+
+## Checks and what was not run
+
+On commit 8943a3c `scripts/lint.sh` is clean, `tests/unit/sram/run.sh`
+passes (bank collisions and seeds 1 to 3), `tests/unit/peak/run.sh`
+passes (tb_registers, tb_peak and tb_snapshot on seeds 1 and 2) and
+`make tb-ci` passes all 16 cases. `formal/murphi/run_sram.sh` gives every
+expected result, with the new planted fault `peak_rest` found in 499
+states. It was run on commit efa9cb0, whose model is the same. The logs of
+both seeds hold no hold violation.
+
+The planted faults of `tests/faults/faults.csv` (`make faults`) and of the
+unit planted scripts were not run, and row 2 follows the rewritten
+`grant_snap` line. The crossing check was not run, since no crossing
+changed. No testbench measures the added cycles of the peak-hold rest or
+of the snapshot port. The full design was not placed.
