@@ -116,7 +116,7 @@ CI come from `.ci/run` on a clean clone of commit 1caae48. Targets are the speci
 | Every clock met on the committed seed and one other | no seed of the last eight runs routed; best routed figures remain those of the first routed run (img 70.4 MHz against 100, sram 105.1 against 160, eth 95.5 against 125) | routing congestion in the imaging core (trackers, record channels, delay-and-sum sides); `runs/pnr-fifth-four-seeds.md`, commit 517ab35 |
 | Routing on more than one seed | 0 of 4 seeds; at 71.7% of the logic cells with the halves and SRAM regions, router2 reached 6,910 overused wires before diverging (run D) and held between 6,676 and 8,600 with its alternate weights (run E2) | as above; `runs/pnr-fifth-four-seeds.md` |
 | Crossing delays and hold on the routed design | not produced by the last runs; seed 4 of the first routed run met hold and every crossing bound | no seed routed |
-| SRAM controllers, out of context, 213 MHz | 122.5 and 127.2 MHz on two seeds, under the design's 160 MHz too; img side 131.9 and 139.7 against 133.3 | the bank's own select logic, about nine levels into its decision register, now that the peak-hold and snapshot ports are live; `runs/ooc-sram.md`, commit c99bbfc |
+| SRAM controllers, out of context, 213 MHz | 166.0 and 164.9 MHz on two seeds, over the design's 160 MHz with 3% to spare and under the 213 MHz aim | two cones of seven LUTs inside a bank, into `decide_valid` and the registered kind flags; `runs/ooc-sram.md`, commit 8943a3c |
 | Netlist smoke test | the synthesized netlist of commit 94381d7 runs one frame of `ci_points` in 119 s: register protocol (208 requests), ADC SPI and training, SRAM bus protocol and RGMII framing pass, but the image has 309 of 320 values wrong and the gates 46 of 64 | cause not found, a cell model or a synthesis difference in the imaging path; `scripts/netlist_smoke.sh` with the x36 DP16KD model of commit faec71c |
 | Full-length runs at the stated rates | not run | |
 
@@ -154,15 +154,14 @@ CI come from `.ci/run` on a clean clone of commit 1caae48. Targets are the speci
   vendor documentation and is not checked on hardware. The IDDRX2F reset
   now releases three adcN cycles after the edge clock restarts, which the
   frame search absorbs; no vendor rule for this order was found either.
-* SRAM out of context misses its 213 MHz aim and the design's 160 MHz
-  (best 127.2 MHz, `runs/ooc-sram.md`). The peak-hold and snapshot ports
-  now reach each bank through registered queues, and the worst path runs
-  through the bank's own select logic into its decision register. A
-  registered grant on those ports would be a new stall, which the bank's
-  Murphi model would need too; it was not tried. The 183 MHz of the earlier
-  record was measured with those ports tied off. Nothing checks the added
-  readout latency cycles, or that fold done and copy done wait for a write
-  still held in a port queue.
+* SRAM out of context misses its 213 MHz aim (best 166.0 MHz on commit
+  8943a3c, `runs/ooc-sram.md`), so the 160 MHz of the design has 3% of
+  margin before the full die adds its routing. The peak-hold handshake is
+  now registered, with the same rest in the bank's Murphi model, and the
+  readout merge has a spare output register. The worst paths are two cones
+  of seven LUTs inside one bank. The fifth full-size runs were made before
+  this change. Nothing checks the added readout latency cycles, or that
+  fold done and copy done wait for a write still held in a port queue.
 * The flash file that holds the golden image beside the update is not
   assembled: the installed `ecpmulti` aborts with `std::out_of_range` when
   given one image with `--golden`.
