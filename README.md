@@ -68,7 +68,11 @@ These run outside CI. Every result is rebuilt from committed files.
 
 The figures below come from the runs named in each row, and each run
 record names the commit it ran on. The rows that name a `make` target of
-CI come from `.ci/run` on a clean clone of commit 1caae48. Targets are the specification's and have not been eased.
+CI come from `.ci/run` on clean clones of commits 1caae48 and e87d559,
+which passed every stage that they reached (lint, model and sign-off tests,
+unit testbenches, crossing check, synthesis) before this landing. Their
+top-level testbench and planted-fault stages had not finished and are not
+claimed here. Targets are the specification's and have not been eased.
 
 ### Met
 
