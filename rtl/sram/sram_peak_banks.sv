@@ -316,7 +316,7 @@ module sram_peak_banks
           read_last[b]    <= at_most_six(read_left[b]);
           read_word[b]    <= read_word[b] + 1'b1;
           read_busy[b]    <= !read_last[b];
-          read_request[b] <= !read_last[b] && (|read_credits[b][3:1] || merge_credit[b]);
+          read_request[b] <= !read_last[b] && (read_credits[b] > 4'd1 || merge_credit[b]);
         end else begin
           read_request[b]    <= read_busy[b] && (read_credits[b] != '0 || merge_credit[b]);
         end

@@ -316,7 +316,7 @@ module sram_snapshot_banks
           issue_last[b]    <= at_most_six(issue_left[b]);
           issue_address[b] <= issue_address[b] + 1'b1;
           issue_busy[b]    <= !issue_last[b];
-          issue_request[b] <= !issue_last[b] && (|issue_credits[b][3:1] || bank_credit[b]);
+          issue_request[b] <= !issue_last[b] && (issue_credits[b] > 4'd1 || bank_credit[b]);
         end else begin
           issue_request[b] <= issue_busy[b] && (issue_credits[b] != '0 || bank_credit[b]);
         end
