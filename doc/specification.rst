@@ -449,7 +449,7 @@ Port                 Width      Meaning
 ``snap_index``       11         sample index for every lane 0 port
 ``snap_group``       4          channels 3g to 3g+2, group 10 channels
                                 30 and 31
-``snap_words``       3×32       their pairs, five cycles after the index
+``snap_words``       3×32       their pairs, six cycles after the index
 ``record_length``    12         ``RECORD_LEN`` of the active generation
 ===================  =========  ==========================================
 

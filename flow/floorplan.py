@@ -32,13 +32,18 @@
 # the banks (frame). With nextpnr 0.11.1 these parts stop legalisation
 # (runs/pnr-third-floorplan.md), as the records part does. The halves and
 # sram parts together legalise on the two-slot netlist on every seed and
-# cut the placed wire length by about a sixth (runs/pnr-fifth-four-seeds.md),
-# so flow/pnr.sh applies those two by default.
+# cut the placed wire length by about a sixth (runs/pnr-fifth-four-seeds.md).
+#
+# The pinned part binds every record block RAM and interpolation multiplier
+# to a fixed site instead of a region, which the placer takes as fixed and
+# so never stalls on. Spreading the channels over all four block RAM rows
+# halved router2's lowest overuse (runs/pnr-sixth-pinned.md), so flow/pnr.sh
+# applies the sram, halves and pinned parts by default.
 #
 # nextpnr runs this file with `ctx` defined. The cell names are the
 # flattened instance paths of the synthesized netlist. WFD_FLOORPLAN lists
-# the parts to apply: halves, sram, records, adc, eth and frame (default
-# sram).
+# the parts to apply: halves, sram, pinned, records, adc, eth and frame
+# (default sram).
 
 import collections
 import os
@@ -67,6 +72,8 @@ RULES = [
     ("right",  r"^u_das_core\.u_records\.g_channel\[" + RIGHT_CHANNEL + r"\]\."),
     ("left",   r"^u_das_core\.u_records\.g_adc\[[01]\]\."),
     ("right",  r"^u_das_core\.u_records\.g_adc\[[23]\]\."),
+    ("left",   r"^u_das_core\.u_records\.g_snap_half\[0\]\."),
+    ("right",  r"^u_das_core\.u_records\.g_snap_half\[1\]\."),
     ("left",   r"^u_das_core\.g_lane\[[01]\]\.u_lane\.u_left\."),
     ("right",  r"^u_das_core\.g_lane\[[01]\]\.u_lane\.u_right\."),
     ("left",   r"^u_path_delay_gen\.lanes\[[01]\]\.lane_unit\.trackers\[" + LEFT_CHANNEL + r"\]\."),
@@ -92,7 +99,7 @@ PARTS = {
 }
 
 parts = set(os.environ.get("WFD_FLOORPLAN", "sram").split(","))
-unknown = parts - set(PARTS) - {"records"}
+unknown = parts - set(PARTS) - {"records", "pinned"}
 if unknown:
     raise RuntimeError(f"floorplan: unknown parts {sorted(unknown)}")
 
@@ -126,6 +133,59 @@ if "records" in parts:
         REGIONS[name] = (group[0], row, group[-1], row)
         RULES.insert(0, (name, r"^u_das_core\.u_records\.g_channel\[" + str(channel) +
                          r"\]\.u_channel\..*u_block$"))
+
+# Record block RAMs and interpolation multipliers bound to fixed sites
+# (pinned). Each side spreads its 16 channels over four block RAM rows and
+# four site groups of the row, so that the trackers and delay-and-sum
+# channels that gather round a channel's RAMs spread over the half instead
+# of piling up round the rows nearest the ADC pins. ADC 0 and ADC 2 take
+# rows 22 and 46, ADC 1 and ADC 3 rows 70 and 82. The two multipliers of a
+# channel, one per lane, take the multiplier sites below the channel's RAM
+# group: rows 22 and 46 use multiplier row 34, rows 70 and 82 row 58, so
+# every multiplier is 12 or 24 rows from its RAMs. The cells are bound
+# before placement and the placer treats them as fixed.
+PINNED_ROWS        = (22, 46, 70, 82)
+PINNED_MULT_ROW    = {22: 34, 46: 34, 70: 58, 82: 58}
+PINNED_LEFT_GROUPS = (0, 2, 4, 5)    # site groups counted from the left edge
+PINNED_RIGHT_GROUPS = (7, 8, 10, 12)
+pinned_cells = {}
+
+if "pinned" in parts:
+    sites = collections.defaultdict(dict)
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        if kind in ("DP16KD", "MULT18X18D"):
+            location = ctx.getBelLocation(bel)
+            sites[(kind, location.y)][location.x] = bel
+
+    def groups_of(kind, row):
+        columns = sorted(sites[(kind, row)])
+        if len(columns) != 52:
+            raise RuntimeError(f"floorplan: {len(columns)} {kind} sites in row {row}, expected 52")
+        return [[sites[(kind, row)][x] for x in columns[index:index + 4]] for index in range(0, 52, 4)]
+
+    for channel in range(32):
+        side, local = divmod(channel, 16)
+        row = PINNED_ROWS[local // 4]
+        group = (PINNED_RIGHT_GROUPS if side else PINNED_LEFT_GROUPS)[local % 4]
+        rams = groups_of("DP16KD", row)[group]
+        for index, (buffer, parity) in enumerate(((0, 0), (0, 1), (1, 0), (1, 1))):
+            pinned_cells[f"u_das_core.u_records.g_channel[{channel}].u_channel.g_buffer[{buffer}]"
+                         f".g_parity[{parity}].u_ram.u_block"] = rams[index]
+        # Two channels share a RAM group column, the upper one the first two
+        # multiplier sites of the group below it
+        multipliers = groups_of("MULT18X18D", PINNED_MULT_ROW[row])[group]
+        upper = row in (22, 70)
+        half = "u_right" if side else "u_left"
+        for lane in range(2):
+            pinned_cells[f"u_das_core.g_lane[{lane}].u_lane.{half}.g_multiply[{local}].u_multiply"] = \
+                multipliers[(0 if upper else 2) + lane]
+
+    for cell_name, bel in pinned_cells.items():
+        if cell_name not in ctx.cells:
+            raise RuntimeError(f"floorplan: pinned cell {cell_name} not in the netlist")
+        ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
+    print(f"floorplan: {len(pinned_cells)} record RAMs and multipliers pinned")
 
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
@@ -169,7 +229,7 @@ for cells in joined.values():
 # the logic between them follow
 flops_only = os.environ.get("WFD_FLOORPLAN_FLOPS", "0") == "1"
 
-held = {}
+held = dict.fromkeys(pinned_cells, "pinned")
 for cell_name, cell in ctx.cells:
     if cell.type not in REGION_TYPES or cell_name in held:
         continue

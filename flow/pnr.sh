@@ -9,7 +9,11 @@ cd "$(dirname "$0")/.."
 seeds=${SEEDS:-"1 2 3 4"}
 committed_seed=$(cat flow/committed_seed)
 placer=${PLACER:-static}
-router=${ROUTER:-router2}
+
+# Router2 diverged on every placement of the full design, while router1,
+# the tool's default, kept cutting its unrouted arcs on the pinned
+# placement (runs/pnr-sixth-pinned.md).
+router=${ROUTER:-router1}
 threads=${PNR_THREADS:-3}
 time_limit=${PNR_TIME_LIMIT:-4h}
 
@@ -35,12 +39,13 @@ if [ "${PNR_ALT_WEIGHTS:-0}" = 1 ]; then
 fi
 
 # flow/floorplan.py applies the parts of the floorplan that WFD_FLOORPLAN
-# lists (halves, sram, records, adc, eth, frame), or none when it is
+# lists (halves, sram, pinned, records, adc, eth, frame), or none when it is
 # "none". The default holds the two halves of the imaging core and the SRAM
 # controllers, the only parts that the static placer legalises on every
-# seed (runs/pnr-fifth-four-seeds.md).
+# seed (runs/pnr-fifth-four-seeds.md), and the record block RAMs and
+# interpolation multipliers on fixed sites (runs/pnr-sixth-pinned.md).
 floorplan=()
-export WFD_FLOORPLAN=${WFD_FLOORPLAN:-sram,halves}
+export WFD_FLOORPLAN=${WFD_FLOORPLAN:-sram,halves,pinned}
 if [ "$WFD_FLOORPLAN" != none ]; then
   floorplan=(--pre-place flow/floorplan.py)
 fi

@@ -389,20 +389,33 @@ module record_buffers
     snap_group_delay <= {snap_group_delay[2:0], snap_group};
   end
 
-  // Group 10 has no third channel, and groups 11 to 15 never come
-  for (genvar word = 0; word < 3; word++) begin : g_snap_word
-    logic [15:0][31:0] choice;
+  // Each half of the channels is gathered beside its own records and the two
+  // halves are then ORed, the half that does not hold the group giving zero.
+  // Group 10 has no third channel, and groups 11 to 15 never come.
+  logic [1:0][2:0][31:0] snap_half;
 
-    for (genvar group = 0; group < 16; group++) begin : g_group
-      if (3 * group + word < NUM_CHANNELS) begin : g_channel
-        assign choice[group] = read_pair[0][3 * group + word];
-      end else begin : g_none
-        assign choice[group] = '0;
+  for (genvar half = 0; half < 2; half++) begin : g_snap_half
+    for (genvar word = 0; word < 3; word++) begin : g_snap_word
+      logic [15:0][31:0] choice;
+      logic [31:0]       gathered;
+
+      for (genvar group = 0; group < 16; group++) begin : g_group
+        localparam int CHANNEL = 3 * group + word;
+
+        if (CHANNEL < NUM_CHANNELS && CHANNEL / (NUM_CHANNELS / 2) == half) begin : g_channel
+          assign choice[group] = read_pair[0][CHANNEL];
+        end else begin : g_none
+          assign choice[group] = '0;
+        end
       end
-    end
 
-    always_ff @(posedge clk_img) snap_words[word] <= choice[snap_group_delay[3]];
+      always_ff @(posedge clk_img) gathered <= choice[snap_group_delay[3]];
+
+      assign snap_half[half][word] = gathered;
+    end
   end
+
+  always_ff @(posedge clk_img) snap_words <= snap_half[0] | snap_half[1];
 
   for (genvar channel = 0; channel < NUM_CHANNELS; channel++) begin : g_channel
     localparam int ADC  = channel / LANES_PER_ADC;

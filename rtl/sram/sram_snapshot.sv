@@ -6,7 +6,7 @@
 module sram_snapshot
   import wfd_pkg::*;
 #(
-  parameter int READ_LATENCY = 5,
+  parameter int READ_LATENCY = 6,
   parameter int QUEUE_DEPTH  = 16
 ) (
   // img

@@ -349,36 +349,36 @@ module tb_record_buffers;
       snap_valid[0] <= 1'b0;
 
       // The buffer select must hold until the last snapshot word is out
-      repeat (6) @(posedge clk);
+      repeat (7) @(posedge clk);
     end
   end
 
-  // Snapshot word checks five cycles after each index
-  logic snap_valid [6];
-  int   snap_record [6];
-  int   snap_sample [6];
-  int   snap_channel [6];
+  // Snapshot word checks six cycles after each index
+  logic snap_valid [7];
+  int   snap_record [7];
+  int   snap_sample [7];
+  int   snap_channel [7];
   int   snap_checked = 0;
 
   initial snap_valid[0] = 1'b0;
 
   always @(posedge clk) begin
-    for (int d = 1; d < 6; d++) begin
+    for (int d = 1; d < 7; d++) begin
       snap_valid[d]   <= snap_valid[d-1];
       snap_record[d]  <= snap_record[d-1];
       snap_sample[d]  <= snap_sample[d-1];
       snap_channel[d] <= snap_channel[d-1];
     end
-    if (snap_valid[5]) begin
+    if (snap_valid[6]) begin
       int length;
-      length = int'(tag_field(snap_record[5], 8));
-      for (int c = 0; c < 3 && snap_channel[5] + c < NUM_CHANNELS; c++) begin
+      length = int'(tag_field(snap_record[6], 8));
+      for (int c = 0; c < 3 && snap_channel[6] + c < NUM_CHANNELS; c++) begin
         int at;
-        at = record_base[snap_record[5]] + (snap_channel[5] + c) * length + snap_sample[5];
+        at = record_base[snap_record[6]] + (snap_channel[6] + c) * length + snap_sample[6];
         if (snap_words[c] !== {data[at + 1], data[at]}) begin
           if (errors < 20)
-            $display("record %0d snapshot channel %0d pair %0d: %08h want %08h", snap_record[5],
-                     snap_channel[5] + c, snap_sample[5], snap_words[c], {data[at + 1], data[at]});
+            $display("record %0d snapshot channel %0d pair %0d: %08h want %08h", snap_record[6],
+                     snap_channel[6] + c, snap_sample[6], snap_words[c], {data[at + 1], data[at]});
           errors++;
         end
         snap_checked++;

@@ -327,12 +327,12 @@ module tb_snapshot;
   always @(posedge clk_eth) if (packet_dropped) packets_dropped++;
 
   // -------------------------------------------------------------------------
-  // Record buffers stand-in, words five cycles after the index
+  // Record buffers stand-in, words six cycles after the index
   // -------------------------------------------------------------------------
   logic [15:0]      records [$];
   int               record_base = 0;
   int               record_length = 16;
-  logic [3:0][14:0] read_delay;
+  logic [4:0][14:0] read_delay;
   int               copy_record = 0;
 
   function automatic logic [15:0] sample(input int firing, input int channel, input int index);
@@ -341,12 +341,12 @@ module tb_snapshot;
   endfunction
 
   always @(posedge clk_img) begin
-    read_delay <= {read_delay[2:0], {record_index, record_group}};
+    read_delay <= {read_delay[3:0], {record_index, record_group}};
     for (int c = 0; c < 3; c++) begin
       int channel;
       int index;
-      channel = 3 * int'(read_delay[3][3:0]) + c;
-      index   = int'(read_delay[3][14:4]);
+      channel = 3 * int'(read_delay[4][3:0]) + c;
+      index   = int'(read_delay[4][14:4]);
       record_words[c] <= {sample(copy_record, channel, index + 1), sample(copy_record, channel, index)};
     end
   end
