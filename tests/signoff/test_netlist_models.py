@@ -96,3 +96,29 @@ def test_broken_model_is_caught(synthesized):
     models = [m for m in MODELS if m.name != "wide_muxes.sv"] + [CASES / "broken_wide_muxes.sv"]
     mismatches, _ = compare(folder, models, "broken")
     assert mismatches > 0
+
+
+# ---------------------------------------------------------------------------
+# Bidirectional pads
+# ---------------------------------------------------------------------------
+def compare_pad(folder, model, name):
+    build = folder / name
+    sources = [str(ROOT / "tb" / "ecp5" / "io_buffers.sv"), str(model), str(CASES / "pad_compare.sv")]
+    result = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                  "--timescale", "1ps/1ps", "-O1", "--build-jobs", str(min(os.cpu_count() or 1, 4)),
+                  "--Mdir", str(build), "-o", "compare", "--top-module", "pad_compare"] + sources)
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    result = run([str(build / "compare")])
+    match = re.search(r"COMPARE (\d+) mismatches in (\d+) samples", result.stdout)
+    assert match and int(match.group(2)) > 0, result.stdout[-2000:] + result.stderr[-2000:]
+    return int(match.group(1)), result.stdout
+
+
+def test_bidirectional_pad_matches_bb(tmp_path):
+    mismatches, output = compare_pad(tmp_path, ROOT / "tb" / "ecp5_netlist" / "TRELLIS_IO.sv", "good")
+    assert mismatches == 0, output[-2000:]
+
+
+def test_zero_delay_pad_is_caught(tmp_path):
+    mismatches, _ = compare_pad(tmp_path, CASES / "zero_delay_trellis_io.sv", "broken")
+    assert mismatches > 0
