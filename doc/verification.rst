@@ -428,11 +428,13 @@ copied for 32 channels is seen once.
 ``scripts/coverage.sh 90`` over the fifteen CI cases that passed on commit
 22ab6a3 and the two reset cases of ``make tb-release`` gave 95.1% of 5,392
 lines (``mdio_master.sv`` lowest at 48.7%). ``scripts/netlist_smoke.sh`` on
-the netlist of commit 94381d7, with the x36 mode added to the DP16KD model,
-runs one frame of ``ci_points`` in 119 s. The register protocol, ADC
-training, SRAM bus protocol and RGMII framing pass, and the image (309 of
-320 values) and gate results (46 of 64) differ from the model. The cause was
-not found.
+the netlist of commit ee502d8 passes all 16 checks of the first frame of
+``ci_points``, with every image value and gate result exact. Before the
+``TRELLIS_IO`` model took the ``BB`` delays, 313 of 320 image values and 47
+of 64 gate results were wrong, because the SRAM data pins of the netlist
+had no I/O cell delay (``runs/netlist-smoke.md``). The smoke test runs the
+netlist before the carry trim, since the ``CCU2C`` model does not cover the
+injected carry that the trim adds.
 
 5.1 Clock Crossings
 -------------------
@@ -641,7 +643,10 @@ synth_ecp5 writes. Cells instantiated by the RTL keep the models of
 ``tb/ecp5``. The cells that synthesis adds are modelled in
 ``tb/ecp5_netlist`` from their documented behaviour, and a model that meets
 a mode it does not cover (a registered multiplier, carry injection) stops
-the run. The LUT model gives X only where the table entries that an unknown
+the run. Synthesis turns every ``BB`` of the RTL, which are the SRAM data
+pins, into a BIDIR ``TRELLIS_IO``, so that model applies the 3.0 ns output
+and 1.25 ns input delays of the ``BB`` model (section 6.1) and the netlist
+meets the SRAM with the timing that the RTL simulation assumes. The LUT model gives X only where the table entries that an unknown
 input selects between differ, and ``+netlist_x_init`` starts every flop at X
 instead of its set or reset value, so the netlist can also be run four-state.
 
@@ -670,7 +675,10 @@ Test                            Content
                                 timings and a truncated report fail
 ``test_netlist_models.py``      every cell model matches the RTL it was
                                 synthesized from, and a model with an inverted
-                                multiplexer select is caught
+                                multiplexer select is caught; a BIDIR
+                                ``TRELLIS_IO`` matches ``BB`` at the pad and
+                                input every 100 ps, and a zero-delay one is
+                                caught
 ``test_pnr_report.py``          the routed case of ``tests/cases/hold`` meets
                                 setup and hold, its variant with the launch clock
                                 delayed through four LUTs fails on hold, and a

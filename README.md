@@ -101,6 +101,7 @@ claimed here. Targets are the specification's and have not been eased.
 | Register protocol model | 1,600,596 states, pass; three broken variants fail | `runs/murphi-reg.md` |
 | SRAM bank pipeline model with the select stage | all ten runs give their expected result, the two new bypass faults fail | `runs/murphi-sram.md` |
 | Four-state run after reset | no X or Z on 31 outputs, 111 pad drivers and `reconfig_n` from 9 to 39 µs in Icarus 13; six planted faults caught | `make xcheck`, `tests/unit/xcheck`, commit 9a5c430 |
+| Netlist smoke test | one frame of `ci_points` on the synth_ecp5 netlist of commit ee502d8: 320 image values and 64 gate results exact, 16 checks passed; the carry-trimmed netlist is not simulated | `scripts/netlist_smoke.sh`, `runs/netlist-smoke.md` |
 | Crossing check on the RTL | 312 crossing groups, no finding and no waiver; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
 | Edge clocks of both ADCs of a side in one bank (R1) | four CLKDIVF legal on four seeds | `runs/r1-adc-capture.md` |
 | ADC capture, out of context, 160 MHz | every ADC clock 208.3 MHz or more and img 159.1 or more on two seeds of commit 517ab35 (133) | `runs/ooc-adc.md` section 7 |
@@ -121,7 +122,6 @@ claimed here. Targets are the specification's and have not been eased.
 | Routing on more than one seed | 0 of 4 seeds; at 71.7% of the logic cells with the halves and SRAM regions, router2 reached 6,910 overused wires before diverging (run D) and held between 6,676 and 8,600 with its alternate weights (run E2) | as above; `runs/pnr-fifth-four-seeds.md` |
 | Crossing delays and hold on the routed design | not produced by the last runs; seed 4 of the first routed run met hold and every crossing bound | no seed routed |
 | SRAM controllers, out of context, 213 MHz | 166.0 and 164.9 MHz on two seeds, over the design's 160 MHz with 3% to spare and under the 213 MHz aim | two cones of seven LUTs inside a bank, into `decide_valid` and the registered kind flags; `runs/ooc-sram.md`, commit 8943a3c |
-| Netlist smoke test | the synthesized netlist of commit 94381d7 runs one frame of `ci_points` in 119 s: register protocol (208 requests), ADC SPI and training, SRAM bus protocol and RGMII framing pass, but the image has 309 of 320 values wrong and the gates 46 of 64 | cause not found, a cell model or a synthesis difference in the imaging path; `scripts/netlist_smoke.sh` with the x36 DP16KD model of commit faec71c |
 | Full-length runs at the stated rates | not run | |
 
 ## Known Issues
@@ -141,14 +141,10 @@ claimed here. Targets are the specification's and have not been eased.
   (`runs/pnr-third-floorplan.md`). The halves and SRAM parts legalise
   together on every seed and are the default of `flow/pnr.sh`. A heap
   placer capped at 65% density routed worse than the static placer.
-* The netlist smoke test had not built since the release checks were
-  written (shared cell models named twice, start-up parameters that a
-  netlist no longer has, a PDPW16KD model without the netlist's
-  parameters), and the DP16KD model lacked the x36 mode that synthesis uses
-  for 36-bit memories, which corrupted every register response. With those
-  fixed the netlist runs a frame, and the imaging path still differs from
-  the RTL: 309 of 320 image values and 46 of 64 gate results are wrong.
-  Whether a cell model or synthesis is at fault was not found.
+* The netlist smoke test simulates the netlist before the carry trim of
+  `flow/synth.sh`. The trimmed netlist has carry cells with an injected
+  carry, which the `CCU2C` model of `tb/ecp5_netlist` does not cover, so
+  the netlist that nextpnr is given has not been simulated.
 * The four-state run drives clocks and quiet pins only and checks 30 µs
   after the last reset release, so an unknown that arises only with host
   traffic, imaging or a later reset is not seen.
