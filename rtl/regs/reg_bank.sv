@@ -74,6 +74,33 @@ module reg_bank
   input  logic [NUM_STAGES-1:0][GEN_W-1:0]    active_generation
 );
 
+  // -------------------------------------------------------------------------
+  // Request entry
+  // -------------------------------------------------------------------------
+  // The request and the unit states that decide its status are registered
+  // here first, because they come from across the die. Both take the same
+  // cycle, so a request still meets every state change of the request
+  // before it.
+  logic                 request_q;
+  logic                 write_q;
+  logic [15:0]          address_q;
+  logic [31:0]          write_data_q;
+  logic                 sram_in_reset_q;
+  logic [NUM_ADCS-1:0]  adc_in_reset_q;
+  logic                 peak_sending_q;
+  logic [31:0]          snap_status_q;
+
+  always_ff @(posedge clk) begin
+    request_q       <= rb_request && !rst;
+    write_q         <= rb_write;
+    address_q       <= rb_address;
+    write_data_q    <= rb_write_data;
+    sram_in_reset_q <= sram_in_reset;
+    adc_in_reset_q  <= adc_in_reset;
+    peak_sending_q  <= peak_sending;
+    snap_status_q   <= snap_status;
+  end
+
   localparam int TIMER_W = $clog2(TARGET_TIMEOUT + 1);
 
   // -------------------------------------------------------------------------
@@ -228,15 +255,15 @@ module reg_bank
 
   logic [4:0] tap_index;
 
-  assign request_shadow = shadow_index(rb_address);
-  assign tap_index      = rb_address[4:0] + 5'd16;
-  assign is_commit      = rb_write && rb_address == REG_COMMIT;
+  assign request_shadow = shadow_index(address_q);
+  assign tap_index      = address_q[4:0] + 5'd16;
+  assign is_commit      = write_q && address_q == REG_COMMIT;
   assign commit_accept  = is_commit && !commit_active && stages_switched;
 
   always_comb begin
     direct_read   = '0;
     direct_status = RB_OK;
-    case (rb_address)
+    case (address_q)
       REG_ID:             direct_read = ID_VALUE;
       REG_VERSION:        direct_read = VERSION_VALUE;
       REG_STATUS:         direct_read = {18'd0, geometry_valid,
@@ -252,9 +279,9 @@ module reg_bank
       REG_FRAMES:         direct_read = frames_to_run;
       REG_PEAK_CONTROL: begin
         direct_read = '0;
-        if (sram_in_reset)
+        if (sram_in_reset_q)
           direct_status = RB_IN_RESET;
-        else if (rb_write && rb_write_data[1] && peak_sending)
+        else if (write_q && write_data_q[1] && peak_sending_q)
           direct_status = RB_BUSY;
       end
       REG_PEAK_COUNTS:    direct_read = peak_counts;
@@ -265,20 +292,20 @@ module reg_bank
       REG_ADC_LOSSES:     direct_read = adc_losses;
       REG_ADC_SPI:        direct_read = adc_spi_read_data;
       REG_SNAP_CONTROL: begin
-        direct_read = snap_status;
-        if (sram_in_reset)
+        direct_read = snap_status_q;
+        if (sram_in_reset_q)
           direct_status = RB_IN_RESET;
-        else if (rb_write && ((rb_write_data[0] && snap_status[1:0] != 2'd0) ||
-                              ((rb_write_data[1] || rb_write_data[2] || rb_write_data[3]) &&
-                               snap_status[1:0] != 2'd3) ||
-                              (rb_write_data[3] && (rb_write_data[31:16] >= snap_status[31:16] ||
-                                                    snap_status[5]))))
+        else if (write_q && ((write_data_q[0] && snap_status_q[1:0] != 2'd0) ||
+                              ((write_data_q[1] || write_data_q[2] || write_data_q[3]) &&
+                               snap_status_q[1:0] != 2'd3) ||
+                              (write_data_q[3] && (write_data_q[31:16] >= snap_status_q[31:16] ||
+                                                    snap_status_q[5]))))
           direct_status = RB_BUSY;
       end
       default: begin
-        if (rb_address >= REG_ADC_TAPS && rb_address < REG_ADC_TAPS + 16'(NUM_CHANNELS)) begin
+        if (address_q >= REG_ADC_TAPS && address_q < REG_ADC_TAPS + 16'(NUM_CHANNELS)) begin
           direct_read = 32'(adc_taps[tap_index]);
-          if (adc_in_reset[tap_index[4:3]]) direct_status = RB_IN_RESET;
+          if (adc_in_reset_q[tap_index[4:3]]) direct_status = RB_IN_RESET;
         end else begin
           direct_status = RB_UNMAPPED;
         end
@@ -286,8 +313,8 @@ module reg_bank
     endcase
 
     // Read-only registers refuse writes
-    if (rb_write) begin
-      case (rb_address)
+    if (write_q) begin
+      case (address_q)
         REG_CONTROL, REG_COMMIT, REG_FRAMES, REG_PEAK_CONTROL, REG_ADC_CONTROL,
         REG_ADC_SPI, REG_SNAP_CONTROL: ;
         default: if (direct_status == RB_OK) direct_status = RB_UNMAPPED;
@@ -308,8 +335,8 @@ module reg_bank
 
   assign a_index = initializing ? init_index : request_shadow[8:0];
   assign a_write = initializing ? init_address[16]
-                                : (rb_request && rb_write && request_shadow[9] && !shadow_locked);
-  assign a_data  = initializing ? shadow_default(init_address[15:0]) : rb_write_data;
+                                : (request_q && write_q && request_shadow[9] && !shadow_locked);
+  assign a_data  = initializing ? shadow_default(init_address[15:0]) : write_data_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -339,36 +366,36 @@ module reg_bank
       adc_spi_write   <= 1'b0;
       snap_write      <= 1'b0;
 
-      if (rb_request) begin
+      if (request_q) begin
         answer_pending  <= 1'b1;
-        answer_from_ram <= request_shadow[9] && !rb_write;
-        answer_direct   <= rb_write ? '0 : direct_read;
+        answer_from_ram <= request_shadow[9] && !write_q;
+        answer_direct   <= write_q ? '0 : direct_read;
         if (initializing)
           answer_status <= RB_IN_RESET;
         else if (request_shadow[9])
-          answer_status <= (rb_write && shadow_locked) ? RB_BUSY : RB_OK;
+          answer_status <= (write_q && shadow_locked) ? RB_BUSY : RB_OK;
         else
           answer_status <= direct_status;
 
-        if (!initializing && rb_write && direct_status == RB_OK) begin
-          case (rb_address)
+        if (!initializing && write_q && direct_status == RB_OK) begin
+          case (address_q)
             REG_CONTROL: begin
-              control_run       <= rb_write_data[0];
-              peak_fold_flagged <= rb_write_data[1];
+              control_run       <= write_data_q[0];
+              peak_fold_flagged <= write_data_q[1];
             end
-            REG_FRAMES:       frames_to_run   <= rb_write_data;
+            REG_FRAMES:       frames_to_run   <= write_data_q;
             REG_PEAK_CONTROL: begin
-              peak_scan_start <= rb_write_data[0];
-              peak_send       <= rb_write_data[1];
+              peak_scan_start <= write_data_q[0];
+              peak_send       <= write_data_q[1];
             end
-            REG_ADC_CONTROL:  adc_retrain     <= rb_write_data[NUM_ADCS-1:0];
+            REG_ADC_CONTROL:  adc_retrain     <= write_data_q[NUM_ADCS-1:0];
             REG_ADC_SPI: begin
               adc_spi_write <= 1'b1;
-              adc_spi_data  <= rb_write_data;
+              adc_spi_data  <= write_data_q;
             end
             REG_SNAP_CONTROL: begin
               snap_write   <= 1'b1;
-              snap_control <= rb_write_data;
+              snap_control <= write_data_q;
             end
             default: ;
           endcase
@@ -434,10 +461,10 @@ module reg_bank
 
       case (commit_state)
         C_IDLE: begin
-          if (rb_request && !initializing && !rst_img && is_commit) begin
+          if (request_q && !initializing && !rst_img && is_commit) begin
             if (commit_accept) begin
               pending_generation <= applied_generation + 1'b1;
-              pending_frame      <= rb_write_data;
+              pending_frame      <= write_data_q;
               commit_code        <= COMMIT_PENDING;
               commit_state       <= C_BEGIN;
             end else begin
