@@ -554,6 +554,11 @@ class Netlist:
             if clock_port not in conn:
                 continue
             inputs = [b for p, bits in conn.items() if re.match(f"^({input_ports})\\d*$", p) for b in bits]
+            # A port whose write enable is tied low never writes, so it
+            # launches nothing (the read port of a dual-clock FIFO)
+            write_enable = conn.get(f"WE{side}", [])
+            if side in ("A", "B") and write_enable and all(b == "0" for b in write_enable):
+                continue
             if side in ("A", "B", "W"):
                 storage = self._storage(name, side, (conn[clock_port][0], 1), name)
                 self._capture(storage, "data", inputs)
@@ -952,9 +957,15 @@ def find_fifos(netlist, raw):
     for source in netlist.sources:
         if source.kind != "storage" or source.prefix in fifos:
             continue
+        # A block RAM that synthesis mapped from a memory is named after the
+        # memory and its slice (storage.0.0), below the module's instance
+        owner = source.prefix
+        if re.search(r"\.\d+$", owner):
+            owner = split_name(split_name(owner)[0])[0]
+        owner = owning_instance(owner)
         for (sync, launch_domain, capture_domain), bits in pointer_buses.items():
             if (launch_domain == source.domain and len(bits) > 1
-                    and within(sync, owning_instance(source.prefix))):
+                    and within(sync, owner)):
                 entry = fifos.setdefault(source.prefix, dict(module=source.module, read=set(), write=set()))
                 entry["write"].add(source.domain)
                 entry["read"].add(capture_domain)

@@ -148,6 +148,24 @@ def test_synthesized_unsynchronized_is_reported(cdc_report, tmp_path):
     assert report.kinds("count_a", "b_count") == {"unsynchronized"}
 
 
+def test_synthesized_block_ram_fifo_passes(cdc_report, tmp_path):
+    netlist = synthesize("memory_fifo", ["memory_fifo.sv", "../../../rtl/eth/ram_fifo.sv"],
+                         tmp_path / "memory_fifo.json")
+    cells = json.loads(netlist.read_text())["modules"]["memory_fifo"]["cells"].values()
+    assert any(cell["type"] == "DP16KD" for cell in cells)
+    report = cdc_report("memory_fifo", netlist=netlist)
+    assert report.returncode == 0, report.output
+    assert "fifo_storage" in report.markdown
+
+
+def test_synthesized_block_ram_without_pointer_synchronizer_is_reported(cdc_report, tmp_path):
+    netlist = synthesize("memory_unsynchronized", ["memory_fifo.sv"], tmp_path / "memory_unsynchronized.json")
+    report = cdc_report("memory_unsynchronized", netlist=netlist)
+    assert report.returncode == 1
+    assert "unsynchronized" in report.markdown
+
+
 def test_cases_folder_holds_every_case():
-    for name in ("two_flop", "fifo", "block_fifo", "handshake", "held_bus", "unsynchronized", "comb_before_sync", "routed"):
+    for name in ("two_flop", "fifo", "block_fifo", "handshake", "held_bus", "unsynchronized", "comb_before_sync", "routed",
+                 "memory_fifo"):
         assert (CASES / f"{name}.sv").exists()
