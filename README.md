@@ -56,7 +56,7 @@ These run outside CI. Every result is rebuilt from committed files.
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | synthesis and nextpnr on seeds 1 to 4 side by side, crossing delays of every routed seed, placement picture and bitstream of the committed seed, summary with hold and the worst endpoint groups; `WFD_FLOORPLAN` names the floorplan parts to apply (`sram,halves` by default) and `PNR_HEATMAP=1` writes router2's congestion maps, which `scripts/congestion_summary.py` sums by unit |
+| `make pnr` | synthesis and nextpnr on seeds 1 to 4 side by side, crossing delays of every routed seed, placement picture and bitstream of the committed seed, summary with hold and the worst endpoint groups; `WFD_FLOORPLAN` names the floorplan parts to apply (`sram,halves,pinned` by default), `ROUTER` the router (router1 by default) and `PNR_HEATMAP=1` writes router2's congestion maps, which `scripts/congestion_summary.py` sums by unit |
 | `make sizes` | hierarchical synthesis and a table of logic cells, LUT RAM, flip-flops and blocks per unit |
 | `make model` | both Murphi models and their planted faults (needs the `rumur` package) |
 | `make model-fullsize` | the full-size model run, sensitivity and resolution |
@@ -68,11 +68,10 @@ These run outside CI. Every result is rebuilt from committed files.
 
 The figures below come from the runs named in each row, and each run
 record names the commit it ran on. The rows that name a `make` target of
-CI come from `.ci/run` on clean clones of commits 1caae48 and e87d559,
-which passed every stage that they reached (lint, model and sign-off tests,
-unit testbenches, crossing check, synthesis) before this landing. Their
-top-level testbench and planted-fault stages had not finished and are not
-claimed here. Targets are the specification's and have not been eased.
+CI come from `.ci/run` on a clean clone of commit ee502d8, which passed
+every stage, the 16 top-level cases and the planted faults included. The
+later commits were checked with the unit testbenches and CI cases named in
+their messages. Targets are the specification's and have not been eased.
 
 ### Met
 
@@ -109,7 +108,9 @@ claimed here. Targets are the specification's and have not been eased.
 | Delay-and-sum with records, out of context | 137.7 and 135.5 MHz against 133 MHz, record-channel congestion halved | `runs/ooc-das.md` |
 | Envelope, out of context | 173.9 and 170.9 MHz against 133 MHz | `runs/ooc-das.md` |
 | Path-delay generator, out of context | 149.9 and 147.5 MHz against 133 MHz with two column slots per lane | `runs/ooc-pdg.md` section 6 |
-| Hold on the full design | no violation in nextpnr's post-route hold analysis on the one routed seed | `runs/pnr-first-routed.md`, commit fd8b455 |
+| Routing of the full design | seeds 1, 2 and 3 of 4 routed with the record RAMs and multipliers pinned and router1 (66 to 78 minutes of routing each); seed 4 stopped unrouted | `make pnr` on commit 69c097c, `runs/pnr-sixth-pinned.md` |
+| Hold on the full design | no violation in nextpnr's post-route hold analysis on seeds 1, 2 and 3 | as above |
+| Crossing delays on the routed design | 138 bounded crossing groups within their bounds on seeds 1, 2 and 3 | `scripts/cdc_delays.py` of commit eee4135 on the reports of that run |
 | Pin plan | every pin and standard checked against the device database | `make pins` |
 | Planted faults | 3 of 3 caught after an unfaulted baseline passed (fault 2 follows its line, rewritten by the bank's select stage); 1 further row listed as equivalent | `make faults` |
 | Sensitivity and resolution (model only) | 1 mm hole 59.1 dB; −6 dB widths 0.58 mm lateral, 0.97 mm axial | `runs/model-fullsize.md` |
@@ -118,29 +119,39 @@ claimed here. Targets are the specification's and have not been eased.
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Every clock met on the committed seed and one other | no seed of the last eight runs routed; best routed figures remain those of the first routed run (img 70.4 MHz against 100, sram 105.1 against 160, eth 95.5 against 125) | routing congestion in the imaging core (trackers, record channels, delay-and-sum sides); `runs/pnr-fifth-four-seeds.md`, commit 517ab35 |
-| Routing on more than one seed | 0 of 4 seeds; at 71.7% of the logic cells with the halves and SRAM regions, router2 reached 6,910 overused wires before diverging (run D) and held between 6,676 and 8,600 with its alternate weights (run E2) | as above; `runs/pnr-fifth-four-seeds.md` |
-| Crossing delays and hold on the routed design | not produced by the last runs; seed 4 of the first routed run met hold and every crossing bound | no seed routed |
+| Every clock met on the committed seed and one other | img 65.2, 72.8 and 68.5 MHz against 100; sram 119.2, 107.2 and 123.6 against 160; eth 124.0, 101.2 and 114.0 against 125 on seeds 1, 2 and 3 (committed seed now 3); every ADC clock, eth_rxc and ref_clk met | control paths across the die, not the imaging datapath: the register bank's decode (fixed after the run in commit 4724f89, not yet placed and routed), the image FIFO write enable, the peak-hold fold and converter controls for img; the snapshot and peak-hold merge handshakes and port entry registers for sram; the flash port's busy logic for eth; `make pnr` on commit 69c097c, `runs/pnr-sixth-pinned.md` |
+| Routing of seed 4 | stopped after 2 hours with 114,569 arcs left; router2 diverged on every placement tried | router1 slowed to minutes per 1,000 arcs from the start on this placement, as on seed 2 of a routing-only trial |
 | SRAM controllers, out of context, 213 MHz | 166.0 and 164.9 MHz on two seeds, over the design's 160 MHz with 3% to spare and under the 213 MHz aim | two cones of seven LUTs inside a bank, into `decide_valid` and the registered kind flags; `runs/ooc-sram.md`, commit 8943a3c |
 | Full-length runs at the stated rates | not run | |
 
 ## Known Issues
 
-* Timing is not met on the full design and no seed has routed since the
-  first routed run (`runs/pnr-fifth-four-seeds.md`). Carry trim, the
-  two-slot path-delay generator and block RAM moves brought the design to
-  71.7% of the logic cells (59,998 on commit 517ab35, from 68,425), and
-  the halves and SRAM regions cut the placed wire length by about a sixth,
-  but router2 still leaves 6,700 to 8,600 overused wires in the imaging
-  core, where the trackers, the record channels and both delay-and-sum
-  sides meet. The 1/8-sample quantum, the ADC word FIFOs in block RAM and
-  a pipelined `read_pair` are not built. No routed frequency, hold,
-  endpoint group or crossing delay of the current design exists.
+* Timing is not met on the full design. With the record RAMs and
+  interpolation multipliers pinned across the four block RAM rows and
+  router1, seeds 1, 2 and 3 of `make pnr` on commit 69c097c routed, met
+  hold and kept every crossing within its bound, but img reached at best
+  72.8 MHz against 100, sram 123.6 against 160 and eth 124.0 against 125
+  (`runs/pnr-sixth-pinned.md`). The worst paths are control paths that
+  cross the die (register bank, image FIFO write enable, peak-hold fold,
+  SRAM merge handshakes and port entry, flash port). The register bank fix
+  of commit 4724f89 has not been placed and routed. Router2 diverged on
+  every placement of the full design, and router1 stalled on seed 4 of the
+  run, which was stopped unrouted; seed 3 is now the committed seed.
+* `make pnr` takes about 20 minutes of placement and 70 to 100 minutes of
+  routing a seed, so a full run with four seeds side by side takes close to
+  two hours on the 15-core machine, and a stalled seed runs to the 4-hour
+  limit unless stopped.
 * Placement regions for the ADCs, the Ethernet port, the frame path and the
   record groups stop legalisation with both placers of nextpnr 0.11.1
-  (`runs/pnr-third-floorplan.md`). The halves and SRAM parts legalise
-  together on every seed and are the default of `flow/pnr.sh`. A heap
-  placer capped at 65% density routed worse than the static placer.
+  (`runs/pnr-third-floorplan.md`). The halves and SRAM regions legalise
+  on every seed, and the record RAMs and multipliers are bound to sites
+  rather than held in regions; these three parts are the default of
+  `flow/pnr.sh`. A heap placer capped at 65% density routed worse than the
+  static placer. The pinned sites were chosen once, by hand, and only this
+  layout was tried.
+* The split place-then-route runs of `runs/pnr-sixth-pinned.md` lost the
+  PLL-derived clock constraints, so their routers were not timing-driven
+  at the real targets and their frequencies are not sign-off figures.
 * The netlist smoke test simulates the netlist before the carry trim of
   `flow/synth.sh`. The trimmed netlist has carry cells with an injected
   carry, which the `CCU2C` model of `tb/ecp5_netlist` does not cover, so
