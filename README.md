@@ -68,10 +68,9 @@ These run outside CI. Every result is rebuilt from committed files.
 
 The figures below come from the runs named in each row, and each run
 record names the commit it ran on. The rows that name a `make` target of
-CI come from `.ci/run` on a clean clone of commit ee502d8, which passed
-every stage, the 16 top-level cases and the planted faults included. The
-later commits were checked with the unit testbenches and CI cases named in
-their messages. Targets are the specification's and have not been eased.
+CI come from `.ci/run` on clean clones of commits ee502d8 and f6348f5,
+which passed every stage, the 16 top-level cases and the planted faults
+included; the commit after f6348f5 changes the review table only. Targets are the specification's and have not been eased.
 
 ### Met
 
@@ -156,6 +155,9 @@ their messages. Targets are the specification's and have not been eased.
   `flow/synth.sh`. The trimmed netlist has carry cells with an injected
   carry, which the `CCU2C` model of `tb/ecp5_netlist` does not cover, so
   the netlist that nextpnr is given has not been simulated.
+* CI takes about an hour against the 20 minutes aimed at (62 minutes on
+  a clean clone of f6348f5), most of it in the planted-fault stage, which
+  builds and runs the top-level testbench once for each fault.
 * The four-state run drives clocks and quiet pins only and checks 30 µs
   after the last reset release, so an unknown that arises only with host
   traffic, imaging or a later reset is not seen.
