@@ -157,7 +157,7 @@ included; the commit after f6348f5 changes the review table only. Targets are th
   the netlist that nextpnr is given has not been simulated.
 * CI takes about an hour against the 20 minutes aimed at (62 minutes on
   a clean clone of f6348f5), most of it in the planted-fault stage, which
-  builds and runs the top-level testbench once for each fault.
+  builds and runs the top-level testbench for each fault that it catches.
 * The four-state run drives clocks and quiet pins only and checks 30 µs
   after the last reset release, so an unknown that arises only with host
   traffic, imaging or a later reset is not seen.
