@@ -326,10 +326,55 @@ module reg_bank
   end
 
   // -------------------------------------------------------------------------
+  // Access decision
+  // -------------------------------------------------------------------------
+  // The status, read word and write target are registered before they are
+  // used, because the status decode is the deepest cone of img. The shadow
+  // RAM and the commit sequence still act on the entry stage, so the answer
+  // leaves one cycle later and nothing else moves.
+  localparam int T_CONTROL      = 0;
+  localparam int T_FRAMES       = 1;
+  localparam int T_PEAK_CONTROL = 2;
+  localparam int T_ADC_CONTROL  = 3;
+  localparam int T_ADC_SPI      = 4;
+  localparam int T_SNAP_CONTROL = 5;
+
+  logic        decided;
+  logic        decided_apply;
+  logic [5:0]  decided_target;
+  logic        decided_from_ram;
+  logic [31:0] decided_read;
+  logic [1:0]  decided_status;
+  logic [31:0] decided_data;
+
+  always_ff @(posedge clk) begin
+    decided          <= request_q && !rst;
+    decided_apply    <= !initializing && write_q && direct_status == RB_OK;
+    decided_from_ram <= request_shadow[9] && !write_q;
+    decided_read     <= write_q ? '0 : direct_read;
+    decided_data     <= write_data_q;
+
+    decided_target[T_CONTROL]      <= address_q == REG_CONTROL;
+    decided_target[T_FRAMES]       <= address_q == REG_FRAMES;
+    decided_target[T_PEAK_CONTROL] <= address_q == REG_PEAK_CONTROL;
+    decided_target[T_ADC_CONTROL]  <= address_q == REG_ADC_CONTROL;
+    decided_target[T_ADC_SPI]      <= address_q == REG_ADC_SPI;
+    decided_target[T_SNAP_CONTROL] <= address_q == REG_SNAP_CONTROL;
+
+    if (initializing)
+      decided_status <= RB_IN_RESET;
+    else if (request_shadow[9])
+      decided_status <= (write_q && shadow_locked) ? RB_BUSY : RB_OK;
+    else
+      decided_status <= direct_status;
+  end
+
+  // -------------------------------------------------------------------------
   // Access answer
   // -------------------------------------------------------------------------
   logic        answer_from_ram;
   logic [31:0] answer_direct;
+  logic [31:0] answer_ram;
   logic [1:0]  answer_status;
   logic        answer_pending;
 
@@ -343,6 +388,7 @@ module reg_bank
       answer_pending    <= 1'b0;
       answer_from_ram   <= 1'b0;
       answer_direct     <= '0;
+      answer_ram        <= '0;
       answer_status     <= RB_OK;
       rb_answer         <= 1'b0;
       rb_read_data      <= '0;
@@ -366,45 +412,38 @@ module reg_bank
       adc_spi_write   <= 1'b0;
       snap_write      <= 1'b0;
 
-      if (request_q) begin
+      if (decided) begin
         answer_pending  <= 1'b1;
-        answer_from_ram <= request_shadow[9] && !write_q;
-        answer_direct   <= write_q ? '0 : direct_read;
-        if (initializing)
-          answer_status <= RB_IN_RESET;
-        else if (request_shadow[9])
-          answer_status <= (write_q && shadow_locked) ? RB_BUSY : RB_OK;
-        else
-          answer_status <= direct_status;
+        answer_from_ram <= decided_from_ram;
+        answer_direct   <= decided_read;
+        answer_ram      <= a_read;
+        answer_status   <= decided_status;
 
-        if (!initializing && write_q && direct_status == RB_OK) begin
-          case (address_q)
-            REG_CONTROL: begin
-              control_run       <= write_data_q[0];
-              peak_fold_flagged <= write_data_q[1];
-            end
-            REG_FRAMES:       frames_to_run   <= write_data_q;
-            REG_PEAK_CONTROL: begin
-              peak_scan_start <= write_data_q[0];
-              peak_send       <= write_data_q[1];
-            end
-            REG_ADC_CONTROL:  adc_retrain     <= write_data_q[NUM_ADCS-1:0];
-            REG_ADC_SPI: begin
-              adc_spi_write <= 1'b1;
-              adc_spi_data  <= write_data_q;
-            end
-            REG_SNAP_CONTROL: begin
-              snap_write   <= 1'b1;
-              snap_control <= write_data_q;
-            end
-            default: ;
-          endcase
+        if (decided_apply) begin
+          if (decided_target[T_CONTROL]) begin
+            control_run       <= decided_data[0];
+            peak_fold_flagged <= decided_data[1];
+          end
+          if (decided_target[T_FRAMES]) frames_to_run <= decided_data;
+          if (decided_target[T_PEAK_CONTROL]) begin
+            peak_scan_start <= decided_data[0];
+            peak_send       <= decided_data[1];
+          end
+          if (decided_target[T_ADC_CONTROL]) adc_retrain <= decided_data[NUM_ADCS-1:0];
+          if (decided_target[T_ADC_SPI]) begin
+            adc_spi_write <= 1'b1;
+            adc_spi_data  <= decided_data;
+          end
+          if (decided_target[T_SNAP_CONTROL]) begin
+            snap_write   <= 1'b1;
+            snap_control <= decided_data;
+          end
         end
       end
 
       if (answer_pending) begin
         rb_answer    <= 1'b1;
-        rb_read_data <= (answer_status != RB_OK) ? '0 : (answer_from_ram ? a_read : answer_direct);
+        rb_read_data <= (answer_status != RB_OK) ? '0 : (answer_from_ram ? answer_ram : answer_direct);
         rb_status    <= answer_status;
       end
     end

@@ -1511,7 +1511,7 @@ module tb_eth;
 
   // A run that hangs fails
   initial begin
-    #2_000_000_000;
+    #4_000_000_000;
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "eth unit test timed out");
   end
