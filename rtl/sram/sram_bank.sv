@@ -422,7 +422,6 @@ module sram_bank #(
   logic        grant_acc_write;
   logic        grant_acc_read;
   logic        grant_snap;
-  logic        any_grant;
   logic        acc_writes_pending;
   logic        peak_writes_pending;
 
@@ -526,7 +525,6 @@ module sram_bank #(
   assign op_take   = op_other || op_acc;
   assign op_writes = op_write_next;
 
-  assign any_grant  = grant_readout || grant_peak || grant_frame || op_acc;
   assign grant_snap = free && !higher && !acc_ready && snap_ready_now;
 
   // -------------------------------------------------------------------------
@@ -542,7 +540,10 @@ module sram_bank #(
       snap_taken          <= 1'b0;
       peak_taken          <= 1'b0;
     end else begin
-      decide_valid        <= reserved_next || any_grant || grant_snap;
+      // The OR of the grants, written flat so that free and the candidates
+      // meet only once
+      decide_valid        <= reserved_next ||
+                             (free && (higher || acc_ready || snap_ready_now));
       decide_write        <= reserved_next || grant_acc_write || (grant_snap && snap_writes);
       decide_reserve      <= grant_peak || grant_acc_read;
       decide_acc_pending  <= reserved_next ? !reserve_peak[WRITE_OFFSET-1] : op_acc;

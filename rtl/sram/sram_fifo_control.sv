@@ -69,18 +69,27 @@ module sram_fifo_control #(
   // depth in reset, so the port takes a word in the first cycle after its
   // reset ends, and the reset masks it before that.
   assign wr_accept  = wr_valid && wr_ready;
-  assign wr_ready   = (wr_free > (ADDR_WIDTH + 1)'(1)) && !wr_rst;
+  // The compare is a register of its own, written with the same count as
+  // wr_free, so the ready is one LUT over flops.
+  logic                wr_room;
+  logic [ADDR_WIDTH:0] wr_free_next;
+
+  assign wr_ready   = wr_room && !wr_rst;
   assign wr_address = wr_bin[ADDR_WIDTH-1:0];
+
+  assign wr_free_next = (rd_bin_at_wr - wr_bin) ^ (ADDR_WIDTH + 1)'(DEPTH);
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
       rd_fold_at_wr <= '0;
       rd_bin_at_wr  <= '0;
       wr_free       <= (ADDR_WIDTH + 1)'(DEPTH);
+      wr_room       <= 1'b1;
     end else begin
       rd_fold_at_wr <= gray_fold(rd_gray_at_wr);
       rd_bin_at_wr  <= fold_to_binary(rd_fold_at_wr);
-      wr_free       <= (rd_bin_at_wr - wr_bin) ^ (ADDR_WIDTH + 1)'(DEPTH);
+      wr_free       <= wr_free_next;
+      wr_room       <= wr_free_next > (ADDR_WIDTH + 1)'(1);
     end
   end
 
@@ -108,6 +117,9 @@ module sram_fifo_control #(
   // registers only: the words in use, and both possible pointer compares.
   // out_valid is a register too, written with the count after this cycle.
   logic       ram_has_word;
+  logic       word_at_rd;
+  logic       word_at_rd_plus;
+  logic       read_before;
   logic [1:0] in_flight;
   logic [2:0] out_count;
   logic [2:0] in_use;
@@ -115,7 +127,13 @@ module sram_fifo_control #(
   sync_bit #(.WIDTH(ADDR_WIDTH + 1)) u_wr_sync (
     .clk (rd_clk), .rst (rd_rst), .d (wr_gray), .q (wr_gray_at_rd));
 
-  assign ram_read    = ram_has_word && (in_use < 3'd4);
+  // The pointer compares are registered on their own, against the read
+  // pointer and the one after it, and the read of the cycle before picks
+  // between them, so the fetch decision is one LUT over flops and no
+  // compare waits on it. ram_has_word compares the write pointer of the
+  // cycle before with the read pointer now, as a register did before.
+  assign ram_has_word = read_before ? word_at_rd_plus : word_at_rd;
+  assign ram_read    = ram_has_word && !in_use[2];
   assign ram_address = rd_bin[ADDR_WIDTH-1:0];
   assign arriving    = in_flight[1];
 
@@ -123,7 +141,9 @@ module sram_fifo_control #(
     if (rd_rst) begin
       wr_fold_at_rd <= '0;
       wr_bin_at_rd  <= '0;
-      ram_has_word  <= 1'b0;
+      word_at_rd      <= 1'b0;
+      word_at_rd_plus <= 1'b0;
+      read_before     <= 1'b0;
       rd_bin        <= '0;
       rd_gray       <= '0;
       rd_bin_plus   <= (ADDR_WIDTH + 1)'(1);
@@ -135,7 +155,9 @@ module sram_fifo_control #(
     end else begin
       wr_fold_at_rd <= gray_fold(wr_gray_at_rd);
       wr_bin_at_rd  <= fold_to_binary(wr_fold_at_rd);
-      ram_has_word  <= ram_read ? (wr_bin_at_rd != rd_bin_plus) : (wr_bin_at_rd != rd_bin);
+      word_at_rd      <= wr_bin_at_rd != rd_bin;
+      word_at_rd_plus <= wr_bin_at_rd != rd_bin_plus;
+      read_before     <= ram_read;
       if (ram_read) begin
         rd_bin       <= rd_bin_plus;
         rd_gray      <= rd_gray_plus;

@@ -31,7 +31,7 @@ module sram_frame_reader (
   localparam int QUEUE_DEPTH = 8;
 
   logic             busy;
-  logic [1:0]       merge_bank;
+  logic [2:0]       merge_turn;
   logic [14:0]      merged;
   logic [14:0]      pixels_less_one;
   logic             merge_take;
@@ -40,6 +40,7 @@ module sram_frame_reader (
   logic [2:0][2:0]                   queue_write;
   logic [2:0][2:0]                   queue_read;
   logic [2:0][3:0]                   queue_count;
+  logic [2:0]                        queue_has;
   logic [2:0][35:0]                  queue_head;
 
   // -------------------------------------------------------------------------
@@ -75,14 +76,18 @@ module sram_frame_reader (
       queue_write  <= '0;
       queue_read   <= '0;
       queue_count  <= '0;
+      queue_has    <= '0;
       frame_credit <= '0;
     end else begin
       for (int b = 0; b < 3; b++) begin
-        logic pop;
-        pop = merge_take && (merge_bank == 2'(b));
+        logic       pop;
+        logic [3:0] count_next;
+        pop        = merge_take && merge_turn[b];
+        count_next = queue_count[b] + 4'(data_valid[b]) - 4'(pop);
         if (data_valid[b]) queue_write[b] <= queue_write[b] + 1'b1;
         if (pop)           queue_read[b]  <= queue_read[b] + 1'b1;
-        queue_count[b]  <= queue_count[b] + 4'(data_valid[b]) - 4'(pop);
+        queue_count[b]  <= count_next;
+        queue_has[b]    <= count_next != '0;
         frame_credit[b] <= pop;
       end
     end
@@ -95,7 +100,9 @@ module sram_frame_reader (
   // comes from a flop, and each queue's head waits in a register. One word
   // in two cycles is far above what a frame read needs, and it lets the
   // last-word compare be a register, since merged never changes in two
-  // cycles running.
+  // cycles running. The bank turn is one-hot and each queue keeps a
+  // registered flag for a word present, so the take waits on no count
+  // compare or bank decode.
   logic take_next;
   logic merge_last;
 
@@ -104,20 +111,21 @@ module sram_frame_reader (
   always_ff @(posedge clk) begin
     if (rst_q) begin
       busy         <= 1'b0;
+      merge_turn   <= 3'b001;
       take_next    <= 1'b0;
       out_valid    <= 1'b0;
       reader_error <= 1'b0;
     end else begin
-      take_next <= busy && !take_next && (queue_count[merge_bank] != '0) &&
+      take_next <= busy && !take_next && |(merge_turn & queue_has) &&
                    (!out_valid || out_ready);
 
       if (start) begin
         if (busy) reader_error <= 1'b1;
         busy       <= (start_pixels != '0);
-        merge_bank <= '0;
+        merge_turn <= 3'b001;
         merged     <= '0;
       end else if (merge_take) begin
-        merge_bank <= (merge_bank == 2'd2) ? 2'd0 : merge_bank + 1'b1;
+        merge_turn <= {merge_turn[1:0], merge_turn[2]};
         merged     <= merged + 1'b1;
         if (merge_last) busy <= 1'b0;
       end
@@ -126,7 +134,9 @@ module sram_frame_reader (
 
       if (merge_take) begin
         out_valid <= 1'b1;
-        out_data  <= queue_head[merge_bank];
+        out_data  <= ({36{merge_turn[0]}} & queue_head[0]) |
+                     ({36{merge_turn[1]}} & queue_head[1]) |
+                     ({36{merge_turn[2]}} & queue_head[2]);
       end else if (out_ready) begin
         out_valid <= 1'b0;
       end

@@ -110,6 +110,19 @@ module sram_peak
     end
   end
 
+  // Bank and word are used in F_FOLD only, which is always entered from
+  // F_IDLE, so they are cleared in every other state. Their enables then
+  // take the pixel's valid, the link reset and the bank alone.
+  always_ff @(posedge clk_img) begin
+    if (fold_state != F_FOLD) begin
+      fold_bank <= '0;
+      fold_word <= '0;
+    end else if (amp_valid && !link_rst_img) begin
+      fold_bank <= (fold_bank == 2'd2) ? 2'd0 : fold_bank + 1'b1;
+      if (fold_bank == 2'd2) fold_word <= fold_word + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_img) begin
     fold_finished  <= 1'b0;
     fold_abandoned <= 1'b0;
@@ -117,8 +130,6 @@ module sram_peak
 
     if (rst_img) begin
       fold_state       <= F_IDLE;
-      fold_bank        <= '0;
-      fold_word        <= '0;
       fold_first       <= 1'b0;
       fold_counted     <= 1'b0;
       fold_gen         <= '0;
@@ -133,8 +144,6 @@ module sram_peak
       case (fold_state)
         F_IDLE: begin
           if (fold_start && fold_enable) begin
-            fold_bank        <= '0;
-            fold_word        <= '0;
             fold_first       <= first_pending || scan_start;
             fold_counted     <= fold_flagged;
             fold_gen         <= fold_generation;
@@ -153,8 +162,6 @@ module sram_peak
             fold_state     <= fold_state_t'(amp_valid && amp_last ? F_IDLE : F_SKIP);
           end else if (amp_valid) begin
             if (!entry_ready) peak_error <= 1'b1;
-            fold_bank <= (fold_bank == 2'd2) ? 2'd0 : fold_bank + 1'b1;
-            if (fold_bank == 2'd2) fold_word <= fold_word + 1'b1;
             if (amp_last) fold_state <= F_END;
           end
         end

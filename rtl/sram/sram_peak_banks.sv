@@ -243,12 +243,11 @@ module sram_peak_banks
       ends_taken <= 1'b0;
       settle     <= '0;
     end else begin
-      if (&(end_seen | (update_taken & bank_peak_last))) begin
-        end_seen   <= '0;
-        ends_taken <= 1'b1;
-      end else begin
-        end_seen <= end_seen | (update_taken & bank_peak_last);
-      end
+      // The ENDs seen are cleared by a mask in the data rather than a
+      // reset, so the compare of all three does not drive the reset pins.
+      end_seen <= (end_seen | (update_taken & bank_peak_last)) &
+                  {3{!(&(end_seen | (update_taken & bank_peak_last)))}};
+      if (&(end_seen | (update_taken & bank_peak_last))) ends_taken <= 1'b1;
 
       if (ends_taken && ports_idle) begin
         ends_taken <= 1'b0;

@@ -47,6 +47,7 @@ module sram_peak_merge #(
   logic                  last;
   logic                  advance;
   logic                  take;
+  logic                  turn_full;
   logic                  spare_valid;
   logic [WIDTH-1:0]      spare_data;
   logic [WIDTH-1:0]      taken_data;
@@ -62,9 +63,12 @@ module sram_peak_merge #(
   // -------------------------------------------------------------------------
   // Queues
   // -------------------------------------------------------------------------
-  // The bank in turn is one-hot, and a take waits only on flops.
+  // The bank in turn is one-hot, and a take waits only on flops: whether
+  // the head of the bank in turn is full is a register of its own, written
+  // with the turn and the head flags of the next cycle, so the take is one
+  // LUT over flops before it enables the turn and the word count.
   assign advance = busy && !spare_valid;
-  assign take    = |pop;
+  assign take    = advance && turn_full;
 
   for (genvar b = 0; b < 3; b++) begin : g_queue
     logic [35:0] write_word, read_word;
@@ -133,10 +137,17 @@ module sram_peak_merge #(
       queue_fetch   <= '0;
       latch_full <= '0;
       head_full   <= '0;
+      turn_full   <= 1'b0;
       queue_count   <= '0;
       credit        <= '0;
       merge_error   <= 1'b0;
     end else begin
+      logic [2:0] bank_next;
+      logic [2:0] head_next;
+      bank_next = start ? 3'b001 : (take ? {bank[1:0], bank[2]} : bank);
+      for (int b = 0; b < 3; b++)
+        head_next[b] = move[b] || (head_full[b] && !pop[b]);
+      turn_full <= |(bank_next & head_next);
       for (int b = 0; b < 3; b++) begin
         if (data_valid[b]) queue_write[b] <= queue_write[b] + 1'b1;
         if (fetch[b])      queue_fetch[b] <= queue_fetch[b] + 1'b1;

@@ -289,23 +289,28 @@ module sram_pixel_input
   // A row holds up to one pixel per lane: bit 35 of a slot marks a pixel,
   // bits 34:22 its word and bits 21:0 its partial sum. A row with neither
   // slot marked is a marker: bit 34 END, bit 33 region, bit 32 first firing.
+  //
+  // The bank reads the rest of a slot only when its bit 35 is set, and the
+  // rest of slot 0 of a marker only at bits 34:32, so every other bit takes
+  // the lane's word and sum as they are. Only the marks and the marker
+  // fields then wait on the link reset and the markers.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 3; b++) begin
       logic [71:0] data;
       logic        valid;
-      data  = '0;
+      data  = {1'b0, word_7[1], sum_7[1], 1'b0, word_7[0], sum_7[0]};
       valid = 1'b0;
       if (write_open) begin
         data[34:32] = {1'b0, marker_region, marker_first};
         valid       = 1'b1;
       end else if (write_end) begin
-        data[34]    = 1'b1;
+        data[34:32] = 3'b100;
         valid       = 1'b1;
       end else if (!link_rst && !open_pending) begin
         for (int lane = 0; lane < 2; lane++) begin
           if (valid_7[lane] && bank_7[lane] == 2'(b)) begin
-            data[36*lane +: 36] = {1'b1, word_7[lane], sum_7[lane]};
-            valid               = 1'b1;
+            data[36*lane + 35] = 1'b1;
+            valid              = 1'b1;
           end
         end
       end

@@ -152,23 +152,34 @@ module sram_snapshot_banks
     copy_word_t head;
     copy_word_t next;
     logic [1:0] count;
+    logic       full;
+    logic       waiting;
     logic       pop;
     logic       push;
 
     assign push = queue_push[b];
-    assign pop  = (count != '0) && port_ready[b];
+    assign pop  = waiting && port_ready[b];
 
     always_ff @(posedge clk) begin
       if (count == 2'd0 || (count == 2'd1 && pop)) head <= arrival[b];
       else if (pop)                                head <= next;
       if (push) next <= arrival[b];
-      if (rst) count <= '0;
-      else     count <= count + 2'(push) - 2'(pop);
+      // full and waiting are flags of their own, so that the entry's take
+      // and the port's valid see one flop per queue
+      if (rst) begin
+        count   <= '0;
+        full    <= 1'b0;
+        waiting <= 1'b0;
+      end else begin
+        count   <= count + 2'(push) - 2'(pop);
+        full    <= (count + 2'(push) - 2'(pop)) == 2'd2;
+        waiting <= (count + 2'(push) - 2'(pop)) != 2'd0;
+      end
     end
 
     assign write_head[b]    = head;
-    assign queue_waiting[b] = (count != '0);
-    assign queue_full[b]    = (count == 2'd2);
+    assign queue_waiting[b] = waiting;
+    assign queue_full[b]    = full;
     assign write_request[b] = queue_waiting[b];
   end
 

@@ -59,66 +59,114 @@ module sram_snapshot_port (
   // -------------------------------------------------------------------------
   // Access queue
   // -------------------------------------------------------------------------
-  access_t [2:0] entry;
-  logic    [2:0] entry_valid;
+  // The head is a fixed register, which the bank reads, and the two places
+  // behind it are a ring of two registers with their own full flags and a
+  // pointer to the older one. A free place of the ring loads the incoming
+  // access every cycle whether or not it is pushed, so its enable is its
+  // own flag. Only the head and the flags wait on the bank's ready: the
+  // head is enabled by it and takes the older ring place, or the incoming
+  // access when the ring is empty, and neither choice depends on the ready.
+  access_t       head;
+  logic          head_valid;
+  access_t [1:0] ring;
+  logic    [1:0] ring_full;
+  logic          ring_old;
   access_t       incoming;
-  logic          pop;
+  access_t       ring_head;
   logic          push;
+  logic          head_free;
   logic          peak_offer;
+  logic          ring_any;
 
-  assign pop        = bank_ready && entry_valid[0];
+  assign head_free  = !head_valid || bank_ready;
   assign peak_offer = peak_ready && peak_valid;
   assign push       = peak_offer || (snap_ready && snap_valid);
   assign incoming   = peak_ready ? {1'b0, peak_write, peak_address, peak_write_data}
                                  : {1'b1, snap_write, snap_address, snap_write_data};
+  assign ring_any   = |ring_full;
+  assign ring_head  = ring_old ? ring[1] : ring[0];
 
-  // Entries move up on a pop, and the first free one loads the incoming
-  // access whether or not it is pushed.
   always_ff @(posedge clk) begin
-    access_t [2:0] moved;
-    logic    [2:0] moved_valid;
-    access_t [2:0] next;
-    logic    [2:0] next_valid;
-    for (int k = 0; k < 3; k++) begin
-      moved[k]       = (pop && k < 2) ? entry[(k + 1) % 3] : entry[k];
-      moved_valid[k] = pop ? (k < 2 && entry_valid[(k + 1) % 3]) : entry_valid[k];
-    end
-    for (int k = 0; k < 3; k++) begin
-      next[k]       = moved_valid[k] ? moved[k] : incoming;
-      next_valid[k] = moved_valid[k] || (push && (k == 0 || moved_valid[(k + 2) % 3]));
+    for (int k = 0; k < 2; k++)
+      if (!ring_full[k]) ring[k] <= incoming;
+    if (head_free) head <= ring_any ? ring_head : incoming;
+  end
+
+  always_ff @(posedge clk) begin
+    logic       take_ring;
+    logic       to_ring;
+    logic       ring_new;
+    logic [1:0] full_next;
+    logic       old_next;
+    logic       head_valid_next;
+    logic       head_write_next;
+    logic       behind_valid;
+    logic       behind_write;
+    logic       full_after;
+
+    // The ring's older place moves to the head when the head is free. An
+    // access pushed goes to the ring unless it goes straight to the head.
+    // The ring is never full while the head is free and an access pushed,
+    // since the readies were set from the places left.
+    take_ring = head_free && ring_any;
+    to_ring   = push && !(head_free && !ring_any);
+    ring_new  = ring_any ? !ring_old : ring_old;
+    full_next = ring_full;
+    if (take_ring) full_next[ring_old] = 1'b0;
+    if (to_ring)   full_next[ring_new] = 1'b1;
+    old_next  = take_ring ? !ring_old : ring_old;
+
+    head_valid_next = head_free ? (ring_any || push) : 1'b1;
+    head_write_next = head_free ? (ring_any ? ring_head.write : incoming.write) : head.write;
+
+    // The ring is full after this cycle only if the head stays, and it was
+    // full already or takes the access pushed. Written out so that the
+    // readies wait on the push through one term only.
+    full_after = head_valid && !bank_ready && (&ring_full || (^ring_full && push));
+
+    // The entry behind the head after this cycle's moves
+    if (head_free) begin
+      behind_valid = &ring_full || (ring_any && push);
+      behind_write = &ring_full ? (ring_old ? ring[0].write : ring[1].write) : incoming.write;
+    end else begin
+      behind_valid = ring_any || push;
+      behind_write = ring_any ? ring_head.write : incoming.write;
     end
 
-    entry <= next;
     if (rst) begin
-      entry_valid <= '0;
-      bank_read   <= '0;
-      bank_write  <= '0;
-      peak_ready  <= 1'b0;
-      snap_ready  <= 1'b0;
+      head_valid <= 1'b0;
+      ring_full  <= '0;
+      ring_old   <= 1'b0;
+      bank_read  <= '0;
+      bank_write <= '0;
+      peak_ready <= 1'b0;
+      snap_ready <= 1'b0;
     end else begin
-      entry_valid <= next_valid;
-      for (int k = 0; k < 2; k++) begin
-        bank_read[k]  <= next_valid[k] && !next[k].write;
-        bank_write[k] <= next_valid[k] && next[k].write;
-      end
-      peak_ready <= !next_valid[2] && peak_valid && !peak_offer;
-      snap_ready <= !next_valid[2] && !(peak_valid && !peak_offer);
+      head_valid    <= head_valid_next;
+      ring_full     <= full_next;
+      ring_old      <= old_next;
+      bank_read[0]  <= head_valid_next && !head_write_next;
+      bank_write[0] <= head_valid_next && head_write_next;
+      bank_read[1]  <= behind_valid && !behind_write;
+      bank_write[1] <= behind_valid && behind_write;
+      peak_ready    <= !full_after && peak_valid && !peak_offer;
+      snap_ready    <= !full_after && !(peak_valid && !peak_offer);
     end
   end
 
   always_comb begin
-    peak_idle    = 1'b1;
-    snap_idle    = 1'b1;
-    bank_readout = peak_readout || snap_readout;
-    for (int k = 0; k < 3; k++) begin
-      if (entry_valid[k] && entry[k].write && !entry[k].snap) peak_idle = 1'b0;
-      if (entry_valid[k] && entry[k].write &&  entry[k].snap) snap_idle = 1'b0;
-      if (entry_valid[k] && !entry[k].write) bank_readout = 1'b1;
+    peak_idle    = !(head_valid && head.write && !head.snap);
+    snap_idle    = !(head_valid && head.write &&  head.snap);
+    bank_readout = peak_readout || snap_readout || (head_valid && !head.write);
+    for (int k = 0; k < 2; k++) begin
+      if (ring_full[k] && ring[k].write && !ring[k].snap) peak_idle = 1'b0;
+      if (ring_full[k] && ring[k].write &&  ring[k].snap) snap_idle = 1'b0;
+      if (ring_full[k] && !ring[k].write) bank_readout = 1'b1;
     end
   end
 
-  assign bank_address    = entry[0].address;
-  assign bank_write_data = entry[0].data;
+  assign bank_address    = head.address;
+  assign bank_write_data = head.data;
 
   // -------------------------------------------------------------------------
   // Owners

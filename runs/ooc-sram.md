@@ -409,3 +409,145 @@ unit planted scripts were not run, and row 2 follows the rewritten
 `grant_snap` line. The crossing check was not run, since no crossing
 changed. No testbench measures the added cycles of the peak-hold rest or
 of the snapshot port. The full design was not placed.
+
+# Flags and enables over flops in the shared SRAM logic
+
+```
+flow/ooc_sram.sh
+```
+
+The run is the same script on seeds 1 and 2, with the clocks at 213.3 MHz
+(sram) and 133.3 MHz (img). The before figures are a run of commit 7991192
+as committed, the after figures a run of commit 234b495 on branch
+wt-sram. The steps between were runs of the uncommitted worktree.
+
+## Result
+
+sram now clears 170 MHz on both seeds, the worse seed up from 164.0 to
+174.8 MHz (6.6%), while the better seed falls from 182.0 to 176.6 MHz; the
+mean of the two gains 2.7 MHz. sram still misses its out-of-context target
+by a fifth. img meets its target on both seeds, 3.8 MHz lower on seed 1
+and level on seed 2.
+
+| Seed | Clock | 7991192 (MHz) | 234b495 (MHz) | Target (MHz) | Result |
+|---|---|---|---|---|---|
+| 1 | clk_sram | 164.0 | 176.6 | 213.3 | missed |
+| 1 | clk_img | 147.8 | 144.0 | 133.3 | met |
+| 2 | clk_sram | 182.0 | 174.8 | 213.3 | missed |
+| 2 | clk_img | 149.9 | 149.9 | 133.3 | met |
+
+| Step | Change | Seed 1 sram / img (MHz) | Seed 2 sram / img (MHz) |
+|---|---|---|---|
+| 0 | 7991192 as committed | 164.0 / 147.8 | 182.0 / 149.9 |
+| 1 | FIFO fetch flag, flat `decide_valid`, reader flags | 167.8 / 137.7 | 169.8 / 140.0 |
+| 2 | port ring, merge turn flag, fold counters, pixel row data | 161.8 / 145.5 | 164.7 / 142.8 |
+| 3 | FIFO write room flag, snapshot queue full flag, END mask, port readies written out | 167.1 / 147.3 | 170.0 / 152.3 |
+| 4 | snapshot queue waiting flag | 176.6 / 144.0 | 174.8 / 149.9 |
+
+The harness holds 10,224 TRELLIS_COMB and 11,033 TRELLIS_FF before and
+10,236 and 10,903 after (seed 1 reports); block RAM and multipliers are
+unchanged.
+
+## Cause and fix
+
+The routed full design misses on enables and reset pins driven by cones
+that reach across the die: a bank's ready into the port queue's 59-bit
+entries, a count compare into the merge's turn and word count, the FIFOs'
+free-count compare into a block RAM's clock enable, a state and bank
+decode with the pixel valid into the fold counters, the link reset into
+216 bits of row data. Each is now one or two LUTs over flops.
+
+- Snapshot port (`sram_snapshot_port.sv`): the queue is a head register
+  and a ring of two places with full flags and an old pointer. A free ring
+  place loads the incoming access every cycle, so its enable is its own
+  flag; only the head (59 bits) waits on the bank's ready, as its clock
+  enable, and its data does not. Before, all three entries' data muxes
+  took the pop. The readies are written from one term,
+  `full_after`, instead of the count after all moves. Bank-side signals
+  and their timing are unchanged.
+- FIFO control (`sram_fifo_control.sv`, all three FIFO types): both
+  pointer compares of the read side are registers and the read of the
+  cycle before picks one, so `ram_read` is one LUT; the write side keeps
+  `wr_free > 1` in a register written with `wr_free`, so `wr_ready` is one
+  LUT. Same values in the same cycles as before.
+- Frame reader: one-hot bank turn and a registered word-present flag per
+  queue in place of the count compare at the turn.
+- Readout merge (`sram_peak_merge.sv`, peak-hold and snapshot): whether
+  the head in turn is full is a register written with the next turn and
+  head flags, so `take` is one LUT before the turn, `left` and `last`.
+- Peak-hold ENDs: the three-way compare clears `end_seen` by a mask in
+  the data instead of the reset pin.
+- Snapshot copy queues: `full` and `waiting` are flags written with the
+  count, so the entry's take and the port's valid see one flop a queue.
+- Bank: `decide_valid` is written as `reserved_next || free && (higher ||
+  acc_ready || snap_ready_now)`, the same function as the OR of the
+  grants. No stage, bypass or stall changed, so the Murphi model was not
+  run again.
+- Fold counters (img, `sram_peak.sv`): bank and word are cleared in every
+  state but F_FOLD (F_FOLD is entered only from F_IDLE), so their enable
+  is the pixel valid, the link reset and the bank.
+- Pixel input rows (img): the bank reads a slot's word and sum only when
+  its bit 35 is set and a marker only at bits 34:32, so the other bits
+  take the lanes' word and sum as they are. Only the marks and the marker
+  fields wait on the link reset and the markers. The unread bits of the
+  rows in the row FIFOs now carry the lanes' values instead of zero; the
+  rows do not leave the unit.
+
+No cycle latency at a port changed, and the specification was not
+touched.
+
+## Worst paths
+
+Both sram paths are the snapshot copy entry's take, from the entry or its
+taken flags through the queues' room to the spare flag's reset pin (seed
+1, 5.66 ns, 1.58 ns logic and 4.08 ns routing) or the entry's clock enable
+(seed 2, 5.72 ns, four LUTs, 4.61 ns routing):
+
+```
+clk-to-q  0.40  0.40 u_snapshot.u_banks.entry_taken
+logic ... 4 LUTs of queue_push, full and entry_take
+setup     0.00  5.72 u_snapshot.u_banks.entry.CE
+1.12 ns logic, 4.61 ns routing
+```
+
+The next step there is to decide the take a cycle ahead, or to hold the
+121-bit entry without a clock enable. img on both seeds is the peak-hold
+packet buffer (4.26 ns block RAM clock to output, no output register)
+through two or three LUTs into the output register, 6.94 and 6.67 ns.
+
+## What the figures say
+
+Step 1 took both worst paths of the committed state (the bank's
+`decide_valid` cone on seed 1, the row FIFO's fetch compare on seed 2),
+and seed 2 still fell from 182.0 to 169.8 MHz, to the bank's unpacker and
+queue flags, a cone no step touched. The figures move by about as much
+from one netlist to the next as the fixes move them, as step 13 of an
+earlier section showed with no change of logic. The worst paths left are
+cones of four to seven LUTs with two thirds of their delay in routing;
+ABC9 still relaxes every cone to the design's deepest path (`Del =
+3360.00` in the yosys log before and after). An attempt to find that path
+with yosys `sta` after `synth_ecp5` did not finish in ten minutes and was
+stopped. The fixes aim at the enables and fan-outs that the routed full
+design shows, which the harness does not show as its worst paths;
+whether they gain there was not measured.
+
+## Checks and what was not run
+
+On commit 234b495 `scripts/lint.sh` is clean and `tests/unit/sram/run.sh`
+passes (bank collisions, seeds 1 to 3). `tests/unit/peak/run.sh`
+passes (tb_registers, tb_peak and tb_snapshot on seeds 1 and 2). `make tb-ci` was started at 23:31 on a machine shared with other
+sessions' runs (load average about 60) and had finished five of its 16
+cases when the time box ran out: flash_crc, flash_golden, flash_partial,
+flash_record and flash_reload pass. The other 11, which include every
+case that images through the SRAM unit, were still running, so the
+top-level result is not known. The Murphi model was not run,
+because the bank's stages, bypasses and stalls are unchanged
+(`decide_valid` is the same function written flat). The planted faults
+(`make faults`, `tests/unit/peak/planted.sh`) were not run; their search
+texts are all still present, and row 2 of `tests/faults/faults.csv`
+(`grant_snap`) no longer feeds `decide_valid`, only the write flag and the
+snapshot flags of the decision register. Nothing was checked for
+equivalence formally. No testbench looks at the unread row bits. The
+crossing check was not run, since no crossing changed. The full design was
+not placed, so the gains on the routed paths listed in the brief are not
+known. The logs of both seeds of step 4 hold no hold violation.
