@@ -30,21 +30,29 @@ for block in eth_core eth_port; do
         tee -o $out/$block.stat.txt stat"
 done
 
+# The flash port runs on clk_eth beside the host port and is placed on its
+# own, so its register paths are timed at the same target.
+yosys -q -m slang -l "$out/flash_port.synth.log" \
+  -p "read_slang --empty-blackboxes $cells_bb $root/rtl/flash/flash_spi.sv $root/rtl/flash/flash_port.sv --top flash_port;
+      synth_ecp5 -top flash_port -json $out/flash_port.json;
+      tee -o $out/flash_port.stat.txt stat"
+
 # ---------------------------------------------------------------------------
 # Place and route, one seed per process
 # ---------------------------------------------------------------------------
-pids=()
-for seed in $seeds; do
-  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-    --json "$out/eth_core.json" --freq $freq --seed "$seed" \
-    --report "$out/eth_core.seed$seed.report.json" \
-    --log "$out/eth_core.seed$seed.pnr.log" > /dev/null 2>&1 &
-  pids+=($!)
-done
-
 status=0
-for pid in "${pids[@]}"; do
-  wait "$pid" || status=1
+for placed in eth_core flash_port; do
+  pids=()
+  for seed in $seeds; do
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+      --json "$out/$placed.json" --freq $freq --seed "$seed" --detailed-timing-report \
+      --report "$out/$placed.seed$seed.report.json" \
+      --log "$out/$placed.seed$seed.pnr.log" > /dev/null 2>&1 &
+    pids+=($!)
+  done
+  for pid in "${pids[@]}"; do
+    wait "$pid" || status=1
+  done
 done
 
 # ---------------------------------------------------------------------------
@@ -54,31 +62,33 @@ count() {
   awk -v cell="$2" '$2 == cell {n = $1} END {print n + 0}' "$1"
 }
 
-printf '%-9s %6s %6s %6s %6s %6s %6s %6s\n' block LUT4 CCU2C FF EBR DPR16 IDDR ODDR
-for block in eth_core eth_port; do
+printf '%-10s %6s %6s %6s %6s %6s %6s %6s\n' block LUT4 CCU2C FF EBR DPR16 IDDR ODDR
+for block in eth_core eth_port flash_port; do
   stat=$out/$block.stat.txt
-  printf '%-9s %6s %6s %6s %6s %6s %6s %6s\n' "$block" \
+  printf '%-10s %6s %6s %6s %6s %6s %6s %6s\n' "$block" \
     "$(count "$stat" LUT4)" "$(count "$stat" CCU2C)" "$(count "$stat" TRELLIS_FF)" \
     "$(count "$stat" DP16KD)" "$(count "$stat" TRELLIS_DPR16X4)" \
     "$(count "$stat" IDDRX1F)" "$(count "$stat" ODDRX1F)"
 done
 
 echo
-printf '%-5s %-10s %10s %10s\n' seed clock Fmax_MHz target
-for seed in $seeds; do
-  log=$out/eth_core.seed$seed.pnr.log
-  found=0
-  while read -r clock fmax; do
-    found=1
-    printf '%-5s %-10s %10s %10s\n' "$seed" "$clock" "$fmax" "$freq"
-    if awk -v f="$fmax" -v t=$freq 'BEGIN {exit !(f < t)}'; then status=1; fi
-  done < <(grep -oE "Max frequency for clock +'[^']*': [0-9.]+" "$log" \
-             | sed -E "s/.*clock +'([^']*)': ([0-9.]+)/\1 \2/; s/^[$]glbnet[$]//" \
-             | awk '{last[$1] = $2} END {for (c in last) print c, last[c]}' | sort)
-  if [ $found -eq 0 ]; then
-    echo "seed $seed: no timing result"
-    status=1
-  fi
+printf '%-10s %-5s %-10s %10s %10s\n' block seed clock Fmax_MHz target
+for placed in eth_core flash_port; do
+  for seed in $seeds; do
+    log=$out/$placed.seed$seed.pnr.log
+    found=0
+    while read -r clock fmax; do
+      found=1
+      printf '%-10s %-5s %-10s %10s %10s\n' "$placed" "$seed" "$clock" "$fmax" "$freq"
+      if awk -v f="$fmax" -v t=$freq 'BEGIN {exit !(f < t)}'; then status=1; fi
+    done < <(grep -oE "Max frequency for clock +'[^']*': [0-9.]+" "$log" \
+               | sed -E "s/.*clock +'([^']*)': ([0-9.]+)/\1 \2/; s/^[$]glbnet[$]//" \
+               | awk '{last[$1] = $2} END {for (c in last) print c, last[c]}' | sort)
+    if [ $found -eq 0 ]; then
+      echo "$placed seed $seed: no timing result"
+      status=1
+    fi
+  done
 done
 
 exit $status

@@ -317,22 +317,36 @@ module eth_core
   );
 
   // The flash block is answered in eth, so it stays reachable while img is
-  // in reset.
+  // in reset. Its address is decoded into a register, which is valid because
+  // the engine holds access_address for three cycles before access_start.
   logic        flash_selected;
   logic        master_start;
   logic        master_done;
   logic [31:0] master_read_data;
   logic [1:0]  master_status;
 
-  assign flash_selected   = access_address[15:7] == wfd_pkg::REG_FLASH_COMMAND[15:7];
+  always_ff @(posedge clk_eth)
+    flash_selected <= access_address[15:7] == wfd_pkg::REG_FLASH_COMMAND[15:7];
+
   assign flash_start      = access_start && flash_selected;
   assign flash_write      = access_write;
   assign flash_offset     = access_address[6:0];
   assign flash_data       = access_data;
   assign master_start     = access_start && !flash_selected;
-  assign access_done      = master_done || flash_done;
-  assign access_read_data = flash_done ? flash_read_data : master_read_data;
-  assign access_status    = flash_done ? flash_status : master_status;
+  // The two answers are merged into registers, because the flash port sits
+  // outside the host port and its answer would otherwise run on into the
+  // response RAM data in the same cycle.
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      access_done      <= 1'b0;
+      access_read_data <= '0;
+      access_status    <= '0;
+    end else begin
+      access_done      <= master_done || flash_done;
+      access_read_data <= flash_done ? flash_read_data : master_read_data;
+      access_status    <= flash_done ? flash_status : master_status;
+    end
+  end
 
   reg_master u_reg_master (
     .clk_eth          (clk_eth),

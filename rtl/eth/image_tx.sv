@@ -206,15 +206,17 @@ module image_tx
   logic [7:0]         packet_count;
   logic [10:0]        packet_words;
   logic [10:0]        loads_left;
+  logic               loads_more;
   logic [10:0]        words_left;
   logic [4:0]         byte_index;
   logic               in_header;
   logic               low_byte;
-  logic [17:0]        word;
+  logic [15:0]        word;
   logic               word_valid;
-  logic [17:0]        next_word;
+  logic [15:0]        next_word;
   logic               next_valid;
   logic [10:0]        fetch_left;
+  logic               fetch_more;
   logic               aborted;
   logic               counted;
   logic               packet_ready;
@@ -228,6 +230,8 @@ module image_tx
   logic [5:0] next_columns;
   logic       head_header;
   logic       bad_word;
+  logic       next_bad;
+  logic       fifo_bad;
   reader_state_t after_packet;
 
   // A readout packet stands alone, an image packet belongs to a frame plan
@@ -238,7 +242,8 @@ module image_tx
   assign next_columns      = (remaining_columns < packet_limit) ? remaining_columns[5:0]
                                                                 : packet_limit[5:0];
   assign head_header       = fifo_rd_valid && fifo_rd_data[17:16] == 2'b10;
-  assign bad_word          = (gate_phase && raw_type == '0) ? word[17:16] != 2'b11 : word[17];
+  assign fifo_bad          = (gate_phase && raw_type == '0) ? fifo_rd_data[17:16] != 2'b11
+                                                              : fifo_rd_data[17];
 
   // Packet header byte
   logic [7:0] header_byte;
@@ -279,8 +284,8 @@ module image_tx
   logic refill;
 
   assign load       = (reader_state == R_SEND) && tx_read && !in_header && low_byte
-                      && loads_left != '0 && !tx_abort;
-  assign refill     = (reader_state == R_SEND) && !next_valid && fetch_left != '0;
+                      && loads_more && !tx_abort;
+  assign refill     = (reader_state == R_SEND) && !next_valid && fetch_more;
   assign preload    = (reader_state == R_WAIT) && packet_ready && !loaded && fifo_rd_valid
                       && !head_header;
   assign tx_byte    = in_header ? header_byte : (low_byte ? word[7:0] : word[15:8]);
@@ -289,7 +294,8 @@ module image_tx
   // A header word inside a packet, or a word of the wrong kind, means the
   // stream lost words, so the frame is cut with an error symbol and the
   // engine restarts on the next header. Outside R_SEND the engine was reset
-  // under a frame, which is cut too.
+  // under a frame, which is cut too. The kind is checked as a word leaves
+  // the FIFO, and bad_word travels with it to the word register.
   assign tx_abort   = (reader_state != R_SEND)
                       || (!in_header && (!word_valid || bad_word));
 
@@ -325,15 +331,19 @@ module image_tx
       packet_count   <= '0;
       packet_words   <= '0;
       loads_left     <= '0;
+      loads_more     <= 1'b0;
       words_left     <= '0;
       byte_index     <= '0;
       in_header      <= 1'b1;
       low_byte       <= 1'b0;
       word           <= '0;
       word_valid     <= 1'b0;
+      bad_word       <= 1'b0;
+      next_bad       <= 1'b0;
       next_word      <= '0;
       next_valid     <= 1'b0;
       fetch_left     <= '0;
+      fetch_more     <= 1'b0;
       aborted        <= 1'b0;
       counted        <= 1'b0;
       packet_ready   <= 1'b0;
@@ -432,11 +442,14 @@ module image_tx
           next_valid <= 1'b0;
           if (!loaded && head_header) reader_state <= R_HEADER;
           if (preload) begin
-            word       <= fifo_rd_data;
+            word       <= fifo_rd_data[15:0];
             word_valid <= 1'b1;
+            bad_word   <= fifo_bad;
             loaded     <= 1'b1;
             loads_left <= packet_words - 1'b1;
+            loads_more <= packet_words != 11'd1;
             fetch_left <= packet_words - 1'b1;
+            fetch_more <= packet_words != 11'd1;
             words_left <= packet_words;
           end
           if (tx_grant) begin
@@ -461,9 +474,11 @@ module image_tx
 
         R_SEND: begin
           if (refill && fifo_rd_valid) begin
-            next_word  <= fifo_rd_data;
+            next_word  <= fifo_rd_data[15:0];
+            next_bad   <= fifo_bad;
             next_valid <= 1'b1;
             fetch_left <= fetch_left - 1'b1;
+            fetch_more <= fetch_left != 11'd1;
           end
 
           if (tx_abort) begin
@@ -480,8 +495,10 @@ module image_tx
               if (load) begin
                 word       <= next_word;
                 word_valid <= next_valid;
+                bad_word   <= next_bad;
                 next_valid <= 1'b0;
                 loads_left <= loads_left - 1'b1;
+                loads_more <= loads_left != 11'd1;
               end
             end
           end

@@ -5,9 +5,13 @@
 
 // The RAM output register feeds a second register that drives rd_data, so
 // the RAM's slow output reaches only that register. A word can leave on every
-// read cycle. The far pointers are decoded a cycle late and wr_ready keeps one spare
-// slot, so no flag depends on the Gray decoder in the same cycle. rd_level
-// may read low and wr_level may read low by up to two words.
+// read cycle. Writes reach the RAM from registers a cycle after they are
+// accepted, and the Gray write pointer moves on the edge that writes. The far
+// pointers are decoded from Gray code in two register steps and the fetch
+// decision is taken from a registered comparison, so no flag depends on the
+// decoder or a pointer comparison in the same cycle. wr_ready keeps one spare
+// slot. Both levels lag the far side by a few cycles, so rd_level may read
+// low and wr_level high.
 module ram_fifo #(
   parameter int WIDTH      = 18,
   parameter int ADDR_WIDTH = 11
@@ -42,18 +46,36 @@ module ram_fifo #(
     return b ^ (b >> 1);
   endfunction
 
-  function automatic logic [ADDR_WIDTH:0] from_gray(input logic [ADDR_WIDTH:0] g);
+  // Gray decode in two steps. The first XORs each bit with the bits above it
+  // inside its group of four, the second adds the group parities above.
+  function automatic logic [ADDR_WIDTH:0] group_prefix(input logic [ADDR_WIDTH:0] g);
+    logic [ADDR_WIDTH:0] p;
+    for (int i = 0; i <= ADDR_WIDTH; i++) begin
+      p[i] = 1'b0;
+      for (int j = i; j <= ADDR_WIDTH && j < (i | 3) + 1; j++) p[i] ^= g[j];
+    end
+    return p;
+  endfunction
+
+  function automatic logic [ADDR_WIDTH:0] group_finish(input logic [ADDR_WIDTH:0] p);
     logic [ADDR_WIDTH:0] b;
-    b[ADDR_WIDTH] = g[ADDR_WIDTH];
-    for (int i = ADDR_WIDTH - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i <= ADDR_WIDTH; i++) begin
+      b[i] = p[i];
+      for (int j = (i | 3) + 1; j <= ADDR_WIDTH; j += 4) b[i] ^= p[j];
+    end
     return b;
   endfunction
 
   // -------------------------------------------------------------------------
   // Write side
   // -------------------------------------------------------------------------
-  logic                write;
-  logic [ADDR_WIDTH:0] used;
+  logic                  write;
+  logic [ADDR_WIDTH:0]   used;
+  logic [ADDR_WIDTH:0]   wr_gray_next;
+  logic [ADDR_WIDTH:0]   taken_prefix_at_wr;
+  logic                  write_q;
+  logic [ADDR_WIDTH-1:0] write_address;
+  logic [WIDTH-1:0]      write_data;
 
   sync_bit #(.WIDTH(ADDR_WIDTH + 1)) u_taken_sync (
     .clk(wr_clk), .rst(wr_rst), .d(taken_gray), .q(taken_gray_at_wr));
@@ -66,24 +88,37 @@ module ram_fifo #(
   assign write    = wr_valid && wr_ready;
   assign used  = wr_bin - taken_bin_at_wr;
 
+  // The RAM write enable comes straight from a register, away from the
+  // valid and reset logic of the writer.
   always_ff @(posedge wr_clk) begin
-    if (write) storage[wr_bin[ADDR_WIDTH-1:0]] <= wr_data;
+    write_q       <= write;
+    write_address <= wr_bin[ADDR_WIDTH-1:0];
+    write_data    <= wr_data;
   end
 
   always_ff @(posedge wr_clk) begin
+    if (write_q) storage[write_address] <= write_data;
+  end
+
+  // wr_gray follows wr_gray_next a cycle later, when the word is in the RAM
+  always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
-      wr_bin          <= '0;
-      wr_gray         <= '0;
-      taken_bin_at_wr <= '0;
-      wr_room         <= 1'b1;
-      wr_level        <= '0;
+      wr_bin             <= '0;
+      wr_gray_next       <= '0;
+      wr_gray            <= '0;
+      taken_prefix_at_wr <= '0;
+      taken_bin_at_wr    <= '0;
+      wr_room            <= 1'b1;
+      wr_level           <= '0;
     end else begin
-      taken_bin_at_wr <= from_gray(taken_gray_at_wr);
-      wr_room         <= used < (ADDR_WIDTH + 1)'(DEPTH - 1);
-      wr_level        <= used;
+      taken_prefix_at_wr <= group_prefix(taken_gray_at_wr);
+      taken_bin_at_wr    <= group_finish(taken_prefix_at_wr);
+      wr_room            <= used < (ADDR_WIDTH + 1)'(DEPTH - 1);
+      wr_level           <= used;
+      wr_gray            <= wr_gray_next;
       if (write) begin
-        wr_bin  <= wr_bin + 1'b1;
-        wr_gray <= to_gray(wr_bin + 1'b1);
+        wr_bin       <= wr_bin + 1'b1;
+        wr_gray_next <= to_gray(wr_bin + 1'b1);
       end
     end
   end
@@ -91,19 +126,29 @@ module ram_fifo #(
   // -------------------------------------------------------------------------
   // Read side
   // -------------------------------------------------------------------------
-  logic             fetch;
-  logic             move;
-  logic             take;
-  logic             ram_full;
-  logic             stage_full;
-  logic [WIDTH-1:0] ram_data;
+  logic                fetch;
+  logic                move;
+  logic                take;
+  logic                ram_full;
+  logic                stage_full;
+  logic [WIDTH-1:0]    ram_data;
+  logic [ADDR_WIDTH:0] wr_prefix_at_rd;
+  logic                fetched;
+  logic                ahead_of_fetch;
+  logic                ahead_of_next;
+  logic                waiting;
 
   sync_bit #(.WIDTH(ADDR_WIDTH + 1)) u_wr_sync (
     .clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_at_rd));
 
+  // Words waiting in the RAM, from the write pointer of the cycle before
+  // compared with fetch_bin and with fetch_bin + 1, picked by the last fetch.
+  // The older write pointer can only hold a word back, never invent one.
+  assign waiting  = fetched ? ahead_of_next : ahead_of_fetch;
+
   assign take     = stage_full && rd_ready;
   assign move     = ram_full && (!stage_full || rd_ready);
-  assign fetch    = !rd_rst && (wr_bin_at_rd != fetch_bin) && (!ram_full || move);
+  assign fetch    = !rd_rst && waiting && (!ram_full || move);
   assign rd_valid = stage_full;
 
   always_ff @(posedge rd_clk) begin
@@ -113,16 +158,25 @@ module ram_fifo #(
 
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
-      wr_bin_at_rd <= '0;
-      fetch_bin    <= '0;
-      taken_bin    <= '0;
-      taken_gray   <= '0;
-      ram_full     <= 1'b0;
-      stage_full   <= 1'b0;
-      rd_level     <= '0;
+      wr_prefix_at_rd <= '0;
+      wr_bin_at_rd    <= '0;
+      fetch_bin       <= '0;
+      fetched         <= 1'b0;
+      ahead_of_fetch  <= 1'b0;
+      ahead_of_next   <= 1'b0;
+      taken_bin       <= '0;
+      taken_gray      <= '0;
+      ram_full        <= 1'b0;
+      stage_full      <= 1'b0;
+      rd_level        <= '0;
     end else begin
-      wr_bin_at_rd <= from_gray(wr_gray_at_rd);
-      rd_level     <= wr_bin_at_rd - taken_bin - {{ADDR_WIDTH{1'b0}}, take};
+      wr_prefix_at_rd <= group_prefix(wr_gray_at_rd);
+      wr_bin_at_rd    <= group_finish(wr_prefix_at_rd);
+      rd_level        <= wr_bin_at_rd - taken_bin - {{ADDR_WIDTH{1'b0}}, take};
+
+      fetched        <= fetch;
+      ahead_of_fetch <= wr_bin_at_rd != fetch_bin;
+      ahead_of_next  <= wr_bin_at_rd != fetch_bin + 1'b1;
 
       if (fetch) begin
         fetch_bin <= fetch_bin + 1'b1;

@@ -112,7 +112,7 @@ module flash_port #(
   engine_t             engine;
   frame_t              frame;
   logic [8:0]          byte_index;
-  logic [8:0]          frame_bytes;
+  logic [8:0]          frame_last;
   logic                startup;
   logic [3:0]          command;
   logic [23:0]         flash_address;
@@ -130,6 +130,34 @@ module flash_port #(
   logic busy;
   assign busy = (engine != E_IDLE) || reload_pending;
 
+  // -------------------------------------------------------------------------
+  // Host access
+  // -------------------------------------------------------------------------
+  // Every access is taken a cycle late, with its offset and command decoded
+  // into registers, so the register engine's address never reaches the
+  // engine below in the same cycle.
+  logic        host_start;
+  logic        host_write;
+  logic [6:0]  host_offset;
+  logic [31:0] host_data;
+  logic        host_command;
+  logic        host_address;
+  logic        command_known;
+  logic        command_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) host_start <= 1'b0;
+    else     host_start <= access_start;
+    host_write    <= access_write;
+    host_offset   <= access_offset;
+    host_data     <= access_data;
+    host_command  <= access_offset == OFFSET_COMMAND;
+    host_address  <= access_offset == OFFSET_ADDRESS;
+    command_known <= access_data[3:0] == COMMAND_READ || access_data[3:0] == COMMAND_ERASE
+                     || access_data[3:0] == COMMAND_PROGRAM;
+    command_read  <= access_data[3:0] == COMMAND_READ;
+  end
+
   // Data bytes of a frame are numbered from the fifth
   logic [8:0] data_index;
   logic [5:0] data_word;
@@ -142,6 +170,22 @@ module flash_port #(
   assign data_lane  = data_index[1:0];
   assign data_phase = byte_index >= 9'd4;
   assign next_word  = 6'((byte_index - 9'd3) >> 2);
+
+  // Record fields of the byte being shifted. They are registered, because a
+  // byte takes at least 16 cycles and they are read only when it is done.
+  logic field_magic;
+  logic field_summed;
+  logic field_mac;
+  logic field_ip;
+  logic field_crc;
+
+  always_ff @(posedge clk) begin
+    field_magic  <= data_index < 9'd4;
+    field_summed <= data_index < 9'd16;
+    field_mac    <= data_index >= 9'd6 && data_index < 9'd12;
+    field_ip     <= data_index >= 9'd12 && data_index < 9'd16;
+    field_crc    <= data_index >= 9'd16;
+  end
 
   // -------------------------------------------------------------------------
   // Page buffer
@@ -159,20 +203,20 @@ module flash_port #(
   logic host_buffer_read;
   logic engine_buffer_write;
 
-  assign is_data             = access_offset[6];
-  assign host_buffer_write   = access_start && access_write && is_data && !busy;
-  assign host_buffer_read    = access_start && !access_write && is_data && !busy;
+  assign is_data             = host_offset[6];
+  assign host_buffer_write   = host_start && host_write && is_data && !busy;
+  assign host_buffer_read    = host_start && !host_write && is_data && !busy;
   assign engine_buffer_write = engine == E_WAIT_BYTE && spi_done && frame == FRAME_READ
                                && data_phase && data_lane == 2'd3;
 
   assign buffer_we      = host_buffer_write || engine_buffer_write;
-  assign buffer_address = busy ? data_word : access_offset[5:0];
-  assign buffer_wdata   = busy ? {gather, spi_in} : access_data;
+  assign buffer_address = busy ? data_word : host_offset[5:0];
+  assign buffer_wdata   = busy ? {gather, spi_in} : host_data;
 
   // A word leaves the block RAM two cycles after its address, so the engine
   // addresses the word of the next byte while the current one is shifted.
   always_comb begin
-    if (!busy)                      buffer_read_address = access_offset[5:0];
+    if (!busy)                      buffer_read_address = host_offset[5:0];
     else if (engine == E_WAIT_BYTE) buffer_read_address = next_word;
     else                            buffer_read_address = data_word;
   end
@@ -239,9 +283,14 @@ module flash_port #(
   // -------------------------------------------------------------------------
   logic [23:0] frame_address;
   logic        address_allowed;
+  logic        address_open;
 
-  // Only the primary image region and the user sector are ever addressed
+  // Only the primary image region and the user sector are ever addressed.
+  // The check is registered, because a command follows the address write by
+  // several cycles.
   assign address_allowed = flash_address[23:22] == 2'b00 || flash_address[23:16] == USER_SECTOR;
+
+  always_ff @(posedge clk) address_open <= address_allowed;
 
   always_comb begin
     case (frame)
@@ -270,7 +319,7 @@ module flash_port #(
   end
 
   assign spi_start = engine == E_BYTE && spi_ready;
-  assign spi_last  = byte_index == frame_bytes - 1'b1;
+  assign spi_last  = byte_index == frame_last;
 
   // -------------------------------------------------------------------------
   // Record check
@@ -292,7 +341,7 @@ module flash_port #(
   logic [31:0] answer_data;
   logic [1:0]  answer_status;
 
-  assign command_write = access_start && access_write && access_offset == OFFSET_COMMAND && !busy;
+  assign command_write = host_start && host_write && host_command && !busy;
 
   always_comb begin
     answer_data   = '0;
@@ -300,18 +349,18 @@ module flash_port #(
     if (is_data) begin
       if (busy) answer_status = ANSWER_BUSY;
     end else begin
-      case (access_offset)
+      case (host_offset)
         OFFSET_COMMAND: begin
           answer_data = {28'd0, command};
-          if (access_write && busy) answer_status = ANSWER_BUSY;
+          if (host_write && busy) answer_status = ANSWER_BUSY;
         end
         OFFSET_ADDRESS: begin
           answer_data = {8'd0, flash_address};
-          if (access_write && busy) answer_status = ANSWER_BUSY;
+          if (host_write && busy) answer_status = ANSWER_BUSY;
         end
         OFFSET_STATUS: begin
           answer_data = {22'd0, reload_pending, record_valid, code, 3'd0, busy};
-          if (access_write) answer_status = ANSWER_UNMAPPED;
+          if (host_write) answer_status = ANSWER_UNMAPPED;
         end
         default: answer_status = ANSWER_UNMAPPED;
       endcase
@@ -329,10 +378,10 @@ module flash_port #(
       access_status       <= ANSWER_OK;
       buffer_read_pending <= '0;
     end else begin
-      access_done         <= (access_start && !host_buffer_read) || buffer_read_pending[1];
+      access_done         <= (host_start && !host_buffer_read) || buffer_read_pending[1];
       buffer_read_pending <= {buffer_read_pending[0], host_buffer_read};
-      if (access_start) begin
-        access_read_data <= access_write ? '0 : answer_data;
+      if (host_start) begin
+        access_read_data <= host_write ? '0 : answer_data;
         access_status    <= answer_status;
       end
       if (buffer_read_pending[1]) access_read_data <= buffer_rdata;
@@ -347,7 +396,7 @@ module flash_port #(
       engine        <= E_START;
       frame         <= FRAME_READ;
       byte_index    <= '0;
-      frame_bytes   <= '0;
+      frame_last    <= '1;
       startup       <= 1'b1;
       command       <= '0;
       flash_address <= '0;
@@ -367,36 +416,35 @@ module flash_port #(
       if (frame == FRAME_STATUS && timer != TIMER_W'(TIMEOUT_CYCLES)) timer <= timer + 1'b1;
 
       // Host writes
-      if (access_start && access_write && access_offset == OFFSET_ADDRESS && !busy)
-        flash_address <= access_data[23:0];
+      if (host_start && host_write && host_address && !busy)
+        flash_address <= host_data[23:0];
 
       case (engine)
         // Record read from the user sector at power-up
         E_START: begin
           frame       <= FRAME_READ;
-          frame_bytes <= 9'(4 + RECORD_BYTES);
+          frame_last  <= 9'(4 + RECORD_BYTES - 1);
           byte_index  <= '0;
           engine      <= E_BYTE;
         end
 
         E_IDLE: begin
           if (command_write) begin
-            command    <= access_data[3:0];
+            command    <= host_data[3:0];
             byte_index <= '0;
-            if (access_data[3:0] != COMMAND_READ && access_data[3:0] != COMMAND_ERASE
-                && access_data[3:0] != COMMAND_PROGRAM) begin
+            if (!command_known) begin
               code <= CODE_UNKNOWN;
-            end else if (!address_allowed) begin
+            end else if (!address_open) begin
               code <= CODE_REFUSED;
             end else begin
               code   <= CODE_RUNNING;
               engine <= E_BYTE;
-              if (access_data[3:0] == COMMAND_READ) begin
+              if (command_read) begin
                 frame       <= FRAME_READ;
-                frame_bytes <= 9'(4 + PAGE_BYTES);
+                frame_last  <= 9'(4 + PAGE_BYTES - 1);
               end else begin
                 frame       <= FRAME_ENABLE;
-                frame_bytes <= 9'd1;
+                frame_last  <= 9'd0;
               end
             end
           end
@@ -411,11 +459,11 @@ module flash_port #(
             if (frame == FRAME_READ && data_phase) begin
               gather <= {gather[15:0], spi_in};
               if (startup) begin
-                if (data_index < 9'd4)  magic_ok <= magic_ok && spi_in == RECORD_MAGIC[{~data_lane, 3'b000} +: 8];
-                if (data_index < 9'd16) crc <= crc_step(crc, spi_in);
-                if (data_index >= 9'd6 && data_index < 9'd12) startup_mac <= {startup_mac[39:0], spi_in};
-                if (data_index >= 9'd12 && data_index < 9'd16) startup_ip <= {startup_ip[23:0], spi_in};
-                if (data_index >= 9'd16) crc_ok <= crc_ok && spi_in == crc_final[{~data_lane, 3'b000} +: 8];
+                if (field_magic)  magic_ok <= magic_ok && spi_in == RECORD_MAGIC[{~data_lane, 3'b000} +: 8];
+                if (field_summed) crc <= crc_step(crc, spi_in);
+                if (field_mac)    startup_mac <= {startup_mac[39:0], spi_in};
+                if (field_ip)     startup_ip <= {startup_ip[23:0], spi_in};
+                if (field_crc)    crc_ok <= crc_ok && spi_in == crc_final[{~data_lane, 3'b000} +: 8];
               end
             end
 
@@ -442,15 +490,15 @@ module flash_port #(
             end
             FRAME_ENABLE: begin
               frame       <= FRAME_PROGRAM;
-              frame_bytes <= 9'(4 + PAGE_BYTES);
+              frame_last  <= 9'(4 + PAGE_BYTES - 1);
               if (command == COMMAND_ERASE) begin
                 frame       <= FRAME_ERASE;
-                frame_bytes <= 9'd4;
+                frame_last  <= 9'd3;
               end
             end
             FRAME_ERASE, FRAME_PROGRAM: begin
               frame       <= FRAME_STATUS;
-              frame_bytes <= 9'd2;
+              frame_last  <= 9'd1;
               timer       <= '0;
             end
             default: begin

@@ -89,3 +89,54 @@ The final worst paths are given below. Both are position decodes with one carry 
 ## Not Run
 
 No full-size run was made with these changes, so the 95.5 MHz of the full-size eth clock is not yet remeasured. The margin of 1.4% and 3.9% over 166 MHz is small, and the seeds moved clk_eth by up to 10% between runs with small changes, so the figure is not a stable one. Seeds other than 1 and 2 were not run.
+
+## Image FIFO and Flash Access Paths
+
+The sixth full-size runs (`runs/pnr-sixth-pinned.md`) missed clk_eth by up to 1.88 ns and the img write side of the image FIFO by 1.84 ns. The worst eth group was the image FIFO's decoded write pointer (`u_image_tx.u_fifo.wr_bin_at_rd`, -1.88 ns on seed 2), whose path ran from the pointer synchronizer through the Gray decoder, built as a ripple of 11 LUTs. The next were the FIFO's RAM read enable (-0.99 ns), the flash port's busy and frame byte registers (-0.77 and -0.66 ns), the FIFO output register enable (-0.42 ns), the register master's request (-0.31 ns) and the response word of the register protocol (-0.16 ns). The flash paths started at the word address of the register protocol and ran through the flash block decode in `eth_core`, the offset and command decode of `flash_port` and the engine's next state (seed 3, 8.77 ns, 6.39 ns of it routing). On img, the FIFO's RAM write enable (-1.84 ns) was formed from the writer's valid, the FIFO room flag and the reset of both domains.
+
+Each path was moved behind a register where it starts, as listed below.
+
+| Block | Change |
+|---|---|
+| `ram_fifo` | Far pointers decoded from Gray code in two register steps (XOR within groups of four bits, then the group parities above). |
+| `ram_fifo` | RAM written from registered enable, address and data a cycle after the word is accepted, with the Gray write pointer moved on the same edge. |
+| `ram_fifo` | Read fetch taken from a registered comparison of the write pointer with `fetch_bin` and `fetch_bin + 1`, selected by the last fetch. |
+| `image_tx` | Remaining refill and load counts tested through registered flags, and the word kind checked as the word leaves the FIFO. |
+| `eth_core` | Flash block address decoded into a register, valid because the register engine holds its address for three cycles before `access_start`. |
+| `eth_core` | Flash and register master answers merged into registers before they reach the register protocol. |
+| `flash_port` | Host access registered a cycle, with offset and command decoded on the way in, the allowed address range checked in a register, and record fields of the shifted byte registered. |
+| `flash_port` | Last byte of a frame held as an index, so `spi_last` is an equality without a subtraction. |
+
+A flash register access and every answer from the flash port or the register master take one more eth cycle. A word written to the image FIFO reaches the reader one img cycle and two eth cycles later than before, and a word taken frees its slot for the writer one img cycle later. `rd_level` therefore reads low and `wr_level` high by those cycles, which is conservative for the packet and room decisions.
+
+The changes were timed with `flow/ooc_eth.sh`, which now also places `flash_port` on its own and asks nextpnr for the detailed timing report. The before run is commit 7991192 and the after run is commit aad8ebb, both on seeds 1 and 2. The table below gives the Fmax of each clock.
+
+| Run | Seed | clk_eth (MHz) | clk_rx (MHz) | clk_img (MHz) | flash_port (MHz) | Target (MHz) |
+|---|---|---|---|---|---|---|
+| before | 1 | 163.11 | 236.29 | 197.51 | 159.52 | 166 |
+| before | 2 | 164.96 | 239.81 | 165.89 | 158.15 | 166 |
+| after | 1 | 158.18 | 237.98 | 179.02 | 170.44 | 166 |
+| after | 2 | 161.52 | 238.15 | 208.38 | 172.32 | 166 |
+
+The slack of the groups named above is given below at the 6.02 ns period of 166 MHz, seeds 1 and 2, from the endpoint groups of `scripts/pnr_report.py`.
+
+| Clock | Group | Before (ns) | After (ns) |
+|---|---|---|---|
+| clk_eth | `u_image_tx.u_fifo.wr_bin_at_rd` | 1.85, 0.98 | 3.58, 3.39 |
+| clk_eth | `u_image_tx.u_fifo.storage` (read enable) | 0.45, 0.36 | 1.45, 1.67 |
+| clk_eth | `u_image_tx.u_fifo.rd_data` | 0.13, 0.28 | 0.54, 0.73 |
+| clk_eth | `u_reg_master.request_level` | 1.37, 1.09 | 1.00, 0.80 |
+| clk_eth | `u_reg_protocol.response_wdata` | 0.22, 0.45 | 0.36, 0.43 |
+| clk_eth | `u_image_tx.byte_index` | 0.72, 0.82 | 1.01, 1.60 |
+| clk_eth | `u_udp_tx.out_byte` | 0.40, 0.38 | -0.12, -0.17 |
+| clk_eth | `u_arp.next_byte` | 0.85, 0.74 | -0.03, 0.37 |
+| clk_img | `u_image_tx.u_fifo.storage` (write enable) | 1.09, 0.13 | 3.97, 3.98 |
+| clk (flash) | `startup_mac` | -0.24, -0.30 | 1.48, 1.46 |
+| clk (flash) | `engine` | 1.16, 0.52 | 1.57, 1.88 |
+| clk (flash) | worst group | -0.30 (`startup_mac`) | 0.16 (`field_mac`) |
+
+The clk_eth Fmax fell on both seeds, although no path through the changed logic leads it. The new worst paths are the header multiplexer of `udp_tx` into `out_byte` (6.19 ns, 4.76 ns routing) and the MAC address match of `udp_rx` (6.32 ns, 5.01 ns routing), neither of them changed here, and their slack moves with the placement, as the earlier runs of this record showed. The flash port's worst group is now the registered record field flag `field_mac`, a 9-bit subtraction and comparison of 5.86 ns, which is read only when a byte of at least 16 cycles has been shifted.
+
+### Not Run
+
+No full-size run was made with these changes, so the full-size slack of the groups above is not remeasured. Out of context, the flash port's inputs are ports without an input delay, so the access path from the register protocol's word address is checked by its structure alone: the address reaches only the flash block decode register in `eth_core` and the host access registers of `flash_port`, through at most a 9-bit comparison. The `out_byte` and `next_byte` groups of `udp_tx` and `arp_responder` were left as they are and stay below the 0.8 ns wanted at 166 MHz out of context. Seeds other than 1 and 2 were not run.
