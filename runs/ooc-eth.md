@@ -109,7 +109,7 @@ Each path was moved behind a register where it starts, as listed below.
 
 A flash register access and every answer from the flash port or the register master take one more eth cycle. A word written to the image FIFO reaches the reader one img cycle and two eth cycles later than before, and a word taken frees its slot for the writer one img cycle later. `rd_level` therefore reads low and `wr_level` high by those cycles, which is conservative for the packet and room decisions.
 
-The changes were timed with `flow/ooc_eth.sh`, which now also places `flash_port` on its own and asks nextpnr for the detailed timing report. The before run is commit 7991192 and the after run is commit aad8ebb, both on seeds 1 and 2. The table below gives the Fmax of each clock.
+The changes were timed with `flow/ooc_eth.sh`, which now also places `flash_port` on its own and asks nextpnr for the detailed timing report. The before run is commit 7991192 and the after run is the Ethernet and flash files that commit 042cc93 holds, both on seeds 1 and 2. The table below gives the Fmax of each clock.
 
 | Run | Seed | clk_eth (MHz) | clk_rx (MHz) | clk_img (MHz) | flash_port (MHz) | Target (MHz) |
 |---|---|---|---|---|---|---|

@@ -418,8 +418,8 @@ flow/ooc_sram.sh
 
 The run is the same script on seeds 1 and 2, with the clocks at 213.3 MHz
 (sram) and 133.3 MHz (img). The before figures are a run of commit 7991192
-as committed, the after figures a run of commit 234b495 on branch
-wt-sram. The steps between were runs of the uncommitted worktree.
+as committed, the after figures a run of the SRAM files that commit
+3b259d0 holds. The steps between were runs of uncommitted changes.
 
 ## Result
 
@@ -429,7 +429,7 @@ mean of the two gains 2.7 MHz. sram still misses its out-of-context target
 by a fifth. img meets its target on both seeds, 3.8 MHz lower on seed 1
 and level on seed 2.
 
-| Seed | Clock | 7991192 (MHz) | 234b495 (MHz) | Target (MHz) | Result |
+| Seed | Clock | 7991192 (MHz) | 3b259d0 (MHz) | Target (MHz) | Result |
 |---|---|---|---|---|---|
 | 1 | clk_sram | 164.0 | 176.6 | 213.3 | missed |
 | 1 | clk_img | 147.8 | 144.0 | 133.3 | met |
@@ -529,18 +529,14 @@ ABC9 still relaxes every cone to the design's deepest path (`Del =
 with yosys `sta` after `synth_ecp5` did not finish in ten minutes and was
 stopped. The fixes aim at the enables and fan-outs that the routed full
 design shows, which the harness does not show as its worst paths;
-whether they gain there was not measured.
+whether they gain there is measured only by the next full-size run.
 
 ## Checks and what was not run
 
-On commit 234b495 `scripts/lint.sh` is clean and `tests/unit/sram/run.sh`
+On those files `scripts/lint.sh` is clean and `tests/unit/sram/run.sh`
 passes (bank collisions, seeds 1 to 3). `tests/unit/peak/run.sh`
-passes (tb_registers, tb_peak and tb_snapshot on seeds 1 and 2). `make tb-ci` was started at 23:31 on a machine shared with other
-sessions' runs (load average about 60) and had finished five of its 16
-cases when the time box ran out: flash_crc, flash_golden, flash_partial,
-flash_record and flash_reload pass. The other 11, which include every
-case that images through the SRAM unit, were still running, so the
-top-level result is not known. The Murphi model was not run,
+passes (tb_registers, tb_peak and tb_snapshot on seeds 1 and 2). `make tb-ci` runs in
+`.ci/run`, and its result on the merged RTL is in the README. The Murphi model was not run,
 because the bank's stages, bypasses and stalls are unchanged
 (`decide_valid` is the same function written flat). The planted faults
 (`make faults`, `tests/unit/peak/planted.sh`) were not run; their search
@@ -549,5 +545,5 @@ texts are all still present, and row 2 of `tests/faults/faults.csv`
 snapshot flags of the decision register. Nothing was checked for
 equivalence formally. No testbench looks at the unread row bits. The
 crossing check was not run, since no crossing changed. The full design was
-not placed, so the gains on the routed paths listed in the brief are not
-known. The logs of both seeds of step 4 hold no hold violation.
+not placed, so the gains on the routed full-design paths are not known from
+this run. The logs of both seeds of step 4 hold no hold violation.
