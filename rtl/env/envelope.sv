@@ -200,6 +200,7 @@ module envelope
   logic                      slot1_shift;
   pixel_tag_t                slot1_tag;
   logic signed [ACC_W-1:0]   slot1_sum;
+  logic                      slot1_zero;
   logic                      slot2_shift;
   pixel_tag_t                slot2_tag;
   logic signed [ACC_W:0]     slot2_rounded;
@@ -216,11 +217,12 @@ module envelope
     slot1_tag.column <= frame_column;
     slot1_tag.row    <= frame_row;
     slot1_tag.last   <= frame_last;
-    slot1_sum     <= accept ? frame_sum : '0;
+    slot1_sum     <= frame_sum;
+    slot1_zero    <= !accept;
 
     slot2_shift   <= slot1_shift && !rst_img;
     slot2_tag     <= slot1_tag;
-    slot2_rounded <= (ACC_W+1)'(slot1_sum) + (ACC_W+1)'(round_term);
+    slot2_rounded <= (slot1_zero ? '0 : (ACC_W+1)'(slot1_sum)) + (ACC_W+1)'(round_term);
 
     slot3_shift   <= slot2_shift && !rst_img;
     slot3_tag     <= slot2_tag;

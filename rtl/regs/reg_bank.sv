@@ -90,6 +90,39 @@ module reg_bank
   logic                 peak_sending_q;
   logic [31:0]          snap_status_q;
 
+  // Status words read back, registered for the same reason
+  logic                              running_q;
+  logic [NUM_ADCS-1:0]               adc_ready_q;
+  logic [NUM_ADCS-1:0]               adc_lost_q;
+  logic [NUM_ADCS-1:0]               adc_training_q;
+  logic                              geometry_valid_q;
+  logic [FRAME_W-1:0]                frame_q;
+  frame_flags_t                      last_flags_q;
+  logic [31:0]                       flagged_frames_q;
+  logic [31:0]                       pass_cut_count_q;
+  logic [31:0]                       peak_counts_q;
+  logic [31:0]                       adc_slips_q;
+  logic [31:0]                       adc_losses_q;
+  logic [NUM_CHANNELS-1:0][TAP_W-1:0] adc_taps_q;
+  logic [31:0]                       adc_spi_read_data_q;
+
+  always_ff @(posedge clk) begin
+    running_q           <= running;
+    adc_ready_q         <= adc_ready;
+    adc_lost_q          <= adc_lost;
+    adc_training_q      <= adc_training;
+    geometry_valid_q    <= geometry_valid;
+    frame_q             <= frame;
+    last_flags_q        <= last_flags;
+    flagged_frames_q    <= flagged_frames;
+    pass_cut_count_q    <= pass_cut_count;
+    peak_counts_q       <= peak_counts;
+    adc_slips_q         <= adc_slips;
+    adc_losses_q        <= adc_losses;
+    adc_taps_q          <= adc_taps;
+    adc_spi_read_data_q <= adc_spi_read_data;
+  end
+
   always_ff @(posedge clk) begin
     request_q       <= rb_request && !rst;
     write_q         <= rb_write;
@@ -266,16 +299,16 @@ module reg_bank
     case (address_q)
       REG_ID:             direct_read = ID_VALUE;
       REG_VERSION:        direct_read = VERSION_VALUE;
-      REG_STATUS:         direct_read = {18'd0, geometry_valid,
+      REG_STATUS:         direct_read = {18'd0, geometry_valid_q,
                                          commit_active || !stages_switched,
-                                         adc_lost, adc_ready, 3'd0, running};
+                                         adc_lost_q, adc_ready_q, 3'd0, running_q};
       REG_CONTROL:        direct_read = {30'd0, peak_fold_flagged, control_run};
       REG_COMMIT:         direct_read = '0;
       REG_COMMIT_STATUS:  direct_read = {8'd0, pending_generation, agreed_generation, 4'd0, commit_code};
-      REG_FRAME:          direct_read = frame;
-      REG_LAST_FLAGS:     direct_read = {16'd0, last_flags};
-      REG_FLAGGED_FRAMES: direct_read = flagged_frames;
-      REG_PASS_CUT_COUNT: direct_read = pass_cut_count;
+      REG_FRAME:          direct_read = frame_q;
+      REG_LAST_FLAGS:     direct_read = {16'd0, last_flags_q};
+      REG_FLAGGED_FRAMES: direct_read = flagged_frames_q;
+      REG_PASS_CUT_COUNT: direct_read = pass_cut_count_q;
       REG_FRAMES:         direct_read = frames_to_run;
       REG_PEAK_CONTROL: begin
         direct_read = '0;
@@ -284,13 +317,13 @@ module reg_bank
         else if (write_q && write_data_q[1] && peak_sending_q)
           direct_status = RB_BUSY;
       end
-      REG_PEAK_COUNTS:    direct_read = peak_counts;
+      REG_PEAK_COUNTS:    direct_read = peak_counts_q;
       REG_ADC_STATUS:     for (int n = 0; n < NUM_ADCS; n++)
-                            direct_read[8*n +: 3] = {adc_training[n], adc_lost[n], adc_ready[n]};
+                            direct_read[8*n +: 3] = {adc_training_q[n], adc_lost_q[n], adc_ready_q[n]};
       REG_ADC_CONTROL:    direct_read = '0;
-      REG_ADC_SLIPS:      direct_read = adc_slips;
-      REG_ADC_LOSSES:     direct_read = adc_losses;
-      REG_ADC_SPI:        direct_read = adc_spi_read_data;
+      REG_ADC_SLIPS:      direct_read = adc_slips_q;
+      REG_ADC_LOSSES:     direct_read = adc_losses_q;
+      REG_ADC_SPI:        direct_read = adc_spi_read_data_q;
       REG_SNAP_CONTROL: begin
         direct_read = snap_status_q;
         if (sram_in_reset_q)
@@ -304,7 +337,7 @@ module reg_bank
       end
       default: begin
         if (address_q >= REG_ADC_TAPS && address_q < REG_ADC_TAPS + 16'(NUM_CHANNELS)) begin
-          direct_read = 32'(adc_taps[tap_index]);
+          direct_read = 32'(adc_taps_q[tap_index]);
           if (adc_in_reset_q[tap_index[4:3]]) direct_status = RB_IN_RESET;
         end else begin
           direct_status = RB_UNMAPPED;

@@ -274,9 +274,23 @@ module sram_peak
   logic              launch;
   logic              readout_busy;
 
+  logic              launch_q;
+  logic              readout_busy_q;
+
   assign launch     = send_pending && (fold_state == F_IDLE || fold_state == F_SKIP) && !fold_start;
   assign sending    = send_pending || readout_busy;
-  assign start_hold = sending || (fold_state == F_END) || (fold_state == F_WAIT);
+
+  // The frame hold takes the readout's busy flag a cycle late, and the
+  // launch bridges its first cycle, so the hold is never shorter than
+  // before and only lasts one cycle longer. The busy cone then stays out
+  // of the frame start handshake.
+  always_ff @(posedge clk_img) begin
+    launch_q       <= launch;
+    readout_busy_q <= readout_busy;
+  end
+
+  assign start_hold = send_pending || launch_q || readout_busy_q ||
+                      (fold_state == F_END) || (fold_state == F_WAIT);
 
   always_ff @(posedge clk_img) begin
     if (rst_img)           send_pending <= 1'b0;
