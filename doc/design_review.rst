@@ -106,6 +106,10 @@ R12  Exact trackers bring the LUT total  medium    The bottom-up figure is carri
                                                                                        of the logic cells, three of four
                                                                                        seeds route with pinned record
                                                                                        RAMs; clocks miss on control
+                                                                                       paths.
+                                                                                       ``runs/pnr-seventh-registered.md``:
+                                                                                       72%, all four seeds route on
+                                                                                       042cc93; clocks miss on control
                                                                                        paths, open
 R13  Nothing offsets time zero, so the   high      The T0 offset in the record         ``tests/cases/ci_points`` (ADC
      fixed ADC pipeline and pulser                 position (specification section     latency 16 samples, T0 = 256),
@@ -160,9 +164,9 @@ ID   Finding                             Severity  Resolution                   
 S1   The first pixel comes 51 cycles     medium    The 6-cycle wait for slot 7 goes    ``tests/unit/pdg``
      after ``pass_start``, not 57.                 with the eight-slot counter. The    (``FIRST_PIXEL`` 51, every
                                                    specification gives 51.             geometry without holds)
-S2   The saving alone does not make the  high      The ring removal is one of the      ``runs/pnr-sixth-pinned.md``
-     design route.                                 size cuts of the complete design.   (three of four seeds route with
-                                                                                       the record RAMs pinned)
+S2   The saving alone does not make the  high      The ring removal is one of the      ``runs/pnr-seventh-registered.md``
+     design route.                                 size cuts of the complete design.   (all four seeds route on 042cc93
+                                                                                       with the record RAMs pinned)
 S3   At ROWS = 8 the setup engine keeps  medium    The specification states the        ``tests/unit/pdg`` (16 × 8 and
      up with 6 cycles to spare, so its             bound of 15 cycles from issue to    wider grids at ROWS 8 to 160,
      depth may not grow past 15.                   store. The RTL takes 9.             no holds, order checked)

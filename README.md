@@ -68,9 +68,9 @@ These run outside CI. Every result is rebuilt from committed files.
 
 The figures below come from the runs named in each row, and each run
 record names the commit it ran on. The rows that name a `make` target of
-CI come from `.ci/run` on clean clones of commits ee502d8 and f6348f5,
-which passed every stage, the 16 top-level cases and the planted faults
-included; the commit after f6348f5 changes the review table only. Targets are the specification's and have not been eased.
+CI come from `.ci/run` on a clean clone of commit 0c27216, which passed
+every stage, the 16 top-level cases and the planted faults included; the
+commits after it change documents only. Targets are the specification's and have not been eased.
 
 ### Met
 
@@ -103,13 +103,13 @@ included; the commit after f6348f5 changes the review table only. Targets are th
 | Crossing check on the RTL | 312 crossing groups, no finding and no waiver; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
 | Edge clocks of both ADCs of a side in one bank (R1) | four CLKDIVF legal on four seeds | `runs/r1-adc-capture.md` |
 | ADC capture, out of context, 160 MHz | every ADC clock 208.3 MHz or more and img 159.1 or more on two seeds of commit 517ab35 (133) | `runs/ooc-adc.md` section 7 |
-| Ethernet port, out of context, 166 MHz | clk_eth 168.4 and 172.4 MHz on two seeds, its img side 161.3 MHz or more (133) | `runs/ooc-eth.md` |
 | Delay-and-sum with records, out of context | 137.7 and 135.5 MHz against 133 MHz, record-channel congestion halved | `runs/ooc-das.md` |
 | Envelope, out of context | 173.9 and 170.9 MHz against 133 MHz | `runs/ooc-das.md` |
 | Path-delay generator, out of context | 149.9 and 147.5 MHz against 133 MHz with two column slots per lane | `runs/ooc-pdg.md` section 6 |
-| Routing of the full design | seeds 1, 2 and 3 of 4 routed with the record RAMs and multipliers pinned and router1 (66 to 78 minutes of routing each); seed 4 stopped unrouted | `make pnr` on commit 69c097c, `runs/pnr-sixth-pinned.md` |
-| Hold on the full design | no violation in nextpnr's post-route hold analysis on seeds 1, 2 and 3 | as above |
-| Crossing delays on the routed design | 138 bounded crossing groups within their bounds on seeds 1, 2 and 3 | `scripts/cdc_delays.py` of commit eee4135 on the reports of that run |
+| Routing of the full design | all four seeds routed (63 to 112 minutes of router1 each, on a shared machine) | `make pnr` on commit 042cc93, `runs/pnr-seventh-registered.md` |
+| Hold on the full design | no violation in nextpnr's post-route hold analysis on any of the four seeds | as above |
+| Crossing delays on the routed design | 138 bounded crossing groups within their bounds on all four seeds | as above |
+| clk_eth on the full design | 130.0 MHz on seed 1 of commit 042cc93 and 127.7 MHz on seed 2 of commit 0c27216 against 125 | `runs/pnr-seventh-registered.md` |
 | Pin plan | every pin and standard checked against the device database | `make pins` |
 | Planted faults | 3 of 3 caught after an unfaulted baseline passed (fault 2 follows its line, rewritten by the bank's select stage); 1 further row listed as equivalent | `make faults` |
 | Sensitivity and resolution (model only) | 1 mm hole 59.1 dB; −6 dB widths 0.58 mm lateral, 0.97 mm axial | `runs/model-fullsize.md` |
@@ -118,25 +118,33 @@ included; the commit after f6348f5 changes the review table only. Targets are th
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Every clock met on the committed seed and one other | img 65.2, 72.8 and 68.5 MHz against 100; sram 119.2, 107.2 and 123.6 against 160; eth 124.0, 101.2 and 114.0 against 125 on seeds 1, 2 and 3 (committed seed now 3); every ADC clock, eth_rxc and ref_clk met | control paths across the die, not the imaging datapath: the register bank's decode (fixed after the run in commit 4724f89, not yet placed and routed), the image FIFO write enable, the peak-hold fold and converter controls for img; the snapshot and peak-hold merge handshakes and port entry registers for sram; the flash port's busy logic for eth; `make pnr` on commit 69c097c, `runs/pnr-sixth-pinned.md` |
-| Routing of seed 4 | stopped after 2 hours with 114,569 arcs left; router2 diverged on every placement tried | router1 slowed to minutes per 1,000 arcs from the start on this placement, as on seed 2 of a routing-only trial |
-| SRAM controllers, out of context, 213 MHz | 166.0 and 164.9 MHz on two seeds, over the design's 160 MHz with 3% to spare and under the 213 MHz aim | two cones of seven LUTs inside a bank, into `decide_valid` and the registered kind flags; `runs/ooc-sram.md`, commit 8943a3c |
+| Every clock met on the committed seed and one other | commit 0c27216, seed 2: img 79.0 MHz against 100, sram 135.8 against 160, eth 127.7 against 125 (met); seed 3 (committed): img 66.7, sram 135.9, eth 124.3; commit 042cc93, seeds 1 to 4: img 70.2, 69.9, 70.1 and 70.0, sram 128.8, 127.1, 124.7 and 135.3, eth 130.0, 122.2, 118.0 and 112.3; every ADC clock, eth_rxc and ref_clk met on every routed seed | img: the register bank's power-up fill of the shadow RAM (a multiplier and adder into the RAM data, -2.65 ns), its read multiplexer (-2.32 ns) and commit sequence; sram: the snapshot copy FIFO's fetch flag and queue heads, the reader's queue flags; eth: the register master's timeout counter and the `udp_tx` header multiplexer; `runs/pnr-seventh-registered.md` |
+| Every seed routes on every run | all four seeds of commit 042cc93 routed; seeds 1 and 4 of commit 0c27216 were stopped with 47,074 and 32,875 arcs left, seeds 1, 3 and 4 of commit 7991192 with 280, 61,651 and 26,513 | router1 slows to minutes per 1,000 arcs on some placements and never recovers; router2 diverged on every placement tried; `runs/pnr-seventh-registered.md` |
+| SRAM controllers, out of context, 213 MHz | 176.6 and 174.8 MHz on two seeds (164.0 and 182.0 on the RTL before) | enables and readies are now flags over flops; the worst paths left are the snapshot copy entry's take through the queue room, four LUTs with two thirds of the delay in routing; `runs/ooc-sram.md`, commit 3b259d0 |
+| Ethernet port, out of context, 166 MHz | clk_eth 158.2 and 161.5 MHz on two seeds with the registered image FIFO and flash access (168.4 and 172.4 before), img side 179.0 and 208.4 (133) | the header multiplexer of `udp_tx` and the MAC match of `udp_rx`, unchanged logic with three quarters of their delay in routing; `runs/ooc-eth.md`, commit 042cc93 |
 | Full-length runs at the stated rates | not run | |
 
 ## Known Issues
 
-* Timing is not met on the full design. With the record RAMs and
-  interpolation multipliers pinned across the four block RAM rows and
-  router1, seeds 1, 2 and 3 of `make pnr` on commit 69c097c routed, met
-  hold and kept every crossing within its bound, but img reached at best
-  72.8 MHz against 100, sram 123.6 against 160 and eth 124.0 against 125
-  (`runs/pnr-sixth-pinned.md`). The worst paths are control paths that
-  cross the die (register bank, image FIFO write enable, peak-hold fold,
-  SRAM merge handshakes and port entry, flash port). The register bank fix
-  of commit 4724f89 has not been placed and routed. Router2 diverged on
-  every placement of the full design, and router1 stalled on seed 4 of the
-  run, which was stopped unrouted; seed 3 is now the committed seed.
-* `make pnr` takes about 20 minutes of placement and 70 to 100 minutes of
+* Timing is not met on the full design. On commit 0c27216 the best
+  routed seed reached img 79.0 MHz against 100 and sram 135.8 against 160,
+  with eth met at 127.7 against 125 (`runs/pnr-seventh-registered.md`).
+  All four seeds of commit 042cc93 routed with hold and every crossing
+  met, and eth met on one of them. The worst paths left are in the
+  register bank (the shadow RAM's power-up fill, the read multiplexer, the
+  commit sequence's generation), the SRAM snapshot copy queues and FIFO
+  flags, and the register master's timeout counter. The committed seed 3
+  of commit 0c27216 reached img 66.7, sram 135.9 and eth 124.3 MHz, its
+  register bank read multiplexer placed across the die. Router1 stalled on seeds 1 and 4 of that
+  run, which were stopped unrouted. Router2 diverged on every placement of
+  the full design.
+* The register bank now answers one img cycle later than before, and a
+  flash access or a flash or register-master answer takes one more clk_eth
+  cycle. The host protocol has no cycle budget, and the top-level cases
+  pass, but the eth unit testbench's hang guard had to move from 2 to 4 ms
+  because its last check came at 1.9998 ms. The peak-hold frame hold now
+  lasts one img cycle longer after a readout ends.
+* `make pnr` takes about 20 minutes of placement and 60 to 110 minutes of
   routing a seed, so a full run with four seeds side by side takes close to
   two hours on the 15-core machine, and a stalled seed runs to the 4-hour
   limit unless stopped.
@@ -156,8 +164,10 @@ included; the commit after f6348f5 changes the review table only. Targets are th
   carry, which the `CCU2C` model of `tb/ecp5_netlist` does not cover, so
   the netlist that nextpnr is given has not been simulated.
 * CI takes about an hour against the 20 minutes aimed at (62 minutes on
-  a clean clone of f6348f5), most of it in the planted-fault stage, which
-  builds and runs the top-level testbench for each fault that it catches.
+  a clean clone of f6348f5 on a quiet machine, 87 minutes on 0c27216 beside
+  place-and-route runs). The 16 top-level cases run side by side at about
+  1 µs of device time per second, and the planted-fault stage builds and
+  runs the top-level testbench again for each fault that it catches.
 * The four-state run drives clocks and quiet pins only and checks 30 µs
   after the last reset release, so an unknown that arises only with host
   traffic, imaging or a later reset is not seen.
@@ -167,14 +177,12 @@ included; the commit after f6348f5 changes the review table only. Targets are th
   vendor documentation and is not checked on hardware. The IDDRX2F reset
   now releases three adcN cycles after the edge clock restarts, which the
   frame search absorbs; no vendor rule for this order was found either.
-* SRAM out of context misses its 213 MHz aim (best 166.0 MHz on commit
-  8943a3c, `runs/ooc-sram.md`), so the 160 MHz of the design has 3% of
-  margin before the full die adds its routing. The peak-hold handshake is
-  now registered, with the same rest in the bank's Murphi model, and the
-  readout merge has a spare output register. The worst paths are two cones
-  of seven LUTs inside one bank. The fifth full-size runs were made before
-  this change. Nothing checks the added readout latency cycles, or that
-  fold done and copy done wait for a write still held in a port queue.
+* SRAM out of context misses its 213 MHz aim (176.6 and 174.8 MHz on the
+  files of commit 3b259d0, `runs/ooc-sram.md`). From one netlist to the
+  next the figures move by about as much as the fixes move them. Nothing
+  checks the added readout latency cycles, or that fold done and copy done
+  wait for a write still held in a port queue, and no testbench looks at
+  the unread bits of the row FIFOs, which now carry lane values.
 * The flash file that holds the golden image beside the update is not
   assembled: the installed `ecpmulti` aborts with `std::out_of_range` when
   given one image with `--golden`.
