@@ -185,7 +185,8 @@ module reg_bank
       REG_ROWS:          value = 32'd160;
       REG_ENV_SHIFT:     value = 32'd9;
       default: begin
-        if (address[15:5] == REG_ELEM_X[15:5])       value = 32'(800 * 32'(address[4:0])) - 32'd12400;
+        if (address[15:5] == REG_ELEM_X[15:5])       value = 32'({address[4:0], 9'd0}) + 32'({address[4:0], 8'd0})
+                                                           + 32'({address[4:0], 5'd0}) - 32'd12400;
         else if (address[15:5] == REG_GAIN[15:5])    value = 32'h1000;
         else if (address >= REG_CURVE && address < REG_CURVE + 16'd160)
                                                      value = 32'h0100;
@@ -215,21 +216,41 @@ module reg_bank
   end
 
   // The power-up reset loads the defaults, and accesses meanwhile are
-  // answered as in reset.
-  logic       initializing;
-  logic [8:0] init_index;
-  logic [16:0] init_address;
-
-  assign init_address = shadow_address(init_index);
+  // answered as in reset. The map and the default value take a register
+  // stage each, so the fill writes two cycles behind its index.
+  logic        initializing;
+  logic        init_running;
+  logic [8:0]  init_index;
+  logic        init_map_valid;
+  logic [8:0]  init_map_index;
+  logic [16:0] init_map;
+  logic        init_write;
+  logic [8:0]  init_write_index;
+  logic [31:0] init_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      initializing <= 1'b1;
-      init_index   <= '0;
-    end else if (initializing) begin
-      init_index <= init_index + 1'b1;
-      if (init_index == '1) initializing <= 1'b0;
+      initializing   <= 1'b1;
+      init_running   <= 1'b1;
+      init_index     <= '0;
+      init_map_valid <= 1'b0;
+      init_write     <= 1'b0;
+    end else begin
+      if (init_running) begin
+        init_index <= init_index + 1'b1;
+        if (init_index == '1) init_running <= 1'b0;
+      end
+      init_map_valid <= init_running;
+      init_write     <= init_map_valid && init_map[16];
+      if (!init_running && !init_map_valid && !init_write) initializing <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    init_map_index   <= init_index;
+    init_map         <= shadow_address(init_index);
+    init_write_index <= init_map_index;
+    init_data        <= shadow_default(init_map[15:0]);
   end
 
   // -------------------------------------------------------------------------
@@ -260,6 +281,7 @@ module reg_bank
   logic               finish_apply;
 
   logic stages_switched;
+  logic stages_switched_q;
   logic all_agree;
 
   always_comb begin
@@ -271,6 +293,12 @@ module reg_bank
     end
   end
 
+  // Registered compare, cleared in the cycle that applies a generation so
+  // that a commit in the next cycle is still refused.
+  always_ff @(posedge clk) begin
+    stages_switched_q <= !rst && stages_switched && !(commit_state == C_FINISH && finish_apply);
+  end
+
   logic commit_active;
   logic shadow_locked;
 
@@ -280,67 +308,71 @@ module reg_bank
   // -------------------------------------------------------------------------
   // Access decode
   // -------------------------------------------------------------------------
-  logic [9:0]  request_shadow;
-  logic [31:0] direct_read;
-  logic [1:0]  direct_status;
-  logic        is_commit;
-  logic        commit_accept;
+  // The address is decoded into one-hot read selects, the shadow index, the
+  // write target and the status that the request alone decides, all
+  // registered, because the decode and the read multiplexer were the
+  // deepest cones of img. The shadow RAM, the commit sequence and the
+  // decision act on the decoded stage.
+  localparam int S_ID             = 0;
+  localparam int S_VERSION        = 1;
+  localparam int S_STATUS         = 2;
+  localparam int S_CONTROL        = 3;
+  localparam int S_COMMIT_STATUS  = 4;
+  localparam int S_FRAME          = 5;
+  localparam int S_LAST_FLAGS     = 6;
+  localparam int S_FLAGGED_FRAMES = 7;
+  localparam int S_PASS_CUT_COUNT = 8;
+  localparam int S_FRAMES         = 9;
+  localparam int S_PEAK_COUNTS    = 10;
+  localparam int S_ADC_STATUS     = 11;
+  localparam int S_ADC_SLIPS      = 12;
+  localparam int S_ADC_LOSSES     = 13;
+  localparam int S_ADC_SPI        = 14;
+  localparam int S_SNAP_CONTROL   = 15;
+  localparam int NUM_SOURCES      = 16;
 
-  logic [4:0] tap_index;
+  localparam int T_CONTROL      = 0;
+  localparam int T_FRAMES       = 1;
+  localparam int T_PEAK_CONTROL = 2;
+  localparam int T_ADC_CONTROL  = 3;
+  localparam int T_ADC_SPI      = 4;
+  localparam int T_SNAP_CONTROL = 5;
 
-  assign request_shadow = shadow_index(address_q);
-  assign tap_index      = address_q[4:0] + 5'd16;
-  assign is_commit      = write_q && address_q == REG_COMMIT;
-  assign commit_accept  = is_commit && !commit_active && stages_switched;
+  logic [4:0]  tap_index;
+  logic        is_tap;
+  logic [1:0]  entry_status;
+
+  assign tap_index = address_q[4:0] + 5'd16;
+  assign is_tap    = address_q >= REG_ADC_TAPS && address_q < REG_ADC_TAPS + 16'(NUM_CHANNELS);
 
   always_comb begin
-    direct_read   = '0;
-    direct_status = RB_OK;
+    entry_status = RB_OK;
     case (address_q)
-      REG_ID:             direct_read = ID_VALUE;
-      REG_VERSION:        direct_read = VERSION_VALUE;
-      REG_STATUS:         direct_read = {18'd0, geometry_valid_q,
-                                         commit_active || !stages_switched,
-                                         adc_lost_q, adc_ready_q, 3'd0, running_q};
-      REG_CONTROL:        direct_read = {30'd0, peak_fold_flagged, control_run};
-      REG_COMMIT:         direct_read = '0;
-      REG_COMMIT_STATUS:  direct_read = {8'd0, pending_generation, agreed_generation, 4'd0, commit_code};
-      REG_FRAME:          direct_read = frame_q;
-      REG_LAST_FLAGS:     direct_read = {16'd0, last_flags_q};
-      REG_FLAGGED_FRAMES: direct_read = flagged_frames_q;
-      REG_PASS_CUT_COUNT: direct_read = pass_cut_count_q;
-      REG_FRAMES:         direct_read = frames_to_run;
+      REG_ID, REG_VERSION, REG_STATUS, REG_CONTROL, REG_COMMIT, REG_COMMIT_STATUS,
+      REG_FRAME, REG_LAST_FLAGS, REG_FLAGGED_FRAMES, REG_PASS_CUT_COUNT, REG_FRAMES,
+      REG_PEAK_COUNTS, REG_ADC_STATUS, REG_ADC_CONTROL, REG_ADC_SLIPS, REG_ADC_LOSSES,
+      REG_ADC_SPI: ;
       REG_PEAK_CONTROL: begin
-        direct_read = '0;
         if (sram_in_reset_q)
-          direct_status = RB_IN_RESET;
+          entry_status = RB_IN_RESET;
         else if (write_q && write_data_q[1] && peak_sending_q)
-          direct_status = RB_BUSY;
+          entry_status = RB_BUSY;
       end
-      REG_PEAK_COUNTS:    direct_read = peak_counts_q;
-      REG_ADC_STATUS:     for (int n = 0; n < NUM_ADCS; n++)
-                            direct_read[8*n +: 3] = {adc_training_q[n], adc_lost_q[n], adc_ready_q[n]};
-      REG_ADC_CONTROL:    direct_read = '0;
-      REG_ADC_SLIPS:      direct_read = adc_slips_q;
-      REG_ADC_LOSSES:     direct_read = adc_losses_q;
-      REG_ADC_SPI:        direct_read = adc_spi_read_data_q;
       REG_SNAP_CONTROL: begin
-        direct_read = snap_status_q;
         if (sram_in_reset_q)
-          direct_status = RB_IN_RESET;
+          entry_status = RB_IN_RESET;
         else if (write_q && ((write_data_q[0] && snap_status_q[1:0] != 2'd0) ||
                               ((write_data_q[1] || write_data_q[2] || write_data_q[3]) &&
                                snap_status_q[1:0] != 2'd3) ||
                               (write_data_q[3] && (write_data_q[31:16] >= snap_status_q[31:16] ||
                                                     snap_status_q[5]))))
-          direct_status = RB_BUSY;
+          entry_status = RB_BUSY;
       end
       default: begin
-        if (address_q >= REG_ADC_TAPS && address_q < REG_ADC_TAPS + 16'(NUM_CHANNELS)) begin
-          direct_read = 32'(adc_taps_q[tap_index]);
-          if (adc_in_reset_q[tap_index[4:3]]) direct_status = RB_IN_RESET;
+        if (is_tap) begin
+          if (adc_in_reset_q[tap_index[4:3]]) entry_status = RB_IN_RESET;
         end else begin
-          direct_status = RB_UNMAPPED;
+          entry_status = RB_UNMAPPED;
         end
       end
     endcase
@@ -350,28 +382,106 @@ module reg_bank
       case (address_q)
         REG_CONTROL, REG_COMMIT, REG_FRAMES, REG_PEAK_CONTROL, REG_ADC_CONTROL,
         REG_ADC_SPI, REG_SNAP_CONTROL: ;
-        default: if (direct_status == RB_OK) direct_status = RB_UNMAPPED;
+        default: if (entry_status == RB_OK) entry_status = RB_UNMAPPED;
       endcase
-      // A commit that meets an unfinished one is answered busy, and one that
-      // meets a generation not yet in use everywhere is refused in COMMIT_STATUS
-      if (is_commit && commit_active) direct_status = RB_BUSY;
     end
   end
+
+  logic                                  request_d;
+  logic                                  write_d;
+  logic [31:0]                           write_data_d;
+  logic [9:0]                            shadow_d;
+  logic                                  is_commit_d;
+  logic [1:0]                            entry_status_d;
+  logic [NUM_SOURCES-1:0]                select_d;
+  logic [NUM_ADCS-1:0]                   tap_select_d;
+  logic [NUM_ADCS-1:0][TAP_W-1:0]        tap_word_d;
+  logic [5:0]                            target_d;
+
+  always_ff @(posedge clk) begin
+    request_d      <= request_q && !rst;
+    write_d        <= write_q;
+    write_data_d   <= write_data_q;
+    shadow_d       <= shadow_index(address_q);
+    is_commit_d    <= write_q && address_q == REG_COMMIT;
+    entry_status_d <= entry_status;
+
+    select_d[S_ID]             <= address_q == REG_ID;
+    select_d[S_VERSION]        <= address_q == REG_VERSION;
+    select_d[S_STATUS]         <= address_q == REG_STATUS;
+    select_d[S_CONTROL]        <= address_q == REG_CONTROL;
+    select_d[S_COMMIT_STATUS]  <= address_q == REG_COMMIT_STATUS;
+    select_d[S_FRAME]          <= address_q == REG_FRAME;
+    select_d[S_LAST_FLAGS]     <= address_q == REG_LAST_FLAGS;
+    select_d[S_FLAGGED_FRAMES] <= address_q == REG_FLAGGED_FRAMES;
+    select_d[S_PASS_CUT_COUNT] <= address_q == REG_PASS_CUT_COUNT;
+    select_d[S_FRAMES]         <= address_q == REG_FRAMES;
+    select_d[S_PEAK_COUNTS]    <= address_q == REG_PEAK_COUNTS;
+    select_d[S_ADC_STATUS]     <= address_q == REG_ADC_STATUS;
+    select_d[S_ADC_SLIPS]      <= address_q == REG_ADC_SLIPS;
+    select_d[S_ADC_LOSSES]     <= address_q == REG_ADC_LOSSES;
+    select_d[S_ADC_SPI]        <= address_q == REG_ADC_SPI;
+    select_d[S_SNAP_CONTROL]   <= address_q == REG_SNAP_CONTROL;
+
+    // Taps are picked within each ADC here and between ADCs at the decision
+    for (int n = 0; n < NUM_ADCS; n++) begin
+      tap_select_d[n] <= is_tap && tap_index[4:3] == 2'(n);
+      tap_word_d[n]   <= adc_taps_q[8*n + 32'(tap_index[2:0])];
+    end
+
+    target_d[T_CONTROL]      <= address_q == REG_CONTROL;
+    target_d[T_FRAMES]       <= address_q == REG_FRAMES;
+    target_d[T_PEAK_CONTROL] <= address_q == REG_PEAK_CONTROL;
+    target_d[T_ADC_CONTROL]  <= address_q == REG_ADC_CONTROL;
+    target_d[T_ADC_SPI]      <= address_q == REG_ADC_SPI;
+    target_d[T_SNAP_CONTROL] <= address_q == REG_SNAP_CONTROL;
+  end
+
+  logic [NUM_SOURCES-1:0][31:0] source_word;
+  logic [31:0]                  direct_read;
+  logic [1:0]                   direct_status;
+  logic                         commit_accept;
+
+  always_comb begin
+    source_word                   = '0;
+    source_word[S_ID]             = ID_VALUE;
+    source_word[S_VERSION]        = VERSION_VALUE;
+    source_word[S_STATUS]         = {18'd0, geometry_valid_q, commit_active || !stages_switched_q,
+                                     adc_lost_q, adc_ready_q, 3'd0, running_q};
+    source_word[S_CONTROL]        = {30'd0, peak_fold_flagged, control_run};
+    source_word[S_COMMIT_STATUS]  = {8'd0, pending_generation, agreed_generation, 4'd0, commit_code};
+    source_word[S_FRAME]          = 32'(frame_q);
+    source_word[S_LAST_FLAGS]     = {16'd0, last_flags_q};
+    source_word[S_FLAGGED_FRAMES] = flagged_frames_q;
+    source_word[S_PASS_CUT_COUNT] = pass_cut_count_q;
+    source_word[S_FRAMES]         = frames_to_run;
+    source_word[S_PEAK_COUNTS]    = peak_counts_q;
+    for (int n = 0; n < NUM_ADCS; n++)
+      source_word[S_ADC_STATUS][8*n +: 3] = {adc_training_q[n], adc_lost_q[n], adc_ready_q[n]};
+    source_word[S_ADC_SLIPS]      = adc_slips_q;
+    source_word[S_ADC_LOSSES]     = adc_losses_q;
+    source_word[S_ADC_SPI]        = adc_spi_read_data_q;
+    source_word[S_SNAP_CONTROL]   = snap_status_q;
+
+    // One-hot AND-OR, no priority
+    direct_read = '0;
+    for (int k = 0; k < NUM_SOURCES; k++)
+      if (select_d[k]) direct_read = direct_read | source_word[k];
+    for (int n = 0; n < NUM_ADCS; n++)
+      if (tap_select_d[n]) direct_read = direct_read | 32'(tap_word_d[n]);
+
+    // A commit that meets an unfinished one is answered busy, and one that
+    // meets a generation not yet in use everywhere is refused in COMMIT_STATUS
+    direct_status = (is_commit_d && commit_active) ? RB_BUSY : entry_status_d;
+  end
+
+  assign commit_accept = is_commit_d && !commit_active && stages_switched_q;
 
   // -------------------------------------------------------------------------
   // Access decision
   // -------------------------------------------------------------------------
-  // The status, read word and write target are registered before they are
-  // used, because the status decode is the deepest cone of img. The shadow
-  // RAM and the commit sequence still act on the entry stage, so the answer
-  // leaves one cycle later and nothing else moves.
-  localparam int T_CONTROL      = 0;
-  localparam int T_FRAMES       = 1;
-  localparam int T_PEAK_CONTROL = 2;
-  localparam int T_ADC_CONTROL  = 3;
-  localparam int T_ADC_SPI      = 4;
-  localparam int T_SNAP_CONTROL = 5;
-
+  // The status, read word and write target are registered again before
+  // they are used, so the answer leaves two cycles after the request entry.
   logic        decided;
   logic        decided_apply;
   logic [5:0]  decided_target;
@@ -381,23 +491,17 @@ module reg_bank
   logic [31:0] decided_data;
 
   always_ff @(posedge clk) begin
-    decided          <= request_q && !rst;
-    decided_apply    <= !initializing && write_q && direct_status == RB_OK;
-    decided_from_ram <= request_shadow[9] && !write_q;
-    decided_read     <= write_q ? '0 : direct_read;
-    decided_data     <= write_data_q;
-
-    decided_target[T_CONTROL]      <= address_q == REG_CONTROL;
-    decided_target[T_FRAMES]       <= address_q == REG_FRAMES;
-    decided_target[T_PEAK_CONTROL] <= address_q == REG_PEAK_CONTROL;
-    decided_target[T_ADC_CONTROL]  <= address_q == REG_ADC_CONTROL;
-    decided_target[T_ADC_SPI]      <= address_q == REG_ADC_SPI;
-    decided_target[T_SNAP_CONTROL] <= address_q == REG_SNAP_CONTROL;
+    decided          <= request_d && !rst;
+    decided_apply    <= !initializing && write_d && direct_status == RB_OK;
+    decided_from_ram <= shadow_d[9] && !write_d;
+    decided_read     <= write_d ? '0 : direct_read;
+    decided_data     <= write_data_d;
+    decided_target   <= target_d;
 
     if (initializing)
       decided_status <= RB_IN_RESET;
-    else if (request_shadow[9])
-      decided_status <= (write_q && shadow_locked) ? RB_BUSY : RB_OK;
+    else if (shadow_d[9])
+      decided_status <= (write_d && shadow_locked) ? RB_BUSY : RB_OK;
     else
       decided_status <= direct_status;
   end
@@ -411,10 +515,10 @@ module reg_bank
   logic [1:0]  answer_status;
   logic        answer_pending;
 
-  assign a_index = initializing ? init_index : request_shadow[8:0];
-  assign a_write = initializing ? init_address[16]
-                                : (request_q && write_q && request_shadow[9] && !shadow_locked);
-  assign a_data  = initializing ? shadow_default(init_address[15:0]) : write_data_q;
+  assign a_index = initializing ? init_write_index : shadow_d[8:0];
+  assign a_write = initializing ? init_write
+                                : (request_d && write_d && shadow_d[9] && !shadow_locked);
+  assign a_data  = initializing ? init_data : write_data_d;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -533,10 +637,10 @@ module reg_bank
 
       case (commit_state)
         C_IDLE: begin
-          if (request_q && !initializing && !rst_img && is_commit) begin
+          if (request_d && !initializing && !rst_img && is_commit_d) begin
             if (commit_accept) begin
               pending_generation <= applied_generation + 1'b1;
-              pending_frame      <= write_data_q;
+              pending_frame      <= FRAME_W'(write_data_d);
               commit_code        <= COMMIT_PENDING;
               commit_state       <= C_BEGIN;
             end else begin
