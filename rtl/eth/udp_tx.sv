@@ -6,10 +6,10 @@
 // Source 0 has the highest priority. A raw source supplies the whole frame
 // from its destination MAC on, and the others supply the UDP payload behind
 // a generated header. A source must present the next byte in the cycle after
-// each payload_read, and it drops its request after the grant. The grant is
-// registered, so a source must keep its request, length and addresses for
-// the cycle after any cycle in which it requests, and its payload sum until
-// four cycles after the grant. The UDP checksum of a source in CHECKSUMS is
+// each payload_read, and it holds its request until the grant and drops it
+// after. The grant follows a request by two cycles, so a source must keep its
+// length and addresses for the cycle after any cycle in which it requests,
+// and its payload sum until four cycles after the grant. The UDP checksum of a source in CHECKSUMS is
 // completed from payload_sum, the ones' complement sum of its payload's
 // 16-bit words with an odd last byte padded with zero. Other sources send a
 // zero checksum.
@@ -82,79 +82,42 @@ module udp_tx
   logic [15:0]         ip_total;
   logic [15:0]         udp_total;
   logic [15:0]         ident;
-  logic [15:0]         ip_checksum;
-  logic [15:0]         udp_checksum;
 
   // -------------------------------------------------------------------------
   // Fixed-priority grant
   // -------------------------------------------------------------------------
+  // The winner is registered from the requests of the cycle before, so the
+  // grant and select come straight from flops. A stale winner cannot be
+  // granted because no source drops its request before its grant, and the
+  // source just sent has dropped its own by the time IDLE is reached.
+  logic [SOURCES-1:0]  first;
+  logic [SELECT_W-1:0] first_index;
   logic [SOURCES-1:0]  winner;
   logic [SELECT_W-1:0] winner_index;
+  logic                winner_valid;
 
   always_comb begin
-    winner       = '0;
-    winner_index = '0;
+    first       = '0;
+    first_index = '0;
     for (int i = SOURCES - 1; i >= 0; i--) begin
       if (request[i]) begin
-        winner       = '0;
-        winner[i]    = 1'b1;
-        winner_index = SELECT_W'(i);
+        first       = '0;
+        first[i]    = 1'b1;
+        first_index = SELECT_W'(i);
       end
     end
   end
 
-
-  // -------------------------------------------------------------------------
-  // Header byte
-  // -------------------------------------------------------------------------
-  logic [7:0] header_byte;
-
-  always_comb begin
-    case (index[5:0])
-      6'd0:    header_byte = header_mac[47:40];
-      6'd1:    header_byte = header_mac[39:32];
-      6'd2:    header_byte = header_mac[31:24];
-      6'd3:    header_byte = header_mac[23:16];
-      6'd4:    header_byte = header_mac[15:8];
-      6'd5:    header_byte = header_mac[7:0];
-      6'd6:    header_byte = device_mac[47:40];
-      6'd7:    header_byte = device_mac[39:32];
-      6'd8:    header_byte = device_mac[31:24];
-      6'd9:    header_byte = device_mac[23:16];
-      6'd10:   header_byte = device_mac[15:8];
-      6'd11:   header_byte = device_mac[7:0];
-      6'd12:   header_byte = ETHERTYPE_IPV4[15:8];
-      6'd13:   header_byte = ETHERTYPE_IPV4[7:0];
-      6'd14:   header_byte = 8'h45;
-      6'd15:   header_byte = 8'h00;
-      6'd16:   header_byte = ip_total[15:8];
-      6'd17:   header_byte = ip_total[7:0];
-      6'd18:   header_byte = ident[15:8];
-      6'd19:   header_byte = ident[7:0];
-      6'd20:   header_byte = 8'h40;              // don't fragment
-      6'd21:   header_byte = 8'h00;
-      6'd22:   header_byte = 8'd64;              // TTL
-      6'd23:   header_byte = IP_PROTO_UDP;
-      6'd24:   header_byte = ip_checksum[15:8];
-      6'd25:   header_byte = ip_checksum[7:0];
-      6'd26:   header_byte = device_ip[31:24];
-      6'd27:   header_byte = device_ip[23:16];
-      6'd28:   header_byte = device_ip[15:8];
-      6'd29:   header_byte = device_ip[7:0];
-      6'd30:   header_byte = header_ip[31:24];
-      6'd31:   header_byte = header_ip[23:16];
-      6'd32:   header_byte = header_ip[15:8];
-      6'd33:   header_byte = header_ip[7:0];
-      6'd34:   header_byte = header_source_port[15:8];
-      6'd35:   header_byte = header_source_port[7:0];
-      6'd36:   header_byte = header_dest_port[15:8];
-      6'd37:   header_byte = header_dest_port[7:0];
-      6'd38:   header_byte = udp_total[15:8];
-      6'd39:   header_byte = udp_total[7:0];
-      6'd40:   header_byte = udp_checksum[15:8];
-      6'd41:   header_byte = udp_checksum[7:0];
-      default: header_byte = 8'h00;
-    endcase
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      winner       <= '0;
+      winner_index <= '0;
+      winner_valid <= 1'b0;
+    end else begin
+      winner       <= first;
+      winner_index <= first_index;
+      winner_valid <= request != '0;
+    end
   end
 
   // The byte in front of mac_tx is a register, loaded one byte ahead from
@@ -200,6 +163,8 @@ module udp_tx
   // -------------------------------------------------------------------------
   // A free-running pipeline with one adder per register. Its inputs are
   // latched in PREPARE step 0, so the folded sums are settled by step 7.
+  // The folded UDP sum is all ones exactly when the sum before the fold is
+  // 0x0FFFF, so that flag is taken a step early beside the fold.
   logic [19:0] ip_sum_fields;
   logic [19:0] ip_sum_device;
   logic [19:0] ip_sum_dest;
@@ -214,6 +179,7 @@ module udp_tx
   logic [19:0] udp_sum_total;
   logic [16:0] udp_sum_halves;
   logic [15:0] udp_folded;
+  logic        udp_ones;
 
   always_ff @(posedge clk) begin
     ip_sum_fields    <= 20'(ip_total) + 20'(ident) + 20'h4500 + 20'h4000 + 20'h4011;
@@ -231,6 +197,30 @@ module udp_tx
     udp_sum_total    <= udp_sum_header + udp_sum_payload;
     udp_sum_halves   <= 17'(udp_sum_total[15:0]) + 17'(udp_sum_total[19:16]);
     udp_folded       <= udp_sum_halves[15:0] + 16'(udp_sum_halves[16]);
+    udp_ones         <= udp_sum_halves == 17'h0FFFF;
+  end
+
+  // -------------------------------------------------------------------------
+  // Header shift register
+  // -------------------------------------------------------------------------
+  // The whole header is loaded at the end of PREPARE and shifted by a byte on
+  // each fetch, so the header byte is a flop and not a 42-way multiplexer.
+  localparam int HEADER_W = 8 * HEADER_BYTES;
+
+  logic [HEADER_W-1:0] header;
+  logic [15:0]         udp_checksum;
+  logic [7:0]          header_byte;
+
+  assign header_byte = header[HEADER_W-1 -: 8];
+
+  // A computed UDP checksum of zero is sent as 0xFFFF
+  always_comb begin
+    if (!CHECKSUMS[select])
+      udp_checksum = '0;
+    else if (udp_ones)
+      udp_checksum = 16'hFFFF;
+    else
+      udp_checksum = ~udp_folded;
   end
 
   // -------------------------------------------------------------------------
@@ -259,8 +249,7 @@ module udp_tx
       ip_total           <= '0;
       udp_total          <= '0;
       ident              <= '0;
-      ip_checksum        <= '0;
-      udp_checksum       <= '0;
+      header             <= '0;
       sent               <= '0;
     end else begin
       sent  <= '0;
@@ -270,15 +259,15 @@ module udp_tx
         IDLE: begin
           index        <= '0;
           prepare_step <= '0;
-          if (request != '0) begin
-            select <= winner_index;
-            grant  <= winner;
-            state  <= PREPARE;
+          select       <= winner_index;
+          if (winner_valid) begin
+            grant <= winner;
+            state <= PREPARE;
           end
         end
 
-        // Fields of the granted source, then the checksums from the sum
-        // pipeline. A computed UDP checksum of zero is sent as 0xFFFF.
+        // Fields of the granted source, then the header with the checksums
+        // from the sum pipeline
         PREPARE: begin
           prepare_step  <= prepare_step + 1'b1;
           penultimate   <= frame_length - 11'd2;
@@ -298,13 +287,10 @@ module udp_tx
                                                 : length[select] + 11'(HEADER_BYTES);
             end
             3'd7: begin
-              ip_checksum <= ~ip_folded;
-              if (!CHECKSUMS[select])
-                udp_checksum <= '0;
-              else if (udp_folded == 16'hFFFF)
-                udp_checksum <= 16'hFFFF;
-              else
-                udp_checksum <= ~udp_folded;
+              header <= {header_mac, device_mac, ETHERTYPE_IPV4, 8'h45, 8'h00,
+                         ip_total, ident, 8'h40, 8'h00, 8'd64, IP_PROTO_UDP,
+                         ~ip_folded, device_ip, header_ip,
+                         header_source_port, header_dest_port, udp_total, udp_checksum};
               state <= LOAD;
             end
             default: ;
@@ -316,6 +302,7 @@ module udp_tx
             out_byte      <= in_payload ? payload_byte[select] : header_byte;
             out_last      <= at_last;
             out_abort     <= in_payload && payload_abort[select];
+            header        <= header << 8;
             index         <= index + 1'b1;
             at_last       <= (index == penultimate);
             at_header_end <= (index == 11'(HEADER_BYTES - 2));
