@@ -6,7 +6,7 @@
 // The RAM output register feeds a second register that drives rd_data, so
 // the RAM's slow output reaches only that register. A word can leave on every
 // read cycle. Writes reach the RAM from registers a cycle after they are
-// accepted, and the Gray write pointer moves on the edge that writes. The far
+// accepted, and both write pointers move on the edge that writes. The far
 // pointers are decoded from Gray code in two register steps and the fetch
 // decision is taken from a registered comparison, so no flag depends on the
 // decoder or a pointer comparison in the same cycle. wr_ready keeps one spare
@@ -71,10 +71,8 @@ module ram_fifo #(
   // -------------------------------------------------------------------------
   logic                  write;
   logic [ADDR_WIDTH:0]   used;
-  logic [ADDR_WIDTH:0]   wr_gray_next;
   logic [ADDR_WIDTH:0]   taken_prefix_at_wr;
   logic                  write_q;
-  logic [ADDR_WIDTH-1:0] write_address;
   logic [WIDTH-1:0]      write_data;
 
   sync_bit #(.WIDTH(ADDR_WIDTH + 1)) u_taken_sync (
@@ -86,25 +84,26 @@ module ram_fifo #(
 
   assign wr_ready = wr_room && !wr_rst;
   assign write    = wr_valid && wr_ready;
-  assign used  = wr_bin - taken_bin_at_wr;
 
-  // The RAM write enable comes straight from a register, away from the
-  // valid and reset logic of the writer.
+  // The word accepted is held in write_q and write_data for a cycle, and the
+  // RAM write and both write pointers move from write_q, so the writer's
+  // valid logic reaches one flop. wr_bin then counts the words in the RAM,
+  // and the word in write_q is added back for the level and room.
+  assign used = wr_bin - taken_bin_at_wr;
+
   always_ff @(posedge wr_clk) begin
-    write_q       <= write;
-    write_address <= wr_bin[ADDR_WIDTH-1:0];
-    write_data    <= wr_data;
+    write_q    <= write;
+    write_data <= wr_data;
   end
 
   always_ff @(posedge wr_clk) begin
-    if (write_q) storage[write_address] <= write_data;
+    if (write_q) storage[wr_bin[ADDR_WIDTH-1:0]] <= write_data;
   end
 
-  // wr_gray follows wr_gray_next a cycle later, when the word is in the RAM
+  // wr_gray moves on the edge that writes the RAM
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
       wr_bin             <= '0;
-      wr_gray_next       <= '0;
       wr_gray            <= '0;
       taken_prefix_at_wr <= '0;
       taken_bin_at_wr    <= '0;
@@ -113,12 +112,12 @@ module ram_fifo #(
     end else begin
       taken_prefix_at_wr <= group_prefix(taken_gray_at_wr);
       taken_bin_at_wr    <= group_finish(taken_prefix_at_wr);
-      wr_room            <= used < (ADDR_WIDTH + 1)'(DEPTH - 1);
-      wr_level           <= used;
-      wr_gray            <= wr_gray_next;
-      if (write) begin
-        wr_bin       <= wr_bin + 1'b1;
-        wr_gray_next <= to_gray(wr_bin + 1'b1);
+      wr_room            <= write_q ? used < (ADDR_WIDTH + 1)'(DEPTH - 2)
+                                    : used < (ADDR_WIDTH + 1)'(DEPTH - 1);
+      wr_level           <= used + (ADDR_WIDTH + 1)'(write_q);
+      if (write_q) begin
+        wr_bin  <= wr_bin + 1'b1;
+        wr_gray <= to_gray(wr_bin + 1'b1);
       end
     end
   end
