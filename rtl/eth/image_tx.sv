@@ -245,15 +245,26 @@ module image_tx
   assign fifo_bad          = (gate_phase && raw_type == '0) ? fifo_rd_data[17:16] != 2'b11
                                                               : fifo_rd_data[17];
 
-  // Packet header byte
-  logic [7:0] header_byte;
+  // The packet kind is read from a flop, which settles in the cycle after
+  // raw_type and long before the first header byte
+  logic raw_packet;
 
-  always_comb begin
-    case (byte_index)
+  always_ff @(posedge clk_eth) raw_packet <= raw_type != '0;
+
+  // Packet header
+  // The 24 header bytes are loaded in parallel while the packet waits and
+  // shifted out a byte per read, so the byte select stays out of tx_byte.
+  localparam int PACKET_HEADER_BYTES = 24;
+
+  logic [8*PACKET_HEADER_BYTES-1:0] header_shift;
+
+  function automatic logic [7:0] header_byte_at(input logic [4:0] position);
+    logic [7:0] header_byte;
+    case (position)
       5'd0:    header_byte = IMAGE_MAGIC[15:8];
       5'd1:    header_byte = IMAGE_MAGIC[7:0];
       5'd2:    header_byte = PROTO_VERSION;
-      5'd3:    header_byte = (raw_type != '0) ? raw_type : (gate_phase ? 8'd2 : 8'd1);
+      5'd3:    header_byte = raw_packet ? raw_type : (gate_phase ? 8'd2 : 8'd1);
       5'd4:    header_byte = frame_number[31:24];
       5'd5:    header_byte = frame_number[23:16];
       5'd6:    header_byte = frame_number[15:8];
@@ -271,9 +282,31 @@ module image_tx
     endcase
 
     // Readout packets take bytes 12 to 21 from their own header words
-    if (raw_type != '0 && byte_index >= 5'd12 && byte_index <= 5'd21)
-      header_byte = byte_index[0] ? 8'(raw_field[(byte_index - 5'd12) >> 1])
-                                  : 8'(raw_field[(byte_index - 5'd12) >> 1] >> 8);
+    if (raw_packet) begin
+      case (position)
+        5'd12:   header_byte = raw_field[0][15:8];
+        5'd13:   header_byte = raw_field[0][7:0];
+        5'd14:   header_byte = raw_field[1][15:8];
+        5'd15:   header_byte = raw_field[1][7:0];
+        5'd16:   header_byte = raw_field[2][15:8];
+        5'd17:   header_byte = raw_field[2][7:0];
+        5'd18:   header_byte = raw_field[3][15:8];
+        5'd19:   header_byte = raw_field[3][7:0];
+        5'd20:   header_byte = raw_field[4][15:8];
+        5'd21:   header_byte = raw_field[4][7:0];
+        default: ;
+      endcase
+    end
+    return header_byte;
+  endfunction
+
+  always_ff @(posedge clk_eth) begin
+    if (reader_state == R_WAIT) begin
+      for (int i = 0; i < PACKET_HEADER_BYTES; i++)
+        header_shift[8*(PACKET_HEADER_BYTES-1-i) +: 8] <= header_byte_at(5'(i));
+    end else if (reader_state == R_SEND && tx_read && in_header) begin
+      header_shift <= header_shift << 8;
+    end
   end
 
   // Amplitudes leave from the word register, refilled from next_word as
@@ -288,7 +321,8 @@ module image_tx
   assign refill     = (reader_state == R_SEND) && !next_valid && fetch_more;
   assign preload    = (reader_state == R_WAIT) && packet_ready && !loaded && fifo_rd_valid
                       && !head_header;
-  assign tx_byte    = in_header ? header_byte : (low_byte ? word[7:0] : word[15:8]);
+  assign tx_byte    = in_header ? header_shift[8*PACKET_HEADER_BYTES-1 -: 8]
+                                  : (low_byte ? word[7:0] : word[15:8]);
   assign tx_request = (reader_state == R_WAIT) && loaded && dest_set && !expired;
 
   // A header word inside a packet, or a word of the wrong kind, means the
