@@ -69,6 +69,8 @@ module reg_master
   logic               ack_at_eth;
   logic               img_in_reset;
   logic [TIMER_W-1:0] timer;
+  logic               timed_out;
+  logic               timer_clear;
   bus_answer_t        taken_answer;
 
   sync_bit u_ack_sync (
@@ -76,6 +78,16 @@ module reg_master
 
   sync_bit #(.RESET_VALUE(1'b1)) u_reset_sync (
     .clk (clk_eth), .rst (rst_eth), .d (rst_img), .q (img_in_reset));
+
+  // The time-out is flagged a cycle ahead of the count it stands for, so the
+  // state and timer enables start at flops. A cleared timer clears the flag.
+  assign timer_clear = (eth_state == E_IDLE)
+                       || (eth_state == E_WAIT_ACK && (ack_at_eth || img_in_reset || timed_out));
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) timed_out <= 1'b0;
+    else         timed_out <= !timer_clear && timer == TIMER_W'(TIMEOUT_CYCLES - 1);
+  end
 
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
@@ -116,7 +128,7 @@ module reg_master
             request_level <= 1'b0;
             timer         <= '0;
             eth_state     <= E_WAIT_RELEASE;
-          end else if (img_in_reset || timer == TIMER_W'(TIMEOUT_CYCLES)) begin
+          end else if (img_in_reset || timed_out) begin
             taken_answer.status <= RB_IN_RESET;
             taken_answer.data   <= '0;
             request_level <= 1'b0;
@@ -129,7 +141,7 @@ module reg_master
         // wait gives up after the same time-out.
         default: begin
           timer <= timer + 1'b1;
-          if (!ack_at_eth || timer == TIMER_W'(TIMEOUT_CYCLES)) begin
+          if (!ack_at_eth || timed_out) begin
             access_done      <= 1'b1;
             access_read_data <= taken_answer.data;
             access_status    <= taken_answer.status;
