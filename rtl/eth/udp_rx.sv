@@ -59,15 +59,30 @@ module udp_rx
   // low six bits of the position.
   assign at_next = in_word[10] ? 11'd0 : (at == '1) ? at : at + 1'b1;
 
+  // A byte of a frame is flagged as the word is registered, from the frame
+  // state that the current word leaves behind, so the field enables below
+  // start at a flop. The all-ones test of the broadcast match is taken there
+  // too.
+  logic byte_take;
+  logic data_ones;
+  logic in_frame_next;
+
+  assign in_frame_next = (word_valid && word_end) ? 1'b0
+                       : (word_valid && word_start) ? 1'b1 : in_frame;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid <= 1'b0;
       word       <= '0;
       at         <= '0;
       head       <= 1'b1;
+      byte_take  <= 1'b0;
+      data_ones  <= 1'b0;
     end else begin
       word_valid <= in_valid;
       word       <= in_word;
+      byte_take  <= in_valid && !in_word[9] && (in_word[10] || in_frame_next);
+      data_ones  <= in_word[7:0] == 8'hFF;
       if (in_valid) begin
         at   <= at_next;
         head <= at_next[10:6] == '0;
@@ -96,7 +111,7 @@ module udp_rx
   logic        ip_match;
   logic [15:0] destination_port;
   logic [15:0] udp_length;
-  logic [39:0] mac_rest;
+  logic [47:0] mac_rest;
   logic [31:0] ip_rest;
 
   // UDP checksum over the pseudo-header, header and payload, from the
@@ -231,13 +246,24 @@ module udp_rx
 
       if (udp_addend_valid) udp_sum <= ones_add(udp_sum, udp_addend);
 
+      // Destination address, one byte a cycle against the top of mac_rest,
+      // which is reloaded on every cycle outside the address bytes. The end
+      // word of a frame always gives that cycle before the next frame.
+      if (byte_take && head && at[5:0] < 6'd6) begin
+        mac_unicast   <= (at[5:0] == 6'd0 || mac_unicast) && data == mac_rest[47:40];
+        mac_broadcast <= (at[5:0] == 6'd0 || mac_broadcast) && data_ones;
+        mac_rest      <= {mac_rest[39:0], 8'h00};
+      end else begin
+        mac_rest      <= device_mac;
+      end
+
       if (word_valid && word_end) begin
         closing       <= 1'b1;
         closing_frame <= in_frame;
         closing_good  <= word_good;
         in_frame      <= 1'b0;
 
-      end else if (word_valid && (in_frame || word_start)) begin
+      end else if (byte_take) begin
         // Header and payload bytes
         in_frame <= 1'b1;
 
@@ -245,20 +271,13 @@ module udp_rx
         // byte select on the position out of the compare.
         if (head && at[5:0] == 6'd0) begin
           in_payload    <= 1'b0;
-          mac_unicast   <= data == device_mac[47:40];
-          mac_broadcast <= data == 8'hFF;
-          mac_rest      <= device_mac[39:0];
           ip_rest       <= device_ip;
           ip_sum        <= '0;
           ip_match      <= 1'b1;
           whole         <= 1'b0;
           in_udp        <= 1'b0;
           udp_sum       <= 16'(IP_PROTO_UDP);
-        end else if (head && at[5:0] < 6'd6) begin
-          mac_unicast   <= mac_unicast && data == mac_rest[39:32];
-          mac_broadcast <= mac_broadcast && data == 8'hFF;
-          mac_rest      <= {mac_rest[31:0], 8'h00};
-        end else if (head && at[5:0] < 6'd12) begin
+        end else if (head && at[5:0] >= 6'd6 && at[5:0] < 6'd12) begin
           source_mac <= {source_mac[39:0], data};
         end
 
