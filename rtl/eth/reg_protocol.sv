@@ -517,6 +517,7 @@ module reg_protocol
 
   logic [31:0]       write_word;
   logic              op_write;
+  logic              op_read;
   logic              write_allowed;
   logic              reset_write;
   logic              reboot_write;
@@ -581,6 +582,7 @@ module reg_protocol
       halt_timer         <= '0;
       write_word         <= '0;
       op_write           <= 1'b0;
+      op_read            <= 1'b0;
       write_allowed      <= 1'b0;
       reset_write        <= 1'b0;
       reboot_write       <= 1'b0;
@@ -628,6 +630,7 @@ module reg_protocol
         // Checks are registered before they steer the engine
         S_CHECK: begin
           op_write    <= op == OP_WRITE;
+          op_read     <= op == OP_READ;
           last_index  <= count[6:0] - 1'b1;
           malformed_q <= malformed;
           repeated_q  <= repeated;
@@ -719,7 +722,7 @@ module reg_protocol
           if (header_step == 2'd3) begin
             send_base <= header_base;
             if (header_base == STORED_BASE)
-              response_length <= (op == OP_READ) ? 11'd16 + {count[8:0], 2'b00} : 11'd16;
+              response_length <= op_read ? 11'd16 + {count[8:0], 2'b00} : 11'd16;
             else
               response_length <= 11'd16;
             state <= S_TOTAL;
@@ -775,7 +778,7 @@ module reg_protocol
 
       // Word results
       if (result_valid) begin
-        if (op == OP_READ) begin
+        if (op_read) begin
           response_we    <= 1'b1;
           response_waddr <= STORED_BASE + 8'd4 + {1'b0, word_index};
           response_wdata <= result_data;
