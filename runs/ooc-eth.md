@@ -140,3 +140,62 @@ The clk_eth Fmax fell on both seeds, although no path through the changed logic 
 ### Not Run
 
 No full-size run was made with these changes, so the full-size slack of the groups above is not remeasured. Out of context, the flash port's inputs are ports without an input delay, so the access path from the register protocol's word address is checked by its structure alone: the address reaches only the flash block decode register in `eth_core` and the host access registers of `flash_port`, through at most a 9-bit comparison. The `out_byte` and `next_byte` groups of `udp_tx` and `arp_responder` were left as they are and stay below the 0.8 ns wanted at 166 MHz out of context. Seeds other than 1 and 2 were not run.
+
+## Transmit Header, Grant and Image FIFO Write Paths
+
+The seventh full-size runs (`runs/pnr-seventh-registered.md`, run B on 0c27216) met clk_eth on seed 2 at 127.7 MHz and missed it on seed 3 at 124.3 MHz. On seed 3 the worst eth path (-0.05 ns) ran from the byte index of `udp_tx` through the 42-way header multiplexer, nine LUTs deep, into `out_byte`. On seed 2 the worst (0.46 ns) ran from the pending reply of `arp_responder` through the priority of `udp_tx` and the reset inputs of the four grant flops, seven LUTs with 2.41 ns of routing on the last net. The image FIFO write pointer enable missed img by 1.06 ns on seed 3, because it was formed from the writer's valid. Out of context the same header multiplexer and the destination address match of `udp_rx` held clk_eth at 158.2 and 161.5 MHz.
+
+Each path was moved behind a register where it starts, as listed below.
+
+| Block | Change |
+|---|---|
+| `udp_tx` | The 42 header bytes, checksums included, are loaded into a shift register in the last PREPARE step and shifted a byte per fetch. The all-ones test of the UDP sum is taken a step early from the unfolded sum (0x0FFFF). |
+| `udp_tx` | The priority winner is registered from the requests, so the grant, the select and the move to PREPARE come from flops. |
+| `image_tx` | The 24 packet header bytes are loaded into a shift register while the packet waits in R_WAIT, and `tx_byte` chooses between flops. Readout header bytes are picked by a case on the position. |
+| `ram_fifo` | Both write pointers move from `write_q`, so the writer's valid logic reaches one flop. The word in `write_q` is added back for `wr_room` and `wr_level`. |
+| `udp_rx` | A frame byte flag and the all-ones test of the data byte are registered with the receive word. The destination address is compared against a copy of `device_mac` that is reloaded on every cycle outside the address bytes. |
+| `reg_master` | The time-out is flagged from a flop, set a cycle ahead of the count it stands for. |
+| `reg_protocol` | A read operation is decoded into a flop in S_CHECK, beside `op_write`. |
+
+A transmit grant now follows a request by two eth cycles instead of one, so every frame starts one eth cycle later. A source must therefore hold its request until it is granted, which every source already does. `udp_rx` takes `device_mac` in the cycle before the first byte of a frame instead of at that byte. No other port changes its cycle behaviour, and the FIFO levels, room flag and pointer crossing keep their timing.
+
+The runs were made with `flow/ooc_eth.sh` on seeds 1 and 2, side by side. The before run is the Ethernet and flash files of main commit e831414, and the after run is the branch files based on it, both with yosys 0.69 and nextpnr-ecp5 0.11.1. Run b is an intermediate run without the `udp_rx` and `reg_protocol` changes. The table below gives the Fmax of each clock against the 166 MHz target.
+
+| Run | Seed | clk_eth (MHz) | clk_rx (MHz) | clk_img (MHz) | flash_port (MHz) |
+|---|---|---|---|---|---|
+| before | 1 | 158.18 | 237.98 | 179.02 | 170.44 |
+| before | 2 | 161.52 | 238.15 | 208.38 | 172.32 |
+| b | 1 | 172.50 | 231.43 | 216.12 | 170.44 |
+| b | 2 | 169.35 | 209.78 | 197.82 | 172.32 |
+| after | 1 | 169.58 | 211.82 | 206.27 | 170.44 |
+| after | 2 | 169.32 | 212.18 | 210.00 | 172.32 |
+
+```
+Info: Max frequency for clock  'clk_rx': 211.82 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'clk_img': 206.27 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'clk_eth': 169.58 MHz (PASS at 166.00 MHz)
+```
+
+The slack of the groups named above is given below at the 6.02 ns period of 166 MHz, seeds 1 and 2, from the endpoint groups of `scripts/pnr_report.py`. The grant flops keep their names from `eth_core` (`packet_grant` stands for all four).
+
+| Clock | Group | Before (ns) | After (ns) |
+|---|---|---|---|
+| clk_eth | `u_udp_tx.out_byte` | -0.12, -0.17 | 0.95, 1.55 |
+| clk_eth | `packet_grant` | 2.34, 2.23 | 3.94, 4.06 |
+| clk_eth | `u_udp_rx.mac_broadcast` | -0.30, 0.58 | 1.77, 2.20 |
+| clk_eth | `u_udp_rx.mac_unicast` | 0.56, 0.38 | 1.56, 1.82 |
+| clk_eth | `u_packet_buffer.taken_byte` | 0.44, 0.20 | 3.10, 3.56 |
+| clk_eth | `u_reg_master.timer` | 1.85, 1.77 | 2.47, 2.42 |
+| clk_eth | `u_reg_protocol.response_wdata` | 0.36, 0.43 | 0.61, 0.75 |
+| clk_eth | `u_arp.next_byte` (unchanged) | -0.03, 0.37 | 0.78, 0.68 |
+| clk_eth | `u_image_tx.packet_index` (unchanged) | 0.48, 0.82 | 0.39, 0.54 |
+| clk_img | `u_image_tx.u_fifo.wr_bin` | 1.38, 1.33 | 3.66, 3.67 |
+| clk_img | `u_image_tx.u_fifo.write_q` | 1.25, 1.92 | 2.11, 1.91 |
+
+The synthesized `eth_core` holds 3,812 LUT4, 795 CCU2C, 4,434 flip-flops and 8 DP16KD, against 4,082, 784, 3,967 and 8 before. The two header shift registers add about 530 flip-flops, and the LUT count falls because the header multiplexers are gone.
+
+The worst eth paths left are position decodes of `udp_rx`, from the byte position through a compare into the enable of `whole` (seed 1, 5.90 ns, 4.60 ns routing) and into the reload of `mac_rest` (seed 2, 5.91 ns, 4.12 ns routing). Next come the block RAM outputs of the request RAM and the image FIFO, which reach a register directly but spend 4.26 ns in the RAM. Five LUT levels remain, by the synthesized netlist, in the write decode of `u_image_tx.raw_field`, the word mux of `u_reg_protocol.response_wdata`, the UDP sum of `udp_rx` and the packet counters of `image_tx`.
+
+### Not Run
+
+No full-size run was made with these changes, so the full-size slack of the groups above is not remeasured. Seeds other than 1 and 2 were not run. The planted faults of the host port unit test were not run. Two of its entries, `no_padding` and `gate_packets_typed_as_image`, do not find their text in the files of e831414 either.
