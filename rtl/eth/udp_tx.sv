@@ -9,10 +9,10 @@
 // each payload_read, and it holds its request until the grant and drops it
 // after. The grant follows a request by two cycles, so a source must keep its
 // length and addresses for the cycle after any cycle in which it requests,
-// and its payload sum until four cycles after the grant. The UDP checksum of a source in CHECKSUMS is
-// completed from payload_sum, the ones' complement sum of its payload's
-// 16-bit words with an odd last byte padded with zero. Other sources send a
-// zero checksum.
+// and its payload sum until four cycles after the grant. The UDP checksum of
+// a source in CHECKSUMS is completed from payload_sum, the ones' complement
+// sum of its payload's 16-bit words with an odd last byte padded with zero.
+// Other sources send a zero checksum.
 module udp_tx
   import eth_pkg::*;
 #(
