@@ -13,7 +13,7 @@ mkdir -p "$out"
 # name @ file under rtl @ text to find @ replacement
 faults=(
   "fcs_not_inverted@eth/mac_tx.sv@tx_data <= ~crc_next[8*step[1:0] +: 8];@tx_data <= crc_next[8*step[1:0] +: 8];"
-  "no_padding@eth/mac_tx.sv@state <= (length + 1'b1 < 11'(MIN_FRAME_BYTES)) ? PAD : FCS;@state <= FCS;"
+  "no_padding@eth/mac_tx.sv@state <= state_t'((length + 1'b1 < 11'(MIN_FRAME_BYTES)) ? PAD : FCS);@state <= state_t'(FCS);"
   "short_preamble@eth/mac_tx.sv@tx_data <= (step == 4'(PREAMBLE_BYTES)) ? SFD_BYTE : PREAMBLE_BYTE;@tx_data <= (step == 4'(PREAMBLE_BYTES - 1)) ? SFD_BYTE : PREAMBLE_BYTE;"
   "checksum_without_ident@eth/udp_tx.sv@20'(ip_total) + 20'(ident) + 20'h4500@20'(ip_total) + 20'h4500"
   "crc_ignored@eth/mac_rx.sv@&& length_ok && crc == CRC_RESIDUE@&& length_ok"
@@ -28,7 +28,7 @@ faults=(
   "commit_never_applies@regs/reg_bank.sv@commit_control.apply_strobe <= 1'b1;@commit_control.apply_strobe <= 1'b0;"
   "elem_x_default_wrong@regs/reg_bank.sv@- 32'd12400;@- 32'd12000;"
   "img_reset_keeps_commit@regs/reg_bank.sv@      if (rst_img) begin\n        case (commit_state)@      if (1'b0) begin\n        case (commit_state)"
-  "gate_packets_typed_as_image@eth/image_tx.sv@header_byte = gate_phase ? 8'd2 : 8'd1;@header_byte = 8'd1;"
+  "gate_packets_typed_as_image@eth/image_tx.sv@header_byte = raw_packet ? raw_type : (gate_phase ? 8'd2 : 8'd1);@header_byte = raw_packet ? raw_type : 8'd1;"
   "gate_packets_skipped@eth/image_tx.sv@end else if (gate_phase) begin\n            reader_state <= R_HEADER;@end else if (1'b1) begin\n            reader_state <= R_HEADER;"
   "gate_packets_of_16_columns@eth/image_tx.sv@localparam int GATE_COLUMNS = 32;@localparam int GATE_COLUMNS = 16;"
   "arp_any_target@eth/arp_responder.sv@if (data != ip_rest[31:24]) request_ok <= 1'b0;@if (data != ip_rest[31:24] && 1'b0) request_ok <= 1'b0;"

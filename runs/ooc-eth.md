@@ -159,7 +159,7 @@ Each path was moved behind a register where it starts, as listed below.
 
 A transmit grant now follows a request by two eth cycles instead of one, so every frame starts one eth cycle later. A source must therefore hold its request until it is granted, which every source already does. `udp_rx` takes `device_mac` in the cycle before the first byte of a frame instead of at that byte. No other port changes its cycle behaviour, and the FIFO levels, room flag and pointer crossing keep their timing.
 
-The runs were made with `flow/ooc_eth.sh` on seeds 1 and 2, side by side. The before run is the Ethernet and flash files of main commit e831414, and the after run is the branch files based on it, both with yosys 0.69 and nextpnr-ecp5 0.11.1. Run b is an intermediate run without the `udp_rx` and `reg_protocol` changes. The table below gives the Fmax of each clock against the 166 MHz target.
+The runs were made with `flow/ooc_eth.sh` on seeds 1 and 2, side by side. The before run is the Ethernet and flash files of main commit e831414, and the after run is those of commit cf47f71, both with yosys 0.69 and nextpnr-ecp5 0.11.1. Run b is an intermediate run without the `udp_rx` and `reg_protocol` changes. The table below gives the Fmax of each clock against the 166 MHz target.
 
 | Run | Seed | clk_eth (MHz) | clk_rx (MHz) | clk_img (MHz) | flash_port (MHz) |
 |---|---|---|---|---|---|
