@@ -280,6 +280,8 @@ module sram_bank #(
   logic [20:0] frame_address;
   logic [3:0]  frame_credits;
   logic        frame_last_word;
+  logic        frame_first_busy;
+  logic [14:0] frame_first_left;
   logic        lock_valid;
   logic        lock_region;
   logic        grant_frame;
@@ -294,7 +296,14 @@ module sram_bank #(
 
   // The region is kept here and the pixels left are counted down, so no
   // compare reaches back to the central reader. A frame start drops the
-  // step of a read granted with it, but not its credit.
+  // step of a read granted with it, but not its credit. The reader sets the
+  // pixel count a cycle ahead of the start, so the first counts are
+  // registered here from it and the start only loads them.
+  always_ff @(posedge clk) begin
+    frame_first_busy <= 15'(BANK) < frame_pixels;
+    frame_first_left <= frame_pixels - 15'(BANK);
+  end
+
   always_ff @(posedge clk) begin
     if (stream_rst_q) begin
       frame_busy    <= 1'b0;
@@ -307,10 +316,10 @@ module sram_bank #(
       frame_step    <= grant_frame && !frame_start;
       frame_credits <= frame_credits - 4'(frame_taken) + 4'(frame_credit);
       if (frame_start) begin
-        frame_busy        <= 15'(BANK) < frame_pixels;
+        frame_busy        <= frame_first_busy;
         frame_valid       <= 1'b0;
         frame_read_region <= frame_region;
-        frame_left        <= frame_pixels - 15'(BANK);
+        frame_left        <= frame_first_left;
         frame_word        <= '0;
       end else begin
         if (frame_step) begin

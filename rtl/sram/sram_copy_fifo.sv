@@ -108,6 +108,9 @@ module sram_copy_fifo #(
   // Read side
   // -------------------------------------------------------------------------
   logic                  ram_has_word;
+  logic                  word_at_rd;
+  logic                  word_at_rd_plus;
+  logic                  read_before;
   logic                  ram_read;
   logic                  read_valid;
   logic                  read_advance;
@@ -118,27 +121,34 @@ module sram_copy_fifo #(
   sync_bit #(.WIDTH(ADDR_WIDTH + 1)) u_wr_sync (
     .clk (rd_clk), .rst (rd_rst), .d (wr_gray), .q (wr_gray_at_rd));
 
+  // Both pointer compares are registers, and the read of the cycle before
+  // picks one, so the read and both clock enables are two LUTs over flops.
+  assign ram_has_word   = read_before ? word_at_rd_plus : word_at_rd;
   assign output_advance = !rd_valid || !rd_hold;
-  assign read_advance   = !read_valid || output_advance;
+  assign read_advance   = !read_valid || !rd_valid || !rd_hold;
   assign ram_read       = ram_has_word && read_advance;
   assign ram_address    = rd_bin[ADDR_WIDTH-1:0];
   assign wr_address     = wr_bin[ADDR_WIDTH-1:0];
 
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
-      wr_fold_at_rd <= '0;
-      wr_bin_at_rd  <= '0;
-      ram_has_word  <= 1'b0;
-      rd_bin        <= '0;
-      rd_gray       <= '0;
-      rd_bin_plus   <= (ADDR_WIDTH + 1)'(1);
-      rd_gray_plus  <= to_gray((ADDR_WIDTH + 1)'(1));
-      read_valid    <= 1'b0;
-      rd_valid      <= 1'b0;
+      wr_fold_at_rd   <= '0;
+      wr_bin_at_rd    <= '0;
+      word_at_rd      <= 1'b0;
+      word_at_rd_plus <= 1'b0;
+      read_before     <= 1'b0;
+      rd_bin          <= '0;
+      rd_gray         <= '0;
+      rd_bin_plus     <= (ADDR_WIDTH + 1)'(1);
+      rd_gray_plus    <= to_gray((ADDR_WIDTH + 1)'(1));
+      read_valid      <= 1'b0;
+      rd_valid        <= 1'b0;
     end else begin
-      wr_fold_at_rd <= gray_fold(wr_gray_at_rd);
-      wr_bin_at_rd  <= fold_to_binary(wr_fold_at_rd);
-      ram_has_word  <= ram_read ? (wr_bin_at_rd != rd_bin_plus) : (wr_bin_at_rd != rd_bin);
+      wr_fold_at_rd   <= gray_fold(wr_gray_at_rd);
+      wr_bin_at_rd    <= fold_to_binary(wr_fold_at_rd);
+      word_at_rd      <= wr_bin_at_rd != rd_bin;
+      word_at_rd_plus <= wr_bin_at_rd != rd_bin_plus;
+      read_before     <= ram_read;
       if (ram_read) begin
         rd_bin       <= rd_bin_plus;
         rd_gray      <= rd_gray_plus;

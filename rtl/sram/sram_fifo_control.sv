@@ -72,8 +72,12 @@ module sram_fifo_control #(
   // The compare is a register of its own, written with the same count as
   // wr_free, so the ready is one LUT over flops.
   logic                wr_room;
+  logic                wr_step;
   logic [ADDR_WIDTH:0] wr_free_next;
 
+  // The pointers step without the reset term, because their reset comes
+  // first anyway and the link reset arrives late from across the die.
+  assign wr_step    = wr_valid && wr_room;
   assign wr_ready   = wr_room && !wr_rst;
   assign wr_address = wr_bin[ADDR_WIDTH-1:0];
 
@@ -101,7 +105,7 @@ module sram_fifo_control #(
       wr_gray      <= '0;
       wr_bin_plus  <= (ADDR_WIDTH + 1)'(1);
       wr_gray_plus <= to_gray((ADDR_WIDTH + 1)'(1));
-    end else if (wr_accept) begin
+    end else if (wr_step) begin
       wr_bin       <= wr_bin_plus;
       wr_gray      <= wr_gray_plus;
       wr_bin_plus  <= wr_bin_plus + 1'b1;

@@ -39,7 +39,7 @@ module sram_frame_reader (
   logic [2:0][QUEUE_DEPTH-1:0][35:0] queue;
   logic [2:0][2:0]                   queue_write;
   logic [2:0][2:0]                   queue_read;
-  logic [2:0][3:0]                   queue_count;
+  logic [2:0][QUEUE_DEPTH-1:0]       queue_level;
   logic [2:0]                        queue_has;
   logic [2:0][35:0]                  queue_head;
 
@@ -48,12 +48,16 @@ module sram_frame_reader (
   // -------------------------------------------------------------------------
   // The link reset is registered here because it comes from across the die.
   // It then ends a cycle late, which no start can meet: the request needs
-  // three edges through its own synchronizer after the same reset.
+  // three edges through its own synchronizer after the same reset. The
+  // banks start a cycle after the pixel count is set, so that they can
+  // register their first counts from it before they use them.
   logic rst_q;
+  logic start_q;
 
   always_ff @(posedge clk) begin
     rst_q       <= rst;
-    frame_start <= !rst_q && start;
+    start_q     <= !rst_q && start;
+    frame_start <= !rst_q && start_q;
     if (start) begin
       frame_region    <= start_region;
       frame_pixels    <= start_pixels;
@@ -71,27 +75,28 @@ module sram_frame_reader (
     end
   end
 
+  // The words held are a thermometer code, so the word-present flag is
+  // two LUTs from the bank's valid and the take.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       queue_write  <= '0;
       queue_read   <= '0;
-      queue_count  <= '0;
-      queue_has    <= '0;
+      queue_level  <= '0;
       frame_credit <= '0;
     end else begin
       for (int b = 0; b < 3; b++) begin
-        logic       pop;
-        logic [3:0] count_next;
-        pop        = merge_take && merge_turn[b];
-        count_next = queue_count[b] + 4'(data_valid[b]) - 4'(pop);
+        logic pop;
+        pop = merge_take && merge_turn[b];
         if (data_valid[b]) queue_write[b] <= queue_write[b] + 1'b1;
         if (pop)           queue_read[b]  <= queue_read[b] + 1'b1;
-        queue_count[b]  <= count_next;
-        queue_has[b]    <= count_next != '0;
+        if (data_valid[b] && !pop)      queue_level[b] <= {queue_level[b][QUEUE_DEPTH-2:0], 1'b1};
+        else if (pop && !data_valid[b]) queue_level[b] <= {1'b0, queue_level[b][QUEUE_DEPTH-1:1]};
         frame_credit[b] <= pop;
       end
     end
   end
+
+  always_comb for (int b = 0; b < 3; b++) queue_has[b] = queue_level[b][0];
 
   // -------------------------------------------------------------------------
   // Merge, pixel n from bank n mod 3

@@ -72,19 +72,19 @@ module sram_peak_banks
   logic    [2:0]                  queue_room;
   logic    [2:0]                  queue_push;
   update_t [2:0]                  incoming;
-  logic    [1:0]                  stage_wait;
-  logic    [2:0]                  room_seen;
+  logic                           stage_taken;
   logic    [2:0]                  queue_pop;
   update_t [2:0]                  head;
   logic    [2:0]                  head_valid;
-  logic                           entry_last;
-  logic    [1:0]                  entry_bank;
   update_t                        entry_update;
   logic                           stage_valid;
   logic    [32:0]                 stage_data;
   logic                           stage_take;
+  logic                           stage_go;
+  logic    [2:0]                  stage_needs;
   logic                           spare_valid;
   logic    [32:0]                 spare_data;
+  logic    [32:0]                 stage_data_next;
 
   // Entry register and its spare, so that the FIFO's read handshake sees
   // flops only
@@ -101,24 +101,38 @@ module sram_peak_banks
       spare_valid <= 1'b1;
     end
 
-    if (!stage_valid || stage_take) stage_data <= spare_valid ? spare_data : entry_data;
+    if (!stage_valid || stage_take) stage_data <= stage_data_next;
     else if (!spare_valid)          spare_data <= entry_data;
   end
 
-  assign entry_last   = stage_data[32];
-  assign entry_bank   = stage_data[30:29];
+  // The banks that an entry needs room in are decoded as it is loaded, and
+  // whether the stage may go is a flag written with them from the room
+  // flags, so the take and the enables behind it are one LUT over flops.
+  assign stage_data_next = spare_valid ? spare_data : entry_data;
+
+  always_ff @(posedge clk) begin
+    logic [2:0] needs_next;
+    logic       open_next;
+    if (!stage_valid || stage_take)
+      needs_next = stage_data_next[32] ? 3'b111 : 3'b001 << stage_data_next[30:29];
+    else
+      needs_next = stage_needs;
+    open_next   = rst || (!stage_take && !stage_taken);
+    stage_needs <= needs_next;
+    stage_go    <= open_next && &(~needs_next | queue_room);
+  end
+
   assign entry_update.last      = stage_data[32];
   assign entry_update.first     = stage_data[31];
   assign entry_update.word      = stage_data[28:16];
   assign entry_update.amplitude = stage_data[15:0];
 
-  assign stage_take = stage_valid && stage_wait == '0 && (entry_last ? &room_seen : room_seen[entry_bank]);
+  assign stage_take = stage_valid && stage_go;
 
   always_ff @(posedge clk) begin
-    room_seen  <= queue_room;
-    stage_wait <= rst ? '0 : {stage_wait[0], stage_take};
+    stage_taken <= !rst && stage_take;
     for (int b = 0; b < 3; b++) begin
-      queue_push[b] <= !rst && stage_take && (entry_last || entry_bank == 2'(b));
+      queue_push[b] <= !rst && stage_take && stage_needs[b];
       incoming[b]   <= entry_update;
     end
   end
@@ -210,9 +224,11 @@ module sram_peak_banks
   // another user.
   logic [2:0] update_taken;
   logic [2:0] write_taken;
+  logic [2:0] end_taken;
 
   always_ff @(posedge clk) begin
     update_taken <= rst ? '0 : (bank_peak_valid & bank_peak_ready);
+    end_taken    <= rst ? '0 : (bank_peak_valid & bank_peak_ready & bank_peak_last);
     write_taken  <= rst ? '0 : (fold_write & port_ready);
   end
 
@@ -245,9 +261,8 @@ module sram_peak_banks
     end else begin
       // The ENDs seen are cleared by a mask in the data rather than a
       // reset, so the compare of all three does not drive the reset pins.
-      end_seen <= (end_seen | (update_taken & bank_peak_last)) &
-                  {3{!(&(end_seen | (update_taken & bank_peak_last)))}};
-      if (&(end_seen | (update_taken & bank_peak_last))) ends_taken <= 1'b1;
+      end_seen <= (end_seen | end_taken) & {3{!(&(end_seen | end_taken))}};
+      if (&(end_seen | end_taken)) ends_taken <= 1'b1;
 
       if (ends_taken && ports_idle) begin
         ends_taken <= 1'b0;
@@ -353,6 +368,7 @@ module sram_peak_banks
   always_comb begin
     unused_bits = 1'b0;
     for (int b = 0; b < 3; b++) unused_bits ^= ^(port_data[b] >> 16);
+    unused_bits ^= ^stage_data[30:29];
   end
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -97,15 +97,30 @@ module sram_snapshot_banks
   // takes its word from the register once it has room, and the register
   // moves on when every word is taken, so a push depends on its own queue
   // only. A spare register behind it lets the FIFO's hold be a flop.
+  // Whether each bank is done with the entry or has room for its word is
+  // a flag written with the entry, the taken flags and the queue counts,
+  // so the take that enables all 242 bits is one LUT over flops.
+  logic [2:0] lane_clear;
+  logic [2:0] mask_next;
+  logic [2:0] taken_next;
+  logic [2:0] queue_full_next;
+
   assign queue_push    = {3{entry_valid}} & entry_mask & ~entry_taken & ~queue_full;
-  assign entry_take    = entry_valid && &(~entry_mask | entry_taken | ~queue_full);
+  assign entry_take    = entry_valid && &lane_clear;
   assign copy_hold     = spare_valid;
   assign entry_end     = entry_take && entry[120];
   assign entry_mask    = entry[119:117];
   assign entry_residue = entry[116:115];
   assign entry_base    = entry[114:96];
 
+  always_comb begin
+    if (!entry_valid || entry_take) mask_next = spare_valid ? spare[119:117] : copy_data[119:117];
+    else                            mask_next = entry_mask;
+    taken_next = entry_take ? '0 : (entry_taken | queue_push);
+  end
+
   always_ff @(posedge clk) begin
+    lane_clear <= ~mask_next | taken_next | ~queue_full_next;
     if (!entry_valid || entry_take) entry <= spare_valid ? spare : copy_data;
     else if (!spare_valid)          spare <= copy_data;
     if (rst || entry_take) entry_taken <= '0;
@@ -160,9 +175,10 @@ module sram_snapshot_banks
     assign push = queue_push[b];
     assign pop  = waiting && port_ready[b];
 
+    // The head takes the arrival unless the queue is full, so the port's
+    // ready, which comes from the bank's side of the die, only enables it.
     always_ff @(posedge clk) begin
-      if (count == 2'd0 || (count == 2'd1 && pop)) head <= arrival[b];
-      else if (pop)                                head <= next;
+      if (!waiting || port_ready[b]) head <= full ? next : arrival[b];
       if (push) next <= arrival[b];
       // full and waiting are flags of their own, so that the entry's take
       // and the port's valid see one flop per queue
@@ -172,15 +188,16 @@ module sram_snapshot_banks
         waiting <= 1'b0;
       end else begin
         count   <= count + 2'(push) - 2'(pop);
-        full    <= (count + 2'(push) - 2'(pop)) == 2'd2;
+        full    <= queue_full_next[b];
         waiting <= (count + 2'(push) - 2'(pop)) != 2'd0;
       end
     end
 
-    assign write_head[b]    = head;
-    assign queue_waiting[b] = waiting;
-    assign queue_full[b]    = full;
-    assign write_request[b] = queue_waiting[b];
+    assign queue_full_next[b] = (count + 2'(push) - 2'(pop)) == 2'd2;
+    assign write_head[b]      = head;
+    assign queue_waiting[b]   = waiting;
+    assign queue_full[b]      = full;
+    assign write_request[b]   = queue_waiting[b];
   end
 
   // -------------------------------------------------------------------------

@@ -173,6 +173,8 @@ module sram_subsystem
     .input_error       (input_error)
   );
 
+  // Each row FIFO lies at its bank and takes the link reset copy of that
+  // bank's port.
   for (genvar b = 0; b < 3; b++) begin : g_row_fifo
     sram_row_fifo u_fifo (
       .wr_clk   (clk_img),
@@ -182,7 +184,7 @@ module sram_subsystem
       .wr_data  (row_write_data[b]),
       .wr_free  (row_free[b]),
       .rd_clk   (clk_sram),
-      .rd_rst   (link_rst_sram),
+      .rd_rst   (link_rst_copies[2 + b]),
       .rd_valid (row_read_valid[b]),
       .rd_ready (row_read_ready[b]),
       .rd_data  (row_read_data[b])
