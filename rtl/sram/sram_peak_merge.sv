@@ -8,7 +8,8 @@
 // can deliver in the same cycle. A queue's read latch and output register
 // hold its next two words, so a word can be taken three cycles after it
 // arrives. The output has a spare register, so the merge never waits on
-// out_ready within a cycle. WIDTH must be at most 36 and CREDITS at most 512.
+// out_ready within a cycle. A word is taken at most every other cycle.
+// WIDTH must be at most 36 and CREDITS at most 512.
 module sram_peak_merge #(
   parameter int WIDTH   = 16,
   parameter int CREDITS = 8
@@ -47,6 +48,7 @@ module sram_peak_merge #(
   logic                  last;
   logic                  advance;
   logic                  take;
+  logic                  took;
   logic                  turn_full;
   logic                  spare_valid;
   logic [WIDTH-1:0]      spare_data;
@@ -64,10 +66,11 @@ module sram_peak_merge #(
   // Queues
   // -------------------------------------------------------------------------
   // The bank in turn is one-hot, and a take waits only on flops: whether
-  // the head of the bank in turn is full is a register of its own, written
-  // with the turn and the head flags of the next cycle, so the take is one
-  // LUT over flops before it enables the turn and the word count.
-  assign advance = busy && !spare_valid;
+  // the head of the bank in turn is full is a register of its own, so the
+  // take is one LUT over flops before it enables the turn and the word
+  // count. No take follows a take, so that register is written from the
+  // turn and the flags as they stand, never from the take itself.
+  assign advance = busy && !spare_valid && !took;
   assign take    = advance && turn_full;
 
   for (genvar b = 0; b < 3; b++) begin : g_queue
@@ -133,21 +136,18 @@ module sram_peak_merge #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write   <= '0;
-      queue_fetch   <= '0;
-      latch_full <= '0;
+      queue_write <= '0;
+      queue_fetch <= '0;
+      latch_full  <= '0;
       head_full   <= '0;
       turn_full   <= 1'b0;
-      queue_count   <= '0;
-      credit        <= '0;
-      merge_error   <= 1'b0;
+      took        <= 1'b0;
+      queue_count <= '0;
+      credit      <= '0;
+      merge_error <= 1'b0;
     end else begin
-      logic [2:0] bank_next;
-      logic [2:0] head_next;
-      bank_next = start ? 3'b001 : (take ? {bank[1:0], bank[2]} : bank);
-      for (int b = 0; b < 3; b++)
-        head_next[b] = move[b] || (head_full[b] && !pop[b]);
-      turn_full <= |(bank_next & head_next);
+      turn_full <= |((start ? 3'b001 : bank) & (latch_full | head_full));
+      took      <= take;
       for (int b = 0; b < 3; b++) begin
         if (data_valid[b]) queue_write[b] <= queue_write[b] + 1'b1;
         if (fetch[b])      queue_fetch[b] <= queue_fetch[b] + 1'b1;
