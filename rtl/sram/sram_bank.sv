@@ -296,9 +296,9 @@ module sram_bank #(
 
   // The region is kept here and the pixels left are counted down, so no
   // compare reaches back to the central reader. A frame start drops the
-  // step of a read granted with it, but not its credit. The reader sets the
-  // pixel count a cycle ahead of the start, so the first counts are
-  // registered here from it and the start only loads them.
+  // step of a read granted with it, but not its credit. The pixel count
+  // comes a cycle ahead of the start, so the first counts are registered
+  // here from it and the start only loads them.
   always_ff @(posedge clk) begin
     frame_first_busy <= 15'(BANK) < frame_pixels;
     frame_first_left <= frame_pixels - 15'(BANK);

@@ -48,22 +48,22 @@ module sram_frame_reader (
   // -------------------------------------------------------------------------
   // The link reset is registered here because it comes from across the die.
   // It then ends a cycle late, which no start can meet: the request needs
-  // three edges through its own synchronizer after the same reset. The
-  // banks start a cycle after the pixel count is set, so that they can
-  // register their first counts from it before they use them.
+  // three edges through its own synchronizer after the same reset.
   logic rst_q;
-  logic start_q;
 
   always_ff @(posedge clk) begin
     rst_q       <= rst;
-    start_q     <= !rst_q && start;
-    frame_start <= !rst_q && start_q;
+    frame_start <= !rst_q && start;
     if (start) begin
       frame_region    <= start_region;
-      frame_pixels    <= start_pixels;
       pixels_less_one <= start_pixels - 1'b1;
     end
   end
+
+  // The request register holds the pixel count from start until the next
+  // request, so the banks get it a cycle ahead of frame_start and register
+  // their first counts from it before they use them.
+  assign frame_pixels = start_pixels;
 
   // -------------------------------------------------------------------------
   // Queues, one per bank
