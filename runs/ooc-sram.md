@@ -547,3 +547,110 @@ equivalence formally. No testbench looks at the unread row bits. The
 crossing check was not run, since no crossing changed. The full design was
 not placed, so the gains on the routed full-design paths are not known from
 this run. The logs of both seeds of step 4 hold no hold violation.
+
+# Readies and takes over flops for the full-design paths
+
+```
+flow/ooc_sram.sh
+```
+
+The run is the same script on seeds 1 and 2, with the clocks at 213.3 MHz
+(sram) and 133.3 MHz (img). The figures come from the SRAM files of branch
+wt-sram based on main commit e831414. The before column is a run of
+e831414 as committed, the middle one of commit 6e64517 and the after one of
+commit e799e97.
+
+## Result
+
+sram rises by 12.5 MHz on seed 2 and falls by 1.7 MHz on seed 1, where the
+limit is the bank's select stage, which no step changed. It still misses
+its out-of-context target by about a sixth. img meets its target on both
+seeds.
+
+| Seed | Clock | e831414 (MHz) | 6e64517 (MHz) | e799e97 (MHz) | Target (MHz) | Result |
+|---|---|---|---|---|---|---|
+| 1 | clk_sram | 179.2 | 176.7 | 177.5 | 213.3 | missed |
+| 1 | clk_img | 152.6 | 139.4 | 146.2 | 133.3 | met |
+| 2 | clk_sram | 170.9 | 166.5 | 183.4 | 213.3 | missed |
+| 2 | clk_img | 149.0 | 150.4 | 153.6 | 133.3 | met |
+
+The harness grows from 10,262 to 10,270 TRELLIS_COMB and from 10,905 to
+10,954 TRELLIS_FF (seed 1 reports), and from 8,134 to 8,146 LUT4 in the
+synthesis statistics. Block RAM is unchanged at 22 DP16KD.
+
+## Cause and fix
+
+The routed full design (main commit 0c27216, seeds 2 and 3) missed 160 MHz
+on sram by 1.11 ns. The worst path ran from the snapshot entry's spare flag,
+which is the copy FIFO's `rd_hold`, through the FIFO's output and read
+advance, its RAM read and four LUTs of pointer compare into `ram_has_word`,
+seven LUTs across 60 columns. The other failing groups were enables and
+flags a few LUTs deep behind signals from across the die.
+
+- Copy FIFO (`sram_copy_fifo.sv`): both pointer compares are registers and
+  the read of the cycle before picks one, as in the other FIFOs, so the
+  RAM read and both RAM clock enables are one or two LUTs over flops.
+- Snapshot entry (`sram_snapshot_banks.sv`): whether each bank is done
+  with the entry or has room for its word is a flag written a cycle ahead,
+  so the take that enables the 242 bits of entry and spare is one LUT. The
+  write queue head is enabled by the port's ready alone and takes the next
+  word or the arrival by the full flag.
+- Frame reader: each bank queue keeps a thermometer count, so the
+  word-present flag is two LUTs from the bank's valid and the take. The
+  banks get the pixel count from the request register, a cycle ahead of
+  `frame_start`, and register `frame_busy` and `frame_left` from it before
+  the start loads them. The first word still comes 29 or 30 img cycles
+  after `frame_read_start` (unit seeds 1 to 3).
+- Peak-hold entries (`sram_peak_banks.sv`): the banks an entry needs are
+  decoded as it is loaded and the take is a flag written from the room
+  flags, and the ENDs are registered at the bank handshake, so
+  `ends_taken` and `end_seen` see three flops a bank.
+- FIFO write pointers step on the valid and the room flag alone, because
+  their reset comes first anyway. The ready still carries the reset term.
+  Each row FIFO takes the link reset copy of its bank's port.
+- Readout merge (`sram_peak_merge.sv`): `turn_full` was seven LUTs through
+  the take and the next head flags and limited seed 2 of 6e64517 (6.01 ns).
+  No take now follows a take, so the flag is written from the turn and the
+  flags as they stand. The merge gives at most one word every two sram
+  cycles, which is above what the link takes.
+
+No stage, bypass or stall of the bank's pipeline changed.
+
+## Worst paths
+
+Seed 1 ends in the bank's decision register, seed 2 in the snapshot port's
+request flags, both six LUTs with a fifth of the delay in logic:
+
+```
+clk-to-q  0.40  0.40  g_bank[2].u_bank.snap_taken
+logic ... 6 LUTs of slot_open, op_take and snap_taken's input
+setup     0.00  5.63  g_bank[2].u_bank.decide_write
+1.08 ns logic, 4.16 ns routing
+
+clk-to-q  0.40  0.40  u_snapshot.u_banks.g_queue[2].waiting
+logic ... 6 LUTs of snap_ready, ring_full and bank_read
+setup     0.00  5.45  g_port[2].u_port.bank_write
+1.08 ns logic, 3.98 ns routing
+```
+
+In the synthesized harness the endpoints deeper than four LUTs are now the
+bank's select stage (`kind_*`, `decide_*`, `snap_taken`, up to seven), the
+snapshot port's flags (up to six) and the peak-hold stage flag, which ABC9
+relaxes to six because it maps every cone up to the deepest one
+(`Del = 3360.00`). The next steps are the port's readies and ring flags
+from one registered term each, and the bank's grants over flags written a
+cycle ahead.
+
+## Checks and what was not run
+
+On e799e97 `scripts/lint.sh` is clean, `make cdc` passes (312 crossing
+groups), `tests/unit/sram/run.sh` passes (bank collisions and seeds 1 to
+3) and `tests/unit/peak/run.sh` passes (tb_registers, tb_peak and
+tb_snapshot on seeds 1 and 2). The top-level cases ci_points,
+snap_imaging, snap_start_delay and peak_clock_loss pass (19, 28, 23 and 31
+checks, no failure). The logs of both seeds hold no hold violation. The
+other units of `scripts/run_units.sh` and the other top-level cases were
+not run. The Murphi model was
+not run, because the bank's stages, bypasses and stalls are unchanged. The
+planted faults were not run. The full design was not placed, so the gains
+on its paths are known only from the depth of the synthesized cones.
