@@ -20,9 +20,9 @@ Output is in `build/sram/ooc/`.
 
 ## Result
 
-The figures below come from the uncommitted worktree of branch wt-sram,
-based on commit 7595930, with the bank's select stage of specification
-section 12.3. The sram clock still misses the out-of-context target on both
+The figures below come from the files of commit 7595930 with the bank's
+select stage of specification section 12.3 added, run before it was
+committed. The sram clock still misses the out-of-context target on both
 seeds, by 14%, and meets the 160 MHz of the design with 14% to spare on
 either seed. img meets its target.
 
@@ -168,8 +168,8 @@ flow/ooc_sram.sh
 
 The run is the same script on seeds 1 and 2, with the clocks at 213.3 MHz
 (sram) and 133.3 MHz (img). The before figures are a run of commit d9263e4
-as committed, the after figures a run of the uncommitted worktree of
-branch wt-sramt on top of it.
+as committed, the after figures a run of the same files with the changes
+of the section below, before they were committed.
 
 ## Result
 
@@ -555,10 +555,9 @@ flow/ooc_sram.sh
 ```
 
 The run is the same script on seeds 1 and 2, with the clocks at 213.3 MHz
-(sram) and 133.3 MHz (img). The figures come from the SRAM files of branch
-wt-sram based on main commit e831414. The before column is a run of
-e831414 as committed, the middle one of commit 6e64517 and the after one of
-commit e799e97.
+(sram) and 133.3 MHz (img). The before column is a run of commit e831414,
+the middle one of the SRAM files of commit fba57a5 and the after one of
+those of commit a23c26f.
 
 ## Result
 
@@ -567,7 +566,7 @@ limit is the bank's select stage, which no step changed. It still misses
 its out-of-context target by about a sixth. img meets its target on both
 seeds.
 
-| Seed | Clock | e831414 (MHz) | 6e64517 (MHz) | e799e97 (MHz) | Target (MHz) | Result |
+| Seed | Clock | e831414 (MHz) | fba57a5 (MHz) | a23c26f (MHz) | Target (MHz) | Result |
 |---|---|---|---|---|---|---|
 | 1 | clk_sram | 179.2 | 176.7 | 177.5 | 213.3 | missed |
 | 1 | clk_img | 152.6 | 139.4 | 146.2 | 133.3 | met |
@@ -609,7 +608,7 @@ flags a few LUTs deep behind signals from across the die.
   their reset comes first anyway. The ready still carries the reset term.
   Each row FIFO takes the link reset copy of its bank's port.
 - Readout merge (`sram_peak_merge.sv`): `turn_full` was seven LUTs through
-  the take and the next head flags and limited seed 2 of 6e64517 (6.01 ns).
+  the take and the next head flags and limited seed 2 of fba57a5 (6.01 ns).
   No take now follows a take, so the flag is written from the turn and the
   flags as they stand. The merge gives at most one word every two sram
   cycles, which is above what the link takes.
@@ -643,7 +642,7 @@ cycle ahead.
 
 ## Checks and what was not run
 
-On e799e97 `scripts/lint.sh` is clean, `make cdc` passes (312 crossing
+On a23c26f `scripts/lint.sh` is clean, `make cdc` passes (312 crossing
 groups), `tests/unit/sram/run.sh` passes (bank collisions and seeds 1 to
 3) and `tests/unit/peak/run.sh` passes (tb_registers, tb_peak and
 tb_snapshot on seeds 1 and 2). The top-level cases ci_points,
