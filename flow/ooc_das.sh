@@ -9,7 +9,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${OOC_OUT:-$root/build/das/ooc}
 seeds=${OOC_SEEDS:-"1 2"}
-blocks=${OOC_BLOCKS:-"das_core envelope"}
+blocks=${OOC_BLOCKS:-"das_core envelope pass_control gates"}
 freq=133
 mkdir -p "$out"
 
@@ -19,6 +19,8 @@ das_sv="$root/rtl/das/record_cells.sv $root/rtl/das/record_ram.sv $root/rtl/das/
         $root/rtl/das/record_buffers.sv $root/rtl/das/das_side.sv $root/rtl/das/das_lane.sv
         $root/rtl/das/das_core.sv"
 envelope_sv="$root/rtl/env/envelope_root.sv $root/rtl/env/envelope.sv"
+pass_sv=$root/rtl/das/pass_control.sv
+gates_sv=$root/rtl/env/gates.sv
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -27,6 +29,8 @@ for block in $blocks; do
   case $block in
     das_core) sources="$package_sv $das_sv" ;;
     envelope) sources="$package_sv $envelope_sv" ;;
+    pass_control) sources="$package_sv $pass_sv" ;;
+    gates) sources="$package_sv $gates_sv" ;;
     *) echo "unknown block $block" >&2; exit 2 ;;
   esac
   yosys -q -l "$out/$block.synth.log" \
@@ -38,11 +42,15 @@ for block in $blocks; do
 done
 
 # ---------------------------------------------------------------------------
-# Place and route, one seed per process
+# Place and route, one seed per process, at most three at a time
 # ---------------------------------------------------------------------------
+jobs_max=${OOC_JOBS:-3}
 pids=()
 for block in $blocks; do
   for seed in $seeds; do
+    while [ "$(jobs -pr | wc -l)" -ge "$jobs_max" ]; do
+      sleep 5
+    done
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
       --json "$out/$block.json" --freq $freq --seed "$seed" \
       --report "$out/$block.seed$seed.report.json" ${OOC_NEXTPNR_OPTIONS:-} \
@@ -59,7 +67,7 @@ done
 # ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
-printf '%-10s %-5s %8s %8s %8s %6s %6s %6s %10s\n' block seed LUT4 CCU2C LUTRAM FF EBR MULT18 Fmax_MHz
+printf '%-12s %-5s %8s %8s %8s %6s %6s %6s %10s\n' block seed LUT4 CCU2C LUTRAM FF EBR MULT18 Fmax_MHz
 for block in $blocks; do
   stat=$out/$block.stat.txt
   lut=$(awk '$2 == "LUT4" {n = $1} END {print n + 0}' "$stat")
@@ -71,7 +79,7 @@ for block in $blocks; do
   for seed in $seeds; do
     log=$out/$block.seed$seed.pnr.log
     fmax=$(grep -o "Max frequency for clock '[^']*': [0-9.]*" "$log" | tail -1 | awk '{print $NF}')
-    printf '%-10s %-5s %8s %8s %8s %6s %6s %6s %10s\n' "$block" "$seed" "$lut" "$ccu" "$ram" "$ff" "$ebr" "$mult" "${fmax:-none}"
+    printf '%-12s %-5s %8s %8s %8s %6s %6s %6s %10s\n' "$block" "$seed" "$lut" "$ccu" "$ram" "$ff" "$ebr" "$mult" "${fmax:-none}"
     if [ -z "$fmax" ] || awk -v f="$fmax" -v t=$freq 'BEGIN {exit !(f < t)}'; then
       status=1
     fi

@@ -63,11 +63,19 @@ module pass_control
   logic [1:0]                  queue_read;
   logic [1:0]                  queue_write;
   logic [2:0]                  queue_count;
+  logic [QUEUE_DEPTH-1:0]      queue_same;
+  logic [QUEUE_DEPTH-1:0]      queue_last;
+  logic                        queue_taken;
   record_tag_t                 head_tag;
   logic                        head_cut;
+  logic                        head_same;
+  logic                        head_last;
+  logic                        frame_loaded;
 
-  assign head_tag = queue_tag[queue_read];
-  assign head_cut = queue_cut[queue_read];
+  assign queue_taken = record_done && (queue_count != 3'(QUEUE_DEPTH));
+  assign head_tag    = queue_tag[queue_read];
+  assign head_cut    = queue_cut[queue_read];
+  assign head_last   = queue_last[queue_read];
 
   // -------------------------------------------------------------------------
   // Sequencer state
@@ -102,8 +110,7 @@ module pass_control
   assign issuing_cut  = record_open && (state == ISSUE || state == COPY) && !head_cut &&
                         (head_tag.buffer == record_open_buffer);
   assign handoff_free = !env_start_valid || env_start_ready;
-  assign frame_ends   = (state == CLOSE_EARLY) ||
-                        ((state == FINISH) && (head_tag.firing == 5'(FIRINGS - 1)));
+  assign frame_ends   = (state == CLOSE_EARLY) || ((state == FINISH) && head_last);
   assign pop          = (state == FINISH) && (!frame_ends || handoff_free);
 
   always_comb begin
@@ -132,15 +139,16 @@ module pass_control
       queue_cut      <= '0;
       pass_cut_count <= '0;
     end else begin
-      if (record_done && (queue_count != 3'(QUEUE_DEPTH))) begin
-        queue_tag[queue_write] <= record_tag;
-        queue_cut[queue_write] <= 1'b0;
-        queue_write            <= queue_write + 1'b1;
+      if (queue_taken) begin
+        queue_tag[queue_write]  <= record_tag;
+        queue_last[queue_write] <= record_tag.firing == 5'(FIRINGS - 1);
+        queue_cut[queue_write]  <= 1'b0;
+        queue_write             <= queue_write + 1'b1;
       end
 
       if (pop) queue_read <= queue_read + 1'b1;
 
-      queue_count <= queue_count + 3'(record_done && (queue_count != 3'(QUEUE_DEPTH))) - 3'(pop);
+      queue_count <= queue_count + 3'(queue_taken) - 3'(pop);
 
       if (record_open) begin
         for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
@@ -158,6 +166,19 @@ module pass_control
     end
   end
 
+  // Each slot keeps its frame test against frame_number as a flag, a cycle
+  // behind its operands. A frame number just taken from the head always
+  // matches the head, and the other slots are tested again before a pop can
+  // bring them up, so the flags are never stale where they are read.
+  assign head_same = frame_loaded || queue_same[queue_read];
+
+  always_ff @(posedge clk_img) begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (queue_taken && (queue_write == 2'(slot))) queue_same[slot] <= record_tag.frame == frame_number;
+      else                                          queue_same[slot] <= queue_tag[slot].frame == frame_number;
+    end
+  end
+
   // -------------------------------------------------------------------------
   // Passes and frames
   // -------------------------------------------------------------------------
@@ -168,6 +189,7 @@ module pass_control
     frame_closed <= 1'b0;
     copy_start   <= 1'b0;
     copy_abort   <= 1'b0;
+    frame_loaded <= 1'b0;
 
     if (rst_img) begin
       state              <= IDLE;
@@ -192,7 +214,8 @@ module pass_control
               frame_flags      <= '0;
               frame_flags[FLAG_IMG_RESET] <= head_tag.firing != '0;
               first_pending    <= 1'b1;
-            end else if (head_tag.frame != frame_number) begin
+              frame_loaded     <= 1'b1;
+            end else if (!head_same) begin
               state <= CLOSE_EARLY;
             end else if (head_cut) begin
               state <= FINISH;

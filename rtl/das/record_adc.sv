@@ -97,38 +97,52 @@ module record_adc (
   logic [95:0] service_samples;
   logic        arriving;
   logic        service_free;
+  logic        skid_open;
+  logic        skid_valid_next;
+  logic        service_valid_next;
+  logic        service_phase_next;
+  logic        service_free_next;
+  logic        service_load;
+  logic        skid_load;
 
   assign arriving     = delayed_valid && filled && !rst;
   assign service_free = !service_valid || service_phase;
+  assign skid_open    = skid_valid == service_free;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      service_valid <= 1'b0;
-      service_phase <= 1'b0;
-    end else if (service_free) begin
-      service_valid <= skid_valid || arriving;
-      service_phase <= 1'b0;
-    end else begin
-      service_phase <= 1'b1;
-    end
-
+  always_comb begin
+    service_valid_next = service_valid;
+    service_phase_next = 1'b1;
+    skid_valid_next    = skid_valid;
     if (service_free) begin
+      service_valid_next = skid_valid || arriving;
+      service_phase_next = 1'b0;
+    end
+    if (skid_open) skid_valid_next = arriving;
+    if (rst) begin
+      service_valid_next = 1'b0;
+      service_phase_next = 1'b0;
+      skid_valid_next    = 1'b0;
+    end
+    service_free_next = !service_valid_next || service_phase_next;
+  end
+
+  // The loads of the 128 word bits are enabled from flags formed a cycle
+  // ahead, so that no gate and no reset sits before their enables. The skid
+  // takes a word whenever it opens, since it is marked empty when none came.
+  always_ff @(posedge clk) begin
+    service_valid <= service_valid_next;
+    service_phase <= service_phase_next;
+    skid_valid    <= skid_valid_next;
+    service_load  <= service_free_next;
+    skid_load     <= skid_valid_next == service_free_next;
+    overflow      <= !rst && !skid_open && skid_valid && arriving;
+
+    if (service_load) begin
       service_index   <= skid_valid ? skid_index : delayed_index;
       service_samples <= skid_valid ? skid_samples : delayed_samples;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    overflow <= 1'b0;
-    if (rst) begin
-      skid_valid <= 1'b0;
-    end else if (skid_valid == service_free) begin
-      skid_valid <= arriving;
-    end else if (skid_valid && arriving) begin
-      overflow <= 1'b1;
-    end
-
-    if (arriving && (skid_valid == service_free)) begin
+    if (skid_load) begin
       skid_index   <= delayed_index;
       skid_samples <= delayed_samples;
     end

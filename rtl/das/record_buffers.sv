@@ -152,6 +152,7 @@ module record_buffers
   logic [1:0][NUM_ADCS-1:0]         buffer_good;
 
   logic                             tail_valid;
+  logic                             tail_ending;
   logic [$clog2(TAIL_CYCLES+1)-1:0] tail_count;
   record_tag_t                      tail_tag;
 
@@ -284,6 +285,7 @@ module record_buffers
       record_flags  <= '0;
       buffer_good   <= '0;
       tail_valid    <= 1'b0;
+      tail_ending   <= 1'b0;
       window_start  <= '0;
       window_length <= '0;
     end else begin
@@ -353,11 +355,13 @@ module record_buffers
         tail_tag.buffer            <= record_buffer;
       end
 
-      // Fault tail
+      // Fault tail, its last cycle flagged one ahead for the tag enable
+      tail_ending <= tail_valid && (tail_count == ($bits(tail_count))'(TAIL_CYCLES - 2));
+
       if (tail_valid) begin
         tail_tag.flags <= tail_tag.flags | fault_flags(lost_seen, fault_seen, reset_seen);
         tail_count     <= tail_count + 1'b1;
-        if (tail_count == ($bits(tail_count))'(TAIL_CYCLES - 1)) begin
+        if (tail_ending) begin
           tail_valid  <= 1'b0;
           record_done <= 1'b1;
           record_tag  <= tail_tag;

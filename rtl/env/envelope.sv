@@ -123,6 +123,7 @@ module envelope
   logic                credit;
   logic                accept;
   logic                bubble;
+  logic                frame_taken;
 
   logic                fifo_push;
   logic [17:0]         fifo_push_data;
@@ -133,12 +134,16 @@ module envelope
   assign frame_ready     = !rst_img && (state == STREAM) && credit && image_ready && amp_room;
   assign accept          = frame_valid && frame_ready;
   assign bubble          = (state == FLUSH);
-  assign switch_settings = env_start_valid && env_start_ready && pending_valid &&
-                           (env_generation == pending_generation);
+
+  // The settings switch a cycle after the frame is taken, from its captured
+  // generation, because the start handshake runs through pass control and
+  // the gates. Nothing reads them before the frame's first pixel.
+  assign switch_settings = frame_taken && pending_valid && (frame_generation == pending_generation);
 
   always_ff @(posedge clk_img) begin
-    read_start <= 1'b0;
-    credit     <= (8'(fifo_count) + in_flight) < 8'(FIFO_DEPTH - 4);
+    read_start  <= 1'b0;
+    frame_taken <= env_start_valid && env_start_ready;
+    credit      <= (8'(fifo_count) + in_flight) < 8'(FIFO_DEPTH - 4);
 
     if (rst_img) begin
       state     <= IDLE;

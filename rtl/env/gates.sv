@@ -64,6 +64,8 @@ module gates
   logic [ROW_W:0]    active_end   [GATES];
   logic              busy;
   logic              frame_start;
+  logic              start_taken;
+  logic [GEN_W-1:0]  start_generation;
   logic              switch_settings;
 
   // Start and length of slots 0 to 3
@@ -81,8 +83,15 @@ module gates
   assign envelope_start_valid = env_start_valid && !busy && !start_hold;
   assign env_start_ready      = !rst_img && envelope_start_ready && !busy && !start_hold;
   assign frame_start          = envelope_start_valid && env_start_ready;
-  assign switch_settings      = frame_start && pending_valid &&
-                                (env_generation == pending_generation);
+
+  // The settings switch a cycle after the frame start, with the generation
+  // captured then, to keep the start handshake out of their enables.
+  always_ff @(posedge clk_img) begin
+    start_taken      <= frame_start;
+    start_generation <= env_generation;
+  end
+
+  assign switch_settings = start_taken && pending_valid && (start_generation == pending_generation);
 
   // Settings and generations are cleared only at power-up, so imaging
   // resumes with them after a reset of img.
