@@ -65,7 +65,7 @@ module gates
   logic              busy;
   logic              frame_start;
   logic              start_taken;
-  logic [GEN_W-1:0]  start_generation;
+  logic              start_match;
   logic              switch_settings;
 
   // Start and length of slots 0 to 3
@@ -84,14 +84,14 @@ module gates
   assign env_start_ready      = !rst_img && envelope_start_ready && !busy && !start_hold;
   assign frame_start          = envelope_start_valid && env_start_ready;
 
-  // The settings switch a cycle after the frame start, with the generation
-  // captured then, to keep the start handshake out of their enables.
+  // The settings switch a cycle after the frame start, from the generation
+  // test made then, to keep the start handshake out of their enables.
   always_ff @(posedge clk_img) begin
-    start_taken      <= frame_start;
-    start_generation <= env_generation;
+    start_taken <= frame_start;
+    start_match <= pending_valid && (env_generation == pending_generation);
   end
 
-  assign switch_settings = start_taken && pending_valid && (start_generation == pending_generation);
+  assign switch_settings = start_taken && start_match;
 
   // Settings and generations are cleared only at power-up, so imaging
   // resumes with them after a reset of img.

@@ -7,11 +7,11 @@
 
 ## 1 Run
 
-The record buffers with both delay-and-sum lanes (`das_core`) and the envelope unit (`envelope`) are timed alone at 133 MHz, a third above the 100 MHz img clock, so that each keeps margin for the cross-die routes of the full design. The command is
+The record buffers with both delay-and-sum lanes (`das_core`), the envelope unit (`envelope`), pass control (`pass_control`) and the gate unit (`gates`) are timed alone at 133 MHz, a third above the 100 MHz img clock, so that each keeps margin for the cross-die routes of the full design. The command is
 
     flow/ooc_das.sh
 
-It synthesizes each block with yosys (`read_slang`, `synth_ecp5`) and places and routes it with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 133`, seeds 1 and 2 side by side. Logs, netlists and reports go to `build/das/ooc/`. The script exits non-zero when a seed misses 133 MHz. In `das_core` the delay words, ADC word streams and commit bus are ports, so the 128 record block RAMs, the 16 conditioning multipliers and the 64 interpolation multipliers are all inside the block.
+It synthesizes each block with yosys (`read_slang`, `synth_ecp5`) and places and routes it with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 133`, seeds 1 and 2, with at most three nextpnr processes at a time (`OOC_JOBS`). `OOC_BLOCKS`, `OOC_SEEDS` and `OOC_OUT` select the blocks, the seeds and the output folder. Logs, netlists and reports go to `build/das/ooc/`. The script exits non-zero when a seed misses 133 MHz. In `das_core` the delay words, ADC word streams and commit bus are ports, so the 128 record block RAMs, the 16 conditioning multipliers and the 64 interpolation multipliers are all inside the block.
 
 ## 2 Results
 
