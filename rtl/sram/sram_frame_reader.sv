@@ -81,7 +81,6 @@ module sram_frame_reader (
     if (rst_q) begin
       queue_write  <= '0;
       queue_read   <= '0;
-      queue_level  <= '0;
       frame_credit <= '0;
     end else begin
       for (int b = 0; b < 3; b++) begin
@@ -89,14 +88,22 @@ module sram_frame_reader (
         pop = merge_take && merge_turn[b];
         if (data_valid[b]) queue_write[b] <= queue_write[b] + 1'b1;
         if (pop)           queue_read[b]  <= queue_read[b] + 1'b1;
-        if (data_valid[b] && !pop)      queue_level[b] <= {queue_level[b][QUEUE_DEPTH-2:0], 1'b1};
-        else if (pop && !data_valid[b]) queue_level[b] <= {1'b0, queue_level[b][QUEUE_DEPTH-1:1]};
         frame_credit[b] <= pop;
       end
     end
   end
 
-  always_comb for (int b = 0; b < 3; b++) queue_has[b] = queue_level[b][0];
+  // One process per bank, so that every select of the level is constant
+  for (genvar b = 0; b < 3; b++) begin : g_level
+    logic pop;
+    assign pop          = merge_take && merge_turn[b];
+    assign queue_has[b] = queue_level[b][0];
+    always_ff @(posedge clk) begin
+      if (rst_q)                      queue_level[b] <= '0;
+      else if (data_valid[b] && !pop) queue_level[b] <= {queue_level[b][QUEUE_DEPTH-2:0], 1'b1};
+      else if (pop && !data_valid[b]) queue_level[b] <= {1'b0, queue_level[b][QUEUE_DEPTH-1:1]};
+    end
+  end
 
   // -------------------------------------------------------------------------
   // Merge, pixel n from bank n mod 3
