@@ -340,59 +340,80 @@ module reg_bank
 
   logic [4:0]  tap_index;
   logic        is_tap;
-  logic [1:0]  entry_status;
+  // The entry status is formed in two steps: the address class and each
+  // refusal condition are registered side by side with the decode, and
+  // combined into entry_status from those flops
+  logic        class_plain, class_peak, class_snap, class_writable;
+  logic        peak_busy, snap_busy;
 
   assign tap_index = address_q[4:0] + 5'd16;
   assign is_tap    = address_q >= REG_ADC_TAPS && address_q < REG_ADC_TAPS + 16'(NUM_CHANNELS);
 
   always_comb begin
-    entry_status = RB_OK;
+    class_plain = 1'b0;
+    class_peak  = 1'b0;
+    class_snap  = 1'b0;
     case (address_q)
       REG_ID, REG_VERSION, REG_STATUS, REG_CONTROL, REG_COMMIT, REG_COMMIT_STATUS,
       REG_FRAME, REG_LAST_FLAGS, REG_FLAGGED_FRAMES, REG_PASS_CUT_COUNT, REG_FRAMES,
       REG_PEAK_COUNTS, REG_ADC_STATUS, REG_ADC_CONTROL, REG_ADC_SLIPS, REG_ADC_LOSSES,
-      REG_ADC_SPI: ;
-      REG_PEAK_CONTROL: begin
-        if (sram_in_reset_q)
-          entry_status = RB_IN_RESET;
-        else if (write_q && write_data_q[1] && peak_sending_q)
-          entry_status = RB_BUSY;
-      end
-      REG_SNAP_CONTROL: begin
-        if (sram_in_reset_q)
-          entry_status = RB_IN_RESET;
-        else if (write_q && ((write_data_q[0] && snap_status_q[1:0] != 2'd0) ||
-                              ((write_data_q[1] || write_data_q[2] || write_data_q[3]) &&
-                               snap_status_q[1:0] != 2'd3) ||
-                              (write_data_q[3] && (write_data_q[31:16] >= snap_status_q[31:16] ||
-                                                    snap_status_q[5]))))
-          entry_status = RB_BUSY;
-      end
-      default: begin
-        if (is_tap) begin
-          if (adc_in_reset_q[tap_index[4:3]]) entry_status = RB_IN_RESET;
-        end else begin
-          entry_status = RB_UNMAPPED;
-        end
-      end
+      REG_ADC_SPI: class_plain = 1'b1;
+      REG_PEAK_CONTROL: class_peak = 1'b1;
+      REG_SNAP_CONTROL: class_snap = 1'b1;
+      default: ;
+    endcase
+    case (address_q)
+      REG_CONTROL, REG_COMMIT, REG_FRAMES, REG_PEAK_CONTROL, REG_ADC_CONTROL,
+      REG_ADC_SPI, REG_SNAP_CONTROL: class_writable = 1'b1;
+      default: class_writable = 1'b0;
     endcase
 
-    // Read-only registers refuse writes
-    if (write_q) begin
-      case (address_q)
-        REG_CONTROL, REG_COMMIT, REG_FRAMES, REG_PEAK_CONTROL, REG_ADC_CONTROL,
-        REG_ADC_SPI, REG_SNAP_CONTROL: ;
-        default: if (entry_status == RB_OK) entry_status = RB_UNMAPPED;
-      endcase
+    peak_busy = write_q && write_data_q[1] && peak_sending_q;
+    snap_busy = write_q && ((write_data_q[0] && snap_status_q[1:0] != 2'd0) ||
+                            ((write_data_q[1] || write_data_q[2] || write_data_q[3]) &&
+                             snap_status_q[1:0] != 2'd3) ||
+                            (write_data_q[3] && (write_data_q[31:16] >= snap_status_q[31:16] ||
+                                                  snap_status_q[5])));
+  end
+
+  logic        class_plain_d, class_peak_d, class_snap_d, class_tap_d, class_writable_d;
+  logic        peak_busy_d, snap_busy_d, sram_reset_d, tap_reset_d;
+  logic        write_d;
+  logic [1:0]  entry_status;
+
+  always_ff @(posedge clk) begin
+    class_plain_d    <= class_plain;
+    class_peak_d     <= class_peak;
+    class_snap_d     <= class_snap;
+    class_tap_d      <= !class_plain && !class_peak && !class_snap && is_tap;
+    class_writable_d <= class_writable;
+    peak_busy_d      <= peak_busy;
+    snap_busy_d      <= snap_busy;
+    sram_reset_d     <= sram_in_reset_q;
+    tap_reset_d      <= adc_in_reset_q[tap_index[4:3]];
+  end
+
+  always_comb begin
+    entry_status = RB_OK;
+    if (class_peak_d || class_snap_d) begin
+      if (sram_reset_d)
+        entry_status = RB_IN_RESET;
+      else if ((class_peak_d && peak_busy_d) || (class_snap_d && snap_busy_d))
+        entry_status = RB_BUSY;
+    end else if (class_tap_d) begin
+      if (tap_reset_d) entry_status = RB_IN_RESET;
+    end else if (!class_plain_d) begin
+      entry_status = RB_UNMAPPED;
     end
+
+    // Read-only registers refuse writes
+    if (write_d && !class_writable_d && entry_status == RB_OK) entry_status = RB_UNMAPPED;
   end
 
   logic                                  request_d;
-  logic                                  write_d;
   logic [31:0]                           write_data_d;
   logic [9:0]                            shadow_d;
   logic                                  is_commit_d;
-  logic [1:0]                            entry_status_d;
   logic [NUM_SOURCES-1:0]                select_d;
   logic [NUM_ADCS-1:0]                   tap_select_d;
   logic [NUM_ADCS-1:0][TAP_W-1:0]        tap_word_d;
@@ -404,7 +425,6 @@ module reg_bank
     write_data_d   <= write_data_q;
     shadow_d       <= shadow_index(address_q);
     is_commit_d    <= write_q && address_q == REG_COMMIT;
-    entry_status_d <= entry_status;
 
     select_d[S_ID]             <= address_q == REG_ID;
     select_d[S_VERSION]        <= address_q == REG_VERSION;
@@ -472,7 +492,7 @@ module reg_bank
 
     // A commit that meets an unfinished one is answered busy, and one that
     // meets a generation not yet in use everywhere is refused in COMMIT_STATUS
-    direct_status = (is_commit_d && commit_active) ? RB_BUSY : entry_status_d;
+    direct_status = (is_commit_d && commit_active) ? RB_BUSY : entry_status;
   end
 
   assign commit_accept = is_commit_d && !commit_active && stages_switched_q;
