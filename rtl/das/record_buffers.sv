@@ -147,7 +147,9 @@ module record_buffers
   logic                             first_write;
   logic [NUM_ADCS-1:0]              adc_done;
   logic [NUM_ADCS-1:0]              adc_good;
-  logic [NUM_ADCS-1:0][11:0]        word_count;
+  logic [NUM_ADCS-1:0][11:0]        words_left;
+  logic [NUM_ADCS-1:0]              left_zero;
+  logic [NUM_ADCS-1:0]              left_one;
   frame_flags_t                     record_flags;
   logic [1:0][NUM_ADCS-1:0]         buffer_good;
 
@@ -252,7 +254,10 @@ module record_buffers
                                     ~lost_seen & (NUM_ADCS'(1) << adc));
         end else if (word_last[adc] || word_past[adc]) begin
           done_next[adc] = 1'b1;
-          if (word_count[adc] + 12'(word_written[adc]) != window_length)
+          // The record is short or long unless this word, if any, is the
+          // last of the window: flags over flops in place of an adder
+          // and a compare
+          if (word_written[adc] ? !left_one[adc] : !left_zero[adc])
             flags_next |= fault_flags('0, NUM_ADCS'(1) << adc, '0);
         end
       end
@@ -319,7 +324,11 @@ module record_buffers
         window_length      <= active_record_length;
         adc_done           <= '0;
         adc_good           <= '1;
-        word_count         <= '0;
+        for (int adc = 0; adc < NUM_ADCS; adc++) begin
+          words_left[adc] <= active_record_length;
+          left_zero[adc]  <= (active_record_length == 12'd0);
+          left_one[adc]   <= (active_record_length == 12'd1);
+        end
         record_flags       <= '0;
       end
 
@@ -336,7 +345,11 @@ module record_buffers
         record_flags <= flags_next;
         if ((|word_written) || (&done_next)) opened <= 1'b1;
         for (int adc = 0; adc < NUM_ADCS; adc++)
-          if (word_written[adc] && !adc_done[adc]) word_count[adc] <= word_count[adc] + 1'b1;
+          if (word_written[adc] && !adc_done[adc]) begin
+            words_left[adc] <= words_left[adc] - 1'b1;
+            left_zero[adc]  <= left_one[adc];
+            left_one[adc]   <= (words_left[adc] == 12'd2);
+          end
       end
 
       if (complete) begin
