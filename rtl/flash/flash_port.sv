@@ -120,6 +120,7 @@ module flash_port #(
   logic                record_valid;
   logic                flash_busy;
   logic [TIMER_W-1:0]  timer;
+  logic                timer_done;
   logic [23:0]         gather;
   logic                magic_ok;
   logic                crc_ok;
@@ -404,6 +405,7 @@ module flash_port #(
       record_valid  <= 1'b0;
       flash_busy    <= 1'b0;
       timer         <= '0;
+      timer_done    <= 1'b0;
       gather        <= '0;
       magic_ok      <= 1'b1;
       crc_ok        <= 1'b1;
@@ -413,7 +415,12 @@ module flash_port #(
       startup_ip    <= '0;
     end else begin
       startup_valid <= 1'b0;
-      if (frame == FRAME_STATUS && timer != TIMER_W'(TIMEOUT_CYCLES)) timer <= timer + 1'b1;
+      // timer_done is timer == TIMEOUT_CYCLES, kept in a flop so that the
+      // time-out decision is one LUT from the code enable
+      if (frame == FRAME_STATUS && !timer_done) begin
+        timer      <= timer + 1'b1;
+        timer_done <= timer == TIMER_W'(TIMEOUT_CYCLES - 1);
+      end
 
       // Host writes
       if (host_start && host_write && host_address && !busy)
@@ -500,12 +507,13 @@ module flash_port #(
               frame       <= FRAME_STATUS;
               frame_last  <= 9'd1;
               timer       <= '0;
+              timer_done  <= 1'b0;
             end
             default: begin
               if (!flash_busy) begin
                 code   <= CODE_OK;
                 engine <= E_IDLE;
-              end else if (timer == TIMER_W'(TIMEOUT_CYCLES)) begin
+              end else if (timer_done) begin
                 code   <= CODE_TIMEOUT;
                 engine <= E_IDLE;
               end
