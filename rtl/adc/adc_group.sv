@@ -82,7 +82,8 @@ module adc_group
   reset_sync u_reset_sync (
     .clk  (adc_clk),
     .arst (domain_hold),
-    .rst  (adc_rst)
+    .rst  (adc_rst),
+    .rst_copy ()
   );
 
   // One copy per load group, each asserted with adc_rst and released one
@@ -105,7 +106,8 @@ module adc_group
   reset_sync u_iddr_reset (
     .clk  (adc_clk),
     .arst (divider_reset),
-    .rst  (iddr_rst)
+    .rst  (iddr_rst),
+    .rst_copy ()
   );
 
   // -------------------------------------------------------------------------

@@ -137,7 +137,8 @@ module eth_port #(
   reset_sync u_rx_reset (
     .clk  (eth_rxc),
     .arst (rst_eth || rx_absent),
-    .rst  (rst_rx)
+    .rst  (rst_rx),
+    .rst_copy ()
   );
 
   rgmii_rx u_rgmii_rx (

@@ -26,8 +26,8 @@ module sram_ooc_top
   logic rst_img;
   logic rst_sram_pll;
 
-  reset_sync u_rst_img  (.clk(clk_img),  .arst(reset_pin), .rst(rst_img));
-  reset_sync u_rst_sram (.clk(clk_sram), .arst(reset_pin), .rst(rst_sram_pll));
+  reset_sync u_rst_img  (.clk(clk_img),  .arst(reset_pin), .rst(rst_img), .rst_copy());
+  reset_sync u_rst_sram (.clk(clk_sram), .arst(reset_pin), .rst(rst_sram_pll), .rst_copy());
 
   // -------------------------------------------------------------------------
   // Stimulus

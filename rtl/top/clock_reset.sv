@@ -15,6 +15,7 @@ module clock_reset (
   output logic rst_ref,
   output logic clk_img,
   output logic rst_img,
+  output logic [7:0] rst_img_copy,
   output logic clk_sram,
   output logic rst_sram_pll,
   output logic clk_eth,
@@ -165,12 +166,15 @@ module clock_reset (
 
   assign host_reset_img_stretch = (img_reset_count != 0);
 
-  reset_sync u_rst_ref  (.clk(clk_ref),  .arst(power_on_reset),                      .rst(rst_ref));
-  reset_sync u_rst_img  (.clk(clk_img),  .arst(power_on_reset || !lock_a || host_reset_img_stretch), .rst(rst_img));
-  reset_sync u_rst_sram (.clk(clk_sram), .arst(power_on_reset || !lock_a),           .rst(rst_sram_pll));
-  reset_sync u_rst_eth  (.clk(clk_eth),  .arst(power_on_reset || !lock_b || host_reset_eth_at_eth), .rst(rst_eth));
-  reset_sync u_rst_poweth (.clk(clk_eth), .arst(power_on_reset),                     .rst(rst_power_up_eth));
-  reset_sync u_rst_powimg (.clk(clk_img), .arst(power_on_reset),                     .rst(rst_power_up_img));
+  reset_sync u_rst_ref  (.clk(clk_ref),  .arst(power_on_reset),                      .rst(rst_ref), .rst_copy());
+  // rst_img and eight copies of its last stage, one for each unit that
+  // takes the img reset in a handshake
+  reset_sync #(.COPIES(8)) u_rst_img (.clk(clk_img), .arst(power_on_reset || !lock_a || host_reset_img_stretch),
+                                      .rst(rst_img), .rst_copy(rst_img_copy));
+  reset_sync u_rst_sram (.clk(clk_sram), .arst(power_on_reset || !lock_a),           .rst(rst_sram_pll), .rst_copy());
+  reset_sync u_rst_eth  (.clk(clk_eth),  .arst(power_on_reset || !lock_b || host_reset_eth_at_eth), .rst(rst_eth), .rst_copy());
+  reset_sync u_rst_poweth (.clk(clk_eth), .arst(power_on_reset),                     .rst(rst_power_up_eth), .rst_copy());
+  reset_sync u_rst_powimg (.clk(clk_img), .arst(power_on_reset),                     .rst(rst_power_up_img), .rst_copy());
 
   assign host_reset_eth_at_eth = host_reset_eth;
 
@@ -185,7 +189,7 @@ module clock_reset (
   logic       locked_once;
   logic [3:0] lost_hold;
 
-  reset_sync u_lock_view (.clk(clk_img), .arst(!lock_a), .rst(unlocked_img));
+  reset_sync u_lock_view (.clk(clk_img), .arst(!lock_a), .rst(unlocked_img), .rst_copy());
 
   always_ff @(posedge clk_img) begin
     if (rst_power_up_img) begin

@@ -78,6 +78,7 @@ module wfd_top
   // Clocks and resets
   // =========================================================================
   logic clk_ref, rst_ref, clk_img, rst_img, clk_sram, rst_sram_pll;
+  logic [7:0] rst_img_copy;   // rst_img, one copy for each unit that uses it
   logic clk_eth, clk_eth_90, rst_eth, rst_power_up_eth, rst_power_up_img;
   logic pll_locked, reference_lost;
 
@@ -124,6 +125,7 @@ module wfd_top
     .rst_ref          (rst_ref),
     .clk_img          (clk_img),
     .rst_img          (rst_img),
+    .rst_img_copy     (rst_img_copy),
     .clk_sram         (clk_sram),
     .rst_sram_pll     (rst_sram_pll),
     .clk_eth          (clk_eth),
@@ -199,7 +201,7 @@ module wfd_top
   ) u_reg_bank (
     .clk               (clk_img),
     .rst               (rst_power_up_img),
-    .rst_img           (rst_img),
+    .rst_img           (rst_img_copy[0]),
     .rb_request        (rb_request),
     .rb_write          (rb_write),
     .rb_address        (rb_address),
@@ -369,7 +371,7 @@ module wfd_top
 
   das_core u_das_core (
     .clk_img            (clk_img),
-    .rst_img            (rst_img),
+    .rst_img            (rst_img_copy[1]),
     .rst_settings       (rst_power_up_img),
     .word_valid         (word_valid),
     .word_index         (word_index),
@@ -414,7 +416,7 @@ module wfd_top
 
   pass_control u_pass_control (
     .clk_img            (clk_img),
-    .rst_img            (rst_img),
+    .rst_img            (rst_img_copy[2]),
     .record_open        (record_open),
     .record_open_buffer (record_open_buffer),
     .record_done        (record_done),
@@ -450,7 +452,7 @@ module wfd_top
 
   path_delay_gen u_path_delay_gen (
     .clk_img           (clk_img),
-    .rst_img           (rst_img),
+    .rst_img           (rst_img_copy[3]),
     .rst_settings      (rst_power_up_img),
     .commit_word       (commit_word),
     .commit_control    (commit_control),
@@ -506,7 +508,7 @@ module wfd_top
 
   sram_subsystem u_sram (
     .clk_img            (clk_img),
-    .rst_img            (rst_img),
+    .rst_img            (rst_img_copy[4]),
     .rst_power_up       (rst_power_up_img),
     .das_valid          (das_valid),
     .das_column         (das_column),
@@ -601,7 +603,7 @@ module wfd_top
 
   envelope u_envelope (
     .clk_img           (clk_img),
-    .rst_img           (rst_img),
+    .rst_img           (rst_img_copy[5]),
     .rst_settings      (rst_power_up_img),
     .commit_word       (commit_word),
     .commit_control    (commit_control),
@@ -634,7 +636,7 @@ module wfd_top
 
   gates u_gates (
     .clk_img              (clk_img),
-    .rst_img              (rst_img),
+    .rst_img              (rst_img_copy[6]),
     .rst_settings         (rst_power_up_img),
     .commit_word          (commit_word),
     .commit_control       (commit_control),
@@ -709,7 +711,7 @@ module wfd_top
     .rst_eth            (rst_eth),
     .rst_power_up       (rst_power_up_eth),
     .clk_img            (clk_img),
-    .rst_img            (rst_img),
+    .rst_img            (rst_img_copy[7]),
     .eth_rxc            (eth_rxc),
     .eth_rx_ctl         (eth_rx_ctl),
     .eth_rxd            (eth_rxd),
