@@ -68,7 +68,7 @@ These run outside CI. Every result is rebuilt from committed files.
 
 The figures below come from the runs named in each row, and each run
 record names the commit it ran on. The rows that name a `make` target of
-CI come from `.ci/run` on a clean clone of commit 0c27216, which passed
+CI come from `.ci/run` on a clean clone of commit 53e2b49, which passed
 every stage, the 16 top-level cases and the planted faults included; the
 commits after it change documents only. Targets are the specification's and have not been eased.
 
@@ -98,18 +98,20 @@ commits after it change documents only. Targets are the specification's and have
 | Model and sign-off tests | 92 model tests and 29 sign-off tests passed, the hold and endpoint-group report among them | `make model-test` |
 | Register protocol model | 1,600,596 states, pass; three broken variants fail | `runs/murphi-reg.md` |
 | SRAM bank pipeline model with the select stage | all ten runs give their expected result, the two new bypass faults fail | `runs/murphi-sram.md` |
-| Four-state run after reset | no X or Z on 31 outputs, 111 pad drivers and `reconfig_n` from 9 to 39 µs in Icarus 13; six planted faults caught | `make xcheck`, `tests/unit/xcheck`, commit 9a5c430 |
+| Four-state run after reset | no X or Z on 31 outputs, 111 pad drivers and `reconfig_n` from 9 to 39 µs in Icarus 13; six planted faults caught | `make xcheck`, `tests/unit/xcheck`, commit 53e2b49 |
 | Netlist smoke test | one frame of `ci_points` on the synth_ecp5 netlist of commit ee502d8: 320 image values and 64 gate results exact, 16 checks passed; the carry-trimmed netlist is not simulated | `scripts/netlist_smoke.sh`, `runs/netlist-smoke.md` |
-| Crossing check on the RTL | 312 crossing groups, no finding and no waiver; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
+| Crossing check on the RTL | 315 crossing groups, no finding and no waiver; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
 | Edge clocks of both ADCs of a side in one bank (R1) | four CLKDIVF legal on four seeds | `runs/r1-adc-capture.md` |
 | ADC capture, out of context, 160 MHz | every ADC clock 208.3 MHz or more and img 159.1 or more on two seeds of commit 517ab35 (133) | `runs/ooc-adc.md` section 7 |
-| Delay-and-sum with records, out of context | 137.7 and 135.5 MHz against 133 MHz, record-channel congestion halved | `runs/ooc-das.md` |
-| Envelope, out of context | 173.9 and 170.9 MHz against 133 MHz | `runs/ooc-das.md` |
+| Pass control, out of context | 191.7 and 208.9 MHz against 133 MHz (154.3 and 142.1 before), per-slot frame flags over flops | `runs/ooc-das.md` section 7, commit cc0c272 |
+| Envelope, out of context | 170.6 and 172.6 MHz against 133 MHz | `runs/ooc-das.md` section 7, commit cc0c272 |
 | Path-delay generator, out of context | 149.9 and 147.5 MHz against 133 MHz with two column slots per lane | `runs/ooc-pdg.md` section 6 |
-| Routing of the full design | all four seeds routed (63 to 112 minutes of router1 each, on a shared machine) | `make pnr` on commit 042cc93, `runs/pnr-seventh-registered.md` |
-| Hold on the full design | no violation in nextpnr's post-route hold analysis on any of the four seeds | as above |
-| Crossing delays on the routed design | 138 bounded crossing groups within their bounds on all four seeds | as above |
-| clk_eth on the full design | 130.0 MHz on seed 1 of commit 042cc93 and 127.7 MHz on seed 2 of commit 0c27216 against 125 | `runs/pnr-seventh-registered.md` |
+| Routing of the full design | all four seeds routed (63 to 112 minutes of router1 each, on a shared machine) | `make pnr` on commit 042cc93, `runs/pnr-seventh-registered.md`; later runs route two or three of four, see Open |
+| Hold on the full design | no violation in nextpnr's post-route hold analysis on any of the nine routed seeds | `make pnr` on commits 79b63b3, cde07d7, 831de93 and 53e2b49, `runs/pnr-eighth-enables.md` |
+| Crossing delays on the routed design | 138 bounded crossing groups within their bounds on all nine routed seeds | as above |
+| clk_eth on the full design | met on six of nine routed seeds, 130.2 to 137.3 MHz against 125 (seed 3 of 79b63b3, seed 2 of cde07d7, seeds 1 and 2 of 831de93, seed 4 of 53e2b49) | `runs/pnr-eighth-enables.md` |
+| clk_img on the full design | 102.6 MHz on seed 4 of cde07d7 and 104.5 MHz on seed 1 of 831de93 against 100 | `runs/pnr-eighth-enables.md` |
+| Ethernet port, out of context, 166 MHz | clk_eth 169.6 and 169.3 MHz on two seeds (158.2 and 161.5 before), img side 206.3 and 210.0 (133) | `runs/ooc-eth.md`, transmit header section, commit cf47f71 |
 | Pin plan | every pin and standard checked against the device database | `make pins` |
 | Planted faults | 3 of 3 caught after an unfaulted baseline passed (fault 2 follows its line, rewritten by the bank's select stage); 1 further row listed as equivalent | `make faults` |
 | Sensitivity and resolution (model only) | 1 mm hole 59.1 dB; −6 dB widths 0.58 mm lateral, 0.97 mm axial | `runs/model-fullsize.md` |
@@ -118,32 +120,40 @@ commits after it change documents only. Targets are the specification's and have
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Every clock met on the committed seed and one other | commit 0c27216, seed 2: img 79.0 MHz against 100, sram 135.8 against 160, eth 127.7 against 125 (met); seed 3 (committed): img 66.7, sram 135.9, eth 124.3; commit 042cc93, seeds 1 to 4: img 70.2, 69.9, 70.1 and 70.0, sram 128.8, 127.1, 124.7 and 135.3, eth 130.0, 122.2, 118.0 and 112.3; every ADC clock, eth_rxc and ref_clk met on every routed seed | img: the register bank's power-up fill of the shadow RAM (a multiplier and adder into the RAM data, -2.65 ns), its read multiplexer (-2.32 ns) and commit sequence; sram: the snapshot copy FIFO's fetch flag and queue heads, the reader's queue flags; eth: the register master's timeout counter and the `udp_tx` header multiplexer; `runs/pnr-seventh-registered.md` |
-| Every seed routes on every run | all four seeds of commit 042cc93 routed; seeds 1 and 4 of commit 0c27216 were stopped with 47,074 and 32,875 arcs left, seeds 1, 3 and 4 of commit 7991192 with 280, 61,651 and 26,513 | router1 slows to minutes per 1,000 arcs on some placements and never recovers; router2 diverged on every placement tried; `runs/pnr-seventh-registered.md` |
-| SRAM controllers, out of context, 213 MHz | 176.6 and 174.8 MHz on two seeds (164.0 and 182.0 on the RTL before) | enables and readies are now flags over flops; the worst paths left are the snapshot copy entry's take through the queue room, four LUTs with two thirds of the delay in routing; `runs/ooc-sram.md`, commit 3b259d0 |
-| Ethernet port, out of context, 166 MHz | clk_eth 158.2 and 161.5 MHz on two seeds with the registered image FIFO and flash access (168.4 and 172.4 before), img side 179.0 and 208.4 (133) | the header multiplexer of `udp_tx` and the MAC match of `udp_rx`, unchanged logic with three quarters of their delay in routing; `runs/ooc-eth.md`, commit 042cc93 |
+| Every clock met on the committed seed and one other | no seed met every clock. Best: commit 831de93 seed 1, img 104.5 MHz and eth 137.3 met, sram 126.5 against 160; commit cde07d7 seed 4, img 102.6 met, sram 132.9, eth 119.8; commit cde07d7 seed 2, sram 151.8 (best), eth 134.0 met, img 90.9. Committed seed 3: img 96.3, 91.5 and 92.8 MHz, sram 139.0, 137.4 and 132.7 on 79b63b3, cde07d7 and 831de93; on 53e2b49 only seed 4 routed (img 94.9, sram 125.0, eth 130.2 met). Every ADC clock, eth_rxc, ref_clk and hold met on every routed seed | img: the frame reader, envelope and image FIFO ready chain across the die (with the img reset in it before 53e2b49), the snapshot copy FIFO's write enable and the register bank's address-class decode; sram: the snapshot write queue heads, the bank's frame and slot flags and the peak-hold stage go flag, with two thirds of each path in routing; `runs/pnr-eighth-enables.md` |
+| Every seed routes on every run | 9 of 16 seeds routed over four runs: seeds 3 and 4 of 79b63b3, 2 to 4 of cde07d7, 1 to 3 of 831de93 and 4 of 53e2b49; the rest stopped or cut off with 28,532 to 259,697 arcs left | router1 slows to 10 to 15 minutes per 1,000 iterations on some placements and does not recover; router2 diverged on every placement tried; `runs/pnr-eighth-enables.md` |
+| SRAM controllers, out of context, 213 MHz | 177.5 and 183.4 MHz on two seeds (179.2 and 170.9 on e831414) | the bank's select stage (`snap_taken` into `decide_write`, up to seven LUT levels), the snapshot port's ring-full and ready flags and the peak-hold stage go flag; `runs/ooc-sram.md`, commit a23c26f |
+| Delay-and-sum with records, out of context, 133 MHz | 115.7 and 111.6 MHz on commit 79b63b3 (105.8 on e831414; 137.7 and 135.5 on an earlier netlist) | the snapshot read index into the record RAM address adders, 6.87 of 8.65 ns in routing, with the record RAMs free to spread out of context; `runs/ooc-das.md` section 7 |
 | Full-length runs at the stated rates | not run | |
 
 ## Known Issues
 
-* Timing is not met on the full design. On commit 0c27216 the best
-  routed seed reached img 79.0 MHz against 100 and sram 135.8 against 160,
-  with eth met at 127.7 against 125 (`runs/pnr-seventh-registered.md`).
-  All four seeds of commit 042cc93 routed with hold and every crossing
-  met, and eth met on one of them. The worst paths left are in the
-  register bank (the shadow RAM's power-up fill, the read multiplexer, the
-  commit sequence's generation), the SRAM snapshot copy queues and FIFO
-  flags, and the register master's timeout counter. The committed seed 3
-  of commit 0c27216 reached img 66.7, sram 135.9 and eth 124.3 MHz, its
-  register bank read multiplexer placed across the die. Router1 stalled on seeds 1 and 4 of that
-  run, which were stopped unrouted. Router2 diverged on every placement of
-  the full design.
-* The register bank now answers one img cycle later than before, and a
-  flash access or a flash or register-master answer takes one more clk_eth
-  cycle. The host protocol has no cycle budget, and the top-level cases
-  pass, but the eth unit testbench's hang guard had to move from 2 to 4 ms
-  because its last check came at 1.9998 ms. The peak-hold frame hold now
-  lasts one img cycle longer after a readout ends.
+* Timing is not met on the full design. Over four runs on commits
+  79b63b3, cde07d7, 831de93 and 53e2b49 (`runs/pnr-eighth-enables.md`),
+  img met on two seeds (102.6 and 104.5 MHz), eth on six, sram on none
+  (best 151.8 MHz against 160), and no seed met every clock. Seed 1 of
+  831de93 missed sram only. The committed seed 3 missed img (91.5 to 96.3
+  MHz) on every run, limited by the ready chain between the frame reader,
+  the envelope and the image FIFO, into which the single img reset flop
+  was routed across the die (4.66 ns on cde07d7); 53e2b49 gives each unit
+  its own reset copy, but only its seed 4 routed, so the effect on seed 3
+  is not measured. The sram misses are the snapshot write queues and the
+  bank's frame and slot flags, with most of each path in routing between
+  the three controllers. Router1 stalled on seven of sixteen seeds, which
+  were stopped or cut off unrouted. The path-delay generator has not been
+  made smaller, which the plan names as the next step if routing stays
+  short of two seeds per run.
+* Registers added for timing add latency. The register bank answers two
+  img cycles later than its first form (its decode and its read word each
+  have a register stage), and a flash access or a flash or register-master
+  answer takes one more clk_eth cycle. The transmit arbiter of `udp_tx`
+  grants two clk_eth cycles after a request, so every frame starts 8 ns
+  later. The peak-hold and snapshot readout merge takes at most one word
+  every two clk_sram cycles. The gate and envelope settings switch one img
+  cycle after the frame start. The host protocol has no cycle budget and
+  the top-level cases pass, but the eth unit testbench's hang guard had to
+  move from 2 to 4 ms because its last check came at 1.9998 ms, and the
+  peak-hold frame hold lasts one img cycle longer after a readout ends.
 * `make pnr` takes about 20 minutes of placement and 60 to 110 minutes of
   routing a seed, so a full run with four seeds side by side takes close to
   two hours on the 15-core machine, and a stalled seed runs to the 4-hour
@@ -164,10 +174,16 @@ commits after it change documents only. Targets are the specification's and have
   carry, which the `CCU2C` model of `tb/ecp5_netlist` does not cover, so
   the netlist that nextpnr is given has not been simulated.
 * CI takes about an hour against the 20 minutes aimed at (62 minutes on
-  a clean clone of f6348f5 on a quiet machine, 87 minutes on 0c27216 beside
+  a clean clone of f6348f5 on a quiet machine, 71 minutes on 53e2b49 beside
   place-and-route runs). The 16 top-level cases run side by side at about
   1 µs of device time per second, and the planted-fault stage builds and
   runs the top-level testbench again for each fault that it catches.
+* The envelope holds `frame_ready` low in any cycle in which the image
+  stream's `image_ready` is low (the das unit testbench checks this), so the
+  frame reader's take waits on the gate, peak-hold merge and image FIFO
+  readies of the same cycle, a chain across the die that limits img on
+  some seeds. A registered ready, with the FIFO credit covering the extra
+  pixel, failed that check and was not kept.
 * The four-state run drives clocks and quiet pins only and checks 30 µs
   after the last reset release, so an unknown that arises only with host
   traffic, imaging or a later reset is not seen.

@@ -169,3 +169,131 @@ map and on the number of seeds that route is still open. That a DP16KD
 reset blocks the write of its port is taken from the yosys library and was
 not checked on a device. The design does not depend on it, since port A is
 out of reset whenever it writes. The case `ci_commit` was not run.
+
+## 7 Control Enables of the Imaging Clock
+
+Run B of `runs/pnr-seventh-registered.md` (commit 0c27216) left these img
+endpoint groups outside the register bank with negative slack. The slack is
+the 10 ns period less the arrival, before setup and skew.
+
+| Endpoint group | Pin | Seed 2 (ns) | Seed 3 (ns) |
+|---|---|---|---|
+| `u_das_core.u_records.g_adc[*].u_adc.skid_index` | CE | −1.16 | −0.12 |
+| `u_das_core.u_records.g_adc[*].u_adc.skid_samples` | CE | −0.17 | −0.57 |
+| `u_gates.pending_valid` | LSR | −0.78 | −0.79 |
+| `u_pass_control.pass_element` | CE | −0.59 | −1.15 |
+| `u_pass_control.copy_firing` | CE | −0.01 | −1.12 |
+| `u_pass_control.pass_generation` | CE | −0.32 | −0.89 |
+| `u_pass_control.state` | CE | 0.29 | −0.39 |
+| `u_pass_control.pass_first`, `pass_region` | CE | −0.34, −0.22 | −0.81, −0.81 |
+| `u_envelope.active_bank` | CE | −0.44 | 1.34 |
+
+Each is a clock enable or a reset shared by many flip-flops and formed
+through several LUTs. In each ADC path the skid and service registers (128
+flip-flops each) were enabled from the valid bit of the word delay, the fill
+flag and the img reset, two to three LUTs deep. The pass registers of pass
+control were enabled by the idle-state decision, which compared the 32-bit
+frame number of the queue head, taken through a four-way multiplexer, with
+the frame in progress, about seven logic levels in all. The settings switch
+of the gates and of the envelope was enabled by the frame start handshake,
+which runs from the pass control register through the gates, the envelope
+and the peak-hold hold input and back, and by an 8-bit generation compare.
+
+The changes are listed below.
+
+| Unit | Change | Latency |
+|---|---|---|
+| `record_adc` | Skid and service loads enabled from two flags registered a cycle ahead from the next state of the skid and service registers. The skid takes a word whenever it opens and is marked empty when none came. | none |
+| `pass_control` | Each queue slot keeps its frame test against the frame in progress as a registered flag, written with the tag and tested again every cycle. A frame number just taken from the head is marked as matching for one cycle. The last-firing test is stored with the tag. | none |
+| `gates` | Settings switch a cycle after the frame start, from the pending flag and generation test registered at the start. | settings and `active_generation` one cycle later |
+| `envelope` | Settings switch a cycle after the frame is taken, from the captured frame generation. | settings and `active_generation` one cycle later |
+| `record_buffers` | Last cycle of the fault tail flagged a cycle ahead for the record tag enable (0.36 ns of slack on seed 3). | none |
+
+The later switch is harmless. Neither unit reads its settings before the
+first pixel of the frame, which comes many cycles after the start, and the
+register bank refuses a new commit with BUSY until every stage has reported
+the previous generation, so no apply or curve write can fall in the extra
+cycle. The pass control flags are never stale where they are read. A slot
+written while a new frame number is taken from the head cannot reach the
+head for at least two cycles, by which time it has been tested again.
+
+The logic levels of the enables, counted on the netlists that
+`flow/ooc_das.sh` synthesizes (LUT4, and PFUMX or L6MUX21 multiplexers), are
+listed below.
+
+| Enable | Before | After |
+|---|---|---|
+| ADC skid registers | 3 LUT4 | flip-flop |
+| Pass control pass registers | 5 LUT4, 4 multiplexers | 4 LUT4, 1 multiplexer |
+| Pass control state | 7 LUT4, 1 multiplexer | 3 LUT4, 4 multiplexers |
+| Gate settings (`pending_valid` reset) | 4 LUT4, 2 multiplexers | 3 LUT4 |
+| Envelope settings (`active_bank`) | 3 LUT4, 2 multiplexers | 3 LUT4 |
+
+In the full design the worse part of these paths was the route to sources
+in other units. Every source of the pass, gate and envelope enables is now a
+flip-flop of the unit itself.
+
+The out-of-context figures before and after are listed below. Before is
+commit e831414 and after is commit 79b63b3, both run with
+`flow/ooc_das.sh` as above; pass control, the gates and the envelope were
+run on cc0c272, whose files of those blocks differ from 79b63b3 only in
+the gates' generation test. Pass control grows by 119 LUT4 for the four
+slot compares.
+
+| Block | Seed | LUT4 before | LUT4 after | FF before | FF after | Fmax before (MHz) | Fmax after (MHz) |
+|---|---|---|---|---|---|---|---|
+| das_core | 1 | 8,080 | 8,071 | 18,200 | 18,209 | 105.8 | 115.7 |
+| das_core | 2 | 8,080 | 8,071 | 18,200 | 18,209 | stopped | 111.6 |
+| pass_control | 1 | 404 | 523 | 515 | 524 | 154.3 | 191.7 |
+| pass_control | 2 | 404 | 523 | 515 | 524 | 142.1 | 208.9 |
+| gates | 1 | 826 | 834 | 486 | 488 | 164.0 | 162.6 |
+| gates | 2 | 826 | 834 | 486 | 488 | 172.6 | 163.1 |
+| envelope | 1 | 1,044 | 1,087 | 2,912 | 2,913 | 169.7 | 170.6 |
+| envelope | 2 | 1,044 | 1,087 | 2,912 | 2,913 | 171.4 | 172.6 |
+
+Seed 2 of `das_core` before was stopped during routing to keep to three
+nextpnr processes. The two seeds of `das_core` after ran with
+`OOC_BLOCKS=das_core flow/ooc_das.sh` beside two full-size place-and-route
+runs and a CI run, on a machine with a load of 30 to 40.
+
+The worst pass control path before ran from the queue read pointer through
+the head multiplexer and the frame compare to a pass register enable:
+
+    clk-to-q  0.40  0.40 Source queue_read_TRELLIS_FF_Q.Q
+    setup     0.00  7.04 Source pass_region_TRELLIS_FF_Q.CE
+
+After the change the worst paths are the slot frame test and the state
+enable:
+
+    clk-to-q  0.40  0.40 Source frame_number_TRELLIS_FF_Q_20.Q
+    setup     0.00  5.22 Source queue_same_TRELLIS_FF_Q_2.M
+    Info: Max frequency for clock 'clk_img': 191.68 MHz (PASS at 133.00 MHz)
+
+The worst gates path in both states is the result RAM output to the output
+word register (6.20 ns after), and the gate and envelope figures show no
+change because the ports are not constrained here. The switch handshake
+that made those paths long in the full design enters through ports, so its
+improvement is not measured out of context.
+
+`das_core` misses 133 MHz before and after. Its worst path after (seed 1,
+8.65 ns) runs from the snapshot read index `u_records.snap_index_q` across
+the block (2.79 ns of routing) into the address adder of a record block
+RAM and on to the RAM's address pin (2.86 ns of routing), 1.77 ns of logic
+and 6.87 ns of routing in all. Out of context the 128 record RAMs are not
+held at the sites that the full design pins them to, so this block spreads
+further than in the full design. The figures of section 2 (139.2 and 138.4
+MHz) were taken on an earlier netlist; which change since then lowered the
+block out of context was not looked into.
+
+On commit 79b63b3, `.ci/run` on a clean clone passed the unit
+testbenches (`das` and `gates` among them), lint, `make cdc` and all 16
+top-level cases of `make tb-ci` (`ci_points`, `ci_commit`, `latency_t0`,
+`adc_slip` and `slip_last_firing` among them), and failed `make xcheck`,
+because Icarus could not compile a constant select of the SRAM frame
+reader; commit 52d7b33 fixes that. The gate unit's planted faults
+(`tests/unit/gates/planted.sh`) were caught, 11 of 11, on 79b63b3.
+
+The ports of the blocks are not constrained out of context, so the routes
+from pass control through the gates and the envelope, which were the
+larger part of the gate and envelope paths, are not timed here. The full
+design with these changes is in `runs/pnr-eighth-enables.md`.
