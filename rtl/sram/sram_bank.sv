@@ -93,26 +93,38 @@ module sram_bank #(
 
   // The resets are registered here too, for the same reason and with the
   // same care against merging. A reset that would otherwise end while hold
-  // is still set lasts until hold falls, two cycles at most.
+  // is still set lasts until hold falls, two cycles at most. The link reset
+  // passes a plain register first, so nothing but wire lies between it and
+  // the central reset register. It then starts and ends a cycle later, when
+  // the row FIFO and the peak-hold unit ahead of this bank are already in
+  // reset and hold no word for it.
   logic rst_q;
+  logic stream_rst_meta;
   logic stream_rst_q;
 
   always_ff @(posedge clk) begin
-    rst_q        <= rst || (rst_q && hold_q);
-    stream_rst_q <= stream_rst || (stream_rst_q && hold_q);
+    rst_q           <= rst || (rst_q && hold_q);
+    stream_rst_meta <= stream_rst;
+    stream_rst_q    <= stream_rst_meta || (stream_rst_q && hold_q);
   end
 
   // -------------------------------------------------------------------------
   // Accumulator rows
   // -------------------------------------------------------------------------
-  // Rows wait in a two-entry buffer whose head is a fixed register, so the
-  // FIFO's ready comes from a flop and the unpacker needs no row select.
-  // The ready flop is written with the space left after this cycle's moves.
+  // Rows arrive through a plain register, since the row FIFO lies across
+  // the die, and then wait in a two-entry buffer whose head is a fixed
+  // register, so the unpacker needs no row select. The ready flop is
+  // written with the space left after this cycle's moves, counting a row
+  // as arriving whenever the ready is set. While the head stays, a row is
+  // then taken every other cycle, which is as fast as the unpacker splits
+  // rows of two writes.
   logic [71:0] row;
   logic [71:0] row_spare;
+  logic [71:0] row_incoming;
   logic        row_present;
   logic        spare_valid;
   logic        row_accept;
+  logic        spare_next;
   logic        slot0_done;
   logic [35:0] slot0, slot1;
   logic        row_marker;
@@ -121,7 +133,11 @@ module sram_bank #(
   logic        last_slot;
   logic        unpack;
 
-  assign row_accept = row_valid && row_ready;
+  always_ff @(posedge clk) begin
+    row_incoming <= row_data;
+    row_accept   <= !stream_rst_q && row_valid && row_ready;
+  end
+
   assign slot0      = row[35:0];
   assign slot1      = row[71:36];
   assign row_marker = !slot0[35] && !slot1[35];
@@ -170,6 +186,9 @@ module sram_bank #(
   logic        release_row;
   logic        op_take;
 
+  assign spare_next = (row_present && !release_row && (spare_valid || row_accept)) ||
+                      (release_row && spare_valid && row_accept);
+
   assign unpack      = row_present && !queue_valid[2];
   assign push        = unpack && unpacked_valid;
   assign release_row = unpack && last_slot;
@@ -194,8 +213,8 @@ module sram_bank #(
 
   // Row moves
   always_ff @(posedge clk) begin
-    if (!row_present || release_row) row <= spare_valid ? row_spare : row_data;
-    if (row_accept) row_spare <= row_data;
+    if (!row_present || release_row) row <= spare_valid ? row_spare : row_incoming;
+    if (row_accept) row_spare <= row_incoming;
   end
 
   // An empty entry loads the unpacked operation whether or not it is
@@ -238,10 +257,9 @@ module sram_bank #(
       stream_error  <= 1'b0;
     end else begin
       row_present <= (row_present && !release_row) || spare_valid || row_accept;
-      spare_valid <= (row_present && !release_row && (spare_valid || row_accept)) ||
-                     (release_row && spare_valid && row_accept);
-      row_ready   <= !(row_present && !release_row && (spare_valid || row_accept)) &&
-                     !(release_row && spare_valid && row_accept);
+      spare_valid <= spare_next;
+      row_ready   <= !spare_next && !(((row_present && !release_row) || spare_valid || row_accept) &&
+                                      row_ready);
 
       if (release_row)  slot0_done <= 1'b0;
       else if (unpack)  slot0_done <= 1'b1;
@@ -282,6 +300,10 @@ module sram_bank #(
   logic        frame_last_word;
   logic        frame_first_busy;
   logic [14:0] frame_first_left;
+  logic [14:0] frame_pixels_q;
+  logic        frame_start_q;
+  logic        frame_region_q;
+  logic        frame_credit_q;
   logic        lock_valid;
   logic        lock_region;
   logic        grant_frame;
@@ -296,12 +318,19 @@ module sram_bank #(
 
   // The region is kept here and the pixels left are counted down, so no
   // compare reaches back to the central reader. A frame start drops the
-  // step of a read granted with it, but not its credit. The pixel count
-  // comes a cycle ahead of the start, so the first counts are registered
-  // here from it and the start only loads them.
+  // step of a read granted with it, but not its credit. The start, region
+  // and pixel count pass a plain register each on their way from the
+  // reader, so this bank starts its reads a cycle after frame_start, and a
+  // credit returned counts a cycle late, which only holds a read back. The
+  // pixel count comes a cycle ahead of the start, so the first counts are
+  // registered here from its copy and the start only loads them.
   always_ff @(posedge clk) begin
-    frame_first_busy <= 15'(BANK) < frame_pixels;
-    frame_first_left <= frame_pixels - 15'(BANK);
+    frame_pixels_q   <= frame_pixels;
+    frame_region_q   <= frame_region;
+    frame_start_q    <= !stream_rst_q && frame_start;
+    frame_credit_q   <= !stream_rst_q && frame_credit;
+    frame_first_busy <= 15'(BANK) < frame_pixels_q;
+    frame_first_left <= frame_pixels_q - 15'(BANK);
   end
 
   always_ff @(posedge clk) begin
@@ -313,12 +342,12 @@ module sram_bank #(
       frame_credits <= 4'(FRAME_CREDITS);
     end else begin
       frame_taken   <= grant_frame;
-      frame_step    <= grant_frame && !frame_start;
-      frame_credits <= frame_credits - 4'(frame_taken) + 4'(frame_credit);
-      if (frame_start) begin
+      frame_step    <= grant_frame && !frame_start_q;
+      frame_credits <= frame_credits - 4'(frame_taken) + 4'(frame_credit_q);
+      if (frame_start_q) begin
         frame_busy        <= frame_first_busy;
         frame_valid       <= 1'b0;
-        frame_read_region <= frame_region;
+        frame_read_region <= frame_region_q;
         frame_left        <= frame_first_left;
         frame_word        <= '0;
       end else begin
