@@ -3,13 +3,13 @@
 // Peak-hold and snapshot users of one bank's snapshot port
 // ===========================================================================
 
-// Accesses wait in a queue of three registers. The bank sees the head and
-// the entry behind it, and its ready is a register that pops the head a
-// cycle after the bank has taken it, so the bank looks at the entry behind
-// in that cycle. The users' readies are registers too: each cycle the
-// queue offers the next cycle's place to one user, the peak-hold unit
-// first while it waits. Reads return in the queue's order, and a second
-// queue of owners routes each returning word.
+// Accesses pass an arrival register and then wait in a queue of three
+// registers. The bank sees the head and the entry behind it, and its ready
+// is a register that pops the head a cycle after the bank has taken it, so
+// the bank looks at the entry behind in that cycle. The users' readies are
+// registers too: each cycle the queue offers the next cycle's place to one
+// user, the peak-hold unit first while it waits. Reads return in the
+// queue's order, and a second queue of owners routes each returning word.
 module sram_snapshot_port (
   input  logic        clk,
   input  logic        rst,
@@ -72,6 +72,8 @@ module sram_snapshot_port (
   logic    [1:0] ring_full;
   logic          ring_old;
   access_t       incoming;
+  access_t       arrival;
+  logic          arrival_valid;
   access_t       ring_head;
   logic          push;
   logic          head_free;
@@ -86,10 +88,18 @@ module sram_snapshot_port (
   assign ring_any   = |ring_full;
   assign ring_head  = ring_old ? ring[1] : ring[0];
 
+  // The users lie across the die from the bank side of the port, so an
+  // access is registered as it is pushed and joins the queue a cycle later.
+  always_ff @(posedge clk) begin
+    arrival <= incoming;
+    if (rst) arrival_valid <= 1'b0;
+    else     arrival_valid <= push;
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++)
-      if (!ring_full[k]) ring[k] <= incoming;
-    if (head_free) head <= ring_any ? ring_head : incoming;
+      if (!ring_full[k]) ring[k] <= arrival;
+    if (head_free) head <= ring_any ? ring_head : arrival;
   end
 
   always_ff @(posedge clk) begin
@@ -102,35 +112,36 @@ module sram_snapshot_port (
     logic       head_write_next;
     logic       behind_valid;
     logic       behind_write;
-    logic       full_after;
+    logic       block;
 
     // The ring's older place moves to the head when the head is free. An
-    // access pushed goes to the ring unless it goes straight to the head.
-    // The ring is never full while the head is free and an access pushed,
-    // since the readies were set from the places left.
+    // arrival goes to the ring unless it goes straight to the head. The
+    // ring is never full while the head stays and an access arrives, since
+    // the readies were set from the places left.
     take_ring = head_free && ring_any;
-    to_ring   = push && !(head_free && !ring_any);
+    to_ring   = arrival_valid && !(head_free && !ring_any);
     ring_new  = ring_any ? !ring_old : ring_old;
     full_next = ring_full;
     if (take_ring) full_next[ring_old] = 1'b0;
     if (to_ring)   full_next[ring_new] = 1'b1;
     old_next  = take_ring ? !ring_old : ring_old;
 
-    head_valid_next = head_free ? (ring_any || push) : 1'b1;
-    head_write_next = head_free ? (ring_any ? ring_head.write : incoming.write) : head.write;
+    head_valid_next = head_free ? (ring_any || arrival_valid) : 1'b1;
+    head_write_next = head_free ? (ring_any ? ring_head.write : arrival.write) : head.write;
 
-    // The ring is full after this cycle only if the head stays, and it was
-    // full already or takes the access pushed. Written out so that the
-    // readies wait on the push through one term only.
-    full_after = head_valid && !bank_ready && (&ring_full || (^ring_full && push));
+    // A place is offered for the next cycle only if one is still free when
+    // that access arrives, a cycle after its push. An access pushed in this
+    // cycle is counted whenever a ready is set, and the head is assumed to
+    // stay meanwhile. The ring holds an entry only while the head is valid.
+    block = &full_next || (^full_next && (peak_ready || snap_ready));
 
     // The entry behind the head after this cycle's moves
     if (head_free) begin
-      behind_valid = &ring_full || (ring_any && push);
-      behind_write = &ring_full ? (ring_old ? ring[0].write : ring[1].write) : incoming.write;
+      behind_valid = &ring_full || (ring_any && arrival_valid);
+      behind_write = &ring_full ? (ring_old ? ring[0].write : ring[1].write) : arrival.write;
     end else begin
-      behind_valid = ring_any || push;
-      behind_write = ring_any ? ring_head.write : incoming.write;
+      behind_valid = ring_any || arrival_valid;
+      behind_write = ring_any ? ring_head.write : arrival.write;
     end
 
     if (rst) begin
@@ -149,15 +160,18 @@ module sram_snapshot_port (
       bank_write[0] <= head_valid_next && head_write_next;
       bank_read[1]  <= behind_valid && !behind_write;
       bank_write[1] <= behind_valid && behind_write;
-      peak_ready    <= !full_after && peak_valid && !peak_offer;
-      snap_ready    <= !full_after && !(peak_valid && !peak_offer);
+      peak_ready    <= !block && peak_valid && !peak_offer;
+      snap_ready    <= !block && !(peak_valid && !peak_offer);
     end
   end
 
   always_comb begin
-    peak_idle    = !(head_valid && head.write && !head.snap);
-    snap_idle    = !(head_valid && head.write &&  head.snap);
-    bank_readout = peak_readout || snap_readout || (head_valid && !head.write);
+    peak_idle    = !(head_valid && head.write && !head.snap) &&
+                   !(arrival_valid && arrival.write && !arrival.snap);
+    snap_idle    = !(head_valid && head.write &&  head.snap) &&
+                   !(arrival_valid && arrival.write &&  arrival.snap);
+    bank_readout = peak_readout || snap_readout || (head_valid && !head.write) ||
+                   (arrival_valid && !arrival.write);
     for (int k = 0; k < 2; k++) begin
       if (ring_full[k] && ring[k].write && !ring[k].snap) peak_idle = 1'b0;
       if (ring_full[k] && ring[k].write &&  ring[k].snap) snap_idle = 1'b0;
@@ -184,8 +198,8 @@ module sram_snapshot_port (
   logic [35:0]       returned_data;
 
   always_ff @(posedge clk) begin
-    queued_read   <= !rst && push && !incoming.write;
-    queued_snap   <= incoming.snap;
+    queued_read   <= !rst && arrival_valid && !arrival.write;
+    queued_snap   <= arrival.snap;
     returned      <= !rst && bank_data_valid;
     returned_data <= bank_data;
     read_data     <= returned_data;
