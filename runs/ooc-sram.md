@@ -653,3 +653,109 @@ not run. The Murphi model was
 not run, because the bank's stages, bypasses and stalls are unchanged. The
 planted faults were not run. The full design was not placed, so the gains
 on its paths are known only from the depth of the synthesized cones.
+
+# Registered inputs of the banks and the snapshot ports
+
+```
+flow/ooc_sram.sh
+```
+
+The run is the same script on seeds 1 and 2, with the clocks at 213.3 MHz
+(sram) and 133.3 MHz (img). The before column is a run of commit a3a2a77,
+the middle one of the bank of commit b52b077 and the after one of the
+snapshot port of commit 90af1c1 on top of it.
+
+## Result
+
+The worse seed of sram rises from 167.4 to 175.7 MHz (5%) and the mean
+of the two from 170.0 to 176.6 MHz. sram still misses its out-of-context
+target by about a sixth. img meets its target on both seeds, 10 MHz lower
+on seed 1. The bank change alone moved the two seeds in opposite
+directions, and neither of its worst paths lay in the inputs it changed.
+
+| Seed | Clock | a3a2a77 (MHz) | b52b077 (MHz) | 90af1c1 (MHz) | Target (MHz) | Result |
+|---|---|---|---|---|---|---|
+| 1 | clk_sram | 172.5 | 180.3 | 177.5 | 213.3 | missed |
+| 1 | clk_img | 150.4 | 149.1 | 140.0 | 133.3 | met |
+| 2 | clk_sram | 167.4 | 162.4 | 175.7 | 213.3 | missed |
+| 2 | clk_img | 147.5 | 147.9 | 145.7 | 133.3 | met |
+
+The logic depth below is from `scripts/lut_depth.py` on clk_sram. The
+modules alone are synthesized with `synth_ecp5 -nowidelut` and their input
+ports count as level zero, which gives the depth inside each module. In the
+whole design ABC9 maps every cone up to the deepest one of the netlist, so
+those figures stay at six or seven wherever the cone allows it.
+
+| Netlist | Group | a3a2a77 | b52b077 | 90af1c1 |
+|---|---|---|---|---|
+| sram_bank alone | deepest (`kind_*`, `popped`, `decide_*`) | 5 | 4 | 4 |
+| sram_snapshot_port alone | deepest (`bank_read`, `bank_write`, readies) | 3 | 3 | 3 |
+| wfd_top | bank `kind_*`, `decide_write` | 7 | 7 | 7 |
+| wfd_top | bank `snap_taken`, `decide_snap` | 6 | 6 | 6 |
+| wfd_top | port `bank_read`, `bank_write` | 7 | 6 | 5 |
+| wfd_top | port `ring_full` | 6 | 6 | 3 |
+| wfd_top | port `peak_ready`, `snap_ready` | 6 | 6 | 5 |
+
+## Cause and fix
+
+On the routed full design the failing clk_sram endpoints of the banks and
+ports were flags and enables one to three LUTs behind a signal from across
+the die, where the wire alone took 2.5 to 3.5 ns. The worst was
+`frame_first_busy` (-0.93 ns), a 15-bit compare of the reader's pixel
+count.
+
+- Bank inputs (`sram_bank.sv`): the link reset, the row FIFO's valid and
+  data, and the frame reader's start, region, pixel count and credit each
+  enter through a plain register. The row ready counts a row as arriving
+  whenever it is set, so while a row waits in the head a new row is taken
+  every other cycle, which matches the unpacker on rows of two writes. The
+  pixel count copy is compared a cycle later, so the bank starts its frame
+  reads a cycle after `frame_start`, and a credit counts a cycle late. The
+  link reset of the bank now starts and ends two cycles after that of the
+  row FIFO.
+- Snapshot port (`sram_snapshot_port.sv`): an access is registered as it
+  is pushed and joins the queue a cycle later, so the ring, the head and
+  the bank flags are fed from that register and no longer from the users'
+  valid and data. The readies leave room for the access in flight, and the
+  idle flags and the readout enable include it.
+
+The pipeline of the bank, its stages, bypasses and stalls, is unchanged.
+
+## Worst paths
+
+Seed 2 of b52b077 ends in the bank's select stage, six LUTs inside the
+bank, which no step changed, and seed 1 in the snapshot merge:
+
+```
+clk-to-q  0.40  0.40  g_bank[1].u_bank.snap_taken
+logic ... 6 LUTs through slot_open, frame_valid and snap_taken's input
+setup     0.00  6.16  g_bank[1].u_bank.decide_snap
+1.48 ns logic, 4.68 ns routing
+```
+
+On 90af1c1 both seeds end in the peak-hold entries (`read_last` and
+`stage_go` of `sram_peak_banks.sv`), six LUTs at 5.64 and 5.69 ns, so no
+bank or port path is the worst of either seed.
+
+Three things are left. The bank's select stage is still six LUTs over
+the port's `bank_read` and `bank_write` flags, which must be seen in the
+cycle they are set. The port's head is still enabled through one LUT by
+the bank's ready, which crosses the die with a fanout of about a hundred.
+The port's reset comes straight from its copy in the reset control.
+
+## Checks and what was not run
+
+On 90af1c1 `scripts/lint.sh` is clean, `make cdc` passes (315 crossing
+groups), `make xcheck` passes, `tests/unit/sram/run.sh` passes (bank
+collisions and seeds 1 to 3) and `tests/unit/peak/run.sh` passes. The
+top-level cases ci_points, peak_clock_loss, snap_imaging and
+snap_start_delay pass (19, 31, 28 and 23 checks, no failure). The same set
+passed on b52b077. The logs of both routed seeds of 90af1c1 hold no hold
+violation.
+
+The full design was not placed, so the routed slacks of the failing
+endpoints are not known. The Murphi model was not run, because no stage,
+bypass or stall of the bank pipeline changed, and the planted faults were
+not run, because no anchored line changed. The other top-level cases and
+units were not run. The time from `frame_read_start` to the first frame
+word was not measured after the bank started its reads a cycle later.
