@@ -12,6 +12,7 @@ rtl/adc/edge_clock_divider.sv
 rtl/adc/edge_clock_sync.sv
 rtl/adc/input_delay.sv
 rtl/common/async_fifo.sv
+rtl/common/stream_slice.sv
 rtl/common/pulse_sync.sv
 rtl/common/reset_sync.sv
 rtl/common/sync_bit.sv

@@ -349,24 +349,44 @@ module reg_bank
   assign tap_index = address_q[4:0] + 5'd16;
   assign is_tap    = address_q >= REG_ADC_TAPS && address_q < REG_ADC_TAPS + 16'(NUM_CHANNELS);
 
+  // Page flags and the low byte are registered a cycle ahead of the class
+  // decode, which held eight LUT levels when it compared the whole address.
+  // The request waits a cycle in request_p to match, and the address holds
+  // from the request until its answer.
+  localparam int NUM_PAGES = 16;
+
+  logic [NUM_PAGES-1:0] page_p;
+  logic [7:0]           low_p;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PAGES; p++) page_p[p] <= address_q[15:8] == 8'(p);
+    low_p <= address_q[7:0];
+  end
+
+  function automatic logic at(input logic [NUM_PAGES-1:0] pages, input logic [7:0] low,
+                              input logic [15:0] register_address);
+    return register_address[15:12] == 4'd0 && pages[register_address[11:8]] &&
+           low == register_address[7:0];
+  endfunction
+
+  localparam logic [16:0][15:0] PLAIN_REGISTERS = {
+    REG_ID, REG_VERSION, REG_STATUS, REG_CONTROL, REG_COMMIT, REG_COMMIT_STATUS,
+    REG_FRAME, REG_LAST_FLAGS, REG_FLAGGED_FRAMES, REG_PASS_CUT_COUNT, REG_FRAMES,
+    REG_PEAK_COUNTS, REG_ADC_STATUS, REG_ADC_CONTROL, REG_ADC_SLIPS, REG_ADC_LOSSES,
+    REG_ADC_SPI
+  };
+  localparam logic [6:0][15:0] WRITABLE_REGISTERS = {
+    REG_CONTROL, REG_COMMIT, REG_FRAMES, REG_PEAK_CONTROL, REG_ADC_CONTROL,
+    REG_ADC_SPI, REG_SNAP_CONTROL
+  };
+
   always_comb begin
-    class_plain = 1'b0;
-    class_peak  = 1'b0;
-    class_snap  = 1'b0;
-    case (address_q)
-      REG_ID, REG_VERSION, REG_STATUS, REG_CONTROL, REG_COMMIT, REG_COMMIT_STATUS,
-      REG_FRAME, REG_LAST_FLAGS, REG_FLAGGED_FRAMES, REG_PASS_CUT_COUNT, REG_FRAMES,
-      REG_PEAK_COUNTS, REG_ADC_STATUS, REG_ADC_CONTROL, REG_ADC_SLIPS, REG_ADC_LOSSES,
-      REG_ADC_SPI: class_plain = 1'b1;
-      REG_PEAK_CONTROL: class_peak = 1'b1;
-      REG_SNAP_CONTROL: class_snap = 1'b1;
-      default: ;
-    endcase
-    case (address_q)
-      REG_CONTROL, REG_COMMIT, REG_FRAMES, REG_PEAK_CONTROL, REG_ADC_CONTROL,
-      REG_ADC_SPI, REG_SNAP_CONTROL: class_writable = 1'b1;
-      default: class_writable = 1'b0;
-    endcase
+    class_plain    = 1'b0;
+    class_writable = 1'b0;
+    for (int n = 0; n < 17; n++) class_plain    |= at(page_p, low_p, PLAIN_REGISTERS[n]);
+    for (int n = 0; n < 7; n++)  class_writable |= at(page_p, low_p, WRITABLE_REGISTERS[n]);
+    class_peak = at(page_p, low_p, REG_PEAK_CONTROL);
+    class_snap = at(page_p, low_p, REG_SNAP_CONTROL);
 
     peak_busy = write_q && write_data_q[1] && peak_sending_q;
     snap_busy = write_q && ((write_data_q[0] && snap_status_q[1:0] != 2'd0) ||
@@ -375,6 +395,10 @@ module reg_bank
                             (write_data_q[3] && (write_data_q[31:16] >= snap_status_q[31:16] ||
                                                   snap_status_q[5])));
   end
+
+  logic        is_tap_p;
+
+  always_ff @(posedge clk) is_tap_p <= is_tap;
 
   logic        class_plain_d, class_peak_d, class_snap_d, class_tap_d, class_writable_d;
   logic        peak_busy_d, snap_busy_d, sram_reset_d, tap_reset_d;
@@ -385,7 +409,7 @@ module reg_bank
     class_plain_d    <= class_plain;
     class_peak_d     <= class_peak;
     class_snap_d     <= class_snap;
-    class_tap_d      <= !class_plain && !class_peak && !class_snap && is_tap;
+    class_tap_d      <= !class_plain && !class_peak && !class_snap && is_tap_p;
     class_writable_d <= class_writable;
     peak_busy_d      <= peak_busy;
     snap_busy_d      <= snap_busy;
@@ -410,6 +434,7 @@ module reg_bank
     if (write_d && !class_writable_d && entry_status == RB_OK) entry_status = RB_UNMAPPED;
   end
 
+  logic                                  request_p;
   logic                                  request_d;
   logic [31:0]                           write_data_d;
   logic [9:0]                            shadow_d;
@@ -420,7 +445,8 @@ module reg_bank
   logic [5:0]                            target_d;
 
   always_ff @(posedge clk) begin
-    request_d      <= request_q && !rst;
+    request_p      <= request_q && !rst;
+    request_d      <= request_p && !rst;
     write_d        <= write_q;
     write_data_d   <= write_data_q;
     shadow_d       <= shadow_index(address_q);

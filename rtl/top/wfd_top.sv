@@ -598,6 +598,8 @@ module wfd_top
   // =========================================================================
   logic                envelope_valid, envelope_ready;
   logic [17:0]         envelope_data;
+  logic                stream_valid, stream_ready;
+  logic [17:0]         stream_data;
   logic                image_valid, image_ready, image_room;
   logic [17:0]         image_data;
 
@@ -629,9 +631,25 @@ module wfd_top
     .amp_last          (amp_last),
     .amp_value         (amp_value),
     .amp_room          (amp_room),
-    .image_valid       (envelope_valid),
-    .image_ready       (envelope_ready),
-    .image_data        (envelope_data)
+    .image_valid       (stream_valid),
+    .image_ready       (stream_ready),
+    .image_data        (stream_data)
+  );
+
+  // The slice gives the envelope a registered ready. The gate unit's ready
+  // comes from the image transmitter, and through the envelope it reached
+  // the sum FIFO and the frame output in nine LUT levels.
+  stream_slice #(
+    .WIDTH (18)
+  ) u_envelope_slice (
+    .clk       (clk_img),
+    .rst       (rst_img_copy[5]),
+    .in_valid  (stream_valid),
+    .in_ready  (stream_ready),
+    .in_data   (stream_data),
+    .out_valid (envelope_valid),
+    .out_ready (envelope_ready),
+    .out_data  (envelope_data)
   );
 
   gates u_gates (
