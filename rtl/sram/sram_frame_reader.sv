@@ -49,15 +49,23 @@ module sram_frame_reader (
   // The link reset is registered here because it comes from across the die.
   // It then ends a cycle late, which no start can meet: the request needs
   // three edges through its own synchronizer after the same reset.
-  logic rst_q;
+  logic        rst_q;
+  logic        start_q;
+  logic [14:0] pixels;
 
+  // The reader keeps its own copy of the pixel count and sets busy from it
+  // a cycle after the start. Read straight from the request register, the
+  // count shared its decode with the banks' compares and crossed the die
+  // twice on its way to busy.
   always_ff @(posedge clk) begin
     rst_q       <= rst;
     frame_start <= !rst_q && start;
+    start_q     <= !rst_q && start;
     if (start) begin
-      frame_region    <= start_region;
-      pixels_less_one <= start_pixels - 1'b1;
+      frame_region <= start_region;
+      pixels       <= start_pixels;
     end
+    if (start_q) pixels_less_one <= pixels - 1'b1;
   end
 
   // The request register holds the pixel count from start until the next
@@ -133,9 +141,11 @@ module sram_frame_reader (
 
       if (start) begin
         if (busy) reader_error <= 1'b1;
-        busy       <= (start_pixels != '0);
+        busy       <= 1'b0;
         merge_turn <= 3'b001;
         merged     <= '0;
+      end else if (start_q) begin
+        busy <= (pixels != '0);
       end else if (merge_take) begin
         merge_turn <= {merge_turn[1:0], merge_turn[2]};
         merged     <= merged + 1'b1;
