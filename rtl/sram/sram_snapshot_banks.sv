@@ -88,24 +88,24 @@ module sram_snapshot_banks
   logic [1:0]       entry_residue;
   logic [18:0]      entry_base;
   copy_word_t [2:0] arrival;
-  logic [2:0]       queue_full;
-  logic [2:0]       queue_push;
+  logic [2:0]       lane_room;
+  logic [2:0]       lane_load;
   logic [2:0]       entry_taken;
 
   // The FIFO's entry is registered first, because the block RAM's output
-  // is slow and the write queues are spread out to their banks. Each queue
+  // is slow and the write queues are spread out to their banks. Each lane
   // takes its word from the register once it has room, and the register
-  // moves on when every word is taken, so a push depends on its own queue
+  // moves on when every word is taken, so a load depends on its own lane
   // only. A spare register behind it lets the FIFO's hold be a flop.
   // Whether each bank is done with the entry or has room for its word is
-  // a flag written with the entry, the taken flags and the queue counts,
+  // a flag written with the entry, the taken flags and the lane flags,
   // so the take that enables all 242 bits is one LUT over flops.
   logic [2:0] lane_clear;
   logic [2:0] mask_next;
   logic [2:0] taken_next;
-  logic [2:0] queue_full_next;
+  logic [2:0] lane_room_next;
 
-  assign queue_push    = {3{entry_valid}} & entry_mask & ~entry_taken & ~queue_full;
+  assign lane_load     = {3{entry_valid}} & entry_mask & ~entry_taken & lane_room;
   assign entry_take    = entry_valid && &lane_clear;
   assign copy_hold     = spare_valid;
   assign entry_end     = entry_take && entry[120];
@@ -116,15 +116,15 @@ module sram_snapshot_banks
   always_comb begin
     if (!entry_valid || entry_take) mask_next = spare_valid ? spare[119:117] : copy_data[119:117];
     else                            mask_next = entry_mask;
-    taken_next = entry_take ? '0 : (entry_taken | queue_push);
+    taken_next = entry_take ? '0 : (entry_taken | lane_load);
   end
 
   always_ff @(posedge clk) begin
-    lane_clear <= ~mask_next | taken_next | ~queue_full_next;
+    lane_clear <= ~mask_next | taken_next | lane_room_next;
     if (!entry_valid || entry_take) entry <= spare_valid ? spare : copy_data;
     else if (!spare_valid)          spare <= copy_data;
     if (rst || entry_take) entry_taken <= '0;
-    else                   entry_taken <= entry_taken | queue_push;
+    else                   entry_taken <= entry_taken | lane_load;
     if (rst) begin
       entry_valid <= 1'b0;
       spare_valid <= 1'b0;
@@ -155,68 +155,94 @@ module sram_snapshot_banks
   end
 
   // -------------------------------------------------------------------------
-  // Write queues, two words per bank
+  // Lanes and write queues, three words per bank
   // -------------------------------------------------------------------------
-  // A queue never gets a word without room for it, and a bank that waits
-  // holds up the others by three entries at most.
+  // The word's offset is added as it enters the bank's lane register, so
+  // the queue behind it moves registered words only and the port's ready,
+  // which comes from the bank's side of the die, reaches the queue flags
+  // through one LUT. A queue never gets a word without room for it, and a
+  // bank that waits holds up the others by four entries at most.
   logic [2:0]       queue_waiting;
+  logic [2:0]       lane_valid;
   logic [2:0]       write_request;
   copy_word_t [2:0] write_head;
 
   for (genvar b = 0; b < 3; b++) begin : g_queue
+    copy_word_t lane;
     copy_word_t head;
     copy_word_t next;
-    logic [1:0] count;
     logic       full;
     logic       waiting;
     logic       pop;
-    logic       push;
+    logic       move;
+    logic       lane_next;
+    logic       full_unless_pop;
 
-    assign push = queue_push[b];
     assign pop  = waiting && port_ready[b];
+    assign move = lane_valid[b] && !full;
 
-    // The head takes the arrival unless the queue is full, so the port's
-    // ready, which comes from the bank's side of the die, only enables it.
+    // Lane
     always_ff @(posedge clk) begin
-      if (!waiting || port_ready[b]) head <= full ? next : arrival[b];
-      if (push) next <= arrival[b];
-      // full and waiting are flags of their own, so that the entry's take
-      // and the port's valid see one flop per queue
+      if (lane_room[b]) lane <= arrival[b];
       if (rst) begin
-        count   <= '0;
-        full    <= 1'b0;
-        waiting <= 1'b0;
+        lane_valid[b] <= 1'b0;
+        lane_room[b]  <= 1'b1;
       end else begin
-        count   <= count + 2'(push) - 2'(pop);
-        full    <= queue_full_next[b];
-        waiting <= (count + 2'(push) - 2'(pop)) != 2'd0;
+        lane_valid[b] <= lane_next;
+        lane_room[b]  <= lane_room_next[b];
       end
     end
 
-    assign queue_full_next[b] = (count + 2'(push) - 2'(pop)) == 2'd2;
-    assign write_head[b]      = head;
-    assign queue_waiting[b]   = waiting;
-    assign queue_full[b]      = full;
-    assign write_request[b]   = queue_waiting[b];
+    // The room flag ignores a pop in the same cycle, which keeps the port's
+    // ready off the entry's take. With the port taking a word every cycle
+    // the lane then loads three words in four cycles, still well above the
+    // copy's 0.44 entries a cycle.
+    assign lane_next         = lane_load[b] || (lane_valid[b] && full);
+    assign full_unless_pop   = full || (waiting && lane_valid[b]);
+    assign lane_room_next[b] = rst || !lane_next || !full_unless_pop;
+
+    // Queue of two, its count held as the waiting and full flags
+    always_ff @(posedge clk) begin
+      if (!waiting || port_ready[b]) head <= full ? next : lane;
+      if (move) next <= lane;
+      if (rst) begin
+        full    <= 1'b0;
+        waiting <= 1'b0;
+      end else if (move && !pop) begin
+        full    <= waiting;
+        waiting <= 1'b1;
+      end else if (pop && !move) begin
+        full    <= 1'b0;
+        waiting <= full;
+      end
+    end
+
+    assign write_head[b]    = head;
+    assign queue_waiting[b] = waiting;
+    assign write_request[b] = waiting;
   end
 
   // -------------------------------------------------------------------------
   // Copy done
   // -------------------------------------------------------------------------
+  logic       end_taken;
   logic       end_seen;
   logic       drained;
   logic [3:0] settle;
 
-  // A word leaves its queue for the port in one edge, so the two flags
-  // registered together never miss a word between them.
+  // A word leaves its lane for the queue and its queue for the port in one
+  // edge, so the flags registered together never miss a word between them.
+  // The END is seen a cycle after its take, once its own words show in the
+  // lane flags that drained was registered from.
   always_ff @(posedge clk) begin
     copy_done <= 1'b0;
-    drained   <= (queue_waiting == '0) && &port_idle;
+    drained   <= (queue_waiting == '0) && (lane_valid == '0) && &port_idle;
+    end_taken <= !rst && entry_end;
     if (rst) begin
       end_seen <= 1'b0;
       settle   <= '0;
     end else begin
-      if (entry_end) end_seen <= 1'b1;
+      if (end_taken) end_seen <= 1'b1;
       if (end_seen && drained && settle == '0 && !copy_done) begin
         settle <= 4'(SETTLE_CYCLES);
       end else if (settle != '0) begin
