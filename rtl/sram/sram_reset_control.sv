@@ -16,7 +16,7 @@ module sram_reset_control (
   output logic       hold,
   output logic       rst_sram,
   output logic       link_rst_sram,
-  output logic [4:0] link_rst_copies,
+  output logic [5:0] link_rst_copies,
   output logic       link_rst_img,
 
   output logic       sram_in_reset,
@@ -109,6 +109,7 @@ module sram_reset_control (
   logic       img_reset_at_sram;
   logic       link_at_img;
   logic [4:0] link_count;
+  logic       link_counting;
 
   sync_bit #(.RESET_VALUE(1'b1)) u_img_reset (
     .clk (clk_sram), .rst (1'b0), .d (rst_img), .q (img_reset_at_sram));
@@ -116,17 +117,20 @@ module sram_reset_control (
   always_ff @(posedge clk_sram) begin
     if (rst_sram_pll || rst_sram || img_reset_at_sram) link_count <= 5'(LINK_CYCLES);
     else if (link_count != '0)                         link_count <= link_count - 1'b1;
-    link_rst_sram <= rst_sram_pll || rst_sram || img_reset_at_sram || (link_count != '0);
+    link_counting <= rst_sram_pll || rst_sram || img_reset_at_sram || (link_count[4:1] != '0);
+    link_rst_sram <= rst_sram_pll || rst_sram || img_reset_at_sram || link_counting;
   end
 
-  // Copies of the link reset for the peak-hold unit, the snapshot and each
-  // bank's port, which lie far from here. Each copy is a register of its
-  // own, kept apart in synthesis so that it is placed beside its unit, and
-  // every copy switches in the same cycle as link_rst_sram.
-  for (genvar k = 0; k < 5; k++) begin : g_link_copy
+  // Copies of the link reset for the peak-hold unit, the snapshot, each
+  // bank's port and the drained flags, which lie far from here. Each copy
+  // is a register of its own, kept apart in synthesis so that it is placed
+  // beside its unit, and every copy switches in the same cycle as
+  // link_rst_sram. The count's zero test is a flag of its own, so each
+  // copy is one LUT from flops.
+  for (genvar k = 0; k < 6; k++) begin : g_link_copy
     (* keep *)
     always_ff @(posedge clk_sram)
-      link_rst_copies[k] <= rst_sram_pll || rst_sram || img_reset_at_sram || (link_count != '0);
+      link_rst_copies[k] <= rst_sram_pll || rst_sram || img_reset_at_sram || link_counting;
   end
 
   sync_bit #(.RESET_VALUE(1'b1)) u_link (

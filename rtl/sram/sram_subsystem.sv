@@ -108,7 +108,7 @@ module sram_subsystem
   logic       hold;
   logic       rst_sram;
   logic       link_rst_sram;
-  logic [4:0] link_rst_copies;
+  logic [5:0] link_rst_copies;
   logic       link_rst_img;
   logic [2:0] writes_idle;
 
@@ -542,7 +542,7 @@ module sram_subsystem
   logic       all_done;
 
   always_ff @(posedge clk_sram) begin
-    if (link_rst_sram) begin
+    if (link_rst_copies[5]) begin
       done_seen <= '0;
       all_done  <= 1'b0;
     end else begin
