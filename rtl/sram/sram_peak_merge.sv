@@ -5,10 +5,12 @@
 
 // Word n comes from bank n mod 3. Each bank holds a credit per place in its
 // queue. The queues sit in block RAM, one per bank because all three banks
-// can deliver in the same cycle. A queue's read latch and output register
-// hold its next two words, so a word can be taken three cycles after it
-// arrives. The output has a spare register, so the merge never waits on
-// out_ready within a cycle. A word is taken at most every other cycle.
+// can deliver in the same cycle. Each bank's words are registered as they
+// arrive, because they come from across the die. A queue's read latch and
+// output register hold its next two words, so a word can be taken four
+// cycles after it arrives. The output has a spare register, so the merge
+// never waits on out_ready within a cycle. A word is taken at most every
+// other cycle.
 // WIDTH must be at most 36 and CREDITS at most 512.
 module sram_peak_merge #(
   parameter int WIDTH   = 16,
@@ -33,26 +35,29 @@ module sram_peak_merge #(
 
   localparam int AW = $clog2(CREDITS);
 
-  logic [2:0][WIDTH-1:0] queue_head;
-  logic [2:0][AW:0]      queue_write;
-  logic [2:0][AW:0]      queue_fetch;
-  logic [2:0]            latch_full;
-  logic [2:0]            head_full;
-  logic [2:0][AW:0]      queue_count;
-  logic [2:0]            pop;
-  logic [2:0]            move;
-  logic [2:0]            fetch;
-  logic                  busy;
-  logic [2:0]            bank;
-  logic [14:0]           left;
-  logic                  last;
-  logic                  advance;
-  logic                  take;
-  logic                  took;
-  logic                  turn_full;
-  logic                  spare_valid;
-  logic [WIDTH-1:0]      spare_data;
-  logic [WIDTH-1:0]      taken_data;
+  logic [2:0][WIDTH-1:0]         queue_head;
+  logic [2:0]                    arrived;
+  logic [2:0][WIDTH-1:0]         arrived_data;
+  logic [2:0][CREDITS-1:0]       stored;
+  logic [2:0][AW:0]              queue_write;
+  logic [2:0][AW:0]              queue_fetch;
+  logic [2:0]                    latch_full;
+  logic [2:0]                    head_full;
+  logic [2:0][AW:0]              queue_count;
+  logic [2:0]                    pop;
+  logic [2:0]                    move;
+  logic [2:0]                    fetch;
+  logic                          busy;
+  logic [2:0]                    bank;
+  logic [14:0]                   left;
+  logic                          last;
+  logic                          advance;
+  logic                          take;
+  logic                          took;
+  logic                          turn_full;
+  logic                          spare_valid;
+  logic [WIDTH-1:0]              spare_data;
+  logic [WIDTH-1:0]              taken_data;
 
   // -------------------------------------------------------------------------
   // Start, passed to the banks
@@ -73,6 +78,8 @@ module sram_peak_merge #(
   assign advance = busy && !spare_valid && !took;
   assign take    = advance && turn_full;
 
+  // The words in block RAM that are not yet fetched are a thermometer
+  // code, so the fetch is two LUTs over flops.
   for (genvar b = 0; b < 3; b++) begin : g_queue
     logic [35:0] write_word, read_word;
     logic [8:0]  write_row, read_row;
@@ -82,10 +89,16 @@ module sram_peak_merge #(
     assign turn     = advance && bank[b];
     assign pop[b]   = turn && head_full[b];
     assign move[b]  = latch_full[b] && (!head_full[b] || turn);
-    assign fetch[b] = (queue_write[b] != queue_fetch[b]) &&
-                      (!latch_full[b] || !head_full[b] || turn);
+    assign fetch[b] = stored[b][0] && (!latch_full[b] || !head_full[b] || turn);
 
-    assign write_word    = 36'(data[b]);
+    always_ff @(posedge clk) begin
+      arrived_data[b] <= data[b];
+      if (rst)                          stored[b] <= '0;
+      else if (arrived[b] && !fetch[b]) stored[b] <= {stored[b][CREDITS-2:0], 1'b1};
+      else if (fetch[b] && !arrived[b]) stored[b] <= {1'b0, stored[b][CREDITS-1:1]};
+    end
+
+    assign write_word    = 36'(arrived_data[b]);
     assign write_row     = 9'(queue_write[b][AW-1:0]);
     assign read_row      = 9'(queue_fetch[b][AW-1:0]);
     assign queue_head[b] = read_word[WIDTH-1:0];
@@ -115,7 +128,7 @@ module sram_peak_merge #(
       .ADW4 (write_row[4]), .ADW5 (write_row[5]), .ADW6 (write_row[6]), .ADW7 (write_row[7]),
       .ADW8 (write_row[8]),
       .BE0 (1'b1), .BE1 (1'b1), .BE2 (1'b1), .BE3 (1'b1),
-      .CEW (data_valid[b]), .CLKW (clk), .CSW0 (1'b0), .CSW1 (1'b0), .CSW2 (1'b0),
+      .CEW (arrived[b]), .CLKW (clk), .CSW0 (1'b0), .CSW1 (1'b0), .CSW2 (1'b0),
       .ADR0 (1'b0), .ADR1 (1'b0), .ADR2 (1'b0), .ADR3 (1'b0), .ADR4 (1'b0),
       .ADR5 (read_row[0]), .ADR6 (read_row[1]), .ADR7 (read_row[2]), .ADR8 (read_row[3]),
       .ADR9 (read_row[4]), .ADR10 (read_row[5]), .ADR11 (read_row[6]), .ADR12 (read_row[7]),
@@ -136,6 +149,7 @@ module sram_peak_merge #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      arrived     <= '0;
       queue_write <= '0;
       queue_fetch <= '0;
       latch_full  <= '0;
@@ -146,10 +160,11 @@ module sram_peak_merge #(
       credit      <= '0;
       merge_error <= 1'b0;
     end else begin
+      arrived   <= data_valid;
       turn_full <= |((start ? 3'b001 : bank) & (latch_full | head_full));
       took      <= take;
       for (int b = 0; b < 3; b++) begin
-        if (data_valid[b]) queue_write[b] <= queue_write[b] + 1'b1;
+        if (arrived[b]) queue_write[b] <= queue_write[b] + 1'b1;
         if (fetch[b])      queue_fetch[b] <= queue_fetch[b] + 1'b1;
 
         if (fetch[b])     latch_full[b] <= 1'b1;
@@ -158,9 +173,9 @@ module sram_peak_merge #(
         if (move[b])     head_full[b] <= 1'b1;
         else if (pop[b]) head_full[b] <= 1'b0;
 
-        queue_count[b] <= queue_count[b] + (AW + 1)'(data_valid[b]) - (AW + 1)'(pop[b]);
+        queue_count[b] <= queue_count[b] + (AW + 1)'(arrived[b]) - (AW + 1)'(pop[b]);
         credit[b]      <= pop[b];
-        if (data_valid[b] && queue_count[b] == (AW + 1)'(CREDITS)) merge_error <= 1'b1;
+        if (arrived[b] && queue_count[b] == (AW + 1)'(CREDITS)) merge_error <= 1'b1;
       end
       if (start && busy) merge_error <= 1'b1;
     end
