@@ -308,7 +308,23 @@ module sram_peak_banks
   // The pixels left from the bank's next one are counted down, and whether
   // the next read is its last is a flag set a read ahead, so a grant meets
   // no adder or compare. The grant is registered, as the pop above, and the
-  // counters step in the cycle after it.
+  // counters step in the cycle after it. The first values are formed from
+  // the held pixel count in the cycle of the merge start, and the reads
+  // begin a cycle later.
+  logic             read_begin;
+  logic [2:0]       first_busy;
+  logic [2:0]       first_last;
+  logic [2:0][14:0] first_left;
+
+  always_ff @(posedge clk) begin
+    read_begin <= !rst && merge_start;
+    for (int b = 0; b < 3; b++) begin
+      first_busy[b] <= 15'(b) < merge_pixels;
+      first_last[b] <= merge_pixels <= 15'(b + 3);
+      first_left[b] <= merge_pixels - 15'(b);
+    end
+  end
+
   always_ff @(posedge clk) begin
     read_grant <= rst ? '0 : (read_request & ~fold_write & port_ready);
     for (int b = 0; b < 3; b++) begin
@@ -318,12 +334,11 @@ module sram_peak_banks
         read_credits[b] <= 4'(READ_CREDITS);
       end else begin
         read_credits[b] <= read_credits[b] - 4'(read_grant[b]) + 4'(merge_credit[b]);
-        if (merge_start) begin
-          read_busy[b]    <= 15'(b) < merge_pixels;
-          read_request[b] <= (15'(b) < merge_pixels) &&
-                             (read_credits[b] != '0 || merge_credit[b]);
-          read_left[b]    <= merge_pixels - 15'(b);
-          read_last[b]    <= merge_pixels <= 15'(b + 3);
+        if (read_begin) begin
+          read_busy[b]    <= first_busy[b];
+          read_request[b] <= first_busy[b] && (read_credits[b] != '0 || merge_credit[b]);
+          read_left[b]    <= first_left[b];
+          read_last[b]    <= first_last[b];
           read_word[b]    <= '0;
         end else if (read_grant[b]) begin
           read_left[b]    <= read_left[b] - 15'd3;
