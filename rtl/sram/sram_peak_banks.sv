@@ -353,7 +353,17 @@ module sram_peak_banks
     end
   end
 
-  assign readout_enable = read_busy;
+  // The port's copy of the busy flags is a register of its own, kept
+  // apart in synthesis, so that it is placed at the port while the counters
+  // stay here. It switches in the same cycle as read_busy.
+  for (genvar b = 0; b < 3; b++) begin : g_readout
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)                readout_enable[b] <= 1'b0;
+      else if (read_begin)    readout_enable[b] <= first_busy[b];
+      else if (read_grant[b]) readout_enable[b] <= !read_last[b];
+    end
+  end
 
   logic [2:0][15:0] held_data;
 

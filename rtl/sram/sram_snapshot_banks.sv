@@ -378,7 +378,17 @@ module sram_snapshot_banks
     end
   end
 
-  assign readout_enable = issue_busy;
+  // The port's copy of the busy flags is a register of its own, kept
+  // apart in synthesis, so that it is placed at the port while the counters
+  // stay here. It switches in the same cycle as issue_busy.
+  for (genvar b = 0; b < 3; b++) begin : g_readout
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)                 readout_enable[b] <= 1'b0;
+      else if (issue_start)    readout_enable[b] <= start_busy[b];
+      else if (issue_grant[b]) readout_enable[b] <= !issue_last[b];
+    end
+  end
 
   sram_peak_merge #(
     .WIDTH   (32),
