@@ -653,3 +653,128 @@ not run. The Murphi model was
 not run, because the bank's stages, bypasses and stalls are unchanged. The
 planted faults were not run. The full design was not placed, so the gains
 on its paths are known only from the depth of the synthesized cones.
+
+# Registered paths to the banks in the shared SRAM engines
+
+```
+flow/ooc_sram.sh
+flow/synth.sh <dir>
+python3 scripts/lut_depth.py <dir>/wfd_top.json --clock clk_sram --min 4 --count 40
+```
+
+The out-of-context run is the same script on seeds 1 and 2, with the clocks
+at 213.3 MHz (sram) and 133.3 MHz (img). The before column is a run of
+commit a3a2a77. The middle column has the frame reader, snapshot lane and
+reset changes only, and the after column has every change of this section.
+The logic depths come from the whole-design synthesis of the same trees.
+
+## Result
+
+sram gains 13.7 MHz on seed 2 and loses 2.6 MHz on seed 1, whose limit is
+the bank's select stage (`kind_rmw` of bank 2, seven LUTs), which no step
+here changed. It still misses its out-of-context target. img meets its
+target on both seeds.
+
+The out-of-context figures are given in the table below.
+
+| Seed | Clock | a3a2a77 (MHz) | Reader, lanes, reset (MHz) | After (MHz) | Target (MHz) | Result |
+|---|---|---|---|---|---|---|
+| 1 | clk_sram | 172.5 | 168.2 | 169.9 | 213.3 | missed |
+| 1 | clk_img | 150.4 | 150.4 | 153.5 | 133.3 | met |
+| 2 | clk_sram | 167.4 | 168.1 | 181.1 | 213.3 | missed |
+| 2 | clk_img | 147.5 | 152.8 | 145.3 | 133.3 | met |
+
+The harness grows from 10,248 to 10,306 TRELLIS_COMB and from 10,954 to
+11,362 TRELLIS_FF (seed 1 reports). Block RAM is unchanged at 22 DP16KD.
+
+The depths of the groups named in the routed full design are given in the
+table below, in LUT levels from register to register on clk_sram.
+
+| Endpoint group | Pin | Before | After |
+|---|---|---|---|
+| `u_reader.busy` | DI | 4 | 4 |
+| `u_reader.merge_last` | DI | 5 | 4 |
+| `u_snapshot.u_banks.g_queue[*].head` | DI, then CE | 3 and a 19-bit carry | 1 |
+| `u_snapshot.u_banks.g_queue[*].next` | DI, then CE | 2 and a 19-bit carry | 1 |
+| `u_snapshot.u_banks.g_queue[*].full`, `waiting` | DI, then CE | 3 | 2 |
+| `u_snapshot.u_banks.lane_clear` | DI | 4 | 5 |
+| `u_snapshot.link_rst_sram` | DI | 3 | 2 |
+| `u_peak.u_banks.read_last` | DI | 6 | 5 |
+| `u_peak.u_banks.read_request` | DI | 6 | 3 |
+| `u_peak.u_banks.stage_go` | DI | 7 | 7 |
+| `u_*.u_banks.u_merge.queue_fetch` | CE | 3 | 3 |
+| `u_*.u_banks.u_merge.latch_full` | CE | 4 | 4 |
+| `u_*.u_banks.u_merge.stored` | DI | new | 5 |
+
+## Cause and fix
+
+On the routed seeds the failing clk_sram groups of these engines had few
+LUTs but long wires, because the bank controllers sit at their pins and
+the shared logic between them. The fixes put a register at each end of
+those wires, or move an adder or compare to a cycle where nothing far
+waits on it.
+
+- Frame reader: `busy` was set from `start_pixels != 0` on the request
+  register. Synthesis shared that decode with the compare of bank 2, so
+  the path crossed the die twice (6.9 ns of wire). The reader now loads
+  its own `pixels` register at the start and sets `busy` from it a cycle
+  later. The banks still read the request register, and `frame_start` is
+  unchanged.
+- Snapshot write queues (`sram_snapshot_banks.sv`): the head took the
+  arrival with its 19-bit offset add, enabled by the port's ready. Each
+  bank now has a lane register that is loaded with the offset added, and
+  the queue of two behind it moves registered words only. The queue count
+  is held as the `waiting` and `full` flags, each one LUT from the port's
+  ready. The lane's room flag ignores a pop in the same cycle, so the
+  ready stays off the entry's take. The END is seen a cycle after its
+  take, so that `drained` counts the words in the lanes.
+- Readout merge (`sram_peak_merge.sv`, both engines): each bank's valid
+  and word are registered on arrival, so the block RAM write and the write
+  pointer see flops. The words not yet fetched are a thermometer code,
+  which replaces the pointer compare in the fetch.
+- Peak readout reads: the first counts are formed from the held pixel
+  count in the cycle of the merge start and the reads begin a cycle
+  later, as in the snapshot reads.
+- `readout_enable` of both engines is a kept register copy of the busy
+  flags. In the first after run it was the busy flag itself, which was
+  pulled to the port and dragged the shared clear of the read counters
+  with it (seed 1 at 174.7 MHz, seed 2 at 154.7 MHz, 5.24 ns routing).
+- Link reset: the count's zero test is a flag of its own, so the link
+  reset and its copies are one LUT from flops. A sixth copy resets the
+  drained flags of the subsystem.
+
+The order and content of every SRAM access is unchanged. Frame reads, peak
+readout and the snapshot's copy done each take one sram cycle longer.
+
+## Worst paths
+
+Seed 1 ends in the bank's select stage, as before. Seed 2 ends in the
+snapshot entry's take, which fans out to the entry, spare and their valid
+flags:
+
+```
+clk-to-q  0.40  0.40  u_snapshot.u_banks.lane_clear
+logic ... 3 LUTs of entry_take and spare_valid's reset
+setup     0.29  5.52  u_snapshot.u_banks.spare_valid (LSR)
+1.22 ns logic, 4.30 ns routing
+```
+
+Still deeper than four LUTs in these engines are `stage_go` of the peak
+entries (seven), the thermometer `stored` (five, two of them the fetch),
+`lane_clear` (five), and the first counts of the snapshot reads
+(`issue_last`, `start_last`, five), none of which has a far input.
+
+## Checks and what was not run
+
+On the final tree `scripts/lint.sh` is clean, `make cdc` passes (315
+crossing groups), `make xcheck` passes, `tests/unit/sram/run.sh` passes
+(bank collisions and seeds 1 to 3) and `tests/unit/peak/run.sh` passes
+(tb_registers, tb_peak and tb_snapshot on seeds 1 and 2). The top-level
+cases ci_points, snap_imaging, snap_start_delay and peak_clock_loss pass on
+the tree of the middle column and on the final tree (19, 28, 23 and 31
+checks each time, no failure). The final tree was run before the comment
+on the lane's room flag was reworded.
+The other top-level cases, the planted faults and the Murphi model were
+not run. No anchored line of the fault table was touched. The full design
+was not placed, so the slack of the named groups after these changes is
+not known.
