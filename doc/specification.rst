@@ -1330,9 +1330,9 @@ flags are taken when the readout starts. The flags are ``SRAM_RESET`` while
 data words are zero.
 
 The peak-hold unit and the snapshot share each bank's snapshot port, the
-peak-hold unit first. An access waits in a queue of two registers in front
-of the bank, so the bank's grant never reaches either unit in the same
-cycle. The units set their read requests a cycle ahead, and the readout
+peak-hold unit first. An access is registered as it is pushed and then
+waits in a queue of two registers in front of the bank, so the bank's grant
+never reaches either unit in the same cycle. The units set their read requests a cycle ahead, and the readout
 enable is registered and stays set while a readout read waits in the queue.
 Reads return in order, so a queue of owners routes each returning word,
 which reaches its unit one cycle after the bank gives it. Each unit's
