@@ -369,22 +369,24 @@ module reg_bank
            low == register_address[7:0];
   endfunction
 
-  localparam logic [16:0][15:0] PLAIN_REGISTERS = {
-    REG_ID, REG_VERSION, REG_STATUS, REG_CONTROL, REG_COMMIT, REG_COMMIT_STATUS,
-    REG_FRAME, REG_LAST_FLAGS, REG_FLAGGED_FRAMES, REG_PASS_CUT_COUNT, REG_FRAMES,
-    REG_PEAK_COUNTS, REG_ADC_STATUS, REG_ADC_CONTROL, REG_ADC_SLIPS, REG_ADC_LOSSES,
-    REG_ADC_SPI
-  };
-  localparam logic [6:0][15:0] WRITABLE_REGISTERS = {
-    REG_CONTROL, REG_COMMIT, REG_FRAMES, REG_PEAK_CONTROL, REG_ADC_CONTROL,
-    REG_ADC_SPI, REG_SNAP_CONTROL
-  };
-
+  // Icarus takes no packed array parameter, so the classes list their
+  // registers one by one
   always_comb begin
-    class_plain    = 1'b0;
-    class_writable = 1'b0;
-    for (int n = 0; n < 17; n++) class_plain    |= at(page_p, low_p, PLAIN_REGISTERS[n]);
-    for (int n = 0; n < 7; n++)  class_writable |= at(page_p, low_p, WRITABLE_REGISTERS[n]);
+    class_plain = at(page_p, low_p, REG_ID)             || at(page_p, low_p, REG_VERSION)        ||
+                  at(page_p, low_p, REG_STATUS)         || at(page_p, low_p, REG_CONTROL)        ||
+                  at(page_p, low_p, REG_COMMIT)         || at(page_p, low_p, REG_COMMIT_STATUS)  ||
+                  at(page_p, low_p, REG_FRAME)          || at(page_p, low_p, REG_LAST_FLAGS)     ||
+                  at(page_p, low_p, REG_FLAGGED_FRAMES) || at(page_p, low_p, REG_PASS_CUT_COUNT) ||
+                  at(page_p, low_p, REG_FRAMES)         || at(page_p, low_p, REG_PEAK_COUNTS)    ||
+                  at(page_p, low_p, REG_ADC_STATUS)     || at(page_p, low_p, REG_ADC_CONTROL)    ||
+                  at(page_p, low_p, REG_ADC_SLIPS)      || at(page_p, low_p, REG_ADC_LOSSES)     ||
+                  at(page_p, low_p, REG_ADC_SPI);
+
+    class_writable = at(page_p, low_p, REG_CONTROL)      || at(page_p, low_p, REG_COMMIT)      ||
+                     at(page_p, low_p, REG_FRAMES)       || at(page_p, low_p, REG_PEAK_CONTROL) ||
+                     at(page_p, low_p, REG_ADC_CONTROL)  || at(page_p, low_p, REG_ADC_SPI)     ||
+                     at(page_p, low_p, REG_SNAP_CONTROL);
+
     class_peak = at(page_p, low_p, REG_PEAK_CONTROL);
     class_snap = at(page_p, low_p, REG_SNAP_CONTROL);
 
