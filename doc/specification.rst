@@ -1116,7 +1116,7 @@ sram. Bank b then reads the pixels b, b + 3, b + 6 and so on at words 0, 1,
 2, each read needing one of eight credits for a place in the merge queue of
 its bank. The merge takes the words in pixel order, at most one every two
 sram cycles, and returns the credits. img counts the columns and rows. The
-first word reaches ``frame_valid`` 29 or 30 img cycles after
+first word reaches ``frame_valid`` 29 to 32 img cycles after
 ``frame_read_start``.
 
 12.7 Resets
