@@ -884,3 +884,98 @@ The other top-level cases, the planted faults and the Murphi model were
 not run. No anchored line of the fault table was touched. The full design
 was not placed, so the slack of the named groups after these changes is
 not known.
+
+# Select stage of the bank in the two netlists
+
+```
+flow/synth.sh build/synth_base
+python3 scripts/lut_depth.py build/synth_base/wfd_top.json --clock clk_sram --min 4 --count 60
+```
+
+The select stage of `sram_bank.sv` chooses among the accumulation
+read-modify-write, the snapshot port's request and the readout slot. Its
+depth was measured on commit 3edd37f in the whole-design netlist of
+`flow/synth.sh` and in the netlist of `flow/ooc_sram.sh`, and two
+rearrangements of its logic with kept nets were tried against the second.
+Neither was kept, and the RTL is unchanged.
+
+## Result
+
+In the whole-design netlist every bank group is at four levels or less,
+because `flow/synth.sh` maps each module in an ABC run of its own. The
+deepest clk_sram groups of that netlist lie elsewhere (`drained` of the
+snapshot banks and `stage_go` of the peak banks, six levels each). The
+earlier figure of seven for the bank's `kind_*` and `decide_write` came
+from the netlist before that flow change.
+
+The out-of-context netlist is flattened and mapped by one ABC9 run, which
+lets each cone grow to the deepest one of the netlist, and there the bank
+still reaches seven levels. The out-of-context figures of 3edd37f are
+170.1 MHz (seed 1) and 164.4 MHz (seed 2) against 213.3 MHz, from an
+earlier run of that commit that was not repeated here.
+
+The depths of the bank's groups on clk_sram are given in the following
+table. The trials are described under Cause and fix.
+
+| Group | wfd_top, 3edd37f | OOC, 3edd37f | OOC, trial 1 | OOC, trial 2 |
+|---|---|---|---|---|
+| `kind_write`, `kind_rmw` | 4 | 7 | 5 | 5 |
+| `kind_open`, `kind_close` | 4 | 7 | 4 | 4 |
+| `decide_write` | 4 | 7 | 7 | 7 |
+| `snap_taken`, `decide_snap` | 4 | 6 | 6 | 5 |
+| `popped` | 4 | 6 | 5 | 6 |
+| `decide_acc_pending` | 4 | 6 | 5 | 6 |
+| `decide_valid`, `decide_reserve` | 4 | 5 | 5 | 5 |
+| `queue_valid` | 3 | 5 | 4 | 4 |
+| `acc_writes_pending` | 4 | 4 | 5 | 5 |
+
+## Cause and fix
+
+The decision reads about twenty flops (`free`, `reserved_next`,
+`decide_write`, `slot_open`, `snap_taken`, both port request pairs, the
+peak-hold and frame flags, `popped` and the kind flags of both queue
+entries, and the three block flags). Three LUT levels is the least that
+such a cone can take, and the bank alone maps it in four. The flags that
+could be computed a cycle ahead (`read_block`, `reserve_block`,
+`write_block`, `free`, the kind flags) are already registered from the
+next-state terms. The remaining inputs are decided in the select stage
+itself, so a further flag would need a pipeline stage.
+
+Trial 1 split the conditions into a first layer of kept nets over flops
+only (`readout_want`, `peak_want`, `frame_want`, the accumulation and
+snapshot wants) and a second that adds `decide_write` (`higher`,
+`acc_ready`, `snap_ready_now`). The kind flags were written as the
+operation pushed (`push_kind`, `fill_new`) or the entry kept (`stay_kind`).
+The read of `read_block` was dropped from the snapshot read, since it is
+set only with `readout_on`. Trial 2 added a third layer (`any_ready`,
+`acc_only`, `snap_only`, `write_ready`, `reserve_ready`) so that every
+decision flop sat one small cone behind it. Both trials kept the choice of
+every cycle unchanged by construction. In both, ABC still mapped a kept
+net of four inputs through two or three LUTs where the netlist allowed
+seven levels, and `decide_write` stayed at seven:
+
+```
+path into u_unit.g_bank[0].u_bank.decide_write_TRELLIS_FF_Q.DI, 7 levels
+    7 LUT4     u_unit.g_bank[0].u_bank.write_ready_LUT4_D_Z
+    6 LUT4     u_unit.g_bank[0].u_bank.write_ready
+    5 LUT4     u_unit.g_bank[0].u_bank.write_ready_LUT4_Z_D
+    4 LUT4     u_unit.g_bank[0].u_bank.snap_only
+    3 LUT4     u_unit.g_bank[0].u_bank.higher
+    2 LUT4     u_unit.g_bank[0].u_bank.higher_LUT4_Z_D
+    1 LUT4     u_unit.g_bank[0].u_bank.readout_want
+```
+
+Kept nets do not bound the depth of a cone in a relaxed mapping. Mapping
+the out-of-context netlist per module, as `flow/synth.sh` does, would give
+the bank its own depth of four, and that is the change that the next
+attempt should make in `flow/ooc_sram.sh`.
+
+## Checks and what was not run
+
+Only synthesis and `scripts/lut_depth.py` were run on the trials, and
+`scripts/lint.sh` (clean on trial 1, one unused signal on trial 2, where
+`grant_snap` was no longer read, so the fault anchored on it would have
+had to move to `snap_only`). Because no RTL change was kept, the unit
+testbenches, `make cdc`, `make xcheck`, the top-level cases, the planted
+faults and the Murphi model were not run. The goal of four levels in the
+out-of-context netlist is not met.
