@@ -965,17 +965,37 @@ path into u_unit.g_bank[0].u_bank.decide_write_TRELLIS_FF_Q.DI, 7 levels
     1 LUT4     u_unit.g_bank[0].u_bank.readout_want
 ```
 
-Kept nets do not bound the depth of a cone in a relaxed mapping. Mapping
-the out-of-context netlist per module, as `flow/synth.sh` does, would give
-the bank its own depth of four, and that is the change that the next
-attempt should make in `flow/ooc_sram.sh`.
+Kept nets do not bound the depth of a cone in a relaxed mapping. The
+out-of-context sources of 3edd37f were also synthesized per module and
+flattened afterwards, as `flow/synth.sh` does. There the bank's deepest
+groups (`kind_*`, `decide_*`, `popped`, `snap_taken`) are at five levels,
+one more than in the whole-design netlist, so that mapping alone would not
+reach four either.
+
+Trial 2 was also placed and routed with `flow/ooc_sram.sh` from a copy of
+the tree. The following table compares it with 3edd37f, whose clk_img
+figures were not at hand.
+
+| Seed | Clock | 3edd37f (MHz) | Trial 2 (MHz) | Target (MHz) | Result |
+|---|---|---|---|---|---|
+| 1 | clk_sram | 170.1 | 177.9 | 213.3 | missed |
+| 1 | clk_img | - | 149.6 | 133.3 | met |
+| 2 | clk_sram | 164.4 | 161.3 | 213.3 | missed |
+| 2 | clk_img | - | 148.2 | 133.3 | met |
+
+The worst clk_sram path of both seeds of trial 2 runs from `out_read` of
+the peak entries into `stage_data_next` of the peak banks, outside the
+bank. The worse seed dropped by 3.1 MHz, so the trial gives no gain that
+justifies its kept nets.
 
 ## Checks and what was not run
 
-Only synthesis and `scripts/lut_depth.py` were run on the trials, and
-`scripts/lint.sh` (clean on trial 1, one unused signal on trial 2, where
-`grant_snap` was no longer read, so the fault anchored on it would have
-had to move to `snap_only`). Because no RTL change was kept, the unit
-testbenches, `make cdc`, `make xcheck`, the top-level cases, the planted
-faults and the Murphi model were not run. The goal of four levels in the
-out-of-context netlist is not met.
+Synthesis, `scripts/lut_depth.py` and `scripts/lint.sh` were run on both
+trials, and trial 2 was also placed and routed. Lint was clean on trial 1
+and reported one unused signal on trial 2, where `grant_snap` was no
+longer read, so the fault anchored on it would have had to move to
+`snap_only`. Because no RTL change was kept, the unit testbenches,
+`make cdc`, `make xcheck`, the top-level cases, the planted faults and the
+Murphi model were not run. The out-of-context place and route of 3edd37f
+was not repeated. The goal of four levels in the out-of-context netlist is
+not met.
