@@ -84,7 +84,6 @@ module sram_peak_banks
   logic    [2:0]                  stage_needs;
   logic                           spare_valid;
   logic    [32:0]                 spare_data;
-  logic    [32:0]                 stage_data_next;
 
   // Entry register and its spare, so that the FIFO's read handshake sees
   // flops only
@@ -101,33 +100,25 @@ module sram_peak_banks
       spare_valid <= 1'b1;
     end
 
-    if (!stage_valid || stage_take) stage_data <= stage_data_next;
+    if (!stage_valid || stage_take) stage_data <= spare_valid ? spare_data : entry_data;
     else if (!spare_valid)          spare_data <= entry_data;
   end
 
-  // The banks that an entry needs room in are decoded as it is loaded, and
-  // whether the stage may go is a flag written with them from the room
-  // flags, so the take and the enables behind it are one LUT over flops.
-  assign stage_data_next = spare_valid ? spare_data : entry_data;
-
-  always_ff @(posedge clk) begin
-    logic [2:0] needs_next;
-    logic       open_next;
-    if (!stage_valid || stage_take)
-      needs_next = stage_data_next[32] ? 3'b111 : 3'b001 << stage_data_next[30:29];
-    else
-      needs_next = stage_needs;
-    open_next   = rst || (!stage_take && !stage_taken);
-    stage_needs <= needs_next;
-    stage_go    <= open_next && &(~needs_next | queue_room);
-  end
+  // Whether the stage may go is written a cycle ahead from the entry that
+  // stays in it, so the take is a flop and its decode sees flops only. An
+  // entry loaded into an empty stage therefore waits a cycle longer.
+  assign stage_needs = stage_data[32] ? 3'b111 : 3'b001 << stage_data[30:29];
+  assign stage_take  = stage_go;
 
   assign entry_update.last      = stage_data[32];
   assign entry_update.first     = stage_data[31];
   assign entry_update.word      = stage_data[28:16];
   assign entry_update.amplitude = stage_data[15:0];
 
-  assign stage_take = stage_valid && stage_go;
+  always_ff @(posedge clk) begin
+    stage_go <= !rst && stage_valid && !stage_take && !stage_taken &&
+                &(~stage_needs | queue_room);
+  end
 
   always_ff @(posedge clk) begin
     stage_taken <= !rst && stage_take;
@@ -285,6 +276,7 @@ module sram_peak_banks
   logic [2:0]        read_busy;
   logic [2:0][14:0]  read_left;
   logic [2:0]        read_last;
+  logic [2:0]        read_near;
   logic [2:0][12:0]  read_word;
   logic [2:0][3:0]   read_credits;
   logic [2:0]        read_request;
@@ -307,7 +299,10 @@ module sram_peak_banks
 
   // The pixels left from the bank's next one are counted down, and whether
   // the next read is its last is a flag set a read ahead, so a grant meets
-  // no adder or compare. The grant is registered, as the pop above, and the
+  // no adder or compare. The flag is taken from read_near, the bit test of
+  // the count registered a cycle after it steps. That is safe because the
+  // port never grants two reads in a row, so the count has stood a cycle
+  // at every grant. The grant is registered, as the pop above, and the
   // counters step in the cycle after it. The first values are formed from
   // the held pixel count in the cycle of the merge start, and the reads
   // begin a cycle later.
@@ -320,7 +315,7 @@ module sram_peak_banks
     read_begin <= !rst && merge_start;
     for (int b = 0; b < 3; b++) begin
       first_busy[b] <= 15'(b) < merge_pixels;
-      first_last[b] <= merge_pixels <= 15'(b + 3);
+      first_last[b] <= (merge_pixels[14:3] == '0) && (merge_pixels[2:0] <= 3'(b + 3));
       first_left[b] <= merge_pixels - 15'(b);
     end
   end
@@ -328,6 +323,7 @@ module sram_peak_banks
   always_ff @(posedge clk) begin
     read_grant <= rst ? '0 : (read_request & ~fold_write & port_ready);
     for (int b = 0; b < 3; b++) begin
+      read_near[b] <= at_most_six(read_left[b]);
       if (rst) begin
         read_busy[b]    <= 1'b0;
         read_request[b] <= 1'b0;
@@ -342,7 +338,7 @@ module sram_peak_banks
           read_word[b]    <= '0;
         end else if (read_grant[b]) begin
           read_left[b]    <= read_left[b] - 15'd3;
-          read_last[b]    <= at_most_six(read_left[b]);
+          read_last[b]    <= read_near[b];
           read_word[b]    <= read_word[b] + 1'b1;
           read_busy[b]    <= !read_last[b];
           read_request[b] <= !read_last[b] && (read_credits[b] > 4'd1 || merge_credit[b]);
@@ -393,7 +389,6 @@ module sram_peak_banks
   always_comb begin
     unused_bits = 1'b0;
     for (int b = 0; b < 3; b++) unused_bits ^= ^(port_data[b] >> 16);
-    unused_bits ^= ^stage_data[30:29];
   end
   /* verilator lint_on UNUSEDSIGNAL */
 
