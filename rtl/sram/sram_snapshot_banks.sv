@@ -84,55 +84,74 @@ module sram_snapshot_banks
   logic [120:0]     spare;
   logic             entry_take;
   logic             entry_end;
-  logic [2:0]       entry_mask;
+  logic [2:0]       entry_owed;
   logic [1:0]       entry_residue;
   logic [18:0]      entry_base;
   copy_word_t [2:0] arrival;
   logic [2:0]       lane_room;
   logic [2:0]       lane_load;
-  logic [2:0]       entry_taken;
+  logic [2:0]       lane_room_next;
 
   // The FIFO's entry is registered first, because the block RAM's output
   // is slow and the write queues are spread out to their banks. Each lane
   // takes its word from the register once it has room, and the register
   // moves on when every word is taken, so a load depends on its own lane
   // only. A spare register behind it lets the FIFO's hold be a flop.
-  // Whether each bank is done with the entry or has room for its word is
-  // a flag written with the entry, the taken flags and the lane flags,
-  // so the take that enables all 242 bits is one LUT over flops.
-  logic [2:0] lane_clear;
-  logic [2:0] mask_next;
-  logic [2:0] taken_next;
-  logic [2:0] lane_room_next;
-
-  assign lane_load     = {3{entry_valid}} & entry_mask & ~entry_taken & lane_room;
-  assign entry_take    = entry_valid && &lane_clear;
+  // entry_owed marks the words that their lanes have yet to take.
+  assign lane_load     = entry_owed & lane_room;
   assign copy_hold     = spare_valid;
   assign entry_end     = entry_take && entry[120];
-  assign entry_mask    = entry[119:117];
   assign entry_residue = entry[116:115];
   assign entry_base    = entry[114:96];
 
+  // Take and load, written a cycle ahead
+  logic [3:0] entry_load;
+  logic [3:0] spare_held;
+  logic       valid_next;
+  logic [2:0] owed_next;
+  logic [2:0] clear_next;
+
+  assign spare_valid = spare_held[3];
+
   always_comb begin
-    if (!entry_valid || entry_take) mask_next = spare_valid ? spare[119:117] : copy_data[119:117];
-    else                            mask_next = entry_mask;
-    taken_next = entry_take ? '0 : (entry_taken | lane_load);
+    valid_next = entry_load[3] ? (spare_valid || copy_valid) : entry_valid;
+    for (int b = 0; b < 3; b++) begin
+      logic fresh;
+      fresh         = spare_valid ? spare[117 + b] : (copy_valid && copy_data[117 + b]);
+      owed_next[b]  = entry_load[3] ? fresh : (entry_owed[b] && !lane_room[b]);
+      clear_next[b] = !owed_next[b] || lane_room_next[b];
+    end
   end
 
   always_ff @(posedge clk) begin
-    lane_clear <= ~mask_next | taken_next | lane_room_next;
-    if (!entry_valid || entry_take) entry <= spare_valid ? spare : copy_data;
-    else if (!spare_valid)          spare <= copy_data;
-    if (rst || entry_take) entry_taken <= '0;
-    else                   entry_taken <= entry_taken | lane_load;
+    entry_take <= !rst && valid_next && &clear_next;
     if (rst) begin
       entry_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (!entry_valid || entry_take) begin
-      entry_valid <= spare_valid || copy_valid;
-      spare_valid <= 1'b0;
-    end else if (copy_valid && !spare_valid) begin
-      spare_valid <= 1'b1;
+      entry_owed  <= '0;
+    end else begin
+      entry_valid <= valid_next;
+      entry_owed  <= owed_next;
+    end
+  end
+
+  // The load and the spare's flag are kept as four register copies, one
+  // for the header and one for each bank's word, so that none of them
+  // drives more than about 70 loads. Each copy must switch exactly as
+  // !entry_valid || entry_take and spare_valid.
+  for (genvar g = 0; g < 4; g++) begin : g_entry
+    localparam int LOW  = 32 * g;
+    localparam int HIGH = (g == 3) ? 120 : 32 * g + 31;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      entry_load[g] <= rst || !valid_next || &clear_next;
+      if (rst || entry_load[g]) spare_held[g] <= 1'b0;
+      else if (copy_valid)      spare_held[g] <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (entry_load[g])  entry[HIGH:LOW] <= spare_held[g] ? spare[HIGH:LOW] : copy_data[HIGH:LOW];
+      if (!spare_held[g]) spare[HIGH:LOW] <= copy_data[HIGH:LOW];
     end
   end
 
@@ -271,6 +290,7 @@ module sram_snapshot_banks
   logic [2:0]        issue_busy;
   logic [2:0][14:0]  issue_left;
   logic [2:0]        issue_last;
+  logic [2:0]        issue_near;
   logic [2:0][20:0]  issue_address;
   logic [2:0][3:0]   issue_credits;
   logic [2:0]        issue_request;
@@ -333,19 +353,24 @@ module sram_snapshot_banks
   endfunction
 
   // The pairs left from the bank's next one are counted down, and whether
-  // the next read is its last is a flag set a read ahead.
+  // the next read is its last is a flag set a read ahead. The flag is taken
+  // from issue_near, the bit test of the count registered a cycle after it
+  // steps, which has settled at every grant because a grant never follows
+  // a grant.
   logic [2:0]       start_busy;
   logic [2:0]       start_last;
   logic [2:0][14:0] start_left;
 
   // The first values are formed in the cycle of the merge start, a cycle
-  // before the reads start, so the compares stay off the request.
+  // before the reads start, so the compares stay off the request. A block
+  // holds at most 511 pairs, so only the low nine bits of the count are
+  // tested for the last read.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 3; b++) begin
       logic [1:0] v;
       v = virtual_of(2'(b), rotate);
       start_busy[b] <= (merge_pixels[14:2] != '0) || (merge_pixels[1:0] > v);
-      start_last[b] <= (merge_pixels[14:3] == '0) && (merge_pixels[2:0] <= 3'(v) + 3'd3);
+      start_last[b] <= (merge_pixels[8:3] == '0) && (merge_pixels[2:0] <= 3'(v) + 3'd3);
       start_left[b] <= merge_pixels - 15'(v);
     end
   end
@@ -353,6 +378,7 @@ module sram_snapshot_banks
   always_ff @(posedge clk) begin
     issue_grant <= rst ? '0 : (issue_offer & ~write_request & port_ready);
     for (int b = 0; b < 3; b++) begin
+      issue_near[b] <= at_most_six(issue_left[b]);
       if (rst) begin
         issue_busy[b]    <= 1'b0;
         issue_request[b] <= 1'b0;
@@ -367,7 +393,7 @@ module sram_snapshot_banks
           issue_address[b] <= read_base;
         end else if (issue_grant[b]) begin
           issue_left[b]    <= issue_left[b] - 15'd3;
-          issue_last[b]    <= at_most_six(issue_left[b]);
+          issue_last[b]    <= issue_near[b];
           issue_address[b] <= issue_address[b] + 1'b1;
           issue_busy[b]    <= !issue_last[b];
           issue_request[b] <= !issue_last[b] && (issue_credits[b] > 4'd1 || bank_credit[b]);
