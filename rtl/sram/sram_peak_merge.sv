@@ -79,7 +79,9 @@ module sram_peak_merge #(
   assign take    = advance && turn_full;
 
   // The words in block RAM that are not yet fetched are a thermometer
-  // code, so the fetch is two LUTs over flops.
+  // code. A fetch waits while the latch and the head are both full, even in
+  // the cycle of a pop, so it is one LUT over flops. That costs nothing,
+  // because the bank's next turn is at least six cycles after its pop.
   for (genvar b = 0; b < 3; b++) begin : g_queue
     logic [35:0] write_word, read_word;
     logic [8:0]  write_row, read_row;
@@ -89,7 +91,7 @@ module sram_peak_merge #(
     assign turn     = advance && bank[b];
     assign pop[b]   = turn && head_full[b];
     assign move[b]  = latch_full[b] && (!head_full[b] || turn);
-    assign fetch[b] = stored[b][0] && (!latch_full[b] || !head_full[b] || turn);
+    assign fetch[b] = stored[b][0] && !(latch_full[b] && head_full[b]);
 
     always_ff @(posedge clk) begin
       arrived_data[b] <= data[b];
