@@ -884,3 +884,107 @@ The other top-level cases, the planted faults and the Murphi model were
 not run. No anchored line of the fault table was touched. The full design
 was not placed, so the slack of the named groups after these changes is
 not known.
+
+# Flags a cycle ahead in the peak and snapshot engines
+
+```
+flow/ooc_sram.sh
+flow/synth.sh <dir>
+python3 scripts/lut_depth.py <dir>/wfd_top.json --clock clk_sram --min 3 --count 200
+```
+
+The out-of-context run is the same script on seeds 1 and 2 at 213.3 MHz
+(sram) and 133.3 MHz (img). The before figures of commit 3edd37f come from
+an earlier run of the script on that commit and were not repeated here.
+The depths come from whole-design synthesis of 3edd37f and of the final
+tree.
+
+## Result
+
+Neither seed now ends in the peak or snapshot engines. Both worst paths
+lie in bank 2's select stage (`decide_write` on seed 1, `kind_write` on
+seed 2, seven LUTs each), which this section does not touch. sram still
+misses its out-of-context target, and img meets its target on both seeds.
+
+The out-of-context figures are given in the table below.
+
+| Seed | Clock | 3edd37f (MHz) | After (MHz) | Target (MHz) | Result |
+|---|---|---|---|---|---|
+| 1 | clk_sram | 170.1 | 170.0 | 213.3 | missed |
+| 1 | clk_img | not rerun | 138.8 | 133.3 | met |
+| 2 | clk_sram | 164.4 | 160.4 | 213.3 | missed |
+| 2 | clk_img | not rerun | 144.5 | 133.3 | met |
+
+The harness takes 10,247 TRELLIS_COMB and 11,778 TRELLIS_FF on seed 1.
+Block RAM is unchanged at 22 DP16KD.
+
+The depths of the named groups are given in the table below, in LUT
+levels from register to register on clk_sram.
+
+| Endpoint group | Pin | 3edd37f | After |
+|---|---|---|---|
+| `u_peak.u_banks.stage_go` | DI | 6 | 4 |
+| `u_peak.u_banks.stage_needs` | DI | 4 | no register |
+| `u_peak.u_banks.read_last` | DI | 5 | below 3 |
+| `u_peak.u_banks.first_last` | DI | 5 | 4 |
+| `u_snapshot.u_banks.lane_clear` | DI | 5 | removed |
+| `u_snapshot.u_banks.entry_take`, `entry_load` | DI | new | 5 |
+| `u_snapshot.u_banks.issue_last` | DI | 5 | below 3 |
+| `u_snapshot.u_banks.start_last` | DI | 5 | 5 |
+| `u_*.u_banks.u_merge.stored` | DI | 5 | 3 |
+| `u_*.u_banks.u_merge.latch_full` | CE | 4 | 3 |
+
+## Cause and fix
+
+- Peak entries: `stage_go` was written from the next contents of the
+  stage, through the spare's mux and the bank decode. It is now written
+  only for an entry that stays in the stage, from `stage_data` and the
+  room flags, so the take is the flag itself. An entry loaded into an
+  empty stage is taken a cycle later, which the entry handshake covers.
+  Entries behind a take still go every third cycle.
+- Last-read flags: `read_last` and `issue_last` took a 15-bit bit test
+  in the grant cycle. The test is now registered every cycle (`read_near`,
+  `issue_near`). That is safe because two read grants never fall in
+  consecutive cycles: the port's peak ready drops after every take, and
+  the snapshot engine withholds its read in the cycle after a grant.
+- Snapshot entry: the single take enabled both the entry and the spare,
+  about 250 flops. The take and the load are now written a cycle ahead,
+  and the load and the spare's flag are kept as four register copies,
+  one for the header and one for each bank's word (33 loads or fewer each
+  in the netlist). The words still owed per bank replace the taken
+  flags. The take is the same cycle for cycle.
+- Readout merge: a fetch waited on the bank in turn. It now waits while
+  the latch and head are both full, also in a pop's cycle. The bank's
+  next turn is at least six cycles after its pop, so no rate is lost.
+
+The order and content of every SRAM access is unchanged.
+
+## Worst paths
+
+```
+seed 1  u_unit.g_bank[2].u_bank.decide_write    1.65 ns logic, 4.23 ns routing
+seed 2  u_unit.g_bank[2].u_bank.kind_write      1.65 ns logic, 4.58 ns routing
+```
+
+Still deeper than four LUTs in these engines are the snapshot entry's
+take and load (five, from the FIFO's word through the owed flags), and
+`start_last` (five, shared by synthesis with `start_busy`). `drained` of
+the snapshot and `ports_idle` of the peak engine are six, from the
+snapshot ports' idle logic.
+
+## Checks and what was not run
+
+On the final tree `scripts/lint.sh` is clean, `make cdc` passes (315
+crossing groups) and `tests/unit/sram/run.sh` passes (bank collisions and
+seeds 1 to 3). `make xcheck` fails because Icarus cannot compile
+`rtl/regs/reg_bank.sv` (packed array parameters), which this section does
+not touch.
+`tests/unit/peak/run.sh` passes (tb_registers, tb_peak and tb_snapshot on
+seeds 1 and 2). The top-level cases ci_points, snap_imaging,
+snap_start_delay and peak_clock_loss pass (19, 28, 23 and 31 checks, no
+failure).
+
+The other top-level cases, the planted faults and the Murphi model were
+not run. No anchored line of the fault table was touched. The single
+commits were not tested apart, only the final tree. The full design was
+not placed, so the slack of these groups in it is not known.
