@@ -181,11 +181,22 @@ if "pinned" in parts:
             pinned_cells[f"u_das_core.g_lane[{lane}].u_lane.{half}.g_multiply[{local}].u_multiply"] = \
                 multipliers[(0 if upper else 2) + lane]
 
+    # The image FIFO's two RAMs take the free sites of row 22 nearest the
+    # image transmitter, which reads them in clk_eth. Left to the placer,
+    # one went to row 46 on the far side and its read enable took 4.18 ns
+    # of routing (clk_eth 113.8 MHz on seed 3 of 3edd37f).
+    IMAGE_FIFO_COLUMN = 44
+    taken = set(pinned_cells.values())
+    free = sorted((abs(x - IMAGE_FIFO_COLUMN), x) for x, bel in sites[("DP16KD", 22)].items()
+                  if bel not in taken)
+    for index, (_, x) in enumerate(free[:2]):
+        pinned_cells[f"u_eth_port.u_core.u_image_tx.u_fifo.storage.0.{index}"] = sites[("DP16KD", 22)][x]
+
     for cell_name, bel in pinned_cells.items():
         if cell_name not in ctx.cells:
             raise RuntimeError(f"floorplan: pinned cell {cell_name} not in the netlist")
         ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
-    print(f"floorplan: {len(pinned_cells)} record RAMs and multipliers pinned")
+    print(f"floorplan: {len(pinned_cells)} record and image FIFO RAMs and multipliers pinned")
 
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
