@@ -68,9 +68,11 @@ These run outside CI. Every result is rebuilt from committed files.
 
 The figures below come from the runs named in each row, and each run
 record names the commit it ran on. The rows that name a `make` target of
-CI come from `.ci/run` on a clean clone of commit 53e2b49, which passed
-every stage, the 16 top-level cases and the planted faults included; the
-commits after it change documents only. Targets are the specification's and have not been eased.
+CI come from `.ci/run` on a clean clone of commit 58d4faf, which passed
+every stage, the 16 top-level cases and the planted faults included, in
+72 minutes beside place-and-route runs. The commits after it change the
+floorplan, which CI does not use, the net clean after synthesis, whose
+netlist nextpnr packed and placed in run F, and documents. Targets are the specification's and have not been eased.
 
 ### Met
 
@@ -107,9 +109,10 @@ commits after it change documents only. Targets are the specification's and have
 | Envelope, out of context | 170.6 and 172.6 MHz against 133 MHz | `runs/ooc-das.md` section 7, commit cc0c272 |
 | Path-delay generator, out of context | 149.9 and 147.5 MHz against 133 MHz with two column slots per lane | `runs/ooc-pdg.md` section 6 |
 | Routing of the full design | all four seeds routed (63 to 112 minutes of router1 each, on a shared machine) | `make pnr` on commit 042cc93, `runs/pnr-seventh-registered.md`; later runs route two or three of four, see Open |
-| Hold on the full design | no violation in nextpnr's post-route hold analysis on any of the nine routed seeds | `make pnr` on commits 79b63b3, cde07d7, 831de93 and 53e2b49, `runs/pnr-eighth-enables.md` |
-| Crossing delays on the routed design | 138 bounded crossing groups within their bounds on all nine routed seeds | as above |
-| clk_eth on the full design | met on six of nine routed seeds, 130.2 to 137.3 MHz against 125 (seed 3 of 79b63b3, seed 2 of cde07d7, seeds 1 and 2 of 831de93, seed 4 of 53e2b49) | `runs/pnr-eighth-enables.md` |
+| clk_sram and clk_img on the committed seed | seed 3 of 3edd37f: clk_sram 164.2 MHz against 160 (first seed to meet it), clk_img 100.6 against 100 | `make pnr` on commit 3edd37f, `runs/pnr-ninth-registered-banks.md` |
+| Hold on the full design | no violation in nextpnr's post-route hold analysis on any routed seed (nine of the eighth runs, seeds 1 and 3 of 3edd37f, seeds 2 and 3 of 995bdf4) | `runs/pnr-eighth-enables.md`, `runs/pnr-ninth-registered-banks.md` |
+| Crossing delays on the routed design | 138 bounded crossing groups within their bounds on every routed seed (nine of the eighth runs, seeds 1 and 3 of 3edd37f, seeds 2 and 3 of 995bdf4) | as above |
+| clk_eth on the full design | met on six of nine routed seeds, 130.2 to 137.3 MHz against 125 (seed 3 of 79b63b3, seed 2 of cde07d7, seeds 1 and 2 of 831de93, seed 4 of 53e2b49); 127.6 on seed 2 of 995bdf4 | `runs/pnr-eighth-enables.md`, `runs/pnr-ninth-registered-banks.md` |
 | clk_img on the full design | 102.6 MHz on seed 4 of cde07d7 and 104.5 MHz on seed 1 of 831de93 against 100 | `runs/pnr-eighth-enables.md` |
 | Ethernet port, out of context, 166 MHz | clk_eth 169.6 and 169.3 MHz on two seeds (158.2 and 161.5 before), img side 206.3 and 210.0 (133) | `runs/ooc-eth.md`, transmit header section, commit cf47f71 |
 | Pin plan | every pin and standard checked against the device database | `make pins` |
@@ -120,32 +123,44 @@ commits after it change documents only. Targets are the specification's and have
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Every clock met on the committed seed and one other | no seed met every clock. Best: commit 831de93 seed 1, img 104.5 MHz and eth 137.3 met, sram 126.5 against 160; commit cde07d7 seed 4, img 102.6 met, sram 132.9, eth 119.8; commit cde07d7 seed 2, sram 151.8 (best), eth 134.0 met, img 90.9. Committed seed 3: img 96.3, 91.5 and 92.8 MHz, sram 139.0, 137.4 and 132.7 on 79b63b3, cde07d7 and 831de93; on 53e2b49 only seed 4 routed (img 94.9, sram 125.0, eth 130.2 met). Every ADC clock, eth_rxc, ref_clk and hold met on every routed seed | img: the frame reader, envelope and image FIFO ready chain across the die (with the img reset in it before 53e2b49), the snapshot copy FIFO's write enable and the register bank's address-class decode; sram: the snapshot write queue heads, the bank's frame and slot flags and the peak-hold stage go flag, with two thirds of each path in routing; `runs/pnr-eighth-enables.md` |
-| Every seed routes on every run | 9 of 16 seeds routed over four runs: seeds 3 and 4 of 79b63b3, 2 to 4 of cde07d7, 1 to 3 of 831de93 and 4 of 53e2b49; the rest stopped or cut off with 28,532 to 259,697 arcs left | router1 slows to 10 to 15 minutes per 1,000 iterations on some placements and does not recover; router2 diverged on every placement tried; `runs/pnr-eighth-enables.md` |
-| SRAM controllers, out of context, 213 MHz | 177.5 and 183.4 MHz on two seeds (179.2 and 170.9 on e831414) | the bank's select stage (`snap_taken` into `decide_write`, up to seven LUT levels), the snapshot port's ring-full and ready flags and the peak-hold stage go flag; `runs/ooc-sram.md`, commit a23c26f |
+| Every clock met on the committed seed and one other | no seed met every clock. Seed 3 of 3edd37f missed eth only (113.8 MHz; sram 164.2 and img 100.6 met); seed 1 of 3edd37f met img (104.7); seed 2 of 995bdf4 met eth (127.6) but not img (93.6) or sram (148.8); seed 3 of 995bdf4 missed img 90.5, sram 138.6, eth 123.0 (`runs/pnr-ninth-registered-banks.md`). Before: commit 831de93 seed 1, img 104.5 MHz and eth 137.3 met, sram 126.5 against 160; commit cde07d7 seed 4, img 102.6 met, sram 132.9, eth 119.8; commit cde07d7 seed 2, sram 151.8 (best), eth 134.0 met, img 90.9. Committed seed 3: img 96.3, 91.5 and 92.8 MHz, sram 139.0, 137.4 and 132.7 on 79b63b3, cde07d7 and 831de93; on 53e2b49 only seed 4 routed (img 94.9, sram 125.0, eth 130.2 met). Every ADC clock, eth_rxc, ref_clk and hold met on every routed seed | img: the frame reader, envelope and image FIFO ready chain across the die (with the img reset in it before 53e2b49), the snapshot copy FIFO's write enable and the register bank's address-class decode; sram: the snapshot write queue heads, the bank's frame and slot flags and the peak-hold stage go flag, with two thirds of each path in routing; `runs/pnr-eighth-enables.md` |
+| Every seed routes on every run | 2 of 4 seeds routed on 3edd37f and 2 of 4 on 995bdf4, the others stopped in router1; 9 of 16 seeds routed over the four eighth runs; the rest stopped or cut off with 28,532 to 259,697 arcs left | router1 slows to 10 to 15 minutes per 1,000 iterations on some placements and does not recover; router2 diverged on every placement tried; `runs/pnr-eighth-enables.md` |
+| SRAM controllers, out of context, 213 MHz | 170.1 and 164.4 MHz on 3edd37f, 170.0 and 160.4 on the peak and snapshot flags of c5169ae (177.5 and 183.4 on a23c26f; the figures move by as much between netlists) | both seeds end in the bank's select stage (`decide_write`, `kind_write`), which `flow/ooc_sram.sh` maps flat to seven LUT levels and the per-module mapping of `flow/synth.sh` to four; `runs/ooc-sram.md`, last three sections |
 | Delay-and-sum with records, out of context, 133 MHz | 115.7 and 111.6 MHz on commit 79b63b3 (105.8 on e831414; 137.7 and 135.5 on an earlier netlist) | the snapshot read index into the record RAM address adders, 6.87 of 8.65 ns in routing, with the record RAMs free to spread out of context; `runs/ooc-das.md` section 7 |
 | Full-length runs at the stated rates | not run | |
 
 ## Known Issues
 
-* Timing is not met on the full design. Over four runs on commits
-  79b63b3, cde07d7, 831de93 and 53e2b49 (`runs/pnr-eighth-enables.md`),
-  img met on two seeds (102.6 and 104.5 MHz), eth on six, sram on none
-  (best 151.8 MHz against 160), and no seed met every clock. Seed 1 of
-  831de93 missed sram only. The committed seed 3 missed img (91.5 to 96.3
-  MHz) on every run, limited by the ready chain between the frame reader,
-  the envelope and the image FIFO, into which the single img reset flop
-  was routed across the die (4.66 ns on cde07d7); 53e2b49 gives each unit
-  its own reset copy, but only its seed 4 routed, so the effect on seed 3
-  is not measured. The sram misses are the snapshot write queues and the
-  bank's frame and slot flags, with most of each path in routing between
-  the three controllers. Router1 stalled on seven of sixteen seeds, which
-  were stopped or cut off unrouted. The path-delay generator has not been
-  made smaller, which the plan names as the next step if routing stays
-  short of two seeds per run.
-* Registers added for timing add latency. The register bank answers two
-  img cycles later than its first form (its decode and its read word each
-  have a register stage), and a flash access or a flash or register-master
+* Timing is not met on the full design. On seed 3 of 3edd37f
+  (`runs/pnr-ninth-registered-banks.md`) clk_sram met for the first time
+  (164.2 MHz) and clk_img met on the committed seed (100.6 MHz), but
+  clk_eth missed at 113.8 MHz: one of the image FIFO's RAMs was placed on
+  the far side of the die and its read enable took 4.18 ns of wire.
+  On 995bdf4, which binds that RAM next to the transmitter and adds the
+  peak and snapshot flag changes, eth met on seed 2 (127.6 MHz) but img
+  and sram fell on both routed seeds (img 90.5 and 93.6, sram 138.6 and
+  148.8), limited by the snapshot entry's load copies and take, the copy
+  FIFO's write enable and the register bank's target timer. Seed-to-seed
+  spread is 10 to 15%, larger than most single fixes. Over the four eighth runs (`runs/pnr-eighth-enables.md`)
+  img met on two seeds, eth on six and sram on none. Router1 stalled on
+  seven of sixteen seeds there and on four of eight seeds of the ninth runs. The path-delay generator
+  has not been made smaller, which the plan names as the next step while
+  routing stays short of every seed.
+* `flow/synth.sh` maps each module by its own ABC run and then flattens
+  (`synth_ecp5 -noflatten`), and the out-of-context scripts still map their
+  unit flat, so their depths and frequencies are not those of the full
+  netlist (the bank's select stage is four LUT levels in one, seven in the
+  other). The flattened netlist carries yosys `$scopeinfo` cells, which
+  nextpnr ignores.
+* The peak-hold and snapshot engines' registered last-read tests assume
+  that two read grants never come in consecutive cycles. The port's peak
+  ready drops after every take and the snapshot engine withholds a read in
+  the cycle after a grant, so it holds today, but no assertion checks it.
+  The frame reader no longer flags a second start that arrives in the
+  cycle right after a start.
+* Registers added for timing add latency. The register bank answers three
+  img cycles later than its first form (its page flags, its decode and
+  its read word each have a register stage), and a flash access or a flash or register-master
   answer takes one more clk_eth cycle. The transmit arbiter of `udp_tx`
   grants two clk_eth cycles after a request, so every frame starts 8 ns
   later. The peak-hold and snapshot readout merge takes at most one word
@@ -154,6 +169,11 @@ commits after it change documents only. Targets are the specification's and have
   the top-level cases pass, but the eth unit testbench's hang guard had to
   move from 2 to 4 ms because its last check came at 1.9998 ms, and the
   peak-hold frame hold lasts one img cycle longer after a readout ends.
+  Each bank registers its frame start, so the first frame word comes 29
+  to 32 img cycles after `frame_read_start` (29 or 30 before). A snapshot
+  port access, a peak readout read, the snapshot copy done and each merged
+  readout word take one more clk_sram cycle, and the image stream passes
+  one more register between the envelope and the gate unit.
 * `make pnr` takes about 20 minutes of placement and 60 to 110 minutes of
   routing a seed, so a full run with four seeds side by side takes close to
   two hours on the 15-core machine, and a stalled seed runs to the 4-hour
@@ -174,16 +194,16 @@ commits after it change documents only. Targets are the specification's and have
   carry, which the `CCU2C` model of `tb/ecp5_netlist` does not cover, so
   the netlist that nextpnr is given has not been simulated.
 * CI takes about an hour against the 20 minutes aimed at (62 minutes on
-  a clean clone of f6348f5 on a quiet machine, 71 minutes on 53e2b49 beside
+  a clean clone of f6348f5 on a quiet machine, 72 minutes on 58d4faf beside
   place-and-route runs). The 16 top-level cases run side by side at about
   1 µs of device time per second, and the planted-fault stage builds and
   runs the top-level testbench again for each fault that it catches.
-* The envelope holds `frame_ready` low in any cycle in which the image
-  stream's `image_ready` is low (the das unit testbench checks this), so the
-  frame reader's take waits on the gate, peak-hold merge and image FIFO
-  readies of the same cycle, a chain across the die that limits img on
-  some seeds. A registered ready, with the FIFO credit covering the extra
-  pixel, failed that check and was not kept.
+* The envelope holds `frame_ready` low in any cycle in which its
+  `image_ready` is low (the das unit testbench checks this). Since
+  5021611 that ready comes from a register slice in front of the gate
+  unit, so the chain from the image transmitter's ready through the
+  envelope, the sum FIFO and the frame output ends at a flop. A registered
+  ready inside the envelope failed the testbench rule and was not kept.
 * The four-state run drives clocks and quiet pins only and checks 30 µs
   after the last reset release, so an unknown that arises only with host
   traffic, imaging or a later reset is not seen.
@@ -193,8 +213,9 @@ commits after it change documents only. Targets are the specification's and have
   vendor documentation and is not checked on hardware. The IDDRX2F reset
   now releases three adcN cycles after the edge clock restarts, which the
   frame search absorbs; no vendor rule for this order was found either.
-* SRAM out of context misses its 213 MHz aim (176.6 and 174.8 MHz on the
-  files of commit 3b259d0, `runs/ooc-sram.md`). From one netlist to the
+* SRAM out of context misses its 213 MHz aim (170.0 and 160.4 MHz on the
+  files of commit c5169ae, `runs/ooc-sram.md`), limited by the bank's
+  select stage as the flat out-of-context mapping gives it. From one netlist to the
   next the figures move by about as much as the fixes move them. Nothing
   checks the added readout latency cycles, or that fold done and copy done
   wait for a write still held in a port queue, and no testbench looks at
