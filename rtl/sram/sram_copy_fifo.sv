@@ -36,7 +36,7 @@ module sram_copy_fifo #(
   logic [RAMS*36-WIDTH-1:0] unused_bits;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign write_word  = (RAMS*36)'(wr_data);
+  assign write_word  = (RAMS*36)'(write_data);
   assign rd_data     = read_word[WIDTH-1:0];
   assign unused_bits = read_word[RAMS*36-1:WIDTH];
 
@@ -68,15 +68,24 @@ module sram_copy_fifo #(
   // -------------------------------------------------------------------------
   // Write side
   // -------------------------------------------------------------------------
-  logic wr_accept;
+  logic             wr_accept;
+  logic             write_stage;
+  logic [WIDTH-1:0] write_data;
 
   sync_bit #(.WIDTH(ADDR_WIDTH + 1)) u_rd_sync (
     .clk (wr_clk), .rst (wr_rst), .d (rd_gray), .q (rd_gray_at_wr));
 
-  // The free count may miss the write of the cycle before, so a write
-  // needs two free words
+  // An accepted word is registered before it is written, so the clock
+  // enables of the block RAMs come straight from a flop. The free count
+  // may then miss the words of the two cycles before, so a write needs
+  // three free words.
   assign wr_accept = wr_valid && wr_ready;
-  assign wr_ready  = (wr_free > 10'd1) && !wr_rst;
+  assign wr_ready  = (wr_free > 10'd2) && !wr_rst;
+
+  always_ff @(posedge wr_clk) begin
+    write_stage <= wr_accept;
+    write_data  <= wr_data;
+  end
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
@@ -96,7 +105,7 @@ module sram_copy_fifo #(
       wr_gray      <= '0;
       wr_bin_plus  <= (ADDR_WIDTH + 1)'(1);
       wr_gray_plus <= to_gray((ADDR_WIDTH + 1)'(1));
-    end else if (wr_accept) begin
+    end else if (write_stage) begin
       wr_bin       <= wr_bin_plus;
       wr_gray      <= wr_gray_plus;
       wr_bin_plus  <= wr_bin_plus + 1'b1;
@@ -229,7 +238,7 @@ module sram_copy_fifo #(
       .BE1   (1'b1),
       .BE2   (1'b1),
       .BE3   (1'b1),
-      .CEW   (wr_accept),
+      .CEW   (write_stage),
       .CLKW  (wr_clk),
       .CSW0  (1'b0),
       .CSW1  (1'b0),

@@ -125,11 +125,12 @@ module sram_snapshot
   end
 
   // The room for the next cycle's read is registered. A read issued in this
-  // cycle and a write that the free count has not yet seen can each take a
-  // place meanwhile, so two places more are asked for than in flight.
+  // cycle and the two writes that the free count has not yet seen can take
+  // places meanwhile, and the FIFO takes a word only with three places
+  // free, so seven places more are asked for than in flight.
   logic copy_room;
 
-  always_ff @(posedge clk_img) copy_room <= (entry_free > 10'(in_flight) + 10'd5);
+  always_ff @(posedge clk_img) copy_room <= (entry_free > 10'(in_flight) + 10'd7);
 
   assign issue        = copying && !copy_abort && (copy_room || link_rst_img);
   assign record_read  = copying;
