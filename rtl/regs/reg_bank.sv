@@ -277,6 +277,8 @@ module reg_bank
   logic [15:0]        stream_address;
   logic [1:0]         settle;
   logic [TIMER_W-1:0] target_timer;
+  logic               timer_at_repeat;
+  logic               timer_at_timeout;
   logic               target_repeat;
   logic               finish_apply;
 
@@ -657,6 +659,8 @@ module reg_bank
       stream_address     <= '0;
       settle             <= '0;
       target_timer       <= '0;
+      timer_at_repeat    <= REPEAT_DELAY == 0;
+      timer_at_timeout   <= TARGET_TIMEOUT == 0;
       target_repeat      <= 1'b0;
       finish_apply       <= 1'b0;
       commit_word        <= '0;
@@ -733,6 +737,8 @@ module reg_bank
               target_frame      <= pending_frame;
               target_generation <= pending_generation;
               target_timer      <= '0;
+              timer_at_repeat   <= REPEAT_DELAY == 0;
+              timer_at_timeout  <= TARGET_TIMEOUT == 0;
               commit_state      <= C_TARGET;
             end
           end
@@ -740,8 +746,11 @@ module reg_bank
 
         // The sequencer's accepted answer is binding, so apply follows it
         C_TARGET: begin
-          target_timer <= target_timer + 1'b1;
-          if (target_repeat && target_timer == TIMER_W'(REPEAT_DELAY)) begin
+          // The compares are registered a step ahead of the count
+          target_timer     <= target_timer + 1'b1;
+          timer_at_repeat  <= target_timer == TIMER_W'(REPEAT_DELAY - 1);
+          timer_at_timeout <= target_timer == TIMER_W'(TARGET_TIMEOUT - 1);
+          if (target_repeat && timer_at_repeat) begin
             target_request <= 1'b1;
             target_repeat  <= 1'b0;
           end
@@ -750,7 +759,7 @@ module reg_bank
             commit_code   <= target_late ? COMMIT_LATE : COMMIT_OK;
             target_repeat <= 1'b0;
             commit_state  <= C_FINISH;
-          end else if (target_timer == TIMER_W'(TARGET_TIMEOUT)) begin
+          end else if (timer_at_timeout) begin
             finish_apply  <= 1'b0;
             commit_code   <= COMMIT_BUSY;
             target_repeat <= 1'b0;
@@ -791,8 +800,10 @@ module reg_bank
             commit_state                <= C_IDLE;
           end
           C_TARGET: begin
-            target_timer  <= '0;
-            target_repeat <= 1'b1;
+            target_timer     <= '0;
+            timer_at_repeat  <= REPEAT_DELAY == 0;
+            timer_at_timeout <= TARGET_TIMEOUT == 0;
+            target_repeat    <= 1'b1;
           end
           default: ;
         endcase
