@@ -1360,10 +1360,11 @@ and the last group, 10, holds channels 30 and 31. A record of 2,048 samples
 then takes 11 × 1,024 = 11,264 cycles, which is 112.6 µs against the firing
 period of 156.25 µs. Each cycle's pairs go into a dual-clock FIFO of 512
 entries in four block RAMs. The engine issues a read only while the FIFO's
-free count exceeds the reads in flight by more than five, so it slows down
-rather than lose words. The test is registered, and two of the five places
-cover a read issued in the cycle of the test and a write that the free
-count has not yet seen. The engine reports ``copy_done`` once its last read
+free count exceeds the reads in flight by more than seven, so it slows down
+rather than lose words. The test is registered, and the FIFO registers each
+word before it writes the block RAM, so the free count can miss the writes
+of two cycles and a word is taken only while more than two places are
+free. The other places cover a read issued in the cycle of the test. The engine reports ``copy_done`` once its last read
 has left the buffer. A copy that the buffer's reuse overtakes is aborted,
 its reads in flight are dropped, and its frame is flagged ``PASS_CUT``.
 
