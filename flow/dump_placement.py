@@ -20,3 +20,28 @@ for cell_name, cell in ctx.cells:
 with open(os.environ["WFD_PLACEMENT_OUT"], "w") as handle:
     json.dump(placement, handle)
 print(f"dump_placement: {len(placement)} placed cells")
+
+# Bounding box and pin count of every routed net, for the wire demand map
+# of scripts/wire_demand.py. Global clock nets and the packer's constant
+# nets, which take no general routing, are left out.
+nets = []
+for net_name, net in ctx.nets:
+    if net.driver.cell is None or net.driver.cell.bel is None:
+        continue
+    if net_name.startswith("$glbnet") or net_name.startswith("$PACKER_"):
+        continue
+    points = [ctx.getBelLocation(net.driver.cell.bel)]
+    for user in net.users:
+        if user.cell is not None and user.cell.bel is not None:
+            points.append(ctx.getBelLocation(user.cell.bel))
+    if len(points) < 2:
+        continue
+    xs = [point.x for point in points]
+    ys = [point.y for point in points]
+    nets.append([net_name, min(xs), min(ys), max(xs), max(ys), len(points)])
+
+nets_path = os.environ.get("WFD_NETS_OUT")
+if nets_path:
+    with open(nets_path, "w") as handle:
+        json.dump(nets, handle)
+    print(f"dump_placement: {len(nets)} nets")

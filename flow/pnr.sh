@@ -82,7 +82,7 @@ for seed in $seeds; do
   fi
   ( start=$(date +%s)
     set +e
-    WFD_PLACEMENT_OUT=$dir/placement.json timeout "$time_limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    WFD_PLACEMENT_OUT=$dir/placement.json WFD_NETS_OUT=$dir/nets.json timeout "$time_limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
       --json "$out/synth/wfd_top.json" \
       --lpf constraints/wfd_pins.lpf --lpf constraints/wfd_timing.lpf \
       --placer "$placer" --router "$router" --seed "$seed" --threads "$threads" \
