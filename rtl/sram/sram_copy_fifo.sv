@@ -29,6 +29,7 @@ module sram_copy_fifo #(
   localparam int DEPTH      = 1 << ADDR_WIDTH;
   localparam int RAMS       = (WIDTH + 35) / 36;
 
+  logic [WIDTH-1:0]         write_data;
   logic [RAMS*36-1:0]       write_word;
   logic [RAMS*36-1:0]       read_word;
 
@@ -70,7 +71,6 @@ module sram_copy_fifo #(
   // -------------------------------------------------------------------------
   logic             wr_accept;
   logic             write_stage;
-  logic [WIDTH-1:0] write_data;
 
   sync_bit #(.WIDTH(ADDR_WIDTH + 1)) u_rd_sync (
     .clk (wr_clk), .rst (wr_rst), .d (rd_gray), .q (rd_gray_at_wr));
