@@ -34,7 +34,11 @@ for block in $blocks; do
     *) echo "unknown block $block" >&2; exit 2 ;;
   esac
   yosys -q -l "$out/$block.synth.log" \
-    -p "read_slang --empty-blackboxes $cells_bb $(echo $sources) --top $block; synth_ecp5 -top $block -json $out/$block.json; tee -o $out/$block.stat.txt stat"
+    -p "read_slang --empty-blackboxes $cells_bb $(echo $sources) --top $block;
+        hierarchy -top $block;
+        script $root/flow/ecp5_map.ys;
+        write_json $out/$block.json;
+        tee -o $out/$block.stat.txt stat"
   if grep -q "has no driver\|implicitly declared" "$out/$block.synth.log"; then
     echo "$block: undriven or implicit nets, see $out/$block.synth.log" >&2
     exit 1

@@ -26,7 +26,9 @@ sources="$root/rtl/common/wfd_pkg.sv $root/rtl/eth/eth_pkg.sv
 for block in eth_core eth_port; do
   yosys -q -m slang -l "$out/$block.synth.log" \
     -p "read_slang --empty-blackboxes $cells_bb $(echo $sources) --top $block;
-        synth_ecp5 -top $block -json $out/$block.json;
+        hierarchy -top $block;
+        script $root/flow/ecp5_map.ys;
+        write_json $out/$block.json;
         tee -o $out/$block.stat.txt stat"
 done
 
@@ -34,7 +36,9 @@ done
 # own, so its register paths are timed at the same target.
 yosys -q -m slang -l "$out/flash_port.synth.log" \
   -p "read_slang --empty-blackboxes $cells_bb $root/rtl/flash/flash_spi.sv $root/rtl/flash/flash_port.sv --top flash_port;
-      synth_ecp5 -top flash_port -json $out/flash_port.json;
+      hierarchy -top flash_port;
+      script $root/flow/ecp5_map.ys;
+      write_json $out/flash_port.json;
       tee -o $out/flash_port.stat.txt stat"
 
 # ---------------------------------------------------------------------------

@@ -15,7 +15,9 @@ mkdir -p "$out"
 # ---------------------------------------------------------------------------
 yosys -q -l "$out/yosys.log" -p "
   read_slang rtl/common/wfd_pkg.sv rtl/pdg/*.sv --top path_delay_gen;
-  synth_ecp5 -top path_delay_gen -nowidelut -json $out/path_delay_gen.json;
+  hierarchy -top path_delay_gen;
+  script flow/ecp5_map.ys;
+  write_json $out/path_delay_gen.json;
   tee -q -o $out/stat.txt stat"
 
 # ---------------------------------------------------------------------------

@@ -26,7 +26,9 @@ sources="rtl/common/wfd_pkg.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv
 
 yosys -q -l "$out/yosys.log" -p "
   read_slang --empty-blackboxes $cells_bb $(echo $sources) --top sram_ooc_top;
-  synth_ecp5 -top sram_ooc_top -nowidelut -json $out/sram_ooc.json;
+  hierarchy -top sram_ooc_top;
+  script flow/ecp5_map.ys;
+  write_json $out/sram_ooc.json;
   tee -q -o $out/stat.txt stat" || { echo "ooc_sram: synthesis failed"; exit 1; }
 
 # ---------------------------------------------------------------------------

@@ -53,7 +53,7 @@ fi
 # Content stamps: a stage reruns only when its inputs change. Synthesis
 # depends on the RTL alone, place and route also on the constraints, the
 # floorplan and the options.
-synth_stamp=$( (cat rtl/files.f; cat $(cat rtl/files.f); cat flow/synth.sh scripts/trim_carry.py; yosys -V) |
+synth_stamp=$( (cat rtl/files.f; cat $(cat rtl/files.f); cat flow/synth.sh flow/ecp5_map.ys scripts/trim_carry.py; yosys -V) |
                sha256sum | cut -c1-16)
 stamp=$( (echo "$synth_stamp"; cat constraints/*.lpf flow/pnr.sh flow/floorplan.py flow/dump_placement.py;
           echo "$placer $router $WFD_FLOORPLAN ${timing[*]} ${tuning[*]} $heatmap"; nextpnr-ecp5 --version 2>&1) |

@@ -55,7 +55,7 @@ cells_bb=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 yosys -q -l "$out/yosys.log" \
   -p "read_slang --empty-blackboxes $cells_bb $(echo $sources) --top r1_adc_top" \
-  -p "synth_ecp5 -top r1_adc_top -json $out/r1_adc.json" \
+  -p "hierarchy -top r1_adc_top; script flow/ecp5_map.ys; write_json $out/r1_adc.json" \
   -p "tee -o $out/utilisation.txt stat"
 
 # Regions
