@@ -1103,3 +1103,125 @@ The other top-level cases, the planted faults and the Murphi model were
 not run. No anchored line of the fault table was touched. The single
 commits were not tested apart, only the final tree. The full design was
 not placed, so the slack of these groups in it is not known.
+
+# Per-module mapping out of context
+
+```
+flow/ooc_sram.sh
+python3 scripts/lut_depth.py build/sram/ooc/sram_ooc.json --top sram_ooc_top --clock clk_sram --min 4 --count 60
+```
+
+The script now maps the harness with `flow/ecp5_map.ys`, the step that
+`flow/synth.sh` runs for the whole design: `synth_ecp5 -nowidelut
+-noflatten`, then `flatten` and `opt_clean`. `read_slang` keeps the
+modules with inout ports apart (`sram_subsystem`, each `sram_bank` and
+`sram_pins`), so the harness top, the subsystem with the inlined peak-hold,
+snapshot, reader and port logic, and each bank are mapped by their own ABC
+runs, as in `wfd_top`. The after column is a run of commit 520ebf2 on seeds
+1 and 2 side by side, with the clocks at 213.3 MHz (sram) and 133.3 MHz
+(img). The before column is a run of the flat script on its parent 44a4b58,
+which repeats the figures recorded above for c5169ae to the tenth, because
+the SRAM sources are the same. Both netlists were also placed again with
+`--detailed-timing-report` and otherwise the same options, which gave the
+same frequencies, for the endpoint groups of `scripts/pnr_report.py`.
+
+## Result
+
+The bank's select stage is no longer the limit. Its deepest groups fall
+from seven LUT levels to five, and on both seeds they now meet 213.3 MHz
+before setup, where they were the worst groups before. sram is about level
+(one seed 3.6 MHz down, the other 1.1 MHz up) because the shared engines of
+the subsystem now lead, and it still misses its out-of-context target. img
+falls by 20.2 and 11.6 MHz and misses on both seeds (by 0.4 MHz on seed 2),
+on a path that ends in the harness's signature.
+
+The frequencies of both runs are given in the table below.
+
+| Seed | Clock | 44a4b58, flat (MHz) | 520ebf2, per module (MHz) | Target (MHz) | Result |
+|---|---|---|---|---|---|
+| 1 | clk_sram | 170.0 | 166.4 | 213.3 | missed |
+| 1 | clk_img | 138.8 | 118.6 | 133.3 | missed |
+| 2 | clk_sram | 160.4 | 161.5 | 213.3 | missed |
+| 2 | clk_img | 144.5 | 132.9 | 133.3 | missed |
+
+The depths of the select stage's groups on clk_sram are given in the
+following table, as `scripts/lut_depth.py` prints them (the deepest of the
+three banks). By bank, `decide_write` and `kind_write` are at five, five and
+four levels after the change and at five, four and four in the whole-design
+netlist of the same commit (`flow/synth.sh`, whose netlist is byte for byte
+the one of 44a4b58). The whole-design netlist of 3edd37f, synthesized again
+here, has them at four in every bank. `sram_bank.sv` has not changed since,
+so the mapping of the same module moves by a level from one netlist to the
+next.
+
+| Group | OOC, 44a4b58 | OOC, 520ebf2 | wfd_top, 520ebf2 |
+|---|---|---|---|
+| `kind_write`, `kind_rmw`, `kind_open`, `kind_close` | 7 | 5 | 5 |
+| `decide_write`, `decide_acc_pending`, `popped` | 7 | 5 | 5 |
+| `decide_snap`, `snap_taken` | 7 | 5 | 4 |
+| `decide_reserve` | 6 | 5 | 5 |
+| `decide_valid` | 6 | 4 | 4 |
+| `queue_valid` | 5 | 4 | 4 |
+
+The slack of the groups named in this record is given below, at the
+4.69 ns period of 213.3 MHz, seeds 1 and 2.
+
+| Group | 44a4b58 (ns) | 520ebf2 (ns) |
+|---|---|---|
+| `g_bank[*].u_bank.decide_write` | -1.19, -0.95 | 0.33, 0.20 |
+| `g_bank[*].u_bank.kind_write` | -0.26, -1.55 | 0.19, 0.23 |
+| `u_snapshot.u_banks.start_last` | -0.35, -0.64 | -1.32, -0.42 |
+| `u_snapshot.u_banks.entry_load` | -0.02, -0.89 | -1.06, -0.49 |
+| `u_snapshot.u_banks.drained` | -0.20, -0.32 | -0.92, -0.91 |
+| `u_peak.u_banks.read_word` (LSR) | -0.03, -0.28 | -0.87, -1.03 |
+| `g_port[*].u_port.peak_ready`, `snap_ready` | -0.09, -0.77 | -0.58, -1.50 |
+
+The harness takes 10,332 TRELLIS_COMB and 11,961 TRELLIS_FF on seed 1,
+against 10,247 and 11,778 before. Synthesis gives 8,224 LUT4 and 12,261
+flip-flops against 8,143 and 12,078. The difference was not broken down by
+module. Block RAM is unchanged at 22
+DP16KD.
+
+## Worst paths
+
+Seed 1 ends in the snapshot reads' first count, seed 2 in a snapshot port's
+ready flags, which take the port's arrival from the far side of the die and
+back:
+
+```
+clk-to-q  0.40  0.40  u_snapshot.u_banks.rotate
+logic ... 5 LUTs and a carry of start_last
+setup     0.00  6.01  u_snapshot.u_banks.start_last
+1.48 ns logic, 4.53 ns routing
+
+clk-to-q  0.40  0.40  g_port[1].u_port.ring_full
+logic     0.18  2.53  g_port[1].u_port.arrival_valid_LUT4_B_C_LUT4_Z   (1.95 ns wire)
+logic ... 3 LUTs of ring_full and peak_ready    (2.00 ns wire to the first)
+setup     0.00  6.19  g_port[1].u_port.peak_ready
+1.29 ns logic, 4.90 ns routing
+```
+
+These groups have the same depth in all three netlists (`start_last` and
+`drained` six, `entry_load`, `peak_ready` and `snap_ready` five), so the
+mapping did not change them. They lead now because the bank paths ahead of them have gone, and their slack
+moved with the placement, by up to a nanosecond.
+
+On img both seeds run from the frame output's row registers through the
+last-pixel compare, seven LUTs inside the subsystem, into the harness's
+300-input XOR, four more LUTs in the harness's own ABC run (seed 1, 8.43 ns,
+2.38 ns logic and 6.06 ns routing). The flat mapping had merged the two, and
+the signature group was at seven levels; it is now at eleven. In
+`wfd_top` `frame_last` feeds the envelope's input stage instead, so this
+path belongs to the harness. Registering the subsystem's outputs in the
+harness before the fold would take it out of the figure and was not tried.
+
+## Checks and what was not run
+
+The whole-design netlist of `flow/synth.sh` was compared before and after
+the change and is identical (sha256 of `wfd_top.json`). The logs of both
+routed seeds hold no hold violation. Only seeds 1 and 2 were run. The
+synthesis steps of the other out-of-context scripts were run by hand for
+`pass_control` (das), `path_delay_gen` and `r1_adc_top` and wrote their
+netlists, but those scripts were not run through place and route, apart
+from `flow/ooc_eth.sh` (`runs/ooc-eth.md`). No RTL changed, so no
+testbench, model or planted fault was run. The full design was not placed.
