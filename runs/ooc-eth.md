@@ -199,3 +199,39 @@ The worst eth paths left are position decodes of `udp_rx`, from the byte positio
 ### Not Run
 
 No full-size run was made with these changes, so the full-size slack of the groups above is not remeasured. Seeds other than 1 and 2 were not run. The planted faults of the host port unit test were not run. Two of its entries, `no_padding` and `gate_packets_typed_as_image`, do not find their text in the files of e831414 either.
+
+## Mapping as in the Full Flow
+
+`flow/ooc_eth.sh` now maps each block with `flow/ecp5_map.ys`, the step of `flow/synth.sh` (`synth_ecp5 -nowidelut -noflatten`, `flatten`, `opt_clean`). `read_slang` inlines every module of `eth_core` and `flash_port`, so each is still one ABC run, and the only change to their netlists is `-nowidelut`. In `wfd_top` the port is a module of its own, mapped without wide-LUT multiplexers, so the out-of-context `eth_core` is now mapped as the full netlist maps it. The flash port is part of the top module in `wfd_top` and is mapped there with the rest of the top.
+
+The runs were made with `flow/ooc_eth.sh` on seeds 1 and 2, side by side. The before run is the script as it was, on commit 44a4b58, and the after run is commit 520ebf2, both with yosys 0.69 and nextpnr-ecp5 0.11.1. The before figures of `eth_core` equal those recorded for cf47f71 above. The table below gives the Fmax of each clock against the 166 MHz target.
+
+| Run | Seed | clk_eth (MHz) | clk_rx (MHz) | clk_img (MHz) | flash_port (MHz) |
+|---|---|---|---|---|---|
+| before | 1 | 169.58 | 211.82 | 206.27 | 183.99 |
+| before | 2 | 169.32 | 212.18 | 210.00 | 170.21 |
+| after | 1 | 167.73 | 224.72 | 193.50 | 177.97 |
+| after | 2 | 165.95 | 228.52 | 196.77 | 180.12 |
+
+```
+Info: Max frequency for clock  'clk_rx': 228.52 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'clk_img': 196.77 MHz (PASS at 166.00 MHz)
+ERROR: Max frequency for clock 'clk_eth': 165.95 MHz (FAIL at 166.00 MHz)
+```
+
+clk_eth misses 166 MHz on seed 2 by 0.05 MHz, so the script now exits with an error. The worst path runs from the byte position of `udp_rx` through the all-ones test of the data byte and the addend into `udp_sum` (6.03 ns, 1.29 ns logic, 4.74 ns routing). It was at 0.34 ns of slack before, on seed 1. On seed 1 the worst groups are the response word of `reg_protocol` (0.06 ns) and the packet count enable of `image_tx` (0.10 ns).
+
+The synthesized cells are given below. The 313 PFUMX and 20 L6MUX21 of `eth_core` are gone, and its LUT4 count falls by 27.
+
+| Block | Run | LUT4 | PFUMX | L6MUX21 | CCU2C | FF | DP16KD |
+|---|---|---|---|---|---|---|---|
+| eth_core | before | 3,812 | 313 | 20 | 795 | 4,434 | 8 |
+| eth_core | after | 3,785 | 0 | 0 | 795 | 4,434 | 8 |
+| flash_port | before | 461 | 67 | 3 | 44 | 355 | 0 |
+| flash_port | after | 427 | 0 | 0 | 44 | 355 | 0 |
+
+By `scripts/lut_depth.py --clock clk_eth` the deepest group of `eth_core` was at 12 levels before, counting each wide-LUT mux as a level (`u_reg_protocol.malformed_q`), and is at six after (`response_wdata`, `u_image_tx.word`, `u_arp.next_byte` and others). The deepest clk_eth groups of the port in the whole-design netlist are at six as well.
+
+### Not Run
+
+Only seeds 1 and 2 were run, and no RTL changed. The 0.05 MHz miss on seed 2 was not worked on. The full design was not placed.
