@@ -72,7 +72,9 @@ CI come from `.ci/run` on a clean clone of commit 58d4faf, which passed
 every stage, the 16 top-level cases and the planted faults included, in
 72 minutes beside place-and-route runs. The commits after it change the
 floorplan, which CI does not use, the net clean after synthesis, whose
-netlist nextpnr packed and placed in run F, and documents. Targets are the specification's and have not been eased.
+netlist nextpnr packed and placed in run F, the mapping step that the
+out-of-context scripts now share with `flow/synth.sh`, which leaves the
+whole-design netlist byte for byte the same, and documents. Targets are the specification's and have not been eased.
 
 ### Met
 
@@ -114,7 +116,6 @@ netlist nextpnr packed and placed in run F, and documents. Targets are the speci
 | Crossing delays on the routed design | 138 bounded crossing groups within their bounds on every routed seed (nine of the eighth runs, seeds 1 and 3 of 3edd37f, seeds 2 and 3 of 995bdf4) | as above |
 | clk_eth on the full design | met on six of nine routed seeds, 130.2 to 137.3 MHz against 125 (seed 3 of 79b63b3, seed 2 of cde07d7, seeds 1 and 2 of 831de93, seed 4 of 53e2b49); 127.6 on seed 2 of 995bdf4 | `runs/pnr-eighth-enables.md`, `runs/pnr-ninth-registered-banks.md` |
 | clk_img on the full design | 102.6 MHz on seed 4 of cde07d7 and 104.5 MHz on seed 1 of 831de93 against 100 | `runs/pnr-eighth-enables.md` |
-| Ethernet port, out of context, 166 MHz | clk_eth 169.6 and 169.3 MHz on two seeds (158.2 and 161.5 before), img side 206.3 and 210.0 (133) | `runs/ooc-eth.md`, transmit header section, commit cf47f71 |
 | Pin plan | every pin and standard checked against the device database | `make pins` |
 | Planted faults | 3 of 3 caught after an unfaulted baseline passed (fault 2 follows its line, rewritten by the bank's select stage); 1 further row listed as equivalent | `make faults` |
 | Sensitivity and resolution (model only) | 1 mm hole 59.1 dB; −6 dB widths 0.58 mm lateral, 0.97 mm axial | `runs/model-fullsize.md` |
@@ -125,7 +126,8 @@ netlist nextpnr packed and placed in run F, and documents. Targets are the speci
 |---|---|---|
 | Every clock met on the committed seed and one other | no seed met every clock. Seed 3 of 3edd37f missed eth only (113.8 MHz; sram 164.2 and img 100.6 met); seed 1 of 3edd37f met img (104.7); seed 2 of 995bdf4 met eth (127.6) but not img (93.6) or sram (148.8); seed 3 of 995bdf4 missed img 90.5, sram 138.6, eth 123.0 (`runs/pnr-ninth-registered-banks.md`). Before: commit 831de93 seed 1, img 104.5 MHz and eth 137.3 met, sram 126.5 against 160; commit cde07d7 seed 4, img 102.6 met, sram 132.9, eth 119.8; commit cde07d7 seed 2, sram 151.8 (best), eth 134.0 met, img 90.9. Committed seed 3: img 96.3, 91.5 and 92.8 MHz, sram 139.0, 137.4 and 132.7 on 79b63b3, cde07d7 and 831de93; on 53e2b49 only seed 4 routed (img 94.9, sram 125.0, eth 130.2 met). Every ADC clock, eth_rxc, ref_clk and hold met on every routed seed | img: the frame reader, envelope and image FIFO ready chain across the die (with the img reset in it before 53e2b49), the snapshot copy FIFO's write enable and the register bank's address-class decode; sram: the snapshot write queue heads, the bank's frame and slot flags and the peak-hold stage go flag, with two thirds of each path in routing; `runs/pnr-eighth-enables.md` |
 | Every seed routes on every run | 2 of 4 seeds routed on 3edd37f and 2 of 4 on 995bdf4, the others stopped in router1; 9 of 16 seeds routed over the four eighth runs; the rest stopped or cut off with 28,532 to 259,697 arcs left | router1 slows to 10 to 15 minutes per 1,000 iterations on some placements and does not recover; router2 diverged on every placement tried; `runs/pnr-eighth-enables.md` |
-| SRAM controllers, out of context, 213 MHz | 170.1 and 164.4 MHz on 3edd37f, 170.0 and 160.4 on the peak and snapshot flags of c5169ae (177.5 and 183.4 on a23c26f; the figures move by as much between netlists) | both seeds end in the bank's select stage (`decide_write`, `kind_write`), which `flow/ooc_sram.sh` maps flat to seven LUT levels and the per-module mapping of `flow/synth.sh` to four; `runs/ooc-sram.md`, last three sections |
+| SRAM controllers, out of context, 213 MHz | 166.4 and 161.5 MHz on 520ebf2, mapped per module as `flow/synth.sh` maps (170.0 and 160.4 with the flat mapping on its parent 44a4b58); img 118.6 and 132.9 against 133.3 (138.8 and 144.5 flat) | the snapshot reads' first count (`start_last`) and the snapshot ports' ready flags, six and five LUT levels with three quarters of each path in routing; the bank's select stage is now five levels (seven flat) and meets 213.3 MHz on both seeds; img ends in the harness's signature fold; `runs/ooc-sram.md`, last section |
+| Ethernet port, out of context, 166 MHz | clk_eth 167.7 and 165.95 MHz on 520ebf2 with the shared mapping step, which drops the wide-LUT muxes (169.6 and 169.3 before on 44a4b58 and cf47f71); img side 193.5 and 196.8, rx 224.7 and 228.5 | seed 2 misses by 0.05 MHz on the UDP sum of `udp_rx`, 1.29 ns logic and 4.74 ns routing; `runs/ooc-eth.md`, last section |
 | Delay-and-sum with records, out of context, 133 MHz | 115.7 and 111.6 MHz on commit 79b63b3 (105.8 on e831414; 137.7 and 135.5 on an earlier netlist) | the snapshot read index into the record RAM address adders, 6.87 of 8.65 ns in routing, with the record RAMs free to spread out of context; `runs/ooc-das.md` section 7 |
 | Full-length runs at the stated rates | not run | |
 
@@ -146,12 +148,21 @@ netlist nextpnr packed and placed in run F, and documents. Targets are the speci
   seven of sixteen seeds there and on four of eight seeds of the ninth runs. The path-delay generator
   has not been made smaller, which the plan names as the next step while
   routing stays short of every seed.
-* `flow/synth.sh` maps each module by its own ABC run and then flattens
-  (`synth_ecp5 -noflatten`), and the out-of-context scripts still map their
-  unit flat, so their depths and frequencies are not those of the full
-  netlist (the bank's select stage is four LUT levels in one, seven in the
-  other). The flattened netlist carries yosys `$scopeinfo` cells, which
-  nextpnr ignores.
+* Synthesis maps each module that `read_slang` keeps apart, which are the
+  modules with inout ports (ADC capture, Ethernet port, SRAM subsystem,
+  banks and pins), by its own ABC run and then flattens. `flow/synth.sh`
+  and every out-of-context script share this step (`flow/ecp5_map.ys`)
+  since 520ebf2. Out of context the bank's select stage is now at five LUT
+  levels, against seven with the flat mapping before, and the whole-design
+  netlist has it at five in bank 0 and four in banks 1 and 2
+  (`runs/ooc-sram.md`, last section). The other units are inlined into
+  `wfd_top` and share its single ABC run, which relaxes every cone to the
+  deepest one of the top, so the out-of-context depths of the delay-and-sum,
+  pass control, envelope, gates, path-delay generator and flash port can
+  still be lower than in the full netlist. The out-of-context runs of
+  delay-and-sum, the path-delay generator and the ADC capture have not been
+  repeated with the shared step. The flattened netlist carries yosys
+  `$scopeinfo` cells, which nextpnr ignores.
 * The peak-hold and snapshot engines' registered last-read tests assume
   that two read grants never come in consecutive cycles. The port's peak
   ready drops after every take and the snapshot engine withholds a read in
@@ -213,10 +224,14 @@ netlist nextpnr packed and placed in run F, and documents. Targets are the speci
   vendor documentation and is not checked on hardware. The IDDRX2F reset
   now releases three adcN cycles after the edge clock restarts, which the
   frame search absorbs; no vendor rule for this order was found either.
-* SRAM out of context misses its 213 MHz aim (170.0 and 160.4 MHz on the
-  files of commit c5169ae, `runs/ooc-sram.md`), limited by the bank's
-  select stage as the flat out-of-context mapping gives it. From one netlist to the
-  next the figures move by about as much as the fixes move them. Nothing
+* SRAM out of context misses its 213 MHz aim (166.4 and 161.5 MHz on
+  commit 520ebf2, `runs/ooc-sram.md`). The bank's select stage meets it
+  there, and the limit is now the snapshot reads' first count and the
+  snapshot ports' ready flags. img misses its 133.3 MHz on both seeds
+  (118.6 and 132.9 MHz) on a path from the subsystem's last-pixel compare
+  into the harness's signature fold, which the flat mapping had merged into
+  fewer levels. From one netlist to the next the figures move by about as
+  much as the fixes move them. Nothing
   checks the added readout latency cycles, or that fold done and copy done
   wait for a write still held in a port queue, and no testbench looks at
   the unread bits of the row FIFOs, which now carry lane values.
