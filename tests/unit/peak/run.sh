@@ -35,7 +35,8 @@ for bench in peak snapshot; do
     "$rtl/sram/sram_cdc_pulse.sv" "$rtl/sram/sram_bank.sv" "$rtl/sram/sram_pins.sv" \
     "$rtl/sram/sram_frame_reader.sv" "$rtl/sram/sram_frame_output.sv" $peak $snapshot \
     "$rtl/eth/image_tx.sv" "$rtl/eth/ram_fifo.sv" \
-    "$root/tests/unit/sram/ecp5_cells.sv" "$root/tests/unit/sram/zbt_model.sv" "$here/tb_$bench.sv" \
+    "$root/tests/unit/sram/ecp5_cells.sv" "$root/tests/unit/sram/zbt_model.sv" \
+    "$root/tb/sram_spacing_check.sv" "$here/tb_$bench.sv" \
     > "$out/$bench.build.log" 2>&1 || { tail -30 "$out/$bench.build.log"; exit 1; }
 done
 

@@ -487,6 +487,9 @@ module tb_peak;
     check(packets_dropped == 0, "no readout packet dropped");
     check(!protocol_error, "no protocol error");
     check(amplitudes.size() == 0, "every amplitude used");
+    check(dut.u_peak.u_banks.u_grant_spacing.strobes > 0,
+          $sformatf("%0d readout grants checked for spacing",
+                    dut.u_peak.u_banks.u_grant_spacing.strobes));
     check(u_sram_a.errors + u_sram_b.errors + u_sram_c.errors == 0,
           $sformatf("SRAM bus checks, %0d errors", u_sram_a.errors + u_sram_b.errors + u_sram_c.errors));
     $display("packets %0d, bank accesses A %0d/%0d B %0d/%0d C %0d/%0d", packets_seen,

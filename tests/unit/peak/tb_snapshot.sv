@@ -696,6 +696,9 @@ module tb_snapshot;
     check(expected.size() == 0, $sformatf("%0d expected packets never came", expected.size()));
     check(packets_dropped == 0, "no readout packet dropped");
     check(!protocol_error, "no protocol error");
+    check(dut.u_snapshot.u_banks.u_grant_spacing.strobes > 0,
+          $sformatf("%0d block read grants checked for spacing",
+                    dut.u_snapshot.u_banks.u_grant_spacing.strobes));
     check(u_sram_a.errors + u_sram_b.errors + u_sram_c.errors == 0,
           $sformatf("SRAM bus checks, %0d errors", u_sram_a.errors + u_sram_b.errors + u_sram_c.errors));
     $display("packets %0d, bank accesses A %0d/%0d B %0d/%0d C %0d/%0d", packets_seen,

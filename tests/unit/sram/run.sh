@@ -20,7 +20,8 @@ verilator --binary --timing -j 2 -O2 \
   rtl/sram/sram_peak.sv rtl/sram/sram_peak_banks.sv rtl/sram/sram_peak_packets.sv rtl/sram/sram_peak_merge.sv \
   rtl/sram/sram_snapshot.sv rtl/sram/sram_snapshot_banks.sv rtl/sram/sram_snapshot_packets.sv \
   rtl/sram/sram_snapshot_port.sv rtl/sram/sram_copy_fifo.sv \
-  tests/unit/sram/ecp5_cells.sv tests/unit/sram/zbt_model.sv tests/unit/sram/tb_sram.sv \
+  tests/unit/sram/ecp5_cells.sv tests/unit/sram/zbt_model.sv tb/sram_spacing_check.sv \
+  tests/unit/sram/tb_sram.sv \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 verilator --binary --timing -j 2 -O2 \

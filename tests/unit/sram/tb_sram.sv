@@ -693,6 +693,8 @@ module tb_sram;
           $sformatf("%0d of %0d frames read, %0d dropped by the img reset", frames_read, frame_number,
                     frames_dropped));
     check(frames_dropped == 2, "the img reset drops the frame being read and the frame being imaged");
+    check(dut.u_reader.u_start_spacing.strobes > 0,
+          $sformatf("%0d frame starts checked for spacing", dut.u_reader.u_start_spacing.strobes));
 
     $display("frames %0d, passes drained %0d, bank drains checked %0d, frames checked %0d, pixels checked %0d",
              frame_number, drained_count, bank_drain_checks, frames_checked, pixels_checked);
