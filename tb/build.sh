@@ -39,10 +39,12 @@ if [ -n "$dut_params" ]; then
     defines=("+define+WFD_TOP_PARAMS=${dut_params}")
 fi
 
-# The reset watches and port probes name signals inside wfd_top, so they are
-# left out when another device list is given
+# The reset watches, port probes and spacing checks name signals inside
+# wfd_top, so they are left out when another device list is given
+checks=()
 if [ -z "${RTL_FILES:-}" ]; then
     defines+=("+define+WFD_PROBES")
+    checks=(tb/sram_spacing_check.sv)
 fi
 
 # ZERODLY is answered by --no-sched-zero-delay, because every delay in the
@@ -62,7 +64,7 @@ verilator --binary --timing --no-sched-zero-delay "${extra_flags[@]}" \
     "${list_option[@]}" \
     tb/models/adc_model.sv tb/models/zbt_sram.sv tb/models/board_delay.sv \
     tb/models/rgmii_phy.sv tb/models/spi_flash.sv tb/models/host.sv \
-    tb/tb_top.sv \
+    "${checks[@]}" tb/tb_top.sv \
     > "$out/build.log" 2>&1 || { cat "$out/build.log" >&2; exit 1; }
 
 grep -E '%Warning' "$out/build.log" >&2 || true

@@ -351,6 +351,10 @@ module tb_top;
           $sformatf("reconfig_n pulses, %0d seen, %0d expected", reload_fall.size(),
                     reloads_expected));
 `ifdef WFD_PROBES
+    $display("tb: spacing checked on %0d peak readout grants, %0d snapshot block grants and %0d frame starts",
+             dut.u_sram.u_peak.u_banks.u_grant_spacing.strobes,
+             dut.u_sram.u_snapshot.u_banks.u_grant_spacing.strobes,
+             dut.u_sram.u_reader.u_start_spacing.strobes);
     check(u_flash.violations == 0,
           $sformatf("flash protocol, %0d frames, %0d reads, %0d erases, %0d programs, %0d violations",
                     u_flash.frames, u_flash.reads, u_flash.erases, u_flash.programs,
