@@ -861,7 +861,18 @@ take a transfer (``wr_ready`` high, ``src_busy`` low) in the first cycle
 after its reset ends. Each run prints the number of releases seen and of
 ports not ready, and ``RELEASES`` makes them a check. Because a port cannot
 be reached from the pins in a chosen cycle, this is how the access in the
-first cycle after a reset is tested. The reset watches and the probes name
+first cycle after a reset is tested.
+
+The spacing checks of ``tb/sram_spacing_check.sv`` are bound into the
+peak-hold and snapshot engines and the frame reader. A check stops the run
+with a failure when a bank is granted reads in two consecutive sram cycles,
+because each engine loads its last-read flag from a count that settles a
+cycle after it steps. It does the same when the frame reader gets a start
+in the cycle after a start, which the word handshake in front of it cannot
+deliver and the reader's own error flag does not see. Each run prints the
+number of grants and starts checked. On the copies of section 6.9 the
+peak-hold check stopped ``peak_clock_loss`` and the snapshot check stopped
+``snap_imaging``. The reset watches, the probes and the spacing checks name
 signals inside ``wfd_top``, so a build with another device list
 (``RTL_FILES``) leaves them out.
 
@@ -1413,6 +1424,15 @@ meets a held read-modify-write during a pass hit the same fault. The
 decision register now takes the stream's address only for a granted stream
 access, and the run passes 2,414 checks (``tests/unit/peak/run.sh`` on
 commit aebf4eb).
+
+Both benches and the sram unit testbench are built with the spacing checks
+of section 6.2. Each fails unless the check of its own block has seen a
+grant or a start (the readout reads in ``tb_peak``, the block reads in
+``tb_snapshot`` and the frame starts in ``tb_sram``). Each check was seen to
+stop its bench with a failure on a copy of the RTL. The peak-hold check
+failed with the peak ready of ``sram_snapshot_port`` kept high after a take,
+the snapshot check with ``issue_offer`` no longer withheld after a grant,
+and the frame start check with every start repeated a cycle later.
 
 The snapshot read path of ``record_buffers`` is checked in the record bench
 of ``tests/unit/das``, which reads the first pairs of every record through

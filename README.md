@@ -152,12 +152,17 @@ netlist nextpnr packed and placed in run F, and documents. Targets are the speci
   netlist (the bank's select stage is four LUT levels in one, seven in the
   other). The flattened netlist carries yosys `$scopeinfo` cells, which
   nextpnr ignores.
-* The peak-hold and snapshot engines' registered last-read tests assume
-  that two read grants never come in consecutive cycles. The port's peak
-  ready drops after every take and the snapshot engine withholds a read in
-  the cycle after a grant, so it holds today, but no assertion checks it.
-  The frame reader no longer flags a second start that arrives in the
-  cycle right after a start.
+* The peak-hold and snapshot engines' registered last-read tests hold only
+  while a bank is never granted reads in two consecutive sram cycles. The
+  port's peak ready drops after every take and the snapshot engine
+  withholds a read in the cycle after a grant. The frame reader becomes
+  busy a cycle after its start, so it would not flag a second start in the
+  next cycle. Its starts come through a word handshake, which cannot
+  deliver two words in consecutive cycles, and a frame read started during
+  another is flagged on the img side. The testbench assertions of
+  `tb/sram_spacing_check.sv` check all three in the sram and peak unit
+  testbenches and in the top-level cases, but nothing proves them, and the
+  netlist smoke test runs without them.
 * Registers added for timing add latency. The register bank answers three
   img cycles later than its first form (its page flags, its decode and
   its read word each have a register stage), and a flash access or a flash or register-master
