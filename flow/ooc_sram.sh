@@ -17,6 +17,7 @@ sources="rtl/common/wfd_pkg.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv
   rtl/common/word_handshake.sv rtl/common/reset_sync.sv
   rtl/sram/sram_cells.sv rtl/sram/sram_pins.sv rtl/sram/sram_bank.sv
   rtl/sram/sram_fifo_control.sv rtl/sram/sram_row_fifo.sv rtl/sram/sram_sum_fifo.sv rtl/sram/sram_copy_fifo.sv
+  rtl/sram/sram_copy_lane.sv rtl/sram/sram_copy_writes.sv
   rtl/sram/sram_cdc_pulse.sv rtl/sram/sram_pixel_input.sv
   rtl/sram/sram_frame_reader.sv rtl/sram/sram_frame_output.sv
   rtl/sram/sram_peak.sv rtl/sram/sram_peak_banks.sv rtl/sram/sram_peak_packets.sv rtl/sram/sram_peak_merge.sv

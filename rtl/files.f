@@ -63,6 +63,8 @@ rtl/sram/sram_bank.sv
 rtl/sram/sram_cdc_pulse.sv
 rtl/sram/sram_cells.sv
 rtl/sram/sram_copy_fifo.sv
+rtl/sram/sram_copy_lane.sv
+rtl/sram/sram_copy_writes.sv
 rtl/sram/sram_fifo_control.sv
 rtl/sram/sram_frame_output.sv
 rtl/sram/sram_frame_reader.sv

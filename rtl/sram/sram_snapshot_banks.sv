@@ -40,8 +40,7 @@ module sram_snapshot_banks
   output logic                reader_error
 );
 
-  localparam int READ_CREDITS  = 8;
-  localparam int SETTLE_CYCLES = 8;
+  localparam int READ_CREDITS = 8;
 
   // (a + b) mod 3 of values below 3 as a table, which keeps it out of the
   // carry chains
@@ -61,218 +60,26 @@ module sram_snapshot_banks
     return rest;
   endfunction
 
-  // Slot word of channel 3g+c from that of channel 3g, 4·86 words a channel
-  function automatic logic [18:0] channel_offset(input logic [1:0] c);
-    case (c)
-      2'd1:    return 19'd344;
-      2'd2:    return 19'd688;
-      default: return 19'd0;
-    endcase
-  endfunction
-
   // -------------------------------------------------------------------------
-  // Copy entry, one word per bank
+  // Copy writes
   // -------------------------------------------------------------------------
-  typedef struct packed {
-    logic [18:0] offset;
-    logic [31:0] data;
-  } copy_word_t;
-
-  logic             entry_valid;
-  logic [120:0]     entry;
-  logic             spare_valid;
-  logic [120:0]     spare;
-  logic             entry_take;
-  logic             entry_end;
-  logic [2:0]       entry_owed;
-  logic [1:0]       entry_residue;
-  logic [18:0]      entry_base;
-  copy_word_t [2:0] arrival;
-  logic [2:0]       lane_room;
-  logic [2:0]       lane_load;
-  logic [2:0]       lane_room_next;
-
-  // The FIFO's entry is registered first, because the block RAM's output
-  // is slow and the write queues are spread out to their banks. Each lane
-  // takes its word from the register once it has room, and the register
-  // moves on when every word is taken, so a load depends on its own lane
-  // only. A spare register behind it lets the FIFO's hold be a flop.
-  // entry_owed marks the words that their lanes have yet to take.
-  assign lane_load     = entry_owed & lane_room;
-  assign copy_hold     = spare_valid;
-  assign entry_end     = entry_take && entry[120];
-  assign entry_residue = entry[116:115];
-  assign entry_base    = entry[114:96];
-
-  // Take and load, written a cycle ahead
-  logic [3:0] entry_load;
-  logic [3:0] spare_held;
-  logic       valid_next;
-  logic [2:0] owed_next;
-  logic [2:0] clear_next;
-
-  assign spare_valid = spare_held[3];
-
-  always_comb begin
-    valid_next = entry_load[3] ? (spare_valid || copy_valid) : entry_valid;
-    for (int b = 0; b < 3; b++) begin
-      logic fresh;
-      fresh         = spare_valid ? spare[117 + b] : (copy_valid && copy_data[117 + b]);
-      owed_next[b]  = entry_load[3] ? fresh : (entry_owed[b] && !lane_room[b]);
-      clear_next[b] = !owed_next[b] || lane_room_next[b];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    entry_take <= !rst && valid_next && &clear_next;
-    if (rst) begin
-      entry_valid <= 1'b0;
-      entry_owed  <= '0;
-    end else begin
-      entry_valid <= valid_next;
-      entry_owed  <= owed_next;
-    end
-  end
-
-  // The load and the spare's flag are kept as four register copies, one
-  // for the header and one for each bank's word, so that none of them
-  // drives more than about 70 loads. Each copy must switch exactly as
-  // !entry_valid || entry_take and spare_valid.
-  for (genvar g = 0; g < 4; g++) begin : g_entry
-    localparam int LOW  = 32 * g;
-    localparam int HIGH = (g == 3) ? 120 : 32 * g + 31;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      entry_load[g] <= rst || !valid_next || &clear_next;
-      if (rst || entry_load[g]) spare_held[g] <= 1'b0;
-      else if (copy_valid)      spare_held[g] <= 1'b1;
-    end
-
-    always_ff @(posedge clk) begin
-      if (entry_load[g])  entry[HIGH:LOW] <= spare_held[g] ? spare[HIGH:LOW] : copy_data[HIGH:LOW];
-      if (!spare_held[g]) spare[HIGH:LOW] <= copy_data[HIGH:LOW];
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 3; b++) begin
-      logic [1:0] channel;
-      copy_word_t word;
-      case (entry_residue)
-        2'd1:    channel = add3(2'(b), 2'd2);
-        2'd2:    channel = add3(2'(b), 2'd1);
-        default: channel = 2'(b);
-      endcase
-
-      // Whole elements only, because Icarus cannot assign a field of one
-      // picked by a variable
-      word.offset = entry_base + channel_offset(channel);
-      word.data   = entry[32*b +: 32];
-      arrival[b]  = word;
-    end
-  end
-
-  // -------------------------------------------------------------------------
-  // Lanes and write queues, three words per bank
-  // -------------------------------------------------------------------------
-  // The word's offset is added as it enters the bank's lane register, so
-  // the queue behind it moves registered words only and the port's ready,
-  // which comes from the bank's side of the die, reaches the queue flags
-  // through one LUT. A queue never gets a word without room for it, and a
-  // bank that waits holds up the others by four entries at most.
-  logic [2:0]       queue_waiting;
-  logic [2:0]       lane_valid;
   logic [2:0]       write_request;
-  copy_word_t [2:0] write_head;
+  logic [2:0][18:0] write_offset;
+  logic [2:0][31:0] write_data;
 
-  for (genvar b = 0; b < 3; b++) begin : g_queue
-    copy_word_t lane;
-    copy_word_t head;
-    copy_word_t next;
-    logic       full;
-    logic       waiting;
-    logic       pop;
-    logic       move;
-    logic       lane_next;
-    logic       full_unless_pop;
-
-    assign pop  = waiting && port_ready[b];
-    assign move = lane_valid[b] && !full;
-
-    // Lane
-    always_ff @(posedge clk) begin
-      if (lane_room[b]) lane <= arrival[b];
-      if (rst) begin
-        lane_valid[b] <= 1'b0;
-        lane_room[b]  <= 1'b1;
-      end else begin
-        lane_valid[b] <= lane_next;
-        lane_room[b]  <= lane_room_next[b];
-      end
-    end
-
-    // The room flag ignores a pop in the same cycle, which keeps the port's
-    // ready off the entry's take. With the port taking a word every cycle
-    // the lane then loads three words in four cycles, still well above the
-    // copy's 0.44 entries a cycle.
-    assign lane_next         = lane_load[b] || (lane_valid[b] && full);
-    assign full_unless_pop   = full || (waiting && lane_valid[b]);
-    assign lane_room_next[b] = rst || !lane_next || !full_unless_pop;
-
-    // Queue of two, its count held as the waiting and full flags
-    always_ff @(posedge clk) begin
-      if (!waiting || port_ready[b]) head <= full ? next : lane;
-      if (move) next <= lane;
-      if (rst) begin
-        full    <= 1'b0;
-        waiting <= 1'b0;
-      end else if (move && !pop) begin
-        full    <= waiting;
-        waiting <= 1'b1;
-      end else if (pop && !move) begin
-        full    <= 1'b0;
-        waiting <= full;
-      end
-    end
-
-    assign write_head[b]    = head;
-    assign queue_waiting[b] = waiting;
-    assign write_request[b] = waiting;
-  end
-
-  // -------------------------------------------------------------------------
-  // Copy done
-  // -------------------------------------------------------------------------
-  logic       end_taken;
-  logic       end_seen;
-  logic       drained;
-  logic [3:0] settle;
-
-  // A word leaves its lane for the queue and its queue for the port in one
-  // edge, so the flags registered together never miss a word between them.
-  // The END is seen a cycle after its take, once its own words show in the
-  // lane flags that drained was registered from.
-  always_ff @(posedge clk) begin
-    copy_done <= 1'b0;
-    drained   <= (queue_waiting == '0) && (lane_valid == '0) && &port_idle;
-    end_taken <= !rst && entry_end;
-    if (rst) begin
-      end_seen <= 1'b0;
-      settle   <= '0;
-    end else begin
-      if (end_taken) end_seen <= 1'b1;
-      if (end_seen && drained && settle == '0 && !copy_done) begin
-        settle <= 4'(SETTLE_CYCLES);
-      end else if (settle != '0) begin
-        settle <= settle - 1'b1;
-        if (settle == 4'd1) begin
-          copy_done <= 1'b1;
-          end_seen  <= 1'b0;
-        end
-      end
-    end
-  end
+  sram_copy_writes u_writes (
+    .clk           (clk),
+    .rst           (rst),
+    .copy_valid    (copy_valid),
+    .copy_hold     (copy_hold),
+    .copy_data     (copy_data),
+    .copy_done     (copy_done),
+    .port_ready    (port_ready),
+    .port_idle     (port_idle),
+    .write_request (write_request),
+    .write_offset  (write_offset),
+    .write_data    (write_data)
+  );
 
   // -------------------------------------------------------------------------
   // Block reads
@@ -337,9 +144,9 @@ module sram_snapshot_banks
       issue_offer[b]     = issue_request[b] && !issue_grant[b];
       port_valid[b]      = write_request[b] || issue_offer[b];
       port_write[b]      = write_request[b];
-      port_address[b]    = write_request[b] ? (SRAM_SNAP_BASE | 21'(write_head[b].offset))
+      port_address[b]    = write_request[b] ? (SRAM_SNAP_BASE | 21'(write_offset[b]))
                                             : issue_address[b];
-      port_write_data[b] = 36'(write_head[b].data);
+      port_write_data[b] = 36'(write_data[b]);
     end
     for (int v = 0; v < 3; v++) begin
       merge_valid[v] = port_data_valid[physical(2'(v), rotate)];

@@ -14,7 +14,8 @@ mkdir -p "$out"
 peak="$rtl/sram/sram_peak.sv $rtl/sram/sram_peak_banks.sv $rtl/sram/sram_peak_packets.sv
   $rtl/sram/sram_peak_merge.sv"
 snapshot="$rtl/sram/sram_snapshot.sv $rtl/sram/sram_snapshot_banks.sv $rtl/sram/sram_snapshot_packets.sv
-  $rtl/sram/sram_snapshot_port.sv $rtl/sram/sram_copy_fifo.sv"
+  $rtl/sram/sram_snapshot_port.sv $rtl/sram/sram_copy_fifo.sv $rtl/sram/sram_copy_lane.sv
+  $rtl/sram/sram_copy_writes.sv"
 
 # Lint, left out by planted.sh so that the simulation must catch each bug
 if [ "${PEAK_LINT:-1}" = 1 ]; then

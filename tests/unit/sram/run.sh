@@ -19,7 +19,8 @@ verilator --binary --timing -j 2 -O2 \
   rtl/sram/sram_frame_reader.sv rtl/sram/sram_frame_output.sv \
   rtl/sram/sram_peak.sv rtl/sram/sram_peak_banks.sv rtl/sram/sram_peak_packets.sv rtl/sram/sram_peak_merge.sv \
   rtl/sram/sram_snapshot.sv rtl/sram/sram_snapshot_banks.sv rtl/sram/sram_snapshot_packets.sv \
-  rtl/sram/sram_snapshot_port.sv rtl/sram/sram_copy_fifo.sv \
+  rtl/sram/sram_snapshot_port.sv rtl/sram/sram_copy_fifo.sv rtl/sram/sram_copy_lane.sv \
+  rtl/sram/sram_copy_writes.sv \
   tests/unit/sram/ecp5_cells.sv tests/unit/sram/zbt_model.sv tests/unit/sram/tb_sram.sv \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
