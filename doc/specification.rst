@@ -1391,17 +1391,45 @@ Bits      Width  Field
 120       1      END
 ========  =====  ==========================================================
 
-Each bank has a write queue of two words in registers and takes the word
-of its field unless the bank is masked. The FIFO's block RAM read stage and
-output register form a two-entry pipeline, which holds its entry while any
-write queue is full, so no word is lost and the hold comes from registers
-only. A bank that waits thus holds up the others by two entries at most.
-Copy words need no order among themselves. A bank writes one word per sram
-cycle, so the banks take up to 160 million entries/s against the 100
-million that the engine gives. After the frame's last record an END entry
-follows the copy words. Once it has left the FIFO, every write queue is
-empty and no copy word waits in a snapshot port's queue, the copy drained
-strobe crosses to img eight cycles later and the snapshot is held.
+The FIFO's output is registered as the current entry, with a spare
+register behind it, so the FIFO's hold comes from registers only and no
+entry is lost. Each bank has a lane of its own, made of an arrival register
+and a write queue of four words in registers, which the bank's snapshot
+port reads. The entry is taken whole, one word to every bank of its mask,
+when every lane has a free place. The free places of each lane are counted
+beside the entry. A word sent takes a place, and the lane gives the place
+back by a registered pulse when its port takes the word. The take thus
+depends on registers beside the entry only, and every signal between the
+entry and a lane runs from a register to a register through one LUT at
+most, so a lane can be placed at its bank, across the die from the entry.
+The registers of the hand-off are listed below.
+
+=================  ========  ==================================================
+Register           Per bank  Content
+=================  ========  ==================================================
+``entry``          no        entry being sent, loaded from the FIFO or the
+                             spare
+``spare``          no        FIFO output while the entry waits, sets the hold
+``free``           yes       free places of the lane, 0 to 4, as a
+                             thermometer code
+``returned``       yes       place given back by the lane, one cycle
+``arrival``        yes       word sent, moved on into the queue in the next
+                             cycle
+queue              yes       head read by the port and three places behind it
+``popped``         yes       the port took the head
+=================  ========  ==================================================
+
+Copy words need no order among themselves. A bank that waits stops the copy
+once four of its words are queued, so it holds up the others by four of its
+entries at most. A place given back can be taken again five sram cycles
+after it was last taken, so with ports that take a word every cycle the
+banks take four entries in five cycles, 128 million entries/s against the
+100 million that the engine gives.
+
+After the frame's last record an END entry follows the copy words. Once it
+has been taken, every place has been given back and no copy word waits in
+a snapshot port's queue, the copy drained strobe crosses to img eight
+cycles later and the snapshot is held.
 
 A held snapshot is read out block by block. Single block requests wait in a
 queue of 16 and go first, and a send-all request sweeps the block numbers in
