@@ -10,9 +10,20 @@ out=${1:-build/synth}
 mkdir -p "$out"
 cells_bb=$(yosys-config --datdir)/ecp5/cells_bb.v
 
+# Each unit that the top instantiates, and each SRAM bank and its pins, is
+# mapped on its own. Without --keep-hierarchy read_slang inlines every
+# module without inout ports into the top, whose one ABC run then took
+# pass control, the register bank and the geometry converter to ten LUT
+# levels. The smaller modules inside a unit are flattened into it first,
+# because cones cut at every module port come out deeper.
 yosys -q -l "$out/yosys.log" -p "
-  read_slang --empty-blackboxes $cells_bb -f rtl/files.f --top wfd_top;
+  read_slang --keep-hierarchy --empty-blackboxes $cells_bb -f rtl/files.f --top wfd_top;
   hierarchy -top wfd_top;
+  setattr -mod -set keep_hierarchy 1 *\$wfd_top.u_*;
+  setattr -mod -unset keep_hierarchy *\$wfd_top.u_*.*;
+  setattr -mod -set keep_hierarchy 1 sram_bank\$* sram_pins\$*;
+  flatten;
+  setattr -mod -unset keep_hierarchy *;
   script flow/ecp5_map.ys;
   write_json $out/wfd_top.json;
   tee -q -o $out/stat.txt stat"
