@@ -192,11 +192,23 @@ if "pinned" in parts:
     for index, (_, x) in enumerate(free[:2]):
         pinned_cells[f"u_eth_port.u_core.u_image_tx.u_fifo.storage.0.{index}"] = sites[("DP16KD", 22)][x]
 
+    # The register bank's two shadow RAMs take the free sites of row 22
+    # nearest column 52, above the imaging core. Left to the placer they
+    # went to row 46 in the middle of the left half, and the bank's logic
+    # and RAM inputs followed, 6% of the wire demand of the densest tile
+    # block there (scripts/wire_demand.py, seed 1 of 065854f).
+    SHADOW_COLUMN = 52
+    taken = set(pinned_cells.values())
+    free = sorted((abs(x - SHADOW_COLUMN), x) for x, bel in sites[("DP16KD", 22)].items()
+                  if bel not in taken)
+    for index, (_, x) in enumerate(free[:2]):
+        pinned_cells[f"u_reg_bank.shadow_ram.{index}.0"] = sites[("DP16KD", 22)][x]
+
     for cell_name, bel in pinned_cells.items():
         if cell_name not in ctx.cells:
             raise RuntimeError(f"floorplan: pinned cell {cell_name} not in the netlist")
         ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
-    print(f"floorplan: {len(pinned_cells)} record and image FIFO RAMs and multipliers pinned")
+    print(f"floorplan: {len(pinned_cells)} record, image FIFO and shadow RAMs and multipliers pinned")
 
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
