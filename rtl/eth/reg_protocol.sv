@@ -377,9 +377,12 @@ module reg_protocol
   logic [1:0]  read_lane;
   logic [7:0]  send_base;
 
+  logic        next_take;
+
   // The RAM is read ahead into next_word on register conditions alone, so
   // the transmit path reaches only response_word and never the RAM enable.
   assign response_re = sending && !next_valid && !fetching;
+  assign next_take   = (response_read && read_lane == 2'd3) || (!word_valid && next_valid);
 
   always_ff @(posedge clk) begin
     if (response_we) response_ram[response_waddr] <= response_wdata;
@@ -392,23 +395,18 @@ module reg_protocol
       fetching       <= 1'b0;
       response_raddr <= '0;
       next_word      <= '0;
-      next_valid     <= 1'b0;
       response_word  <= '0;
       word_valid     <= 1'b0;
       read_lane      <= '0;
     end else begin
       fetching <= response_re;
       if (response_re) response_raddr <= response_raddr + 1'b1;
-      if (fetching) begin
-        next_word  <= response_rdata;
-        next_valid <= 1'b1;
-      end
+      if (fetching) next_word <= response_rdata;
 
       // Four bytes leave per word, so next_word is refilled in time
-      if ((response_read && read_lane == 2'd3) || (!word_valid && next_valid)) begin
+      if (next_take) begin
         response_word <= next_word;
         word_valid    <= 1'b1;
-        next_valid    <= 1'b0;
       end
       if (response_read) read_lane <= read_lane + 1'b1;
 
@@ -417,12 +415,17 @@ module reg_protocol
         sending        <= 1'b1;
         fetching       <= 1'b0;
         response_raddr <= send_base;
-        next_valid     <= 1'b0;
         word_valid     <= 1'b0;
         read_lane      <= '0;
       end
     end
   end
+
+  // next_valid is written as one logic term, so that synthesis gives it no
+  // set or reset of its own. With a control set of its own the placer twice
+  // put this single flop across the die from the port.
+  always_ff @(posedge clk)
+    next_valid <= !rst && !response_grant && !next_take && (fetching || next_valid);
 
   assign response_byte = response_word[{~read_lane, 3'b000} +: 8];
 
