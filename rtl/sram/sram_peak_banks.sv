@@ -239,9 +239,10 @@ module sram_peak_banks
   logic       ports_idle;
   logic [3:0] settle;
 
-  // The idle flags are registered on their way from the banks' ports. That
-  // is safe because a bank takes its END at least three cycles after the
-  // last plain write ahead of it has entered its port.
+  // The idle flags are registered in the banks' ports and again here, so a
+  // write shows two cycles after it has entered its port. That is safe
+  // because a bank takes its END at least three cycles after the last plain
+  // write ahead of it has entered its port.
   always_ff @(posedge clk) begin
     fold_done  <= 1'b0;
     ports_idle <= &port_idle;
@@ -306,13 +307,19 @@ module sram_peak_banks
   // counters step in the cycle after it. The first values are formed from
   // the held pixel count in the cycle of the merge start, and the reads
   // begin a cycle later.
-  logic             read_begin;
+  logic [2:0]       read_begin;
   logic [2:0]       first_busy;
   logic [2:0]       first_last;
   logic [2:0][14:0] first_left;
 
+  // A copy of the start per bank, kept apart in synthesis, so that the
+  // reset and enable of each bank's counters come from a flop beside them
+  for (genvar b = 0; b < 3; b++) begin : g_begin
+    (* keep *)
+    always_ff @(posedge clk) read_begin[b] <= !rst && merge_start;
+  end
+
   always_ff @(posedge clk) begin
-    read_begin <= !rst && merge_start;
     for (int b = 0; b < 3; b++) begin
       first_busy[b] <= 15'(b) < merge_pixels;
       first_last[b] <= (merge_pixels[14:3] == '0) && (merge_pixels[2:0] <= 3'(b + 3));
@@ -330,7 +337,7 @@ module sram_peak_banks
         read_credits[b] <= 4'(READ_CREDITS);
       end else begin
         read_credits[b] <= read_credits[b] - 4'(read_grant[b]) + 4'(merge_credit[b]);
-        if (read_begin) begin
+        if (read_begin[b]) begin
           read_busy[b]    <= first_busy[b];
           read_request[b] <= first_busy[b] && (read_credits[b] != '0 || merge_credit[b]);
           read_left[b]    <= first_left[b];
@@ -356,7 +363,7 @@ module sram_peak_banks
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst)                readout_enable[b] <= 1'b0;
-      else if (read_begin)    readout_enable[b] <= first_busy[b];
+      else if (read_begin[b]) readout_enable[b] <= first_busy[b];
       else if (read_grant[b]) readout_enable[b] <= !read_last[b];
     end
   end

@@ -165,15 +165,21 @@ module sram_snapshot_port (
     end
   end
 
+  logic peak_idle_now;
+
+  // The peak-hold unit ANDs the flags of all three ports across the die,
+  // so its flag leaves the port from a register
+  always_ff @(posedge clk) peak_idle <= rst || peak_idle_now;
+
   always_comb begin
-    peak_idle    = !(head_valid && head.write && !head.snap) &&
-                   !(arrival_valid && arrival.write && !arrival.snap);
-    snap_idle    = !(head_valid && head.write &&  head.snap) &&
-                   !(arrival_valid && arrival.write &&  arrival.snap);
+    peak_idle_now = !(head_valid && head.write && !head.snap) &&
+                    !(arrival_valid && arrival.write && !arrival.snap);
+    snap_idle     = !(head_valid && head.write &&  head.snap) &&
+                    !(arrival_valid && arrival.write &&  arrival.snap);
     bank_readout = peak_readout || snap_readout || (head_valid && !head.write) ||
                    (arrival_valid && !arrival.write);
     for (int k = 0; k < 2; k++) begin
-      if (ring_full[k] && ring[k].write && !ring[k].snap) peak_idle = 1'b0;
+      if (ring_full[k] && ring[k].write && !ring[k].snap) peak_idle_now = 1'b0;
       if (ring_full[k] && ring[k].write &&  ring[k].snap) snap_idle = 1'b0;
       if (ring_full[k] && !ring[k].write) bank_readout = 1'b1;
     end
