@@ -394,17 +394,14 @@ module record_buffers
   assign record_length = active_record_length;
 
   // Snapshot words, channels 3g to 3g+2 of the pair read four cycles back.
-  // The snapshot index is registered here first, because it comes from the
-  // SRAM unit and fans out to every channel.
-  logic            snap_read_q;
-  logic [10:0]     snap_index_q;
-  logic [3:0][3:0] snap_group_delay;
+  // The snapshot index is registered first, once per half beside its
+  // records, because it comes from the SRAM unit and fans out to every
+  // channel on both sides of the die.
+  logic [1:0]       snap_read_q;
+  logic [1:0][10:0] snap_index_q;
+  logic [3:0][3:0]  snap_group_delay;
 
-  always_ff @(posedge clk_img) begin
-    snap_read_q      <= snap_read;
-    snap_index_q     <= snap_index;
-    snap_group_delay <= {snap_group_delay[2:0], snap_group};
-  end
+  always_ff @(posedge clk_img) snap_group_delay <= {snap_group_delay[2:0], snap_group};
 
   // Each half of the channels is gathered beside its own records and the two
   // halves are then ORed, the half that does not hold the group giving zero.
@@ -412,6 +409,18 @@ module record_buffers
   logic [1:0][2:0][31:0] snap_half;
 
   for (genvar half = 0; half < 2; half++) begin : g_snap_half
+    logic        read_copy;
+    logic [10:0] index_copy;
+
+    (* keep *)
+    always_ff @(posedge clk_img) begin
+      read_copy  <= snap_read;
+      index_copy <= snap_index;
+    end
+
+    assign snap_read_q[half]  = read_copy;
+    assign snap_index_q[half] = index_copy;
+
     for (genvar word = 0; word < 3; word++) begin : g_snap_word
       logic [15:0][31:0] choice;
       logic [31:0]       gathered;
@@ -437,11 +446,12 @@ module record_buffers
   for (genvar channel = 0; channel < NUM_CHANNELS; channel++) begin : g_channel
     localparam int ADC  = channel / LANES_PER_ADC;
     localparam int LANE = channel % LANES_PER_ADC;
+    localparam int HALF = channel / (NUM_CHANNELS / 2);
 
     logic [1:0][10:0] channel_index;
     logic [1:0][31:0] channel_pair;
 
-    assign channel_index[0]     = snap_read_q ? snap_index_q : read_index[0][channel];
+    assign channel_index[0]     = snap_read_q[HALF] ? snap_index_q[HALF] : read_index[0][channel];
     assign channel_index[1]     = read_index[1][channel];
     assign read_pair[0][channel] = channel_pair[0];
     assign read_pair[1][channel] = channel_pair[1];
