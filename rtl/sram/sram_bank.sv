@@ -242,13 +242,17 @@ module sram_bank #(
   end
 
   // The streams restart on a link reset while the pipeline tables run on,
-  // so accesses already selected still complete.
+  // so accesses already selected still complete. slot0_done is written as
+  // one logic term, without a set or reset of its own, because the placer
+  // put the flop with its own control set 40 tiles from its logic.
+  always_ff @(posedge clk)
+    slot0_done <= !stream_rst_q && !release_row && (unpack || slot0_done);
+
   always_ff @(posedge clk) begin
     if (stream_rst_q) begin
       row_present   <= 1'b0;
       spare_valid   <= 1'b0;
       row_ready     <= 1'b1;
-      slot0_done    <= 1'b0;
       queue_valid   <= '0;
       popped        <= 1'b0;
       stream_open   <= 1'b0;
@@ -260,9 +264,6 @@ module sram_bank #(
       spare_valid <= spare_next;
       row_ready   <= !spare_next && !(((row_present && !release_row) || spare_valid || row_accept) &&
                                       row_ready);
-
-      if (release_row)  slot0_done <= 1'b0;
-      else if (unpack)  slot0_done <= 1'b1;
 
       if (unpack && row_marker) begin
         if (slot0[34] != stream_open) stream_error <= 1'b1;
