@@ -600,6 +600,8 @@ module wfd_top
   logic [17:0]         envelope_data;
   logic                stream_valid, stream_ready;
   logic [17:0]         stream_data;
+  logic                gates_valid, gates_ready;
+  logic [17:0]         gates_data;
   logic                image_valid, image_ready, image_room;
   logic [17:0]         image_data;
 
@@ -678,9 +680,25 @@ module wfd_top
     .readout_ready        (readout_ready),
     .readout_data         (readout_data),
     .readout_last         (readout_last),
-    .image_valid          (image_valid),
-    .image_ready          (image_ready),
-    .image_data           (image_data)
+    .image_valid          (gates_valid),
+    .image_ready          (gates_ready),
+    .image_data           (gates_data)
+  );
+
+  // The image transmitter's ready comes from the img side of its FIFO in
+  // the Ethernet port, which is placed by its pins, so the gate unit gets
+  // a registered ready from this slice instead.
+  stream_slice #(
+    .WIDTH (18)
+  ) u_image_slice (
+    .clk       (clk_img),
+    .rst       (rst_img_copy[6]),
+    .in_valid  (gates_valid),
+    .in_ready  (gates_ready),
+    .in_data   (gates_data),
+    .out_valid (image_valid),
+    .out_ready (image_ready),
+    .out_data  (image_data)
   );
 
   // Grid size of the frame being read, for the packet headers
