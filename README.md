@@ -56,7 +56,7 @@ These run outside CI. Every result is rebuilt from committed files.
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | synthesis and nextpnr on seeds 1 to 4 side by side, crossing delays of every routed seed, placement picture and bitstream of the committed seed, summary with hold and the worst endpoint groups; `WFD_FLOORPLAN` names the floorplan parts to apply (`sram,halves,pinned` by default), `ROUTER` the router (router1 by default) and `PNR_HEATMAP=1` writes router2's congestion maps, which `scripts/congestion_summary.py` sums by unit |
+| `make pnr` | synthesis and nextpnr on seeds 1 to 4 side by side, crossing delays of every routed seed, placement picture and bitstream of the committed seed, summary with hold and the worst endpoint groups; `WFD_FLOORPLAN` names the floorplan parts to apply (`sram,halves,pinned` by default), `ROUTER` the router (router1 by default) and `PNR_HEATMAP=1` writes router2's congestion maps, which `scripts/congestion_summary.py` sums by unit; each seed's placed net bounding boxes (`nets.json`) feed the wire demand map of `scripts/wire_demand.py` |
 | `make sizes` | hierarchical synthesis and a table of logic cells, LUT RAM, flip-flops and blocks per unit |
 | `make model` | both Murphi models and their planted faults (needs the `rumur` package) |
 | `make model-fullsize` | the full-size model run, sensitivity and resolution |
@@ -68,13 +68,11 @@ These run outside CI. Every result is rebuilt from committed files.
 
 The figures below come from the runs named in each row, and each run
 record names the commit it ran on. The rows that name a `make` target of
-CI come from `.ci/run` on a clean clone of commit 58d4faf, which passed
-every stage, the 16 top-level cases and the planted faults included, in
-72 minutes beside place-and-route runs. The commits after it change the
-floorplan, which CI does not use, the net clean after synthesis, whose
-netlist nextpnr packed and placed in run F, the mapping step that the
-out-of-context scripts now share with `flow/synth.sh`, which leaves the
-whole-design netlist byte for byte the same, and documents. Targets are the specification's and have not been eased.
+CI come from `.ci/run` on a clean clone of commit e354714, the RTL, flow
+and floorplan of the last full-size run (K), which passed every stage, the
+16 top-level cases and the planted faults included, in 41 minutes beside
+place-and-route runs. The commits after it change documents only. Targets
+are the specification's and have not been eased.
 
 ### Met
 
@@ -110,12 +108,13 @@ whole-design netlist byte for byte the same, and documents. Targets are the spec
 | Pass control, out of context | 191.7 and 208.9 MHz against 133 MHz (154.3 and 142.1 before), per-slot frame flags over flops | `runs/ooc-das.md` section 7, commit cc0c272 |
 | Envelope, out of context | 170.6 and 172.6 MHz against 133 MHz | `runs/ooc-das.md` section 7, commit cc0c272 |
 | Path-delay generator, out of context | 149.9 and 147.5 MHz against 133 MHz with two column slots per lane | `runs/ooc-pdg.md` section 6 |
-| Routing of the full design | all four seeds routed (63 to 112 minutes of router1 each, on a shared machine) | `make pnr` on commit 042cc93, `runs/pnr-seventh-registered.md`; later runs route two or three of four, see Open |
-| clk_sram and clk_img on the committed seed | seed 3 of 3edd37f: clk_sram 164.2 MHz against 160 (first seed to meet it), clk_img 100.6 against 100 | `make pnr` on commit 3edd37f, `runs/pnr-ninth-registered-banks.md` |
-| Hold on the full design | no violation in nextpnr's post-route hold analysis on any routed seed (nine of the eighth runs, seeds 1 and 3 of 3edd37f, seeds 2 and 3 of 995bdf4) | `runs/pnr-eighth-enables.md`, `runs/pnr-ninth-registered-banks.md` |
-| Crossing delays on the routed design | 138 bounded crossing groups within their bounds on every routed seed (nine of the eighth runs, seeds 1 and 3 of 3edd37f, seeds 2 and 3 of 995bdf4) | as above |
-| clk_eth on the full design | met on six of nine routed seeds, 130.2 to 137.3 MHz against 125 (seed 3 of 79b63b3, seed 2 of cde07d7, seeds 1 and 2 of 831de93, seed 4 of 53e2b49); 127.6 on seed 2 of 995bdf4 | `runs/pnr-eighth-enables.md`, `runs/pnr-ninth-registered-banks.md` |
-| clk_img on the full design | 102.6 MHz on seed 4 of cde07d7 and 104.5 MHz on seed 1 of 831de93 against 100 | `runs/pnr-eighth-enables.md` |
+| Routing of the full design | all four seeds routed, 50 to 62 minutes of place and route each on a shared machine | `make pnr` on commit e354714 (run K), `runs/pnr-tenth-unit-mapping.md`; also on 042cc93 (`runs/pnr-seventh-registered.md`); runs in between routed none to three of four, see Open |
+| clk_img and clk_eth on the committed seed | seed 3 of e354714: clk_img 110.3 MHz against 100, clk_eth 125.3 against 125 (clk_sram 154.9 missed) | `make pnr` on commit e354714, `runs/pnr-tenth-unit-mapping.md` |
+| clk_sram on the full design | 177.5 MHz on seed 2 of e354714, 167.0 on seed 4 of f9651fb and 164.2 on seed 3 of 3edd37f, against 160 | `runs/pnr-tenth-unit-mapping.md`, `runs/pnr-ninth-registered-banks.md` |
+| Hold on the full design | no violation in nextpnr's post-route hold analysis on any routed seed (all four of e354714, 10 more of the tenth runs, 13 of the eighth and ninth) | `runs/pnr-tenth-unit-mapping.md`, `runs/pnr-eighth-enables.md`, `runs/pnr-ninth-registered-banks.md` |
+| Crossing delays on the routed design | 138 bounded crossing groups within their bounds on every routed seed (all four of e354714, seeds 1, 2 and 3 of 065854f, 1, 2 and 4 of 1a1ace4, 2 and 4 of f9651fb, and the routed seeds of the eighth and ninth runs) | as above |
+| clk_eth on the full design | met on all four seeds of e354714, 125.3 to 133.0 MHz against 125 | `make pnr` on commit e354714, `runs/pnr-tenth-unit-mapping.md` |
+| clk_img on the full design | 110.3 MHz on seed 3 of e354714, 104.0 on seed 2 of f9651fb, 101.5 and 101.8 on seeds 3 and 1 of 065854f, against 100 | `runs/pnr-tenth-unit-mapping.md` |
 | Pin plan | every pin and standard checked against the device database | `make pins` |
 | Planted faults | 3 of 3 caught after an unfaulted baseline passed (fault 2 follows its line, rewritten by the bank's select stage); 1 further row listed as equivalent | `make faults` |
 | Sensitivity and resolution (model only) | 1 mm hole 59.1 dB; −6 dB widths 0.58 mm lateral, 0.97 mm axial | `runs/model-fullsize.md` |
@@ -124,8 +123,8 @@ whole-design netlist byte for byte the same, and documents. Targets are the spec
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Every clock met on the committed seed and one other | no seed met every clock. Seed 3 of 3edd37f missed eth only (113.8 MHz; sram 164.2 and img 100.6 met); seed 1 of 3edd37f met img (104.7); seed 2 of 995bdf4 met eth (127.6) but not img (93.6) or sram (148.8); seed 3 of 995bdf4 missed img 90.5, sram 138.6, eth 123.0 (`runs/pnr-ninth-registered-banks.md`). Before: commit 831de93 seed 1, img 104.5 MHz and eth 137.3 met, sram 126.5 against 160; commit cde07d7 seed 4, img 102.6 met, sram 132.9, eth 119.8; commit cde07d7 seed 2, sram 151.8 (best), eth 134.0 met, img 90.9. Committed seed 3: img 96.3, 91.5 and 92.8 MHz, sram 139.0, 137.4 and 132.7 on 79b63b3, cde07d7 and 831de93; on 53e2b49 only seed 4 routed (img 94.9, sram 125.0, eth 130.2 met). Every ADC clock, eth_rxc, ref_clk and hold met on every routed seed | img: the frame reader, envelope and image FIFO ready chain across the die (with the img reset in it before 53e2b49), the snapshot copy FIFO's write enable and the register bank's address-class decode; sram: the snapshot write queue heads, the bank's frame and slot flags and the peak-hold stage go flag, with two thirds of each path in routing; `runs/pnr-eighth-enables.md` |
-| Every seed routes on every run | 2 of 4 seeds routed on 3edd37f and 2 of 4 on 995bdf4, the others stopped in router1; 9 of 16 seeds routed over the four eighth runs; the rest stopped or cut off with 28,532 to 259,697 arcs left | router1 slows to 10 to 15 minutes per 1,000 iterations on some placements and does not recover; router2 diverged on every placement tried; `runs/pnr-eighth-enables.md` |
+| Every clock met on the committed seed and one other | no seed met every clock. On e354714 (run K) the committed seed 3 met img (110.3 MHz), eth (125.3) and every other clock but sram (154.9); seed 2 met sram (177.5) and eth but not img (96.6); seed 1 missed sram by 0.01 ns (159.7) and img at 99.2; seed 4 met eth only (img 93.3, sram 157.9). Seed 4 of f9651fb met sram (167.0) but not img (96.3) or eth (123.4); seed 2 of f9651fb met img (104.0) but not sram (153.5) or eth (120.0) (`runs/pnr-tenth-unit-mapping.md`). Earlier best: seed 3 of 3edd37f, eth 113.8 only missed (`runs/pnr-ninth-registered-banks.md`). Every ADC clock, eth_rxc, ref_clk and hold met on every routed seed | sram: the banks' pass done gathered across the die (`done_seen`) and the snapshot lanes' offset adders; img: single flops with a reset of their own placed far from their reset logic (a delay lane's `running`, behind pass control's issue hold across the die) and the img reset copy into the records' done flag; two thirds or more of each path is routing; `runs/pnr-tenth-unit-mapping.md` section 3 |
+| Every seed routes on every run | all four routed on e354714 (run K); 3 of 4 on 065854f, 1a1ace4 and none to 2 of 4 on the other runs, the rest stopped in router1 with 30,609 to 244,211 arcs left | router1 slows to minutes per 1,000 iterations on some placements and does not recover; router2 diverged on every placement tried; a RUDY estimate of the placements does not separate stalled seeds from routed ones; `runs/pnr-tenth-unit-mapping.md` section 4 |
 | SRAM controllers, out of context, 213 MHz | 166.4 and 161.5 MHz on 520ebf2, mapped per module as `flow/synth.sh` maps (170.0 and 160.4 with the flat mapping on its parent 44a4b58); img 118.6 and 132.9 against 133.3 (138.8 and 144.5 flat) | the snapshot reads' first count (`start_last`) and the snapshot ports' ready flags, six and five LUT levels with three quarters of each path in routing; the bank's select stage is now five levels (seven flat) and meets 213.3 MHz on both seeds; img ends in the harness's signature fold; `runs/ooc-sram.md`, last section |
 | Ethernet port, out of context, 166 MHz | clk_eth 167.7 and 165.95 MHz on 520ebf2 with the shared mapping step, which drops the wide-LUT muxes (169.6 and 169.3 before on 44a4b58 and cf47f71); img side 193.5 and 196.8, rx 224.7 and 228.5 | seed 2 misses by 0.05 MHz on the UDP sum of `udp_rx`, 1.29 ns logic and 4.74 ns routing; `runs/ooc-eth.md`, last section |
 | Delay-and-sum with records, out of context, 133 MHz | 115.7 and 111.6 MHz on commit 79b63b3 (105.8 on e831414; 137.7 and 135.5 on an earlier netlist) | the snapshot read index into the record RAM address adders, 6.87 of 8.65 ns in routing, with the record RAMs free to spread out of context; `runs/ooc-das.md` section 7 |
@@ -133,36 +132,41 @@ whole-design netlist byte for byte the same, and documents. Targets are the spec
 
 ## Known Issues
 
-* Timing is not met on the full design. On seed 3 of 3edd37f
-  (`runs/pnr-ninth-registered-banks.md`) clk_sram met for the first time
-  (164.2 MHz) and clk_img met on the committed seed (100.6 MHz), but
-  clk_eth missed at 113.8 MHz: one of the image FIFO's RAMs was placed on
-  the far side of the die and its read enable took 4.18 ns of wire.
-  On 995bdf4, which binds that RAM next to the transmitter and adds the
-  peak and snapshot flag changes, eth met on seed 2 (127.6 MHz) but img
-  and sram fell on both routed seeds (img 90.5 and 93.6, sram 138.6 and
-  148.8), limited by the snapshot entry's load copies and take, the copy
-  FIFO's write enable and the register bank's target timer. Seed-to-seed
-  spread is 10 to 15%, larger than most single fixes. Over the four eighth runs (`runs/pnr-eighth-enables.md`)
-  img met on two seeds, eth on six and sram on none. Router1 stalled on
-  seven of sixteen seeds there and on four of eight seeds of the ninth runs. The path-delay generator
-  has not been made smaller, which the plan names as the next step while
-  routing stays short of every seed.
-* Synthesis maps each module that `read_slang` keeps apart, which are the
-  modules with inout ports (ADC capture, Ethernet port, SRAM subsystem,
-  banks and pins), by its own ABC run and then flattens. `flow/synth.sh`
-  and every out-of-context script share this step (`flow/ecp5_map.ys`)
-  since 520ebf2. Out of context the bank's select stage is now at five LUT
-  levels, against seven with the flat mapping before, and the whole-design
-  netlist has it at five in bank 0 and four in banks 1 and 2
-  (`runs/ooc-sram.md`, last section). The other units are inlined into
-  `wfd_top` and share its single ABC run, which relaxes every cone to the
-  deepest one of the top, so the out-of-context depths of the delay-and-sum,
-  pass control, envelope, gates, path-delay generator and flash port can
-  still be lower than in the full netlist. The out-of-context runs of
-  delay-and-sum, the path-delay generator and the ADC capture have not been
-  repeated with the shared step. The flattened netlist carries yosys
+* Timing is not met on the full design. On e354714 (run K,
+  `runs/pnr-tenth-unit-mapping.md`) every seed routed and met eth, hold
+  and every crossing bound. The committed seed 3 missed only clk_sram
+  (154.9 MHz, on the banks' pass done gathered across the die), and seed
+  2 met clk_sram (177.5 MHz) but missed clk_img (96.6 MHz, a delay lane's
+  `running` flop placed 40 tiles from its reset logic). No seed met every
+  clock, and the figures of one commit still move by 10 to 15% between
+  seeds. Router1 stalled on 8 of 16 seeds of runs G to J and none of run
+  K. A RUDY estimate (`scripts/wire_demand.py`) puts the densest blocks in
+  the imaging core, where the delay-and-sum lanes and the path-delay
+  generator's lanes give most of the demand, but it does not separate the
+  seeds that stall from those that route. The path-delay generator has not
+  been made smaller: the 1/8-sample quantum would take an estimated 2 to
+  4% off the densest blocks, less than the seed spread, and needs its own
+  specification, review and model figures.
+* `flow/synth.sh` reads the RTL with `read_slang --keep-hierarchy`, keeps
+  each unit of the top and each SRAM bank and its pins, flattens everything
+  inside a unit into it and maps each kept module by its own ABC run
+  (`flow/ecp5_map.ys`), then flattens. The out-of-context scripts share the
+  mapping step but read without `--keep-hierarchy`, so `read_slang` keeps
+  only the modules with inout ports there, and the depths of pass control,
+  the register bank, the path-delay generator, delay-and-sum, envelope and
+  gates out of context are those of one ABC run over the unit, not of the
+  full netlist. The out-of-context runs of delay-and-sum, the path-delay
+  generator and the ADC capture have not been repeated since
+  (`runs/pnr-tenth-unit-mapping.md` section 1). `--keep-hierarchy` is
+  marked experimental in yosys. The flattened netlist carries yosys
   `$scopeinfo` cells, which nextpnr ignores.
+* The static placer puts a single flop whose local reset or enable no
+  other flop shares far from its logic when the slices round that logic
+  are full: the register protocol's `next_valid` 50 to 60 tiles from the
+  port on seed 1 of 3edd37f and seeds 3 and 1 of 065854f, and bank 2's
+  `slot0_done` about 40 tiles from its logic on seeds 2 and 1 of 1a1ace4.
+  Both are now written as one logic term without a reset of their own. Other such flops remain, and no check finds them before
+  place and route.
 * The peak-hold and snapshot engines' registered last-read tests hold only
   while a bank is never granted reads in two consecutive sram cycles. The
   port's peak ready drops after every take and the snapshot engine
@@ -189,7 +193,11 @@ whole-design netlist byte for byte the same, and documents. Targets are the spec
   to 32 img cycles after `frame_read_start` (29 or 30 before). A snapshot
   port access, a peak readout read, the snapshot copy done and each merged
   readout word take one more clk_sram cycle, and the image stream passes
-  one more register between the envelope and the gate unit.
+  one more register between the envelope and the gate unit and one more
+  between the gate unit and the Ethernet port. The snapshot copy FIFO
+  registers each word before its block RAM write, the peak-hold unit sees
+  a port's idle flag a cycle later, and the snapshot copy done comes about
+  two clk_sram cycles later with the counted-place hand-off.
 * `make pnr` takes about 20 minutes of placement and 60 to 110 minutes of
   routing a seed, so a full run with four seeds side by side takes close to
   two hours on the 15-core machine, and a stalled seed runs to the 4-hour
@@ -209,9 +217,9 @@ whole-design netlist byte for byte the same, and documents. Targets are the spec
   `flow/synth.sh`. The trimmed netlist has carry cells with an injected
   carry, which the `CCU2C` model of `tb/ecp5_netlist` does not cover, so
   the netlist that nextpnr is given has not been simulated.
-* CI takes about an hour against the 20 minutes aimed at (62 minutes on
-  a clean clone of f6348f5 on a quiet machine, 72 minutes on 58d4faf beside
-  place-and-route runs). The 16 top-level cases run side by side at about
+* CI takes 36 to 41 minutes against the 20 minutes aimed at (clean
+  clones of 065854f and e354714 beside place-and-route runs; 62 and 72
+  minutes on earlier commits). The 16 top-level cases run side by side at about
   1 µs of device time per second, and the planted-fault stage builds and
   runs the top-level testbench again for each fault that it catches.
 * The envelope holds `frame_ready` low in any cycle in which its
