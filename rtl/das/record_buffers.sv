@@ -105,22 +105,21 @@ module record_buffers
   end
 
   // Settings and generations are cleared only at power-up, so imaging
-  // resumes with them after a reset of img.
+  // resumes with them after a reset of img. pending_valid is one logic
+  // term without a reset of its own, which the placer put far from its
+  // logic.
+  always_ff @(posedge clk_img)
+    pending_valid <= !rst_settings && !switch_settings && !commit_control.abort_strobe &&
+                     (commit_control.apply_strobe || pending_valid);
+
   always_ff @(posedge clk_img) begin
     if (rst_settings) begin
-      pending_valid        <= 1'b0;
       pending_generation   <= '0;
       active_generation    <= '0;
       active_start_delay   <= '0;
       active_record_length <= 12'd2048;
     end else begin
-      if (commit_control.apply_strobe) begin
-        pending_valid      <= 1'b1;
-        pending_generation <= commit_control.generation;
-      end
-      if (commit_control.abort_strobe) pending_valid <= 1'b0;
-
-      if (switch_settings) pending_valid <= 1'b0;
+      if (commit_control.apply_strobe) pending_generation <= commit_control.generation;
       if (switch_copy[0]) begin
         active_generation    <= pending_generation;
         active_start_delay   <= pending_start_delay;

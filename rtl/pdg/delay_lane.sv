@@ -123,11 +123,7 @@ module delay_lane
     // Every geometry has at least four groups per lane. The first visit
     // waits until two are stored and falls on slot 0, so that a pass
     // without holds keeps the order.
-    if (waiting && slot && slot_written[1] >= 6'd2) begin
-      waiting <= 1'b0;
-      running <= 1'b1;
-    end
-    if (final_pixel) running <= 1'b0;
+    if (waiting && slot && slot_written[1] >= 6'd2) waiting <= 1'b0;
 
     if (start) begin
       slot_ring   <= '0;
@@ -135,14 +131,16 @@ module delay_lane
       slot_loaded <= '0;
       slots_done  <= '0;
       waiting     <= groups != '0;
-      running     <= 1'b0;
     end
 
-    if (rst) begin
-      waiting <= 1'b0;
-      running <= 1'b0;
-    end
+    if (rst) waiting <= 1'b0;
   end
+
+  // running is written as one logic term, so that synthesis gives the flop
+  // no reset of its own, which the placer put far from its logic
+  always_ff @(posedge clk)
+    running <= !rst && !start && !final_pixel &&
+               (running || (waiting && slot && slot_written[1] >= 6'd2));
 
   // -------------------------------------------------------------------------
   // Setup engine
