@@ -68,10 +68,11 @@ These run outside CI. Every result is rebuilt from committed files.
 
 The figures below come from the runs named in each row, and each run
 record names the commit it ran on. The rows that name a `make` target of
-CI come from `.ci/run` on a clean clone of commit e354714, the RTL, flow
-and floorplan of the last full-size run (K), which passed every stage, the
-16 top-level cases and the planted faults included, in 41 minutes beside
-place-and-route runs. The commits after it change documents only. Targets
+CI come from `.ci/run` on a clean clone of the tree of commit 878c219,
+the RTL, flow and floorplan of the last full-size run (L), which passed
+every stage, the 16 top-level cases and the planted faults included, in
+35 minutes beside place-and-route runs. The commits after it change
+documents only. Targets
 are the specification's and have not been eased.
 
 ### Met
@@ -109,6 +110,7 @@ are the specification's and have not been eased.
 | Envelope, out of context | 170.6 and 172.6 MHz against 133 MHz | `runs/ooc-das.md` section 7, commit cc0c272 |
 | Path-delay generator, out of context | 149.9 and 147.5 MHz against 133 MHz with two column slots per lane | `runs/ooc-pdg.md` section 6 |
 | Routing of the full design | all four seeds routed, 50 to 62 minutes of place and route each on a shared machine | `make pnr` on commit e354714 (run K), `runs/pnr-tenth-unit-mapping.md`; also on 042cc93 (`runs/pnr-seventh-registered.md`); runs in between routed none to three of four, see Open |
+| Every clock on one full-size seed | seed 2 of 878c219: clk_img 106.7, clk_sram 161.8, clk_eth 128.9 MHz, every ADC clock, eth_rxc and ref_clk, hold met, 138 bounded crossing groups within bounds | `make pnr` on commit 878c219 (run L), `runs/pnr-tenth-unit-mapping.md` |
 | clk_img and clk_eth on the committed seed | seed 3 of e354714: clk_img 110.3 MHz against 100, clk_eth 125.3 against 125 (clk_sram 154.9 missed) | `make pnr` on commit e354714, `runs/pnr-tenth-unit-mapping.md` |
 | clk_sram on the full design | 177.5 MHz on seed 2 of e354714, 167.0 on seed 4 of f9651fb and 164.2 on seed 3 of 3edd37f, against 160 | `runs/pnr-tenth-unit-mapping.md`, `runs/pnr-ninth-registered-banks.md` |
 | Hold on the full design | no violation in nextpnr's post-route hold analysis on any routed seed (all four of e354714, 10 more of the tenth runs, 13 of the eighth and ninth) | `runs/pnr-tenth-unit-mapping.md`, `runs/pnr-eighth-enables.md`, `runs/pnr-ninth-registered-banks.md` |
@@ -123,7 +125,7 @@ are the specification's and have not been eased.
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Every clock met on the committed seed and one other | no seed met every clock. On e354714 (run K) the committed seed 3 met img (110.3 MHz), eth (125.3) and every other clock but sram (154.9); seed 2 met sram (177.5) and eth but not img (96.6); seed 1 missed sram by 0.01 ns (159.7) and img at 99.2; seed 4 met eth only (img 93.3, sram 157.9). Seed 4 of f9651fb met sram (167.0) but not img (96.3) or eth (123.4); seed 2 of f9651fb met img (104.0) but not sram (153.5) or eth (120.0) (`runs/pnr-tenth-unit-mapping.md`). Earlier best: seed 3 of 3edd37f, eth 113.8 only missed (`runs/pnr-ninth-registered-banks.md`). Every ADC clock, eth_rxc, ref_clk and hold met on every routed seed | sram: the banks' pass done gathered across the die (`done_seen`) and the snapshot lanes' offset adders; img: single flops with a reset of their own placed far from their reset logic (a delay lane's `running`, behind pass control's issue hold across the die) and the img reset copy into the records' done flag; two thirds or more of each path is routing; `runs/pnr-tenth-unit-mapping.md` section 3 |
+| Every clock met on the committed seed and one other | seed 2 of 878c219 (run L) met every clock, hold and every crossing bound (eth 128.9, img 106.7, sram 161.8 MHz), the first seed to do so; the committed seed 3 of 878c219 met img (101.8) and sram (162.3) and missed eth at 113.2. On e354714 (run K) seed 3 missed only sram (154.9) and seed 2 only img (96.6) (`runs/pnr-tenth-unit-mapping.md`). Every ADC clock, eth_rxc, ref_clk and hold met on every routed seed | eth on seed 3 of 878c219: the image transmitter's `gate_phase` enable from the column count compare, 7.16 of 8.83 ns in routing; run K's limits were the banks' pass done gathered across the die, single flops with their own reset placed far from their logic and the img reset copy into the records' done flag; `runs/pnr-tenth-unit-mapping.md` section 3 |
 | Every seed routes on every run | all four routed on e354714 (run K); 3 of 4 on 065854f, 1a1ace4 and none to 2 of 4 on the other runs, the rest stopped in router1 with 30,609 to 244,211 arcs left | router1 slows to minutes per 1,000 iterations on some placements and does not recover; router2 diverged on every placement tried; a RUDY estimate of the placements does not separate stalled seeds from routed ones; `runs/pnr-tenth-unit-mapping.md` section 4 |
 | SRAM controllers, out of context, 213 MHz | 166.4 and 161.5 MHz on 520ebf2, mapped per module as `flow/synth.sh` maps (170.0 and 160.4 with the flat mapping on its parent 44a4b58); img 118.6 and 132.9 against 133.3 (138.8 and 144.5 flat) | the snapshot reads' first count (`start_last`) and the snapshot ports' ready flags, six and five LUT levels with three quarters of each path in routing; the bank's select stage is now five levels (seven flat) and meets 213.3 MHz on both seeds; img ends in the harness's signature fold; `runs/ooc-sram.md`, last section |
 | Ethernet port, out of context, 166 MHz | clk_eth 167.7 and 165.95 MHz on 520ebf2 with the shared mapping step, which drops the wide-LUT muxes (169.6 and 169.3 before on 44a4b58 and cf47f71); img side 193.5 and 196.8, rx 224.7 and 228.5 | seed 2 misses by 0.05 MHz on the UDP sum of `udp_rx`, 1.29 ns logic and 4.74 ns routing; `runs/ooc-eth.md`, last section |
@@ -132,13 +134,14 @@ are the specification's and have not been eased.
 
 ## Known Issues
 
-* Timing is not met on the full design. On e354714 (run K,
-  `runs/pnr-tenth-unit-mapping.md`) every seed routed and met eth, hold
-  and every crossing bound. The committed seed 3 missed only clk_sram
-  (154.9 MHz, on the banks' pass done gathered across the die), and seed
-  2 met clk_sram (177.5 MHz) but missed clk_img (96.6 MHz, a delay lane's
-  `running` flop placed 40 tiles from its reset logic). No seed met every
-  clock, and the figures of one commit still move by 10 to 15% between
+* Timing is met on one seed but not on the committed seed. On 878c219
+  (run L, `runs/pnr-tenth-unit-mapping.md`) seed 2 met every clock, hold
+  and every crossing bound, and the committed seed 3 met img and sram but
+  missed clk_eth at 113.2 MHz on the image transmitter's `gate_phase`
+  enable. Seeds 1 and 4 of run L were still routing when the runs had to
+  end, so run L reports two seeds, not four. On e354714 (run K) all four
+  seeds routed and met eth, and the committed seed missed only clk_sram
+  (154.9 MHz). The figures of one commit move by 10 to 15% between
   seeds. Router1 stalled on 8 of 16 seeds of runs G to J and none of run
   K. A RUDY estimate (`scripts/wire_demand.py`) puts the densest blocks in
   the imaging core, where the delay-and-sum lanes and the path-delay

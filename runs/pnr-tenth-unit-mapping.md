@@ -20,6 +20,7 @@ router1 were stopped.
 | I | 1a1ace4 | H with the register bank's two shadow RAMs bound to row 22 |
 | J | f9651fb | I with `next_valid` of the register protocol and the peak idle flags over flops, one readout start copy per bank, and the snapshot read index registered once per half |
 | K | e354714 | J with `slot0_done` of the bank as one logic term and a register slice between the gate unit and the Ethernet port |
+| L | 878c219 | K with a delay lane's `running` and the records' `pending_valid` as one logic term each |
 
 ## 1 Synthesis
 
@@ -98,6 +99,28 @@ seed the arcs left and router1's time when it was stopped.
 Every seed of run K routed, in 3,421 (seed 3), 3,720 (seed 2), 3,477
 (seed 1) and 3,019 s (seed 4), the first run since the seventh in which
 all four did.
+
+Run L, seeds 3 and 2, in MHz (seeds 1 and 4 were still routing when the
+runs had to end):
+
+| Clock | Target | L s3 | L s2 |
+|---|---|---|---|
+| clk_img | 100.0 | **101.8** | **106.7** |
+| clk_sram | 160.0 | **162.3** | **161.8** |
+| clk_eth | 125.0 | 113.2 | **128.9** |
+| eth_rxc | 125.0 | 193.0 | 200.1 |
+| adc_clk[0] | 120.0 | 149.0 | 154.5 |
+| adc_clk[1] | 120.0 | 205.6 | 213.5 |
+| adc_clk[2] | 120.0 | 147.1 | 147.1 |
+| adc_clk[3] | 120.0 | 193.9 | 196.2 |
+| ref_clk | 40.0 | 69.3 | 74.2 |
+
+Seed 2 of run L is the first seed on which every clock meets its target
+(nextpnr exit 0), with hold met and all 138 bounded crossing groups within
+their bounds (`scripts/cdc_delays.py` run by hand on seeds 3 and 2, since
+`flow/pnr.sh` runs it only after every seed has ended). It placed and
+routed in 3,078 s, seed 3 in 2,819 s. Run L packs to 61,807 TRELLIS_COMB
+(74%) and 61,326 TRELLIS_FF (73%).
 
 ## 3 What the Reports Show
 
@@ -182,6 +205,23 @@ setup    0.29 10.35
 
 Placement picture: `runs/pnr-tenth-placement.png` (run K, seed 3).
 
+**Run L.** With `running` and `pending_valid` written without a reset of
+their own, the committed seed 3 met img (101.8 MHz) and sram (162.3 MHz)
+and missed eth at 113.2 MHz, and seed 2 met every clock. The eth limit
+of seed 3 is the image transmitter's `gate_phase` enable: the column
+count at (9,38), its compare carry chain at (5,2) and the flop at (32,37),
+7.16 of 8.83 ns in routing. The same group was -0.10 ns on seed 4 of
+f9651fb. The requirement of the committed seed and one other is therefore
+still one clock short on the committed seed.
+
+```
+seed 3, clk_eth
+clk-to-q 0.40  0.40 u_image_tx.columns[4]                     (9,38)
+routing  2.81  3.21 -> next_columns compare carry             (5,2)
+routing  2.89  8.83 gate_phase CE -> gate_phase               (32,37)
+1.67 ns logic, 7.16 ns routing
+```
+
 ## 4 Wire Demand
 
 `flow/dump_placement.py` now also writes each net's bounding box, and
@@ -214,8 +254,9 @@ specification, review and model figures. It was not made in these runs.
 ## 5 Checks and What Was Not Run
 
 `.ci/run` on a clean clone of 065854f (run H's RTL and flow) passed every
-stage in 36 minutes, and on a clean clone of e354714 (run K's RTL, flow
-and floorplan) in 41 minutes. The unit testbenches of each changed unit
+stage in 36 minutes, on a clean clone of e354714 (run K's RTL, flow and
+floorplan) in 41 minutes, and on a clean clone of the tree of 878c219
+(run L) in 35 minutes. The unit testbenches of each changed unit
 were run on every RTL change. The changes of runs J and K were placed and
 routed while their tests ran, and all of them passed. The Murphi models
 were not rerun, because no stage, bypass or stall of the bank's pipeline
