@@ -138,8 +138,9 @@ are the specification's and have not been eased.
   (run L, `runs/pnr-tenth-unit-mapping.md`) seed 2 met every clock, hold
   and every crossing bound, and the committed seed 3 met img and sram but
   missed clk_eth at 113.2 MHz on the image transmitter's `gate_phase`
-  enable. Seeds 1 and 4 of run L were still routing when the runs had to
-  end, so run L reports two seeds, not four. On e354714 (run K) all four
+  enable, and seed 4 met eth and sram but missed img at 95.2 MHz on the
+  records' tail enables. Seed 1 of run L was still routing when the runs
+  had to end, so run L reports three seeds, not four. On e354714 (run K) all four
   seeds routed and met eth, and the committed seed missed only clk_sram
   (154.9 MHz). The figures of one commit move by 10 to 15% between
   seeds. Router1 stalled on 8 of 16 seeds of runs G to J and none of run

@@ -95,31 +95,34 @@ seed the arcs left and router1's time when it was stopped.
 | I | 4,126 s | 3,525 s | stopped, 31,118 at 4,051 s | 5,018 s |
 | J | stopped, 168,304 at 1,113 s | 3,740 s | stopped, 233,220 at 1,587 s | 3,302 s |
 | K | 3,477 s | 3,720 s | 3,421 s | 3,019 s |
+| L | still routing at the end, 47,698 arcs left at 2,093 s | 3,078 s | 2,819 s | 3,534 s |
 
 Every seed of run K routed, in 3,421 (seed 3), 3,720 (seed 2), 3,477
 (seed 1) and 3,019 s (seed 4), the first run since the seventh in which
 all four did.
 
-Run L, seeds 3 and 2, in MHz (seeds 1 and 4 were still routing when the
-runs had to end):
+Run L, seeds 3, 2 and 4, in MHz (seed 1 was still routing when the runs
+had to end):
 
-| Clock | Target | L s3 | L s2 |
-|---|---|---|---|
-| clk_img | 100.0 | **101.8** | **106.7** |
-| clk_sram | 160.0 | **162.3** | **161.8** |
-| clk_eth | 125.0 | 113.2 | **128.9** |
-| eth_rxc | 125.0 | 193.0 | 200.1 |
-| adc_clk[0] | 120.0 | 149.0 | 154.5 |
-| adc_clk[1] | 120.0 | 205.6 | 213.5 |
-| adc_clk[2] | 120.0 | 147.1 | 147.1 |
-| adc_clk[3] | 120.0 | 193.9 | 196.2 |
-| ref_clk | 40.0 | 69.3 | 74.2 |
+| Clock | Target | L s3 | L s2 | L s4 |
+|---|---|---|---|---|
+| clk_img | 100.0 | **101.8** | **106.7** | 95.2 |
+| clk_sram | 160.0 | **162.3** | **161.8** | **164.3** |
+| clk_eth | 125.0 | 113.2 | **128.9** | **142.4** |
+| eth_rxc | 125.0 | 193.0 | 200.1 | 182.3 |
+| adc_clk[0] | 120.0 | 149.0 | 154.5 | 159.9 |
+| adc_clk[1] | 120.0 | 205.6 | 213.5 | 197.4 |
+| adc_clk[2] | 120.0 | 147.1 | 147.1 | 135.2 |
+| adc_clk[3] | 120.0 | 193.9 | 196.2 | 207.0 |
+| ref_clk | 40.0 | 69.3 | 74.2 | 75.9 |
 
 Seed 2 of run L is the first seed on which every clock meets its target
 (nextpnr exit 0), with hold met and all 138 bounded crossing groups within
-their bounds (`scripts/cdc_delays.py` run by hand on seeds 3 and 2, since
-`flow/pnr.sh` runs it only after every seed has ended). It placed and
-routed in 3,078 s, seed 3 in 2,819 s. Run L packs to 61,807 TRELLIS_COMB
+their bounds (`scripts/cdc_delays.py` run by hand on seeds 3, 2 and 4,
+since `flow/pnr.sh` runs it only after every seed has ended). It placed
+and routed in 3,078 s, seed 3 in 2,819 s and seed 4 in 3,534 s. Seed 4
+met eth and sram and missed img on the records' tail count and tag
+enables (-0.51 ns). Hold is met on all three. Run L packs to 61,807 TRELLIS_COMB
 (74%) and 61,326 TRELLIS_FF (73%).
 
 ## 3 What the Reports Show
