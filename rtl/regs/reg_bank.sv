@@ -126,13 +126,24 @@ module reg_bank
   always_ff @(posedge clk) begin
     request_q       <= rb_request && !rst;
     write_q         <= rb_write;
-    address_q       <= rb_address;
     write_data_q    <= rb_write_data;
     sram_in_reset_q <= sram_in_reset;
     adc_in_reset_q  <= adc_in_reset;
     peak_sending_q  <= peak_sending;
     snap_status_q   <= snap_status;
   end
+
+  // The address is held in three copies, each kept in synthesis, so that
+  // the class decode and the tap select share no decode term with the
+  // register decode beside the shadow RAMs. Shared terms were placed
+  // between the three and took 9 ns of routing. Without keep on every copy
+  // the unkept one is merged into a kept one.
+  logic [15:0] address_class;
+  logic [15:0] address_tap;
+
+  (* keep *) always_ff @(posedge clk) address_q     <= rb_address;
+  (* keep *) always_ff @(posedge clk) address_class <= rb_address;
+  (* keep *) always_ff @(posedge clk) address_tap   <= rb_address;
 
   localparam int TIMER_W = $clog2(TARGET_TIMEOUT + 1);
 
@@ -340,16 +351,20 @@ module reg_bank
   localparam int T_ADC_SPI      = 4;
   localparam int T_SNAP_CONTROL = 5;
 
-  logic [4:0]  tap_index;
+  logic [1:0]  tap_adc;
   logic        is_tap;
+  logic [4:0]  tap_word_index;
+  logic        tap_hit;
   // The entry status is formed in two steps: the address class and each
   // refusal condition are registered side by side with the decode, and
   // combined into entry_status from those flops
   logic        class_plain, class_peak, class_snap, class_writable;
   logic        peak_busy, snap_busy;
 
-  assign tap_index = address_q[4:0] + 5'd16;
-  assign is_tap    = address_q >= REG_ADC_TAPS && address_q < REG_ADC_TAPS + 16'(NUM_CHANNELS);
+  assign tap_adc   = 2'((address_class[4:0] + 5'd16) >> 3);
+  assign is_tap    = address_class >= REG_ADC_TAPS && address_class < REG_ADC_TAPS + 16'(NUM_CHANNELS);
+  assign tap_word_index = address_tap[4:0] + 5'd16;
+  assign tap_hit        = address_tap >= REG_ADC_TAPS && address_tap < REG_ADC_TAPS + 16'(NUM_CHANNELS);
 
   // Page flags and the low byte are registered a cycle ahead of the class
   // decode, which held eight LUT levels when it compared the whole address.
@@ -361,8 +376,8 @@ module reg_bank
   logic [7:0]           low_p;
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < NUM_PAGES; p++) page_p[p] <= address_q[15:8] == 8'(p);
-    low_p <= address_q[7:0];
+    for (int p = 0; p < NUM_PAGES; p++) page_p[p] <= address_class[15:8] == 8'(p);
+    low_p <= address_class[7:0];
   end
 
   function automatic logic at(input logic [NUM_PAGES-1:0] pages, input logic [7:0] low,
@@ -418,7 +433,7 @@ module reg_bank
     peak_busy_d      <= peak_busy;
     snap_busy_d      <= snap_busy;
     sram_reset_d     <= sram_in_reset_q;
-    tap_reset_d      <= adc_in_reset_q[tap_index[4:3]];
+    tap_reset_d      <= adc_in_reset_q[tap_adc];
   end
 
   always_comb begin
@@ -475,8 +490,8 @@ module reg_bank
 
     // Taps are picked within each ADC here and between ADCs at the decision
     for (int n = 0; n < NUM_ADCS; n++) begin
-      tap_select_d[n] <= is_tap && tap_index[4:3] == 2'(n);
-      tap_word_d[n]   <= adc_taps_q[8*n + 32'(tap_index[2:0])];
+      tap_select_d[n] <= tap_hit && tap_word_index[4:3] == 2'(n);
+      tap_word_d[n]   <= adc_taps_q[8*n + 32'(tap_word_index[2:0])];
     end
 
     target_d[T_CONTROL]      <= address_q == REG_CONTROL;

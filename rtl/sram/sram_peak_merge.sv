@@ -80,8 +80,12 @@ module sram_peak_merge #(
 
   // The words in block RAM that are not yet fetched are a thermometer
   // code. A fetch waits while the latch and the head are both full, even in
-  // the cycle of a pop, so it is one LUT over flops. That costs nothing,
-  // because the bank's next turn is at least six cycles after its pop.
+  // the cycle of a pop, so it is one LUT over flops. The latch moves into
+  // the head only while the head is empty, not in the cycle of a pop, so
+  // the output register's enable is one LUT over the queue's own two flags
+  // and never waits on the turn. Neither costs anything, because the
+  // bank's next turn is at least six cycles after its pop and the head is
+  // full again two cycles after it.
   for (genvar b = 0; b < 3; b++) begin : g_queue
     logic [35:0] write_word, read_word;
     logic [8:0]  write_row, read_row;
@@ -90,7 +94,7 @@ module sram_peak_merge #(
 
     assign turn     = advance && bank[b];
     assign pop[b]   = turn && head_full[b];
-    assign move[b]  = latch_full[b] && (!head_full[b] || turn);
+    assign move[b]  = latch_full[b] && !head_full[b];
     assign fetch[b] = stored[b][0] && !(latch_full[b] && head_full[b]);
 
     always_ff @(posedge clk) begin

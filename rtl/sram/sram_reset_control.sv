@@ -114,11 +114,18 @@ module sram_reset_control (
   sync_bit #(.RESET_VALUE(1'b1)) u_img_reset (
     .clk (clk_sram), .rst (1'b0), .d (rst_img), .q (img_reset_at_sram));
 
+  // The PLL reset comes from the clock and reset unit on the far side of
+  // the die, so the link logic takes it through a register of its own here.
+  // The link reset follows it a cycle later, and outlasts it by LINK_CYCLES.
+  logic pll_reset_local;
+
+  (* keep *) always_ff @(posedge clk_sram) pll_reset_local <= rst_sram_pll;
+
   always_ff @(posedge clk_sram) begin
-    if (rst_sram_pll || rst_sram || img_reset_at_sram) link_count <= 5'(LINK_CYCLES);
-    else if (link_count != '0)                         link_count <= link_count - 1'b1;
-    link_counting <= rst_sram_pll || rst_sram || img_reset_at_sram || (link_count[4:1] != '0);
-    link_rst_sram <= rst_sram_pll || rst_sram || img_reset_at_sram || link_counting;
+    if (pll_reset_local || rst_sram || img_reset_at_sram) link_count <= 5'(LINK_CYCLES);
+    else if (link_count != '0)                            link_count <= link_count - 1'b1;
+    link_counting <= pll_reset_local || rst_sram || img_reset_at_sram || (link_count[4:1] != '0);
+    link_rst_sram <= pll_reset_local || rst_sram || img_reset_at_sram || link_counting;
   end
 
   // Copies of the link reset for the peak-hold unit, the snapshot, each
@@ -130,7 +137,7 @@ module sram_reset_control (
   for (genvar k = 0; k < 6; k++) begin : g_link_copy
     (* keep *)
     always_ff @(posedge clk_sram)
-      link_rst_copies[k] <= rst_sram_pll || rst_sram || img_reset_at_sram || link_counting;
+      link_rst_copies[k] <= pll_reset_local || rst_sram || img_reset_at_sram || link_counting;
   end
 
   sync_bit #(.RESET_VALUE(1'b1)) u_link (
