@@ -204,11 +204,45 @@ if "pinned" in parts:
     for index, (_, x) in enumerate(free[:2]):
         pinned_cells[f"u_reg_bank.shadow_ram.{index}.0"] = sites[("DP16KD", 22)][x]
 
+    # Each ADC's alignment reset register takes a site four columns in from
+    # the middle of its lanes. Left free, ADC 2's went to the middle of the
+    # die on two seeds of 3939d1b and its fan-out into the alignment logic
+    # missed adc_clk by 0.9 ns.
+    def attribute(cell, key):
+        for name, value in cell.attrs:
+            if str(name) == key:
+                return str(value)
+        return None
+
+    flop_sites = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "TRELLIS_FF":
+            location = ctx.getBelLocation(bel)
+            flop_sites.setdefault((location.x, location.y), []).append((location.z, bel))
+
+    for adc in range(4):
+        lanes = [f"adc_fco[{adc}]$tr_io$IOL"] + [f"adc_data[{8 * adc + lane}]$tr_io$IOL" for lane in range(8)]
+        rows, columns = [], []
+        for lane in lanes:
+            if lane not in ctx.cells:
+                raise RuntimeError(f"floorplan: I/O logic cell {lane} not in the netlist")
+            match = re.match(r"X(\d+)/Y(\d+)/", attribute(ctx.cells[lane], "BEL") or "")
+            if not match:
+                raise RuntimeError(f"floorplan: I/O logic cell {lane} has no site")
+            columns.append(int(match.group(1)))
+            rows.append(int(match.group(2)))
+        column = 4 if max(columns) < 63 else 122
+        row = round(sum(rows) / len(rows))
+        if row in (10, 22, 34, 46, 58, 70, 82):
+            row += 1
+        pinned_cells[f"u_adc_capture.g_adc[{adc}].u_group.rst_align_TRELLIS_FF_Q"] = \
+            sorted(flop_sites[(column, row)])[0][1]
+
     for cell_name, bel in pinned_cells.items():
         if cell_name not in ctx.cells:
             raise RuntimeError(f"floorplan: pinned cell {cell_name} not in the netlist")
         ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
-    print(f"floorplan: {len(pinned_cells)} record, image FIFO and shadow RAMs and multipliers pinned")
+    print(f"floorplan: {len(pinned_cells)} record, image FIFO and shadow RAMs, multipliers and ADC alignment resets pinned")
 
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
