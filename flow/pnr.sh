@@ -55,7 +55,7 @@ fi
 # floorplan and the options.
 synth_stamp=$( (cat rtl/files.f; cat $(cat rtl/files.f); cat flow/synth.sh flow/ecp5_map.ys scripts/trim_carry.py; yosys -V) |
                sha256sum | cut -c1-16)
-stamp=$( (echo "$synth_stamp"; cat constraints/*.lpf flow/pnr.sh flow/floorplan.py flow/dump_placement.py;
+stamp=$( (echo "$synth_stamp"; cat constraints/*.lpf flow/pnr.sh flow/floorplan.py flow/dump_placement.py flow/io_delays.py;
           echo "$placer $router $WFD_FLOORPLAN ${timing[*]} ${tuning[*]} $heatmap"; nextpnr-ecp5 --version 2>&1) |
          sha256sum | cut -c1-16)
 synth=build/synth_cache/$synth_stamp
@@ -71,6 +71,8 @@ ln -sfn "../../synth_cache/$synth_stamp" "$out/synth"
 
 # Place and route, seeds side by side. A clock that misses its target
 # fails the run, so the placement is saved before routing for the picture.
+# The routed delays at the I/O and clock cells are saved after routing for
+# the interface budgets.
 pids=()
 for seed in $seeds; do
   dir=$out/seed$seed
@@ -82,11 +84,11 @@ for seed in $seeds; do
   fi
   ( start=$(date +%s)
     set +e
-    WFD_PLACEMENT_OUT=$dir/placement.json WFD_NETS_OUT=$dir/nets.json timeout "$time_limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    WFD_PLACEMENT_OUT=$dir/placement.json WFD_NETS_OUT=$dir/nets.json WFD_IO_DELAYS_OUT=$dir/io_delays.json timeout "$time_limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
       --json "$out/synth/wfd_top.json" \
       --lpf constraints/wfd_pins.lpf --lpf constraints/wfd_timing.lpf \
       --placer "$placer" --router "$router" --seed "$seed" --threads "$threads" \
-      "${floorplan[@]}" "${timing[@]}" "${tuning[@]}" "${congestion[@]}" --pre-route flow/dump_placement.py \
+      "${floorplan[@]}" "${timing[@]}" "${tuning[@]}" "${congestion[@]}" --pre-route flow/dump_placement.py --post-route flow/io_delays.py \
       --report "$dir/report.json" --detailed-timing-report --textcfg "$dir/wfd_top.config" \
       --log "$dir/nextpnr.log" > /dev/null 2>&1
     echo $? > "$dir/exit_code"
