@@ -83,6 +83,14 @@ module adc_align
   logic                        command_valid;
   align_command_t              command;
 
+  // Local reset
+  // The group's reset register is bound beside the pins, so the logic takes
+  // it through a register of its own. Commands are gated by the input
+  // reset, which this copy follows a cycle later, so none is lost at release.
+  logic rst_local;
+
+  (* keep *) always_ff @(posedge clk) rst_local <= rst;
+
   // Commands from img
   always_ff @(posedge clk) begin
     command_valid <= command_in_valid && !rst;
@@ -156,7 +164,7 @@ module adc_align
     result_send <= 1'b0;
     delay_move  <= '0;
 
-    if (rst) begin
+    if (rst_local) begin
       state          <= S_IDLE;
       timer          <= '0;
       tap            <= '0;
@@ -357,7 +365,7 @@ module adc_align
 
   // Word phase and assembly
   always_ff @(posedge clk) begin
-    if (rst)                                word_phase <= '0;
+    if (rst_local)                                word_phase <= '0;
     else if (state == S_SEARCH && |fco_match) word_phase <= 2'd2;
     else                                    word_phase <= (word_phase == 2'd2) ? 2'd0 : word_phase + 1'b1;
   end
@@ -367,7 +375,7 @@ module adc_align
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       word_valid      <= 1'b0;
       fco_fault       <= 1'b0;
       word_count      <= '0;
