@@ -82,7 +82,7 @@ for seed in $seeds; do
   fi
   ( start=$(date +%s)
     set +e
-    WFD_PLACEMENT_OUT=$dir/placement.json WFD_NETS_OUT=$dir/nets.json timeout "$time_limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    WFD_PLACEMENT_OUT=$dir/placement.json WFD_NETS_OUT=$dir/nets.json WFD_SITES_OUT=$dir/sites.json timeout "$time_limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
       --json "$out/synth/wfd_top.json" \
       --lpf constraints/wfd_pins.lpf --lpf constraints/wfd_timing.lpf \
       --placer "$placer" --router "$router" --seed "$seed" --threads "$threads" \
@@ -96,10 +96,14 @@ for seed in $seeds; do
 done
 for pid in "${pids[@]}"; do wait "$pid"; done
 
-# Placement picture and bitstream from the committed seed
+# Placement picture, region utilisation and bitstream from the committed seed
 if [ -f "$out/seed$committed_seed/placement.json" ]; then
   python3 scripts/placement_picture.py "$out/seed$committed_seed/placement.json" \
     "$out/placement_seed$committed_seed.png" > "$out/placement_seed$committed_seed.txt"
+fi
+if [ -f "$out/seed$committed_seed/placement.json" ] && [ "$WFD_FLOORPLAN" != none ]; then
+  python3 scripts/region_utilization.py "$out/seed$committed_seed/placement.json" \
+    "$out/seed$committed_seed/sites.json" > "$out/regions_seed$committed_seed.txt"
 fi
 if [ "$(cat "$out/seed$committed_seed/exit_code")" = 0 ]; then
   ecppack --compress "$out/seed$committed_seed/wfd_top.config" "$out/wfd_top.bit"

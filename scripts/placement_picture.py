@@ -5,10 +5,11 @@
 # ===========================================================================
 #
 # Reads the cell locations that flow/dump_placement.py saves before routing
-# ([name, x, y] per cell), or the JSON that nextpnr writes with --write, and
-# paints each tile in the colour of the unit that holds most of its cells. Tiles with no cell stay
-# dark. The picture is scaled up by a whole factor and written with zlib, so
-# no imaging package is needed.
+# ([name, x, y, type] per cell, or [name, x, y] from older runs), or the JSON
+# that nextpnr writes with --write, and paints each tile in the colour of the
+# unit that holds most of its cells. Tiles with no cell stay dark. The
+# picture is scaled up by a whole factor and written with zlib, so no
+# imaging package is needed.
 #
 #   placement_picture.py PLACEMENT_JSON OUT_PNG [--scale N]
 
@@ -68,7 +69,7 @@ def main():
 
     design = json.load(open(args.placement_json))
     if isinstance(design, list):
-        cells = [(name, x, y) for name, x, y in design]
+        cells = [(entry[0], entry[1], entry[2]) for entry in design]
     else:
         modules = design["modules"]
         top = modules["wfd_top"] if "wfd_top" in modules else next(iter(modules.values()))
