@@ -497,9 +497,15 @@ comparing. Both counts saturate at 65,535.
 
 A write of bit 1 sends the peak-hold image once, as ⌈COLUMNS/4⌉ packets of
 type 3 in column order. The envelope starts no frame from the request until
-the last packet has entered the transmit queue, which takes about 0.4 ms for
-the full grid at line rate, so the image packets of that frame are delayed,
-not dropped.
+the last packet has entered the transmit queue, so the image packets of that
+frame are delayed, not dropped. For the full grid this takes 0.69 ms, and
+the last packet leaves the link 22 µs later, 0.72 ms after the write. The
+held words are read only in the readout slot of each bank, one read in
+twelve sram cycles, so the 640 words of a packet take 16.0 µs of reads. A
+packet is gathered whole before it enters the transmit queue in 6.5 µs, and
+the reads stop once the merge and its FIFO are full, so a packet leaves every
+21.7 µs, about twice its 10.96 µs on the link (1,370 bytes with preamble,
+headers, FCS and gap).
 
 8 Collisions
 ============

@@ -2045,11 +2045,46 @@ completion and the buffer's reuse, and it ends within the firing period of
 snapshot frame is not imaged, so only the envelope read and the peak-hold
 fold of the previous frame (12.3 million/s) share the banks with the copy.
 
-Snapshot readout is paced by the link. After the image stream of about
-8.6 MB/s, about 111 MB/s of UDP payload is left, so 4 MiB in 1,024-byte blocks
-takes about 39 ms and reads about 27 million words/s. During a pass the
-readout slot gives 40 million cycles/s over three banks, 28 million at 70%,
-which is enough.
+Snapshot readout is paced by the readout engine, not by the link, because
+each block is read whole before it is sent and the next block is launched
+only after the last word of the current one. The steps of one block of 512
+samples are given below, as measured in the top-level testbench
+(verification section 6.10) beside the figure that each follows from.
+
+============================================  ==========  ===================
+Step                                          Measured    Derived
+============================================  ==========  ===================
+Hand-off from the last word of a block to     0.32 µs
+the first read word of the next
+Read of 256 pairs, 85 or 86 on one bank in    6.37 µs     86 × 12 × 6.25 ns
+the readout slot                                          = 6.45 µs
+Packet into the image stream, 522 words       5.23 µs     522 × 10 ns
+Block period of the readout engine            11.92 µs
+Packet buffer fill, 1,048 bytes               8.42 µs     1,048 × 8 ns
+Slot full to frame start                      0.13 µs
+Frame on the wire, 1,114 bytes with preamble              1,114 × 8 ns
+and gap                                                   = 8.91 µs
+============================================  ==========  ===================
+
+The read and the send of a block add, and the packet buffer and the link
+work on earlier blocks meanwhile, so the link carries a block in every
+11.92 µs and is idle for about 3 µs of them. The 4,096 blocks of a snapshot
+of 2,048-sample records take 4,096 × 11.92 µs = 48.8 ms, or 48.9 ms while a
+small grid is imaged. The readout reads 21.5 million words/s, all in the
+readout slots, which give 40 million cycles/s over three banks whether or
+not a pass is running. With the full grid at 200 frames/s, each frame's
+image and gate packets (46,248 bytes, 370 µs of the link every 5 ms) enter
+the stream ahead of the next readout packet, so the readout then takes
+about 53 ms.
+
+A readout paced by the link alone, 4,096 × 8.91 µs = 36.5 ms or about 39 ms
+beside the full-grid image stream, would need the read of a block to overlap
+the send of the one before. The engine would then run ahead of the link, and
+readout packets would fill the transmit FIFO ahead of a frame's image
+packets, against the rules of interface section 6 that a frame waits for at
+most one readout packet and that the imaging chain never waits on the link.
+The design has no pacing by the link that would prevent this, so the read and
+the send are kept in series.
 
 18 Interface Timing Budgets
 ===========================

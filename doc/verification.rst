@@ -1309,7 +1309,7 @@ Case                      Passed   Failed   Device time   Wall
 ========================  =======  =======  ============  ========
 
 In ``peak_clock_loss`` the power-up readout sends 32 packets of zeros
-flagged ``SRAM_RESET``, the first scan holds frame 0 alone although frame 1
+flagged ``SRAM_RESET`` in 0.72 ms while the ADCs train (section 6.10), the first scan holds frame 0 alone although frame 1
 (flags 0x0113) and frame 2 (0x0111) are flagged, and the second scan, with
 ``PEAK_FOLD_FLAGGED`` set, holds frame 2 with ADC 0 silent and counts it in
 ``PEAK_COUNTS`` (0x00010000). In ``snap_imaging`` each record of 112 samples
@@ -1370,8 +1370,9 @@ In ``snap_full`` every record of 2,048 samples is copied in 81.99 µs, none
 is cut, and the snapshot is held with 4,096 blocks at 11.24 ms. All 4,096
 blocks equal the model's records, and frames 2 to 10 are imaged exactly
 while they are read, with every trigger on its period and no packet dropped.
-The readout takes 48.9 ms, 11.9 µs per block, against the 39 ms that
-specification section 17 derives from the link's payload rate. Rerun on the
+The readout takes 48.9 ms, 11.9 µs per block, which section 6.10 explains
+(specification section 17 first gave 39 ms, from the link's payload rate
+alone). Rerun on the
 RTL of commit bccef29, with the three-channel copy and the SRAM port
 queues, every record is copied in 112.71 µs, none is cut, all 40 checks
 pass and the readout again takes 48.9 ms (101 minutes of wall time). The run
@@ -1478,3 +1479,71 @@ A full-length snapshot test is not run at unit level. It needs only
 cycles and 4,096 blocks of 1,024 bytes, about 40 ms of device time or about
 18 minutes at the bench's 37 µs per second. At top level ``snap_full`` is that
 test, with imaging going on (section 6.8).
+
+6.10 Readout Pacing
+-------------------
+
+The snapshot readout of ``snap_full`` took 48.9 ms against the 39 ms first
+derived in specification section 17, and the power-up peak-hold readout of
+``peak_clock_loss`` took 0.72 ms against the 0.4 ms first given in
+interface section 7. Both come from the readout engines, not from the link.
+Each engine reads a packet's words from the banks into its img-side buffer,
+then sends the packet into the image stream, and only then reads the next.
+The reads are made only in the readout slot, one cycle in twelve of each
+bank (``read_ok_idle`` in ``sram_bank`` keeps other snapshot-port reads
+back while the readout is enabled), even on banks with nothing else to do.
+The merge limit of one word in two sram cycles is never reached. The
+transmit path is faster than either engine, so the link waits.
+
+The steps were timed with the top-level testbench built from a scratch copy
+of commit eb49ac3 with printouts of the engine states, the image
+transmitter's packet buffer, the arbiter and the MAC added to ``tb_top``
+(not committed). The snapshot was timed on a case derived from
+``snap_imaging`` with ``RECORD_LEN`` 512 and ``FIRING_PERIOD`` 2,000, so
+that each block holds 512 samples, over the first 60 blocks of the send-all
+sweep (10 minutes of wall time, two threads). The peak hold was timed on
+``peak_clock_loss`` itself. The figures per packet are given below.
+
+=============================================  ==============  ===============
+Step                                           Snapshot block  Peak-hold
+                                                               packet
+=============================================  ==============  ===============
+Words read, packet words sent                  256, 522        640, 650
+Hand-off, last word sent to next word read     0.32 µs         0.01 µs
+Reads in the readout slot                      6.37 µs         15.17 µs
+Packet into the image stream                   5.23 µs         6.49 µs
+Engine period                                  11.92 µs        21.68 µs
+Packet buffer fill                             8.42 µs         10.46 µs
+Slot full to frame start                       0.13 µs         0.13 µs
+Frame on the wire, preamble to gap             8.91 µs         10.96 µs
+Link idle per packet                           3.0 µs          10.7 µs
+=============================================  ==============  ===============
+
+Bank 0 granted every readout read in its slot: 85 or 86 per snapshot block
+and 213 or 214 per peak-hold packet, and no snapshot-port read outside it.
+The peak-hold engine asks for the whole image at once, so about 33 words are
+read ahead into the merge queues and its FIFO while a packet is sent, which
+is why its hand-off is short. The mean period over the 60 blocks is
+11.925 µs, so 4,096 blocks take 48.8 ms, and ``snap_full`` gave 48.9 ms with
+its frames of 16 × 20 pixels in between. The 32 peak-hold packets were
+requested 28.5 µs after power-up, the last entered the transmit queue
+694.7 µs later and left the link at 744.8 µs, and the host counted 0.72 ms
+from its write to the last packet.
+
+The ADC training has no part in the peak-hold figure. Between the request
+and the last packet the MAC sent 33 frames, the 32 packets and the answer to
+the ``PEAK_CONTROL`` write. The case writes its settings and starts firing
+only after the readout, so no pass, fold or frame read used the banks, and
+the readout slot sets the read rate whether or not they do.
+
+Overlapping the read of the next packet with the send of the current one
+would bring the snapshot engine to about 6.7 µs a block, faster than the
+link. It is not done, because nothing paces the engines by the link: the
+readout packets would then fill the 2,048-word transmit FIFO, a frame's
+image packets would wait behind up to four of them, the envelope would stall
+on a full FIFO, and the blocks held in the FIFO, the packet buffer and the
+engine, up to about seven, could follow a release instead of the two that
+``snap_imaging`` allows. The peak-hold readout could not
+reach 0.4 ms even then, because 20,480 reads in the readout slots take
+0.51 ms. Both documents now give the measured figures with their
+arithmetic. The full-grid figure of about 53 ms is derived and was not run.
