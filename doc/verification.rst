@@ -1515,7 +1515,7 @@ Packet into the image stream                   5.23 µs         6.49 µs
 Engine period                                  11.92 µs        21.68 µs
 Packet buffer fill                             8.42 µs         10.46 µs
 Slot full to frame start                       0.13 µs         0.13 µs
-Frame on the wire, preamble to gap             8.91 µs         10.96 µs
+Frame on the wire with its gap (bytes × 8 ns)  8.91 µs         10.96 µs
 Link idle per packet                           3.0 µs          10.7 µs
 =============================================  ==============  ===============
 
