@@ -1272,7 +1272,7 @@ cases below were run one at a time with ``tb/run_case.sh`` on the testbench
 built by ``TB_THREADS=2 tb/build.sh`` from the worktree of these changes on
 top of commit 5787a2a, on a machine with a load average of about 8.
 
-========================  =======  =======  ===================================
+========================  =======  =======  ==========================================
 Case                      Passed   Failed   Wall
 ========================  =======  =======  ==========================================
 ``domain_resets``         68       0        530 s, ``RX_ERRORS`` 1 after the cut
@@ -1286,7 +1286,7 @@ Case                      Passed   Failed   Wall
 
 The other CI cases (``ci_points``, ``ci_commit``, ``latency_t0``) were not
 run on these changes.
-=======
+
 The peak-hold, snapshot and flash cases were first run with
 ``tb/run_case.sh``, one at a time, on the testbench built by
 ``TB_THREADS=2 tb/build.sh`` from the worktree on top of commit 5787a2a,
