@@ -151,6 +151,21 @@ module adc_align
   always_ff @(posedge clk)
     centre_rotate <= state == S_CENTRE_STEP && timer[1:0] == 2'(STEP_CYCLES - 2) && at_centre;
 
+  // The ring moves on the state alone, outside the reset, so that the
+  // reset is not in the enable of its 300 flops. A reset cycle that moves it
+  // costs nothing, because the first tap of a scan starts every lane afresh.
+  always_ff @(posedge clk) begin
+    if (state == S_RECORD) begin
+      run_length  <= {next_length, run_length[LANES-1:1]};
+      run_start   <= {next_start, run_start[LANES-1:1]};
+      best_length <= {longer ? next_length : best_length[0], best_length[LANES-1:1]};
+      best_start  <= {longer ? next_start : best_start[0], best_start[LANES-1:1]};
+    end else if (state == S_CENTRE) begin
+      best_length <= {best_length[0], best_length[LANES-1:1]};
+      best_start  <= {best_start[0], best_start[LANES-1:1]};
+    end
+  end
+
   // A checkerboard word framed one to three bits off spans a word edge,
   // where the pattern repeats a bit, so only the right offset reads 0xAAA or
   // 0x555.
@@ -224,10 +239,6 @@ module adc_align
 
         S_RECORD: begin
           lane_error  <= lane_error >> 1;
-          run_length  <= {next_length, run_length[LANES-1:1]};
-          run_start   <= {next_start, run_start[LANES-1:1]};
-          best_length <= {longer ? next_length : best_length[0], best_length[LANES-1:1]};
-          best_start  <= {longer ? next_start : best_start[0], best_start[LANES-1:1]};
           lane_count  <= lane_count + 1'b1;
           timer       <= '0;
           if (lane_count == 4'(LANES - 1)) begin
@@ -249,8 +260,6 @@ module adc_align
 
         // Return each lane to the middle of its widest eye
         S_CENTRE: begin
-          best_length <= {best_length[0], best_length[LANES-1:1]};
-          best_start  <= {best_start[0], best_start[LANES-1:1]};
           centre      <= {next_centre, centre[LANES-1:1]};
           if (best_length[0] < (TAP_W + 1)'(MIN_EYE_TAPS)) eyes_wide <= 1'b0;
           lane_count  <= lane_count + 1'b1;

@@ -232,8 +232,15 @@ module record_buffers
     return flags;
   endfunction
 
+  // The control block takes the img reset through a register of its own,
+  // because the reset copy comes from the clock unit across the die and its
+  // LSR terms here are two LUTs deep.
+  logic rst_control;
+
+  (* keep *) always_ff @(posedge clk_img) rst_control <= rst_img;
+
   assign idle            = (arming == '0) && (settle == '0) && !armed;
-  assign switch_settings = !rst_img && event_waiting && idle && pending_valid &&
+  assign switch_settings = !rst_control && event_waiting && idle && pending_valid &&
                            (waiting_event.generation == pending_generation);
 
   always_comb begin
@@ -279,7 +286,7 @@ module record_buffers
     record_open <= 1'b0;
     record_done <= 1'b0;
 
-    if (rst_img) begin
+    if (rst_control) begin
       event_waiting <= 1'b0;
       arming        <= '0;
       settle        <= '0;
