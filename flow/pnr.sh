@@ -107,6 +107,10 @@ if [ -f "$out/seed$committed_seed/placement.json" ] && [ "$WFD_FLOORPLAN" != non
   python3 scripts/region_utilization.py "$out/seed$committed_seed/placement.json" \
     "$out/seed$committed_seed/sites.json" > "$out/regions_seed$committed_seed.txt"
 fi
+if [ -f "$out/seed$committed_seed/io_delays.json" ]; then
+  python3 scripts/io_budget.py "$out/seed$committed_seed/io_delays.json" --run "seed $committed_seed" \
+    > "$out/io_budget_seed$committed_seed.md" || true
+fi
 if [ "$(cat "$out/seed$committed_seed/exit_code")" = 0 ]; then
   ecppack --compress "$out/seed$committed_seed/wfd_top.config" "$out/wfd_top.bit"
 fi
