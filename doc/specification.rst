@@ -2092,7 +2092,10 @@ the send are kept in series.
 Each external interface has a budget below. Figures that belong to a part
 outside the FPGA, or to the board, are marked assumed and must be checked
 against the chosen parts and layout. Figures for the FPGA's own I/O cells are
-also assumed until the routed I/O delays replace them.
+also assumed until the routed I/O delays replace them. Section 18.7 gives the
+routed figures that nextpnr reports. It reports the routing at the I/O and
+clock cells, but it models the global and edge clock trees without delay and
+gives no delay through an I/O cell, so those figures stay assumed.
 
 18.1 ADC data lanes
 -------------------
@@ -2209,9 +2212,13 @@ PHY setup and hold (assumed)                              −1.0
 Margin                                          0.2       0.5
 ==============================================  ========  ========
 
-The receive data delay is set from the routed insertion delay of
-``eth_rxc``, modulo 4 ns, with the capture edges swapped when the remainder
-passes half a period.
+The receive data delay would be set from the routed insertion delay of
+``eth_rxc`` after the data, modulo 4 ns, with the capture edges swapped after
+an odd number of 4 ns half-periods. The routed part of that insertion is
+0.20 ns (section 18.7), within the 0.4 ns that the budget allows, so the
+receive data are captured without an input delay. The global tree from the
+clock buffer to the I/O cells is not in the routed figure and must be
+measured on the board before the 0.2 ns margin is relied on.
 
 18.5 Management, SPI and flash
 ------------------------------
@@ -2274,6 +2281,34 @@ Margin                                             0.18
 The remaining pins (``interlock_n``, ``eth_intn``, ``status_led``,
 ``adc_pdn``, ``eth_rstn`` and ``reconfig_n``) are static or asynchronous and
 need no budget.
+
+18.7 Routed I/O figures
+-----------------------
+
+The figures below come from the routed designs of seeds 3, 1 and 4 of
+commit dfbdd69 (run O), which give the same figures.
+``scripts/io_budget.py`` reads them from the ``io_delays.json`` that
+``make pnr`` saves for every seed.
+
+=================================================  ================  ================
+Item                                               Routed (ns)       Budget row
+=================================================  ================  ================
+``eth_rxc`` pad to its clock buffer                0.25              18.4 insertion
+RGMII receive data pad to I/O logic                0.05              18.4 insertion
+``eth_rxc`` insertion after data, routed part      0.20              18.4 insertion
+SRAM clock, I/O logic to pad, each bank            0.10              18.3 output skew
+SRAM address, control and data outputs             0.10              18.3 output skew
+SRAM data inputs, pad to I/O logic                 0.05              18.3 input cell
+ADC DCO pad to ECLKSYNCB, each ADC                 0.25              18.1
+ECLKSYNCB to edge clock buffer, each ADC           0.10              18.1
+Edge clock buffer to the nine IDDRX2F, each ADC    0 (not modelled)  18.1
+=================================================  ================  ================
+
+The forwarded SRAM clock and every other SRAM output leave their I/O logic
+with the same routed delay, so the routing adds nothing to the ±0.3 ns skew
+between output pins. The register-to-pad and pad-to-register delays of the
+I/O cells, the DELAYG and DELAYF tap size and the clock tree delays stay as
+assumed in sections 18.1, 18.3 and 18.4.
 
 19 Resource Budget
 ==================

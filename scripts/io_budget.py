@@ -70,7 +70,7 @@ def main():
         ("eth_rxc pad to clock buffer", f"{clock:.3f}"),
         ("RGMII receive data pad to I/O logic", f"{low:.3f} to {high:.3f}"),
         ("eth_rxc insertion after data, routed part", f"{insertion:.3f}"),
-        ("Receive data delay that follows", f"{taps} taps ({taps * TAP_NS:.3f} ns), edges {'swapped' if swap else 'as wired'}"),
+        ("Receive data delay that centres the routed part", f"{taps} taps ({taps * TAP_NS:.3f} ns), edges {'swapped' if swap else 'as wired'}"),
     ]
 
     # SRAM: forwarded clock and the other outputs from I/O logic to pad

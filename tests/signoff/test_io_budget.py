@@ -51,7 +51,7 @@ def test_table(tmp_path):
     result = run(tmp_path, design())
     assert result.returncode == 0, result.stdout
     assert "| eth_rxc insertion after data, routed part | 0.200 |" in result.stdout
-    assert "| Receive data delay that follows | 8 taps (0.200 ns), edges as wired |" in result.stdout
+    assert "| Receive data delay that centres the routed part | 8 taps (0.200 ns), edges as wired |" in result.stdout
     assert "| SRAM B 2 other outputs, I/O logic to pad | 0.100 to 0.120 |" in result.stdout
     assert "| SRAM C 1 data inputs, pad to I/O logic | 0.050 to 0.050 |" in result.stdout
     assert "to 9 IDDRX2F | 0.250, 0.100, 0.000 to 0.000 |" in result.stdout
@@ -60,7 +60,7 @@ def test_table(tmp_path):
 def test_edges_swap_after_odd_half_periods(tmp_path):
     result = run(tmp_path, design(rxc_delay=4.55))
     assert result.returncode == 0, result.stdout
-    assert "| Receive data delay that follows | 20 taps (0.500 ns), edges swapped |" in result.stdout
+    assert "| Receive data delay that centres the routed part | 20 taps (0.500 ns), edges swapped |" in result.stdout
 
 
 def test_missing_net_fails(tmp_path):
