@@ -343,6 +343,20 @@ def write_flash(out, meta, sector):
     (out / "flash_user.hex").write_text("".join(f"{byte:02X}\n" for byte in sector))
 
 
+def write_rates(out, rates):
+    """Rate figures with their specification value, bounds and source."""
+    def text(value):
+        return "-" if value is None else str(value)
+
+    lines = []
+    for rate in rates:
+        if rate.get("low") is not None and rate.get("high") is not None and rate["low"] > rate["high"]:
+            raise SystemExit(f"rate {rate['figure']} has its bounds the wrong way round")
+        lines.append(f"{rate['figure']:<26} {text(rate.get('value')):>10} {text(rate.get('low')):>10} "
+                     f"{text(rate.get('high')):>10}  # {rate['source']}\n")
+    (out / "rates.txt").write_text("".join(lines))
+
+
 def generate(case_path, out_dir):
     case = json.loads(Path(case_path).read_text())
     frames, latency, seed = case["frames"], case.get("adc_latency", 16), case["seed"]
@@ -465,6 +479,8 @@ def generate(case_path, out_dir):
         (out / "frame_rules.txt").write_text("".join(
             f"{kind} {required:04X} {allowed:04X} {lossy}\n"
             for kind, required, allowed, lossy in rules))
+    if "rates" in case:
+        write_rates(out, case["rates"])
     if silent_results:
         (out / "expected_silent.hex").write_text("".join(
             f"{frame:04X}\n{mask:04X}\n"

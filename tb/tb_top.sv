@@ -278,6 +278,36 @@ module tb_top;
 `endif
 
   // -------------------------------------------------------------------------
+  // Rates, for a case that lists them in rates.txt
+  // -------------------------------------------------------------------------
+`ifdef WFD_PROBES
+  rate_monitor u_rates (
+    .pulse_trig         (pulse_trig),
+    .clk_img            (dut.clk_img),
+    .record_done        (dut.record_done),
+    .pass_start         (dut.pass_start),
+    .pass_element       (dut.pass_element),
+    .pass_open          (dut.pass_open),
+    .pass_region        (dut.pass_region),
+    .pass_first         (dut.pass_first),
+    .pass_close         (dut.pass_close),
+    .pass_drained       (dut.pass_drained),
+    .das_valid          (dut.das_valid),
+    .das_last           (dut.das_last),
+    .frame_closed       (dut.frame_closed),
+    .frame_closed_flags (dut.frame_closed_flags),
+    .flagged_frames     (dut.flagged_frames),
+    .pass_cut_count     (dut.pass_cut_count),
+    .clk_eth            (dut.clk_eth),
+    .image_dropped      (dut.u_eth_port.u_core.image_dropped),
+    .tx_dropped         (dut.u_eth_port.u_core.u_reg_protocol.tx_dropped),
+    .bank_clk           ({c_clk, b_clk, a_clk}),
+    .bank_cen           ({c_cen, b_cen, a_cen}),
+    .bank_addr          ({c_addr, b_addr, a_addr})
+  );
+`endif
+
+  // -------------------------------------------------------------------------
   // Configuration flash and reload
   // -------------------------------------------------------------------------
   // The flash clock leaves through USRMCLK, which has no port, so the model
@@ -359,6 +389,10 @@ module tb_top;
           $sformatf("flash protocol, %0d frames, %0d reads, %0d erases, %0d programs, %0d violations",
                     u_flash.frames, u_flash.reads, u_flash.erases, u_flash.programs,
                     u_flash.violations));
+    u_rates.report();
+`else
+    if (test_case != null && test_case.rate_name.size() > 0)
+      fail("rates.txt needs the probes inside wfd_top, which this build leaves out");
 `endif
     summary();
     if (failed > 0 || passed == 0) $fatal(1, "tb_top: test failed");

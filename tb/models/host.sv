@@ -596,6 +596,32 @@ module host #(
     if (upto > next_frame) next_frame = upto;
   endfunction
 
+  // Line bytes of a frame add the preamble and SFD, the FCS and the
+  // shortest inter-frame gap to the Ethernet header and payload
+  localparam int LINE_OVERHEAD = 8 + 4 + 12;
+
+  function automatic void note_stream(int frame, logic [7:0] kind, logic [15:0] flags, int length,
+                                      int frame_bytes);
+    if (!stream_last_ps.exists(frame)) begin
+      stream_image_packets[frame] = 0;
+      stream_gate_packets[frame]  = 0;
+      stream_image_bytes[frame]   = 0;
+      stream_gate_bytes[frame]    = 0;
+      stream_line_bytes[frame]    = 0;
+      stream_flagged[frame]       = 0;
+    end
+    if (kind == 8'd1) begin
+      stream_image_packets[frame]++;
+      stream_image_bytes[frame] += length;
+    end else begin
+      stream_gate_packets[frame]++;
+      stream_gate_bytes[frame] += length;
+    end
+    stream_line_bytes[frame] += frame_bytes + LINE_OVERHEAD;
+    stream_last_ps[frame] = $time;
+    if (flags != 0) stream_flagged[frame] = 1;
+  endfunction
+
   function automatic void stream_packet(input byte unsigned octets[$], input int at,
                                         input int length);
     logic [7:0]  kind;
@@ -618,6 +644,7 @@ module host #(
     index        = get16(octets, at + 18);
     packets      = get16(octets, at + 20);
 
+    if (kind == 8'd1 || kind == 8'd2) note_stream(int'(frame), kind, flags, length, octets.size());
     if (kind == 8'd2) begin
       gate_packets++;
       gate_packet(octets, at, length, frame, generation, flags, first_column, columns, rows, index,
@@ -830,6 +857,7 @@ module host #(
   int peak_received = 0;
   int peak_errors   = 0;
   int peak_strays   = 0;
+  longint peak_last_ps = 0;
 
   function automatic void peak_packet(input byte unsigned octets[$], input int at,
                                       input int length);
@@ -840,6 +868,7 @@ module host #(
                      get16(octets, at + 18)));
       return;
     end
+    peak_last_ps = $time;
     words = test_case.peak_words[peak_readout];
     first = test_case.peak_first[peak_readout] + peak_received * words;
     if (length != 2 * words) begin
@@ -861,6 +890,7 @@ module host #(
   // Requests the readout and waits for its packets, at most 2 ms apart
   task automatic peak_read(input string where);
     longint last = $time;
+    longint requested;
     int     seen = 0;
 
     if (peak_next >= test_case.peak_packets.size()) begin
@@ -871,6 +901,7 @@ module host #(
     peak_received = 0;
     peak_errors   = 0;
     write_checked(REG_PEAK_CONTROL, 32'h2);
+    requested = answer_time;
     while (peak_received < test_case.peak_packets[peak_readout] && $time - last < QUIET_PS) begin
       #(1_000_000);
       if (peak_received != seen) begin
@@ -878,6 +909,8 @@ module host #(
         last = $time;
       end
     end
+    if (peak_received == test_case.peak_packets[peak_readout])
+      peak_readout_ps.push_back(peak_last_ps - requested);
     check(peak_received == test_case.peak_packets[peak_readout] && peak_errors == 0,
           $sformatf("%s: readout %0d, %0d of %0d packets, %0d word mismatches", where,
                     peak_readout, peak_received, test_case.peak_packets[peak_readout],

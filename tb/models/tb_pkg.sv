@@ -129,6 +129,15 @@ package tb_pkg;
     longint      device_ip  = 32'hC0_A8_0A_02;
     logic [7:0]  flash_user[$];
 
+    // Rate figures with their specification value and bounds, when listed
+    string       rate_name[$];
+    string       rate_value[$];
+    string       rate_source[$];
+    real         rate_low[$];
+    real         rate_high[$];
+    bit          rate_has_low[$];
+    bit          rate_has_high[$];
+
     function automatic bit meta_int(string key, output int value, input int fallback = -1);
       longint parsed;
       if (!meta.exists(key)) begin
@@ -237,7 +246,7 @@ package tb_pkg;
         end
       endcase
 
-      if (!load_rules() || !load_readouts()) return 1'b0;
+      if (!load_rules() || !load_readouts() || !load_rates()) return 1'b0;
 
       $display("tb_pkg: case %s, %0d frames of %0d x %0d, window %0d+%0d, ADC latency %0d",
                dir, frames, columns, rows, window_start, window_len, adc_latency);
@@ -361,6 +370,60 @@ package tb_pkg;
       return 1'b1;
     endfunction
 
+    // Optional rates.txt: figure, specification value and the low and high
+    // bounds, '-' where there is none, and the source after a '#'
+    function automatic bit load_rates();
+      int    fd;
+      string line;
+
+      fd = $fopen({dir, "/rates.txt"}, "r");
+      if (fd == 0) return 1'b1;
+      while ($fgets(line, fd) > 0) begin
+        string words[$];
+        string source = "";
+        real   bound[2];
+        bit    has[2];
+        for (int i = 0; i < line.len(); i++)
+          if (line[i] == "#") begin
+            source = line.substr(i + 1, line.len() - 1);
+            while (source.len() > 0 && (source[0] == " "))
+              source = source.substr(1, source.len() - 1);
+            while (source.len() > 0 && (source[source.len() - 1] inside {"\n", "\r", " "}))
+              source = source.substr(0, source.len() - 2);
+            break;
+          end
+        split_words(line, words);
+        if (words.size() == 0) continue;
+        if (words.size() != 4) begin
+          fail({"case: bad line in rates.txt: ", line});
+          $fclose(fd);
+          return 1'b0;
+        end
+        for (int k = 0; k < 2; k++) begin
+          has[k]   = words[k + 2] != "-";
+          bound[k] = 0.0;
+          if (has[k] && $sscanf(words[k + 2], "%f", bound[k]) != 1) begin
+            fail({"case: bad bound in rates.txt: ", line});
+            $fclose(fd);
+            return 1'b0;
+          end
+        end
+        rate_name.push_back(words[0]);
+        rate_value.push_back(words[1]);
+        rate_source.push_back(source);
+        rate_low.push_back(bound[0]);
+        rate_high.push_back(bound[1]);
+        rate_has_low.push_back(has[0]);
+        rate_has_high.push_back(has[1]);
+      end
+      $fclose(fd);
+      if (rate_name.size() == 0) begin
+        fail("case: rates.txt lists no figure");
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
     // Converter input at analog time t samples after the trigger edge
     function automatic logic [11:0] sample(int frame, int firing, int channel, longint t);
       int index;
@@ -422,6 +485,19 @@ package tb_pkg;
   // Ports seen in the first cycle after their reset ends
   int release_checks   = 0;
   int release_failures = 0;
+
+  // Data packets of each frame as the host received them: image and gate
+  // packets, their UDP payload and line bytes, and the last arrival
+  int     stream_image_packets [int];
+  int     stream_gate_packets  [int];
+  longint stream_image_bytes   [int];
+  longint stream_gate_bytes    [int];
+  longint stream_line_bytes    [int];
+  longint stream_last_ps       [int];
+  int     stream_flagged       [int];
+
+  // Peak-hold readouts, from the request's answer to the last packet
+  longint peak_readout_ps[$];
 
   // Configuration flash frames and reconfig_n pulses seen by the testbench
   int     flash_frames      = 0;
