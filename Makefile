@@ -7,7 +7,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 BUILD  := build
 
-.PHONY: test lint model-test unit tb-ci tb-release synth pack pins cdc xcheck faults \
+.PHONY: test lint model-test unit tb-ci tb-release tb-full synth pack pins cdc xcheck faults \
         pnr ooc sizes model model-fullsize release clean
 
 # ---------------------------------------------------------------------------
@@ -44,12 +44,16 @@ cdc:
 	$(PYTHON) scripts/cdc_report.py --out $(BUILD)/cdc/report.md --crossings $(BUILD)/cdc/crossings.json
 
 # Top-level cases, one build and every case side by side with its own log.
-# Cases too long for CI run in tb-release.
-TB_CI_CASES      := ci_points ci_commit latency_t0 adc_slip slip_last_firing \
-                    adc_clock_loss eth_retry throttled_link peak_clock_loss \
-                    snap_imaging snap_start_delay flash_reload flash_golden \
-                    flash_record flash_partial flash_crc
-TB_RELEASE_CASES := domain_resets ref_stop snap_full
+# Cases too long for CI run in tb-release, and the full-length case in
+# tb-full. The files of the cases in TB_GENERATED_CASES are too large to
+# commit and are generated into the build folder by the target that runs
+# them.
+TB_CI_CASES        := ci_points ci_commit latency_t0 adc_slip slip_last_firing \
+                      adc_clock_loss eth_retry throttled_link peak_clock_loss \
+                      snap_imaging snap_start_delay flash_reload flash_golden \
+                      flash_record flash_partial flash_crc
+TB_RELEASE_CASES   := domain_resets ref_stop snap_full
+TB_GENERATED_CASES := snap_full full_length
 
 # Cases that fail on the RTL and are listed as misses in the verification
 # plan. Each still runs, its failure is reported as a known miss, and the
@@ -59,7 +63,9 @@ TB_KNOWN_MISSES  :=
 define run_tb_cases
 	status=0; pids=(); \
 	for name in $(1); do \
-	  TB_NOBUILD=1 TIMEOUT_US=$(2) tb/run_case.sh tests/cases/$$name \
+	  case_dir=tests/cases/$$name; \
+	  case " $(TB_GENERATED_CASES) " in *" $$name "*) case_dir=$(BUILD)/cases/$$name ;; esac; \
+	  TB_NOBUILD=1 TIMEOUT_US=$(2) tb/run_case.sh $$case_dir \
 	    > $(BUILD)/tb_$$name.log 2>&1 & pids+=($$!); \
 	done; \
 	index=0; \
@@ -118,11 +124,51 @@ model:
 model-fullsize:
 	$(PYTHON) model/fullsize_run.py
 
+define generate_cases
+	mkdir -p $(BUILD)/cases
+	for name in $(filter $(TB_GENERATED_CASES),$(1)); do \
+	  $(PYTHON) model/gen_case.py tests/cases/$$name.json $(BUILD)/cases/$$name \
+	    > $(BUILD)/cases/$$name.txt || exit 1; \
+	done
+endef
+
 tb-release:
+	$(call generate_cases,$(TB_RELEASE_CASES))
 	TB_THREADS=2 tb/build.sh
 	@$(call run_tb_cases,$(TB_RELEASE_CASES),80000)
 
-release: test model model-fullsize tb-release pnr
+# The full 128 x 160 grid at 200 frames/s, three frames and a peak-hold
+# readout, with the frame, pass, SRAM and link rates checked against their
+# bounds. It runs alone on its own build, for about 45 minutes on two
+# threads. TB_FULL_KNOWN_MISSES names the rate figures that miss their
+# bounds on the RTL. They are reported as a known miss, and the target fails
+# on any other failed check, on a missing summary and when a listed figure
+# passes, so that the list is kept true.
+TB_FULL_KNOWN_MISSES := pass_img_cycles pass_end_us
+
+tb-full:
+	$(call generate_cases,full_length)
+	TB_THREADS=2 tb/build.sh full
+	@log=$(BUILD)/tb_full_length.log; \
+	TB_NAME=full TB_NOBUILD=1 tb/run_case.sh $(BUILD)/cases/full_length > $$log 2>&1; \
+	status=$$?; \
+	grep -E "(PASS|FAIL) rate |rate .*no bound|^[0-9]+ passed" $$log; \
+	missed=$$(grep -oE "^\[[0-9]+\] FAIL rate [a-z_]+" $$log | awk '{print $$4}' | sort | xargs); \
+	other=$$(grep -E "^\[[0-9]+\] FAIL " $$log | grep -cvE "FAIL rate ($$(echo $(TB_FULL_KNOWN_MISSES) | tr ' ' '|')):"); \
+	listed=$$(echo $(TB_FULL_KNOWN_MISSES) | tr ' ' '\n' | sort | xargs); \
+	if ! grep -qE "^[0-9]+ passed, [0-9]+ failed$$" $$log; then \
+	  echo "tb full_length: FAIL, no summary in $$log"; exit 1; \
+	elif [ "$$other" -ne 0 ]; then \
+	  echo "tb full_length: FAIL, $$other checks failed besides the listed misses, $$log"; exit 1; \
+	elif [ "$$missed" != "$$listed" ]; then \
+	  echo "tb full_length: FAIL, missed figures '$$missed' differ from the listed '$$listed'"; exit 1; \
+	elif [ $$status -eq 0 ]; then \
+	  echo "tb full_length: pass"; \
+	else \
+	  echo "tb full_length: known miss, fails as listed ($$listed), $$log"; \
+	fi
+
+release: test model model-fullsize tb-release tb-full pnr
 	$(PYTHON) scripts/pnr_report.py $(BUILD)/pnr/latest 1 2 3 4 --require-met
 
 clean:

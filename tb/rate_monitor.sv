@@ -166,8 +166,10 @@ module rate_monitor (
   function automatic void note_pass(int n);
     pass_t  pass = passes[n];
     longint trigger = (n < trigger_ps.size()) ? trigger_ps[n] : -1;
+    string  kind = "";
+    if (pass.first) kind = " first";
     $display("[%0t] rates: pass %0d, firing %0d%s, %0d img cycles to its last pixel, drained %0.2f us after its trigger, bank accesses %0d %0d %0d",
-             $time, n, pass.element, pass.first ? " first" : "",
+             $time, n, pass.element, kind,
              pass.last_cycle - pass.start_cycle,
              (trigger < 0) ? -1.0 : real'(pass.drained_ps - trigger) / 1.0e6,
              pass.ended.region[0][pass.region] - pass.opened.region[0][pass.region],

@@ -16,4 +16,11 @@ fresh generation.
 python3 model/gen_case.py tests/cases/NAME.json tests/cases/NAME
 ```
 
+The cases named in `TB_GENERATED_CASES` of the Makefile (`snap_full` and
+`full_length`) hold tens of megabytes of ADC data, so only their
+definitions are committed. The make target that runs such a case
+(`make tb-release` or `make tb-full`) generates its folder into
+`build/cases/NAME` first, and the model tests check that two generations
+of it are identical.
+
 The file formats are given in the verification document, section 3.
