@@ -97,6 +97,10 @@ Field              Meaning
                    absent) and a bit of the record to invert (``flip_bit``)
 ``timeout_us``     simulated time limit in µs, copied to ``meta.txt``
 ``wall_s``         wall-clock limit in seconds, copied to ``meta.txt``
+``rates``          rate figures that the testbench measures, each as
+                   ``figure``, specification ``value``, ``low`` and ``high``
+                   bound (null where there is none) and ``source``, copied
+                   to ``rates.txt`` (section 6.10)
 =================  ===========================================================
 
 A case of zero frames fires nothing and needs none of the fields on the
@@ -182,6 +186,12 @@ committed file differs.
 ::
 
    python3 model/gen_case.py tests/cases/NAME.json tests/cases/NAME
+
+The cases listed in ``TB_GENERATED_CASES`` of the Makefile, ``snap_full``
+and ``full_length``, hold 19 and 25 MB of files. Only their definitions are
+committed, and the make target that runs them generates their files into
+``build/cases/NAME`` first. For these two the model test generates the case
+twice and fails unless every file of both generations is the same.
 
 3.1 meta.txt
 ------------
@@ -291,6 +301,10 @@ File                        Content
 ``flash_user.hex``          input, not output: the first page of the user
                             sector, one byte per line, written into the flash
                             model before the device reads it
+``rates.txt``               input, not output: per rate figure its name, the
+                            specification value, the low and the high bound
+                            (``-`` where there is none) and its source after
+                            a ``#``
 ==========================  ====================================================
 
 4 Cases
@@ -359,6 +373,12 @@ Case                        Frames  Record  Content
 ``snap_full``               11      2,048   the snapshot of frame 1 at the
                                             default firing period, all 4,096
                                             blocks read during frames 2 to 10
+``full_length``             3       2,048   the full 128 × 160 grid at the
+                                            default firing period, five holes
+                                            and a back wall inside the grid, a
+                                            curve rising over depth, four
+                                            gates, a peak-hold scan over every
+                                            frame and its readout in frame 3
 ``flash_reload``            0       none    ``REBOOT`` with the port idle, then
                                             during a user sector erase, with
                                             flash requests refused meanwhile
@@ -377,6 +397,14 @@ Case                        Frames  Record  Content
 The snapshot and peak-hold cases use the settings of ``adc_clock_loss``, and
 ``snap_full`` changes only the firing period (6,250), ``RECORD_LEN`` (2,048)
 and ``ENV_SHIFT`` (5, so that the longer records do not saturate the image).
+
+``full_length`` keeps the reset geometry, the full grid at 0.2 mm by
+0.1 mm from x0 = −12.7 mm and z0 = 2 mm, and sets START_DELAY to 16 so
+that the record starts at the trigger. Each frame has its own noise (seed
+41031), so the peak hold takes its maximum over three different images.
+``FRAMES`` is 0, so firing goes on past frame 2, and the readout is
+requested in firing 2 of frame 3, once the fold of frame 2 has begun. The
+largest amplitude is 36,363 at ``ENV_SHIFT`` 5.
 
 5 Sign-off Checks
 =================
@@ -947,7 +975,11 @@ threads (4 by default, 2 in ``make tb-ci`` and ``make tb-release``) and
 ``TB_BUILD_JOBS`` the compile jobs. The simulated time limit is
 ``TIMEOUT_US``, else the case's ``timeout_us``, else 20 ms, and the
 wall-clock limit is ``TB_WALL_S``, else the case's ``wall_s``, else
-5,400 s. ``make tb-ci`` sets 8 ms and ``make tb-release`` 80 ms. ``+adc_latency=N`` overrides the
+5,400 s. ``make tb-ci`` sets 8 ms and ``make tb-release`` 80 ms. ``make tb-full``
+generates ``full_length`` into ``build/cases``, builds the testbench with two
+threads into ``build/tb/full`` and runs the case alone, with the 25 ms and
+4 hour limits of the case and its log in ``build/tb_full_length.log``.
+``+adc_latency=N`` overrides the
 converter latency of a case and ``+dump=PREFIX`` writes every received
 image to ``PREFIX_frameN.hex``. ``tests/unit/tb/run.sh`` builds the model tests
 and the testbench on a behavioural stand-in for ``wfd_top``, and runs the
@@ -960,7 +992,8 @@ The top-level tests are listed below with the case that runs them. ``make
 tb-ci`` builds the testbench once with two threads and runs the CI cases side
 by side, each with its own log in ``build``, and fails when any case fails
 or cannot run. ``make tb-release`` runs the longer cases in the same way,
-and a release runs it. The status is that of the runs named in section 6.8.
+and ``make tb-full`` runs ``full_length`` alone. A release runs both. The
+status is that of the runs named in sections 6.8 and 6.10.
 
 ===========================  ======================  ================================  ==============================
 Test                         Case                    Checks                            Status
@@ -1035,6 +1068,10 @@ Peak-hold readout            ``peak_clock_loss``     type 3 packets equal the   
 Snapshot at full record      ``snap_full``           all 4 MiB against the records     passes, release (97 minutes)
 length (R7)                                          while imaging continues, copy
                                                      time per firing
+Rates at full length         ``full_length``         three full-grid frames and the    fails as listed, release: the
+                                                     held image against the model,     pass of firing 1 misses its
+                                                     frame, pass, SRAM and link rates  time and end (section 6.10)
+                                                     within the bounds of section 6.10
 Snapshot readout during      ``snap_imaging``        blocks against the records, no    passes, CI
 imaging (R4, R7)                                     image frame lost or flagged,
                                                      every trigger on its period,
@@ -1478,3 +1515,96 @@ A full-length snapshot test is not run at unit level. It needs only
 cycles and 4,096 blocks of 1,024 bytes, about 40 ms of device time or about
 18 minutes at the bench's 37 µs per second. At top level ``snap_full`` is that
 test, with imaging going on (section 6.8).
+
+6.10 Full-Length Rates
+----------------------
+
+``full_length`` is checked as every other case, image, gates, flags and
+the peak-hold readout word for word against the model. The rate monitor of
+``tb/rate_monitor.sv`` then measures the figures below from the device's
+own signals, and the host notes the payload, line bytes and arrival time
+of every image and gate packet. The monitor reaches into ``wfd_top``, so a
+build on another device list fails a case that lists rates.
+
+Every figure that the case lists in ``rates.txt`` must have been measured
+at least once, and each of its samples must lie within the listed bounds.
+A figure that was not measured fails, and a figure that is measured but
+not listed is only printed. The specification value, the bounds and the
+source section of each figure are given in ``tests/cases/full_length.json``.
+The figures and the signals they are taken from are listed below.
+
+===========================  ==================================================
+Figure                       Measured from
+===========================  ==================================================
+``firing_period_us``,        rising edges of ``pulse_trig``, and of bit 0 for
+``frame_period_us``          the frame
+``frames_delivered``,        arrival of the last image or gate packet of each
+``delivery_interval_us``,    complete frame at the host, against the frame's
+``frame_rate_per_s``,        first trigger for the latency
+``delivery_latency_us``
+``record_complete_us``       ``record_done`` of the record buffers against
+                             the record's trigger
+``pass_img_cycles``          img cycles from ``pass_start`` to the cycle in
+                             which both lanes have given ``das_last``
+``pass_end_us``              ``pass_drained`` against the pass's trigger
+``passes_per_frame``,        drained passes of each frame, and
+``passes_cut``               ``PASS_CUT_COUNT``
+``sram_pass_bank``,          commands with CEN low at each bank's pins to the
+``sram_pass_total``,         pass's accumulation region between
+``sram_first_pass_bank``,    ``pass_open`` and ``pass_drained``, for a first
+``sram_first_pass_total``    firing and for the others
+``sram_rate_total_m_per_s``, every command at the bank pins between two
+``sram_rate_bank_m_per_s``,  frame starts, over the window and over the bank's
+``bank_busy_frame_percent``  clock cycles
+``bank_busy_pass_percent``   every command at a bank's pins over its cycles
+                             between ``pass_open`` and ``pass_drained``
+``image_bytes_per_frame``,   UDP payload of the image and gate packets of each
+``gate_bytes_per_frame``     frame
+``line_bytes_per_frame``     those packets with Ethernet, IPv4 and UDP headers,
+                             FCS, preamble and the 12-byte gap
+``payload_left_mb_per_s``    125 MB/s less the line bytes of a frame times the
+                             frame rate, in full-size datagrams (1,472 bytes of
+                             payload in 1,538), as specification section 17
+                             reckons it
+``packets_dropped``          the image transmitter's drop strobes and
+                             ``TX_DROPPED``
+``flagged_frames``,          ``FLAGGED_FRAMES``, the flags of each frame that
+``flagged_frames_at_host``   pass control closes and those of the packets
+``peak_readout_us``          answer to the ``PEAK_CONTROL`` write to the last
+                             type 3 packet
+===========================  ==================================================
+
+On commit e007283, whose RTL is that of commit eb49ac3, the run passed 48
+checks and failed 2 (``runs/tb-full.md``). All three frames and the held
+image equal the model's, every trigger kept its period, the frames reached
+the host exactly 5,000 µs apart, no packet was dropped, no frame was
+flagged and every pass read and wrote each of its pixels once. The pass of
+firing 1 missed the pass bounds of specification section 17 in frames 2
+and 3, with 16,183 img cycles against 13,300 and an end 226.51 µs after its
+trigger against 184.6 µs. That pass runs while the envelope reads the
+previous frame at the link's pace and the peak hold folds it, and the frame
+read and the peak-hold reads go ahead of the accumulator in every bank
+(specification section 12.4). In frame 1, whose fold is the first of the
+scan and writes at the lowest priority, the same pass took 11,839 cycles.
+Section 17 budgets this traffic per second but not against the pass that
+it overlaps. No pass was cut, because the buffer is reused only at
+312.9 µs, and from firing 3 on the passes ran at 10,306 cycles again. The
+two figures are the listed misses of ``make tb-full``
+(``TB_FULL_KNOWN_MISSES``), and the bounds stay as the specification gives
+them. ``make tb-full`` on commit d54be04 gave the same figures and ended on
+the known miss with exit status 0, in 48 minutes with generation and build.
+The simulation of 17.34 ms took 42 minutes on two threads, about 7 µs of
+device time per second while imaging.
+
+The checks were each seen to fail once. A copy of a reduced case (the
+``full_length`` settings on a 16 × 20 grid with 256-sample records every
+400 ref cycles, built in ``build/scratch``) with one expected amplitude of
+frame 1 raised by one failed that frame with one mismatch, 22 passed and 1
+failed, where the unchanged copy passed all 23 checks. A run of
+``full_length`` cut at 1.9 ms with the upper bound of ``pass_img_cycles``
+lowered to 10,300 failed that figure with 4 of 4 samples outside, where the
+same cut run with the case's bounds passed it. The same cut runs fail every
+figure that needs a whole frame as not measured. The known-miss test of
+``make tb-full`` fails when either listed figure passes, when any other
+check fails and when the summary line is missing, each tried on an edited
+copy of the run's log.
