@@ -1071,7 +1071,7 @@ length (R7)                                          while imaging continues, co
 Rates at full length         ``full_length``         three full-grid frames and the    fails as listed, release: the
                                                      held image against the model,     pass of firing 1 misses its
                                                      frame, pass, SRAM and link rates  time and end (6.11)
-                                                     within the bounds of section 6.11
+                                                     within their bounds
 Snapshot readout during      ``snap_imaging``        blocks against the records, no    passes, CI
 imaging (R4, R7)                                     image frame lost or flagged,
                                                      every trigger on its period,
