@@ -1602,46 +1602,46 @@ not listed is only printed. The specification value, the bounds and the
 source section of each figure are given in ``tests/cases/full_length.json``.
 The figures and the signals they are taken from are listed below.
 
-===========================  ==================================================
-Figure                       Measured from
-===========================  ==================================================
-``firing_period_us``,        rising edges of ``pulse_trig``, and of bit 0 for
-``frame_period_us``          the frame
-``frames_delivered``,        arrival of the last image or gate packet of each
-``delivery_interval_us``,    complete frame at the host, against the frame's
-``frame_rate_per_s``,        first trigger for the latency
+=============================  ==================================================
+Figure                         Measured from
+=============================  ==================================================
+``firing_period_us``,          rising edges of ``pulse_trig``, and of bit 0 for
+``frame_period_us``            the frame
+``frames_delivered``,          arrival of the last image or gate packet of each
+``delivery_interval_us``,      complete frame at the host, against the frame's
+``frame_rate_per_s``,          first trigger for the latency
 ``delivery_latency_us``
-``record_complete_us``       ``record_done`` of the record buffers against
-                             the record's trigger
-``pass_img_cycles``          img cycles from ``pass_start`` to the cycle in
-                             which both lanes have given ``das_last``
-``pass_end_us``              ``pass_drained`` against the pass's trigger
-``passes_per_frame``,        drained passes of each frame, and
-``passes_cut``               ``PASS_CUT_COUNT``
-``sram_pass_bank``,          commands with CEN low at each bank's pins to the
-``sram_pass_total``,         pass's accumulation region between
-``sram_first_pass_bank``,    ``pass_open`` and ``pass_drained``, for a first
-``sram_first_pass_total``    firing and for the others
-``sram_rate_total_m_per_s``, every command at the bank pins between two
-``sram_rate_bank_m_per_s``,  frame starts, over the window and over the bank's
-``bank_busy_frame_percent``  clock cycles
-``bank_busy_pass_percent``   every command at a bank's pins over its cycles
-                             between ``pass_open`` and ``pass_drained``
-``image_bytes_per_frame``,   UDP payload of the image and gate packets of each
-``gate_bytes_per_frame``     frame
-``line_bytes_per_frame``     those packets with Ethernet, IPv4 and UDP headers,
-                             FCS, preamble and the 12-byte gap
-``payload_left_mb_per_s``    125 MB/s less the line bytes of a frame times the
-                             frame rate, in full-size datagrams (1,472 bytes of
-                             payload in 1,538), as specification section 17
-                             reckons it
-``packets_dropped``          the image transmitter's drop strobes and
-                             ``TX_DROPPED``
-``flagged_frames``,          ``FLAGGED_FRAMES``, the flags of each frame that
-``flagged_frames_at_host``   pass control closes and those of the packets
-``peak_readout_us``          answer to the ``PEAK_CONTROL`` write to the last
-                             type 3 packet
-===========================  ==================================================
+``record_complete_us``         ``record_done`` of the record buffers against
+                               the record's trigger
+``pass_img_cycles``            img cycles from ``pass_start`` to the cycle in
+                               which both lanes have given ``das_last``
+``pass_end_us``                ``pass_drained`` against the pass's trigger
+``passes_per_frame``,          drained passes of each frame, and
+``passes_cut``                 ``PASS_CUT_COUNT``
+``sram_pass_bank``,            commands with CEN low at each bank's pins to the
+``sram_pass_total``,           pass's accumulation region between
+``sram_first_pass_bank``,      ``pass_open`` and ``pass_drained``, for a first
+``sram_first_pass_total``      firing and for the others
+``sram_rate_total_m_per_s``,   every command at the bank pins between two
+``sram_rate_bank_m_per_s``,    frame starts, over the window and over the bank's
+``bank_busy_frame_percent``    clock cycles
+``bank_busy_pass_percent``     every command at a bank's pins over its cycles
+                               between ``pass_open`` and ``pass_drained``
+``image_bytes_per_frame``,     UDP payload of the image and gate packets of each
+``gate_bytes_per_frame``       frame
+``line_bytes_per_frame``       those packets with Ethernet, IPv4 and UDP headers,
+                               FCS, preamble and the 12-byte gap
+``payload_left_mb_per_s``      125 MB/s less the line bytes of a frame times the
+                               frame rate, in full-size datagrams (1,472 bytes of
+                               payload in 1,538), as specification section 17
+                               reckons it
+``packets_dropped``            the image transmitter's drop strobes and
+                               ``TX_DROPPED``
+``flagged_frames``,            ``FLAGGED_FRAMES``, the flags of each frame that
+``flagged_frames_at_host``     pass control closes and those of the packets
+``peak_readout_us``            answer to the ``PEAK_CONTROL`` write to the last
+                               type 3 packet
+=============================  ==================================================
 
 On commit e007283, whose RTL is that of commit eb49ac3, the run passed 48
 checks and failed 2 (``runs/tb-full.md``). All three frames and the held
