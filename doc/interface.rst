@@ -168,6 +168,35 @@ A multi-word access stops at the first word whose status is not OK, and the
 words before it keep their effect (section 6). An access answered with a
 status other than OK has no effect on that word.
 
+A write of ``MAC_HI``, ``MAC_LO`` or ``IP`` is answered from the old
+addresses, and the new ones apply as soon as that response has left the
+MAC (section 3 of this document). From then on the device answers register
+requests, ARP requests and echo requests at the new addresses only, so a
+retry of the write sent to the old ones is never answered. The host cannot
+tell a lost request from a lost response, so it sends every retry of such a
+write, with the same session and sequence, to both the old and the new
+addresses. Each copy is handled as below.
+
+=============================  =============================================
+Copy sent to                   Device action
+=============================  =============================================
+the addresses in use           handled by the rules of section 13.1, so a
+                               write that has executed is answered from
+                               its stored response, which leaves from the
+                               new addresses, and a write whose request
+                               was lost executes
+the other addresses            dropped as a frame for another host
+=============================  =============================================
+
+The stored response is matched on session and sequence alone, whatever
+address, port or MAC the retry comes from. A copy dropped for its address
+looks to the protocol like a lost datagram, so the write executes at most
+once. The host can receive the same response twice, as after a duplicated
+datagram. The device answers ARP requests for the new IP address from the
+moment it applies. A host that gives up waits as section 13.2 requires and
+opens its next session with a read of ``IP``, first at the new addresses
+and then at the old ones.
+
 5 Register Fields
 =================
 
@@ -242,7 +271,8 @@ Address        Name                    Domain  Fields
 0x0605         ``DEST_IP``             eth     31:0 destination IPv4 address
 0x0606         ``DEST_PORT``           eth     15:0 destination UDP port
 0x0607         ``TX_PACKETS``          eth     31:0 data packets sent, wraps
-0x0608         ``TX_DROPPED``          eth     31:0 data packets dropped, wraps
+0x0608         ``TX_DROPPED``          eth     31:0 image and gate packets dropped on a busy
+                                               link (section 6 of this document), wraps
 0x0609         ``RX_PACKETS``          eth     31:0 frames accepted, wraps
 0x060A         ``RX_ERRORS``           eth     31:0 frames dropped as errors, wraps
 0x060B         ``MDIO``                eth     write: 26 operation (1 write, 0 read), 25:21
@@ -456,10 +486,17 @@ number b = (i·32 + j)·B + k. Its sample count is the UDP payload length less
 Image and gate packets that cannot be sent before their frame's
 accumulation region is needed again are dropped and counted in
 ``TX_DROPPED``, so the imaging chain never waits on the link. Snapshot and
-peak-hold packets wait for the link however long it takes. They are dropped
-and counted only while ``DEST_IP`` is zero, as image packets are. They enter
-the transmit queue only between frames, so each delays a frame's image
-packets by at most one packet.
+peak-hold packets wait for the link however long it takes and are never
+dropped for want of it. They enter the transmit queue only between frames,
+so each delays a frame's image packets by at most one packet.
+
+While ``DEST_IP`` is zero, every image, gate, peak-hold and snapshot packet
+is discarded as it reaches the head of the transmit queue, and it is
+counted in neither ``TX_PACKETS`` nor ``TX_DROPPED``. ``TX_DROPPED`` thus
+counts only packets lost on a busy link, and a host that sets the
+destination after imaging has started still reads the losses of its own
+stream there. A peak-hold readout or snapshot sweep asked for while
+``DEST_IP`` is zero runs to its end with every packet discarded.
 
 7 Snapshot and Peak Hold
 ========================
@@ -588,8 +625,10 @@ Two requests on one SRAM bank           Imaging accesses go first, except that o
 Trigger and interlock                   A trigger asserted when ``interlock_n`` goes low is
                                         released within three ref cycles. No flag is set.
 Write of the device addresses           The response goes out with the old addresses, and the
-                                        new ones apply from the next frame sent. The record in
-                                        the flash is not changed.
+                                        new ones apply from the next frame sent. A retry is
+                                        answered at the new addresses from the stored response
+                                        and never at the old ones (section 4 of this document).
+                                        The record in the flash is not changed.
 Flash request while the port is busy    A command, address or data write and a data read are
                                         refused with status 2 while ``FLASH_STATUS`` bit 0 is
                                         set, and the running command is not affected.

@@ -313,6 +313,10 @@ module tb_eth;
     end
   end
 
+  // Requests executed, each of which stores its response once
+  int executions = 0;
+  always @(posedge clk_eth) if (dut.u_core.u_reg_protocol.commit) executions++;
+
   // Frames fully seen on the pins when each action was asked for
   int reset_requests   = 0;
   int reboot_requests  = 0;
@@ -699,8 +703,12 @@ module tb_eth;
           words.push_back({2'b11, gate_amplitude(frame, c, g)});
           words.push_back({2'b11, gate_row(frame, c, g)});
         end
-    // Driven on the falling edge, where image_ready already holds its value
-    // for the next rising edge
+    drive_stream(words);
+  endtask
+
+  // Driven on the falling edge, where image_ready already holds its value
+  // for the next rising edge
+  task automatic drive_stream(input logic [17:0] words[$]);
     foreach (words[i]) begin
       @(negedge clk_img);
       image_valid = 1'b1;
@@ -709,6 +717,51 @@ module tb_eth;
     end
     @(negedge clk_img);
     image_valid = 1'b0;
+  endtask
+
+  // Readout packets as the gate unit passes them on: ten header words, the
+  // fields of offsets 4 to 20 and then the word count, and the data words
+  localparam logic [7:0] PEAK_PACKET     = 8'd3;
+  localparam logic [7:0] SNAPSHOT_PACKET = 8'd4;
+
+  function automatic logic [15:0] readout_field(logic [15:0] block, int k);
+    return 16'(block * 16'd5 + 16'(k));
+  endfunction
+
+  function automatic logic [15:0] readout_word(logic [15:0] block, int i);
+    return 16'(block * 16'd131 + 16'(i * 7));
+  endfunction
+
+  task automatic send_readout(input logic [7:0] kind, input logic [31:0] number,
+                              input logic [15:0] block, input int count);
+    logic [17:0] words[$];
+    words.push_back({2'b10, number[31:16]});
+    words.push_back({2'b10, number[15:0]});
+    words.push_back({2'b10, kind, 8'd3});
+    words.push_back({2'b10, 16'h0000});
+    for (int k = 0; k < 5; k++) words.push_back({2'b10, readout_field(block, k)});
+    words.push_back({2'b10, 16'(count)});
+    for (int i = 0; i < count; i++) words.push_back({2'b00, readout_word(block, i)});
+    drive_stream(words);
+  endtask
+
+  task automatic check_readout(input logic [7:0] kind, input logic [31:0] number,
+                               input logic [15:0] block, input int count, input string what);
+    bit     got;
+    bytes_t p;
+    bit     fields_ok = 1'b1;
+    bit     data_ok   = 1'b1;
+    receive(VIEW_MAC, VIEW_IP, 16'h5747, VIEW_PORT, 200, got, p);
+    check(got, {what, ": arrived"});
+    if (!got) return;
+    check(p.size() == 24 + 2 * count, $sformatf("%s: %0d bytes", what, p.size()));
+    if (p.size() != 24 + 2 * count) return;
+    for (int k = 0; k < 5; k++) if (get16(p, 12 + 2 * k) != readout_field(block, k)) fields_ok = 1'b0;
+    check(get16(p, 0) == 16'h5749 && p[3] == kind && get32(p, 4) == number && get16(p, 8) == 16'd3
+          && get16(p, 10) == 16'h0000 && fields_ok && get16(p, 22) == 16'd0,
+          {what, ": header"});
+    for (int i = 0; i < count; i++) if (get16(p, 24 + 2 * i) != readout_word(block, i)) data_ok = 1'b0;
+    check(data_ok, {what, ": data"});
   endtask
 
   task automatic check_image_packets(input logic [31:0] frame, input int columns, input int rows,
@@ -871,7 +924,8 @@ module tb_eth;
     got = 1'b1;
   endtask
 
-  task automatic expect_arp_reply(input bytes_t request_frame, input string what);
+  task automatic expect_arp_reply(input bytes_t request_frame, input string what,
+                                  input logic [31:0] device_ip = DEVICE_IP);
     bit     got;
     bytes_t f;
     bytes_t want;
@@ -888,7 +942,7 @@ module tb_eth;
     want.push_back(8'd4);
     put16(want, 16'h0002);
     for (int i = 5; i >= 0; i--) want.push_back(DEVICE_MAC[8*i +: 8]);
-    put32(want, DEVICE_IP);
+    put32(want, device_ip);
     for (int i = 5; i >= 0; i--) want.push_back(HOST_MAC[8*i +: 8]);
     put32(want, HOST_IP);
     while (want.size() < 60) want.push_back(8'h00);
@@ -1092,22 +1146,73 @@ module tb_eth;
                     resp_words[0] - errors - 32'd1));
   endtask
 
+  // A copy of one request goes to each address, the new one first, and the
+  // answer must come from answering_ip alone
+  task automatic retry_at_both(input bytes_t req, input logic [31:0] old_ip,
+                               input logic [31:0] new_ip, input logic [31:0] answering_ip,
+                               input string what);
+    bit     got;
+    bytes_t p;
+    bytes_t extra;
+    to_device.push_back(udp_frame(DEVICE_MAC, new_ip, 16'h5746, req));
+    to_device.push_back(udp_frame(DEVICE_MAC, old_ip, 16'h5746, req));
+    device_ip_now = answering_ip;
+    receive(HOST_MAC, HOST_IP, 16'h5746, HOST_PORT, 40, got, p);
+    resp_payload = p;
+    check(got, {what, ": answered"});
+    if (got)
+      check(get16(p, 12) == 16'd0 && get16(p, 4) == get16(req, 4) && get16(p, 6) == get16(req, 6),
+            $sformatf("%s: status %0d from 0x%08h", what, get16(p, 12), resp_source_ip));
+    next_frame(30, got, extra);
+    check(!got, {what, ": one answer"});
+  endtask
+
   // A write of IP is answered from the address it was sent to, and the new
-  // address applies from the next frame
+  // address applies once that response has left. Its response is taken as
+  // lost, and the retry is answered only at the new address, from the
+  // stored response. A write back whose request is lost is then retried at
+  // both addresses, and executes once.
   task automatic ip_write(input logic [15:0] seq);
-    logic [31:0] none[$];
-    write1(seq, REG_IP, MOVED_IP, 16'd0, "write IP");
+    logic [31:0] value[$];
+    bytes_t      move;
+    bytes_t      move_back;
+    bytes_t      first;
+    int          executed;
+
+    value.push_back(MOVED_IP);
+    move = request(8'd2, 16'h0051, seq, REG_IP, 16'd1, value);
+    expect_answer(move, 16'd0, "write IP");
     check(resp_source_ip == DEVICE_IP,
           $sformatf("IP write answered from 0x%08h, the address it was sent to", resp_source_ip));
-    expect_silence(request(8'd1, 16'h0051, seq + 16'd1, REG_IP, 16'd1, none),
-                   "request to the old IP after the write");
+    first    = resp_payload;
+    executed = executions;
+    expect_silence(move, "retry of the IP write at the old address");
     device_ip_now = MOVED_IP;
+    expect_answer(move, 16'd0, "retry of the IP write at the new address");
+    check(resp_payload == first && resp_source_ip == MOVED_IP && executions == executed,
+          $sformatf("retry answered from 0x%08h with the stored bytes, %0d executed",
+                    resp_source_ip, executions - executed));
+    expect_arp_reply(arp_frame(48'hFFFF_FFFF_FFFF, 16'd1, MOVED_IP), "ARP request for the new IP",
+                     MOVED_IP);
+    expect_no_reply(arp_frame(48'hFFFF_FFFF_FFFF, 16'd1, DEVICE_IP), "ARP request for the old IP");
     read_words(seq + 16'd1, REG_IP, 1, "read IP at the new address");
     check(resp_words[0] == MOVED_IP && resp_source_ip == MOVED_IP,
           $sformatf("IP reads 0x%08h from 0x%08h", resp_words[0], resp_source_ip));
-    write1(seq + 16'd2, REG_IP, DEVICE_IP, 16'd0, "write IP back");
-    check(resp_source_ip == MOVED_IP,
-          $sformatf("IP write back answered from 0x%08h", resp_source_ip));
+
+    value.delete();
+    value.push_back(DEVICE_IP);
+    move_back = request(8'd2, 16'h0051, seq + 16'd2, REG_IP, 16'd1, value);
+    executed  = executions;
+    retry_at_both(move_back, MOVED_IP, DEVICE_IP, MOVED_IP,
+                  "retry of a lost IP write back at both addresses");
+    first = resp_payload;
+    check(executions == executed + 1,
+          $sformatf("lost write back executed %0d times", executions - executed));
+    retry_at_both(move_back, MOVED_IP, DEVICE_IP, DEVICE_IP,
+                  "second retry of the IP write back at both addresses");
+    check(resp_payload == first && executions == executed + 1,
+          $sformatf("second retry answered with the stored bytes, %0d executed in all",
+                    executions - executed));
     device_ip_now = DEVICE_IP;
     read_words(seq + 16'd3, REG_IP, 1, "read IP at the build default");
     check(resp_words[0] == DEVICE_IP, "IP back at the build default");
@@ -1206,6 +1311,8 @@ module tb_eth;
     int          count_before;
     logic [31:0] rx_errors_before;
     logic [31:0] packets_before_gates;
+    logic [31:0] sent_before;
+    logic [31:0] dropped_before;
 
     repeat (20) @(posedge clk_eth);
     rst_power_up = 1'b0;
@@ -1396,23 +1503,46 @@ module tb_eth;
     cut_frames     = 0;
     read_words(16'd28, REG_ID, 1, "read after the eth reset in mid-traffic");
 
-    // Without a destination the packets are discarded, uncounted
-    write1(16'd29, REG_DEST_IP, 32'd0);
-    send_image(32'd83, 16'd3, 16'h0024, 16, 160);
+    // Without a destination every data packet is discarded and counted in
+    // neither TX_PACKETS nor TX_DROPPED
+    read_words(16'd29, REG_TX_PACKETS, 2, "counters before the destination is cleared");
+    sent_before    = resp_words[0];
+    dropped_before = resp_words[1];
+    write1(16'd30, REG_DEST_IP, 32'd0);
+    send_image(32'd83, 16'd3, 16'h0024, 16, 160, 1'b1);
+    send_readout(PEAK_PACKET, 32'h0002_0001, 16'd2, 640);
+    send_readout(SNAPSHOT_PACKET, 32'd83, 16'd1027, 512);
     repeat (3000) @(posedge clk_eth);
-    check(from_device.size() == 0, "no packet without a destination");
-    write1(16'd30, REG_DEST_IP, VIEW_IP);
+    check(from_device.size() == 0, "no image, gate, peak-hold or snapshot packet without a destination");
+    read_words(16'd31, REG_TX_PACKETS, 2, "counters after the discarded packets");
+    check(resp_words[0] == sent_before && resp_words[1] == dropped_before,
+          $sformatf("discarded packets counted in neither counter (%0d sent, %0d dropped)",
+                    resp_words[0] - sent_before, resp_words[1] - dropped_before));
+
+    write1(16'd32, REG_DEST_IP, VIEW_IP);
     fork
       send_image(32'd84, 16'd3, 16'h0024, 16, 160);
       check_image_packets(32'd84, 16, 160, "frame 84 after discarded frame 83");
     join
-    read_words(16'd31, REG_TX_PACKETS, 2, "read TX_PACKETS and TX_DROPPED again");
-    check(resp_words[1] == 32'd0, "discarded packets are not counted as dropped");
+    fork
+      begin
+        send_readout(PEAK_PACKET, 32'h0002_0001, 16'd2, 640);
+        send_readout(SNAPSHOT_PACKET, 32'd83, 16'd1027, 512);
+      end
+      begin
+        check_readout(PEAK_PACKET, 32'h0002_0001, 16'd2, 640, "peak-hold packet with a destination");
+        check_readout(SNAPSHOT_PACKET, 32'd83, 16'd1027, 512, "snapshot block with a destination");
+      end
+    join
+    read_words(16'd33, REG_TX_PACKETS, 2, "read TX_PACKETS and TX_DROPPED again");
+    check(resp_words[0] == sent_before + 32'd6 && resp_words[1] == dropped_before,
+          $sformatf("%0d packets sent and %0d dropped once the destination is set",
+                    resp_words[0] - sent_before, resp_words[1] - dropped_before));
     packets_before_gates = resp_words[0];
 
     // Gate packets after the image packets, one and two per frame
     gate_frames();
-    read_words(16'd32, REG_TX_PACKETS, 2, "read TX_PACKETS and TX_DROPPED after gate packets");
+    read_words(16'd34, REG_TX_PACKETS, 2, "read TX_PACKETS and TX_DROPPED after gate packets");
     check(resp_words[0] == packets_before_gates + 32'd19 && resp_words[1] == 32'd0,
           $sformatf("%0d packets sent", resp_words[0] - packets_before_gates));
 
@@ -1451,22 +1581,22 @@ module tb_eth;
     echo_across_eth_reset();
 
     // PHY management: a write, a write while busy, a read and read-back
-    write1(16'd33, eth_pkg::REG_MDIO, {5'd0, 1'b1, 5'd1, 5'd4, 16'h0DE1}, 16'd0, "MDIO write frame");
-    write1(16'd34, eth_pkg::REG_MDIO, {5'd0, 1'b0, 5'd1, 5'd2, 16'h0000}, 16'd2, "MDIO write while busy");
-    read_words(16'd35, eth_pkg::REG_MDIO, 1, "MDIO busy during the frame");
+    write1(16'd35, eth_pkg::REG_MDIO, {5'd0, 1'b1, 5'd1, 5'd4, 16'h0DE1}, 16'd0, "MDIO write frame");
+    write1(16'd36, eth_pkg::REG_MDIO, {5'd0, 1'b0, 5'd1, 5'd2, 16'h0000}, 16'd2, "MDIO write while busy");
+    read_words(16'd37, eth_pkg::REG_MDIO, 1, "MDIO busy during the frame");
     check(resp_words[0][31], "MDIO shows busy");
     repeat (4200) @(posedge clk_eth);
-    read_words(16'd36, eth_pkg::REG_MDIO, 1, "MDIO after the write frame");
+    read_words(16'd38, eth_pkg::REG_MDIO, 1, "MDIO after the write frame");
     check(!resp_words[0][31] && u_mdio_phy.writes == 1 && u_mdio_phy.registers[4] == 16'h0DE1,
           $sformatf("PHY register 4 written, 0x%04h", u_mdio_phy.registers[4]));
-    write1(16'd37, eth_pkg::REG_MDIO, {5'd0, 1'b0, 5'd1, 5'd3, 16'h0000}, 16'd0, "MDIO read frame");
+    write1(16'd39, eth_pkg::REG_MDIO, {5'd0, 1'b0, 5'd1, 5'd3, 16'h0000}, 16'd0, "MDIO read frame");
     repeat (4200) @(posedge clk_eth);
-    read_words(16'd38, eth_pkg::REG_MDIO, 1, "MDIO after the read frame");
+    read_words(16'd40, eth_pkg::REG_MDIO, 1, "MDIO after the read frame");
     check(resp_words[0] == {1'b0, 4'd0, 1'b0, 5'd1, 5'd3, 16'h1622},
           $sformatf("PHY identifier 2 read, 0x%08h", resp_words[0]));
-    write1(16'd39, eth_pkg::REG_MDIO, {5'd0, 1'b0, 5'd1, 5'd4, 16'h0000}, 16'd0, "MDIO read-back frame");
+    write1(16'd41, eth_pkg::REG_MDIO, {5'd0, 1'b0, 5'd1, 5'd4, 16'h0000}, 16'd0, "MDIO read-back frame");
     repeat (4200) @(posedge clk_eth);
-    read_words(16'd40, eth_pkg::REG_MDIO, 1, "MDIO after the read-back frame");
+    read_words(16'd42, eth_pkg::REG_MDIO, 1, "MDIO after the read-back frame");
     check(resp_words[0][15:0] == 16'h0DE1 && u_mdio_phy.reads == 2,
           $sformatf("PHY register 4 reads back 0x%04h", resp_words[0][15:0]));
     check(u_mdio_phy.violations == 0 && mdio_conflicts == 0 && eth_mdc == 1'b0,
@@ -1474,16 +1604,16 @@ module tb_eth;
                     u_mdio_phy.violations, mdio_conflicts));
 
     // Receive clock cuts and a move of the device IP
-    rx_clock_cuts(16'd41);
-    ip_write(16'd45);
+    rx_clock_cuts(16'd43);
+    ip_write(16'd47);
 
     // Image packets dropped while replies keep the link busy
-    starve_images(16'd49, 120 * US);
+    starve_images(16'd51, 120 * US);
 
     // Reboot
     words.delete();
     words.push_back(32'h5245_424F);
-    expect_answer(request(8'd2, 16'h0051, 16'd52, REG_REBOOT, 16'd1, words), 16'd0, "reboot request");
+    expect_answer(request(8'd2, 16'h0051, 16'd54, REG_REBOOT, 16'd1, words), 16'd0, "reboot request");
     repeat (100) @(posedge clk_eth);
     check(reboot_requests == 1 && frames_at_reboot == tx_frames, "reboot after its response left");
 
@@ -1492,7 +1622,7 @@ module tb_eth;
     repeat (20) @(posedge clk_eth);
     rst_power_up = 1'b0;
     repeat (HOLDOFF + 100) @(posedge clk_eth);
-    expect_answer(request(8'd2, 16'h0051, 16'd52, REG_REBOOT, 16'd1, words), 16'd5,
+    expect_answer(request(8'd2, 16'h0051, 16'd54, REG_REBOOT, 16'd1, words), 16'd5,
                   "retry of reboot after power-up");
     check(reboot_requests == 1, "retry did not reboot again");
 
