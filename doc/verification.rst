@@ -1001,6 +1001,21 @@ Retry of an eth reset (R10)  ``eth_retry``           response dropped, the retry
                                                      answered from the stored
                                                      response, eth reset exactly
                                                      once, addresses kept
+Retry of an address write    ``tests/unit/eth``      a write of ``IP`` answered from   passes, unit level
+                             (``tb_eth``)            the old address, its retry
+                                                     silent there and answered at the
+                                                     new one with the stored bytes
+                                                     and no execution, ARP answered
+                                                     for the new address only, and a
+                                                     lost write retried at both
+                                                     addresses executed once with one
+                                                     answer per retry
+Packets without a            ``tests/unit/eth``      image, gate, peak-hold and        passes, unit level
+destination                  (``tb_eth``)            snapshot packets discarded while
+                                                     ``DEST_IP`` is zero and counted
+                                                     in neither ``TX_PACKETS`` nor
+                                                     ``TX_DROPPED``, then sent and
+                                                     counted once it is set
 Throttled host link (R8)     ``throttled_link``      600 µs of answers that leave the  passes, CI
                                                      link no gap (section 6.7), image
                                                      packets dropped, lost packets
@@ -1068,6 +1083,18 @@ with the sequencer running. It checks the flags of the ADC, that the ADC is
 retrained alone once its clock has been present for the shortened wait, that
 it rejoins at the firing event of a frame's last firing, and the label of
 every word after it.
+
+The host port unit testbench (``tests/unit/eth/run.sh``) lints the port and
+runs ``tb_eth``, which drives ``eth_port`` and ``reg_bank`` through RGMII,
+and ``tb_commit``. ``tb_eth`` sends register requests, retries, malformed
+and foreign datagrams, ARP and echo requests and a stream of image, gate and
+readout packets, and checks every frame that the port sends, with resets of
+eth, img and the receive clock in mid-traffic. It runs in about seven
+minutes, most of them spent building. ``tests/unit/eth/planted.sh`` runs it
+on copies of the RTL with each bug listed in the script, one at a time, and
+fails unless every one is caught. Each check of the two unit-level rows
+above was also seen to fail on a copy of the testbench with its expected
+value inverted, 24 failures in all.
 
 
 6.6 Model Tests
