@@ -493,9 +493,8 @@ so each delays a frame's image packets by at most one packet.
 While ``DEST_IP`` is zero, every image, gate, peak-hold and snapshot packet
 is discarded as it reaches the head of the transmit queue, and it is
 counted in neither ``TX_PACKETS`` nor ``TX_DROPPED``. ``TX_DROPPED`` thus
-counts only packets lost on a busy link, and a host that sets the
-destination after imaging has started still reads the losses of its own
-stream there. A peak-hold readout or snapshot sweep asked for while
+counts only packets lost on a busy link, and the frames imaged before a
+host sets the destination do not add to it. A peak-hold readout or snapshot sweep asked for while
 ``DEST_IP`` is zero runs to its end with every packet discarded.
 
 7 Snapshot and Peak Hold
