@@ -257,13 +257,22 @@ module tb_top;
   for (genvar n = 0; n < 4; n++) begin : gen_adc_watch
     bit released = 1'b0;
     always @(negedge dut.adc_rst[n]) released = 1'b1;
-    always @(posedge dut.adc_rst[n]) count_reset($sformatf("adc%0d", n), released);
+    always @(posedge dut.adc_rst[n]) begin
+      count_reset($sformatf("adc%0d", n), released);
+      if (released) adc_reset_offset[n] = $time - u_host.last_trigger;
+    end
     always @(posedge dut.adc_lost[n])
       if (adc_stop_time[n] >= 0 && adc_lost_time[n] < adc_stop_time[n]) begin
         adc_lost_time[n] = $time;
         $display("[%0t] tb: adc%0d loss reported", $time, n);
       end
   end
+
+  // Peak-hold folds
+  always @(posedge dut.u_sram.u_peak.fold_finished) $display("[%0t] tb: peak-hold fold done", $time);
+  always @(posedge dut.u_sram.u_peak.fold_abandoned)
+    $display("[%0t] tb: peak-hold fold abandoned", $time);
+  always @(posedge dut.u_sram.u_peak.fold_busy) $display("[%0t] tb: peak-hold fold started", $time);
 
   // Snapshot copies, one per record of the snapshot frame
   longint copy_began = 0;
@@ -347,6 +356,8 @@ module tb_top;
                     u_phy.frames_in, u_phy.frames_out, u_phy.violations, reset_count["eth"]));
     $display("tb: %0d reset releases of FIFO and handshake ports seen, %0d not ready",
              release_checks, release_failures);
+    $display("tb: peak-hold read-modify-writes at sram drains, %0d bank drains, %0d in flight, %0d lost",
+             peak_drains, peak_in_flight, peak_lost);
     check(reload_fall.size() == reloads_expected,
           $sformatf("reconfig_n pulses, %0d seen, %0d expected", reload_fall.size(),
                     reloads_expected));
@@ -407,17 +418,56 @@ module release_probe (
   // Two-state signals start low, so a release counts only after the reset
   // has been seen high on a clock edge
   logic rst_last = 1'b0;
+  int   adc      = -1;
+
+  initial adc = adc_group_of($sformatf("%m"));
 
   always @(posedge clk) begin
     if (rst_last && !rst) begin
       release_checks++;
+      if (adc >= 0) adc_release_checks[adc]++;
       if (!ready) begin
         release_failures++;
+        if (adc >= 0) adc_release_failures[adc]++;
         if (release_failures <= 40)
           $display("[%0t] tb: %m not ready in the first cycle after its reset", $time);
       end
     end
     rst_last = rst;
+  end
+
+endmodule
+
+// ===========================================================================
+// Peak-hold writes in flight at a host reset of sram
+// ===========================================================================
+// Every read-modify-write of the peak hold that a bank has decided must
+// write back before the bank is reset, although the hold of a host reset
+// stops new accesses at once.
+module peak_drain_probe (
+  input logic clk,
+  input logic hold,
+  input logic rst,
+  input logic read,
+  input logic write
+);
+
+  import tb_pkg::*;
+
+  logic hold_last = 1'b0;
+  int   pending   = 0;
+
+  always @(posedge clk) begin
+    if (hold && !hold_last) begin
+      peak_drains++;
+      peak_in_flight += pending;
+    end
+    hold_last = hold;
+    if (rst) begin
+      peak_lost += pending;
+      pending    = 0;
+    end else
+      pending += int'(read) - int'(write);
   end
 
 endmodule
@@ -434,4 +484,11 @@ bind sram_fifo_control release_probe u_release_probe (
 
 bind word_handshake release_probe u_release_probe (
   .clk (src_clk), .rst (src_rst), .ready (!src_busy));
+
+bind sram_bank peak_drain_probe u_peak_drain_probe (
+  .clk   (clk),
+  .hold  (hold_q),
+  .rst   (rst_q),
+  .read  (decide_valid && decide_reserve && decide_peak),
+  .write (decide_valid && decide_write && decide_reserved && decide_peak));
 `endif

@@ -58,6 +58,27 @@ module host #(
   localparam logic [31:0] REBOOT_KEY        = 32'h5245_424F;
   localparam int          BLOCK_SAMPLES     = 512;
 
+  // -------------------------------------------------------------------------
+  // Readout bounds
+  // -------------------------------------------------------------------------
+  // A frame takes 66 line bytes besides its UDP payload: preamble and SFD 8,
+  // MAC header 14, IPv4 20, UDP 8, FCS 4 and gap 12.
+  localparam int  FRAME_OVERHEAD_BYTES = 66;
+
+  // The peak-hold readout of the full grid, 32 packets of 4 x 160 pixels,
+  // takes about 0.4 ms, so 12.5 us a packet. A readout of a smaller grid is
+  // held to 12.5 us for each of its packets, because its smaller packets
+  // still wait for the launch and the first reads.
+  localparam real PEAK_READOUT_BOUND_US   = 400.0;
+  localparam real PEAK_READOUT_PACKETS    = 32.0;
+
+  // A full snapshot takes about 39 ms at the payload rate left after the
+  // image stream: 4,096 blocks of 24 + 1,024 payload bytes, 1,114 on the
+  // line, 9.52 us a block. Shorter blocks are held to their share of it by
+  // line bytes, 2.68 us for the 314 line bytes of a 112-sample block.
+  localparam real SNAP_READOUT_BOUND_US   = 39000.0;
+  localparam real SNAP_READOUT_LINE_BYTES = 4096 * (24 + 1024 + FRAME_OVERHEAD_BYTES);
+
   localparam logic [3:0]  COMMIT_OK         = 4'd0;
   localparam logic [3:0]  COMMIT_PENDING    = 4'd1;
 
@@ -824,12 +845,16 @@ module host #(
   // Peak-hold readouts
   // -------------------------------------------------------------------------
   // Each readout of the script is held to the next one of expected_peak.hex,
-  // payload word for word
-  int peak_readout  = -1;        // readout being collected
-  int peak_next     = 0;         // next readout of the file
-  int peak_received = 0;
-  int peak_errors   = 0;
-  int peak_strays   = 0;
+  // payload word for word, where a pixel that an abandoned fold reached may
+  // instead hold its word of expected_peak_cut.hex
+  int     peak_readout  = -1;    // readout being collected
+  int     peak_next     = 0;     // next readout of the file
+  int     peak_received = 0;
+  int     peak_errors   = 0;
+  int     peak_strays   = 0;
+  int     peak_reached  = 0;     // words equal to the cut value alone
+  int     peak_bytes    = 0;     // line bytes of the readout's packets
+  longint peak_last_time = 0;
 
   function automatic void peak_packet(input byte unsigned octets[$], input int at,
                                       input int length);
@@ -842,35 +867,50 @@ module host #(
     end
     words = test_case.peak_words[peak_readout];
     first = test_case.peak_first[peak_readout] + peak_received * words;
+    peak_last_time = $time;
+    peak_bytes += length + FRAME_OVERHEAD_BYTES;
     if (length != 2 * words) begin
       if (peak_errors < 8)
         $display("  peak-hold packet %0d: %0d bytes, %0d expected", peak_received, length,
                  2 * words);
       peak_errors++;
     end else
-      for (int n = 0; n < words; n++)
-        if (get16(octets, at + 2 * n) != test_case.peak_payload[first + n]) begin
+      for (int n = 0; n < words; n++) begin
+        logic [15:0] got  = get16(octets, at + 2 * n);
+        logic [15:0] kept = test_case.peak_payload[first + n];
+        logic [15:0] cut  = test_case.peak_cut[first + n];
+        if (got == cut && got != kept) peak_reached++;
+        if (got != kept && got != cut) begin
           if (peak_errors < 8)
-            $display("  peak-hold packet %0d word %0d: 0x%04h, 0x%04h expected", peak_received,
-                     n, get16(octets, at + 2 * n), test_case.peak_payload[first + n]);
+            $display("  peak-hold packet %0d word %0d: 0x%04h, 0x%04h expected%s", peak_received,
+                     n, got, kept, (cut == kept) ? "" : $sformatf(" or 0x%04h", cut));
           peak_errors++;
         end
+      end
     peak_received++;
   endfunction
 
-  // Requests the readout and waits for its packets, at most 2 ms apart
+  // Requests the readout and waits for its packets, at most 2 ms apart. The
+  // readout time runs from the arrival of the request's response to that of
+  // the last packet.
   task automatic peak_read(input string where);
     longint last = $time;
     int     seen = 0;
+    longint began;
+    real    took_us, bound_us;
 
     if (peak_next >= test_case.peak_packets.size()) begin
       fail({where, ": no expected readout left in expected_peak.hex"});
       return;
     end
-    peak_readout  = peak_next++;
-    peak_received = 0;
-    peak_errors   = 0;
+    peak_readout   = peak_next++;
+    peak_received  = 0;
+    peak_errors    = 0;
+    peak_reached   = 0;
+    peak_bytes     = 0;
+    peak_last_time = 0;
     write_checked(REG_PEAK_CONTROL, 32'h2);
+    began = answer_time;
     while (peak_received < test_case.peak_packets[peak_readout] && $time - last < QUIET_PS) begin
       #(1_000_000);
       if (peak_received != seen) begin
@@ -879,9 +919,16 @@ module host #(
       end
     end
     check(peak_received == test_case.peak_packets[peak_readout] && peak_errors == 0,
-          $sformatf("%s: readout %0d, %0d of %0d packets, %0d word mismatches", where,
-                    peak_readout, peak_received, test_case.peak_packets[peak_readout],
-                    peak_errors));
+          $sformatf("%s: readout %0d, %0d of %0d packets, %0d word mismatches, %0d words at the abandoned fold's value",
+                    where, peak_readout, peak_received, test_case.peak_packets[peak_readout],
+                    peak_errors, peak_reached));
+
+    if (peak_received == 0) return;
+    took_us  = real'(peak_last_time - began) / 1.0e6;
+    bound_us = PEAK_READOUT_BOUND_US * peak_received / PEAK_READOUT_PACKETS;
+    check(took_us <= bound_us,
+          $sformatf("%s: readout pace, %0d packets of %0d line bytes in %0.1f us, bound %0.1f us",
+                    where, peak_received, peak_bytes, took_us, bound_us));
   endtask
 
   // -------------------------------------------------------------------------
@@ -900,6 +947,11 @@ module host #(
   int  snap_after_release = 0;
   longint snap_last_time = 0;
 
+  // Pace of the blocks that arrive after the response to a send-all request
+  longint snap_sweep_began = 0;
+  int     snap_sweep_blocks = 0;
+  longint snap_sweep_bytes  = 0;
+
   function automatic void snapshot_block(input byte unsigned octets[$], input int at,
                                          input int length);
     int          per_record, number, record, part, samples, first;
@@ -908,6 +960,10 @@ module host #(
 
     snap_arrivals++;
     snap_last_time = $time;
+    if (snap_sweep_began > 0) begin
+      snap_sweep_blocks++;
+      snap_sweep_bytes += length + FRAME_OVERHEAD_BYTES;
+    end
     if (snap_released) snap_after_release++;
     if (test_case.snapshot_frame < 0) begin
       fail("host: snapshot block in a case without a snapshot");
@@ -974,6 +1030,18 @@ module host #(
           $sformatf("%s: %0d of %0d blocks, %0d arrivals, %0d mismatches, %0d repeats, %0d out of order",
                     where, snap_received.num(), count, snap_arrivals, snap_errors, snap_repeats,
                     snap_out_of_order));
+
+    // A 1,024-byte block on the line stands for 1,114 bytes
+    if (snap_sweep_began > 0) begin
+      real took_us  = real'(snap_last_time - snap_sweep_began) / 1.0e6;
+      real bound_us = SNAP_READOUT_BOUND_US * snap_sweep_bytes / SNAP_READOUT_LINE_BYTES;
+      real block    = SNAP_READOUT_LINE_BYTES / 4096.0;
+      check(snap_sweep_blocks > 0 && took_us <= bound_us,
+            $sformatf("%s: readout pace, %0d blocks in %0.1f us after the send-all request, %0.2f us per 1,024-byte block, bound %0.2f us",
+                      where, snap_sweep_blocks, took_us,
+                      (snap_sweep_bytes > 0) ? took_us * block / snap_sweep_bytes : 0.0,
+                      SNAP_READOUT_BOUND_US / 4096.0));
+    end
   endtask
 
   // A block being sent when the release is taken is completed, and at most
@@ -1206,6 +1274,31 @@ module host #(
 
   int reset_mark[string];
   int flash_mark = 0;
+  int release_mark       [4] = '{0, 0, 0, 0};
+  int release_fault_mark [4] = '{0, 0, 0, 0};
+  int drain_mark  = 0;
+  int flight_mark = 0;
+  int lost_mark   = 0;
+
+  // ADC of a domain name adc0 to adc3, or -1
+  function automatic int adc_domain(string name);
+    if (name.len() != 4 || name.substr(0, 2) != "adc" || name[3] < "0" || name[3] > "3")
+      return -1;
+    return name[3] - "0";
+  endfunction
+
+  // Record window of the case's first settings, in samples after the trigger
+  function automatic longint record_start();
+    int value;
+    void'(test_case.meta_int("start_delay", value, 0));
+    return value;
+  endfunction
+
+  function automatic longint record_length();
+    int value;
+    void'(test_case.meta_int("record_len", value, 0));
+    return value;
+  endfunction
 
   task automatic run_script(input string path, output bit ended);
     int    fd;
@@ -1235,7 +1328,14 @@ module host #(
       case (words[0])
         "W": begin
           if (!numbers(words, 2, argument, 1'b1)) fail({where, ": bad arguments"});
-          else write_checked(16'(argument[0]), 32'(argument[1]));
+          else begin
+            write_checked(16'(argument[0]), 32'(argument[1]));
+            if (16'(argument[0]) == REG_SNAP_CONTROL && argument[1][2] && snap_sweep_began == 0) begin
+              snap_sweep_began  = answer_time;
+              snap_sweep_blocks = 0;
+              snap_sweep_bytes  = 0;
+            end
+          end
         end
 
         "R": begin
@@ -1459,9 +1559,52 @@ module host #(
         end
 
         "RELEASES": begin
-          check(release_checks > 0 && release_failures == 0,
-                $sformatf("%s: %0d reset releases of FIFO and handshake ports, %0d not ready",
-                          where, release_checks, release_failures));
+          if (words.size() == 1)
+            check(release_checks > 0 && release_failures == 0,
+                  $sformatf("%s: %0d reset releases of FIFO and handshake ports, %0d not ready",
+                            where, release_checks, release_failures));
+          else if ((words.size() == 2 || (words.size() == 3 && words[2] == "*")) &&
+                   adc_domain(words[1]) >= 0) begin
+            automatic int n      = adc_domain(words[1]);
+            automatic int seen   = adc_release_checks[n] - release_mark[n];
+            automatic int faults = adc_release_failures[n] - release_fault_mark[n];
+            if (words.size() == 2)
+              check(seen > 0 && faults == 0,
+                    $sformatf("%s: %0d releases of the ports of ADC %0d since the last mark, %0d not ready",
+                              where, seen, n, faults));
+            release_mark[n]       = adc_release_checks[n];
+            release_fault_mark[n] = adc_release_failures[n];
+          end else
+            fail({where, ": bad arguments"});
+        end
+
+        "RESET_IN_RECORD": begin
+          if (words.size() != 2 || adc_domain(words[1]) < 0) fail({where, ": bad arguments"});
+          else begin
+            automatic int     n     = adc_domain(words[1]);
+            automatic longint first = record_start() * 25_000;
+            automatic longint last  = first + record_length() * 25_000;
+            check(adc_reset_offset[n] >= first && adc_reset_offset[n] < last,
+                  $sformatf("%s: adc%0d reset %0d ns after the trigger, records from %0d to %0d ns",
+                            where, n, adc_reset_offset[n] / 1000, first / 1000, last / 1000));
+          end
+        end
+
+        "PEAK_DRAIN": begin
+          automatic int drains = peak_drains - drain_mark;
+          automatic int flight = peak_in_flight - flight_mark;
+          automatic int lost   = peak_lost - lost_mark;
+          check(drains > 0 && flight > 0 && lost == 0,
+                $sformatf("%s: %0d bank drains, %0d peak-hold read-modify-writes in flight at the hold, %0d writes lost",
+                          where, drains, flight, lost));
+          drain_mark  = peak_drains;
+          flight_mark = peak_in_flight;
+          lost_mark   = peak_lost;
+        end
+
+        "WAIT_NS": begin
+          if (!numbers(words, 1, argument)) fail({where, ": bad arguments"});
+          else #(argument[0] * 1_000);
         end
 
         default: fail({where, ": unknown command"});

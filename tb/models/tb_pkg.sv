@@ -109,11 +109,14 @@ package tb_pkg;
     logic [15:0] silent_image[int][];
     logic [31:0] silent_gates[int][];
 
-    // Peak-hold readouts in script order, each as its packets' payload words
+    // Peak-hold readouts in script order, each as its packets' payload words.
+    // A word may also take its value in peak_cut, which an abandoned fold
+    // gives to the pixels it reached.
     int          peak_packets[$];
     int          peak_words[$];
     int          peak_first[$];
     logic [15:0] peak_payload[$];
+    logic [15:0] peak_cut[$];
 
     // Snapshot, when the case takes one
     int          snapshot_frame = -1;
@@ -330,6 +333,29 @@ package tb_pkg;
         at += packets * words;
       end
 
+      // Both files hold the same readouts, packets and header words
+      peak_cut = peak_payload;
+      count = read_hex({dir, "/expected_peak_cut.hex"}, values);
+      if (count >= 0) begin
+        int at = 0;
+        bit same = count == 2 * peak_packets.size() + peak_payload.size();
+        foreach (peak_packets[r]) begin
+          if (!same) break;
+          same = values[at] == peak_packets[r] && values[at + 1] == peak_words[r];
+          at += 2;
+          for (int n = 0; n < peak_packets[r] * peak_words[r]; n++) begin
+            peak_cut[peak_first[r] + n] = values[at + n][15:0];
+            if (n % peak_words[r] < 12 && values[at + n][15:0] != peak_payload[peak_first[r] + n])
+              same = 1'b0;
+          end
+          at += peak_packets[r] * peak_words[r];
+        end
+        if (!same) begin
+          fail("case: expected_peak_cut.hex does not follow expected_peak.hex");
+          return 1'b0;
+        end
+      end
+
       if (meta.exists("snapshot_frame")) begin
         if (!meta_int("snapshot_frame", snapshot_frame) ||
             !meta_int("snapshot_generation", snapshot_generation) ||
@@ -419,9 +445,22 @@ package tb_pkg;
   // Reference clock stop, applied by the testbench
   longint ref_stop_ps = 0;
 
-  // Ports seen in the first cycle after their reset ends
+  // Ports seen in the first cycle after their reset ends, in all and for
+  // the ports of each ADC group
   int release_checks   = 0;
   int release_failures = 0;
+  int adc_release_checks   [4] = '{0, 0, 0, 0};
+  int adc_release_failures [4] = '{0, 0, 0, 0};
+
+  // Start of each ADC domain's last reset, after the latest trigger edge
+  longint adc_reset_offset [4] = '{-1, -1, -1, -1};
+
+  // Peak-hold read-modify-writes of the SRAM banks at a host reset of sram:
+  // bank drains seen, reads whose write was still due as the bank took the
+  // hold, and reads whose write never came before the bank was reset
+  int peak_drains    = 0;
+  int peak_in_flight = 0;
+  int peak_lost      = 0;
 
   // Configuration flash frames and reconfig_n pulses seen by the testbench
   int     flash_frames      = 0;
@@ -429,6 +468,17 @@ package tb_pkg;
   longint reload_width[$];
   bit     reload_flash_busy[$];
   int     reloads_expected  = 0;
+
+  // ADC whose group holds the instance at path, or -1
+  function automatic int adc_group_of(string path);
+    string key = "u_adc_capture.g_adc[";
+    for (int i = 0; i + key.len() < path.len(); i++)
+      if (path.substr(i, i + key.len() - 1) == key) begin
+        byte digit = path[i + key.len()];
+        if (digit >= "0" && digit <= "3") return digit - "0";
+      end
+    return -1;
+  endfunction
 
   function automatic bit add_adc_fault(int adc, string kind, int frame, int firing,
                                        longint offset, longint length);
