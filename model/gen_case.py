@@ -42,10 +42,10 @@ CODE_NAME = {code: name for name, code in COMMIT_CODE.items()}
 
 # Host commands passed through to host.txt unchanged; none of them moves the
 # commit model in time
-HOST_STEPS = {"W", "R", "FAULT", "DROP_RESPONSE", "RESETS", "WAIT_US", "FLOOD", "CUT_RX",
-              "STOP_REF", "TRIGGER_PERIOD", "LOSS_WITHIN", "RELEASES", "WX", "FLASH_FRAMES",
-              "FLASH_WAIT", "REBOOT", "RELOAD_WITHIN", "SNAP_BLOCK", "SNAP_COLLECT",
-              "SNAP_RELEASE"}
+HOST_STEPS = {"W", "R", "FAULT", "DROP_RESPONSE", "RESETS", "WAIT_US", "WAIT_NS", "FLOOD",
+              "CUT_RX", "STOP_REF", "TRIGGER_PERIOD", "LOSS_WITHIN", "RELEASES", "WX",
+              "FLASH_FRAMES", "FLASH_WAIT", "REBOOT", "RELOAD_WITHIN", "SNAP_BLOCK",
+              "SNAP_COLLECT", "SNAP_RELEASE", "RESET_IN_RECORD", "PEAK_DRAIN"}
 
 # Frame checks of frame_rules.txt
 RULE_KINDS = {"exact", "image", "flags", "silent", "recover"}
@@ -54,11 +54,12 @@ SNAPSHOT = 1 << FLAG_BIT["SNAPSHOT"]
 UNDEFINED_FLAGS = sum(1 << FLAG_BIT[name]
                       for name in ("ADC_SLIP", "PASS_CUT", "SRAM_RESET", "IMG_RESET"))
 
-# SNAP_CONTROL and PEAK_CONTROL bits
+# SNAP_CONTROL, PEAK_CONTROL and RESET bits
 SNAP_REQUEST   = 0x1
 SNAP_SEND_ALL  = 0x4
 PEAK_SCAN      = 0x1
 FOLD_FLAGGED   = 0x2
+RESET_SRAM     = 0x2
 
 
 def full_settings(case):
@@ -106,6 +107,9 @@ def play_script(case, sector=None):
         elif op == "SNAP_REQUEST":
             events.append((op, model.now))
             lines.append(word_line("SNAP_CONTROL", SNAP_REQUEST))
+        elif op == "SRAM_RESET_FOLD":
+            events.append((op, model.now))
+            lines.append(word_line("RESET", RESET_SRAM))
         elif op == "FOLD_FLAGGED":
             events.append((op, model.now, bool(args[0])))
             lines.append(word_line("CONTROL", int(running) | FOLD_FLAGGED * bool(args[0])))
@@ -250,51 +254,81 @@ def frame_outcomes(frame, rule, result, silent_image):
 
 
 def play_peak_hold(events, rules, results, silent_image, frames):
-    """Peak-hold readouts of the script, as lists of UDP payloads.
+    """Peak-hold readouts of the script, each as a pair of lists of UDP
+    payloads.
 
     Every outcome that a frame's rule allows is followed, and a readout
-    must be the same whichever of them the device took.
+    must be the same whichever of them the device took. A fold that an sram
+    reset cuts leaves each pixel with its earlier maximum or with the
+    maximum with that frame, so two holds are kept, the first as if the fold
+    reached no pixel and the second as if it reached them all, and every
+    word of a readout may take either value.
     """
-    branches = [(PeakHold(), False, False)]   # hold, fold flagged, undefined
+    branches = [((PeakHold(), PeakHold()), False, False)]   # holds, fold flagged, undefined
     folded = 0
     readouts = []
 
     def state(branch):
-        hold, fold_flagged, undefined = branch
-        return (hold.values.tobytes(), hold.first_pending, hold.counts(), hold.valid,
-                hold.generation, hold.columns, hold.rows, fold_flagged, undefined)
+        holds, fold_flagged, undefined = branch
+        return tuple((hold.values.tobytes(), hold.first_pending, hold.counts(), hold.valid,
+                      hold.generation, hold.columns, hold.rows) for hold in holds) \
+            + (fold_flagged, undefined)
 
-    for event in events:
-        op, now = event[0], event[1]
-        while folded < frames and fold_deadline(now, folded):
+    def fold_until(now, stop):
+        nonlocal branches, folded
+        while folded < min(frames, stop) and fold_deadline(now, folded):
             grown = {}
-            for hold, fold_flagged, undefined in branches:
+            for holds, fold_flagged, undefined in branches:
                 for flags, image in frame_outcomes(folded, rules[folded], results[folded],
                                                    silent_image):
-                    after = copy.deepcopy(hold)
+                    after = copy.deepcopy(holds)
                     if PeakHold.folded(flags, fold_flagged):
                         if image is None:
                             undefined = True
                         else:
-                            after.fold(image, flags, fold_flagged, results[folded].generation)
+                            for hold in after:
+                                hold.fold(image, flags, fold_flagged, results[folded].generation)
                     branch = (after, fold_flagged, undefined)
                     grown[state(branch)] = branch
             branches = list(grown.values())
             folded += 1
 
+    for event in events:
+        op, now = event[0], event[1]
+        if op == "SRAM_RESET_FOLD":
+            # The fold of the frame before runs in firings 0 and 1
+            if now is None or now[1] >= ENVELOPE_SETTLED_FIRING or now[0] < 1:
+                raise SystemExit("an sram reset during a fold must follow the trigger of "
+                                 f"firing 0 or 1 of a frame after the first, not {now}")
+            cut = now[0] - 1
+            fold_until(now, cut)
+            if folded != cut:
+                raise SystemExit(f"the fold cut by the sram reset is not that of frame {cut}")
+            for (kept, reached), _, _ in branches:
+                kept.abandon()
+                reached.abandon(reached=results[cut].amplitude)
+            folded = cut + 1
+            continue
+
+        fold_until(now, frames)
         if op == "PEAK_SCAN":
-            for hold, _, _ in branches:
-                hold.scan_start()
-            branches = [(hold, fold_flagged, False) for hold, fold_flagged, _ in branches]
+            for holds, _, _ in branches:
+                for hold in holds:
+                    hold.scan_start()
+            branches = [(holds, fold_flagged, False) for holds, fold_flagged, _ in branches]
         elif op == "FOLD_FLAGGED":
-            branches = [(hold, event[2], undefined) for hold, _, undefined in branches]
+            branches = [(holds, event[2], undefined) for holds, _, undefined in branches]
         elif op == "PEAK_READ":
             if any(undefined for _, _, undefined in branches):
                 raise SystemExit("a peak-hold readout holds a frame image the model cannot give")
-            payloads = {tuple(peak_packets(hold)) for hold, _, _ in branches}
+            payloads = {tuple(tuple(peak_packets(hold)) for hold in holds)
+                        for holds, _, _ in branches}
             if len(payloads) != 1:
                 raise SystemExit("a peak-hold readout depends on frame outcomes the rules leave open")
-            readouts.append(list(payloads.pop()))
+            kept, reached = payloads.pop()
+            if any(a[:24] != b[:24] for a, b in zip(kept, reached)):
+                raise SystemExit("a cut fold changes the header of a peak-hold readout")
+            readouts.append((list(kept), list(reached)))
     return readouts
 
 
@@ -441,12 +475,17 @@ def generate(case_path, out_dir):
         (out / "expected_snapshot.hex").write_text(
             "".join(f"{sample & 0xFFFF:04X}\n" for sample in records.ravel()))
         print(f"snapshot of frame {snap}: {len(blocks)} blocks of up to {BLOCK_SAMPLES} samples")
+    def readout_lines(packets):
+        return (f"{len(packets):04X}\n{len(packets[0]) // 2:04X}\n"
+                + "".join(f"{word:04X}\n" for packet in packets
+                          for word in np.frombuffer(packet, dtype=">u2")))
+
     if readouts:
-        (out / "expected_peak.hex").write_text("".join(
-            f"{len(packets):04X}\n{len(packets[0]) // 2:04X}\n"
-            + "".join(f"{word:04X}\n" for packet in packets
-                      for word in np.frombuffer(packet, dtype=">u2"))
-            for packets in readouts))
+        (out / "expected_peak.hex").write_text(
+            "".join(readout_lines(kept) for kept, _ in readouts))
+    if any(kept != reached for kept, reached in readouts):
+        (out / "expected_peak_cut.hex").write_text(
+            "".join(readout_lines(reached) for _, reached in readouts))
 
     (out / "meta.txt").write_text("".join(f"{key} {value}\n" for key, value in meta.items()))
 
@@ -478,8 +517,11 @@ def generate(case_path, out_dir):
         print(f"frame {r.frame}: generation {r.generation}, flags {r.flags:04X}, "
               f"peak sum {np.abs(r.frame_sum).max()}, peak I {np.abs(r.in_phase).max()}, "
               f"peak A {r.amplitude.max()}, gates {r.gate_peak.max(axis=0).tolist()}")
-    for index, packets in enumerate(readouts):
-        print(f"peak-hold readout {index}: {len(packets)} packets")
+    for index, (kept, reached) in enumerate(readouts):
+        differ = sum(np.count_nonzero(np.frombuffer(a, dtype=">u2") != np.frombuffer(b, dtype=">u2"))
+                     for a, b in zip(kept, reached))
+        print(f"peak-hold readout {index}: {len(kept)} packets"
+              + (f", {differ} words that a cut fold may change" if differ else ""))
     print(f"{out}: {adc.size} ADC samples, {clipped} at full scale, window {window_start} + {window_len}")
     return results
 

@@ -103,9 +103,21 @@ class PeakHold:
         self.columns, self.rows = amplitude.shape
         return True
 
-    def abandon(self):
-        """A fold that a reset of sram or img cut short."""
+    def abandon(self, reached=None):
+        """A fold that a reset of sram or img cut short.
+
+        reached, when given, is the frame's image, which the fold then gives
+        to every pixel as if it had reached them all. The first-fold state
+        stays as it was either way.
+        """
         self.abandoned = min(self.COUNT_MAX, self.abandoned + 1)
+        if reached is None:
+            return
+        flat = np.asarray(reached).ravel()
+        if self.first_pending:
+            self.values[:flat.size] = flat
+        else:
+            self.values[:flat.size] = np.maximum(self.values[:flat.size], flat)
 
     def clock_lost(self):
         self.valid = False

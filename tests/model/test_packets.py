@@ -42,6 +42,19 @@ def test_abandoned_first_fold_leaves_the_next_one_first():
     assert np.array_equal(hold.image(), np.ones((4, 8)))
 
 
+def test_abandoned_fold_that_reached_every_pixel_keeps_the_first_fold_state():
+    hold = PeakHold()
+    hold.scan_start()
+    hold.fold(np.full((4, 8), 40), 0, False)
+    image = np.arange(32).reshape(4, 8) * 3
+    hold.abandon(reached=image)
+    assert hold.counts() == 1 and not hold.first_pending
+    assert np.array_equal(hold.image(), np.maximum(40, image))
+    hold.scan_start()
+    hold.abandon(reached=image)
+    assert hold.first_pending and not hold.image().any()
+
+
 def test_counts_saturate_and_clear_at_scan_start():
     hold = PeakHold()
     hold.scan_start()

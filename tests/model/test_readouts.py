@@ -17,6 +17,7 @@ MAC = 0x025746441234
 IP  = 0x0A000517
 ADC_LOST = 1 << FLAG_BIT["ADC_LOST"]
 ADC0 = 1 << FLAG_BIT["ADC0"]
+SRAM_RESET = 1 << FLAG_BIT["SRAM_RESET"]
 
 
 class Result:
@@ -56,7 +57,8 @@ def test_peak_readout_skips_a_flagged_frame_unless_fold_flagged():
     silent = lambda frame, mask: lost
     events = [("PEAK_SCAN", None), ("PEAK_READ", (2, 5)),
               ("FOLD_FLAGGED", (2, 5), True), ("PEAK_SCAN", (2, 5)), ("PEAK_READ", (3, 5))]
-    first, second = play_peak_hold(events, rules, results, silent, 3)
+    (first, first_cut), (second, second_cut) = play_peak_hold(events, rules, results, silent, 3)
+    assert first == first_cut and second == second_cut
     assert len(first) == 1 and first[0][4:8] == (0).to_bytes(4, "big")
     assert np.array_equal(np.frombuffer(first[0][24:], dtype=">u2").reshape(4, 8), clean)
     assert second[0][4:8] == (1 << 16).to_bytes(4, "big")
@@ -75,6 +77,38 @@ def test_peak_readout_that_depends_on_an_open_outcome_is_refused():
         play_peak_hold(events, rules, results, lambda frame, mask: clean, 2)
     with pytest.raises(SystemExit, match="races"):
         play_peak_hold([("PEAK_READ", (1, 1))], rules, results, None, 2)
+
+
+def test_fold_cut_by_an_sram_reset_leaves_either_value_and_is_counted():
+    low = np.full((4, 8), 40)
+    high = np.full((4, 8), 30)
+    high[1, 2] = 70
+    rules = [("exact", 0, 0, 0), ("flags", SRAM_RESET, SRAM_RESET, 0),
+             ("flags", SRAM_RESET, SRAM_RESET, 0), ("exact", 0, 0, 0)]
+    results = [Result(low), Result(high), Result(low), Result(high)]
+    events = [("PEAK_SCAN", None), ("SRAM_RESET_FOLD", (2, 0)), ("PEAK_READ", (2, 10)),
+              ("PEAK_READ", (4, 5))]
+    (kept, reached), (after, after_cut) = play_peak_hold(events, rules, results, None, 4)
+    body = lambda packet: np.frombuffer(packet[24:], dtype=">u2").reshape(4, 8)
+    assert kept[0][:24] == reached[0][:24] and kept[0][4:8] == (1).to_bytes(4, "big")
+    assert np.array_equal(body(kept[0]), low)
+    assert np.array_equal(body(reached[0]), np.maximum(low, high))
+    assert after == after_cut and np.array_equal(body(after[0]), np.maximum(low, high))
+    with pytest.raises(SystemExit, match="firing 0 or 1"):
+        play_peak_hold([("SRAM_RESET_FOLD", (2, 2))], rules, results, None, 4)
+
+
+def test_cut_first_fold_leaves_zeros_and_the_next_fold_first():
+    big = np.full((4, 8), 90)
+    small = np.full((4, 8), 10)
+    rules = [("exact", 0, 0, 0), ("flags", SRAM_RESET, SRAM_RESET, 0),
+             ("flags", SRAM_RESET, SRAM_RESET, 0), ("exact", 0, 0, 0)]
+    results = [Result(big), Result(big), Result(big), Result(small)]
+    events = [("PEAK_SCAN", (1, 5)), ("SRAM_RESET_FOLD", (2, 1)), ("PEAK_READ", (2, 10)),
+              ("PEAK_READ", (4, 5))]
+    (kept, reached), (after, _) = play_peak_hold(events, rules, results, None, 4)
+    assert kept == reached and not np.frombuffer(kept[0][24:], dtype=">u2").any()
+    assert np.array_equal(np.frombuffer(after[0][24:], dtype=">u2").reshape(4, 8), small)
 
 
 def test_outcomes_of_a_silent_frame_follow_its_adc_bits():
