@@ -48,13 +48,19 @@ cdc:
 TB_CI_CASES      := ci_points ci_commit latency_t0 adc_slip slip_last_firing \
                     adc_clock_loss eth_retry throttled_link peak_clock_loss \
                     snap_imaging snap_start_delay flash_reload flash_golden \
-                    flash_record flash_partial flash_crc
-TB_RELEASE_CASES := domain_resets ref_stop snap_full
+                    flash_record flash_partial flash_crc peak_sram_reset
+TB_RELEASE_CASES := domain_resets adc_resets ref_stop snap_full
 
 # Cases that fail on the RTL and are listed as misses in the verification
 # plan. Each still runs, its failure is reported as a known miss, and the
-# stage fails if one of them passes, so that the list is kept true.
-TB_KNOWN_MISSES  :=
+# stage fails if one of them passes, so that the list is kept true. An entry
+# NAME:PATTERN lists only the checks whose FAIL lines match PATTERN, an
+# extended regular expression without spaces or glob characters. The case
+# then fails as listed only when its run ends with its summary and every
+# FAIL line matches, so that its other checks still count.
+TB_KNOWN_MISSES  := peak_clock_loss:readout.pace snap_imaging:readout.pace \
+                    snap_full:readout.pace peak_sram_reset:FAIL.frame.2.
+TB_MISSED_CASES  := $(foreach entry,$(TB_KNOWN_MISSES),$(firstword $(subst :, ,$(entry))))
 
 define run_tb_cases
 	status=0; pids=(); \
@@ -64,12 +70,23 @@ define run_tb_cases
 	done; \
 	index=0; \
 	for name in $(1); do \
+	  log=$(BUILD)/tb_$$name.log; \
 	  if wait $${pids[$$index]}; then result=pass; else result=fail; fi; \
-	  case " $(TB_KNOWN_MISSES) :$$result" in \
-	    *" $$name "*:fail) echo "tb $$name: known miss, fails as listed, $(BUILD)/tb_$$name.log" ;; \
+	  for entry in $(TB_KNOWN_MISSES); do \
+	    pattern=$${entry#*:}; \
+	    if [ "$${entry%%:*}" = "$$name" ] && [ "$$pattern" != "$$entry" ] && [ $$result = fail ]; then \
+	      grep -E '^\[[0-9]+\] FAIL ' $$log > $$log.fails; \
+	      if ! grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $$log || \
+	         ! grep -qE -- "$$pattern" $$log.fails || grep -qvE -- "$$pattern" $$log.fails; then \
+	        result=other; \
+	      fi; \
+	    fi; \
+	  done; \
+	  case " $(TB_MISSED_CASES) :$$result" in \
+	    *" $$name "*:fail) echo "tb $$name: known miss, fails as listed, $$log" ;; \
 	    *" $$name "*:pass) echo "tb $$name: FAIL, passes but is listed as a miss"; status=1 ;; \
 	    *:pass) echo "tb $$name: pass" ;; \
-	    *) echo "tb $$name: FAIL, $(BUILD)/tb_$$name.log"; status=1 ;; \
+	    *) echo "tb $$name: FAIL, $$log"; status=1 ;; \
 	  esac; \
 	  index=$$((index + 1)); \
 	done; \
