@@ -890,6 +890,15 @@ module host #(
     peak_received++;
   endfunction
 
+  // Whether a word of the readout may take a cut fold's value
+  function automatic bit cut_readout(int readout);
+    int first = test_case.peak_first[readout];
+    int count = test_case.peak_packets[readout] * test_case.peak_words[readout];
+    for (int n = first; n < first + count; n++)
+      if (test_case.peak_cut[n] != test_case.peak_payload[n]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Requests the readout and waits for its packets, at most 2 ms apart. The
   // readout time runs from the arrival of the request's response to that of
   // the last packet.
@@ -919,9 +928,10 @@ module host #(
       end
     end
     check(peak_received == test_case.peak_packets[peak_readout] && peak_errors == 0,
-          $sformatf("%s: readout %0d, %0d of %0d packets, %0d word mismatches, %0d words at the abandoned fold's value",
-                    where, peak_readout, peak_received, test_case.peak_packets[peak_readout],
-                    peak_errors, peak_reached));
+          $sformatf("%s: readout %0d, %0d of %0d packets, %0d word mismatches%s", where,
+                    peak_readout, peak_received, test_case.peak_packets[peak_readout],
+                    peak_errors, cut_readout(peak_readout)
+                    ? $sformatf(", %0d words at the cut fold's value", peak_reached) : ""));
 
     if (peak_received == 0) return;
     took_us  = real'(peak_last_time - began) / 1.0e6;
