@@ -119,6 +119,8 @@ Step                  Host action and model
                       RUN as the script left it
 ``PEAK_READ``         request a readout and compare its type 3 packets with
                       the next readout of ``expected_peak.hex``
+``SRAM_RESET_FOLD``   write ``RESET`` bit 1 in firing 0 or 1 of frame F + 1,
+                      while frame F is folded. The model abandons that fold
 ``SNAP_REQUEST``      write ``SNAP_CONTROL`` bit 0. The snapshot frame is
                       the next one to fire
 ``SNAP_HELD``         read ``SNAP_CONTROL`` until the snapshot is held, and
@@ -137,7 +139,14 @@ the expected image, or flagged with the image of each allowed set of silent
 ADCs, or with an undefined image when the rule allows ``ADC_SLIP``,
 ``PASS_CUT``, ``SRAM_RESET`` or ``IMG_RESET``. A readout must come out the
 same along every outcome, and one that holds an undefined image is refused,
-so every expected readout is exact. A snapshot request in one of the last
+so every expected readout is exact. The one exception is a fold cut by
+``SRAM_RESET_FOLD``. It is counted, and each pixel keeps its earlier maximum
+or takes its maximum with the frame (interface section 7), so the model
+keeps two held images, one as if the fold had reached no pixel and one as if
+it had reached them all, and a readout word may equal either. The case must
+time the step (``WAIT_NS``) to fall inside the fold. The model cannot check
+this, so the case checks it with ``PEAK_DRAIN`` and the abandoned count. A
+snapshot request in one of the last
 two firings of a frame is refused too, because the frame it takes would
 depend on the host's timing.
 
@@ -284,6 +293,9 @@ File                        Content
 ``expected_peak.hex``       per peak-hold readout of the script, the number of
                             packets, the 16-bit words per packet and then every
                             UDP payload word of every packet, 4 digits
+``expected_peak_cut.hex``   for a case with ``SRAM_RESET_FOLD``, the same
+                            readouts with the values of the pixels that the cut
+                            fold reached, either of which a word may take
 ``expected_snapshot.hex``   the conditioned samples of the snapshot, 4 digits of
                             two's complement, by firing, channel and sample, so
                             that block b starts at record b div B, sample
@@ -341,9 +353,22 @@ Case                        Frames  Record  Content
                                             of it ends, for 600 µs from frame 1
 ``ref_stop``                12      112     ``ref_clk`` stopped for 3 µs in
                                             firing 10 of frame 1
-``domain_resets``           18      112     host resets of adc2, sram, eth and
+``domain_resets``           19      112     host resets of adc2, sram, eth and
                                             img and a cut of ``eth_rxc`` in
-                                            turn, two frames or more apart
+                                            turn, two frames or more apart,
+                                            the adc2 reset 2.9 µs after a
+                                            trigger, inside the records
+``adc_resets``              10      112     host resets of adc0, adc1 and adc3
+                                            alone in frames 1, 4 and 7, each
+                                            2.9 µs after the trigger of firing
+                                            5, inside the records
+``peak_sram_reset``         7       112     a scan from frame 0, then a host
+                                            reset of sram 6.9 µs after the
+                                            first trigger of frame 3, while
+                                            the compared fold of frame 2 writes
+                                            back, readouts after it and after
+                                            frame 5. Three frames of ADC data
+                                            in turn, so that the folds differ
 ``peak_clock_loss``         5       112     a peak-hold readout at power-up,
                                             the clock of ADC 0 stopped for
                                             120 µs from firing 6 of frame 1, a
@@ -808,6 +833,7 @@ Command                         Action
 ``DROP_RESPONSE n``             discard the next n register responses, so that
                                 the host retries
 ``WAIT_US n``                   wait n µs
+``WAIT_NS n``                   wait n ns
 ``RESETS domain n``             expect n resets of the domain (``ref``,
                                 ``img``, ``sram``, ``eth``, ``rgmii_rx``,
                                 ``adc0`` to ``adc3``) since the last
@@ -830,16 +856,29 @@ Command                         Action
                                 (``adc_lost``) within n µs of its clock stop
 ``RELEASES``                    expect every port probe to have been ready in
                                 the first cycle after each of its resets
+``RELEASES adcN [*]``           expect the probes of ADC n's group to have seen
+                                a release since the last mark, each ready in
+                                its first cycle, or only mark them with ``*``
+``RESET_IN_RECORD adcN``        expect the last reset of adcN to have begun
+                                inside the records of its firing, START_DELAY
+                                to START_DELAY + RECORD_LEN samples after the
+                                trigger
+``PEAK_DRAIN``                  expect, since the last ``PEAK_DRAIN``, a host
+                                reset of sram that found at least one peak-hold
+                                read-modify-write in flight in a bank, and no
+                                such write lost before the bank's reset
 ``PEAK_READ``                   write ``PEAK_CONTROL`` bit 1 and compare every
                                 type 3 packet with the next readout of
-                                ``expected_peak.hex``, word for word
+                                ``expected_peak.hex``, word for word, then
+                                check the readout time (section 6.3)
 ``SNAP_HELD``                   read ``SNAP_CONTROL`` until the state is held
                                 (within 40 ms), and expect the block count of
                                 ``meta.txt`` in bits 31:16
 ``SNAP_BLOCK b``                request block b (``SNAP_CONTROL`` bit 3)
 ``SNAP_COLLECT n``              wait until n different blocks, or ``all``,
                                 have arrived, each within 2 ms of the one
-                                before
+                                before, then check the readout pace when a
+                                send-all has been requested (section 6.3)
 ``SNAP_RELEASE``                release the snapshot, then expect at most two
                                 more blocks in 100 µs, none in the 200 µs after,
                                 and the state idle
@@ -869,7 +908,18 @@ take a transfer (``wr_ready`` high, ``src_busy`` low) in the first cycle
 after its reset ends. Each run prints the number of releases seen and of
 ports not ready, and ``RELEASES`` makes them a check. Because a port cannot
 be reached from the pins in a chosen cycle, this is how the access in the
-first cycle after a reset is tested.
+first cycle after a reset is tested. The probes of an ADC group (the word
+FIFO, written with the group's first word after the release, and the command
+and result handshakes of the trainer) are also counted for that ADC alone,
+for ``RELEASES adcN``. The start of each adcN reset is noted against the
+latest trigger for ``RESET_IN_RECORD``.
+
+Each SRAM bank carries a drain probe, which counts the peak-hold
+read-modify-writes whose read the bank has decided and whose write it has
+not. When the bank takes the hold of a host reset of sram, the count is
+added to the writes in flight, and whatever is still counted when the bank
+is reset is added to the writes lost. Each run prints both totals, and
+``PEAK_DRAIN`` makes them a check.
 
 The spacing checks of ``tb/sram_spacing_check.sv`` are bound into the
 peak-hold and snapshot engines and the frame reader. A check stops the run
@@ -920,6 +970,11 @@ and ``LOSS_WITHIN``            expected, and the loss was reported in time
 Each ``PEAK_READ``             every packet of the readout arrived, equal to
                                the model's, and no type 3 packet arrived
                                without a readout
+Each ``PEAK_READ`` pace        the readout time within its bound, below
+Each ``SNAP_COLLECT`` pace     after a send-all request, the blocks within
+                               their bound, below
+Each ``RESET_IN_RECORD`` and   the reset inside the records, the writes in
+``PEAK_DRAIN``                 flight and none lost, as given in section 6.2
 Each ``SNAP_HELD``,            the state and count, every block against the
 ``SNAP_COLLECT`` and           model's records and header fields, no block more
 ``SNAP_RELEASE``               often than requested, the sweep in block order,
@@ -932,6 +987,35 @@ Each ``WX``, ``FLASH_WAIT``,   the status, the port idle, the frame count or
 
 A missing case file, an unknown script command, a missing packet and the
 end of the simulated time set by ``+timeout_us`` are failures.
+
+The readout bounds come from the link rate, and each is one parameter of
+``tb/models/host.sv``. A link frame carries 66 bytes besides its UDP payload
+(preamble and SFD 8, MAC header 14, IPv4 20, UDP 8, FCS 4 and gap 12). The
+bounds are listed below.
+
+=================  ===========================  ===================================
+Readout            Figure                       Bound in the testbench
+=================  ===========================  ===================================
+Peak hold          0.4 ms for the full grid     ``PEAK_READOUT_BOUND_US`` 400 for
+                   (interface section 7)        32 packets, 12.5 µs for each packet
+                                                of a readout, from the arrival of
+                                                the request's response to that of
+                                                the last packet
+Snapshot           39 ms for 4 MiB in 1,024-    ``SNAP_READOUT_BOUND_US`` 39,000
+                   byte blocks (specification   for 4,096 blocks of 1,114 line
+                   section 17)                  bytes, 9.52 µs a block, shared out
+                                                by line bytes: 2.68 µs for a block
+                                                of 112 samples (314 line bytes),
+                                                from the arrival of the send-all
+                                                request's response to that of the
+                                                last block
+=================  ===========================  ===================================
+
+The peak-hold bound is kept per packet, not per byte, because a readout of
+a small grid still waits for its launch and first reads, which the four
+packets of a 16 × 20 grid (250 line bytes each) would not cover. A snapshot
+sweep of 125 blocks or more covers its first block's gather, so the per-byte
+share is kept there. The power-up readout is always that of the full grid.
 
 6.4 Running
 -----------
@@ -961,6 +1045,16 @@ tb-ci`` builds the testbench once with two threads and runs the CI cases side
 by side, each with its own log in ``build``, and fails when any case fails
 or cannot run. ``make tb-release`` runs the longer cases in the same way,
 and a release runs it. The status is that of the runs named in section 6.8.
+
+A case that fails on the RTL is listed in ``TB_KNOWN_MISSES`` of the
+Makefile, and both targets then report it as a known miss and fail when it
+passes. An entry ``NAME:PATTERN`` lists only the checks whose ``FAIL`` lines
+match the extended regular expression PATTERN. Such a case counts as a known
+miss only when its run ends with its summary line and every ``FAIL`` line
+matches, so its other checks still gate the stage. A copy of the targets'
+loop run on made-up logs reported a listed case as failed when it also had
+another failing check, when its run had no summary and when it passed, and
+as a known miss when only the listed check failed.
 
 ===========================  ======================  ================================  ==============================
 Test                         Case                    Checks                            Status
@@ -1012,16 +1106,36 @@ in mid-traffic                                       img in turn, with the resul
                                                      frame cut by the rgmii_rx reset
                                                      in ``RX_ERRORS``, and the reset
                                                      counts of every domain
-Access in the first cycle    ``domain_resets``       every FIFO write side and         passes, release: 75 of 75
-after each reset                                     handshake source ready in the     releases ready (section 6.8)
-                                                     first cycle after its reset
+Reset of adc0, adc1 and      ``adc_resets``,         each reset alone and inside the   passes, release (6 minutes)
+adc3 alone in mid-traffic    ``domain_resets``       records of a firing, its frame
+                             (adc2)                  flagged ``ADC_RESET`` and bit
+                                                     8+n, the other ADCs imaging,
+                                                     that ADC silent until it
+                                                     rejoins at a frame boundary,
+                                                     then exact, one reset of it and
+                                                     none of any other domain
+                                                     (specification section 16)
+Access in the first cycle    ``domain_resets``,      every FIFO write side and         passes, release: 72 of 72
+after each reset             ``adc_resets``          handshake source ready in the     releases ready (section 6.8),
+                                                     first cycle after its reset, and  and 3 of 3 for each ADC reset
+                                                     for each ADC reset the word FIFO
+                                                     and both trainer handshakes of
+                                                     its group
 Reference stopped            ``ref_stop``            every other domain reset, the     passes, release
                                                      ref domain not, every ADC lost,
                                                      stored response and addresses
                                                      kept, recovery without a host
                                                      reset
-Peak-hold write in flight    ``tests/unit/peak``     fold abandoned and counted,       unit level (6.9), top level
-at a sram reset                                      contents kept                     not built
+Peak-hold write in flight    ``peak_sram_reset``     host reset of sram with peak-     fails, CI, listed miss: the
+at a sram reset                                      hold read-modify-writes of a      frame read out during the
+                                                     compared fold in flight, none     reset is not flagged
+                                                     lost, the fold abandoned and      ``SRAM_RESET`` (section 6.8).
+                                                     counted, every pixel at its       Also at unit level (6.9)
+                                                     earlier maximum or its maximum
+                                                     with the cut frame, flags of
+                                                     the readout zero, frames 2 and
+                                                     3 flagged ``SRAM_RESET``, later
+                                                     folds exact
 Peak hold over a clock loss  ``peak_clock_loss``     a readout at power-up (128 × 160  passes, CI
 (R11)                                                zeros, ``SRAM_RESET``), a scan
                                                      whose flagged frame is not
@@ -1032,6 +1146,10 @@ Peak hold over a clock loss  ``peak_clock_loss``     a readout at power-up (128 
                                                      equal to the model's
 Peak-hold readout            ``peak_clock_loss``     type 3 packets equal the          passes, CI
                                                      model's, word for word
+Peak-hold readout time       ``peak_clock_loss``,    the readout time bound of         fails, CI, listed miss: the
+(interface section 7)        ``peak_sram_reset``     section 6.3, 0.4 ms for the       power-up readout takes 715 µs
+                                                     power-up readout of the full
+                                                     grid
 Snapshot at full record      ``snap_full``           all 4 MiB against the records     passes, release (97 minutes)
 length (R7)                                          while imaging continues, copy
                                                      time per firing
@@ -1039,6 +1157,10 @@ Snapshot readout during      ``snap_imaging``        blocks against the records,
 imaging (R4, R7)                                     image frame lost or flagged,
                                                      every trigger on its period,
                                                      release
+Snapshot readout pace        ``snap_imaging``,       the pace bound of section 6.3,    fails, CI and release, listed
+(specification section 17)   ``snap_full``           9.52 µs for a block of 1,024      miss: 10.53 µs a 1,024-byte
+                                                     bytes                             block in ``snap_imaging``,
+                                                                                       11.94 µs in ``snap_full``
 Snapshot copy up to the      ``snap_start_delay``    no copy cut that ends before the  passes, CI (failed before the
 next record's first word                             first word of the record two      buffer select moved to the
                                                      firings later                     first word, section 6.8)
@@ -1272,7 +1394,7 @@ cases below were run one at a time with ``tb/run_case.sh`` on the testbench
 built by ``TB_THREADS=2 tb/build.sh`` from the worktree of these changes on
 top of commit 5787a2a, on a machine with a load average of about 8.
 
-========================  =======  =======  ===================================
+========================  =======  =======  ==========================================
 Case                      Passed   Failed   Wall
 ========================  =======  =======  ==========================================
 ``domain_resets``         68       0        530 s, ``RX_ERRORS`` 1 after the cut
@@ -1286,7 +1408,7 @@ Case                      Passed   Failed   Wall
 
 The other CI cases (``ci_points``, ``ci_commit``, ``latency_t0``) were not
 run on these changes.
-=======
+
 The peak-hold, snapshot and flash cases were first run with
 ``tb/run_case.sh``, one at a time, on the testbench built by
 ``TB_THREADS=2 tb/build.sh`` from the worktree on top of commit 5787a2a,
@@ -1348,9 +1470,8 @@ with the firings, so it now copies 64-sample records from START_DELAY 80
 every 156 ref cycles. Run with ``tb/run_case.sh`` on commit 22ab6a3's RTL,
 every copy is cut 2.97 µs after it began and the case fails one check; with
 the fix every copy completes in 3.59 µs and all 23 checks pass.
-``TB_KNOWN_MISSES`` in the Makefile is empty again and stays for the next
-listed miss: a listed case still runs, its failure is reported, and the stage
-fails if it passes.
+``TB_KNOWN_MISSES`` in the Makefile was then empty again. A listed case
+still runs, its failure is reported, and the stage fails if it passes.
 
 Each new check was seen to fail on a bad copy of its case (in
 ``build/bad``). A user sector whose CRC byte was changed, and a
@@ -1378,6 +1499,87 @@ pass and the readout again takes 48.9 ms (101 minutes of wall time). The run
 took 97 minutes on two threads, at about 10 µs of device time per second,
 and it was paused for six minutes in the middle while the testbench was
 rebuilt.
+
+The ADC reset, peak-hold reset and readout time tests were run with
+``tb/run_case.sh`` on the testbench built by ``TB_THREADS=1 tb/build.sh``
+from the worktree of these tests on the RTL of commit eb49ac3, three cases
+side by side on a machine with a load average of 8 to 13, and ``snap_full``
+later on its own. The results are listed below.
+
+========================  =======  =======  ============  ========
+Case                      Passed   Failed   Device time   Wall
+========================  =======  =======  ============  ========
+``adc_resets``            63       0        2.55 ms       345 s
+``domain_resets``         71       0        3.99 ms       566 s
+``peak_sram_reset``       38       2        2.07 ms       284 s
+``peak_clock_loss``       33       1        1.85 ms       225 s
+``snap_imaging``          28       1        2.08 ms       253 s
+``snap_full``             40       1        60.5 ms       6,622 s
+========================  =======  =======  ============  ========
+
+In ``adc_resets`` each host reset of adc0, adc1 and adc3 begins 2,855 ns
+after the trigger of firing 5, inside that firing's records (2.0 to 4.8 µs),
+and so does the adc2 reset of ``domain_resets``. Each resets its own domain
+once and no other domain. Its frame is flagged 0x0110, 0x0210 or 0x0810
+(``ADC_RESET`` and bit 8+n), the next frame equals the model's image with
+that ADC silent under the same flags, and the frame after it is exact. The
+word FIFO and both trainer handshakes of the group are released after each
+reset and are ready in their first cycle, and ``ADC_STATUS`` reads
+0x01010101 at the end.
+
+In ``peak_sram_reset`` the fold of frame 2 starts 4.1 µs after the first
+trigger of frame 3, and the reset, sent 6 µs after that trigger, reaches
+sram at 6.9 µs. The banks hold two read-modify-writes of the fold in flight
+as they take the hold, and both write back. The fold is abandoned and
+counted (``PEAK_COUNTS`` 0x00000001). The readout that follows has zero
+flags, as the interface document gives for a host reset, and every word at
+one of its two values, 32 of them at the value with frame 2. Frame 3 is
+flagged ``SRAM_RESET``, and after the folds of frames 4 and 5 the held image
+is exact.
+
+In ``snap_full`` every record is copied in 112.72 µs and every check but
+the readout pace passes.
+
+The readout time checks fail on the RTL as listed below, and the cases stay
+in ``TB_KNOWN_MISSES`` with the patterns that pick out these checks alone.
+The later readouts of ``peak_clock_loss`` and ``peak_sram_reset``, four
+packets each, take 12.2 µs against 50 µs.
+
+===========================  ============================  =====================================
+Miss                         Rule                          Seen
+===========================  ============================  =====================================
+Frame read out at an sram    specification sections 12.7   ``peak_sram_reset`` frame 2 arrives
+reset is not flagged         and 16, sram                  with flags 0x0000 and zero amplitudes
+                                                           from column 10 on, 120 of 320 values
+                                                           and 24 of 64 gate results wrong. Its
+                                                           first packets have left before the
+                                                           reset
+Power-up peak-hold readout   interface section 7, 0.4 ms   ``peak_clock_loss``, 32 packets in
+too slow                     for the full grid             715.4 µs, during ADC training
+Snapshot readout too slow    specification section 17,     ``snap_imaging``, 127 blocks of 112
+                             39 ms for 4 MiB               samples in 376.8 µs after the
+                                                           send-all, 2.97 µs a block, 10.53 µs
+                                                           for a 1,024-byte block against 9.52.
+                                                           ``snap_full``, 4,097 blocks in
+                                                           48,903.5 µs, 11.94 µs a block
+===========================  ============================  =====================================
+
+Each new check was seen to fail. ``RESET_IN_RECORD`` failed for all three
+ADCs of ``adc_resets`` when each reset was sent at the trigger and began
+855 ns after it. ``RELEASES adc2`` after a mark, in a copy of
+``adc_resets``, failed with no release of ADC 2's ports. ``PEAK_DRAIN``
+failed with no write in flight when the reset of ``peak_sram_reset`` was
+sent at the trigger and reached sram 0.9 µs after it, before the fold of
+frame 2 began, and ``PEAK_COUNTS`` and the readout's header failed with it.
+On a copy of the RTL whose banks reset at the hold of a host reset, as a
+loss of the clock does, ``PEAK_DRAIN`` finds both writes in flight lost, and
+one word of the readout after it holds neither of its two values. A copy of
+``peak_sram_reset`` whose ``expected_peak_cut.hex`` equals
+``expected_peak.hex`` fails readout 0 with 32 mismatches, and one with a
+header word changed in that file fails as the case is loaded. The model
+tests of the cut fold fail with ``PeakHold.abandon`` ignoring the pixels
+reached, and with the cut fold left uncounted in the held image without the
+frame.
 
 6.9 Peak-Hold and Snapshot Unit Tests
 -------------------------------------
