@@ -38,28 +38,26 @@ The clock nets are listed below. ``constraints/wfd_timing.lpf`` sets the
 frequency of the three clock pins, and nextpnr derives the PLL and CLKDIVF
 outputs from them, so the targets of the derived clocks follow from the PLL
 and divider settings. The routed figures are those of the committed seed of
-run M (seed 3, commit 0cd4656, ``runs/pnr-eleventh-decode-copies.md``),
-which met every clock with hold. The register bank, the SRAM link reset and
-the readout merge have changed since (commit eb49ac3), and no run record
-covers that RTL yet.
+run P (seed 1, commit de472b3, ``runs/pnr-twelfth-local-resets.md``),
+which met every clock with hold.
 
 ===============  ========  ==============================  =========  ============  ==========  ==============
-Net              Domain    Source                          Network    Frequency     Target      Routed, run M
-                                                                      (MHz)         (MHz)       seed 3 (MHz)
+Net              Domain    Source                          Network    Frequency     Target      Routed, run P
+                                                                      (MHz)         (MHz)       seed 1 (MHz)
 ===============  ========  ==============================  =========  ============  ==========  ==============
-``clk_ref``      ref       ``ref_clk`` pin C5, bank 7      primary    40            40.0, LPF   82.0
-``clk_img``      img       PLL A, CLKOP                    primary    100           derived     102.0
-``clk_sram``     sram      PLL A, CLKOS                    primary    160           derived     165.4
-``clk_eth``      eth       PLL B, CLKOP                    primary    125           derived     149.6
+``clk_ref``      ref       ``ref_clk`` pin C5, bank 7      primary    40            40.0, LPF   77.8
+``clk_img``      img       PLL A, CLKOP                    primary    100           derived     110.4
+``clk_sram``     sram      PLL A, CLKOS                    primary    160           derived     178.9
+``clk_eth``      eth       PLL B, CLKOP                    primary    125           derived     135.8
 ``clk_eth_90``   eth_90    PLL B, CLKOS, 2 ns late         primary    125           derived     not reported
-``eth_rxc``      rgmii_rx  ``eth_rxc`` pin P6, bank 7      primary    125 ±100 ppm  125.0, LPF  232.9
+``eth_rxc``      rgmii_rx  ``eth_rxc`` pin P6, bank 7      primary    125 ±100 ppm  125.0, LPF  183.4
 ``clk_edge``     none      ``adc_dco[n]`` pin through      edge       240           240.0, LPF  not reported
                            ECLKSYNCB
-``adc_clk[0]``   adc0      CLKDIVF ÷2 of ADC 0's edge      primary    120           derived     162.9
+``adc_clk[0]``   adc0      CLKDIVF ÷2 of ADC 0's edge      primary    120           derived     141.3
                            clock
-``adc_clk[1]``   adc1      as ADC 0, ADC 1                 primary    120           derived     187.3
-``adc_clk[2]``   adc2      as ADC 0, ADC 2                 primary    120           derived     146.2
-``adc_clk[3]``   adc3      as ADC 0, ADC 3                 primary    120           derived     181.3
+``adc_clk[1]``   adc1      as ADC 0, ADC 1                 primary    120           derived     183.0
+``adc_clk[2]``   adc2      as ADC 0, ADC 2                 primary    120           derived     175.5
+``adc_clk[3]``   adc3      as ADC 0, ADC 3                 primary    120           derived     187.3
 ===============  ========  ==============================  =========  ============  ==========  ==============
 
 Ten nets use primary clock routing, of the 16 that the device has. The

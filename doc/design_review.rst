@@ -55,8 +55,12 @@ R5   A commit mid-frame changes z0,      medium    Each commit carries a generat
 R6   SRAM data pins need capture and     medium    Every SRAM pin register runs on     ``runs/pnr-first-routed.md``:
      output registers on two clocks,               sram, and reads are taken by input  the pin registers are in the I/O
      which one ECP5 I/O cell cannot                delay and capture edge.             logic of the routed design (128
-     hold.                                                                             of 141 SIOLOGIC). sram reaches
-                                                                                       105.1 of 160 MHz, open. SRAM
+     hold.                                                                             of 141 SIOLOGIC).
+                                                                                       ``runs/pnr-twelfth-local-resets.md``:
+                                                                                       sram 178.9 and 171.8 MHz on seeds
+                                                                                       1 and 4 of de472b3, met; every
+                                                                                       SRAM pin 0.10 ns from its I/O
+                                                                                       logic (specification 18.7). SRAM
                                                                                        budget in the specification, 18.3
 R7   The snapshot copy at two words per  medium    A snapshot path of three channels   ``tests/unit/peak`` (600-sample
      img cycle takes 163.8 µs per                  per img cycle, one word per bank,   records copied at 2.90 words per
@@ -73,8 +77,10 @@ R8   The envelope reader bursts at 200   medium    The reader is paced by the   
      MB/s into a FIFO that the port                transmit FIFO's space, and packets  (imaging never waits; with the
      drains at 119.6 MB/s, and a packet            are dropped only when the link is   link kept full, 4 packets are
      drops every frame.                            congested.                          dropped and counted in
-                                                                                       ``TX_DROPPED``), ``tests/unit/eth``.
-                                                                                       Full-length run open
+                                                                                       ``TX_DROPPED``), ``tests/unit/eth``,
+                                                                                       ``full_length`` in tb-full (three
+                                                                                       full-grid frames, no packet
+                                                                                       dropped, 110.78 MB/s left)
 R9   Rounding the grid spacing to whole  medium    Spacings keep 8 fraction bits and   ``tests/model/test_geometry.py``
      quanta puts column 127 0.36 mm                each position is rounded on its     (every position within half a
      off.                                          own.                                quantum),
@@ -110,7 +116,12 @@ R12  Exact trackers bring the LUT total  medium    The bottom-up figure is carri
                                                                                        ``runs/pnr-seventh-registered.md``:
                                                                                        72%, all four seeds route on
                                                                                        042cc93; clocks miss on control
-                                                                                       paths, open
+                                                                                       paths.
+                                                                                       ``runs/pnr-twelfth-local-resets.md``:
+                                                                                       74% of the logic cells on
+                                                                                       de472b3, every clock met on seeds
+                                                                                       1 and 4, three of four seeds
+                                                                                       route; the quantum is not needed
 R13  Nothing offsets time zero, so the   high      The T0 offset in the record         ``tests/cases/ci_points`` (ADC
      fixed ADC pipeline and pulser                 position (specification section     latency 16 samples, T0 = 256),
      latency move every reflector                  2.4), and an ADC model with         ``tests/cases/latency_t0`` (23

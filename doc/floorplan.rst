@@ -173,7 +173,7 @@ again with the cluster rule.
 =======================
 
 ``make pnr`` writes the cells placed in each region of the committed seed
-(seed 3, ``flow/committed_seed``) to ``build/pnr/latest/regions_seed3.txt``,
+(seed 1, ``flow/committed_seed``) to ``build/pnr/latest/regions_seed1.txt``,
 counted by
 ``scripts/region_utilization.py`` from the placement and the sites that
 ``flow/dump_placement.py`` saves before routing. A cell counts for every
@@ -198,20 +198,22 @@ bank_c  12,600       12,600       38         18
 Device  83,640       83,640       208        156
 ======  ===========  ===========  =========  ===========
 
-The cells placed in each region are to be taken from the committed seed's
-run, because no placement with cell types has been made yet. The entries
-below are left open until then.
+The cells placed in each region of seed 1 of commit de472b3 (run P,
+``runs/pnr-twelfth-local-resets.md``) are given below. The committed seed
+was seed 3 until run P, in which seed 3 missed clk_sram and seeds 1 and 4
+met every clock, so seed 1, with the larger clk_img margin of the two, was
+committed after the run.
 
-======  =================================================================
-Region  Logic cells, flip-flops, block RAM and multipliers used
-======  =================================================================
-left    to be taken from the committed seed's run
-right   to be taken from the committed seed's run
-bank_a  to be taken from the committed seed's run
-bank_b  to be taken from the committed seed's run
-bank_c  to be taken from the committed seed's run
-Device  to be taken from the committed seed's run
-======  =================================================================
+======  =====================  =====================  =========  ===========
+Region  Logic cells            Flip-flops             Block RAM  Multipliers
+======  =====================  =====================  =========  ===========
+left    24,499 (74%)           24,645 (74%)           93         50
+right   24,517 (74%)           24,606 (74%)           93         43
+bank_a  7,782 (76%)            7,229 (71%)            27         1
+bank_b  7,718 (75%)            7,383 (72%)            25         2
+bank_c  9,590 (76%)            9,634 (76%)            31         17
+Device  61,882 (74%)           61,402 (73%)           186        98
+======  =====================  =====================  =========  ===========
 
 6 Placement Picture
 ===================
@@ -221,7 +223,7 @@ tile, row 0 at the top, and ``flow/pnr.sh`` writes the picture of the
 committed seed. Each tile takes the colour of the unit that holds most of
 its cells, and a cell belongs to the first unit in the legend below whose
 instance prefix it matches. The newest committed picture is
-``runs/pnr-eleventh-placement.png``, seed 3 of run M on commit 0cd4656.
+``runs/pnr-twelfth-placement.png``, seed 1 of run P on commit de472b3.
 
 ======================  ===============  ============================================
 Unit                    Colour (RGB)     Instances
