@@ -1092,9 +1092,14 @@ readout packets, and checks every frame that the port sends, with resets of
 eth, img and the receive clock in mid-traffic. It runs in about seven
 minutes, most of them spent building. ``tests/unit/eth/planted.sh`` runs it
 on copies of the RTL with each bug listed in the script, one at a time, and
-fails unless every one is caught. Each check of the two unit-level rows
-above was also seen to fail on a copy of the testbench with its expected
-value inverted, 24 failures in all.
+fails unless every one is caught. On commit 093c782 it caught all 40 in
+5.0 hours. Two of them belong to the unit-level rows above:
+``discard_counted`` counts the packets discarded without a destination as
+dropped (7 counted), and ``addresses_never_move`` never applies an address
+write, so its retry is answered at the old address. ``receive_cut_not_counted``
+is caught by lint alone, because the planted line leaves a signal unused.
+Each check of the two rows was also seen to fail on a copy of the testbench
+with its expected value inverted, 24 failures in all.
 
 
 6.6 Model Tests
