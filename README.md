@@ -99,7 +99,7 @@ clone (see Open). Targets are the specification's and have not been eased.
 | Buffer reuse after START_DELAY (R7) | 64-sample copies from START_DELAY 80 every 156 ref cycles end after the trigger of the firing after next and are not cut (3.59 µs each); before the fix every copy was cut after 2.97 µs | `make tb-ci`, case `snap_start_delay` |
 | Full-length snapshot during imaging (R4, R7) | 32 × 32 records of 2,048 samples copied in 112.71 µs per firing, none cut; all 4,096 blocks equal the records while frames 2 to 10 are imaged exactly, no packet dropped; readout 48.9 ms | `make tb-release` case `snap_full`, run alone with `tb/run_case.sh` on the RTL of commit bccef29 (101 minutes) |
 | Full-length imaging at the stated rates (R4, R8) | `full_length`: three frames of the full 128 × 160 grid from 2,048-sample records of 32 channels at 6.4 kHz and the peak-hold readout equal the model's; frames 5,000.00 µs apart (200.00 frames/s), 66 SRAM accesses a pixel (270.34 million/s of 336), bank busy 56.3% a frame, 46,248 line bytes a frame and 110.78 MB/s of payload left, no packet dropped, no frame flagged; 48 checks pass and the two pass figures of firing 1 fail as listed (see Open) | `make tb-full` on commit d54be04 (RTL of eb49ac3), 17.34 ms of device time in 42 minutes, `runs/tb-full.md` |
-| Address-write retry and packets without a destination | a retry of an `IP` write goes to both addresses and is answered from the stored response at the address in use; packets discarded while `DEST_IP` is zero count in neither `TX_PACKETS` nor `TX_DROPPED` (interface sections 4 and 6); each new check failed with its expected value inverted | `tests/unit/eth` on the RTL of eb49ac3 |
+| Address-write retry and packets without a destination | a retry of an `IP` write goes to both addresses and is answered from the stored response at the address in use; packets discarded while `DEST_IP` is zero count in neither `TX_PACKETS` nor `TX_DROPPED` (interface sections 4, 5, 6 and 8); 1,518 checks pass, every new check failed with its expected value inverted, and all 40 planted bugs of `tests/unit/eth/planted.sh` are caught | `tests/unit/eth` on the RTL of eb49ac3 |
 | Routed I/O figures (specification section 18.7) | `eth_rxc` 0.25 ns pad to buffer against 0.05 ns for the receive data, so the data need no input delay; every SRAM output 0.10 ns from its I/O logic to its pad and every data input 0.05 ns; each ADC DCO 0.25 ns to its ECLKSYNCB | `scripts/io_budget.py` on seed 1 of de472b3 (run P) and seeds 3, 1 and 4 of dfbdd69 (run O) |
 | Reload, golden region and user sector at top level (R3, R17, R18) | `reconfig_n` falls 42 ns after the last byte of the `REBOOT` response; every golden-region, jump-page and unused-region command refused with no flash frame; a valid record sets MAC and IP, a cut or corrupt one gives the defaults | `make tb-ci`, cases `flash_reload`, `flash_golden`, `flash_record`, `flash_partial`, `flash_crc` |
 | MDIO and UDP checksums | clause-22 read and write; valid transmit checksums, bad received checksums dropped and counted | `tests/unit/eth` |
@@ -267,6 +267,11 @@ clone (see Open). Targets are the specification's and have not been eased.
   netlist run were not tried on it. No carry cell of the project's
   netlists sets `INJECT1` to `YES`, so the `CCU2C` model's injected carry
   is checked only against the yosys library cell.
+* The retry rule for an address write depends on the host sending each
+  retry to both the old and the new address. Only `IP` writes are tested,
+  not `MAC_HI` or `MAC_LO`, and only at unit level. An ARP request for the
+  old address that arrives just before the change is answered with the new
+  one. Clearing `DEST_IP` while a packet is sent is not specified.
 * After a `REBOOT` the register protocol drops requests for 8.2 µs, which
   `flash_reload` waits out.
 * CI takes 31 to 41 minutes against the 20 minutes aimed at (clean
