@@ -75,7 +75,10 @@ record names the commit it ran on. The RTL, constraints and floorplan are
 those of commit de472b3 (run P), whose committed seed 1 and seed 4 meet
 every clock. The rows that name a `make` target of CI come from `.ci/run`
 on a clean clone of commit 6e4230f, which holds that RTL with the new
-top-level cases and tests; the commits after it change documents only.
+top-level cases and tests and passed every stage in 60 minutes on a machine
+loaded by other runs (17 top-level cases, three of them failing only their
+listed checks, and 3 of 3 planted faults); the commits after it change
+documents only.
 Release 1.0 has not been made: `make release` has not been run from a clean
 clone (see Open). Targets are the specification's and have not been eased.
 
@@ -139,7 +142,7 @@ clone (see Open). Targets are the specification's and have not been eased.
 | Readout pace against the first derived figures | snapshot 10.53 µs a block in `snap_imaging` and 11.94 µs in `snap_full` against 9.52 µs (39 ms for 4,096 blocks); power-up peak-hold readout 715.4 µs against 0.4 ms | each readout engine reads a packet in the banks' readout slot, then sends it, and is not paced by the link; specification section 17 and interface section 7 now derive 48.8 ms and 0.69 ms from that, but the testbench bounds still hold the first figures, so `peak_clock_loss`, `snap_imaging` and `snap_full` fail their pace checks as listed in `TB_KNOWN_MISSES`; `doc/verification.rst` section 6.10 |
 | Peak-hold write in flight at an sram reset, top level | `peak_sram_reset`: the fold is abandoned and counted and the held image matches the model, but frame 2 is sent unflagged with zero sums after the cut | RTL: the frame whose accumulation the host sram reset cut is not flagged `SRAM_RESET`; listed in `TB_KNOWN_MISSES`, not yet traced |
 | Release 1.0 | not made | `make release` has not been run from a clean clone; it does not yet run the netlist smoke test or the coverage script, the Murphi models and the netlist smoke test were not rerun on de472b3, and coverage was last measured on 22ab6a3 |
-| CI at twenty minutes | 31 to 41 minutes on earlier clean clones | the planted-fault stage builds and runs the top-level testbench again for each fault; a restructuring was started and is not in this commit |
+| CI at twenty minutes | 60 minutes on 6e4230f and 31 to 41 minutes on earlier clean clones, all beside other runs | the planted-fault stage builds and runs the top-level testbench again for each fault, and the 17 cases run on two threads each; faster unit builds, one thread a case and faults that run only the stages reading the faulted file were written on a side branch, but their whole `make test` time was never measured, so they are not in this commit |
 
 ## Known Issues
 
