@@ -1538,7 +1538,10 @@ flagged ``SRAM_RESET``, and after the folds of frames 4 and 5 the held image
 is exact.
 
 In ``snap_full`` every record is copied in 112.72 µs and every check but
-the readout pace passes.
+the readout pace passes. ``make tb-ci`` on commit adb3862 passed in 863 s
+with the build, on a machine otherwise idle: 14 cases pass, and
+``peak_clock_loss``, ``snap_imaging`` and ``peak_sram_reset`` fail as
+listed, each with only the checks named below.
 
 The readout time checks fail on the RTL as listed below, and the cases stay
 in ``TB_KNOWN_MISSES`` with the patterns that pick out these checks alone.
