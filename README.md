@@ -275,6 +275,10 @@ clone (see Open). Targets are the specification's and have not been eased.
   not `MAC_HI` or `MAC_LO`, and only at unit level. An ARP request for the
   old address that arrives just before the change is answered with the new
   one. Clearing `DEST_IP` while a packet is sent is not specified.
+* `scripts/coverage.sh` requires every case it runs to pass, so over the
+  CI cases it now fails on the three cases with listed misses. The reset
+  timings of `adc_resets` and `peak_sram_reset` are tuned to the present
+  RTL latency and fail, not pass, if it changes.
 * After a `REBOOT` the register protocol drops requests for 8.2 µs, which
   `flash_reload` waits out.
 * CI takes 31 to 41 minutes against the 20 minutes aimed at (clean
