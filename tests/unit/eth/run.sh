@@ -24,7 +24,12 @@ verilator --lint-only -Wall -Wno-UNUSEDPARAM --quiet \
   "$rtl/common/wfd_pkg.sv" "$rtl/regs/reg_bank.sv" --top-module reg_bank
 
 # Build and run
+# The bench stays in one C++ function, because Verilator 5.046 declares a
+# fork's sync variable in one part of a split function and uses it in
+# another. That function is compiled without optimization: -Os took six
+# minutes of the unit's six and a quarter, and the run takes 12 s instead of 2.
 verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1fs --output-split-cfuncs 0 \
+  -CFLAGS -O0 \
   --Mdir "$out/obj" -o sim $rtl_files $models \
   "$root/tb/models/tb_pkg.sv" "$root/tb/models/rgmii_phy.sv" \
   "$root/tests/unit/eth/bus_crossing_check.sv" "$root/tests/unit/eth/tb_eth.sv" \
