@@ -47,7 +47,7 @@ build sram   "$here/build_unit.sh" sram_tb tb/models/zbt_sram.sv "$here/sram_tb.
 build board  "$here/build_unit.sh" sram_board_tb tb/models/zbt_sram.sv tb/models/board_delay.sv \
              "$here/sram_board_tb.sv"
 build sram_x iverilog -g2012 -o "$out/sram_x.vvp" tb/models/zbt_sram.sv "$here/sram_x_tb.sv"
-build stub   env RTL_FILES="$here/stub_files.f" TB_DUT_PARAMS= tb/build.sh stub
+build stub   env RTL_FILES="$here/stub_files.f" TB_DUT_PARAMS= TB_THREADS=1 tb/build.sh stub
 
 # Cases
 case_dir=$out/case
