@@ -76,8 +76,9 @@ define run_tb_cases
 	exit $$status
 endef
 
+# One thread a case: a second one made ci_points slower, even alone
 tb-ci:
-	TB_THREADS=2 tb/build.sh
+	TB_THREADS=1 TB_BUILD_JOBS=7 tb/build.sh
 	@$(call run_tb_cases,$(TB_CI_CASES),8000)
 
 synth:
