@@ -12,6 +12,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -19,17 +20,18 @@ ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "faults" / "faults.csv"
 FIELDS = ["id", "file", "anchor", "occurrence", "operator", "equivalent"]
 
-# The checks a fault must trip, cheapest first. The unit testbenches and
-# synthesis are left out to keep the run short, so a fault counts as caught
-# only by lint, the pin check or the top-level testbench. A passing ci_points
-# ends near 2.5 ms of device time, so a faulty design that hangs is stopped
-# at 4 ms.
+# The checks a fault must trip, cheapest first, each with the files that it
+# reads. A fault runs only the stages that read its file and the unfaulted
+# copy runs every stage. The unit testbenches and synthesis are left out to
+# keep the run short, so a fault counts as caught only by lint, the pin check
+# or the top-level testbench. A passing ci_points ends at 1,585 us of device
+# time, so a faulty design that hangs is stopped at 2,000 us.
 STAGES = [
-    ["scripts/lint.sh"],
-    ["python3", "scripts/pinplan.py", "--check"],
-    ["tb/build.sh"],
-    ["env", "TB_NOBUILD=1", "TB_WALL_S=5400", "TIMEOUT_US=4000", "tb/run_case.sh",
-     "tests/cases/ci_points"],
+    (["scripts/lint.sh"], ["rtl/"]),
+    (["python3", "scripts/pinplan.py", "--check"], ["constraints/pinplan.csv", "constraints/wfd_pins.lpf"]),
+    (["env", "TB_THREADS=1", "TB_BUILD_JOBS=3", "tb/build.sh"], ["rtl/"]),
+    (["env", "TB_NOBUILD=1", "TB_WALL_S=5400", "TIMEOUT_US=2000", "tb/run_case.sh",
+      "tests/cases/ci_points"], ["rtl/"]),
 ]
 
 # Faults are drawn in the imaging datapath and in the pin constraints
@@ -184,9 +186,13 @@ def run_row(row, work_root):
 
 
 def run_stages(row, copy):
+    stages = [command for command, inputs in STAGES
+              if row["operator"] == "none" or row["file"].startswith(tuple(inputs))]
+    if not stages:
+        return row["id"], "ERROR", f"no stage reads {row['file']}"
     log = copy / "build" / "fault.log"
     with log.open("w") as handle:
-        for stage in STAGES:
+        for stage in stages:
             result = subprocess.run(stage, cwd=copy, stdout=handle, stderr=subprocess.STDOUT,
                                     timeout=3600)
             if result.returncode != 0:
@@ -208,16 +214,22 @@ def run(jobs):
 
     # A copy without a fault must pass every stage, or no verdict means anything
     baseline = dict(id="baseline", file="", anchor="", occurrence=0, operator="none")
+
+    def timed_row(row):
+        start = time.monotonic()
+        return run_row(row, work_root) + (time.monotonic() - start,)
+
     with ThreadPoolExecutor(max_workers=jobs + 1) as pool:
-        results = list(pool.map(lambda r: run_row(r, work_root), [baseline] + rows))
+        results = list(pool.map(timed_row, [baseline] + rows))
     if results[0][1] != "MISSED":
         print(f"baseline copy failed: {results[0][2]}")
         sys.exit(1)
+    print(f"baseline copy: every stage passed, {results[0][3]:.0f} s")
     results = results[1:]
 
     failed = 0
-    for identifier, verdict, detail in results:
-        print(f"fault {identifier}: {verdict} ({detail})")
+    for identifier, verdict, detail, seconds in results:
+        print(f"fault {identifier}: {verdict} ({detail}), {seconds:.0f} s")
         failed += verdict != "CAUGHT"
     print(f"{len(results) - failed} passed, {failed} failed")
     if failed:
