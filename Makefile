@@ -13,11 +13,15 @@ BUILD  := build
 # ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
-# The checks run side by side, then the planted faults, which reuse none of
-# their results
+# Every stage runs side by side, the longest first, and each prints its
+# lines when it ends. The planted faults reuse no result of the other
+# stages. The Verilator builds share one compiler cache in the build folder,
+# which .ci/run empties.
+test: export OBJCACHE = $(shell command -v ccache)
+test: export CCACHE_DIR = $(abspath $(BUILD))/ccache
 test:
-	$(MAKE) -j7 --no-print-directory lint model-test unit pins cdc xcheck tb-ci pack
-	$(MAKE) --no-print-directory faults
+	$(MAKE) -j7 --no-print-directory --output-sync=target \
+	  faults tb-ci unit pack xcheck model-test lint cdc pins
 	@echo "test: every CI stage passed"
 
 lint:
