@@ -943,7 +943,7 @@ runs one case. The build cuts the register holdoff and the PHY reset of
 cycles per tap and the ADC clock presence wait to 20 µs, because 1 s, 10 ms
 and 1 ms of device time cannot be simulated in CI. ``TB_DUT_PARAMS``
 replaces those parameter overrides. ``TB_THREADS`` sets the simulation
-threads (4 by default, 2 in ``make tb-ci`` and ``make tb-release``) and
+threads (4 by default, 1 in ``make tb-ci`` and 2 in ``make tb-release``) and
 ``TB_BUILD_JOBS`` the compile jobs. The simulated time limit is
 ``TIMEOUT_US``, else the case's ``timeout_us``, else 20 ms, and the
 wall-clock limit is ``TB_WALL_S``, else the case's ``wall_s``, else
@@ -957,7 +957,7 @@ tests of section 6.6.
 -------------
 
 The top-level tests are listed below with the case that runs them. ``make
-tb-ci`` builds the testbench once with two threads and runs the CI cases side
+tb-ci`` builds the testbench once with one thread and runs the CI cases side
 by side, each with its own log in ``build``, and fails when any case fails
 or cannot run. ``make tb-release`` runs the longer cases in the same way,
 and a release runs it. The status is that of the runs named in section 6.8.
@@ -1478,3 +1478,141 @@ A full-length snapshot test is not run at unit level. It needs only
 cycles and 4,096 blocks of 1,024 bytes, about 40 ms of device time or about
 18 minutes at the bench's 37 µs per second. At top level ``snap_full`` is that
 test, with imaging going on (section 6.8).
+
+7 Continuous Integration
+========================
+
+``.ci/run`` installs the Python packages and ``ccache`` (from Debian, when
+it is missing), stops with ``missing tool`` when a tool is not on the path,
+empties the build folder and runs ``make test``. ``make test`` starts every
+stage at once under ``make -j7``, the planted faults and the top-level cases
+first, and prints each stage's lines when that stage ends. A stage that
+fails, or that cannot run, fails the run. The Verilator builds of a run
+share one ``ccache`` folder in the build folder.
+
+7.1 Stages
+----------
+
+Every stage was timed by itself from an empty build folder on three cores
+of the shared machine, before and after the changes of this section. The
+load average (15 cores) was taken before and after each stage, because
+other simulations and place-and-route runs shared the machine. The
+processor time includes every process of the stage.
+
+===================  ==============  ==============  =============  =================
+Stage                Before: wall,   After: wall,    Load average   Change
+                     processor       processor
+===================  ==============  ==============  =============  =================
+``lint``             19 s, 19 s      same            1.7 to 2.2
+``model-test``       111 s, 139 s    same            2.2 to 4.9
+``pins``             0.1 s           same            4.9
+``cdc``              13 s, 14 s      same            4.9 to 5.1
+``xcheck``           44 s, 45 s      same            9.6 to 8.6
+``synth``, ``pack``  205 s + 18 s    same            8.6 to 7.8
+unit ``pdg``         78 s, 99 s      same            6.2 to 8.9
+unit ``das``         25 s, 56 s      same            8.9 to 10.3
+unit ``sram``        82 s, 109 s     same            10.3 to 15.1
+unit ``eth``         372 s, 392 s    53 s, 67 s      15.1 to 10.2   bench at -O0
+unit ``adc``         852 s, 1,297 s  414 s, 1,070 s  11.9 to 6.8    side by side, -O1
+unit ``gates``       10 s, 21 s      same            9.9 to 9.7
+unit ``flash``       29 s, 49 s      same            9.7 to 9.8
+unit ``peak``        448 s, 487 s    283 s, 605 s    9.8 to 11.6    side by side, -O1
+unit ``tb``          103 s, 244 s    56 s, 78 s      9.6 to 10.1    one thread
+testbench build      122 s, 271 s    141 s, 272 s    5.3 to 7.6     one thread, -O1
+16 CI cases          see below       2,354 s         6.1 to 8.1     one thread
+``faults``           about 600 s     652 s, 1,852 s  7.0 to 10.7    see section 7.2
+===================  ==============  ==============  =============  =================
+
+The unit figures after the change were taken with the compiler cache on, in
+which 139 of 295 compiles were hits (the Verilator runtime files and the
+unchanged files of the planted copies). The ``peak`` figure after the change
+is of four simulations on three cores, and its benches ran at the same
+speed per core as before. The testbench build before the change had two
+threads and after it one, both with three compile jobs. The ``faults`` stage
+before the change was not timed by itself, and it took about 600 s after
+the other stages in the CI run of commit e29e77a (from the times of its
+files).
+
+The 16 cases of ``make tb-ci`` were run three at a time on three cores, each
+on one thread at Verilator's -Os, and all passed. Their processor times are
+listed below. In the CI run of commit e29e77a the same cases took 644 to
+996 s of processor time each on two threads beside the other stages.
+
+=======================  ===============  =======================  ===============
+Case                     Processor time   Case                     Processor time
+=======================  ===============  =======================  ===============
+``ci_points``            183 s            ``peak_clock_loss``      220 s
+``ci_commit``            221 s            ``snap_imaging``         227 s
+``latency_t0``           178 s            ``snap_start_delay``     151 s
+``adc_slip``             225 s            ``flash_reload``         25 s
+``slip_last_firing``     205 s            ``flash_golden``         22 s
+``adc_clock_loss``       229 s            ``flash_record``         4 s
+``eth_retry``            190 s            ``flash_partial``        4 s
+``throttled_link``       266 s            ``flash_crc``            4 s
+=======================  ===============  =======================  ===============
+
+7.2 Planted Faults
+------------------
+
+``scripts/plant_faults.py run`` copies the tracked files once for each row
+of ``tests/faults/faults.csv`` that is not listed as equivalent and once
+without a fault, and runs the copies side by side. A fault runs only the
+stages that read its file: the pin check for the pin plan and the pin LPF,
+and lint, the testbench build and ``ci_points`` for the RTL. The copy
+without a fault runs every stage and must pass them all. A row whose file
+no stage reads is an error. The testbench is built with one thread and three
+compile jobs, and ``ci_points`` stops at 2,000 µs of device time, since a
+passing run ends at 1,585 µs. Each verdict line gives the row's wall time.
+
+On three cores the stage took 652 s (baseline 597 s, faults 2 and 4 650 s
+and 605 s, fault 3 below a second), and every fault was caught. The stage
+was also run on a scratch copy whose table held fault 1 with its
+equivalence removed, fault 3, and a row in ``constraints/wfd_timing.lpf``,
+which no stage reads. It failed as it must:
+
+::
+
+    baseline copy: every stage passed, 208 s
+    fault 1: MISSED (every stage passed), 263 s
+    fault 3: CAUGHT (python3 scripts/pinplan.py --check), 0 s
+    fault 5: ERROR (no stage reads constraints/wfd_timing.lpf), 0 s
+    1 passed, 2 failed
+
+7.3 Build and Simulation Settings
+---------------------------------
+
+The settings below were measured on the shared machine, the -O1 runs side
+by side with their -Os runs, each on a core of its own.
+
+==============================  ======================================  ========================
+Setting                         Measurement                             Used in
+==============================  ======================================  ========================
+One simulation thread a case    ``ci_points`` 164 s (164 s processor)   ``make tb-ci``, faults,
+                                on one thread, 187 s (372 s) on two     testbench self-test
+C++ at -O1 for the top level    ``ci_points`` 152 s against 173 s,      ``tb/build.sh``
+                                ``throttled_link`` 220 s against
+                                270 s at -Os, same compile time and
+                                same logs
+C++ at -O1 for the ADC unit     ``tb_adc_capture`` 193 s against 237 s  ``tests/unit/adc``
+C++ at -O2                      ``ci_points`` 181 s, compile 815 s of   not used
+                                processor time against 264 s at -Os
+Ungrouped C++ files             compile 567 s of processor time         not used
+                                against 264 s in three groups
+Ethernet bench at -O0           build 37 s and run 12 s, against 364 s  ``tests/unit/eth``
+                                and 2 s at -Os
+==============================  ======================================  ========================
+
+The Ethernet bench keeps ``--output-split-cfuncs 0``, because with split
+functions Verilator 5.046 declares a fork's sync variable in one part and
+uses it in another, and the C++ does not compile. A testbench built from a
+copy with one changed RTL line shares only the three Verilator runtime
+files with the build of the unchanged RTL in the compiler cache (3 of 107
+compiles were hits), so the cache shortens the planted copies' builds
+little, and the unfaulted copy's build only when it starts after the build
+of ``make tb-ci`` has ended.
+
+7.4 Clean Run
+-------------
+
+``.ci/run`` was run on a clean clone of commit 9668e68 with an empty home
+folder, as CI runs it.
