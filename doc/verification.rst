@@ -1122,9 +1122,10 @@ write following a read at the minimum spacing drives the bus while the read
 is still being taken. The IDDRX2F bit order and the DELAYF step on
 ``MOVE`` follow the Lattice library descriptions and have not been checked
 against the technical notes. Simulation runs at about 100 µs of device time
-per second with the models alone and at about 4.5 µs per second with
-``wfd_top`` on two threads. Every case spends its first 0.9 ms of device
-time, about 3.5 minutes, on ADC training (0.64 ms) and on writing the
+per second with the models alone, at about 4.5 µs per second with
+``wfd_top`` on two threads and at about 10 µs per second on one thread
+with the C++ at -O1. Every case spends its first 0.9 ms of device time, about
+1.5 minutes on one thread, on ADC training (0.64 ms) and on writing the
 settings.
 
 The device answers one request of each kind at a time and drops the
