@@ -1615,5 +1615,35 @@ of ``make tb-ci`` has ended.
 7.4 Clean Run
 -------------
 
-``.ci/run`` was run on a clean clone of commit 9668e68 with an empty home
-folder, as CI runs it.
+``.ci/run`` was started three times on clean clones of the branch (commit
+9668e68, then 1adc272, which changes only this document) with an empty home
+folder, as CI runs it. No run reached its end. In each, every process of the
+run received SIGTERM at one moment from outside the run, at 592 s, at about
+400 s and at about 145 s, while the load average stood at 33 to 64 from
+other runs on the machine. The stages that had ended by then passed, and
+the times at which they printed their lines are listed below.
+
+====================  ===================  ===================
+Stage                 First run (load      Second run (load
+                      51 to 64)            33 to 49)
+====================  ===================  ===================
+``lint``              108 s                85 s
+``cdc``               163 s                130 s
+``pins``              164 s                165 s
+``xcheck``            242 s                191 s
+``model-test``        395 s                330 s
+``unit``              pdg, das, sram,      not ended
+                      eth, gates, flash
+                      and tb passed by
+                      601 s; adc and peak
+                      ended by the signal
+====================  ===================  ===================
+
+The testbench build of ``make tb-ci``, synthesis, the planted faults and the
+16 cases had not ended when the signal came, so the wall time of a whole
+``make test`` after these changes is not known. From the processor times of
+section 7.1 the stages add up to about 6,600 s of processor time (2,000 s
+in the 16 cases at -O1, 1,850 s in the planted faults, 2,100 s in the unit
+testbenches and 650 s in the rest), against about 19,000 s in the CI run of
+commit e29e77a, so the run should take about 16 minutes on seven free cores.
+It has not been measured.
