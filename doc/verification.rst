@@ -1579,6 +1579,12 @@ which no stage reads. It failed as it must:
     fault 5: ERROR (no stage reads constraints/wfd_timing.lpf), 0 s
     1 passed, 2 failed
 
+With ``nextpnr-ecp5`` left off the path, ``.ci/run`` stopped with ``missing
+tool: nextpnr-ecp5`` before any stage. With the machine's older Debian
+Verilator in place of Verilator 5.046, ``make faults`` failed on the copy
+without a fault (``baseline copy failed: scripts/lint.sh``) and ``make
+tb-ci`` on its build.
+
 7.3 Build and Simulation Settings
 ---------------------------------
 
@@ -1642,8 +1648,8 @@ Stage                 First run (load      Second run (load
 The testbench build of ``make tb-ci``, synthesis, the planted faults and the
 16 cases had not ended when the signal came, so the wall time of a whole
 ``make test`` after these changes is not known. From the processor times of
-section 7.1 the stages add up to about 6,600 s of processor time (2,000 s
+section 7.1 the stages add up to about 6,700 s of processor time (2,000 s
 in the 16 cases at -O1, 1,850 s in the planted faults, 2,100 s in the unit
-testbenches and 650 s in the rest), against about 19,000 s in the CI run of
+testbenches and 730 s in the rest), against about 19,000 s in the CI run of
 commit e29e77a, so the run should take about 16 minutes on seven free cores.
 It has not been measured.
