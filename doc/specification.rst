@@ -2059,7 +2059,8 @@ the first read word of the next
 Read of 256 pairs, 85 or 86 on one bank in    6.37 µs     86 × 12 × 6.25 ns
 the readout slot                                          = 6.45 µs
 Packet into the image stream, 522 words       5.23 µs     522 × 10 ns
-Block period of the readout engine            11.92 µs
+Block period of the readout engine            11.92 µs    0.32 + 6.45 + 5.22
+                                                          = 11.99 µs
 Packet buffer fill, 1,048 bytes               8.42 µs     1,048 × 8 ns
 Slot full to frame start                      0.13 µs
 Frame on the wire, 1,114 bytes with preamble              1,114 × 8 ns
@@ -2070,7 +2071,13 @@ The read and the send of a block add, and the packet buffer and the link
 work on earlier blocks meanwhile, so the link carries a block in every
 11.92 µs and is idle for about 3 µs of them. The 4,096 blocks of a snapshot
 of 2,048-sample records take 4,096 × 11.92 µs = 48.8 ms, or 48.9 ms while a
-small grid is imaged. The readout reads 21.5 million words/s, all in the
+small grid is imaged, as measured. With 86 pairs of every block on one bank
+they take at most 4,096 × 11.99 µs = 49.1 ms. A small grid imaged meanwhile
+puts its image and gate packets, about 500 stream words or 5 µs in every
+frame period of 5 ms, ahead of the readout packets, so the bound of a full
+snapshot readout is 49.2 ms, or 12.01 µs for each block of 1,114 line bytes.
+A readout of shorter blocks is held to the same time for each line byte.
+The readout reads 21.5 million words/s, all in the
 readout slots, which give 40 million cycles/s over three banks whether or
 not a pass is running. With the full grid at 200 frames/s, each frame's
 image and gate packets (46,248 bytes, 370 µs of the link every 5 ms) enter

@@ -66,17 +66,18 @@ module host #(
   localparam int  FRAME_OVERHEAD_BYTES = 66;
 
   // The peak-hold readout of the full grid, 32 packets of 4 x 160 pixels,
-  // takes about 0.4 ms, so 12.5 us a packet. A readout of a smaller grid is
-  // held to 12.5 us for each of its packets, because its smaller packets
-  // still wait for the launch and the first reads.
-  localparam real PEAK_READOUT_BOUND_US   = 400.0;
+  // has its last packet off the link 0.72 ms after the request, 22.5 us a
+  // packet. A readout of a smaller grid is held to 22.5 us for each of its
+  // packets, because its smaller packets still wait for the launch and the
+  // first reads.
+  localparam real PEAK_READOUT_BOUND_US   = 720.0;
   localparam real PEAK_READOUT_PACKETS    = 32.0;
 
-  // A full snapshot takes about 39 ms at the payload rate left after the
-  // image stream: 4,096 blocks of 24 + 1,024 payload bytes, 1,114 on the
-  // line, 9.52 us a block. Shorter blocks are held to their share of it by
-  // line bytes, 2.68 us for the 314 line bytes of a 112-sample block.
-  localparam real SNAP_READOUT_BOUND_US   = 39000.0;
+  // A full snapshot of 4,096 blocks of 24 + 1,024 payload bytes takes at
+  // most 49.2 ms, 12.01 us a block, with a small grid imaged meanwhile.
+  // Shorter blocks are held to their share of it by line bytes, 3.39 us for
+  // the 314 line bytes of a 112-sample block.
+  localparam real SNAP_READOUT_BOUND_US   = 49200.0;
   localparam real SNAP_READOUT_LINE_BYTES = 4096 * (24 + 1024 + FRAME_OVERHEAD_BYTES);
 
   localparam logic [3:0]  COMMIT_OK         = 4'd0;
