@@ -8,7 +8,7 @@ PYTHON ?= python3
 BUILD  := build
 
 .PHONY: test lint model-test unit tb-ci tb-release tb-full synth pack pins cdc xcheck faults \
-        pnr ooc sizes model model-fullsize release clean
+        pnr ooc sizes model model-fullsize smoke coverage release clean
 
 # ---------------------------------------------------------------------------
 # CI
@@ -66,8 +66,7 @@ TB_GENERATED_CASES := snap_full full_length
 # extended regular expression without spaces or glob characters. The case
 # then fails as listed only when its run ends with its summary and every
 # FAIL line matches, so that its other checks still count.
-TB_KNOWN_MISSES  := peak_clock_loss:readout.pace snap_imaging:readout.pace \
-                    snap_full:readout.pace peak_sram_reset:FAIL.frame.2.
+TB_KNOWN_MISSES  := peak_sram_reset:FAIL.frame.2.
 TB_MISSED_CASES  := $(foreach entry,$(TB_KNOWN_MISSES),$(firstword $(subst :, ,$(entry))))
 
 define run_tb_cases
@@ -75,7 +74,7 @@ define run_tb_cases
 	for name in $(1); do \
 	  case_dir=tests/cases/$$name; \
 	  case " $(TB_GENERATED_CASES) " in *" $$name "*) case_dir=$(BUILD)/cases/$$name ;; esac; \
-	  TB_NOBUILD=1 TIMEOUT_US=$(2) tb/run_case.sh $$case_dir \
+	  TB_NAME=$(or $(3),top) TB_NOBUILD=1 TIMEOUT_US=$(2) tb/run_case.sh $$case_dir \
 	    > $(BUILD)/tb_$$name.log 2>&1 & pids+=($$!); \
 	done; \
 	index=0; \
@@ -154,10 +153,11 @@ define generate_cases
 	done
 endef
 
+# Its own build, so that it can run beside the CI stages
 tb-release:
 	$(call generate_cases,$(TB_RELEASE_CASES))
-	TB_THREADS=2 tb/build.sh
-	@$(call run_tb_cases,$(TB_RELEASE_CASES),80000)
+	TB_THREADS=2 TB_BUILD_JOBS=4 tb/build.sh release
+	@$(call run_tb_cases,$(TB_RELEASE_CASES),80000,release)
 
 # The full 128 x 160 grid at 200 frames/s, three frames and a peak-hold
 # readout, with the frame, pass, SRAM and link rates checked against their
@@ -190,8 +190,51 @@ tb-full:
 	  echo "tb full_length: known miss, fails as listed ($$listed), $$log"; \
 	fi
 
-release: test model model-fullsize tb-release tb-full pnr
-	$(PYTHON) scripts/pnr_report.py $(BUILD)/pnr/latest 1 2 3 4 --require-met
+# Synthesized netlist, one frame of ci_points
+smoke:
+	scripts/netlist_smoke.sh
+
+# Line coverage over the CI cases and two reset cases, listed misses included
+COVERAGE_CASES := $(addprefix tests/cases/,$(TB_CI_CASES) domain_resets adc_resets)
+
+coverage:
+	KNOWN_MISSES="$(TB_KNOWN_MISSES)" scripts/coverage.sh 90 $(COVERAGE_CASES)
+
+# ---------------------------------------------------------------------------
+# Release
+# ---------------------------------------------------------------------------
+# Three streams side by side: the four seeds (eight cores), the long
+# top-level cases, and the CI stages followed by the other checks and the
+# full-length run. Every stream runs to its end and each failure is listed,
+# so one run gives every figure. The seeds run on two threads each, as in
+# the run that chose the committed seed, and a seed still routing after
+# three hours is stopped and reported as not routed. The Murphi models
+# need rumur, which is installed from Debian when it is missing.
+RELEASE_LOG := $(BUILD)/release
+
+release:
+	command -v rumur > /dev/null || { apt-get update -qq && \
+	  DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur > /dev/null; }
+	mkdir -p $(RELEASE_LOG)
+	@status=0; \
+	PNR_THREADS=2 PNR_TIME_LIMIT=3h $(MAKE) --no-print-directory pnr > $(RELEASE_LOG)/pnr.log 2>&1 & \
+	pnr_pid=$$!; \
+	$(MAKE) --no-print-directory tb-release > $(RELEASE_LOG)/tb-release.log 2>&1 & long_pid=$$!; \
+	for stage in test coverage smoke model model-fullsize tb-full; do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$stage > $(RELEASE_LOG)/$$stage.log 2>&1; then result=pass; \
+	  else result=FAIL; status=1; fi; \
+	  echo "release $$stage: $$result, $$((SECONDS - start)) s, $(RELEASE_LOG)/$$stage.log"; \
+	done; \
+	start=$$SECONDS; \
+	if wait $$long_pid; then result=pass; else result=FAIL; status=1; fi; \
+	echo "release tb-release: $$result, ended $$((SECONDS - start)) s after the other checks"; \
+	if wait $$pnr_pid; then result=pass; else result=FAIL; status=1; fi; \
+	echo "release pnr: $$result, ended $$((SECONDS - start)) s after the other checks"; \
+	$(PYTHON) scripts/pnr_report.py $(BUILD)/pnr/latest 1 2 3 4 --require-met || status=1; \
+	if [ $$status -eq 0 ]; then echo "release: every check passed"; \
+	else echo "release: FAIL, see the lines above"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

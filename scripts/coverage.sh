@@ -5,7 +5,8 @@
 # ===========================================================================
 #
 # Usage: scripts/coverage.sh [THRESHOLD_PERCENT] [CASEDIR ...]
-#   RTL_FILES  device file list (default rtl/files.f)
+#   RTL_FILES     device file list (default rtl/files.f)
+#   KNOWN_MISSES  entries NAME:PATTERN as in the Makefile's TB_KNOWN_MISSES
 # The threshold defaults to the release bar of 90 and the cases to the CI
 # cases. Only files under rtl/ count.
 
@@ -47,10 +48,29 @@ done
 status=0
 for index in "${!cases[@]}"; do
   case_name=$(basename "${cases[$index]}")
+  log=$out/$case_name.log
   if ! wait "${pids[$index]}"; then
-    echo "coverage: FAIL: case $case_name does not pass, see $out/$case_name.log"
-    status=1
-  elif [ ! -s "$out/$case_name.dat" ]; then
+    # A listed miss counts when its run ends with its summary and every FAIL
+    # line matches its pattern, as in make tb-ci
+    listed=0
+    for entry in ${KNOWN_MISSES:-}; do
+      pattern=${entry#*:}
+      if [ "${entry%%:*}" = "$case_name" ] && [ "$pattern" != "$entry" ] &&
+         grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$' "$log" &&
+         grep -E '^\[[0-9]+\] FAIL ' "$log" | grep -qE -- "$pattern" &&
+         ! grep -E '^\[[0-9]+\] FAIL ' "$log" | grep -qvE -- "$pattern"; then
+        listed=1
+      fi
+    done
+    if [ "$listed" -eq 1 ]; then
+      echo "coverage: case $case_name fails as listed, its lines count"
+    else
+      echo "coverage: FAIL: case $case_name does not pass, see $log"
+      status=1
+      continue
+    fi
+  fi
+  if [ ! -s "$out/$case_name.dat" ]; then
     echo "coverage: FAIL: case $case_name wrote no coverage data"
     status=1
   fi
