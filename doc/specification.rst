@@ -2025,16 +2025,103 @@ that issues one access on every cycle reaches 100% on these banks, because
 they need no cycle between a read and a write.
 
 A pass of a firing other than the first in its frame makes 2 × 20,480 /
-3 = 13,653 accesses on each bank. At one access per cycle the two lanes
-(200 million pixels/s) need 133.3 million accesses/s per bank, and the
-readout slot of one cycle in twelve adds 13.3 million, so a bank is busy
-for 146.7 of 160 million cycles/s. The pass then runs at the lane rate,
-102.4 µs plus the pipeline, as in section 3.3. At the 70% figure the banks
-limit the pass to 121.9 µs, or 133.0 µs with the readout slot. Even then
-the pass ends 184.2 µs + START_DELAY after its trigger, before the next
-record is complete at 207.5 µs + START_DELAY and well before its buffer is
-reused at 312.5 µs + START_DELAY. The last pass of a frame then ends at
-most 28 µs + START_DELAY into the next frame.
+3 = 13,653 accesses on each bank, and a first-firing pass makes 6,827
+writes. At one access per cycle the two lanes (200 million pixels/s) need
+133.3 million accesses/s per bank. The readout slot of one cycle in twelve
+leaves 146.7 million cycles/s, so a pass that has a bank to itself runs at
+the lane rate, 102.4 µs plus the pipeline, as in section 3.3. At the 70%
+figure a bank gives 102.7 million accesses/s outside the readout slot, and
+such a pass takes 133.0 µs. It ends 184.2 µs + START_DELAY after its
+trigger, before the next record is complete at 207.45 µs + START_DELAY.
+These two figures hold only for a pass that no other stream slows down.
+
+While the first passes of a frame run, the envelope reads the previous
+frame and the peak hold folds it, and both streams go ahead of the
+accumulator (section 12.4). Each pixel costs its bank a frame read and a
+peak-hold read and write, 3 × 6,827 = 20,480 accesses per bank for a frame.
+The reader is held while the image FIFO lacks room for a column (section
+4.6), so it runs at the pace of the link. An image packet carries 640
+pixels in 1,370 bytes of line time (10.96 µs), which is 58.4 million
+pixels/s. The pixels are spread over the three banks, so the frame read and
+the fold take 58.4 million accesses/s of every bank, and the 32 image
+packets take 350.7 µs. The read starts when the previous frame closes, at
+most 28.0 µs + START_DELAY into the frame, behind at most one readout or
+snapshot packet, and ends at most 389.6 µs + START_DELAY into the frame.
+Only at its start does the reader run ahead of the link, by the 2,048 words
+of the image FIFO and the 64 of the envelope's pipeline, which adds 2,112
+accesses per bank.
+
+The rate that a bank leaves for the pass while the frame read and fold run
+is given below in million accesses/s, with the time of a read-modify-write
+pass that they overlap throughout.
+
+================================================  ===========  ===========
+Item                                              Bank rate    70% figure
+================================================  ===========  ===========
+Cycles outside the readout slot                   146.7        102.7
+Frame read and fold                               58.4         58.4
+Left for the pass                                 88.3         44.3
+Pass of 13,653 accesses, overlapped throughout    154.7 µs     308.4 µs
+================================================  ===========  ===========
+
+At the bank rate the pass of firing 1 ends at most 205.9 µs + START_DELAY
+after its trigger, even when the frame read overlaps all of it, so it
+delays no later pass. The first-firing pass keeps the lane rate, because
+its 6,827 writes and the reader's 2,112 accesses of head start take
+101.3 µs at 88.3 million/s. The bank rate is only an upper limit, however.
+The turnaround rule of section 12.4 leaves a cycle idle after every write
+that a read follows, and the three streams put reads after writes more
+often than the accumulator alone does. The bounds are therefore taken at
+the 70% figure.
+
+At the 70% figure the first-firing pass takes (6,827 + 2,112) / 44.3
+million = 201.9 µs and ends 253.1 µs + START_DELAY after its trigger. The
+passes of firings 0 and 1 together make 20,480 accesses per bank, as many as
+the whole frame read and fold. If all of these fell between the start of
+the pass of firing 0, 51.2 µs + START_DELAY into the frame, and the end of
+the pass of firing 1, the 40,960 accesses would take 399.0 µs. The pass of
+firing 1 thus ends at most 450.2 µs + START_DELAY into the frame, which is
+294.0 µs + START_DELAY after its trigger, and it takes at most 242.8 µs
+from its start. The frame read has ended by then. Every later pass takes
+133.0 µs and gains 23.25 µs on the firing period, so the passes of firings
+2 to 5 start late by at most 86.5, 63.3, 40.0 and 16.8 µs. When the pass of
+firing 1 ends early instead, the pass of firing 2 starts on time and can
+overlap the last 25.9 µs of the frame read, and it then takes
+(13,653 + 25.9 × 58.4) / 102.7 = 147.8 µs. The bounds at the 70% figure
+are given below for every firing of a frame.
+
+=========  ==============================  =============  ===================
+Firing     Pass                            Pass time      End after trigger
+=========  ==============================  =============  ===================
+0          overlapped throughout           201.9 µs       253.1 µs + SD
+1          overlapped up to 389.6 µs +     242.8 µs       294.0 µs + SD
+           SD into the frame
+2          late by up to 86.5 µs, or       147.8 µs       270.7 µs + SD
+           overlapped for 25.9 µs
+3          late by up to 63.3 µs           133.0 µs       247.5 µs + SD
+4          late by up to 40.0 µs           133.0 µs       224.2 µs + SD
+5          late by up to 16.8 µs           133.0 µs       201.0 µs + SD
+6 to 31    neither                         133.0 µs       184.2 µs + SD
+=========  ==============================  =============  ===================
+
+SD stands for START_DELAY. Every pass then ends at least 18.5 µs before its
+buffer is reused at 312.5 µs + START_DELAY. The pass of firing 31 is not
+delayed, so the last pass of a frame ends at most 28 µs + START_DELAY into
+the next frame, and the frame closes within the frame period.
+
+These bounds apply when the frame read starts at the close of the frame. A
+peak-hold readout holds the start of the next frame until its last packet
+has been queued, 0.69 ms for the full grid (interface section 7), so the
+frame read can then start at the start of any pass and overlap it
+throughout. At the 70% figure that pass would take 308.4 µs at the pace of
+the link, and up to 332.5 µs if the whole frame read and fold fell inside
+it, more than the 261.3 µs between its record and the reuse of its buffer.
+It would be cut and its frame flagged ``PASS_CUT``. The 70% figure thus does
+not meet the hard limit in this case. At the bank rate the same pass takes
+178.6 µs with the head start and ends 229.8 µs + START_DELAY after its
+trigger. The pass is kept whole in this case only if a bank reaches at least
+81% of its cycles outside the readout slot (118.7 million accesses/s, of
+which 58.4 million go to the frame read and fold).
 
 A snapshot frame writes 32 × 32,768 = 1,048,576 words in 5 ms, 209.7
 million/s. The copy of one firing's records takes 112.6 µs at three words
