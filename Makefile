@@ -164,9 +164,10 @@ tb-release:
 # bounds. It runs alone on its own build, for about 45 minutes on two
 # threads. TB_FULL_KNOWN_MISSES names the rate figures that miss their
 # bounds on the RTL. They are reported as a known miss, and the target fails
-# on any other failed check, on a missing summary and when a listed figure
-# passes, so that the list is kept true.
-TB_FULL_KNOWN_MISSES := pass_img_cycles pass_end_us
+# on any other failed check, on a missing summary, when a listed figure
+# passes and when the run fails with no figure listed, so that the list is
+# kept true.
+TB_FULL_KNOWN_MISSES :=
 
 tb-full:
 	$(call generate_cases,full_length)
@@ -186,6 +187,8 @@ tb-full:
 	  echo "tb full_length: FAIL, missed figures '$$missed' differ from the listed '$$listed'"; exit 1; \
 	elif [ $$status -eq 0 ]; then \
 	  echo "tb full_length: pass"; \
+	elif [ -z "$$listed" ]; then \
+	  echo "tb full_length: FAIL, exit status $$status with no listed miss, $$log"; exit 1; \
 	else \
 	  echo "tb full_length: known miss, fails as listed ($$listed), $$log"; \
 	fi

@@ -42,6 +42,13 @@ module rate_monitor (
   localparam real    DATAGRAM_SHARE = 1472.0 / 1538.0;
   localparam longint PS_PER_S       = 64'd1_000_000_000_000;
 
+  // The previous frame's read and fold overlap the passes of firings 0 and
+  // 1, and the passes of firings 2 to 5 can start late behind them, so each
+  // group has bounds of its own. This holds while the frame read starts at
+  // the frame close, as it does in a case without a held readout.
+  localparam int     OVERLAPPED_LAST = 1;
+  localparam int     DELAYED_LAST    = 5;
+
   // -------------------------------------------------------------------------
   // SRAM accesses at the bank pins
   // -------------------------------------------------------------------------
@@ -195,6 +202,12 @@ module rate_monitor (
     samples[name].push_back(value);
   endfunction
 
+  function automatic string pass_figure(string name, int firing);
+    if (firing <= OVERLAPPED_LAST) return {name, "_overlapped"};
+    if (firing <= DELAYED_LAST)    return {name, "_delayed"};
+    return name;
+  endfunction
+
   function automatic real microseconds(longint ps);
     return real'(ps) / 1.0e6;
   endfunction
@@ -254,8 +267,9 @@ module rate_monitor (
                                              pass.element, n % 32);
         break;
       end
-      add("pass_img_cycles", real'(pass.last_cycle - pass.start_cycle));
-      if (n < trigger_ps.size()) add("pass_end_us", microseconds(pass.drained_ps - trigger_ps[n]));
+      add(pass_figure("pass_img_cycles", pass.element), real'(pass.last_cycle - pass.start_cycle));
+      if (n < trigger_ps.size())
+        add(pass_figure("pass_end_us", pass.element), microseconds(pass.drained_ps - trigger_ps[n]));
       for (int b = 0; b < BANKS; b++) begin
         longint count  = pass.ended.region[b][pass.region] - pass.opened.region[b][pass.region];
         longint cycles = pass.ended.cycles[b] - pass.opened.cycles[b];
