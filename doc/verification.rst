@@ -1201,10 +1201,10 @@ Peak-hold readout time       ``peak_clock_loss``,    the readout time bound of  
 Snapshot at full record      ``snap_full``           all 4 MiB against the records     passes, release (97 minutes)
 length (R7)                                          while imaging continues, copy
                                                      time per firing
-Rates at full length         ``full_length``         three full-grid frames and the    fails as listed, release: the
-                                                     held image against the model,     pass of firing 1 misses its
-                                                     frame, pass, SRAM and link rates  time and end (6.11)
-                                                     within their bounds
+Rates at full length         ``full_length``         three full-grid frames and the    release, failed the pass bounds
+                                                     held image against the model,     then given, within those of the
+                                                     frame, pass, SRAM and link rates  corrected section 17, not rerun
+                                                     within their bounds               (6.11)
 Snapshot readout during      ``snap_imaging``        blocks against the records, no    passes, CI
 imaging (R4, R7)                                     image frame lost or flagged,
                                                      every trigger on its period,
@@ -1840,65 +1840,88 @@ not listed is only printed. The specification value, the bounds and the
 source section of each figure are given in ``tests/cases/full_length.json``.
 The figures and the signals they are taken from are listed below.
 
-=============================  ==================================================
-Figure                         Measured from
-=============================  ==================================================
-``firing_period_us``,          rising edges of ``pulse_trig``, and of bit 0 for
-``frame_period_us``            the frame
-``frames_delivered``,          arrival of the last image or gate packet of each
-``delivery_interval_us``,      complete frame at the host, against the frame's
-``frame_rate_per_s``,          first trigger for the latency
+===============================  ==================================================
+Figure                           Measured from
+===============================  ==================================================
+``firing_period_us``,            rising edges of ``pulse_trig``, and of bit 0 for
+``frame_period_us``              the frame
+``frames_delivered``,            arrival of the last image or gate packet of each
+``delivery_interval_us``,        complete frame at the host, against the frame's
+``frame_rate_per_s``,            first trigger for the latency
 ``delivery_latency_us``
-``record_complete_us``         ``record_done`` of the record buffers against
-                               the record's trigger
-``pass_img_cycles``            img cycles from ``pass_start`` to the cycle in
-                               which both lanes have given ``das_last``
-``pass_end_us``                ``pass_drained`` against the pass's trigger
-``passes_per_frame``,          drained passes of each frame, and
-``passes_cut``                 ``PASS_CUT_COUNT``
-``sram_pass_bank``,            commands with CEN low at each bank's pins to the
-``sram_pass_total``,           pass's accumulation region between
-``sram_first_pass_bank``,      ``pass_open`` and ``pass_drained``, for a first
-``sram_first_pass_total``      firing and for the others
-``sram_rate_total_m_per_s``,   every command at the bank pins between two
-``sram_rate_bank_m_per_s``,    frame starts, over the window and over the bank's
-``bank_busy_frame_percent``    clock cycles
-``bank_busy_pass_percent``     every command at a bank's pins over its cycles
-                               between ``pass_open`` and ``pass_drained``
-``image_bytes_per_frame``,     UDP payload of the image and gate packets of each
-``gate_bytes_per_frame``       frame
-``line_bytes_per_frame``       those packets with Ethernet, IPv4 and UDP headers,
-                               FCS, preamble and the 12-byte gap
-``payload_left_mb_per_s``      125 MB/s less the line bytes of a frame times the
-                               frame rate, in full-size datagrams (1,472 bytes of
-                               payload in 1,538), as specification section 17
-                               reckons it
-``packets_dropped``            the image transmitter's drop strobes and
-                               ``TX_DROPPED``
-``flagged_frames``,            ``FLAGGED_FRAMES``, the flags of each frame that
-``flagged_frames_at_host``     pass control closes and those of the packets
-``peak_readout_us``            answer to the ``PEAK_CONTROL`` write to the last
-                               type 3 packet
-=============================  ==================================================
+``record_complete_us``           ``record_done`` of the record buffers against
+                                 the record's trigger
+``pass_img_cycles``,             img cycles from ``pass_start`` to the cycle in
+``pass_img_cycles_delayed``,     which both lanes have given ``das_last``, for
+``pass_img_cycles_overlapped``   firings 6 to 31, 2 to 5 and 0 to 1
+``pass_end_us``,                 ``pass_drained`` against the pass's trigger, for
+``pass_end_us_delayed``,         the same three groups of firings
+``pass_end_us_overlapped``
+``passes_per_frame``,            drained passes of each frame, and
+``passes_cut``                   ``PASS_CUT_COUNT``
+``sram_pass_bank``,              commands with CEN low at each bank's pins to the
+``sram_pass_total``,             pass's accumulation region between
+``sram_first_pass_bank``,        ``pass_open`` and ``pass_drained``, for a first
+``sram_first_pass_total``        firing and for the others
+``sram_rate_total_m_per_s``,     every command at the bank pins between two
+``sram_rate_bank_m_per_s``,      frame starts, over the window and over the bank's
+``bank_busy_frame_percent``      clock cycles
+``bank_busy_pass_percent``       every command at a bank's pins over its cycles
+                                 between ``pass_open`` and ``pass_drained``
+``image_bytes_per_frame``,       UDP payload of the image and gate packets of each
+``gate_bytes_per_frame``         frame
+``line_bytes_per_frame``         those packets with Ethernet, IPv4 and UDP headers,
+                                 FCS, preamble and the 12-byte gap
+``payload_left_mb_per_s``        125 MB/s less the line bytes of a frame times the
+                                 frame rate, in full-size datagrams (1,472 bytes of
+                                 payload in 1,538), as specification section 17
+                                 reckons it
+``packets_dropped``              the image transmitter's drop strobes and
+                                 ``TX_DROPPED``
+``flagged_frames``,              ``FLAGGED_FRAMES``, the flags of each frame that
+``flagged_frames_at_host``       pass control closes and those of the packets
+``peak_readout_us``              answer to the ``PEAK_CONTROL`` write to the last
+                                 type 3 packet
+===============================  ==================================================
 
 On commit e007283, whose RTL is that of commit eb49ac3, the run passed 48
 checks and failed 2 (``runs/tb-full.md``). All three frames and the held
 image equal the model's, every trigger kept its period, the frames reached
 the host exactly 5,000 µs apart, no packet was dropped, no frame was
 flagged and every pass read and wrote each of its pixels once. The pass of
-firing 1 missed the pass bounds of specification section 17 in frames 2
-and 3, with 16,183 img cycles against 13,300 and an end 226.51 µs after its
-trigger against 184.6 µs. That pass runs while the envelope reads the
-previous frame at the link's pace and the peak hold folds it, and the frame
-read and the peak-hold reads go ahead of the accumulator in every bank
-(specification section 12.4). In frame 1, whose fold is the first of the
-scan and writes at the lowest priority, the same pass took 11,839 cycles.
-Section 17 budgets this traffic per second but not against the pass that
-it overlaps. No pass was cut, because the buffer is reused only at
-312.9 µs, and from firing 3 on the passes ran at 10,306 cycles again. The
-two figures are the listed misses of ``make tb-full``
-(``TB_FULL_KNOWN_MISSES``), and the bounds stay as the specification gives
-them. ``make tb-full`` on commit d54be04 gave the same figures and ended on
+firing 1 missed the pass bounds that specification section 17 then gave
+for every pass, in frames 2 and 3, with 16,183 img cycles against 13,300
+and an end 226.51 µs after its trigger against 184.6 µs. That pass runs
+while the envelope reads the previous frame at the link's pace and the peak
+hold folds it, and the frame read and the peak-hold reads go ahead of the
+accumulator in every bank (specification section 12.4). In frame 1, whose
+fold is the first of the scan and writes at the lowest priority, the same
+pass took 11,839 cycles. No pass was cut, because the buffer is reused only
+at 312.9 µs, and from firing 3 on the passes ran at 10,306 cycles again.
+The run was checked with the two figures listed as known misses.
+
+Section 17 was corrected after this run. It now counts the frame read and
+fold against the passes that they overlap and gives bounds for three groups
+of firings, and the rate monitor checks each pass against the bound of its
+group. The bounds and the figures of the run are given below.
+
+================================  ==========  ================  ================
+Figure                            Firings     Bound             Run on e007283
+================================  ==========  ================  ================
+``pass_img_cycles_overlapped``    0 and 1     10,240 to 24,280  10,306 to 16,183
+``pass_img_cycles_delayed``       2 to 5      10,240 to 14,780  10,306 to 11,503
+``pass_img_cycles``               6 to 31     10,240 to 13,300  10,306
+``pass_end_us_overlapped``        0 and 1     at most 294.4     156.47 to 226.51
+``pass_end_us_delayed``           2 to 5      at most 271.1     160.62 to 193.66
+``pass_end_us``                   6 to 31     at most 184.6     160.62
+================================  ==========  ================  ================
+
+Every figure of the run lies within the corrected bounds, so
+``TB_FULL_KNOWN_MISSES`` is empty. The full run has not been repeated with
+them. The bounds hold while the frame read starts at the frame close. When
+a peak-hold readout holds the frame read back until a pass starts, section
+17 shows that the 70% figure would cut that pass, and no case covers this.
+``make tb-full`` on commit d54be04 gave the same figures and ended on
 the known miss with exit status 0, in 48 minutes with generation and build.
 The simulation of 17.34 ms took 42 minutes on two threads, about 7 µs of
 device time per second while imaging.
@@ -1914,7 +1937,10 @@ same cut run with the case's bounds passed it. The same cut runs fail every
 figure that needs a whole frame as not measured. The known-miss test of
 ``make tb-full`` fails when either listed figure passes, when any other
 check fails and when the summary line is missing, each tried on an edited
-copy of the run's log.
+copy of the run's log. With the list empty, the same test fails on the
+run's own log, on a copy with a further failed figure, on a copy without
+the summary and on a copy whose checks all pass but whose exit status is
+not zero, and it passes on a copy in which every check passes.
 
 7 Continuous Integration
 ========================

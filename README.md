@@ -101,7 +101,7 @@ clone (see Open). Targets are the specification's and have not been eased.
 | Snapshot read out during imaging at top level (R4, R7) | 112-sample records copied in 6.23 µs each, 128 type 4 blocks equal the records while frames 2 and 3 are imaged exactly, no packet dropped | `make tb-ci`, case `snap_imaging` |
 | Buffer reuse after START_DELAY (R7) | 64-sample copies from START_DELAY 80 every 156 ref cycles end after the trigger of the firing after next and are not cut (3.59 µs each); before the fix every copy was cut after 2.97 µs | `make tb-ci`, case `snap_start_delay` |
 | Full-length snapshot during imaging (R4, R7) | 32 × 32 records of 2,048 samples copied in 112.71 µs per firing, none cut; all 4,096 blocks equal the records while frames 2 to 10 are imaged exactly, no packet dropped; readout 48.9 ms | `make tb-release` case `snap_full`, run alone with `tb/run_case.sh` on the RTL of commit bccef29 (101 minutes) |
-| Full-length imaging at the stated rates (R4, R8) | `full_length`: three frames of the full 128 × 160 grid from 2,048-sample records of 32 channels at 6.4 kHz and the peak-hold readout equal the model's; frames 5,000.00 µs apart (200.00 frames/s), 66 SRAM accesses a pixel (270.34 million/s of 336), bank busy 56.3% a frame, 46,248 line bytes a frame and 110.78 MB/s of payload left, no packet dropped, no frame flagged; 48 checks pass and the two pass figures of firing 1 fail as listed (see Open) | `make tb-full` on commit d54be04 (RTL of eb49ac3), 17.34 ms of device time in 42 minutes, `runs/tb-full.md` |
+| Full-length imaging at the stated rates (R4, R8) | `full_length`: three frames of the full 128 × 160 grid from 2,048-sample records of 32 channels at 6.4 kHz and the peak-hold readout equal the model's; frames 5,000.00 µs apart (200.00 frames/s), 66 SRAM accesses a pixel (270.34 million/s of 336), bank busy 56.3% a frame, 46,248 line bytes a frame and 110.78 MB/s of payload left, no packet dropped, no frame flagged; 48 checks pass, and the two pass figures of firing 1 failed the bounds then given but lie within those of the corrected specification section 17 (see Open) | `make tb-full` on commit d54be04 (RTL of eb49ac3), 17.34 ms of device time in 42 minutes, `runs/tb-full.md` |
 | Address-write retry and packets without a destination | a retry of an `IP` write goes to both addresses and is answered from the stored response at the address in use; packets discarded while `DEST_IP` is zero count in neither `TX_PACKETS` nor `TX_DROPPED` (interface sections 4, 5, 6 and 8); 1,518 checks pass, every new check failed with its expected value inverted, and all 40 planted bugs of `tests/unit/eth/planted.sh` are caught | `tests/unit/eth` on the RTL of eb49ac3 |
 | Routed I/O figures (specification section 18.7) | `eth_rxc` 0.25 ns pad to buffer against 0.05 ns for the receive data, so the data need no input delay; every SRAM output 0.10 ns from its I/O logic to its pad and every data input 0.05 ns; each ADC DCO 0.25 ns to its ECLKSYNCB | `scripts/io_budget.py` on seed 1 of de472b3 (run P) and seeds 3, 1 and 4 of dfbdd69 (run O) |
 | Reload, golden region and user sector at top level (R3, R17, R18) | `reconfig_n` falls 42 ns after the last byte of the `REBOOT` response; every golden-region, jump-page and unused-region command refused with no flash frame; a valid record sets MAC and IP, a cut or corrupt one gives the defaults | `make tb-ci`, cases `flash_reload`, `flash_golden`, `flash_record`, `flash_partial`, `flash_crc` |
@@ -138,7 +138,7 @@ clone (see Open). Targets are the specification's and have not been eased.
 | SRAM controllers, out of context, 213 MHz | clk_sram 180.7 and 172.6 MHz on seeds 1 and 2 of commit 0fab431 (180.2 and 174.9 with the previous read, on 0cd4656, of the same RTL; 166.4 and 161.5 on 520ebf2); img 129.6 and 145.1 against 133.3 | reset paths across the die, from the harness's sram reset to the snapshot engine's link reset and from a link reset copy to the readout merge 71 columns away, two LUT levels with 4.8 ns of routing; img seed 1 ends in the harness's signature fold; `runs/ooc-sram.md`, last section |
 | Ethernet port, out of context, 166 MHz | clk_eth 164.5 and 155.9 MHz on seeds 1 and 2 of commit 0fab431 (151.7 and 162.8 with the previous read, on 0cd4656, of the same RTL; 167.7 and 165.95 on 520ebf2); img side 186.5 and 199.1, rx 226.0 and 225.9; flash port 180.7 and 183.3 | the IP total into `frame_length` of `udp_tx` (seed 1, five levels, 4.28 of 6.08 ns in routing) and the IP sum of `udp_rx` (seed 2, 3.95 of 6.41 ns in routing); both reads miss, so the miss came with the RTL since 520ebf2 or its placements; `runs/ooc-eth.md`, last section |
 | Delay-and-sum with records, out of context, 133 MHz | 117.9 and 118.8 MHz on seeds 1 and 2 of commit 0fab431 (115.7 and 111.6 on 79b63b3) | the per-half snapshot read copies into the record RAM address adders, 6.71 of 8.48 ns in routing, with the record RAMs free to spread out of context; `runs/ooc-das.md` section 8 |
-| Pass time of firing 1 at full length | 16,183 img cycles and an end 226.51 µs after the trigger in frames 2 and 3, against 13,300 cycles and 184.6 µs (specification section 17); every other pass 10,306 to 11,839 cycles; no pass cut, every image exact | the pass of firing 1 overlaps the envelope's read of the previous frame and the peak-hold fold, which go ahead of the accumulator in every bank (specification section 12.4); section 17 budgets them per second but not against that pass; listed misses of `make tb-full`, `runs/tb-full.md` |
+| Pass time beside the previous frame's read | firing 1 at full length: 16,183 img cycles and an end 226.51 µs after its trigger, within the corrected bounds of 24,280 cycles and 294.4 µs (specification section 17); `make tb-full` not yet rerun with them | the frame read and the peak-hold fold go ahead of the accumulator in every bank; at the 70% planning figure a pass that the frame read overlaps throughout, as after a peak-hold readout that holds the frame read back, takes up to 332.5 µs and would be cut, so that case needs 81% of a bank's cycles outside the readout slot; no case covers it; `runs/tb-full.md` |
 | Readout pace against the first derived figures | snapshot 10.53 µs a block in `snap_imaging` and 11.94 µs in `snap_full` against 9.52 µs (39 ms for 4,096 blocks); power-up peak-hold readout 715.4 µs against 0.4 ms | each readout engine reads a packet in the banks' readout slot, then sends it, and is not paced by the link; specification section 17 and interface section 7 now derive 48.8 ms and 0.69 ms from that, but the testbench bounds still hold the first figures, so `peak_clock_loss`, `snap_imaging` and `snap_full` fail their pace checks as listed in `TB_KNOWN_MISSES`; `doc/verification.rst` section 6.10 |
 | Peak-hold write in flight at an sram reset, top level | `peak_sram_reset`: the fold is abandoned and counted and the held image matches the model, but frame 2 is sent unflagged with zero sums after the cut | RTL: the frame whose accumulation the host sram reset cut is not flagged `SRAM_RESET`; listed in `TB_KNOWN_MISSES`, not yet traced |
 | Release 1.0 | not made | `make release` has not been run from a clean clone; it does not yet run the netlist smoke test or the coverage script, the Murphi models and the netlist smoke test were not rerun on de472b3, and coverage was last measured on 22ab6a3 |

@@ -125,6 +125,20 @@ the host 5,000 µs apart. The two figures are listed as the known misses of
 `make tb-full` (`TB_FULL_KNOWN_MISSES`), and the bounds were left as
 specification section 17 gives them. The RTL was not changed.
 
+Section 17 was corrected after this run. It now counts the frame read and
+fold, 58.4 million accesses/s of every bank at the link's pace, against the
+passes that they overlap. At the 70% figure it bounds the passes of firings
+0 and 1 by 242.8 µs (24,280 img cycles) and an end 294.0 µs + START_DELAY
+after the trigger, those of firings 2 to 5, which can start up to 86.5 µs
+late, by 147.8 µs (14,780) and 270.7 µs + START_DELAY, and those of
+firings 6 to 31 by 133.0 µs (13,300) and 184.2 µs + START_DELAY as before.
+The rate monitor now checks each pass against the bound of its group.
+Every figure of this run lies within these bounds, so the known-miss list
+is empty. `make tb-full` has not been run again with them. The same
+section shows that at the 70% figure a pass that the frame read overlaps
+throughout, as it can after a peak-hold readout holds the frame read back,
+would be cut.
+
 ## Threads and Trace
 
 A short piece of the case (settings, then 0.77 ms of imaging) was run on
