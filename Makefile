@@ -210,8 +210,7 @@ coverage:
 # top-level cases, and the CI stages followed by the other checks and the
 # full-length run. Every stream runs to its end and each failure is listed,
 # so one run gives every figure. The seeds run on two threads each, as in
-# the run that chose the committed seed, and a seed still routing after
-# three hours is stopped and reported as not routed. The Murphi models
+# the run that chose the committed seed. The Murphi models
 # need rumur, which is installed from Debian when it is missing.
 RELEASE_LOG := $(BUILD)/release
 
@@ -220,7 +219,7 @@ release:
 	  DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur > /dev/null; }
 	mkdir -p $(RELEASE_LOG)
 	@status=0; \
-	PNR_THREADS=2 PNR_TIME_LIMIT=3h $(MAKE) --no-print-directory pnr > $(RELEASE_LOG)/pnr.log 2>&1 & \
+	PNR_THREADS=2 $(MAKE) --no-print-directory pnr > $(RELEASE_LOG)/pnr.log 2>&1 & \
 	pnr_pid=$$!; \
 	$(MAKE) --no-print-directory tb-release > $(RELEASE_LOG)/tb-release.log 2>&1 & long_pid=$$!; \
 	for stage in test coverage smoke model model-fullsize tb-full; do \
