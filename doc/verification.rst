@@ -2122,4 +2122,27 @@ section 7.1 the stages add up to about 6,700 s of processor time (2,000 s
 in the 16 cases at -O1, 1,850 s in the planted faults, 2,100 s in the unit
 testbenches and 730 s in the rest), against about 19,000 s in the CI run of
 commit e29e77a, so the run should take about 16 minutes on seven free cores.
-It has not been measured.
+
+After the merge, ``.ci/run`` ran to its end on a clean clone of commit
+35c0582 with an empty home folder in 11 minutes 39 seconds of wall time
+(133 minutes of processor time), while other jobs kept the load average at
+16 to 23 on the 15 cores. Every stage passed, the three cases then listed
+failed on their listed checks alone, and 3 of 3 planted faults were caught.
+The times below are those at which each stage ended, from the times of its
+output files.
+
+====================  ===========
+Stage                 Ended after
+====================  ===========
+``lint``              34 s
+``cdc``               96 s
+``xcheck``            100 s
+``model-test``        about 3 min
+``pack``              7 min 50 s
+``unit``              9 min 25 s
+``tb-ci``             11 min 1 s
+``faults``            11 min 39 s
+====================  ===========
+
+The planted faults end last. Faults 2 and 4 each build the top-level
+testbench and run ``ci_points`` to 2,000 µs (628 and 626 s).

@@ -76,13 +76,12 @@ The figures below come from the runs named in each row, and each run
 record names the commit it ran on. The RTL, constraints and floorplan are
 those of commit de472b3 (run P), whose committed seed 1 and seed 4 meet
 every clock. The rows that name a `make` target of CI come from `.ci/run`
-on a clean clone of commit 6e4230f, which holds that RTL with the new
-top-level cases and tests and passed every stage in 60 minutes on a machine
-loaded by other runs (17 top-level cases, three of them failing only their
-listed checks, and 3 of 3 planted faults); the commits after it change
-documents only.
-Release 1.0 has not been made: `make release` has not been run from a clean
-clone (see Open). Targets are the specification's and have not been eased.
+on a clean clone of commit 35c0582, which holds that RTL and passed every
+stage in 11 minutes 39 seconds (17 top-level cases, three of them failing
+only their listed checks, and 3 of 3 planted faults). The commits after it
+change the readout-pace and pass-time bounds of the testbench, the release
+target and documents. Release 1.0 has not been made yet (see Open).
+Targets are the specification's and have not been eased.
 
 ### Met
 
@@ -128,6 +127,7 @@ clone (see Open). Targets are the specification's and have not been eased.
 | Routing of the full design | three of four seeds routed on de472b3 (run P, 4,011 to 8,056 s each) and on dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K), on a shared machine | `runs/pnr-twelfth-local-resets.md`, `runs/pnr-eleventh-decode-copies.md`, `runs/pnr-tenth-unit-mapping.md`; see Open |
 | Hold on the full design | no violation in nextpnr's post-route hold analysis on any routed seed (three of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, two of 3939d1b, 10 more of the tenth runs, 13 of the eighth and ninth) | `runs/pnr-twelfth-local-resets.md` and the earlier run records |
 | Crossing delays on the routed design | 138 bounded crossing groups within their bounds on every routed seed (seeds 3, 1 and 4 of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, and the routed seeds of the earlier runs) | as above |
+| CI at twenty minutes | 11 minutes 39 seconds for `.ci/run` on a clean clone with an empty home folder, beside other jobs (load average 16 to 23 on 15 cores); the planted faults end last, after the top-level cases at 11 minutes 1 second and the unit testbenches at 9 minutes 25 seconds | clean clone of commit 35c0582, `doc/verification.rst` section 7.4 |
 | Pin plan | every pin and standard checked against the device database | `make pins` |
 | Planted faults | 3 of 3 caught after an unfaulted baseline passed (fault 2 follows its line, rewritten by the bank's select stage); 1 further row listed as equivalent | `make faults` |
 | Sensitivity and resolution (model only) | 1 mm hole 59.1 dB; −6 dB widths 0.58 mm lateral, 0.97 mm axial | `runs/model-fullsize.md` |
@@ -144,7 +144,6 @@ clone (see Open). Targets are the specification's and have not been eased.
 | Pass time beside the previous frame's read | firing 1 at full length: 16,183 img cycles and an end 226.51 µs after its trigger, within the corrected bounds of 24,280 cycles and 294.4 µs (specification section 17); `make tb-full` not yet rerun with them | the frame read and the peak-hold fold go ahead of the accumulator in every bank; at the 70% planning figure a pass that the frame read overlaps throughout, as after a peak-hold readout that holds the frame read back, takes up to 332.5 µs and would be cut, so that case needs 81% of a bank's cycles outside the readout slot; no case covers it; `runs/tb-full.md` |
 | Peak-hold write in flight at an sram reset, top level | `peak_sram_reset`: the fold is abandoned and counted and the held image matches the model, but frame 2 is sent unflagged with zero sums after the cut | RTL: the frame whose accumulation the host sram reset cut is not flagged `SRAM_RESET`; listed in `TB_KNOWN_MISSES`, not yet traced |
 | Release 1.0 | not made | `make release` has not been run from a clean clone; it does not yet run the netlist smoke test or the coverage script, the Murphi models and the netlist smoke test were not rerun on de472b3, and coverage was last measured on 22ab6a3 |
-| CI at twenty minutes | 60 minutes on 6e4230f and 31 to 41 minutes on earlier clean clones, all beside other runs | the planted-fault stage builds and runs the top-level testbench again for each fault, and the 17 cases run on two threads each; faster unit builds, one thread a case and faults that run only the stages reading the faulted file were written on a side branch, but their whole `make test` time was never measured, so they are not in this commit |
 
 ## Known Issues
 
@@ -282,11 +281,6 @@ clone (see Open). Targets are the specification's and have not been eased.
   RTL latency and fail, not pass, if it changes.
 * After a `REBOOT` the register protocol drops requests for 8.2 µs, which
   `flash_reload` waits out.
-* CI takes 31 to 41 minutes against the 20 minutes aimed at (clean
-  clones of e29e77a, 065854f and e354714 beside place-and-route runs; 62
-  and 72 minutes on earlier commits). The 16 top-level cases run side by side at about
-  1 µs of device time per second, and the planted-fault stage builds and
-  runs the top-level testbench again for each fault that it catches.
 * The envelope holds `frame_ready` low in any cycle in which its
   `image_ready` is low (the das unit testbench checks this). Since
   5021611 that ready comes from a register slice in front of the gate
