@@ -38,15 +38,15 @@ R3   With the golden image at address    high      The updatable image sits at  
                                                    outside the primary region and the  frame). Flash file with the
                                                    user sector.                        golden image open
 R4   A 4 MiB snapshot readout during     high      One cycle in twelve of each bank    ``tests/unit/peak`` (blocks read
-     imaging gets no SRAM slots, and at            is kept for readout during a pass,  through the readout slot and
-     line rate it crowds out image                 and readout is paced to the link    paced by the link, also with
-     packets.                                      payload left after images.          passes going on),
-                                                                                       ``tests/cases/snap_imaging`` (128
-                                                                                       blocks during imaging, no frame
-                                                                                       lost or flagged), ``snap_full``
+     imaging gets no SRAM slots, and at            is kept for readout during a pass.  through the readout slot, also
+     line rate it crowds out image                 The engine reads a block, then      with passes going on),
+     packets.                                      sends it, slower than the link, so  ``tests/cases/snap_imaging`` (128
+                                                   a frame's image packets wait for    blocks during imaging, no frame
+                                                   at most one readout packet.         lost or flagged, 2.97 µs a block
+                                                                                       against 3.39 µs), ``snap_full``
                                                                                        in tb-release (4,096 blocks during
-                                                                                       imaging, 48.9 ms)
-
+                                                                                       imaging, 48.9 ms against 49.2 ms
+                                                                                       of specification section 17)
 R5   A commit mid-frame changes z0,      medium    Each commit carries a generation    ``tests/cases/ci_commit``
      gains and gates while the last                and first frame, and each stage
      pass of the frame is still                    switches when it starts that
