@@ -40,7 +40,7 @@ rm -f "$out"/*.dat
 pids=()
 for case_dir in "${cases[@]}"; do
   case_name=$(basename "$case_dir")
-  TB_NAME=$name TB_NOBUILD=1 tb/run_case.sh "$case_dir" \
+  TB_NAME=$name TB_NOBUILD=1 tb/run_case.sh "$case_dir" +finish_on_fail \
     "+verilator+coverage+file+$root/$out/$case_name.dat" > "$out/$case_name.log" 2>&1 &
   pids+=($!)
 done
@@ -49,9 +49,15 @@ status=0
 for index in "${!cases[@]}"; do
   case_name=$(basename "${cases[$index]}")
   log=$out/$case_name.log
+  # A failed check ends the run normally here, so the summary line decides.
+  # A listed miss counts when every FAIL line matches its pattern, as in
+  # make tb-ci.
   if ! wait "${pids[$index]}"; then
-    # A listed miss counts when its run ends with its summary and every FAIL
-    # line matches its pattern, as in make tb-ci
+    echo "coverage: FAIL: case $case_name did not end normally, see $log"
+    status=1
+    continue
+  fi
+  if ! grep -qE '^[1-9][0-9]* passed, 0 failed$' "$log"; then
     listed=0
     for entry in ${KNOWN_MISSES:-}; do
       pattern=${entry#*:}

@@ -406,7 +406,10 @@ module tb_top;
       fail("rates.txt needs the probes inside wfd_top, which this build leaves out");
 `endif
     summary();
-    if (failed > 0 || passed == 0) $fatal(1, "tb_top: test failed");
+    // A coverage run ends normally, so that its data are written, and its
+    // script judges the summary line instead of the exit status
+    if ((failed > 0 || passed == 0) && !$test$plusargs("finish_on_fail"))
+      $fatal(1, "tb_top: test failed");
     $finish;
   endtask
 
