@@ -49,11 +49,12 @@ status=0
 for index in "${!cases[@]}"; do
   case_name=$(basename "${cases[$index]}")
   log=$out/$case_name.log
-  # A failed check ends the run normally here, so the summary line decides.
-  # A listed miss counts when every FAIL line matches its pattern, as in
-  # make tb-ci.
-  if ! wait "${pids[$index]}"; then
-    echo "coverage: FAIL: case $case_name did not end normally, see $log"
+  # A failed check ends the run normally here, and run_case.sh fails it for
+  # its summary, so the summary line decides. A listed miss counts when every
+  # FAIL line matches its pattern, as in make tb-ci.
+  wait "${pids[$index]}" || true
+  if ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$log"; then
+    echo "coverage: FAIL: case $case_name ended without its summary, see $log"
     status=1
     continue
   fi
