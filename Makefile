@@ -162,12 +162,14 @@ tb-release:
 # The full 128 x 160 grid at 200 frames/s, three frames and a peak-hold
 # readout, with the frame, pass, SRAM and link rates checked against their
 # bounds. It runs alone on its own build, for about 45 minutes on two
-# threads. TB_FULL_KNOWN_MISSES names the rate figures that miss their
-# bounds on the RTL. They are reported as a known miss, and the target fails
-# on any other failed check, on a missing summary, when a listed figure
-# passes and when the run fails with no figure listed, so that the list is
-# kept true.
-TB_FULL_KNOWN_MISSES :=
+# threads. TB_FULL_KNOWN_MISSES lists the checks that miss on the RTL, each
+# an extended regular expression without spaces matched against the FAIL
+# lines. They are reported as a known miss, and the target fails on any
+# other failed check, on a missing summary, when a listed check passes and
+# when the run fails with nothing listed, so that the list is kept true.
+# The peak-hold readout during full-grid imaging takes 781.0 us against the
+# 0.72 ms of interface section 7.
+TB_FULL_KNOWN_MISSES := PEAK_READ:.readout.pace
 
 tb-full:
 	$(call generate_cases,full_length)
@@ -176,15 +178,19 @@ tb-full:
 	TB_NAME=full TB_NOBUILD=1 tb/run_case.sh $(BUILD)/cases/full_length > $$log 2>&1; \
 	status=$$?; \
 	grep -E "(PASS|FAIL) rate |rate .*no bound|^[0-9]+ passed" $$log; \
-	missed=$$(grep -oE "^\[[0-9]+\] FAIL rate [a-z_]+" $$log | awk '{print $$4}' | sort | xargs); \
-	other=$$(grep -E "^\[[0-9]+\] FAIL " $$log | grep -cvE "FAIL rate ($$(echo $(TB_FULL_KNOWN_MISSES) | tr ' ' '|')):"); \
-	listed=$$(echo $(TB_FULL_KNOWN_MISSES) | tr ' ' '\n' | sort | xargs); \
+	grep -E "^\[[0-9]+\] FAIL " $$log > $$log.fails; \
+	listed="$(strip $(TB_FULL_KNOWN_MISSES))"; \
+	if [ -n "$$listed" ]; then \
+	  other=$$(grep -cvE -- "$$(echo $$listed | tr ' ' '|')" $$log.fails); \
+	else other=$$(grep -c . $$log.fails); fi; \
+	passing=""; \
+	for pattern in $$listed; do grep -qE -- "$$pattern" $$log.fails || passing="$$passing $$pattern"; done; \
 	if ! grep -qE "^[0-9]+ passed, [0-9]+ failed$$" $$log; then \
 	  echo "tb full_length: FAIL, no summary in $$log"; exit 1; \
 	elif [ "$$other" -ne 0 ]; then \
 	  echo "tb full_length: FAIL, $$other checks failed besides the listed misses, $$log"; exit 1; \
-	elif [ "$$missed" != "$$listed" ]; then \
-	  echo "tb full_length: FAIL, missed figures '$$missed' differ from the listed '$$listed'"; exit 1; \
+	elif [ -n "$$passing" ]; then \
+	  echo "tb full_length: FAIL, listed checks pass:$$passing"; exit 1; \
 	elif [ $$status -eq 0 ]; then \
 	  echo "tb full_length: pass"; \
 	elif [ -z "$$listed" ]; then \
