@@ -70,7 +70,9 @@ R7   The snapshot copy at two words per  medium    A snapshot path of three chan
                                                                                        ``tests/cases/snap_imaging`` with
                                                                                        112-sample records at top level,
                                                                                        ``snap_full`` at full length in
-                                                                                       tb-release, ``snap_start_delay``
+                                                                                       tb-release (112.72 µs a firing in
+                                                                                       the release run, none cut),
+                                                                                       ``snap_start_delay``
                                                                                        (copies end after the trigger of
                                                                                        the firing after next, none cut)
 R8   The envelope reader bursts at 200   medium    The reader is paced by the          ``tests/cases/throttled_link``
@@ -80,7 +82,8 @@ R8   The envelope reader bursts at 200   medium    The reader is paced by the   
                                                                                        ``TX_DROPPED``), ``tests/unit/eth``,
                                                                                        ``full_length`` in tb-full (three
                                                                                        full-grid frames, no packet
-                                                                                       dropped, 110.78 MB/s left)
+                                                                                       dropped, 110.78 MB/s left, in the
+                                                                                       release run)
 R9   Rounding the grid spacing to whole  medium    Spacings keep 8 fraction bits and   ``tests/model/test_geometry.py``
      quanta puts column 127 0.36 mm                each position is rounded on its     (every position within half a
      off.                                          own.                                quantum),

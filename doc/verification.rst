@@ -1950,6 +1950,19 @@ run's own log, on a copy with a further failed figure, on a copy without
 the summary and on a copy whose checks all pass but whose exit status is
 not zero, and it passes on a copy in which every check passes.
 
+In the release run of commit 4c2708f (RTL of de472b3) ``make tb-full`` gave
+the figures of the table above again, 54 checks passed in 3,456 s, and one
+check failed. The pace check of the host model, added with the top-level
+reset cases after commit d54be04, ran at full length for the first time.
+The peak-hold readout took 781.0 µs against 0.72 ms, because it was
+requested while frame 2 was still being sent and the gate unit inserts
+readout packets only between frames. Interface section 7 gives 0.72 ms
+with no frame under way. ``TB_FULL_KNOWN_MISSES`` now holds patterns over
+the FAIL lines, and it lists this check (``PEAK_READ:.readout.pace``). On
+the run's log the target reports the known miss. On edited copies it fails
+with every check passing, with one more failed figure and without the
+summary. The target has not been run again since.
+
 7 Continuous Integration
 ========================
 

@@ -101,20 +101,20 @@ Targets are the specification's and have not been eased.
 | Peak hold over a lost ADC clock at top level (R11) | power-up readout of zeros flagged `SRAM_RESET`; a scan skips frames flagged by the loss, and with `PEAK_FOLD_FLAGGED` holds the flagged frame and counts it; every type 3 word equals the model's | `make tb-ci`, case `peak_clock_loss` |
 | Snapshot read out during imaging at top level (R4, R7) | 112-sample records copied in 6.23 µs each, 128 type 4 blocks equal the records while frames 2 and 3 are imaged exactly, no packet dropped | `make tb-ci`, case `snap_imaging` |
 | Buffer reuse after START_DELAY (R7) | 64-sample copies from START_DELAY 80 every 156 ref cycles end after the trigger of the firing after next and are not cut (3.59 µs each); before the fix every copy was cut after 2.97 µs | `make tb-ci`, case `snap_start_delay` |
-| Full-length snapshot during imaging (R4, R7) | 32 × 32 records of 2,048 samples copied in 112.71 µs per firing, none cut; all 4,096 blocks equal the records while frames 2 to 10 are imaged exactly, no packet dropped; readout 48.9 ms | `make tb-release` case `snap_full`, run alone with `tb/run_case.sh` on the RTL of commit bccef29 (101 minutes) |
-| Full-length imaging at the stated rates (R4, R8) | `full_length`: three frames of the full 128 × 160 grid from 2,048-sample records of 32 channels at 6.4 kHz and the peak-hold readout equal the model's; frames 5,000.00 µs apart (200.00 frames/s), 66 SRAM accesses a pixel (270.34 million/s of 336), bank busy 56.3% a frame, 46,248 line bytes a frame and 110.78 MB/s of payload left, no packet dropped, no frame flagged; 48 checks pass, and the two pass figures of firing 1 failed the bounds then given but lie within those of the corrected specification section 17 (see Open) | `make tb-full` on commit d54be04 (RTL of eb49ac3), 17.34 ms of device time in 42 minutes, `runs/tb-full.md` |
+| Full-length snapshot during imaging (R4, R7) | 32 × 32 records of 2,048 samples copied in 112.72 µs per firing, none cut; all 4,097 blocks equal the records while frames 2 to 10 are imaged exactly, no packet dropped; readout 48,903.5 µs against 49.2 ms; 41 checks | `make tb-release` case `snap_full` in the release run of 4c2708f (RTL of de472b3), `runs/release-1.0.md` |
+| Full-length imaging at the stated rates (R4, R8) | `full_length`: three frames of the full 128 × 160 grid from 2,048-sample records of 32 channels at 6.4 kHz and the 32 peak-hold packets equal the model's; frames 5,000.00 µs apart (200.00 frames/s); passes of firings 0 and 1 up to 16,183 img cycles and 226.51 µs after their triggers, 2 to 5 up to 11,503 cycles and 193.66 µs, later ones 10,306 cycles and 160.62 µs, each within its bound of specification section 17; 257.7 to 270.3 million SRAM accesses/s of 336, 46,248 line bytes a frame and 110.78 MB/s of payload left, no packet dropped, no frame flagged; 54 checks pass and the peak-hold readout pace fails (see Open) | `make tb-full` in the release run of 4c2708f (RTL of de472b3), 3,456 s, `runs/release-1.0.md` |
 | Address-write retry and packets without a destination | a retry of an `IP` write goes to both addresses and is answered from the stored response at the address in use; packets discarded while `DEST_IP` is zero count in neither `TX_PACKETS` nor `TX_DROPPED` (interface sections 4, 5, 6 and 8); 1,518 checks pass, every new check failed with its expected value inverted, and all 40 planted bugs of `tests/unit/eth/planted.sh` are caught | `tests/unit/eth` on the RTL of eb49ac3 |
 | Readout pace (specification section 17, interface section 7) | power-up peak-hold readout of the full grid 715.4 µs against 0.72 ms; snapshot readout 2.97 µs a 112-sample block in `snap_imaging` against 3.39 µs, both bounds from the corrected derivations (49.2 ms for a full snapshot) | `peak_clock_loss` and `snap_imaging` with `tb/run_case.sh` on the RTL of de472b3 |
 | Routed I/O figures (specification section 18.7) | `eth_rxc` 0.25 ns pad to buffer against 0.05 ns for the receive data, so the data need no input delay; every SRAM output 0.10 ns from its I/O logic to its pad and every data input 0.05 ns; each ADC DCO 0.25 ns to its ECLKSYNCB | `scripts/io_budget.py` on seed 1 of de472b3 (run P) and seeds 3, 1 and 4 of dfbdd69 (run O) |
 | Reload, golden region and user sector at top level (R3, R17, R18) | `reconfig_n` falls 42 ns after the last byte of the `REBOOT` response; every golden-region, jump-page and unused-region command refused with no flash frame; a valid record sets MAC and IP, a cut or corrupt one gives the defaults | `make tb-ci`, cases `flash_reload`, `flash_golden`, `flash_record`, `flash_partial`, `flash_crc` |
 | MDIO and UDP checksums | clause-22 read and write; valid transmit checksums, bad received checksums dropped and counted | `tests/unit/eth` |
 | Receive cut and address write | a frame cut by a 3 µs `eth_rxc` stop counted once in `RX_ERRORS`, none for a stop between frames; a write of `IP` answered from the address it was sent to | `tests/unit/eth` |
-| Line coverage of the top-level testbench | 95.1% of 5,392 RTL lines over the 15 passing CI cases and the two reset cases of `make tb-release` (bar 90%); lowest `mdio_master.sv` 48.7%, the fine-root steps 59 to 62% | `scripts/coverage.sh 90` with those cases on the RTL of commit 22ab6a3 |
+| Line coverage of the top-level testbench | 95.8% of 5,774 RTL lines over the 17 CI cases and `domain_resets` and `adc_resets`, `peak_sram_reset` counted with its listed miss (bar 90%); lowest `mdio_master.sv` 48.7%, the fine-root steps 58.8 and 61.5% | `make coverage` on a clean clone of 7ae791c (RTL of de472b3), `runs/release-1.0.md` |
 | Model and sign-off tests | 92 model tests and 29 sign-off tests passed, the hold and endpoint-group report among them | `make model-test` |
-| Register protocol model | 1,600,596 states, pass; three broken variants fail | `runs/murphi-reg.md` |
-| SRAM bank pipeline model with the select stage | all ten runs give their expected result, the two new bypass faults fail | `runs/murphi-sram.md` |
+| Register protocol model | 1,600,596 states, pass; three broken variants fail | `make model` in the release run, `runs/murphi-reg.md` |
+| SRAM bank pipeline model with the select stage | all 11 runs give their expected result, the clean runs up to 5,336,006 states | `make model` in the release run, `runs/murphi-sram.md` |
 | Four-state run after reset | no X or Z on 31 outputs, 111 pad drivers and `reconfig_n` from 9 to 39 µs in Icarus 13; six planted faults caught | `make xcheck`, `tests/unit/xcheck`, commit 53e2b49 |
-| Netlist smoke test | one frame of `ci_points` on the carry-trimmed netlist of `flow/synth.sh`, commit 5e0b5d5 (RTL of 0cd4656): 320 image values and 64 gate results exact, 16 checks passed | `scripts/netlist_smoke.sh`, `runs/netlist-smoke.md` |
+| Netlist smoke test | one frame of `ci_points` on the carry-trimmed netlist of `flow/synth.sh`: 16 checks passed, 603 s of simulation | `make smoke` in the release run of 4c2708f (RTL of de472b3) |
 | Crossing check on the RTL | 315 crossing groups, no finding and no waiver; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
 | Edge clocks of both ADCs of a side in one bank (R1) | four CLKDIVF legal on four seeds | `runs/r1-adc-capture.md` |
 | ADC capture, out of context, 160 MHz | every ADC clock 191.8 MHz or more, img 142.7 or more (133.3) and ref_clk 95.8 or more (53.3) on seeds 1 and 2 of commit 0fab431, capture and sequencer mapped as in the full design | `flow/r1_adc_pack.sh`, `runs/ooc-adc.md` section 8 |
@@ -141,9 +141,9 @@ Targets are the specification's and have not been eased.
 | SRAM controllers, out of context, 213 MHz | clk_sram 180.7 and 172.6 MHz on seeds 1 and 2 of commit 0fab431 (180.2 and 174.9 with the previous read, on 0cd4656, of the same RTL; 166.4 and 161.5 on 520ebf2); img 129.6 and 145.1 against 133.3 | reset paths across the die, from the harness's sram reset to the snapshot engine's link reset and from a link reset copy to the readout merge 71 columns away, two LUT levels with 4.8 ns of routing; img seed 1 ends in the harness's signature fold; `runs/ooc-sram.md`, last section |
 | Ethernet port, out of context, 166 MHz | clk_eth 164.5 and 155.9 MHz on seeds 1 and 2 of commit 0fab431 (151.7 and 162.8 with the previous read, on 0cd4656, of the same RTL; 167.7 and 165.95 on 520ebf2); img side 186.5 and 199.1, rx 226.0 and 225.9; flash port 180.7 and 183.3 | the IP total into `frame_length` of `udp_tx` (seed 1, five levels, 4.28 of 6.08 ns in routing) and the IP sum of `udp_rx` (seed 2, 3.95 of 6.41 ns in routing); both reads miss, so the miss came with the RTL since 520ebf2 or its placements; `runs/ooc-eth.md`, last section |
 | Delay-and-sum with records, out of context, 133 MHz | 117.9 and 118.8 MHz on seeds 1 and 2 of commit 0fab431 (115.7 and 111.6 on 79b63b3) | the per-half snapshot read copies into the record RAM address adders, 6.71 of 8.48 ns in routing, with the record RAMs free to spread out of context; `runs/ooc-das.md` section 8 |
-| Pass time beside the previous frame's read | firing 1 at full length: 16,183 img cycles and an end 226.51 µs after its trigger, within the corrected bounds of 24,280 cycles and 294.4 µs (specification section 17); `make tb-full` not yet rerun with them | the frame read and the peak-hold fold go ahead of the accumulator in every bank; at the 70% planning figure a pass that the frame read overlaps throughout, as after a peak-hold readout that holds the frame read back, takes up to 332.5 µs and would be cut, so that case needs 81% of a bank's cycles outside the readout slot; no case covers it; `runs/tb-full.md` |
+| Pass time beside a held frame read | no case | at the 70% planning figure a pass that the frame read overlaps throughout, as after a peak-hold readout that holds the frame read back, takes up to 332.5 µs and would be cut, so that case needs 81% of a bank's cycles outside the readout slot (specification section 17); every pass of `full_length` is within the corrected bounds; `runs/tb-full.md` |
+| Peak-hold readout during full-grid imaging | 781.0 µs in `full_length` against the 0.72 ms of interface section 7 | the readout was requested while frame 2 was still being sent, and the gate unit inserts readout packets only between frames; the interface figure has no frame under way; listed in `TB_FULL_KNOWN_MISSES`, `runs/release-1.0.md` |
 | Peak-hold write in flight at an sram reset, top level | `peak_sram_reset`: the fold is abandoned and counted and the held image matches the model, but frame 2 is sent unflagged with zero sums after the cut | RTL: the frame whose accumulation the host sram reset cut is not flagged `SRAM_RESET`; listed in `TB_KNOWN_MISSES`, not yet traced |
-| Release 1.0 | not made | `make release` has not been run from a clean clone; it does not yet run the netlist smoke test or the coverage script, the Murphi models and the netlist smoke test were not rerun on de472b3, and coverage was last measured on 22ab6a3 |
 
 ## Known Issues
 
