@@ -70,18 +70,42 @@ These run outside CI. Every result is rebuilt from committed files.
 | `make coverage` | line coverage of the top-level testbench over the CI cases and `domain_resets` and `adc_resets`, bar 90% |
 | `make release` | every release check with a line and a time each: the four seeds on two threads each (four hours a seed at most) beside `make tb-release`, and meanwhile `make test`, `coverage`, `smoke`, `model`, `model-fullsize` and `tb-full` in turn, then the timing verdict over four seeds; `rumur` is installed from Debian when it is missing; logs in `build/release` |
 
+## Release 1.0
+
+Release 1.0 is commit 7ae791c, whose RTL, constraints and floorplan are
+those of de472b3 (run P). `make release` ran on a clean clone of 4c2708f,
+which differs from 7ae791c only in the coverage script, a testbench plusarg
+that only that script gives, the known-miss list of `make tb-full` and
+documents, in 3 hours 12 minutes (`runs/release-1.0.md`). The netlist,
+the routing of seeds 1, 3 and 4 and the bitstream of seed 1 came out
+identical to run P. Met at the release:
+
+* every clock and hold on the committed seed 1 and on seed 4, every
+  bounded crossing within its routed delay, all four seeds reported
+  (seed 3 misses clk_sram, seed 2 stalls in the router);
+* the full-length run at 200.00 frames/s with every image, gate and held
+  value exact and every rate within its bound, and the full snapshot read
+  out during imaging;
+* the CI stages, the four ADC resets and the other long top-level cases,
+  the netlist smoke test, the Murphi models, the full-size model run and
+  the bitstream pack;
+* line coverage of 95.8%, measured on a clean clone of 7ae791c after the
+  release run's coverage stage failed on its script.
+
+Open at the release: the peak-hold readout requested during full-grid
+imaging takes 781.0 µs against the 0.72 ms of interface section 7, a
+frame read out at a host sram reset is sent without `SRAM_RESET` in its
+later packets, and the seeds and out-of-context figures listed under Open.
+
 ## Status
 
 The figures below come from the runs named in each row, and each run
 record names the commit it ran on. The RTL, constraints and floorplan are
 those of commit de472b3 (run P), whose committed seed 1 and seed 4 meet
-every clock. The rows that name a `make` target of CI come from `.ci/run`
-on a clean clone of commit 35c0582, which holds that RTL and passed every
-stage in 11 minutes 39 seconds (17 top-level cases, three of them failing
-only their listed checks, and 3 of 3 planted faults). The commits after it
-change the readout-pace and pass-time bounds of the testbench, the release
-target and documents. Release 1.0 has not been made yet (see Open).
-Targets are the specification's and have not been eased.
+every clock, and the release run of 4c2708f reproduced them. The rows that
+name a `make` target of CI come from `.ci/run` on a clean clone of commit
+35c0582 or from the release run. Targets are the specification's and have
+not been eased.
 
 ### Met
 
@@ -122,8 +146,8 @@ Targets are the specification's and have not been eased.
 | Envelope, out of context | 169.0 and 173.2 MHz against 133 MHz on seeds 1 and 2 of commit 0fab431 | `flow/ooc_das.sh`, `runs/ooc-das.md` section 8 |
 | Gate unit, out of context | 165.5 and 187.1 MHz against 133 MHz on seeds 1 and 2 of commit 0fab431 | `flow/ooc_das.sh`, `runs/ooc-das.md` section 8 |
 | Path-delay generator, out of context | 141.1 and 133.9 MHz against 133 MHz on seeds 1 and 2 of commit 0fab431, mapped as in the full design (156.0 and 151.1 with the previous read, on 0cd4656, of the same RTL) | `flow/ooc_pdg.sh`, `runs/ooc-pdg.md` section 7 |
-| Every clock, hold and crossing on the committed seed and one other | committed seed 1 of de472b3: clk_img 110.4, clk_sram 178.9, clk_eth 135.8 MHz; seed 4: clk_img 109.4, clk_sram 171.8, clk_eth 131.2 MHz; every ADC clock, eth_rxc and ref_clk met, no hold violation, 138 bounded crossing groups within bounds, nextpnr exit 0 on both; seed 3 misses clk_sram and seed 2 did not route (see Open) | `make pnr` on commit de472b3 (run P), `runs/pnr-twelfth-local-resets.md` |
-| Bitstream of the committed seed | `ecppack --compress` packs seed 1 of de472b3 (1,828,144 bytes) | run P, by hand with the command of `flow/pnr.sh` |
+| Every clock, hold and crossing on the committed seed and one other | committed seed 1 of de472b3: clk_img 110.4, clk_sram 178.9, clk_eth 135.8 MHz; seed 4: clk_img 109.4, clk_sram 171.8, clk_eth 131.2 MHz; every ADC clock, eth_rxc and ref_clk met, no hold violation, 138 bounded crossing groups within bounds, nextpnr exit 0 on both; seed 3 misses clk_sram and seed 2 did not route (see Open) | `make pnr` on commit de472b3 (run P), `runs/pnr-twelfth-local-resets.md`; the same routing in the release run of 4c2708f, `runs/release-1.0.md` |
+| Bitstream of the committed seed | `ecppack --compress` packs seed 1 of de472b3 (1,828,144 bytes, the same MD5 in both runs) | run P by hand, and `flow/pnr.sh` in the release run of 4c2708f |
 | Routing of the full design | three of four seeds routed on de472b3 (run P, 4,011 to 8,056 s each) and on dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K), on a shared machine | `runs/pnr-twelfth-local-resets.md`, `runs/pnr-eleventh-decode-copies.md`, `runs/pnr-tenth-unit-mapping.md`; see Open |
 | Hold on the full design | no violation in nextpnr's post-route hold analysis on any routed seed (three of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, two of 3939d1b, 10 more of the tenth runs, 13 of the eighth and ninth) | `runs/pnr-twelfth-local-resets.md` and the earlier run records |
 | Crossing delays on the routed design | 138 bounded crossing groups within their bounds on every routed seed (seeds 3, 1 and 4 of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, and the routed seeds of the earlier runs) | as above |
@@ -182,6 +206,12 @@ Targets are the specification's and have not been eased.
   frame whose accumulation was cut is sent unflagged with zero sums. The
   case lists that check as a known miss. The cause in the RTL has not been
   traced.
+* A peak-hold readout requested while a frame is being sent waits for
+  that frame, because the gate unit inserts readout packets only between
+  frames. In `full_length` it took 781.0 µs against the 0.72 ms of
+  interface section 7, which has no frame under way. The check is listed
+  in `TB_FULL_KNOWN_MISSES`. Either the interface figure needs a term for
+  the frame under way or the readout needs to start on the frame boundary.
 * The bitstream is packed by `flow/pnr.sh` only for the seed that was
   committed when the run began.
 * The out-of-context scripts map each unit as `flow/synth.sh` maps it in
