@@ -30,6 +30,10 @@ module envelope
   input  logic [COL_W-1:0]    frame_column,
   input  logic [ROW_W-1:0]    frame_row,
   input  logic                frame_last,
+  input  logic                frame_damaged,
+
+  output logic                damage_mark,
+  output logic [FRAME_W-1:0]  damage_frame,
 
   output logic                amp_valid,
   output logic [COL_W-1:0]    amp_column,
@@ -189,6 +193,26 @@ module envelope
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Damage mark
+  // -------------------------------------------------------------------------
+  // The header words of the frame have already left when an sram reset cuts
+  // its readout, so the first zeroed sum sends the frame number to the image
+  // transmitter, which flags the packets that follow.
+  logic frame_marked;
+
+  assign damage_frame = frame_number;
+
+  always_ff @(posedge clk_img) begin
+    damage_mark <= 1'b0;
+    if (rst_img || state == IDLE) begin
+      frame_marked <= 1'b0;
+    end else if (accept && frame_damaged && !frame_marked) begin
+      frame_marked <= 1'b1;
+      damage_mark  <= 1'b1;
     end
   end
 

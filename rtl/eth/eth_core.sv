@@ -46,6 +46,8 @@ module eth_core
   output logic        image_room,
   input  logic [7:0]  frame_columns,
   input  logic [7:0]  frame_rows,
+  input  logic        damage_mark,
+  input  logic [31:0] damage_frame,
 
   // configuration flash registers and start-up addresses
   output logic        flash_start,
@@ -414,6 +416,8 @@ module eth_core
     .image_room     (image_room),
     .frame_columns  (frame_columns),
     .frame_rows     (frame_rows),
+    .damage_mark    (damage_mark),
+    .damage_frame   (damage_frame),
     .clk_eth        (clk_eth),
     .rst_eth        (rst_eth),
     .dest_ip        (dest_ip),

@@ -46,6 +46,8 @@ module eth_port #(
   output logic        image_room,
   input  logic [7:0]  frame_columns,
   input  logic [7:0]  frame_rows,
+  input  logic        damage_mark,
+  input  logic [31:0] damage_frame,
 
   // configuration flash registers and start-up addresses
   output logic        flash_start,
@@ -198,6 +200,8 @@ module eth_port #(
     .image_room         (image_room),
     .frame_columns      (frame_columns),
     .frame_rows         (frame_rows),
+    .damage_mark        (damage_mark),
+    .damage_frame       (damage_frame),
     .flash_start        (flash_start),
     .flash_write        (flash_write),
     .flash_offset       (flash_offset),

@@ -19,6 +19,8 @@ module image_tx
   output logic         image_room,
   input  logic [7:0]   frame_columns,
   input  logic [7:0]   frame_rows,
+  input  logic         damage_mark,
+  input  logic [31:0]  damage_frame,
 
   // eth side
   input  logic         clk_eth,
@@ -152,6 +154,35 @@ module image_tx
   end
 
   // -------------------------------------------------------------------------
+  // Damage mark crossing
+  // -------------------------------------------------------------------------
+  // A mark waits while the previous one is still being acknowledged. The
+  // envelope keeps damage_frame until its next frame starts, far later.
+  logic        mark_pending;
+  logic        mark_busy;
+  logic        damage_arrived;
+  logic [31:0] damage_number;
+
+  always_ff @(posedge clk_img) begin
+    if (fifo_wr_rst) mark_pending <= 1'b0;
+    else             mark_pending <= (damage_mark || mark_pending) && mark_busy;
+  end
+
+  word_handshake #(
+    .WIDTH (32)
+  ) u_damage_sync (
+    .src_clk   (clk_img),
+    .src_rst   (fifo_wr_rst),
+    .src_send  (damage_mark || mark_pending),
+    .src_word  (damage_frame),
+    .src_busy  (mark_busy),
+    .dst_clk   (clk_eth),
+    .dst_rst   (fifo_rd_rst),
+    .dst_valid (damage_arrived),
+    .dst_word  (damage_number)
+  );
+
+  // -------------------------------------------------------------------------
   // FIFO
   // -------------------------------------------------------------------------
   logic                fifo_rd_valid;
@@ -260,6 +291,24 @@ module image_tx
   always_ff @(posedge clk_eth) begin
     plan_more    <= first_column < columns;
     plan_columns <= next_columns;
+  end
+
+  // Damaged frame
+  // The whole frame number is compared, so a mark never matches a later
+  // frame and needs no expiry. The compare is registered and sets the
+  // SRAM_RESET bit of flags, which holds it to the end of the frame, so the
+  // header bytes still load from flops alone.
+  logic damage_valid;
+  logic damage_hit;
+
+  always_ff @(posedge clk_eth) begin
+    if (fifo_rd_rst) begin
+      damage_valid <= 1'b0;
+      damage_hit   <= 1'b0;
+    end else begin
+      if (damage_arrived) damage_valid <= 1'b1;
+      damage_hit <= damage_valid && raw_type == '0 && damage_number == frame_number;
+    end
   end
 
   // Packet header
@@ -406,6 +455,9 @@ module image_tx
                         && fifo_rd_level >= 12'(packet_words);
       dest_set       <= dest_ip != '0;
       expired        <= timer >= TIMER_W'(DROP_CYCLES);
+
+      // A header word loaded below replaces the flags
+      if (damage_hit) flags[wfd_pkg::FLAG_SRAM_RESET] <= 1'b1;
 
       case (reader_state)
         // Four header words and the size word

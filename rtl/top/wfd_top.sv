@@ -604,6 +604,8 @@ module wfd_top
   logic [17:0]         gates_data;
   logic                image_valid, image_ready, image_room;
   logic [17:0]         image_data;
+  logic                damage_mark;
+  logic [FRAME_W-1:0]  damage_frame;
 
   envelope u_envelope (
     .clk_img           (clk_img),
@@ -626,6 +628,9 @@ module wfd_top
     .frame_column      (frame_column),
     .frame_row         (frame_row),
     .frame_last        (frame_last),
+    .frame_damaged     (frame_damaged),
+    .damage_mark       (damage_mark),
+    .damage_frame      (damage_frame),
     .amp_valid         (amp_valid),
     .amp_column        (amp_column),
     .amp_row           (amp_row),
@@ -771,6 +776,8 @@ module wfd_top
     .image_room         (image_room),
     .frame_columns      (frame_columns),
     .frame_rows         (frame_rows),
+    .damage_mark        (damage_mark),
+    .damage_frame       (damage_frame),
     .flash_start        (flash_start),
     .flash_write        (flash_write),
     .flash_offset       (flash_offset),
@@ -791,7 +798,7 @@ module wfd_top
   logic unused_outputs;
   assign unused_outputs = ^{host_reset_request[3], adc_spi_write,
                             adc_spi_data, adc_clk, adc_rst,
-                            adc_word_phase, das_last, frame_damaged, peak_valid,
+                            adc_word_phase, das_last, peak_valid,
                             sram_protocol_error};
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -235,6 +235,8 @@ module tb_snapshot;
     .image_room     (image_room),
     .frame_columns  (8'd16),
     .frame_rows     (8'd12),
+    .damage_mark    (1'b0),
+    .damage_frame   (32'd0),
     .clk_eth        (clk_eth),
     .rst_eth        (rst_eth),
     .dest_ip        (32'h0A00_0002),
