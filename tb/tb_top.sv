@@ -287,6 +287,28 @@ module tb_top;
 `endif
 
   // -------------------------------------------------------------------------
+  // Flags of frames read as zeros
+  // -------------------------------------------------------------------------
+`ifdef WFD_PROBES
+  damage_flag_check u_damage_check (
+    .clk_img        (dut.clk_img),
+    .pixel_damaged  (dut.u_envelope.accept && dut.u_envelope.frame_damaged),
+    .pixel_column   (dut.u_envelope.frame_column),
+    .pixel_frame    (dut.u_envelope.frame_number),
+    .clk_eth        (dut.clk_eth),
+    .mark_arrived   (dut.u_eth_port.u_core.u_image_tx.damage_arrived),
+    .mark_frame     (dut.u_eth_port.u_core.u_image_tx.damage_number),
+    .header_loaded  (dut.u_eth_port.u_core.u_image_tx.tx_grant),
+    .raw_packet     (dut.u_eth_port.u_core.u_image_tx.raw_packet),
+    .gate_phase     (dut.u_eth_port.u_core.u_image_tx.gate_phase),
+    .packet_frame   (dut.u_eth_port.u_core.u_image_tx.frame_number),
+    .first_column   (dut.u_eth_port.u_core.u_image_tx.first_column),
+    .packet_columns (dut.u_eth_port.u_core.u_image_tx.packet_columns),
+    .packet_flags   (dut.u_eth_port.u_core.u_image_tx.flags)
+  );
+`endif
+
+  // -------------------------------------------------------------------------
   // Rates, for a case that lists them in rates.txt
   // -------------------------------------------------------------------------
 `ifdef WFD_PROBES
@@ -396,6 +418,7 @@ module tb_top;
              dut.u_sram.u_peak.u_banks.u_grant_spacing.strobes,
              dut.u_sram.u_snapshot.u_banks.u_grant_spacing.strobes,
              dut.u_sram.u_reader.u_start_spacing.strobes);
+    u_damage_check.report();
     check(u_flash.violations == 0,
           $sformatf("flash protocol, %0d frames, %0d reads, %0d erases, %0d programs, %0d violations",
                     u_flash.frames, u_flash.reads, u_flash.erases, u_flash.programs,

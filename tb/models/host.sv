@@ -24,6 +24,7 @@ module host #(
   localparam logic [15:0] HOST_PORT     = 16'h5748;
   localparam logic [15:0] REG_MAGIC     = 16'h5746;
   localparam logic [15:0] STREAM_MAGIC  = 16'h5749;
+  localparam logic [15:0] FLAG_SRAM_RESET = 16'h0008;
   localparam logic [15:0] SESSION       = 16'h3C5A;
 
   localparam logic [7:0]  OP_READ       = 8'd1;
@@ -736,7 +737,8 @@ module host #(
     else if (first_column != 4 * index)         why = $sformatf("first column %0d", first_column);
     else if (rows != test_case.rows)            why = $sformatf("%0d rows", rows);
     else if (length != 24 + 2 * columns * rows) why = $sformatf("payload of %0d bytes", length);
-    else if (flags != frame_flags)              why = "flags differ between packets";
+    else if ((frame_flags & ~flags) != 0 || ((flags ^ frame_flags) & ~FLAG_SRAM_RESET) != 0)
+      why = "flags differ between packets";
     else if (generation != frame_generation)    why = "generation differs between packets";
     if (why != "") begin
       $display("  frame %0d packet %0d: %s", frame, index, why);
@@ -749,6 +751,9 @@ module host #(
         amplitudes[first_column * rows + n] = get16(octets, at + 24 + 2 * n);
       for (int c = 0; c < columns; c++) column_seen[first_column + c] = 1'b1;
     end
+    // An sram reset that cuts the readout adds SRAM_RESET to the packets
+    // completed after it, so a frame is held to the union of its flags
+    frame_flags = frame_flags | flags;
     next_packet = index + 1;
     if (next_packet >= test_case.columns / 4) finish_frame(1'b1);
   endfunction
