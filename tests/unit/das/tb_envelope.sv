@@ -35,6 +35,9 @@ module tb_envelope;
   logic [COL_W-1:0]    frame_column    = '0;
   logic [ROW_W-1:0]    frame_row       = '0;
   logic                frame_last      = 1'b0;
+  logic                frame_damaged   = 1'b0;
+  logic                damage_mark;
+  logic [FRAME_W-1:0]  damage_frame;
   logic                amp_valid;
   logic [COL_W-1:0]    amp_column;
   logic [ROW_W-1:0]    amp_row;
@@ -66,6 +69,9 @@ module tb_envelope;
     .frame_column      (frame_column),
     .frame_row         (frame_row),
     .frame_last        (frame_last),
+    .frame_damaged     (frame_damaged),
+    .damage_mark       (damage_mark),
+    .damage_frame      (damage_frame),
     .amp_valid         (amp_valid),
     .amp_column        (amp_column),
     .amp_row           (amp_row),
@@ -130,6 +136,11 @@ module tb_envelope;
   bit  streaming      = 0;
   bit  running        = 0;
 
+  // Every other frame is read as zeros from a random pixel on, as after an
+  // sram reset. The sums stay those of the vectors, which the mark ignores.
+  int                  damage_from    = -1;
+  logic [FRAME_W-1:0]  marks_expected [$];
+
   function automatic int frame_columns();
     return int'(frame_field(frame_index, 5));
   endfunction
@@ -144,6 +155,7 @@ module tb_envelope;
     frame_column <= COL_W'(column);
     frame_row    <= ROW_W'(row);
     frame_last   <= (column == frame_columns() - 1) && (row == frame_rows() - 1);
+    frame_damaged <= damage_from >= 0 && column * frame_rows() + row >= damage_from;
   endtask
 
   always @(posedge clk) begin
@@ -165,6 +177,11 @@ module tb_envelope;
       column           = 0;
       row              = 0;
       commit_pending   = int'(frame_field(frame_index, 7));
+      damage_from      = -1;
+      if (frame_index % 2 == 1) begin
+        damage_from = int'($urandom % (frame_columns() * frame_rows()));
+        marks_expected.push_back(env_frame);
+      end
       present_pixel();
     end else if (streaming) begin
       if (frame_valid && frame_ready) begin
@@ -173,6 +190,7 @@ module tb_envelope;
           streaming   <= 0;
           frame_valid <= 1'b0;
           frame_last  <= 1'b0;
+          frame_damaged <= 1'b0;
           frame_index++;
         end else begin
           row++;
@@ -228,6 +246,7 @@ module tb_envelope;
   // -------------------------------------------------------------------------
   int outputs    = 0;
   int amplitudes = 0;
+  int marks      = 0;
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -236,6 +255,16 @@ module tb_envelope;
         errors++;
       end
       if (read_start) starts++;
+      if (damage_mark) begin
+        if (marks_expected.size() == 0 || damage_frame !== marks_expected[0]) begin
+          $display("damage mark for frame %0d, %0d expected next", damage_frame,
+                   marks_expected.size() == 0 ? -1 : int'(marks_expected[0]));
+          errors++;
+        end else begin
+          void'(marks_expected.pop_front());
+          marks++;
+        end
+      end
       if (amp_valid) amplitudes++;
       if (image_valid && image_ready) begin
         if (outputs >= OUTPUT_COUNT) begin
@@ -253,13 +282,14 @@ module tb_envelope;
 
   task automatic finish_check();
     if (outputs != OUTPUT_COUNT || starts != FRAME_COUNT ||
-        amplitudes != OUTPUT_COUNT - 4 * FRAME_COUNT) begin
-      $display("FAIL tb_envelope: %0d of %0d words, %0d amplitudes, %0d read starts",
-               outputs, OUTPUT_COUNT, amplitudes, starts);
+        amplitudes != OUTPUT_COUNT - 4 * FRAME_COUNT || marks_expected.size() != 0) begin
+      $display("FAIL tb_envelope: %0d of %0d words, %0d amplitudes, %0d read starts, %0d marks missing",
+               outputs, OUTPUT_COUNT, amplitudes, starts, marks_expected.size());
       errors++;
     end
     if (errors != 0) $fatal(1, "FAIL tb_envelope: %0d errors", errors);
-    $display("PASS tb_envelope: %0d words over %0d frames", outputs, FRAME_COUNT);
+    $display("PASS tb_envelope: %0d words over %0d frames, %0d damage marks", outputs, FRAME_COUNT,
+             marks);
     $finish;
   endtask
 

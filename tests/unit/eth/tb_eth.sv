@@ -100,6 +100,8 @@ module tb_eth;
   logic        image_room;
   logic [7:0]  frame_columns = 8'd16;
   logic [7:0]  frame_rows    = 8'd8;
+  logic        damage_mark   = 1'b0;
+  logic [31:0] damage_frame  = '0;
 
   eth_port #(
     .DEFAULT_MAC      (DEVICE_MAC),
@@ -137,6 +139,8 @@ module tb_eth;
     .image_room         (image_room),
     .frame_columns      (frame_columns),
     .frame_rows         (frame_rows),
+    .damage_mark        (damage_mark),
+    .damage_frame       (damage_frame),
     .host_reset_request (host_reset_request),
     .reboot_request     (reboot_request)
   );
@@ -764,19 +768,29 @@ module tb_eth;
     check(data_ok, {what, ": data"});
   endtask
 
+  // From packet flagged_from on, SRAM_RESET must be added to the flags, and
+  // an earlier packet may carry it only when every later one does
   task automatic check_image_packets(input logic [31:0] frame, input int columns, input int rows,
-                                     input string what);
+                                     input string what, input int flagged_from = -1);
     bit got;
     bytes_t p;
     int packets = (columns + 3) / 4;
+    int first_flagged = -1;
     for (int k = 0; k < packets; k++) begin
       bit ok = 1'b1;
+      bit flagged;
       receive(VIEW_MAC, VIEW_IP, 16'h5747, VIEW_PORT, 200, got, p);
       check(got, $sformatf("%s: packet %0d arrived", what, k));
       if (!got) return;
+      flagged = flagged_from >= 0 && get16(p, 10) == 16'h002C;
       check(get16(p, 0) == 16'h5749 && p[2] == 8'd1 && p[3] == 8'd1 && get32(p, 4) == frame
-            && get16(p, 8) == 16'd3 && get16(p, 10) == 16'h0024,
+            && get16(p, 8) == 16'd3 && (get16(p, 10) == 16'h0024 || flagged),
             $sformatf("%s: packet %0d frame header", what, k));
+      if (flagged && first_flagged < 0) first_flagged = k;
+      if (flagged_from >= 0)
+        check(flagged || (k < flagged_from && first_flagged < 0),
+              $sformatf("%s: packet %0d flags 0x%04h, SRAM_RESET from packet %0d on", what, k,
+                        get16(p, 10), flagged_from));
       check(get16(p, 12) == 16'(4 * k) && get16(p, 14) == 16'd4 && get16(p, 16) == 16'(rows)
             && get16(p, 18) == 16'(k) && get16(p, 20) == 16'(packets) && get16(p, 22) == 16'd0,
             $sformatf("%s: packet %0d placement", what, k));
@@ -786,6 +800,8 @@ module tb_eth;
           if (get16(p, 24 + 2 * (c * rows + r)) != 16'(frame * 7 + (4 * k + c) * 256 + r)) ok = 1'b0;
       check(ok, $sformatf("%s: packet %0d amplitudes", what, k));
     end
+    if (flagged_from >= 0)
+      $display("%s: SRAM_RESET from packet %0d, required from %0d", what, first_flagged, flagged_from);
   endtask
 
   // Packets of other frames, cut by a reset, are skipped
@@ -813,7 +829,8 @@ module tb_eth;
           $sformatf("%s: %0d whole packets, %0d of other frames skipped", what, found, skipped));
   endtask
 
-  task automatic check_gate_packets(input logic [31:0] frame, input int columns, input string what);
+  task automatic check_gate_packets(input logic [31:0] frame, input int columns, input string what,
+                                    input bit damaged = 1'b0);
     bit     got;
     bytes_t p;
     int     packets = (columns + 31) / 32;
@@ -824,7 +841,7 @@ module tb_eth;
       check(got, $sformatf("%s: gate packet %0d arrived", what, k));
       if (!got) return;
       check(get16(p, 0) == 16'h5749 && p[2] == 8'd1 && p[3] == 8'd2 && get32(p, 4) == frame
-            && get16(p, 8) == 16'd3 && get16(p, 10) == 16'h0024,
+            && get16(p, 8) == 16'd3 && get16(p, 10) == (damaged ? 16'h002C : 16'h0024),
             $sformatf("%s: gate packet %0d frame header", what, k));
       check(get16(p, 12) == 16'(32 * k) && get16(p, 14) == 16'(width) && get16(p, 16) == 16'd4
             && get16(p, 18) == 16'(k) && get16(p, 20) == 16'(packets) && get16(p, 22) == 16'd0,
@@ -1051,6 +1068,59 @@ module tb_eth;
     check_image_packets(32'd87, 48, 8, "frame 87 without gates");
     check_image_packets(32'd88, 48, 8, "frame 88 after it");
     check_gate_packets(32'd88, 48, "frame 88");
+  endtask
+
+  // Damage marks from the envelope, each sent as a stream word is taken
+  int mark_after_words = -1;
+
+  always @(posedge clk_img) begin
+    damage_mark <= 1'b0;
+    if (image_valid && image_ready && mark_after_words >= 0) begin
+      if (mark_after_words == 0) damage_mark <= 1'b1;
+      mark_after_words--;
+    end
+  end
+
+  // The mark of frame 90 comes with the last word of packet 5, without the
+  // lead of the envelope's pipeline, and packet 5 and every later one must
+  // still carry SRAM_RESET. The mark of frame 93 comes during frame 92,
+  // ahead of its frame. A readout packet numbered 93 and the frames after
+  // each marked one stay clean.
+  task automatic damaged_frames();
+    frame_columns = 8'd48;
+    frame_rows    = 8'd160;
+    damage_frame     = 32'd90;
+    mark_after_words = 4 + 24 * 160 - 1;
+    queue_image(32'd90, 48, 160, 1'b1);
+    check_image_packets(32'd90, 48, 160, "frame 90 marked with packet 5", 5);
+    check_gate_packets(32'd90, 48, "frame 90 marked with packet 5", 1'b1);
+    queue_image(32'd91, 48, 160, 1'b1);
+    check_image_packets(32'd91, 48, 160, "frame 91 after it");
+    check_gate_packets(32'd91, 48, "frame 91 after it");
+
+    frame_rows       = 8'd8;
+    damage_frame     = 32'd93;
+    mark_after_words = 40;
+    queue_image(32'd92, 48, 8, 1'b1);
+    queue_image(32'd93, 48, 8, 1'b1);
+    check_image_packets(32'd92, 48, 8, "frame 92 during the mark of 93");
+    check_gate_packets(32'd92, 48, "frame 92 during the mark of 93");
+    check_image_packets(32'd93, 48, 8, "frame 93 marked ahead", 0);
+    check_gate_packets(32'd93, 48, "frame 93 marked ahead", 1'b1);
+    fork
+      send_readout(PEAK_PACKET, 32'd93, 16'd5, 32);
+      check_readout(PEAK_PACKET, 32'd93, 16'd5, 32, "peak-hold packet numbered like frame 93");
+    join
+    queue_image(32'd94, 48, 8, 1'b1);
+    check_image_packets(32'd94, 48, 8, "frame 94 after it");
+    check_gate_packets(32'd94, 48, "frame 94 after it");
+
+    // With the link idle, the mark comes with the last word of packet 0
+    damage_frame     = 32'd95;
+    mark_after_words = 4 + 4 * 8 - 1;
+    queue_image(32'd95, 48, 8, 1'b1);
+    check_image_packets(32'd95, 48, 8, "frame 95 marked with packet 0 on an idle link", 0);
+    check_gate_packets(32'd95, 48, "frame 95 marked with packet 0 on an idle link", 1'b1);
   endtask
 
   // An ARP request and a ping arrive during a run of image packets. The echo
@@ -1548,6 +1618,9 @@ module tb_eth;
 
     // A frame without its gate words is followed by the next frame whole
     frame_without_gates();
+
+    // Frames read as zeros after an sram reset
+    damaged_frames();
 
     // ARP
     expect_arp_reply(arp_frame(48'hFFFF_FFFF_FFFF, 16'd1, DEVICE_IP), "ARP request");
