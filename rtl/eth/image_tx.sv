@@ -456,7 +456,8 @@ module image_tx
       dest_set       <= dest_ip != '0;
       expired        <= timer >= TIMER_W'(DROP_CYCLES);
 
-      // A header word loaded below replaces the flags
+      // damage_hit lags the header words by a cycle and may still set the
+      // bit in the last frame's flags, so flags word 3 below must win
       if (damage_hit) flags[wfd_pkg::FLAG_SRAM_RESET] <= 1'b1;
 
       case (reader_state)
