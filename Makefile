@@ -67,7 +67,7 @@ TB_GENERATED_CASES := snap_full full_length
 # then fails as listed only when its run ends with its summary and every
 # FAIL line matches, so that its other checks still count.
 TB_KNOWN_MISSES  := peak_clock_loss:readout.pace snap_imaging:readout.pace \
-                    snap_full:readout.pace peak_sram_reset:FAIL.frame.2.
+                    snap_full:readout.pace
 TB_MISSED_CASES  := $(foreach entry,$(TB_KNOWN_MISSES),$(firstword $(subst :, ,$(entry))))
 
 define run_tb_cases

@@ -443,6 +443,19 @@ header. A snapshot frame is not imaged and sends no image or gate packets.
 Its flags, with ``SNAPSHOT`` set, are seen in ``LAST_FLAGS`` and in the
 header of every snapshot block.
 
+Every packet of a frame carries the same flags, with one exception. A reset
+of sram while the frame is read out replaces the rest of its sums by zero.
+Every image packet from the first one that holds a zeroed sum on, and every
+gate packet of the frame, then has ``SRAM_RESET`` added, and so may image
+packets ahead of it that had not left when the reset came. The other
+packets keep the earlier flags, so the host must take a frame's flags as
+the union over its packets. ``LAST_FLAGS`` and
+``FLAGGED_FRAMES`` are taken when the frame's accumulation ends, before its
+readout, and do not see the added flag. The same reset flags the frame
+being accumulated, which they do count. Whether a frame is folded into the
+peak-hold image is decided from its flags when the envelope starts it, and
+the reset abandons a fold under way (section 7).
+
 The header fields that depend on the packet type are given below. C is the
 number of columns in a packet and R the value of ``ROWS``.
 
@@ -588,6 +601,10 @@ Scan start during a readout             The readout sends the image and ``PEAK_C
 sram reset during a peak-hold readout   The packet being sent completes and no further packet
                                         is sent, so the host sends again. A fold cut by the
                                         same reset is abandoned and counted.
+sram reset during a frame's readout     Image packets from the first one that holds a zeroed
+                                        sum on and every gate packet of the frame have
+                                        ``SRAM_RESET`` added. Whether an earlier packet that had
+                                        not left at the reset carries it is free (section 6).
 sram reset during a snapshot readout    A block being sent completes, the block being gathered
                                         is dropped, and the send-all sweep and the block
                                         requests are cleared. The snapshot stays held, and the

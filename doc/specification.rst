@@ -532,6 +532,17 @@ the envelope, and it holds the next start back until the last gate word of
 the previous frame has been taken, so a single result memory serves. It
 switches its gate settings at the same frame start as the envelope.
 
+When a reset of sram cuts the frame being read, the frame's header words
+have already entered the stream. The envelope therefore sends the frame
+number once, at the first pixel that it takes with ``frame_damaged`` set,
+through a ``word_handshake`` to the image transmitter in clk_eth. The
+transmitter compares the number with that of the frame it is sending, in a
+register a cycle ahead, and adds ``SRAM_RESET`` to the header of every image
+and gate packet of that frame loaded from then on. The compare uses all 32
+bits of the frame number, so a mark never matches a later frame and is
+kept until the next mark or reset. Section 12.7 gives the ordering that
+makes the flag reach every packet that holds a zeroed sum.
+
 The peak-hold unit in ``sram_subsystem`` takes the corrected pixels from the
 envelope (``amp_valid``, ``amp_value``, ``amp_last``), and the envelope holds
 ``frame_ready`` low while ``amp_room`` is low. The unit's readout packets
@@ -1148,15 +1159,29 @@ Host, sram          ``issue_enable`` low and ``frame_valid`` low during the
                     link reset. An open pass is opened again afterwards and
                     ends normally, a closed one is reported drained. The frame
                     being read continues with zero sums and
-                    ``frame_damaged`` set up to ``frame_last``. The frames
-                    touched are flagged ``SRAM_RESET`` by pass control from
-                    ``sram_reset_seen``. ``peak_valid`` is kept.
+                    ``frame_damaged`` set up to ``frame_last``, and the
+                    envelope's damage mark flags its later packets
+                    ``SRAM_RESET`` (section 4.6). The frame being
+                    accumulated is flagged ``SRAM_RESET`` by pass control
+                    from ``sram_reset_seen``. ``peak_valid`` is kept.
 Lost clock, sram    As for the host reset, and ``peak_valid`` falls.
 img                 The img side keeps ROWS and its generation, which only
                     the power-up reset sets back to 160 and 0. Accesses
                     already decided in the banks complete, and the banks and
                     the frame reader drop their streams.
 ==================  ==========================================================
+
+The damage mark always reaches the transmitter before the header of a
+packet that holds a zeroed sum is loaded. The mark is set in the header
+flags at most two img and seven eth cycles (76 ns) after the envelope takes
+the first zeroed sum. A zeroed sum at column c, row r changes the
+amplitudes of rows r − 7 to r + 7 of column c alone, so the first packet
+that holds one ends at or after the amplitude of row r. That amplitude
+leaves the envelope at least 35 img cycles after the sum is taken, 18 of them
+in the square root, and the packet's header is loaded only after the
+whole packet has crossed the transmitter's FIFO. The mark therefore leads
+by more than 280 ns. Packets loaded before the mark hold no zeroed sum and
+keep the frame's earlier flags.
 
 An access in the first img cycle after ``sram_in_reset`` falls is accepted.
 A ``pass_open`` during the link reset is kept and acted on when the link is
@@ -1804,6 +1829,8 @@ Unit                From, to      Synchronizer             Bound     Data
 ``eth_port``        img, eth      ``word_handshake``       8         device and destination
                                                                      addresses
 ``eth_port``        img, eth      ``sync_bit``             8         img in reset
+``eth_port``        img, eth      ``word_handshake``       8         number of a frame read as
+                                                                     zeros (damage mark)
 ``eth_port``        rgmii_rx,     ``async_fifo``, 16 deep  8, 8      received bytes with
                     eth                                              control and error
 ``eth_port``        rgmii_rx,     ``sync_bit``             8         receive clock toggle for
@@ -1904,7 +1931,8 @@ img         Records, passes, envelope readout and packets in progress are
             answers status 3 while img is in reset (section 13.5).
 sram        A host reset waits until every write already issued has taken its
             data, so the SRAM keeps its contents. The frame being accumulated
-            and the frame being read out have ``SRAM_RESET`` set, a fold in
+            and the frame being read out have ``SRAM_RESET`` set, the latter
+            from its first packet that holds a zeroed sum, a fold in
             progress is abandoned and counted, and imaging resumes at the next
             frame boundary. A snapshot being captured is held with
             ``SRAM_RESET`` set, and a peak-hold or snapshot readout ends after

@@ -958,8 +958,16 @@ in the cycle after a start, which the word handshake in front of it cannot
 deliver and the reader's own error flag does not see. Each run prints the
 number of grants and starts checked. On the copies of section 6.9 the
 peak-hold check stopped ``peak_clock_loss`` and the snapshot check stopped
-``snap_imaging``. The reset watches, the probes and the spacing checks name
-signals inside ``wfd_top``, so a build with another device list
+``snap_imaging``.
+
+The damage check of ``tb/damage_flag_check.sv`` notes the first column of
+each frame that the envelope takes as zeroed sums. It stops the run with a
+failure when an image packet of that frame that holds the column or a later
+one, or any gate packet of the frame, is loaded for sending without
+``SRAM_RESET``. Each run with such a frame prints the packets checked and
+the least time by which the mark reached the transmitter ahead of their
+headers. The reset watches, the probes and the spacing and damage checks
+name signals inside ``wfd_top``, so a build with another device list
 (``RTL_FILES``) leaves them out.
 
 6.3 Results
@@ -978,7 +986,10 @@ Each ``C``, ``CX`` and ``R``   the commit code or the value is the one expected
 Each frame                     every amplitude and the flags obey the frame's
                                rule (exact by default), the headers are well
                                formed and in order, and the generation is
-                               constant within the frame and never falls
+                               constant within the frame and never falls. The
+                               flags are the union over the frame's packets,
+                               and a later packet may differ from an earlier
+                               one only by an added ``SRAM_RESET``
 Each frame's gates             every amplitude and row equals those of the
                                image the frame was held to
 ``TX_DROPPED``                 the packets lost from lossy frames at ``END``
@@ -1174,16 +1185,17 @@ Reference stopped            ``ref_stop``            every other domain reset, t
                                                      stored response and addresses
                                                      kept, recovery without a host
                                                      reset
-Peak-hold write in flight    ``peak_sram_reset``     host reset of sram with peak-     fails, CI, listed miss: the
-at a sram reset                                      hold read-modify-writes of a      frame read out during the
-                                                     compared fold in flight, none     reset is not flagged
-                                                     lost, the fold abandoned and      ``SRAM_RESET`` (section 6.8).
-                                                     counted, every pixel at its       Also at unit level (6.9)
+Peak-hold write in flight    ``peak_sram_reset``     host reset of sram with peak-     passes, CI (failed before the
+at a sram reset                                      hold read-modify-writes of a      damage mark, section 6.8).
+                                                     compared fold in flight, none     Also at unit level (6.9)
+                                                     lost, the fold abandoned and
+                                                     counted, every pixel at its
                                                      earlier maximum or its maximum
                                                      with the cut frame, flags of
                                                      the readout zero, frames 2 and
-                                                     3 flagged ``SRAM_RESET``, later
-                                                     folds exact
+                                                     3 flagged ``SRAM_RESET``, every
+                                                     packet that holds a zeroed sum
+                                                     flagged, later folds exact
 Peak hold over a clock loss  ``peak_clock_loss``     a readout at power-up (128 × 160  passes, CI
 (R11)                                                zeros, ``SRAM_RESET``), a scan
                                                      whose flagged frame is not
@@ -1248,10 +1260,16 @@ runs ``tb_eth``, which drives ``eth_port`` and ``reg_bank`` through RGMII,
 and ``tb_commit``. ``tb_eth`` sends register requests, retries, malformed
 and foreign datagrams, ARP and echo requests and a stream of image, gate and
 readout packets, and checks every frame that the port sends, with resets of
-eth, img and the receive clock in mid-traffic. It runs in about seven
-minutes, most of them spent building. ``tests/unit/eth/planted.sh`` runs it
-on copies of the RTL with each bug listed in the script, one at a time, and
-fails unless every one is caught. On commit 093c782 it caught all 40 in
+eth, img and the receive clock in mid-traffic. Three frames get a damage
+mark: one with the last word of its packet 5 while the link is backed up,
+one during the frame ahead of it, and one with the last word of its first
+packet on an idle link, where the mark has no lead over the packet. Every
+packet from the marked one on and every gate packet of those frames must
+carry ``SRAM_RESET``, and a peak-hold packet numbered like a marked frame
+and the frames after the marks must not. On the RTL of 8f60393 it ran in
+about 1.5 minutes, most of them spent building.
+``tests/unit/eth/planted.sh`` runs it on copies of the RTL with each bug
+listed in the script, one at a time, and fails unless every one is caught. On commit 093c782 it caught all 40 in
 5.0 hours. Two of them belong to the unit-level rows above:
 ``discard_counted`` counts the packets discarded without a destination as
 dropped (7 counted), and ``addresses_never_move`` never applies an address
@@ -1622,12 +1640,6 @@ packets each, take 12.2 µs against 50 µs.
 ===========================  ============================  =====================================
 Miss                         Rule                          Seen
 ===========================  ============================  =====================================
-Frame read out at an sram    specification sections 12.7   ``peak_sram_reset`` frame 2 arrives
-reset is not flagged         and 16, sram                  with flags 0x0000 and zero amplitudes
-                                                           from column 10 on, 120 of 320 values
-                                                           and 24 of 64 gate results wrong. Its
-                                                           first packets have left before the
-                                                           reset
 Power-up peak-hold readout   interface section 7, 0.4 ms   ``peak_clock_loss``, 32 packets in
 too slow                     for the full grid             715.4 µs, during ADC training
 Snapshot readout too slow    specification section 17,     ``snap_imaging``, 127 blocks of 112
@@ -1654,6 +1666,70 @@ header word changed in that file fails as the case is loaded. The model
 tests of the cut fold fail with ``PeakHold.abandon`` ignoring the pixels
 reached, and with the cut fold left uncounted in the held image without the
 frame.
+
+Until commit 8f60393, frame 2 of ``peak_sram_reset`` arrived with flags
+0x0000 and zero amplitudes from column 10 on, 120 of 320 values and 24 of
+64 gate results wrong, and the case was listed as a miss. The frame was
+being read out when the reset reached sram. Its header words, with the
+flags known at its start, had entered the image stream, and the
+subsystem's ``frame_damaged``, set on the zeroed sums, was not connected.
+The envelope now sends the frame number to the image transmitter at the
+first zeroed sum, and the transmitter adds ``SRAM_RESET`` to every image
+and gate packet of that frame loaded after the mark has arrived
+(specification sections 4.6 and 12.7). The packets sent before the reset
+keep the earlier flags, so the host model now holds a frame to the union of
+its packets' flags and lets a later packet add ``SRAM_RESET`` alone. The
+testbench check ``tb/damage_flag_check.sv`` fails the run when a packet
+that holds a zeroed sum, or a gate packet of that frame, is loaded without
+the flag.
+
+After the change the cases below were run with ``tb/run_case.sh`` on the
+testbench built by ``TB_THREADS=1 TB_BUILD_JOBS=3 tb/build.sh`` from the
+RTL and testbench of commit 1e8dc84 (6 minutes), one at a time, on a
+machine with a load average of 12 to 19 from other runs. The earlier
+figures are those of the two tables above.
+
+========================  ========  ========  ============  ========
+Case                      Before    After     Device time   Wall
+========================  ========  ========  ============  ========
+``peak_sram_reset``       38 of 40  40 of 40  2.07 ms       271 s
+``peak_clock_loss``       33 of 34  33 of 34  1.85 ms       240 s
+``ci_points``             18 of 18  19 of 19  1.59 ms       172 s
+``domain_resets``         71 of 71  71 of 71  3.99 ms       613 s
+========================  ========  ========  ============  ========
+
+``peak_clock_loss`` fails only its listed readout pace check, as before,
+and the three other cases pass every check, the flags of each frame among
+them. Neither sram reset of ``domain_resets`` reaches a frame readout, so
+none of its frames is read as zeros. The first table counted 18 checks of
+``ci_points`` on an older testbench, and this run counts 19.
+
+The log of ``peak_sram_reset`` shows the zeroed sums, the frame's flags and
+the check::
+
+    [1413537500] tb: frame 2 read as zeros from column 10
+    [1422143500] PASS frame 2: 16 of 16 columns, amplitudes not compared, 0 mismatches, flags 0x0008, generation 1
+    tb: 3 packets of 1 frames read as zeros carry SRAM_RESET, mark 2384 ns ahead at least
+
+Image packets 2 and 3 and the gate packet hold zeroed sums, and the mark
+reached the transmitter 2.38 µs before the first of their headers was
+loaded. The check was seen to fail on a copy of the RTL whose transmitter
+takes the mark a number of eth cycles late, set by a plusarg. With the mark
+400 cycles (3.2 µs) late, and with the mark never taken, which acts as the
+RTL without the added flag, the run stops at 1,415.96 µs on the image
+packet of frame 2 from column 8, sent with flags 0x0000.
+``tb_envelope`` of ``tests/unit/das`` fails on a copy of the envelope that
+marks every zeroed sum instead of the first of its frame, and ``tb_eth``
+fails 37 checks, from packet 5 of frame 90 on, on the copy of the
+transmitter that never takes the mark.
+
+On the same commit ``make lint`` and ``make xcheck`` passed, ``make cdc``
+found 318 crossing groups with no finding, and the unit testbenches of the
+touched units passed: the envelope bench of ``tests/unit/das``,
+``tests/unit/gates``, ``tests/unit/eth`` and ``tests/unit/peak``. The rest
+of ``make tb-ci`` and ``make tb-release``, the planted faults, synthesis,
+place and route with the routed crossing delays, and the model tests were
+not run for this change. The model has no part in it.
 
 6.9 Peak-Hold and Snapshot Unit Tests
 -------------------------------------

@@ -97,6 +97,7 @@ clone (see Open). Targets are the specification's and have not been eased.
 | Peak hold against the model (R11, R14) | type 3 packets equal the model's after several frames, flagged-frame rule and fold counts, fold abandoned at a host sram reset | `tests/unit/peak` |
 | Snapshot copy and readout (R4, R7) | 600-sample records copied at 2.90 words per img cycle, every copy write and the type 4 blocks read back against the records, also with passes running | `tests/unit/peak` |
 | Configuration flash port (R3, R17, R18) | golden image and jump page refused with nothing sent, a partly written or corrupt address record gives the defaults, the reload pulse follows its response; 16 planted bugs caught | `tests/unit/flash` |
+| Peak-hold write in flight at an sram reset, top level | `peak_sram_reset` 40 of 40 checks: the fold is abandoned and counted, the held image matches the model, and frame 2, read out at the reset, carries `SRAM_RESET` in every packet that holds a zeroed sum (image packets 2 and 3 and its gate packet), the damage mark 2.38 µs ahead of the first; copies of the RTL with the mark 3.2 µs late or never taken fail the new check | `tb/run_case.sh` on commit 1e8dc84, `doc/verification.rst` section 6.8 |
 | Peak hold over a lost ADC clock at top level (R11) | power-up readout of zeros flagged `SRAM_RESET`; a scan skips frames flagged by the loss, and with `PEAK_FOLD_FLAGGED` holds the flagged frame and counts it; every type 3 word equals the model's | `make tb-ci`, case `peak_clock_loss` |
 | Snapshot read out during imaging at top level (R4, R7) | 112-sample records copied in 6.23 µs each, 128 type 4 blocks equal the records while frames 2 and 3 are imaged exactly, no packet dropped | `make tb-ci`, case `snap_imaging` |
 | Buffer reuse after START_DELAY (R7) | 64-sample copies from START_DELAY 80 every 156 ref cycles end after the trigger of the firing after next and are not cut (3.59 µs each); before the fix every copy was cut after 2.97 µs | `make tb-ci`, case `snap_start_delay` |
@@ -113,7 +114,7 @@ clone (see Open). Targets are the specification's and have not been eased.
 | SRAM bank pipeline model with the select stage | all ten runs give their expected result, the two new bypass faults fail | `runs/murphi-sram.md` |
 | Four-state run after reset | no X or Z on 31 outputs, 111 pad drivers and `reconfig_n` from 9 to 39 µs in Icarus 13; six planted faults caught | `make xcheck`, `tests/unit/xcheck`, commit 53e2b49 |
 | Netlist smoke test | one frame of `ci_points` on the carry-trimmed netlist of `flow/synth.sh`, commit 5e0b5d5 (RTL of 0cd4656): 320 image values and 64 gate results exact, 16 checks passed | `scripts/netlist_smoke.sh`, `runs/netlist-smoke.md` |
-| Crossing check on the RTL | 315 crossing groups, no finding and no waiver; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
+| Crossing check on the RTL | 318 crossing groups on 8f60393, no finding and no waiver; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
 | Edge clocks of both ADCs of a side in one bank (R1) | four CLKDIVF legal on four seeds | `runs/r1-adc-capture.md` |
 | ADC capture, out of context, 160 MHz | every ADC clock 191.8 MHz or more, img 142.7 or more (133.3) and ref_clk 95.8 or more (53.3) on seeds 1 and 2 of commit 0fab431, capture and sequencer mapped as in the full design | `flow/r1_adc_pack.sh`, `runs/ooc-adc.md` section 8 |
 | Pass control, out of context | 189.1 and 188.0 MHz against 133 MHz on seeds 1 and 2 of commit 0fab431 (191.7 and 208.9 on cc0c272) | `flow/ooc_das.sh`, `runs/ooc-das.md` section 8 |
@@ -140,7 +141,6 @@ clone (see Open). Targets are the specification's and have not been eased.
 | Delay-and-sum with records, out of context, 133 MHz | 117.9 and 118.8 MHz on seeds 1 and 2 of commit 0fab431 (115.7 and 111.6 on 79b63b3) | the per-half snapshot read copies into the record RAM address adders, 6.71 of 8.48 ns in routing, with the record RAMs free to spread out of context; `runs/ooc-das.md` section 8 |
 | Pass time of firing 1 at full length | 16,183 img cycles and an end 226.51 µs after the trigger in frames 2 and 3, against 13,300 cycles and 184.6 µs (specification section 17); every other pass 10,306 to 11,839 cycles; no pass cut, every image exact | the pass of firing 1 overlaps the envelope's read of the previous frame and the peak-hold fold, which go ahead of the accumulator in every bank (specification section 12.4); section 17 budgets them per second but not against that pass; listed misses of `make tb-full`, `runs/tb-full.md` |
 | Readout pace against the first derived figures | snapshot 10.53 µs a block in `snap_imaging` and 11.94 µs in `snap_full` against 9.52 µs (39 ms for 4,096 blocks); power-up peak-hold readout 715.4 µs against 0.4 ms | each readout engine reads a packet in the banks' readout slot, then sends it, and is not paced by the link; specification section 17 and interface section 7 now derive 48.8 ms and 0.69 ms from that, but the testbench bounds still hold the first figures, so `peak_clock_loss`, `snap_imaging` and `snap_full` fail their pace checks as listed in `TB_KNOWN_MISSES`; `doc/verification.rst` section 6.10 |
-| Peak-hold write in flight at an sram reset, top level | `peak_sram_reset`: the fold is abandoned and counted and the held image matches the model, but frame 2 is sent unflagged with zero sums after the cut | RTL: the frame whose accumulation the host sram reset cut is not flagged `SRAM_RESET`; listed in `TB_KNOWN_MISSES`, not yet traced |
 | Release 1.0 | not made | `make release` has not been run from a clean clone; it does not yet run the netlist smoke test or the coverage script, the Murphi models and the netlist smoke test were not rerun on de472b3, and coverage was last measured on 22ab6a3 |
 | CI at twenty minutes | 60 minutes on 6e4230f and 31 to 41 minutes on earlier clean clones, all beside other runs | the planted-fault stage builds and runs the top-level testbench again for each fault, and the 17 cases run on two threads each; faster unit builds, one thread a case and faults that run only the stages reading the faulted file were written on a side branch, but their whole `make test` time was never measured, so they are not in this commit |
 
@@ -176,10 +176,13 @@ clone (see Open). Targets are the specification's and have not been eased.
   the one-packet rule of interface section 6, so it needs link-aware
   pacing first. The readout-pace bounds of the testbench still hold the
   first derived figures (39 ms and 0.4 ms) and fail as listed.
-* After a host sram reset during a peak-hold fold (`peak_sram_reset`) the
-  frame whose accumulation was cut is sent unflagged with zero sums. The
-  case lists that check as a known miss. The cause in the RTL has not been
-  traced.
+* A frame whose readout a host sram reset cuts gains `SRAM_RESET` only in
+  the packets loaded for sending after the envelope's damage mark reaches
+  the image transmitter, so the host must take a frame's flags as the union
+  over its packets (interface section 6). `LAST_FLAGS` and
+  `FLAGGED_FRAMES` do not see that flag. The routed delay of the mark's
+  crossing has not been checked, because no place-and-route run has been
+  made since it was added.
 * `make release` does not yet run the netlist smoke test
   (`scripts/netlist_smoke.sh`) or line coverage (`scripts/coverage.sh 90`),
   and the bitstream is packed by `flow/pnr.sh` only for the seed that was
@@ -276,7 +279,7 @@ clone (see Open). Targets are the specification's and have not been eased.
   old address that arrives just before the change is answered with the new
   one. Clearing `DEST_IP` while a packet is sent is not specified.
 * `scripts/coverage.sh` requires every case it runs to pass, so over the
-  CI cases it now fails on the three cases with listed misses. The reset
+  CI cases it now fails on the two cases with listed misses. The reset
   timings of `adc_resets` and `peak_sram_reset` are tuned to the present
   RTL latency and fail, not pass, if it changes.
 * After a `REBOOT` the register protocol drops requests for 8.2 µs, which
