@@ -1729,7 +1729,10 @@ touched units passed: the envelope bench of ``tests/unit/das``,
 ``tests/unit/gates``, ``tests/unit/eth`` and ``tests/unit/peak``. The rest
 of ``make tb-ci`` and ``make tb-release``, the planted faults, synthesis,
 place and route with the routed crossing delays, and the model tests were
-not run for this change. The model has no part in it.
+not run for this change. The model has no part in it. With
+``peak_sram_reset`` out of ``TB_KNOWN_MISSES``, the case loop of the
+Makefile, called for that case alone on the same build, reports it as
+passing (295 s).
 
 6.9 Peak-Hold and Snapshot Unit Tests
 -------------------------------------
