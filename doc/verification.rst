@@ -1035,15 +1035,15 @@ bounds are listed below.
 =================  ===========================  ===================================
 Readout            Figure                       Bound in the testbench
 =================  ===========================  ===================================
-Peak hold          0.4 ms for the full grid     ``PEAK_READOUT_BOUND_US`` 400 for
-                   (interface section 7)        32 packets, 12.5 µs for each packet
+Peak hold          0.72 ms for the full grid    ``PEAK_READOUT_BOUND_US`` 720 for
+                   (interface section 7)        32 packets, 22.5 µs for each packet
                                                 of a readout, from the arrival of
                                                 the request's response to that of
                                                 the last packet
-Snapshot           39 ms for 4 MiB in 1,024-    ``SNAP_READOUT_BOUND_US`` 39,000
+Snapshot           49.2 ms for 4 MiB in 1,024-  ``SNAP_READOUT_BOUND_US`` 49,200
                    byte blocks (specification   for 4,096 blocks of 1,114 line
-                   section 17)                  bytes, 9.52 µs a block, shared out
-                                                by line bytes: 2.68 µs for a block
+                   section 17)                  bytes, 12.01 µs a block, shared out
+                                                by line bytes: 3.39 µs for a block
                                                 of 112 samples (314 line bytes),
                                                 from the arrival of the send-all
                                                 request's response to that of the
@@ -1206,25 +1206,25 @@ Peak hold over a clock loss  ``peak_clock_loss``     a readout at power-up (128 
                                                      equal to the model's
 Peak-hold readout            ``peak_clock_loss``     type 3 packets equal the          passes, CI
                                                      model's, word for word
-Peak-hold readout time       ``peak_clock_loss``,    the readout time bound of         fails, CI, listed miss: the
-(interface section 7)        ``peak_sram_reset``     section 6.3, 0.4 ms for the       power-up readout takes 715 µs
+Peak-hold readout time       ``peak_clock_loss``,    the readout time bound of         passes, CI: the power-up
+(interface section 7)        ``peak_sram_reset``     section 6.3, 0.72 ms for the      readout takes 715.4 µs
                                                      power-up readout of the full
                                                      grid
 Snapshot at full record      ``snap_full``           all 4 MiB against the records     passes, release (97 minutes)
 length (R7)                                          while imaging continues, copy
                                                      time per firing
-Rates at full length         ``full_length``         three full-grid frames and the    fails as listed, release: the
-                                                     held image against the model,     pass of firing 1 misses its
-                                                     frame, pass, SRAM and link rates  time and end (6.11)
-                                                     within their bounds
+Rates at full length         ``full_length``         three full-grid frames and the    release, failed the pass bounds
+                                                     held image against the model,     then given, within those of the
+                                                     frame, pass, SRAM and link rates  corrected section 17, not rerun
+                                                     within their bounds               (6.11)
 Snapshot readout during      ``snap_imaging``        blocks against the records, no    passes, CI
 imaging (R4, R7)                                     image frame lost or flagged,
                                                      every trigger on its period,
                                                      release
-Snapshot readout pace        ``snap_imaging``,       the pace bound of section 6.3,    fails, CI and release, listed
-(specification section 17)   ``snap_full``           9.52 µs for a block of 1,024      miss: 10.53 µs a 1,024-byte
-                                                     bytes                             block in ``snap_imaging``,
-                                                                                       11.94 µs in ``snap_full``
+Snapshot readout pace        ``snap_imaging``,       the pace bound of section 6.3,    passes, CI: 2.97 µs a block of
+(specification section 17)   ``snap_full``           12.01 µs for a block of 1,024     112 samples against 3.39 µs;
+                                                     bytes                             release: ``snap_full`` took
+                                                                                       11.94 µs a block on eb49ac3
 Snapshot copy up to the      ``snap_start_delay``    no copy cut that ends before the  passes, CI (failed before the
 next record's first word                             first word of the record two      buffer select moved to the
                                                      firings later                     first word, section 6.8)
@@ -1632,18 +1632,20 @@ with the build, on a machine otherwise idle: 14 cases pass, and
 ``peak_clock_loss``, ``snap_imaging`` and ``peak_sram_reset`` fail as
 listed, each with only the checks named below.
 
-The readout time checks fail on the RTL as listed below, and the cases stay
-in ``TB_KNOWN_MISSES`` with the patterns that pick out these checks alone.
-The later readouts of ``peak_clock_loss`` and ``peak_sram_reset``, four
-packets each, take 12.2 µs against 50 µs.
+The readout time checks failed against the first bounds of 0.4 ms and
+39 ms as listed below. With the bounds of the corrected figures (section
+6.10) ``peak_clock_loss`` and ``snap_imaging`` pass on the RTL of de472b3,
+and with the damage mark ``peak_sram_reset`` passes, so
+``TB_KNOWN_MISSES`` is empty. The later readouts of ``peak_clock_loss`` and
+``peak_sram_reset``, four packets each, take 12.2 µs against 50 µs.
 
 ===========================  ============================  =====================================
 Miss                         Rule                          Seen
 ===========================  ============================  =====================================
-Power-up peak-hold readout   interface section 7, 0.4 ms   ``peak_clock_loss``, 32 packets in
-too slow                     for the full grid             715.4 µs, during ADC training
+Power-up peak-hold readout   interface section 7, first    ``peak_clock_loss``, 32 packets in
+too slow                     0.4 ms for the full grid      715.4 µs, during ADC training
 Snapshot readout too slow    specification section 17,     ``snap_imaging``, 127 blocks of 112
-                             39 ms for 4 MiB               samples in 376.8 µs after the
+                             first 39 ms for 4 MiB         samples in 376.8 µs after the
                                                            send-all, 2.97 µs a block, 10.53 µs
                                                            for a 1,024-byte block against 9.52.
                                                            ``snap_full``, 4,097 blocks in
@@ -1902,6 +1904,13 @@ reach 0.4 ms even then, because 20,480 reads in the readout slots take
 0.51 ms. Both documents now give the measured figures with their
 arithmetic. The full-grid figure of about 53 ms is derived and was not run.
 
+The host model bounds each readout by the corrected figures. A peak-hold
+readout of the full grid must end 0.72 ms after its request (interface
+section 7), 22.5 µs for each packet of a smaller one. A snapshot readout
+must end within 49.2 ms for 4,096 blocks of 1,024 bytes (specification
+section 17), 12.01 µs for each 1,114 line bytes, which is 3.39 µs for a
+block of 112 samples.
+
 6.11 Full-Length Rates
 ----------------------
 
@@ -1919,65 +1928,88 @@ not listed is only printed. The specification value, the bounds and the
 source section of each figure are given in ``tests/cases/full_length.json``.
 The figures and the signals they are taken from are listed below.
 
-=============================  ==================================================
-Figure                         Measured from
-=============================  ==================================================
-``firing_period_us``,          rising edges of ``pulse_trig``, and of bit 0 for
-``frame_period_us``            the frame
-``frames_delivered``,          arrival of the last image or gate packet of each
-``delivery_interval_us``,      complete frame at the host, against the frame's
-``frame_rate_per_s``,          first trigger for the latency
+===============================  ==================================================
+Figure                           Measured from
+===============================  ==================================================
+``firing_period_us``,            rising edges of ``pulse_trig``, and of bit 0 for
+``frame_period_us``              the frame
+``frames_delivered``,            arrival of the last image or gate packet of each
+``delivery_interval_us``,        complete frame at the host, against the frame's
+``frame_rate_per_s``,            first trigger for the latency
 ``delivery_latency_us``
-``record_complete_us``         ``record_done`` of the record buffers against
-                               the record's trigger
-``pass_img_cycles``            img cycles from ``pass_start`` to the cycle in
-                               which both lanes have given ``das_last``
-``pass_end_us``                ``pass_drained`` against the pass's trigger
-``passes_per_frame``,          drained passes of each frame, and
-``passes_cut``                 ``PASS_CUT_COUNT``
-``sram_pass_bank``,            commands with CEN low at each bank's pins to the
-``sram_pass_total``,           pass's accumulation region between
-``sram_first_pass_bank``,      ``pass_open`` and ``pass_drained``, for a first
-``sram_first_pass_total``      firing and for the others
-``sram_rate_total_m_per_s``,   every command at the bank pins between two
-``sram_rate_bank_m_per_s``,    frame starts, over the window and over the bank's
-``bank_busy_frame_percent``    clock cycles
-``bank_busy_pass_percent``     every command at a bank's pins over its cycles
-                               between ``pass_open`` and ``pass_drained``
-``image_bytes_per_frame``,     UDP payload of the image and gate packets of each
-``gate_bytes_per_frame``       frame
-``line_bytes_per_frame``       those packets with Ethernet, IPv4 and UDP headers,
-                               FCS, preamble and the 12-byte gap
-``payload_left_mb_per_s``      125 MB/s less the line bytes of a frame times the
-                               frame rate, in full-size datagrams (1,472 bytes of
-                               payload in 1,538), as specification section 17
-                               reckons it
-``packets_dropped``            the image transmitter's drop strobes and
-                               ``TX_DROPPED``
-``flagged_frames``,            ``FLAGGED_FRAMES``, the flags of each frame that
-``flagged_frames_at_host``     pass control closes and those of the packets
-``peak_readout_us``            answer to the ``PEAK_CONTROL`` write to the last
-                               type 3 packet
-=============================  ==================================================
+``record_complete_us``           ``record_done`` of the record buffers against
+                                 the record's trigger
+``pass_img_cycles``,             img cycles from ``pass_start`` to the cycle in
+``pass_img_cycles_delayed``,     which both lanes have given ``das_last``, for
+``pass_img_cycles_overlapped``   firings 6 to 31, 2 to 5 and 0 to 1
+``pass_end_us``,                 ``pass_drained`` against the pass's trigger, for
+``pass_end_us_delayed``,         the same three groups of firings
+``pass_end_us_overlapped``
+``passes_per_frame``,            drained passes of each frame, and
+``passes_cut``                   ``PASS_CUT_COUNT``
+``sram_pass_bank``,              commands with CEN low at each bank's pins to the
+``sram_pass_total``,             pass's accumulation region between
+``sram_first_pass_bank``,        ``pass_open`` and ``pass_drained``, for a first
+``sram_first_pass_total``        firing and for the others
+``sram_rate_total_m_per_s``,     every command at the bank pins between two
+``sram_rate_bank_m_per_s``,      frame starts, over the window and over the bank's
+``bank_busy_frame_percent``      clock cycles
+``bank_busy_pass_percent``       every command at a bank's pins over its cycles
+                                 between ``pass_open`` and ``pass_drained``
+``image_bytes_per_frame``,       UDP payload of the image and gate packets of each
+``gate_bytes_per_frame``         frame
+``line_bytes_per_frame``         those packets with Ethernet, IPv4 and UDP headers,
+                                 FCS, preamble and the 12-byte gap
+``payload_left_mb_per_s``        125 MB/s less the line bytes of a frame times the
+                                 frame rate, in full-size datagrams (1,472 bytes of
+                                 payload in 1,538), as specification section 17
+                                 reckons it
+``packets_dropped``              the image transmitter's drop strobes and
+                                 ``TX_DROPPED``
+``flagged_frames``,              ``FLAGGED_FRAMES``, the flags of each frame that
+``flagged_frames_at_host``       pass control closes and those of the packets
+``peak_readout_us``              answer to the ``PEAK_CONTROL`` write to the last
+                                 type 3 packet
+===============================  ==================================================
 
 On commit e007283, whose RTL is that of commit eb49ac3, the run passed 48
 checks and failed 2 (``runs/tb-full.md``). All three frames and the held
 image equal the model's, every trigger kept its period, the frames reached
 the host exactly 5,000 µs apart, no packet was dropped, no frame was
 flagged and every pass read and wrote each of its pixels once. The pass of
-firing 1 missed the pass bounds of specification section 17 in frames 2
-and 3, with 16,183 img cycles against 13,300 and an end 226.51 µs after its
-trigger against 184.6 µs. That pass runs while the envelope reads the
-previous frame at the link's pace and the peak hold folds it, and the frame
-read and the peak-hold reads go ahead of the accumulator in every bank
-(specification section 12.4). In frame 1, whose fold is the first of the
-scan and writes at the lowest priority, the same pass took 11,839 cycles.
-Section 17 budgets this traffic per second but not against the pass that
-it overlaps. No pass was cut, because the buffer is reused only at
-312.9 µs, and from firing 3 on the passes ran at 10,306 cycles again. The
-two figures are the listed misses of ``make tb-full``
-(``TB_FULL_KNOWN_MISSES``), and the bounds stay as the specification gives
-them. ``make tb-full`` on commit d54be04 gave the same figures and ended on
+firing 1 missed the pass bounds that specification section 17 then gave
+for every pass, in frames 2 and 3, with 16,183 img cycles against 13,300
+and an end 226.51 µs after its trigger against 184.6 µs. That pass runs
+while the envelope reads the previous frame at the link's pace and the peak
+hold folds it, and the frame read and the peak-hold reads go ahead of the
+accumulator in every bank (specification section 12.4). In frame 1, whose
+fold is the first of the scan and writes at the lowest priority, the same
+pass took 11,839 cycles. No pass was cut, because the buffer is reused only
+at 312.9 µs, and from firing 3 on the passes ran at 10,306 cycles again.
+The run was checked with the two figures listed as known misses.
+
+Section 17 was corrected after this run. It now counts the frame read and
+fold against the passes that they overlap and gives bounds for three groups
+of firings, and the rate monitor checks each pass against the bound of its
+group. The bounds and the figures of the run are given below.
+
+================================  ==========  ================  ================
+Figure                            Firings     Bound             Run on e007283
+================================  ==========  ================  ================
+``pass_img_cycles_overlapped``    0 and 1     10,240 to 24,280  10,306 to 16,183
+``pass_img_cycles_delayed``       2 to 5      10,240 to 14,780  10,306 to 11,503
+``pass_img_cycles``               6 to 31     10,240 to 13,300  10,306
+``pass_end_us_overlapped``        0 and 1     at most 294.4     156.47 to 226.51
+``pass_end_us_delayed``           2 to 5      at most 271.1     160.62 to 193.66
+``pass_end_us``                   6 to 31     at most 184.6     160.62
+================================  ==========  ================  ================
+
+Every figure of the run lies within the corrected bounds, so
+``TB_FULL_KNOWN_MISSES`` is empty. The full run has not been repeated with
+them. The bounds hold while the frame read starts at the frame close. When
+a peak-hold readout holds the frame read back until a pass starts, section
+17 shows that the 70% figure would cut that pass, and no case covers this.
+``make tb-full`` on commit d54be04 gave the same figures and ended on
 the known miss with exit status 0, in 48 minutes with generation and build.
 The simulation of 17.34 ms took 42 minutes on two threads, about 7 µs of
 device time per second while imaging.
@@ -1993,7 +2025,10 @@ same cut run with the case's bounds passed it. The same cut runs fail every
 figure that needs a whole frame as not measured. The known-miss test of
 ``make tb-full`` fails when either listed figure passes, when any other
 check fails and when the summary line is missing, each tried on an edited
-copy of the run's log.
+copy of the run's log. With the list empty, the same test fails on the
+run's own log, on a copy with a further failed figure, on a copy without
+the summary and on a copy whose checks all pass but whose exit status is
+not zero, and it passes on a copy in which every check passes.
 
 7 Continuous Integration
 ========================
@@ -2167,4 +2202,27 @@ section 7.1 the stages add up to about 6,700 s of processor time (2,000 s
 in the 16 cases at -O1, 1,850 s in the planted faults, 2,100 s in the unit
 testbenches and 730 s in the rest), against about 19,000 s in the CI run of
 commit e29e77a, so the run should take about 16 minutes on seven free cores.
-It has not been measured.
+
+After the merge, ``.ci/run`` ran to its end on a clean clone of commit
+35c0582 with an empty home folder in 11 minutes 39 seconds of wall time
+(133 minutes of processor time), while other jobs kept the load average at
+16 to 23 on the 15 cores. Every stage passed, the three cases then listed
+failed on their listed checks alone, and 3 of 3 planted faults were caught.
+The times below are those at which each stage ended, from the times of its
+output files.
+
+====================  ===========
+Stage                 Ended after
+====================  ===========
+``lint``              34 s
+``cdc``               96 s
+``xcheck``            100 s
+``model-test``        about 3 min
+``pack``              7 min 50 s
+``unit``              9 min 25 s
+``tb-ci``             11 min 1 s
+``faults``            11 min 39 s
+====================  ===========
+
+The planted faults end last. Faults 2 and 4 each build the top-level
+testbench and run ``ci_points`` to 2,000 µs (628 and 626 s).
