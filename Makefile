@@ -66,7 +66,7 @@ TB_GENERATED_CASES := snap_full full_length
 # extended regular expression without spaces or glob characters. The case
 # then fails as listed only when its run ends with its summary and every
 # FAIL line matches, so that its other checks still count.
-TB_KNOWN_MISSES  := peak_sram_reset:FAIL.frame.2.
+TB_KNOWN_MISSES  :=
 TB_MISSED_CASES  := $(foreach entry,$(TB_KNOWN_MISSES),$(firstword $(subst :, ,$(entry))))
 
 define run_tb_cases

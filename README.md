@@ -95,17 +95,25 @@ identical to run P. Met at the release:
 Open at the release: the peak-hold readout requested during full-grid
 imaging takes 781.0 µs against the 0.72 ms of interface section 7, a
 frame read out at a host sram reset is sent without `SRAM_RESET` in its
-later packets, and the seeds and out-of-context figures listed under Open.
+later packets (fixed after the release, see Status), and the seeds and
+out-of-context figures listed under Open.
 
 ## Status
 
 The figures below come from the runs named in each row, and each run
-record names the commit it ran on. The RTL, constraints and floorplan are
-those of commit de472b3 (run P), whose committed seed 1 and seed 4 meet
-every clock, and the release run of 4c2708f reproduced them. The rows that
-name a `make` target of CI come from `.ci/run` on a clean clone of commit
-35c0582 or from the release run. Targets are the specification's and have
-not been eased.
+record names the commit it ran on. Since the release the RTL carries the
+damage mark, which flags `SRAM_RESET` on the later packets of a frame whose
+readout a host sram reset cuts (RTL of 45ea734, merged after the release
+record). On it, run Q (`runs/pnr-thirteenth-damage-mark.md`) meets every
+clock, hold and crossing bound on the committed seed 1 (clk_img 104.6,
+clk_sram 167.3, clk_eth 141.9 MHz), and seeds 2, 3 and 4 route with hold
+and crossings met but miss clk_sram by 2 to 5%, so the rule of the
+committed seed and one other is met by the release RTL of de472b3 and not
+yet by this one. The other full-size figures (release run, coverage, smoke
+test, full-length run) come from the RTL of de472b3. The rows that name a
+`make` target of CI come from `.ci/run` on a clean clone of commit 35c0582
+or from the release run. Targets are the specification's and have not been
+eased.
 
 ### Met
 
@@ -122,6 +130,7 @@ not been eased.
 | Peak hold against the model (R11, R14) | type 3 packets equal the model's after several frames, flagged-frame rule and fold counts, fold abandoned at a host sram reset | `tests/unit/peak` |
 | Snapshot copy and readout (R4, R7) | 600-sample records copied at 2.90 words per img cycle, every copy write and the type 4 blocks read back against the records, also with passes running | `tests/unit/peak` |
 | Configuration flash port (R3, R17, R18) | golden image and jump page refused with nothing sent, a partly written or corrupt address record gives the defaults, the reload pulse follows its response; 16 planted bugs caught | `tests/unit/flash` |
+| Peak-hold write in flight at an sram reset, top level | `peak_sram_reset` 40 of 40 checks: the fold is abandoned and counted, the held image matches the model, and frame 2, read out at the reset, carries `SRAM_RESET` in every packet that holds a zeroed sum (image packets 2 and 3 and its gate packet), the damage mark 2.38 µs ahead of the first; copies of the RTL with the mark 3.2 µs late or never taken fail the new check | `tb/run_case.sh` on commit 1e8dc84, `doc/verification.rst` section 6.8 |
 | Peak hold over a lost ADC clock at top level (R11) | power-up readout of zeros flagged `SRAM_RESET`; a scan skips frames flagged by the loss, and with `PEAK_FOLD_FLAGGED` holds the flagged frame and counts it; every type 3 word equals the model's | `make tb-ci`, case `peak_clock_loss` |
 | Snapshot read out during imaging at top level (R4, R7) | 112-sample records copied in 6.23 µs each, 128 type 4 blocks equal the records while frames 2 and 3 are imaged exactly, no packet dropped | `make tb-ci`, case `snap_imaging` |
 | Buffer reuse after START_DELAY (R7) | 64-sample copies from START_DELAY 80 every 156 ref cycles end after the trigger of the firing after next and are not cut (3.59 µs each); before the fix every copy was cut after 2.97 µs | `make tb-ci`, case `snap_start_delay` |
@@ -139,7 +148,7 @@ not been eased.
 | SRAM bank pipeline model with the select stage | all 11 runs give their expected result, the clean runs up to 5,336,006 states | `make model` in the release run, `runs/murphi-sram.md` |
 | Four-state run after reset | no X or Z on 31 outputs, 111 pad drivers and `reconfig_n` from 9 to 39 µs in Icarus 13; six planted faults caught | `make xcheck`, `tests/unit/xcheck`, commit 53e2b49 |
 | Netlist smoke test | one frame of `ci_points` on the carry-trimmed netlist of `flow/synth.sh`: 16 checks passed, 603 s of simulation | `make smoke` in the release run of 4c2708f (RTL of de472b3) |
-| Crossing check on the RTL | 315 crossing groups, no finding and no waiver; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
+| Crossing check on the RTL | 318 crossing groups on 8f60393, no finding and no waiver; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
 | Edge clocks of both ADCs of a side in one bank (R1) | four CLKDIVF legal on four seeds | `runs/r1-adc-capture.md` |
 | ADC capture, out of context, 160 MHz | every ADC clock 191.8 MHz or more, img 142.7 or more (133.3) and ref_clk 95.8 or more (53.3) on seeds 1 and 2 of commit 0fab431, capture and sequencer mapped as in the full design | `flow/r1_adc_pack.sh`, `runs/ooc-adc.md` section 8 |
 | Pass control, out of context | 189.1 and 188.0 MHz against 133 MHz on seeds 1 and 2 of commit 0fab431 (191.7 and 208.9 on cc0c272) | `flow/ooc_das.sh`, `runs/ooc-das.md` section 8 |
@@ -160,6 +169,7 @@ not been eased.
 
 | Item | Best figure | What limits it |
 |---|---|---|
+| Every clock on the committed seed and one other, RTL with the damage mark | committed seed 1 of 45ea734 (run Q) meets every clock; seeds 2, 3 and 4 miss clk_sram at 155.1, 156.5 and 152.2 MHz and seed 2 clk_img at 94.0 | the changed netlist moved every placement; the misses are on paths outside the mark (ADC trainer command across the die, snapshot write entry, the banks' pass-done gather, the snapshot merge queue RAM), no fix tried; `runs/pnr-thirteenth-damage-mark.md` |
 | Every clock on every seed | seed 3 of de472b3 (run P) misses clk_sram (153.1 MHz); seed 2 did not route | a clk_sram link reset copy at (88,24) into the peak readout merge's spare register at (80,53) through two LUTs, 5.5 of 6.5 ns in routing; `runs/pnr-twelfth-local-resets.md` |
 | Every seed routes on every run | seeds 3, 1 and 4 routed on de472b3 (run P) and dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K); seed 2 of run P ran to the 4-hour limit with 21,604 arcs overused and was stopped on run O with 176,417 | router1 slows to minutes per 1,000 iterations on some placements and does not recover; router2 diverged on every placement tried; a RUDY estimate of the placements does not separate stalled seeds from routed ones; `runs/pnr-tenth-unit-mapping.md` section 4 |
 | SRAM controllers, out of context, 213 MHz | clk_sram 180.7 and 172.6 MHz on seeds 1 and 2 of commit 0fab431 (180.2 and 174.9 with the previous read, on 0cd4656, of the same RTL; 166.4 and 161.5 on 520ebf2); img 129.6 and 145.1 against 133.3 | reset paths across the die, from the harness's sram reset to the snapshot engine's link reset and from a link reset copy to the readout merge 71 columns away, two LUT levels with 4.8 ns of routing; img seed 1 ends in the harness's signature fold; `runs/ooc-sram.md`, last section |
@@ -167,7 +177,6 @@ not been eased.
 | Delay-and-sum with records, out of context, 133 MHz | 117.9 and 118.8 MHz on seeds 1 and 2 of commit 0fab431 (115.7 and 111.6 on 79b63b3) | the per-half snapshot read copies into the record RAM address adders, 6.71 of 8.48 ns in routing, with the record RAMs free to spread out of context; `runs/ooc-das.md` section 8 |
 | Pass time beside a held frame read | no case | at the 70% planning figure a pass that the frame read overlaps throughout, as after a peak-hold readout that holds the frame read back, takes up to 332.5 µs and would be cut, so that case needs 81% of a bank's cycles outside the readout slot (specification section 17); every pass of `full_length` is within the corrected bounds; `runs/tb-full.md` |
 | Peak-hold readout during full-grid imaging | 781.0 µs in `full_length` against the 0.72 ms of interface section 7 | the readout was requested while frame 2 was still being sent, and the gate unit inserts readout packets only between frames; the interface figure has no frame under way; listed in `TB_FULL_KNOWN_MISSES`, `runs/release-1.0.md` |
-| Peak-hold write in flight at an sram reset, top level | `peak_sram_reset`: the fold is abandoned and counted and the held image matches the model, but frame 2 is sent unflagged with zero sums after the cut | RTL: the frame whose accumulation the host sram reset cut is not flagged `SRAM_RESET`; listed in `TB_KNOWN_MISSES`, not yet traced |
 
 ## Known Issues
 
@@ -202,10 +211,12 @@ not been eased.
   one-packet rule of interface section 6, so it needs link-aware pacing
   first. The specification now derives the slower figures, and the
   testbench bounds follow them.
-* After a host sram reset during a peak-hold fold (`peak_sram_reset`) the
-  frame whose accumulation was cut is sent unflagged with zero sums. The
-  case lists that check as a known miss. The cause in the RTL has not been
-  traced.
+* A frame whose readout a host sram reset cuts gains `SRAM_RESET` only in
+  the packets loaded for sending after the envelope's damage mark reaches
+  the image transmitter, so the host must take a frame's flags as the union
+  over its packets (interface section 6). `LAST_FLAGS` and
+  `FLAGGED_FRAMES` do not see that flag. The mark's crossing is bounded in
+  the routed delays of run Q (`runs/pnr-thirteenth-damage-mark.md`).
 * A peak-hold readout requested while a frame is being sent waits for
   that frame, because the gate unit inserts readout packets only between
   frames. In `full_length` it took 781.0 µs against the 0.72 ms of
