@@ -2005,8 +2005,8 @@ Figure                            Firings     Bound             Run on e007283
 ================================  ==========  ================  ================
 
 Every figure of the run lies within the corrected bounds, so
-``TB_FULL_KNOWN_MISSES`` is empty. The full run has not been repeated with
-them. The bounds hold while the frame read starts at the frame close. When
+``TB_FULL_KNOWN_MISSES`` lists no rate figure. The release run below
+repeated the full run with them. The bounds hold while the frame read starts at the frame close. When
 a peak-hold readout holds the frame read back until a pass starts, section
 17 shows that the 70% figure would cut that pass, and no case covers this.
 ``make tb-full`` on commit d54be04 gave the same figures and ended on
