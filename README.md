@@ -111,8 +111,8 @@ and crossings met but miss clk_sram by 2 to 5%, so the rule of the
 committed seed and one other is met by the release RTL of de472b3 and not
 yet by this one. The other full-size figures (release run, coverage, smoke
 test, full-length run) come from the RTL of de472b3. The rows that name a
-`make` target of CI come from `.ci/run` on a clean clone of commit 35c0582
-or from the release run. Targets are the specification's and have not been
+`make` target of CI come from `.ci/run` on a clean clone of commit 11b4e41
+(9 minutes 51 seconds, every stage passed) or from the release run. Targets are the specification's and have not been
 eased.
 
 ### Met
@@ -160,7 +160,7 @@ eased.
 | Routing of the full design | three of four seeds routed on de472b3 (run P, 4,011 to 8,056 s each) and on dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K), on a shared machine | `runs/pnr-twelfth-local-resets.md`, `runs/pnr-eleventh-decode-copies.md`, `runs/pnr-tenth-unit-mapping.md`; see Open |
 | Hold on the full design | no violation in nextpnr's post-route hold analysis on any routed seed (three of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, two of 3939d1b, 10 more of the tenth runs, 13 of the eighth and ninth) | `runs/pnr-twelfth-local-resets.md` and the earlier run records |
 | Crossing delays on the routed design | 138 bounded crossing groups within their bounds on every routed seed (seeds 3, 1 and 4 of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, and the routed seeds of the earlier runs) | as above |
-| CI at twenty minutes | 11 minutes 39 seconds for `.ci/run` on a clean clone with an empty home folder, beside other jobs (load average 16 to 23 on 15 cores); the planted faults end last, after the top-level cases at 11 minutes 1 second and the unit testbenches at 9 minutes 25 seconds | clean clone of commit 35c0582, `doc/verification.rst` section 7.4 |
+| CI at twenty minutes | 9 minutes 51 seconds for `.ci/run` on a clean clone of 11b4e41 with an empty home folder on an otherwise idle machine, 17 top-level cases passing and 3 of 3 planted faults caught; 11 minutes 39 seconds on 35c0582 beside other jobs, the planted faults ending last | `doc/verification.rst` section 7.4 |
 | Pin plan | every pin and standard checked against the device database | `make pins` |
 | Planted faults | 3 of 3 caught after an unfaulted baseline passed (fault 2 follows its line, rewritten by the bank's select stage); 1 further row listed as equivalent | `make faults` |
 | Sensitivity and resolution (model only) | 1 mm hole 59.1 dB; −6 dB widths 0.58 mm lateral, 0.97 mm axial | `runs/model-fullsize.md` |
