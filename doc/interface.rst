@@ -75,7 +75,7 @@ Port                    Dir    Standard   Behaviour
 ``eth_rstn``            out    LVCMOS25   low from configuration until 10 ms after PLL B
                                           locks (assumed PHY figure), then high, and an eth
                                           reset does not pulse it
-``eth_intn``            in     LVCMOS25   PHY interrupt, low active, synchronized into eth
+``eth_intn``            in     LVCMOS25   PHY interrupt, not used
 ``flash_csn``           out    LVCMOS33   low for one flash command frame, high otherwise and
                                           in reset
 ``flash_mosi``          out    LVCMOS33   command, address and data, SPI mode 0, changed
@@ -224,7 +224,9 @@ Address        Name                    Domain  Fields
                                                written
 0x0006         ``COMMIT_STATUS``       img     3:0 code of the last ``COMMIT`` write. 15:8
                                                newest generation in use by every stage. 23:16
-                                               newest accepted generation
+                                               newest accepted generation, or while PENDING
+                                               the number that the commit takes if it is
+                                               accepted
 0x0007         ``FRAME``               img     31:0 frame being fired, or last fired
 0x0008         ``LAST_FLAGS``          img     15:0 flags of the last complete frame
 0x0009         ``FLAGGED_FRAMES``      img     31:0 count, wraps
@@ -312,8 +314,9 @@ device. Counters are cleared at power-up and by a reset of their domain,
 except ``PEAK_COUNTS``, which only a scan start and power-up clear. Every
 stored setting of kind S or D is cleared only by the power-up reset.
 
-A ``COMMIT`` write always answers status 0, and its outcome is read in
-``COMMIT_STATUS``. The codes are listed below.
+A ``COMMIT`` write answers status 0, or status 2 while an earlier ``COMMIT``
+write is PENDING, and its outcome is read in ``COMMIT_STATUS``. The codes are
+listed below.
 
 ====  ============  ==========================================================
 Code  Name          Meaning
@@ -482,7 +485,9 @@ Gate packets are numbered from 0 within their frame, apart from its image
 packets, and packet k starts at column 32·k.
 
 A peak-hold packet carries the held amplitudes in the image layout, for the
-columns and rows of the last completed fold (128 × 160 before the first).
+columns and rows of the last completed fold, or 128 × 160 before the first
+fold since power-up. A scan start keeps the grid and generation of the last
+fold.
 Its frame number field holds the value of ``PEAK_COUNTS`` when the readout
 started. Its flags are zero, or ``SRAM_RESET`` when the peak-hold image is
 not valid, which is the case from power-up, from a loss of the sram clock
@@ -498,7 +503,9 @@ number b = (i·32 + j)·B + k. Its sample count is the UDP payload length less
 
 Image and gate packets that cannot be sent before their frame's
 accumulation region is needed again are dropped and counted in
-``TX_DROPPED``, so the imaging chain never waits on the link. Snapshot and
+``TX_DROPPED``, so the imaging chain never waits on the link, except that a
+peak-hold readout waiting for a busy link holds the envelope's read of the
+next frame, so later passes may be cut and flagged ``PASS_CUT``. Snapshot and
 peak-hold packets wait for the link however long it takes and are never
 dropped for want of it. They enter the transmit queue only between frames,
 so each delays a frame's image packets by at most one packet.
@@ -581,7 +588,9 @@ Commit to a snapshot frame              Applies as usual. A stage that does not 
                                         snapshot frame switches at the next frame it works on.
 Snapshot request during a snapshot      Refused with status 2 until the host releases the
                                         snapshot. The snapshot held is not affected.
-Release during a block                  The block is completed, and no further block is sent.
+Release during a block                  The packets already handed to the transmitter, at most
+                                        two (the one on the wire and one in the packet
+                                        buffer), are completed, and no further one is sent.
 Release before the snapshot is held     Refused with status 2. A request cannot be withdrawn,
                                         and the next frame fired is the snapshot frame.
 Block request during a send-all         Every requested block is sent once, and the order is
@@ -598,8 +607,10 @@ Peak-hold send during a readout         Refused with status 2. The readout in pr
                                         affected.
 Scan start during a readout             The readout sends the image and ``PEAK_COUNTS`` as they
                                         were when it started.
-sram reset during a peak-hold readout   The packet being sent completes and no further packet
-                                        is sent, so the host sends again. A fold cut by the
+sram reset during a peak-hold readout   The packets already handed to the transmitter, at most
+                                        two (the one on the wire and one in the packet
+                                        buffer), are completed, and no further one is sent,
+                                        so the host sends again. A fold cut by the
                                         same reset is abandoned and counted.
 sram reset during a frame's readout     Image packets from the first one that holds a zeroed
                                         sum on and every gate packet of the frame have

@@ -335,9 +335,10 @@ the sample index, because the ADCs sample on the same 40 MHz reference. While
 cycles (6,250 by default, 6.4 kHz). Firing k of a frame fires element k, and
 a frame is 32 firings. The pulser trigger ``pulse_trig[k]`` is asserted for
 ``TRIGGER_WIDTH`` ref cycles from the ref edge that starts sample S, the
-trigger sample index. Analog time zero of the firing is that edge. Frames are
-numbered from 0 at the first trigger after ``RUN`` is set, and the run stops
-after ``FRAMES`` frames when that register is not zero.
+trigger sample index. Analog time zero of the firing is that edge. The ADCs
+take sample S at that edge. Frames are numbered from 0 at the first trigger
+after ``RUN`` is set, and the run stops after ``FRAMES`` frames when that
+register is not zero.
 
 For every trigger, the sequencer sends a firing event to img carrying the
 trigger sample index, frame, firing, element, settings generation and
@@ -685,7 +686,10 @@ Address  Name                    Kind  Reset       Meaning
                                                    sram, bit 2 eth, bits 4–7 adc0..3
 0x0005   ``COMMIT``              D     0           write: target frame F
 0x0006   ``COMMIT_STATUS``       R     0           bits 3:0 code, bits 15:8 active
-                                                   generation, bits 23:16 pending
+                                                   generation, bits 23:16 newest
+                                                   accepted generation, or while
+                                                   PENDING the one that the commit
+                                                   takes if accepted
 0x0007   ``FRAME``               R     0           frame number being fired
 0x0008   ``LAST_FLAGS``          R     0           flags of the last complete frame
 0x0009   ``FLAGGED_FRAMES``      R     0           count of flagged frames
@@ -2225,9 +2229,8 @@ gives no delay through an I/O cell, so those figures stay assumed.
 Each lane is a 480 Mb/s DDR pair captured by IDDRX2F on the 240 MHz edge
 clock, with a DELAYF in the data path. Training centres every lane in the eye
 of the checkerboard pattern. A DELAYF has 128 taps of about 25 ps (assumed),
-3.2 ns in all, which is 1.5 unit intervals, so the centre of the eye can be
-reached from any static skew. Whole-bit offsets are taken up by word
-alignment. The budget of one lane is given below.
+3.2 ns in all, which is 1.5 unit intervals. Training takes up a static skew
+of up to one unit interval (2.08 ns) between a data lane and its FCO lane. The budget of one lane is given below.
 
 ==============================================  ==========
 Item                                            ps
