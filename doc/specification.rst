@@ -358,6 +358,13 @@ fault and ADC reset seen from the record's first word to one microsecond
 after its last word, so a fault in the last firing of a frame flags that
 frame.
 
+The record unit has one window open at a time. The window of the next
+firing opens about four samples after the last word of the record before
+it, and a record completes only once the fault tail of the record before
+has ended. ``FIRING_PERIOD`` must therefore be at least ``RECORD_LEN`` + 8,
+which leaves four samples for the ADCs' words to arrive apart, and at least
+48 ref cycles (1.2 µs), so that the tails do not fall behind.
+
 3.3 Passes
 ----------
 
@@ -695,7 +702,11 @@ Address  Name                    Kind  Reset       Meaning
 0x0009   ``FLAGGED_FRAMES``      R     0           count of flagged frames
 0x000A   ``PASS_CUT_COUNT``      R     0           count of passes cut short
 0x000F   ``REBOOT``              D     0           write 0x5245424F to reload
-0x0100   ``FIRING_PERIOD``       S     6250        ref cycles per firing
+0x0100   ``FIRING_PERIOD``       S     6250        ref cycles per firing, at least
+                                                   ``RECORD_LEN`` + 8 and at least
+                                                   48 (section 3.2). A shorter one
+                                                   gives undefined records and
+                                                   images
 0x0101   ``RECORD_LEN``          S     2048        samples, even, 16 to 2048
 0x0102   ``START_DELAY``         S     0           samples, 0 to 4095
 0x0103   ``TRIGGER_WIDTH``       S     4           ref cycles
