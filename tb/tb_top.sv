@@ -42,6 +42,8 @@ module tb_top;
   wire         flash_csn, flash_mosi, flash_miso;
   wire         reconfig_n;
 
+  wire         interlock_n = !interlock_low;
+
   pullup (adc_sdio);
   pullup (eth_mdio);
   pullup (reconfig_n);
@@ -77,7 +79,7 @@ module tb_top;
     .adc_sync    (adc_sync),
     .adc_pdn     (adc_pdn),
     .pulse_trig  (pulse_trig),
-    .interlock_n (1'b1),
+    .interlock_n (interlock_n),
     .status_led  (status_led),
     .sram_a_clk  (sram_a_clk),
     .sram_a_addr (sram_a_addr),
@@ -189,8 +191,19 @@ module tb_top;
   // to the device, to reset rgmii_rx
   wire  phy_rxc;
   logic rxc_running = 1'b1;
+  logic rxc_stopped = 1'b0;
 
-  assign eth_rxc = phy_rxc & rxc_running;
+  assign eth_rxc = phy_rxc & rxc_running & !rxc_stopped;
+
+  // A stop that the host asks for starts at once
+  initial forever begin
+    wait (rxc_stop_ps > 0);
+    rxc_stopped = 1'b1;
+    $display("[%0t] tb: eth_rxc stopped for %0d ps", $time, rxc_stop_ps);
+    #(rxc_stop_ps);
+    rxc_stopped = 1'b0;
+    rxc_stop_ps = 0;
+  end
 
   always @(posedge eth_rx_ctl) begin
     if (rx_cut_armed) begin
@@ -216,6 +229,39 @@ module tb_top;
   );
 
   host u_host (.pulse_trig (pulse_trig));
+
+  // -------------------------------------------------------------------------
+  // Status LEDs and ADC SPI frames for the host
+  // -------------------------------------------------------------------------
+  always @(status_led) led_pins = status_led;
+
+  for (genvar i = 0; i < 4; i++) begin : gen_spi_watch
+    logic [23:0] shift = '0;
+    int          bits  = 0;
+    bit          open  = 1'b0;
+
+    always @(negedge adc_csn[i]) begin
+      shift           = '0;
+      bits            = 0;
+      open            = 1'b1;
+      spi_start_ps[i] = $time;
+    end
+
+    always @(posedge adc_sclk)
+      if (open && !adc_csn[i]) begin
+        shift = {shift[22:0], adc_sdio};
+        bits++;
+      end
+
+    always @(posedge adc_csn[i])
+      if (open) begin
+        open             = 1'b0;
+        spi_frames[i]++;
+        spi_last_bits[i] = bits;
+        spi_last_word[i] = shift;
+        spi_end_ps[i]    = $time;
+      end
+  end
 
   // -------------------------------------------------------------------------
   // Domain resets after power-up, and ADC loss reports

@@ -312,7 +312,7 @@ module adc_model #(
     forever begin
       wait (sample_count > n);
       if (sample_count - n > RING / 2) n = sample_count - 1;
-      if (pdn || (n >= stop_from && n < stop_until)) begin
+      if (pdn || adc_clock_off[ADC_INDEX] || (n >= stop_from && n < stop_until)) begin
         if (n == stop_from) adc_stop_time[ADC_INDEX] = $time;
         dco = 1'b0;
       end

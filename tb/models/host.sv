@@ -55,6 +55,7 @@ module host #(
   localparam logic [15:0] REG_PEAK_CONTROL  = 16'h0520;
   localparam logic [15:0] REG_SNAP_CONTROL  = 16'h0800;
   localparam logic [15:0] REG_FLASH_STATUS  = 16'h0902;
+  localparam logic [15:0] REG_ADC_SPI       = 16'h0704;
 
   localparam logic [31:0] REBOOT_KEY        = 32'h5245_424F;
   localparam int          BLOCK_SAMPLES     = 512;
@@ -659,6 +660,7 @@ module host #(
     last_packet  = $time;
     kind         = octets[at + 3];
     frame        = get32(octets, at + 4);
+    if (kind == 8'd1 || kind == 8'd2) frame += run_frame_base;
     generation   = get16(octets, at + 8);
     flags        = get16(octets, at + 10);
     first_column = get16(octets, at + 12);
@@ -1159,6 +1161,160 @@ module host #(
   endtask
 
   // -------------------------------------------------------------------------
+  // Run control, interlock, ADC SPI and status LEDs
+  // -------------------------------------------------------------------------
+  localparam longint REF_PS = 25_000;
+
+  int          run_frame_base    = 0;     // case frame of a later run's frame 0
+  logic [31:0] trigger_seen      = '0;
+  int          trigger_count     = 0;
+  int          trigger_mark      = 0;
+  longint      trigger_rise_ps   = -1;
+  int          trigger_firing    = -1;
+  int          interlock_rises   = 0;     // triggers rising while interlock_n is low
+  longint      interlock_release = -1;    // when every trigger was low after the fall
+
+  always @(pulse_trig) begin
+    logic [31:0] rising;
+    rising       = pulse_trig & ~trigger_seen;
+    trigger_seen = pulse_trig;
+    for (int k = 0; k < 32; k++)
+      if (rising[k]) begin
+        trigger_count++;
+        trigger_rise_ps = $time;
+        trigger_firing  = k;
+        if (interlock_low) interlock_rises++;
+      end
+    if (interlock_low && pulse_trig == 0 && interlock_release < 0) interlock_release = $time;
+  end
+
+  // Reads a register until its masked value is the one given
+  task automatic wait_read(input logic [15:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask, input longint limit_us, input string where);
+    longint      began = $time;
+    logic [31:0] value;
+    logic [15:0] status;
+    do begin
+      read_register(address, value, status);
+      if (status == STATUS_OK && (value & mask) == expected) break;
+      #(POLL_PS / 5);
+    end while ($time - began < limit_us * 1_000_000);
+    check(status == STATUS_OK && (value & mask) == expected,
+          $sformatf("%s 0x%04h: 0x%08h after %0d us, 0x%08h expected under mask 0x%08h", where,
+                    address, value, ($time - began) / 1_000_000, expected, mask));
+  endtask
+
+  // STATUS bit 0 must stay set until the last packet of the run has left,
+  // so the response that first shows it clear arrives after every image and
+  // gate packet of the frames before the given one
+  task automatic wait_stopped(input int frames, input longint limit_us, input string where);
+    longint      began = $time;
+    logic [31:0] value;
+    logic [15:0] status;
+    int          missing = 0;
+    do begin
+      read_register(REG_STATUS, value, status);
+      if (status == STATUS_OK && !value[0]) break;
+    end while ($time - began < limit_us * 1_000_000);
+    if (status != STATUS_OK || value[0]) begin
+      fail($sformatf("%s: STATUS 0x%08h, bit 0 still set after %0d us", where, value, limit_us));
+      return;
+    end
+    for (int f = 0; f < frames; f++)
+      if (!stream_last_ps.exists(f) || stream_last_ps[f] > answer_time ||
+          stream_image_packets[f] < test_case.columns / 4 ||
+          (test_case.has_gates && stream_gate_packets[f] < gate_packets_per_frame()))
+        missing++;
+    check(missing == 0,
+          $sformatf("%s: STATUS bit 0 clear after %0d us, %0d of frames 0 to %0d not yet sent in full",
+                    where, (answer_time - began) / 1_000_000, missing, frames - 1));
+  endtask
+
+  // Holds interlock_n low for the given ref cycles, starting while a trigger
+  // is high. That trigger must fall within three ref cycles, none may rise
+  // while the pin is low, and the first one after it must keep the firing
+  // schedule of the given period.
+  task automatic interlock(input longint cycles, input longint period, input string where);
+    logic [31:0] high      = trigger_seen;
+    longint      fall      = $time;
+    longint      last_rise = trigger_rise_ps;
+    int          last      = trigger_firing;
+    int          rises     = interlock_rises;
+    int          count;
+    longint      gap;
+    longint      slots;
+
+    interlock_release = (high == 0) ? fall : -1;
+    interlock_low     = 1'b1;
+    #(cycles * REF_PS);
+    interlock_low = 1'b0;
+    count = trigger_count;
+    while (trigger_count == count && $time - fall < (cycles + 2 * period) * REF_PS) #(REF_PS);
+
+    check(high != 0 && interlock_release >= 0 && interlock_release - fall <= 3 * REF_PS,
+          $sformatf("%s: trigger 0x%08h high as interlock_n fell, released %0d ps later", where,
+                    high, (interlock_release < 0) ? -1 : interlock_release - fall));
+    check(interlock_rises == rises,
+          $sformatf("%s: %0d triggers while interlock_n was low for %0d ref cycles", where,
+                    interlock_rises - rises, cycles));
+    if (trigger_count == count) begin
+      fail($sformatf("%s: no trigger within %0d ref cycles after interlock_n rose", where,
+                     2 * period));
+      return;
+    end
+    gap   = trigger_rise_ps - last_rise;
+    slots = gap / (period * REF_PS);
+    check(gap % (period * REF_PS) == 0 && trigger_firing == (last + slots) % 32,
+          $sformatf("%s: firing %0d %0d ps after firing %0d, %0d slots of %0d ref cycles", where,
+                    trigger_firing, gap, last, slots, period));
+  endtask
+
+  // One SPI write frame to an ADC. ADC_SPI bit 0 must read 1 while the frame
+  // is at the pins and 0 once it has ended.
+  task automatic adc_spi(input int adc, input logic [14:0] address, input logic [7:0] data,
+                         input string where);
+    logic [31:0] words[$];
+    logic [31:0] value;
+    logic [15:0] status, reached;
+    int          marks[4];
+    int          busy_reads = 0, idle_inside = 0, others = 0;
+    bit          idle_after = 1'b0;
+    longint      began;
+
+    foreach (marks[n]) marks[n] = spi_frames[n];
+    began = $time;
+    words.push_back({6'd0, 2'(adc), 1'b0, address, data});
+    transact(1'b1, REG_ADC_SPI, words, 1, status, reached);
+    check(status == STATUS_OK, $sformatf("%s: write 0x%08h, status %0d", where, words[0], status));
+
+    // A read that shows 0 before the frame starts is not judged
+    while ($time - began < 100_000_000) begin
+      longint sent = $time;
+      bit     ended;
+      read_register(REG_ADC_SPI, value, status);
+      ended = spi_frames[adc] > marks[adc];
+      if (status != STATUS_OK) continue;
+      if (value[0]) busy_reads++;
+      else if (ended && spi_end_ps[adc] < sent) begin
+        idle_after = 1'b1;
+        break;
+      end else if (spi_start_ps[adc] >= began && spi_start_ps[adc] <= sent &&
+                   (!ended || answer_time < spi_end_ps[adc]))
+        idle_inside++;
+    end
+
+    foreach (marks[n]) if (n != adc) others += spi_frames[n] - marks[n];
+    check(spi_frames[adc] - marks[adc] == 1 && others == 0 && spi_last_bits[adc] == 24 &&
+          spi_last_word[adc] == {1'b0, address, data},
+          $sformatf("%s: %0d frames on adc_csn[%0d], last of %0d bits 0x%06h, 0x%06h expected, %0d on other chip selects",
+                    where, spi_frames[adc] - marks[adc], adc, spi_last_bits[adc],
+                    spi_last_word[adc], {1'b0, address, data}, others));
+    check(busy_reads > 0 && idle_inside == 0 && idle_after,
+          $sformatf("%s: ADC_SPI bit 0 read 1 %0d times, 0 during the frame %0d times, %s after it",
+                    where, busy_reads, idle_inside, idle_after ? "0" : "not 0"));
+  endtask
+
+  // -------------------------------------------------------------------------
   // Script
   // -------------------------------------------------------------------------
   // Addresses and data are hexadecimal, every other number decimal
@@ -1418,7 +1574,7 @@ module host #(
         "WAIT_ADC_READY": begin
           do begin
             read_register(REG_STATUS, value, status);
-            if (status == STATUS_OK && value[7:4] == 4'hF) break;
+            if (status == STATUS_OK && value[7:4] == ~adc_clock_off) break;
             #(POLL_PS);
           end while (1);
           pass({where, ": all ADCs ready"});
@@ -1656,6 +1812,65 @@ module host #(
           else #(argument[0] * 1_000);
         end
 
+        "ADC_CLOCK": begin
+          if (!numbers(words, 2, argument) || argument[0] < 0 || argument[0] > 3)
+            fail({where, ": bad arguments"});
+          else adc_clock_off[argument[0]] = (argument[1] == 0);
+        end
+
+        "TRIGGERS": begin
+          if (words.size() != 2 || (words[1] != "*" && !parse_number(words[1], argument[0])))
+            fail({where, ": bad arguments"});
+          else begin
+            if (words[1] != "*")
+              check(trigger_count - trigger_mark == argument[0],
+                    $sformatf("%s: %0d triggers, %0d expected", where,
+                              trigger_count - trigger_mark, argument[0]));
+            trigger_mark = trigger_count;
+          end
+        end
+
+        "WAIT_READ": begin
+          automatic longint limit_us;
+          if (!numbers(words, 3, argument, 1'b1) || words.size() != 5 ||
+              !parse_number(words[4], limit_us))
+            fail({where, ": bad arguments"});
+          else wait_read(16'(argument[0]), 32'(argument[1]), 32'(argument[2]), limit_us, where);
+        end
+
+        "WAIT_STOPPED": begin
+          if (!numbers(words, 2, argument)) fail({where, ": bad arguments"});
+          else wait_stopped(int'(argument[0]), argument[1], where);
+        end
+
+        "NEXT_RUN": begin
+          if (!numbers(words, 1, argument)) fail({where, ": bad arguments"});
+          else run_frame_base = int'(argument[0]);
+        end
+
+        "INTERLOCK": begin
+          if (!numbers(words, 2, argument)) fail({where, ": bad arguments"});
+          else interlock(argument[0], argument[1], where);
+        end
+
+        "ADC_SPI": begin
+          if (!numbers(words, 3, argument, 1'b1) || argument[0] > 3) fail({where, ": bad arguments"});
+          else adc_spi(int'(argument[0]), 15'(argument[1]), 8'(argument[2]), where);
+        end
+
+        "STOP_RXC": begin
+          if (!numbers(words, 1, argument)) fail({where, ": bad arguments"});
+          else rxc_stop_ps = argument[0] * 1_000_000;
+        end
+
+        "LED": begin
+          if (!numbers(words, 2, argument, 1'b1)) fail({where, ": bad arguments"});
+          else
+            check((led_pins & 4'(argument[0])) == 4'(argument[1]),
+                  $sformatf("%s: status_led 0x%0h, 0x%0h expected under mask 0x%0h", where,
+                            led_pins, argument[1], argument[0]));
+        end
+
         default: fail({where, ": unknown command"});
       endcase
     end
@@ -1669,7 +1884,9 @@ module host #(
   task automatic run(input string case_dir, output bit ended);
     logic [31:0] value;
     logic [15:0] status;
+    int          absent;
 
+    if (test_case.meta_int("adc_absent", absent, 0)) adc_clock_off = 4'(absent);
     device_mac = test_case.device_mac[47:0];
     device_ip  = test_case.device_ip[31:0];
     if (device_mac != DEVICE_MAC || device_ip != DEVICE_IP)

@@ -570,6 +570,20 @@ package tb_pkg;
     return 1'b1;
   endfunction
 
+  // ADC clocks held off, the interlock pin, a receive clock stop and the
+  // status LEDs, driven or watched by the testbench for the host
+  logic [3:0] adc_clock_off = '0;
+  bit         interlock_low = 1'b0;
+  longint     rxc_stop_ps   = 0;
+  logic [3:0] led_pins      = '0;
+
+  // ADC SPI frames at the pins, per chip select
+  int          spi_frames    [4] = '{0, 0, 0, 0};
+  int          spi_last_bits [4] = '{0, 0, 0, 0};
+  logic [23:0] spi_last_word [4] = '{24'd0, 24'd0, 24'd0, 24'd0};
+  longint      spi_start_ps  [4] = '{-1, -1, -1, -1};
+  longint      spi_end_ps    [4] = '{-1, -1, -1, -1};
+
   function automatic logic [31:0] crc32(const ref byte unsigned data[$]);
     logic [31:0] crc = 32'hFFFF_FFFF;
     foreach (data[i]) begin
