@@ -10,6 +10,7 @@
 // header is loaded for sending. Dropped packets are not checked.
 module damage_flag_check (
   input logic        clk_img,
+  input logic        pixel_taken,
   input logic        pixel_damaged,
   input logic [6:0]  pixel_column,
   input logic [31:0] pixel_frame,
@@ -31,13 +32,23 @@ module damage_flag_check (
   int     packets        = 0;
   longint lead_ps        = -1;
 
-  // First zeroed sum of each frame
-  always @(posedge clk_img)
+  // First zeroed sum of each frame. Frame numbers start again with every
+  // run, so the mark of a frame number is forgotten when a frame of that
+  // number is read again.
+  int read_frame = -1;
+
+  always @(posedge clk_img) begin
+    if (pixel_taken && int'(pixel_frame) != read_frame) begin
+      read_frame = int'(pixel_frame);
+      damaged_column.delete(read_frame);
+      mark_time.delete(read_frame);
+    end
     if (pixel_damaged && !damaged_column.exists(int'(pixel_frame))) begin
       damaged_column[int'(pixel_frame)] = int'(pixel_column);
       $display("[%0t] tb: frame %0d read as zeros from column %0d", $time, pixel_frame,
                pixel_column);
     end
+  end
 
   always @(posedge clk_eth)
     if (mark_arrived && !mark_time.exists(int'(mark_frame))) mark_time[int'(mark_frame)] = $time;
