@@ -13,7 +13,7 @@ import numpy as np
 
 from wfd_model import (CommitModel, COMMIT_CODE, RESET_VALUE, PeakHold, image_frame, named_words,
                        peak_packets, snapshot_blocks)
-from wfd_model.chain import condition, extract_records
+from wfd_model.chain import condition, extract_records, firing_sum
 from wfd_model.flash import PAGE_BYTES, address_record, record_addresses, record_words
 from wfd_model.packets import BLOCK_SAMPLES
 from wfd_model.registers import ADDRESS, CHANNELS, FIRINGS, FLAG_BIT
@@ -46,6 +46,9 @@ HOST_STEPS = {"W", "R", "FAULT", "DROP_RESPONSE", "RESETS", "WAIT_US", "WAIT_NS"
               "CUT_RX", "STOP_REF", "TRIGGER_PERIOD", "LOSS_WITHIN", "RELEASES", "WX",
               "FLASH_FRAMES", "FLASH_WAIT", "REBOOT", "RELOAD_WITHIN", "SNAP_BLOCK",
               "SNAP_COLLECT", "SNAP_RELEASE", "RESET_IN_RECORD", "PEAK_DRAIN"}
+
+# Later runs, and a peak-hold readout collected behind other traffic
+HOST_STEPS |= {"RUN_AGAIN", "WAIT_SENT", "PEAK_WAIT"}
 
 # Frame checks of frame_rules.txt
 RULE_KINDS = {"exact", "image", "flags", "silent", "recover"}
@@ -103,6 +106,9 @@ def play_script(case, sector=None):
             lines.append(word_line("PEAK_CONTROL", PEAK_SCAN))
         elif op == "PEAK_READ":
             events.append((op, model.now))
+            lines.append(op)
+        elif op == "PEAK_SEND":
+            events.append(("PEAK_READ", model.now))
             lines.append(op)
         elif op == "SNAP_REQUEST":
             events.append((op, model.now))
@@ -377,6 +383,20 @@ def write_flash(out, meta, sector):
     (out / "flash_user.hex").write_text("".join(f"{byte:02X}\n" for byte in sector))
 
 
+def write_partial_sums(out, generations, raw_records):
+    """22-bit partial sum of every firing and pixel, frame by frame."""
+    lines = []
+    for frame, generation in enumerate(generations):
+        settings = generation.settings
+        records = condition(raw_records(frame), settings.offset, settings.gain)
+        delays = generation.frame_delays()
+        for firing in range(FIRINGS):
+            partial = firing_sum(records[firing], delays, firing, settings,
+                                 generation.geometry.phases)
+            lines += [f"{value & 0xFFFFFF:06X}\n" for value in partial.ravel()]
+    (out / "expected_partial.hex").write_text("".join(lines))
+
+
 def write_rates(out, rates):
     """Rate figures with their specification value, bounds and source."""
     def text(value):
@@ -520,6 +540,8 @@ def generate(case_path, out_dir):
             for kind, required, allowed, lossy in rules))
     if "rates" in case:
         write_rates(out, case["rates"])
+    if case.get("partial_sums"):
+        write_partial_sums(out, generations, raw_records)
     if silent_results:
         (out / "expected_silent.hex").write_text("".join(
             f"{frame:04X}\n{mask:04X}\n"

@@ -529,6 +529,10 @@ module host #(
   logic [15:0] amplitudes[];
   bit          column_seen[];
 
+  // Frame numbers start again at 0 with every run, so the packets of a
+  // later run are held to the case frames from run_first_frame on
+  int          run_first_frame = 0;
+
   // +dump=PREFIX writes every received image to PREFIX_frameN.hex
   string dump_prefix = "";
 
@@ -658,7 +662,7 @@ module host #(
     end
     last_packet  = $time;
     kind         = octets[at + 3];
-    frame        = get32(octets, at + 4);
+    frame        = get32(octets, at + 4) + run_first_frame;
     generation   = get16(octets, at + 8);
     flags        = get16(octets, at + 10);
     first_column = get16(octets, at + 12);
@@ -978,6 +982,56 @@ module host #(
     check(took_us <= bound_us,
           $sformatf("%s: readout pace, %0d packets of %0d line bytes in %0.1f us, bound %0.1f us",
                     where, peak_received, peak_bytes, took_us, bound_us));
+  endtask
+
+  // A readout asked for ahead of other traffic is collected in the
+  // background and has no pace bound, since a busy link may hold its packets
+  // for as long as it stays busy
+  bit peak_behind = 1'b0;
+  bit peak_asked  = 1'b0;
+
+  task automatic peak_send(input string where);
+    if (peak_behind) begin
+      fail({where, ": a background readout is still open"});
+      return;
+    end
+    if (peak_next >= test_case.peak_packets.size()) begin
+      fail({where, ": no expected readout left in expected_peak.hex"});
+      return;
+    end
+    peak_behind = 1'b1;
+    peak_asked  = 1'b0;
+    fork
+      peak_collect(where);
+    join_none
+    wait (peak_asked);
+  endtask
+
+  task automatic peak_collect(input string where);
+    longint last = $time;
+    int     seen = 0;
+
+    peak_readout   = peak_next++;
+    peak_received  = 0;
+    peak_errors    = 0;
+    peak_reached   = 0;
+    peak_bytes     = 0;
+    peak_last_time = 0;
+    write_checked(REG_PEAK_CONTROL, 32'h2);
+    peak_asked = 1'b1;
+    last       = $time;
+    while (peak_received < test_case.peak_packets[peak_readout] && $time - last < QUIET_PS) begin
+      #(1_000_000);
+      if (peak_received != seen) begin
+        seen = peak_received;
+        last = $time;
+      end
+    end
+    check(peak_received == test_case.peak_packets[peak_readout] && peak_errors == 0,
+          $sformatf("%s: readout %0d behind other traffic, %0d of %0d packets, %0d word mismatches",
+                    where, peak_readout, peak_received, test_case.peak_packets[peak_readout],
+                    peak_errors));
+    peak_behind = 1'b0;
   endtask
 
   // -------------------------------------------------------------------------
@@ -1312,6 +1366,47 @@ module host #(
           $sformatf("paced flood made the device drop %0d image packets", dropped));
   endtask
 
+  // One repeated register request, one ARP request and one short echo
+  // request are kept in flight, each sent again as soon as its reply has
+  // arrived, so the link carries replies that go out ahead of image packets
+  localparam int BUSY_ECHO_BYTES = 32;
+
+  task automatic busy_flood(longint duration_ps);
+    byte unsigned request[$] = last_request;
+    longint       stop       = $time + duration_ps;
+    int           responses  = flood_responses;
+    int           arps       = arp_frames;
+    int           echoes     = icmp_frames;
+    int           sent       = 3;
+
+    flooding = 1'b1;
+    send_udp(HOST_PORT, REGISTER_PORT, request);
+    send_arp_request();
+    send_icmp_echo(BUSY_ECHO_BYTES);
+    while ($time < stop) begin
+      if (flood_responses != responses) begin
+        responses = flood_responses;
+        send_udp(HOST_PORT, REGISTER_PORT, request);
+        sent++;
+      end
+      if (arp_frames != arps) begin
+        arps = arp_frames;
+        send_arp_request();
+        sent++;
+      end
+      if (icmp_frames != echoes) begin
+        echoes = icmp_frames;
+        send_icmp_echo(BUSY_ECHO_BYTES);
+        sent++;
+      end
+      #(8_000);
+    end
+    wait (to_device.size() == 0);
+    #(50_000_000);
+    flooding = 1'b0;
+    $display("[%0t] host: busy flood of %0d requests ended", $time, sent);
+  endtask
+
   // Reads 64 words, so that the stored response is a long one
   task automatic long_read(input logic [15:0] address);
     logic [31:0] words[$];
@@ -1319,6 +1414,18 @@ module host #(
     transact(1'b0, address, words, 64, status, reached);
     check(status == STATUS_OK && words.size() == 64,
           $sformatf("read of 64 words at 0x%04h, status %0d", address, status));
+  endtask
+
+  // Waits until the first frames of the case have arrived whole, image and
+  // gate packets, or until 2 ms have passed without a packet
+  task automatic wait_sent(input int frames, input string where);
+    longint began = $time;
+    while ((frames_done < frames || (test_case.has_gates && gates_done < frames)) &&
+           $time - (last_packet > began ? last_packet : began) < QUIET_PS)
+      #(POLL_PS / 10);
+    check(frames_done >= frames && (!test_case.has_gates || gates_done >= frames),
+          $sformatf("%s: %0d of %0d frames and %0d gate frames received", where, frames_done,
+                    frames, gates_done));
   endtask
 
   int reset_mark[string];
@@ -1415,6 +1522,18 @@ module host #(
           else write_checked(REG_CONTROL, value | 32'd1);
         end
 
+        "RUN_AGAIN": begin
+          run_first_frame = frame_now + 1;
+          read_register(REG_CONTROL, value, status);
+          if (status != STATUS_OK) fail({where, ": CONTROL not readable"});
+          else write_checked(REG_CONTROL, value | 32'd1);
+        end
+
+        "WAIT_SENT": begin
+          if (!numbers(words, 1, argument)) fail({where, ": bad arguments"});
+          else wait_sent(int'(argument[0]), where);
+        end
+
         "WAIT_ADC_READY": begin
           do begin
             read_register(REG_STATUS, value, status);
@@ -1497,6 +1616,7 @@ module host #(
           else begin
             long_read(REG_OFFSET);
             if (words.size() > 2 && words[2] == "paced") paced_flood(argument[0] * 1_000_000);
+            else if (words.size() > 2 && words[2] == "busy") busy_flood(argument[0] * 1_000_000);
             else flood(argument[0] * 1_000_000, words.size() > 2 && words[2] == "mixed");
           end
         end
@@ -1531,6 +1651,10 @@ module host #(
         end
 
         "PEAK_READ": peak_read(where);
+
+        "PEAK_SEND": peak_send(where);
+
+        "PEAK_WAIT": wait (!peak_behind);
 
         "SNAP_HELD": begin
           automatic longint deadline = $time + 40_000_000_000;
