@@ -68,7 +68,7 @@ verilator --binary --timing --no-sched-zero-delay "${extra_flags[@]}" \
     "${list_option[@]}" \
     tb/models/adc_model.sv tb/models/zbt_sram.sv tb/models/board_delay.sv \
     tb/models/rgmii_phy.sv tb/models/spi_flash.sv tb/models/host.sv \
-    "${checks[@]}" tb/tb_top.sv \
+    "${checks[@]}" tb/accumulation_check.sv tb/tb_top.sv \
     > "$out/build.log" 2>&1 || { cat "$out/build.log" >&2; exit 1; }
 
 grep -E '%Warning' "$out/build.log" >&2 || true

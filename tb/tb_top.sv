@@ -182,6 +182,16 @@ module tb_top;
     .clk (c_clk), .addr (c_addr), .dq (sram_c_dq), .cen (c_cen), .wen (c_wen), .adv (c_adv),
     .bwn (c_bwn));
 
+  // Partial sums stored, for a case with expected_partial.hex
+  accumulation_check u_accumulation_check (
+    .first_trigger (pulse_trig[0]),
+    .a_stores (u_sram_a.stores), .a_address (u_sram_a.store_address),
+    .a_before (u_sram_a.store_before), .a_after (u_sram_a.store_after),
+    .b_stores (u_sram_b.stores), .b_address (u_sram_b.store_address),
+    .b_before (u_sram_b.store_before), .b_after (u_sram_b.store_after),
+    .c_stores (u_sram_c.stores), .c_address (u_sram_c.store_address),
+    .c_before (u_sram_c.store_before), .c_after (u_sram_c.store_after));
+
   // -------------------------------------------------------------------------
   // Ethernet
   // -------------------------------------------------------------------------
@@ -292,6 +302,7 @@ module tb_top;
 `ifdef WFD_PROBES
   damage_flag_check u_damage_check (
     .clk_img        (dut.clk_img),
+    .pixel_taken    (dut.u_envelope.accept),
     .pixel_damaged  (dut.u_envelope.accept && dut.u_envelope.frame_damaged),
     .pixel_column   (dut.u_envelope.frame_column),
     .pixel_frame    (dut.u_envelope.frame_number),
@@ -401,6 +412,7 @@ module tb_top;
     sram_check("sram_a", u_sram_a.reads, u_sram_a.writes, u_sram_a.violations);
     sram_check("sram_b", u_sram_b.reads, u_sram_b.writes, u_sram_b.violations);
     sram_check("sram_c", u_sram_c.reads, u_sram_c.writes, u_sram_c.violations);
+    u_accumulation_check.report();
     // A frame being sent when eth is reset is cut off, which the PHY sees as
     // a framing fault, so one fault per eth reset is allowed
     check(u_phy.violations <= reset_count["eth"],

@@ -69,6 +69,11 @@ module zbt_sram #(
   int writes     = 0;
   int violations = 0;
 
+  // Last word stored, before and after, for checks of the values written
+  int unsigned stores = 0;
+  logic [20:0] store_address;
+  logic [35:0] store_before, store_after;
+
   // Never-written words read as a fixed hash of the address
   function automatic logic [35:0] unwritten(input logic [20:0] address);
     logic [63:0] hash;
@@ -216,12 +221,16 @@ module zbt_sram #(
       if ($isunknown(value))
         violation($sformatf("write data at 0x%06h sampled while undriven", data_phase.address));
       old = peek(data_phase.address);
+      store_before = old;
       if (data_phase.bytes[0]) old[8:0]   = value[8:0];
       if (data_phase.bytes[1]) old[17:9]  = value[17:9];
       if (data_phase.bytes[2]) old[26:18] = value[26:18];
       if (data_phase.bytes[3]) old[35:27] = value[35:27];
       store(data_phase.address, old);
       writes++;
+      store_address = data_phase.address;
+      store_after   = old;
+      stores++;
     end
     hold_check_dq = (data_phase.op == OP_WRITE);
 
