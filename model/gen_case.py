@@ -45,10 +45,10 @@ CODE_NAME = {code: name for name, code in COMMIT_CODE.items()}
 HOST_STEPS = {"W", "R", "FAULT", "DROP_RESPONSE", "RESETS", "WAIT_US", "WAIT_NS", "FLOOD",
               "CUT_RX", "STOP_REF", "TRIGGER_PERIOD", "LOSS_WITHIN", "RELEASES", "WX",
               "FLASH_FRAMES", "FLASH_WAIT", "REBOOT", "RELOAD_WITHIN", "SNAP_BLOCK",
-              "SNAP_COLLECT", "SNAP_RELEASE", "RESET_IN_RECORD", "PEAK_DRAIN"}
+              "SNAP_COLLECT", "SNAP_RELEASE", "RESET_IN_RECORD", "PEAK_DRAIN", "READOUT_AHEAD"}
 
 # Frame checks of frame_rules.txt
-RULE_KINDS = {"exact", "image", "flags", "silent", "recover"}
+RULE_KINDS = {"exact", "image", "flags", "silent", "recover", "snapshot"}
 ADC_BITS = 0xF << FLAG_BIT["ADC0"]
 SNAPSHOT = 1 << FLAG_BIT["SNAPSHOT"]
 UNDEFINED_FLAGS = sum(1 << FLAG_BIT[name]
@@ -101,7 +101,13 @@ def play_script(case, sector=None):
         if op == "PEAK_SCAN":
             events.append((op, model.now))
             lines.append(word_line("PEAK_CONTROL", PEAK_SCAN))
-        elif op == "PEAK_READ":
+        elif op == "PEAK_READ" and args == ["fold"]:
+            # Asked for after the last trigger of a frame, while that frame is folded
+            if model.now is None or model.now[1] != FIRINGS - 1:
+                raise SystemExit("a readout during a fold follows the last trigger of a frame")
+            events.append((op, (model.now[0] + 1, ENVELOPE_SETTLED_FIRING)))
+            lines.append(f"PEAK_READ fold {model.now[0]}")
+        elif op == "PEAK_READ" and not args:
             events.append((op, model.now))
             lines.append(op)
         elif op == "SNAP_REQUEST":
@@ -116,7 +122,7 @@ def play_script(case, sector=None):
         elif op == "SNAP_SEND_ALL":
             lines.append(word_line("SNAP_CONTROL", SNAP_SEND_ALL))
         elif op == "SNAP_HELD":
-            lines.append(op)
+            lines.append(" ".join([op] + [str(a) for a in args]))
         elif op == "CHECK_ADDRESSES":
             if sector is None:
                 raise SystemExit("CHECK_ADDRESSES needs a flash_user record")
@@ -425,10 +431,16 @@ def generate(case_path, out_dir):
     # The snapshot frame is copied, not imaged
     rules = frame_rules(case)
     snap = snapshot_frame(events, frames)
+    for frame, (kind, *_) in enumerate(rules):
+        if kind == "snapshot" and frame != snap:
+            raise SystemExit(f"a snapshot rule covers frame {frame}, which is not the snapshot frame")
     if snap is not None:
-        if rules[snap][0] != "exact":
+        kind, required, allowed, _ = rules[snap]
+        if kind not in ("exact", "snapshot"):
             raise SystemExit("a frame rule covers the snapshot frame")
-        rules[snap] = ("snapshot", SNAPSHOT, SNAPSHOT, 0)
+        if kind == "exact":
+            required = allowed = 0
+        rules[snap] = ("snapshot", required | SNAPSHOT, allowed | SNAPSHOT, 0)
 
     def raw_records(frame):
         return extract_records(adc[frame % data_frames], window_start, generations[frame].settings,
@@ -484,7 +496,7 @@ def generate(case_path, out_dir):
         records = condition(raw_records(snap), settings.offset, settings.gain)
         blocks = snapshot_blocks(records, snap, generations[snap].number, SNAPSHOT)
         meta.update(snapshot_frame=snap, snapshot_generation=generations[snap].number,
-                    snapshot_flags=SNAPSHOT, snapshot_record_len=settings.record_len,
+                    snapshot_flags=rules[snap][1], snapshot_record_len=settings.record_len,
                     snapshot_blocks=len(blocks))
         (out / "expected_snapshot.hex").write_text(
             "".join(f"{sample & 0xFFFF:04X}\n" for sample in records.ravel()))

@@ -667,6 +667,7 @@ module host #(
     index        = get16(octets, at + 18);
     packets      = get16(octets, at + 20);
 
+    note_arrival(kind, int'(frame), octets.size());
     if (kind == 8'd1 || kind == 8'd2) note_stream(int'(frame), kind, flags, length, octets.size());
     if (kind == 8'd2) begin
       gate_packets++;
@@ -1034,7 +1035,7 @@ module host #(
     end
     if (frame != test_case.snapshot_frame)                     why = $sformatf("frame %0d", frame);
     else if (get16(octets, at + 8) != test_case.snapshot_generation) why = "generation";
-    else if (get16(octets, at + 10) != test_case.snapshot_flags)
+    else if (!snapshot_flags_ok(get16(octets, at + 10)))
       why = $sformatf("flags 0x%04h", get16(octets, at + 10));
     else if (get16(octets, at + 12) != record / 32)            why = "firing";
     else if (get16(octets, at + 14) != record % 32)            why = "channel";
@@ -1111,6 +1112,79 @@ module host #(
           snap_after_release <= 2,
           $sformatf("%s: SNAP_CONTROL 0x%08h, %0d blocks after the release, %0d in the last 200 us",
                     where, value, snap_after_release, snap_arrivals - settled));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Readout packets against image packets
+  // -------------------------------------------------------------------------
+  longint frame_last_trigger [int];     // trigger of firing 31, by frame
+  longint frame_first_image  [int];     // first image packet, by frame
+  longint readout_arrivals[$];          // peak-hold and snapshot packets
+  int     readout_line_bytes = 0;       // longest of them on the line
+  longint peak_first_arrival = 0;       // first packet of the latest readout
+
+  localparam longint BYTE_PS = 8_000;
+
+  always @(posedge pulse_trig[31]) frame_last_trigger[frame_now] = $time;
+
+  function automatic void note_arrival(logic [7:0] kind, int frame, int frame_bytes);
+    if (kind == 8'd1 && !frame_first_image.exists(frame)) frame_first_image[frame] = $time;
+    if (kind != 8'd3 && kind != 8'd4) return;
+    readout_arrivals.push_back($time);
+    if (frame_bytes + LINE_OVERHEAD > readout_line_bytes)
+      readout_line_bytes = frame_bytes + LINE_OVERHEAD;
+    if (kind == 8'd3 && peak_received == 0) peak_first_arrival = $time;
+  endfunction
+
+  // The snapshot frame's rule holds the flags that its blocks must carry
+  function automatic bit snapshot_flags_ok(logic [15:0] flags);
+    logic [15:0] required = test_case.rule_required[test_case.snapshot_frame];
+    logic [15:0] allowed  = test_case.rule_allowed[test_case.snapshot_frame];
+    return (flags & required) == required && (flags & ~allowed) == 0;
+  endfunction
+
+  // A readout asked for while frame F is folded. Once F's image packets
+  // lead the readout, the envelope had started F, so its fold comes first.
+  task automatic fold_readout(input string where, input int frame);
+    peak_read(where);
+    check(frame_first_image.exists(frame) && peak_first_arrival > frame_first_image[frame],
+          $sformatf("%s: first peak-hold packet %0d ns after the first image packet of frame %0d",
+                    where, frame_first_image.exists(frame)
+                    ? (peak_first_arrival - frame_first_image[frame]) / 1000 : -1, frame));
+  endtask
+
+  // Frame F's first image packet may follow readout packets by the line time
+  // of one of them at most, against frame R, which no readout delays. Both
+  // are timed from the frame's last trigger.
+  task automatic readout_ahead(input string where, input int frame, input int reference);
+    longint deadline = $time + QUIET_PS;
+    longint delay, reference_delay, bound;
+    int     ahead = 0;
+
+    while ($time < deadline && !(frame_first_image.exists(frame) &&
+                                 frame_first_image.exists(reference)))
+      #(1_000_000);
+    if (!frame_first_image.exists(frame) || !frame_first_image.exists(reference) ||
+        !frame_last_trigger.exists(frame) || !frame_last_trigger.exists(reference)) begin
+      fail($sformatf("%s: no image packet of frame %0d or %0d", where, frame, reference));
+      return;
+    end
+
+    foreach (frame_first_image[f])
+      if (frame_last_trigger.exists(f))
+        $display("[%0t] host: frame %0d first image packet %0d ns after its last trigger", $time, f,
+                 (frame_first_image[f] - frame_last_trigger[f]) / 1000);
+    delay           = frame_first_image[frame] - frame_last_trigger[frame];
+    reference_delay = frame_first_image[reference] - frame_last_trigger[reference];
+    bound           = reference_delay + readout_line_bytes * BYTE_PS;
+    foreach (readout_arrivals[i])
+      if (readout_arrivals[i] > frame_last_trigger[frame] &&
+          readout_arrivals[i] < frame_first_image[frame])
+        ahead++;
+    check(ahead > 0 && delay <= bound,
+          $sformatf("%s: frame %0d image %0d ns after its last trigger behind %0d readout packets, frame %0d %0d ns, bound %0d ns",
+                    where, frame, delay / 1000, ahead, reference, reference_delay / 1000,
+                    bound / 1000));
   endtask
 
   // -------------------------------------------------------------------------
@@ -1530,10 +1604,16 @@ module host #(
           end
         end
 
-        "PEAK_READ": peak_read(where);
+        "PEAK_READ": begin
+          if (words.size() == 3 && words[1] == "fold" && parse_number(words[2], argument[0]))
+            fold_readout(where, int'(argument[0]));
+          else if (words.size() == 1) peak_read(where);
+          else fail({where, ": bad arguments"});
+        end
 
         "SNAP_HELD": begin
           automatic longint deadline = $time + 40_000_000_000;
+          if (words.size() == 2 && numbers(words, 1, argument)) deadline = $time + argument[0] * 1_000_000;
           do begin
             read_register(REG_SNAP_CONTROL, value, status);
             if (status == STATUS_OK && value[1:0] == 2'd3) break;
@@ -1649,6 +1729,11 @@ module host #(
           drain_mark  = peak_drains;
           flight_mark = peak_in_flight;
           lost_mark   = peak_lost;
+        end
+
+        "READOUT_AHEAD": begin
+          if (!numbers(words, 2, argument)) fail({where, ": bad arguments"});
+          else readout_ahead(where, int'(argument[0]), int'(argument[1]));
         end
 
         "WAIT_NS": begin
