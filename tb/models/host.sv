@@ -1070,10 +1070,11 @@ module host #(
   endfunction
 
   // Waits until count distinct blocks have arrived, each block at most 2 ms
-  // after the one before
-  task automatic snapshot_collect(input int count, input string where);
+  // (or quiet_ps) after the one before
+  task automatic snapshot_collect(input int count, input string where,
+                                  input longint quiet_ps = QUIET_PS);
     while (snap_received.num() < count &&
-           $time - (snap_last_time > 0 ? snap_last_time : answer_time) < QUIET_PS)
+           $time - (snap_last_time > 0 ? snap_last_time : answer_time) < quiet_ps)
       #(1_000_000);
     check(snap_received.num() >= count && snap_errors == 0 && snap_repeats == 0 &&
           snap_out_of_order == 0,
@@ -1636,10 +1637,13 @@ module host #(
         end
 
         "SNAP_COLLECT": begin
-          if (words.size() == 2 && words[1] == "all")
-            snapshot_collect(test_case.snapshot_blocks, where);
+          automatic longint quiet_us = QUIET_PS / 1_000_000;
+          if (words.size() == 3 && !parse_number(words[2], quiet_us)) quiet_us = -1;
+          if (quiet_us < 0 || words.size() > 3) fail({where, ": bad arguments"});
+          else if (words.size() >= 2 && words[1] == "all")
+            snapshot_collect(test_case.snapshot_blocks, where, quiet_us * 1_000_000);
           else if (!numbers(words, 1, argument)) fail({where, ": bad arguments"});
-          else snapshot_collect(int'(argument[0]), where);
+          else snapshot_collect(int'(argument[0]), where, quiet_us * 1_000_000);
         end
 
         "SNAP_RELEASE": snapshot_release(where);
