@@ -1606,9 +1606,9 @@ module host #(
         end
 
         "PEAK_READ": begin
-          if (words.size() == 3 && words[1] == "fold" && parse_number(words[2], argument[0]))
+          if (words.size() == 1) peak_read(where);
+          else if (words.size() == 3 && words[1] == "fold" && parse_number(words[2], argument[0]))
             fold_readout(where, int'(argument[0]));
-          else if (words.size() == 1) peak_read(where);
           else fail({where, ": bad arguments"});
         end
 
@@ -1638,9 +1638,11 @@ module host #(
 
         "SNAP_COLLECT": begin
           automatic longint quiet_us = QUIET_PS / 1_000_000;
-          if (words.size() == 3 && !parse_number(words[2], quiet_us)) quiet_us = -1;
-          if (quiet_us < 0 || words.size() > 3) fail({where, ": bad arguments"});
-          else if (words.size() >= 2 && words[1] == "all")
+          automatic bit     good     = words.size() == 2 || words.size() == 3;
+          // Verilator writes the output of a call that && skips, so no && here
+          if (words.size() == 3) good = parse_number(words[2], quiet_us) && quiet_us > 0;
+          if (!good) fail({where, ": bad arguments"});
+          else if (words[1] == "all")
             snapshot_collect(test_case.snapshot_blocks, where, quiet_us * 1_000_000);
           else if (!numbers(words, 1, argument)) fail({where, ": bad arguments"});
           else snapshot_collect(int'(argument[0]), where, quiet_us * 1_000_000);
