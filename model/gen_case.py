@@ -45,15 +45,12 @@ CODE_NAME = {code: name for name, code in COMMIT_CODE.items()}
 HOST_STEPS = {"W", "R", "FAULT", "DROP_RESPONSE", "RESETS", "WAIT_US", "WAIT_NS", "FLOOD",
               "CUT_RX", "STOP_REF", "TRIGGER_PERIOD", "LOSS_WITHIN", "RELEASES", "WX",
               "FLASH_FRAMES", "FLASH_WAIT", "REBOOT", "RELOAD_WITHIN", "SNAP_BLOCK",
-              "SNAP_COLLECT", "SNAP_RELEASE", "RESET_IN_RECORD", "PEAK_DRAIN"}
-HOST_STEPS |= {"ADC_CLOCK", "TRIGGERS", "WAIT_READ", "WAIT_STOPPED", "NEXT_RUN", "INTERLOCK",
-               "ADC_SPI", "STOP_RXC", "LED"}
-
-# Later runs, and a peak-hold readout collected behind other traffic
-HOST_STEPS |= {"RUN_AGAIN", "WAIT_SENT", "PEAK_WAIT"}
+              "SNAP_COLLECT", "SNAP_RELEASE", "RESET_IN_RECORD", "PEAK_DRAIN", "READOUT_AHEAD",
+              "ADC_CLOCK", "TRIGGERS", "WAIT_READ", "WAIT_STOPPED", "NEXT_RUN", "INTERLOCK",
+              "ADC_SPI", "STOP_RXC", "LED", "RUN_AGAIN", "WAIT_SENT", "PEAK_WAIT"}
 
 # Frame checks of frame_rules.txt
-RULE_KINDS = {"exact", "image", "flags", "silent", "recover"}
+RULE_KINDS = {"exact", "image", "flags", "silent", "recover", "snapshot"}
 ADC_BITS = 0xF << FLAG_BIT["ADC0"]
 SNAPSHOT = 1 << FLAG_BIT["SNAPSHOT"]
 UNDEFINED_FLAGS = sum(1 << FLAG_BIT[name]
@@ -150,7 +147,13 @@ def play_script(case, sector=None):
         if op == "PEAK_SCAN":
             events.append((op, model.now))
             lines.append(word_line("PEAK_CONTROL", PEAK_SCAN))
-        elif op == "PEAK_READ":
+        elif op == "PEAK_READ" and args == ["fold"]:
+            # Asked for after the last trigger of a frame, while that frame is folded
+            if model.now is None or model.now[1] != FIRINGS - 1:
+                raise SystemExit("a readout during a fold follows the last trigger of a frame")
+            events.append((op, (model.now[0] + 1, ENVELOPE_SETTLED_FIRING)))
+            lines.append(f"PEAK_READ fold {model.now[0]}")
+        elif op == "PEAK_READ" and not args:
             events.append((op, model.now))
             lines.append(op)
         elif op == "PEAK_SEND":
@@ -168,7 +171,7 @@ def play_script(case, sector=None):
         elif op == "SNAP_SEND_ALL":
             lines.append(word_line("SNAP_CONTROL", SNAP_SEND_ALL))
         elif op == "SNAP_HELD":
-            lines.append(op)
+            lines.append(" ".join([op] + [str(a) for a in args]))
         elif op == "CHECK_ADDRESSES":
             if sector is None:
                 raise SystemExit("CHECK_ADDRESSES needs a flash_user record")
@@ -499,10 +502,16 @@ def generate(case_path, out_dir):
     # The snapshot frame is copied, not imaged
     rules = frame_rules(case)
     snap = snapshot_frame(events, frames)
+    for frame, (kind, *_) in enumerate(rules):
+        if kind == "snapshot" and frame != snap:
+            raise SystemExit(f"a snapshot rule covers frame {frame}, which is not the snapshot frame")
     if snap is not None:
-        if rules[snap][0] != "exact":
+        kind, required, allowed, _ = rules[snap]
+        if kind not in ("exact", "snapshot"):
             raise SystemExit("a frame rule covers the snapshot frame")
-        rules[snap] = ("snapshot", SNAPSHOT, SNAPSHOT, 0)
+        if kind == "exact":
+            required = allowed = 0
+        rules[snap] = ("snapshot", required | SNAPSHOT, allowed | SNAPSHOT, 0)
 
     # A firing whose trigger the interlock held low has no echo, and the
     # testbench ADC gives zeros in its records
@@ -566,7 +575,7 @@ def generate(case_path, out_dir):
         records = condition(raw_records(snap), settings.offset, settings.gain)
         blocks = snapshot_blocks(records, snap, generations[snap].number, SNAPSHOT)
         meta.update(snapshot_frame=snap, snapshot_generation=generations[snap].number,
-                    snapshot_flags=SNAPSHOT, snapshot_record_len=settings.record_len,
+                    snapshot_flags=rules[snap][1], snapshot_record_len=settings.record_len,
                     snapshot_blocks=len(blocks))
         (out / "expected_snapshot.hex").write_text(
             "".join(f"{sample & 0xFFFF:04X}\n" for sample in records.ravel()))
