@@ -312,8 +312,10 @@ module geometry_converter
       pending_valid     <= 1'b0;
     end
 
+    // No geometry has been converted at power-up, so the status starts as
+    // pending and STATUS bit 13 reads clear until the first conversion
     if (rst_settings) begin
-      geometry_status <= COMMIT_OK;
+      geometry_status <= COMMIT_PENDING;
       pending_valid   <= 1'b0;
       applied         <= 1'b0;
     end
