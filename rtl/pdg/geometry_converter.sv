@@ -41,7 +41,8 @@ module geometry_converter
   // -------------------------------------------------------------------------
   // Pending settings from the commit stream
   // -------------------------------------------------------------------------
-  logic [31:0] velocity, columns, rows;
+  logic [13:0] velocity;
+  logic [7:0]  columns, rows;
   logic [23:0] x0, dx, z0, dz;
 
   (* ram_style = "distributed" *) logic [23:0] element_setting [32];
@@ -49,13 +50,13 @@ module geometry_converter
   always_ff @(posedge clk) begin
     if (commit_word.valid && !rst) begin
       case (commit_word.address)
-        REG_VELOCITY: velocity <= commit_word.data;
+        REG_VELOCITY: velocity <= commit_word.data[13:0];
         REG_X0:       x0       <= commit_word.data[23:0];
         REG_DX:       dx       <= commit_word.data[23:0];
         REG_Z0:       z0       <= commit_word.data[23:0];
         REG_DZ:       dz       <= commit_word.data[23:0];
-        REG_COLUMNS:  columns  <= commit_word.data;
-        REG_ROWS:     rows     <= commit_word.data;
+        REG_COLUMNS:  columns  <= commit_word.data[7:0];
+        REG_ROWS:     rows     <= commit_word.data[7:0];
         default: ;
       endcase
       if (commit_word.address[15:5] == REG_ELEM_X[15:5])
@@ -110,20 +111,20 @@ module geometry_converter
   logic        grid_ok, speed_ok;
   logic        position_too_far, row_out_of_range;
 
-  assign speed        = velocity[13:0];
+  assign speed        = velocity;
   assign divisor      = {speed, 1'b0};
   assign half_columns = {1'b0, columns[7:1]};
   assign candidate    = {remainder, dividend[34]};
 
-  assign grid_ok  = columns[3:0] == 4'd0 && columns >= 32'd16 && columns <= 32'd128 &&
-                    rows >= 32'd8 && rows <= 32'd160;
-  assign speed_ok = velocity >= 32'd1000 && velocity <= 32'd10000;
+  assign grid_ok  = columns[3:0] == 4'd0 && columns >= 8'd16 && columns <= 8'd128 &&
+                    rows >= 8'd8 && rows <= 8'd160;
+  assign speed_ok = velocity >= 14'd1000 && velocity <= 14'd10000;
 
   always_comb begin
     case (table_kind)
       ELEMENTS: last_index = index == 8'd31;
-      COLUMNS:  last_index = index == columns[7:0] - 8'd1;
-      default:  last_index = index == rows[7:0] - 8'd1;
+      COLUMNS:  last_index = index == columns - 8'd1;
+      default:  last_index = index == rows - 8'd1;
     endcase
   end
 
@@ -289,7 +290,7 @@ module geometry_converter
       else                  geometry_status <= COMMIT_OK;
       pending_valid   <= !(grid_error || range_error || step_error);
       pending_groups  <= columns[7:2];
-      pending_rows    <= rows[7:0];
+      pending_rows    <= rows;
     end
 
     if (commit_control.apply_strobe && pending_valid) begin

@@ -179,6 +179,39 @@ module reg_bank
     return hit;
   endfunction
 
+  // Fields of the shadow settings. Only the page and the low bits that tell
+  // the registers of a group apart are decoded, so the mask is defined for
+  // shadow addresses alone.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [31:0] field_mask(input logic [10:0] address);
+    logic [31:0] mask;
+    case (address[10:8])
+      REG_FIRING_PERIOD[10:8]:
+        case (address[1:0])
+          REG_FIRING_PERIOD[1:0]: mask = 32'h0000_FFFF;
+          REG_TRIGGER_WIDTH[1:0]: mask = 32'h0000_00FF;
+          default:                mask = 32'h0000_0FFF;
+        endcase
+      REG_VELOCITY[10:8]:
+        if (address[5])
+          mask = 32'h00FF_FFFF;
+        else
+          case (address[2:0])
+            REG_VELOCITY[2:0]:      mask = 32'h0000_3FFF;
+            REG_COLUMNS[2:0],
+            REG_ROWS[2:0]:          mask = 32'h0000_00FF;
+            REG_T0[2:0]:            mask = 32'h0000_FFFF;
+            default:                mask = 32'h00FF_FFFF;
+          endcase
+      REG_OFFSET[10:8]:             mask = address[5] ? 32'h0000_FFFF : 32'h0000_0FFF;
+      REG_CURVE[10:8]:              mask = address[7:4] == REG_ENV_SHIFT[7:4] ? 32'h0000_000F
+                                                                              : 32'h0000_FFFF;
+      default:                      mask = address[1:0] == 2'd2 ? 32'h0000_FFFF : 32'h0000_00FF;
+    endcase
+    return mask;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // Defaults: 0.8 mm pitch array on steel, 128 x 160 grid at 0.2 x 0.1 mm
   function automatic logic [31:0] shadow_default(input logic [15:0] address);
     logic [31:0] value;
@@ -203,7 +236,7 @@ module reg_bank
                                                      value = 32'h0100;
       end
     endcase
-    return value;
+    return value & field_mask(address[10:0]);
   endfunction
 
   // -------------------------------------------------------------------------
@@ -457,6 +490,7 @@ module reg_bank
   logic                                  request_d;
   logic [31:0]                           write_data_d;
   logic [9:0]                            shadow_d;
+  logic [31:0]                           field_mask_d;
   logic                                  is_commit_d;
   logic [NUM_SOURCES-1:0]                select_d;
   logic [NUM_ADCS-1:0]                   tap_select_d;
@@ -469,6 +503,7 @@ module reg_bank
     write_d        <= write_q;
     write_data_d   <= write_data_q;
     shadow_d       <= shadow_index(address_q);
+    field_mask_d   <= field_mask(address_q[10:0]);
     is_commit_d    <= write_q && address_q == REG_COMMIT;
 
     select_d[S_ID]             <= address_q == REG_ID;
@@ -583,7 +618,7 @@ module reg_bank
   assign a_index = initializing ? init_write_index : shadow_d[8:0];
   assign a_write = initializing ? init_write
                                 : (request_d && write_d && shadow_d[9] && !shadow_locked);
-  assign a_data  = initializing ? init_data : write_data_d;
+  assign a_data  = initializing ? init_data : write_data_d & field_mask_d;
 
   always_ff @(posedge clk) begin
     if (rst) begin
