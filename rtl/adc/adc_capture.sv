@@ -47,6 +47,11 @@ module adc_capture
   output logic [31:0]              slip_count,
   output logic [31:0]              loss_count,
   output logic [31:0][TAP_W-1:0]   lane_taps,
+  input  logic                     spi_write,
+  input  logic [1:0]               spi_select,
+  input  logic [14:0]              spi_address,
+  input  logic [7:0]               spi_value,
+  output logic                     spi_busy,
 
   // Frame boundaries for the rejoin
   input  logic                     running,
@@ -348,6 +353,11 @@ module adc_capture
     .sync_request    (sync_request),
     .sync_answer     (sync_answer),
     .sync_index      (sync_index),
+    .host_write      (spi_write),
+    .host_select     (spi_select),
+    .host_address    (spi_address),
+    .host_value      (spi_value),
+    .host_busy       (spi_busy),
     .adc_sclk        (adc_sclk),
     .sdio_out        (sdio_out),
     .sdio_enable     (sdio_enable),

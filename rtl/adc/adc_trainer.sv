@@ -58,6 +58,13 @@ module adc_trainer
   input  logic                          sync_answer,
   input  logic [31:0]                   sync_index,
 
+  // Host SPI writes
+  input  logic                          host_write,
+  input  logic [1:0]                    host_select,
+  input  logic [14:0]                   host_address,
+  input  logic [7:0]                    host_value,
+  output logic                          host_busy,
+
   // SPI
   output logic                          adc_sclk,
   output logic                          sdio_out,
@@ -123,6 +130,10 @@ module adc_trainer
   logic [3:0]              lost_q, link_rst_q, fault_q, retrain_q, upset;
   logic [3:0]              restarting;
   logic                    running_q, boundary;
+  logic                    host_pending, host_start;
+  logic [1:0]              host_select_q;
+  logic [14:0]             host_address_q;
+  logic [7:0]              host_value_q;
 
   // -------------------------------------------------------------------------
   // ADC status on arrival
@@ -264,7 +275,7 @@ module adc_trainer
           end
         end
 
-        T_SPI: begin
+        T_SPI: if (!spi_busy && !host_pending && !host_start) begin
           spi_start <= 1'b1;
           state     <= T_SPI_WAIT;
         end
@@ -426,13 +437,36 @@ module adc_trainer
   // -------------------------------------------------------------------------
   // SPI
   // -------------------------------------------------------------------------
+  // The register bank refuses a host write while the master is busy or an
+  // ADC trains, so a host frame waits here only when it was taken just
+  // before a training began. The trainer then lets it go first.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_pending <= 1'b0;
+      host_start   <= 1'b0;
+    end else begin
+      host_start <= 1'b0;
+      if (host_write) begin
+        host_pending   <= 1'b1;
+        host_select_q  <= host_select;
+        host_address_q <= host_address;
+        host_value_q   <= host_value;
+      end else if (host_pending && !spi_busy && !spi_start && !host_start) begin
+        host_pending <= 1'b0;
+        host_start   <= 1'b1;
+      end
+    end
+  end
+
+  assign host_busy = host_pending || host_start || spi_busy;
+
   adc_spi #(.HALF_PERIOD(SPI_HALF_PERIOD)) u_spi (
     .clk         (clk),
     .rst         (rst),
-    .start       (spi_start),
-    .select      (current),
-    .address     (adc_pkg::ADC_REG_TEST_MODE),
-    .value       (spi_value),
+    .start       (spi_start || host_start),
+    .select      (host_start ? host_select_q : current),
+    .address     (host_start ? host_address_q : adc_pkg::ADC_REG_TEST_MODE),
+    .value       (host_start ? host_value_q : spi_value),
     .busy        (spi_busy),
     .sclk        (adc_sclk),
     .sdio_out    (sdio_out),

@@ -392,7 +392,7 @@ module reg_bank
   // refusal condition are registered side by side with the decode, and
   // combined into entry_status from those flops
   logic        class_plain, class_peak, class_snap, class_writable;
-  logic        peak_busy, snap_busy;
+  logic        peak_busy, snap_busy, spi_busy;
 
   assign tap_adc   = 2'((address_class[4:0] + 5'd16) >> 3);
   assign is_tap    = address_class >= REG_ADC_TAPS && address_class < REG_ADC_TAPS + 16'(NUM_CHANNELS);
@@ -441,6 +441,8 @@ module reg_bank
     class_snap = at(page_p, low_p, REG_SNAP_CONTROL);
 
     peak_busy = write_q && write_data_q[1] && peak_sending_q;
+    spi_busy  = write_q && (adc_spi_read_data_q[0] || adc_training_q != '0) &&
+                at(page_p, low_p, REG_ADC_SPI);
     snap_busy = write_q && ((write_data_q[0] && snap_status_q[1:0] != 2'd0) ||
                             ((write_data_q[1] || write_data_q[2] || write_data_q[3]) &&
                              snap_status_q[1:0] != 2'd3) ||
@@ -453,7 +455,7 @@ module reg_bank
   always_ff @(posedge clk) is_tap_p <= is_tap;
 
   logic        class_plain_d, class_peak_d, class_snap_d, class_tap_d, class_writable_d;
-  logic        peak_busy_d, snap_busy_d, sram_reset_d, tap_reset_d;
+  logic        peak_busy_d, snap_busy_d, spi_busy_d, sram_reset_d, tap_reset_d;
   logic        write_d;
   logic [1:0]  entry_status;
 
@@ -465,6 +467,7 @@ module reg_bank
     class_writable_d <= class_writable;
     peak_busy_d      <= peak_busy;
     snap_busy_d      <= snap_busy;
+    spi_busy_d       <= spi_busy;
     sram_reset_d     <= sram_in_reset_q;
     tap_reset_d      <= adc_in_reset_q[tap_adc];
   end
@@ -478,6 +481,8 @@ module reg_bank
         entry_status = RB_BUSY;
     end else if (class_tap_d) begin
       if (tap_reset_d) entry_status = RB_IN_RESET;
+    end else if (spi_busy_d) begin
+      entry_status = RB_BUSY;
     end else if (!class_plain_d) begin
       entry_status = RB_UNMAPPED;
     end

@@ -173,7 +173,7 @@ module wfd_top
   logic [GEN_W-1:0]             frame_closed_generation;
   logic [31:0]                  frames_to_run;
   logic [NUM_ADCS-1:0]          adc_retrain;
-  logic                         adc_spi_write, snap_write;
+  logic                         adc_spi_write, adc_spi_busy, snap_write;
   logic [31:0]                  adc_spi_data, snap_control;
   logic                         geometry_busy;
   logic [3:0]                   geometry_status;
@@ -226,7 +226,7 @@ module wfd_top
     .adc_slips         (adc_slips),
     .adc_losses        (adc_losses),
     .adc_taps          (adc_taps),
-    .adc_spi_read_data ('0),
+    .adc_spi_read_data ({31'd0, adc_spi_busy}),
     .control_run       (control_run),
     .peak_fold_flagged (peak_fold_flagged),
     .frames_to_run     (frames_to_run),
@@ -328,6 +328,11 @@ module wfd_top
     .adc_reset_request (adc_reset_request_img),
     .retrain_request   (adc_retrain),
     .adc_training      (adc_training),
+    .spi_write         (adc_spi_write),
+    .spi_select        (adc_spi_data[25:24]),
+    .spi_address       (adc_spi_data[22:8]),
+    .spi_value         (adc_spi_data[7:0]),
+    .spi_busy          (adc_spi_busy),
     .slip_count        (adc_slips),
     .loss_count        (adc_losses),
     .lane_taps         (adc_taps),
