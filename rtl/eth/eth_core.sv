@@ -66,7 +66,8 @@ module eth_core
   output logic        mdio_drive,
   input  logic        mdio_in,
 
-  // actions, eth, RESET register layout
+  // domains in reset and actions, eth, RESET register layout
+  input  logic [7:0]  domain_in_reset,
   output logic [7:0]  host_reset_request,
   output logic        reboot_request
 );
@@ -314,6 +315,7 @@ module eth_core
     .mdio_command       (mdio_command),
     .mdio_busy          (mdio_busy),
     .mdio_read_data     (mdio_read_data),
+    .domain_in_reset    (domain_in_reset),
     .host_reset_request (host_reset_request),
     .reboot_request     (reboot_request)
   );

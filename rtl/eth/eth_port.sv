@@ -61,9 +61,13 @@ module eth_port #(
   input  logic [47:0] startup_mac,
   input  logic [31:0] startup_ip,
 
-  // actions, eth, RESET register layout
+  // domains in reset and actions, eth, RESET register layout
+  input  logic [7:0]  domain_in_reset,
   output logic [7:0]  host_reset_request,
-  output logic        reboot_request
+  output logic        reboot_request,
+
+  // panel, eth
+  output logic        rxc_present
 );
 
   // -------------------------------------------------------------------------
@@ -133,6 +137,10 @@ module eth_port #(
       rx_absent <= (rx_quiet == '1);
     end
   end
+
+  // The panel lamp has its own flop, so the reset request of the receive
+  // domain keeps its single load
+  always_ff @(posedge clk_eth) rxc_present <= (rx_quiet != '1);
 
   // The receive domain restarts with every eth reset and whenever its
   // clock is absent
@@ -216,6 +224,7 @@ module eth_port #(
     .mdio_out           (mdio_out),
     .mdio_drive         (mdio_drive),
     .mdio_in            (mdio_in),
+    .domain_in_reset    (domain_in_reset),
     .host_reset_request (host_reset_request),
     .reboot_request     (reboot_request)
   );

@@ -71,7 +71,8 @@ module reg_protocol
   input  logic         mdio_busy,
   input  logic [15:0]  mdio_read_data,
 
-  // actions, RESET register layout
+  // domains in reset and actions, RESET register layout
+  input  logic [7:0]   domain_in_reset,
   output logic [7:0]   host_reset_request,
   output logic         reboot_request
 );
@@ -120,7 +121,8 @@ module reg_protocol
   // Local registers
   typedef enum logic [3:0] {
     L_NONE,
-    L_ACTION,
+    L_RESET,
+    L_REBOOT,
     L_MAC_HI,
     L_MAC_LO,
     L_IP,
@@ -465,7 +467,8 @@ module reg_protocol
   // Address decode, registered into local_select in S_DECODE
   always_comb begin
     case (word_address)
-      REG_RESET, REG_REBOOT: decode_select = L_ACTION;
+      REG_RESET:             decode_select = L_RESET;
+      REG_REBOOT:            decode_select = L_REBOOT;
       REG_MAC_HI:            decode_select = L_MAC_HI;
       REG_MAC_LO:            decode_select = L_MAC_LO;
       REG_IP:                decode_select = L_IP;
@@ -486,6 +489,7 @@ module reg_protocol
   always_comb begin
     read_only = 1'b0;
     case (local_select)
+      L_RESET:       decode_read = {24'd0, domain_in_reset};
       L_MAC_HI:      decode_read = {16'd0, device_mac[47:32]};
       L_MAC_LO:      decode_read = device_mac[31:0];
       L_IP:          decode_read = device_ip;
@@ -677,8 +681,8 @@ module reg_protocol
           write_word   <= request_rdata;
           is_local     <= local_select != L_NONE;
           local_read   <= decode_read;
-          reset_write  <= local_select == L_ACTION && word_address == REG_RESET;
-          reboot_write <= local_select == L_ACTION && word_address == REG_REBOOT;
+          reset_write  <= local_select == L_RESET;
+          reboot_write <= local_select == L_REBOOT;
           if (op_write && read_only) begin
             local_status  <= RB_UNMAPPED;
             write_allowed <= 1'b0;

@@ -162,6 +162,7 @@ module sram_ooc_top
     .protocol_error     (protocol_error),
     .clk_sram           (clk_sram),
     .rst_sram_pll       (rst_sram_pll),
+    .sram_domain_reset  (),
     .sram_clk           (sram_clk),
     .sram_addr          (sram_addr),
     .sram_dq            (sram_dq),

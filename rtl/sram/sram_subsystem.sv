@@ -90,6 +90,7 @@ module sram_subsystem
   // sram
   input  logic                        clk_sram,
   input  logic                        rst_sram_pll,
+  output logic                        sram_domain_reset,
 
   output logic [2:0]                  sram_clk,
   output logic [2:0][SRAM_ADDR_W-1:0] sram_addr,
@@ -129,6 +130,8 @@ module sram_subsystem
     .sram_reset_seen    (sram_reset_seen),
     .peak_valid         (peak_valid)
   );
+
+  assign sram_domain_reset = rst_sram;
 
   // -------------------------------------------------------------------------
   // Pixels into per-bank rows

@@ -192,7 +192,7 @@ module wfd_top
   logic [NUM_CHANNELS-1:0][6:0] adc_taps;
   logic                         running;
   logic [FRAME_W-1:0]           frame_number;
-  logic                         sram_in_reset;
+  logic                         sram_in_reset, sram_domain_reset;
   frame_flags_t                 last_flags;
   logic [31:0]                  flagged_frames, pass_cut_count;
 
@@ -581,6 +581,7 @@ module wfd_top
     .protocol_error     (sram_protocol_error),
     .clk_sram           (clk_sram),
     .rst_sram_pll       (rst_sram_pll),
+    .sram_domain_reset  (sram_domain_reset),
     .sram_clk           (sram_clk),
     .sram_addr          (sram_addr),
     .sram_dq            ({sram_c_dq, sram_b_dq, sram_a_dq}),
@@ -747,6 +748,21 @@ module wfd_top
   logic [31:0] flash_data, flash_read_data, startup_ip;
   logic [1:0]  flash_status;
   logic [47:0] startup_mac;
+  logic        rxc_present;
+
+  // Domain reset levels for the RESET register, each taken into eth from a
+  // register of its own domain
+  logic       img_reset_at_eth, sram_reset_at_eth;
+  logic [3:0] adc_reset_at_eth;
+
+  sync_bit u_img_reset_view (
+    .clk (clk_eth), .rst (rst_eth), .d (rst_img_copy[7]), .q (img_reset_at_eth));
+
+  sync_bit u_sram_reset_view (
+    .clk (clk_eth), .rst (rst_eth), .d (sram_domain_reset), .q (sram_reset_at_eth));
+
+  sync_bit #(.WIDTH (NUM_ADCS)) u_adc_reset_view (
+    .clk (clk_eth), .rst (rst_eth), .d (adc_in_reset), .q (adc_reset_at_eth));
 
   eth_port #(
     .HOLDOFF_CYCLES   (ETH_HOLDOFF_CYCLES),
@@ -793,16 +809,18 @@ module wfd_top
     .startup_valid      (startup_valid),
     .startup_mac        (startup_mac),
     .startup_ip         (startup_ip),
+    .domain_in_reset    ({adc_reset_at_eth, 1'b0, rst_eth, sram_reset_at_eth, img_reset_at_eth}),
     .host_reset_request (host_reset_request),
-    .reboot_request     (reboot_request)
+    .reboot_request     (reboot_request),
+    .rxc_present        (rxc_present)
   );
 
   // The divided ADC clocks exported at the capture boundary and status
   // outputs that no register reads
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_outputs;
-  assign unused_outputs = ^{host_reset_request[3], adc_spi_write,
-                            adc_spi_data, adc_clk, adc_rst,
+  assign unused_outputs = ^{host_reset_request[3], adc_spi_data[31:26], adc_spi_data[23],
+                            adc_clk, adc_rst, image_room,
                             adc_word_phase, das_last, peak_valid,
                             sram_protocol_error};
   /* verilator lint_on UNUSEDSIGNAL */
@@ -836,6 +854,6 @@ module wfd_top
 
   assign reconfig_n = reconfig_low ? 1'b0 : 1'bz;
 
-  assign status_led = {last_flags != '0, |adc_lost, image_room, running && pll_locked};
+  assign status_led = {last_flags != '0, |{adc_lost, adc_training}, rxc_present, running && pll_locked};
 
 endmodule
