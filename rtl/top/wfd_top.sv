@@ -761,8 +761,10 @@ module wfd_top
   sync_bit u_sram_reset_view (
     .clk (clk_eth), .rst (rst_eth), .d (sram_domain_reset), .q (sram_reset_at_eth));
 
-  sync_bit #(.WIDTH (NUM_ADCS)) u_adc_reset_view (
-    .clk (clk_eth), .rst (rst_eth), .d (adc_in_reset), .q (adc_reset_at_eth));
+  for (genvar n = 0; n < NUM_ADCS; n++) begin : g_adc_reset_view
+    sync_bit u_sync (
+      .clk (clk_eth), .rst (rst_eth), .d (adc_in_reset[n]), .q (adc_reset_at_eth[n]));
+  end
 
   eth_port #(
     .HOLDOFF_CYCLES   (ETH_HOLDOFF_CYCLES),
