@@ -1404,7 +1404,7 @@ module tb_eth;
 
     // Multi-word read of defaults
     read_words(16'd3, REG_ELEM_X, 4, "read ELEM_X[0..3]");
-    check(resp_words.size() == 4 && resp_words[0] == 32'hFFFF_CF90 && resp_words[3] == 32'hFFFF_D8F0,
+    check(resp_words.size() == 4 && resp_words[0] == 32'h00FF_CF90 && resp_words[3] == 32'h00FF_D8F0,
           "ELEM_X defaults");
 
     // Duplicate returns the stored response without an access
