@@ -179,6 +179,39 @@ module reg_bank
     return hit;
   endfunction
 
+  // Fields of the shadow settings. Only the page and the low bits that tell
+  // the registers of a group apart are decoded, so the mask is defined for
+  // shadow addresses alone.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [31:0] field_mask(input logic [10:0] address);
+    logic [31:0] mask;
+    case (address[10:8])
+      REG_FIRING_PERIOD[10:8]:
+        case (address[1:0])
+          REG_FIRING_PERIOD[1:0]: mask = 32'h0000_FFFF;
+          REG_TRIGGER_WIDTH[1:0]: mask = 32'h0000_00FF;
+          default:                mask = 32'h0000_0FFF;
+        endcase
+      REG_VELOCITY[10:8]:
+        if (address[5])
+          mask = 32'h00FF_FFFF;
+        else
+          case (address[2:0])
+            REG_VELOCITY[2:0]:      mask = 32'h0000_3FFF;
+            REG_COLUMNS[2:0],
+            REG_ROWS[2:0]:          mask = 32'h0000_00FF;
+            REG_T0[2:0]:            mask = 32'h0000_FFFF;
+            default:                mask = 32'h00FF_FFFF;
+          endcase
+      REG_OFFSET[10:8]:             mask = address[5] ? 32'h0000_FFFF : 32'h0000_0FFF;
+      REG_CURVE[10:8]:              mask = address[7:4] == REG_ENV_SHIFT[7:4] ? 32'h0000_000F
+                                                                              : 32'h0000_FFFF;
+      default:                      mask = address[1:0] == 2'd2 ? 32'h0000_FFFF : 32'h0000_00FF;
+    endcase
+    return mask;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // Defaults: 0.8 mm pitch array on steel, 128 x 160 grid at 0.2 x 0.1 mm
   function automatic logic [31:0] shadow_default(input logic [15:0] address);
     logic [31:0] value;
@@ -203,7 +236,7 @@ module reg_bank
                                                      value = 32'h0100;
       end
     endcase
-    return value;
+    return value & field_mask(address[10:0]);
   endfunction
 
   // -------------------------------------------------------------------------
@@ -359,7 +392,7 @@ module reg_bank
   // refusal condition are registered side by side with the decode, and
   // combined into entry_status from those flops
   logic        class_plain, class_peak, class_snap, class_writable;
-  logic        peak_busy, snap_busy;
+  logic        peak_busy, snap_busy, spi_busy;
 
   assign tap_adc   = 2'((address_class[4:0] + 5'd16) >> 3);
   assign is_tap    = address_class >= REG_ADC_TAPS && address_class < REG_ADC_TAPS + 16'(NUM_CHANNELS);
@@ -408,6 +441,8 @@ module reg_bank
     class_snap = at(page_p, low_p, REG_SNAP_CONTROL);
 
     peak_busy = write_q && write_data_q[1] && peak_sending_q;
+    spi_busy  = write_q && (adc_spi_read_data_q[0] || adc_training_q != '0) &&
+                at(page_p, low_p, REG_ADC_SPI);
     snap_busy = write_q && ((write_data_q[0] && snap_status_q[1:0] != 2'd0) ||
                             ((write_data_q[1] || write_data_q[2] || write_data_q[3]) &&
                              snap_status_q[1:0] != 2'd3) ||
@@ -420,7 +455,7 @@ module reg_bank
   always_ff @(posedge clk) is_tap_p <= is_tap;
 
   logic        class_plain_d, class_peak_d, class_snap_d, class_tap_d, class_writable_d;
-  logic        peak_busy_d, snap_busy_d, sram_reset_d, tap_reset_d;
+  logic        peak_busy_d, snap_busy_d, spi_busy_d, sram_reset_d, tap_reset_d;
   logic        write_d;
   logic [1:0]  entry_status;
 
@@ -432,6 +467,7 @@ module reg_bank
     class_writable_d <= class_writable;
     peak_busy_d      <= peak_busy;
     snap_busy_d      <= snap_busy;
+    spi_busy_d       <= spi_busy;
     sram_reset_d     <= sram_in_reset_q;
     tap_reset_d      <= adc_in_reset_q[tap_adc];
   end
@@ -445,6 +481,8 @@ module reg_bank
         entry_status = RB_BUSY;
     end else if (class_tap_d) begin
       if (tap_reset_d) entry_status = RB_IN_RESET;
+    end else if (spi_busy_d) begin
+      entry_status = RB_BUSY;
     end else if (!class_plain_d) begin
       entry_status = RB_UNMAPPED;
     end
@@ -457,6 +495,7 @@ module reg_bank
   logic                                  request_d;
   logic [31:0]                           write_data_d;
   logic [9:0]                            shadow_d;
+  logic [31:0]                           field_mask_d;
   logic                                  is_commit_d;
   logic [NUM_SOURCES-1:0]                select_d;
   logic [NUM_ADCS-1:0]                   tap_select_d;
@@ -469,6 +508,7 @@ module reg_bank
     write_d        <= write_q;
     write_data_d   <= write_data_q;
     shadow_d       <= shadow_index(address_q);
+    field_mask_d   <= field_mask(address_q[10:0]);
     is_commit_d    <= write_q && address_q == REG_COMMIT;
 
     select_d[S_ID]             <= address_q == REG_ID;
@@ -583,7 +623,7 @@ module reg_bank
   assign a_index = initializing ? init_write_index : shadow_d[8:0];
   assign a_write = initializing ? init_write
                                 : (request_d && write_d && shadow_d[9] && !shadow_locked);
-  assign a_data  = initializing ? init_data : write_data_d;
+  assign a_data  = initializing ? init_data : write_data_d & field_mask_d;
 
   always_ff @(posedge clk) begin
     if (rst) begin
