@@ -35,6 +35,8 @@ module pass_control
 
   output logic                env_start_valid,
   input  logic                env_start_ready,
+  input  logic                read_busy,
+  input  logic                read_region,
   output logic [FRAME_W-1:0]  env_frame,
   output logic [GEN_W-1:0]    env_generation,
   output frame_flags_t        env_flags,
@@ -99,6 +101,7 @@ module pass_control
   logic                              sram_reset_pending;
   logic [$clog2(CLOSE_DELAY+1)-1:0]  close_count;
   logic                              issue_started;
+  logic                              region_held;
 
   logic                              issuing_cut;
   logic                              handoff_free;
@@ -182,6 +185,15 @@ module pass_control
   // -------------------------------------------------------------------------
   // Passes and frames
   // -------------------------------------------------------------------------
+  // A first pass overwrites the region of the frame two back, so it waits
+  // while that frame waits for the envelope or is being read. The test is a
+  // cycle behind frame_number, so the cycle after a frame is taken over
+  // from the head is held as well.
+  always_ff @(posedge clk_img) begin
+    region_held <= (env_start_valid && (env_region == frame_number[0])) ||
+                   (read_busy && (read_region == frame_number[0]));
+  end
+
   always_ff @(posedge clk_img) begin
     pass_start   <= 1'b0;
     pass_open    <= 1'b0;
@@ -224,9 +236,7 @@ module pass_control
               copy_firing <= head_tag.firing;
               read_buffer <= head_tag.buffer;
               state       <= COPY;
-            end else if (!(first_pending && env_start_valid)) begin
-              // The first pass overwrites the region that the envelope may
-              // still be reading two frames back, so it waits for the handoff.
+            end else if (!(first_pending && (frame_loaded || region_held))) begin
               pass_start      <= 1'b1;
               pass_open       <= 1'b1;
               pass_element    <= head_tag.element;

@@ -23,6 +23,7 @@ module envelope
 
   output logic                read_start,
   output logic                read_region,
+  output logic                read_busy,
 
   input  logic                frame_valid,
   output logic                frame_ready,
@@ -135,6 +136,7 @@ module envelope
   logic                fifo_pop;
 
   assign env_start_ready = !rst_img && (state == IDLE);
+  assign read_busy       = state != IDLE;
   assign frame_ready     = !rst_img && (state == STREAM) && credit && image_ready && amp_room;
   assign accept          = frame_valid && frame_ready;
   assign bubble          = (state == FLUSH);

@@ -350,6 +350,7 @@ module wfd_top
   logic [GEN_W-1:0]          pass_generation;
   logic                      pass_open, pass_region, pass_first, pass_close, pass_drained;
   logic                      env_start_valid, env_start_ready, env_region;
+  logic                      read_start, read_region, read_busy;
   logic [FRAME_W-1:0]        env_frame;
   logic [GEN_W-1:0]          env_generation;
   frame_flags_t              env_flags;
@@ -435,6 +436,8 @@ module wfd_top
     .sram_reset_seen    (sram_reset_seen),
     .env_start_valid    (env_start_valid),
     .env_start_ready    (env_start_ready),
+    .read_busy          (read_busy),
+    .read_region        (read_region),
     .env_frame          (env_frame),
     .env_generation     (env_generation),
     .env_flags          (env_flags),
@@ -486,7 +489,6 @@ module wfd_top
   // =========================================================================
   // Accumulator and SRAM
   // =========================================================================
-  logic               read_start, read_region;
   logic [7:0]         frame_columns, frame_rows;
   logic               frame_valid, frame_ready, frame_last;
   logic [ACC_W-1:0]   frame_sum;
@@ -622,6 +624,7 @@ module wfd_top
     .env_region        (env_region),
     .read_start        (read_start),
     .read_region       (read_region),
+    .read_busy         (read_busy),
     .frame_valid       (frame_valid),
     .frame_ready       (frame_ready),
     .frame_sum         (frame_sum),

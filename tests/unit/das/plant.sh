@@ -18,7 +18,7 @@ faults=(
   "records#das/record_adc.sv#+ 30'sd2048) >>> 12#+ 30'sd2047) >>> 12"
   "envelope#env/envelope.sv#(window_tag[HALF_TAPS-2*t-1].column == window_tag[HALF_TAPS].column)#1'b1"
   "envelope#env/envelope_root.sv#assign trial   = {2'b00, root[step], 2'b01};#assign trial   = {2'b00, root[step], 2'b00};"
-  "pass#das/pass_control.sv#end else if (!(first_pending && env_start_valid)) begin#end else if (1'b1) begin"
+  "pass#das/pass_control.sv#end else if (!(first_pending && (frame_loaded || region_held))) begin#end else if (1'b1) begin"
   "pass#das/pass_control.sv#(!running || issuing_cut)#(!running)"
   "records#das/record_adc.sv#delay_output                 <= delay_storage[delay_pointer];#delay_output <= {adc_ready, adc_lost, adc_fault, adc_reset, word_valid, word_index, word_samples};"
   "lane#das/das_side.sv#& {4{position[j][4]}};#& {4{1'b0}};"

@@ -63,6 +63,7 @@ module tb_envelope;
     .env_region        (env_region),
     .read_start        (read_start),
     .read_region       (read_region),
+    .read_busy         (),
     .frame_valid       (frame_valid),
     .frame_ready       (frame_ready),
     .frame_sum         (frame_sum),

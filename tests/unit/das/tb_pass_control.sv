@@ -8,13 +8,18 @@ module tb_pass_control;
 
   // Record n opens at 200 n + 100 and completes 50 cycles later. Frames 10
   // to 15 have 32 records each, frame 16 loses its last 11 records, frame 13
-  // is a snapshot frame, and img is reset during frame 15.
+  // is a snapshot frame, and img is reset during frame 15. The pass of
+  // record 70 issues long enough to be cut by the record two later. The
+  // envelope takes frame 11 late and reads frame 12 until the first record
+  // of frame 14 is complete, so only the first pass of frame 14 waits.
   localparam int RECORDS       = 245;
   localparam int PERIOD        = 200;
   localparam int RESET_CYCLE   = 200 * 170 + 100 + 120;
   localparam int SRAM_CYCLE    = 200 * 220 + 100;
   localparam int ENV_RELEASE   = 13280;
   localparam int SLOW_RECORD   = 131;
+  localparam int LONG_READ     = 6600;
+  localparam int LONG_PASS     = 400;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -51,6 +56,8 @@ module tb_pass_control;
   logic                sram_reset_seen    = 1'b0;
   logic                env_start_valid;
   logic                env_start_ready;
+  logic                read_busy;
+  logic                read_region        = 1'b0;
   logic [FRAME_W-1:0]  env_frame;
   logic [GEN_W-1:0]    env_generation;
   frame_flags_t        env_flags;
@@ -87,6 +94,8 @@ module tb_pass_control;
     .sram_reset_seen    (sram_reset_seen),
     .env_start_valid    (env_start_valid),
     .env_start_ready    (env_start_ready),
+    .read_busy          (read_busy),
+    .read_region        (read_region),
     .env_frame          (env_frame),
     .env_generation     (env_generation),
     .env_flags          (env_flags),
@@ -171,8 +180,11 @@ module tb_pass_control;
   int drain_left = 0;
   int env_left   = 0;
   int current    = -1;
+  int read_end   = 0;
+  int region_wait = 0;
 
   assign env_start_ready = (env_left == 0) && (cycle >= ENV_RELEASE || env_accepts == 0);
+  assign read_busy       = env_left != 0;
 
   // The delay generator issues only while issue_hold is low, and a held pass
   // stays busy until the next pass_start ends it.
@@ -182,12 +194,16 @@ module tb_pass_control;
     if (busy_left > 0 && !issue_hold) busy_left <= busy_left - 1;
     if (drain_left > 0)               drain_left <= drain_left - 1;
     if (env_left > 0)                 env_left   <= env_left - 1;
+    if (env_left == 1)                read_end   <= cycle;
     if (pass_start) begin
-      busy_left <= 60;
+      busy_left <= (pass_element == 5'd10 && pass_generation == 8'd1) ? LONG_PASS : 60;
       pass_busy <= 1'b1;
     end
     if (pass_close) drain_left <= (current == SLOW_RECORD) ? 700 : 10;
-    if (env_start_valid && env_start_ready) env_left <= 100;
+    if (env_start_valid && env_start_ready) begin
+      env_left    <= (env_frame == 32'd12) ? LONG_READ : 100;
+      read_region <= env_region;
+    end
     if (rst) begin
       busy_left  <= 0;
       drain_left <= 0;
@@ -230,6 +246,13 @@ module tb_pass_control;
         errors++;
       end
       if (first_passes.size() > 0 && first_passes[0] == n) void'(first_passes.pop_front());
+      if (pass_first && ((read_busy && read_region == pass_region) ||
+                         (env_start_valid && env_region == pass_region))) begin
+        $display("cycle %0d first pass of record %0d opens region %0d while it is still to be read",
+                 cycle, n, pass_region);
+        errors++;
+      end
+      if (n == 128) region_wait = cycle;
       passes++;
     end
     issue_hold_q <= issue_hold;
@@ -264,6 +287,10 @@ module tb_pass_control;
   end
 
   task automatic finish_check();
+    if (region_wait <= 128 * PERIOD + 150) begin
+      $display("FAIL tb_pass_control: the first pass of frame 14 did not wait for its region");
+      errors++;
+    end
     if (copies != 32) begin
       $display("FAIL tb_pass_control: %0d snapshot copies, expected 32", copies);
       errors++;

@@ -82,6 +82,7 @@ module tb_chain;
     .env_region        (env_frame[0]),
     .read_start        (read_start),
     .read_region       (read_region),
+    .read_busy         (),
     .frame_valid       (frame_valid),
     .frame_ready       (frame_ready),
     .frame_sum         (frame_sum),
