@@ -62,21 +62,27 @@ module pass_control
   // -------------------------------------------------------------------------
   record_tag_t [QUEUE_DEPTH-1:0] queue_tag;
   logic [QUEUE_DEPTH-1:0]      queue_cut;
+  logic [QUEUE_DEPTH-1:0]      queue_gap;
   logic [1:0]                  queue_read;
   logic [1:0]                  queue_write;
   logic [2:0]                  queue_count;
   logic [QUEUE_DEPTH-1:0]      queue_same;
   logic [QUEUE_DEPTH-1:0]      queue_last;
+  logic                        queue_full;
   logic                        queue_taken;
+  logic                        records_lost;
   record_tag_t                 head_tag;
   logic                        head_cut;
+  logic                        head_gap;
   logic                        head_same;
   logic                        head_last;
   logic                        frame_loaded;
 
-  assign queue_taken = record_done && (queue_count != 3'(QUEUE_DEPTH));
+  assign queue_full  = queue_count == 3'(QUEUE_DEPTH);
+  assign queue_taken = record_done && !queue_full;
   assign head_tag    = queue_tag[queue_read];
   assign head_cut    = queue_cut[queue_read];
+  assign head_gap    = queue_gap[queue_read];
   assign head_last   = queue_last[queue_read];
 
   // -------------------------------------------------------------------------
@@ -107,6 +113,8 @@ module pass_control
   logic                              handoff_free;
   logic                              frame_ends;
   logic                              pop;
+  logic                              frame_load;
+  logic                              reset_hit;
   frame_flags_t                      record_flags;
   frame_flags_t                      closing_flags;
 
@@ -115,17 +123,22 @@ module pass_control
   assign handoff_free = !env_start_valid || env_start_ready;
   assign frame_ends   = (state == CLOSE_EARLY) || ((state == FINISH) && head_last);
   assign pop          = (state == FINISH) && (!frame_ends || handoff_free);
+  assign frame_load   = (state == IDLE) && (queue_count != '0) && !frame_active;
+  assign reset_hit    = sram_reset_seen && frame_active && !frame_ends;
 
   always_comb begin
     record_flags = '0;
     if (state == FINISH) begin
       record_flags                = head_tag.flags;
-      record_flags[FLAG_PASS_CUT] = head_cut;
+      record_flags[FLAG_PASS_CUT] = head_cut || head_gap;
       record_flags[FLAG_SNAPSHOT] = head_tag.snapshot;
     end
     closing_flags = frame_flags | record_flags;
-    if (sram_reset_pending || sram_reset_seen) closing_flags[FLAG_SRAM_RESET] = 1'b1;
-    if (state == CLOSE_EARLY)                  closing_flags[FLAG_IMG_RESET]  = 1'b1;
+    if (sram_reset_pending || reset_hit) closing_flags[FLAG_SRAM_RESET] = 1'b1;
+    if (state == CLOSE_EARLY) begin
+      if (head_gap) closing_flags[FLAG_PASS_CUT]  = 1'b1;
+      else          closing_flags[FLAG_IMG_RESET] = 1'b1;
+    end
   end
 
   // -------------------------------------------------------------------------
@@ -134,22 +147,37 @@ module pass_control
   // A waiting record whose buffer is opened again is marked cut and skipped
   // later. The running pass is cut only while it still issues pixels, since
   // its last reads leave the lanes long before the first word is written.
+  // A record that finds the queue full is lost and counted as a cut pass.
+  // The next record taken is marked, so the frame edges that the loss hides
+  // are flagged PASS_CUT and never taken for an img reset.
   always_ff @(posedge clk_img) begin
     if (rst_img) begin
       queue_read     <= '0;
       queue_write    <= '0;
       queue_count    <= '0;
       queue_cut      <= '0;
+      queue_gap      <= '0;
+      records_lost   <= 1'b0;
       pass_cut_count <= '0;
     end else begin
+      logic opened_cut;
+      opened_cut = 1'b0;
+
       if (queue_taken) begin
         queue_tag[queue_write]  <= record_tag;
         queue_last[queue_write] <= record_tag.firing == 5'(FIRINGS - 1);
         queue_cut[queue_write]  <= 1'b0;
+        queue_gap[queue_write]  <= records_lost;
         queue_write             <= queue_write + 1'b1;
+        records_lost            <= 1'b0;
+      end else if (record_done) begin
+        records_lost <= 1'b1;
       end
 
       if (pop) queue_read <= queue_read + 1'b1;
+
+      // The load of a frame settles the gap ahead of its first record
+      if (frame_load) queue_gap[queue_read] <= 1'b0;
 
       queue_count <= queue_count + 3'(queue_taken) - 3'(pop);
 
@@ -162,10 +190,12 @@ module pass_control
           if (waiting && !queue_cut[slot] && (queue_tag[slot].buffer == record_open_buffer) &&
               (!running || issuing_cut)) begin
             queue_cut[slot] <= 1'b1;
-            pass_cut_count  <= pass_cut_count + 1'b1;
+            opened_cut      = 1'b1;
           end
         end
       end
+
+      pass_cut_count <= pass_cut_count + 32'(opened_cut) + 32'(record_done && queue_full);
     end
   end
 
@@ -213,7 +243,7 @@ module pass_control
       read_buffer        <= 1'b0;
       issue_hold         <= 1'b0;
     end else begin
-      if (sram_reset_seen) sram_reset_pending <= 1'b1;
+      if (reset_hit) sram_reset_pending <= 1'b1;
       if (env_start_valid && env_start_ready) env_start_valid <= 1'b0;
 
       case (state)
@@ -224,7 +254,8 @@ module pass_control
               frame_number     <= head_tag.frame;
               frame_generation <= head_tag.generation;
               frame_flags      <= '0;
-              frame_flags[FLAG_IMG_RESET] <= head_tag.firing != '0;
+              frame_flags[FLAG_IMG_RESET] <= (head_tag.firing != '0) && !head_gap;
+              frame_flags[FLAG_PASS_CUT]  <= (head_tag.firing != '0) && head_gap;
               first_pending    <= 1'b1;
               frame_loaded     <= 1'b1;
             end else if (!head_same) begin
