@@ -41,6 +41,7 @@ module pass_control
   output logic [GEN_W-1:0]    env_generation,
   output frame_flags_t        env_flags,
   output logic                env_region,
+  output logic [1:0]          region_stale,
 
   output logic                frame_closed,
   output frame_flags_t        frame_closed_flags,
@@ -222,6 +223,18 @@ module pass_control
   always_ff @(posedge clk_img) begin
     region_held <= (env_start_valid && (env_region == frame_number[0])) ||
                    (read_busy && (read_region == frame_number[0]));
+  end
+
+  // Loading a frame makes the region of the frame two back due again, so the
+  // packets of that frame still waiting for the link are stale from then on
+  // until the envelope takes the next frame of the region.
+  always_ff @(posedge clk_img) begin
+    if (rst_img) begin
+      region_stale <= '0;
+    end else begin
+      if (env_start_valid && env_start_ready) region_stale[env_region] <= 1'b0;
+      if (frame_load) region_stale[head_tag.frame[0]] <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk_img) begin

@@ -48,6 +48,7 @@ module eth_core
   input  logic [7:0]  frame_rows,
   input  logic        damage_mark,
   input  logic [31:0] damage_frame,
+  input  logic [1:0]  region_stale,
 
   // configuration flash registers and start-up addresses
   output logic        flash_start,
@@ -418,6 +419,7 @@ module eth_core
     .frame_rows     (frame_rows),
     .damage_mark    (damage_mark),
     .damage_frame   (damage_frame),
+    .region_stale   (region_stale),
     .clk_eth        (clk_eth),
     .rst_eth        (rst_eth),
     .dest_ip        (dest_ip),

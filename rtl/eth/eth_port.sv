@@ -48,6 +48,7 @@ module eth_port #(
   input  logic [7:0]  frame_rows,
   input  logic        damage_mark,
   input  logic [31:0] damage_frame,
+  input  logic [1:0]  region_stale,
 
   // configuration flash registers and start-up addresses
   output logic        flash_start,
@@ -202,6 +203,7 @@ module eth_port #(
     .frame_rows         (frame_rows),
     .damage_mark        (damage_mark),
     .damage_frame       (damage_frame),
+    .region_stale       (region_stale),
     .flash_start        (flash_start),
     .flash_write        (flash_write),
     .flash_offset       (flash_offset),

@@ -21,6 +21,7 @@ module image_tx
   input  logic [7:0]   frame_rows,
   input  logic         damage_mark,
   input  logic [31:0]  damage_frame,
+  input  logic [1:0]   region_stale,
 
   // eth side
   input  logic         clk_eth,
@@ -183,6 +184,23 @@ module image_tx
   );
 
   // -------------------------------------------------------------------------
+  // Stale region crossing
+  // -------------------------------------------------------------------------
+  // A frame whose accumulation region is needed again has its waiting image
+  // and gate packets dropped at once. Each region bit is a level of its own,
+  // so each takes a synchronizer of its own.
+  logic [1:0] stale_q;
+  logic [1:0] stale_at_eth;
+
+  always_ff @(posedge clk_img) stale_q <= region_stale;
+
+  sync_bit u_stale0_sync (
+    .clk(clk_eth), .rst(fifo_rd_rst), .d(stale_q[0]), .q(stale_at_eth[0]));
+
+  sync_bit u_stale1_sync (
+    .clk(clk_eth), .rst(fifo_rd_rst), .d(stale_q[1]), .q(stale_at_eth[1]));
+
+  // -------------------------------------------------------------------------
   // FIFO
   // -------------------------------------------------------------------------
   logic                fifo_rd_valid;
@@ -253,7 +271,7 @@ module image_tx
   logic               packet_ready;
   logic               loaded;
   logic               dest_set;
-  logic               expired;
+  logic               drop_due;
   logic [TIMER_W-1:0] timer;
 
   logic [7:0] remaining_columns;
@@ -383,7 +401,7 @@ module image_tx
                       && !head_header;
   assign tx_byte    = in_header ? header_shift[8*PACKET_HEADER_BYTES-1 -: 8]
                                   : (low_byte ? word[7:0] : word[15:8]);
-  assign tx_request = (reader_state == R_WAIT) && loaded && dest_set && !expired;
+  assign tx_request = (reader_state == R_WAIT) && loaded && dest_set && !drop_due;
 
   // A header word inside a packet, or a word of the wrong kind, means the
   // stream lost words, so the frame is cut with an error symbol and the
@@ -444,7 +462,7 @@ module image_tx
       packet_ready   <= 1'b0;
       loaded         <= 1'b0;
       dest_set       <= 1'b0;
-      expired        <= 1'b0;
+      drop_due       <= 1'b0;
       timer          <= '0;
       packet_sent    <= 1'b0;
       packet_dropped <= 1'b0;
@@ -454,7 +472,8 @@ module image_tx
       packet_ready   <= (reader_state == R_WAIT) && packet_words != '0
                         && fifo_rd_level >= 12'(packet_words);
       dest_set       <= dest_ip != '0;
-      expired        <= timer >= TIMER_W'(DROP_CYCLES);
+      drop_due       <= !raw_packet && (timer >= TIMER_W'(DROP_CYCLES) ||
+                                        stale_at_eth[frame_number[0]]);
 
       // damage_hit lags the header words by a cycle and may still set the
       // bit in the last frame's flags, so flags word 3 below must win
@@ -540,8 +559,9 @@ module image_tx
         // Whole packet in the FIFO, first word in the word register, then
         // the transmitter or a drop. A header in place of the first word
         // means the frame is short, and its remaining packets are skipped.
-        // Readout packets wait for the link however long it takes, and are
-        // dropped only without a destination.
+        // An image or gate packet is dropped after DROP_CYCLES, or at once
+        // while its region is stale. Readout packets wait for the link however
+        // long it takes, and are dropped only without a destination.
         R_WAIT: begin
           next_valid <= 1'b0;
           if (!loaded && head_header) reader_state <= R_HEADER;
@@ -559,7 +579,7 @@ module image_tx
           if (tx_grant) begin
             reader_state <= R_SEND;
           end else if (loaded) begin
-            if (!dest_set || (expired && raw_type == '0)) begin
+            if (!dest_set || drop_due) begin
               words_left <= words_left - 1'b1;
               counted    <= dest_set;
               if (words_left == 11'd1) begin

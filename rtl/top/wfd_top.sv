@@ -351,6 +351,7 @@ module wfd_top
   logic                      pass_open, pass_region, pass_first, pass_close, pass_drained;
   logic                      env_start_valid, env_start_ready, env_region;
   logic                      read_start, read_region, read_busy;
+  logic [1:0]                region_stale;
   logic [FRAME_W-1:0]        env_frame;
   logic [GEN_W-1:0]          env_generation;
   frame_flags_t              env_flags;
@@ -442,6 +443,7 @@ module wfd_top
     .env_generation     (env_generation),
     .env_flags          (env_flags),
     .env_region         (env_region),
+    .region_stale       (region_stale),
     .frame_closed       (frame_closed),
     .frame_closed_flags (frame_closed_flags),
     .frame_closed_number     (frame_closed_number),
@@ -781,6 +783,7 @@ module wfd_top
     .frame_rows         (frame_rows),
     .damage_mark        (damage_mark),
     .damage_frame       (damage_frame),
+    .region_stale       (region_stale),
     .flash_start        (flash_start),
     .flash_write        (flash_write),
     .flash_offset       (flash_offset),

@@ -100,6 +100,7 @@ module tb_pass_control;
     .env_generation     (env_generation),
     .env_flags          (env_flags),
     .env_region         (env_region),
+    .region_stale       (),
     .frame_closed       (frame_closed),
     .frame_closed_flags (frame_closed_flags),
     .frame_closed_number     (),

@@ -49,7 +49,7 @@ faults=(
   "response_sum_not_stored@eth/reg_protocol.sv@        stored_sum     <= response_sum;\n@"
   "receive_cut_not_counted@eth/eth_core.sv@rx_cut        <= rx_reset_at_eth && !rx_reset_seen && rx_receiving_at_eth;@rx_cut        <= 1'b0;"
   "addresses_at_once@eth/reg_protocol.sv@assign addresses_apply = rst || (state == S_ACT);@assign addresses_apply = 1'b1;"
-  "image_never_expires@eth/image_tx.sv@if (!dest_set || (expired && raw_type == '0)) begin@if (!dest_set) begin"
+  "image_never_expires@eth/image_tx.sv@if (!dest_set || drop_due) begin@if (!dest_set) begin"
   "discard_counted@eth/image_tx.sv@counted    <= dest_set;@counted    <= 1'b1;"
   "addresses_never_move@eth/reg_protocol.sv@assign addresses_apply = rst || (state == S_ACT);@assign addresses_apply = rst;"
 )

@@ -102,6 +102,7 @@ module tb_eth;
   logic [7:0]  frame_rows    = 8'd8;
   logic        damage_mark   = 1'b0;
   logic [31:0] damage_frame  = '0;
+  logic [1:0]  region_stale  = 2'b00;
 
   eth_port #(
     .DEFAULT_MAC      (DEVICE_MAC),
@@ -141,6 +142,7 @@ module tb_eth;
     .frame_rows         (frame_rows),
     .damage_mark        (damage_mark),
     .damage_frame       (damage_frame),
+    .region_stale       (region_stale),
     .host_reset_request (host_reset_request),
     .reboot_request     (reboot_request)
   );
@@ -1299,7 +1301,10 @@ module tb_eth;
   localparam int STARVE_REQUEST_BYTES = 395;
   localparam int STARVE_FLIGHT_BYTES  = 400;
 
-  task automatic starve_images(input logic [15:0] seq, input longint duration_ps);
+  // With stale set, the region of frame 95 is needed again, so its packets
+  // that wait for the link are dropped at once.
+  task automatic starve_images(input logic [15:0] seq, input longint duration_ps,
+                               input bit stale = 1'b0);
     logic [31:0] none[$];
     bytes_t      long_read;
     bytes_t      f;
@@ -1309,6 +1314,9 @@ module tb_eth;
     int          responses = 0;
     int          packets   = 0;
     int          early     = 0;
+    int          drops     = 0;
+    longint      last_drop = 0;
+    longint      start;
     longint      stop;
     longint      arp_due     = -1;
     longint      request_due = -1;
@@ -1322,12 +1330,18 @@ module tb_eth;
 
     frame_columns = 8'd16;
     frame_rows    = 8'd160;
+    start = $time;
     stop = $time + duration_ps;
     arp_due     = $time;
     request_due = $time;
+    region_stale = {stale, 1'b0};
     queue_image(32'd95, 16, 160, 1'b1);
     while ($time < stop + 400 * US || image_jobs.size() > 0) begin
       @(posedge clk_eth);
+      if (dut.u_core.image_dropped) begin
+        drops++;
+        last_drop = $time;
+      end
       if (arp_due >= 0 && $time >= arp_due) begin
         to_device.push_back(arp_frame(48'hFFFF_FFFF_FFFF, 16'd1, DEVICE_IP));
         arp_due = -1;
@@ -1359,7 +1373,12 @@ module tb_eth;
       end
     end
 
+    region_stale = 2'b00;
     read_words(seq + 16'd2, REG_TX_PACKETS, 2, "counters after the starved frame");
+    if (stale)
+      check(drops >= 2 && last_drop - start < 2 * 4000 * 8000,
+            $sformatf("%0d packets of the stale frame dropped, the last %0d ns after the frame",
+                      drops, (last_drop - start) / 1000));
     check(responses >= requests - 2 && responses > 20,
           $sformatf("%0d register responses to %0d requests kept the link busy", responses, requests));
     check(resp_words[1] - dropped_before >= 32'd2 &&
@@ -1682,11 +1701,12 @@ module tb_eth;
 
     // Image packets dropped while replies keep the link busy
     starve_images(16'd51, 120 * US);
+    starve_images(16'd54, 120 * US, 1'b1);
 
     // Reboot
     words.delete();
     words.push_back(32'h5245_424F);
-    expect_answer(request(8'd2, 16'h0051, 16'd54, REG_REBOOT, 16'd1, words), 16'd0, "reboot request");
+    expect_answer(request(8'd2, 16'h0051, 16'd57, REG_REBOOT, 16'd1, words), 16'd0, "reboot request");
     repeat (100) @(posedge clk_eth);
     check(reboot_requests == 1 && frames_at_reboot == tx_frames, "reboot after its response left");
 
@@ -1695,7 +1715,7 @@ module tb_eth;
     repeat (20) @(posedge clk_eth);
     rst_power_up = 1'b0;
     repeat (HOLDOFF + 100) @(posedge clk_eth);
-    expect_answer(request(8'd2, 16'h0051, 16'd54, REG_REBOOT, 16'd1, words), 16'd5,
+    expect_answer(request(8'd2, 16'h0051, 16'd57, REG_REBOOT, 16'd1, words), 16'd5,
                   "retry of reboot after power-up");
     check(reboot_requests == 1, "retry did not reboot again");
 

@@ -209,6 +209,7 @@ module tb_peak;
     .frame_rows     (8'd12),
     .damage_mark    (1'b0),
     .damage_frame   (32'd0),
+    .region_stale   (2'b00),
     .clk_eth        (clk_eth),
     .rst_eth        (rst_eth),
     .dest_ip        (32'h0A00_0002),
