@@ -312,19 +312,34 @@ module image_tx
   end
 
   // Damaged frame
-  // The whole frame number is compared, so a mark never matches a later
-  // frame and needs no expiry. The compare is registered and sets the
-  // SRAM_RESET bit of flags, which holds it to the end of the frame, so the
-  // header bytes still load from flops alone.
+  // The compare is registered and sets the SRAM_RESET bit of flags, which
+  // holds it to the end of the frame, so the header bytes still load from
+  // flops alone. Frame numbers start again with every run, so the mark is
+  // dropped at the first header after the frame that it has hit.
   logic damage_valid;
+  logic damage_seen;
   logic damage_hit;
+  logic frame_begins;
+
+  assign frame_begins = head_header &&
+                        ((reader_state == R_HEADER && header_index == 4'd0) ||
+                         reader_state == R_DISCARD);
 
   always_ff @(posedge clk_eth) begin
     if (fifo_rd_rst) begin
       damage_valid <= 1'b0;
+      damage_seen  <= 1'b0;
       damage_hit   <= 1'b0;
     end else begin
-      if (damage_arrived) damage_valid <= 1'b1;
+      if (damage_arrived) begin
+        damage_valid <= 1'b1;
+        damage_seen  <= 1'b0;
+      end else if (frame_begins && damage_seen) begin
+        damage_valid <= 1'b0;
+        damage_seen  <= 1'b0;
+      end else if (damage_hit && damage_valid) begin
+        damage_seen  <= 1'b1;
+      end
       damage_hit <= damage_valid && raw_type == '0 && damage_number == frame_number;
     end
   end

@@ -1123,6 +1123,11 @@ module tb_eth;
     queue_image(32'd95, 48, 8, 1'b1);
     check_image_packets(32'd95, 48, 8, "frame 95 marked with packet 0 on an idle link", 0);
     check_gate_packets(32'd95, 48, "frame 95 marked with packet 0 on an idle link", 1'b1);
+
+    // Frame numbers start again with every run, so a later frame 95 is clean
+    queue_image(32'd95, 48, 8, 1'b1);
+    check_image_packets(32'd95, 48, 8, "frame 95 of a later run");
+    check_gate_packets(32'd95, 48, "frame 95 of a later run");
   endtask
 
   // An ARP request and a ping arrive during a run of image packets. The echo
