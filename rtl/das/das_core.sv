@@ -34,6 +34,7 @@ module das_core
   input  logic                                                   read_buffer,
   input  logic                                                   pass_start,
   input  logic [GEN_W-1:0]                                       pass_generation,
+  input  logic                                                   pass_cut,
 
   input  logic [NUM_IMG_LANES-1:0]                               pd_valid,
   input  logic [NUM_IMG_LANES-1:0][COL_W-1:0]                    pd_column,
@@ -98,6 +99,7 @@ module das_core
       .active_generation (das_generation[lane]),
       .pass_start        (pass_start),
       .pass_generation   (pass_generation),
+      .pass_cut          (pass_cut),
       .pd_valid          (pd_valid[lane]),
       .pd_column         (pd_column[lane]),
       .pd_row            (pd_row[lane]),

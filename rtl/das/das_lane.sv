@@ -16,6 +16,7 @@ module das_lane
 
   input  logic                                  pass_start,
   input  logic [GEN_W-1:0]                      pass_generation,
+  input  logic                                  pass_cut,
 
   input  logic                                  pd_valid,
   input  logic [COL_W-1:0]                      pd_column,
@@ -97,10 +98,16 @@ module das_lane
   logic [LATENCY-1:0]       last_pipe;
   logic [COL_W-1:0]         column_pipe [LATENCY];
   logic [ROW_W-1:0]         row_pipe    [LATENCY];
+  logic                     cut_local;
+
+  // Pixels of a cut pass may read their samples after the next record has
+  // begun to overwrite the buffer, so every one still in the lane is dropped
+  // and adds nothing to the accumulator.
+  (* keep *) always_ff @(posedge clk_img) cut_local <= pass_cut;
 
   always_ff @(posedge clk_img) begin
     if (rst_img) valid_pipe <= '0;
-    else         valid_pipe <= {valid_pipe[LATENCY-2:0], pd_valid};
+    else         valid_pipe <= {valid_pipe[LATENCY-2:0], pd_valid} & {LATENCY{!cut_local}};
     last_pipe      <= {last_pipe[LATENCY-2:0], pd_last};
     column_pipe[0] <= pd_column;
     row_pipe[0]    <= pd_row;

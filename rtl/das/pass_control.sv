@@ -6,10 +6,17 @@
 // A pass is closed toward the accumulator CLOSE_DELAY cycles after its issue
 // has ended. The delay must exceed the 8 cycles from issue_enable to a pixel
 // of path_delay_gen plus the 16-cycle latency of das_lane.
+//
+// The last pixel of a pass addresses the buffer in the first cycle of
+// CLOSING, so a record opened in the first READ_CYCLES cycles of CLOSING
+// still cuts the pass. The lanes drop the pixels of a cut pass from the
+// fourth cycle after record_open, which leaves out that last pixel only
+// while READ_CYCLES is at most 10.
 module pass_control
   import wfd_pkg::*;
 #(
-  parameter int CLOSE_DELAY = 32
+  parameter int CLOSE_DELAY = 32,
+  parameter int READ_CYCLES = 4
 ) (
   input  logic                clk_img,
   input  logic                rst_img,
@@ -100,15 +107,13 @@ module pass_control
   logic [$clog2(CLOSE_DELAY+1)-1:0]  close_count;
   logic                              issue_started;
 
-  logic                              issuing_cut;
+  logic                              read_done;
   logic                              handoff_free;
   logic                              frame_ends;
   logic                              pop;
   frame_flags_t                      record_flags;
   frame_flags_t                      closing_flags;
 
-  assign issuing_cut  = record_open && (state == ISSUE || state == COPY) && !head_cut &&
-                        (head_tag.buffer == record_open_buffer);
   assign handoff_free = !env_start_valid || env_start_ready;
   assign frame_ends   = (state == CLOSE_EARLY) || ((state == FINISH) && head_last);
   assign pop          = (state == FINISH) && (!frame_ends || handoff_free);
@@ -128,9 +133,9 @@ module pass_control
   // -------------------------------------------------------------------------
   // Queue and cuts
   // -------------------------------------------------------------------------
-  // A waiting record whose buffer is opened again is marked cut and skipped
-  // later. The running pass is cut only while it still issues pixels, since
-  // its last reads leave the lanes long before the first word is written.
+  // A record whose buffer is opened again is marked cut, unless its pass or
+  // copy has already made its last read. A waiting record is then skipped,
+  // and a running pass or copy is cut by the states below a cycle later.
   always_ff @(posedge clk_img) begin
     if (rst_img) begin
       queue_read     <= '0;
@@ -153,17 +158,26 @@ module pass_control
       if (record_open) begin
         for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
           logic waiting;
-          logic running;
+          logic read;
           waiting = {1'b0, 2'(slot - int'(queue_read))} < queue_count;
-          running = (2'(slot) == queue_read) && (state != IDLE);
+          read    = (2'(slot) == queue_read) && read_done;
           if (waiting && !queue_cut[slot] && (queue_tag[slot].buffer == record_open_buffer) &&
-              (!running || issuing_cut)) begin
+              !read) begin
             queue_cut[slot] <= 1'b1;
             pass_cut_count  <= pass_cut_count + 1'b1;
           end
         end
       end
     end
+  end
+
+  // Last read of the head's buffer
+  always_ff @(posedge clk_img) begin
+    if (rst_img || pop)
+      read_done <= 1'b0;
+    else if ((state == CLOSING && close_count == ($bits(close_count))'(READ_CYCLES - 1)) ||
+             (state == COPY && copy_done))
+      read_done <= 1'b1;
   end
 
   // Each slot keeps its frame test against frame_number as a flag, a cycle
@@ -244,10 +258,11 @@ module pass_control
 
         // pass_busy is valid from the cycle after pass_start. A cut pass
         // stays busy in path_delay_gen, held at its issue point, until the
-        // next pass_start ends it.
+        // next pass_start ends it. issue_hold also makes the lanes drop the
+        // pixels of the cut pass that are still in flight.
         ISSUE: begin
           issue_started <= 1'b1;
-          if (issuing_cut) begin
+          if (head_cut) begin
             issue_hold  <= 1'b1;
             close_count <= '0;
             state       <= CLOSING;
@@ -258,6 +273,7 @@ module pass_control
         end
 
         CLOSING: begin
+          if (head_cut) issue_hold <= 1'b1;
           close_count <= close_count + 1'b1;
           if (close_count == ($bits(close_count))'(CLOSE_DELAY - 1)) begin
             pass_close <= 1'b1;
@@ -272,7 +288,7 @@ module pass_control
         // The copy reads the buffer through the lanes' ports, so it is cut
         // like a pass when the buffer is needed again.
         COPY: begin
-          if (issuing_cut) begin
+          if (head_cut) begin
             copy_abort <= 1'b1;
             state      <= FINISH;
           end else if (copy_done) begin

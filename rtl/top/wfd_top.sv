@@ -393,6 +393,7 @@ module wfd_top
     .read_buffer        (read_buffer),
     .pass_start         (pass_start),
     .pass_generation    (pass_generation),
+    .pass_cut           (issue_hold),
     .pd_valid           (pd_valid),
     .pd_column          (pd_column),
     .pd_row             (pd_row),

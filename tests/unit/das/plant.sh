@@ -19,7 +19,7 @@ faults=(
   "envelope#env/envelope.sv#(window_tag[HALF_TAPS-2*t-1].column == window_tag[HALF_TAPS].column)#1'b1"
   "envelope#env/envelope_root.sv#assign trial   = {2'b00, root[step], 2'b01};#assign trial   = {2'b00, root[step], 2'b00};"
   "pass#das/pass_control.sv#end else if (!(first_pending && env_start_valid)) begin#end else if (1'b1) begin"
-  "pass#das/pass_control.sv#(!running || issuing_cut)#(!running)"
+  "pass#das/pass_control.sv#read    = (2'(slot) == queue_read) && read_done;#read    = (2'(slot) == queue_read) && (state != IDLE);"
   "records#das/record_adc.sv#delay_output                 <= delay_storage[delay_pointer];#delay_output <= {adc_ready, adc_lost, adc_fault, adc_reset, word_valid, word_index, word_samples};"
   "lane#das/das_side.sv#& {4{position[j][4]}};#& {4{1'b0}};"
   "records#das/record_channel.sv#.a_hold    (hold_local[buffer] && !writing),#.a_hold    (hold_local[buffer]),"

@@ -25,6 +25,7 @@ module tb_das_lane;
   logic [GEN_W-1:0]                      active_generation;
   logic                                  pass_start      = 1'b0;
   logic [GEN_W-1:0]                      pass_generation = '0;
+  logic                                  pass_cut        = 1'b0;
   logic                                  pd_valid        = 1'b0;
   logic [COL_W-1:0]                      pd_column       = '0;
   logic [ROW_W-1:0]                      pd_row          = '0;
@@ -49,6 +50,7 @@ module tb_das_lane;
     .active_generation (active_generation),
     .pass_start        (pass_start),
     .pass_generation   (pass_generation),
+    .pass_cut          (pass_cut),
     .pd_valid          (pd_valid),
     .pd_column         (pd_column),
     .pd_row            (pd_row),
@@ -162,6 +164,26 @@ module tb_das_lane;
     end
     repeat (10) @(posedge clk);
 
+    // Cut pass: 40 pixels back to back with pass_cut raised with the 26th.
+    // The 11 pixels that reach the output within two cycles of the cut
+    // leave the lane, and the others are dropped.
+    cutting = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      pd_valid  <= 1'b1;
+      pd_column <= COL_W'(i);
+      pd_row    <= '0;
+      if (i == 25) pass_cut <= 1'b1;
+      @(posedge clk);
+    end
+    pd_valid <= 1'b0;
+    repeat (30) @(posedge clk);
+    pass_cut <= 1'b0;
+    @(posedge clk);
+    if (cut_kept != 11) begin
+      $display("FAIL tb_das_lane: %0d pixels of the cut pass left the lane, expected 11", cut_kept);
+      errors++;
+    end
+
     if (seen != PIXEL_COUNT) begin
       $display("FAIL tb_das_lane: %0d of %0d sums seen", seen, PIXEL_COUNT);
       errors++;
@@ -174,11 +196,14 @@ module tb_das_lane;
   // -------------------------------------------------------------------------
   // Checker
   // -------------------------------------------------------------------------
-  int seen   = 0;
-  int errors = 0;
+  int   seen     = 0;
+  int   errors   = 0;
+  int   cut_kept = 0;
+  logic cutting  = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst && das_valid) begin
+    if (!rst && das_valid && cutting) cut_kept++;
+    if (!rst && das_valid && !cutting) begin
       logic [15:0]              want_column;
       logic [15:0]              want_row;
       logic [15:0]              want_last;
