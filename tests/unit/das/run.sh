@@ -11,7 +11,7 @@ root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 out=${UNIT_OUT:-$root/build/das/unit}
 seed=${SEED:-1}
-tests=${*:-lane records envelope pass}
+tests=${*:-lane records envelope pass cut}
 
 failed=0
 for test in $tests; do
@@ -28,6 +28,9 @@ for test in $tests; do
     pass)
       top=tb_pass_control
       sources="$rtl/das/pass_control.sv" ;;
+    cut)
+      top=tb_pass_cut
+      sources="$rtl/das/pass_control.sv" ;;
     *)
       echo "unknown test $test" >&2
       exit 2 ;;
@@ -38,7 +41,7 @@ for test in $tests; do
   mkdir -p "$work"
 
   # Vectors
-  if [ "$test" != pass ]; then
+  if [ "$test" != pass ] && [ "$test" != cut ]; then
     python3 "$here/reference.py" "$test" "$work" --seed "$seed"
   fi
 
