@@ -1919,7 +1919,7 @@ module host #(
         "SNAP_COLLECT": begin
           automatic longint quiet_us = QUIET_PS / 1_000_000;
           automatic bit     good     = words.size() == 2 || words.size() == 3;
-          // Verilator writes the output of a call that && skips, so no && here
+          // A call that && skips still has its output written in this simulator, so no && here
           if (words.size() == 3) good = parse_number(words[2], quiet_us) && quiet_us > 0;
           if (!good) fail({where, ": bad arguments"});
           else if (words[1] == "all")
