@@ -277,7 +277,11 @@ module sram_peak
   logic              launch_q;
   logic              readout_busy_q;
 
-  assign launch     = send_pending && (fold_state == F_IDLE || fold_state == F_SKIP) && !fold_start;
+  // The counts, the held grid and the first-fold state take a finished or
+  // abandoned fold a cycle after the fold state has left it, so neither a
+  // readout nor the next fold starts in that cycle.
+  assign launch     = send_pending && (fold_state == F_IDLE || fold_state == F_SKIP) && !fold_start &&
+                      !fold_finished && !fold_abandoned;
   assign sending    = send_pending || readout_busy;
 
   // The frame hold takes the readout's busy flag a cycle late, and the
@@ -289,7 +293,7 @@ module sram_peak
     readout_busy_q <= readout_busy;
   end
 
-  assign start_hold = send_pending || launch_q || readout_busy_q ||
+  assign start_hold = send_pending || launch_q || readout_busy_q || fold_finished ||
                       (fold_state == F_END) || (fold_state == F_WAIT);
 
   always_ff @(posedge clk_img) begin
