@@ -146,6 +146,8 @@ module sram_ooc_top
     .copy_length           (stimulus[115:104]),
     .copy_abort            (stimulus[116] & stimulus[117] & stimulus[118]),
     .copy_done             (copy_done),
+    .snap_record_done      (stimulus[66] & stimulus[67] & stimulus[68]),
+    .snap_record_tag       (record_tag_t'(stimulus[$bits(record_tag_t)-1:0])),
     .snap_frame_closed     (stimulus[119] & stimulus[120] & stimulus[121]),
     .snap_frame_number     (stimulus[63:32]),
     .snap_frame_generation (stimulus[93:86]),

@@ -12,6 +12,7 @@ module sram_snapshot
   // img
   input  logic                clk_img,
   input  logic                rst_img,
+  input  logic                rst_state,
   input  logic                link_rst_img,
 
   input  logic                control_write,
@@ -27,6 +28,12 @@ module sram_snapshot
   input  logic [11:0]         copy_length,
   input  logic                copy_abort,
   output logic                copy_done,
+
+  // records done, from the record buffers
+  input  logic                record_done,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  record_tag_t         record_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // snapshot frame closed, from pass control
   input  logic                frame_closed,
@@ -230,8 +237,10 @@ module sram_snapshot
     end
   end
 
+  // Copies of a frame that an img reset has cut go on without a capture,
+  // and their words are dropped so that the held snapshot stays as it was.
   always_comb begin
-    entry_valid = pipe_valid[READ_LATENCY-1] && !link_rst_img;
+    entry_valid = pipe_valid[READ_LATENCY-1] && !link_rst_img && (state == S_CAPTURING);
     entry_data  = {1'b0, mask, slot_residue, slot_word, turned};
     if (end_pending && !end_sent && pipe_valid == '0 && !copying) begin
       entry_valid = !link_rst_img;
@@ -262,9 +271,44 @@ module sram_snapshot
   assign sending    = send_all || (queue_count != '0) || packets_busy;
   assign status     = {blocks_total, 10'd0, queue_full, sending, 2'd0, state};
 
+  // Frame of the records being captured
+  // The snapshot frame's number, generation and record flags are kept as its
+  // records complete, for a capture that an img reset ends before the frame
+  // closes.
+  logic               record_done_q;
+  logic [FRAME_W-1:0] record_frame_q;
+  logic [GEN_W-1:0]   record_generation_q;
+  frame_flags_t       record_flags_q;
+  logic [FRAME_W-1:0] capture_frame;
+  logic [GEN_W-1:0]   capture_generation;
+  frame_flags_t       capture_flags;
+  logic               capture_seen;
+
+  always_ff @(posedge clk_img) begin
+    record_done_q       <= record_done && record_tag.snapshot;
+    record_frame_q      <= record_tag.frame;
+    record_generation_q <= record_tag.generation;
+    record_flags_q      <= record_tag.flags;
+
+    if (state == S_IDLE) begin
+      capture_flags <= '0;
+      capture_seen  <= 1'b0;
+    end else if (record_done_q) begin
+      capture_seen       <= 1'b1;
+      capture_frame      <= record_frame_q;
+      capture_generation <= record_generation_q;
+      capture_flags      <= capture_flags | record_flags_q;
+    end
+  end
+
+  // The snapshot state is kept through an img reset, since a request cannot
+  // be withdrawn and the SRAM keeps what was copied. A capture that the
+  // reset cuts is held at once, because the rest of its frame is not copied.
+  // A reset after the frame's first record but before its first copy leaves
+  // the capture to start late, and it is marked.
   always_ff @(posedge clk_img) begin
     snapshot_request <= 1'b0;
-    if (rst_img) begin
+    if (rst_state) begin
       state             <= S_IDLE;
       held_length       <= '0;
       blocks_per_record <= '0;
@@ -277,6 +321,22 @@ module sram_snapshot
       damaged           <= 1'b0;
       end_pending       <= 1'b0;
       end_sent          <= 1'b0;
+    end else if (rst_img) begin
+      end_pending <= 1'b0;
+      end_sent    <= 1'b0;
+      if (state == S_REQUESTED && capture_seen) damaged <= 1'b1;
+      if (state == S_CAPTURING) begin
+        state <= S_HELD;
+        if (end_pending) begin
+          held_flags[FLAG_SRAM_RESET] <= 1'b1;
+        end else begin
+          held_frame      <= capture_frame;
+          held_generation <= capture_generation;
+          held_flags      <= capture_flags | frame_flags_t'((1 << FLAG_SNAPSHOT) |
+                                                           (1 << FLAG_IMG_RESET) |
+                                                           (1 << FLAG_SRAM_RESET));
+        end
+      end
     end else begin
       if (end_pending && entry_valid && entry_ready && entry_data[120]) end_sent <= 1'b1;
       if (link_rst_img && state == S_CAPTURING) damaged <= 1'b1;
@@ -288,6 +348,7 @@ module sram_snapshot
           S_IDLE: begin
             if (write_q && write_bits_q[0]) begin
               snapshot_request <= 1'b1;
+              damaged          <= 1'b0;
               state            <= S_REQUESTED;
             end
           end
@@ -299,7 +360,6 @@ module sram_snapshot
               blocks_total      <= {3'd0, 3'((13'(copy_length) + 13'd511) >> 9), 10'd0};
               last_number       <= {3'd0, 3'((13'(copy_length) + 13'd511) >> 9), 10'd0} - 1'b1;
               last_part         <= 3'((13'(copy_length) + 13'd511) >> 9) - 1'b1;
-              damaged           <= 1'b0;
               state             <= S_CAPTURING;
             end
           end

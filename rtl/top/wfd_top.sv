@@ -560,6 +560,8 @@ module wfd_top
     .copy_length           (record_length),
     .copy_abort            (copy_abort),
     .copy_done             (copy_done),
+    .snap_record_done      (record_done),
+    .snap_record_tag       (record_tag),
     .snap_frame_closed     (frame_closed && frame_closed_flags[FLAG_SNAPSHOT]),
     .snap_frame_number     (frame_closed_number),
     .snap_frame_generation (frame_closed_generation),

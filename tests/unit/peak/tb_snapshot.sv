@@ -159,6 +159,8 @@ module tb_snapshot;
     .copy_length           (copy_length),
     .copy_abort            (1'b0),
     .copy_done             (copy_done),
+    .snap_record_done      (1'b0),
+    .snap_record_tag       ('0),
     .snap_frame_closed     (snap_frame_closed),
     .snap_frame_number     (snap_frame_number),
     .snap_frame_generation (snap_frame_generation),

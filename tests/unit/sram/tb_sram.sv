@@ -137,6 +137,8 @@ module tb_sram;
     .copy_length           ('0),
     .copy_abort            (1'b0),
     .copy_done             (),
+    .snap_record_done      (1'b0),
+    .snap_record_tag       ('0),
     .snap_frame_closed     (1'b0),
     .snap_frame_number     ('0),
     .snap_frame_generation ('0),
