@@ -44,6 +44,7 @@ module eth_core
   output logic        image_ready,
   input  logic [17:0] image_data,
   output logic        image_room,
+  output logic        readout_done,
   input  logic [7:0]  frame_columns,
   input  logic [7:0]  frame_rows,
   input  logic        damage_mark,
@@ -414,6 +415,7 @@ module eth_core
     .image_ready    (image_ready),
     .image_data     (image_data),
     .image_room     (image_room),
+    .readout_done   (readout_done),
     .frame_columns  (frame_columns),
     .frame_rows     (frame_rows),
     .damage_mark    (damage_mark),
@@ -428,6 +430,7 @@ module eth_core
     .tx_byte        (image_byte),
     .tx_abort       (image_abort),
     .tx_sent        (image_tx_sent),
+    .buffer_sent    (packet_sent),
     .packet_sent    (image_sent),
     .packet_dropped (image_dropped)
   );

@@ -17,6 +17,7 @@ module image_tx
   output logic         image_ready,
   input  logic [17:0]  image_data,
   output logic         image_room,
+  output logic         readout_done,
   input  logic [7:0]   frame_columns,
   input  logic [7:0]   frame_rows,
   input  logic         damage_mark,
@@ -34,6 +35,7 @@ module image_tx
   output logic [7:0]   tx_byte,
   output logic         tx_abort,
   input  logic         tx_sent,
+  input  logic         buffer_sent,
 
   output logic         packet_sent,
   output logic         packet_dropped
@@ -638,5 +640,79 @@ module image_tx
       endcase
     end
   end
+
+  // -------------------------------------------------------------------------
+  // Readout pacing
+  // -------------------------------------------------------------------------
+  // A readout packet is done once it has left the packet buffer, or when it
+  // is discarded for want of a destination or aborted. The packet buffer
+  // sends in order, so the kind of each packet that it holds is kept here
+  // beside it, under its reset. The img side lets a readout packet into the
+  // stream only while fewer than two are not yet done, so the engines follow
+  // the link, and readout_done stays high while the FIFO is in reset, which
+  // loses every packet in it.
+  logic       buffer_push;
+  logic       buffer_pop;
+  logic       pop_raw;
+  logic       reader_done;
+  logic [1:0] held_count;
+  logic [1:0] held_raw;
+
+  assign buffer_push = (reader_state == R_SENT) && tx_sent && !aborted;
+  assign buffer_pop  = buffer_sent && (held_count != '0 || buffer_push);
+  assign pop_raw     = (held_count == '0) ? raw_packet : held_raw[0];
+  assign reader_done = raw_packet && (((reader_state == R_WAIT) && loaded && !tx_grant && !dest_set) ||
+                                      ((reader_state == R_SENT) && tx_sent && aborted));
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      held_count <= '0;
+      held_raw   <= '0;
+    end else if (buffer_push && !buffer_pop) begin
+      held_raw[held_count[0]] <= raw_packet;
+      held_count              <= held_count + 1'b1;
+    end else if (buffer_pop && !buffer_push) begin
+      held_raw[0] <= held_raw[1];
+      held_count  <= held_count - 1'b1;
+    end else if (buffer_pop && held_count != '0) begin
+      held_raw[0] <= (held_count == 2'd1) ? raw_packet : held_raw[1];
+      held_raw[1] <= raw_packet;
+    end
+  end
+
+  // Done strobes are spaced eight eth cycles apart, so that none merges in
+  // the crossing
+  logic [2:0] done_due;
+  logic [2:0] done_gap;
+  logic       done_strobe;
+  logic       done_at_img;
+
+  always_ff @(posedge clk_eth) begin
+    done_strobe <= 1'b0;
+    if (fifo_rd_rst) begin
+      done_due <= '0;
+      done_gap <= '0;
+    end else begin
+      done_due <= done_due + 3'(reader_done) + 3'(buffer_pop && pop_raw)
+                           - 3'(done_due != '0 && done_gap == '0);
+      if (done_gap != '0) begin
+        done_gap <= done_gap - 1'b1;
+      end else if (done_due != '0) begin
+        done_strobe <= 1'b1;
+        done_gap    <= 3'd7;
+      end
+    end
+  end
+
+  pulse_sync u_readout_done_sync (
+    .src_clk   (clk_eth),
+    .src_rst   (fifo_rd_rst),
+    .src_pulse (done_strobe),
+    .dst_clk   (clk_img),
+    .dst_rst   (fifo_wr_rst),
+    .dst_pulse (done_at_img)
+  );
+
+  always_ff @(posedge clk_img) readout_done <= done_at_img || fifo_wr_rst;
 
 endmodule

@@ -137,6 +137,7 @@ module sram_ooc_top
     .readout_ready      (stimulus[88]),
     .readout_data       (readout_data),
     .readout_last       (readout_last),
+    .readout_done       (stimulus[64] & stimulus[65]),
     .snap_control_write    (stimulus[89] & stimulus[90] & stimulus[91]),
     .snap_control_data     ({stimulus[31:16], 12'd0, stimulus[95:92]}),
     .snap_status           (snap_status),

@@ -66,9 +66,18 @@ module sram_peak_packets
   logic              send_ready;
   logic [17:0]       send_data;
   logic              send_last;
+  logic              started;
+  logic              drop_held;
 
   assign busy = (state != P_IDLE) || out_valid;
   assign take = send_valid && send_ready;
+
+  // A packet gathered before a link reset, whose header still waits for room
+  // on the link, is dropped with the rest. The
+  // output registers may still hold the last words of the packet before, and
+  // the drop then waits for them, since header words alone are marked 10.
+  assign drop_held = (cut || link_rst) && (state == P_HEADER) && !started &&
+                     (!out_valid || (out_data[17] && !out_ready));
 
   // -------------------------------------------------------------------------
   // Packet buffer
@@ -128,7 +137,7 @@ module sram_peak_packets
   assign send_ready = !spare_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || drop_held) begin
       out_valid   <= 1'b0;
       spare_valid <= 1'b0;
     end else if (!out_valid || out_ready) begin
@@ -148,6 +157,11 @@ module sram_peak_packets
   // -------------------------------------------------------------------------
   // Sequence
   // -------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst || state == P_IDLE || state == P_REQUEST || state == P_FILL) started <= 1'b0;
+    else if (out_valid && out_ready && out_data[17])                     started <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     request_send <= 1'b0;
 
@@ -200,7 +214,9 @@ module sram_peak_packets
         end
 
         P_HEADER: begin
-          if (take) begin
+          if (drop_held) begin
+            state <= P_IDLE;
+          end else if (take) begin
             header_index <= header_index + 1'b1;
             if (header_index == 4'(HEADER_WORDS - 1)) begin
               data_index <= '0;

@@ -501,6 +501,7 @@ module sram_snapshot
     .rst           (rst_img),
     .link_rst      (link_rst_img),
     .launch        (block_launch),
+    .cancel        (stop),
     .firing        (from_queue ? head_record[9:5] : all_firing),
     .channel       (from_queue ? head_record[4:0] : all_channel),
     .part          (from_queue ? head_part : all_part),

@@ -11,6 +11,7 @@ module sram_snapshot_packets
   input  logic               link_rst,
 
   input  logic               launch,
+  input  logic               cancel,
   input  logic [4:0]         firing,
   input  logic [4:0]         channel,
   input  logic [1:0]         part,
@@ -65,10 +66,18 @@ module sram_snapshot_packets
   logic         send_ready;
   logic [17:0]  send_data;
   logic         send_last;
+  logic         started;
+  logic         cancelled;
+  logic         drop_held;
 
   assign busy      = (state != P_IDLE) || out_valid;
   assign take      = send_valid && send_ready;
   assign remaining = record_length - {part, 9'd0};
+
+  // A block that has not started into the stream when the readout stops is
+  // dropped. Its header may already wait in the output registers, because
+  // the stream takes a readout packet only while the link has room for it.
+  assign drop_held = cancel && (state == P_HEADER) && !started && !(out_valid && out_ready);
 
   // -------------------------------------------------------------------------
   // Block buffer, one sample pair per word
@@ -117,7 +126,7 @@ module sram_snapshot_packets
   assign send_ready = !spare_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || drop_held) begin
       out_valid   <= 1'b0;
       spare_valid <= 1'b0;
     end else if (!out_valid || out_ready) begin
@@ -138,15 +147,28 @@ module sram_snapshot_packets
   // Sequence
   // -------------------------------------------------------------------------
   always_ff @(posedge clk) begin
+    if (rst || state == P_IDLE)  started <= 1'b0;
+    else if (out_valid && out_ready) started <= 1'b1;
+  end
+
+  // A block cancelled while its words are read still takes them all, so
+  // that none is left for the next block.
+  always_ff @(posedge clk) begin
     request_send <= 1'b0;
     dropped      <= 1'b0;
 
     if (rst) begin
       state     <= P_IDLE;
       read_pair <= '0;
+      cancelled <= 1'b0;
+    end else if (drop_held) begin
+      state <= P_IDLE;
     end else begin
+      if (cancel && state == P_FILL) cancelled <= 1'b1;
+
       case (state)
         P_IDLE: begin
+          cancelled <= 1'b0;
           if (launch) begin
             logic [9:0] count;
             count = (remaining > 12'(BLOCK_SAMPLES)) ? 10'(BLOCK_SAMPLES) : remaining[9:0];
@@ -171,6 +193,8 @@ module sram_snapshot_packets
           if (link_rst) begin
             dropped <= 1'b1;
             state   <= P_IDLE;
+          end else if (cancel) begin
+            state <= P_IDLE;
           end else if (!request_busy && !request_send) begin
             request_send <= 1'b1;
             fill_index   <= '0;
@@ -187,7 +211,7 @@ module sram_snapshot_packets
             if (fill_index == last_pair) begin
               header_index <= '0;
               read_pair    <= '0;
-              state        <= P_HEADER;
+              state        <= state_t'((cancel || cancelled) ? P_IDLE : P_HEADER);
             end
           end
         end

@@ -61,6 +61,7 @@ module sram_subsystem
   input  logic                        readout_ready,
   output logic [17:0]                 readout_data,
   output logic                        readout_last,
+  input  logic                        readout_done,
 
   input  logic                        snap_control_write,
   input  logic [31:0]                 snap_control_data,
@@ -431,16 +432,23 @@ module sram_subsystem
   // -------------------------------------------------------------------------
   // Readout packets, one whole packet at a time
   // -------------------------------------------------------------------------
-  logic packet_open;
-  logic packet_peak;
-  logic pick_peak;
+  // A readout packet starts into the stream only while fewer than two are
+  // on their way to the link, so the engines are paced by the link, and a
+  // frame's image packets or a release find at most one of them queued
+  // behind the one on the wire.
+  logic       packet_open;
+  logic       packet_peak;
+  logic       pick_peak;
+  logic [1:0] packets_out;
+  logic       packet_allowed;
 
+  assign packet_allowed = packet_open || (packets_out != 2'd2);
   assign pick_peak      = packet_open ? packet_peak : peak_out_valid;
-  assign readout_valid  = pick_peak ? peak_out_valid : snap_out_valid;
+  assign readout_valid  = packet_allowed && (pick_peak ? peak_out_valid : snap_out_valid);
   assign readout_data   = pick_peak ? peak_out_data : snap_out_data;
   assign readout_last   = pick_peak ? peak_out_last : snap_out_last;
-  assign peak_out_ready = pick_peak && readout_ready;
-  assign snap_out_ready = !pick_peak && readout_ready;
+  assign peak_out_ready = packet_allowed && pick_peak && readout_ready;
+  assign snap_out_ready = packet_allowed && !pick_peak && readout_ready;
 
   always_ff @(posedge clk_img) begin
     if (rst_img) begin
@@ -450,6 +458,18 @@ module sram_subsystem
       packet_open <= !readout_last;
       packet_peak <= pick_peak;
     end
+  end
+
+  // A packet counts from its first word, so a transmitter reset that loses
+  // the rest of it, and holds readout_done high meanwhile, also clears it.
+  always_ff @(posedge clk_img) begin
+    logic started;
+    logic done;
+    started = readout_valid && readout_ready && !packet_open;
+    done    = readout_done && packets_out != '0;
+    if (rst_img)              packets_out <= '0;
+    else if (started && !done) packets_out <= packets_out + 1'b1;
+    else if (done && !started) packets_out <= packets_out - 1'b1;
   end
 
   // -------------------------------------------------------------------------

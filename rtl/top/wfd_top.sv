@@ -503,7 +503,7 @@ module wfd_top
   logic [ROW_W-1:0]    amp_row;
   logic [AMP_W-1:0]    amp_value;
   logic                amp_room, peak_start_hold;
-  logic                readout_valid, readout_ready, readout_last;
+  logic                readout_valid, readout_ready, readout_last, readout_done;
   logic [17:0]         readout_data;
 
   sram_subsystem u_sram (
@@ -551,6 +551,7 @@ module wfd_top
     .readout_ready      (readout_ready),
     .readout_data       (readout_data),
     .readout_last       (readout_last),
+    .readout_done       (readout_done),
     .snap_control_write    (snap_write),
     .snap_control_data     (snap_control),
     .snap_status           (snap_status),
@@ -776,6 +777,7 @@ module wfd_top
     .image_ready        (image_ready),
     .image_data         (image_data),
     .image_room         (image_room),
+    .readout_done       (readout_done),
     .frame_columns      (frame_columns),
     .frame_rows         (frame_rows),
     .damage_mark        (damage_mark),

@@ -61,6 +61,7 @@ module tb_peak;
   logic                        readout_ready;
   logic [17:0]                 readout_data;
   logic                        readout_last;
+  logic                        readout_done;
   logic                        frame_read_start = 1'b0;
   logic [7:0]                  frame_read_columns = 8'd16;
   logic [7:0]                  frame_read_rows = 8'd12;
@@ -122,6 +123,7 @@ module tb_peak;
     .readout_ready      (readout_ready),
     .readout_data       (readout_data),
     .readout_last       (readout_last),
+    .readout_done       (readout_done),
     .snap_control_write    (1'b0),
     .snap_control_data     ('0),
     .snap_status           (),
@@ -207,6 +209,7 @@ module tb_peak;
     .image_ready    (readout_ready),
     .image_data     (readout_data),
     .image_room     (image_room),
+    .readout_done   (readout_done),
     .frame_columns  (8'd16),
     .frame_rows     (8'd12),
     .damage_mark    (1'b0),
@@ -221,6 +224,7 @@ module tb_peak;
     .tx_byte        (tx_byte),
     .tx_abort       (tx_abort),
     .tx_sent        (tx_sent),
+    .buffer_sent    (tx_sent),
     .packet_sent    (packet_sent),
     .packet_dropped (packet_dropped)
   );

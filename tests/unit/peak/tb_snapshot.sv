@@ -61,6 +61,7 @@ module tb_snapshot;
   logic                        readout_ready;
   logic [17:0]                 readout_data;
   logic                        readout_last;
+  logic                        readout_done;
   logic                        snap_control_write = 1'b0;
   logic [31:0]                 snap_control_data = '0;
   logic [31:0]                 snap_status;
@@ -150,6 +151,7 @@ module tb_snapshot;
     .readout_ready      (readout_ready),
     .readout_data       (readout_data),
     .readout_last       (readout_last),
+    .readout_done       (readout_done),
     .snap_control_write    (snap_control_write),
     .snap_control_data     (snap_control_data),
     .snap_status           (snap_status),
@@ -235,6 +237,7 @@ module tb_snapshot;
     .image_ready    (readout_ready),
     .image_data     (readout_data),
     .image_room     (image_room),
+    .readout_done   (readout_done),
     .frame_columns  (8'd16),
     .frame_rows     (8'd12),
     .damage_mark    (1'b0),
@@ -249,6 +252,7 @@ module tb_snapshot;
     .tx_byte        (tx_byte),
     .tx_abort       (tx_abort),
     .tx_sent        (tx_sent),
+    .buffer_sent    (tx_sent),
     .packet_sent    (packet_sent),
     .packet_dropped (packet_dropped)
   );

@@ -128,6 +128,7 @@ module tb_sram;
     .readout_ready      (1'b1),
     .readout_data       (),
     .readout_last       (),
+    .readout_done       (1'b1),
     .snap_control_write    (1'b0),
     .snap_control_data     ('0),
     .snap_status           (),
