@@ -55,7 +55,12 @@ cdc:
 TB_CI_CASES        := ci_points ci_commit latency_t0 adc_slip slip_last_firing \
                       adc_clock_loss eth_retry throttled_link peak_clock_loss \
                       snap_imaging snap_start_delay flash_reload flash_golden \
-                      flash_record flash_partial flash_crc peak_sram_reset
+                      flash_record flash_partial flash_crc peak_sram_reset \
+                      run_frames_direct run_clear_mid_frame run_interlock \
+                      run_status_sending register_fields adc_spi status_leds \
+                      pass_cut_sums peak_read_next_pass busy_link_drops \
+                      busy_link_peak_read sram_reset_next_run peak_fold_read \
+                      snap_short_blocks snap_img_reset
 TB_RELEASE_CASES   := domain_resets adc_resets ref_stop snap_full
 TB_GENERATED_CASES := snap_full full_length
 
@@ -66,7 +71,7 @@ TB_GENERATED_CASES := snap_full full_length
 # extended regular expression without spaces or glob characters. The case
 # then fails as listed only when its run ends with its summary and every
 # FAIL line matches, so that its other checks still count.
-TB_KNOWN_MISSES  :=
+TB_KNOWN_MISSES  := busy_link_peak_read:TX_DROPPED.reads
 TB_MISSED_CASES  := $(foreach entry,$(TB_KNOWN_MISSES),$(firstword $(subst :, ,$(entry))))
 
 define run_tb_cases

@@ -53,8 +53,9 @@ Port                    Dir    Standard   Behaviour
 ``interlock_n``         in     LVCMOS25   while low, every trigger is held low and firing
                                           timing, records and imaging continue
 ``status_led``          out    LVCMOS25   high lights: bit 0 running (``STATUS`` bit 0), bit
-                                          1 ``eth_rxc`` present, bit 2 an ADC lost or
-                                          training, bit 3 last frame flagged
+                                          1 ``eth_rxc`` present (low once it has been
+                                          absent for 255 eth cycles), bit 2 an ADC lost
+                                          or training, bit 3 last frame flagged
 ``sram_x_clk``          out    LVCMOS25   160 MHz, runs while PLL A is locked
 ``sram_x_addr``         out    LVCMOS25   word address, registered in the I/O cell
 ``sram_x_dq``           inout  LVCMOS25   write data two cycles after a write address,
@@ -289,7 +290,9 @@ Address        Name                    Domain  Fields
 0x0703         ``ADC_LOSSES``          img     31:0 clock losses, wraps
 0x0704         ``ADC_SPI``             img     write: 25:24 ADC, 22:8 register address, 7:0
                                                data, sent as one SPI write frame. Read: bit
-                                               0 busy
+                                               0 busy, from the write until its frame has
+                                               been sent, and while the trainer sends a
+                                               frame
 0x0710–0x072F  ``ADC_TAPS[j]``         adcN    6:0 trained DELAYF tap of channel j, where
                                                n = j div 8
 0x0800         ``SNAP_CONTROL``        sram    write 1: 0 request, 1 release, 2 send all
@@ -505,10 +508,17 @@ Image and gate packets that cannot be sent before their frame's
 accumulation region is needed again are dropped and counted in
 ``TX_DROPPED``, so the imaging chain never waits on the link, except that a
 peak-hold readout waiting for a busy link holds the envelope's read of the
-next frame, so later passes may be cut and flagged ``PASS_CUT``. Snapshot and
+next frame, so later passes may be cut and flagged ``PASS_CUT``. A frame
+whose records all arrive while the record queue is full is then neither
+imaged nor sent, and its records are counted in ``PASS_CUT_COUNT`` alone, not
+in ``TX_DROPPED``. Snapshot and
 peak-hold packets wait for the link however long it takes and are never
 dropped for want of it. They enter the transmit queue only between frames,
-so each delays a frame's image packets by at most one packet.
+and only while fewer than two of them have yet to leave the link, so a
+frame's image packets wait for at most the readout packet on the wire and
+one more. An image or gate packet is dropped after waiting 100 µs for the
+link, and at once when pass control takes up the frame two later, whose
+first pass reuses the region.
 
 While ``DEST_IP`` is zero, every image, gate, peak-hold and snapshot packet
 is discarded as it reaches the head of the transmit queue, and it is
@@ -531,14 +541,18 @@ A snapshot is taken as follows:
    block number for each block it has missed. Imaging continues meanwhile.
    Requested blocks are sent ahead of the send-all sweep, each once per
    request, and up to 16 requests wait at a time.
-5. The host writes bit 1 to release the snapshot. A block being sent is
-   completed and no further block is sent.
+5. The host writes bit 1 to release the snapshot. The blocks already handed
+   to the transmitter, at most two, are completed, and no further block is
+   sent.
 
 The snapshot holds the records with the ``RECORD_LEN`` of its frame's
 generation, and a channel whose ADC was lost holds conditioned zeros. The
 frame's flags are those of the frame, with ``SNAPSHOT`` set, ``PASS_CUT`` when
 a copy could not finish before the record's buffer was needed again, and
-``SRAM_RESET`` when a reset of sram or img cut the copy.
+``SRAM_RESET`` when a reset of sram or img cut the copy. A reset of img
+during the capture holds the snapshot at once with the records copied
+before it, and its flags then also have ``IMG_RESET`` set. A requested or
+held snapshot is kept through a reset of img.
 
 The peak-hold image keeps each pixel's largest corrected amplitude since the
 scan start. A write of ``PEAK_CONTROL`` bit 0 starts a new scan and clears
@@ -593,6 +607,15 @@ Release during a block                  The packets already handed to the transm
                                         buffer), are completed, and no further one is sent.
 Release before the snapshot is held     Refused with status 2. A request cannot be withdrawn,
                                         and the next frame fired is the snapshot frame.
+img reset during a snapshot             A snapshot being captured is held at once with its block
+                                        count and ``SNAPSHOT``, ``IMG_RESET`` and ``SRAM_RESET``
+                                        set. A requested snapshot stays requested, and a held
+                                        one stays held while a readout in progress is abandoned
+                                        with the other packets of img.
+Record while the record queue is full   The record is left out and counted in
+                                        ``PASS_CUT_COUNT``, and the frame whose first or last
+                                        records it hides is flagged ``PASS_CUT``, never
+                                        ``IMG_RESET``.
 Block request during a send-all         Every requested block is sent once, and the order is
                                         free.
 Scan start during a fold                The fold in progress completes under the old scan and

@@ -370,9 +370,14 @@ which leaves four samples for the ADCs' words to arrive apart, and at least
 
 A pass images one record into the accumulation region of its frame. It
 starts when its record is complete and the previous pass has drained, which
-means that every SRAM write of that pass has completed. A pass whose buffer
-is needed again by the record two firings later is cut short. Its remaining
-pixels are left out, and its frame is flagged ``PASS_CUT``. A record of a
+means that every SRAM write of that pass has completed. The first pass of
+a frame also waits while the frame two back, whose region it overwrites,
+waits for the envelope or is being read. A pass whose buffer is needed again
+by the record two firings later is cut short when that record writes its
+first word, unless the last pixel of the pass has already read its samples.
+Its remaining pixels are left out, and its frame is flagged ``PASS_CUT``.
+The lanes drop every pixel of the cut pass that is still in flight, so a
+pixel adds either its whole partial sum or nothing. A record of a
 snapshot frame is copied to the SRAM instead of imaged (section 12.11), and
 the copy is cut in the same way. The frame is
 complete when the pass of its last firing has drained, and only then does the
@@ -491,7 +496,11 @@ Port                 Width      Meaning
 --------------------------------
 
 ``das_lane`` forms the record position, reads the two samples, interpolates
-and sums. It has a fixed latency and never stalls. Its output per lane is a
+and sums. It has a fixed latency and never stalls. While ``pass_cut`` is
+high, from its second cycle on, the lane drops every pixel that it holds or
+takes. Pass control drives ``pass_cut`` with ``issue_hold``, which rises two
+cycles after ``record_open`` for a cut pass and falls with the next
+``pass_start``. Its output per lane is a
 pixel strobe ``das_valid``, ``das_column``, ``das_row``, ``das_last`` and the
 22-bit signed ``das_sum``.
 
@@ -547,9 +556,17 @@ through a ``word_handshake`` to the image transmitter in clk_eth. The
 transmitter compares the number with that of the frame it is sending, in a
 register a cycle ahead, and adds ``SRAM_RESET`` to the header of every image
 and gate packet of that frame loaded from then on. The compare uses all 32
-bits of the frame number, so a mark never matches a later frame and is
-kept until the next mark or reset. Section 12.7 gives the ordering that
+bits of the frame number, and the mark is cleared at the first packet header
+after the frame that it has matched, so it never matches a later frame, even
+one of a later run with the same number. Section 12.7 gives the ordering that
 makes the flag reach every packet that holds a zeroed sum.
+
+Pass control marks a region stale when it takes up the frame two after the
+one in that region, and clears the mark when the envelope takes the next
+frame of the region. The mark crosses to eth through a ``sync_bit`` for each
+region, and every image or gate packet of a frame in a stale region is then
+dropped as soon as it is whole in the FIFO. Readout packets are never
+dropped for want of the link.
 
 The peak-hold unit in ``sram_subsystem`` takes the corrected pixels from the
 envelope (``amp_valid``, ``amp_value``, ``amp_last``), and the envelope holds
@@ -700,7 +717,8 @@ Address  Name                    Kind  Reset       Meaning
 0x0007   ``FRAME``               R     0           frame number being fired
 0x0008   ``LAST_FLAGS``          R     0           flags of the last complete frame
 0x0009   ``FLAGGED_FRAMES``      R     0           count of flagged frames
-0x000A   ``PASS_CUT_COUNT``      R     0           count of passes cut short
+0x000A   ``PASS_CUT_COUNT``      R     0           count of passes cut short or
+                                                   lost to a full record queue
 0x000F   ``REBOOT``              D     0           write 0x5245424F to reload
 0x0100   ``FIRING_PERIOD``       S     6250        ref cycles per firing, at least
                                                    ``RECORD_LEN`` + 8 and at least
@@ -1128,9 +1146,9 @@ marker drains the peak-hold writes in the same way.
 
 An OPEN marker of a first firing waits while the bank still has reads of that
 region to make for a frame read. The frame of the same region two back is
-then read completely before it is overwritten. ``frame_read_start`` for a
-frame must come before the first pass of the frame two later opens, which
-the handoff in pass control provides. A pixel left out of a first-firing pass
+then read completely before it is overwritten. Pass control opens the
+first pass of a frame only once the envelope has finished reading the frame
+two back, so ``frame_read_start`` of that frame always comes first. A pixel left out of a first-firing pass
 that was cut short keeps the sum of an older frame, and its frame is flagged
 ``PASS_CUT``.
 
@@ -1176,9 +1194,11 @@ Host, sram          ``issue_enable`` low and ``frame_valid`` low during the
                     being read continues with zero sums and
                     ``frame_damaged`` set up to ``frame_last``, and the
                     envelope's damage mark flags its later packets
-                    ``SRAM_RESET`` (section 4.6). The frame being
-                    accumulated is flagged ``SRAM_RESET`` by pass control
-                    from ``sram_reset_seen``. ``peak_valid`` is kept.
+                    ``SRAM_RESET`` (section 4.6). The frame that pass
+                    control holds open and still accumulates is flagged
+                    ``SRAM_RESET`` from ``sram_reset_seen``, and a reset
+                    while no frame is open flags no frame. ``peak_valid``
+                    is kept.
 Lost clock, sram    As for the host reset, and ``peak_valid`` falls.
 img                 The img side keeps ROWS and its generation, which only
                     the power-up reset sets back to 160 and 0. Accesses
@@ -1349,14 +1369,16 @@ wait in the snapshot port's queue when its END is taken. Once all three END
 entries have been taken and no plain write waits in a port queue, eight
 cycles later every write of the fold is in the SRAM, and the fold done
 strobe crosses to img. ``peak_start_hold`` keeps the next frame from
-starting until then, so two folds never overlap.
+starting until then and for one cycle more, in which the counts, the held
+grid and the first-fold state take the fold, so two folds never overlap.
 
 ``amp_room`` falls when the entry FIFO has fewer than 96 free places. The
 envelope takes no frame word while it is low, and the 96 places cover every
 pixel already in the envelope's pipeline (at most 64).
 
 A readout is requested by ``peak_send``. It starts when no fold is in
-progress, and ``peak_start_hold`` keeps any further frame from starting
+progress, and not in the cycle in which a finished or abandoned fold updates
+the counts, the held grid and the first-fold state, and ``peak_start_hold`` keeps any further frame from starting
 until the readout has put its last packet into the image stream, so a
 readout never mixes two folds. The readout sends the columns and rows of the
 last completed fold as ⌈COLUMNS/4⌉ packets. The sram side reads the held
@@ -1378,13 +1400,18 @@ Reads return in order, so a queue of owners routes each returning word,
 which reaches its unit one cycle after the bank gives it. Each unit's
 packets leave through an output register and a spare register. Readout
 packets of both reach the image stream one whole packet at a time, a
-peak-hold packet first when both wait.
+peak-hold packet first when both wait. A readout packet starts into the
+stream only while fewer than two readout packets have yet to leave the link.
+``image_tx`` reports each one that leaves the packet buffer, is discarded or
+is aborted, and holds the report while its FIFO is in reset.
 
 A link reset during a fold abandons it. The img side skips the rest of the
 frame and counts the fold, and a fold cut by a reset of img is counted in
 the first cycle of that reset, because ``PEAK_COUNTS`` and the scan state are
 cleared only by ``rst_power_up`` and by ``scan_start``. A link reset during a
-readout ends it after the packet that is being sent. A scan start during a
+readout ends it after the packet that is being sent, and a packet already
+gathered whose header has not started into the stream is dropped. A scan
+start during a
 fold lets that fold complete under the old scan. It neither clears the
 first-fold state nor counts a flagged frame for the new scan.
 
@@ -1485,6 +1512,16 @@ in two register steps. The merge counts virtual banks v = (b − j) mod 3, so
 that pair q always comes from virtual bank q mod 3. The img side gathers the
 block's samples in a buffer of 256 pairs before the packet header goes out,
 and a link reset while a block is gathered drops it and ends the readout.
+A release or a link reset drops a block whose header has not started into
+the stream, and a block released while its pairs are read takes them all
+before it is dropped.
+
+The snapshot state is cleared only at power-up. A reset of img during the
+capture holds the snapshot at once, with the frame number, generation and
+record flags of the snapshot frame's record tags and with ``SNAPSHOT``,
+``IMG_RESET`` and ``SRAM_RESET`` added, and the copies of the rest of that
+frame are not written. A requested snapshot stays requested through a reset
+of img, and a held one stays held.
 
 13 Register Protocol Rules
 ==========================
@@ -2175,9 +2212,12 @@ completion and the buffer's reuse, and it ends within the firing period of
 snapshot frame is not imaged, so only the envelope read and the peak-hold
 fold of the previous frame (12.3 million/s) share the banks with the copy.
 
-Snapshot readout is paced by the readout engine, not by the link, because
+Snapshot readout of full blocks is paced by the readout engine, because
 each block is read whole before it is sent and the next block is launched
-only after the last word of the current one. The steps of one block of 512
+only after the last word of the current one. Shorter blocks, which the
+engine makes faster than the link sends them, are held to the link rate,
+because a readout packet enters the stream only while fewer than two
+readout packets have yet to leave the link. The steps of one block of 512
 samples are given below, as measured in the top-level testbench
 (verification section 6.10) beside the figure that each follows from.
 
@@ -2216,12 +2256,9 @@ about 53 ms.
 
 A readout paced by the link alone, 4,096 × 8.91 µs = 36.5 ms or about 39 ms
 beside the full-grid image stream, would need the read of a block to overlap
-the send of the one before. The engine would then run ahead of the link, and
-readout packets would fill the transmit FIFO ahead of a frame's image
-packets, against the rules of interface section 6 that a frame waits for at
-most one readout packet and that the imaging chain never waits on the link.
-The design has no pacing by the link that would prevent this, so the read and
-the send are kept in series.
+the send of the one before. The link pacing allows two readout packets on
+their way, the one on the wire and one queued, and does not cover a block
+read meanwhile, so the read and the send are kept in series.
 
 18 Interface Timing Budgets
 ===========================

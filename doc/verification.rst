@@ -1802,6 +1802,11 @@ and the frame start check with every start repeated a cycle later.
 The snapshot read path of ``record_buffers`` is checked in the record bench
 of ``tests/unit/das``, which reads the first pairs of every record through
 it, and the copy sequencing of pass control in the pass-control bench there.
+The cut bench (``tb_pass_cut``) opens a record's buffer again at eight
+points of a pass or copy and checks ``PASS_CUT``, ``PASS_CUT_COUNT``,
+``copy_abort`` and the rise of ``issue_hold`` within two cycles of
+``record_open``. The lane bench checks that a lane passes the 11 pixels that
+reach its output within two cycles of ``pass_cut`` and drops the other 29.
 The gate bench of ``tests/unit/gates`` offers a readout packet between frames
 and one while a frame start waits, checks that each goes into the stream
 whole and ahead of that frame, and holds a start with ``start_hold``. Its
@@ -1894,12 +1899,8 @@ the readout slot sets the read rate whether or not they do.
 
 Overlapping the read of the next packet with the send of the current one
 would bring the snapshot engine to about 6.7 µs a block, faster than the
-link. It is not done, because nothing paces the engines by the link: the
-readout packets would then fill the 2,048-word transmit FIFO, a frame's
-image packets would wait behind up to four of them, the envelope would stall
-on a full FIFO, and the blocks held in the FIFO, the packet buffer and the
-engine, up to about seven, could follow a release instead of the two that
-``snap_imaging`` allows. The peak-hold readout could not
+link. It is not done. Only two readout packets may be on their way to the
+link, so the overlap would gain nothing where the link is the limit. The peak-hold readout could not
 reach 0.4 ms even then, because 20,480 reads in the readout slots take
 0.51 ms. Both documents now give the measured figures with their
 arithmetic. The full-grid figure of about 53 ms is derived and was not run.
