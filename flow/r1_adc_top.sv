@@ -115,6 +115,7 @@ module r1_adc_top
     .adc_sync             (adc_sync),
     .interlock_n          (interlock_n),
     .run                  (adc_ready[0]),
+    .frames               (32'd0),
     .snapshot_request     (1'b0),
     .running              (running),
     .frame_number         (),

@@ -21,6 +21,7 @@ module fire_sequencer
 
   // Run control and status in img
   input  logic          run,
+  input  logic [31:0]   frames,
   input  logic          snapshot_request,
   output logic          running,
   output logic [31:0]   frame_number,
@@ -29,7 +30,7 @@ module fire_sequencer
 
   // Settings commit in img
   input  logic          commit_frame_request,
-  input  logic [95:0]   commit_frame_word,
+  input  logic [63:0]   commit_frame_word,
   output logic          commit_frame_answer,
   output logic          commit_frame_late,
 
@@ -47,20 +48,21 @@ module fire_sequencer
     logic [GEN_W-1:0]   generation;
     logic [15:0]        firing_period;
     logic [7:0]         trigger_width;
-    logic [31:0]        frames;
   } settings_t;
 
   localparam settings_t DEFAULTS = '{
     '0,          // first_frame
     '0,          // generation
     16'd6250,    // firing_period
-    8'd4,        // trigger_width
-    '0           // frames
+    8'd4         // trigger_width
   };
 
   // ref side
   logic                 run_ref, run_ref_q, interlock_ok;
   logic                 commit_valid_ref, commit_tag_ref;
+  logic                 frames_valid_ref, frames_tag_ref;
+  logic [31:0]          frames_word_ref, frames_ref;
+  logic                 frames_reached;
   settings_t            commit_ref;
   logic                 sync_valid_ref, sync_tag_ref;
   logic                 snapshot_valid_ref, snapshot_tag_ref;
@@ -69,7 +71,7 @@ module fire_sequencer
   logic [15:0]          countdown;
   logic [FRAME_W-1:0]   next_frame;
   logic [4:0]           next_firing;
-  logic                 fire_now, frame_start, switch_now, started, commit_repeat;
+  logic                 slot_now, fire_now, frame_start, switch_now, started, commit_repeat;
   settings_t            active, pending;
   logic                 pending_valid;
   // The frame field of the settings in force is not needed again
@@ -118,6 +120,19 @@ module fire_sequencer
     .dst_word  ({commit_tag_ref, commit_ref})
   );
 
+  // FRAMES acts directly, so the handshake repeats its value without pause
+  word_handshake #(.WIDTH(33)) u_frames (
+    .src_clk   (clk_img),
+    .src_rst   (rst_img),
+    .src_send  (1'b1),
+    .src_word  ({1'b1, frames}),
+    .src_busy  (),
+    .dst_clk   (clk_ref),
+    .dst_rst   (rst_ref),
+    .dst_valid (frames_valid_ref),
+    .dst_word  ({frames_tag_ref, frames_word_ref})
+  );
+
   word_handshake #(.WIDTH(1)) u_sync_request (
     .src_clk   (clk_img),
     .src_rst   (rst_img),
@@ -145,7 +160,9 @@ module fire_sequencer
   // -------------------------------------------------------------------------
   // Schedule
   // -------------------------------------------------------------------------
-  assign fire_now    = active_run && countdown == '0;
+  // A run stops at a frame boundary, so a frame once started is fired whole
+  assign slot_now    = active_run && countdown == '0;
+  assign fire_now    = slot_now && (next_firing != '0 || run_ref);
   assign frame_start = fire_now && next_firing == '0;
   assign switch_now  = frame_start && pending_valid && pending.first_frame == next_frame;
 
@@ -184,30 +201,33 @@ module fire_sequencer
       snapshot_pending <= 1'b0;
       frame_snapshot   <= 1'b0;
       answer_late      <= 1'b0;
+      frames_ref       <= '0;
+      frames_reached   <= 1'b0;
     end else begin
       sample_index <= sample_index + 1'b1;
       run_ref_q    <= run_ref;
 
-      // Start, stop and interlock
-      if (!run_ref || !interlock_ok) begin
-        active_run  <= 1'b0;
+      if (frames_valid_ref && frames_tag_ref) frames_ref <= frames_word_ref;
+      frames_reached <= frames_ref != '0 && next_frame + 1'b1 >= frames_ref;
+
+      // Start on a rising RUN
+      if (!active_run && run_ref && !run_ref_q) begin
+        active_run  <= 1'b1;
+        countdown   <= '0;
         next_frame  <= '0;
         next_firing <= '0;
-      end else if (!run_ref_q) begin
-        active_run <= 1'b1;
-        countdown  <= '0;
       end
 
-      // Firing
-      if (active_run && run_ref && interlock_ok) begin
+      // Firing, and the stop after the last firing of a frame
+      if (active_run) begin
         countdown <= countdown - 1'b1;
+        if (slot_now && !fire_now) active_run <= 1'b0;
         if (fire_now) begin
           countdown   <= next_period - 1'b1;
           next_firing <= next_firing + 1'b1;
           if (next_firing == 5'd31) begin
             next_frame <= next_frame + 1'b1;
-            if (next_settings.frames != '0 && next_frame + 1'b1 == next_settings.frames)
-              active_run <= 1'b0;
+            if (!run_ref || frames_reached) active_run <= 1'b0;
           end
         end
       end
@@ -244,11 +264,13 @@ module fire_sequencer
   (* syn_useioff = 1 *) logic [31:0] trigger_q;
   (* syn_useioff = 1 *) logic        sync_q;
 
+  // An open interlock holds only this register low. The schedule, the
+  // firing events and so the records and imaging go on.
   always_ff @(posedge clk_ref) begin
     if (rst_ref || !interlock_ok) begin
       trigger_q    <= '0;
       trigger_left <= '0;
-    end else if (fire_now && run_ref) begin
+    end else if (fire_now) begin
       trigger_q    <= (next_settings.trigger_width != '0) ? 32'(1) << next_firing : '0;
       trigger_left <= next_settings.trigger_width - 1'b1;
     end else if (trigger_left != '0) begin
@@ -268,7 +290,7 @@ module fire_sequencer
       event_send <= 1'b0;
       event_ref  <= '0;
     end else begin
-      event_send <= fire_now && run_ref && interlock_ok;
+      event_send <= fire_now;
       if (fire_now) begin
         event_ref.sample_index <= sample_index + 1'b1;
         event_ref.frame        <= next_frame;

@@ -87,6 +87,9 @@ faults=(
   "width|tb_fire_sequencer|seq/fire_sequencer.sv|trigger_left <= next_settings.trigger_width - 1'b1;|trigger_left <= next_settings.trigger_width;"
   "sync_edge|tb_fire_sequencer|seq/fire_sequencer.sv|sample_index + INDEX_W'(2) == sync_target|sample_index + INDEX_W'(1) == sync_target"
   "repeat|tb_fire_sequencer|seq/fire_sequencer.sv|answer_late <= started && !commit_repeat;|answer_late <= started;"
+  "interlock_event|tb_fire_sequencer|seq/fire_sequencer.sv|event_send <= fire_now;|event_send <= fire_now && interlock_ok;"
+  "run_cut|tb_fire_sequencer|seq/fire_sequencer.sv|assign fire_now    = slot_now && (next_firing != '0 \|\| run_ref);|assign fire_now    = slot_now && run_ref;"
+  "frames_ignored|tb_fire_sequencer|seq/fire_sequencer.sv|if (frames_valid_ref && frames_tag_ref) frames_ref <= frames_word_ref;|if (1'b0) frames_ref <= frames_word_ref;"
 )
 
 names=()

@@ -32,13 +32,14 @@ module tb_fire_sequencer;
   logic          adc_sync;
   logic          interlock_n = 1'b1;
   logic          run = 1'b0;
+  logic [31:0]   frames = '0;
   logic          snapshot_request = 1'b0;
   logic          running;
   logic [31:0]   frame_number;
   logic          firing_event_valid;
   firing_event_t firing_event;
   logic          commit_frame_request = 1'b0;
-  logic [95:0]   commit_frame_word = '0;
+  logic [63:0]   commit_frame_word = '0;
   logic          commit_frame_answer, commit_frame_late;
   logic          sync_request = 1'b0;
   logic          sync_answer;
@@ -53,6 +54,7 @@ module tb_fire_sequencer;
     .adc_sync             (adc_sync),
     .interlock_n          (interlock_n),
     .run                  (run),
+    .frames               (frames),
     .snapshot_request     (snapshot_request),
     .running              (running),
     .frame_number         (frame_number),
@@ -122,12 +124,19 @@ module tb_fire_sequencer;
   bit            have_last = 1'b0;
   int            matched = 0;
   int            event_errors = 0;
+  int            event_count = 0;
   bit            cut_allowed = 1'b0;
-
-  always @(posedge clk_img) if (firing_event_valid) events.push_back(firing_event);
+  bit            matching = 1'b1;
 
   always @(posedge clk_img) begin
-    while (events.size() != 0 && triggers.size() != 0) begin
+    if (firing_event_valid) begin
+      events.push_back(firing_event);
+      event_count++;
+    end
+  end
+
+  always @(posedge clk_img) begin
+    while (matching && events.size() != 0 && triggers.size() != 0) begin
       firing_event_t e;
       trigger_t      t;
       e = events.pop_front();
@@ -156,9 +165,9 @@ module tb_fire_sequencer;
   // Host actions in img
   // -------------------------------------------------------------------------
   task automatic commit(input int frame, input int generation, input int period, input int width,
-                        input int frames, output bit late);
+                        output bit late);
     @(posedge clk_img);
-    commit_frame_word    <= {32'(frame), 8'(generation), 16'(period), 8'(width), 32'(frames)};
+    commit_frame_word    <= {32'(frame), 8'(generation), 16'(period), 8'(width)};
     commit_frame_request <= 1'b1;
     @(posedge clk_img);
     commit_frame_request <= 1'b0;
@@ -173,6 +182,11 @@ module tb_fire_sequencer;
   task automatic wait_frame(input int frame);
     while (!(firing_event_valid && firing_event.frame == 32'(frame) && firing_event.firing == '0))
       @(posedge clk_img);
+  endtask
+
+  task automatic wait_stopped();
+    while (running) @(posedge clk_img);
+    repeat (20) @(posedge clk_img);
   endtask
 
   // -------------------------------------------------------------------------
@@ -192,7 +206,7 @@ module tb_fire_sequencer;
     repeat (20) @(posedge clk_img);
 
     // Settings for frame 0 while stopped, then run
-    commit(0, 1, 40, 3, 0, late);
+    commit(0, 1, 40, 3, late);
     check(!late, "commit before the run is accepted");
     run = 1'b1;
     wait_frame(2);
@@ -201,15 +215,15 @@ module tb_fire_sequencer;
 
     // A commit two frames ahead switches at the first trigger of that frame
     frame_now = int'(frame_number);
-    commit(frame_now + 2, 2, 48, 5, 0, late);
+    commit(frame_now + 2, 2, 48, 5, late);
     check(!late, $sformatf("commit for frame %0d accepted in frame %0d", frame_now + 2, frame_now));
-    commit(frame_now, 3, 44, 2, 0, late);
+    commit(frame_now, 3, 44, 2, late);
     check(late, "commit for the frame being fired is refused as late");
-    commit(frame_now + 2, 2, 48, 5, 0, late);
+    commit(frame_now + 2, 2, 48, 5, late);
     check(!late, "a repeated request for the pending generation is accepted again");
     wait_frame(frame_now + 2);
     check(firing_event.generation == 8'd2, "new generation stamped from the first trigger of its frame");
-    commit(frame_now + 2, 2, 48, 5, 0, late);
+    commit(frame_now + 2, 2, 48, 5, late);
     check(!late, "a repeated request for the generation in force is accepted again");
     wait_frame(frame_now + 3);
     check(event_errors == 0, "period and width follow the committed generation");
@@ -241,27 +255,52 @@ module tb_fire_sequencer;
     check(!commit_frame_answer && event_errors == 0 && matched > 0,
           $sformatf("img reset alone: firing goes on, %0d triggers matched since", matched));
 
-    // Interlock stops the pulser at once and ends the run
+    // An open interlock holds the triggers low while the schedule goes on
     while (pulse_trig == '0) @(posedge ref_clk);
     cut_allowed = 1'b1;
     interlock_n = 1'b0;
-    repeat (4) @(posedge ref_clk);
-    check(pulse_trig == '0, "interlock clears the trigger within four ref cycles");
-    repeat (200) @(posedge ref_clk);
-    check(pulse_trig == '0 && !running, "no firing while the interlock is open");
+    repeat (3) @(posedge ref_clk);
+    #1000;
+    check(pulse_trig == '0, "interlock releases the trigger within three ref cycles");
+    matching    = 1'b0;
+    event_count = 0;
+    trigger_errors = 0;
+    begin
+      int held_triggers;
+      held_triggers = triggers.size();
+      repeat (200) @(posedge ref_clk);
+      check(triggers.size() == held_triggers && pulse_trig == '0 && running && event_count >= 3,
+            $sformatf("interlock open: no trigger, %0d firing events, still running", event_count));
+    end
     interlock_n = 1'b1;
-    repeat (200) @(posedge ref_clk);
-    check(pulse_trig == '0, "closing the interlock does not restart firing");
-    run = 1'b0;
-    repeat (20) @(posedge clk_img);
+    @(posedge firing_event_valid);
+    repeat (20) @(posedge ref_clk);
     events.delete();
     triggers.delete();
     have_last   = 1'b0;
     cut_allowed = 1'b0;
+    matched     = 0;
+    matching    = 1'b1;
+    repeat (3 * 48 + 20) @(posedge ref_clk);
+    check(matched >= 3 && event_errors == 0 && trigger_errors == 0,
+          $sformatf("interlock closed: %0d triggers back at their firing slots", matched));
 
-    // FRAMES stops the run after that many frames
-    commit(0, 4, 40, 3, 2, late);
+    // Clearing RUN mid-frame lets the frame finish its 32 firings
+    while (!(firing_event_valid && firing_event.firing == 5'd3)) @(posedge clk_img);
+    frame_now = int'(firing_event.frame);
+    run = 1'b0;
+    wait_stopped();
+    check(last_event.frame == 32'(frame_now) && last_event.firing == 5'd31 && event_errors == 0,
+          $sformatf("RUN cleared in firing 3 of frame %0d: firings end with %0d of frame %0d",
+                    frame_now, last_event.firing, last_event.frame));
+    matched = 0;
+    repeat (200) @(posedge ref_clk);
+    check(matched == 0 && !running, "no firing after the frame");
+
+    // FRAMES stops the run after that many frames, and acts without a commit
+    commit(0, 4, 40, 3, late);
     check(!late, "commit while stopped is accepted");
+    frames  = 2;
     matched = 0;
     run = 1'b1;
     wait_frame(0);
@@ -269,6 +308,31 @@ module tb_fire_sequencer;
     repeat (2 * 32 * 40 + 400) @(posedge ref_clk);
     check(!running && matched == 64 && event_errors == 0,
           $sformatf("FRAMES of 2 gives %0d triggers and stops", matched));
+    repeat (400) @(posedge ref_clk);
+    check(!running && matched == 64, "RUN left set does not start another run");
+
+    // FRAMES written during a run counts from the start of that run
+    run = 1'b0;
+    repeat (20) @(posedge ref_clk);
+    frames  = 0;
+    matched = 0;
+    run = 1'b1;
+    wait_frame(1);
+    frames = 3;
+    wait_stopped();
+    check(matched == 96 && last_event.frame == 32'd2 && event_errors == 0,
+          $sformatf("FRAMES of 3 written in frame 1 stops after %0d triggers", matched));
+
+    // A FRAMES value already passed ends the run with the frame being fired
+    run = 1'b0;
+    repeat (20) @(posedge ref_clk);
+    frames  = 0;
+    run = 1'b1;
+    wait_frame(3);
+    frames = 1;
+    wait_stopped();
+    check(last_event.frame == 32'd3 && last_event.firing == 5'd31,
+          $sformatf("FRAMES of 1 written in frame 3 stops after frame %0d", last_event.frame));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
