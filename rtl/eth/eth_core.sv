@@ -48,6 +48,8 @@ module eth_core
   input  logic [7:0]  frame_rows,
   input  logic        damage_mark,
   input  logic [31:0] damage_frame,
+  output logic        frame_sent,
+  output logic        frame_flush,
 
   // configuration flash registers and start-up addresses
   output logic        flash_start,
@@ -418,6 +420,8 @@ module eth_core
     .frame_rows     (frame_rows),
     .damage_mark    (damage_mark),
     .damage_frame   (damage_frame),
+    .frame_sent     (frame_sent),
+    .frame_flush    (frame_flush),
     .clk_eth        (clk_eth),
     .rst_eth        (rst_eth),
     .dest_ip        (dest_ip),

@@ -48,6 +48,8 @@ module eth_port #(
   input  logic [7:0]  frame_rows,
   input  logic        damage_mark,
   input  logic [31:0] damage_frame,
+  output logic        frame_sent,
+  output logic        frame_flush,
 
   // configuration flash registers and start-up addresses
   output logic        flash_start,
@@ -202,6 +204,8 @@ module eth_port #(
     .frame_rows         (frame_rows),
     .damage_mark        (damage_mark),
     .damage_frame       (damage_frame),
+    .frame_sent         (frame_sent),
+    .frame_flush        (frame_flush),
     .flash_start        (flash_start),
     .flash_write        (flash_write),
     .flash_offset       (flash_offset),

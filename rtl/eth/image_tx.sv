@@ -21,6 +21,8 @@ module image_tx
   input  logic [7:0]   frame_rows,
   input  logic         damage_mark,
   input  logic [31:0]  damage_frame,
+  output logic         frame_sent,
+  output logic         frame_flush,
 
   // eth side
   input  logic         clk_eth,
@@ -63,6 +65,8 @@ module image_tx
   logic fifo_wr_rst_q;
 
   always_ff @(posedge clk_img) fifo_wr_rst_q <= fifo_wr_rst;
+
+  assign frame_flush = fifo_wr_rst_q;
 
   sync_bit #(.RESET_VALUE(1'b1)) u_wr_reset_sync (
     .clk(clk_eth), .rst(rst_eth), .d(fifo_wr_rst_q), .q(fifo_wr_rst_at_eth));
@@ -638,5 +642,32 @@ module image_tx
       endcase
     end
   end
+
+  // -------------------------------------------------------------------------
+  // Frame end
+  // -------------------------------------------------------------------------
+  // The reader returns to R_HEADER from an image frame however the frame
+  // ends, whether sent, dropped, discarded or cut short.
+  logic frame_busy;
+  logic frame_end;
+
+  always_ff @(posedge clk_eth) begin
+    if (fifo_rd_rst) begin
+      frame_busy <= 1'b0;
+      frame_end  <= 1'b0;
+    end else begin
+      frame_busy <= reader_state != R_HEADER && !raw_packet;
+      frame_end  <= frame_busy && reader_state == R_HEADER;
+    end
+  end
+
+  pulse_sync u_frame_end_sync (
+    .src_clk   (clk_eth),
+    .src_rst   (fifo_rd_rst),
+    .src_pulse (frame_end),
+    .dst_clk   (clk_img),
+    .dst_rst   (fifo_wr_rst),
+    .dst_pulse (frame_sent)
+  );
 
 endmodule

@@ -358,8 +358,8 @@ module reg_bank
   // The entry status is formed in two steps: the address class and each
   // refusal condition are registered side by side with the decode, and
   // combined into entry_status from those flops
-  logic        class_plain, class_peak, class_snap, class_writable;
-  logic        peak_busy, snap_busy;
+  logic        class_plain, class_peak, class_snap, class_control, class_writable;
+  logic        peak_busy, snap_busy, control_busy;
 
   assign tap_adc   = 2'((address_class[4:0] + 5'd16) >> 3);
   assign is_tap    = address_class >= REG_ADC_TAPS && address_class < REG_ADC_TAPS + 16'(NUM_CHANNELS);
@@ -407,6 +407,10 @@ module reg_bank
     class_peak = at(page_p, low_p, REG_PEAK_CONTROL);
     class_snap = at(page_p, low_p, REG_SNAP_CONTROL);
 
+    // RUN is refused while the last run still fires or sends
+    class_control = at(page_p, low_p, REG_CONTROL);
+    control_busy  = write_q && write_data_q[0] && !control_run && running_q;
+
     peak_busy = write_q && write_data_q[1] && peak_sending_q;
     snap_busy = write_q && ((write_data_q[0] && snap_status_q[1:0] != 2'd0) ||
                             ((write_data_q[1] || write_data_q[2] || write_data_q[3]) &&
@@ -420,7 +424,7 @@ module reg_bank
   always_ff @(posedge clk) is_tap_p <= is_tap;
 
   logic        class_plain_d, class_peak_d, class_snap_d, class_tap_d, class_writable_d;
-  logic        peak_busy_d, snap_busy_d, sram_reset_d, tap_reset_d;
+  logic        peak_busy_d, snap_busy_d, control_busy_d, sram_reset_d, tap_reset_d;
   logic        write_d;
   logic [1:0]  entry_status;
 
@@ -432,6 +436,7 @@ module reg_bank
     class_writable_d <= class_writable;
     peak_busy_d      <= peak_busy;
     snap_busy_d      <= snap_busy;
+    control_busy_d   <= class_control && control_busy;
     sram_reset_d     <= sram_in_reset_q;
     tap_reset_d      <= adc_in_reset_q[tap_adc];
   end
@@ -447,6 +452,8 @@ module reg_bank
       if (tap_reset_d) entry_status = RB_IN_RESET;
     end else if (!class_plain_d) begin
       entry_status = RB_UNMAPPED;
+    end else if (control_busy_d) begin
+      entry_status = RB_BUSY;
     end
 
     // Read-only registers refuse writes

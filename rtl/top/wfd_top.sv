@@ -190,7 +190,7 @@ module wfd_top
   logic [NUM_ADCS-1:0][95:0]    word_samples;
   logic [31:0]                  adc_slips, adc_losses;
   logic [NUM_CHANNELS-1:0][6:0] adc_taps;
-  logic                         running;
+  logic                         running, sequencer_running;
   logic [FRAME_W-1:0]           frame_number;
   logic                         sram_in_reset;
   frame_flags_t                 last_flags;
@@ -282,7 +282,7 @@ module wfd_top
     .run                  (control_run),
     .frames               (frames_to_run),
     .snapshot_request     (snapshot_request),
-    .running              (running),
+    .running              (sequencer_running),
     .frame_number         (frame_number),
     .firing_event_valid   (firing_event_valid),
     .firing_event         (firing_event),
@@ -332,7 +332,7 @@ module wfd_top
     .slip_count        (adc_slips),
     .loss_count        (adc_losses),
     .lane_taps         (adc_taps),
-    .running           (running),
+    .running           (sequencer_running),
     .firing_valid      (firing_event_valid),
     .firing_last       (firing_event.firing == 5'd31),
     .sync_request      (sync_request),
@@ -607,6 +607,7 @@ module wfd_top
   logic [17:0]         image_data;
   logic                damage_mark;
   logic [FRAME_W-1:0]  damage_frame;
+  logic                frame_sent, frame_flush;
 
   envelope u_envelope (
     .clk_img           (clk_img),
@@ -779,6 +780,8 @@ module wfd_top
     .frame_rows         (frame_rows),
     .damage_mark        (damage_mark),
     .damage_frame       (damage_frame),
+    .frame_sent         (frame_sent),
+    .frame_flush        (frame_flush),
     .flash_start        (flash_start),
     .flash_write        (flash_write),
     .flash_offset       (flash_offset),
@@ -792,6 +795,46 @@ module wfd_top
     .host_reset_request (host_reset_request),
     .reboot_request     (reboot_request)
   );
+
+  // =========================================================================
+  // Run status
+  // =========================================================================
+  // STATUS bit 0 holds from the first trigger until the last frame fired has
+  // closed, been taken by the envelope and left the image transmitter. The
+  // frames taken by the envelope are counted out as the transmitter ends
+  // them, and a flush of the transmitter ends every frame in it.
+  logic       frame_closed_q, closing_last, last_open;
+  logic       frame_taken_q, frame_sent_q, frame_flush_q;
+  logic [3:0] frames_owed;
+
+  always_ff @(posedge clk_img) begin
+    frame_closed_q <= frame_closed;
+    closing_last   <= frame_closed_number == frame_number;
+    frame_taken_q  <= env_start_valid && env_start_ready;
+    frame_sent_q   <= frame_sent;
+    frame_flush_q  <= frame_flush;
+  end
+
+  always_ff @(posedge clk_img) begin
+    if (rst_img) begin
+      last_open   <= 1'b0;
+      frames_owed <= '0;
+      running     <= 1'b0;
+    end else begin
+      if (firing_event_valid)                  last_open <= 1'b1;
+      else if (frame_closed_q && closing_last) last_open <= 1'b0;
+
+      if (frame_flush_q)
+        frames_owed <= '0;
+      else if (frame_taken_q && !frame_sent_q)
+        frames_owed <= frames_owed + 1'b1;
+      else if (frame_sent_q && !frame_taken_q && frames_owed != '0)
+        frames_owed <= frames_owed - 1'b1;
+
+      running <= sequencer_running || last_open || env_start_valid || frame_taken_q ||
+                 frames_owed != '0;
+    end
+  end
 
   // The divided ADC clocks exported at the capture boundary and status
   // outputs that no register reads
