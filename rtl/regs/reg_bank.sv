@@ -33,6 +33,7 @@ module reg_bank
 
   // status and counters from the units
   input  logic                                running,
+  input  logic                                sequencer_running,
   input  logic [NUM_ADCS-1:0]                 adc_ready,
   input  logic [NUM_ADCS-1:0]                 adc_lost,
   input  logic [NUM_ADCS-1:0]                 adc_training,
@@ -92,6 +93,7 @@ module reg_bank
 
   // Status words read back, registered for the same reason
   logic                              running_q;
+  logic                              sequencer_running_q;
   logic [NUM_ADCS-1:0]               adc_ready_q;
   logic [NUM_ADCS-1:0]               adc_lost_q;
   logic [NUM_ADCS-1:0]               adc_training_q;
@@ -108,6 +110,7 @@ module reg_bank
 
   always_ff @(posedge clk) begin
     running_q           <= running;
+    sequencer_running_q <= sequencer_running;
     adc_ready_q         <= adc_ready;
     adc_lost_q          <= adc_lost;
     adc_training_q      <= adc_training;
@@ -407,9 +410,11 @@ module reg_bank
     class_peak = at(page_p, low_p, REG_PEAK_CONTROL);
     class_snap = at(page_p, low_p, REG_SNAP_CONTROL);
 
-    // RUN is refused while the last run still fires or sends
+    // RUN is refused once RUN is clear or the run has fired its last frame,
+    // until that frame has been sent
     class_control = at(page_p, low_p, REG_CONTROL);
-    control_busy  = write_q && write_data_q[0] && !control_run && running_q;
+    control_busy  = write_q && write_data_q[0] && running_q &&
+                    (!control_run || !sequencer_running_q);
 
     peak_busy = write_q && write_data_q[1] && peak_sending_q;
     snap_busy = write_q && ((write_data_q[0] && snap_status_q[1:0] != 2'd0) ||

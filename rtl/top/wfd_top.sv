@@ -212,6 +212,7 @@ module wfd_top
     .sram_in_reset     (sram_in_reset),
     .adc_in_reset      (adc_in_reset),
     .running           (running),
+    .sequencer_running (sequencer_running),
     .adc_ready         (adc_ready),
     .adc_lost          (adc_lost),
     .adc_training      (adc_training),

@@ -62,6 +62,7 @@ module tb_commit;
     .sram_in_reset     (1'b0),
     .adc_in_reset      ('0),
     .running           (1'b0),
+    .sequencer_running (1'b0),
     .adc_ready         ('1),
     .adc_lost          ('0),
     .adc_training      ('0),

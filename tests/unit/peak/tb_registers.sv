@@ -58,6 +58,7 @@ module tb_registers;
     .sram_in_reset     (sram_in_reset),
     .adc_in_reset      ('0),
     .running           (1'b0),
+    .sequencer_running (1'b0),
     .adc_ready         ('1),
     .adc_lost          ('0),
     .adc_training      ('0),
