@@ -62,7 +62,7 @@ module tb_adc_capture;
   logic                   commit_frame_answer, commit_frame_late;
   logic                   run = 1'b0;
   logic                   commit_frame_request = 1'b0;
-  logic [95:0]            commit_frame_word = '0;
+  logic [63:0]            commit_frame_word = '0;
 
   adc_capture #(
     .PRESENT_CYCLES      (PRESENT_CYCLES),
@@ -111,6 +111,7 @@ module tb_adc_capture;
     .adc_sync             (adc_sync),
     .interlock_n          (1'b1),
     .run                  (run),
+    .frames               (32'd0),
     .snapshot_request     (1'b0),
     .running              (running),
     .frame_number         (frame_number),
@@ -429,7 +430,7 @@ module tb_adc_capture;
 
   task automatic commit(input int period, output bit late);
     @(posedge clk_img);
-    commit_frame_word    <= {32'd0, 8'd1, 16'(period), 8'd4, 32'd0};
+    commit_frame_word    <= {32'd0, 8'd1, 16'(period), 8'd4};
     commit_frame_request <= 1'b1;
     @(posedge clk_img);
     commit_frame_request <= 1'b0;
