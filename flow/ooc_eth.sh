@@ -14,7 +14,7 @@ mkdir -p "$out"
 
 cells_bb=$(yosys-config --datdir)/ecp5/cells_bb.v
 sources="$root/rtl/common/wfd_pkg.sv $root/rtl/eth/eth_pkg.sv
-         $root/rtl/common/sync_bit.sv $root/rtl/common/word_handshake.sv $root/rtl/common/reset_sync.sv $root/rtl/common/async_fifo.sv
+         $root/rtl/common/sync_bit.sv $root/rtl/common/word_handshake.sv $root/rtl/common/pulse_sync.sv $root/rtl/common/reset_sync.sv $root/rtl/common/async_fifo.sv
          $(ls "$root"/rtl/eth/*.sv | grep -v eth_pkg.sv)"
 
 # ---------------------------------------------------------------------------

@@ -11,7 +11,7 @@ out=${ETH_OUT:-$root/build/eth/unit}
 mkdir -p "$out"
 
 rtl_files="$rtl/common/wfd_pkg.sv $rtl/eth/eth_pkg.sv
-  $rtl/common/sync_bit.sv $rtl/common/word_handshake.sv $rtl/common/reset_sync.sv $rtl/common/async_fifo.sv
+  $rtl/common/sync_bit.sv $rtl/common/word_handshake.sv $rtl/common/pulse_sync.sv $rtl/common/reset_sync.sv $rtl/common/async_fifo.sv
   $(ls "$rtl"/eth/*.sv | grep -v eth_pkg.sv)
   $rtl/regs/reg_bank.sv"
 models="$root/tb/ecp5/IDDRX1F.sv $root/tb/ecp5/ODDRX1F.sv"

@@ -11,7 +11,7 @@ out=${FLASH_OUT:-$root/build/flash/unit}
 mkdir -p "$out"
 
 rtl_files="$rtl/common/wfd_pkg.sv $rtl/eth/eth_pkg.sv
-  $rtl/common/sync_bit.sv $rtl/common/word_handshake.sv $rtl/common/reset_sync.sv $rtl/common/async_fifo.sv
+  $rtl/common/sync_bit.sv $rtl/common/word_handshake.sv $rtl/common/pulse_sync.sv $rtl/common/reset_sync.sv $rtl/common/async_fifo.sv
   $(ls "$rtl"/eth/*.sv | grep -v eth_pkg.sv)
   $rtl/flash/flash_spi.sv $rtl/flash/flash_port.sv"
 models="$root/tb/ecp5/USRMCLK.sv $root/tb/ecp5/PDPW16KD.sv $root/tb/ecp5/IDDRX1F.sv $root/tb/ecp5/ODDRX1F.sv"
