@@ -50,6 +50,8 @@ module eth_core
   input  logic        damage_mark,
   input  logic [31:0] damage_frame,
   input  logic [1:0]  region_stale,
+  output logic        frame_sent,
+  output logic        frame_flush,
 
   // configuration flash registers and start-up addresses
   output logic        flash_start,
@@ -424,6 +426,8 @@ module eth_core
     .damage_mark    (damage_mark),
     .damage_frame   (damage_frame),
     .region_stale   (region_stale),
+    .frame_sent     (frame_sent),
+    .frame_flush    (frame_flush),
     .clk_eth        (clk_eth),
     .rst_eth        (rst_eth),
     .dest_ip        (dest_ip),

@@ -50,6 +50,8 @@ module eth_port #(
   input  logic        damage_mark,
   input  logic [31:0] damage_frame,
   input  logic [1:0]  region_stale,
+  output logic        frame_sent,
+  output logic        frame_flush,
 
   // configuration flash registers and start-up addresses
   output logic        flash_start,
@@ -214,6 +216,8 @@ module eth_port #(
     .damage_mark        (damage_mark),
     .damage_frame       (damage_frame),
     .region_stale       (region_stale),
+    .frame_sent         (frame_sent),
+    .frame_flush        (frame_flush),
     .flash_start        (flash_start),
     .flash_write        (flash_write),
     .flash_offset       (flash_offset),

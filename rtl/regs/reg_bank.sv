@@ -33,6 +33,7 @@ module reg_bank
 
   // status and counters from the units
   input  logic                                running,
+  input  logic                                sequencer_running,
   input  logic [NUM_ADCS-1:0]                 adc_ready,
   input  logic [NUM_ADCS-1:0]                 adc_lost,
   input  logic [NUM_ADCS-1:0]                 adc_training,
@@ -92,6 +93,7 @@ module reg_bank
 
   // Status words read back, registered for the same reason
   logic                              running_q;
+  logic                              sequencer_running_q;
   logic [NUM_ADCS-1:0]               adc_ready_q;
   logic [NUM_ADCS-1:0]               adc_lost_q;
   logic [NUM_ADCS-1:0]               adc_training_q;
@@ -108,6 +110,7 @@ module reg_bank
 
   always_ff @(posedge clk) begin
     running_q           <= running;
+    sequencer_running_q <= sequencer_running;
     adc_ready_q         <= adc_ready;
     adc_lost_q          <= adc_lost;
     adc_training_q      <= adc_training;
@@ -391,8 +394,8 @@ module reg_bank
   // The entry status is formed in two steps: the address class and each
   // refusal condition are registered side by side with the decode, and
   // combined into entry_status from those flops
-  logic        class_plain, class_peak, class_snap, class_writable;
-  logic        peak_busy, snap_busy, spi_busy;
+  logic        class_plain, class_peak, class_snap, class_control, class_writable;
+  logic        peak_busy, snap_busy, spi_busy, control_busy;
 
   assign tap_adc   = 2'((address_class[4:0] + 5'd16) >> 3);
   assign is_tap    = address_class >= REG_ADC_TAPS && address_class < REG_ADC_TAPS + 16'(NUM_CHANNELS);
@@ -440,6 +443,12 @@ module reg_bank
     class_peak = at(page_p, low_p, REG_PEAK_CONTROL);
     class_snap = at(page_p, low_p, REG_SNAP_CONTROL);
 
+    // RUN is refused once RUN is clear or the run has fired its last frame,
+    // until that frame has been sent
+    class_control = at(page_p, low_p, REG_CONTROL);
+    control_busy  = write_q && write_data_q[0] && running_q &&
+                    (!control_run || !sequencer_running_q);
+
     peak_busy = write_q && write_data_q[1] && peak_sending_q;
     spi_busy  = write_q && (adc_spi_read_data_q[0] || adc_training_q != '0) &&
                 at(page_p, low_p, REG_ADC_SPI);
@@ -455,7 +464,7 @@ module reg_bank
   always_ff @(posedge clk) is_tap_p <= is_tap;
 
   logic        class_plain_d, class_peak_d, class_snap_d, class_tap_d, class_writable_d;
-  logic        peak_busy_d, snap_busy_d, spi_busy_d, sram_reset_d, tap_reset_d;
+  logic        peak_busy_d, snap_busy_d, spi_busy_d, control_busy_d, sram_reset_d, tap_reset_d;
   logic        write_d;
   logic [1:0]  entry_status;
 
@@ -468,6 +477,7 @@ module reg_bank
     peak_busy_d      <= peak_busy;
     snap_busy_d      <= snap_busy;
     spi_busy_d       <= spi_busy;
+    control_busy_d   <= class_control && control_busy;
     sram_reset_d     <= sram_in_reset_q;
     tap_reset_d      <= adc_in_reset_q[tap_adc];
   end
@@ -485,6 +495,8 @@ module reg_bank
       entry_status = RB_BUSY;
     end else if (!class_plain_d) begin
       entry_status = RB_UNMAPPED;
+    end else if (control_busy_d) begin
+      entry_status = RB_BUSY;
     end
 
     // Read-only registers refuse writes

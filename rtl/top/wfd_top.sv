@@ -190,7 +190,7 @@ module wfd_top
   logic [NUM_ADCS-1:0][95:0]    word_samples;
   logic [31:0]                  adc_slips, adc_losses;
   logic [NUM_CHANNELS-1:0][6:0] adc_taps;
-  logic                         running;
+  logic                         running, sequencer_running;
   logic [FRAME_W-1:0]           frame_number;
   logic                         sram_in_reset, sram_domain_reset;
   frame_flags_t                 last_flags;
@@ -212,6 +212,7 @@ module wfd_top
     .sram_in_reset     (sram_in_reset),
     .adc_in_reset      (adc_in_reset),
     .running           (running),
+    .sequencer_running (sequencer_running),
     .adc_ready         (adc_ready),
     .adc_lost          (adc_lost),
     .adc_training      (adc_training),
@@ -280,14 +281,15 @@ module wfd_top
     .adc_sync             (adc_sync),
     .interlock_n          (interlock_n),
     .run                  (control_run),
+    .frames               (frames_to_run),
     .snapshot_request     (snapshot_request),
-    .running              (running),
+    .running              (sequencer_running),
     .frame_number         (frame_number),
     .firing_event_valid   (firing_event_valid),
     .firing_event         (firing_event),
     .commit_frame_request (target_request),
     .commit_frame_word    ({target_frame, target_generation, pending_firing_period,
-                            pending_trigger_width, frames_to_run}),
+                            pending_trigger_width}),
     .commit_frame_answer  (target_answer),
     .commit_frame_late    (target_late),
     .sync_request         (sync_request),
@@ -336,7 +338,7 @@ module wfd_top
     .slip_count        (adc_slips),
     .loss_count        (adc_losses),
     .lane_taps         (adc_taps),
-    .running           (running),
+    .running           (sequencer_running),
     .firing_valid      (firing_event_valid),
     .firing_last       (firing_event.firing == 5'd31),
     .sync_request      (sync_request),
@@ -620,6 +622,7 @@ module wfd_top
   logic [17:0]         image_data;
   logic                damage_mark;
   logic [FRAME_W-1:0]  damage_frame;
+  logic                frame_sent, frame_flush;
 
   envelope u_envelope (
     .clk_img           (clk_img),
@@ -812,6 +815,8 @@ module wfd_top
     .damage_mark        (damage_mark),
     .damage_frame       (damage_frame),
     .region_stale       (region_stale),
+    .frame_sent         (frame_sent),
+    .frame_flush        (frame_flush),
     .flash_start        (flash_start),
     .flash_write        (flash_write),
     .flash_offset       (flash_offset),
@@ -827,6 +832,46 @@ module wfd_top
     .reboot_request     (reboot_request),
     .rxc_present        (rxc_present)
   );
+
+  // =========================================================================
+  // Run status
+  // =========================================================================
+  // STATUS bit 0 holds from the first trigger until the last frame fired has
+  // closed, been taken by the envelope and left the image transmitter. The
+  // frames taken by the envelope are counted out as the transmitter ends
+  // them, and a flush of the transmitter ends every frame in it.
+  logic       frame_closed_q, closing_last, last_open;
+  logic       frame_taken_q, frame_sent_q, frame_flush_q;
+  logic [3:0] frames_owed;
+
+  always_ff @(posedge clk_img) begin
+    frame_closed_q <= frame_closed;
+    closing_last   <= frame_closed_number == frame_number;
+    frame_taken_q  <= env_start_valid && env_start_ready;
+    frame_sent_q   <= frame_sent;
+    frame_flush_q  <= frame_flush;
+  end
+
+  always_ff @(posedge clk_img) begin
+    if (rst_img) begin
+      last_open   <= 1'b0;
+      frames_owed <= '0;
+      running     <= 1'b0;
+    end else begin
+      if (firing_event_valid)                  last_open <= 1'b1;
+      else if (frame_closed_q && closing_last) last_open <= 1'b0;
+
+      if (frame_flush_q)
+        frames_owed <= '0;
+      else if (frame_taken_q && !frame_sent_q)
+        frames_owed <= frames_owed + 1'b1;
+      else if (frame_sent_q && !frame_taken_q && frames_owed != '0)
+        frames_owed <= frames_owed - 1'b1;
+
+      running <= sequencer_running || last_open || env_start_valid || frame_taken_q ||
+                 frames_owed != '0;
+    end
+  end
 
   // The divided ADC clocks exported at the capture boundary and status
   // outputs that no register reads
