@@ -301,7 +301,7 @@ Every crossing goes through a synchronizer of ``rtl/common`` or of the SRAM
 unit, whose rules are given in specification section 15. ``make cdc`` runs
 ``scripts/cdc_report.py``, which elaborates the RTL, finds every path from
 a flip-flop, RAM or pin of one domain to a register of another, and
-classifies it by the kinds below. On commit 8f60393 it gives 318 crossing
+classifies it by the kinds below. On the present RTL it gives 331 crossing
 groups, none unsynchronized and none waived. The counts below are the
 groups of each kind in its report, where a group joins the bits of one
 source register and one destination register.
@@ -309,7 +309,7 @@ source register and one destination register.
 ==================  ======  ======================================================
 Kind                Groups  Synchronizer
 ==================  ======  ======================================================
-``sync_bit``        92      first flop of a two-flop ``sync_bit`` that drives only
+``sync_bit``        104     first flop of a two-flop ``sync_bit`` that drives only
                             its second flop, for levels, Gray codes, the toggles
                             inside ``pulse_sync``, ``word_handshake`` and
                             ``sram_cdc_pulse``, and the pointers of the SRAM
@@ -321,7 +321,7 @@ Kind                Groups  Synchronizer
                             ``ram_fifo``, ``sram_row_fifo``, ``sram_sum_fifo`` and
                             the snapshot copy FIFO's block RAMs, each recognized
                             by its pointer synchronizers
-``handshake_data``  22      word held by ``word_handshake`` from send until
+``handshake_data``  23      word held by ``word_handshake`` from send until
                             acknowledge, and the register bus words held by
                             ``reg_master`` (listed handshakes of
                             ``constraints/cdc_domains.txt``)
@@ -329,7 +329,7 @@ Kind                Groups  Synchronizer
 ``io_register``     149     pin taken by an I/O input register of its domain, the
                             IDDRX2F of the ADC lanes and the IDDRX1F of the SRAM
                             data and RGMII receive pins
-Total               318
+Total               331
 ==================  ======  ======================================================
 
 ``constraints/cdc_domains.txt`` names each domain, its period and the net

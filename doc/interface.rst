@@ -213,7 +213,10 @@ Address        Name                    Domain  Fields
 0x0001         ``VERSION``             img     31:0 release number set at build
 0x0002         ``STATUS``              img     0 running, from the first trigger after RUN is
                                                set until the last frame of the run has been
-                                               sent. 7:4 ADC n trained and imaging. 11:8 ADC
+                                               sent. A frame counts as sent once its last
+                                               gate packet has been handed to the packet
+                                               buffer, dropped or discarded, and a frame lost
+                                               in a reset of img or eth counts as sent. 7:4 ADC n trained and imaging. 11:8 ADC
                                                n lost. 12 a generation accepted but not yet
                                                in use by every stage. 13 the active
                                                geometry converted without error
@@ -657,8 +660,11 @@ Request while another executes          Dropped without a response (section 13.4
 RUN cleared mid-frame                   The frame completes its 32 firings and is imaged and
                                         sent. Firing then stops, and ``STATUS`` bit 0 clears
                                         when that frame has been sent.
-RUN set while the last run is sending   Refused with status 2, because frame 0 would accumulate
-                                        into the region still being read.
+RUN set while the last run is sending   A ``CONTROL`` write with RUN set is refused with status 2
+                                        while ``STATUS`` bit 0 is set and either RUN is clear or
+                                        the run has fired its last frame, because frame 0 would
+                                        accumulate into the region still being read. A write
+                                        during a run that is still firing is accepted.
 FRAMES reached                          Firing stops after the last frame. RUN stays set, and
                                         ``STATUS`` bit 0 clears when the last frame has been
                                         sent. The host clears and sets RUN to run again.

@@ -330,15 +330,20 @@ Port                    Width       Meaning
 ----------------------------
 
 The sequencer counts ref cycles from the release of its reset. This count is
-the sample index, because the ADCs sample on the same 40 MHz reference. While
-``CONTROL.RUN`` is set, a firing is triggered every ``FIRING_PERIOD`` ref
-cycles (6,250 by default, 6.4 kHz). Firing k of a frame fires element k, and
+the sample index, because the ADCs sample on the same 40 MHz reference. From the
+rise of ``CONTROL.RUN``, a firing is triggered every ``FIRING_PERIOD`` ref
+cycles (6,250 by default, 6.4 kHz) until the run stops at the end of a
+frame. Firing k of a frame fires element k, and
 a frame is 32 firings. The pulser trigger ``pulse_trig[k]`` is asserted for
 ``TRIGGER_WIDTH`` ref cycles from the ref edge that starts sample S, the
 trigger sample index. Analog time zero of the firing is that edge. The ADCs
 take sample S at that edge. Frames are numbered from 0 at the first trigger
-after ``RUN`` is set, and the run stops after ``FRAMES`` frames when that
-register is not zero.
+after ``RUN`` is set. The run stops after the last firing of the frame in
+which RUN is cleared, or of frame FRAMES − 1 when ``FRAMES`` is not zero.
+``FRAMES`` acts at once, so a value written during a run counts from that
+run's frame 0, and a value that the run has already reached stops it after
+the frame being fired. A low ``interlock_n`` holds the triggers low but
+does not stop the schedule or the firing events.
 
 For every trigger, the sequencer sends a firing event to img carrying the
 trigger sample index, frame, firing, element, settings generation and
@@ -706,8 +711,10 @@ Address  Name                    Kind  Reset       Meaning
                                                    bits 8–11 ADC lost, bit 12 commit
                                                    pending, bit 13 geometry valid
 0x0003   ``CONTROL``             D     0           bit 0 RUN, bit 1 PEAK_FOLD_FLAGGED
-0x0004   ``RESET``               D     0           write 1 to reset: bit 0 img, bit 1
-                                                   sram, bit 2 eth, bits 4–7 adc0..3
+0x0004   ``RESET``               D     state       write 1 to reset: bit 0 img, bit 1
+                                                   sram, bit 2 eth, bits 4–7 adc0..3.
+                                                   Read: 1 while that domain is in
+                                                   reset
 0x0005   ``COMMIT``              D     0           write: target frame F
 0x0006   ``COMMIT_STATUS``       R     0           bits 3:0 code, bits 15:8 active
                                                    generation, bits 23:16 newest
@@ -794,7 +801,7 @@ Port                    Width  Dir    Use
                                       edge of ref
 ``adc_pdn``             1      out    ADC power-down
 ``pulse_trig``          32     out    pulser trigger per element
-``interlock_n``         1      in     pulser interlock, low stops firing
+``interlock_n``         1      in     pulser interlock, low holds every trigger low
 ``status_led``          4      out    run, link, ADC fault, frame flagged
 ``sram_a_clk``          1      out    bank A; banks B and C have the same
                                       ports with ``sram_b_`` and ``sram_c_``
@@ -1799,20 +1806,29 @@ crossing and the phase wander of the ADC clock after training.
 ==================
 
 Every signal that passes between two domains goes through one of the
-synchronizers in ``rtl/common``, whose rules are given below.
+synchronizers below. Those of ``rtl/common`` serve every unit, and the
+FIFOs and strobe of ``rtl/eth`` and ``rtl/sram`` are built from their
+``sync_bit``.
 
-==================  ==========================================================
-Synchronizer        Rule
-==================  ==========================================================
-``sync_bit``        two-flop level, for single bits and Gray codes only
-``pulse_sync``      strobe carried as a toggle, and strobes closer than three
-                    destination cycles merge
-``word_handshake``  word held from send until acknowledge, with toggle
-                    request and acknowledge through ``sync_bit``
-``async_fifo``      dual-clock FIFO, Gray pointers through ``sync_bit``
-``reset_sync``      asynchronous assertion, release three cycles after the
-                    clock runs
-==================  ==========================================================
+====================  ==========================================================
+Synchronizer          Rule
+====================  ==========================================================
+``sync_bit``          two-flop level, for single bits and Gray codes only
+``pulse_sync``        strobe carried as a toggle, and strobes closer than three
+                      destination cycles merge
+``word_handshake``    word held from send until acknowledge, with toggle
+                      request and acknowledge through ``sync_bit``
+``async_fifo``        dual-clock FIFO, Gray pointers through ``sync_bit``
+``reset_sync``        asynchronous assertion, release three cycles after the
+                      clock runs
+``ram_fifo``          dual-clock FIFO in block RAM, Gray pointers through
+                      ``sync_bit``
+``sram_sum_fifo``,    dual-clock FIFOs in block RAM of the SRAM unit, Gray
+``sram_copy_fifo``,   pointers through ``sync_bit`` in ``sram_fifo_control``
+``sram_row_fifo``
+``sram_cdc_pulse``    strobe carried as a toggle through ``sync_bit``, reset by
+                      the link reset
+====================  ==========================================================
 
 Two bounds are checked on the routed design for every crossing. The routed
 delay of a path that ends at a synchronizer's first flop, or that carries a
@@ -1847,54 +1863,86 @@ Instance             From, to      Synchronizer             Bound     Data
 The other crossings are listed below by the unit that holds them. Their
 instance names are those of the RTL as built.
 
-==================  ============  =======================  ========  ============================
-Unit                From, to      Synchronizer             Bound     Data
-==================  ============  =======================  ========  ============================
-``fire_sequencer``  ref, img      ``word_handshake``       10        firing event
-                                                                     (``firing_event_t``)
-``fire_sequencer``  img, ref      ``word_handshake``       25        sequencer settings and
-                                                                     target frame of a commit
-``fire_sequencer``  ref, img      ``word_handshake``       10        target accepted or late,
-                                                                     active generation
-``fire_sequencer``  img, ref      ``sync_bit``             25        ``CONTROL.RUN``
-``fire_sequencer``  pin, ref      ``sync_bit``             25        ``interlock_n``
-``sram_subsystem``  img, sram     ``async_fifo`` × 2       6.25, 10  partial sums, one FIFO per
-                                                                     lane
-``sram_subsystem``  img, sram     ``word_handshake``       6.25      pass open, region and first
-                                                                     firing
-``sram_subsystem``  sram, img     ``pulse_sync``           10        pass drained
-``sram_subsystem``  img, sram     ``sram_sum_fifo``        6.25, 10  peak-hold fold entries
-``sram_subsystem``  sram, img     ``sram_cdc_pulse``       10        peak-hold fold done
-``sram_subsystem``  img, sram     ``word_handshake``       6.25      peak-hold readout request
-``sram_subsystem``  sram, img     ``sram_sum_fifo``        10, 6.25  peak-hold readout words
-``sram_subsystem``  img, sram     ``sram_copy_fifo``       6.25, 10  snapshot copy entries of
-                                                                     three sample pairs
-``sram_subsystem``  sram, img     ``sram_cdc_pulse``       10        snapshot copy drained
-``sram_subsystem``  img, sram     ``word_handshake``       6.25      snapshot block request
-``sram_subsystem``  sram, img     ``sram_sum_fifo``        10, 6.25  snapshot block words
-``sram_subsystem``  sram, img     ``async_fifo``           10, 6.25  completed-frame sums
-``sram_subsystem``  sram, img     ``sync_bit``             10        sram in reset, clock lost
-``envelope``        img, eth      ``async_fifo``           8, 10     image and gate stream with
-                                                                     readout packets
-``eth_port``        eth, img      held request             10        register request
-``eth_port``        img, eth      held answer              8         register answer
-``eth_port``        img, eth      ``word_handshake``       8         device and destination
-                                                                     addresses
-``eth_port``        img, eth      ``sync_bit``             8         img in reset
-``eth_port``        img, eth      ``word_handshake``       8         number of a frame read as
-                                                                     zeros (damage mark)
-``eth_port``        rgmii_rx,     ``async_fifo``, 16 deep  8, 8      received bytes with
-                    eth                                              control and error
-``eth_port``        rgmii_rx,     ``sync_bit``             8         receive clock toggle for
-                    eth                                              the clock monitor
-``eth_port``        rgmii_rx,     ``sync_bit``             8         frame being received, so
-                    eth                                              that a frame cut by a
-                                                                     receive reset is counted
-``eth_port``        pin, eth      ``sync_bit``             8         ``eth_intn``
-``eth_port``        pin, eth      ``sync_bit``             8         ``eth_mdio`` read data
-``clock_reset``     eth, ref      ``sync_bit``             25        host img reset level
-``clock_reset``     any, any      ``reset_sync``           none      host and clock-loss resets
-==================  ============  =======================  ========  ============================
+==================  ===========================  =============  =====================  ========  ==========================
+Unit                Instance                     From, to       Synchronizer           Bound     Data
+==================  ===========================  =============  =====================  ========  ==========================
+``fire_sequencer``  ``u_event``                  ref, img       ``word_handshake``     10        firing event
+                                                                                                 (``firing_event_t``)
+                    ``u_commit``                 img, ref       ``word_handshake``     25        sequencer settings and
+                                                                                                 target frame of a commit
+                    ``u_answer``                 ref, img       ``word_handshake``     10        target accepted or late
+                    ``u_frames``                 img, ref       ``word_handshake``     25        ``FRAMES``, sent again as
+                                                                                                 soon as each transfer is
+                                                                                                 acknowledged
+                    ``u_sync_request``           img, ref       ``word_handshake``     25        SYNC request of the ADC
+                                                                                                 trainer
+                    ``u_sync_answer``            ref, img       ``word_handshake``     10        sample index of the SYNC
+                                                                                                 edge
+                    ``u_snapshot_request``       img, ref       ``word_handshake``     25        snapshot request
+                    ``u_run_sync``               img, ref       ``sync_bit``           25        ``CONTROL.RUN``
+                    ``u_running_sync``           ref, img       ``sync_bit``           10        sequencer firing
+                    ``u_interlock_sync``         pin, ref       ``sync_bit``           25        ``interlock_n``
+``sram_subsystem``  ``g_row_fifo[0..2]``         img, sram      ``sram_row_fifo`` × 3  6.25, 10  partial-sum rows, one FIFO
+                                                                                                 per bank
+                    ``u_request``                img, sram      ``word_handshake``     6.25      frame read, region and
+                                                                                                 pixel count
+                    ``u_drained``                sram, img      ``sram_cdc_pulse``     10        pass drained
+                    ``u_sums``                   sram, img      ``sram_sum_fifo``      10, 6.25  completed-frame sums
+                    ``u_error``                  sram, img      ``sync_bit``           10        SRAM protocol error
+                    ``u_peak.u_entries``         img, sram      ``sram_sum_fifo``      6.25, 10  peak-hold fold entries
+                    ``u_peak.u_done``            sram, img      ``sram_cdc_pulse``     10        peak-hold fold done
+                    ``u_peak.u_request``         img, sram      ``word_handshake``     6.25      peak-hold readout request
+                    ``u_peak.u_words``           sram, img      ``sram_sum_fifo``      10, 6.25  peak-hold readout words
+                    ``u_snapshot.u_copy``        img, sram      ``sram_copy_fifo``     6.25, 10  snapshot copy entries of
+                                                                                                 three sample pairs
+                    ``u_snapshot.u_drained``     sram, img      ``sram_cdc_pulse``     10        snapshot copy drained
+                    ``u_snapshot.u_request``     img, sram      ``word_handshake``     6.25      snapshot block request
+                    ``u_snapshot.u_words``       sram, img      ``sram_sum_fifo``      10, 6.25  snapshot block words
+                    ``u_reset.u_request``        img, sram      ``pulse_sync``         6.25      host reset of sram
+                    ``u_reset.u_img_reset``      img, sram      ``sync_bit``           6.25      img in reset, for the link
+                                                                                                 reset
+                    ``u_reset.u_link``           sram, img      ``sync_bit``           10        link reset
+                    ``u_reset.u_in_reset``       sram, img      ``sync_bit``           10        sram in reset
+``image_tx``        ``u_fifo``                   img, eth       ``ram_fifo``           8, 10     image and gate stream with
+                                                                                                 readout packets
+                    ``u_damage_sync``            img, eth       ``word_handshake``     8         number of a frame read as
+                                                                                                 zeros (damage mark)
+                    ``u_stale0_sync``            img, eth       ``sync_bit``           8         region 0 stale
+                    ``u_stale1_sync``            img, eth       ``sync_bit``           8         region 1 stale
+                    ``u_wr_reset_sync``          img, eth       ``sync_bit``           8         FIFO write side in reset
+                    ``u_eth_reset_sync``         eth, img       ``sync_bit``           10        eth in reset, for the FIFO
+                                                                                                 write side
+                    ``u_readout_done_sync``      eth, img       ``pulse_sync``         10        readout packet left the
+                                                                                                 packet buffer, discarded
+                                                                                                 or aborted
+                    ``u_frame_end_sync``         eth, img       ``pulse_sync``         10        end of an image frame, for
+                                                                                                 ``STATUS`` bit 0
+``eth_core``        ``u_rx_fifo``                rgmii_rx, eth  ``ram_fifo``           8, 8      received bytes with
+                                                                                                 control and error
+                    ``u_rx_receiving_sync``      rgmii_rx, eth  ``sync_bit``           8         frame being received, so
+                                                                                                 that a frame cut by a
+                                                                                                 receive reset is counted
+                    ``u_rx_reset_sync``          rgmii_rx, eth  ``sync_bit``           8         rgmii_rx in reset
+``reg_master``      ``held_request``             eth, img       held request           10        register request
+                    ``held_answer``              img, eth       held answer            8         register answer
+                    ``u_reset_sync``             img, eth       ``sync_bit``           8         img in reset
+``eth_port``        ``u_rx_clock_sync``          rgmii_rx, eth  ``sync_bit``           8         receive clock toggle for
+                                                                                                 the clock monitor
+                    ``u_rx_reset``               eth, rgmii_rx  ``reset_sync``         none      eth reset and absence of
+                                                                                                 ``eth_rxc``
+``mdio_master``     ``u_mdio_sync``              pin, eth       ``sync_bit``           8         ``eth_mdio`` read data
+``clock_reset``     ``u_img_request_sync``       eth, ref       ``sync_bit``           25        host img reset level
+                    ``u_rst_*``,                 any, any       ``reset_sync``         none      power-up, lock and host
+                    ``u_lock_view``                                                              resets
+``wfd_top``         ``u_sram_reset_cross``       eth, img       ``pulse_sync``         10        host reset of sram
+                    ``g_adc_reset_cross[0..3]``  eth, img       ``pulse_sync`` × 4     10        host reset of adcN
+                    ``u_img_reset_view``         img, eth       ``sync_bit``           8         img in reset, read in
+                                                                                                 ``RESET``
+                    ``u_sram_reset_view``        sram, eth      ``sync_bit``           8         sram in reset, read in
+                                                                                                 ``RESET``
+                    ``g_adc_reset_view[0..3]``   img, eth       ``sync_bit`` × 4       8         adcN in reset, read in
+                                                                                                 ``RESET``
+==================  ===========================  =============  =====================  ========  ==========================
 
 The register bus is a four-phase handshake of its own in ``reg_master``.
 The eth side holds the request (``held_request``) from the rise of its
