@@ -95,6 +95,13 @@ Field              Meaning
 ``flash_user``     an address record written to the user sector, as ``mac``,
                    ``ip``, the bytes programmed (``programmed_bytes``, 20 when
                    absent) and a bit of the record to invert (``flip_bit``)
+``partial_sums``   when true, the partial sum of every frame, firing and
+                   pixel is written to ``expected_partial.hex``
+``adc_absent``     mask of the ADCs whose clocks are held off from
+                   power-up, copied to ``meta.txt``
+``held_firings``   frame and firing pairs whose trigger the interlock holds
+                   low. Their records are taken as zeros, which the
+                   testbench ADC gives after the window of the last trigger
 ``timeout_us``     simulated time limit in µs, copied to ``meta.txt``
 ``wall_s``         wall-clock limit in seconds, copied to ``meta.txt``
 ``rates``          rate figures that the testbench measures, each as
@@ -112,17 +119,32 @@ and every setting is still written explicitly. The script steps are
 ``WRITE`` with a set of named settings, ``COMMIT`` with a target frame and
 the expected code name, ``RUN``, ``WAIT_FIRING``, ``WAIT_FRAME`` and
 ``END``. The generator stops when the commit model disagrees with an
-expected code. The steps below drive the peak hold, the snapshot and the
-flash record, and the generator works out their expected outputs.
+expected code. The steps below check the register fields and drive the peak
+hold, the snapshot and the flash record, and the generator works out their
+expected outputs.
 
 ====================  =======================================================
 Step                  Host action and model
 ====================  =======================================================
+``READ_DEFAULTS``     read every word of a list of settings and expect the
+                      reset value of its fields, with every other bit zero
+``STRAY_BITS``        write every word of a set of named settings with each
+                      bit outside its fields set (0x5A5A5A5A outside a
+                      signed field), and expect it to read back as its
+                      fields alone. The commit model takes the values given
 ``PEAK_SCAN``         write ``PEAK_CONTROL`` bit 0, a scan start
 ``FOLD_FLAGGED v``    write ``CONTROL`` with ``PEAK_FOLD_FLAGGED`` = v, and
                       RUN as the script left it
 ``PEAK_READ``         request a readout and compare its type 3 packets with
                       the next readout of ``expected_peak.hex``
+``PEAK_READ fold``    placed after ``WAIT_FIRING F 31``, a readout asked for
+                      inside the fold of frame F and written to
+                      ``host.txt`` as ``PEAK_READ fold F``. The model folds
+                      F first, and the host expects the first image packet
+                      of F ahead of the readout
+``PEAK_SEND``         as ``PEAK_READ``, but the host collects the readout
+                      while the script goes on. The model takes it at the
+                      same point
 ``SRAM_RESET_FOLD``   write ``RESET`` bit 1 in firing 0 or 1 of frame F + 1,
                       while frame F is folded. The model abandons that fold
 ``SNAP_REQUEST``      write ``SNAP_CONTROL`` bit 0. The snapshot frame is
@@ -177,7 +199,9 @@ Kind           Frame passes when
 ``recover``    as ``silent``, or exact with no flag set, and once a frame of
                the run of ``recover`` frames is clean, every later one is
 ``snapshot``   no image or gate packet arrives. The generator gives this
-               rule, with the flag ``SNAPSHOT``, to the snapshot frame
+               rule, with the flag ``SNAPSHOT``, to the snapshot frame. A
+               case may give it to that frame itself, with the flags that
+               every block must and may carry besides ``SNAPSHOT``
 =============  ==============================================================
 
 A frame that arrives with no flag set must always match the expected image.
@@ -231,8 +255,10 @@ Key               Value
 ``device_mac``    device MAC address after start-up, for a case with a
                   user sector record
 ``device_ip``     device IPv4 address after start-up, likewise
+``adc_absent``    mask of the ADCs whose clocks are off from power-up
 ``snapshot_*``    for a case with a snapshot, its ``frame``, ``generation``,
-                  ``flags``, ``record_len`` and number of ``blocks``
+                  ``flags`` (those that every block must carry),
+                  ``record_len`` and number of ``blocks``
 ================  ============================================================
 
 3.2 adc.hex
@@ -270,7 +296,8 @@ Command                    Action
                            ``COMMIT_STATUS`` until the code is no longer
                            ``PENDING``, and expect ``OK``
 ``CX frame code``          as ``C``, but expect the refusal ``code``
-``WAIT_ADC_READY``         read ``STATUS`` until every ADC is ready
+``WAIT_ADC_READY``         read ``STATUS`` until exactly the ADCs whose clocks
+                           run are ready
 ``WAIT_FRAME n``           read ``FRAME`` until it is at least ``n``
 ``WAIT_FIRING frame k``    wait for ``pulse_trig[k]`` of that frame
 ``RUN``                    set ``CONTROL.RUN``
@@ -306,6 +333,10 @@ File                        Content
 ``expected_peak_cut.hex``   for a case with ``SRAM_RESET_FOLD``, the same
                             readouts with the values of the pixels that the cut
                             fold reached, either of which a word may take
+``expected_partial.hex``    for a case with ``partial_sums``, the 22-bit
+                            partial sum of each firing, 6 digits of two's
+                            complement, by frame, firing and pixel
+                            n = c·ROWS + r
 ``expected_snapshot.hex``   the conditioned samples of the snapshot, 4 digits of
                             two's complement, by firing, channel and sample, so
                             that block b starts at record b div B, sample
@@ -322,8 +353,9 @@ File                        Content
 4 Cases
 =======
 
-The committed cases are listed below. All use 32 channels, two lanes of
-eight columns, a 16 × 20 grid and fractional spacings (DX 115,300 and DZ
+The cases of the imaging chain, the ADC faults, the resets, the snapshot,
+the peak hold and the flash port are listed below. All use 32 channels, two
+lanes of eight columns, a 16 × 20 grid and fractional spacings (DX 115,300 and DZ
 38,467 in µm/256). ``ci_points``, ``ci_commit`` and ``latency_t0`` fire every
 400 ref cycles. The directed cases fire every 200 ref cycles with 112-sample
 records from START_DELAY 80, so a frame lasts 160 µs, and they repeat one
@@ -430,6 +462,88 @@ that the record starts at the trigger. Each frame has its own noise (seed
 ``FRAMES`` is 0, so firing goes on past frame 2, and the readout is
 requested in firing 2 of frame 3, once the fold of frame 2 has begun. The
 largest amplitude is 36,363 at ``ENV_SHIFT`` 5.
+
+The cases below test run control, the register fields, the order of
+accumulation, a busy link and readouts against imaging. The first five
+that fire, ``peak_read_next_pass`` and ``sram_reset_next_run`` use a 16 × 8
+grid fired every 80 ref cycles with 48-sample records from START_DELAY 24.
+In the first seven cases the clocks of ADCs 1 to 3 are off from power-up
+(``adc_absent``), except in ``status_leds``, so their frames are checked
+with those ADCs silent. ``peak_fold_read`` and the two snapshot cases use the
+16 × 20 grid of the cases above.
+
+==========================  ======  ======  ====================================
+Case                        Frames  Record  Content
+==========================  ======  ======  ====================================
+``run_frames_direct``       1       48      ``FRAMES`` 1 written after the
+                                            commit, one frame, then firing
+                                            stops and ``STATUS`` bit 0 clears
+                                            once the frame has been sent
+``run_clear_mid_frame``     3       48      RUN cleared in firing 2 of frame 1,
+                                            which completes and is sent, then
+                                            a second run of one frame that
+                                            holds nothing of the first
+``run_interlock``           2       48      ``interlock_n`` low for 390 ref
+                                            cycles from firing 3 of frame 0,
+                                            firings 4 to 7 recorded without
+                                            a trigger and imaged, and the run
+                                            completed
+``run_status_sending``      1       48      ``STATUS`` bit 0 set until the last
+                                            packet has left, and RUN set
+                                            meanwhile refused with status 2
+``register_fields``         3       48      ``RESET``, ``STATUS`` and the
+                                            settings at power-up with every
+                                            ADC clock off, then ADC 0 started
+                                            and every setting written with
+                                            stray bits, read back and
+                                            committed to frame 2
+``adc_spi``                 0       none    ``ADC_SPI`` writes to ADC 0 and
+                                            ADC 3, each one write frame at the
+                                            pins, with the busy bit
+``status_leds``             0       none    ``status_led`` bit 2 while ADC 0
+                                            trains and bit 1 while ``eth_rxc``
+                                            is stopped for 100 µs
+``pass_cut_sums``           3       16      a 32 × 18 grid fired every 120 ref
+                                            cycles from START_DELAY 2, with
+                                            L = 2 and T0 = −1,500. The passes
+                                            take longer than the firing
+                                            period and fall behind until one
+                                            is cut
+``peak_read_next_pass``     6       48      a scan with ``PEAK_FOLD_FLAGGED``
+                                            and readouts 2.2 µs after the last
+                                            trigger of frames 1, 2 and 3
+``busy_link_drops``         9       112     a 64 × 8 grid fired every 260 ref
+                                            cycles, with the link kept busy
+                                            for 1.1 ms from firing 4 of
+                                            frame 1
+``busy_link_peak_read``     9       112     the same, with a scan and a
+                                            readout asked for just before the
+                                            link is made busy
+``sram_reset_next_run``     9       48      three runs of three frames, an
+                                            sram reset 4.7 µs after the first
+                                            run's last trigger and one between
+                                            the second and third runs
+``peak_fold_read``          3       112     ADCs 1 to 3 stopped from frame 0,
+                                            so that every frame is flagged and
+                                            folded under ``PEAK_FOLD_FLAGGED``.
+                                            A readout 12.0 µs after the last
+                                            trigger of frame 1, inside its
+                                            fold, then a scan start in frame 2
+                                            and a readout 10.5 µs after its
+                                            last trigger. Three frames of ADC
+                                            data in turn
+``snap_short_blocks``       3       16      a snapshot of frame 0 from
+                                            START_DELAY 160, a send-all sweep
+                                            from firing 29 of frame 1 and a
+                                            release 40 µs later. Frame 1's
+                                            first image packet is timed
+                                            against frame 2's
+``snap_img_reset``          2       128     a snapshot of frame 0, fired every
+                                            320 ref cycles, a host reset of
+                                            img after its firing 10, and the
+                                            blocks of three records of
+                                            firings 0, 3 and 7 read after it
+==========================  ======  ======  ====================================
 
 5 Sign-off Checks
 =================
@@ -847,86 +961,143 @@ stopping the run.
 
 The further commands of the directed tests are listed below.
 
-==============================  ===============================================
-Command                         Action
-==============================  ===============================================
-``R addr data [mask]``          read a register and compare it, in hexadecimal
-``FAULT kind adc frame ...``    ``FAULT kind adc frame firing offset
-                                [length]`` arms an ADC fault offset samples
-                                after the trigger of that firing:
-                                ``drop_word`` (no DCO edges for one word),
-                                ``drop_eclk`` (one DCO period missing, which
-                                flips the CLKDIVF phase) or ``stop_clock``
-                                (DCO, FCO and data stopped for length samples)
-``DROP_RESPONSE n``             discard the next n register responses, so that
-                                the host retries
-``WAIT_US n``                   wait n µs
-``WAIT_NS n``                   wait n ns
-``RESETS domain n``             expect n resets of the domain (``ref``,
-                                ``img``, ``sram``, ``eth``, ``rgmii_rx``,
-                                ``adc0`` to ``adc3``) since the last
-                                ``RESETS`` of that domain, or only mark the
-                                count when n is ``*``
-``TRIGGER_PERIOD n``            from now on, expect every trigger n ref cycles
-                                after the one before, checked at ``END``
-``FLOOD n [mixed|paced]``       read 64 registers, then for n µs send that
-                                request again as soon as the line is free, or
-                                with ``mixed`` that request, an echo request of
-                                1,400 data bytes and an ARP request in turn.
-                                With ``paced``, send that request and an ARP
-                                request at set times after the end of each
-                                register response (section 6.7), and then
-                                expect ``TX_DROPPED`` not to be zero. Every
-                                answer goes out ahead of image packets
-``CUT_RX n``                    hold ``eth_rxc`` low for n µs from 300 ns
-                                after the start of the next frame to the device
-``LOSS_WITHIN adc n``           expect the device's loss report of the ADC
-                                (``adc_lost``) within n µs of its clock stop
-``RELEASES``                    expect every port probe to have been ready in
-                                the first cycle after each of its resets
-``RELEASES adcN [*]``           expect the probes of ADC n's group to have seen
-                                a release since the last mark, each ready in
-                                its first cycle, or only mark them with ``*``
-``RESET_IN_RECORD adcN``        expect the last reset of adcN to have begun
-                                inside the records of its firing, START_DELAY
-                                to START_DELAY + RECORD_LEN samples after the
-                                trigger
-``PEAK_DRAIN``                  expect, since the last ``PEAK_DRAIN``, a host
-                                reset of sram that found at least one peak-hold
-                                read-modify-write in flight in a bank, and no
-                                such write lost before the bank's reset
-``PEAK_READ``                   write ``PEAK_CONTROL`` bit 1 and compare every
-                                type 3 packet with the next readout of
-                                ``expected_peak.hex``, word for word, then
-                                check the readout time (section 6.3)
-``SNAP_HELD``                   read ``SNAP_CONTROL`` until the state is held
-                                (within 40 ms), and expect the block count of
-                                ``meta.txt`` in bits 31:16
-``SNAP_BLOCK b``                request block b (``SNAP_CONTROL`` bit 3)
-``SNAP_COLLECT n``              wait until n different blocks, or ``all``,
-                                have arrived, each within 2 ms of the one
-                                before, then check the readout pace when a
-                                send-all has been requested (section 6.3)
-``SNAP_RELEASE``                release the snapshot, then expect at most two
-                                more blocks in 100 µs, none in the 200 µs after,
-                                and the state idle
-``WX addr data status``         write once, without a repeat on busy, and
-                                expect the status
-``FLASH_WAIT``                  read ``FLASH_STATUS`` until bit 0 clears
-``FLASH_FRAMES n``              expect n flash command frames (falls of
-                                ``flash_csn``) since the last ``FLASH_FRAMES``,
-                                or only mark the count when n is ``*``
-``REBOOT``                      write the reload value to ``REBOOT`` and expect
-                                status 0
-``RELOAD_WITHIN n``             expect one ``reconfig_n`` pulse since the last
-                                ``REBOOT``, falling after the last byte of its
-                                response has reached the PHY and within n µs
-                                of it, with the flash idle (chip select high,
-                                no write in progress), for 1 µs ± one eth
-                                cycle
-``END frames after_eth_reset``  as ``END``, but ``TX_DROPPED``, which an eth
-                                reset clears, need not exceed the lost packets
-==============================  ===============================================
+================================  ===============================================
+Command                           Action
+================================  ===============================================
+``R addr data [mask]``            read a register and compare it, in hexadecimal
+``FAULT kind adc frame ...``      ``FAULT kind adc frame firing offset
+                                  [length]`` arms an ADC fault offset samples
+                                  after the trigger of that firing:
+                                  ``drop_word`` (no DCO edges for one word),
+                                  ``drop_eclk`` (one DCO period missing, which
+                                  flips the CLKDIVF phase) or ``stop_clock``
+                                  (DCO, FCO and data stopped for length samples)
+``DROP_RESPONSE n``               discard the next n register responses, so that
+                                  the host retries
+``WAIT_US n``                     wait n µs
+``WAIT_NS n``                     wait n ns
+``RESETS domain n``               expect n resets of the domain (``ref``,
+                                  ``img``, ``sram``, ``eth``, ``rgmii_rx``,
+                                  ``adc0`` to ``adc3``) since the last
+                                  ``RESETS`` of that domain, or only mark the
+                                  count when n is ``*``
+``TRIGGER_PERIOD n``              from now on, expect every trigger n ref cycles
+                                  after the one before, checked at ``END``
+``FLOOD n [mixed|paced|busy]``    read 64 registers, then for n µs send that
+                                  request again as soon as the line is free, or
+                                  with ``mixed`` that request, an echo request of
+                                  1,400 data bytes and an ARP request in turn.
+                                  With ``paced``, send that request and an ARP
+                                  request at set times after the end of each
+                                  register response (section 6.7), and then
+                                  expect ``TX_DROPPED`` not to be zero. With
+                                  ``busy``, keep that request, an ARP request
+                                  and an echo request of 32 data bytes in
+                                  flight, each sent again as soon as its reply
+                                  has arrived.
+                                  Every answer goes out ahead of image packets
+``CUT_RX n``                      hold ``eth_rxc`` low for n µs from 300 ns
+                                  after the start of the next frame to the device
+``STOP_RXC n``                    hold ``eth_rxc`` low for n µs from now
+``STOP_REF n``                    hold ``ref_clk`` low for n µs from its next
+                                  falling edge, and wait until it runs again
+``ADC_CLOCK n v``                 stop (v = 0) or start (v = 1) the clocks of
+                                  ADC n
+``LOSS_WITHIN adc n``             expect the device's loss report of the ADC
+                                  (``adc_lost``) within n µs of its clock stop
+``RELEASES``                      expect every port probe to have been ready in
+                                  the first cycle after each of its resets
+``RELEASES adcN [*]``             expect the probes of ADC n's group to have seen
+                                  a release since the last mark, each ready in
+                                  its first cycle, or only mark them with ``*``
+``RESET_IN_RECORD adcN``          expect the last reset of adcN to have begun
+                                  inside the records of its firing, START_DELAY
+                                  to START_DELAY + RECORD_LEN samples after the
+                                  trigger
+``PEAK_DRAIN``                    expect, since the last ``PEAK_DRAIN``, a host
+                                  reset of sram that found at least one peak-hold
+                                  read-modify-write in flight in a bank, and no
+                                  such write lost before the bank's reset
+``PEAK_READ``                     write ``PEAK_CONTROL`` bit 1 and compare every
+                                  type 3 packet with the next readout of
+                                  ``expected_peak.hex``, word for word, then
+                                  check the readout time (section 6.3)
+``PEAK_READ fold F``              as ``PEAK_READ``, then expect the first image
+                                  packet of frame F ahead of the first type 3
+                                  packet
+``PEAK_SEND``                     write ``PEAK_CONTROL`` bit 1 and collect the
+                                  readout behind the later commands, until every
+                                  packet has arrived or none has for 2 ms. It is
+                                  compared as for ``PEAK_READ``, with no pace
+                                  bound, because a busy link may hold its packets
+``PEAK_WAIT``                     wait until the readout of ``PEAK_SEND`` has
+                                  been collected or has failed
+``READOUT_AHEAD F R``             wait up to 2 ms for the first image packets of
+                                  frames F and R. Then expect at least one
+                                  readout packet between F's last trigger and
+                                  its first image packet, and that image packet
+                                  no later after the trigger than R's, plus the
+                                  line time of the longest readout packet
+                                  received
+``SNAP_HELD [n]``                 read ``SNAP_CONTROL`` until the state is held
+                                  (within 40 ms, or n µs), and expect the block
+                                  count of ``meta.txt`` in bits 31:16
+``SNAP_BLOCK b``                  request block b (``SNAP_CONTROL`` bit 3)
+``SNAP_COLLECT n [q]``            wait until n different blocks, or ``all``,
+                                  have arrived, each within 2 ms (or q µs) of
+                                  the one before, then check the readout pace
+                                  when a send-all has been requested (section
+                                  6.3)
+``SNAP_RELEASE``                  release the snapshot, then expect at most two
+                                  more blocks in 100 µs, none in the 200 µs after,
+                                  and the state idle
+``WX addr data status``           write once, without a repeat on busy, and
+                                  expect the status
+``FLASH_WAIT``                    read ``FLASH_STATUS`` until bit 0 clears
+``FLASH_FRAMES n``                expect n flash command frames (falls of
+                                  ``flash_csn``) since the last ``FLASH_FRAMES``,
+                                  or only mark the count when n is ``*``
+``REBOOT``                        write the reload value to ``REBOOT`` and expect
+                                  status 0
+``RELOAD_WITHIN n``               expect one ``reconfig_n`` pulse since the last
+                                  ``REBOOT``, falling after the last byte of its
+                                  response has reached the PHY and within n µs
+                                  of it, with the flash idle (chip select high,
+                                  no write in progress), for 1 µs ± one eth
+                                  cycle
+``RUN_AGAIN``                     set ``CONTROL.RUN`` as ``RUN`` does, once the
+                                  script has cleared it, and hold the frames of
+                                  the new run, numbered from 0 again, to the
+                                  case frames from the next frame fired on
+``NEXT_RUN n``                    hold the frames of the next run to the case
+                                  frames from n on
+``WAIT_SENT n``                   wait until the first n frames of the case and
+                                  their gate packets have arrived, or until 2 ms
+                                  pass without a packet, and expect them
+``WAIT_STOPPED n limit``          read ``STATUS`` until bit 0 clears (within
+                                  limit µs). Every image and gate packet of
+                                  frames 0 to n − 1 must have arrived before
+                                  that response
+``WAIT_READ addr data mask n``    read a register until its value under the mask
+                                  is the one given, and expect it within n µs
+``TRIGGERS n``                    expect n triggers on any ``pulse_trig`` bit
+                                  since the last ``TRIGGERS``, or only mark the
+                                  count when n is ``*``
+``INTERLOCK n period``            hold ``interlock_n`` low for n ref cycles from
+                                  now, while a trigger is high. Expect that
+                                  trigger low within three ref cycles, none
+                                  rising while the pin is low, and the next one
+                                  a whole number of periods after the held one,
+                                  with its firing number advanced by as many
+``ADC_SPI adc addr data``         write ``ADC_SPI`` and expect status 0, one
+                                  24-bit write frame on that ADC's ``adc_csn``
+                                  and none on the others, and bit 0 read as 1
+                                  during the frame and 0 after it
+``LED mask value``                expect ``status_led`` under the mask to equal
+                                  the value
+``END frames after_eth_reset``    as ``END``, but ``TX_DROPPED``, which an eth
+                                  reset clears, need not exceed the lost packets
+================================  ===============================================
 
 The testbench counts the resets of each domain from its first release on
 and records the time at which an ADC model stops its clock. Every
@@ -966,9 +1137,26 @@ failure when an image packet of that frame that holds the column or a later
 one, or any gate packet of the frame, is loaded for sending without
 ``SRAM_RESET``. Each run with such a frame prints the packets checked and
 the least time by which the mark reached the transmitter ahead of their
-headers. The reset watches, the probes and the spacing and damage checks
+headers. Frame numbers start again at 0 with each run, so the check forgets
+the mark of a frame number when the envelope reads a frame of that number
+again. The reset watches, the probes and the spacing and damage checks
 name signals inside ``wfd_top``, so a build with another device list
 (``RTL_FILES``) leaves them out.
+
+The accumulation check of ``tb/accumulation_check.sv`` runs for a case with
+``expected_partial.hex``. Each SRAM model reports every word that it stores
+with the word that it replaces. From the first trigger on, every store into
+an accumulation region must be the partial sum of firing 0, or the replaced
+word plus the partial sum of a later firing of the frame (specification
+section 2.6). Passes never overlap, so a store into the other region starts
+the next frame, and frame f must use region f mod 2. A pass ends where one
+of its pixels is stored again. It also ends at a store into the first group
+of a lane that fits none of its firings while that group is not yet whole
+in the pass. A pass takes the lowest firing that all its stores fit. At the
+end of each frame, the pixels that each pass reached must be, in each lane,
+whole groups of two columns followed by at most one partly reached group
+(specification sections 3.3 and 4.3). The check reads only the SRAM models,
+so it runs on every build.
 
 6.3 Results
 -----------
@@ -982,7 +1170,7 @@ Check                          Passes when
 =============================  ==================================================
 Device ID                      the first read returns 0x57464431
 Each ``C``, ``CX`` and ``R``   the commit code or the value is the one expected
-``WAIT_ADC_READY``             every ADC became ready
+``WAIT_ADC_READY``             exactly the ADCs whose clocks run became ready
 Each frame                     every amplitude and the flags obey the frame's
                                rule (exact by default), the headers are well
                                formed and in order, and the generation is
@@ -1009,6 +1197,10 @@ and ``LOSS_WITHIN``            expected, and the loss was reported in time
 Each ``PEAK_READ``             every packet of the readout arrived, equal to
                                the model's, and no type 3 packet arrived
                                without a readout
+Each ``PEAK_READ fold``        as ``PEAK_READ``, and the first image packet of
+                               frame F ahead of the first type 3 packet
+Each ``PEAK_SEND``             every packet of the readout arrived, equal to the
+                               model's, with no pace bound
 Each ``PEAK_READ`` pace        the readout time within its bound, below
 Each ``SNAP_COLLECT`` pace     after a send-all request, the blocks within
                                their bound, below
@@ -1018,6 +1210,20 @@ Each ``SNAP_HELD``,            the state and count, every block against the
 ``SNAP_COLLECT`` and           model's records and header fields, no block more
 ``SNAP_RELEASE``               often than requested, the sweep in block order,
                                and the release as given in section 6.2
+Each ``READOUT_AHEAD``         a readout packet between frame F's last trigger
+                               and its first image packet, and that packet no
+                               later after the trigger than frame R's, plus the
+                               line time of the longest readout packet
+Each ``TRIGGERS``,             the trigger count, the register value, the frames
+``WAIT_READ``, ``WAIT_SENT``,  received, the packets sent before ``STATUS`` bit 0
+``WAIT_STOPPED``,              cleared, the trigger and its schedule, the SPI
+``INTERLOCK``, ``ADC_SPI``     frame and busy bit or the LEDs as given in
+and ``LED``                    section 6.2
+Accumulation writes            for a case with ``expected_partial.hex``, every
+                               store fits a firing, lies in its frame's region
+                               and leaves each pass a leading part of each
+                               lane's groups, and every frame of the case was
+                               written (section 6.2)
 Each ``WX``, ``FLASH_WAIT``,   the status, the port idle, the frame count or
 ``FLASH_FRAMES``,              the pulse as given in section 6.2
 ``REBOOT`` and
@@ -1100,152 +1306,236 @@ loop run on made-up logs reported a listed case as failed when it also had
 another failing check, when its run had no summary and when it passed, and
 as a known miss when only the listed check failed.
 
-===========================  ======================  ================================  ==============================
-Test                         Case                    Checks                            Status
-===========================  ======================  ================================  ==============================
-Image and gates              ``ci_points``           two frames, 256-sample records,   passes, CI
-                                                     time zero with T0 = 16·L for
-                                                     L = 16
-Commit mid-frame (R5)        ``ci_commit``           settings that change from frame   passes, CI
-                                                     2, every frame against its own
-                                                     generation
-Second commit refused        ``ci_commit``           ``BUSY`` while the first is       passes, CI
-                                                     pending and ``LATE`` after frame
-                                                     F started
-Commit across an img reset   ``tests/unit/eth``      ``ABANDONED`` in the stream and   unit level, top level not
-                             (``tb_commit``)         the conversion with no word or    built
-                                                     apply after the reset, a lost
-                                                     target asked again, shadow
-                                                     values kept
-Time zero with another       ``latency_t0``          image and gates with L = 23 and   passes, CI
-ADC latency (R13)                                    T0 = 368
-DCO word dropped and ECLK    ``adc_slip``            ``ADC_SLIP`` and bits 9 and 10    passes, CI
-edge lost mid-frame (R2)                             on frame 1, each ADC reset once
-                                                     by its retrain and no other ADC
-                                                     reset, zeros until it rejoins at
-                                                     a frame boundary, then every
-                                                     channel on the same sample
-Word slip in the last        ``slip_last_firing``    a slip five samples after the     passes, CI
-firing (R16)                                         last word flags frame 1, whose
-                                                     image is exact, and frame 2 only
-                                                     with ``ADC_RESET``
-Clock loss (R2, probe swap)  ``adc_clock_loss``      loss reported within 1 µs,        passes, CI
-                                                     ``ADC_LOST``, zeros from that
-                                                     ADC, no other ADC reset,
-                                                     ``ADC_LOSSES`` 1, retrain after
-                                                     the presence wait and rejoin at
-                                                     a frame boundary, then exact
-Retry of an eth reset (R10)  ``eth_retry``           response dropped, the retry       passes, CI
-                                                     answered from the stored
-                                                     response, eth reset exactly
-                                                     once, addresses kept
-Retry of an address write    ``tests/unit/eth``      a write of ``IP`` answered from   passes, unit level
-                             (``tb_eth``)            the old address, its retry
-                                                     silent there and answered at the
-                                                     new one with the stored bytes
-                                                     and no execution, ARP answered
-                                                     for the new address only, and a
-                                                     lost write retried at both
-                                                     addresses executed once with one
-                                                     answer per retry
-Packets without a            ``tests/unit/eth``      image, gate, peak-hold and        passes, unit level
-destination                  (``tb_eth``)            snapshot packets discarded while
-                                                     ``DEST_IP`` is zero and counted
-                                                     in neither ``TX_PACKETS`` nor
-                                                     ``TX_DROPPED``, then sent and
-                                                     counted once it is set
-Throttled host link (R8)     ``throttled_link``      600 µs of answers that leave the  passes, CI
-                                                     link no gap (section 6.7), image
-                                                     packets dropped, lost packets
-                                                     equal ``TX_DROPPED``, every
-                                                     trigger on its period
-Reset of each domain alone   ``domain_resets``       adc2, sram, eth, rgmii_rx and     passes, release (9 minutes)
-in mid-traffic                                       img in turn, with the results of
-                                                     specification section 16, the
-                                                     frame cut by the rgmii_rx reset
-                                                     in ``RX_ERRORS``, and the reset
-                                                     counts of every domain
-Reset of adc0, adc1 and      ``adc_resets``,         each reset alone and inside the   passes, release (6 minutes)
-adc3 alone in mid-traffic    ``domain_resets``       records of a firing, its frame
-                             (adc2)                  flagged ``ADC_RESET`` and bit
-                                                     8+n, the other ADCs imaging,
-                                                     that ADC silent until it
-                                                     rejoins at a frame boundary,
-                                                     then exact, one reset of it and
-                                                     none of any other domain
-                                                     (specification section 16)
-Access in the first cycle    ``domain_resets``,      every FIFO write side and         passes, release: 72 of 72
-after each reset             ``adc_resets``          handshake source ready in the     releases ready (section 6.8),
-                                                     first cycle after its reset, and  and 3 of 3 for each ADC reset
-                                                     for each ADC reset the word FIFO
-                                                     and both trainer handshakes of
-                                                     its group
-Reference stopped            ``ref_stop``            every other domain reset, the     passes, release
-                                                     ref domain not, every ADC lost,
-                                                     stored response and addresses
-                                                     kept, recovery without a host
-                                                     reset
-Peak-hold write in flight    ``peak_sram_reset``     host reset of sram with peak-     passes, CI (failed before the
-at a sram reset                                      hold read-modify-writes of a      damage mark, section 6.8).
-                                                     compared fold in flight, none     Also at unit level (6.9)
-                                                     lost, the fold abandoned and
-                                                     counted, every pixel at its
-                                                     earlier maximum or its maximum
-                                                     with the cut frame, flags of
-                                                     the readout zero, frames 2 and
-                                                     3 flagged ``SRAM_RESET``, every
-                                                     packet that holds a zeroed sum
-                                                     flagged, later folds exact
-Peak hold over a clock loss  ``peak_clock_loss``     a readout at power-up (128 × 160  passes, CI
-(R11)                                                zeros, ``SRAM_RESET``), a scan
-                                                     whose flagged frame is not
-                                                     folded, then a flagged frame
-                                                     folded and counted with
-                                                     ``PEAK_FOLD_FLAGGED``, type 3
-                                                     packets and ``PEAK_COUNTS``
-                                                     equal to the model's
-Peak-hold readout            ``peak_clock_loss``     type 3 packets equal the          passes, CI
-                                                     model's, word for word
-Peak-hold readout time       ``peak_clock_loss``,    the readout time bound of         passes, CI: the power-up
-(interface section 7)        ``peak_sram_reset``     section 6.3, 0.72 ms for the      readout takes 715.4 µs
-                                                     power-up readout of the full
-                                                     grid
-Snapshot at full record      ``snap_full``           all 4 MiB against the records     passes, release (97 minutes)
-length (R7)                                          while imaging continues, copy
-                                                     time per firing
-Rates at full length         ``full_length``         three full-grid frames and the    release, failed the pass bounds
-                                                     held image against the model,     then given, within those of the
-                                                     frame, pass, SRAM and link rates  corrected section 17, not rerun
-                                                     within their bounds               (6.11)
-Snapshot readout during      ``snap_imaging``        blocks against the records, no    passes, CI
-imaging (R4, R7)                                     image frame lost or flagged,
-                                                     every trigger on its period,
-                                                     release
-Snapshot readout pace        ``snap_imaging``,       the pace bound of section 6.3,    passes, CI: 2.97 µs a block of
-(specification section 17)   ``snap_full``           12.01 µs for a block of 1,024     112 samples against 3.39 µs;
-                                                     bytes                             release: ``snap_full`` took
-                                                                                       11.94 µs a block on eb49ac3
-Snapshot copy up to the      ``snap_start_delay``    no copy cut that ends before the  passes, CI (failed before the
-next record's first word                             first word of the record two      buffer select moved to the
-                                                     firings later                     first word, section 6.8)
-Reload pulse (R17)           ``flash_reload``        a ``REBOOT`` write answered and   passes, CI
-                                                     ``reconfig_n`` low for 1 µs
-                                                     after its response has left,
-                                                     and after a running erase, with
-                                                     flash requests refused meanwhile
-Partly programmed user       ``flash_record``,       a valid record sets the device    passes, CI
-sector (R18)                 ``flash_partial``,      addresses, a record cut before
-                             ``flash_crc``           its CRC or with one bit inverted
-                                                     gives the build defaults, and
-                                                     ``FLASH_DATA`` holds the record
-                                                     as read
-Golden region refused (R3)   ``flash_golden``        erase, program and read above     passes, CI
-                                                     the user sector and in the
-                                                     unused region refused with code
-                                                     2, an unknown command with code
-                                                     3, and no frame sent to the
-                                                     flash
-===========================  ======================  ================================  ==============================
+===========================  ========================  ================================  ==============================
+Test                         Case                      Checks                            Status
+===========================  ========================  ================================  ==============================
+Image and gates              ``ci_points``             two frames, 256-sample records,   passes, CI
+                                                       time zero with T0 = 16·L for
+                                                       L = 16
+Commit mid-frame (R5)        ``ci_commit``             settings that change from frame   passes, CI
+                                                       2, every frame against its own
+                                                       generation
+Second commit refused        ``ci_commit``             ``BUSY`` while the first is       passes, CI
+                                                       pending and ``LATE`` after frame
+                                                       F started
+Commit across an img reset   ``tests/unit/eth``        ``ABANDONED`` in the stream and   unit level, top level not
+                             (``tb_commit``)           the conversion with no word or    built
+                                                       apply after the reset, a lost
+                                                       target asked again, shadow
+                                                       values kept
+Time zero with another       ``latency_t0``            image and gates with L = 23 and   passes, CI
+ADC latency (R13)                                      T0 = 368
+DCO word dropped and ECLK    ``adc_slip``              ``ADC_SLIP`` and bits 9 and 10    passes, CI
+edge lost mid-frame (R2)                               on frame 1, each ADC reset once
+                                                       by its retrain and no other ADC
+                                                       reset, zeros until it rejoins at
+                                                       a frame boundary, then every
+                                                       channel on the same sample
+Word slip in the last        ``slip_last_firing``      a slip five samples after the     passes, CI
+firing (R16)                                           last word flags frame 1, whose
+                                                       image is exact, and frame 2 only
+                                                       with ``ADC_RESET``
+Clock loss (R2, probe swap)  ``adc_clock_loss``        loss reported within 1 µs,        passes, CI
+                                                       ``ADC_LOST``, zeros from that
+                                                       ADC, no other ADC reset,
+                                                       ``ADC_LOSSES`` 1, retrain after
+                                                       the presence wait and rejoin at
+                                                       a frame boundary, then exact
+Retry of an eth reset (R10)  ``eth_retry``             response dropped, the retry       passes, CI
+                                                       answered from the stored
+                                                       response, eth reset exactly
+                                                       once, addresses kept
+Retry of an address write    ``tests/unit/eth``        a write of ``IP`` answered from   passes, unit level
+                             (``tb_eth``)              the old address, its retry
+                                                       silent there and answered at the
+                                                       new one with the stored bytes
+                                                       and no execution, ARP answered
+                                                       for the new address only, and a
+                                                       lost write retried at both
+                                                       addresses executed once with one
+                                                       answer per retry
+Packets without a            ``tests/unit/eth``        image, gate, peak-hold and        passes, unit level
+destination                  (``tb_eth``)              snapshot packets discarded while
+                                                       ``DEST_IP`` is zero and counted
+                                                       in neither ``TX_PACKETS`` nor
+                                                       ``TX_DROPPED``, then sent and
+                                                       counted once it is set
+Throttled host link (R8)     ``throttled_link``        600 µs of answers that leave the  passes, CI
+                                                       link no gap (section 6.7), image
+                                                       packets dropped, lost packets
+                                                       equal ``TX_DROPPED``, every
+                                                       trigger on its period
+Reset of each domain alone   ``domain_resets``         adc2, sram, eth, rgmii_rx and     passes, release (9 minutes)
+in mid-traffic                                         img in turn, with the results of
+                                                       specification section 16, the
+                                                       frame cut by the rgmii_rx reset
+                                                       in ``RX_ERRORS``, and the reset
+                                                       counts of every domain
+Reset of adc0, adc1 and      ``adc_resets``,           each reset alone and inside the   passes, release (6 minutes)
+adc3 alone in mid-traffic    ``domain_resets``         records of a firing, its frame
+                             (adc2)                    flagged ``ADC_RESET`` and bit
+                                                       8+n, the other ADCs imaging,
+                                                       that ADC silent until it
+                                                       rejoins at a frame boundary,
+                                                       then exact, one reset of it and
+                                                       none of any other domain
+                                                       (specification section 16)
+Access in the first cycle    ``domain_resets``,        every FIFO write side and         passes, release: 72 of 72
+after each reset             ``adc_resets``            handshake source ready in the     releases ready (section 6.8),
+                                                       first cycle after its reset, and  and 3 of 3 for each ADC reset
+                                                       for each ADC reset the word FIFO
+                                                       and both trainer handshakes of
+                                                       its group
+Reference stopped            ``ref_stop``              every other domain reset, the     passes, release
+                                                       ref domain not, every ADC lost,
+                                                       stored response and addresses
+                                                       kept, recovery without a host
+                                                       reset
+Peak-hold write in flight    ``peak_sram_reset``       host reset of sram with peak-     passes, CI (failed before the
+at a sram reset                                        hold read-modify-writes of a      damage mark, section 6.8).
+                                                       compared fold in flight, none     Also at unit level (6.9)
+                                                       lost, the fold abandoned and
+                                                       counted, every pixel at its
+                                                       earlier maximum or its maximum
+                                                       with the cut frame, flags of
+                                                       the readout zero, frames 2 and
+                                                       3 flagged ``SRAM_RESET``, every
+                                                       packet that holds a zeroed sum
+                                                       flagged, later folds exact
+Peak hold over a clock loss  ``peak_clock_loss``       a readout at power-up (128 × 160  passes, CI
+(R11)                                                  zeros, ``SRAM_RESET``), a scan
+                                                       whose flagged frame is not
+                                                       folded, then a flagged frame
+                                                       folded and counted with
+                                                       ``PEAK_FOLD_FLAGGED``, type 3
+                                                       packets and ``PEAK_COUNTS``
+                                                       equal to the model's
+Peak-hold readout            ``peak_clock_loss``       type 3 packets equal the          passes, CI
+                                                       model's, word for word
+Peak-hold readout time       ``peak_clock_loss``,      the readout time bound of         passes, CI: the power-up
+(interface section 7)        ``peak_sram_reset``       section 6.3, 0.72 ms for the      readout takes 715.4 µs
+                                                       power-up readout of the full
+                                                       grid
+Snapshot at full record      ``snap_full``             all 4 MiB against the records     passes, release (97 minutes)
+length (R7)                                            while imaging continues, copy
+                                                       time per firing
+Rates at full length         ``full_length``           three full-grid frames and the    release, failed the pass bounds
+                                                       held image against the model,     then given, within those of the
+                                                       frame, pass, SRAM and link rates  corrected section 17, not rerun
+                                                       within their bounds               (6.11)
+Snapshot readout during      ``snap_imaging``          blocks against the records, no    passes, CI
+imaging (R4, R7)                                       image frame lost or flagged,
+                                                       every trigger on its period,
+                                                       release
+Snapshot readout pace        ``snap_imaging``,         the pace bound of section 6.3,    passes, CI: 2.97 µs a block of
+(specification section 17)   ``snap_full``             12.01 µs for a block of 1,024     112 samples against 3.39 µs;
+                                                       bytes                             release: ``snap_full`` took
+                                                                                         11.94 µs a block on eb49ac3
+Snapshot copy up to the      ``snap_start_delay``      no copy cut that ends before the  passes, CI (failed before the
+next record's first word                               first word of the record two      buffer select moved to the
+                                                       firings later                     first word, section 6.8)
+Reload pulse (R17)           ``flash_reload``          a ``REBOOT`` write answered and   passes, CI
+                                                       ``reconfig_n`` low for 1 µs
+                                                       after its response has left,
+                                                       and after a running erase, with
+                                                       flash requests refused meanwhile
+Partly programmed user       ``flash_record``,         a valid record sets the device    passes, CI
+sector (R18)                 ``flash_partial``,        addresses, a record cut before
+                             ``flash_crc``             its CRC or with one bit inverted
+                                                       gives the build defaults, and
+                                                       ``FLASH_DATA`` holds the record
+                                                       as read
+Golden region refused (R3)   ``flash_golden``          erase, program and read above     passes, CI
+                                                       the user sector and in the
+                                                       unused region refused with code
+                                                       2, an unknown command with code
+                                                       3, and no frame sent to the
+                                                       flash
+FRAMES written directly      ``run_frames_direct``     ``FRAMES`` 1 written after the    passes, CI
+                                                       commit ends the run after one
+                                                       frame and 32 triggers, and
+                                                       ``STATUS`` bit 0 clears only
+                                                       once that frame has been sent
+RUN cleared mid-frame        ``run_clear_mid_frame``   the frame completes its 32        passes, CI
+                                                       firings and is sent, ``STATUS``
+                                                       bit 0 clears after it, and the
+                                                       next run holds nothing of it
+                                                       (interface section 6)
+RUN set while the last run   ``run_status_sending``    ``STATUS`` bit 0 set until the    passes, CI
+is sending                                             last packet has left, and RUN
+                                                       set meanwhile refused with
+                                                       status 2
+Interlock during a run       ``run_interlock``         the trigger that is high falls    passes, CI
+                                                       within three ref cycles, none
+                                                       rises while ``interlock_n`` is
+                                                       low, the next keeps its
+                                                       schedule, the held firings are
+                                                       imaged from zero records, and
+                                                       the run completes
+Register fields and reset    ``register_fields``       ``RESET`` and ``STATUS`` with     passes, CI
+values                                                 every ADC clock off, every
+                                                       setting at its reset value,
+                                                       every setting written with
+                                                       stray bits read back as its
+                                                       fields and committed to frame 2
+ADC SPI from the host        ``adc_spi``               one 24-bit write frame on the     passes, CI
+                                                       chip select of the ADC named,
+                                                       none on the others, and the
+                                                       busy bit set during the frame
+                                                       and clear after it
+Status LEDs                  ``status_leds``           bit 2 high while ADC 0 trains     passes, CI
+                                                       and low once every ADC is
+                                                       ready, bit 1 low while
+                                                       ``eth_rxc`` is stopped and
+                                                       high again after
+Accumulation order with      ``pass_cut_sums``         every store adds one firing's     passes, CI
+cut passes                                             partial sum, and every pass
+                                                       reaches a leading part of the
+                                                       groups of each lane
+                                                       (specification sections 2.6,
+                                                       3.3 and 4.3)
+Readout beside the next      ``peak_read_next_pass``   three readouts equal to the       passes, CI
+frame's passes                                         model's, every frame exact and
+                                                       ``PASS_CUT_COUNT`` 0
+Busy link                    ``busy_link_drops``       image and gate packets that       passes, CI
+                                                       cannot leave in time dropped,
+                                                       the lost packets equal to
+                                                       ``TX_DROPPED``, every frame that
+                                                       arrives exact,
+                                                       ``PASS_CUT_COUNT`` 0 and every
+                                                       trigger on its period (interface
+                                                       section 6)
+Readout held by a busy       ``busy_link_peak_read``   the readout collected behind      fails ``TX_DROPPED`` alone, a
+link                                                   the busy link equal to the        known miss of CI (section 6.8)
+                                                       model's, frames flagged with
+                                                       ``PASS_CUT`` at most, the lost
+                                                       packets equal to ``TX_DROPPED``
+sram resets between runs     ``sram_reset_next_run``   a reset during the readout of     passes, CI
+                                                       a run's last frame flags that
+                                                       frame ``SRAM_RESET``, a reset
+                                                       with no run flags nothing, and
+                                                       the later runs are exact,
+                                                       although their frame numbers
+                                                       start again
+Readout during a fold        ``peak_fold_read``        readouts asked for inside the     passes, CI
+                                                       folds of frames 1 and 2, the
+                                                       second after a scan start,
+                                                       equal to the model's, each
+                                                       behind the first image packet
+                                                       of its frame
+Snapshot sweep across a      ``snap_short_blocks``     blocks against the records, at    passes, CI
+frame close                                            most two after the release, and
+                                                       frame 1's first image packet
+                                                       behind readout packets by the
+                                                       line time of one at most,
+                                                       against frame 2
+img reset during a           ``snap_img_reset``        the snapshot held with its        passes, CI
+snapshot                                               block count, its blocks with
+                                                       ``SNAPSHOT`` and ``SRAM_RESET``
+                                                       and the records copied before
+                                                       the reset, frame 1 imaged after
+                                                       it (interface section 8)
+===========================  ========================  ================================  ==============================
 
 The ADC unit testbench (``tests/unit/adc``) also covers R2 at unit level. It
 drops one DCO word, one DCO
@@ -1736,6 +2026,78 @@ not run for this change. The model has no part in it. With
 Makefile, called for that case alone on the same build, reports it as
 passing (295 s).
 
+The fifteen cases of the second table of section 4 were then added to
+``make tb-ci``, which now runs 32 cases. They were run on the mended RTL,
+and every one passes except ``busy_link_peak_read``, which fails its
+``TX_DROPPED`` check at ``END`` and no other. The eleven cases other than the
+run-control cases ran with one thread each beside the seventeen earlier CI
+cases, on a build of the merged RTL that did not yet hold the run-control
+changes. The four run-control cases need those changes, so that run gives
+no figures for them. The seventeen earlier cases passed every check, and the
+results of the eleven are listed below. The device time is that of the last
+line of the log.
+
+========================  =======  =======  ============  ===========
+Case                      Passed   Failed   Device time   Wall
+========================  =======  =======  ============  ===========
+``register_fields``       133      0        0.80 ms       53 s
+``adc_spi``               20       0        0.21 ms       13 s
+``status_leds``           20       0        0.65 ms       76 s
+``pass_cut_sums``         23       0        1.24 ms       151 s
+``peak_read_next_pass``   35       0        1.31 ms       160 s
+``busy_link_drops``       29       0        2.82 ms       386 s
+``busy_link_peak_read``   27       1        2.83 ms       not printed
+``sram_reset_next_run``   38       0        1.56 ms       198 s
+``peak_fold_read``        27       0        1.17 ms       111 s
+``snap_short_blocks``     25       0        1.31 ms       154 s
+``snap_img_reset``        23       0        1.18 ms       159 s
+========================  =======  =======  ============  ===========
+
+A failed run stops before Verilator prints its wall time, so the wall time
+of ``busy_link_peak_read`` is not known. In ``pass_cut_sums`` every frame is
+flagged ``PASS_CUT`` and the accumulation check passes::
+
+    [1243400000] PASS accumulation writes, 3 of 3 frames, 34814 words, 0 adding no firing's partial sum, 184 lane passes cut short, 0 reaching a group after one left out, 0 in the wrong region
+
+In ``busy_link_drops`` frame 1 lost 14 of its 16 image packets, frames 2 to
+4 lost all of theirs, and those four frames lost their gate packets, 70
+packets in all, which ``TX_DROPPED`` counts. In ``peak_fold_read`` the first
+peak-hold packet of each readout arrives 11,992 ns and 11,344 ns after the
+first image packet of frames 1 and 2. In ``snap_short_blocks`` no block
+follows the release, and the first image packet of frame 1 arrives
+13,996 ns after its last trigger, behind 10 readout packets, against
+14,180 ns for frame 2 and a bound of 15,156 ns. In ``snap_img_reset`` the
+copies of firings 0 to 8 ended before the reset, the snapshot is held with
+1,024 blocks, and frame 1 arrives with flags 0x0F10. In
+``sram_reset_next_run`` the first reset reaches the readout of frame 2 from
+column 3, and the frames of the later runs arrive without a flag.
+
+The miss of ``busy_link_peak_read`` is listed below.
+
+===============================  ==================================  ==========================================
+Miss                             Rule                                Seen
+===============================  ==================================  ==========================================
+Frames left out behind a held    section 6.2, ``TX_DROPPED`` equals  ``busy_link_peak_read``: no packet of
+readout are not counted in       the packets lost from lossy frames  frames 1, 2, 4 and 5 arrives, 72 packets,
+``TX_DROPPED``                                                       and ``TX_DROPPED`` reads 36
+===============================  ==================================  ==========================================
+
+The peak-hold readout asked for before the flood waits for the busy link
+and holds the envelope's read of the next frame, so the record queue fills
+and later passes are cut. A frame whose records all meet the full queue is
+neither imaged nor sent, and its records are counted in ``PASS_CUT_COUNT``
+alone, not in ``TX_DROPPED`` (interface section 6). The host counts every
+packet of a lossy frame that does not arrive, so the two counts differ. The
+readout itself equals the model's, and every frame that arrives obeys its
+rule. The log gives::
+
+    [2283362500] PASS host.txt:137 PEAK_SEND: readout 0 behind other traffic, 16 of 16 packets, 0 word mismatches
+    [2825362500] FAIL host.txt:140 END: TX_DROPPED reads 36, 72 packets lost
+
+``TB_KNOWN_MISSES`` lists the check as ``busy_link_peak_read:TX_DROPPED.reads``,
+so ``make tb-ci`` reports the case as a known miss while every other check
+of it still gates the stage.
+
 6.9 Peak-Hold and Snapshot Unit Tests
 -------------------------------------
 
@@ -2054,6 +2416,11 @@ stage at once under ``make -j7``, the planted faults and the top-level cases
 first, and prints each stage's lines when that stage ends. A stage that
 fails, or that cannot run, fails the run. The Verilator builds of a run
 share one ``ccache`` folder in the build folder.
+
+``make tb-ci`` runs 32 cases since the cases of the second table of section
+4 were added. ``busy_link_peak_read`` fails on its listed ``TX_DROPPED``
+check, which the stage reports as a known miss (section 6.8). The figures of
+sections 7.1 and 7.4 are of the earlier lists of 16 and 17 cases.
 
 7.1 Stages
 ----------
