@@ -2027,30 +2027,31 @@ Makefile, called for that case alone on the same build, reports it as
 passing (295 s).
 
 The fifteen cases of the second table of section 4 were then added to
-``make tb-ci``, which now runs 32 cases. They were run on the mended RTL,
-and every one passes except ``busy_link_peak_read``, which fails its
-``TX_DROPPED`` check at ``END`` and no other. The eleven cases other than the
-run-control cases ran with one thread each beside the seventeen earlier CI
-cases, on a build of the merged RTL that did not yet hold the run-control
-changes. The four run-control cases need those changes, so that run gives
-no figures for them. The seventeen earlier cases passed every check, and the
-results of the eleven are listed below. The device time is that of the last
-line of the log.
+``make tb-ci``, which now runs 32 cases. All 32 were run on the merged RTL
+of commit b2bd645, eleven at a time with one thread each, in 8 minutes 42
+seconds of wall time. Every case passes except ``busy_link_peak_read``,
+which fails its ``TX_DROPPED`` check at ``END`` and no other. The seventeen
+earlier cases passed every check, and the results of the fifteen are listed
+below. The device time is that of the last line of the log.
 
 ========================  =======  =======  ============  ===========
 Case                      Passed   Failed   Device time   Wall
 ========================  =======  =======  ============  ===========
-``register_fields``       133      0        0.80 ms       53 s
+``run_frames_direct``     20       0        0.36 ms       26 s
+``run_clear_mid_frame``   25       0        0.49 ms       40 s
+``run_interlock``         24       0        0.41 ms       30 s
+``run_status_sending``    21       0        0.34 ms       26 s
+``register_fields``       133      0        0.80 ms       51 s
 ``adc_spi``               20       0        0.21 ms       13 s
-``status_leds``           20       0        0.65 ms       76 s
-``pass_cut_sums``         23       0        1.24 ms       151 s
-``peak_read_next_pass``   35       0        1.31 ms       160 s
-``busy_link_drops``       29       0        2.82 ms       386 s
+``status_leds``           20       0        0.65 ms       80 s
+``pass_cut_sums``         23       0        1.24 ms       164 s
+``peak_read_next_pass``   35       0        1.31 ms       162 s
+``busy_link_drops``       29       0        2.82 ms       413 s
 ``busy_link_peak_read``   27       1        2.83 ms       not printed
-``sram_reset_next_run``   38       0        1.56 ms       198 s
-``peak_fold_read``        27       0        1.17 ms       111 s
-``snap_short_blocks``     25       0        1.31 ms       154 s
-``snap_img_reset``        23       0        1.18 ms       159 s
+``sram_reset_next_run``   38       0        1.56 ms       194 s
+``peak_fold_read``        27       0        1.17 ms       124 s
+``snap_short_blocks``     25       0        1.31 ms       153 s
+``snap_img_reset``        23       0        1.18 ms       146 s
 ========================  =======  =======  ============  ===========
 
 A failed run stops before Verilator prints its wall time, so the wall time
