@@ -69,6 +69,9 @@ module tb_pass_cut;
     .env_generation          (env_generation),
     .env_flags               (env_flags),
     .env_region              (env_region),
+    .read_busy               (1'b0),
+    .read_region             (1'b0),
+    .region_stale            (),
     .frame_closed            (frame_closed),
     .frame_closed_flags      (frame_closed_flags),
     .frame_closed_number     (),
@@ -200,7 +203,7 @@ module tb_pass_cut;
       $display("%s: pass_cut_count %0d, was %0d", name, pass_cut_count, start_count);
       errors++;
     end
-    if (anchor == FROM_DONE && offset == 1 && start_edge != open_edge + 1) begin
+    if (anchor == FROM_DONE && offset == (snapshot ? 1 : 2) && start_edge != open_edge + 1) begin
       $display("%s: start at %0d, record_open at %0d", name, start_edge, open_edge);
       errors++;
     end
@@ -223,14 +226,15 @@ module tb_pass_cut;
     repeat (20) @(posedge clk);
   endtask
 
-  // A pass of a new frame starts two cycles after record_done is taken, so
-  // record_open one cycle after it meets the cycle that starts the pass.
+  // A copy of a new frame starts two cycles after record_done is taken and a
+  // first pass three, because it waits out the cycle in which the frame is
+  // loaded, so record_open one or two cycles after it meets the start.
   initial begin
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     repeat (4) @(posedge clk);
 
-    scenario("open while the pass starts", 2, 1'b0, FROM_DONE,     1,  1'b1);
+    scenario("open while the pass starts", 2, 1'b0, FROM_DONE,     2,  1'b1);
     scenario("open while issuing",         3, 1'b0, FROM_DONE,     30, 1'b1);
     scenario("open as closing starts",     4, 1'b0, FROM_BUSY_LOW, 0,  1'b1);
     scenario("open in the read window",    5, 1'b0, FROM_BUSY_LOW, 3,  1'b1);
