@@ -337,8 +337,6 @@ that starts it, gives the domain of the serial inputs whose timing is
 budgeted in a domain (``eth_mdio`` and ``flash_miso`` in eth, ``adc_sdio``
 in img) and lists the two held words of the register bus. Every other pin
 counts as asynchronous. On the routed design ``scripts/cdc_delays.py``
-checks the bounds of specification section 15, and all 138 bounded
-crossing groups were within them on all four seeds of run M. The damage
-mark's ``word_handshake`` in the image transmitter adds two ``sync_bit``
-groups and one ``handshake_data`` group, which no routed run has checked
-yet.
+checks the bounds of specification section 15. All 154 bounded crossing
+groups of the present RTL were within them on seeds 2 and 4 of run R, the
+two seeds of that run that routed.

@@ -2612,3 +2612,11 @@ testbench and run ``ci_points`` to 2,000 µs (628 and 626 s).
 On a clean clone of commit 11b4e41, with the damage mark, ``.ci/run`` passed
 in 9 minutes 51 seconds on an otherwise idle machine, with all 17 top-level
 cases passing and 3 of 3 planted faults caught.
+
+With the fifteen cases of the second table of section 4, ``.ci/run``
+passed on a clean clone of commit 7bd29f9 in 19 minutes 51 seconds, while
+place and route on four seeds, ``snap_full`` and ``full_length`` ran on the
+same machine. Thirty-one of the 32 cases passed, ``busy_link_peak_read``
+failed on its listed check alone, and 3 of 3 planted faults were caught.
+The two planted faults that run ``ci_points`` took 1,033 and 1,024 s and
+ended last. No run on an idle machine was made with the 32 cases.
