@@ -115,9 +115,9 @@ router and were stopped. So no timing closure is claimed for main's RTL,
 and the rule of the committed seed and one other is met only by the release
 RTL of de472b3. The coverage, netlist smoke test, the long top-level cases
 `domain_resets`, `adc_resets` and `ref_stop` and the full-length run were
-repeated on a clean clone of 7bd29f9. `snap_full` had reached 46 ms of its
-62 ms on that clone when this record was written, so its row keeps the
-release figures. The rows that
+repeated on a clean clone of 7bd29f9. `snap_full` was still running on that clone,
+at 46 ms of device time, when this record was written, so its row keeps
+the release figures. The rows that
 name a `make` target of CI come from `.ci/run` on a clean clone of 7bd29f9
 (19 minutes 51 seconds beside run R and the long runs, every stage passed,
 one listed miss) or from the release run. Targets are the specification's
