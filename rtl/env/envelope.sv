@@ -135,9 +135,20 @@ module envelope
   logic [6:0]          fifo_count;
   logic                fifo_pop;
 
-  assign env_start_ready = !rst_img && (state == IDLE);
+  // The handshakes are held off while img is in reset by a flop of the
+  // unit's own, set with rst_img and released a cycle after it. The reset
+  // copy comes from the clock and reset unit, and as a term of the ready
+  // it began the longest img paths, through the gates and pass control.
+  logic img_live;
+
+  always_ff @(posedge clk_img or posedge rst_img) begin
+    if (rst_img) img_live <= 1'b0;
+    else         img_live <= 1'b1;
+  end
+
+  assign env_start_ready = img_live && (state == IDLE);
   assign read_busy       = state != IDLE;
-  assign frame_ready     = !rst_img && (state == STREAM) && credit && image_ready && amp_room;
+  assign frame_ready     = img_live && (state == STREAM) && credit && image_ready && amp_room;
   assign accept          = frame_valid && frame_ready;
   assign bubble          = (state == FLUSH);
 
@@ -511,7 +522,7 @@ module envelope
     end
   end
 
-  assign image_valid = !rst_img && head_full;
+  assign image_valid = img_live && head_full;
   assign fifo_pop    = image_valid && image_ready;
   assign move        = latch_full && (!head_full || image_ready);
   assign fetch       = (fifo_write != fifo_fetch) && (!latch_full || move);

@@ -80,8 +80,20 @@ module gates
 
   // A frame reaches the envelope only once the previous frame's gate words
   // have left, so one result memory serves.
-  assign envelope_start_valid = env_start_valid && !busy && !start_hold;
-  assign env_start_ready      = !rst_img && envelope_start_ready && !busy && !start_hold;
+  // The handshakes are held off while img is in reset by a flop of the
+  // unit's own, set with rst_img and released a cycle after it, so that no
+  // ready or valid path begins at the reset copy from the clock and reset
+  // unit. The start towards the envelope is held with the ready, so that
+  // both sides of the gates see the same handshakes.
+  logic img_live;
+
+  always_ff @(posedge clk_img or posedge rst_img) begin
+    if (rst_img) img_live <= 1'b0;
+    else         img_live <= 1'b1;
+  end
+
+  assign envelope_start_valid = img_live && env_start_valid && !busy && !start_hold;
+  assign env_start_ready      = img_live && envelope_start_ready && !busy && !start_hold;
   assign frame_start          = envelope_start_valid && env_start_ready;
 
   // The settings switch a cycle after the frame start, from the generation
@@ -338,15 +350,15 @@ module gates
   // and the 0 of pixel words.
   always_comb begin
     if (inserting) begin
-      image_valid = !rst_img && readout_valid;
+      image_valid = img_live && readout_valid;
       image_data  = readout_data;
     end else begin
-      image_valid = !rst_img && (emitting ? out_full : envelope_valid);
+      image_valid = img_live && (emitting ? out_full : envelope_valid);
       image_data  = emitting ? {2'b11, out_word} : envelope_data;
     end
   end
 
-  assign envelope_ready = !rst_img && !emitting && !inserting && image_ready;
-  assign readout_ready  = !rst_img && inserting && image_ready;
+  assign envelope_ready = img_live && !emitting && !inserting && image_ready;
+  assign readout_ready  = img_live && inserting && image_ready;
 
 endmodule

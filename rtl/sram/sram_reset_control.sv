@@ -46,6 +46,13 @@ module sram_reset_control (
     RESET
   } drain_state_t;
 
+  // The PLL reset comes from the clock and reset unit on the far side of
+  // the die, so the drain and the link logic take it through a register of
+  // their own here. The drain and rst_sram follow it a cycle later.
+  logic pll_reset_local;
+
+  (* keep *) always_ff @(posedge clk_sram) pll_reset_local <= rst_sram_pll;
+
   drain_state_t drain_state;
   logic [4:0]   reset_count;
   logic         request_at_sram;
@@ -78,7 +85,7 @@ module sram_reset_control (
 
   always_ff @(posedge clk_sram) begin
     banks_idle <= &writes_idle;
-    if (rst_sram_pll) begin
+    if (pll_reset_local) begin
       drain_state <= RUN;
       reset_count <= '0;
       count_done  <= 1'b1;
@@ -114,13 +121,8 @@ module sram_reset_control (
   sync_bit #(.RESET_VALUE(1'b1)) u_img_reset (
     .clk (clk_sram), .rst (1'b0), .d (rst_img), .q (img_reset_at_sram));
 
-  // The PLL reset comes from the clock and reset unit on the far side of
-  // the die, so the link logic takes it through a register of its own here.
-  // The link reset follows it a cycle later, and outlasts it by LINK_CYCLES.
-  logic pll_reset_local;
-
-  (* keep *) always_ff @(posedge clk_sram) pll_reset_local <= rst_sram_pll;
-
+  // The link reset follows the PLL reset a cycle later, through
+  // pll_reset_local, and outlasts it by LINK_CYCLES.
   always_ff @(posedge clk_sram) begin
     if (pll_reset_local || rst_sram || img_reset_at_sram) link_count <= 5'(LINK_CYCLES);
     else if (link_count != '0)                            link_count <= link_count - 1'b1;
