@@ -148,9 +148,9 @@ Reset                 Domain    Request                     Synchronizer        
                                                                                         (specification sections 10 and 16)
 ``rst_sram_pll``      sram      ``power_on_reset``, PLL A   ``u_rst_sram``              SRAM reset control, which makes
                                 unlocked                                                the three resets below
-``rst_sram``          sram      ``rst_sram_pll``, or a      register of                 bank controllers and pin registers
-                                host request after the      ``u_sram.u_reset``
-                                drain
+``rst_sram``          sram      ``rst_sram_pll`` through a  register of                 bank controllers and pin registers
+                                local register, or a host   ``u_sram.u_reset``
+                                request after the drain
 ``link_rst_sram``     sram      ``rst_sram_pll`` through a  registers of                sram ends of every SRAM crossing
                                 local register,             ``u_sram.u_reset``, six
                                 ``rst_sram``, ``rst_img``   kept copies
@@ -219,7 +219,7 @@ Step  Release
 2     ``rst_ref``, ``rst_power_up_img`` and ``rst_power_up_eth`` are released three
       cycles of their clocks later.
 3     Once PLL A locks, ``rst_img`` and ``rst_sram_pll`` are released three cycles
-      later. ``rst_sram`` falls a cycle after ``rst_sram_pll``, and the link
+      later. ``rst_sram`` falls two cycles after ``rst_sram_pll``, and the link
       reset outlasts both by at least 16 sram cycles. ``link_rst_img``
       follows the link reset through a ``sync_bit``, so the img end of every
       SRAM crossing is released last.
@@ -257,6 +257,12 @@ Copy  Unit
 Each ADC group registers ``rst_img`` again on arrival (``rst_local``, kept
 once per group), so no reset net of an ADC leaves its group.
 
+The envelope and the gates hold their ready and valid outputs low while
+img is in reset through a flop of each unit's own (``img_live``), which
+copy 5 or 6 clears asynchronously and which is set again on the first img
+edge after the copy's release. Their handshakes therefore stay closed for
+one cycle more than the reset, and no handshake path begins at a copy.
+
 3.5 Reset of an ADC domain
 --------------------------
 
@@ -289,10 +295,12 @@ Copy  Loads
 5     pass drained flags of the three banks
 ====  ================================================================
 
-The link logic takes ``rst_sram_pll`` through a register of its own. On
-seed 2 of run M the clock and reset unit was placed across the die from the
-SRAM pins, and the PLL reset reached the link reset copies through two LUTs
-in one cycle and missed clk_sram by 0.42 ns.
+The drain and the link logic take ``rst_sram_pll`` through a register of
+their own (``pll_reset_local``). The clock and reset unit is placed across
+the die from the SRAM pins: on seed 2 of run M the PLL reset reached the
+link reset copies through two LUTs in one cycle and missed clk_sram by
+0.42 ns, and on seed 4 of run R it reached the drain state directly and
+missed clk_sram at 155.0 MHz.
 
 4 Synchronizers
 ===============
