@@ -204,8 +204,8 @@ module adc_capture
     // checks_active, so later faults of the same upset, and the count jump
     // of a domain reset, are masked here.
     always_ff @(posedge clk_img) begin
-      if (rst_local || !checks_local) fault_seen <= 1'b0;
-      else if (fault_strobe)          fault_seen <= 1'b1;
+      // One expression, so that the flop takes no enable or reset of its own
+      fault_seen <= !rst_local && checks_local && (fault_seen || fault_strobe);
 
       if (rst_local || link) fault_strobe <= 1'b0;
       else fault_strobe <= (fco_fault[n] || count_fault[n]) && checks_local && !fault_seen && !fault_strobe;

@@ -270,8 +270,7 @@ module record_buffers
     end
     // Completion is taken from the registered done flags, a cycle after the
     // last ADC's word: done_next gathers the four ADCs' channels from across
-    // the die and the completion enables 120 tag flops, which do not fit
-    // in one clk_img cycle together.
+    // the die.
     complete = armed && (&adc_done) && !tail_valid;
   end
 
@@ -369,20 +368,12 @@ module record_buffers
         buffer_good[record_buffer] <= good_next;
         tail_valid                 <= 1'b1;
         tail_count                 <= '0;
-        tail_tag.frame             <= current_event.frame;
-        tail_tag.firing            <= current_event.firing;
-        tail_tag.element           <= current_event.element;
-        tail_tag.generation        <= current_event.generation;
-        tail_tag.snapshot          <= current_event.snapshot;
-        tail_tag.flags             <= flags_next;
-        tail_tag.buffer            <= record_buffer;
       end
 
       // Fault tail, its last cycle flagged one ahead for the tag enable
       tail_ending <= tail_valid && (tail_count == ($bits(tail_count))'(TAIL_CYCLES - 2));
 
       if (tail_valid) begin
-        tail_tag.flags <= tail_tag.flags | fault_flags(lost_seen, fault_seen, reset_seen);
         tail_count     <= tail_count + 1'b1;
         if (tail_ending) begin
           tail_valid  <= 1'b0;
@@ -391,6 +382,25 @@ module record_buffers
           record_tag.flags <= tail_tag.flags | fault_flags(lost_seen, fault_seen, reset_seen);
         end
       end
+    end
+  end
+
+  // The tail's tag follows the record while no tail runs and is held from
+  // the completion, a cycle before tail_valid rises, so it takes the
+  // completion's values. Its 120 flops are enabled by tail_valid alone: as
+  // an enable, the completion ran from the done flags across the die into
+  // them. Nothing reads the tag outside the tail.
+  always_ff @(posedge clk_img) begin
+    if (!tail_valid) begin
+      tail_tag.frame      <= current_event.frame;
+      tail_tag.firing     <= current_event.firing;
+      tail_tag.element    <= current_event.element;
+      tail_tag.generation <= current_event.generation;
+      tail_tag.snapshot   <= current_event.snapshot;
+      tail_tag.flags      <= flags_next;
+      tail_tag.buffer     <= record_buffer;
+    end else begin
+      tail_tag.flags      <= tail_tag.flags | fault_flags(lost_seen, fault_seen, reset_seen);
     end
   end
 

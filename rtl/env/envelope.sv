@@ -123,7 +123,7 @@ module envelope
   logic [2:0]          flush_count;
   logic [FRAME_W-1:0]  frame_number;
   logic [GEN_W-1:0]    frame_generation;
-  frame_flags_t        frame_flags;
+  logic [63:0]         header_shift;
   logic [7:0]          in_flight;
   logic                credit;
   logic                accept;
@@ -173,7 +173,7 @@ module envelope
           if (env_start_valid) begin
             frame_number     <= env_frame;
             frame_generation <= env_generation;
-            frame_flags      <= env_flags;
+            header_shift     <= {env_frame[31:16], env_frame[15:0], 16'(env_generation), env_flags};
             read_start       <= 1'b1;
             read_region      <= env_region;
             header_word      <= '0;
@@ -183,7 +183,8 @@ module envelope
 
         HEADER: begin
           if (fifo_count != 7'(FIFO_DEPTH)) begin
-            header_word <= header_word + 1'b1;
+            header_word  <= header_word + 1'b1;
+            header_shift <= header_shift << 16;
             if (header_word == 2'd3) state <= STREAM;
           end
         end
@@ -509,14 +510,12 @@ module envelope
   always_comb begin
     fifo_push      = 1'b0;
     fifo_push_data = {1'b0, amp_column_last, amp_value};
+    // The four header words are loaded into header_shift with the frame and
+    // leave from its top, so the FIFO's write data is one LUT from flops
+    // placed beside it rather than a multiplexer of the frame registers.
     if (state == HEADER) begin
-      fifo_push = fifo_count != 7'(FIFO_DEPTH);
-      case (header_word)
-        2'd0:    fifo_push_data = {2'b10, frame_number[31:16]};
-        2'd1:    fifo_push_data = {2'b10, frame_number[15:0]};
-        2'd2:    fifo_push_data = {2'b10, 8'h00, frame_generation};
-        default: fifo_push_data = {2'b10, frame_flags};
-      endcase
+      fifo_push      = fifo_count != 7'(FIFO_DEPTH);
+      fifo_push_data = {2'b10, header_shift[63:48]};
     end else if (amp_valid) begin
       fifo_push = 1'b1;
     end

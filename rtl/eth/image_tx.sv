@@ -331,23 +331,20 @@ module image_tx
                         ((reader_state == R_HEADER && header_index == 4'd0) ||
                          reader_state == R_DISCARD);
 
+  // damage_seen is written as one expression, so that it takes no reset or
+  // enable of its own: with both, its flop needed a tile with a free LSR
+  // and was placed far from its logic.
   always_ff @(posedge clk_eth) begin
     if (fifo_rd_rst) begin
       damage_valid <= 1'b0;
-      damage_seen  <= 1'b0;
       damage_hit   <= 1'b0;
     end else begin
-      if (damage_arrived) begin
-        damage_valid <= 1'b1;
-        damage_seen  <= 1'b0;
-      end else if (frame_begins && damage_seen) begin
-        damage_valid <= 1'b0;
-        damage_seen  <= 1'b0;
-      end else if (damage_hit && damage_valid) begin
-        damage_seen  <= 1'b1;
-      end
+      if (damage_arrived)                    damage_valid <= 1'b1;
+      else if (frame_begins && damage_seen)  damage_valid <= 1'b0;
       damage_hit <= damage_valid && raw_type == '0 && damage_number == frame_number;
     end
+    damage_seen <= !fifo_rd_rst && !damage_arrived &&
+                   (damage_seen ? !frame_begins : (damage_hit && damage_valid));
   end
 
   // Packet header

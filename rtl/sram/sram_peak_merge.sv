@@ -215,15 +215,11 @@ module sram_peak_merge #(
   always_ff @(posedge clk) begin
     if (!out_valid || out_ready) out_data <= spare_valid ? spare_data : taken_data;
     if (!spare_valid)            spare_data <= taken_data;
-    if (rst) begin
-      out_valid   <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (!out_valid || out_ready) begin
-      out_valid   <= spare_valid || take;
-      spare_valid <= 1'b0;
-    end else if (take) begin
-      spare_valid <= 1'b1;
-    end
+    if (rst)                          out_valid <= 1'b0;
+    else if (!out_valid || out_ready) out_valid <= spare_valid || take;
+    // The spare is written as one expression, so that its flop takes no
+    // enable or reset of its own and can share a slice beside its logic
+    spare_valid <= !rst && out_valid && !out_ready && (spare_valid || take);
   end
 
 endmodule
