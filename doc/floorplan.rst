@@ -173,7 +173,7 @@ again with the cluster rule.
 =======================
 
 ``make pnr`` writes the cells placed in each region of the committed seed
-(seed 1, ``flow/committed_seed``) to ``build/pnr/latest/regions_seed1.txt``,
+(seed 3, ``flow/committed_seed``) to ``build/pnr/latest/regions_seed3.txt``,
 counted by
 ``scripts/region_utilization.py`` from the placement and the sites that
 ``flow/dump_placement.py`` saves before routing. A cell counts for every
@@ -198,21 +198,22 @@ bank_c  12,600       12,600       38         18
 Device  83,640       83,640       208        156
 ======  ===========  ===========  =========  ===========
 
-The cells placed in each region of seed 1 of commit de472b3 (run P,
-``runs/pnr-twelfth-local-resets.md``) are given below. The committed seed
-was seed 3 until run P, in which seed 3 missed clk_sram and seeds 1 and 4
-met every clock, so seed 1, with the larger clk_img margin of the two, was
-committed after the run.
+The cells placed in each region of seed 3 of commit e6d0b45 (run T,
+``runs/pnr-fifteenth-handshake-holds.md``) are given below. The committed
+seed was seed 3 until run P, seed 1 from run P, in which seed 3 missed
+clk_sram, and seed 3 again from run T, in which seed 1 missed clk_img and
+seed 3 had the largest clk_img margin of the four seeds that met every
+clock. Each move was made after its run.
 
 ======  =====================  =====================  =========  ===========
 Region  Logic cells            Flip-flops             Block RAM  Multipliers
 ======  =====================  =====================  =========  ===========
-left    24,499 (74%)           24,645 (74%)           93         50
-right   24,517 (74%)           24,606 (74%)           93         43
-bank_a  7,782 (76%)            7,229 (71%)            27         1
-bank_b  7,718 (75%)            7,383 (72%)            25         2
-bank_c  9,590 (76%)            9,634 (76%)            31         17
-Device  61,882 (74%)           61,402 (73%)           186        98
+left    24,573 (74%)           24,826 (75%)           93         50
+right   24,510 (74%)           24,579 (74%)           93         42
+bank_a  7,732 (75%)            7,337 (72%)            27         2
+bank_b  7,807 (76%)            7,424 (72%)            25         2
+bank_c  9,570 (76%)            9,774 (78%)            31         18
+Device  61,957 (74%)           61,642 (74%)           186        98
 ======  =====================  =====================  =========  ===========
 
 6 Placement Picture
@@ -223,7 +224,7 @@ tile, row 0 at the top, and ``flow/pnr.sh`` writes the picture of the
 committed seed. Each tile takes the colour of the unit that holds most of
 its cells, and a cell belongs to the first unit in the legend below whose
 instance prefix it matches. The newest committed picture is
-``runs/pnr-twelfth-placement.png``, seed 1 of run P on commit de472b3.
+``runs/pnr-fifteenth-placement.png``, seed 3 of run T on commit e6d0b45.
 
 ======================  ===============  ============================================
 Unit                    Colour (RGB)     Instances
