@@ -2032,7 +2032,11 @@ of commit b2bd645, eleven at a time with one thread each, in 8 minutes 42
 seconds of wall time. Every case passes except ``busy_link_peak_read``,
 which fails its ``TX_DROPPED`` check at ``END`` and no other. The seventeen
 earlier cases passed every check, and the results of the fifteen are listed
-below. The device time is that of the last line of the log.
+below. The device time is that of the last line of the log. On commit
+e6d0b45, which adds the timing fixes of runs S and T
+(``runs/pnr-fifteenth-handshake-holds.md``), ``make tb-ci`` gave the same
+results: 31 cases pass and ``busy_link_peak_read`` fails on its listed
+check alone.
 
 ========================  =======  =======  ============  ===========
 Case                      Passed   Failed   Device time   Wall
@@ -2619,4 +2623,11 @@ place and route on four seeds, ``snap_full`` and ``full_length`` ran on the
 same machine. Thirty-one of the 32 cases passed, ``busy_link_peak_read``
 failed on its listed check alone, and 3 of 3 planted faults were caught.
 The two planted faults that run ``ci_points`` took 1,033 and 1,024 s and
-ended last. No run on an idle machine was made with the 32 cases.
+ended last.
+
+On a clean clone of commit 448dfc9, with the timing fixes of runs S and T,
+``.ci/run`` passed in 15 minutes 39 seconds with an empty home folder on an
+otherwise idle machine. Thirty-one of the 32 cases passed,
+``busy_link_peak_read`` failed on its listed check alone, and 3 of 3
+planted faults were caught; the two that run ``ci_points`` took 890 and
+836 s and ended last.

@@ -122,8 +122,9 @@ netlist smoke test, the long top-level cases `domain_resets`, `adc_resets`
 and `ref_stop` and the full-length run were run on e6d0b45, whose RTL main
 has. `snap_full` was not run on it, so its row keeps the release figures.
 The rows that name a `make` target of CI come from `.ci/run` on a clean
-clone of CI_COMMIT (CI_TIME, beside the other runs, every stage passed, one
-listed miss) or from the release run. Targets are the specification's and
+clone of 448dfc9, whose RTL, tests and scripts are main's (15 minutes 39
+seconds on an otherwise idle machine, every stage passed, one listed miss),
+or from the release run. Targets are the specification's and
 have not been eased.
 
 ### Met
@@ -155,7 +156,7 @@ have not been eased.
 | Full-length imaging at the stated rates (R4, R8) | `full_length`: three frames of the full 128 × 160 grid from 2,048-sample records of 32 channels at 6.4 kHz and the 32 peak-hold packets equal the model's; frames 5,000.00 µs apart (200.00 frames/s); passes of firings 0 and 1 up to 16,183 img cycles and 226.51 µs after their triggers, 2 to 5 up to 11,505 cycles and 193.62 µs, later ones 10,306 cycles and 160.62 µs, each within its bound of specification section 17; 257.7 to 270.3 million SRAM accesses/s of 336, 46,248 line bytes a frame and 110.78 MB/s of payload left, no packet dropped, no frame flagged; 54 checks pass and the peak-hold readout pace fails (see Open) | `make tb-full` on e6d0b45, 50 minutes beside other runs; the release run of 4c2708f (RTL of de472b3, `runs/release-1.0.md`) gave the same figures but 11,503 cycles and 193.66 µs for firings 2 to 5 |
 | Address-write retry and packets without a destination | a retry of an `IP` write goes to both addresses and is answered from the stored response at the address in use; packets discarded while `DEST_IP` is zero count in neither `TX_PACKETS` nor `TX_DROPPED` (interface sections 4, 5, 6 and 8); 1,518 checks pass, every new check failed with its expected value inverted, and all 40 planted bugs of `tests/unit/eth/planted.sh` are caught | `tests/unit/eth` on the RTL of eb49ac3 |
 | Readout pace (specification section 17, interface section 7) | power-up peak-hold readout of the full grid 715.4 µs against 0.72 ms; snapshot readout 2.97 µs a 112-sample block in `snap_imaging` against 3.39 µs, both bounds from the corrected derivations (49.2 ms for a full snapshot) | `peak_clock_loss` and `snap_imaging` with `tb/run_case.sh` on the RTL of de472b3 |
-| Routed I/O figures (specification section 18.7) | `eth_rxc` 0.25 ns pad to buffer against 0.05 ns for the receive data, so the data need no input delay; every SRAM output 0.10 ns from its I/O logic to its pad and every data input 0.05 ns; each ADC DCO 0.25 ns to its ECLKSYNCB | `scripts/io_budget.py` on seed 1 of de472b3 (run P) and seeds 3, 1 and 4 of dfbdd69 (run O) |
+| Routed I/O figures (specification section 18.7) | `eth_rxc` 0.25 ns pad to buffer against 0.05 ns for the receive data, so the data need no input delay; every SRAM output 0.10 ns from its I/O logic to its pad and every data input 0.05 ns; each ADC DCO 0.25 ns to its ECLKSYNCB | `scripts/io_budget.py` on seed 3 of e6d0b45 (run T), the same figures as seed 1 of de472b3 (run P) and seeds 3, 1 and 4 of dfbdd69 (run O) |
 | Reload, golden region and user sector at top level (R3, R17, R18) | `reconfig_n` falls 42 ns after the last byte of the `REBOOT` response; every golden-region, jump-page and unused-region command refused with no flash frame; a valid record sets MAC and IP, a cut or corrupt one gives the defaults | `make tb-ci`, cases `flash_reload`, `flash_golden`, `flash_record`, `flash_partial`, `flash_crc` |
 | MDIO and UDP checksums | clause-22 read and write; valid transmit checksums, bad received checksums dropped and counted | `tests/unit/eth` |
 | Receive cut and address write | a frame cut by a 3 µs `eth_rxc` stop counted once in `RX_ERRORS`, none for a stop between frames; a write of `IP` answered from the address it was sent to | `tests/unit/eth` |
@@ -164,7 +165,7 @@ have not been eased.
 | Register protocol model | 1,600,596 states, pass; three broken variants fail | `make model` in the release run, `runs/murphi-reg.md` |
 | SRAM bank pipeline model with the select stage | all 11 runs give their expected result, the clean runs up to 5,336,006 states | `make model` in the release run, `runs/murphi-sram.md` |
 | Four-state run after reset | no X or Z on 31 outputs, 111 pad drivers and `reconfig_n` from 9 to 39 µs in Icarus 13; six planted faults caught | `make xcheck`, `tests/unit/xcheck`, commit 53e2b49 |
-| Netlist smoke test | one frame of `ci_points` on the carry-trimmed netlist of `flow/synth.sh`: 16 checks passed, 291 s of simulation | `make smoke` on e6d0b45 |
+| Netlist smoke test | one frame of `ci_points` on the carry-trimmed netlist of `flow/synth.sh`: 16 checks passed, 258 s of simulation | `make smoke` on e6d0b45 |
 | Crossing check on the RTL | 331 crossing groups on the RTL of e6d0b45, no finding and no waiver, every crossing listed with its instance in specification section 15; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
 | Edge clocks of both ADCs of a side in one bank (R1) | four CLKDIVF legal on four seeds | `runs/r1-adc-capture.md` |
 | ADC capture, out of context, 160 MHz | every ADC clock 191.8 MHz or more, img 142.7 or more (133.3) and ref_clk 95.8 or more (53.3) on seeds 1 and 2 of commit 0fab431, capture and sequencer mapped as in the full design | `flow/r1_adc_pack.sh`, `runs/ooc-adc.md` section 8 |
@@ -178,7 +179,7 @@ have not been eased.
 | Routing of the full design | five of eight seeds routed on e6d0b45 (run T, 3,493 to 7,386 s), two of six on 071de22 (run S) and two of four on b2bd645 (run R, 4,916 and 5,322 s); three of four on de472b3 (run P, 4,011 to 8,056 s each) and on dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K), on a shared machine | `runs/pnr-fifteenth-handshake-holds.md`, `runs/pnr-twelfth-local-resets.md`, `runs/pnr-eleventh-decode-copies.md`, `runs/pnr-tenth-unit-mapping.md`; see Open |
 | Hold on the full design | no violation in nextpnr's post-route hold analysis on any routed seed (seeds 1, 2, 3, 6 and 7 of e6d0b45, seeds 4 and 6 of 071de22, seeds 2 and 4 of b2bd645, three of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, two of 3939d1b, 10 more of the tenth runs, 13 of the eighth and ninth) | `runs/pnr-fifteenth-handshake-holds.md` and the earlier run records |
 | Crossing delays on the routed design | 154 bounded crossing groups within their bounds on seeds 1, 2, 3, 6 and 7 of e6d0b45 (run T), seeds 4 and 6 of 071de22 (run S) and seeds 2 and 4 of b2bd645 (run R), and 138 on every routed seed of the earlier RTL (seeds 3, 1 and 4 of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, and the routed seeds of the earlier runs) | as above |
-| CI at twenty minutes | 19 minutes 51 seconds for `.ci/run` on a clean clone of 7bd29f9 with an empty home folder, beside run R and the long runs, 31 of 32 top-level cases passing and `busy_link_peak_read` failing as listed, 3 of 3 planted faults caught (the two planted faults that run `ci_points` took 1,033 and 1,024 s); 9 minutes 51 seconds on 11b4e41 with 17 cases on an otherwise idle machine | `doc/verification.rst` section 7.4 |
+| CI at twenty minutes | 15 minutes 39 seconds for `.ci/run` on a clean clone of 448dfc9 with an empty home folder on an otherwise idle machine, 31 of 32 top-level cases passing and `busy_link_peak_read` failing as listed, 3 of 3 planted faults caught (the two planted faults that run `ci_points` took 890 and 836 s); 19 minutes 51 seconds on 7bd29f9 beside run R and the long runs | `doc/verification.rst` section 7.4 |
 | Pin plan | every pin and standard checked against the device database | `make pins` |
 | Planted faults | 3 of 3 caught after an unfaulted baseline passed (fault 2 follows its line, rewritten by the bank's select stage); 1 further row listed as equivalent | `make faults` |
 | Sensitivity and resolution (model only) | 1 mm hole 59.1 dB; −6 dB widths 0.58 mm lateral, 0.97 mm axial | `runs/model-fullsize.md` |
@@ -205,7 +206,11 @@ have not been eased.
   moved from 1 to 3 after the run, as it moved from 3 to 1 after run P, so
   the seed is chosen from the run's results. Run T placed eight seeds
   rather than the default four of `make pnr`; of the default four, seeds 2
-  and 3 meet. On the release RTL of de472b3 (run P,
+  and 3 meet. The longest img paths left are the snapshot readout's
+  header enable, seven LUT levels from the gates' readout ready (10.32 ns
+  on seed 1, 9.67 on seed 2), and the ADC trainer's `joining` flops, whose
+  reset nets drive one flop each (9.32 ns on seed 7); neither has been
+  changed. On the release RTL of de472b3 (run P,
   `runs/pnr-twelfth-local-resets.md`) seeds 1 and 4 meet every clock, seed
   3 misses clk_sram (153.1 MHz) on a link reset copy into the peak readout
   merge, and seed 2 ran to the 4-hour limit in router1. The
@@ -258,8 +263,10 @@ have not been eased.
   interface section 7, which has no frame under way. The check is listed
   in `TB_FULL_KNOWN_MISSES`. Either the interface figure needs a term for
   the frame under way or the readout needs to start on the frame boundary.
-* The bitstream is packed by `flow/pnr.sh` only for the seed that was
-  committed when the run began.
+* The bitstream is packed by `flow/pnr.sh` only for the seed that is
+  committed when it runs. After the committed seed moved, a second `make
+  pnr` with the same inputs reused every seed's result and packed seed 3
+  of run T.
 * The out-of-context scripts map each unit as `flow/synth.sh` maps it in
   the full design: `read_slang --keep-hierarchy`, the unit as one module
   with its submodules flattened into it and the SRAM subsystem, banks and
