@@ -163,11 +163,14 @@ the README:
 | `make cdc` | 331 crossing groups, no finding |
 | `flow/ooc_das.sh`, envelope | 169.29 and 168.24 MHz against 133 MHz on seeds 1 and 2 (e6d0b45) |
 | `flow/ooc_das.sh`, gates | 159.95 and 159.77 MHz against 133 MHz on seeds 1 and 2 (071de22, gates unchanged since) |
+| `flow/ooc_eth.sh` | clk_eth 167.17 and 168.01 MHz against 166 on seeds 1 and 2, rx 187.44 and 219.64, flash port 180.67 and 183.25; img side 156.27 and 157.48 against the script's 166, on a path that e6d0b45 did not change |
+| `flow/ooc_sram.sh` | clk_sram 166.4 and 178.3 MHz against 213.3, img 130.4 and 133.2 against 133.3, on seeds 1 and 2: missed, on the snapshot copy lanes and a port's ring flags |
 
 ## 5 Not Run
 
-`snap_full` was not run on either commit. No out-of-context run was made of
-the records (`das_core`), the Ethernet port, the SRAM subsystem or the ADC
-capture after their changes in e6d0b45, and none of pass control. The
+`snap_full` was not run on either commit. The out-of-context run of the
+records (`das_core`) on e6d0b45 was still routing when this record was
+written, and none was made of the ADC capture after its change or of pass
+control. The
 stalled seeds were not run to the 4-hour limit. No fix of the snapshot
 header enable or of the trainer's `joining` resets was tried.
