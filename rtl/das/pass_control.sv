@@ -55,6 +55,8 @@ module pass_control
   output logic [FRAME_W-1:0]  frame_closed_number,
   output logic [GEN_W-1:0]    frame_closed_generation,
   output logic [31:0]         pass_cut_count,
+  output logic                frame_lost,
+  output logic [FRAME_W-1:0]  frame_lost_number,
 
   // snapshot copy of a record instead of a pass
   output logic                copy_start,
@@ -85,6 +87,11 @@ module pass_control
   logic                        head_same;
   logic                        head_last;
   logic                        frame_loaded;
+  logic [FRAME_W-1:0]          tail_frame;
+  logic                        last_lost;
+  logic [FRAME_W-1:0]          last_lost_frame;
+  logic                        end_pending;
+  logic                        end_close;
 
   assign queue_full  = queue_count == 3'(QUEUE_DEPTH);
   assign queue_taken = record_done && !queue_full;
@@ -142,8 +149,8 @@ module pass_control
     closing_flags = frame_flags | record_flags;
     if (sram_reset_pending || reset_hit) closing_flags[FLAG_SRAM_RESET] = 1'b1;
     if (state == CLOSE_EARLY) begin
-      if (head_gap) closing_flags[FLAG_PASS_CUT]  = 1'b1;
-      else          closing_flags[FLAG_IMG_RESET] = 1'b1;
+      if (head_gap || end_close) closing_flags[FLAG_PASS_CUT]  = 1'b1;
+      else                       closing_flags[FLAG_IMG_RESET] = 1'b1;
     end
   end
 
@@ -205,6 +212,35 @@ module pass_control
     end
   end
 
+  // A frame whose last record is lost has no record to end it. If records
+  // of it were kept, it is closed once they are done, and otherwise it is
+  // reported lost, so that the run status still sees its end.
+  always_ff @(posedge clk_img) begin
+    if (queue_taken)                tail_frame      <= record_tag.frame;
+    if (record_done && queue_full) last_lost_frame <= record_tag.frame;
+  end
+
+  always_ff @(posedge clk_img) begin
+    frame_lost <= 1'b0;
+    if (rst_img) begin
+      last_lost   <= 1'b0;
+      end_pending <= 1'b0;
+    end else begin
+      last_lost <= record_done && queue_full && record_tag.firing == 5'(FIRINGS - 1);
+
+      if (last_lost) begin
+        if ((queue_count != '0 || frame_active) && tail_frame == last_lost_frame)
+          end_pending <= 1'b1;
+        else
+          frame_lost <= 1'b1;
+      end
+
+      if (queue_taken || end_close) end_pending <= 1'b0;
+    end
+  end
+
+  assign frame_lost_number = last_lost_frame;
+
   // Last read of the head's buffer
   always_ff @(posedge clk_img) begin
     if (rst_img || pop)
@@ -262,6 +298,7 @@ module pass_control
 
     if (rst_img) begin
       state              <= IDLE;
+      end_close          <= 1'b0;
       frame_active       <= 1'b0;
       first_pending      <= 1'b0;
       frame_flags        <= '0;
@@ -307,6 +344,9 @@ module pass_control
               issue_hold      <= 1'b0;
               state           <= ISSUE;
             end
+          end else if (end_pending && frame_active) begin
+            end_close <= 1'b1;
+            state     <= CLOSE_EARLY;
           end
         end
 
@@ -357,6 +397,7 @@ module pass_control
           end else if (handoff_free) begin
             frame_active            <= 1'b0;
             sram_reset_pending      <= 1'b0;
+            end_close               <= 1'b0;
             frame_closed            <= 1'b1;
             frame_closed_flags      <= closing_flags;
             frame_closed_number     <= frame_number;

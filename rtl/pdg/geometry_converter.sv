@@ -17,6 +17,7 @@ module geometry_converter
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                    geometry_busy,
   output logic [3:0]              geometry_status,
+  output logic                    geometry_valid,
 
   input  logic                    pass_start,
   input  logic [GEN_W-1:0]        pass_generation,
@@ -294,6 +295,7 @@ module geometry_converter
     end
 
     if (commit_control.apply_strobe && pending_valid) begin
+      geometry_valid     <= 1'b1;
       applied            <= 1'b1;
       applied_generation <= commit_control.generation;
     end
@@ -313,10 +315,12 @@ module geometry_converter
       pending_valid     <= 1'b0;
     end
 
-    // No geometry has been converted at power-up, so the status starts as
-    // pending and STATUS bit 13 reads clear until the first conversion
+    // STATUS bit 13 is set from the first accepted commit, because only a
+    // geometry converted without error is ever applied, and a refused
+    // commit leaves the applied and active ones in force.
     if (rst_settings) begin
       geometry_status <= COMMIT_PENDING;
+      geometry_valid  <= 1'b0;
       pending_valid   <= 1'b0;
       applied         <= 1'b0;
     end

@@ -14,6 +14,7 @@ module path_delay_gen
   input  commit_control_t                                          commit_control,
   output logic                                                     geometry_busy,
   output logic [3:0]                                               geometry_status,
+  output logic                                                     geometry_valid,
   output logic [GEN_W-1:0]                                         active_generation,
 
   input  logic                                                     pass_start,
@@ -72,7 +73,7 @@ module path_delay_gen
   geometry_converter converter (
     .clk(clk_img), .rst(rst_img), .rst_settings,
     .commit_word, .commit_control, .geometry_busy, .geometry_status,
-    .pass_start, .pass_generation, .active_generation,
+    .geometry_valid, .pass_start, .pass_generation, .active_generation,
     .active_bank, .active_groups, .active_rows, .active_z0_squared,
     .element_write, .element_index, .element_position,
     .column_write, .column_lane, .column_index, .column_position,

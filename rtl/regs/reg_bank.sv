@@ -378,7 +378,8 @@ module reg_bank
   localparam int S_ADC_LOSSES     = 13;
   localparam int S_ADC_SPI        = 14;
   localparam int S_SNAP_CONTROL   = 15;
-  localparam int NUM_SOURCES      = 16;
+  localparam int S_COMMIT         = 16;
+  localparam int NUM_SOURCES      = 17;
 
   localparam int T_CONTROL      = 0;
   localparam int T_FRAMES       = 1;
@@ -386,6 +387,8 @@ module reg_bank
   localparam int T_ADC_CONTROL  = 3;
   localparam int T_ADC_SPI      = 4;
   localparam int T_SNAP_CONTROL = 5;
+  localparam int T_COMMIT       = 6;
+  localparam int NUM_TARGETS    = 7;
 
   logic [1:0]  tap_adc;
   logic        is_tap;
@@ -512,7 +515,7 @@ module reg_bank
   logic [NUM_SOURCES-1:0]                select_d;
   logic [NUM_ADCS-1:0]                   tap_select_d;
   logic [NUM_ADCS-1:0][TAP_W-1:0]        tap_word_d;
-  logic [5:0]                            target_d;
+  logic [NUM_TARGETS-1:0]                target_d;
 
   always_ff @(posedge clk) begin
     request_p      <= request_q && !rst;
@@ -539,6 +542,7 @@ module reg_bank
     select_d[S_ADC_LOSSES]     <= address_q == REG_ADC_LOSSES;
     select_d[S_ADC_SPI]        <= address_q == REG_ADC_SPI;
     select_d[S_SNAP_CONTROL]   <= address_q == REG_SNAP_CONTROL;
+    select_d[S_COMMIT]         <= address_q == REG_COMMIT;
 
     // Taps are picked within each ADC here and between ADCs at the decision
     for (int n = 0; n < NUM_ADCS; n++) begin
@@ -552,12 +556,14 @@ module reg_bank
     target_d[T_ADC_CONTROL]  <= address_q == REG_ADC_CONTROL;
     target_d[T_ADC_SPI]      <= address_q == REG_ADC_SPI;
     target_d[T_SNAP_CONTROL] <= address_q == REG_SNAP_CONTROL;
+    target_d[T_COMMIT]       <= address_q == REG_COMMIT;
   end
 
   logic [NUM_SOURCES-1:0][31:0] source_word;
   logic [31:0]                  direct_read;
   logic [1:0]                   direct_status;
   logic                         commit_accept;
+  logic [31:0]                  commit_written;
 
   always_comb begin
     source_word                   = '0;
@@ -579,6 +585,7 @@ module reg_bank
     source_word[S_ADC_LOSSES]     = adc_losses_q;
     source_word[S_ADC_SPI]        = adc_spi_read_data_q;
     source_word[S_SNAP_CONTROL]   = snap_status_q;
+    source_word[S_COMMIT]         = commit_written;
 
     // One-hot AND-OR, no priority
     direct_read = '0;
@@ -601,7 +608,7 @@ module reg_bank
   // they are used, so the answer leaves two cycles after the request entry.
   logic        decided;
   logic        decided_apply;
-  logic [5:0]  decided_target;
+  logic [NUM_TARGETS-1:0] decided_target;
   logic        decided_from_ram;
   logic [31:0] decided_read;
   logic [1:0]  decided_status;
@@ -657,6 +664,7 @@ module reg_bank
       adc_spi_data      <= '0;
       snap_write        <= 1'b0;
       snap_control      <= '0;
+      commit_written    <= '0;
     end else begin
       rb_answer       <= 1'b0;
       answer_pending  <= 1'b0;
@@ -678,7 +686,8 @@ module reg_bank
             control_run       <= decided_data[0];
             peak_fold_flagged <= decided_data[1];
           end
-          if (decided_target[T_FRAMES]) frames_to_run <= decided_data;
+          if (decided_target[T_FRAMES]) frames_to_run  <= decided_data;
+          if (decided_target[T_COMMIT]) commit_written <= decided_data;
           if (decided_target[T_PEAK_CONTROL]) begin
             peak_scan_start <= decided_data[0];
             peak_send       <= decided_data[1];

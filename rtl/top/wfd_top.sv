@@ -177,6 +177,7 @@ module wfd_top
   logic [31:0]                  adc_spi_data, snap_control;
   logic                         geometry_busy;
   logic [3:0]                   geometry_status;
+  logic                         geometry_valid;
   logic                         target_request, target_answer, target_late;
   logic [FRAME_W-1:0]           target_frame;
   logic [GEN_W-1:0]             target_generation;
@@ -216,7 +217,7 @@ module wfd_top
     .adc_ready         (adc_ready),
     .adc_lost          (adc_lost),
     .adc_training      (adc_training),
-    .geometry_valid    (geometry_status == wfd_pkg::COMMIT_OK),
+    .geometry_valid    (geometry_valid),
     .frame             (frame_number),
     .last_flags        (last_flags),
     .flagged_frames    (flagged_frames),
@@ -364,6 +365,8 @@ module wfd_top
   frame_flags_t              env_flags;
   logic                      frame_closed;
   frame_flags_t              frame_closed_flags;
+  logic                      frame_lost;
+  logic [FRAME_W-1:0]        frame_lost_number;
 
   logic [NUM_IMG_LANES-1:0]                                issue_enable;
   logic [NUM_IMG_LANES-1:0]                                pd_valid, pd_last;
@@ -457,6 +460,8 @@ module wfd_top
     .frame_closed_number     (frame_closed_number),
     .frame_closed_generation (frame_closed_generation),
     .pass_cut_count     (pass_cut_count),
+    .frame_lost         (frame_lost),
+    .frame_lost_number  (frame_lost_number),
     .copy_start         (copy_start),
     .copy_firing        (copy_firing),
     .copy_abort         (copy_abort),
@@ -471,6 +476,7 @@ module wfd_top
     .commit_control    (commit_control),
     .geometry_busy     (geometry_busy),
     .geometry_status   (geometry_status),
+    .geometry_valid    (geometry_valid),
     .active_generation (active_generation[3]),
     .pass_start        (pass_start),
     .pass_element      (pass_element),
@@ -837,16 +843,19 @@ module wfd_top
   // Run status
   // =========================================================================
   // STATUS bit 0 holds from the first trigger until the last frame fired has
-  // closed, been taken by the envelope and left the image transmitter. The
-  // frames taken by the envelope are counted out as the transmitter ends
-  // them, and a flush of the transmitter ends every frame in it.
-  logic       frame_closed_q, closing_last, last_open;
+  // closed, or been lost whole on the full record queue, and until every
+  // frame taken by the envelope has left the image transmitter. The frames
+  // taken are counted out as the transmitter ends them, and a flush of the
+  // transmitter ends every frame in it.
+  logic       frame_closed_q, closing_last, frame_lost_q, losing_last, last_open;
   logic       frame_taken_q, frame_sent_q, frame_flush_q;
   logic [3:0] frames_owed;
 
   always_ff @(posedge clk_img) begin
     frame_closed_q <= frame_closed;
     closing_last   <= frame_closed_number == frame_number;
+    frame_lost_q   <= frame_lost;
+    losing_last    <= frame_lost_number == frame_number;
     frame_taken_q  <= env_start_valid && env_start_ready;
     frame_sent_q   <= frame_sent;
     frame_flush_q  <= frame_flush;
@@ -858,8 +867,8 @@ module wfd_top
       frames_owed <= '0;
       running     <= 1'b0;
     end else begin
-      if (firing_event_valid)                  last_open <= 1'b1;
-      else if (frame_closed_q && closing_last) last_open <= 1'b0;
+      if (firing_event_valid)                                                  last_open <= 1'b1;
+      else if ((frame_closed_q && closing_last) || (frame_lost_q && losing_last)) last_open <= 1'b0;
 
       if (frame_flush_q)
         frames_owed <= '0;

@@ -31,6 +31,7 @@ module tb_path_delay_gen;
   commit_control_t                                           commit_control;
   logic                                                      geometry_busy;
   logic [3:0]                                                geometry_status;
+  logic                                                      geometry_valid;
   logic [GEN_W-1:0]                                          active_generation;
   logic                                                      pass_start;
   logic [4:0]                                                pass_element;
@@ -46,7 +47,7 @@ module tb_path_delay_gen;
 
   path_delay_gen dut (
     .clk_img(clk), .rst_img(rst), .rst_settings(rst),
-    .commit_word, .commit_control, .geometry_busy, .geometry_status, .active_generation,
+    .commit_word, .commit_control, .geometry_busy, .geometry_status, .geometry_valid, .active_generation,
     .pass_start, .pass_element, .pass_generation, .pass_busy, .issue_enable,
     .pd_valid, .pd_column, .pd_row, .pd_last, .pd_rx_delay, .pd_tx_delay);
 
