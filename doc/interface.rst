@@ -521,7 +521,8 @@ and only while fewer than two of them have yet to leave the link, so a
 frame's image packets wait for at most the readout packet on the wire and
 one more. An image or gate packet is dropped after waiting 100 µs for the
 link, and at once when pass control takes up the frame two later, whose
-first pass reuses the region.
+first pass reuses the region. A packet already in the packet buffer, at
+most two, is sent when the link is free, however long that takes.
 
 While ``DEST_IP`` is zero, every image, gate, peak-hold and snapshot packet
 is discarded as it reaches the head of the transmit queue, and it is

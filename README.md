@@ -190,7 +190,7 @@ have not been eased.
 |---|---|---|
 | Every clock on every seed | seed 1 of e6d0b45 (run T) misses clk_img (96.9 MHz); seeds 4, 5 and 8 did not route; on de472b3 (run P) seed 3 missed clk_sram (153.1 MHz) | seed 1: the snapshot's write flag through its packet logic and the readout ready into the enable of its packet header fields, seven LUT levels, 10.32 ns with 8.67 in routing; the same chain, from the image slice's spare through the gates' readout ready, is the longest img path of seed 2 (9.67 ns), and no fix of it was tried; `runs/pnr-fifteenth-handshake-holds.md` section 3 |
 | Every seed routes on every run | seeds 1, 2, 3, 6 and 7 routed on e6d0b45 (run T), seeds 4, 5 and 8 stalled and were stopped after 6,176 s; seeds 4 and 6 of 071de22 (run S), with 1, 2, 3 and 5 stopped after 4,296 s; seeds 2 and 4 routed on b2bd645 (run R), seeds 1 and 3 stalled there; seeds 3, 1 and 4 routed on de472b3 (run P) and dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K); seed 2 of run P ran to the 4-hour limit with 21,604 arcs overused and was stopped on run O with 176,417 | router1 slows to minutes per 1,000 iterations on some placements and does not recover; router2 diverged on every placement tried; a RUDY estimate of the placements does not separate stalled seeds from routed ones; `runs/pnr-tenth-unit-mapping.md` section 4 |
-| SRAM controllers, out of context, 213 MHz | clk_sram 166.4 and 178.3 MHz, img 130.4 and 133.2 against 133.3, on seeds 1 and 2 of commit e6d0b45; 180.7 and 172.6 MHz, img 129.6 and 145.1, on 0fab431 (166.4 and 161.5 on 520ebf2) | on e6d0b45 the snapshot copy lane's head from a port's ready (seed 1, three LUT levels, 6.01 ns) and a port's ring flags into its snapshot ready (seed 2, five levels, 5.61 ns); on 0fab431 reset paths across the die, from the harness's sram reset to the snapshot engine's link reset and from a link reset copy to the readout merge; `flow/ooc_sram.sh`, `runs/ooc-sram.md`, last section, for 0fab431 |
+| SRAM controllers, out of context, 213 MHz | clk_sram 166.4 and 178.3 MHz, img 130.4 and 133.2 against 133.3, on seeds 1 and 2 of commit e6d0b45, whose SRAM subsystem is main's | the snapshot copy lane's head from a port's ready (seed 1, three LUT levels, 6.01 ns) and a port's ring flags into its snapshot ready (seed 2, five levels, 5.61 ns); `flow/ooc_sram.sh`, `runs/pnr-fifteenth-handshake-holds.md` section 4 |
 | Ethernet port, out of context, 166 MHz | clk_eth 167.2 and 168.0 MHz on seeds 1 and 2 of commit e6d0b45, rx 187.4 and 219.6, flash port 180.7 and 183.3, img side 156.3 and 157.5 against the script's single 166 MHz target; on 0fab431 clk_eth 164.5 and 155.9, img side 186.5 and 199.1 | on e6d0b45 the img side, whose RTL did not change, from the eth reset seen in img through the FIFO write reset and the image handshake into the writer state (seed 1, six LUT levels, 6.40 ns); on 0fab431 the IP total into `frame_length` of `udp_tx` and the IP sum of `udp_rx`; `flow/ooc_eth.sh`, `runs/ooc-eth.md`, last section, for 0fab431 |
 | Delay-and-sum with records, out of context, 133 MHz | 117.9 and 118.8 MHz on seeds 1 and 2 of commit 0fab431 (115.7 and 111.6 on 79b63b3) | the per-half snapshot read copies into the record RAM address adders, 6.71 of 8.48 ns in routing, with the record RAMs free to spread out of context; `runs/ooc-das.md` section 8 |
 | Pass time beside a held frame read | no case | at the 70% planning figure a pass that the frame read overlaps throughout, as after a peak-hold readout that holds the frame read back, takes up to 332.5 µs and would be cut, so that case needs 81% of a bank's cycles outside the readout slot (specification section 17); every pass of `full_length` is within the corrected bounds; `runs/tb-full.md` |
@@ -406,12 +406,9 @@ have not been eased.
   vendor documentation and is not checked on hardware. The IDDRX2F reset
   now releases three adcN cycles after the edge clock restarts, which the
   frame search absorbs; no vendor rule for this order was found either.
-* SRAM out of context misses its 213 MHz aim (180.7 and 172.6 MHz on
-  commit 0fab431, `runs/ooc-sram.md`, last section) on reset paths across
-  the die, and img misses its 133.3 MHz on seed 1 (129.6 MHz) in the
-  harness's signature fold. From one netlist to the next the figures move
-  by about as much as the fixes move them. Nothing
-  checks the added readout latency cycles, or that fold done and copy done
+* SRAM out of context misses its 213 MHz aim, and img its 133.3 MHz, with
+  the figures and paths given under Open. Nothing checks the added readout
+  latency cycles, or that fold done and copy done
   wait for a write still held in a port queue, and no testbench looks at
   the unread bits of the row FIFOs, which now carry lane values.
 * The flash file that holds the golden image beside the update is not
