@@ -320,6 +320,8 @@ Port                    Width       Meaning
 ``geometry_busy``       1           capture or conversion in progress
 ``geometry_status``     4           result of the last conversion, valid
                                     while ``geometry_busy`` is low
+``geometry_valid``      1           a commit has been applied since power-up,
+                                    for ``STATUS`` bit 13
 ``active_generation``   8           generation of the active geometry
 ======================  ==========  ==========================================
 
@@ -387,6 +389,13 @@ snapshot frame is copied to the SRAM instead of imaged (section 12.11), and
 the copy is cut in the same way. The frame is
 complete when the pass of its last firing has drained, and only then does the
 envelope unit read it.
+
+Pass control queues four completed records. A record that arrives while all
+four wait is lost and counted in ``PASS_CUT_COUNT``. A frame that loses its
+last record is complete, flagged ``PASS_CUT``, once the passes of its kept
+records have drained. A frame that loses every record is neither imaged nor
+sent, and pass control reports its number, so that ``STATUS`` bit 0 still
+clears at the end of the run.
 
 The timeline of a firing at default settings is given below.
 
