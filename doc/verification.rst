@@ -179,7 +179,12 @@ depend on the host's timing.
 The host commands ``W``, ``R``, ``FAULT``, ``DROP_RESPONSE`` and those that
 section 6.2 adds are passed to ``host.txt`` unchanged, and
 none of them moves the commit model in time, so a ``W`` names only a D
-register.
+register. The exception is ``WAIT_STOPPED n``, after which the commit model
+takes the run as ended with frame n − 1 and every stage as using its last
+generation. A ``COMMIT`` step then names a frame of the case, as
+``WAIT_FIRING`` does, and is written to ``host.txt`` with that frame's
+number within the next run, because the device numbers the frames of every
+run from 0.
 
 A frame is checked exactly unless a rule covers it. A rule gives a range of
 frames, a kind, the flags that must be set (``required``), the flags that
@@ -464,7 +469,8 @@ requested in firing 2 of frame 3, once the fold of frame 2 has begun. The
 largest amplitude is 36,363 at ``ENV_SHIFT`` 5.
 
 The cases below test run control, the register fields, the order of
-accumulation, a busy link and readouts against imaging. The first five
+accumulation, a busy link, readouts against imaging and the commit
+registers. The first five
 that fire, ``peak_read_next_pass`` and ``sram_reset_next_run`` use a 16 × 8
 grid fired every 80 ref cycles with 48-sample records from START_DELAY 24.
 In the first seven cases the clocks of ADCs 1 to 3 are off from power-up
@@ -543,7 +549,40 @@ Case                        Frames  Record  Content
                                             img after its firing 10, and the
                                             blocks of three records of
                                             firings 0, 3 and 7 read after it
+``run_lost_last_frame``     4       48      ``FRAMES`` 4, a scan and a readout
+                                            asked for 20 µs after frame 0 has
+                                            arrived, then the link kept busy
+                                            for 600 µs with echo requests of
+                                            120 bytes, so that frame 3 keeps
+                                            its first records and loses the
+                                            rest to the full record queue
+``run_clear_lost_records``  3       48      the power-up readout of the full
+                                            grid asked for in firing 5 of
+                                            frame 0, which holds the envelope
+                                            for 0.72 ms, and RUN cleared in
+                                            firing 5 of frame 2, which keeps
+                                            its first records and loses the
+                                            rest
+``commit_refused_status``   2       48      a run of one frame, commits
+                                            refused with ``RANGE``
+                                            (``ELEM_X[31]`` at 400 mm),
+                                            ``ROW_STEP`` (``DZ`` of 2 mm) and
+                                            ``GRID_SIZE`` (``COLUMNS`` 24),
+                                            then a commit with Z0 moved to
+                                            2,150 µm and a second run of one
+                                            frame
+``commit_read``             0       none    ``COMMIT`` read at power-up, after
+                                            a commit to frame 0xED97, after a
+                                            write refused while that commit is
+                                            pending and after a commit refused
+                                            with ``BUSY``
 ==========================  ======  ======  ====================================
+
+``run_lost_last_frame`` and ``run_clear_lost_records`` use the 64 × 8 grid of
+``busy_link_drops``, fired every 260 ref cycles, with the 48-sample records
+from START_DELAY 24, and ``commit_refused_status`` uses the 16 × 8 grid of
+the run-control cases. In all four the clocks of ADCs 1 to 3 are off from
+power-up.
 
 5 Sign-off Checks
 =================
@@ -991,10 +1030,10 @@ Command                           Action
                                   request at set times after the end of each
                                   register response (section 6.7), and then
                                   expect ``TX_DROPPED`` not to be zero. With
-                                  ``busy``, keep that request, an ARP request
-                                  and an echo request of 32 data bytes in
-                                  flight, each sent again as soon as its reply
-                                  has arrived.
+                                  ``busy [bytes]``, keep that request, an ARP
+                                  request and an echo request of 32 data bytes
+                                  (or the number given) in flight, each sent
+                                  again as soon as its reply has arrived.
                                   Every answer goes out ahead of image packets
 ``CUT_RX n``                      hold ``eth_rxc`` low for n µs from 300 ns
                                   after the start of the next frame to the device
@@ -1077,7 +1116,9 @@ Command                           Action
 ``WAIT_STOPPED n limit``          read ``STATUS`` until bit 0 clears (within
                                   limit µs). Every image and gate packet of
                                   frames 0 to n − 1 must have arrived before
-                                  that response
+                                  that response. A lossy frame need not arrive
+                                  whole, but none of its packets may follow
+                                  the response
 ``WAIT_READ addr data mask n``    read a register until its value under the mask
                                   is the one given, and expect it within n µs
 ``TRIGGERS n``                    expect n triggers on any ``pulse_trig`` bit
@@ -1301,241 +1342,266 @@ Makefile, and both targets then report it as a known miss and fail when it
 passes. An entry ``NAME:PATTERN`` lists only the checks whose ``FAIL`` lines
 match the extended regular expression PATTERN. Such a case counts as a known
 miss only when its run ends with its summary line and every ``FAIL`` line
-matches, so its other checks still gate the stage. A copy of the targets'
+matches, so its other checks still gate the stage. A case can have several
+entries, and then every pattern must match a ``FAIL`` line and every ``FAIL``
+line one of the patterns. A copy of the targets'
 loop run on made-up logs reported a listed case as failed when it also had
 another failing check, when its run had no summary and when it passed, and
 as a known miss when only the listed check failed.
 
-===========================  ========================  ================================  ==============================
-Test                         Case                      Checks                            Status
-===========================  ========================  ================================  ==============================
-Image and gates              ``ci_points``             two frames, 256-sample records,   passes, CI
-                                                       time zero with T0 = 16·L for
-                                                       L = 16
-Commit mid-frame (R5)        ``ci_commit``             settings that change from frame   passes, CI
-                                                       2, every frame against its own
-                                                       generation
-Second commit refused        ``ci_commit``             ``BUSY`` while the first is       passes, CI
-                                                       pending and ``LATE`` after frame
-                                                       F started
-Commit across an img reset   ``tests/unit/eth``        ``ABANDONED`` in the stream and   unit level, top level not
-                             (``tb_commit``)           the conversion with no word or    built
-                                                       apply after the reset, a lost
-                                                       target asked again, shadow
-                                                       values kept
-Time zero with another       ``latency_t0``            image and gates with L = 23 and   passes, CI
-ADC latency (R13)                                      T0 = 368
-DCO word dropped and ECLK    ``adc_slip``              ``ADC_SLIP`` and bits 9 and 10    passes, CI
-edge lost mid-frame (R2)                               on frame 1, each ADC reset once
-                                                       by its retrain and no other ADC
-                                                       reset, zeros until it rejoins at
-                                                       a frame boundary, then every
-                                                       channel on the same sample
-Word slip in the last        ``slip_last_firing``      a slip five samples after the     passes, CI
-firing (R16)                                           last word flags frame 1, whose
-                                                       image is exact, and frame 2 only
-                                                       with ``ADC_RESET``
-Clock loss (R2, probe swap)  ``adc_clock_loss``        loss reported within 1 µs,        passes, CI
-                                                       ``ADC_LOST``, zeros from that
-                                                       ADC, no other ADC reset,
-                                                       ``ADC_LOSSES`` 1, retrain after
-                                                       the presence wait and rejoin at
-                                                       a frame boundary, then exact
-Retry of an eth reset (R10)  ``eth_retry``             response dropped, the retry       passes, CI
-                                                       answered from the stored
-                                                       response, eth reset exactly
-                                                       once, addresses kept
-Retry of an address write    ``tests/unit/eth``        a write of ``IP`` answered from   passes, unit level
-                             (``tb_eth``)              the old address, its retry
-                                                       silent there and answered at the
-                                                       new one with the stored bytes
-                                                       and no execution, ARP answered
-                                                       for the new address only, and a
-                                                       lost write retried at both
-                                                       addresses executed once with one
-                                                       answer per retry
-Packets without a            ``tests/unit/eth``        image, gate, peak-hold and        passes, unit level
-destination                  (``tb_eth``)              snapshot packets discarded while
-                                                       ``DEST_IP`` is zero and counted
-                                                       in neither ``TX_PACKETS`` nor
-                                                       ``TX_DROPPED``, then sent and
-                                                       counted once it is set
-Throttled host link (R8)     ``throttled_link``        600 µs of answers that leave the  passes, CI
-                                                       link no gap (section 6.7), image
-                                                       packets dropped, lost packets
-                                                       equal ``TX_DROPPED``, every
-                                                       trigger on its period
-Reset of each domain alone   ``domain_resets``         adc2, sram, eth, rgmii_rx and     passes, release (9 minutes)
-in mid-traffic                                         img in turn, with the results of
-                                                       specification section 16, the
-                                                       frame cut by the rgmii_rx reset
-                                                       in ``RX_ERRORS``, and the reset
-                                                       counts of every domain
-Reset of adc0, adc1 and      ``adc_resets``,           each reset alone and inside the   passes, release (6 minutes)
-adc3 alone in mid-traffic    ``domain_resets``         records of a firing, its frame
-                             (adc2)                    flagged ``ADC_RESET`` and bit
-                                                       8+n, the other ADCs imaging,
-                                                       that ADC silent until it
-                                                       rejoins at a frame boundary,
-                                                       then exact, one reset of it and
-                                                       none of any other domain
-                                                       (specification section 16)
-Access in the first cycle    ``domain_resets``,        every FIFO write side and         passes, release: 72 of 72
-after each reset             ``adc_resets``            handshake source ready in the     releases ready (section 6.8),
-                                                       first cycle after its reset, and  and 3 of 3 for each ADC reset
-                                                       for each ADC reset the word FIFO
-                                                       and both trainer handshakes of
-                                                       its group
-Reference stopped            ``ref_stop``              every other domain reset, the     passes, release
-                                                       ref domain not, every ADC lost,
-                                                       stored response and addresses
-                                                       kept, recovery without a host
-                                                       reset
-Peak-hold write in flight    ``peak_sram_reset``       host reset of sram with peak-     passes, CI (failed before the
-at a sram reset                                        hold read-modify-writes of a      damage mark, section 6.8).
-                                                       compared fold in flight, none     Also at unit level (6.9)
-                                                       lost, the fold abandoned and
-                                                       counted, every pixel at its
-                                                       earlier maximum or its maximum
-                                                       with the cut frame, flags of
-                                                       the readout zero, frames 2 and
-                                                       3 flagged ``SRAM_RESET``, every
-                                                       packet that holds a zeroed sum
-                                                       flagged, later folds exact
-Peak hold over a clock loss  ``peak_clock_loss``       a readout at power-up (128 × 160  passes, CI
-(R11)                                                  zeros, ``SRAM_RESET``), a scan
-                                                       whose flagged frame is not
-                                                       folded, then a flagged frame
-                                                       folded and counted with
-                                                       ``PEAK_FOLD_FLAGGED``, type 3
-                                                       packets and ``PEAK_COUNTS``
-                                                       equal to the model's
-Peak-hold readout            ``peak_clock_loss``       type 3 packets equal the          passes, CI
-                                                       model's, word for word
-Peak-hold readout time       ``peak_clock_loss``,      the readout time bound of         passes, CI: the power-up
-(interface section 7)        ``peak_sram_reset``       section 6.3, 0.72 ms for the      readout takes 715.4 µs
-                                                       power-up readout of the full
-                                                       grid
-Snapshot at full record      ``snap_full``             all 4 MiB against the records     passes, release (97 minutes)
-length (R7)                                            while imaging continues, copy
-                                                       time per firing
-Rates at full length         ``full_length``           three full-grid frames and the    release, failed the pass bounds
-                                                       held image against the model,     then given, within those of the
-                                                       frame, pass, SRAM and link rates  corrected section 17, not rerun
-                                                       within their bounds               (6.11)
-Snapshot readout during      ``snap_imaging``          blocks against the records, no    passes, CI
-imaging (R4, R7)                                       image frame lost or flagged,
-                                                       every trigger on its period,
-                                                       release
-Snapshot readout pace        ``snap_imaging``,         the pace bound of section 6.3,    passes, CI: 2.97 µs a block of
-(specification section 17)   ``snap_full``             12.01 µs for a block of 1,024     112 samples against 3.39 µs;
-                                                       bytes                             release: ``snap_full`` took
-                                                                                         11.94 µs a block on eb49ac3
-Snapshot copy up to the      ``snap_start_delay``      no copy cut that ends before the  passes, CI (failed before the
-next record's first word                               first word of the record two      buffer select moved to the
-                                                       firings later                     first word, section 6.8)
-Reload pulse (R17)           ``flash_reload``          a ``REBOOT`` write answered and   passes, CI
-                                                       ``reconfig_n`` low for 1 µs
-                                                       after its response has left,
-                                                       and after a running erase, with
-                                                       flash requests refused meanwhile
-Partly programmed user       ``flash_record``,         a valid record sets the device    passes, CI
-sector (R18)                 ``flash_partial``,        addresses, a record cut before
-                             ``flash_crc``             its CRC or with one bit inverted
-                                                       gives the build defaults, and
-                                                       ``FLASH_DATA`` holds the record
-                                                       as read
-Golden region refused (R3)   ``flash_golden``          erase, program and read above     passes, CI
-                                                       the user sector and in the
-                                                       unused region refused with code
-                                                       2, an unknown command with code
-                                                       3, and no frame sent to the
-                                                       flash
-FRAMES written directly      ``run_frames_direct``     ``FRAMES`` 1 written after the    passes, CI
-                                                       commit ends the run after one
-                                                       frame and 32 triggers, and
-                                                       ``STATUS`` bit 0 clears only
-                                                       once that frame has been sent
-RUN cleared mid-frame        ``run_clear_mid_frame``   the frame completes its 32        passes, CI
-                                                       firings and is sent, ``STATUS``
-                                                       bit 0 clears after it, and the
-                                                       next run holds nothing of it
-                                                       (interface section 6)
-RUN set while the last run   ``run_status_sending``    ``STATUS`` bit 0 set until the    passes, CI
-is sending                                             last packet has left, and RUN
-                                                       set meanwhile refused with
-                                                       status 2
-Interlock during a run       ``run_interlock``         the trigger that is high falls    passes, CI
-                                                       within three ref cycles, none
-                                                       rises while ``interlock_n`` is
-                                                       low, the next keeps its
-                                                       schedule, the held firings are
-                                                       imaged from zero records, and
-                                                       the run completes
-Register fields and reset    ``register_fields``       ``RESET`` and ``STATUS`` with     passes, CI
-values                                                 every ADC clock off, every
-                                                       setting at its reset value,
-                                                       every setting written with
-                                                       stray bits read back as its
-                                                       fields and committed to frame 2
-ADC SPI from the host        ``adc_spi``               one 24-bit write frame on the     passes, CI
-                                                       chip select of the ADC named,
-                                                       none on the others, and the
-                                                       busy bit set during the frame
-                                                       and clear after it
-Status LEDs                  ``status_leds``           bit 2 high while ADC 0 trains     passes, CI
-                                                       and low once every ADC is
-                                                       ready, bit 1 low while
-                                                       ``eth_rxc`` is stopped and
-                                                       high again after
-Accumulation order with      ``pass_cut_sums``         every store adds one firing's     passes, CI
-cut passes                                             partial sum, and every pass
-                                                       reaches a leading part of the
-                                                       groups of each lane
-                                                       (specification sections 2.6,
-                                                       3.3 and 4.3)
-Readout beside the next      ``peak_read_next_pass``   three readouts equal to the       passes, CI
-frame's passes                                         model's, every frame exact and
-                                                       ``PASS_CUT_COUNT`` 0
-Busy link                    ``busy_link_drops``       image and gate packets that       passes, CI
-                                                       cannot leave in time dropped,
-                                                       the lost packets equal to
-                                                       ``TX_DROPPED``, every frame that
-                                                       arrives exact,
-                                                       ``PASS_CUT_COUNT`` 0 and every
-                                                       trigger on its period (interface
-                                                       section 6)
-Readout held by a busy       ``busy_link_peak_read``   the readout collected behind      fails ``TX_DROPPED`` alone, a
-link                                                   the busy link equal to the        known miss of CI (section 6.8)
-                                                       model's, frames flagged with
-                                                       ``PASS_CUT`` at most, the lost
-                                                       packets equal to ``TX_DROPPED``
-sram resets between runs     ``sram_reset_next_run``   a reset during the readout of     passes, CI
-                                                       a run's last frame flags that
-                                                       frame ``SRAM_RESET``, a reset
-                                                       with no run flags nothing, and
-                                                       the later runs are exact,
-                                                       although their frame numbers
-                                                       start again
-Readout during a fold        ``peak_fold_read``        readouts asked for inside the     passes, CI
-                                                       folds of frames 1 and 2, the
-                                                       second after a scan start,
-                                                       equal to the model's, each
-                                                       behind the first image packet
-                                                       of its frame
-Snapshot sweep across a      ``snap_short_blocks``     blocks against the records, at    passes, CI
-frame close                                            most two after the release, and
-                                                       frame 1's first image packet
-                                                       behind readout packets by the
-                                                       line time of one at most,
-                                                       against frame 2
-img reset during a           ``snap_img_reset``        the snapshot held with its        passes, CI
-snapshot                                               block count, its blocks with
-                                                       ``SNAPSHOT`` and ``SRAM_RESET``
-                                                       and the records copied before
-                                                       the reset, frame 1 imaged after
-                                                       it (interface section 8)
-===========================  ========================  ================================  ==============================
+===========================  ==========================  ================================  ==============================
+Test                         Case                        Checks                            Status
+===========================  ==========================  ================================  ==============================
+Image and gates              ``ci_points``               two frames, 256-sample records,   passes, CI
+                                                         time zero with T0 = 16·L for
+                                                         L = 16
+Commit mid-frame (R5)        ``ci_commit``               settings that change from frame   passes, CI
+                                                         2, every frame against its own
+                                                         generation
+Second commit refused        ``ci_commit``               ``BUSY`` while the first is       passes, CI
+                                                         pending and ``LATE`` after frame
+                                                         F started
+Commit across an img reset   ``tests/unit/eth``          ``ABANDONED`` in the stream and   unit level, top level not
+                             (``tb_commit``)             the conversion with no word or    built
+                                                         apply after the reset, a lost
+                                                         target asked again, shadow
+                                                         values kept
+Time zero with another       ``latency_t0``              image and gates with L = 23 and   passes, CI
+ADC latency (R13)                                        T0 = 368
+DCO word dropped and ECLK    ``adc_slip``                ``ADC_SLIP`` and bits 9 and 10    passes, CI
+edge lost mid-frame (R2)                                 on frame 1, each ADC reset once
+                                                         by its retrain and no other ADC
+                                                         reset, zeros until it rejoins at
+                                                         a frame boundary, then every
+                                                         channel on the same sample
+Word slip in the last        ``slip_last_firing``        a slip five samples after the     passes, CI
+firing (R16)                                             last word flags frame 1, whose
+                                                         image is exact, and frame 2 only
+                                                         with ``ADC_RESET``
+Clock loss (R2, probe swap)  ``adc_clock_loss``          loss reported within 1 µs,        passes, CI
+                                                         ``ADC_LOST``, zeros from that
+                                                         ADC, no other ADC reset,
+                                                         ``ADC_LOSSES`` 1, retrain after
+                                                         the presence wait and rejoin at
+                                                         a frame boundary, then exact
+Retry of an eth reset (R10)  ``eth_retry``               response dropped, the retry       passes, CI
+                                                         answered from the stored
+                                                         response, eth reset exactly
+                                                         once, addresses kept
+Retry of an address write    ``tests/unit/eth``          a write of ``IP`` answered from   passes, unit level
+                             (``tb_eth``)                the old address, its retry
+                                                         silent there and answered at the
+                                                         new one with the stored bytes
+                                                         and no execution, ARP answered
+                                                         for the new address only, and a
+                                                         lost write retried at both
+                                                         addresses executed once with one
+                                                         answer per retry
+Packets without a            ``tests/unit/eth``          image, gate, peak-hold and        passes, unit level
+destination                  (``tb_eth``)                snapshot packets discarded while
+                                                         ``DEST_IP`` is zero and counted
+                                                         in neither ``TX_PACKETS`` nor
+                                                         ``TX_DROPPED``, then sent and
+                                                         counted once it is set
+Throttled host link (R8)     ``throttled_link``          600 µs of answers that leave the  passes, CI
+                                                         link no gap (section 6.7), image
+                                                         packets dropped, lost packets
+                                                         equal ``TX_DROPPED``, every
+                                                         trigger on its period
+Reset of each domain alone   ``domain_resets``           adc2, sram, eth, rgmii_rx and     passes, release (9 minutes)
+in mid-traffic                                           img in turn, with the results of
+                                                         specification section 16, the
+                                                         frame cut by the rgmii_rx reset
+                                                         in ``RX_ERRORS``, and the reset
+                                                         counts of every domain
+Reset of adc0, adc1 and      ``adc_resets``,             each reset alone and inside the   passes, release (6 minutes)
+adc3 alone in mid-traffic    ``domain_resets``           records of a firing, its frame
+                             (adc2)                      flagged ``ADC_RESET`` and bit
+                                                         8+n, the other ADCs imaging,
+                                                         that ADC silent until it
+                                                         rejoins at a frame boundary,
+                                                         then exact, one reset of it and
+                                                         none of any other domain
+                                                         (specification section 16)
+Access in the first cycle    ``domain_resets``,          every FIFO write side and         passes, release: 72 of 72
+after each reset             ``adc_resets``              handshake source ready in the     releases ready (section 6.8),
+                                                         first cycle after its reset, and  and 3 of 3 for each ADC reset
+                                                         for each ADC reset the word FIFO
+                                                         and both trainer handshakes of
+                                                         its group
+Reference stopped            ``ref_stop``                every other domain reset, the     passes, release
+                                                         ref domain not, every ADC lost,
+                                                         stored response and addresses
+                                                         kept, recovery without a host
+                                                         reset
+Peak-hold write in flight    ``peak_sram_reset``         host reset of sram with peak-     passes, CI (failed before the
+at a sram reset                                          hold read-modify-writes of a      damage mark, section 6.8).
+                                                         compared fold in flight, none     Also at unit level (6.9)
+                                                         lost, the fold abandoned and
+                                                         counted, every pixel at its
+                                                         earlier maximum or its maximum
+                                                         with the cut frame, flags of
+                                                         the readout zero, frames 2 and
+                                                         3 flagged ``SRAM_RESET``, every
+                                                         packet that holds a zeroed sum
+                                                         flagged, later folds exact
+Peak hold over a clock loss  ``peak_clock_loss``         a readout at power-up (128 × 160  passes, CI
+(R11)                                                    zeros, ``SRAM_RESET``), a scan
+                                                         whose flagged frame is not
+                                                         folded, then a flagged frame
+                                                         folded and counted with
+                                                         ``PEAK_FOLD_FLAGGED``, type 3
+                                                         packets and ``PEAK_COUNTS``
+                                                         equal to the model's
+Peak-hold readout            ``peak_clock_loss``         type 3 packets equal the          passes, CI
+                                                         model's, word for word
+Peak-hold readout time       ``peak_clock_loss``,        the readout time bound of         passes, CI: the power-up
+(interface section 7)        ``peak_sram_reset``         section 6.3, 0.72 ms for the      readout takes 715.4 µs
+                                                         power-up readout of the full
+                                                         grid
+Snapshot at full record      ``snap_full``               all 4 MiB against the records     passes, release (97 minutes)
+length (R7)                                              while imaging continues, copy
+                                                         time per firing
+Rates at full length         ``full_length``             three full-grid frames and the    release, failed the pass bounds
+                                                         held image against the model,     then given, within those of the
+                                                         frame, pass, SRAM and link rates  corrected section 17, not rerun
+                                                         within their bounds               (6.11)
+Snapshot readout during      ``snap_imaging``            blocks against the records, no    passes, CI
+imaging (R4, R7)                                         image frame lost or flagged,
+                                                         every trigger on its period,
+                                                         release
+Snapshot readout pace        ``snap_imaging``,           the pace bound of section 6.3,    passes, CI: 2.97 µs a block of
+(specification section 17)   ``snap_full``               12.01 µs for a block of 1,024     112 samples against 3.39 µs;
+                                                         bytes                             release: ``snap_full`` took
+                                                                                           11.94 µs a block on eb49ac3
+Snapshot copy up to the      ``snap_start_delay``        no copy cut that ends before the  passes, CI (failed before the
+next record's first word                                 first word of the record two      buffer select moved to the
+                                                         firings later                     first word, section 6.8)
+Reload pulse (R17)           ``flash_reload``            a ``REBOOT`` write answered and   passes, CI
+                                                         ``reconfig_n`` low for 1 µs
+                                                         after its response has left,
+                                                         and after a running erase, with
+                                                         flash requests refused meanwhile
+Partly programmed user       ``flash_record``,           a valid record sets the device    passes, CI
+sector (R18)                 ``flash_partial``,          addresses, a record cut before
+                             ``flash_crc``               its CRC or with one bit inverted
+                                                         gives the build defaults, and
+                                                         ``FLASH_DATA`` holds the record
+                                                         as read
+Golden region refused (R3)   ``flash_golden``            erase, program and read above     passes, CI
+                                                         the user sector and in the
+                                                         unused region refused with code
+                                                         2, an unknown command with code
+                                                         3, and no frame sent to the
+                                                         flash
+FRAMES written directly      ``run_frames_direct``       ``FRAMES`` 1 written after the    passes, CI
+                                                         commit ends the run after one
+                                                         frame and 32 triggers, and
+                                                         ``STATUS`` bit 0 clears only
+                                                         once that frame has been sent
+RUN cleared mid-frame        ``run_clear_mid_frame``     the frame completes its 32        passes, CI
+                                                         firings and is sent, ``STATUS``
+                                                         bit 0 clears after it, and the
+                                                         next run holds nothing of it
+                                                         (interface section 6)
+RUN set while the last run   ``run_status_sending``      ``STATUS`` bit 0 set until the    passes, CI
+is sending                                               last packet has left, and RUN
+                                                         set meanwhile refused with
+                                                         status 2
+Interlock during a run       ``run_interlock``           the trigger that is high falls    passes, CI
+                                                         within three ref cycles, none
+                                                         rises while ``interlock_n`` is
+                                                         low, the next keeps its
+                                                         schedule, the held firings are
+                                                         imaged from zero records, and
+                                                         the run completes
+Register fields and reset    ``register_fields``         ``RESET`` and ``STATUS`` with     passes, CI
+values                                                   every ADC clock off, every
+                                                         setting at its reset value,
+                                                         every setting written with
+                                                         stray bits read back as its
+                                                         fields and committed to frame 2
+ADC SPI from the host        ``adc_spi``                 one 24-bit write frame on the     passes, CI
+                                                         chip select of the ADC named,
+                                                         none on the others, and the
+                                                         busy bit set during the frame
+                                                         and clear after it
+Status LEDs                  ``status_leds``             bit 2 high while ADC 0 trains     passes, CI
+                                                         and low once every ADC is
+                                                         ready, bit 1 low while
+                                                         ``eth_rxc`` is stopped and
+                                                         high again after
+Accumulation order with      ``pass_cut_sums``           every store adds one firing's     passes, CI
+cut passes                                               partial sum, and every pass
+                                                         reaches a leading part of the
+                                                         groups of each lane
+                                                         (specification sections 2.6,
+                                                         3.3 and 4.3)
+Readout beside the next      ``peak_read_next_pass``     three readouts equal to the       passes, CI
+frame's passes                                           model's, every frame exact and
+                                                         ``PASS_CUT_COUNT`` 0
+Busy link                    ``busy_link_drops``         image and gate packets that       passes, CI
+                                                         cannot leave in time dropped,
+                                                         the lost packets equal to
+                                                         ``TX_DROPPED``, every frame that
+                                                         arrives exact,
+                                                         ``PASS_CUT_COUNT`` 0 and every
+                                                         trigger on its period (interface
+                                                         section 6)
+Readout held by a busy       ``busy_link_peak_read``     the readout collected behind      fails ``TX_DROPPED`` alone, a
+link                                                     the busy link equal to the        known miss of CI (section 6.8)
+                                                         model's, frames flagged with
+                                                         ``PASS_CUT`` at most, the lost
+                                                         packets equal to ``TX_DROPPED``
+sram resets between runs     ``sram_reset_next_run``     a reset during the readout of     passes, CI
+                                                         a run's last frame flags that
+                                                         frame ``SRAM_RESET``, a reset
+                                                         with no run flags nothing, and
+                                                         the later runs are exact,
+                                                         although their frame numbers
+                                                         start again
+Readout during a fold        ``peak_fold_read``          readouts asked for inside the     passes, CI
+                                                         folds of frames 1 and 2, the
+                                                         second after a scan start,
+                                                         equal to the model's, each
+                                                         behind the first image packet
+                                                         of its frame
+Snapshot sweep across a      ``snap_short_blocks``       blocks against the records, at    passes, CI
+frame close                                              most two after the release, and
+                                                         frame 1's first image packet
+                                                         behind readout packets by the
+                                                         line time of one at most,
+                                                         against frame 2
+img reset during a           ``snap_img_reset``          the snapshot held with its        passes, CI
+snapshot                                                 block count, its blocks with
+                                                         ``SNAPSHOT`` and ``SRAM_RESET``
+                                                         and the records copied before
+                                                         the reset, frame 1 imaged after
+                                                         it (interface section 8)
+Last frame of a run cut by   ``run_lost_last_frame``     frame 3 sent with ``PASS_CUT``    fails, a known miss of CI
+the full record queue                                    and never ``IMG_RESET``,          (section 6.8)
+                                                         ``STATUS`` bit 0 clear once it,
+                                                         frames 0 and 2 and the readout
+                                                         have been sent, RUN set again
+                                                         with status 0, the readout equal
+                                                         to the model's and the lost
+                                                         packets of frame 1 equal to
+                                                         ``TX_DROPPED`` (interface
+                                                         sections 5, 6 and 8)
+RUN cleared in a frame cut   ``run_clear_lost_records``  the same for frame 2, in which    fails, a known miss of CI
+by the full record queue                                 RUN was cleared, behind the       (section 6.8)
+                                                         power-up readout
+Refused commits              ``commit_refused_status``   ``COMMIT_STATUS`` with each       fails, a known miss of CI
+                                                         refusal code and generation 1     (section 6.8)
+                                                         still in use, ``STATUS`` bit 13
+                                                         kept set, and the next valid
+                                                         commit imaging the next run with
+                                                         its own settings
+``COMMIT`` read back         ``commit_read``             the target frame of the last      fails, a known miss of CI
+                                                         write answered with status 0,     (section 6.8)
+                                                         not that of a write refused with
+                                                         status 2
+===========================  ==========================  ================================  ==============================
 
 The ADC unit testbench (``tests/unit/adc``) also covers R2 at unit level. It
 drops one DCO word, one DCO
@@ -2103,6 +2169,73 @@ rule. The log gives::
 so ``make tb-ci`` reports the case as a known miss while every other check
 of it still gates the stage.
 
+The four cases at the end of the test list of section 6.5 were then run on
+commit d910ac2, with the testbench built by ``TB_THREADS=1 tb/build.sh``,
+one thread a case and at most six simulations at a time on the shared
+machine (load average 6 to 9 on 15 cores). Each fails on its listed checks
+and passes every other one, as given below. The wall time is that of
+``tb/run_case.sh``.
+
+==========================  =======  =======  ============  ========
+Case                        Passed   Failed   Device time   Wall
+==========================  =======  =======  ============  ========
+``run_lost_last_frame``     25       4        3.22 ms       190 s
+``run_clear_lost_records``  21       4        3.06 ms       184 s
+``commit_refused_status``   34       3        0.65 ms       38 s
+``commit_read``             19       3        0.11 ms       8 s
+==========================  =======  =======  ============  ========
+
+Their misses are listed below.
+
+===============================  ==================================  ==========================================
+Miss                             Rule                                Seen
+===============================  ==================================  ==========================================
+A run's last frame is never      interface sections 5 and 8, the     ``run_lost_last_frame``: ``STATUS`` reads
+closed when its later records    frame is flagged ``PASS_CUT`` and   0x00002E11 for 2 ms after the readout,
+meet the full record queue       sent, then ``STATUS`` bit 0 clears  ``CONTROL`` 3 is refused with status 2 and
+                                 and RUN can be set again            frame 3 never arrives.
+                                                                     ``run_clear_lost_records``: the same for
+                                                                     frame 2 over 400 µs
+A refused commit clears          interface section 5, bit 13 shows   ``commit_refused_status``: 0x00000E10 after
+``STATUS`` bit 13                the active geometry, which a        each of the three refusals, 0x00002E10
+                                 refused commit does not change      again after the valid commit
+``COMMIT`` reads 0               interface section 5, a read gives   ``commit_read``: 0 after the writes of
+                                 the last F written                  0xED97 and 0x3A5C
+===============================  ==================================  ==========================================
+
+A probe bound to ``pass_control`` in a build of its own, which is not part
+of the testbench, showed the records of firings 0 to 2 of frame 3 of
+``run_lost_last_frame`` taken into the record queue and the 29 records of
+firings 3 to 31 lost to the full queue. The three queued records are cut
+when their buffers are used again, so ``PASS_CUT_COUNT`` reads 32, which
+both cases check. Once the readout has left, the envelope takes frame 1,
+pass control takes up frame 3, which drops the packets of frame 1 as stale
+(``TX_DROPPED`` 18), and frame 2 is sent. Frame 3 then waits for a record
+of its last firing or of a later frame, which never comes. Its first
+records did not meet the full queue, so it is not a frame that is neither
+imaged nor sent (interface section 6), and both cases expect it with
+``PASS_CUT``. ``run_clear_lost_records`` reaches the same state through the
+power-up readout of the full grid, which holds the envelope for 0.72 ms
+with no other traffic, so that RUN can be cleared in frame 2 while the
+readout is still under way. The logs give::
+
+    [3212600000] FAIL host.txt:35 WAIT_STOPPED: STATUS 0x00002e11, bit 0 still set after 2000 us
+    [3216200000] FAIL host.txt:38 WX 0x0003: status 2, 0 expected
+    [3219000000] FAIL frame 3: no packets received
+    [3219000000] FAIL frame 3 gates: no packets received
+    [1417862500] FAIL host.txt:31 WAIT_STOPPED: STATUS 0x00002e11, bit 0 still set after 400 us
+    [1419662500] FAIL host.txt:33 WX 0x0003: status 2, 0 expected
+    [3057462500] FAIL frame 2: no packets received
+    [3057462500] FAIL frame 2 gates: no packets received
+    [430400000] FAIL host.txt:63 R 0x0002: 0x00000e10, 0x00002e10 expected
+    [34800000] FAIL host.txt:4 R 0x0005: 0x00000000, 0x0000ed97 expected
+
+``TB_KNOWN_MISSES`` lists three patterns for each of the two run cases and
+one for each commit case. The loop of ``make tb-ci``, run on made-up logs,
+reported such a case as a known miss when its FAIL lines were those above,
+and as failed when one listed check passed, when another check failed, when
+the summary was missing and when the case passed.
+
 6.9 Peak-Hold and Snapshot Unit Tests
 -------------------------------------
 
@@ -2422,9 +2555,11 @@ first, and prints each stage's lines when that stage ends. A stage that
 fails, or that cannot run, fails the run. The Verilator builds of a run
 share one ``ccache`` folder in the build folder.
 
-``make tb-ci`` runs 32 cases since the cases of the second table of section
+``make tb-ci`` runs 36 cases since the cases of the second table of section
 4 were added. ``busy_link_peak_read`` fails on its listed ``TX_DROPPED``
-check, which the stage reports as a known miss (section 6.8). The figures of
+check, and ``run_lost_last_frame``, ``run_clear_lost_records``,
+``commit_refused_status`` and ``commit_read`` fail on their listed checks,
+which the stage reports as known misses (section 6.8). The figures of
 sections 7.1 and 7.4 are of the earlier lists of 16 and 17 cases.
 
 7.1 Stages

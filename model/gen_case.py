@@ -46,7 +46,7 @@ HOST_STEPS = {"W", "R", "FAULT", "DROP_RESPONSE", "RESETS", "WAIT_US", "WAIT_NS"
               "CUT_RX", "STOP_REF", "TRIGGER_PERIOD", "LOSS_WITHIN", "RELEASES", "WX",
               "FLASH_FRAMES", "FLASH_WAIT", "REBOOT", "RELOAD_WITHIN", "SNAP_BLOCK",
               "SNAP_COLLECT", "SNAP_RELEASE", "RESET_IN_RECORD", "PEAK_DRAIN", "READOUT_AHEAD",
-              "ADC_CLOCK", "TRIGGERS", "WAIT_READ", "WAIT_STOPPED", "NEXT_RUN", "INTERLOCK",
+              "ADC_CLOCK", "TRIGGERS", "WAIT_READ", "NEXT_RUN", "INTERLOCK",
               "ADC_SPI", "STOP_RXC", "LED", "RUN_AGAIN", "WAIT_SENT", "PEAK_WAIT"}
 
 # Frame checks of frame_rules.txt
@@ -142,6 +142,7 @@ def play_script(case, sector=None):
     lines = []
     events = []
     running = False
+    run_first = 0       # case frame of the current run's frame 0
     for step in case["script"]:
         op, args = step[0], step[1:]
         if op == "PEAK_SCAN":
@@ -202,11 +203,20 @@ def play_script(case, sector=None):
             if CODE_NAME[code] != expected:
                 raise SystemExit(f"commit for frame {target} gives {CODE_NAME[code]}, "
                                  f"case expects {expected}")
-            lines.append(f"C {target}" if code == COMMIT_CODE["OK"] else f"CX {target} {code}")
+            # The device numbers the frames of every run from 0
+            frame = target - run_first
+            if frame < 0:
+                raise SystemExit(f"commit for frame {target} names a frame of an earlier run")
+            lines.append(f"C {frame}" if code == COMMIT_CODE["OK"] else f"CX {frame} {code}")
         elif op == "RUN":
             model.advance(0, 0)
+            run_first = 0
             running = True
             lines.append(op)
+        elif op == "WAIT_STOPPED":
+            model.stop(args[0])
+            run_first = args[0]
+            lines.append(" ".join([op] + [str(a) for a in args]))
         elif op == "WAIT_FIRING":
             model.advance(*args)
             lines.append(f"WAIT_FIRING {args[0]} {args[1]}")

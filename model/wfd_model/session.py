@@ -48,7 +48,8 @@ class CommitModel:
     """Shadow registers, commits and the generation that each frame uses.
 
     The time of a commit is given by advance(frame, firing), the latest
-    trigger seen by the host, and None before RUN.
+    trigger seen by the host, and None before RUN. stop(frames) marks a run
+    that has ended after frame frames - 1 and been sent in full.
     """
 
     def __init__(self):
@@ -56,9 +57,17 @@ class CommitModel:
         settings = self.shadow.settings()
         self.generations = [Generation(0, 0, settings, convert(settings)[1])]
         self.now = None
+        self.stopped = False
 
     def advance(self, frame, firing=0):
         self.now = (frame, firing)
+        self.stopped = False
+
+    def stop(self, frames):
+        # Every stage has switched to the generations of the stopped run, and
+        # frame `frames`, the first of the next run, has not started
+        self.now = (frames, ENVELOPE_SETTLED_FIRING)
+        self.stopped = True
 
     def write(self, name, value):
         self.shadow.write_named(name, value)
@@ -71,7 +80,8 @@ class CommitModel:
         code, geometry = convert(settings)
         if code != COMMIT_CODE["OK"]:
             return code
-        if self.now is not None and target_frame <= self.now[0]:
+        if self.now is not None and (target_frame < self.now[0] or
+                                     target_frame == self.now[0] and not self.stopped):
             return COMMIT_CODE["LATE"]
 
         number = self.generations[-1].number + 1

@@ -1335,7 +1335,8 @@ module host #(
 
   // STATUS bit 0 must stay set until the last packet of the run has left,
   // so the response that first shows it clear arrives after every image and
-  // gate packet of the frames before the given one
+  // gate packet of the frames before the given one. A lossy frame need not
+  // arrive whole, but none of its packets may follow that response.
   task automatic wait_stopped(input int frames, input longint limit_us, input string where);
     longint      began = $time;
     logic [31:0] value;
@@ -1350,9 +1351,11 @@ module host #(
       return;
     end
     for (int f = 0; f < frames; f++)
-      if (!stream_last_ps.exists(f) || stream_last_ps[f] > answer_time ||
-          stream_image_packets[f] < test_case.columns / 4 ||
-          (test_case.has_gates && stream_gate_packets[f] < gate_packets_per_frame()))
+      if (test_case.rule_lossy[f]) begin
+        if (stream_last_ps.exists(f) && stream_last_ps[f] > answer_time) missing++;
+      end else if (!stream_last_ps.exists(f) || stream_last_ps[f] > answer_time ||
+                   stream_image_packets[f] < test_case.columns / 4 ||
+                   (test_case.has_gates && stream_gate_packets[f] < gate_packets_per_frame()))
         missing++;
     check(missing == 0,
           $sformatf("%s: STATUS bit 0 clear after %0d us, %0d of frames 0 to %0d not yet sent in full",
@@ -1597,12 +1600,13 @@ module host #(
           $sformatf("paced flood made the device drop %0d image packets", dropped));
   endtask
 
-  // One repeated register request, one ARP request and one short echo
-  // request are kept in flight, each sent again as soon as its reply has
-  // arrived, so the link carries replies that go out ahead of image packets
+  // One repeated register request, one ARP request and one echo request
+  // (32 data bytes unless given) are kept in flight, each sent again as soon
+  // as its reply has arrived, so the link carries replies that go out ahead
+  // of image packets
   localparam int BUSY_ECHO_BYTES = 32;
 
-  task automatic busy_flood(longint duration_ps);
+  task automatic busy_flood(longint duration_ps, int echo_bytes);
     byte unsigned request[$] = last_request;
     longint       stop       = $time + duration_ps;
     int           responses  = flood_responses;
@@ -1613,7 +1617,7 @@ module host #(
     flooding = 1'b1;
     send_udp(HOST_PORT, REGISTER_PORT, request);
     send_arp_request();
-    send_icmp_echo(BUSY_ECHO_BYTES);
+    send_icmp_echo(echo_bytes);
     while ($time < stop) begin
       if (flood_responses != responses) begin
         responses = flood_responses;
@@ -1627,7 +1631,7 @@ module host #(
       end
       if (icmp_frames != echoes) begin
         echoes = icmp_frames;
-        send_icmp_echo(BUSY_ECHO_BYTES);
+        send_icmp_echo(echo_bytes);
         sent++;
       end
       #(8_000);
@@ -1847,7 +1851,15 @@ module host #(
           else begin
             long_read(REG_OFFSET);
             if (words.size() > 2 && words[2] == "paced") paced_flood(argument[0] * 1_000_000);
-            else if (words.size() > 2 && words[2] == "busy") busy_flood(argument[0] * 1_000_000);
+            else if (words.size() > 2 && words[2] == "busy") begin
+              automatic longint echo_bytes = BUSY_ECHO_BYTES;
+              automatic bit     good       = 1'b1;
+              if (words.size() > 3)
+                good = parse_number(words[3], echo_bytes) && echo_bytes >= 0 &&
+                       echo_bytes <= 1472;
+              if (!good) fail({where, ": bad echo length"});
+              else busy_flood(argument[0] * 1_000_000, int'(echo_bytes));
+            end
             else flood(argument[0] * 1_000_000, words.size() > 2 && words[2] == "mixed");
           end
         end

@@ -53,6 +53,21 @@ def test_late_and_refused_commits_leave_the_generations_alone():
     assert [(g.number, g.first_frame) for g in model.generations] == [(0, 0), (1, 0), (2, 3)]
 
 
+def test_commits_between_runs():
+    model = started_model()
+    model.stop(1)
+    model.write("DZ", 512000)
+    assert model.commit(1) == COMMIT_CODE["ROW_STEP"]
+    model.write("DZ", 38400)
+    assert model.commit(0) == LATE
+    assert model.commit(1) == OK
+    assert model.commit(1) == BUSY
+    model.stop(2)
+    assert model.commit(2) == OK
+    assert [(g.number, g.first_frame) for g in model.generations] == [(0, 0), (1, 0), (2, 1),
+                                                                       (3, 2)]
+
+
 def test_each_frame_uses_its_own_generation():
     model = started_model()
     model.advance(1, 8)

@@ -247,9 +247,17 @@ have not been eased.
   imaged nor sent. Its records are counted in `PASS_CUT_COUNT` alone, not
   in `TX_DROPPED`, and the ADC flags of a lost record are dropped with it.
   `busy_link_peak_read` fails on this (`TX_DROPPED` 36 against 72 packets
-  lost) and is listed in `TB_KNOWN_MISSES`. If the record of the last
-  firing of a run's last frame is lost this way, `STATUS` bit 0 stays set
-  and RUN is refused until a reset of img, which no case covers.
+  lost) and is listed in `TB_KNOWN_MISSES`. When a run's last frame keeps
+  its first records and loses the rest this way, pass control never closes
+  it, so the frame is not sent, `STATUS` bit 0 stays set and RUN is refused
+  until a reset of img. The rules want that frame sent with `PASS_CUT`.
+  `run_lost_last_frame` (the run ends at `FRAMES`) and
+  `run_clear_lost_records` (RUN is cleared) fail on this and are listed.
+* A commit refused with `RANGE`, `ROW_STEP` or `GRID_SIZE` clears `STATUS`
+  bit 13, although the active geometry has not changed (interface section
+  5). `commit_refused_status` fails on this and is listed.
+* `COMMIT` reads 0 instead of the last target frame written (interface
+  section 5). `commit_read` fails on this and is listed.
 * A frame whose readout a host sram reset cuts gains `SRAM_RESET` only in
   the packets loaded for sending after the envelope's damage mark reaches
   the image transmitter, so the host must take a frame's flags as the union
