@@ -69,20 +69,10 @@ TB_GENERATED_CASES := snap_full full_length
 # plan. Each still runs, its failure is reported as a known miss, and the
 # stage fails if one of them passes, so that the list is kept true. An entry
 # NAME:PATTERN lists only the checks whose FAIL lines match PATTERN, an
-# extended regular expression without spaces, glob characters, braces,
-# parentheses or bars. A case may have several such entries. It then fails
-# as listed only when its run ends with its summary, every pattern matches a
-# FAIL line and every FAIL line matches a pattern, so that its other checks
-# still count.
-TB_KNOWN_MISSES  := busy_link_peak_read:TX_DROPPED.reads \
-                    run_lost_last_frame:WAIT_STOPPED:.STATUS.0x00002e11 \
-                    run_lost_last_frame:WX.0x0003:.status.2 \
-                    run_lost_last_frame:frame.3.+no.packets.received \
-                    run_clear_lost_records:WAIT_STOPPED:.STATUS.0x00002e11 \
-                    run_clear_lost_records:WX.0x0003:.status.2 \
-                    run_clear_lost_records:frame.2.+no.packets.received \
-                    commit_refused_status:R.0x0002:.0x00000e10,.0x00002e10.expected \
-                    commit_read:R.0x0005:.0x00000000,.0x0000
+# extended regular expression without spaces or glob characters. The case
+# then fails as listed only when its run ends with its summary and every
+# FAIL line matches, so that its other checks still count.
+TB_KNOWN_MISSES  := busy_link_peak_read:TX_DROPPED.reads
 TB_MISSED_CASES  := $(foreach entry,$(TB_KNOWN_MISSES),$(firstword $(subst :, ,$(entry))))
 
 define run_tb_cases
@@ -97,19 +87,16 @@ define run_tb_cases
 	for name in $(1); do \
 	  log=$(BUILD)/tb_$$name.log; \
 	  if wait $${pids[$$index]}; then result=pass; else result=fail; fi; \
-	  patterns=; \
 	  for entry in $(TB_KNOWN_MISSES); do \
 	    pattern=$${entry#*:}; \
 	    if [ "$${entry%%:*}" = "$$name" ] && [ "$$pattern" != "$$entry" ] && [ $$result = fail ]; then \
 	      grep -E '^\[[0-9]+\] FAIL ' $$log > $$log.fails; \
-	      grep -qE -- "$$pattern" $$log.fails || result=other; \
-	      patterns="$${patterns:+$$patterns|}$$pattern"; \
+	      if ! grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $$log || \
+	         ! grep -qE -- "$$pattern" $$log.fails || grep -qvE -- "$$pattern" $$log.fails; then \
+	        result=other; \
+	      fi; \
 	    fi; \
 	  done; \
-	  if [ -n "$$patterns" ] && { ! grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $$log || \
-	       grep -qvE -- "$$patterns" $$log.fails; }; then \
-	    result=other; \
-	  fi; \
 	  case " $(TB_MISSED_CASES) :$$result" in \
 	    *" $$name "*:fail) echo "tb $$name: known miss, fails as listed, $$log" ;; \
 	    *" $$name "*:pass) echo "tb $$name: FAIL, passes but is listed as a miss"; status=1 ;; \

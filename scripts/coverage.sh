@@ -51,8 +51,7 @@ for index in "${!cases[@]}"; do
   log=$out/$case_name.log
   # A failed check ends the run normally here, and run_case.sh fails it for
   # its summary, so the summary line decides. A listed miss counts when every
-  # pattern of the case matches a FAIL line and every FAIL line matches one of
-  # them, as in make tb-ci.
+  # FAIL line matches its pattern, as in make tb-ci.
   wait "${pids[$index]}" || true
   if ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$log"; then
     echo "coverage: FAIL: case $case_name ended without its summary, see $log"
@@ -61,21 +60,15 @@ for index in "${!cases[@]}"; do
   fi
   if ! grep -qE '^[1-9][0-9]* passed, 0 failed$' "$log"; then
     listed=0
-    missing=0
-    patterns=
-    fails=$(grep -E '^\[[0-9]+\] FAIL ' "$log" || true)
     for entry in ${KNOWN_MISSES:-}; do
       pattern=${entry#*:}
-      if [ "${entry%%:*}" = "$case_name" ] && [ "$pattern" != "$entry" ]; then
-        patterns=${patterns:+$patterns|}$pattern
-        grep -qE -- "$pattern" <<< "$fails" || missing=1
+      if [ "${entry%%:*}" = "$case_name" ] && [ "$pattern" != "$entry" ] &&
+         grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$' "$log" &&
+         grep -E '^\[[0-9]+\] FAIL ' "$log" | grep -qE -- "$pattern" &&
+         ! grep -E '^\[[0-9]+\] FAIL ' "$log" | grep -qvE -- "$pattern"; then
+        listed=1
       fi
     done
-    if [ -n "$patterns" ] && [ "$missing" -eq 0 ] &&
-       grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$' "$log" &&
-       ! grep -qvE -- "$patterns" <<< "$fails"; then
-      listed=1
-    fi
     if [ "$listed" -eq 1 ]; then
       echo "coverage: case $case_name fails as listed, its lines count"
     else
