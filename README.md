@@ -247,17 +247,10 @@ have not been eased.
   imaged nor sent. Its records are counted in `PASS_CUT_COUNT` alone, not
   in `TX_DROPPED`, and the ADC flags of a lost record are dropped with it.
   `busy_link_peak_read` fails on this (`TX_DROPPED` 36 against 72 packets
-  lost) and is listed in `TB_KNOWN_MISSES`. When a run's last frame keeps
-  its first records and loses the rest this way, pass control never closes
-  it, so the frame is not sent, `STATUS` bit 0 stays set and RUN is refused
-  until a reset of img. The rules want that frame sent with `PASS_CUT`.
-  `run_lost_last_frame` (the run ends at `FRAMES`) and
-  `run_clear_lost_records` (RUN is cleared) fail on this and are listed.
-* A commit refused with `RANGE`, `ROW_STEP` or `GRID_SIZE` clears `STATUS`
-  bit 13, although the active geometry has not changed (interface section
-  5). `commit_refused_status` fails on this and is listed.
-* `COMMIT` reads 0 instead of the last target frame written (interface
-  section 5). `commit_read` fails on this and is listed.
+  lost) and is listed in `TB_KNOWN_MISSES`. If the frame lost whole is a
+  requested snapshot frame, no copy starts and the snapshot stays requested,
+  because the sequencer marks one frame only and a reset of img keeps the
+  request. Nothing but a power-up ends it, and no case covers it.
 * A frame whose readout a host sram reset cuts gains `SRAM_RESET` only in
   the packets loaded for sending after the envelope's damage mark reaches
   the image transmitter, so the host must take a frame's flags as the union
@@ -372,9 +365,6 @@ have not been eased.
   RTL latency and fail, not pass, if it changes.
 * After a `REBOOT` the register protocol drops requests for 8.2 µs, which
   `flash_reload` waits out.
-* `COMMIT` reads 0, although interface section 5 gives "Read: last F
-  written", and `STATUS` bit 13 clears after a refused commit although the
-  active geometry is unchanged. Neither was mended.
 * `STATUS` bit 0 takes a frame as sent at the image transmitter's reader,
   one packet ahead of the wire, and an eth reset in the few cycles between
   the envelope taking a run's last frame and its first header reaching the
