@@ -549,20 +549,33 @@ Case                        Frames  Record  Content
                                             img after its firing 10, and the
                                             blocks of three records of
                                             firings 0, 3 and 7 read after it
-``run_lost_last_frame``     4       48      ``FRAMES`` 4, a scan and a readout
+``run_lost_last_frame``     5       48      ``FRAMES`` 4, a scan and a readout
                                             asked for 20 µs after frame 0 has
                                             arrived, then the link kept busy
                                             for 600 µs with echo requests of
                                             120 bytes, so that frame 3 keeps
                                             its first records and loses the
-                                            rest to the full record queue
-``run_clear_lost_records``  3       48      the power-up readout of the full
+                                            rest to the full record queue.
+                                            RUN is then set again and cleared
+                                            in firing 5 of the new run's
+                                            first frame (frame 4)
+``run_clear_lost_records``  4       48      the power-up readout of the full
                                             grid asked for in firing 5 of
                                             frame 0, which holds the envelope
                                             for 0.72 ms, and RUN cleared in
                                             firing 5 of frame 2, which keeps
                                             its first records and loses the
-                                            rest
+                                            rest. A second run is cleared in
+                                            firing 5 of its first frame
+                                            (frame 3)
+``run_lost_whole_frame``    6       48      as ``run_lost_last_frame`` with
+                                            ``FRAMES`` 5 and the link kept
+                                            busy for 900 µs, so that the
+                                            queue holds frame 3's first
+                                            records through the whole of
+                                            frame 4, which loses every record.
+                                            A second run is cleared in firing
+                                            5 of its first frame (frame 5)
 ``commit_refused_status``   2       48      a run of one frame, commits
                                             refused with ``RANGE``
                                             (``ELEM_X[31]`` at 400 mm),
@@ -578,11 +591,11 @@ Case                        Frames  Record  Content
                                             with ``BUSY``
 ==========================  ======  ======  ====================================
 
-``run_lost_last_frame`` and ``run_clear_lost_records`` use the 64 × 8 grid of
-``busy_link_drops``, fired every 260 ref cycles, with the 48-sample records
-from START_DELAY 24, and ``commit_refused_status`` uses the 16 × 8 grid of
-the run-control cases. In all four the clocks of ADCs 1 to 3 are off from
-power-up.
+``run_lost_last_frame``, ``run_clear_lost_records`` and
+``run_lost_whole_frame`` use the 64 × 8 grid of ``busy_link_drops``, fired
+every 260 ref cycles, with the 48-sample records from START_DELAY 24, and
+``commit_refused_status`` uses the 16 × 8 grid of the run-control cases. In
+all five the clocks of ADCs 1 to 3 are off from power-up.
 
 5 Sign-off Checks
 =================
@@ -1021,7 +1034,10 @@ Command                           Action
                                   ``RESETS`` of that domain, or only mark the
                                   count when n is ``*``
 ``TRIGGER_PERIOD n``              from now on, expect every trigger n ref cycles
-                                  after the one before, checked at ``END``
+                                  after the one before, checked at ``END``. The
+                                  first trigger after a ``WAIT_STOPPED`` has seen
+                                  bit 0 clear starts a new run and is not
+                                  measured
 ``FLOOD n [mixed|paced|busy]``    read 64 registers, then for n µs send that
                                   request again as soon as the line is free, or
                                   with ``mixed`` that request, an echo request of
@@ -1233,8 +1249,8 @@ Flash                          no chip select, clock or command fault, and no
                                command while a write is in progress
 Each ``RESETS``, ``RELEASES``  the reset count or the port probes are as
 and ``LOSS_WITHIN``            expected, and the loss was reported in time
-``TRIGGER_PERIOD``             every trigger interval since the command was the
-                               one given
+``TRIGGER_PERIOD``             every trigger interval within a run since the
+                               command was the one given
 Each ``PEAK_READ``             every packet of the readout arrived, equal to
                                the model's, and no type 3 packet arrived
                                without a readout
@@ -1342,9 +1358,7 @@ Makefile, and both targets then report it as a known miss and fail when it
 passes. An entry ``NAME:PATTERN`` lists only the checks whose ``FAIL`` lines
 match the extended regular expression PATTERN. Such a case counts as a known
 miss only when its run ends with its summary line and every ``FAIL`` line
-matches, so its other checks still gate the stage. A case can have several
-entries, and then every pattern must match a ``FAIL`` line and every ``FAIL``
-line one of the patterns. A copy of the targets'
+matches, so its other checks still gate the stage. A copy of the targets'
 loop run on made-up logs reported a listed case as failed when it also had
 another failing check, when its run had no summary and when it passed, and
 as a known miss when only the listed check failed.
@@ -1578,27 +1592,39 @@ snapshot                                                 block count, its blocks
                                                          and the records copied before
                                                          the reset, frame 1 imaged after
                                                          it (interface section 8)
-Last frame of a run cut by   ``run_lost_last_frame``     frame 3 sent with ``PASS_CUT``    fails, a known miss of CI
-the full record queue                                    and never ``IMG_RESET``,          (section 6.8)
+Last frame of a run cut by   ``run_lost_last_frame``     frame 3 sent with ``PASS_CUT``    passes, CI
+the full record queue                                    and never ``IMG_RESET``,
                                                          ``STATUS`` bit 0 clear once it,
                                                          frames 0 and 2 and the readout
                                                          have been sent, RUN set again
-                                                         with status 0, the readout equal
+                                                         with status 0, the new run's
+                                                         frame completed and sent before
+                                                         bit 0 clears, the readout equal
                                                          to the model's and the lost
                                                          packets of frame 1 equal to
                                                          ``TX_DROPPED`` (interface
                                                          sections 5, 6 and 8)
-RUN cleared in a frame cut   ``run_clear_lost_records``  the same for frame 2, in which    fails, a known miss of CI
-by the full record queue                                 RUN was cleared, behind the       (section 6.8)
+RUN cleared in a frame cut   ``run_clear_lost_records``  the same for frame 2, in which    passes, CI
+by the full record queue                                 RUN was cleared, behind the
                                                          power-up readout
-Refused commits              ``commit_refused_status``   ``COMMIT_STATUS`` with each       fails, a known miss of CI
-                                                         refusal code and generation 1     (section 6.8)
+Last frame of a run lost     ``run_lost_whole_frame``    frame 4 neither imaged nor sent   fails ``TX_DROPPED`` alone, a
+whole                                                    and its records counted in        known miss of CI (section 6.8)
+                                                         ``PASS_CUT_COUNT``, frame 3 sent
+                                                         with ``PASS_CUT``, ``STATUS`` bit
+                                                         0 clear once the readout and the
+                                                         frames kept have been sent, RUN
+                                                         set again with status 0 and the
+                                                         new run as in
+                                                         ``run_lost_last_frame``
+                                                         (interface sections 5, 6 and 8)
+Refused commits              ``commit_refused_status``   ``COMMIT_STATUS`` with each       passes, CI
+                                                         refusal code and generation 1
                                                          still in use, ``STATUS`` bit 13
                                                          kept set, and the next valid
                                                          commit imaging the next run with
                                                          its own settings
-``COMMIT`` read back         ``commit_read``             the target frame of the last      fails, a known miss of CI
-                                                         write answered with status 0,     (section 6.8)
+``COMMIT`` read back         ``commit_read``             the target frame of the last      passes, CI
+                                                         write answered with status 0,
                                                          not that of a write refused with
                                                          status 2
 ===========================  ==========================  ================================  ==============================
@@ -2169,72 +2195,47 @@ rule. The log gives::
 so ``make tb-ci`` reports the case as a known miss while every other check
 of it still gates the stage.
 
-The four cases at the end of the test list of section 6.5 were then run on
-commit d910ac2, with the testbench built by ``TB_THREADS=1 tb/build.sh``,
-one thread a case and at most six simulations at a time on the shared
-machine (load average 6 to 9 on 15 cores). Each fails on its listed checks
-and passes every other one, as given below. The wall time is that of
-``tb/run_case.sh``.
+The three run cases of the record queue and the two commit cases at the end
+of the test list of section 6.5 were run with ``tb/run_case.sh`` on the RTL
+of commit eec742a, with the testbench built by ``TB_THREADS=1
+TB_BUILD_JOBS=4 tb/build.sh``. Every one passes except
+``run_lost_whole_frame``, which fails its ``TX_DROPPED`` check alone.
 
-==========================  =======  =======  ============  ========
-Case                        Passed   Failed   Device time   Wall
-==========================  =======  =======  ============  ========
-``run_lost_last_frame``     25       4        3.22 ms       190 s
-``run_clear_lost_records``  21       4        3.06 ms       184 s
-``commit_refused_status``   34       3        0.65 ms       38 s
-``commit_read``             19       3        0.11 ms       8 s
-==========================  =======  =======  ============  ========
+In the run cases the readout asked for in frame 1 waits behind the busy link
+and holds the envelope's read of frame 1. The first pass of frame 3 would
+reuse the region of frame 1, so the first records of frame 3 wait in the
+record queue and its later records meet the full queue. Once the readout has
+left, the envelope takes frame 1, pass control takes up frame 3, which drops
+the packets of frame 1 as stale (``TX_DROPPED`` 18), and frame 2 is sent.
+Pass control closes frame 3 with ``PASS_CUT`` when the records it kept are
+done. Those records are cut as well, because their buffers have been written
+again, so ``PASS_CUT_COUNT`` reads 32. ``run_clear_lost_records``
+reaches the same state for frame 2 through the power-up readout of the full
+grid, which holds the envelope for 0.72 ms with no other traffic.
 
-Their misses are listed below.
+In ``run_lost_whole_frame`` the link is kept busy until after the end of
+frame 4, so the queue holds the first records of frame 3 for the whole of
+frame 4 and every record of frame 4 meets it. Pass control reports frame 4
+lost, which ends the run for ``STATUS`` bit 0, and its 32 records bring
+``PASS_CUT_COUNT`` to 64. No packet of frame 4 arrives. The host counts its
+16 image and 2 gate packets as lost with those of frame 1, for the reason
+given for ``busy_link_peak_read`` above, so the check fails as listed below.
 
 ===============================  ==================================  ==========================================
 Miss                             Rule                                Seen
 ===============================  ==================================  ==========================================
-A run's last frame is never      interface sections 5 and 8, the     ``run_lost_last_frame``: ``STATUS`` reads
-closed when its later records    frame is flagged ``PASS_CUT`` and   0x00002E11 for 2 ms after the readout,
-meet the full record queue       sent, then ``STATUS`` bit 0 clears  ``CONTROL`` 3 is refused with status 2 and
-                                 and RUN can be set again            frame 3 never arrives.
-                                                                     ``run_clear_lost_records``: the same for
-                                                                     frame 2 over 400 µs
-A refused commit clears          interface section 5, bit 13 shows   ``commit_refused_status``: 0x00000E10 after
-``STATUS`` bit 13                the active geometry, which a        each of the three refusals, 0x00002E10
-                                 refused commit does not change      again after the valid commit
-``COMMIT`` reads 0               interface section 5, a read gives   ``commit_read``: 0 after the writes of
-                                 the last F written                  0xED97 and 0x3A5C
+A frame lost whole on the full   section 6.2, ``TX_DROPPED`` equals  ``run_lost_whole_frame``: no packet of
+record queue is not counted in   the packets lost from lossy frames  frame 4 arrives, 36 packets are lost with
+``TX_DROPPED``                                                       those of frame 1, and ``TX_DROPPED``
+                                                                     reads 18
 ===============================  ==================================  ==========================================
 
-A probe bound to ``pass_control`` in a build of its own, which is not part
-of the testbench, showed the records of firings 0 to 2 of frame 3 of
-``run_lost_last_frame`` taken into the record queue and the 29 records of
-firings 3 to 31 lost to the full queue. The three queued records are cut
-when their buffers are used again, so ``PASS_CUT_COUNT`` reads 32, which
-both cases check. Once the readout has left, the envelope takes frame 1,
-pass control takes up frame 3, which drops the packets of frame 1 as stale
-(``TX_DROPPED`` 18), and frame 2 is sent. Frame 3 then waits for a record
-of its last firing or of a later frame, which never comes. Its first
-records did not meet the full queue, so it is not a frame that is neither
-imaged nor sent (interface section 6), and both cases expect it with
-``PASS_CUT``. ``run_clear_lost_records`` reaches the same state through the
-power-up readout of the full grid, which holds the envelope for 0.72 ms
-with no other traffic, so that RUN can be cleared in frame 2 while the
-readout is still under way. The logs give::
+The log gives::
 
-    [3212600000] FAIL host.txt:35 WAIT_STOPPED: STATUS 0x00002e11, bit 0 still set after 2000 us
-    [3216200000] FAIL host.txt:38 WX 0x0003: status 2, 0 expected
-    [3219000000] FAIL frame 3: no packets received
-    [3219000000] FAIL frame 3 gates: no packets received
-    [1417862500] FAIL host.txt:31 WAIT_STOPPED: STATUS 0x00002e11, bit 0 still set after 400 us
-    [1419662500] FAIL host.txt:33 WX 0x0003: status 2, 0 expected
-    [3057462500] FAIL frame 2: no packets received
-    [3057462500] FAIL frame 2 gates: no packets received
-    [430400000] FAIL host.txt:63 R 0x0002: 0x00000e10, 0x00002e10 expected
-    [34800000] FAIL host.txt:4 R 0x0005: 0x00000000, 0x0000ed97 expected
+    [1820862500] FAIL host.txt:45 END: TX_DROPPED reads 18, 36 packets lost
 
-``TB_KNOWN_MISSES`` lists three patterns for each of the two run cases and
-one for each commit case. The loop of ``make tb-ci``, run on made-up logs,
-reported such a case as a known miss when its FAIL lines were those above,
-and as failed when one listed check passed, when another check failed, when
-the summary was missing and when the case passed.
+``TB_KNOWN_MISSES`` lists the check as
+``run_lost_whole_frame:TX_DROPPED.reads``, as for ``busy_link_peak_read``.
 
 6.9 Peak-Hold and Snapshot Unit Tests
 -------------------------------------
@@ -2555,11 +2556,10 @@ first, and prints each stage's lines when that stage ends. A stage that
 fails, or that cannot run, fails the run. The Verilator builds of a run
 share one ``ccache`` folder in the build folder.
 
-``make tb-ci`` runs 36 cases since the cases of the second table of section
-4 were added. ``busy_link_peak_read`` fails on its listed ``TX_DROPPED``
-check, and ``run_lost_last_frame``, ``run_clear_lost_records``,
-``commit_refused_status`` and ``commit_read`` fail on their listed checks,
-which the stage reports as known misses (section 6.8). The figures of
+``make tb-ci`` runs 37 cases since the cases of the second table of section
+4 were added. ``busy_link_peak_read`` and ``run_lost_whole_frame`` fail on
+their listed ``TX_DROPPED`` checks, which the stage reports as known misses
+(section 6.8). The figures of
 sections 7.1 and 7.4 are of the earlier lists of 16 and 17 cases.
 
 7.1 Stages

@@ -116,6 +116,7 @@ module host #(
   longint      trigger_period_ps = 0;    // checked when not zero
   int          trigger_gaps      = 0;
   int          trigger_intervals = 0;
+  bit          run_ended         = 1'b0;  // set once WAIT_STOPPED sees bit 0 clear
 
   always @(pulse_trig) begin
     logic [31:0] rising;
@@ -125,7 +126,10 @@ module host #(
       if (rising[k]) begin
         if (k == 0 || frame_now < 0) frame_now++;
         firing_now   = k;
-        if (trigger_period_ps > 0 && last_trigger > 0) begin
+
+        // The first trigger of a new run is not measured, because its
+        // distance from the run before is set by the host
+        if (trigger_period_ps > 0 && last_trigger > 0 && !run_ended) begin
           trigger_intervals++;
           if ($time - last_trigger != trigger_period_ps) begin
             trigger_gaps++;
@@ -134,6 +138,7 @@ module host #(
                        $time - last_trigger);
           end
         end
+        run_ended    = 1'b0;
         last_trigger = $time;
       end
   end
@@ -1350,6 +1355,8 @@ module host #(
       fail($sformatf("%s: STATUS 0x%08h, bit 0 still set after %0d us", where, value, limit_us));
       return;
     end
+    run_ended = 1'b1;
+
     for (int f = 0; f < frames; f++)
       if (test_case.rule_lossy[f]) begin
         if (stream_last_ps.exists(f) && stream_last_ps[f] > answer_time) missing++;
