@@ -246,8 +246,10 @@ have not been eased.
   queue fills, and a frame whose records all meet the full queue is neither
   imaged nor sent. Its records are counted in `PASS_CUT_COUNT` alone, not
   in `TX_DROPPED`, and the ADC flags of a lost record are dropped with it.
-  `busy_link_peak_read` fails on this (`TX_DROPPED` 36 against 72 packets
-  lost) and is listed in `TB_KNOWN_MISSES`. If the frame lost whole is a
+  `busy_link_peak_read` (`TX_DROPPED` 36 against 72 packets lost) and
+  `run_lost_whole_frame` (18 against 36) fail on this and are listed in
+  `TB_KNOWN_MISSES`. The testbench counts the lost frame's packets as
+  dropped, which interface section 6 does not. If the frame lost whole is a
   requested snapshot frame, no copy starts and the snapshot stays requested,
   because the sequencer marks one frame only and a reset of img keeps the
   request. Nothing but a power-up ends it, and no case covers it.
