@@ -399,20 +399,28 @@ module pass_control
             sram_reset_pending      <= 1'b0;
             end_close               <= 1'b0;
             frame_closed            <= 1'b1;
-            frame_closed_flags      <= closing_flags;
-            frame_closed_number     <= frame_number;
-            frame_closed_generation <= frame_generation;
             state                   <= IDLE;
-            if (!closing_flags[FLAG_SNAPSHOT]) begin
-              env_start_valid <= 1'b1;
-              env_frame       <= frame_number;
-              env_generation  <= frame_generation;
-              env_flags       <= closing_flags;
-              env_region      <= frame_number[0];
-            end
+            if (!closing_flags[FLAG_SNAPSHOT]) env_start_valid <= 1'b1;
           end
         end
       endcase
+    end
+  end
+
+  // Hand-off and close words
+  // They are loaded whenever the hand-off is free and read only with
+  // env_start_valid or frame_closed, so their enables stay clear of the
+  // state and the closing test.
+  always_ff @(posedge clk_img) begin
+    frame_closed_flags      <= closing_flags;
+    frame_closed_number     <= frame_number;
+    frame_closed_generation <= frame_generation;
+
+    if (handoff_free) begin
+      env_frame      <= frame_number;
+      env_generation <= frame_generation;
+      env_flags      <= closing_flags;
+      env_region     <= frame_number[0];
     end
   end
 

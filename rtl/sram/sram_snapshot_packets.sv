@@ -144,6 +144,31 @@ module sram_snapshot_packets
   end
 
   // -------------------------------------------------------------------------
+  // Header fields
+  // -------------------------------------------------------------------------
+  // The fields load and shift without the reset and the drop of a held
+  // header, which both end in P_IDLE, where the next launch loads every
+  // field again. Their enable then stays clear of the stream's ready.
+  always_ff @(posedge clk) begin
+    if (state == P_IDLE && launch) begin
+      logic [9:0] count;
+      count = (remaining > 12'(BLOCK_SAMPLES)) ? 10'(BLOCK_SAMPLES) : remaining[9:0];
+      header_field[0] <= frame[31:16];
+      header_field[1] <= frame[15:0];
+      header_field[2] <= {SNAPSHOT_TYPE, generation};
+      header_field[3] <= flags;
+      header_field[4] <= {11'd0, firing};
+      header_field[5] <= {11'd0, channel};
+      header_field[6] <= {5'd0, part, 9'd0};
+      header_field[7] <= number;
+      header_field[8] <= total;
+      header_field[9] <= {6'd0, count};
+    end else if (state == P_HEADER && take) begin
+      for (int k = 0; k < HEADER_WORDS - 1; k++) header_field[k] <= header_field[k + 1];
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Sequence
   // -------------------------------------------------------------------------
   always_ff @(posedge clk) begin
@@ -172,20 +197,10 @@ module sram_snapshot_packets
           if (launch) begin
             logic [9:0] count;
             count = (remaining > 12'(BLOCK_SAMPLES)) ? 10'(BLOCK_SAMPLES) : remaining[9:0];
-            last_sample      <= count - 1'b1;
-            last_pair        <= count[9:1] - 1'b1;
-            header_field[0]  <= frame[31:16];
-            header_field[1]  <= frame[15:0];
-            header_field[2]  <= {SNAPSHOT_TYPE, generation};
-            header_field[3]  <= flags;
-            header_field[4]  <= {11'd0, firing};
-            header_field[5]  <= {11'd0, channel};
-            header_field[6]  <= {5'd0, part, 9'd0};
-            header_field[7]  <= number;
-            header_field[8]  <= total;
-            header_field[9]  <= {6'd0, count};
-            request_block    <= {firing, channel, part, count[9:1]};
-            state            <= P_REQUEST;
+            last_sample   <= count - 1'b1;
+            last_pair     <= count[9:1] - 1'b1;
+            request_block <= {firing, channel, part, count[9:1]};
+            state         <= P_REQUEST;
           end
         end
 
@@ -218,7 +233,6 @@ module sram_snapshot_packets
 
         P_HEADER: begin
           if (take) begin
-            for (int k = 0; k < HEADER_WORDS - 1; k++) header_field[k] <= header_field[k + 1];
             header_index <= header_index + 1'b1;
             if (header_index == 4'(HEADER_WORDS - 1)) begin
               data_index <= '0;
