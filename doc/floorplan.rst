@@ -198,22 +198,23 @@ bank_c  12,600       12,600       38         18
 Device  83,640       83,640       208        156
 ======  ===========  ===========  =========  ===========
 
-The cells placed in each region of seed 3 of commit e6d0b45 (run T,
-``runs/pnr-fifteenth-handshake-holds.md``) are given below. The committed
-seed was seed 3 until run P, seed 1 from run P, in which seed 3 missed
-clk_sram, and seed 3 again from run T, in which seed 1 missed clk_img and
-seed 3 had the largest clk_img margin of the four seeds that met every
-clock. Each move was made after its run.
+The cells placed in each region of seed 2 of commit 04ad862 (run W,
+``runs/pnr-sixteenth-run-status.md``) are given below. The committed seed
+was seed 3 until run P, seed 1 from run P, in which seed 3 missed
+clk_sram, seed 3 again from run T, in which seed 1 missed clk_img and seed
+3 had the largest clk_img margin of the four seeds that met every clock,
+and seed 2 from run W, the one seed of that run that met every clock.
+Each move was made after its run.
 
 ======  =====================  =====================  =========  ===========
 Region  Logic cells            Flip-flops             Block RAM  Multipliers
 ======  =====================  =====================  =========  ===========
-left    24,573 (74%)           24,826 (75%)           93         50
-right   24,510 (74%)           24,579 (74%)           93         42
-bank_a  7,732 (75%)            7,337 (72%)            27         2
-bank_b  7,807 (76%)            7,424 (72%)            25         2
-bank_c  9,570 (76%)            9,774 (78%)            31         18
-Device  61,957 (74%)           61,642 (74%)           186        98
+left    24,567 (74%)           24,660 (74%)           92         49
+right   24,621 (74%)           24,678 (74%)           94         43
+bank_a  7,840 (77%)            7,438 (73%)            27         1
+bank_b  7,712 (75%)            7,473 (73%)            25         2
+bank_c  9,639 (76%)            9,808 (78%)            32         18
+Device  62,021 (74%)           61,748 (74%)           186        98
 ======  =====================  =====================  =========  ===========
 
 6 Placement Picture
@@ -224,7 +225,7 @@ tile, row 0 at the top, and ``flow/pnr.sh`` writes the picture of the
 committed seed. Each tile takes the colour of the unit that holds most of
 its cells, and a cell belongs to the first unit in the legend below whose
 instance prefix it matches. The newest committed picture is
-``runs/pnr-fifteenth-placement.png``, seed 3 of run T on commit e6d0b45.
+``runs/pnr-sixteenth-placement.png``, seed 2 of run W on commit 04ad862.
 
 ======================  ===============  ============================================
 Unit                    Colour (RGB)     Instances

@@ -2515,9 +2515,10 @@ need no budget.
 18.7 Routed I/O figures
 -----------------------
 
-The figures below come from the routed design of the committed seed 3 of
-commit e6d0b45 (run T). Seed 1 of commit de472b3 (run P) and seeds 3, 1 and
-4 of commit dfbdd69 (run O) give the same figures.
+The figures below come from the routed design of the committed seed 2 of
+commit 04ad862 (run W). Seed 3 of commit e6d0b45 (run T), seed 1 of commit
+de472b3 (run P) and seeds 3, 1 and 4 of commit dfbdd69 (run O) give the
+same figures.
 ``scripts/io_budget.py`` reads them from the ``io_delays.json`` that
 ``make pnr`` saves for every seed.
 

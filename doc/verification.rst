@@ -1610,11 +1610,11 @@ by the full record queue                                 RUN was cleared, behind
 Last frame of a run lost     ``run_lost_whole_frame``    frame 4 neither imaged nor sent   fails ``TX_DROPPED`` alone, a
 whole                                                    and its records counted in        known miss of CI (section 6.8)
                                                          ``PASS_CUT_COUNT``, frame 3 sent
-                                                         with ``PASS_CUT``, ``STATUS`` bit
-                                                         0 clear once the readout and the
-                                                         frames kept have been sent, RUN
-                                                         set again with status 0 and the
-                                                         new run as in
+                                                         with ``PASS_CUT``, ``STATUS``
+                                                         bit 0 clear once the readout and
+                                                         the frames kept have been sent,
+                                                         RUN set again with status 0 and
+                                                         the new run as in
                                                          ``run_lost_last_frame``
                                                          (interface sections 5, 6 and 8)
 Refused commits              ``commit_refused_status``   ``COMMIT_STATUS`` with each       passes, CI
@@ -2125,10 +2125,9 @@ seconds of wall time. Every case passes except ``busy_link_peak_read``,
 which fails its ``TX_DROPPED`` check at ``END`` and no other. The seventeen
 earlier cases passed every check, and the results of the fifteen are listed
 below. The device time is that of the last line of the log. On commit
-e6d0b45, which adds the timing fixes of runs S and T
-(``runs/pnr-fifteenth-handshake-holds.md``), ``make tb-ci`` gave the same
-results: 31 cases pass and ``busy_link_peak_read`` fails on its listed
-check alone.
+04ad862 (``runs/pnr-sixteenth-run-status.md``) ``make tb-ci`` runs 37
+cases: 35 pass, and ``busy_link_peak_read`` and ``run_lost_whole_frame``
+fail on their listed checks alone.
 
 ========================  =======  =======  ============  ===========
 Case                      Passed   Failed   Device time   Wall
@@ -2198,7 +2197,8 @@ of it still gates the stage.
 The three run cases of the record queue and the two commit cases at the end
 of the test list of section 6.5 were run with ``tb/run_case.sh`` on the RTL
 of commit eec742a, with the testbench built by ``TB_THREADS=1
-TB_BUILD_JOBS=4 tb/build.sh``. Every one passes except
+TB_BUILD_JOBS=4 tb/build.sh``, and in ``.ci/run`` on commit 04ad862
+(section 7.4). Every one passes except
 ``run_lost_whole_frame``, which fails its ``TX_DROPPED`` check alone.
 
 In the run cases the readout asked for in frame 1 waits behind the busy link
@@ -2766,3 +2766,11 @@ otherwise idle machine. Thirty-one of the 32 cases passed,
 ``busy_link_peak_read`` failed on its listed check alone, and 3 of 3
 planted faults were caught; the two that run ``ci_points`` took 890 and
 836 s and ended last.
+
+With the five run-status and commit cases, ``.ci/run`` passed on a clean
+clone of commit 04ad862 in 16 minutes 15 seconds with an empty home
+folder, while the last seed of run W and an out-of-context run of the SRAM
+subsystem shared the machine. Thirty-five of the 37 cases passed,
+``busy_link_peak_read`` and ``run_lost_whole_frame`` failed on their listed
+checks alone, and 3 of 3 planted faults were caught. The two that run
+``ci_points`` took 877 and 719 s.

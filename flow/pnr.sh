@@ -52,12 +52,11 @@ fi
 
 # Content stamps: a stage reruns only when its inputs change. Synthesis
 # depends on the RTL alone, place and route also on the constraints, the
-# floorplan and the options, the thread count among them, because the
-# static placer gives another placement of a seed on another count.
+# floorplan and the options.
 synth_stamp=$( (cat rtl/files.f; cat $(cat rtl/files.f); cat flow/synth.sh flow/ecp5_map.ys scripts/trim_carry.py; yosys -V) |
                sha256sum | cut -c1-16)
 stamp=$( (echo "$synth_stamp"; cat constraints/*.lpf flow/pnr.sh flow/floorplan.py flow/dump_placement.py flow/io_delays.py;
-          echo "$placer $router $WFD_FLOORPLAN ${timing[*]} ${tuning[*]} $heatmap $threads"; nextpnr-ecp5 --version 2>&1) |
+          echo "$placer $router $WFD_FLOORPLAN ${timing[*]} ${tuning[*]} $heatmap"; nextpnr-ecp5 --version 2>&1) |
          sha256sum | cut -c1-16)
 synth=build/synth_cache/$synth_stamp
 out=build/pnr/$stamp
