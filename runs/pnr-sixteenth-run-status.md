@@ -183,7 +183,7 @@ trigger check starts again with each run.
 | Check | ec1c198 | 04ad862 |
 |---|---|---|
 | `make lint` | clean | clean |
-| unit benches | all nine pass | das, peak and sram pass |
+| unit benches | all nine pass | all nine pass, in `.ci/run` |
 | new cases | `run_lost_last_frame` 34, `run_clear_lost_records` 30, `commit_refused_status` 37, `commit_read` 22 checks pass; `run_lost_whole_frame` 33 pass and fails its `TX_DROPPED` check, listed | as ec1c198 for `run_lost_last_frame` and `run_lost_whole_frame`; snapshot cases and `ci_points` pass |
 | `make tb-release` cases `domain_resets`, `adc_resets`, `ref_stop` | 71, 63 and 45 checks pass | 71, 63 and 45 checks pass |
 | `make coverage` | 96.9% of 6,006 lines, every case passing or failing as listed | 96.9% of 6,012 lines, as ec1c198 |
@@ -207,5 +207,4 @@ select, broadcast from `record_buffers` to the 32 channels (run V seeds 2
 and 4), the `frame_columns` enable of `wfd_top` (run W seeds 3 and 4), the
 path-delay lane fetch (run V seed 1) and the single flops of run W's seeds
 1 and 5 were not changed, so the rule of the committed seed and one other
-stays unmet on main's RTL. The unit benches of pdg, eth, adc, gates, flash
-and tb were run on ec1c198 alone.
+stays unmet on main's RTL.
