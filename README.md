@@ -193,7 +193,7 @@ specification's and have not been eased.
 | Every clock on the committed seed and one other, main's RTL | seed 2 of 04ad862 (run W) meets every clock; seed 5 meets clk_img (101.6 MHz) and misses clk_eth (118.5); seeds 1, 3 and 4 miss clk_img (99.8, 88.4 and 92.2); on ec1c198 (run V) every routed seed missed clk_img, best 99.5 MHz | seeds 3 and 4: the envelope's start ready through the gates into the generation compare and enable of `frame_columns` and `frame_rows` in `wfd_top`, seven LUT levels, 11.31 ns; seed 1: the records' `open_pending`, a single flop with a reset net of its own, 3.53 ns from its logic; seed 5: the `udp_tx` winner, likewise 3.72 ns; on ec1c198 also the records' write select broadcast to the 32 channels and the path-delay lane fetch; `runs/pnr-sixteenth-run-status.md` section 2 |
 | Every clock on every seed | as above on 04ad862 and ec1c198; on e6d0b45 (run T) seed 1 missed clk_img (96.9 MHz) on the snapshot readout's header enable, which 04ad862 changed; on de472b3 (run P) seed 3 missed clk_sram (153.1 MHz) | the paths above |
 | Every seed routes on every run | seeds 1 to 5 routed on 04ad862 (run W), seeds 6, 7 and 8 stopped after 6,110, 3,614 and 2,428 s; seeds 1, 2, 3, 4, 6 and 7 on ec1c198 (run V), 5 and 8 stopped; seeds 1, 2, 3, 6 and 7 routed on e6d0b45 (run T), seeds 4, 5 and 8 stalled and were stopped after 6,176 s; seeds 4 and 6 of 071de22 (run S), with 1, 2, 3 and 5 stopped after 4,296 s; seeds 2 and 4 routed on b2bd645 (run R), seeds 1 and 3 stalled there; seeds 3, 1 and 4 routed on de472b3 (run P) and dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K); seed 2 of run P ran to the 4-hour limit with 21,604 arcs overused and was stopped on run O with 176,417 | router1 slows to minutes per 1,000 iterations on some placements and does not recover; router2 diverged on every placement tried; a RUDY estimate of the placements does not separate stalled seeds from routed ones; `runs/pnr-tenth-unit-mapping.md` section 4 |
-| SRAM controllers, out of context, 213 MHz | clk_sram 166.4 and 178.3 MHz, img 130.4 and 133.2 against 133.3, on seeds 1 and 2 of commit e6d0b45; the snapshot packet header of 04ad862 has not been run out of context | the snapshot copy lane's head from a port's ready (seed 1, three LUT levels, 6.01 ns) and a port's ring flags into its snapshot ready (seed 2, five levels, 5.61 ns); `flow/ooc_sram.sh`, `runs/pnr-fifteenth-handshake-holds.md` section 4 |
+| SRAM controllers, out of context, 213 MHz | clk_sram 186.9 and 177.9 MHz, img 127.0 and 137.1 against 133.3, on seeds 1 and 2 of commit 04ad862 | clk_sram: a bank's snapshot taken flag into its port's head (seed 1) and a port's ring flags into its head (seed 2), the paths of e6d0b45 (166.4 and 178.3 MHz); img: the frame output's last-row compare into `frame_last`; `flow/ooc_sram.sh`, `runs/pnr-sixteenth-run-status.md` section 3 |
 | Ethernet port, out of context, 166 MHz | clk_eth 167.2 and 168.0 MHz on seeds 1 and 2 of commit e6d0b45, rx 187.4 and 219.6, flash port 180.7 and 183.3, img side 156.3 and 157.5 against the script's single 166 MHz target; on 0fab431 clk_eth 164.5 and 155.9, img side 186.5 and 199.1 | on e6d0b45 the img side, whose RTL did not change, from the eth reset seen in img through the FIFO write reset and the image handshake into the writer state (seed 1, six LUT levels, 6.40 ns); on 0fab431 the IP total into `frame_length` of `udp_tx` and the IP sum of `udp_rx`; `flow/ooc_eth.sh`, `runs/ooc-eth.md`, last section, for 0fab431 |
 | Delay-and-sum with records, out of context, 133 MHz | 117.9 and 118.8 MHz on seeds 1 and 2 of commit 0fab431 (115.7 and 111.6 on 79b63b3) | the per-half snapshot read copies into the record RAM address adders, 6.71 of 8.48 ns in routing, with the record RAMs free to spread out of context; `runs/ooc-das.md` section 8 |
 | Pass time beside a held frame read | no case | at the 70% planning figure a pass that the frame read overlaps throughout, as after a peak-hold readout that holds the frame read back, takes up to 332.5 µs and would be cut, so that case needs 81% of a bank's cycles outside the readout slot (specification section 17); every pass of `full_length` is within the corrected bounds; `runs/tb-full.md` |

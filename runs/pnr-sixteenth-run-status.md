@@ -191,6 +191,7 @@ trigger check starts again with each run.
 | `make tb-full` | 54 checks pass and the listed readout pace fails (781.02 µs), every pass figure as on e6d0b45 | as ec1c198 |
 | `make cdc` | 331 crossing groups, no finding | 331 crossing groups, no finding |
 | `flow/ooc_das.sh`, pass control | 163.13 and 172.59 MHz against 133 on seeds 1 and 2 (173.37 and 169.20 on d910ac2 with the same script) | 181.85 and 187.69 MHz |
+| `flow/ooc_sram.sh` | | clk_sram 186.9 and 177.9 MHz against 213.3, img 127.0 and 137.1 against 133.3 on seeds 1 and 2: missed, on a port's snapshot ready and ring flags into its head and on the frame output's last-row compare (166.4 and 178.3, img 130.4 and 133.2 on e6d0b45) |
 | `.ci/run` on a clean clone | | passed in 16 min 15 s, 35 of 37 cases pass and two fail as listed, 3 of 3 planted faults caught |
 
 `run_lost_whole_frame` fails as `busy_link_peak_read` does: the testbench
@@ -201,7 +202,7 @@ does not, as interface section 6 requires. Both are listed in
 ## 4 Not Run
 
 `snap_full` was not run. No out-of-context run was made of the geometry
-converter, the register bank or the snapshot engine after their changes.
+converter or the register bank after their changes.
 The stalled seeds were not run to the 4-hour limit. The record write
 select, broadcast from `record_buffers` to the 32 channels (run V seeds 2
 and 4), the `frame_columns` enable of `wfd_top` (run W seeds 3 and 4), the
