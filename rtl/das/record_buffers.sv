@@ -281,6 +281,12 @@ module record_buffers
   assign first_write  = open_pending && (|write_valid);
   assign write_select = first_write ? select_pending : record_select;
 
+  // open_pending is written as one expression, so that it takes no reset
+  // or enable of its own: with a reset net of its own, its flop was placed
+  // far from its logic.
+  always_ff @(posedge clk_img)
+    open_pending <= !rst_control && !complete && !first_write && (arming[2] || open_pending);
+
   always_ff @(posedge clk_img) begin
     record_open <= 1'b0;
     record_done <= 1'b0;
@@ -293,7 +299,6 @@ module record_buffers
       opened        <= 1'b0;
       record_buffer <= 1'b1;
       record_select <= '0;
-      open_pending  <= 1'b0;
       adc_done      <= '0;
       adc_good      <= '0;
       record_flags  <= '0;
@@ -327,7 +332,6 @@ module record_buffers
         opened             <= 1'b0;
         record_buffer      <= !record_buffer;
         select_pending     <= record_buffer ? 2'b01 : 2'b10;
-        open_pending       <= 1'b1;
         record_open_buffer <= !record_buffer;
         window_start       <= current_event.sample_index + INDEX_W'(active_start_delay);
         window_length      <= active_record_length;
@@ -344,7 +348,6 @@ module record_buffers
       if (first_write) begin
         record_select <= select_pending;
         record_open   <= 1'b1;
-        open_pending  <= 1'b0;
       end
 
       // Recording
@@ -364,7 +367,6 @@ module record_buffers
       if (complete) begin
         armed                      <= 1'b0;
         record_select              <= '0;
-        open_pending               <= 1'b0;
         buffer_good[record_buffer] <= good_next;
         tail_valid                 <= 1'b1;
         tail_count                 <= '0;
