@@ -86,39 +86,34 @@ module udp_tx
   // -------------------------------------------------------------------------
   // Fixed-priority grant
   // -------------------------------------------------------------------------
-  // The winner is registered from the requests of the cycle before, so the
-  // grant and select come straight from flops. A stale winner cannot be
-  // granted because no source drops its request before its grant, and the
-  // source just sent has dropped its own by the time IDLE is reached.
-  logic [SOURCES-1:0]  first;
-  logic [SELECT_W-1:0] first_index;
+  // The requests are registered with no logic in front, and the winner is
+  // taken from those flops, so the grant and select see no source logic. A
+  // stale winner cannot be granted because no source drops its request
+  // before its grant, and the source just sent has dropped its own by the
+  // time IDLE is reached. The request flops take no reset, so that no
+  // priority logic is folded into a reset net of their own: in reset every
+  // source clears its request, and the state stays in IDLE.
+  logic [SOURCES-1:0]  request_q;
   logic [SOURCES-1:0]  winner;
   logic [SELECT_W-1:0] winner_index;
   logic                winner_valid;
 
+  always_ff @(posedge clk)
+    request_q <= request;
+
   always_comb begin
-    first       = '0;
-    first_index = '0;
+    winner       = '0;
+    winner_index = '0;
     for (int i = SOURCES - 1; i >= 0; i--) begin
-      if (request[i]) begin
-        first       = '0;
-        first[i]    = 1'b1;
-        first_index = SELECT_W'(i);
+      if (request_q[i]) begin
+        winner       = '0;
+        winner[i]    = 1'b1;
+        winner_index = SELECT_W'(i);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      winner       <= '0;
-      winner_index <= '0;
-      winner_valid <= 1'b0;
-    end else begin
-      winner       <= first;
-      winner_index <= first_index;
-      winner_valid <= request != '0;
-    end
-  end
+  assign winner_valid = request_q != '0;
 
   // The byte in front of mac_tx is a register, loaded one byte ahead from
   // the header or the source, so the source's mux never meets mac_tx logic.
