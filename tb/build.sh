@@ -39,13 +39,13 @@ if [ -n "$dut_params" ]; then
     defines=("+define+WFD_TOP_PARAMS=${dut_params}")
 fi
 
-# The reset watches, port probes, spacing and damage checks and rate monitor
-# name signals inside wfd_top, so they are left out when another device list
-# is given
+# The reset watches, port probes, spacing, damage and generation checks and
+# rate monitor name signals inside wfd_top, so they are left out when another
+# device list is given
 checks=()
 if [ -z "${RTL_FILES:-}" ]; then
     defines+=("+define+WFD_PROBES")
-    checks=(tb/sram_spacing_check.sv tb/damage_flag_check.sv tb/rate_monitor.sv)
+    checks=(tb/sram_spacing_check.sv tb/damage_flag_check.sv tb/generation_match_check.sv tb/rate_monitor.sv)
 fi
 
 # ZERODLY is answered by --no-sched-zero-delay, because every delay in the

@@ -476,6 +476,9 @@ module tb_top;
              dut.u_sram.u_peak.u_banks.u_grant_spacing.strobes,
              dut.u_sram.u_snapshot.u_banks.u_grant_spacing.strobes,
              dut.u_sram.u_reader.u_start_spacing.strobes);
+    $display("tb: registered generation compare checked in %0d img cycles, %0d frame starts, %0d with the applied grid",
+             dut.u_generation_match_check.cycles, dut.u_generation_match_check.starts,
+             dut.u_generation_match_check.matched);
     u_damage_check.report();
     check(u_flash.violations == 0,
           $sformatf("flash protocol, %0d frames, %0d reads, %0d erases, %0d programs, %0d violations",

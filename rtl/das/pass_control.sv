@@ -46,6 +46,7 @@ module pass_control
   input  logic                read_region,
   output logic [FRAME_W-1:0]  env_frame,
   output logic [GEN_W-1:0]    env_generation,
+  output logic [GEN_W-1:0]    handoff_generation,
   output frame_flags_t        env_flags,
   output logic                env_region,
   output logic [1:0]          region_stale,
@@ -406,6 +407,10 @@ module pass_control
       endcase
     end
   end
+
+  // The generation that env_generation takes when the hand-off is free, so
+  // that a reader can register a compare from the value of the next cycle
+  assign handoff_generation = frame_generation;
 
   // Hand-off and close words
   // They are loaded whenever the hand-off is free and read only with

@@ -362,6 +362,7 @@ module wfd_top
   logic [1:0]                region_stale;
   logic [FRAME_W-1:0]        env_frame;
   logic [GEN_W-1:0]          env_generation;
+  logic [GEN_W-1:0]          handoff_generation;
   frame_flags_t              env_flags;
   logic                      frame_closed;
   frame_flags_t              frame_closed_flags;
@@ -452,6 +453,7 @@ module wfd_top
     .read_region        (read_region),
     .env_frame          (env_frame),
     .env_generation     (env_generation),
+    .handoff_generation (handoff_generation),
     .env_flags          (env_flags),
     .env_region         (env_region),
     .region_stale       (region_stale),
@@ -730,17 +732,31 @@ module wfd_top
     .out_data  (image_data)
   );
 
-  // Grid size of the frame being read, for the packet headers
+  // Grid size of the frame being read, for the packet headers. The
+  // generation compare is registered: generation_match holds
+  // env_generation == applied_generation in every cycle after power-up,
+  // made a cycle ahead from the values that both words take, so that the
+  // start handshake reaches the grid size enable through one gate.
+  // tb/generation_match_check.sv checks that it does.
   logic [7:0] pending_columns, pending_rows, applied_columns, applied_rows;
-  logic [GEN_W-1:0] applied_generation;
+  logic [GEN_W-1:0] applied_generation, applied_generation_next;
+  logic             generation_match;
+
+  assign applied_generation_next =
+      rst_power_up_img            ? '0 :
+      commit_control.apply_strobe ? commit_control.generation :
+                                    applied_generation;
 
   always_ff @(posedge clk_img) begin
+    generation_match <= (!env_start_valid || env_start_ready)
+                        ? (handoff_generation == applied_generation_next)
+                        : (env_generation == applied_generation_next);
+
     if (rst_power_up_img) begin
       pending_columns    <= 8'd128;
       pending_rows       <= 8'd160;
       applied_columns    <= 8'd128;
       applied_rows       <= 8'd160;
-      applied_generation <= '0;
       frame_columns      <= 8'd128;
       frame_rows         <= 8'd160;
     end else begin
@@ -749,14 +765,16 @@ module wfd_top
       if (commit_control.apply_strobe) begin
         applied_columns    <= pending_columns;
         applied_rows       <= pending_rows;
-        applied_generation <= commit_control.generation;
       end
-      if (env_start_valid && env_start_ready && env_generation == applied_generation) begin
+      if (env_start_valid && env_start_ready && generation_match) begin
         frame_columns <= applied_columns;
         frame_rows    <= applied_rows;
       end
     end
   end
+
+  always_ff @(posedge clk_img)
+    applied_generation <= applied_generation_next;
 
   // =========================================================================
   // Ethernet port
