@@ -1196,8 +1196,22 @@ one, or any gate packet of the frame, is loaded for sending without
 the least time by which the mark reached the transmitter ahead of their
 headers. Frame numbers start again at 0 with each run, so the check forgets
 the mark of a frame number when the envelope reads a frame of that number
-again. The reset watches, the probes and the spacing and damage checks
-name signals inside ``wfd_top``, so a build with another device list
+again.
+
+The generation check of ``tb/generation_match_check.sv`` covers the
+registered compare in ``wfd_top`` that lets a frame start load the grid
+size of the packet headers. The compare is made a cycle ahead from the
+values that ``env_generation`` and ``applied_generation`` take, so it is a
+retimed copy of the compare of the two words. From the cycle after the
+first power-up reset cycle on, the check stops the run with a failure in
+any img cycle where the register differs from that compare, and each run
+prints the cycles and frame starts checked and the starts that took the
+applied grid. A copy of the RTL whose register compares the present
+``env_generation`` instead of the value it takes stopped ``ci_commit`` at
+934.3 µs, in the first cycle in which both words held generation 1.
+
+The reset watches, the probes and the spacing, damage and generation
+checks name signals inside ``wfd_top``, so a build with another device list
 (``RTL_FILES``) leaves them out.
 
 The accumulation check of ``tb/accumulation_check.sv`` runs for a case with
