@@ -109,23 +109,23 @@ link, the snapshot through an img reset, and the `RESET`, field mask,
 `ADC_SPI`, `status_led` and `STATUS` bit 13 registers and pins; from
 e6d0b45 the timing fixes of runs S and T; from ec1c198 the end of a run
 whose last frame loses records on the full record queue, `STATUS` bit 13
-through refused commits and the `COMMIT` read; and from 04ad862 two timing
+through refused commits and the `COMMIT` read; from 04ad862 two timing
 fixes of run V, the snapshot packet header and pass control's hand-off
-words. Main's RTL is that of 04ad862. Run W
-(`runs/pnr-sixteenth-run-status.md`) placed and routed it on eight seeds:
-seed 2 meets every clock with hold and all 154 bounded crossing groups
-met, seed 5 meets clk_img but misses clk_eth (118.5 MHz), seeds 1, 3 and 4
-miss clk_img, and seeds 6, 7 and 8 stalled in router1 and were stopped. The
-committed seed moved from 3 to 2 after the run, and `flow/pnr.sh` packs
-seed 2, but the rule of the committed seed and one other is not met on
-main's RTL (see Open). The CI stages, coverage, the netlist smoke test, the long
-top-level cases `domain_resets`, `adc_resets` and `ref_stop` and the
-full-length run were run on 04ad862. `snap_full` was not run on it, so its
-row keeps the release figures. The rows that name a `make` target of CI
-come from `.ci/run` on a clean clone of 04ad862, whose RTL, tests and CI
-scripts are main's (16 minutes 15 seconds beside the last seed of run W
-and an out-of-context run, every stage passed, two listed misses), or from
-the release run. Targets are the
+words; and from ce1b17c three timing fixes of run W, the records'
+`open_pending` and the transmit requests of `udp_tx` without reset nets of
+their own, and a registered generation compare for the grid size of the
+packet headers. Main's RTL is that of ce1b17c. Run X
+(`runs/pnr-seventeenth-single-flops.md`) placed and routed it on twelve
+seeds: seeds 4, 7 and 10 meet every clock, seeds 11 and 12 miss clk_img
+only, all five meet hold and the 154 bounded crossing groups, and seven
+seeds stalled in router1 and were stopped. The committed seed moved from 2
+to 4, `flow/pnr.sh` packs seed 4, and the rule of the committed seed and
+one other is met on main's RTL. The CI stages, coverage, the netlist smoke
+test, the long top-level cases and the full-length run were run on
+ce1b17c. The rows that name a `make` target of CI come from `.ci/run` on a
+clean clone of CI_COMMIT, whose RTL is that of ce1b17c and whose tests and
+CI scripts are main's (CI_TIME, every stage passed, two listed misses), or
+from the release run. Targets are the
 specification's and have not been eased.
 
 ### Met
@@ -137,14 +137,14 @@ specification's and have not been eased.
 | Time zero with a 23-sample ADC latency (R13) | image and gates exact with T0 = 368 | `make tb-ci`, case `latency_t0` |
 | Lost ADC clock and recovery (R2) | loss seen 0.9 µs after the clock stops, that ADC alone retrained without a host reset, frames after its rejoin exact | `make tb-ci`, case `adc_clock_loss`; `tests/unit/adc` |
 | Slips and retrains (R2, R16) | a dropped DCO word and a lost ECLK edge flag their frame and retrain that ADC through its own reset with `ADC_RESET`; a slip after a frame's last word flags that frame | `make tb-ci`, cases `adc_slip` and `slip_last_firing` |
-| Reset of each domain alone | `domain_resets` 71 of 71 checks, the frame cut by a 3 µs `eth_rxc` stop counted in `RX_ERRORS`; `ref_stop` 45 of 45, the first frame after the stop flagged `ADC_LOST` for every ADC; `adc_resets` resets adc0, adc1 and adc3 alone inside a firing's records, 63 of 63 checks, each group's port releases counted | `make tb-release` with these three cases on 04ad862 and ec1c198 |
+| Reset of each domain alone | `domain_resets` 71 of 71 checks, the frame cut by a 3 µs `eth_rxc` stop counted in `RX_ERRORS`; `ref_stop` 45 of 45, the first frame after the stop flagged `ADC_LOST` for every ADC; `adc_resets` resets adc0, adc1 and adc3 alone inside a firing's records, 63 of 63 checks, each group's port releases counted | `make tb-release` with these three cases on ce1b17c, 04ad862 and ec1c198 |
 | Image packets dropped on a busy link (R8) | 600 µs of register responses and ARP replies timed to leave no gap: 4 image and gate packets dropped, `TX_DROPPED` 4, every trigger on its period, the other packets exact | `throttled_link` with `tb/run_case.sh` on commit 9c629fd |
 | Retry after an eth reset (R10) | the retry is answered from the stored response and eth is reset once | `make tb-ci`, case `eth_retry` |
 | Peak hold against the model (R11, R14) | type 3 packets equal the model's after several frames, flagged-frame rule and fold counts, fold abandoned at a host sram reset | `tests/unit/peak` |
 | Snapshot copy and readout (R4, R7) | 600-sample records copied at 2.90 words per img cycle, every copy write and the type 4 blocks read back against the records, also with passes running | `tests/unit/peak` |
 | Configuration flash port (R3, R17, R18) | golden image and jump page refused with nothing sent, a partly written or corrupt address record gives the defaults, the reload pulse follows its response; 16 planted bugs caught | `tests/unit/flash` |
 | Peak-hold write in flight at an sram reset, top level | `peak_sram_reset` 40 of 40 checks: the fold is abandoned and counted, the held image matches the model, and frame 2, read out at the reset, carries `SRAM_RESET` in every packet that holds a zeroed sum (image packets 2 and 3 and its gate packet), the damage mark 2.38 µs ahead of the first; copies of the RTL with the mark 3.2 µs late or never taken fail the new check | `tb/run_case.sh` on commit 1e8dc84, `doc/verification.rst` section 6.8 |
-| Run control at the ports | `FRAMES` written after the commit gives one frame; RUN cleared in firing 2 of a frame completes and sends that frame and nothing of it follows the next RUN; `interlock_n` low for 390 ref cycles holds the triggers while firings 4 to 7 are still recorded and imaged, and the run completes; `STATUS` bit 0 stays set until the last packet has left, and RUN is refused meanwhile with status 2; a run whose last frame keeps its first records and loses the rest on the full record queue, ended by `FRAMES` or by clearing RUN, sends that frame with `PASS_CUT`, and a run whose last frame loses every record ends without it, and in all three `STATUS` bit 0 clears and RUN set again starts a second run | `run_frames_direct`, `run_clear_mid_frame`, `run_interlock`, `run_status_sending`, `run_lost_last_frame`, `run_clear_lost_records`, `run_lost_whole_frame` (its `TX_DROPPED` check listed, see Known Issues) with `make tb-ci` in `.ci/run` on 04ad862, `doc/verification.rst` section 6.8 |
+| Run control at the ports | `FRAMES` written after the commit gives one frame; RUN cleared in firing 2 of a frame completes and sends that frame and nothing of it follows the next RUN; `interlock_n` low for 390 ref cycles holds the triggers while firings 4 to 7 are still recorded and imaged, and the run completes; `STATUS` bit 0 stays set until the last packet has left, and RUN is refused meanwhile with status 2; a run whose last frame keeps its first records and loses the rest on the full record queue, ended by `FRAMES` or by clearing RUN, sends that frame with `PASS_CUT`, and a run whose last frame loses every record ends without it, and in all three `STATUS` bit 0 clears and RUN set again starts a second run | `run_frames_direct`, `run_clear_mid_frame`, `run_interlock`, `run_status_sending`, `run_lost_last_frame`, `run_clear_lost_records`, `run_lost_whole_frame` (its `TX_DROPPED` check listed, see Known Issues) with `make tb-ci` in `.ci/run` on CI_COMMIT (RTL of ce1b17c), `doc/verification.rst` section 6.8 |
 | Registers and pins at the ports | `RESET` reads 0xF0 with every ADC clock absent; defaults and every setting written with stray bits read back as their fields, and the stray-bit settings commit with code 0 and image exactly; `STATUS` bit 13 clear before the first commit and kept set through commits refused with `RANGE`, `ROW_STEP` and `GRID_SIZE`; `COMMIT` reads the last target frame written with status 0; `ADC_SPI` gives one 24-bit frame on the chip select of its ADC with the busy bit; `status_led` bit 1 low while `eth_rxc` stops and bit 2 high while an ADC trains | `register_fields` (133 checks), `commit_refused_status`, `commit_read`, `adc_spi`, `status_leds`, as above |
 | Cut passes at the SRAM pins | every store into an accumulation region adds exactly one firing's partial sum: 34,814 stores, 184 lane passes cut short, each a leading part of its lane | `pass_cut_sums`, as above |
 | Passes beside a peak-hold readout and a busy link | readouts after the last trigger of frames 1 to 3 hold no pass (`PASS_CUT_COUNT` 0, every image exact); a link kept busy for 1.1 ms by register, ARP and echo replies costs 70 dropped and counted packets and no cut pass | `peak_read_next_pass`, `busy_link_drops`, as above |
@@ -154,34 +154,34 @@ specification's and have not been eased.
 | Snapshot read out during imaging at top level (R4, R7) | 112-sample records copied in 6.23 µs each, 128 type 4 blocks equal the records while frames 2 and 3 are imaged exactly, no packet dropped | `make tb-ci`, case `snap_imaging` |
 | Buffer reuse after START_DELAY (R7) | 64-sample copies from START_DELAY 80 every 156 ref cycles end after the trigger of the firing after next and are not cut (3.59 µs each); before the fix every copy was cut after 2.97 µs | `make tb-ci`, case `snap_start_delay` |
 | Full-length snapshot during imaging (R4, R7) | 32 × 32 records of 2,048 samples copied in 112.72 µs per firing, none cut; all 4,097 blocks equal the records while frames 2 to 10 are imaged exactly, no packet dropped; readout 48,903.5 µs against 49.2 ms; 41 checks | `make tb-release` case `snap_full` in the release run of 4c2708f (RTL of de472b3), `runs/release-1.0.md` |
-| Full-length imaging at the stated rates (R4, R8) | `full_length`: three frames of the full 128 × 160 grid from 2,048-sample records of 32 channels at 6.4 kHz and the 32 peak-hold packets equal the model's; frames 5,000.00 µs apart (200.00 frames/s); passes of firings 0 and 1 up to 16,183 img cycles and 226.51 µs after their triggers, 2 to 5 up to 11,505 cycles and 193.62 µs, later ones 10,306 cycles and 160.62 µs, each within its bound of specification section 17; 257.7 to 270.3 million SRAM accesses/s of 336, 46,248 line bytes a frame and 110.78 MB/s of payload left, no packet dropped, no frame flagged; 54 checks pass and the peak-hold readout pace fails (see Open) | `make tb-full` on 04ad862 and ec1c198, beside place and route; the release run of 4c2708f (RTL of de472b3, `runs/release-1.0.md`) gave the same figures but 11,503 cycles and 193.66 µs for firings 2 to 5 |
+| Full-length imaging at the stated rates (R4, R8) | `full_length`: three frames of the full 128 × 160 grid from 2,048-sample records of 32 channels at 6.4 kHz and the 32 peak-hold packets equal the model's; frames 5,000.00 µs apart (200.00 frames/s); passes of firings 0 and 1 up to 16,183 img cycles and 226.51 µs after their triggers, 2 to 5 up to 11,505 cycles and 193.62 µs, later ones 10,306 cycles and 160.62 µs, each within its bound of specification section 17; 257.7 to 270.3 million SRAM accesses/s of 336, 46,248 line bytes a frame and 110.78 MB/s of payload left, no packet dropped, no frame flagged; 54 checks pass and the peak-hold readout pace fails (see Open) | `make tb-full` on ce1b17c, 04ad862 and ec1c198, beside place and route; the release run of 4c2708f (RTL of de472b3, `runs/release-1.0.md`) gave the same figures but 11,503 cycles and 193.66 µs for firings 2 to 5 |
 | Address-write retry and packets without a destination | a retry of an `IP` write goes to both addresses and is answered from the stored response at the address in use; packets discarded while `DEST_IP` is zero count in neither `TX_PACKETS` nor `TX_DROPPED` (interface sections 4, 5, 6 and 8); 1,518 checks pass, every new check failed with its expected value inverted, and all 40 planted bugs of `tests/unit/eth/planted.sh` are caught | `tests/unit/eth` on the RTL of eb49ac3 |
 | Readout pace (specification section 17, interface section 7) | power-up peak-hold readout of the full grid 715.4 µs against 0.72 ms; snapshot readout 2.97 µs a 112-sample block in `snap_imaging` against 3.39 µs, both bounds from the corrected derivations (49.2 ms for a full snapshot) | `peak_clock_loss` and `snap_imaging` with `tb/run_case.sh` on the RTL of de472b3 |
-| Routed I/O figures (specification section 18.7) | `eth_rxc` 0.25 ns pad to buffer against 0.05 ns for the receive data, so the data need no input delay; every SRAM output 0.10 ns from its I/O logic to its pad and every data input 0.05 ns; each ADC DCO 0.25 ns to its ECLKSYNCB | `scripts/io_budget.py` on seed 2 of 04ad862 (run W), the same figures as seed 3 of e6d0b45 (run T), seed 1 of de472b3 (run P) and seeds 3, 1 and 4 of dfbdd69 (run O) |
+| Routed I/O figures (specification section 18.7) | `eth_rxc` 0.25 ns pad to buffer against 0.05 ns for the receive data, so the data need no input delay; every SRAM output 0.10 ns from its I/O logic to its pad and every data input 0.05 ns; each ADC DCO 0.25 ns to its ECLKSYNCB | `scripts/io_budget.py` on seed 4 of ce1b17c (run X), the same figures as seed 2 of 04ad862 (run W), seed 3 of e6d0b45 (run T), seed 1 of de472b3 (run P) and seeds 3, 1 and 4 of dfbdd69 (run O) |
 | Reload, golden region and user sector at top level (R3, R17, R18) | `reconfig_n` falls 42 ns after the last byte of the `REBOOT` response; every golden-region, jump-page and unused-region command refused with no flash frame; a valid record sets MAC and IP, a cut or corrupt one gives the defaults | `make tb-ci`, cases `flash_reload`, `flash_golden`, `flash_record`, `flash_partial`, `flash_crc` |
 | MDIO and UDP checksums | clause-22 read and write; valid transmit checksums, bad received checksums dropped and counted | `tests/unit/eth` |
 | Receive cut and address write | a frame cut by a 3 µs `eth_rxc` stop counted once in `RX_ERRORS`, none for a stop between frames; a write of `IP` answered from the address it was sent to | `tests/unit/eth` |
-| Line coverage of the top-level testbench | 96.9% of 6,012 RTL lines over the 37 CI cases and `domain_resets` and `adc_resets`, `busy_link_peak_read` and `run_lost_whole_frame` counted with their listed misses (bar 90%); lowest `mdio_master.sv` 48.7%, the fine-root steps 58.8 and 61.5% | `make coverage` on 04ad862, 18 minutes beside place and route |
-| Model and sign-off tests | 139 model tests and 72 sign-off tests passed, the hold and endpoint-group report among them | `make model-test` in `.ci/run` on 04ad862 |
+| Line coverage of the top-level testbench | 96.9% of 6,009 RTL lines over the 37 CI cases and `domain_resets` and `adc_resets`, `busy_link_peak_read` and `run_lost_whole_frame` counted with their listed misses (bar 90%); lowest `mdio_master.sv` 48.7%, the fine-root steps 58.8 and 61.5% | `make coverage` on ce1b17c, 18 minutes beside place and route |
+| Model and sign-off tests | 139 model tests and 72 sign-off tests passed, the hold and endpoint-group report among them | `make model-test` in `.ci/run` on CI_COMMIT |
 | Register protocol model | 1,600,596 states, pass; three broken variants fail | `make model` in the release run, `runs/murphi-reg.md` |
 | SRAM bank pipeline model with the select stage | all 11 runs give their expected result, the clean runs up to 5,336,006 states | `make model` in the release run, `runs/murphi-sram.md` |
 | Four-state run after reset | no X or Z on 31 outputs, 111 pad drivers and `reconfig_n` from 9 to 39 µs in Icarus 13; six planted faults caught | `make xcheck`, `tests/unit/xcheck`, commit 53e2b49 |
-| Netlist smoke test | one frame of `ci_points` on the carry-trimmed netlist of `flow/synth.sh`: 16 checks passed, 281 s of simulation | `make smoke` on 04ad862 |
-| Crossing check on the RTL | 331 crossing groups on the RTL of 04ad862, no finding and no waiver, every crossing listed with its instance in specification section 15; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
+| Netlist smoke test | one frame of `ci_points` on the carry-trimmed netlist of `flow/synth.sh`: 16 checks passed, 292 s of simulation | `make smoke` on ce1b17c |
+| Crossing check on the RTL | 331 crossing groups on the RTL of ce1b17c, no finding and no waiver, every crossing listed with its instance in specification section 15; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
 | Edge clocks of both ADCs of a side in one bank (R1) | four CLKDIVF legal on four seeds | `runs/r1-adc-capture.md` |
 | ADC capture, out of context, 160 MHz | every ADC clock 191.8 MHz or more, img 142.7 or more (133.3) and ref_clk 95.8 or more (53.3) on seeds 1 and 2 of commit 0fab431, capture and sequencer mapped as in the full design | `flow/r1_adc_pack.sh`, `runs/ooc-adc.md` section 8 |
-| Pass control, out of context | 181.9 and 187.7 MHz against 133 MHz on seeds 1 and 2 of commit 04ad862 (163.1 and 172.6 on ec1c198, 173.4 and 169.2 on d910ac2) | `flow/ooc_das.sh` with `OOC_BLOCKS=pass_control`, `runs/pnr-sixteenth-run-status.md` section 3 |
+| Pass control, out of context | 181.9 and 187.7 MHz against 133 MHz on seeds 1 and 2 of commit 04ad862, whose pass control differs from main's only in an output port that forwards `frame_generation` (163.1 and 172.6 on ec1c198, 173.4 and 169.2 on d910ac2) | `flow/ooc_das.sh` with `OOC_BLOCKS=pass_control`, `runs/pnr-sixteenth-run-status.md` section 3 |
 | Envelope, out of context | 169.3 and 168.2 MHz against 133 MHz on seeds 1 and 2 of commit e6d0b45 (169.0 and 173.2 on 0fab431) | `flow/ooc_das.sh` with `OOC_BLOCKS=envelope`, `runs/pnr-fifteenth-handshake-holds.md` section 4 |
 | Gate unit, out of context | 160.0 and 159.8 MHz against 133 MHz on seeds 1 and 2 of commit 071de22, whose gates are those of e6d0b45 (165.5 and 187.1 on 0fab431) | `flow/ooc_das.sh` with `OOC_BLOCKS="envelope gates"`, `runs/pnr-fifteenth-handshake-holds.md` section 4 |
 | Path-delay generator, out of context | 141.1 and 133.9 MHz against 133 MHz on seeds 1 and 2 of commit 0fab431, mapped as in the full design (156.0 and 151.1 with the previous read, on 0cd4656, of the same RTL) | `flow/ooc_pdg.sh`, `runs/ooc-pdg.md` section 7 |
-| Every clock, hold and crossing on the committed seed, main's RTL | committed seed 2 of 04ad862: clk_img 101.5, clk_sram 169.2, clk_eth 138.3 MHz, every ADC clock, eth_rxc and ref_clk met, no hold violation, 154 bounded crossing groups within bounds, nextpnr exit 0; no second seed meets every clock (see Open); the committed seed moved from 3 to 2 after the run | `make pnr` with `SEEDS="1 2 3 4"` and then `SEEDS="5 6 7 8"` on commit 04ad862 (run W), `runs/pnr-sixteenth-run-status.md` |
+| Every clock, hold and crossing on the committed seed and one other, main's RTL | committed seed 4 of ce1b17c: clk_img 105.8, clk_sram 177.6, clk_eth 138.7 MHz; seed 7: clk_img 102.5, clk_sram 173.3, clk_eth 147.1 MHz; seed 10: clk_img 105.5, clk_sram 180.2, clk_eth 139.4 MHz; every ADC clock, eth_rxc and ref_clk met, no hold violation, 154 bounded crossing groups within bounds, nextpnr exit 0 on all three; seeds 11 and 12 miss clk_img (see Open) | `make pnr` with seeds 1 to 12 on commit ce1b17c (run X), `runs/pnr-seventeenth-single-flops.md`; `pnr_report.py --require-met` passes |
 | Every clock, hold and crossing on the committed seed and one other, e6d0b45 | committed seed 3 of e6d0b45: clk_img 115.0, clk_sram 172.0, clk_eth 147.9 MHz; seeds 2, 6 and 7: clk_img 103.4, 109.1 and 107.3 MHz, every other clock, hold and the 154 bounded crossing groups met on all four | `make pnr` with `SEEDS="1 2 3 4 5 6 7 8"` on commit e6d0b45 (run T), `runs/pnr-fifteenth-handshake-holds.md` |
 | Every clock, hold and crossing on the committed seed and one other, release RTL | committed seed 1 of de472b3: clk_img 110.4, clk_sram 178.9, clk_eth 135.8 MHz; seed 4: clk_img 109.4, clk_sram 171.8, clk_eth 131.2 MHz; every ADC clock, eth_rxc and ref_clk met, no hold violation, 138 bounded crossing groups within bounds, nextpnr exit 0 on both; seed 3 misses clk_sram and seed 2 did not route (see Open) | `make pnr` on commit de472b3 (run P), `runs/pnr-twelfth-local-resets.md`; the same routing in the release run of 4c2708f, `runs/release-1.0.md` |
-| Bitstream of the committed seed | `flow/pnr.sh` packs seed 2 of 04ad862 (1,828,714 bytes); `ecppack --compress` packed seed 1 of de472b3 (1,828,144 bytes, the same MD5 in run P and the release run) | run W, packed by a second `make pnr` after the committed seed moved; run P by hand and `flow/pnr.sh` in the release run of 4c2708f |
-| Routing of the full design | five of eight seeds routed on 04ad862 (run W, 2,996 to 4,548 s) and six of eight on ec1c198 (run V, 2,980 to 4,139 s); five of eight on e6d0b45 (run T, 3,493 to 7,386 s), two of six on 071de22 (run S) and two of four on b2bd645 (run R, 4,916 and 5,322 s); three of four on de472b3 (run P, 4,011 to 8,056 s each) and on dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K), on a shared machine | `runs/pnr-sixteenth-run-status.md`, `runs/pnr-fifteenth-handshake-holds.md`, `runs/pnr-twelfth-local-resets.md`, `runs/pnr-eleventh-decode-copies.md`, `runs/pnr-tenth-unit-mapping.md`; see Open |
-| Hold on the full design | no violation in nextpnr's post-route hold analysis on any routed seed (seeds 1 to 5 of 04ad862, seeds 1, 2, 3, 4, 6 and 7 of ec1c198, seeds 1, 2, 3, 6 and 7 of e6d0b45, seeds 4 and 6 of 071de22, seeds 2 and 4 of b2bd645, three of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, two of 3939d1b, 10 more of the tenth runs, 13 of the eighth and ninth) | `runs/pnr-sixteenth-run-status.md` and the earlier run records |
-| Crossing delays on the routed design | 154 bounded crossing groups within their bounds on seeds 1 to 5 of 04ad862 (run W), seeds 1, 2, 3, 4, 6 and 7 of ec1c198 (run V), seeds 1, 2, 3, 6 and 7 of e6d0b45 (run T), seeds 4 and 6 of 071de22 (run S) and seeds 2 and 4 of b2bd645 (run R), and 138 on every routed seed of the earlier RTL (seeds 3, 1 and 4 of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, and the routed seeds of the earlier runs) | as above |
-| CI at twenty minutes | 16 minutes 15 seconds for `.ci/run` on a clean clone of 04ad862 with an empty home folder, beside the last seed of run W and an out-of-context run, 35 of 37 top-level cases passing and `busy_link_peak_read` and `run_lost_whole_frame` failing as listed, 3 of 3 planted faults caught (the two planted faults that run `ci_points` took 877 and 719 s); 15 minutes 39 seconds on 448dfc9 on an otherwise idle machine | `doc/verification.rst` section 7.4 |
+| Bitstream of the committed seed | `flow/pnr.sh` packs seed 4 of ce1b17c (1,831,614 bytes, MD5 0dade2c7…); `ecppack --compress` packed seed 1 of de472b3 (1,828,144 bytes, the same MD5 in run P and the release run) | run X, packed by a last `make pnr` over seeds 1 to 12 after the committed seed moved; run P by hand and `flow/pnr.sh` in the release run of 4c2708f |
+| Routing of the full design | five of twelve seeds routed on ce1b17c (run X, 3,371 to 5,750 s); five of eight on 04ad862 (run W, 2,996 to 4,548 s) and six of eight on ec1c198 (run V, 2,980 to 4,139 s); five of eight on e6d0b45 (run T, 3,493 to 7,386 s), two of six on 071de22 (run S) and two of four on b2bd645 (run R, 4,916 and 5,322 s); three of four on de472b3 (run P, 4,011 to 8,056 s each) and on dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K), on a shared machine | `runs/pnr-seventeenth-single-flops.md`, `runs/pnr-sixteenth-run-status.md`, `runs/pnr-fifteenth-handshake-holds.md`, `runs/pnr-twelfth-local-resets.md`, `runs/pnr-eleventh-decode-copies.md`, `runs/pnr-tenth-unit-mapping.md`; see Open |
+| Hold on the full design | no violation in nextpnr's post-route hold analysis on any routed seed (seeds 4, 7, 10, 11 and 12 of ce1b17c, seeds 1 to 5 of 04ad862, seeds 1, 2, 3, 4, 6 and 7 of ec1c198, seeds 1, 2, 3, 6 and 7 of e6d0b45, seeds 4 and 6 of 071de22, seeds 2 and 4 of b2bd645, three of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, two of 3939d1b, 10 more of the tenth runs, 13 of the eighth and ninth) | `runs/pnr-seventeenth-single-flops.md` and the earlier run records |
+| Crossing delays on the routed design | 154 bounded crossing groups within their bounds on seeds 4, 7, 10, 11 and 12 of ce1b17c (run X), seeds 1 to 5 of 04ad862 (run W), seeds 1, 2, 3, 4, 6 and 7 of ec1c198 (run V), seeds 1, 2, 3, 6 and 7 of e6d0b45 (run T), seeds 4 and 6 of 071de22 (run S) and seeds 2 and 4 of b2bd645 (run R), and 138 on every routed seed of the earlier RTL (seeds 3, 1 and 4 of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, and the routed seeds of the earlier runs) | as above |
+| CI at twenty minutes | CI_TIME for `.ci/run` on a clean clone of CI_COMMIT with an empty home folder, CI_BESIDE, 35 of 37 top-level cases passing and `busy_link_peak_read` and `run_lost_whole_frame` failing as listed, 3 of 3 planted faults caught; 15 minutes 39 seconds on 448dfc9 on an otherwise idle machine | `doc/verification.rst` section 7.4 |
 | Pin plan | every pin and standard checked against the device database | `make pins` |
 | Planted faults | 3 of 3 caught after an unfaulted baseline passed (fault 2 follows its line, rewritten by the bank's select stage); 1 further row listed as equivalent | `make faults` |
 | Sensitivity and resolution (model only) | 1 mm hole 59.1 dB; −6 dB widths 0.58 mm lateral, 0.97 mm axial | `runs/model-fullsize.md` |
@@ -190,44 +190,36 @@ specification's and have not been eased.
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Every clock on the committed seed and one other, main's RTL | seed 2 of 04ad862 (run W) meets every clock; seed 5 meets clk_img (101.6 MHz) and misses clk_eth (118.5); seeds 1, 3 and 4 miss clk_img (99.8, 88.4 and 92.2); on ec1c198 (run V) every routed seed missed clk_img, best 99.5 MHz | seeds 3 and 4: the envelope's start ready through the gates into the generation compare and enable of `frame_columns` and `frame_rows` in `wfd_top`, seven LUT levels, 11.31 ns; seed 1: the records' `open_pending`, a single flop with a reset net of its own, 3.53 ns from its logic; seed 5: the `udp_tx` winner, likewise 3.72 ns; on ec1c198 also the records' write select broadcast to the 32 channels and the path-delay lane fetch; `runs/pnr-sixteenth-run-status.md` section 2 |
-| Every clock on every seed | as above on 04ad862 and ec1c198; on e6d0b45 (run T) seed 1 missed clk_img (96.9 MHz) on the snapshot readout's header enable, which 04ad862 changed; on de472b3 (run P) seed 3 missed clk_sram (153.1 MHz) | the paths above |
-| Every seed routes on every run | seeds 1 to 5 routed on 04ad862 (run W), seeds 6, 7 and 8 stopped after 6,110, 3,614 and 2,428 s; seeds 1, 2, 3, 4, 6 and 7 on ec1c198 (run V), 5 and 8 stopped; seeds 1, 2, 3, 6 and 7 routed on e6d0b45 (run T), seeds 4, 5 and 8 stalled and were stopped after 6,176 s; seeds 4 and 6 of 071de22 (run S), with 1, 2, 3 and 5 stopped after 4,296 s; seeds 2 and 4 routed on b2bd645 (run R), seeds 1 and 3 stalled there; seeds 3, 1 and 4 routed on de472b3 (run P) and dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K); seed 2 of run P ran to the 4-hour limit with 21,604 arcs overused and was stopped on run O with 176,417 | router1 slows to minutes per 1,000 iterations on some placements and does not recover; router2 diverged on every placement tried; a RUDY estimate of the placements does not separate stalled seeds from routed ones; `runs/pnr-tenth-unit-mapping.md` section 4 |
-| SRAM controllers, out of context, 213 MHz | clk_sram 186.9 and 177.9 MHz, img 127.0 and 137.1 against 133.3, on seeds 1 and 2 of commit 04ad862 | clk_sram: a bank's snapshot taken flag into its port's head (seed 1) and a port's ring flags into its head (seed 2), the paths of e6d0b45 (166.4 and 178.3 MHz); img: the frame output's last-row compare into `frame_last`; `flow/ooc_sram.sh`, `runs/pnr-sixteenth-run-status.md` section 3 |
-| Ethernet port, out of context, 166 MHz | clk_eth 167.2 and 168.0 MHz on seeds 1 and 2 of commit e6d0b45, rx 187.4 and 219.6, flash port 180.7 and 183.3, img side 156.3 and 157.5 against the script's single 166 MHz target; on 0fab431 clk_eth 164.5 and 155.9, img side 186.5 and 199.1 | on e6d0b45 the img side, whose RTL did not change, from the eth reset seen in img through the FIFO write reset and the image handshake into the writer state (seed 1, six LUT levels, 6.40 ns); on 0fab431 the IP total into `frame_length` of `udp_tx` and the IP sum of `udp_rx`; `flow/ooc_eth.sh`, `runs/ooc-eth.md`, last section, for 0fab431 |
+| Every clock on every seed | seeds 11 and 12 of ce1b17c (run X) miss clk_img at 94.5 and 99.4 MHz; on 04ad862 (run W) seeds 1, 3 and 4 missed clk_img and seed 5 clk_eth, on ec1c198 (run V) every routed seed missed clk_img, on e6d0b45 (run T) seed 1 missed clk_img (96.9 MHz), and on de472b3 (run P) seed 3 missed clk_sram (153.1 MHz) | seed 11: the records' write select from the ADC's write valid through `first_write`, broadcast to the 32 channels, 3.99 ns to channel 19 (also run V seeds 2 and 4); seed 12: the converter's depth into the multiplier of `z0_square`, a 5.42 ns net; the path-delay lane fetch (seed 10's worst path, run V seed 1); `runs/pnr-seventeenth-single-flops.md` section 2 |
+| Every seed routes on every run | seeds 4, 7, 10, 11 and 12 routed on ce1b17c (run X), seeds 1, 2, 3, 5, 6, 8 and 9 stopped after 2,828 to 5,117 s with 27,917 to 278,234 arcs overused; seeds 1 to 5 routed on 04ad862 (run W), seeds 6, 7 and 8 stopped after 6,110, 3,614 and 2,428 s; seeds 1, 2, 3, 4, 6 and 7 on ec1c198 (run V), 5 and 8 stopped; seeds 1, 2, 3, 6 and 7 routed on e6d0b45 (run T), seeds 4, 5 and 8 stalled and were stopped after 6,176 s; seeds 4 and 6 of 071de22 (run S), with 1, 2, 3 and 5 stopped after 4,296 s; seeds 2 and 4 routed on b2bd645 (run R), seeds 1 and 3 stalled there; seeds 3, 1 and 4 routed on de472b3 (run P) and dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K); seed 2 of run P ran to the 4-hour limit with 21,604 arcs overused and was stopped on run O with 176,417 | router1 slows to minutes per 1,000 iterations on some placements and does not recover; router2 diverged on every placement tried; a RUDY estimate of the placements does not separate stalled seeds from routed ones; `runs/pnr-tenth-unit-mapping.md` section 4 |
+| SRAM controllers, out of context, 213 MHz | clk_sram 186.9 and 177.9 MHz, img 127.0 and 137.1 against 133.3, on seeds 1 and 2 of commit 04ad862, whose SRAM RTL is main's | clk_sram: a bank's snapshot taken flag into its port's head (seed 1) and a port's ring flags into its head (seed 2), the paths of e6d0b45 (166.4 and 178.3 MHz); img: the frame output's last-row compare into `frame_last`; `flow/ooc_sram.sh`, `runs/pnr-sixteenth-run-status.md` section 3 |
+| Ethernet port, out of context, 166 MHz | clk_eth 167.6 and 155.7 MHz on seeds 1 and 2 of commit ce1b17c, rx 231.1 and 221.0, flash port 180.7 and 183.3, img side 164.9 and 188.5 against the script's single 166 MHz target; on e6d0b45 clk_eth 167.2 and 168.0, img side 156.3 and 157.5 | seed 2's clk_eth: the IP sum carry chain of `udp_rx`, as on 0fab431; seed 1's img side: the eth reset seen in img through the FIFO write reset and the image handshake into the writer state, as on e6d0b45; `flow/ooc_eth.sh`, `runs/pnr-seventeenth-single-flops.md` section 3, `runs/ooc-eth.md`, last section, for 0fab431 |
 | Delay-and-sum with records, out of context, 133 MHz | 117.9 and 118.8 MHz on seeds 1 and 2 of commit 0fab431 (115.7 and 111.6 on 79b63b3) | the per-half snapshot read copies into the record RAM address adders, 6.71 of 8.48 ns in routing, with the record RAMs free to spread out of context; `runs/ooc-das.md` section 8 |
 | Pass time beside a held frame read | no case | at the 70% planning figure a pass that the frame read overlaps throughout, as after a peak-hold readout that holds the frame read back, takes up to 332.5 µs and would be cut, so that case needs 81% of a bank's cycles outside the readout slot (specification section 17); every pass of `full_length` is within the corrected bounds; `runs/tb-full.md` |
 | Peak-hold readout during full-grid imaging | 781.0 µs in `full_length` against the 0.72 ms of interface section 7 | the readout was requested while frame 2 was still being sent, and the gate unit inserts readout packets only between frames; the interface figure has no frame under way; listed in `TB_FULL_KNOWN_MISSES`, `runs/release-1.0.md`, 781.02 µs again with `make tb-full` on e6d0b45 |
 
 ## Known Issues
 
-* Main's RTL (04ad862, run W, `runs/pnr-sixteenth-run-status.md`) does
-  not meet every clock on the committed seed and one other. Seed 2 meets
-  every clock, hold and crossing bound and is the committed seed, seed 5
-  misses clk_eth (118.5 MHz) on the `udp_tx` winner, a single flop with a
-  reset net of its own, seeds 1, 3 and 4 miss clk_img, and seeds 6, 7 and 8
-  stalled in router1. The longest img paths are the envelope's start ready
-  through the gates into the generation compare and enable of
-  `frame_columns` and `frame_rows` in `wfd_top` (seeds 3 and 4, 88.4 and
-  92.2 MHz) and the records' `open_pending`, whose reset net drives that
-  flop alone (seed 1, 99.8 MHz). Before the two timing fixes of 04ad862,
-  every routed seed of ec1c198 missed clk_img (run V), on the snapshot
-  readout's header enable, pass control's hand-off, the records' write
-  select broadcast to the 32 channels and the path-delay lane fetch. The
-  write select, the `frame_columns` enable and the two single flops have
-  not been changed. Run T on e6d0b45 met the rule with seeds 2, 3, 6 and 7,
-  and run P on the release RTL with seeds 1 and 4. The figures of one
-  commit move by 10 to 15% between seeds, and runs U and V show that the
-  thread count does not change a seed's result. Router1 stalled on 8 of 16
-  seeds of runs G to J, none of runs K and M, two of run N, seed 2 of runs
-  O and P, two of four of run R, four of six of run S, three of eight of
-  run T, two of eight of run V and three of eight of run W. A RUDY
+* Main's RTL (ce1b17c, run X, `runs/pnr-seventeenth-single-flops.md`)
+  meets every clock on seeds 4, 7 and 10 of twelve, with little margin on
+  clk_img (105.8, 102.5 and 105.5 MHz against 100). Seeds 11 and 12 route
+  and miss clk_img (94.5 and 99.4 MHz) on the records' write select,
+  broadcast from `first_write` to the 32 channels, and on the converter's
+  depth into a multiplier, and seed 10's worst path is the path-delay lane
+  fetch; none of these has been changed. Seven of the twelve seeds stalled
+  in router1 and were stopped, so a new placement of the present design
+  routes about two times in five. The figures of one commit move by 10 to
+  15% between seeds, and runs U and V show that the thread count does not
+  change a seed's result. Router1 stalled on 8 of 16 seeds of runs G to J,
+  none of runs K and M, two of run N, seed 2 of runs O and P, two of four
+  of run R, four of six of run S, three of eight of run T, two of eight of
+  run V, three of eight of run W and seven of twelve of run X. A RUDY
   estimate (`scripts/wire_demand.py`) puts the densest blocks in the
-  imaging core, but it does not separate the
-  seeds that stall from those that route. The path-delay generator has not
-  been made smaller: the 1/8-sample quantum would take an estimated 2 to 4%
-  off the densest blocks, less than the seed spread, and needs its own
-  specification, review and model figures.
+  imaging core, but it does not separate the seeds that stall from those
+  that route. The path-delay generator has not been made smaller: the
+  1/8-sample quantum would take an estimated 2 to 4% off the densest
+  blocks, less than the seed spread, and needs its own specification,
+  review and model figures.
 * nextpnr models the global and edge clock trees without delay and gives no
   delay through an I/O cell, so the routed I/O figures of specification
   section 18.7 cover only the routing at the I/O and clock cells. The RGMII
@@ -272,11 +264,9 @@ specification's and have not been eased.
   in `TB_FULL_KNOWN_MISSES`. Either the interface figure needs a term for
   the frame under way or the readout needs to start on the frame boundary.
 * The bitstream is packed by `flow/pnr.sh` only for the seed that is
-  committed when it runs. After the committed seed moved, a second `make
-  pnr` with the same inputs reused every seed's result and packed seed 2
-  of run W. Main's `flow/pnr.sh` differs from the one of run W only in the
-  content stamp, so a `make pnr` on main places and routes every seed
-  again.
+  committed when it runs. After the committed seed moved to 4, a last
+  `make pnr` with the same inputs reused every seed's result of run X and
+  packed seed 4. Main's `flow/pnr.sh` is the one of run X.
 * The out-of-context scripts map each unit as `flow/synth.sh` maps it in
   the full design: `read_slang --keep-hierarchy`, the unit as one module
   with its submodules flattened into it and the SRAM subsystem, banks and
@@ -301,7 +291,10 @@ specification's and have not been eased.
   are full: the register protocol's `next_valid` 50 to 60 tiles from the
   port on seed 1 of 3edd37f and seeds 3 and 1 of 065854f, and bank 2's
   `slot0_done` about 40 tiles from its logic on seeds 2 and 1 of 1a1ace4.
-  Both are now written as one logic term without a reset of their own.
+  Both are now written as one logic term without a reset of their own, as
+  are the records' `open_pending` (seed 1 of 04ad862) and the request
+  flops that replace the registered winner of `udp_tx` (seed 5 of
+  04ad862).
   `scripts/single_flop_controls.py` lists the flops whose CE or LSR net
   drives no other flop, and the span of each such net on placed seeds: 415
   on 0cd4656, 33 of which span 25 tiles or more on seed 3 or 2 of run M,
