@@ -2788,3 +2788,11 @@ subsystem shared the machine. Thirty-five of the 37 cases passed,
 ``busy_link_peak_read`` and ``run_lost_whole_frame`` failed on their listed
 checks alone, and 3 of 3 planted faults were caught. The two that run
 ``ci_points`` took 877 and 719 s.
+
+With the three timing fixes of run X and the generation check, ``.ci/run``
+passed on a clean clone of commit f153b59 in 14 minutes 54 seconds with an
+empty home folder, while ``snap_full`` ran on the same machine.
+Thirty-five of the 37 cases passed, ``busy_link_peak_read`` and
+``run_lost_whole_frame`` failed on their listed checks alone, 139 model and
+72 sign-off tests passed, and 3 of 3 planted faults were caught. The two
+that run ``ci_points`` took 830 and 800 s.

@@ -174,13 +174,13 @@ seeds 2 and 4 too, and the path-delay lane fetch run V's seed 1.
 | `make lint` | clean |
 | `make unit` | all nine unit benches pass (9 min 5 s beside placement) |
 | `make tb-ci` | 35 of 37 cases pass and `busy_link_peak_read` and `run_lost_whole_frame` fail as listed; the generation check ran in every case, up to 9 frame starts a case, and `ci_commit` took a start whose generation was not the applied one |
-| `make tb-release` | `domain_resets` 71, `adc_resets` 63 and `ref_stop` 45 checks pass; SEE_SNAP |
+| `make tb-release` | `domain_resets` 71, `adc_resets` 63 and `ref_stop` 45 checks pass; `snap_full` 41 of 41, every 2,048-sample copy in 112.72 µs, 4,096 of 4,096 blocks equal the records, readout 48,987.4 µs (11.96 µs a block against 12.01), frames 2 to 10 exact, 8,897 s of simulation (2 h 31 min for the stage) |
 | `make tb-full` | 54 checks pass and the listed readout pace fails (781.02 µs); every rate line is that of 04ad862 (45 min beside place and route) |
 | `make coverage` | 96.9% of 6,009 lines, every case passing or failing as listed, lowest `mdio_master.sv` 48.7% |
 | `make smoke` | 16 checks pass, 292 s of simulation |
 | `make cdc` | 331 crossing groups, no finding |
 | `flow/ooc_eth.sh` | `eth_core` clk_eth 167.62 and 155.71 MHz against the script's 166 on seeds 1 and 2, img side 164.91 and 188.47, rx 231.05 and 220.95; seed 2 misses on the IP sum carry chain of `udp_rx` and seed 1's img side on the eth reset seen in img into the image writer state, neither in `udp_tx` (167.2 and 168.0 on e6d0b45) |
-| `.ci/run` on a clean clone | SEE_CI |
+| `.ci/run` on a clean clone of f153b59 | passed in 14 min 54 s with an empty home folder beside `snap_full`: 35 of 37 cases pass and two fail as listed, 139 model and 72 sign-off tests pass, 3 of 3 planted faults caught |
 
 ## 4 Not Run
 
