@@ -77,8 +77,8 @@ were stopped:
 | 8 | 2,828 | 81,000 | 252,512 | 32.2 |
 | 9 | 2,828 | 70,000 | 245,878 | 233.9 |
 
-Seeds 1, 2 and 3 were stopped together, and seeds 8 to 12 were started in
-their place. Router1 took 2,233 to 4,225 s on the five seeds that routed.
+Seeds 8 to 10 were started when seeds 1, 2 and 3 were stopped together, and
+seeds 11 and 12 when seed 5 was stopped. Router1 took 2,233 to 4,225 s on the five seeds that routed.
 
 The placer's estimate of clk_img after placement was 61.8 to 81.0 MHz on
 the twelve seeds, against 59.3 to 66.4 on seeds 1 to 5 of run W. Routing
