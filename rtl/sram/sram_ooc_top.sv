@@ -153,6 +153,8 @@ module sram_ooc_top
     .snap_frame_number     (stimulus[63:32]),
     .snap_frame_generation (stimulus[93:86]),
     .snap_frame_flags      (stimulus[47:32]),
+    .snap_frame_lost       (stimulus[122] & stimulus[123] & stimulus[1]),
+    .snap_lost_number      (stimulus[63:32]),
     .record_read           (record_read),
     .record_index          (record_index),
     .record_group          (record_group),

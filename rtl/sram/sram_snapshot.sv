@@ -41,6 +41,10 @@ module sram_snapshot
   input  logic [GEN_W-1:0]    frame_generation,
   input  frame_flags_t        frame_flags,
 
+  // frame lost whole on the full record queue, from pass control
+  input  logic                frame_lost,
+  input  logic [FRAME_W-1:0]  lost_number,
+
   // record buffer reads, data READ_LATENCY cycles after the index
   output logic                record_read,
   output logic [10:0]         record_index,
@@ -279,16 +283,20 @@ module sram_snapshot
   logic [FRAME_W-1:0] record_frame_q;
   logic [GEN_W-1:0]   record_generation_q;
   frame_flags_t       record_flags_q;
+  logic [11:0]        record_length_q;
   logic [FRAME_W-1:0] capture_frame;
   logic [GEN_W-1:0]   capture_generation;
   frame_flags_t       capture_flags;
+  logic [11:0]        capture_length;
   logic               capture_seen;
+  logic               capture_lost;
 
   always_ff @(posedge clk_img) begin
     record_done_q       <= record_done && record_tag.snapshot;
     record_frame_q      <= record_tag.frame;
     record_generation_q <= record_tag.generation;
     record_flags_q      <= record_tag.flags;
+    record_length_q     <= copy_length;
 
     if (state == S_IDLE) begin
       capture_flags <= '0;
@@ -298,14 +306,30 @@ module sram_snapshot
       capture_frame      <= record_frame_q;
       capture_generation <= record_generation_q;
       capture_flags      <= capture_flags | record_flags_q;
+      capture_length     <= record_length_q;
     end
   end
 
+  // Pass control reports the loss two cycles after the frame's last record,
+  // when capture_frame already holds that record's frame.
+  always_ff @(posedge clk_img)
+    capture_lost <= frame_lost && capture_seen && (lost_number == capture_frame);
+
+  // Block count of a capture
+  logic [11:0] start_length;
+  logic [2:0]  start_blocks;
+
+  assign start_length = copy_start ? copy_length : capture_length;
+  assign start_blocks = 3'((13'(start_length) + 13'd511) >> 9);
+
   // The snapshot state is kept through an img reset, since a request cannot
   // be withdrawn and the SRAM keeps what was copied. A capture that the
-  // reset cuts is held at once, because the rest of its frame is not copied.
-  // A reset after the frame's first record but before its first copy leaves
-  // the capture to start late, and it is marked.
+  // reset cuts is held at once, because the rest of its frame is not copied,
+  // and so is a requested snapshot whose frame has a record done, since the
+  // reset drops that record before its copy.
+  //
+  // A snapshot frame that pass control closes or loses with no record
+  // copied is held as it stands, so that the request always ends.
   always_ff @(posedge clk_img) begin
     snapshot_request <= 1'b0;
     if (rst_state) begin
@@ -324,7 +348,19 @@ module sram_snapshot
     end else if (rst_img) begin
       end_pending <= 1'b0;
       end_sent    <= 1'b0;
-      if (state == S_REQUESTED && capture_seen) damaged <= 1'b1;
+      if (state == S_REQUESTED && capture_seen) begin
+        state             <= S_HELD;
+        held_length       <= start_length;
+        blocks_per_record <= start_blocks;
+        blocks_total      <= {3'd0, start_blocks, 10'd0};
+        last_number       <= {3'd0, start_blocks, 10'd0} - 1'b1;
+        last_part         <= start_blocks - 1'b1;
+        held_frame        <= capture_frame;
+        held_generation   <= capture_generation;
+        held_flags        <= capture_flags | frame_flags_t'((1 << FLAG_SNAPSHOT) |
+                                                            (1 << FLAG_IMG_RESET) |
+                                                            (1 << FLAG_SRAM_RESET));
+      end
       if (state == S_CAPTURING) begin
         state <= S_HELD;
         if (end_pending) begin
@@ -354,13 +390,27 @@ module sram_snapshot
           end
 
           S_REQUESTED: begin
+            if (copy_start || capture_lost || frame_closed) begin
+              held_length       <= start_length;
+              blocks_per_record <= start_blocks;
+              blocks_total      <= {3'd0, start_blocks, 10'd0};
+              last_number       <= {3'd0, start_blocks, 10'd0} - 1'b1;
+              last_part         <= start_blocks - 1'b1;
+            end
+
             if (copy_start) begin
-              held_length       <= copy_length;
-              blocks_per_record <= 3'((13'(copy_length) + 13'd511) >> 9);
-              blocks_total      <= {3'd0, 3'((13'(copy_length) + 13'd511) >> 9), 10'd0};
-              last_number       <= {3'd0, 3'((13'(copy_length) + 13'd511) >> 9), 10'd0} - 1'b1;
-              last_part         <= 3'((13'(copy_length) + 13'd511) >> 9) - 1'b1;
-              state             <= S_CAPTURING;
+              state <= S_CAPTURING;
+            end else if (capture_lost) begin
+              held_frame      <= capture_frame;
+              held_generation <= capture_generation;
+              held_flags      <= capture_flags | frame_flags_t'((1 << FLAG_SNAPSHOT) |
+                                                               (1 << FLAG_PASS_CUT));
+              state           <= S_HELD;
+            end else if (frame_closed) begin
+              held_frame      <= frame_number;
+              held_generation <= frame_generation;
+              held_flags      <= frame_flags;
+              state           <= S_HELD;
             end
           end
 

@@ -587,6 +587,8 @@ module wfd_top
     .snap_frame_number     (frame_closed_number),
     .snap_frame_generation (frame_closed_generation),
     .snap_frame_flags      (frame_closed_flags),
+    .snap_frame_lost       (frame_lost),
+    .snap_lost_number      (frame_lost_number),
     .record_read           (record_read),
     .record_index          (record_index),
     .record_group          (record_group),
