@@ -553,7 +553,9 @@ The snapshot holds the records with the ``RECORD_LEN`` of its frame's
 generation, and a channel whose ADC was lost holds conditioned zeros. The
 frame's flags are those of the frame, with ``SNAPSHOT`` set, ``PASS_CUT`` when
 a copy could not finish before the record's buffer was needed again, and
-``SRAM_RESET`` when a reset of sram or img cut the copy. A reset of img
+``SRAM_RESET`` when a reset of sram or img cut the copy. A snapshot frame
+that loses every record on the full record queue is held at its end,
+flagged ``PASS_CUT``, and its blocks are not defined. A reset of img
 during the capture holds the snapshot at once with the records copied
 before it, and its flags then also have ``IMG_RESET`` set. A requested or
 held snapshot is kept through a reset of img.

@@ -395,7 +395,8 @@ four wait is lost and counted in ``PASS_CUT_COUNT``. A frame that loses its
 last record is complete, flagged ``PASS_CUT``, once the passes of its kept
 records have drained. A frame that loses every record is neither imaged nor
 sent, and pass control reports its number, so that ``STATUS`` bit 0 still
-clears at the end of the run.
+clears at the end of the run. A snapshot frame that loses every record is
+held at its end, flagged ``PASS_CUT``.
 
 The timeline of a firing at default settings is given below.
 
@@ -1515,6 +1516,15 @@ has been taken, every place has been given back and no copy word waits in
 a snapshot port's queue, the copy drained strobe crosses to img eight
 cycles later and the snapshot is held.
 
+A snapshot frame can end with no record copied, when every record is lost
+on the full record queue or cut before its copy. Pass control then reports
+the frame lost or closes it with ``SNAPSHOT`` set, and the snapshot is held
+at once with the block count of the record length of its records. A frame
+lost whole is held with the flags of its record tags and ``SNAPSHOT`` and
+``PASS_CUT`` added, and a frame closed with its closing flags. Nothing is
+written to the snapshot region, so the blocks hold what an earlier
+snapshot left there.
+
 A held snapshot is read out block by block. Single block requests wait in a
 queue of 16 and go first, and a send-all request sweeps the block numbers in
 order. The block number at the head of the queue is divided by the blocks
@@ -1536,8 +1546,10 @@ The snapshot state is cleared only at power-up. A reset of img during the
 capture holds the snapshot at once, with the frame number, generation and
 record flags of the snapshot frame's record tags and with ``SNAPSHOT``,
 ``IMG_RESET`` and ``SRAM_RESET`` added, and the copies of the rest of that
-frame are not written. A requested snapshot stays requested through a reset
-of img, and a held one stays held.
+frame are not written. The same holds for a requested snapshot once a
+record of its frame is done, because the reset drops that record before
+its copy. A requested snapshot with no such record stays requested through
+a reset of img, and a held one stays held.
 
 13 Register Protocol Rules
 ==========================

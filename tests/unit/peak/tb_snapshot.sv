@@ -167,6 +167,8 @@ module tb_snapshot;
     .snap_frame_number     (snap_frame_number),
     .snap_frame_generation (snap_frame_generation),
     .snap_frame_flags      (snap_frame_flags),
+    .snap_frame_lost       (1'b0),
+    .snap_lost_number      ('0),
     .record_read           (record_read),
     .record_index          (record_index),
     .record_group          (record_group),

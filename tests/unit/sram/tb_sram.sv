@@ -144,6 +144,8 @@ module tb_sram;
     .snap_frame_number     ('0),
     .snap_frame_generation ('0),
     .snap_frame_flags      ('0),
+    .snap_frame_lost       (1'b0),
+    .snap_lost_number      ('0),
     .record_read           (),
     .record_index          (),
     .record_group          (),

@@ -247,10 +247,7 @@ specification's and have not been eased.
   `busy_link_peak_read` (`TX_DROPPED` 36 against 72 packets lost) and
   `run_lost_whole_frame` (18 against 36) fail on this and are listed in
   `TB_KNOWN_MISSES`. The testbench counts the lost frame's packets as
-  dropped, which interface section 6 does not. If the frame lost whole is a
-  requested snapshot frame, no copy starts and the snapshot stays requested,
-  because the sequencer marks one frame only and a reset of img keeps the
-  request. Nothing but a power-up ends it, and no case covers it.
+  dropped, which interface section 6 does not.
 * A frame whose readout a host sram reset cuts gains `SRAM_RESET` only in
   the packets loaded for sending after the envelope's damage mark reaches
   the image transmitter, so the host must take a frame's flags as the union
