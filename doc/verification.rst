@@ -147,8 +147,12 @@ Step                  Host action and model
                       same point
 ``SRAM_RESET_FOLD``   write ``RESET`` bit 1 in firing 0 or 1 of frame F + 1,
                       while frame F is folded. The model abandons that fold
-``SNAP_REQUEST``      write ``SNAP_CONTROL`` bit 0. The snapshot frame is
-                      the next one to fire
+``SNAP_REQUEST [s]``  write ``SNAP_CONTROL`` bit 0, or with s write it once
+                      and expect status s. The snapshot frame is the next
+                      one to fire, which after ``WAIT_STOPPED n`` is frame n
+``SNAP_HEADERS F``    written to ``host.txt`` with the generation and
+                      ``RECORD_LEN`` of frame F, which becomes a snapshot
+                      frame whose blocks are checked without their samples
 ``SNAP_HELD``         read ``SNAP_CONTROL`` until the snapshot is held, and
                       expect its block count
 ``SNAP_SEND_ALL``     write ``SNAP_CONTROL`` bit 2
@@ -204,9 +208,13 @@ Kind           Frame passes when
 ``recover``    as ``silent``, or exact with no flag set, and once a frame of
                the run of ``recover`` frames is clean, every later one is
 ``snapshot``   no image or gate packet arrives. The generator gives this
-               rule, with the flag ``SNAPSHOT``, to the snapshot frame. A
-               case may give it to that frame itself, with the flags that
-               every block must and may carry besides ``SNAPSHOT``
+               rule, with the flag ``SNAPSHOT``, to the snapshot frame and
+               to a frame named by ``SNAP_HEADERS``. A case may give it to
+               such a frame itself, with the flags that every block must
+               and may carry besides ``SNAPSHOT``
+``lost``       no image or gate packet arrives, and none is counted as
+               lost, as for a frame that loses every record on the full
+               record queue (specification section 3.3)
 =============  ==============================================================
 
 A frame that arrives with no flag set must always match the expected image.
@@ -576,6 +584,20 @@ Case                        Frames  Record  Content
                                             frame 4, which loses every record.
                                             A second run is cleared in firing
                                             5 of its first frame (frame 5)
+``snap_lost_whole_frame``   18      16      ``FRAMES`` 16 and the power-up
+                                            readout asked for just before RUN,
+                                            so that frame 2 keeps four records
+                                            and frames 3 to 9 lose every
+                                            record. A snapshot asked for in
+                                            firing 0 of frame 4 takes frame 5,
+                                            and blocks 0, 517 and 1,023 are
+                                            read after the run with their
+                                            samples not compared. After the
+                                            release, a snapshot asked for
+                                            between runs takes frame 16, the
+                                            first of a second run cleared in
+                                            firing 5 of frame 17, and blocks
+                                            0, 101 and 999 are compared
 ``commit_refused_status``   2       48      a run of one frame, commits
                                             refused with ``RANGE``
                                             (``ELEM_X[31]`` at 400 mm),
@@ -594,8 +616,10 @@ Case                        Frames  Record  Content
 ``run_lost_last_frame``, ``run_clear_lost_records`` and
 ``run_lost_whole_frame`` use the 64 × 8 grid of ``busy_link_drops``, fired
 every 260 ref cycles, with the 48-sample records from START_DELAY 24, and
-``commit_refused_status`` uses the 16 × 8 grid of the run-control cases. In
-all five the clocks of ADCs 1 to 3 are off from power-up.
+``commit_refused_status`` and ``snap_lost_whole_frame`` use the 16 × 8 grid
+of the run-control cases, the latter with 16-sample records from
+START_DELAY 40. In all six the clocks of ADCs 1 to 3 are off from power-up,
+so the compared snapshot blocks are those of channels 0 to 7.
 
 5 Sign-off Checks
 =================
@@ -1097,7 +1121,17 @@ Command                           Action
 ``SNAP_HELD [n]``                 read ``SNAP_CONTROL`` until the state is held
                                   (within 40 ms, or n µs), and expect the block
                                   count of ``meta.txt`` in bits 31:16
-``SNAP_BLOCK b``                  request block b (``SNAP_CONTROL`` bit 3)
+``SNAP_BLOCK b [s]``              request block b (``SNAP_CONTROL`` bit 3), or
+                                  with s write the request once and expect
+                                  status s
+``SNAP_HEADERS F G L``            restart the block counts, and hold the blocks
+                                  that follow to a snapshot of frame F with
+                                  generation G and ``RECORD_LEN`` L and the
+                                  flags of F's rule, without comparing their
+                                  samples
+``SNAP_COMPARE``                  restart the block counts, and hold the blocks
+                                  that follow to the snapshot of ``meta.txt``
+                                  again
 ``SNAP_COLLECT n [q]``            wait until n different blocks, or ``all``,
                                   have arrived, each within 2 ms (or q µs) of
                                   the one before, then check the readout pace
@@ -1631,6 +1665,16 @@ whole                                                    and its records counted
                                                          the new run as in
                                                          ``run_lost_last_frame``
                                                          (interface sections 5, 6 and 8)
+Snapshot frame lost whole    ``snap_lost_whole_frame``   the snapshot held at the end of   fails on the RTL of 92f12f5,
+                                                         its frame with 1,024 blocks,      a known miss of CI: the
+                                                         blocks with its frame number,     snapshot stays requested, so
+                                                         ``SNAPSHOT`` and ``PASS_CUT``,    the block requests, the
+                                                         the release and the next request  release and the next request
+                                                         answered with status 0, frames 3  answer status 2 and frame 16
+                                                         to 9 sending nothing, and the     is imaged
+                                                         next run's first frame taken and
+                                                         its blocks compared (interface
+                                                         sections 7 and 8)
 Refused commits              ``commit_refused_status``   ``COMMIT_STATUS`` with each       passes, CI
                                                          refusal code and generation 1
                                                          still in use, ``STATUS`` bit 13

@@ -47,10 +47,11 @@ HOST_STEPS = {"W", "R", "FAULT", "DROP_RESPONSE", "RESETS", "WAIT_US", "WAIT_NS"
               "FLASH_FRAMES", "FLASH_WAIT", "REBOOT", "RELOAD_WITHIN", "SNAP_BLOCK",
               "SNAP_COLLECT", "SNAP_RELEASE", "RESET_IN_RECORD", "PEAK_DRAIN", "READOUT_AHEAD",
               "ADC_CLOCK", "TRIGGERS", "WAIT_READ", "NEXT_RUN", "INTERLOCK",
-              "ADC_SPI", "STOP_RXC", "LED", "RUN_AGAIN", "WAIT_SENT", "PEAK_WAIT"}
+              "ADC_SPI", "STOP_RXC", "LED", "RUN_AGAIN", "WAIT_SENT", "PEAK_WAIT",
+              "SNAP_COMPARE"}
 
 # Frame checks of frame_rules.txt
-RULE_KINDS = {"exact", "image", "flags", "silent", "recover", "snapshot"}
+RULE_KINDS = {"exact", "image", "flags", "silent", "recover", "snapshot", "lost"}
 ADC_BITS = 0xF << FLAG_BIT["ADC0"]
 SNAPSHOT = 1 << FLAG_BIT["SNAPSHOT"]
 UNDEFINED_FLAGS = sum(1 << FLAG_BIT[name]
@@ -161,8 +162,16 @@ def play_script(case, sector=None):
             events.append(("PEAK_READ", model.now))
             lines.append(op)
         elif op == "SNAP_REQUEST":
-            events.append((op, model.now))
-            lines.append(word_line("SNAP_CONTROL", SNAP_REQUEST))
+            events.append((op, model.now, model.stopped))
+            if args:
+                lines.append(f"WX {ADDRESS['SNAP_CONTROL']:04X} {SNAP_REQUEST:08X} {args[0]}")
+            else:
+                lines.append(word_line("SNAP_CONTROL", SNAP_REQUEST))
+        elif op == "SNAP_HEADERS":
+            generation = model.generation_for(args[0])
+            events.append((op, model.now, args[0]))
+            lines.append(f"SNAP_HEADERS {args[0]} {generation.number} "
+                         f"{generation.settings.record_len}")
         elif op == "SRAM_RESET_FOLD":
             events.append((op, model.now))
             lines.append(word_line("RESET", RESET_SRAM))
@@ -348,6 +357,9 @@ def play_peak_hold(events, rules, results, silent_image, frames):
     def fold_until(now, stop):
         nonlocal branches, folded
         while folded < min(frames, stop) and fold_deadline(now, folded):
+            if rules[folded][0] == "lost":
+                folded += 1
+                continue
             grown = {}
             for holds, fold_flagged, undefined in branches:
                 for flags, image in frame_outcomes(folded, rules[folded], results[folded],
@@ -405,15 +417,18 @@ def play_peak_hold(events, rules, results, silent_image, frames):
 
 def snapshot_frame(events, frames):
     """Frame taken by the single snapshot request of the script, or None."""
-    requests = [now for op, now, *_ in events if op == "SNAP_REQUEST"]
+    requests = [event[1:] for event in events if event[0] == "SNAP_REQUEST"]
     if not requests:
         return None
     if len(requests) > 1:
         raise SystemExit("a case takes at most one snapshot")
-    now = requests[0]
-    if now is not None and now[1] >= FIRINGS - 2:
+    now, *stopped = requests[0]
+    stopped = bool(stopped and stopped[0])
+
+    # Between runs, the next run's first frame is the next one fired
+    if now is not None and not stopped and now[1] >= FIRINGS - 2:
         raise SystemExit(f"a snapshot request in firing {now[1]} races the frame boundary")
-    frame = 0 if now is None else now[0] + 1
+    frame = 0 if now is None else now[0] if stopped else now[0] + 1
     if frame >= frames:
         raise SystemExit("the snapshot frame lies beyond the frames of the case")
     return frame
@@ -509,19 +524,23 @@ def generate(case_path, out_dir):
     data_frames = case.get("data_frames", frames)
     adc = np.stack([digitize(signal, case["noise_rms_lsb"], rng) for _ in range(data_frames)])
 
-    # The snapshot frame is copied, not imaged
+    # The snapshot frame is copied, not imaged. A frame named by SNAP_HEADERS
+    # is a snapshot frame whose blocks are checked without their samples.
     rules = frame_rules(case)
     snap = snapshot_frame(events, frames)
+    unsampled = {event[2] for event in events if event[0] == "SNAP_HEADERS"}
+    if snap in unsampled or not all(0 <= frame < frames for frame in unsampled):
+        raise SystemExit("SNAP_HEADERS names the snapshot frame or a frame beyond the case")
     for frame, (kind, *_) in enumerate(rules):
-        if kind == "snapshot" and frame != snap:
+        if kind == "snapshot" and frame != snap and frame not in unsampled:
             raise SystemExit(f"a snapshot rule covers frame {frame}, which is not the snapshot frame")
-    if snap is not None:
-        kind, required, allowed, _ = rules[snap]
+    for frame in unsampled | ({snap} - {None}):
+        kind, required, allowed, _ = rules[frame]
         if kind not in ("exact", "snapshot"):
-            raise SystemExit("a frame rule covers the snapshot frame")
+            raise SystemExit(f"a frame rule covers the snapshot frame {frame}")
         if kind == "exact":
             required = allowed = 0
-        rules[snap] = ("snapshot", required | SNAPSHOT, allowed | SNAPSHOT, 0)
+        rules[frame] = ("snapshot", required | SNAPSHOT, allowed | SNAPSHOT, 0)
 
     # A firing whose trigger the interlock held low has no echo, and the
     # testbench ADC gives zeros in its records

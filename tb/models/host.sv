@@ -617,6 +617,8 @@ module host #(
     for (int missing = next_frame; missing < upto && missing < test_case.frames; missing++) begin
       if (rule_of(missing) == "snapshot")
         pass($sformatf("frame %0d: snapshot frame, no image packets", missing));
+      else if (rule_of(missing) == "lost")
+        pass($sformatf("frame %0d: lost whole, no image packets", missing));
       else if (test_case.rule_lossy[missing]) begin
         lost_packets += test_case.columns / 4;
         $display("[%0t] host: frame %0d lost all %0d image packets", $time, missing,
@@ -669,7 +671,7 @@ module host #(
     last_packet  = $time;
     kind         = octets[at + 3];
     frame        = get32(octets, at + 4);
-    if (kind == 8'd1 || kind == 8'd2) frame += run_frame_base + run_first_frame;
+    if (kind == 8'd1 || kind == 8'd2 || kind == 8'd4) frame += run_frame_base + run_first_frame;
     generation   = get16(octets, at + 8);
     flags        = get16(octets, at + 10);
     first_column = get16(octets, at + 12);
@@ -715,8 +717,8 @@ module host #(
         fail($sformatf("host: frame %0d received, %0d expected next", frame, next_frame));
       else
         skip_frames(int'(frame));
-      if (rule_of(frame) == "snapshot") begin
-        fail($sformatf("host: image packet of the snapshot frame %0d", frame));
+      if (rule_of(frame) == "snapshot" || rule_of(frame) == "lost") begin
+        fail($sformatf("host: image packet of the %s frame %0d", rule_of(frame), frame));
         return;
       end
       current_frame    = frame;
@@ -804,7 +806,7 @@ module host #(
   function automatic void skip_gate_frames(int upto);
     for (int missing = next_gate_frame; missing < upto && missing < test_case.frames;
          missing++) begin
-      if (rule_of(missing) == "snapshot")
+      if (rule_of(missing) == "snapshot" || rule_of(missing) == "lost")
         ;
       else if (test_case.rule_lossy[missing]) begin
         lost_packets += gate_packets_per_frame();
@@ -840,8 +842,8 @@ module host #(
                        next_gate_frame));
       else
         skip_gate_frames(int'(frame));
-      if (rule_of(frame) == "snapshot") begin
-        fail($sformatf("host: gate packet of the snapshot frame %0d", frame));
+      if (rule_of(frame) == "snapshot" || rule_of(frame) == "lost") begin
+        fail($sformatf("host: gate packet of the %s frame %0d", rule_of(frame), frame));
         return;
       end
       gate_frame      = frame;
@@ -1063,9 +1065,54 @@ module host #(
   int     snap_sweep_blocks = 0;
   longint snap_sweep_bytes  = 0;
 
+  // Snapshot the blocks are held to, that of meta.txt unless SNAP_HEADERS
+  // names another, whose samples are then not compared
+  int          snap_frame      = -1;
+  int          snap_generation = 0;
+  int          snap_record_len = 0;
+  logic [15:0] snap_required   = '0;
+  logic [15:0] snap_allowed    = '0;
+  bit          snap_samples    = 1'b0;
+
+  function automatic void snapshot_restart();
+    snap_received.delete();
+    snap_requested.delete();
+    snap_arrivals      = 0;
+    snap_errors        = 0;
+    snap_repeats       = 0;
+    snap_out_of_order  = 0;
+    snap_sweep_last    = -1;
+    snap_released      = 1'b0;
+    snap_after_release = 0;
+    snap_last_time     = 0;
+    snap_sweep_began   = 0;
+    snap_sweep_blocks  = 0;
+    snap_sweep_bytes   = 0;
+  endfunction
+
+  function automatic void snapshot_of_case();
+    snap_frame = test_case.snapshot_frame;
+    if (snap_frame < 0) return;
+    snap_generation = test_case.snapshot_generation;
+    snap_record_len = test_case.snapshot_record_len;
+    snap_required   = test_case.rule_required[snap_frame];
+    snap_allowed    = test_case.rule_allowed[snap_frame];
+    snap_samples    = 1'b1;
+  endfunction
+
+  // The flags come from the frame's rule, as for the snapshot of meta.txt
+  function automatic void snapshot_headers(int frame, int generation, int record_len);
+    snap_frame      = frame;
+    snap_generation = generation;
+    snap_record_len = record_len;
+    snap_required   = test_case.rule_required[frame];
+    snap_allowed    = test_case.rule_allowed[frame];
+    snap_samples    = 1'b0;
+  endfunction
+
   function automatic void snapshot_block(input byte unsigned octets[$], input int at,
                                          input int length);
-    int          per_record, number, record, part, samples, first;
+    int          per_record, blocks, number, record, part, samples, first;
     logic [31:0] frame;
     string       why = "";
 
@@ -1076,40 +1123,41 @@ module host #(
       snap_sweep_bytes += length + FRAME_OVERHEAD_BYTES;
     end
     if (snap_released) snap_after_release++;
-    if (test_case.snapshot_frame < 0) begin
+    if (snap_frame < 0) begin
       fail("host: snapshot block in a case without a snapshot");
       return;
     end
-    per_record = (test_case.snapshot_record_len + BLOCK_SAMPLES - 1) / BLOCK_SAMPLES;
+    per_record = (snap_record_len + BLOCK_SAMPLES - 1) / BLOCK_SAMPLES;
+    blocks     = 32 * 32 * per_record;
     number     = get16(octets, at + 18);
     record     = number / per_record;
     part       = number % per_record;
-    samples    = test_case.snapshot_record_len - BLOCK_SAMPLES * part;
+    samples    = snap_record_len - BLOCK_SAMPLES * part;
     if (samples > BLOCK_SAMPLES) samples = BLOCK_SAMPLES;
     frame      = get32(octets, at + 4);
 
     // A block whose number or length is wrong is not compared further
-    if (number >= test_case.snapshot_blocks || length != 24 + 2 * samples) begin
+    if (number >= blocks || length != 24 + 2 * samples) begin
       if (snap_errors < 8) $display("  snapshot block %0d of %0d bytes", number, length);
       snap_errors++;
       return;
     end
-    if (frame != test_case.snapshot_frame)                     why = $sformatf("frame %0d", frame);
-    else if (get16(octets, at + 8) != test_case.snapshot_generation) why = "generation";
+    if (frame != snap_frame)                                   why = $sformatf("frame %0d", frame);
+    else if (get16(octets, at + 8) != snap_generation)         why = "generation";
     else if (!snapshot_flags_ok(get16(octets, at + 10)))
       why = $sformatf("flags 0x%04h", get16(octets, at + 10));
     else if (get16(octets, at + 12) != record / 32)            why = "firing";
     else if (get16(octets, at + 14) != record % 32)            why = "channel";
     else if (get16(octets, at + 16) != BLOCK_SAMPLES * part)   why = "first sample";
-    else if (get16(octets, at + 20) != test_case.snapshot_blocks) why = "block count";
+    else if (get16(octets, at + 20) != blocks)                 why = "block count";
     else if (get16(octets, at + 22) != 0)                      why = "reserved field";
     if (why != "") begin
       if (snap_errors < 8) $display("  snapshot block %0d: wrong %s", number, why);
       snap_errors++;
     end
 
-    first = record * test_case.snapshot_record_len + BLOCK_SAMPLES * part;
-    for (int n = 0; n < samples; n++)
+    first = record * snap_record_len + BLOCK_SAMPLES * part;
+    for (int n = 0; n < samples && snap_samples; n++)
       if (get16(octets, at + 24 + 2 * n) != test_case.snapshot[first + n]) begin
         if (snap_errors < 8)
           $display("  snapshot block %0d firing %0d channel %0d sample %0d: 0x%04h, 0x%04h expected",
@@ -1200,9 +1248,7 @@ module host #(
 
   // The snapshot frame's rule holds the flags that its blocks must carry
   function automatic bit snapshot_flags_ok(logic [15:0] flags);
-    logic [15:0] required = test_case.rule_required[test_case.snapshot_frame];
-    logic [15:0] allowed  = test_case.rule_allowed[test_case.snapshot_frame];
-    return (flags & required) == required && (flags & ~allowed) == 0;
+    return (flags & snap_required) == snap_required && (flags & ~snap_allowed) == 0;
   endfunction
 
   // A readout asked for while frame F is folded. Once F's image packets
@@ -1358,7 +1404,8 @@ module host #(
     run_ended = 1'b1;
 
     for (int f = 0; f < frames; f++)
-      if (test_case.rule_lossy[f]) begin
+      if (rule_of(f) == "snapshot" || rule_of(f) == "lost") continue;
+      else if (test_case.rule_lossy[f]) begin
         if (stream_last_ps.exists(f) && stream_last_ps[f] > answer_time) missing++;
       end else if (!stream_last_ps.exists(f) || stream_last_ps[f] > answer_time ||
                    stream_image_packets[f] < test_case.columns / 4 ||
@@ -1926,12 +1973,22 @@ module host #(
         end
 
         "SNAP_BLOCK": begin
-          if (!numbers(words, 1, argument)) fail({where, ": bad arguments"});
+          if (!numbers(words, 1, argument) || (words.size() > 2 && !numbers(words, 2, argument)))
+            fail({where, ": bad arguments"});
           else begin
             automatic int number = int'(argument[0]);
             if (!snap_requested.exists(number)) snap_requested[number] = 0;
             snap_requested[number]++;
-            write_checked(REG_SNAP_CONTROL, {16'(number), 16'h0008});
+            if (words.size() == 2) write_checked(REG_SNAP_CONTROL, {16'(number), 16'h0008});
+            else begin
+              automatic logic [31:0] data[$];
+              automatic logic [15:0] reached;
+              data.push_back({16'(number), 16'h0008});
+              transact(1'b1, REG_SNAP_CONTROL, data, 1, status, reached);
+              check(status == 16'(argument[1]),
+                    $sformatf("%s %0d: status %0d, %0d expected", where, number, status,
+                              argument[1]));
+            end
           end
         end
 
@@ -1948,6 +2005,21 @@ module host #(
         end
 
         "SNAP_RELEASE": snapshot_release(where);
+
+        "SNAP_HEADERS": begin
+          if (!numbers(words, 3, argument) || argument[0] >= test_case.frames ||
+              test_case.rule_kind[argument[0]] != "snapshot")
+            fail({where, ": bad arguments"});
+          else begin
+            snapshot_restart();
+            snapshot_headers(int'(argument[0]), int'(argument[1]), int'(argument[2]));
+          end
+        end
+
+        "SNAP_COMPARE": begin
+          snapshot_restart();
+          snapshot_of_case();
+        end
 
         "WX": begin
           if (!numbers(words, 3, argument, 1'b1)) fail({where, ": bad arguments"});
@@ -2121,6 +2193,7 @@ module host #(
     int          absent;
 
     if (test_case.meta_int("adc_absent", absent, 0)) adc_clock_off = 4'(absent);
+    snapshot_of_case();
     device_mac = test_case.device_mac[47:0];
     device_ip  = test_case.device_ip[31:0];
     if (device_mac != DEVICE_MAC || device_ip != DEVICE_IP)

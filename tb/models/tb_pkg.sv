@@ -280,7 +280,7 @@ package tb_pkg;
           split_words(line, words);
           if (words.size() == 0) continue;
           if (count >= frames || words.size() != 4 || !(words[0] inside
-              {"exact", "image", "flags", "silent", "recover", "snapshot"}) ||
+              {"exact", "image", "flags", "silent", "recover", "snapshot", "lost"}) ||
               $sscanf(words[1], "%h", required) != 1 || $sscanf(words[2], "%h", allowed) != 1 ||
               $sscanf(words[3], "%d", lossy) != 1) begin
             fail({"case: bad line in frame_rules.txt: ", line});
