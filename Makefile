@@ -62,7 +62,8 @@ TB_CI_CASES        := ci_points ci_commit latency_t0 adc_slip slip_last_firing \
                       busy_link_peak_read sram_reset_next_run peak_fold_read \
                       snap_short_blocks snap_img_reset run_lost_last_frame \
                       run_clear_lost_records run_lost_whole_frame \
-                      snap_lost_whole_frame commit_refused_status commit_read
+                      snap_lost_whole_frame snap_img_reset_queued \
+                      commit_refused_status commit_read
 TB_RELEASE_CASES   := domain_resets adc_resets ref_stop snap_full
 TB_GENERATED_CASES := snap_full full_length
 
@@ -75,7 +76,7 @@ TB_GENERATED_CASES := snap_full full_length
 # FAIL line matches, so that its other checks still count.
 TB_KNOWN_MISSES  := busy_link_peak_read:TX_DROPPED.reads \
                     run_lost_whole_frame:TX_DROPPED.reads \
-                    snap_lost_whole_frame
+                    snap_lost_whole_frame snap_img_reset_queued
 TB_MISSED_CASES  := $(foreach entry,$(TB_KNOWN_MISSES),$(firstword $(subst :, ,$(entry))))
 
 define run_tb_cases

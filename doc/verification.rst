@@ -142,9 +142,10 @@ Step                  Host action and model
                       ``host.txt`` as ``PEAK_READ fold F``. The model folds
                       F first, and the host expects the first image packet
                       of F ahead of the readout
-``PEAK_SEND``         as ``PEAK_READ``, but the host collects the readout
-                      while the script goes on. The model takes it at the
-                      same point
+``PEAK_SEND [cut]``   as ``PEAK_READ``, but the host collects the readout
+                      while the script goes on, and with cut a reset may end
+                      it early (section 6.2). The model takes it at the same
+                      point
 ``SRAM_RESET_FOLD``   write ``RESET`` bit 1 in firing 0 or 1 of frame F + 1,
                       while frame F is folded. The model abandons that fold
 ``SNAP_REQUEST [s]``  write ``SNAP_CONTROL`` bit 0, or with s write it once
@@ -598,6 +599,17 @@ Case                        Frames  Record  Content
                                             first of a second run cleared in
                                             firing 5 of frame 17, and blocks
                                             0, 101 and 999 are compared
+``snap_img_reset_queued``   8       16      the same readout and a snapshot
+                                            asked for in firing 2 of frame 1.
+                                            Frame 2, the snapshot frame, keeps
+                                            its first four records waiting
+                                            behind frame 0 and loses the rest,
+                                            and a host reset of img in firing
+                                            2 of frame 3, 6.9 µs after frame
+                                            2's last trigger, comes before any
+                                            copy. Blocks 0, 517 and 1,023 are
+                                            read with their samples not
+                                            compared
 ``commit_refused_status``   2       48      a run of one frame, commits
                                             refused with ``RANGE``
                                             (``ELEM_X[31]`` at 400 mm),
@@ -616,10 +628,10 @@ Case                        Frames  Record  Content
 ``run_lost_last_frame``, ``run_clear_lost_records`` and
 ``run_lost_whole_frame`` use the 64 × 8 grid of ``busy_link_drops``, fired
 every 260 ref cycles, with the 48-sample records from START_DELAY 24, and
-``commit_refused_status`` and ``snap_lost_whole_frame`` use the 16 × 8 grid
-of the run-control cases, the latter with 16-sample records from
-START_DELAY 40. In all six the clocks of ADCs 1 to 3 are off from power-up,
-so the compared snapshot blocks are those of channels 0 to 7.
+``commit_refused_status`` and the last two snapshot cases use the 16 × 8
+grid of the run-control cases, the snapshot cases with 16-sample records
+from START_DELAY 40. In all seven the clocks of ADCs 1 to 3 are off from
+power-up, so the compared snapshot blocks are those of channels 0 to 7.
 
 5 Sign-off Checks
 =================
@@ -1109,6 +1121,10 @@ Command                           Action
                                   packet has arrived or none has for 2 ms. It is
                                   compared as for ``PEAK_READ``, with no pace
                                   bound, because a busy link may hold its packets
+``PEAK_SEND cut``                 as ``PEAK_SEND`` for a readout that a reset
+                                  may end early. The packets that arrive are
+                                  compared, and the readout is taken as ended
+                                  once none has arrived for 200 µs
 ``PEAK_WAIT``                     wait until the readout of ``PEAK_SEND`` has
                                   been collected or has failed
 ``READOUT_AHEAD F R``             wait up to 2 ms for the first image packets of
@@ -1675,6 +1691,15 @@ Snapshot frame lost whole    ``snap_lost_whole_frame``   the snapshot held at th
                                                          next run's first frame taken and
                                                          its blocks compared (interface
                                                          sections 7 and 8)
+img reset while the          ``snap_img_reset_queued``   the snapshot held at once with    fails on the RTL of 92f12f5,
+snapshot frame's records                                 1,024 blocks, its blocks with     a known miss of CI: the
+wait                                                     ``SNAPSHOT``, ``IMG_RESET`` and   snapshot stays requested, so
+                                                         ``SRAM_RESET``, the release       the block requests and the
+                                                         answered with status 0, and the   release answer status 2
+                                                         readout and the frames waiting
+                                                         for the envelope ended by the
+                                                         reset (interface sections 7 and
+                                                         8, specification section 16)
 Refused commits              ``commit_refused_status``   ``COMMIT_STATUS`` with each       passes, CI
                                                          refusal code and generation 1
                                                          still in use, ``STATUS`` bit 13

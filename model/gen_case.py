@@ -160,7 +160,7 @@ def play_script(case, sector=None):
             lines.append(op)
         elif op == "PEAK_SEND":
             events.append(("PEAK_READ", model.now))
-            lines.append(op)
+            lines.append(" ".join([op] + args))
         elif op == "SNAP_REQUEST":
             events.append((op, model.now, model.stopped))
             if args:

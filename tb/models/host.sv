@@ -671,6 +671,8 @@ module host #(
     last_packet  = $time;
     kind         = octets[at + 3];
     frame        = get32(octets, at + 4);
+    // A snapshot block is mapped with the run in which it arrives, so a case
+    // reads a snapshot's blocks before the next run starts
     if (kind == 8'd1 || kind == 8'd2 || kind == 8'd4) frame += run_frame_base + run_first_frame;
     generation   = get16(octets, at + 8);
     flags        = get16(octets, at + 10);
@@ -1000,7 +1002,7 @@ module host #(
   bit peak_behind = 1'b0;
   bit peak_asked  = 1'b0;
 
-  task automatic peak_send(input string where);
+  task automatic peak_send(input string where, input bit cut = 1'b0);
     if (peak_behind) begin
       fail({where, ": a background readout is still open"});
       return;
@@ -1012,14 +1014,19 @@ module host #(
     peak_behind = 1'b1;
     peak_asked  = 1'b0;
     fork
-      peak_collect(where);
+      peak_collect(where, cut);
     join_none
     wait (peak_asked);
   endtask
 
-  task automatic peak_collect(input string where);
-    longint last = $time;
-    int     seen = 0;
+  // A readout that a reset may end early is taken as ended once no packet
+  // has arrived for 200 us, about nine packet intervals
+  localparam longint PEAK_CUT_QUIET_PS = 200_000_000;
+
+  task automatic peak_collect(input string where, input bit cut);
+    longint last  = $time;
+    int     seen  = 0;
+    longint quiet = cut ? PEAK_CUT_QUIET_PS : QUIET_PS;
 
     peak_readout   = peak_next++;
     peak_received  = 0;
@@ -1030,14 +1037,14 @@ module host #(
     write_checked(REG_PEAK_CONTROL, 32'h2);
     peak_asked = 1'b1;
     last       = $time;
-    while (peak_received < test_case.peak_packets[peak_readout] && $time - last < QUIET_PS) begin
+    while (peak_received < test_case.peak_packets[peak_readout] && $time - last < quiet) begin
       #(1_000_000);
       if (peak_received != seen) begin
         seen = peak_received;
         last = $time;
       end
     end
-    check(peak_received == test_case.peak_packets[peak_readout] && peak_errors == 0,
+    check((cut || peak_received == test_case.peak_packets[peak_readout]) && peak_errors == 0,
           $sformatf("%s: readout %0d behind other traffic, %0d of %0d packets, %0d word mismatches",
                     where, peak_readout, peak_received, test_case.peak_packets[peak_readout],
                     peak_errors));
@@ -1954,7 +1961,11 @@ module host #(
           else fail({where, ": bad arguments"});
         end
 
-        "PEAK_SEND": peak_send(where);
+        "PEAK_SEND": begin
+          if (words.size() == 1) peak_send(where);
+          else if (words.size() == 2 && words[1] == "cut") peak_send(where, 1'b1);
+          else fail({where, ": bad arguments"});
+        end
 
         "PEAK_WAIT": wait (!peak_behind);
 

@@ -250,9 +250,11 @@ specification's and have not been eased.
   dropped, which interface section 6 does not. If the frame lost whole is a
   requested snapshot frame, no copy starts and the snapshot stays requested,
   because the sequencer marks one frame only and a reset of img keeps the
-  request. Nothing but a power-up ends it. `snap_lost_whole_frame` fails on
-  this, its block requests, release and next request answering status 2,
-  and is listed in `TB_KNOWN_MISSES` as a whole.
+  request. Nothing but a power-up ends it. The same holds for a snapshot
+  frame whose records still wait in the queue when img is reset.
+  `snap_lost_whole_frame` and `snap_img_reset_queued` fail on this, their
+  block requests and release answering status 2, and are listed in
+  `TB_KNOWN_MISSES` as a whole.
 * A frame whose readout a host sram reset cuts gains `SRAM_RESET` only in
   the packets loaded for sending after the envelope's damage mark reaches
   the image transmitter, so the host must take a frame's flags as the union
