@@ -124,3 +124,9 @@ def test_snapshot_frame_is_the_one_after_the_request():
         snapshot_frame([("SNAP_REQUEST", (0, 31))], 3)
     with pytest.raises(SystemExit):
         snapshot_frame([("SNAP_REQUEST", (2, 3))], 3)
+
+
+def test_snapshot_request_between_runs_takes_the_next_run_first_frame():
+    assert snapshot_frame([("SNAP_REQUEST", (16, 2), True)], 18) == 16
+    with pytest.raises(SystemExit):
+        snapshot_frame([("SNAP_REQUEST", (16, 2), True)], 16)
