@@ -62,6 +62,7 @@ TB_CI_CASES        := ci_points ci_commit latency_t0 adc_slip slip_last_firing \
                       busy_link_peak_read sram_reset_next_run peak_fold_read \
                       snap_short_blocks snap_img_reset run_lost_last_frame \
                       run_clear_lost_records run_lost_whole_frame \
+                      snap_lost_whole_frame snap_img_reset_queued \
                       commit_refused_status commit_read
 TB_RELEASE_CASES   := domain_resets adc_resets ref_stop snap_full
 TB_GENERATED_CASES := snap_full full_length
