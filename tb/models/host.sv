@@ -1141,7 +1141,7 @@ module host #(
     part       = number % per_record;
     samples    = snap_record_len - BLOCK_SAMPLES * part;
     if (samples > BLOCK_SAMPLES) samples = BLOCK_SAMPLES;
-    frame      = get32(octets, at + 4);
+    frame      = get32(octets, at + 4) + 32'(run_frame_base + run_first_frame);
 
     // A block whose number or length is wrong is not compared further
     if (number >= blocks || length != 24 + 2 * samples) begin
