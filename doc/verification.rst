@@ -2279,7 +2279,13 @@ Bench                Checks
                      buffers answers the copy reads. Every copy write is
                      traced from its bank and word back to a firing,
                      channel and pair and compared with the records, and
-                     the writes of a capture are counted
+                     the writes of a capture are counted. Snapshot frames
+                     with no record copied follow the script. A frame lost
+                     whole (16 and 1,100-sample records), a loss report of
+                     another frame, a frame closed with no copy and a reset
+                     of img while requested, with and without a snapshot
+                     record done, are each checked for state, block count,
+                     block headers and bank writes, and a capture follows
 ``tb_registers``     the access rules of ``PEAK_CONTROL``, ``PEAK_COUNTS``
                      and ``SNAP_CONTROL`` in ``reg_bank``: busy, in reset and
                      read-only answers and the strobes passed on
@@ -2292,6 +2298,18 @@ channels in 3,306 img cycles, 2.90 words per cycle against the 32 words in
 5787a2a with the three-channel copy). The copy-write check was seen to fail
 on copies of the RTL with the group 10 bank mask removed and with the words
 turned the wrong way for q mod 3 = 1.
+
+The checks of snapshot frames with no record copied print a PASS or FAIL
+line each. Each was seen to fail on a copy of ``sram_snapshot`` with one of
+the following faults:
+
+* no hold on the loss report, or the loss held without ``PASS_CUT``,
+  with the block count of the previous snapshot or with the flags of the
+  last record tag only
+* the loss held whatever its frame number
+* no hold on a snapshot frame closed while requested
+* no hold at a reset of img after a snapshot record, a hold at every reset
+  while requested, or the hold without ``IMG_RESET``
 
 The second seed runs the snapshot bench with passes of a 16 × 8 grid going
 on throughout (``+load``) and checks every pass's sums in the SRAM models

@@ -74,6 +74,11 @@ module tb_snapshot;
   logic [31:0]                 snap_frame_number = '0;
   logic [GEN_W-1:0]            snap_frame_generation = '0;
   logic [15:0]                 snap_frame_flags = '0;
+  logic                        snap_record_done = 1'b0;
+  record_tag_t                 snap_record_tag = '0;
+  logic                        snap_frame_lost = 1'b0;
+  logic [31:0]                 snap_lost_number = '0;
+  logic                        sram_in_reset;
   logic                        record_read;
   logic [10:0]                 record_index;
   logic [3:0]                  record_group;
@@ -161,21 +166,21 @@ module tb_snapshot;
     .copy_length           (copy_length),
     .copy_abort            (1'b0),
     .copy_done             (copy_done),
-    .snap_record_done      (1'b0),
-    .snap_record_tag       ('0),
+    .snap_record_done      (snap_record_done),
+    .snap_record_tag       (snap_record_tag),
     .snap_frame_closed     (snap_frame_closed),
     .snap_frame_number     (snap_frame_number),
     .snap_frame_generation (snap_frame_generation),
     .snap_frame_flags      (snap_frame_flags),
-    .snap_frame_lost       (1'b0),
-    .snap_lost_number      ('0),
+    .snap_frame_lost       (snap_frame_lost),
+    .snap_lost_number      (snap_lost_number),
     .record_read           (record_read),
     .record_index          (record_index),
     .record_group          (record_group),
     .record_words          (record_words),
     .host_reset_request (host_reset_request),
     .scan_start         (scan_start),
-    .sram_in_reset      (),
+    .sram_in_reset      (sram_in_reset),
     .sram_reset_seen    (),
     .peak_valid         (peak_valid),
     .protocol_error     (protocol_error),
@@ -267,6 +272,16 @@ module tb_snapshot;
   int    packets_seen = 0;
   int    packets_dropped = 0;
   int    read_percent = 60;
+  int    packets_wrong = 0;
+
+  // A '?' in an expected payload stands for a digit of a sample that the
+  // snapshot leaves undefined.
+  function automatic bit payload_matches(input string got, input string want);
+    if (got.len() != want.len()) return 1'b0;
+    for (int i = 0; i < want.len(); i++)
+      if (want[i] != "?" && got[i] != want[i]) return 1'b0;
+    return 1'b1;
+  endfunction
 
   task automatic load_expected(input string path);
     int    fd;
@@ -318,13 +333,17 @@ module tb_snapshot;
       foreach (payload[i]) got = {got, $sformatf("%02x", payload[i])};
       if (expected.size() == 0) begin
         fail($sformatf("unexpected packet of %0d bytes", length));
+        packets_wrong++;
       end else begin
         want = expected.pop_front();
-        check(got == want, $sformatf("packet %0d differs:\n  got  %s\n  want %s", packets_seen,
-                                     got.substr(0, 95), want.substr(0, 95)));
-        if (got != want) begin
+        check(payload_matches(got, want), $sformatf("packet %0d differs:\n  got  %s\n  want %s",
+                                            packets_seen, got.substr(0, 95), want.substr(0, 95)));
+        if (!payload_matches(got, want)) begin
+          packets_wrong++;
+          if (got.len() != want.len())
+            $display("  %0d bytes for %0d", got.len() / 2, want.len() / 2);
           for (int i = 0; i < got.len() && i < want.len(); i += 2)
-            if (got.substr(i, i + 1) != want.substr(i, i + 1)) begin
+            if (!payload_matches(got.substr(i, i + 1), want.substr(i, i + 1))) begin
               $display("  first difference at byte %0d: %s for %s", i / 2, got.substr(i, i + 1),
                        want.substr(i, i + 1));
               break;
@@ -418,6 +437,7 @@ module tb_snapshot;
   pixel_t lane_queue [2][$];
   pixel_t lane_pipe  [2][LOAD_LATENCY];
   bit     load_stop    = 1'b0;
+  bit     load_running = 1'b0;
   int     passes_done  = 0;
   int     pass_cycles  = 0;
   int     sums_checked = 0;
@@ -560,12 +580,18 @@ module tb_snapshot;
 
   int packets_due = 0;
 
-  task automatic capture(input int length, input int frame, input int generation, input int flags);
+  task automatic close_frame(input int frame, input int generation, input int flags);
+    snap_frame_number     = 32'(frame);
+    snap_frame_generation = GEN_W'(generation);
+    snap_frame_flags      = 16'(flags);
+    snap_frame_closed     = 1'b1;
+    @(negedge clk_img);
+    snap_frame_closed     = 1'b0;
+  endtask
+
+  task automatic request_snapshot();
     bit seen_request;
-    record_length     = length;
-    seen_request      = 1'b0;
-    copy_writes       = 0;
-    copy_write_errors = 0;
+    seen_request = 1'b0;
     fork
       begin
         control(32'h1);
@@ -580,7 +606,13 @@ module tb_snapshot;
     join
     check(seen_request, "snapshot request passed to the sequencer");
     check(snap_status[1:0] == 2'd1, "state requested");
+  endtask
 
+  task automatic copy_frame(input int length, input int frame, input int generation,
+                            input int flags);
+    record_length     = length;
+    copy_writes       = 0;
+    copy_write_errors = 0;
     for (int firing = 0; firing < 32; firing++) begin
       int waited;
       copy_record = firing;
@@ -602,12 +634,7 @@ module tb_snapshot;
       img_cycles(5);
     end
 
-    snap_frame_number     = 32'(frame);
-    snap_frame_generation = GEN_W'(generation);
-    snap_frame_flags      = 16'(flags);
-    snap_frame_closed     = 1'b1;
-    @(negedge clk_img);
-    snap_frame_closed     = 1'b0;
+    close_frame(frame, generation, flags);
     wait_until(0, 3, "state held");
     check(int'(snap_status[31:16]) == 1024 * ((length + 511) / 512),
           $sformatf("%0d blocks held", snap_status[31:16]));
@@ -615,6 +642,294 @@ module tb_snapshot;
                                             copy_write_errors));
     check(copy_writes == 512 * length, $sformatf("%0d copy writes for %0d pairs", copy_writes,
                                                  512 * length));
+  endtask
+
+  task automatic capture(input int length, input int frame, input int generation, input int flags);
+    request_snapshot();
+    copy_frame(length, frame, generation, flags);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Snapshot frames with no record copied
+  // -------------------------------------------------------------------------
+  localparam int ADC_LOST   = 1 << FLAG_ADC_LOST;
+  localparam int ADC_SLIP   = 1 << FLAG_ADC_SLIP;
+  localparam int PASS_CUT   = 1 << FLAG_PASS_CUT;
+  localparam int SRAM_RESET = 1 << FLAG_SRAM_RESET;
+  localparam int ADC_RESET  = 1 << FLAG_ADC_RESET;
+  localparam int IMG_RESET  = 1 << FLAG_IMG_RESET;
+  localparam int SNAPSHOT   = 1 << FLAG_SNAPSHOT;
+
+  // A hold "at once" may take a registered step or two after the report
+  localparam int HOLD_LIMIT = 4;
+
+  task automatic verdict(input bit condition, input string what);
+    check(condition, what);
+    if (condition) $display("PASS %s", what);
+  endtask
+
+  function automatic int bank_writes();
+    return u_sram_a.writes + u_sram_b.writes + u_sram_c.writes;
+  endfunction
+
+  function automatic int blocks_of(input int length);
+    return 1024 * ((length + 511) / 512);
+  endfunction
+
+  // Type 4 payload of one block, every sample digit '?' unless defined
+  function automatic string block_payload(input int length, input int frame, input int generation,
+                                          input int flags, input int block, input bit defined);
+    int    per_record;
+    int    record;
+    int    part;
+    int    count;
+    string text;
+    per_record = (length + 511) / 512;
+    record     = block / per_record;
+    part       = block % per_record;
+    count      = (length - 512 * part < 512) ? length - 512 * part : 512;
+    text = $sformatf("%04x%02x%02x%08x%04x%04x%04x%04x%04x%04x%04x%04x", 16'h5749, 8'd1, 8'd4,
+                     32'(frame), 16'(generation), 16'(flags), 16'(record / 32), 16'(record % 32),
+                     16'(512 * part), 16'(block), 16'(blocks_of(length)), 16'd0);
+    for (int n = 0; n < count; n++)
+      text = {text, defined ? $sformatf("%04x", sample(record / 32, record % 32, 512 * part + n))
+                            : "????"};
+    return text;
+  endfunction
+
+  task automatic read_block(input int length, input int frame, input int generation,
+                            input int flags, input int block, input bit defined,
+                            input string what);
+    int    wrong;
+    string result;
+    if (snap_status[1:0] != 2'd3) begin
+      verdict(1'b0, $sformatf("%s: block %0d not asked for, state %0d", what, block,
+                              snap_status[1:0]));
+      return;
+    end
+    wrong = packets_wrong;
+    expected.push_back(block_payload(length, frame, generation, flags, block, defined));
+    packets_due++;
+    control({16'(block), 16'h0008});
+    wait_until(2, packets_due, $sformatf("%s: block %0d sent", what, block));
+    wait_until(1, 0, $sformatf("%s: block %0d finished", what, block));
+    if (defined) result = "as copied";
+    else         result = "header and length";
+    verdict(packets_seen == packets_due && packets_wrong == wrong,
+            $sformatf("%s: block %0d %s", what, block, result));
+  endtask
+
+  task automatic record_done(input int frame, input int generation, input int flags,
+                             input int firing);
+    snap_record_tag            = '0;
+    snap_record_tag.frame      = FRAME_W'(frame);
+    snap_record_tag.firing     = 5'(firing);
+    snap_record_tag.element    = 5'(firing);
+    snap_record_tag.generation = GEN_W'(generation);
+    snap_record_tag.snapshot   = 1'b1;
+    snap_record_tag.flags      = 16'(flags);
+    snap_record_tag.buffer     = firing[0];
+    snap_record_done           = 1'b1;
+    @(negedge clk_img);
+    snap_record_done           = 1'b0;
+    snap_record_tag            = '0;
+  endtask
+
+  // Pass control reports a loss two cycles after the frame's last record
+  task automatic frame_lost(input int frame);
+    snap_lost_number = 32'(frame);
+    snap_frame_lost  = 1'b1;
+    @(negedge clk_img);
+    snap_frame_lost  = 1'b0;
+    snap_lost_number = '0;
+  endtask
+
+  task automatic img_reset(input int cycles);
+    rst_img = 1'b1;
+    img_cycles(cycles);
+    rst_img = 1'b0;
+    @(negedge clk_img);
+  endtask
+
+  task automatic wait_sram(input string what);
+    int waited = 0;
+    while (sram_in_reset && waited < TIMEOUT) begin
+      @(negedge clk_img);
+      waited++;
+    end
+    check(waited < TIMEOUT, {what, ": sram out of reset"});
+    img_cycles(20);
+  endtask
+
+  task automatic expect_held(input int length, input string what);
+    int waited = 0;
+    while (snap_status[1:0] != 2'd3 && waited < HOLD_LIMIT) begin
+      @(negedge clk_img);
+      waited++;
+    end
+    verdict(snap_status[1:0] == 2'd3, $sformatf("%s: held within %0d cycles", what, HOLD_LIMIT));
+    verdict(int'(snap_status[31:16]) == blocks_of(length),
+            $sformatf("%s: %0d blocks, %0d expected", what, snap_status[31:16], blocks_of(length)));
+  endtask
+
+  task automatic expect_requested(input int cycles, input string what);
+    bit steady = 1'b1;
+    repeat (cycles) begin
+      if (snap_status[1:0] != 2'd1) steady = 1'b0;
+      @(negedge clk_img);
+    end
+    verdict(steady, $sformatf("%s: requested for %0d cycles", what, cycles));
+  endtask
+
+  // A scenario that failed can leave the state anywhere but idle, and only a
+  // power-up reset clears it. The next scenario then starts from one, with
+  // the blocks it was still waiting for forgotten.
+  task automatic start_scenario(input string what);
+    if (snap_status[1:0] != 2'd0) begin
+      $display("%s: power-up reset, state %0d at the start", what, snap_status[1:0]);
+      expected.delete();
+      packets_due = packets_seen;
+      rst_counts  = 1'b1;
+      img_reset(10);
+      rst_counts  = 1'b0;
+      wait_sram(what);
+    end
+  endtask
+
+  task automatic release_snapshot(input string what);
+    control(32'h2);
+    @(negedge clk_img);
+    verdict(snap_status[1:0] == 2'd0, {what, ": idle after release"});
+  endtask
+
+  // Normal capture, one block read back
+  task automatic capture_again(input int frame, input string what);
+    start_scenario(what);
+    record_base = 0;
+    capture(16, frame, 2, SNAPSHOT);
+    read_block(16, frame, 2, SNAPSHOT, 411, 1'b1, what);
+    release_snapshot(what);
+  endtask
+
+  task automatic lost_whole(input int length, input int frame, input int generation);
+    string what;
+    int    writes;
+    int    flags;
+    what = $sformatf("lost whole, %0d samples", length);
+    start_scenario(what);
+    request_snapshot();
+    writes      = bank_writes();
+    copy_length = 12'(length);
+    record_done(frame, generation, ADC_LOST | (1 << FLAG_ADC0), 0);
+    img_cycles(30);
+    record_done(frame, generation, ADC_LOST | (2 << FLAG_ADC0), 1);
+    img_cycles(1);
+    verdict(snap_status[1:0] == 2'd1, {what, ": requested until the loss"});
+    frame_lost(frame);
+    expect_held(length, what);
+
+    flags = ADC_LOST | (3 << FLAG_ADC0) | SNAPSHOT | PASS_CUT;
+    read_block(length, frame, generation, flags, 5, 1'b0, what);
+    read_block(length, frame, generation, flags, blocks_of(length) - 1, 1'b0, what);
+    verdict(bank_writes() == writes, $sformatf("%s: %0d bank writes", what, bank_writes() - writes));
+    release_snapshot(what);
+  endtask
+
+  task automatic lost_other(input int frame, input int generation);
+    string what;
+    what = "loss of another frame";
+    start_scenario(what);
+    request_snapshot();
+    copy_length = 12'd16;
+    frame_lost(frame - 1);
+    expect_requested(40, {what, ", no snapshot record yet"});
+
+    record_done(frame, generation, 0, 0);
+    img_cycles(1);
+    frame_lost(frame + 1);
+    expect_requested(40, {what, ", after a snapshot record"});
+
+    record_base = 0;
+    copy_frame(16, frame, generation, SNAPSHOT);
+    read_block(16, frame, generation, SNAPSHOT, 1023, 1'b1, what);
+    release_snapshot(what);
+  endtask
+
+  task automatic closed_uncopied(input int frame, input int generation);
+    string what;
+    int    writes;
+    int    flags;
+    what  = "closed with no copy";
+    flags = SNAPSHOT | PASS_CUT | ADC_SLIP | ADC_RESET;
+    start_scenario(what);
+    request_snapshot();
+    writes      = bank_writes();
+    copy_length = 12'd600;
+    record_done(frame, generation, ADC_SLIP, 0);
+    img_cycles(20);
+    record_done(frame, generation, ADC_SLIP, 1);
+    img_cycles(10);
+    verdict(snap_status[1:0] == 2'd1, {what, ": requested until the close"});
+    close_frame(frame, generation, flags);
+    expect_held(600, what);
+
+    read_block(600, frame, generation, flags, 0, 1'b0, what);
+    read_block(600, frame, generation, flags, 2047, 1'b0, what);
+    verdict(bank_writes() == writes, $sformatf("%s: %0d bank writes", what, bank_writes() - writes));
+    release_snapshot(what);
+  endtask
+
+  task automatic reset_after_record(input int frame, input int generation);
+    string what;
+    int    writes;
+    int    flags;
+    what  = "img reset after a snapshot record";
+    flags = ADC_LOST | (4 << FLAG_ADC0) | SNAPSHOT | IMG_RESET | SRAM_RESET;
+    start_scenario(what);
+    request_snapshot();
+    writes      = bank_writes();
+    copy_length = 12'd1100;
+    record_done(frame, generation, ADC_LOST | (4 << FLAG_ADC0), 0);
+    img_cycles(3);
+    img_reset(10);
+    verdict(snap_status[1:0] == 2'd3, {what, ": held in the first cycle after the reset"});
+    verdict(int'(snap_status[31:16]) == blocks_of(1100),
+            $sformatf("%s: %0d blocks, %0d expected", what, snap_status[31:16], blocks_of(1100)));
+
+    wait_sram(what);
+    read_block(1100, frame, generation, flags, 1538, 1'b0, what);
+    read_block(1100, frame, generation, flags, 3071, 1'b0, what);
+    verdict(bank_writes() == writes, $sformatf("%s: %0d bank writes", what, bank_writes() - writes));
+    release_snapshot(what);
+  endtask
+
+  task automatic reset_before_record(input int frame, input int generation);
+    string what;
+    what = "img reset with no snapshot record";
+    start_scenario(what);
+    request_snapshot();
+    img_cycles(3);
+    img_reset(10);
+    expect_requested(60, what);
+
+    wait_sram(what);
+    record_base = 0;
+    copy_frame(16, frame, generation, SNAPSHOT | ADC_SLIP);
+    read_block(16, frame, generation, SNAPSHOT | ADC_SLIP, 640, 1'b1, what);
+    release_snapshot(what);
+  endtask
+
+  task automatic uncopied_frames(input int seed);
+    int frame;
+    frame = 32'h0005_0000 + 64 * seed;
+    lost_whole(16, frame, 9);
+    capture_again(frame + 1, "capture after a loss of 16 samples");
+    lost_whole(1100, frame + 2, 10);
+    capture_again(frame + 3, "capture after a loss of 1100 samples");
+    lost_other(frame + 5, 11);
+    closed_uncopied(frame + 6, 12);
+    reset_after_record(frame + 7, 13);
+    reset_before_record(frame + 8, 14);
   endtask
 
   // -------------------------------------------------------------------------
@@ -649,7 +964,15 @@ module tb_snapshot;
     rst_eth <= 1'b0;
     img_cycles(40);
 
-    if ($test$plusargs("load")) fork load_passes(); join_none
+    if ($test$plusargs("load")) begin
+      load_running = 1'b1;
+      fork
+        begin
+          load_passes();
+          load_running = 1'b0;
+        end
+      join_none
+    end
 
     fd = $fopen({vectors, "/snapshot_script.txt"}, "r");
     if (fd == 0) fail("missing snapshot_script.txt");
@@ -699,6 +1022,8 @@ module tb_snapshot;
 
     load_stop = 1'b1;
     img_cycles(1000);
+    wait (!load_running);
+    uncopied_frames(seed);
     if ($test$plusargs("load")) begin
       check(passes_done > 10, $sformatf("%0d passes ran under the copies and readouts", passes_done));
       $display("load: %0d passes, %0d img cycles each on average, %0d sums checked", passes_done,
