@@ -557,8 +557,10 @@ a copy could not finish before the record's buffer was needed again, and
 that loses every record on the full record queue is held at its end,
 flagged ``PASS_CUT``, and its blocks are not defined. A reset of img
 during the capture holds the snapshot at once with the records copied
-before it, and its flags then also have ``IMG_RESET`` set. A requested or
-held snapshot is kept through a reset of img.
+before it, and its flags then also have ``IMG_RESET`` set. This includes a
+snapshot frame with a record done but not yet copied. A snapshot requested
+for a frame that has no record done yet, and a held snapshot, are kept
+through a reset of img.
 
 The peak-hold image keeps each pixel's largest corrected amplitude since the
 scan start. A write of ``PEAK_CONTROL`` bit 0 starts a new scan and clears
@@ -613,11 +615,13 @@ Release during a block                  The packets already handed to the transm
                                         buffer), are completed, and no further one is sent.
 Release before the snapshot is held     Refused with status 2. A request cannot be withdrawn,
                                         and the next frame fired is the snapshot frame.
-img reset during a snapshot             A snapshot being captured is held at once with its block
-                                        count and ``SNAPSHOT``, ``IMG_RESET`` and ``SRAM_RESET``
-                                        set. A requested snapshot stays requested, and a held
-                                        one stays held while a readout in progress is abandoned
-                                        with the other packets of img.
+img reset during a snapshot             A snapshot being captured, or whose frame has a record
+                                        done, is held at once with its block count and
+                                        ``SNAPSHOT``, ``IMG_RESET`` and ``SRAM_RESET`` set. A
+                                        requested snapshot with no record of its frame done
+                                        stays requested, and a held one stays held while a
+                                        readout in progress is abandoned with the other packets
+                                        of img.
 Record while the record queue is full   The record is left out and counted in
                                         ``PASS_CUT_COUNT``, and the frame whose first or last
                                         records it hides is flagged ``PASS_CUT``, never

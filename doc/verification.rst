@@ -1681,21 +1681,21 @@ whole                                                    and its records counted
                                                          the new run as in
                                                          ``run_lost_last_frame``
                                                          (interface sections 5, 6 and 8)
-Snapshot frame lost whole    ``snap_lost_whole_frame``   the snapshot held at the end of   fails on the RTL of 92f12f5,
-                                                         its frame with 1,024 blocks,      a known miss of CI: the
-                                                         blocks with its frame number,     snapshot stays requested, so
-                                                         ``SNAPSHOT`` and ``PASS_CUT``,    the block requests, the
-                                                         the release and the next request  release and the next request
-                                                         answered with status 0, frames 3  answer status 2 and frame 16
-                                                         to 9 sending nothing, and the     is imaged
+Snapshot frame lost whole    ``snap_lost_whole_frame``   the snapshot held at the end of   passes, CI
+                                                         its frame with 1,024 blocks,
+                                                         blocks with its frame number,
+                                                         ``SNAPSHOT`` and ``PASS_CUT``,
+                                                         the release and the next request
+                                                         answered with status 0, frames 3
+                                                         to 9 sending nothing, and the
                                                          next run's first frame taken and
                                                          its blocks compared (interface
                                                          sections 7 and 8)
-img reset while the          ``snap_img_reset_queued``   the snapshot held at once with    fails on the RTL of 92f12f5,
-snapshot frame's records                                 1,024 blocks, its blocks with     a known miss of CI: the
-wait                                                     ``SNAPSHOT``, ``IMG_RESET`` and   snapshot stays requested, so
-                                                         ``SRAM_RESET``, the release       the block requests and the
-                                                         answered with status 0, and the   release answer status 2
+img reset while the          ``snap_img_reset_queued``   the snapshot held at once with    passes, CI
+snapshot frame's records                                 1,024 blocks, its blocks with
+wait                                                     ``SNAPSHOT``, ``IMG_RESET`` and
+                                                         ``SRAM_RESET``, the release
+                                                         answered with status 0, and the
                                                          readout and the frames waiting
                                                          for the envelope ended by the
                                                          reset (interface sections 7 and
