@@ -346,5 +346,5 @@ budgeted in a domain (``eth_mdio`` and ``flash_miso`` in eth, ``adc_sdio``
 in img) and lists the two held words of the register bus. Every other pin
 counts as asynchronous. On the routed design ``scripts/cdc_delays.py``
 checks the bounds of specification section 15. All 154 bounded crossing
-groups of the present RTL were within them on seeds 1 to 5 of run W, the
-five seeds of that run that routed.
+groups of the present RTL were within them on seeds 3, 6 and 10 of run Y
+(commit 4601961), the three seeds of that run that routed.

@@ -198,23 +198,25 @@ bank_c  12,600       12,600       38         18
 Device  83,640       83,640       208        156
 ======  ===========  ===========  =========  ===========
 
-The cells placed in each region of seed 2 of commit 04ad862 (run W,
-``runs/pnr-sixteenth-run-status.md``) are given below. The committed seed
-was seed 3 until run P, seed 1 from run P, in which seed 3 missed
+The cells placed in each region of seed 6 of commit 4601961 (run Y,
+``runs/pnr-eighteenth-snapshot-hold.md``) are given below. The committed
+seed was seed 3 until run P, seed 1 from run P, in which seed 3 missed
 clk_sram, seed 3 again from run T, in which seed 1 missed clk_img and seed
 3 had the largest clk_img margin of the four seeds that met every clock,
-and seed 2 from run W, the one seed of that run that met every clock.
-Each move was made after its run.
+seed 2 from run W, the one seed of that run that met every clock, seed 4
+from run X, the seed with the largest clk_img margin of the three that met
+every clock, and seed 6 from run Y, whose smallest margin was the larger
+of the two seeds that met every clock. Each move was made after its run.
 
 ======  =====================  =====================  =========  ===========
 Region  Logic cells            Flip-flops             Block RAM  Multipliers
 ======  =====================  =====================  =========  ===========
-left    24,567 (74%)           24,660 (74%)           92         49
-right   24,621 (74%)           24,678 (74%)           94         43
-bank_a  7,840 (77%)            7,438 (73%)            27         1
-bank_b  7,712 (75%)            7,473 (73%)            25         2
-bank_c  9,639 (76%)            9,808 (78%)            32         18
-Device  62,021 (74%)           61,748 (74%)           186        98
+left    24,682 (74%)           24,554 (74%)           92         51
+right   24,617 (74%)           24,697 (74%)           94         41
+bank_a  7,896 (77%)            7,368 (72%)            27         1
+bank_b  7,739 (76%)            7,646 (75%)            25         3
+bank_c  9,701 (77%)            9,741 (77%)            32         14
+Device  62,238 (74%)           61,775 (74%)           186        98
 ======  =====================  =====================  =========  ===========
 
 6 Placement Picture
@@ -225,7 +227,7 @@ tile, row 0 at the top, and ``flow/pnr.sh`` writes the picture of the
 committed seed. Each tile takes the colour of the unit that holds most of
 its cells, and a cell belongs to the first unit in the legend below whose
 instance prefix it matches. The newest committed picture is
-``runs/pnr-sixteenth-placement.png``, seed 2 of run W on commit 04ad862.
+``runs/pnr-eighteenth-placement.png``, seed 6 of run Y on commit 4601961.
 
 ======================  ===============  ============================================
 Unit                    Colour (RGB)     Instances

@@ -2527,8 +2527,9 @@ need no budget.
 18.7 Routed I/O figures
 -----------------------
 
-The figures below come from the routed design of the committed seed 2 of
-commit 04ad862 (run W). Seed 3 of commit e6d0b45 (run T), seed 1 of commit
+The figures below come from the routed design of the committed seed 6 of
+commit 4601961 (run Y). Seed 4 of commit ce1b17c (run X), seed 2 of commit
+04ad862 (run W), seed 3 of commit e6d0b45 (run T), seed 1 of commit
 de472b3 (run P) and seeds 3, 1 and 4 of commit dfbdd69 (run O) give the
 same figures.
 ``scripts/io_budget.py`` reads them from the ``io_delays.json`` that
