@@ -111,22 +111,23 @@ e6d0b45 the timing fixes of runs S and T; from ec1c198 the end of a run
 whose last frame loses records on the full record queue, `STATUS` bit 13
 through refused commits and the `COMMIT` read; from 04ad862 two timing
 fixes of run V, the snapshot packet header and pass control's hand-off
-words; and from ce1b17c three timing fixes of run W, the records'
+words; from ce1b17c three timing fixes of run W, the records'
 `open_pending` and the transmit requests of `udp_tx` without reset nets of
 their own, and a registered generation compare for the grid size of the
-packet headers. Main's RTL is that of ce1b17c. Run X
-(`runs/pnr-seventeenth-single-flops.md`) placed and routed it on twelve
-seeds: seeds 4, 7 and 10 meet every clock, seeds 11 and 12 miss clk_img
-only, all five meet hold and the 154 bounded crossing groups, and seven
-seeds stalled in router1 and were stopped. The committed seed moved from 2
-to 4, `flow/pnr.sh` packs seed 4, and the rule of the committed seed and
-one other is met on main's RTL. The CI stages, coverage, the netlist smoke
-test, the long top-level cases and the full-length run were run on
-ce1b17c. The rows that name a `make` target of CI come from `.ci/run` on a
-clean clone of f153b59, whose RTL is that of ce1b17c and whose tests and
-CI scripts are main's (14 minutes 54 seconds beside `snap_full`, every
-stage passed, two listed misses), or
-from the release run. Targets are the
+packet headers; and from 4601961 the hold of a requested snapshot whose
+frame is lost whole on the full record queue, closed with every record
+cut, or has a record dropped by a reset of img before its copy. Main's
+RTL is that of 4601961. Run Y (`runs/pnr-eighteenth-snapshot-hold.md`)
+placed and routed it on ten seeds: seeds 6 and 10 meet every clock, seed
+3 misses clk_sram and clk_eth, all three meet hold and the 154 bounded
+crossing groups, and seven seeds stalled in router1 and were stopped. The
+committed seed moved from 4 to 6, `flow/pnr.sh` packs seed 6, and the
+rule of the committed seed and one other is met on main's RTL. The CI
+stages, coverage, the netlist smoke test, the long top-level cases and the
+full-length run were run on the RTL of 4601961, the rows of tests on
+ce1b17c alone where they name it. The rows that name a `make` target of CI
+come from `make tb-ci` and the other CI targets on d9f9e61, whose RTL is
+that of 4601961, or from the release run. Targets are the
 specification's and have not been eased.
 
 ### Met
@@ -150,6 +151,7 @@ specification's and have not been eased.
 | Cut passes at the SRAM pins | every store into an accumulation region adds exactly one firing's partial sum: 34,814 stores, 184 lane passes cut short, each a leading part of its lane | `pass_cut_sums`, as above |
 | Passes beside a peak-hold readout and a busy link | readouts after the last trigger of frames 1 to 3 hold no pass (`PASS_CUT_COUNT` 0, every image exact); a link kept busy for 1.1 ms by register, ARP and echo replies costs 70 dropped and counted packets and no cut pass | `peak_read_next_pass`, `busy_link_drops`, as above |
 | Frame flags across runs | sram resets during a run's last readout and between runs flag no frame of a later run, and the frame read at the reset carries `SRAM_RESET` | `sram_reset_next_run`, as above |
+| Snapshot frame with no record copied | a snapshot whose frame loses every record on the full record queue is held at its end with 1,024 blocks carrying that frame, `SNAPSHOT` and `PASS_CUT`, released with status 0, and the next request captures the next run's first frame; an img reset while the snapshot frame's records wait behind a readout holds it at once with `SNAPSHOT`, `IMG_RESET` and `SRAM_RESET`; in the unit bench also a loss of another frame, a close with every record cut and an img reset with no snapshot record done | `snap_lost_whole_frame` and `snap_img_reset_queued` with `make tb-ci` on d9f9e61 (RTL of 4601961); `tests/unit/peak` snapshot bench, 1,406 and 3,994 checks on seeds 1 and 2 |
 | Readouts against folds, the link and resets | readouts asked for during a fold carry that fold's counts and amplitudes; 16-sample snapshot blocks follow the link, none after a release, and frame 1's first image packet leaves 13,996 ns after its last trigger against 15,156 ns; an img reset during the capture leaves the snapshot held with `SNAPSHOT` and `SRAM_RESET` | `peak_fold_read`, `snap_short_blocks`, `snap_img_reset`, as above |
 | Peak hold over a lost ADC clock at top level (R11) | power-up readout of zeros flagged `SRAM_RESET`; a scan skips frames flagged by the loss, and with `PEAK_FOLD_FLAGGED` holds the flagged frame and counts it; every type 3 word equals the model's | `make tb-ci`, case `peak_clock_loss` |
 | Snapshot read out during imaging at top level (R4, R7) | 112-sample records copied in 6.23 µs each, 128 type 4 blocks equal the records while frames 2 and 3 are imaged exactly, no packet dropped | `make tb-ci`, case `snap_imaging` |
@@ -158,7 +160,7 @@ specification's and have not been eased.
 | Full-length imaging at the stated rates (R4, R8) | `full_length`: three frames of the full 128 × 160 grid from 2,048-sample records of 32 channels at 6.4 kHz and the 32 peak-hold packets equal the model's; frames 5,000.00 µs apart (200.00 frames/s); passes of firings 0 and 1 up to 16,183 img cycles and 226.51 µs after their triggers, 2 to 5 up to 11,505 cycles and 193.62 µs, later ones 10,306 cycles and 160.62 µs, each within its bound of specification section 17; 257.7 to 270.3 million SRAM accesses/s of 336, 46,248 line bytes a frame and 110.78 MB/s of payload left, no packet dropped, no frame flagged; 54 checks pass and the peak-hold readout pace fails (see Open) | `make tb-full` on ce1b17c, 04ad862 and ec1c198, beside place and route; the release run of 4c2708f (RTL of de472b3, `runs/release-1.0.md`) gave the same figures but 11,503 cycles and 193.66 µs for firings 2 to 5 |
 | Address-write retry and packets without a destination | a retry of an `IP` write goes to both addresses and is answered from the stored response at the address in use; packets discarded while `DEST_IP` is zero count in neither `TX_PACKETS` nor `TX_DROPPED` (interface sections 4, 5, 6 and 8); 1,518 checks pass, every new check failed with its expected value inverted, and all 40 planted bugs of `tests/unit/eth/planted.sh` are caught | `tests/unit/eth` on the RTL of eb49ac3 |
 | Readout pace (specification section 17, interface section 7) | power-up peak-hold readout of the full grid 715.4 µs against 0.72 ms; snapshot readout 2.97 µs a 112-sample block in `snap_imaging` against 3.39 µs, both bounds from the corrected derivations (49.2 ms for a full snapshot) | `peak_clock_loss` and `snap_imaging` with `tb/run_case.sh` on the RTL of de472b3 |
-| Routed I/O figures (specification section 18.7) | `eth_rxc` 0.25 ns pad to buffer against 0.05 ns for the receive data, so the data need no input delay; every SRAM output 0.10 ns from its I/O logic to its pad and every data input 0.05 ns; each ADC DCO 0.25 ns to its ECLKSYNCB | `scripts/io_budget.py` on seed 4 of ce1b17c (run X), the same figures as seed 2 of 04ad862 (run W), seed 3 of e6d0b45 (run T), seed 1 of de472b3 (run P) and seeds 3, 1 and 4 of dfbdd69 (run O) |
+| Routed I/O figures (specification section 18.7) | `eth_rxc` 0.25 ns pad to buffer against 0.05 ns for the receive data, so the data need no input delay; every SRAM output 0.10 ns from its I/O logic to its pad and every data input 0.05 ns; each ADC DCO 0.25 ns to its ECLKSYNCB | `scripts/io_budget.py` on seed 6 of 4601961 (run Y), the same figures as seed 4 of ce1b17c (run X), seed 2 of 04ad862 (run W), seed 3 of e6d0b45 (run T), seed 1 of de472b3 (run P) and seeds 3, 1 and 4 of dfbdd69 (run O) |
 | Reload, golden region and user sector at top level (R3, R17, R18) | `reconfig_n` falls 42 ns after the last byte of the `REBOOT` response; every golden-region, jump-page and unused-region command refused with no flash frame; a valid record sets MAC and IP, a cut or corrupt one gives the defaults | `make tb-ci`, cases `flash_reload`, `flash_golden`, `flash_record`, `flash_partial`, `flash_crc` |
 | MDIO and UDP checksums | clause-22 read and write; valid transmit checksums, bad received checksums dropped and counted | `tests/unit/eth` |
 | Receive cut and address write | a frame cut by a 3 µs `eth_rxc` stop counted once in `RX_ERRORS`, none for a stop between frames; a write of `IP` answered from the address it was sent to | `tests/unit/eth` |
@@ -175,13 +177,13 @@ specification's and have not been eased.
 | Envelope, out of context | 169.3 and 168.2 MHz against 133 MHz on seeds 1 and 2 of commit e6d0b45 (169.0 and 173.2 on 0fab431) | `flow/ooc_das.sh` with `OOC_BLOCKS=envelope`, `runs/pnr-fifteenth-handshake-holds.md` section 4 |
 | Gate unit, out of context | 160.0 and 159.8 MHz against 133 MHz on seeds 1 and 2 of commit 071de22, whose gates are those of e6d0b45 (165.5 and 187.1 on 0fab431) | `flow/ooc_das.sh` with `OOC_BLOCKS="envelope gates"`, `runs/pnr-fifteenth-handshake-holds.md` section 4 |
 | Path-delay generator, out of context | 141.1 and 133.9 MHz against 133 MHz on seeds 1 and 2 of commit 0fab431, mapped as in the full design (156.0 and 151.1 with the previous read, on 0cd4656, of the same RTL) | `flow/ooc_pdg.sh`, `runs/ooc-pdg.md` section 7 |
-| Every clock, hold and crossing on the committed seed and one other, main's RTL | committed seed 4 of ce1b17c: clk_img 105.8, clk_sram 177.6, clk_eth 138.7 MHz; seed 7: clk_img 102.5, clk_sram 173.3, clk_eth 147.1 MHz; seed 10: clk_img 105.5, clk_sram 180.2, clk_eth 139.4 MHz; every ADC clock, eth_rxc and ref_clk met, no hold violation, 154 bounded crossing groups within bounds, nextpnr exit 0 on all three; seeds 11 and 12 miss clk_img (see Open) | `make pnr` with seeds 1 to 12 on commit ce1b17c (run X), `runs/pnr-seventeenth-single-flops.md`; `pnr_report.py --require-met` passes |
+| Every clock, hold and crossing on the committed seed and one other, main's RTL | committed seed 6 of 4601961: clk_img 109.4, clk_sram 172.2, clk_eth 129.2 MHz; seed 10: clk_img 102.6, clk_sram 169.0, clk_eth 133.7 MHz; every ADC clock, eth_rxc and ref_clk met, no hold violation, 154 bounded crossing groups within bounds, nextpnr exit 0 on both; seed 3 misses clk_sram and clk_eth (see Open) | `make pnr` with seeds 1 to 10 on commit 4601961 (run Y), `runs/pnr-eighteenth-snapshot-hold.md`; `pnr_report.py --require-met` passes |
 | Every clock, hold and crossing on the committed seed and one other, e6d0b45 | committed seed 3 of e6d0b45: clk_img 115.0, clk_sram 172.0, clk_eth 147.9 MHz; seeds 2, 6 and 7: clk_img 103.4, 109.1 and 107.3 MHz, every other clock, hold and the 154 bounded crossing groups met on all four | `make pnr` with `SEEDS="1 2 3 4 5 6 7 8"` on commit e6d0b45 (run T), `runs/pnr-fifteenth-handshake-holds.md` |
 | Every clock, hold and crossing on the committed seed and one other, release RTL | committed seed 1 of de472b3: clk_img 110.4, clk_sram 178.9, clk_eth 135.8 MHz; seed 4: clk_img 109.4, clk_sram 171.8, clk_eth 131.2 MHz; every ADC clock, eth_rxc and ref_clk met, no hold violation, 138 bounded crossing groups within bounds, nextpnr exit 0 on both; seed 3 misses clk_sram and seed 2 did not route (see Open) | `make pnr` on commit de472b3 (run P), `runs/pnr-twelfth-local-resets.md`; the same routing in the release run of 4c2708f, `runs/release-1.0.md` |
-| Bitstream of the committed seed | `flow/pnr.sh` packs seed 4 of ce1b17c (1,831,614 bytes, MD5 0dade2c7…); `ecppack --compress` packed seed 1 of de472b3 (1,828,144 bytes, the same MD5 in run P and the release run) | run X, packed by a last `make pnr` over seeds 1 to 12 after the committed seed moved; run P by hand and `flow/pnr.sh` in the release run of 4c2708f |
-| Routing of the full design | five of twelve seeds routed on ce1b17c (run X, 3,371 to 5,750 s); five of eight on 04ad862 (run W, 2,996 to 4,548 s) and six of eight on ec1c198 (run V, 2,980 to 4,139 s); five of eight on e6d0b45 (run T, 3,493 to 7,386 s), two of six on 071de22 (run S) and two of four on b2bd645 (run R, 4,916 and 5,322 s); three of four on de472b3 (run P, 4,011 to 8,056 s each) and on dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K), on a shared machine | `runs/pnr-seventeenth-single-flops.md`, `runs/pnr-sixteenth-run-status.md`, `runs/pnr-fifteenth-handshake-holds.md`, `runs/pnr-twelfth-local-resets.md`, `runs/pnr-eleventh-decode-copies.md`, `runs/pnr-tenth-unit-mapping.md`; see Open |
-| Hold on the full design | no violation in nextpnr's post-route hold analysis on any routed seed (seeds 4, 7, 10, 11 and 12 of ce1b17c, seeds 1 to 5 of 04ad862, seeds 1, 2, 3, 4, 6 and 7 of ec1c198, seeds 1, 2, 3, 6 and 7 of e6d0b45, seeds 4 and 6 of 071de22, seeds 2 and 4 of b2bd645, three of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, two of 3939d1b, 10 more of the tenth runs, 13 of the eighth and ninth) | `runs/pnr-seventeenth-single-flops.md` and the earlier run records |
-| Crossing delays on the routed design | 154 bounded crossing groups within their bounds on seeds 4, 7, 10, 11 and 12 of ce1b17c (run X), seeds 1 to 5 of 04ad862 (run W), seeds 1, 2, 3, 4, 6 and 7 of ec1c198 (run V), seeds 1, 2, 3, 6 and 7 of e6d0b45 (run T), seeds 4 and 6 of 071de22 (run S) and seeds 2 and 4 of b2bd645 (run R), and 138 on every routed seed of the earlier RTL (seeds 3, 1 and 4 of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, and the routed seeds of the earlier runs) | as above |
+| Bitstream of the committed seed | `flow/pnr.sh` packs seed 6 of 4601961 (1,835,252 bytes, MD5 5ffedccd…); `ecppack --compress` packed seed 1 of de472b3 (1,828,144 bytes, the same MD5 in run P and the release run) | run Y, packed by a last `make pnr` over seeds 1 to 10 after the committed seed moved; run P by hand and `flow/pnr.sh` in the release run of 4c2708f |
+| Routing of the full design | three of ten seeds routed on 4601961 (run Y, 3,786 to 4,634 s); five of twelve on ce1b17c (run X, 3,371 to 5,750 s); five of eight on 04ad862 (run W, 2,996 to 4,548 s) and six of eight on ec1c198 (run V, 2,980 to 4,139 s); five of eight on e6d0b45 (run T, 3,493 to 7,386 s), two of six on 071de22 (run S) and two of four on b2bd645 (run R, 4,916 and 5,322 s); three of four on de472b3 (run P, 4,011 to 8,056 s each) and on dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K), on a shared machine | `runs/pnr-eighteenth-snapshot-hold.md`, `runs/pnr-seventeenth-single-flops.md`, `runs/pnr-sixteenth-run-status.md`, `runs/pnr-fifteenth-handshake-holds.md`, `runs/pnr-twelfth-local-resets.md`, `runs/pnr-eleventh-decode-copies.md`, `runs/pnr-tenth-unit-mapping.md`; see Open |
+| Hold on the full design | no violation in nextpnr's post-route hold analysis on any routed seed (seeds 3, 6 and 10 of 4601961, seeds 4, 7, 10, 11 and 12 of ce1b17c, seeds 1 to 5 of 04ad862, seeds 1, 2, 3, 4, 6 and 7 of ec1c198, seeds 1, 2, 3, 6 and 7 of e6d0b45, seeds 4 and 6 of 071de22, seeds 2 and 4 of b2bd645, three of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, two of 3939d1b, 10 more of the tenth runs, 13 of the eighth and ninth) | `runs/pnr-eighteenth-snapshot-hold.md` and the earlier run records |
+| Crossing delays on the routed design | 154 bounded crossing groups within their bounds on seeds 3, 6 and 10 of 4601961 (run Y), seeds 4, 7, 10, 11 and 12 of ce1b17c (run X), seeds 1 to 5 of 04ad862 (run W), seeds 1, 2, 3, 4, 6 and 7 of ec1c198 (run V), seeds 1, 2, 3, 6 and 7 of e6d0b45 (run T), seeds 4 and 6 of 071de22 (run S) and seeds 2 and 4 of b2bd645 (run R), and 138 on every routed seed of the earlier RTL (seeds 3, 1 and 4 of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, and the routed seeds of the earlier runs) | as above |
 | CI at twenty minutes | 14 minutes 54 seconds for `.ci/run` on a clean clone of f153b59 (RTL of ce1b17c) with an empty home folder, beside `snap_full`, 35 of 37 top-level cases passing and `busy_link_peak_read` and `run_lost_whole_frame` failing as listed, 3 of 3 planted faults caught (the two planted faults that run `ci_points` took 830 and 800 s); 15 minutes 39 seconds on 448dfc9 on an otherwise idle machine | `doc/verification.rst` section 7.4 |
 | Pin plan | every pin and standard checked against the device database | `make pins` |
 | Planted faults | 3 of 3 caught after an unfaulted baseline passed (fault 2 follows its line, rewritten by the bank's select stage); 1 further row listed as equivalent | `make faults` |
@@ -191,9 +193,9 @@ specification's and have not been eased.
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Every clock on every seed | seeds 11 and 12 of ce1b17c (run X) miss clk_img at 94.5 and 99.4 MHz; on 04ad862 (run W) seeds 1, 3 and 4 missed clk_img and seed 5 clk_eth, on ec1c198 (run V) every routed seed missed clk_img, on e6d0b45 (run T) seed 1 missed clk_img (96.9 MHz), and on de472b3 (run P) seed 3 missed clk_sram (153.1 MHz) | seed 11: the records' write select from the ADC's write valid through `first_write`, broadcast to the 32 channels, 3.99 ns to channel 19 (also run V seeds 2 and 4); seed 12: the converter's depth into the multiplier of `z0_square`, a 5.42 ns net; the path-delay lane fetch (seed 10's worst path, run V seed 1); `runs/pnr-seventeenth-single-flops.md` section 2 |
-| Every seed routes on every run | seeds 4, 7, 10, 11 and 12 routed on ce1b17c (run X), seeds 1, 2, 3, 5, 6, 8 and 9 stopped after 2,828 to 5,117 s with 27,917 to 278,234 arcs overused; seeds 1 to 5 routed on 04ad862 (run W), seeds 6, 7 and 8 stopped after 6,110, 3,614 and 2,428 s; seeds 1, 2, 3, 4, 6 and 7 on ec1c198 (run V), 5 and 8 stopped; seeds 1, 2, 3, 6 and 7 routed on e6d0b45 (run T), seeds 4, 5 and 8 stalled and were stopped after 6,176 s; seeds 4 and 6 of 071de22 (run S), with 1, 2, 3 and 5 stopped after 4,296 s; seeds 2 and 4 routed on b2bd645 (run R), seeds 1 and 3 stalled there; seeds 3, 1 and 4 routed on de472b3 (run P) and dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K); seed 2 of run P ran to the 4-hour limit with 21,604 arcs overused and was stopped on run O with 176,417 | router1 slows to minutes per 1,000 iterations on some placements and does not recover; router2 diverged on every placement tried; a RUDY estimate of the placements does not separate stalled seeds from routed ones; `runs/pnr-tenth-unit-mapping.md` section 4 |
-| SRAM controllers, out of context, 213 MHz | clk_sram 186.9 and 177.9 MHz, img 127.0 and 137.1 against 133.3, on seeds 1 and 2 of commit 04ad862, whose SRAM RTL is main's | clk_sram: a bank's snapshot taken flag into its port's head (seed 1) and a port's ring flags into its head (seed 2), the paths of e6d0b45 (166.4 and 178.3 MHz); img: the frame output's last-row compare into `frame_last`; `flow/ooc_sram.sh`, `runs/pnr-sixteenth-run-status.md` section 3 |
+| Every clock on every seed | seed 3 of 4601961 (run Y) misses clk_sram at 138.8 and clk_eth at 118.7 MHz; on ce1b17c (run X) seeds 11 and 12 missed clk_img at 94.5 and 99.4 MHz, on 04ad862 (run W) seeds 1, 3 and 4 missed clk_img and seed 5 clk_eth, on ec1c198 (run V) every routed seed missed clk_img, on e6d0b45 (run T) seed 1 missed clk_img (96.9 MHz), and on de472b3 (run P) seed 3 missed clk_sram (153.1 MHz) | run Y seed 3: the snapshot merge's spare flag through its take, a 2.62 ns net, and ARP's `in_frame` to `sender_ip` across the die, a 3.55 ns net; run X seed 11: the records' write select from the ADC's write valid through `first_write`, broadcast to the 32 channels, 3.99 ns to channel 19 (also run V seeds 2 and 4); run X seed 12: the converter's depth into the multiplier of `z0_square`, a 5.42 ns net; the path-delay lane fetch (run Y seed 6's worst clk_img path, run X seed 10, run V seed 1); `runs/pnr-eighteenth-snapshot-hold.md` section 2, `runs/pnr-seventeenth-single-flops.md` section 2 |
+| Every seed routes on every run | seeds 3, 6 and 10 routed on 4601961 (run Y), seeds 1, 2, 4, 5, 7, 8 and 9 stopped after 3,099 to 4,791 s with 71,878 to 260,107 arcs overused; seeds 4, 7, 10, 11 and 12 routed on ce1b17c (run X), seeds 1, 2, 3, 5, 6, 8 and 9 stopped after 2,828 to 5,117 s with 27,917 to 278,234 arcs overused; seeds 1 to 5 routed on 04ad862 (run W), seeds 6, 7 and 8 stopped after 6,110, 3,614 and 2,428 s; seeds 1, 2, 3, 4, 6 and 7 on ec1c198 (run V), 5 and 8 stopped; seeds 1, 2, 3, 6 and 7 routed on e6d0b45 (run T), seeds 4, 5 and 8 stalled and were stopped after 6,176 s; seeds 4 and 6 of 071de22 (run S), with 1, 2, 3 and 5 stopped after 4,296 s; seeds 2 and 4 routed on b2bd645 (run R), seeds 1 and 3 stalled there; seeds 3, 1 and 4 routed on de472b3 (run P) and dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K); seed 2 of run P ran to the 4-hour limit with 21,604 arcs overused and was stopped on run O with 176,417 | router1 slows to minutes per 1,000 iterations on some placements and does not recover; router2 diverged on every placement tried; a RUDY estimate of the placements does not separate stalled seeds from routed ones; `runs/pnr-tenth-unit-mapping.md` section 4 |
+| SRAM controllers, out of context, 213 MHz | clk_sram 192.8 and 159.4 MHz on seeds 1 and 2 of commit 4601961, whose SRAM RTL is main's, with img met at 133.5 and 136.0 against 133.3; 186.9 and 177.9 MHz, img 127.0 and 137.1, on 04ad862 | clk_sram: a snapshot write lane's head valid into its slot register, a 2.13 ns net (seed 1), and port 1's ring-full flag into its snapshot ready (seed 2), both in logic this RTL did not change; `flow/ooc_sram.sh`, `runs/pnr-eighteenth-snapshot-hold.md` section 3 |
 | Ethernet port, out of context, 166 MHz | clk_eth 167.6 and 155.7 MHz on seeds 1 and 2 of commit ce1b17c, rx 231.1 and 221.0, flash port 180.7 and 183.3, img side 164.9 and 188.5 against the script's single 166 MHz target; on e6d0b45 clk_eth 167.2 and 168.0, img side 156.3 and 157.5 | seed 2's clk_eth: the IP sum carry chain of `udp_rx`, as on 0fab431; seed 1's img side: the eth reset seen in img through the FIFO write reset and the image handshake into the writer state, as on e6d0b45; `flow/ooc_eth.sh`, `runs/pnr-seventeenth-single-flops.md` section 3, `runs/ooc-eth.md`, last section, for 0fab431 |
 | Delay-and-sum with records, out of context, 133 MHz | 117.9 and 118.8 MHz on seeds 1 and 2 of commit 0fab431 (115.7 and 111.6 on 79b63b3) | the per-half snapshot read copies into the record RAM address adders, 6.71 of 8.48 ns in routing, with the record RAMs free to spread out of context; `runs/ooc-das.md` section 8 |
 | Pass time beside a held frame read | no case | at the 70% planning figure a pass that the frame read overlaps throughout, as after a peak-hold readout that holds the frame read back, takes up to 332.5 µs and would be cut, so that case needs 81% of a bank's cycles outside the readout slot (specification section 17); every pass of `full_length` is within the corrected bounds; `runs/tb-full.md` |
@@ -201,20 +203,24 @@ specification's and have not been eased.
 
 ## Known Issues
 
-* Main's RTL (ce1b17c, run X, `runs/pnr-seventeenth-single-flops.md`)
-  meets every clock on seeds 4, 7 and 10 of twelve, with little margin on
-  clk_img (105.8, 102.5 and 105.5 MHz against 100). Seeds 11 and 12 route
-  and miss clk_img (94.5 and 99.4 MHz) on the records' write select,
-  broadcast from `first_write` to the 32 channels, and on the converter's
-  depth into a multiplier, and seed 10's worst path is the path-delay lane
-  fetch; none of these has been changed. Seven of the twelve seeds stalled
-  in router1 and were stopped, so a new placement of the present design
-  routes about two times in five. The figures of one commit move by 10 to
+* Main's RTL (4601961, run Y, `runs/pnr-eighteenth-snapshot-hold.md`)
+  meets every clock on seeds 6 and 10 of ten, with little margin on
+  clk_eth on seed 6 (129.2 MHz against 125) and on clk_img on seed 10
+  (102.6 MHz against 100). Seed 3 routes and misses clk_sram (138.8 MHz)
+  on the snapshot merge's spare flag and clk_eth (118.7 MHz) on an ARP net
+  across the die. On ce1b17c (run X) seeds 11 and 12 missed clk_img on the
+  records' write select, broadcast from `first_write` to the 32 channels,
+  and on the converter's depth into a multiplier, and the path-delay lane
+  fetch is the worst clk_img path of seed 6 of run Y; none of these has
+  been changed. Seven of the ten seeds of run Y and seven of the twelve of
+  run X stalled in router1 and were stopped, so a new placement of the
+  present design routes about one time in three. The figures of one commit move by 10 to
   15% between seeds, and runs U and V show that the thread count does not
   change a seed's result. Router1 stalled on 8 of 16 seeds of runs G to J,
   none of runs K and M, two of run N, seed 2 of runs O and P, two of four
   of run R, four of six of run S, three of eight of run T, two of eight of
-  run V, three of eight of run W and seven of twelve of run X. A RUDY
+  run V, three of eight of run W, seven of twelve of run X and seven of
+  ten of run Y. A RUDY
   estimate (`scripts/wire_demand.py`) puts the densest blocks in the
   imaging core, but it does not separate the seeds that stall from those
   that route. The path-delay generator has not been made smaller: the
@@ -248,6 +254,15 @@ specification's and have not been eased.
   `run_lost_whole_frame` (18 against 36) fail on this and are listed in
   `TB_KNOWN_MISSES`. The testbench counts the lost frame's packets as
   dropped, which interface section 6 does not.
+* A reset of img holds a requested snapshot at once only when a record
+  of its frame is done. A reset between the snapshot frame's first trigger
+  and its first record done leaves the snapshot requested, and the frame's
+  later records are then captured without its first ones, flagged
+  `IMG_RESET`. After a reset has held the
+  snapshot, the frame's later records still start copies whose words are
+  dropped, and a release and new request before that frame ends would
+  capture them. No case covers either, and a snapshot frame with every
+  kept record cut is covered by the unit bench only.
 * A frame whose readout a host sram reset cuts gains `SRAM_RESET` only in
   the packets loaded for sending after the envelope's damage mark reaches
   the image transmitter, so the host must take a frame's flags as the union
@@ -262,9 +277,9 @@ specification's and have not been eased.
   in `TB_FULL_KNOWN_MISSES`. Either the interface figure needs a term for
   the frame under way or the readout needs to start on the frame boundary.
 * The bitstream is packed by `flow/pnr.sh` only for the seed that is
-  committed when it runs. After the committed seed moved to 4, a last
-  `make pnr` with the same inputs reused every seed's result of run X and
-  packed seed 4. Main's `flow/pnr.sh` is the one of run X.
+  committed when it runs. After the committed seed moved to 6, a last
+  `make pnr` with the same inputs reused every seed's result of run Y and
+  packed seed 6. Main's `flow/pnr.sh` is the one of run Y.
 * The out-of-context scripts map each unit as `flow/synth.sh` maps it in
   the full design: `read_slang --keep-hierarchy`, the unit as one module
   with its submodules flattened into it and the SRAM subsystem, banks and
@@ -404,8 +419,8 @@ specification's and have not been eased.
   vendor documentation and is not checked on hardware. The IDDRX2F reset
   now releases three adcN cycles after the edge clock restarts, which the
   frame search absorbs; no vendor rule for this order was found either.
-* SRAM out of context misses its 213 MHz aim, and img its 133.3 MHz, with
-  the figures and paths given under Open. Nothing checks the added readout
+* SRAM out of context misses its 213 MHz aim, with the figures and paths
+  given under Open. Nothing checks the added readout
   latency cycles, or that fold done and copy done
   wait for a write still held in a port queue, and no testbench looks at
   the unread bits of the row FIFOs, which now carry lane values.
