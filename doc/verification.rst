@@ -2883,3 +2883,11 @@ Thirty-five of the 37 cases passed, ``busy_link_peak_read`` and
 ``run_lost_whole_frame`` failed on their listed checks alone, 139 model and
 72 sign-off tests passed, and 3 of 3 planted faults were caught. The two
 that run ``ci_points`` took 830 and 800 s.
+
+With the snapshot hold and its two cases, ``.ci/run`` passed on a clean
+clone of commit 03f6782 in 16 minutes 10 seconds with an empty home folder,
+while ``snap_full``, ``full_length`` and the netlist smoke test ran on the
+same machine. Thirty-seven of the 39 cases passed, ``busy_link_peak_read``
+and ``run_lost_whole_frame`` failed on their listed checks alone, 142 model
+and 72 sign-off tests passed, and 3 of 3 planted faults were caught. The
+two that run ``ci_points`` took 869 and 867 s.

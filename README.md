@@ -124,10 +124,11 @@ crossing groups, and seven seeds stalled in router1 and were stopped. The
 committed seed moved from 4 to 6, `flow/pnr.sh` packs seed 6, and the
 rule of the committed seed and one other is met on main's RTL. The CI
 stages, coverage, the netlist smoke test, the long top-level cases and the
-full-length run were run on the RTL of 4601961, the rows of tests on
-ce1b17c alone where they name it. The rows that name a `make` target of CI
-come from `make tb-ci` and the other CI targets on d9f9e61, whose RTL is
-that of 4601961, or from the release run. Targets are the
+full-length run were run on the RTL of 4601961. The rows that name a
+`make` target of CI come from `.ci/run` on a clean clone of 03f6782, whose
+RTL is that of 4601961 and whose tests and CI scripts are main's (16
+minutes 10 seconds beside the long cases, every stage passed, two listed
+misses), or from the release run. Targets are the
 specification's and have not been eased.
 
 ### Met
@@ -139,38 +140,38 @@ specification's and have not been eased.
 | Time zero with a 23-sample ADC latency (R13) | image and gates exact with T0 = 368 | `make tb-ci`, case `latency_t0` |
 | Lost ADC clock and recovery (R2) | loss seen 0.9 µs after the clock stops, that ADC alone retrained without a host reset, frames after its rejoin exact | `make tb-ci`, case `adc_clock_loss`; `tests/unit/adc` |
 | Slips and retrains (R2, R16) | a dropped DCO word and a lost ECLK edge flag their frame and retrain that ADC through its own reset with `ADC_RESET`; a slip after a frame's last word flags that frame | `make tb-ci`, cases `adc_slip` and `slip_last_firing` |
-| Reset of each domain alone | `domain_resets` 71 of 71 checks, the frame cut by a 3 µs `eth_rxc` stop counted in `RX_ERRORS`; `ref_stop` 45 of 45, the first frame after the stop flagged `ADC_LOST` for every ADC; `adc_resets` resets adc0, adc1 and adc3 alone inside a firing's records, 63 of 63 checks, each group's port releases counted | `make tb-release` with these three cases on ce1b17c, 04ad862 and ec1c198 |
+| Reset of each domain alone | `domain_resets` 71 of 71 checks, the frame cut by a 3 µs `eth_rxc` stop counted in `RX_ERRORS`; `ref_stop` 45 of 45, the first frame after the stop flagged `ADC_LOST` for every ADC; `adc_resets` resets adc0, adc1 and adc3 alone inside a firing's records, 63 of 63 checks, each group's port releases counted | `make tb-release` with these three cases on d0e53b2 (RTL of 4601961), ce1b17c, 04ad862 and ec1c198 |
 | Image packets dropped on a busy link (R8) | 600 µs of register responses and ARP replies timed to leave no gap: 4 image and gate packets dropped, `TX_DROPPED` 4, every trigger on its period, the other packets exact | `throttled_link` with `tb/run_case.sh` on commit 9c629fd |
 | Retry after an eth reset (R10) | the retry is answered from the stored response and eth is reset once | `make tb-ci`, case `eth_retry` |
 | Peak hold against the model (R11, R14) | type 3 packets equal the model's after several frames, flagged-frame rule and fold counts, fold abandoned at a host sram reset | `tests/unit/peak` |
 | Snapshot copy and readout (R4, R7) | 600-sample records copied at 2.90 words per img cycle, every copy write and the type 4 blocks read back against the records, also with passes running | `tests/unit/peak` |
 | Configuration flash port (R3, R17, R18) | golden image and jump page refused with nothing sent, a partly written or corrupt address record gives the defaults, the reload pulse follows its response; 16 planted bugs caught | `tests/unit/flash` |
 | Peak-hold write in flight at an sram reset, top level | `peak_sram_reset` 40 of 40 checks: the fold is abandoned and counted, the held image matches the model, and frame 2, read out at the reset, carries `SRAM_RESET` in every packet that holds a zeroed sum (image packets 2 and 3 and its gate packet), the damage mark 2.38 µs ahead of the first; copies of the RTL with the mark 3.2 µs late or never taken fail the new check | `tb/run_case.sh` on commit 1e8dc84, `doc/verification.rst` section 6.8 |
-| Run control at the ports | `FRAMES` written after the commit gives one frame; RUN cleared in firing 2 of a frame completes and sends that frame and nothing of it follows the next RUN; `interlock_n` low for 390 ref cycles holds the triggers while firings 4 to 7 are still recorded and imaged, and the run completes; `STATUS` bit 0 stays set until the last packet has left, and RUN is refused meanwhile with status 2; a run whose last frame keeps its first records and loses the rest on the full record queue, ended by `FRAMES` or by clearing RUN, sends that frame with `PASS_CUT`, and a run whose last frame loses every record ends without it, and in all three `STATUS` bit 0 clears and RUN set again starts a second run | `run_frames_direct`, `run_clear_mid_frame`, `run_interlock`, `run_status_sending`, `run_lost_last_frame`, `run_clear_lost_records`, `run_lost_whole_frame` (its `TX_DROPPED` check listed, see Known Issues) with `make tb-ci` in `.ci/run` on f153b59 (RTL of ce1b17c), `doc/verification.rst` section 6.8 |
+| Run control at the ports | `FRAMES` written after the commit gives one frame; RUN cleared in firing 2 of a frame completes and sends that frame and nothing of it follows the next RUN; `interlock_n` low for 390 ref cycles holds the triggers while firings 4 to 7 are still recorded and imaged, and the run completes; `STATUS` bit 0 stays set until the last packet has left, and RUN is refused meanwhile with status 2; a run whose last frame keeps its first records and loses the rest on the full record queue, ended by `FRAMES` or by clearing RUN, sends that frame with `PASS_CUT`, and a run whose last frame loses every record ends without it, and in all three `STATUS` bit 0 clears and RUN set again starts a second run | `run_frames_direct`, `run_clear_mid_frame`, `run_interlock`, `run_status_sending`, `run_lost_last_frame`, `run_clear_lost_records`, `run_lost_whole_frame` (its `TX_DROPPED` check listed, see Known Issues) with `make tb-ci` in `.ci/run` on 03f6782 (RTL of 4601961), `doc/verification.rst` section 6.8 |
 | Registers and pins at the ports | `RESET` reads 0xF0 with every ADC clock absent; defaults and every setting written with stray bits read back as their fields, and the stray-bit settings commit with code 0 and image exactly; `STATUS` bit 13 clear before the first commit and kept set through commits refused with `RANGE`, `ROW_STEP` and `GRID_SIZE`; `COMMIT` reads the last target frame written with status 0; `ADC_SPI` gives one 24-bit frame on the chip select of its ADC with the busy bit; `status_led` bit 1 low while `eth_rxc` stops and bit 2 high while an ADC trains | `register_fields` (133 checks), `commit_refused_status`, `commit_read`, `adc_spi`, `status_leds`, as above |
 | Cut passes at the SRAM pins | every store into an accumulation region adds exactly one firing's partial sum: 34,814 stores, 184 lane passes cut short, each a leading part of its lane | `pass_cut_sums`, as above |
 | Passes beside a peak-hold readout and a busy link | readouts after the last trigger of frames 1 to 3 hold no pass (`PASS_CUT_COUNT` 0, every image exact); a link kept busy for 1.1 ms by register, ARP and echo replies costs 70 dropped and counted packets and no cut pass | `peak_read_next_pass`, `busy_link_drops`, as above |
 | Frame flags across runs | sram resets during a run's last readout and between runs flag no frame of a later run, and the frame read at the reset carries `SRAM_RESET` | `sram_reset_next_run`, as above |
-| Snapshot frame with no record copied | a snapshot whose frame loses every record on the full record queue is held at its end with 1,024 blocks carrying that frame, `SNAPSHOT` and `PASS_CUT`, released with status 0, and the next request captures the next run's first frame; an img reset while the snapshot frame's records wait behind a readout holds it at once with `SNAPSHOT`, `IMG_RESET` and `SRAM_RESET`; in the unit bench also a loss of another frame, a close with every record cut and an img reset with no snapshot record done | `snap_lost_whole_frame` and `snap_img_reset_queued` with `make tb-ci` on d9f9e61 (RTL of 4601961); `tests/unit/peak` snapshot bench, 1,406 and 3,994 checks on seeds 1 and 2 |
+| Snapshot frame with no record copied | a snapshot whose frame loses every record on the full record queue is held at its end with 1,024 blocks carrying that frame, `SNAPSHOT` and `PASS_CUT`, released with status 0, and the next request captures the next run's first frame; an img reset while the snapshot frame's records wait behind a readout holds it at once with `SNAPSHOT`, `IMG_RESET` and `SRAM_RESET`; in the unit bench also a loss of another frame, a close with every record cut and an img reset with no snapshot record done | `snap_lost_whole_frame` and `snap_img_reset_queued` with `make tb-ci` in `.ci/run` on 03f6782 (RTL of 4601961); `tests/unit/peak` snapshot bench, 1,406 and 3,994 checks on seeds 1 and 2 |
 | Readouts against folds, the link and resets | readouts asked for during a fold carry that fold's counts and amplitudes; 16-sample snapshot blocks follow the link, none after a release, and frame 1's first image packet leaves 13,996 ns after its last trigger against 15,156 ns; an img reset during the capture leaves the snapshot held with `SNAPSHOT` and `SRAM_RESET` | `peak_fold_read`, `snap_short_blocks`, `snap_img_reset`, as above |
 | Peak hold over a lost ADC clock at top level (R11) | power-up readout of zeros flagged `SRAM_RESET`; a scan skips frames flagged by the loss, and with `PEAK_FOLD_FLAGGED` holds the flagged frame and counts it; every type 3 word equals the model's | `make tb-ci`, case `peak_clock_loss` |
 | Snapshot read out during imaging at top level (R4, R7) | 112-sample records copied in 6.23 µs each, 128 type 4 blocks equal the records while frames 2 and 3 are imaged exactly, no packet dropped | `make tb-ci`, case `snap_imaging` |
 | Buffer reuse after START_DELAY (R7) | 64-sample copies from START_DELAY 80 every 156 ref cycles end after the trigger of the firing after next and are not cut (3.59 µs each); before the fix every copy was cut after 2.97 µs | `make tb-ci`, case `snap_start_delay` |
-| Full-length snapshot during imaging (R4, R7) | 32 × 32 records of 2,048 samples copied in 112.72 µs per firing, none cut; all 4,096 blocks equal the records (4,097 arrivals, no repeat) while frames 2 to 10 are imaged exactly, no packet dropped; readout 48,987.4 µs against 49.2 ms (11.96 µs a block against 12.01 µs); 41 checks | `make tb-release` case `snap_full` on ce1b17c, 8,897 s of simulation beside place and route; 48,903.5 µs in the release run of 4c2708f (RTL of de472b3), `runs/release-1.0.md` |
-| Full-length imaging at the stated rates (R4, R8) | `full_length`: three frames of the full 128 × 160 grid from 2,048-sample records of 32 channels at 6.4 kHz and the 32 peak-hold packets equal the model's; frames 5,000.00 µs apart (200.00 frames/s); passes of firings 0 and 1 up to 16,183 img cycles and 226.51 µs after their triggers, 2 to 5 up to 11,505 cycles and 193.62 µs, later ones 10,306 cycles and 160.62 µs, each within its bound of specification section 17; 257.7 to 270.3 million SRAM accesses/s of 336, 46,248 line bytes a frame and 110.78 MB/s of payload left, no packet dropped, no frame flagged; 54 checks pass and the peak-hold readout pace fails (see Open) | `make tb-full` on ce1b17c, 04ad862 and ec1c198, beside place and route; the release run of 4c2708f (RTL of de472b3, `runs/release-1.0.md`) gave the same figures but 11,503 cycles and 193.66 µs for firings 2 to 5 |
+| Full-length snapshot during imaging (R4, R7) | 32 × 32 records of 2,048 samples copied in 112.72 µs per firing, none cut; all 4,096 blocks equal the records (4,097 arrivals, no repeat) while frames 2 to 10 are imaged exactly, no packet dropped; readout 48,987.4 µs against 49.2 ms (11.96 µs a block against 12.01 µs); 41 checks | `make tb-release` case `snap_full` on d0e53b2 (RTL of 4601961), 8,191 s of simulation beside place and route, the same figures as on ce1b17c; 48,903.5 µs in the release run of 4c2708f (RTL of de472b3), `runs/release-1.0.md` |
+| Full-length imaging at the stated rates (R4, R8) | `full_length`: three frames of the full 128 × 160 grid from 2,048-sample records of 32 channels at 6.4 kHz and the 32 peak-hold packets equal the model's; frames 5,000.00 µs apart (200.00 frames/s); passes of firings 0 and 1 up to 16,183 img cycles and 226.51 µs after their triggers, 2 to 5 up to 11,505 cycles and 193.62 µs, later ones 10,306 cycles and 160.62 µs, each within its bound of specification section 17; 257.7 to 270.3 million SRAM accesses/s of 336, 46,248 line bytes a frame and 110.78 MB/s of payload left, no packet dropped, no frame flagged; 54 checks pass and the peak-hold readout pace fails (see Open) | `make tb-full` on d0e53b2 (RTL of 4601961, every rate line as on ce1b17c), ce1b17c, 04ad862 and ec1c198, beside place and route or the long cases; the release run of 4c2708f (RTL of de472b3, `runs/release-1.0.md`) gave the same figures but 11,503 cycles and 193.66 µs for firings 2 to 5 |
 | Address-write retry and packets without a destination | a retry of an `IP` write goes to both addresses and is answered from the stored response at the address in use; packets discarded while `DEST_IP` is zero count in neither `TX_PACKETS` nor `TX_DROPPED` (interface sections 4, 5, 6 and 8); 1,518 checks pass, every new check failed with its expected value inverted, and all 40 planted bugs of `tests/unit/eth/planted.sh` are caught | `tests/unit/eth` on the RTL of eb49ac3 |
 | Readout pace (specification section 17, interface section 7) | power-up peak-hold readout of the full grid 715.4 µs against 0.72 ms; snapshot readout 2.97 µs a 112-sample block in `snap_imaging` against 3.39 µs, both bounds from the corrected derivations (49.2 ms for a full snapshot) | `peak_clock_loss` and `snap_imaging` with `tb/run_case.sh` on the RTL of de472b3 |
 | Routed I/O figures (specification section 18.7) | `eth_rxc` 0.25 ns pad to buffer against 0.05 ns for the receive data, so the data need no input delay; every SRAM output 0.10 ns from its I/O logic to its pad and every data input 0.05 ns; each ADC DCO 0.25 ns to its ECLKSYNCB | `scripts/io_budget.py` on seed 6 of 4601961 (run Y), the same figures as seed 4 of ce1b17c (run X), seed 2 of 04ad862 (run W), seed 3 of e6d0b45 (run T), seed 1 of de472b3 (run P) and seeds 3, 1 and 4 of dfbdd69 (run O) |
 | Reload, golden region and user sector at top level (R3, R17, R18) | `reconfig_n` falls 42 ns after the last byte of the `REBOOT` response; every golden-region, jump-page and unused-region command refused with no flash frame; a valid record sets MAC and IP, a cut or corrupt one gives the defaults | `make tb-ci`, cases `flash_reload`, `flash_golden`, `flash_record`, `flash_partial`, `flash_crc` |
 | MDIO and UDP checksums | clause-22 read and write; valid transmit checksums, bad received checksums dropped and counted | `tests/unit/eth` |
 | Receive cut and address write | a frame cut by a 3 µs `eth_rxc` stop counted once in `RX_ERRORS`, none for a stop between frames; a write of `IP` answered from the address it was sent to | `tests/unit/eth` |
-| Line coverage of the top-level testbench | 96.9% of 6,009 RTL lines over the 37 CI cases and `domain_resets` and `adc_resets`, `busy_link_peak_read` and `run_lost_whole_frame` counted with their listed misses (bar 90%); lowest `mdio_master.sv` 48.7%, the fine-root steps 58.8 and 61.5% | `make coverage` on ce1b17c, 18 minutes beside place and route |
-| Model and sign-off tests | 139 model tests and 72 sign-off tests passed, the hold and endpoint-group report among them | `make model-test` in `.ci/run` on f153b59 |
+| Line coverage of the top-level testbench | 96.9% of 6,034 RTL lines over the 39 CI cases and `domain_resets` and `adc_resets`, `busy_link_peak_read` and `run_lost_whole_frame` counted with their listed misses (bar 90%); lowest `mdio_master.sv` 48.7%, the fine-root steps 58.8 and 61.5%, `sram_snapshot.sv` 94.6% | `make coverage` on d0e53b2 (RTL of 4601961), 20 minutes beside the long cases |
+| Model and sign-off tests | 142 model tests and 72 sign-off tests passed, the hold and endpoint-group report among them | `make model-test` in `.ci/run` on 03f6782 |
 | Register protocol model | 1,600,596 states, pass; three broken variants fail | `make model` in the release run, `runs/murphi-reg.md` |
 | SRAM bank pipeline model with the select stage | all 11 runs give their expected result, the clean runs up to 5,336,006 states | `make model` in the release run, `runs/murphi-sram.md` |
 | Four-state run after reset | no X or Z on 31 outputs, 111 pad drivers and `reconfig_n` from 9 to 39 µs in Icarus 13; six planted faults caught | `make xcheck`, `tests/unit/xcheck`, commit 53e2b49 |
-| Netlist smoke test | one frame of `ci_points` on the carry-trimmed netlist of `flow/synth.sh`: 16 checks passed, 292 s of simulation | `make smoke` on ce1b17c |
-| Crossing check on the RTL | 331 crossing groups on the RTL of ce1b17c, no finding and no waiver, every crossing listed with its instance in specification section 15; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
+| Netlist smoke test | one frame of `ci_points` on the carry-trimmed netlist of `flow/synth.sh`: 16 checks passed, 903 s wall clock beside `.ci/run` and the long cases | `make smoke` on d0e53b2 (RTL of 4601961) |
+| Crossing check on the RTL | 331 crossing groups on the RTL of 4601961, no finding and no waiver, every crossing listed with its instance in specification section 15; the register bus is a listed handshake whose held words a testbench assertion checks, and the snapshot copy FIFO's block RAM is recognized by its pointer synchronizers | `make cdc` |
 | Edge clocks of both ADCs of a side in one bank (R1) | four CLKDIVF legal on four seeds | `runs/r1-adc-capture.md` |
 | ADC capture, out of context, 160 MHz | every ADC clock 191.8 MHz or more, img 142.7 or more (133.3) and ref_clk 95.8 or more (53.3) on seeds 1 and 2 of commit 0fab431, capture and sequencer mapped as in the full design | `flow/r1_adc_pack.sh`, `runs/ooc-adc.md` section 8 |
 | Pass control, out of context | 181.9 and 187.7 MHz against 133 MHz on seeds 1 and 2 of commit 04ad862, whose pass control differs from main's only in an output port that forwards `frame_generation` (163.1 and 172.6 on ec1c198, 173.4 and 169.2 on d910ac2) | `flow/ooc_das.sh` with `OOC_BLOCKS=pass_control`, `runs/pnr-sixteenth-run-status.md` section 3 |
@@ -184,7 +185,7 @@ specification's and have not been eased.
 | Routing of the full design | three of ten seeds routed on 4601961 (run Y, 3,786 to 4,634 s); five of twelve on ce1b17c (run X, 3,371 to 5,750 s); five of eight on 04ad862 (run W, 2,996 to 4,548 s) and six of eight on ec1c198 (run V, 2,980 to 4,139 s); five of eight on e6d0b45 (run T, 3,493 to 7,386 s), two of six on 071de22 (run S) and two of four on b2bd645 (run R, 4,916 and 5,322 s); three of four on de472b3 (run P, 4,011 to 8,056 s each) and on dfbdd69 (run O); all four on 0cd4656 (run M) and e354714 (run K), on a shared machine | `runs/pnr-eighteenth-snapshot-hold.md`, `runs/pnr-seventeenth-single-flops.md`, `runs/pnr-sixteenth-run-status.md`, `runs/pnr-fifteenth-handshake-holds.md`, `runs/pnr-twelfth-local-resets.md`, `runs/pnr-eleventh-decode-copies.md`, `runs/pnr-tenth-unit-mapping.md`; see Open |
 | Hold on the full design | no violation in nextpnr's post-route hold analysis on any routed seed (seeds 3, 6 and 10 of 4601961, seeds 4, 7, 10, 11 and 12 of ce1b17c, seeds 1 to 5 of 04ad862, seeds 1, 2, 3, 4, 6 and 7 of ec1c198, seeds 1, 2, 3, 6 and 7 of e6d0b45, seeds 4 and 6 of 071de22, seeds 2 and 4 of b2bd645, three of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, two of 3939d1b, 10 more of the tenth runs, 13 of the eighth and ninth) | `runs/pnr-eighteenth-snapshot-hold.md` and the earlier run records |
 | Crossing delays on the routed design | 154 bounded crossing groups within their bounds on seeds 3, 6 and 10 of 4601961 (run Y), seeds 4, 7, 10, 11 and 12 of ce1b17c (run X), seeds 1 to 5 of 04ad862 (run W), seeds 1, 2, 3, 4, 6 and 7 of ec1c198 (run V), seeds 1, 2, 3, 6 and 7 of e6d0b45 (run T), seeds 4 and 6 of 071de22 (run S) and seeds 2 and 4 of b2bd645 (run R), and 138 on every routed seed of the earlier RTL (seeds 3, 1 and 4 of de472b3 and of dfbdd69, all four of 0cd4656 and of e354714, and the routed seeds of the earlier runs) | as above |
-| CI at twenty minutes | 14 minutes 54 seconds for `.ci/run` on a clean clone of f153b59 (RTL of ce1b17c) with an empty home folder, beside `snap_full`, 35 of 37 top-level cases passing and `busy_link_peak_read` and `run_lost_whole_frame` failing as listed, 3 of 3 planted faults caught (the two planted faults that run `ci_points` took 830 and 800 s); 15 minutes 39 seconds on 448dfc9 on an otherwise idle machine | `doc/verification.rst` section 7.4 |
+| CI at twenty minutes | 16 minutes 10 seconds for `.ci/run` on a clean clone of 03f6782 (RTL of 4601961) with an empty home folder, beside `snap_full`, `full_length` and the netlist smoke test, 37 of 39 top-level cases passing and `busy_link_peak_read` and `run_lost_whole_frame` failing as listed, 3 of 3 planted faults caught (the two planted faults that run `ci_points` took 869 and 867 s); 15 minutes 39 seconds on 448dfc9 on an otherwise idle machine | `doc/verification.rst` section 7.4 |
 | Pin plan | every pin and standard checked against the device database | `make pins` |
 | Planted faults | 3 of 3 caught after an unfaulted baseline passed (fault 2 follows its line, rewritten by the bank's select stage); 1 further row listed as equivalent | `make faults` |
 | Sensitivity and resolution (model only) | 1 mm hole 59.1 dB; −6 dB widths 0.58 mm lateral, 0.97 mm axial | `runs/model-fullsize.md` |
@@ -263,6 +264,11 @@ specification's and have not been eased.
   dropped, and a release and new request before that frame ends would
   capture them. No case covers either, and a snapshot frame with every
   kept record cut is covered by the unit bench only.
+* The snapshot request reaches the sequencer through a toggle handshake
+  whose img side an img reset clears. A reset of img within about three
+  ref cycles of the request's write can drop the request while the
+  snapshot state, which the reset keeps, stays requested. This follows
+  from the RTL and was not run in any case.
 * A frame whose readout a host sram reset cuts gains `SRAM_RESET` only in
   the packets loaded for sending after the envelope's damage mark reaches
   the image transmitter, so the host must take a frame's flags as the union

@@ -141,14 +141,21 @@ seed 10 of run X as well.
 
 ## 3 Checks on the RTL of 4601961
 
+The worktree runs were made on d0e53b2, whose RTL is that of 4601961 and
+whose tests are main's.
+
 | Check | Result |
 |---|---|
 | `make lint` | clean |
 | `make unit` | all nine unit benches pass; the snapshot bench has 1,406 and 3,994 checks on seeds 1 and 2 (1,166 and 3,754 before) |
 | `make cdc` | 331 crossing groups, no finding |
-| top-level snapshot cases | `snap_lost_whole_frame` 64, `snap_img_reset_queued` 38, `snap_imaging` 29, `snap_img_reset` 23, `snap_short_blocks` 25 and `snap_start_delay` 23 checks pass |
-| `make tb-release` | `domain_resets`, `adc_resets` and `ref_stop` pass |
+| `make tb-ci` | 37 of 39 cases pass and `busy_link_peak_read` and `run_lost_whole_frame` fail as listed; `snap_lost_whole_frame` passes 64 checks and `snap_img_reset_queued` 38, and `snap_imaging` 29, `snap_img_reset` 23, `snap_short_blocks` 25 and `snap_start_delay` 23 as before |
+| `make tb-release` | `domain_resets` 71, `adc_resets` 63 and `ref_stop` 45 checks pass; `snap_full` 41 of 41, every 2,048-sample copy in 112.72 µs, 4,096 of 4,096 blocks equal the records, readout 48,987.4 µs (11.96 µs a block against 12.01), frames 2 to 10 exact, 8,191 s of simulation beside place and route and the other runs |
+| `make tb-full` | 54 checks pass and the listed readout pace fails (781.02 µs); every rate line is that of ce1b17c |
+| `make coverage` | 96.9% of 6,034 lines over the 39 CI cases and the two reset cases, `sram_snapshot.sv` 94.6%, lowest `mdio_master.sv` 48.7% |
+| `make smoke` | 16 checks pass, 903 s wall clock beside the long cases |
 | model and sign-off tests | 142 and 72 pass |
+| `.ci/run` on a clean clone of 03f6782 | passed in 16 min 10 s with an empty home folder beside `snap_full`, `full_length` and the smoke test: 37 of 39 cases pass and two fail as listed, 3 of 3 planted faults caught |
 | `flow/ooc_sram.sh` | clk_sram 192.8 and 159.4 MHz against the script's 213.3 on seeds 1 and 2, img 133.5 and 136.0 against 133.3 (186.9 and 177.9, img 127.0 and 137.1 on 04ad862); seed 1 on a snapshot write lane's head valid into its slot register, seed 2 on port 1's ring-full flag into its snapshot ready, neither in the changed logic |
 
 ## 4 Not Run
@@ -159,3 +166,8 @@ checked in the unit bench only, with no top-level case. An img reset
 after the snapshot frame has begun but before its first record is done
 still leaves the snapshot requested, and its later records are then
 captured.
+
+An img reset within about three ref cycles of a snapshot request's write
+can drop the request in its toggle handshake to the sequencer while the
+snapshot state stays requested. This follows from the RTL and was not
+run.
